@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. interface.rst: Indore-VFE ports and registers
+.. ===========================================================================
+
+=======================
+Indore-VFE interface
+=======================
+
+1 Ports
+=======
+
+Every name of an interface starts with its prefix. The ports are listed in the
+following table.
+
+.. table:: Ports
+
+   ==================  ===  =====  ==========  ====  ==================================
+   Port                Dir  Width  Clock       Edge  Description
+   ==================  ===  =====  ==========  ====  ==================================
+   ``clk_core``        in   1                  S     core clock, 1.066 GHz
+   ``hclk``            in   1                  S     AHB clock, 400 MHz
+   ``rst_core_n``      in   1      async       S     core reset, active low
+   ``pt_tvalid``       in   1      clk_core    W     point stream valid
+   ``pt_tready``       out  1      clk_core    W     point stream ready
+   ``pt_tdata``        in   64     clk_core    W     point (specification 4.1)
+   ``pt_tlast``        in   1      clk_core    W     last point of a pass
+   ``ft_tvalid``       out  1      clk_core    E     feature stream valid
+   ``ft_tready``       in   1      clk_core    E     feature stream ready
+   ``ft_tdata``        out  128    clk_core    E     channel c in bits 8c+7:8c
+   ``ft_tuser``        out  8      clk_core    E     voxel index
+   ``ft_tlast``        out  1      clk_core    E     last voxel of the tile
+   ``hresetn``         in   1      hclk        S     AHB reset, active low
+   ``hsel``            in   1      hclk        S     AHB select
+   ``haddr``           in   12     hclk        S     AHB address
+   ``htrans``          in   2      hclk        S     AHB transfer type
+   ``hwrite``          in   1      hclk        S     AHB write
+   ``hsize``           in   3      hclk        S     AHB size
+   ``hwdata``          in   32     hclk        S     AHB write data
+   ``hready``          in   1      hclk        S     AHB ready in
+   ``hreadyout``       out  1      hclk        S     AHB ready out
+   ``hresp``           out  1      hclk        S     AHB response, 1 = ERROR
+   ``hrdata``          out  32     hclk        S     AHB read data
+   ``irq``             out  1      hclk        S     interrupt, level, active high
+   ``scan_en``         in   1      both        S     scan shift enable
+   ``scan_in``         in   8      both        S     scan chain inputs
+   ``scan_out``        out  8      both        S     scan chain outputs
+   ==================  ===  =====  ==========  ====  ==================================
+
+Both streams follow AXI4-Stream. A beat is transferred in a cycle in which
+valid and ready are both high. ``pt_tready`` is low while the core is in reset,
+idle, draining, in pass 3, and in pass 2 outside slot 0. ``ft_tvalid`` is low
+while the core is in reset. Once raised, ``ft_tvalid`` and the beat stay
+unchanged until the beat is transferred.
+
+2 AHB-Lite access rules
+=======================
+
+The register file samples an address phase when ``hsel``, ``hready`` and
+``htrans[1]`` are high. The rules are listed in the following table.
+
+.. table:: Access rules
+
+   ========================================  ====================================
+   Access                                    Outcome
+   ========================================  ====================================
+   ``hsize`` other than 2 (word)             ERROR, two cycles; no effect
+   ``haddr[1:0]`` not zero                   ERROR, two cycles; no effect
+   unmapped address                          ERROR, two cycles; no effect
+   write to a read-only register             OKAY; ignored
+   write to CTRL or configuration while      wait states (``hreadyout`` low)
+   LOAD_PENDING is 1                         until the load completes, then OKAY
+   read                                      OKAY, no wait state
+   ========================================  ====================================
+
+Every OKAY write completes in its data phase with no wait state except as
+above. A stalled write is held at most 8 ``hclk`` cycles (2 for the request
+synchronizer, 3 ``clk_core`` cycles in the core, 2 for the acknowledge
+synchronizer, and one to clear the flag). Reads of configuration return the
+value last written. A write and a read of one register in successive transfers
+return the new value, because the write completes in its data phase.
+
+3 Register map
+==============
+
+Addresses are byte offsets. Reset values apply on ``hresetn``; configuration
+registers have none. The registers are listed in the following table.
+
+.. table:: Register map
+
+   ===========  =================  ===  ======  =====================================
+   Offset       Name               Acc  Reset   Content
+   ===========  =================  ===  ======  =====================================
+   0x000        CTRL               W    0       bit 0 START: 1 requests a tile start;
+                                                reads 0
+   0x004        STATUS             R    0x9     bit 0 BUSY, bit 1 LOAD_PENDING,
+                                                bit 2 TILE_RUNNING, bit 3
+                                                CORE_IN_RESET
+   0x008        IRQ_ENABLE         RW   0       bits 3:0 enable of IRQ_STATUS bits
+   0x00C        IRQ_STATUS         RW1C 0       bit 0 DONE, bit 1 ERROR, bit 2
+                                                START_ERROR, bit 3 ABORT
+   0x010        ERRORS             R    0       last tile: bit 0 UNSEEN, bit 1
+                                                COUNT, bit 2 EMPTY, bit 3 LOGIT
+   0x014        POINTS             R    0       last tile: pass 1 points accepted
+   0x018        DROPPED            R    0       last tile: pass 1 points dropped
+   0x01C        VOXELS             R    0       last tile: voxels sent
+   0x100-0x17C  FWEIGHT[0..31]     RW   none    channel c: word 2c holds W[c][3:0],
+                                                word 2c+1 W[c][7:4], byte k = W[c][k]
+   0x180-0x184  LWEIGHT[0..1]      RW   none    logit weights WL, as above
+   0x200-0x23C  FBIAS[0..15]       RW   none    B[c], INT32
+   0x240        LBIAS              RW   none    BL, INT32
+   0x280        FSHIFT             RW   none    FSHIFT[i] in bits 4i+3:4i
+   0x2C0-0x2FC  MSHIFT[0..15]      RW   none    S[c] in bits 4:0; upper bits read 0
+   0x300        LSHIFT             RW   none    SL in bits 4:0; upper bits read 0
+   ===========  =================  ===  ======  =====================================
+
+Word n of a range lies at its base offset plus 4n. BUSY, TILE_RUNNING and
+CORE_IN_RESET come from synchronizers and read 1 for up to three ``hclk``
+cycles after ``hresetn`` (STATUS reset value 0x9).
+
+4 Tile start
+============
+
+A write of 1 to CTRL.START is accepted only when TILE_RUNNING, BUSY,
+CORE_IN_RESET and LOAD_PENDING are all 0. An accepted start sets LOAD_PENDING
+and TILE_RUNNING at the end of its data phase and raises the load request. Any
+other write of 1 to START is refused and sets IRQ_STATUS.START_ERROR. A write
+of 0 to CTRL does nothing.
+
+The core acknowledges the request while idle and copies the configuration into
+its shadow registers in that cycle. LOAD_PENDING clears when the acknowledge is
+synchronized, or when the core is seen in reset. A configuration write in the
+data phase right after an accepted start is stalled, so the shadow copy never
+holds half of it.
+
+At the end of a tile the return transfer sets POINTS, DROPPED, VOXELS and
+ERRORS, clears TILE_RUNNING, sets IRQ_STATUS.DONE, and sets IRQ_STATUS.ERROR
+when ERRORS is not zero. A core reset seen while TILE_RUNNING is 1 clears
+TILE_RUNNING and LOAD_PENDING and sets IRQ_STATUS.ABORT.
+
+5 Interrupt
+===========
+
+``irq`` is registered and equals the OR of IRQ_STATUS and IRQ_ENABLE bit by
+bit. A write of 1 to an IRQ_STATUS bit clears it. Where one cycle both sets
+and clears a bit, the set wins.

@@ -1,0 +1,468 @@
+.. ===========================================================================
+.. specification.rst: Indore-VFE block specification
+.. ===========================================================================
+
+=============================
+Indore-VFE block specification
+=============================
+
+1 Design
+========
+
+Indore-VFE is the attention-pooled voxel feature encoder of a lidar perception
+SoC. It takes the points of one tile, groups them by a tile-local voxel index
+(0 to 255) and sends one 16-channel INT8 feature vector for each occupied
+voxel. Each point gives eight INT8 input features. A small matrix maps them to
+16 output features and one attention logit. Within each voxel the output
+features are averaged with weights exp(logit - voxel maximum), so the pooled
+vector leans towards the points with the largest logits.
+
+The work is done in three passes over a tile. The point source sends the
+tile's points twice, once for pass 1 and once for pass 2, in the same order.
+
+.. table:: Passes of one tile
+
+   =====  ==========================================  ==================
+   Pass   Work                                        Rate
+   =====  ==========================================  ==================
+   1      logit of each point, maximum per voxel      one point a cycle
+   2      weight, weighted feature sums, denominator  one point in 4
+   3      normalized vector of each occupied voxel    one voxel in 4
+   =====  ==========================================  ==================
+
+The block is one flat hard macro, ``indore_vfe``, in the ASAP7 kit. The ports
+and registers are defined in the interface description (``interface.rst``),
+and the integration rules in the integration notes (``integration.rst``).
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+Two clocks are used, and they are asynchronous to each other.
+
+.. table:: Clocks
+
+   ============  ==========  ========================================
+   Clock         Frequency   Logic
+   ============  ==========  ========================================
+   ``clk_core``  1.066 GHz   streams, datapath, memories, sequencer
+   ``hclk``      400 MHz     AHB-Lite register file, interrupt
+   ============  ==========  ========================================
+
+2.2 Crossings
+-------------
+
+Configuration crosses from ``hclk`` to ``clk_core`` as held data. A tile start
+is a four-phase request and acknowledge pair (the load pair), each direction
+through a two-flop synchronizer. The core acknowledges only while it is idle,
+and in that cycle it copies every configuration register into its own shadow
+registers, so the next tile's configuration may be written while a tile runs.
+
+At the end of a tile the core copies its status counters and error flags into
+return registers, and raises the request of a second four-phase pair (the
+return pair). The register file captures the return registers once the request
+is synchronized, and then sets its interrupt status. The return registers have
+no reset and change only while the return pair is idle, so neither reset can
+change them while ``hclk`` samples them.
+
+Two level signals also cross: the core's busy state into ``hclk`` and each
+domain's reset state into the other domain. No event crosses as a toggle.
+
+2.3 Resets
+----------
+
+``rst_core_n`` is asynchronous. It passes a two-flop synchronizer, and the
+synchronized reset is a synchronous reset of every ``clk_core`` control flop.
+``hresetn`` is the AHB reset, released synchronously to ``hclk``, and is a
+synchronous reset of the register file. Configuration data (weights, biases
+and shifts, in both domains) has no reset. It must be written before the first
+start.
+
+.. table:: Effect of each reset alone
+
+   ==============  ==========================================================
+   Reset           Effect
+   ==============  ==========================================================
+   ``rst_core_n``  The running tile is aborted. Sequencer, pipelines,
+                   occupancy, counters and both pairs' core side return to
+                   idle. ``pt_tready`` and ``ft_tvalid`` are low while the
+                   core is in reset. The register file sees the core's reset
+                   state, clears its tile-running and load-pending flags, and
+                   sets ``ABORT`` in ``IRQ_STATUS`` if a tile was running.
+   ``hresetn``     The register file's control, status and interrupt
+                   registers return to their reset values, and both pairs'
+                   ``hclk`` side returns to idle. A running tile continues to
+                   its end. Its result is still sent on ``ft_*``, but its
+                   return transfer is dropped, so no done event is reported.
+                   Starts are refused while ``STATUS.BUSY`` reads 1, and
+                   ``STATUS.BUSY`` resets to 1 until the core's busy state has
+                   been synchronized (three ``hclk`` cycles).
+   ==============  ==========================================================
+
+A reset must be held low for at least the length given below, so that each
+synchronizer, each pipeline and the other domain's side of both pairs sees it.
+
+.. table:: Minimum reset lengths
+
+   ==============  ==============================  ============================
+   Reset           Minimum low time                Reason
+   ==============  ==============================  ============================
+   ``rst_core_n``  16 ``clk_core`` cycles (15 ns)  2-flop synchronizer, one
+                                                   cycle to clear, then 3
+                                                   ``hclk`` edges to reach the
+                                                   register file
+   ``hresetn``     4 ``hclk`` cycles (10 ns)       3 ``clk_core`` edges to
+                                                   reach the core, while
+                                                   ``hclk`` flops clear on the
+                                                   first edge
+   ==============  ==============================  ============================
+
+After ``rst_core_n`` the point source must restart at pass 1 of a new tile,
+and both stream neighbours must discard the partial tile (``integration.rst``).
+
+2.4 Modes
+---------
+
+.. table:: Modes
+
+   =========  =============================================================
+   Mode       Description
+   =========  =============================================================
+   ``func``   Both clocks at their functional frequency, ``scan_en`` low.
+   ``shift``  Both clocks at 100 MHz from the tester, ``scan_en`` high.
+              Every flop is in one of eight scan chains.
+   =========  =============================================================
+
+Clock gates are integrated clock-gating cells whose test enable is
+``scan_en``. The synchronized core reset forces every clock gate open, so
+gated flops see the reset.
+
+3 Number formats
+================
+
+The following table lists every number format. ``sat8`` clamps to -128..127,
+``sat16`` to -32768..32767, and ``>>>`` is an arithmetic (floor) shift.
+
+.. table:: Number formats
+
+   ==================  ========================  ============================
+   Quantity            Format                    Range
+   ==================  ========================  ============================
+   x, y, z             INT16, millimeters        -32768..32767
+   intensity           UINT8                     0..255
+   input feature f     INT8                      -128..127
+   weight W            INT8                      -128..127
+   bias B              INT32                     full range
+   shift               5 bits (matrix), 4 bits   0..31, 0..15
+                       (ingress)
+   output feature      INT8 after ReLU           0..127
+   logit               signed Q8.8 (INT16)       -128.0..127.996
+   attention weight    unsigned Q1.15            0..1.0 (0..32768)
+   sum                 unsigned 32 bits          0..2^32-1
+   denominator         unsigned Q9.15, 24 bits   0..512
+   pooled feature      INT8                      0..127
+   ==================  ========================  ============================
+
+Round half to even of an integer a shifted right by s bits is written
+``rhe(a, s)``. With q = a >>> s and r = a - q * 2^s:
+rhe = q when s = 0; otherwise rhe = q + 1 when r > 2^(s-1), or when
+r = 2^(s-1) and q is odd; otherwise rhe = q.
+
+4 Function
+==========
+
+4.1 Point
+---------
+
+A point is one 64-bit beat on ``pt_tdata``. ``pt_tlast`` marks the last
+point of each pass.
+
+.. table:: Point fields
+
+   ===========  ======  =================
+   Field        Bits    Format
+   ===========  ======  =================
+   x            15:0    INT16
+   y            31:16   INT16
+   z            47:32   INT16
+   intensity    55:48   UINT8
+   voxel        63:56   UINT8, 0..255
+   ===========  ======  =================
+
+4.2 Input features
+------------------
+
+Each input feature is its source value shifted right arithmetically by its own
+4-bit shift ``FSHIFT[i]`` and saturated to INT8. Intensity is zero-extended,
+and abs(x) + abs(y) is formed in 18 bits, so neither wraps.
+
+.. table:: Input features
+
+   =====  ====================  =========================
+   Index  Source                Feature
+   =====  ====================  =========================
+   0      x                     sat8(x >>> FSHIFT[0])
+   1      y                     sat8(y >>> FSHIFT[1])
+   2      z                     sat8(z >>> FSHIFT[2])
+   3      x                     sat8(x >>> FSHIFT[3])
+   4      y                     sat8(y >>> FSHIFT[4])
+   5      z                     sat8(z >>> FSHIFT[5])
+   6      intensity             sat8(intensity >> FSHIFT[6])
+   7      abs(x) + abs(y)       sat8((abs(x)+abs(y)) >> FSHIFT[7])
+   =====  ====================  =========================
+
+Features 0 to 2 take small (fine) shifts and features 3 to 5 large (coarse)
+ones, but the hardware treats all eight alike.
+
+4.3 Matrix array
+----------------
+
+The array has 16 output channels c (0..15) and one logit channel. Each channel
+forms a 32-bit two's complement accumulation, which wraps:
+
+   acc[c] = B[c] + sum over i of W[c][i] * f[i]
+
+and requantizes it with its own 5-bit shift S[c]:
+
+   feature[c] = min(127, max(0, rhe(acc[c], S[c])))
+
+   logit = sat16(rhe(accL, SL))
+
+where accL, BL, WL and SL are the logit channel's. The logit is read as signed
+Q8.8.
+
+The array has ``COLUMNS`` feature columns (4 by plan, 2 accepted) and one logit
+column. In pass 2 a weight-group select steps through 16/COLUMNS groups, one a
+cycle. Group g computes channels COLUMNS*g to COLUMNS*g + COLUMNS - 1. Each
+column is pipelined over three cycles (products, sum with bias,
+requantization).
+
+4.4 Voxel table and pass 1
+--------------------------
+
+The voxel table is two 128 x 64 two-port macros. Voxel v lies in macro v[0],
+row v[7:1]. A row holds one entry.
+
+.. table:: Voxel-table entry
+
+   ===========  ======  ===============================================
+   Field        Bits    Meaning
+   ===========  ======  ===============================================
+   max          15:0    largest pass 1 logit, Q8.8
+   count1       21:16   points kept in pass 1, 0..32
+   count2       27:22   points kept in pass 2, 0..32
+   den          51:28   denominator, unsigned Q9.15
+   (unused)     63:52   written as zero
+   ===========  ======  ===============================================
+
+A 256-bit occupancy register marks valid entries. It is cleared when a tile
+starts. In pass 1 each accepted point is handled as follows.
+
+1. If its voxel is not occupied, the whole entry is written as max = logit,
+   count1 = 1, count2 = 0, den = 0, and the voxel becomes occupied.
+2. Otherwise, if count1 is 32, the point is dropped and ``DROPPED`` counts it.
+3. Otherwise max = max(max, logit) and count1 = count1 + 1.
+
+Pass 1 takes one point a cycle. An entry is read, updated and written one cycle
+later. The following point reads the same row during that write and gets the
+old value, so the written value is forwarded to it.
+
+4.5 Exponent
+------------
+
+In pass 2 each point's weight is computed from its logit L and its voxel's
+pass 1 maximum M. The difference d = L - M is formed in 17 bits. A positive d
+(possible only when pass 2 differs from pass 1) is clamped to 0 and sets the
+``LOGIT`` error. With t = -d (Q8.8, 0 to 4096 after clamping):
+
+- t > 4096 gives weight 0.
+- Otherwise i = t[12:6] and u = t[5:0], and
+  weight = E[i] - ((E[i] - E[i+1]) * u >> 6), with E[65] taken as E[64].
+
+The table E holds 65 unsigned Q1.15 values, E[k] = floor(32768 * exp(-k/4) +
+0.5), which Appendix A lists. The interpolation is truncated.
+
+4.6 Pass 2
+----------
+
+A pass 2 point is dropped, writing nothing but keeping its slots, in two
+cases:
+
+- its voxel is not occupied (error ``UNSEEN``);
+- its voxel's count2 equals its count1, so both passes keep the same points.
+
+Otherwise count2 = count2 + 1, den = den + weight, and for each channel c
+
+   SUM[v][c] = SUM[v][c] + weight * feature[c]
+
+where a voxel's first kept pass 2 point (count2 = 0 before it) adds to zero.
+The products are at most 32768 x 127, so with 32 points a sum fits 32 bits and
+never wraps.
+
+The sums are held in four 256 x 128 single-port banks. Bank g holds channels
+4g to 4g+3 of voxel v in row v, channel 4g+k in bits 32k+31:32k.
+
+Pass 2 runs on a four-cycle slot frame, and a point is accepted only in slot 0.
+Every memory access of a point has a fixed slot, so no two accesses meet on one
+macro port, and the latency is fixed. The schedule at ``COLUMNS`` = 4 is listed
+in the following table, with cycle 0 the cycle in which the point is accepted
+and g the group.
+
+.. table:: Pass 2 schedule, COLUMNS = 4
+
+   ===========  ======  ==============================================
+   Cycle        Slot    Work
+   ===========  ======  ==============================================
+   0            0       point accepted
+   1            1       input features; voxel-table read of max and
+                        counts
+   2            2       drop decision; count2 written
+   2 to 4               logit column
+   4            0       column feature register loads, holds 4 cycles
+   5 to 7               exponent; weight register loads at the end of
+                        cycle 7 and holds 4 cycles
+   7            3       voxel-table read of den
+   8            0       den written
+   5+g to 7+g           feature column, group g
+   8+g          g       weight x feature; bank g read
+   9+g                  bank g read data registered
+   10+g                 sum add
+   11+g         g+3     bank g written
+   ===========  ======  ==============================================
+
+The last sum is written in cycle 14, so the pass 2 latency is 14 cycles. The
+read-to-write distance of each bank is 3 cycles and that of count2 and den one
+cycle. The next point to the same voxel reads every field after the previous
+point's write has landed, so no forwarding is needed. The den read stays in
+slot 3 and its write in slot 0, and count2 in slots 1 and 2, whatever register
+stages are added, because den and count2 share one row.
+
+With ``COLUMNS`` = 2 the frame is eight cycles and a point is accepted once in
+eight. Groups 2b and 2b+1 share bank b, which has no write mask, so each bank
+is read once when its first group is ready and written once, as a whole row,
+after its second group.
+
+4.7 Pass 3
+----------
+
+The normalizer visits the occupied voxels in ascending order and sends one
+128-bit beat for each. Unoccupied voxels are skipped and cost no cycle.
+
+For a voxel with count2 > 0 and den > 0, let p be the position of the leading
+one of den (0..23) and n = den << (23 - p). The 16-bit reciprocal mantissa is
+
+   R = floor(2^38 / n)     (16385..32768, unsigned Q1.15)
+
+so a power-of-two denominator is exact. Each output channel is then
+
+   out[c] = min(127, rhe(SUM[v][c] * R, 15 + p))
+
+A voxel with count2 = 0 (occupied in pass 1 but kept no pass 2 point) is still
+sent, with every channel 0, and sets the ``EMPTY`` error, so the last occupied
+voxel always carries ``ft_tlast``. A voxel with den = 0 and count2 > 0 (all its
+weights were 0) is sent with every channel 0 and no error.
+
+``ft_tdata`` carries channel c in bits 8c+7:8c, ``ft_tuser`` the voxel index
+and ``ft_tlast`` marks the highest occupied voxel. One voxel is sent every four
+cycles while ``ft_tready`` is high.
+
+4.8 Sequencer
+-------------
+
+.. table:: Sequencer states
+
+   ============  ===============================================================
+   State         Action
+   ============  ===============================================================
+   IDLE          waits for a load request; acknowledges it and loads the shadows
+   PASS1         accepts one point a cycle until the point with ``pt_tlast``
+   DRAIN1        waits for the last voxel-table write of pass 1
+   PASS2         accepts one point in slot 0 until the point with ``pt_tlast``
+   DRAIN2        waits for the last sum write of the last pass 2 point
+   PASS3         sends the occupied voxels
+   RETURN        copies the status and waits for the return pair
+   ============  ===============================================================
+
+A tile ends when the beat with ``ft_tlast`` is sent. At the end of pass 2 the
+number of points accepted in each pass and the number kept in each pass are
+compared. A difference sets the ``COUNT`` error.
+
+4.9 Errors
+----------
+
+.. table:: Error flags of a tile
+
+   =========  ================================================  =============
+   Flag       Cause                                             Outcome
+   =========  ================================================  =============
+   UNSEEN     pass 2 point to a voxel not occupied in pass 1    point dropped
+   COUNT      passes differ in points accepted or kept          tile finishes
+   EMPTY      occupied voxel with count2 = 0 in pass 3          zero vector
+   LOGIT      pass 2 logit above the voxel's pass 1 maximum     d clamped to 0
+   =========  ================================================  =============
+
+A start while a tile runs, while the core is in reset or while the core
+reports busy is refused and sets ``START_ERROR``. A core reset in a tile sets
+``ABORT``.
+
+4.10 Throughput and latency
+---------------------------
+
+.. table:: Timing at COLUMNS = 4, cycles of ``clk_core``
+
+   =============================================================  =======
+   Item                                                            Cycles
+   =============================================================  =======
+   pass 1, one point a cycle                                       1 each
+   last pass 1 point accepted to first pass 2 point accepted       at most 8
+   pass 2, one point every four cycles                             4 each
+   pass 2 latency, point accepted to its last sum written          14
+   last pass 2 point accepted to start of pass 3                   15
+   start of pass 3 to first ``ft_tvalid``                          12
+   pass 3, one voxel every four cycles                             4 each
+   =============================================================  =======
+
+A tile of 4,096 points over 256 occupied voxels, with the source always valid
+and the sink always ready, takes 4,096 + 8 + 16,384 + 15 + 12 + 1,021 = 21,536
+cycles or fewer from its first accepted point to its last sent beat.
+
+With the ports alone, the pass 2 latency is the first ``ft_tvalid`` cycle minus
+the cycle in which the last pass 2 point was accepted, minus 13.
+
+5 Registers
+===========
+
+The register file is an AHB-Lite subordinate on ``hclk``. It holds 1,749
+configuration bits (16 x 8 feature weights, 8 logit weights, 17 biases, 8
+ingress shifts and 17 matrix shifts), a control register, status, interrupt
+enable and status, and the counters of the last tile. The register map and the
+access rules are in ``interface.rst``.
+
+6 Floorplan and clocking
+========================
+
+The floorplan, power grid and clock tree are described in ``floorplan.rst``.
+
+Appendix A Exponent table
+=========================
+
+The table lists E[k] = floor(32768 * exp(-k/4) + 0.5), generated by
+``model/vfe_model.py --table``.
+
+.. table:: Exponent table E[k], k = 8r + column
+
+   ===  =====  =====  =====  =====  =====  =====  =====  =====
+   r    +0     +1     +2     +3     +4     +5     +6     +7
+   ===  =====  =====  =====  =====  =====  =====  =====  =====
+   0    32768  25520  19875  15479  12055   9388   7312   5694
+   1     4435   3454   2690   2095   1631   1271    990    771
+   2      600    467    364    283    221    172    134    104
+   3       81     63     49     38     30     23     18     14
+   4       11      9      7      5      4      3      2      2
+   5        1      1      1      1      1      0      0      0
+   6        0      0      0      0      0      0      0      0
+   7        0      0      0      0      0      0      0      0
+   8        0
+   ===  =====  =====  =====  =====  =====  =====  =====  =====
