@@ -1,0 +1,133 @@
+# ============================================================================
+# Makefile: synthesis, layout and checks of indore_vfe
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP      := indore_vfe
+FLOW     ?= build/flow
+PYTHON   ?= python3
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+export FLOW_BUILD_DIR := $(FLOW)
+
+# Settings that make needs from the flow's configuration.
+config_value = $(shell echo 'source flow/config.tcl; puts [concat $(1)]' | tclsh)
+RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_LIBS := $(call config_value,$$cell_libs(SS) $$memory_libs)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own. It is
+# redone when the hash of its inputs changes (scripts/stamp.py).
+LAYOUT_STAGES := floorplan scan_swap taps pdn place_seed scan_stitch \
+                 global_place repair detail_place cts global_route detail_route fill final
+
+previous_floorplan    := synth
+previous_scan_swap    := floorplan
+previous_taps         := scan_swap
+previous_pdn          := taps
+previous_place_seed   := pdn
+previous_scan_stitch  := place_seed
+previous_global_place := scan_stitch
+previous_repair       := global_place
+previous_detail_place := repair
+previous_cts          := detail_place
+previous_global_route := cts
+previous_detail_route := global_route
+previous_fill         := detail_route
+previous_final        := fill
+
+sections_floorplan    := Floorplan
+sections_scan_swap    := Scan
+sections_taps         := Taps
+sections_pdn          := Power grid
+sections_place_seed   := Placement and repair
+sections_scan_stitch  := Scan
+sections_global_place := Placement and repair
+sections_repair       := Placement and repair
+sections_detail_place := Placement and repair
+sections_cts          := Clock tree
+sections_global_route := Routing and fill
+sections_detail_route := Routing and fill
+sections_fill         := Routing and fill
+sections_final        := Routing and fill
+
+stage_db = $(FLOW)/$(1)/$(TOP).odb
+input_of = $(if $(filter synth,$(1)),$(FLOW)/synth/$(TOP).synth.v,$(call stage_db,$(1)))
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+$(FLOW)/hash/synth.sha: FORCE
+	@$(PYTHON) scripts/stamp.py $@ --config flow/config.tcl --sections "Design and kit,Synthesis" \
+	    tools/synth.tcl $(RTL_FILES) constraints/$(TOP)_func.sdc
+
+$(FLOW)/synth/$(TOP).synth.v: $(FLOW)/hash/synth.sha
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	mkdir -p $(FLOW)/synth
+	$(SYNTH_RUN) $(FLOW)/synth $(RTL_FILES) > $(FLOW)/synth/synth.log 2>&1 || { tail -30 $(FLOW)/synth/synth.log; exit 1; }
+	$(PYTHON) scripts/count_cells.py $@ --slvt-limit $(call config_value,$$synth_slvt_share) \
+	    --record $(FLOW)/synth/cell_count.txt
+
+# Layout stages
+define layout_stage
+$(FLOW)/hash/$(1).sha: FORCE $(call input_of,$(previous_$(1)))
+	@$(PYTHON) scripts/stamp.py $$@ --config flow/config.tcl --sections "Design and kit,$(sections_$(1))" \
+	    flow/$(1).tcl flow/common.tcl $(call input_of,$(previous_$(1))) $(stage_inputs_$(1))
+
+$(call stage_db,$(1)): $(FLOW)/hash/$(1).sha
+	mkdir -p $(FLOW)/$(1)
+	$(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/$(1)/$(1).log 2>&1 || { tail -30 $(FLOW)/$(1)/$(1).log; exit 1; }
+endef
+
+stage_inputs_floorplan := flow/$(TOP).pins constraints/$(TOP)_func.sdc
+stage_inputs_final     := flow/merge_gds.py
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: synth floorplan place cts route final gds picture ci-flow equiv early check-floorplan clean-flow
+
+synth:     $(FLOW)/synth/$(TOP).synth.v
+floorplan: $(call stage_db,pdn)
+place:     $(call stage_db,detail_place)
+cts:       $(call stage_db,cts)
+route:     $(call stage_db,detail_route)
+final:     $(call stage_db,final)
+gds:       final
+
+# ci-flow runs synthesis through global placement and fails on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply.
+ci-flow: $(call stage_db,global_place)
+	$(LAYOUT_RUN) flow/check_place.tcl > $(FLOW)/global_place/check.log 2>&1 || { cat $(FLOW)/global_place/check.log | tail -40; exit 1; }
+	@grep -E '^check:' $(FLOW)/global_place/check.log
+
+# The equivalence checker proves the last netlist of ci-flow equal to the RTL.
+EQUIV_NETLIST = $(FLOW)/global_place/$(TOP).equiv.v
+equiv: ci-flow
+	$(LAYOUT_RUN) flow/equiv_netlist.tcl > $(FLOW)/global_place/equiv_netlist.log 2>&1
+	$(equiv_commands)
+
+# Constraints and taps of the legal placement, before routing.
+early: $(call stage_db,detail_place)
+	signoff run signoff/$(TOP).toml --early $(FLOW)/detail_place/$(TOP).def --out build/signoff/early
+
+check-floorplan: $(call stage_db,detail_place)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/detail_place/$(TOP).def \
+	    --chains $(FLOW)/scan_stitch/$(TOP).chains.tsv --config flow/config.tcl
+
+picture: $(call stage_db,final)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
+
+clean-flow:
+	rm -rf $(FLOW)/*

@@ -1,0 +1,86 @@
+# ============================================================================
+# check_place.tcl: constraints, macros and supplies of the placement
+# ============================================================================
+# Prints one 'check:' line per item and exits 1 if any fails.
+
+source flow/common.tcl
+
+set failures 0
+proc verdict {name ok detail} {
+    global failures
+    puts [format "check: %-26s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
+    if {!$ok} { incr failures }
+}
+
+read_libraries
+read_db [stage_file global_place odb]
+set_wire_values
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Constraints, each mode
+# ----------------------------------------------------------------------------
+# A name that matches nothing is only a warning of the timer, so the
+# warnings of read_sdc are counted from its captured output.
+foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+    with_output_to_variable sdc_text { read_sdc -echo $sdc }
+    set unmatched [regexp -all -line {STA-(0349|0350|0363|0366|0471|0472)} $sdc_text]
+    verdict "sdc_matches_$mode" [expr {$unmatched == 0}] "$unmatched constraints that match nothing"
+    if {$unmatched} { puts $sdc_text }
+
+    with_output_to_variable setup_text { check_setup -unconstrained_endpoints -no_clock }
+    set count 0
+    regexp {There are (\d+) unconstrained endpoints} $setup_text -> count
+    set unclocked [regexp -all -line {unclocked register} $setup_text]
+    verdict "constrained_$mode" [expr {$count == 0 && $unclocked == 0}] \
+        "$count unconstrained endpoints, $unclocked unclocked registers"
+    if {$count || $unclocked} { puts $setup_text }
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set core [$block getCoreArea]
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] \
+        && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+    verdict "macro_placed" [expr {$inside && $fixed}] "$name [$inst getOrient] at [$box xMin] [$box yMin] status [$inst getPlacementStatus]"
+    foreach {other other_box} $boxes {
+        set apart [expr {[$box xMax] <= [lindex $other_box 0] || [$box xMin] >= [lindex $other_box 2] \
+            || [$box yMax] <= [lindex $other_box 1] || [$box yMin] >= [lindex $other_box 3]}]
+        if {!$apart} { verdict "macro_overlap" 0 "$name overlaps $other" }
+    }
+    lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+verdict "macro_count" [expr {[llength $boxes] == 12}] "[expr {[llength $boxes] / 2}] memories placed"
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+            incr open_supplies
+            if {$open_supplies <= 10} { puts "  open supply [$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+}
+verdict "supplies_connected" [expr {$open_supplies == 0}] "$open_supplies supply pins without a supply net"
+# Cells are not yet on their rows, so the grid is checked by itself.
+foreach net {VDD VSS} {
+    set ok [expr {![catch {check_power_grid -net $net -floorplanning} message]}]
+    verdict "grid_$net" $ok [expr {$ok ? "connected" : $message}]
+}
+
+if {$failures} {
+    puts "check: $failures failures"
+    exit 1
+}

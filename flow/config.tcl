@@ -1,0 +1,136 @@
+# ============================================================================
+# config.tcl: flow settings by stage
+# ============================================================================
+# Plain Tcl, read by synthesis and by every layout stage. Lengths in um.
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+set design_top   indore_vfe
+set build_dir    build/flow
+if {[info exists ::env(FLOW_BUILD_DIR)]} { set build_dir $::env(FLOW_BUILD_DIR) }
+set threads      8
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+set memory_masters {fakeram_256x128 fakeregfile_128x64}
+set bank_master    fakeram_256x128
+set table_master   fakeregfile_128x64
+
+# LVT comes first, so it gives the flops, the clock tree and the tie cells.
+set vt_tags {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap tag $vt_tags { string cat $lef_dir/asap7sc7p5t_28_ ${tag} _1x_220121a.lef }]
+set memory_lefs [lmap master $memory_masters { string cat $lef_dir/ $master .lef }]
+set memory_libs [lmap master $memory_masters { string cat $lib_dir/ $master .lib }]
+
+# Liberty by corner; the memories have one typical view, read last.
+foreach corner {SS FF} {
+    set libs {}
+    foreach tag $vt_tags {
+        set vt [dict get $vt_names $tag]
+        lappend libs $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend libs $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    set cell_libs($corner) $libs
+}
+
+set func_sdc  constraints/indore_vfe_func.sdc
+set shift_sdc constraints/indore_vfe_shift.sdc
+
+# Cells that no step may choose: the weakest sizes, and flops without a scan
+# twin. Scan flops are swapped in by the flow, not chosen by synthesis.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF*}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_slvt_share 0.25
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The core is sized from the netlist with every flop counted as its scan
+# twin. Once the RTL is frozen, core_size holds the fixed {width height}.
+set core_utilization 0.54
+set utilization_ceiling 0.70
+set core_aspect      1.5
+set core_size        {}
+set core_margin      2.16
+set x_grid           0.432
+set y_grid           2.16
+
+set macro_halo   2.0
+set table_x      58.0
+set bank_channel 14.0
+set mouth_depth  5.0
+
+set pin_order_file    flow/indore_vfe.pins
+set pin_layer_sides   {west M4 east M4 south M5 north M5}
+set pin_min_spacing   0.192
+set clock_corner_span 10.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_master   TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_limit    30.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width   0.018
+set rail_pitch   0.54
+set m8_width     1.6
+set m8_space     1.6
+set m8_pitch     10.8
+set m9_width     1.6
+set m9_space     1.6
+set m9_pitch     21.6
+set m8m9_cut_pitch {0.114 0.114}
+set m6m7_cut_pitch {0.078 0.078}
+
+# The kit leaves M8 and M9 without resistance; these are the extraction
+# rules' values in ohm per um.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_chains {clk_core 6 hclk 2}
+set scan_length_spread 0.10
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set place_density   0.62
+set place_seed      1
+set scan_en_fanout  32
+set setup_margin    0
+set max_fanout      24
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_buffers   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root      BUFx24_ASAP7_75t_L
+set cts_max_skew  60
+set clock_wire_layer M5
+set hold_margin   10
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set route_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
+set fill_masters  {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,0 +1,186 @@
+# ============================================================================
+# floorplan.tcl: outline, macros, keep-outs and pins
+# ============================================================================
+
+source flow/common.tcl
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $memory_lefs] { read_lef $lef }
+read_libraries
+read_verilog $build_dir/synth/$design_top.synth.v
+link_design $design_top
+read_sdc $func_sdc
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Flops are counted at the size of their scan twin, which replaces them
+# right after this stage.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set name [$master getName]
+    foreach {plain twin} $scan_twins {
+        if {[string match ${plain}_* $name]} {
+            set twin_master [$db findMaster [string map [list $plain $twin] $name]]
+            set area [expr {[$twin_master getWidth] * [$twin_master getHeight] / 1e6}]
+        }
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+
+if {[llength $core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+    set core_width  [expr {$core_height * $core_aspect}]
+}
+set core_width  [snap $core_width $x_grid]
+set core_height [snap $core_height $y_grid]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_left   $core_margin
+set core_bottom $core_margin
+set core_right  [expr {$core_margin + $core_width}]
+set core_top    [expr {$core_margin + $core_height}]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found [list [$inst getName] $inst] }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+proc put_macro {inst x y orient} {
+    global x_grid y_grid
+    set x [expr {floor($x / $x_grid) * $x_grid}]
+    set y [expr {floor($y / $y_grid) * $y_grid}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "Macro %-40s %-4s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+}
+
+# Voxel-table macros: one column at the north edge, table 0 on top, pins
+# facing west to the scatter-max and exponent logic.
+set tables [macros_of $table_master]
+set table_master_obj [$db findMaster $table_master]
+set table_height [expr {[$table_master_obj getHeight] / 1000.0}]
+set y $core_top
+foreach inst $tables {
+    set y [expr {$y - $table_height}]
+    put_macro $inst [expr {$core_left + $table_x}] $y R0
+    set y [expr {$y - 2 * $macro_halo}]
+}
+
+# Sum banks: two mirrored pairs flush with the north and east edges. The
+# pins of each pair face their shared channel, and the pairs meet back to
+# back with only their halos between them.
+set banks [macros_of $bank_master]
+set bank_master_obj [$db findMaster $bank_master]
+set bank_width  [expr {[$bank_master_obj getWidth] / 1000.0}]
+set bank_height [expr {[$bank_master_obj getHeight] / 1000.0}]
+set pair_width [expr {2 * $bank_width + $bank_channel}]
+set bank_y [expr {$core_top - $bank_height}]
+set bank_x [expr {$core_right - 2 * $pair_width - 2 * $macro_halo}]
+set bank_lefts [list $bank_x \
+    [expr {$bank_x + $bank_width + $bank_channel}] \
+    [expr {$bank_x + $pair_width + 2 * $macro_halo}] \
+    [expr {$bank_x + $pair_width + 2 * $macro_halo + $bank_width + $bank_channel}]]
+foreach inst $banks left $bank_lefts orient {MY R0 MY R0} {
+    put_macro $inst $left $bank_y $orient
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+foreach inst [concat $tables $banks] {
+    set box [$inst getBBox]
+    set_macro_halo -macro_name [$inst getName] -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    create_blockage -region [list \
+        [expr {max($core_left,   [$box xMin] / 1000.0 - $macro_halo)}] \
+        [expr {max($core_bottom, [$box yMin] / 1000.0 - $macro_halo)}] \
+        [expr {min($core_right,  [$box xMax] / 1000.0 + $macro_halo)}] \
+        [expr {min($core_top,    [$box yMax] / 1000.0 + $macro_halo)}]]
+}
+
+# Soft blockages at the south mouths of the two bank channels keep the
+# placer from filling them, so that the channels' wires can leave.
+foreach {west east} [list [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] [lindex $banks 3]] {
+    set x_low  [expr {[[$west getBBox] xMax] / 1000.0 + $macro_halo}]
+    set x_high [expr {[[$east getBBox] xMin] / 1000.0 - $macro_halo}]
+    set mouth  [expr {[[$west getBBox] yMin] / 1000.0}]
+    create_blockage -soft -region [list $x_low [expr {$mouth - $mouth_depth}] $x_high [expr {$mouth + $mouth_depth}]]
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc expand_ports {word} {
+    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> base first last]} {
+        set step [expr {$last >= $first ? 1 : -1}]
+        set names {}
+        for {set i $first} {$i != $last + $step} {incr i $step} { lappend names "$base\[$i\]" }
+        return $names
+    }
+    return [list $word]
+}
+
+set placed_ports {}
+set pin_file [open $pin_order_file]
+foreach line [split [read $pin_file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set ports [concat {*}[lmap word [lrange $line 3 end] { expand_ports $word }]]
+    lassign $line side from to
+    set layer [dict get $pin_layer_sides $side]
+    set count [llength $ports]
+    set index 0
+    foreach port $ports {
+        set share [expr {$count > 1 ? $from + ($to - $from) * $index / ($count - 1.0) : ($from + $to) / 2.0}]
+        switch $side {
+            south { set location [list [expr {$share * $die_width}] 0] }
+            north { set location [list [expr {$share * $die_width}] $die_height] }
+            west  { set location [list 0 [expr {$share * $die_height}]] }
+            east  { set location [list $die_width [expr {$share * $die_height}]] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        lappend placed_ports $port
+        incr index
+    }
+}
+close $pin_file
+
+# Every port must have a line in the pin order file.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $placed_ports} { error "port [$bterm getName] is not in $pin_order_file" }
+}
+
+save_stage floorplan

@@ -1,0 +1,49 @@
+# ============================================================================
+# pdn.tcl: power grid from the rails to M9
+# ============================================================================
+
+source flow/common.tcl
+load_stage taps
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# Rails on M1 and M2, M9 straps, and stacks from the rails straight up to
+# M9. The block is fed over its M9 straps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_space -pitch $m9_pitch \
+    -offset [expr {$m9_pitch / 2}] -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $m6m7_cut_pitch
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+# M8 runs along the rails, and an M8 strap over the rows would cut the
+# rails beneath it off from M9, so M8 straps lie over the memories only.
+# The memories' M4 supply stripes reach M9 through a stack where the M9
+# straps cross them.
+define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY R180 MX} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
+add_pdn_stripe -grid memories -layer M8 -width $m8_width -spacing $m8_space -pitch $m8_pitch \
+    -offset [expr {$m8_pitch / 2}]
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $m6m7_cut_pitch
+add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch $m8m9_cut_pitch
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage pdn

@@ -1,0 +1,15 @@
+# ============================================================================
+# repair.tcl: electrical and setup repair on the placement
+# ============================================================================
+
+source flow/common.tcl
+load_stage global_place
+
+set_opt_config -copy_registers off -default_max_fanout $max_fanout
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+connect_supplies
+save_stage repair

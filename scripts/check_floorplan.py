@@ -1,0 +1,328 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py: placed design against floorplan and scan targets
+# ============================================================================
+"""Hold a placed DEF and the flow's settings to the floorplan and scan plan.
+
+Checks the outline, utilization, keep-outs, pin edges and the clock-pin
+corner, memory places and orientations, routing layers, and the scan chains
+(count, clock domains, lengths and their ends), traced through the DEF.
+
+    check_floorplan.py --def PLACED.def --chains CHAINS.tsv --config config.tcl
+"""
+
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+SETTINGS = ("design_top core_utilization utilization_ceiling core_aspect core_margin macro_halo "
+            "table_master bank_master table_x pin_order_file clock_corner_span signal_layers "
+            "scan_chains scan_length_spread tech_lef cell_lefs memory_lefs")
+
+
+class Report:
+    """Collects one line per check and the count of failures."""
+
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, ok, detail):
+        print(f"check: {name:<24} {'pass' if ok else 'FAIL'}  {detail}")
+        if not ok:
+            self.failures += 1
+
+
+def read_settings(config):
+    """Evaluate the flow's Tcl settings and return the named values."""
+    script = f"source {config}\nforeach name {{{SETTINGS}}} {{ puts \"$name\\t[set $name]\" }}\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=False)
+    if result.returncode:
+        sys.exit(f"check_floorplan.py: cannot read {config}: {result.stderr.strip()}")
+    return dict(line.split("\t", 1) for line in result.stdout.splitlines() if "\t" in line)
+
+
+def lef_sizes(paths):
+    """Return {master: (width, height)} in um from LEF files."""
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+class Def:
+    """The parts of a DEF that the checks need."""
+
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = [int(value) / self.units for value in die.groups()]
+        rows = [(int(x), int(y), int(count) * int(step))
+                for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
+        self.row_box = [min(r[0] for r in rows) / self.units, min(r[1] for r in rows) / self.units,
+                        max(r[0] + r[2] for r in rows) / self.units, max(r[1] for r in rows) / self.units]
+        self.components = {}
+        body = self.section(text, "COMPONENTS")
+        for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", body, re.M | re.S):
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+            location = (int(place.group(2)) / self.units, int(place.group(3)) / self.units, place.group(4)) if place else None
+            self.components[match.group(1)] = (match.group(2), location)
+        self.pins = {}
+        body = self.section(text, "PINS")
+        for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", body, re.M | re.S):
+            layer = re.search(r"\+ LAYER (\S+)", match.group(3))
+            place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", match.group(3))
+            self.pins[match.group(1)] = (match.group(2), layer.group(1) if layer else None,
+                                         (int(place.group(2)) / self.units, int(place.group(3)) / self.units) if place else None)
+        self.blockages = re.findall(r"- PLACEMENT( \+ SOFT)? RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", self.section(text, "BLOCKAGES"))
+        self.nets = {}
+        self.net_layers = set()
+        body = self.section(text, "NETS")
+        for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", body, re.M | re.S):
+            self.nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0])
+            self.net_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", match.group(2)))
+
+    @staticmethod
+    def section(text, name):
+        start = text.find(f"\n{name} ")
+        if start < 0:
+            return ""
+        return text[start:text.index(f"\nEND {name}", start)]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--config", required=True)
+    args = parser.parse_args()
+
+    for path in (args.def_file, args.chains, args.config):
+        if not os.path.isfile(path):
+            sys.exit(f"check_floorplan.py: {path} is missing")
+    settings = read_settings(args.config)
+    sizes = lef_sizes([settings["tech_lef"], *settings["cell_lefs"].split(), *settings["memory_lefs"].split()])
+    design = Def(args.def_file)
+    report = Report()
+    halo = float(settings["macro_halo"])
+
+    # Outline and utilization
+    left, bottom, right, top = design.row_box
+    width, height = right - left, top - bottom
+    aspect = width / height
+    report.check("outline", abs(aspect - float(settings["core_aspect"])) < 0.02 and width > height,
+                 f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    cell_area = macro_area = 0.0
+    macros = {}
+    for name, (master, location) in design.components.items():
+        if master not in sizes:
+            sys.exit(f"check_floorplan.py: no LEF size for {master}")
+        area = sizes[master][0] * sizes[master][1]
+        if master in (settings["table_master"], settings["bank_master"]):
+            macro_area += area
+            macros[name] = (master, location)
+        elif not master.startswith(("FILLER", "DECAP")):
+            cell_area += area
+    utilization = (cell_area + macro_area) / (width * height)
+    ceiling = float(settings["utilization_ceiling"])
+    report.check("utilization", float(settings["core_utilization"]) - 0.03 <= utilization <= ceiling,
+                 f"{utilization:.1%} of the core (cells {cell_area:.0f} um2, memories {macro_area:.0f} um2), at most {ceiling:.0%}")
+
+    # Memories
+    tables = sorted((name for name, item in macros.items() if item[0] == settings["table_master"]), key=lambda n: -macros[n][1][1])
+    banks = sorted((name for name, item in macros.items() if item[0] == settings["bank_master"]), key=lambda n: macros[n][1][0])
+    report.check("memory_count", len(tables) == 2 and len(banks) == 4, f"{len(tables)} voxel tables, {len(banks)} sum banks")
+    boxes = {}
+    for name, (master, location) in macros.items():
+        if location is None:
+            report.check("memory_placed", False, f"{name} is not placed")
+            continue
+        x, y, orient = location
+        w, h = sizes[master] if orient in ("N", "S", "FN", "FS") else sizes[master][::-1]
+        boxes[name] = (x, y, x + w, y + h, orient)
+    tables_ok = (all(boxes[name][4] == "N" for name in tables)
+                 and len({round(boxes[name][0], 3) for name in tables}) == 1
+                 and boxes[tables[0]][3] >= top - 1.0)
+    report.check("voxel_tables", tables_ok, "one column at the north edge, R0 (pins west): "
+                 + ", ".join(f"{unescape(n)} {boxes[n][4]} x {boxes[n][0]:.2f} y {boxes[n][1]:.2f}" for n in tables))
+    bank_orients = [boxes[name][4] for name in banks]
+    north = all(boxes[name][3] >= top - 1.0 for name in banks)
+    channels = [boxes[banks[i + 1]][0] - boxes[banks[i]][2] for i in range(len(banks) - 1)]
+    report.check("sum_banks", bank_orients == ["FN", "N", "FN", "N"] and north and len(channels) == 3
+                 and channels[1] <= 2 * halo + 0.5 and min(channels[0], channels[2]) > 2 * halo,
+                 f"west to east {' '.join(bank_orients)} (MY R0 MY R0), pin channels {channels[0]:.2f} and "
+                 f"{channels[2]:.2f} um, backs {channels[1]:.2f} um apart" if len(channels) == 3 else "banks missing")
+    # Keep-outs: no cell centre within a halo of a memory (global placement
+    # leaves cells overlapping a little), and soft blockages at both mouths.
+    intruders = []
+    for name, (master, location) in design.components.items():
+        if name in macros or location is None:
+            continue
+        x = location[0] + sizes[master][0] / 2
+        y = location[1] + sizes[master][1] / 2
+        for box in boxes.values():
+            if box[0] - halo < x < box[2] + halo and box[1] - halo < y < box[3] + halo:
+                intruders.append(unescape(name))
+                break
+    report.check("keep_outs", not intruders, f"{len(intruders)} cells within {halo} um of a memory {intruders[:5]}")
+    soft = [b for b in design.blockages if b[0]]
+    report.check("channel_mouths", len(soft) == 2, f"{len(soft)} soft blockages at the bank channels")
+
+    # Pins
+    sides = {}
+    for line in Path(settings["pin_order_file"]).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        for word in words[3:]:
+            bus = re.match(r"(\w+)\[(\d+):(\d+)\]$", word)
+            if bus:
+                low, high = sorted((int(bus.group(2)), int(bus.group(3))))
+                for index in range(low, high + 1):
+                    sides[f"{bus.group(1)}[{index}]"] = words[0]
+            else:
+                sides[word] = words[0]
+    die_left, die_bottom, die_right, die_top = design.die
+    wrong = []
+    signal_pins = {unescape(name): item for name, item in design.pins.items() if name not in ("VDD", "VSS")}
+    for name, (net, layer, place) in signal_pins.items():
+        if place is None or name not in sides:
+            wrong.append(name)
+            continue
+        x, y = place
+        edge = {"west": abs(x - die_left), "east": abs(x - die_right),
+                "south": abs(y - die_bottom), "north": abs(y - die_top)}[sides[name]]
+        if edge > 0.5:
+            wrong.append(name)
+    report.check("pin_edges", not wrong and len(signal_pins) == len(sides),
+                 f"{len(signal_pins)} ports, {len(wrong)} off their edge {wrong[:5]}")
+    span = float(settings["clock_corner_span"])
+    for clock in ("clk_core", "hclk"):
+        place = signal_pins.get(clock, (None, None, None))[2]
+        distance = math.hypot(place[0] - die_left, place[1] - die_bottom) if place else float("inf")
+        report.check(f"corner_{clock}", distance <= span, f"{distance:.2f} um from the southwest corner, at most {span}")
+
+    # Routing layers
+    top_signal = int(settings["signal_layers"].split("-")[1].lstrip("M"))
+    high = sorted({layer for _, layer, _ in signal_pins.values() if layer and int(layer.lstrip("M")) > top_signal}
+                  | {layer for layer in design.net_layers if int(layer.lstrip("M")) > top_signal})
+    supply_layers = {layer for name in ("VDD", "VSS") for layer in [design.pins.get(name, (None, None, None))[1]] if layer}
+    report.check("routing_layers", not high and supply_layers <= {"M9"},
+                 f"signals up to M{top_signal} (above it: {high or 'none'}), supply pins on {sorted(supply_layers)}")
+
+    # Scan chains, traced through the nets of the DEF
+    pins_on = defaultdict(dict)
+    port_net = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                port_net[unescape(pin)] = net
+            else:
+                pins_on[inst][pin] = net
+    loads = defaultdict(list)
+    drivers = {}
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                continue
+            if pin in ("Y", "QN", "GCLK", "Q", "H", "L") or pin.startswith(("rd_out", "rdata_out")):
+                drivers[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+
+    def reaches(net, target):
+        """Whether a net reaches another through buffers and inverters."""
+        frontier = [net]
+        for _ in range(16):
+            if target in frontier:
+                return True
+            frontier = [pins_on[inst].get("Y") for current in frontier
+                        for inst, _ in loads.get(current, []) if inst in repeaters]
+        return False
+
+    def clock_of(inst):
+        net = pins_on[inst].get("CLK")
+        for _ in range(64):
+            for port in ("clk_core", "hclk"):
+                if port_net.get(port) == net:
+                    return port
+            if net not in drivers:
+                return None
+            source = drivers[net][0]
+            net = pins_on[source].get("CLK") or pins_on[source].get("A")
+        return None
+
+    planned = dict(zip(settings["scan_chains"].split()[::2], map(int, settings["scan_chains"].split()[1::2])))
+    repeaters = {name for name, (master, _) in design.components.items() if master.startswith(("BUF", "INV", "HB"))}
+
+    def follow(net, wanted):
+        """Find the load pin that a net reaches through buffers and inverters."""
+        frontier = [net]
+        for _ in range(16):
+            following = []
+            for current in frontier:
+                for inst, pin in loads.get(current, []):
+                    if wanted(inst, pin):
+                        return inst, current
+                    if inst in repeaters:
+                        following.append(pins_on[inst].get("Y"))
+            frontier = [item for item in following if item]
+        return None, None
+
+    rows = [line.split("\t") for line in Path(args.chains).read_text().splitlines()[1:] if line]
+    found = defaultdict(list)
+    for index, domain, length, _, _ in rows:
+        index = int(index)
+        net = port_net.get(f"scan_in[{index}]")
+        out_net = port_net.get(f"scan_out[{index}]")
+        chain = []
+        seen = set()
+        ends_at_port = False
+        while net is not None:
+            inst, _ = follow(net, lambda inst, pin: pin == "SI" and inst not in seen)
+            if inst is None:
+                ends_at_port = reaches(net, out_net)
+                break
+            seen.add(inst)
+            chain.append(inst)
+            net = pins_on[inst].get("QN")
+        clocks = {clock_of(inst) for inst in chain}
+        last = chain[-1] if chain else None
+        last_data = drivers.get(pins_on[last].get("D")) if last else None
+        first_stage = last is not None and (pins_on[last].get("D") == port_net.get("rst_core_n")
+                                           or (last_data is not None and "SI" in pins_on[last_data[0]]
+                                               and clock_of(last_data[0]) not in (None, clock_of(last))))
+        report.check(f"chain_{index}", ends_at_port and clocks == {domain} and len(chain) == int(length) and not first_stage,
+                     f"{len(chain)} flops on {sorted(c or '?' for c in clocks)}, listed {length} on {domain}, "
+                     f"{'ends at' if ends_at_port else 'does not reach'} scan_out[{index}]"
+                     f"{', ends on a synchronizer first stage' if first_stage else ''}")
+        found[domain].append(len(chain))
+    scan_flops = sum(1 for pins in pins_on.values() if "SI" in pins)
+    stitched = sum(sum(lengths) for lengths in found.values())
+    report.check("chain_count", {d: len(v) for d, v in found.items()} == planned and stitched == scan_flops,
+                 f"{ {d: len(v) for d, v in found.items()} } against {planned}, {stitched} of {scan_flops} scan flops stitched")
+    spread = float(settings["scan_length_spread"])
+    for domain, lengths in found.items():
+        ratio = (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 1.0
+        report.check(f"chain_lengths_{domain}", ratio <= spread, f"{min(lengths)} to {max(lengths)} flops, spread {ratio:.1%}")
+
+    if report.failures:
+        print(f"check: {report.failures} failures")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
