@@ -22,6 +22,9 @@ LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below.
 EQUIV_DIR = $(realpath build)/flow/equiv
+comma := ,
+space := $(subst x, ,x)
+EQUIV_LIB_LIST = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(EQUIV_LIBS))))
 
 define EQUIV_JOB
 input_paths:
@@ -29,7 +32,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'indore_vfe'
 verilog_design2_top: 'indore_vfe'
-liberty_files: [$(EQUIV_LIBS)]
+liberty_files: [$(EQUIV_LIB_LIST)]
 mode: replace
 golden_x: free
 coarse_cells: true
