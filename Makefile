@@ -43,10 +43,10 @@ previous_detail_route := global_route
 previous_fill         := detail_route
 previous_final        := fill
 
-sections_floorplan    := Floorplan
+sections_floorplan    := Floorplan,Taps,Power grid
 sections_scan_swap    := Scan
 sections_taps         := Taps
-sections_pdn          := Power grid
+sections_pdn          := Floorplan,Power grid
 sections_place_seed   := Placement and repair
 sections_scan_stitch  := Scan
 sections_global_place := Placement and repair
@@ -80,15 +80,15 @@ $(FLOW)/synth/$(TOP).synth.v: $(FLOW)/hash/synth.sha
 define layout_stage
 $(FLOW)/hash/$(1).sha: FORCE $(call input_of,$(previous_$(1)))
 	@$(PYTHON) scripts/stamp.py $$@ --config flow/config.tcl --sections "Design and kit,$(sections_$(1))" \
-	    flow/$(1).tcl flow/common.tcl $(call input_of,$(previous_$(1))) $(stage_inputs_$(1))
+	    flow/$(1).tcl flow/common.tcl $(SDC_FILES) $(call input_of,$(previous_$(1))) $(stage_inputs_$(1))
 
 $(call stage_db,$(1)): $(FLOW)/hash/$(1).sha
 	mkdir -p $(FLOW)/$(1)
 	$(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/$(1)/$(1).log 2>&1 || { tail -30 $(FLOW)/$(1)/$(1).log; exit 1; }
 endef
 
-stage_inputs_floorplan := flow/$(TOP).pins constraints/$(TOP)_func.sdc
-stage_inputs_final     := flow/merge_gds.py
+SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+stage_inputs_floorplan := flow/$(TOP).pins
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
@@ -103,7 +103,7 @@ place:     $(call stage_db,detail_place)
 cts:       $(call stage_db,cts)
 route:     $(call stage_db,detail_route)
 final:     $(call stage_db,final)
-gds:       final
+gds:       $(FLOW)/final/$(TOP).gds
 
 # ci-flow runs synthesis through global placement and fails on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal
@@ -125,6 +125,19 @@ early: $(call stage_db,detail_place)
 check-floorplan: $(call stage_db,detail_place)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/detail_place/$(TOP).def \
 	    --chains $(FLOW)/scan_stitch/$(TOP).chains.tsv --config flow/config.tcl
+
+# The final DEF and the cells' layouts merged by KLayout. The memories have
+# no layout in the kit and stay empty cells.
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$memory_lefs)
+GDS_CELLS = $(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(FLOW)/final/$(TOP).gds: $(call stage_db,final) scripts/klayout_tech.py
+	$(PYTHON) scripts/klayout_tech.py $(KIT_DIR)/KLayout/asap7.lyt $(FLOW)/final/klayout.lyt $(GDS_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) \
+	    -rd in_def=$(FLOW)/final/$(TOP).final.def -rd in_files="$(GDS_CELLS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/final/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; exit 1; }
 
 picture: $(call stage_db,final)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1

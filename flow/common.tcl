@@ -45,12 +45,16 @@ proc stage_file {stage suffix} {
     return $build_dir/$stage/$design_top.$suffix
 }
 
+# Behind the clock tree, clocks are propagated and the port budgets count
+# from the tree's mean arrival.
 proc load_stage {stage {sdc ""}} {
     global func_sdc dont_use
     read_libraries
     read_db [stage_file $stage odb]
     if {$sdc eq ""} { set sdc $func_sdc }
+    set ::clock_tree_built [expr {$stage in {cts global_route detail_route fill}}]
     read_sdc $sdc
+    if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
     set_dont_use $dont_use
     set_wire_values
 }

@@ -64,9 +64,11 @@ set core_aspect      1.5
 set core_size        {}
 set core_margin      2.16
 set x_grid           0.432
+set site_width       0.054
 set y_grid           2.16
 
 set macro_halo   2.0
+set pin_edge_clearance 1.2
 set table_x      58.0
 set bank_channel 14.0
 set mouth_depth  5.0
@@ -82,6 +84,7 @@ set clock_corner_span 10.0
 set tap_master   TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tap_limit    30.0
+set narrow_gap   14.0
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -91,11 +94,14 @@ set rail_pitch   0.54
 set m8_width     1.6
 set m8_space     1.6
 set m8_pitch     10.8
-set m9_width     1.6
-set m9_space     1.6
-set m9_pitch     21.6
-set m8m9_cut_pitch {0.114 0.114}
-set m6m7_cut_pitch {0.078 0.078}
+set m9_width     1.2
+set m9_space     1.2
+set m9_pitch     10.8
+
+# Every stack here passes V6 and V8. The kit's rules want a via pitch of at
+# least 0.078 um on V6 and 0.114 um on V8, tighter than the grid builder's
+# own arrays, so all stacks take the larger.
+set stack_cut_pitch {0.114 0.114}
 
 # The kit leaves M8 and M9 without resistance; these are the extraction
 # rules' values in ohm per um.
@@ -126,6 +132,7 @@ set max_fanout      24
 set cts_buffers   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root      BUFx24_ASAP7_75t_L
 set cts_max_skew  60
+set memory_clock_pins {clk rclk wclk}
 set clock_wire_layer M5
 set hold_margin   10
 
@@ -133,4 +140,4 @@ set hold_margin   10
 # Routing and fill
 # ----------------------------------------------------------------------------
 set route_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
-set fill_masters  {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set fill_masters  [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag }]]

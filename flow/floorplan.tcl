@@ -79,12 +79,59 @@ proc macros_of {master_name} {
 }
 
 proc put_macro {inst x y orient} {
-    global x_grid y_grid
-    set x [expr {floor($x / $x_grid) * $x_grid}]
+    global site_width y_grid
+    set x [expr {round($x / $site_width) * $site_width}]
     set y [expr {floor($y / $y_grid) * $y_grid}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "Macro %-40s %-4s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+}
+
+# The power grid's M9 straps, as it will lay them (centred on the offset),
+# must not cross the strip
+# along a memory's pin edge, where their stacks would block the pins, and
+# each memory needs a strap of both nets over the rest of it. Each memory
+# is moved from its planned place to the nearest place that gives both.
+proc m9_straps {} {
+    global core_left core_right m9_pitch m9_width m9_space
+    set straps {}
+    for {set x [expr {$core_left + $m9_pitch / 2}]} {$x < $core_right} {set x [expr {$x + $m9_pitch}]} {
+        set second [expr {$x + $m9_width + $m9_space}]
+        lappend straps [list VSS [expr {$x - $m9_width / 2}] [expr {$x + $m9_width / 2}]] \
+            [list VDD [expr {$second - $m9_width / 2}] [expr {$second + $m9_width / 2}]]
+    }
+    return $straps
+}
+
+# Each memory is given as its pin edge, the direction into it and its width.
+proc grid_fits {memories} {
+    global pin_edge_clearance
+    set margin 0.3
+    foreach {edge inward width} $memories {
+        set strip_low  [expr {min($edge, $edge + $inward * $pin_edge_clearance) - $margin}]
+        set strip_high [expr {max($edge, $edge + $inward * $pin_edge_clearance) + $margin}]
+        set body_low   [expr {min($edge + $inward * ($pin_edge_clearance + $margin), $edge + $inward * $width)}]
+        set body_high  [expr {max($edge + $inward * ($pin_edge_clearance + $margin), $edge + $inward * $width)}]
+        set nets {}
+        foreach strap [m9_straps] {
+            lassign $strap net low high
+            if {$low < $strip_high && $high > $strip_low} { return 0 }
+            if {$low >= $body_low && $high <= $body_high} { lappend nets $net }
+        }
+        if {"VDD" ni $nets || "VSS" ni $nets} { return 0 }
+    }
+    return 1
+}
+
+proc fitting_shift {memories_at directions} {
+    global site_width m9_pitch
+    for {set step 0} {$step * $site_width <= 2 * $m9_pitch} {incr step} {
+        foreach direction $directions {
+            set shift [expr {$direction * $step * $site_width}]
+            if {[grid_fits [$memories_at $shift]]} { return $shift }
+        }
+    }
+    error "no place gives the memories M9 straps clear of their pins"
 }
 
 # Voxel-table macros: one column at the north edge, table 0 on top, pins
@@ -92,27 +139,47 @@ proc put_macro {inst x y orient} {
 set tables [macros_of $table_master]
 set table_master_obj [$db findMaster $table_master]
 set table_height [expr {[$table_master_obj getHeight] / 1000.0}]
+set table_width [expr {[$table_master_obj getWidth] / 1000.0}]
+proc table_at {shift} {
+    global core_left table_x table_width
+    list [expr {$core_left + $table_x + $shift}] 1 $table_width
+}
+set table_left [expr {$core_left + $table_x + [fitting_shift table_at {1 -1}]}]
 set y $core_top
 foreach inst $tables {
     set y [expr {$y - $table_height}]
-    put_macro $inst [expr {$core_left + $table_x}] $y R0
+    put_macro $inst $table_left $y R0
     set y [expr {$y - 2 * $macro_halo}]
 }
 
-# Sum banks: two mirrored pairs flush with the north and east edges. The
-# pins of each pair face their shared channel, and the pairs meet back to
-# back with only their halos between them.
+# Sum banks: two mirrored pairs at the north edge, as far east as the grid
+# allows. The pins of each pair face their shared channel, and the pairs
+# stand back to back.
 set banks [macros_of $bank_master]
 set bank_master_obj [$db findMaster $bank_master]
 set bank_width  [expr {[$bank_master_obj getWidth] / 1000.0}]
 set bank_height [expr {[$bank_master_obj getHeight] / 1000.0}]
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set bank_y [expr {$core_top - $bank_height}]
-set bank_x [expr {$core_right - 2 * $pair_width - 2 * $macro_halo}]
-set bank_lefts [list $bank_x \
-    [expr {$bank_x + $bank_width + $bank_channel}] \
-    [expr {$bank_x + $pair_width + 2 * $macro_halo}] \
-    [expr {$bank_x + $pair_width + 2 * $macro_halo + $bank_width + $bank_channel}]]
+
+# The east pair goes first, flush with the east edge or as close as the
+# grid allows, and the west pair then back to back with it.
+proc pair_at {left} {
+    global bank_width bank_channel
+    list [expr {$left + $bank_width}] -1 $bank_width [expr {$left + $bank_width + $bank_channel}] 1 $bank_width
+}
+proc east_pair_at {shift} {
+    global core_right pair_width
+    pair_at [expr {$core_right - $pair_width + $shift}]
+}
+set east_left [expr {$core_right - $pair_width + [fitting_shift east_pair_at -1]}]
+proc west_pair_at {shift} {
+    global east_left pair_width macro_halo
+    pair_at [expr {$east_left - 2 * $macro_halo - $pair_width + $shift}]
+}
+set west_left [expr {$east_left - 2 * $macro_halo - $pair_width + [fitting_shift west_pair_at -1]}]
+set bank_lefts [list $west_left [expr {$west_left + $bank_width + $bank_channel}] \
+    $east_left [expr {$east_left + $bank_width + $bank_channel}]]
 foreach inst $banks left $bank_lefts orient {MY R0 MY R0} {
     put_macro $inst $left $bank_y $orient
 }
@@ -128,6 +195,16 @@ foreach inst [concat $tables $banks] {
         [expr {max($core_bottom, [$box yMin] / 1000.0 - $macro_halo)}] \
         [expr {min($core_right,  [$box xMax] / 1000.0 + $macro_halo)}] \
         [expr {min($core_top,    [$box yMax] / 1000.0 + $macro_halo)}]]
+}
+
+# Rows in a narrow gap beside a memory would get no tap, so the gap between
+# the pairs' backs and any narrow gap at the east edge are blocked whole.
+proc box_um {inst side} { expr {[[$inst getBBox] $side] / 1000.0} }
+set bank_bottom [expr {[box_um [lindex $banks 1] yMin] - $macro_halo}]
+create_blockage -region [list [box_um [lindex $banks 1] xMax] $bank_bottom [box_um [lindex $banks 2] xMin] $core_top]
+set east_gap [expr {$core_right - [box_um [lindex $banks 3] xMax]}]
+if {$east_gap < $narrow_gap} {
+    create_blockage -region [list [box_um [lindex $banks 3] xMax] $bank_bottom $core_right $core_top]
 }
 
 # Soft blockages at the south mouths of the two bank channels keep the

@@ -5,7 +5,7 @@
 
 source flow/config.tcl
 
-set layout $build_dir/final/$design_top.def
+set layout $build_dir/final/$design_top.final.def
 if {[info exists ::env(PICTURE_DEF)]} { set layout $::env(PICTURE_DEF) }
 
 read_lef $tech_lef

@@ -5,12 +5,14 @@
 source flow/common.tcl
 load_stage scan_swap
 
-# The platform uses its tap cell as the end cap too.
+# The platform uses its tap cell as the end cap too. Row pieces narrower
+# than narrow_gap, beside the memories, are dropped: they would get no tap.
 tapcell \
     -distance       $tap_distance \
     -tapcell_master $tap_master \
     -endcap_master  $tap_master \
     -halo_width_x   $macro_halo \
-    -halo_width_y   $macro_halo
+    -halo_width_y   $macro_halo \
+    -row_min_width  $narrow_gap
 
 save_stage taps

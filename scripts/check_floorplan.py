@@ -162,7 +162,7 @@ def main():
     north = all(boxes[name][3] >= top - 1.0 for name in banks)
     channels = [boxes[banks[i + 1]][0] - boxes[banks[i]][2] for i in range(len(banks) - 1)]
     report.check("sum_banks", bank_orients == ["FN", "N", "FN", "N"] and north and len(channels) == 3
-                 and channels[1] <= 2 * halo + 0.5 and min(channels[0], channels[2]) > 2 * halo,
+                 and channels[1] >= 2 * halo - 0.01 and min(channels[0], channels[2]) > 2 * halo,
                  f"west to east {' '.join(bank_orients)} (MY R0 MY R0), pin channels {channels[0]:.2f} and "
                  f"{channels[2]:.2f} um, backs {channels[1]:.2f} um apart" if len(channels) == 3 else "banks missing")
     # Keep-outs: no cell centre within a halo of a memory (global placement
