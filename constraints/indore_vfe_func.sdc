@@ -96,10 +96,10 @@ set_input_delay  {*}$ahb_outside  -min 0                $ahb_scan_in
 set_output_delay {*}$ahb_outside  -max $ahb_scan_delay  $ahb_scan_out
 set_output_delay {*}$ahb_outside  -min 0                $ahb_scan_out
 
+# scan_en is timed on clk_core alone. Its paths into hclk flops and clock
+# gates are then crossings, bounded below like the others.
 set_input_delay  {*}$core_outside -max $core_scan_delay [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0                [get_ports scan_en]
-set_input_delay  {*}$ahb_outside  -max $ahb_scan_delay  [get_ports scan_en] -add_delay
-set_input_delay  {*}$ahb_outside  -min 0                [get_ports scan_en] -add_delay
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings and the core reset
