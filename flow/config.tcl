@@ -134,7 +134,7 @@ set cts_root      BUFx24_ASAP7_75t_L
 set cts_max_skew  60
 set memory_clock_pins {clk rclk wclk}
 set clock_wire_layer M5
-set hold_margin   10
+set hold_margin   20
 
 # ----------------------------------------------------------------------------
 # Routing and fill

@@ -11,10 +11,11 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # Extraction and timing
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+annotate_extracted $report_dir/$design_top.spef
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 20 > $report_dir/hold.rpt
 report_clock_skew > $report_dir/skew.rpt
+report_clock_arrivals $report_dir/arrivals.rpt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/limits.rpt
 report_worst_slack -max
 report_worst_slack -min
