@@ -43,7 +43,7 @@ previous_detail_route := global_route
 previous_fill         := detail_route
 previous_final        := fill
 
-sections_floorplan    := Floorplan,Taps,Power grid
+sections_floorplan    := Floorplan,Power grid
 sections_scan_swap    := Scan
 sections_taps         := Taps
 sections_pdn          := Floorplan,Power grid

@@ -71,6 +71,7 @@ set macro_halo   2.0
 set pin_edge_clearance 1.2
 set table_x      58.0
 set bank_channel 14.0
+set channel_density 0.65
 set mouth_depth  5.0
 
 set pin_order_file    flow/indore_vfe.pins
@@ -84,7 +85,6 @@ set clock_corner_span 10.0
 set tap_master   TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set tap_limit    30.0
-set narrow_gap   14.0
 
 # ----------------------------------------------------------------------------
 # Power grid

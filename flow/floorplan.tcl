@@ -197,16 +197,6 @@ foreach inst [concat $tables $banks] {
         [expr {min($core_top,    [$box yMax] / 1000.0 + $macro_halo)}]]
 }
 
-# Rows in a narrow gap beside a memory would get no tap, so the gap between
-# the pairs' backs and any narrow gap at the east edge are blocked whole.
-proc box_um {inst side} { expr {[[$inst getBBox] $side] / 1000.0} }
-set bank_bottom [expr {[box_um [lindex $banks 1] yMin] - $macro_halo}]
-create_blockage -region [list [box_um [lindex $banks 1] xMax] $bank_bottom [box_um [lindex $banks 2] xMin] $core_top]
-set east_gap [expr {$core_right - [box_um [lindex $banks 3] xMax]}]
-if {$east_gap < $narrow_gap} {
-    create_blockage -region [list [box_um [lindex $banks 3] xMax] $bank_bottom $core_right $core_top]
-}
-
 # Soft blockages at the south mouths of the two bank channels keep the
 # placer from filling them, so that the channels' wires can leave.
 foreach {west east} [list [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] [lindex $banks 3]] {

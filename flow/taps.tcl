@@ -5,14 +5,13 @@
 source flow/common.tcl
 load_stage scan_swap
 
-# The platform uses its tap cell as the end cap too. Row pieces narrower
-# than narrow_gap, beside the memories, are dropped: they would get no tap.
+# The platform uses its tap cell as the end cap too, so every row piece,
+# however short, ends in taps.
 tapcell \
     -distance       $tap_distance \
     -tapcell_master $tap_master \
     -endcap_master  $tap_master \
     -halo_width_x   $macro_halo \
-    -halo_width_y   $macro_halo \
-    -row_min_width  $narrow_gap
+    -halo_width_y   $macro_halo
 
 save_stage taps

@@ -20,7 +20,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-SETTINGS = ("design_top core_utilization utilization_ceiling core_aspect core_margin macro_halo "
+SETTINGS = ("design_top core_utilization utilization_ceiling channel_density core_aspect core_margin macro_halo "
             "table_master bank_master table_x pin_order_file clock_corner_span signal_layers "
             "scan_chains scan_length_spread tech_lef cell_lefs memory_lefs")
 
@@ -180,6 +180,21 @@ def main():
     report.check("keep_outs", not intruders, f"{len(intruders)} cells within {halo} um of a memory {intruders[:5]}")
     soft = [b for b in design.blockages if b[0]]
     report.check("channel_mouths", len(soft) == 2, f"{len(soft)} soft blockages at the bank channels")
+
+    # Local density in the two bank channels, between the halos
+    limit = float(settings["channel_density"])
+    for west, east in ((0, 1), (2, 3)):
+        if len(banks) != 4:
+            break
+        low, high = boxes[banks[west]][2] + halo, boxes[banks[east]][0] - halo
+        bottom_y, top_y = boxes[banks[west]][1], boxes[banks[west]][3]
+        area = sum(sizes[master][0] * sizes[master][1] for name, (master, location) in design.components.items()
+                   if name not in macros and location is not None
+                   and low <= location[0] + sizes[master][0] / 2 <= high
+                   and bottom_y <= location[1] + sizes[master][1] / 2 <= top_y)
+        density = area / max((high - low) * (top_y - bottom_y), 1e-9)
+        report.check(f"channel_density_{west}{east}", density <= limit,
+                     f"{density:.1%} of the channel between banks {west} and {east}, at most {limit:.0%}")
 
     # Pins
     sides = {}
