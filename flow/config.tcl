@@ -123,7 +123,7 @@ set clock_layers    M4-M7
 set place_density   0.62
 set place_seed      1
 set scan_en_fanout  32
-set setup_margin    0
+set setup_margin    10
 set max_fanout      24
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 set report_dir $build_dir/detail_place
 file mkdir $report_dir
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/setup.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/setup.rpt
+report_checks -path_delay max -group_path_count 30 -format end > $report_dir/setup_ends.rpt
 report_checks -path_delay min -group_path_count 5 > $report_dir/hold.rpt
 report_worst_slack -max
 report_worst_slack -min

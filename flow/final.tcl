@@ -12,7 +12,8 @@ file mkdir $report_dir
 # Extraction and timing
 # ----------------------------------------------------------------------------
 annotate_extracted $report_dir/$design_top.spef
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/setup.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > $report_dir/setup.rpt
+report_checks -path_delay max -group_path_count 30 -format end > $report_dir/setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 > $report_dir/hold.rpt
 report_clock_skew > $report_dir/skew.rpt
 report_clock_arrivals $report_dir/arrivals.rpt
