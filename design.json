@@ -1,6 +1,28 @@
 {
   "top": "indore_vfe",
-  "files": [],
+  "files": [
+    "rtl/vfe_clock_gate.sv",
+    "rtl/vfe_sync.sv",
+    "rtl/vfe_reset_sync.sv",
+    "rtl/vfe_voxel_ram.sv",
+    "rtl/vfe_sum_bank.sv",
+    "rtl/vfe_sum_memory.sv",
+    "rtl/vfe_ingress.sv",
+    "rtl/vfe_requantize.sv",
+    "rtl/vfe_matrix_column.sv",
+    "rtl/vfe_matrix.sv",
+    "rtl/vfe_exponent.sv",
+    "rtl/vfe_scatter_max.sv",
+    "rtl/vfe_voxel_table.sv",
+    "rtl/vfe_accumulate.sv",
+    "rtl/vfe_reciprocal.sv",
+    "rtl/vfe_normalizer.sv",
+    "rtl/vfe_handshake.sv",
+    "rtl/vfe_register_file.sv",
+    "rtl/vfe_shadow.sv",
+    "rtl/vfe_sequencer.sv",
+    "rtl/indore_vfe.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 0.938, "target_ns": 0.938},
