@@ -88,10 +88,10 @@ proc put_macro {inst x y orient} {
 }
 
 # The power grid's M9 straps, as it will lay them (centred on the offset),
-# must not cross the strip
-# along a memory's pin edge, where their stacks would block the pins, and
-# each memory needs a strap of both nets over the rest of it. Each memory
-# is moved from its planned place to the nearest place that gives both.
+# must not cross the strip along a memory's pin edge, where their stacks
+# would block the pins, and each memory needs a strap of both nets over the
+# rest of it. Each memory is moved from its planned place to the nearest
+# place that gives both.
 proc m9_straps {} {
     global core_left core_right m9_pitch m9_width m9_space
     set straps {}
