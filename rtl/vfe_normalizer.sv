@@ -156,9 +156,11 @@ module vfe_normalizer (
       if (at_slot[2]) begin
         valid_search_q <= found;
       end
+      if (at_slot[2]) begin
+        bank_valid_q <= valid_divide_q & ~zero_divide_q;
+      end
       if (at_slot[3]) begin
         last_search_q <= ~|occupancy;
-        bank_valid_q  <= valid_divide_q & ~zero_divide_q;
       end
       if (at_slot[1]) begin
         valid_divide_q <= valid_search_q;
@@ -177,7 +179,7 @@ module vfe_normalizer (
     if (at_slot[2]) begin
       voxel_search_q <= voxel_found;
     end
-    if (at_slot[3]) begin
+    if (at_slot[2]) begin
       bank_address <= voxel_divide_q;
     end
     if (at_slot[1]) begin
@@ -223,10 +225,10 @@ module vfe_normalizer (
   );
 
   // ---------------------------------------------------------------------------
-  // Bank reads, bank k in slot k
+  // Bank reads, bank k in slot k + 3
   // ---------------------------------------------------------------------------
 
-  assign bank_enable = at_slot & {4{bank_valid_q}};
+  assign bank_enable = {at_slot[2:0], at_slot[3]} & {4{bank_valid_q}};
 
   // ---------------------------------------------------------------------------
   // Scaling, bank k multiplied in slot k + 2, added, then rounded in slot k
@@ -241,10 +243,15 @@ module vfe_normalizer (
   logic              scaled_zero_q;
   logic [3:0][6:0]   rounded;
 
-  // Slot s multiplies bank s + 2, whose parity is that of the slot
+  // The sums of bank k are taken from its read register in slot k + 1, when
+  // the other register holds the bank read after it, and multiplied in k + 2
   logic [127:0] multiply_sums;
 
-  assign multiply_sums = bank_data[slot_q[0]];
+  always_ff @(posedge clock_normalizer) begin
+    if (advance) begin
+      multiply_sums <= bank_data[~slot_q[0]];
+    end
+  end
 
   // The 32 x 16 product is split at the reciprocal's byte boundary
   always_ff @(posedge clock_normalizer) begin
