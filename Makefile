@@ -120,7 +120,7 @@ equiv: ci-flow
 
 # Constraints and taps of the legal placement, before routing.
 early: $(call stage_db,detail_place)
-	signoff run signoff/$(TOP).toml --early $(FLOW)/detail_place/$(TOP).def --out build/signoff/early
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW)/detail_place/$(TOP).def --out build/signoff/early
 
 check-floorplan: $(call stage_db,detail_place)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/detail_place/$(TOP).def \
