@@ -113,15 +113,18 @@ registers have none. The registers are listed in the following table.
    0x300        LSHIFT             RW   none    SL in bits 4:0; upper bits read 0
    ===========  =================  ===  ======  =====================================
 
-Word n of a range lies at its base offset plus 4n. BUSY, TILE_RUNNING and
-CORE_IN_RESET come from synchronizers and read 1 for up to three ``hclk``
-cycles after ``hresetn`` (STATUS reset value 0x9).
+Word n of a range lies at its base offset plus 4n. BUSY and CORE_IN_RESET
+come from synchronizers that reset to 1, and show the core's state two
+``hclk`` edges after ``hresetn`` is released (STATUS reset value 0x9).
+TILE_RUNNING is a register-file flag. BUSY is 1 whenever the core's sequencer
+is not idle, the return transfer included, so software should wait for BUSY to
+read 0 after DONE before it writes the next start.
 
 4 Tile start
 ============
 
 A write of 1 to CTRL.START is accepted only when TILE_RUNNING, BUSY,
-CORE_IN_RESET and LOAD_PENDING are all 0. An accepted start sets LOAD_PENDING
+CORE_IN_RESET and LOAD_PENDING are all 0 and the load pair is idle. An accepted start sets LOAD_PENDING
 and TILE_RUNNING at the end of its data phase and raises the load request. Any
 other write of 1 to START is refused and sets IRQ_STATUS.START_ERROR. A write
 of 0 to CTRL does nothing.
@@ -135,11 +138,14 @@ holds half of it.
 At the end of a tile the return transfer sets POINTS, DROPPED, VOXELS and
 ERRORS, clears TILE_RUNNING, sets IRQ_STATUS.DONE, and sets IRQ_STATUS.ERROR
 when ERRORS is not zero. A core reset seen while TILE_RUNNING is 1 clears
-TILE_RUNNING and LOAD_PENDING and sets IRQ_STATUS.ABORT.
+TILE_RUNNING and LOAD_PENDING and sets IRQ_STATUS.ABORT. A return transfer
+that arrives while TILE_RUNNING is 0 (after ``hresetn`` alone in a tile) is
+acknowledged and dropped, so it sets nothing.
 
 5 Interrupt
 ===========
 
-``irq`` is registered and equals the OR of IRQ_STATUS and IRQ_ENABLE bit by
-bit. A write of 1 to an IRQ_STATUS bit clears it. Where one cycle both sets
+``irq`` is a flop loaded from the next values of IRQ_STATUS and IRQ_ENABLE,
+so it is high in exactly the cycles in which some IRQ_STATUS bit and its
+IRQ_ENABLE bit are both 1. A write of 1 to an IRQ_STATUS bit clears it. Where one cycle both sets
 and clears a bit, the set wins.

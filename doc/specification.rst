@@ -274,8 +274,9 @@ old value, so the written value is forwarded to it.
 
 In pass 2 each point's weight is computed from its logit L and its voxel's
 pass 1 maximum M. The difference d = L - M is formed in 17 bits. A positive d
-(possible only when pass 2 differs from pass 1) is clamped to 0 and sets the
-``LOGIT`` error. With t = -d (Q8.8, 0 to 4096 after clamping):
+(possible only when pass 2 differs from pass 1) is clamped to 0. It sets the
+``LOGIT`` error when the point is kept (4.6), because a point dropped at the
+cap may rightly exceed the maximum and an unseen voxel has none. With t = -d (Q8.8, 0 to 4096 after clamping):
 
 - t > 4096 gives weight 0.
 - Otherwise i = t[12:6] and u = t[5:0], and
@@ -366,7 +367,9 @@ weights were 0) is sent with every channel 0 and no error.
 
 ``ft_tdata`` carries channel c in bits 8c+7:8c, ``ft_tuser`` the voxel index
 and ``ft_tlast`` marks the highest occupied voxel. One voxel is sent every four
-cycles while ``ft_tready`` is high.
+cycles while ``ft_tready`` is high. A beat held by ``ft_tready`` low delays
+the frame, so the next beat may follow one cycle later than four after it.
+Voxels with count2 = 0 or den = 0 read no sums.
 
 4.8 Sequencer
 -------------
@@ -416,7 +419,7 @@ reports busy is refused and sets ``START_ERROR``. A core reset in a tile sets
    Item                                                            Cycles
    =============================================================  =======
    pass 1, one point a cycle                                       1 each
-   last pass 1 point accepted to first pass 2 point accepted       at most 8
+   last pass 1 point accepted to first pass 2 point accepted       5 to 8
    pass 2, one point every four cycles                             4 each
    pass 2 latency, point accepted to its last sum written          14
    last pass 2 point accepted to start of pass 3                   15
