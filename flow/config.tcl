@@ -19,11 +19,11 @@ set bank_master    fakeram_256x128
 set table_master   fakeregfile_128x64
 
 # LVT comes first, so it gives the flops, the clock tree and the tie cells.
-set vt_tags {L R SL}
+set vt_tags  {L R SL}
 set vt_names {L LVT R RVT SL SLVT}
 
-set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
-set cell_lefs [lmap tag $vt_tags { string cat $lef_dir/asap7sc7p5t_28_ ${tag} _1x_220121a.lef }]
+set tech_lef    $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs   [lmap tag $vt_tags { string cat $lef_dir/asap7sc7p5t_28_ ${tag} _1x_220121a.lef }]
 set memory_lefs [lmap master $memory_masters { string cat $lef_dir/ $master .lef }]
 set memory_libs [lmap master $memory_masters { string cat $lib_dir/ $master .lib }]
 
@@ -58,25 +58,24 @@ set synth_slvt_share 0.25
 # ----------------------------------------------------------------------------
 # The core is sized from the netlist with every flop counted as its scan
 # twin. Once the RTL is frozen, core_size holds the fixed {width height}.
-set core_utilization 0.54
+set core_utilization    0.54
 set utilization_ceiling 0.70
-set core_aspect      1.5
-set core_size        {}
-set core_margin      2.16
-set x_grid           0.432
-set site_width       0.054
-set y_grid           2.16
+set core_aspect         1.5
+set core_size           {}
+set core_margin         2.16
+set x_grid              0.432
+set site_width          0.054
+set y_grid              2.16
 
-set macro_halo   2.0
+set macro_halo         2.0
 set pin_edge_clearance 1.2
-set table_x      58.0
-set bank_channel 14.0
-set channel_density 0.65
-set mouth_depth  5.0
+set table_x            58.0
+set bank_channel       14.0
+set channel_density    0.65
+set mouth_depth        5.0
 
 set pin_order_file    flow/indore_vfe.pins
 set pin_layer_sides   {west M4 east M4 south M5 north M5}
-set pin_min_spacing   0.192
 set clock_corner_span 10.0
 
 # ----------------------------------------------------------------------------
@@ -84,19 +83,18 @@ set clock_corner_span 10.0
 # ----------------------------------------------------------------------------
 set tap_master   TAPCELL_ASAP7_75t_L
 set tap_distance 25
-set tap_limit    30.0
 
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-set rail_width   0.018
-set rail_pitch   0.54
-set m8_width     1.6
-set m8_space     1.6
-set m8_pitch     10.8
-set m9_width     1.2
-set m9_space     1.2
-set m9_pitch     10.8
+set rail_width 0.018
+set rail_pitch 0.54
+set m8_width   1.6
+set m8_space   1.6
+set m8_pitch   10.8
+set m9_width   1.2
+set m9_space   1.2
+set m9_pitch   10.8
 
 # Every stack here passes V6 and V8. The kit's rules want a via pitch of at
 # least 0.078 um on V6 and 0.114 um on V8, tighter than the grid builder's
@@ -111,30 +109,30 @@ set m9_resistance 8.9e-3
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
-set scan_chains {clk_core 6 hclk 2}
+set scan_twins         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_chains        {clk_core 6 hclk 2}
 set scan_length_spread 0.10
 
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
-set signal_layers   M2-M7
-set clock_layers    M4-M7
-set place_density   0.62
-set place_seed      1
-set scan_en_fanout  32
-set setup_margin    10
-set max_fanout      24
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set place_density  0.62
+set place_seed     1
+set scan_en_fanout 24
+set setup_margin   10
+set max_fanout     24
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set cts_buffers   {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set cts_root      BUFx24_ASAP7_75t_L
-set cts_max_skew  60
+set cts_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts_root          BUFx24_ASAP7_75t_L
+set cts_max_skew      60
 set memory_clock_pins {clk rclk wclk}
-set clock_wire_layer M5
-set hold_margin   20
+set clock_wire_layer  M5
+set hold_margin       20
 
 # ----------------------------------------------------------------------------
 # Routing and fill
