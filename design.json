@@ -32,11 +32,20 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "indore_vfe_tb",
-    "files": [],
+    "files": ["tb/indore_vfe_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +source_stall=60 +sink_stall=70",
+      "+test=ahb",
+      "+test=errors",
+      "+test=resets",
+      "+test=sweep_core",
+      "+test=sweep_ahb"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vfe_model.py",

@@ -1,0 +1,1415 @@
+// ============================================================================
+// indore_vfe_tb.sv: self-checking testbench of Indore-VFE
+// ============================================================================
+`timescale 1ns/1ps
+
+// The COLUMNS = 2 regression swaps in its own wrapper here.
+`ifndef VFE_DUT
+`define VFE_DUT indore_vfe
+`endif
+
+module indore_vfe_tb #(parameter int COLUMNS = 4);
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+  localparam int TILE_WORDS        = 14;
+  localparam int CONFIG_WORDS      = 69;
+  localparam int MAX_POINTS        = 16384;
+  localparam int MAX_BEATS         = 4096;
+  localparam int MAX_TILES         = 64;
+  localparam int MAX_CONFIGS       = 16;
+  localparam int PASS2_INTERVAL    = 16 / COLUMNS;
+  localparam int PASS3_INTERVAL    = 4;
+  localparam int PASS1_TO_PASS2    = 8;
+  localparam int LATENCY_LIMIT     = 18;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int AHB_RESET_CYCLES  = 4;
+  localparam int LOAD_STALL_LIMIT  = 8;
+  localparam int WATCHDOG_CYCLES   = 400000;
+  localparam int MAX_REPORTS       = 40;
+
+  // Tile descriptor fields
+  localparam int T_CONFIG     = 0;
+  localparam int T_P1_FIRST   = 1;
+  localparam int T_P1_COUNT   = 2;
+  localparam int T_P2_FIRST   = 3;
+  localparam int T_P2_COUNT   = 4;
+  localparam int T_BEAT_FIRST = 5;
+  localparam int T_BEAT_COUNT = 6;
+  localparam int T_POINTS     = 7;
+  localparam int T_DROPPED    = 8;
+  localparam int T_VOXELS     = 9;
+  localparam int T_ERRORS     = 10;
+  localparam int T_BOUND      = 11;
+  localparam int T_LATENCY    = 12;
+  localparam int T_PARAMETER  = 13;
+
+  // Register map
+  localparam logic [11:0] A_CTRL       = 12'h000;
+  localparam logic [11:0] A_STATUS     = 12'h004;
+  localparam logic [11:0] A_IRQ_ENABLE = 12'h008;
+  localparam logic [11:0] A_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] A_ERRORS     = 12'h010;
+  localparam logic [11:0] A_POINTS     = 12'h014;
+  localparam logic [11:0] A_DROPPED    = 12'h018;
+  localparam logic [11:0] A_VOXELS     = 12'h01C;
+  localparam logic [11:0] A_LBIAS      = 12'h240;
+  localparam logic [11:0] A_LSHIFT     = 12'h300;
+
+  // STATUS and IRQ_STATUS bits
+  localparam logic [31:0] BUSY          = 32'h1;
+  localparam logic [31:0] LOAD_PENDING  = 32'h2;
+  localparam logic [31:0] TILE_RUNNING  = 32'h4;
+  localparam logic [31:0] CORE_IN_RESET = 32'h8;
+  localparam logic [31:0] DONE          = 32'h1;
+  localparam logic [31:0] ERROR         = 32'h2;
+  localparam logic [31:0] START_ERROR   = 32'h4;
+  localparam logic [31:0] ABORT         = 32'h8;
+
+  localparam logic [2:0] WORD = 3'd2;
+
+  // --------------------------------------------------------------------------
+  // Ports
+  // --------------------------------------------------------------------------
+  logic         clk_core = 1'b0;
+  logic         hclk = 1'b0;
+  logic         rst_core_n;
+  logic         pt_tvalid;
+  logic         pt_tready;
+  logic [63:0]  pt_tdata;
+  logic         pt_tlast;
+  logic         ft_tvalid;
+  logic         ft_tready;
+  logic [127:0] ft_tdata;
+  logic [7:0]   ft_tuser;
+  logic         ft_tlast;
+  logic         hresetn;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         irq;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // The bus returns hreadyout as hready, except while another subordinate
+  // is modelled holding the bus.
+  logic         hready_hold;
+  assign hready = hready_hold ? 1'b0 : hreadyout;
+
+  `VFE_DUT dut (
+    .clk_core   (clk_core),
+    .hclk       (hclk),
+    .rst_core_n (rst_core_n),
+    .pt_tvalid  (pt_tvalid),
+    .pt_tready  (pt_tready),
+    .pt_tdata   (pt_tdata),
+    .pt_tlast   (pt_tlast),
+    .ft_tvalid  (ft_tvalid),
+    .ft_tready  (ft_tready),
+    .ft_tdata   (ft_tdata),
+    .ft_tuser   (ft_tuser),
+    .ft_tlast   (ft_tlast),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .irq        (irq),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Cases
+  // --------------------------------------------------------------------------
+  logic [64:0]  points  [MAX_POINTS];
+  logic [136:0] beats   [MAX_BEATS];
+  logic [31:0]  tiles   [1 + TILE_WORDS * MAX_TILES];
+  logic [31:0]  configs [CONFIG_WORDS * MAX_CONFIGS];
+  int           tile_count;
+
+  function automatic int tile_word(int tile, int field);
+    return int'(tiles[1 + TILE_WORDS * tile + field]);
+  endfunction
+
+  function automatic logic [11:0] config_address(int word);
+    if (word < 32) return 12'h100 + 12'(4 * word);
+    if (word < 34) return 12'h180 + 12'(4 * (word - 32));
+    if (word < 50) return 12'h200 + 12'(4 * (word - 34));
+    if (word == 50) return 12'h240;
+    if (word == 51) return 12'h280;
+    if (word < 68) return 12'h2C0 + 12'(4 * (word - 52));
+    return 12'h300;
+  endfunction
+
+  function automatic logic [31:0] config_mask(int word);
+    return (word >= 52) ? 32'h1F : 32'hFFFF_FFFF;
+  endfunction
+
+  task automatic load_cases(input string suite);
+    string stem;
+    stem = {"tests/cases/", suite};
+    $readmemh({stem, "_points.hex"}, points);
+    $readmemh({stem, "_beats.hex"}, beats);
+    $readmemh({stem, "_tiles.hex"}, tiles);
+    $readmemh({stem, "_config.hex"}, configs);
+    tile_count = int'(tiles[0]);
+    if (tile_count < 1 || tile_count > MAX_TILES) fail($sformatf("case files of %s unreadable", suite));
+    $display("cases %s: %0d tiles", suite, tile_count);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+  string       test_name;
+  int          failures;
+  int          loaded_config;
+  real         core_period;
+  longint      cycle;
+  int          core_reset_age;
+  logic [31:0] random_state;
+  int          source_stall;
+  int          sink_stall;
+
+  // Monitor controls
+  bit          monitors_on;
+  bit          forbid_ready;
+  bit          sink_open;
+  bit          forbid_irq;
+  bit          source_cancel;
+  bit          sink_cancel;
+  bit          sink_hold;
+  bit          held_valid;
+  logic [136:0] held_beat;
+
+  // Tile measurements
+  longint      first_p1;
+  longint      last_p1;
+  longint      first_p2;
+  longint      last_p2;
+  longint      previous_p2;
+  longint      first_valid;
+  longint      last_beat;
+  longint      previous_beat;
+  longint      last_ready_p2;
+  bit          in_pass2;
+  bit          sink_held;
+  int          accepted1;
+  int          accepted2;
+  int          beats_seen;
+  int          latency_count;
+  int          latency_max;
+  int          latency_min;
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+  function automatic void fail(input string message);
+    failures++;
+    if (failures <= MAX_REPORTS) $display("FAIL %0t ps cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (latency_count > 0) $display("FIGURE pass2_latency_cycles %0d", latency_max);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed in test %s", failures, test_name);
+      $error("testbench checks failed");
+    end
+    $finish;
+  endtask
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return percent > 0 && (next_random() % 100) < percent;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+  initial begin
+    core_period = 0.938;
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  // hclk starts a third of a cycle late, so the two clocks' edges drift apart.
+  initial begin
+    #0.83;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (cycle == WATCHDOG_CYCLES) begin
+      fail("watchdog: the test did not finish");
+      finish_run();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stream monitors
+  // --------------------------------------------------------------------------
+  always @(negedge clk_core) begin
+    core_reset_age = rst_core_n ? 0 : core_reset_age + 1;
+    if (monitors_on) begin
+      if (rst_core_n && $isunknown({pt_tready, ft_tvalid}))
+        fail("pt_tready or ft_tvalid unknown");
+      if (ft_tvalid === 1'b1 && $isunknown({ft_tlast, ft_tuser, ft_tdata}))
+        fail("ft beat unknown while valid");
+
+      // Three edges reach the synchronized reset and clear the flops.
+      if (core_reset_age >= 4 && (pt_tready !== 1'b0 || ft_tvalid !== 1'b0))
+        fail("pt_tready or ft_tvalid high while the core is in reset");
+
+      if (rst_core_n && forbid_ready && pt_tready === 1'b1)
+        fail("pt_tready high outside pass 1 and pass 2");
+      if (rst_core_n && !sink_open && ft_tvalid === 1'b1)
+        fail($sformatf("ft_tvalid high with no beat expected (voxel %0d)", ft_tuser));
+      if (rst_core_n && held_valid
+          && (ft_tvalid !== 1'b1 || {ft_tlast, ft_tuser, ft_tdata} !== held_beat))
+        fail("ft beat changed or withdrawn before its transfer");
+
+      if (rst_core_n && in_pass2 && pt_tready === 1'b1) begin
+        if (last_ready_p2 >= 0 && cycle - last_ready_p2 < PASS2_INTERVAL)
+          fail($sformatf("pt_tready in pass 2 %0d cycles after the last", cycle - last_ready_p2));
+        last_ready_p2 = cycle;
+      end
+    end
+    held_valid = rst_core_n && ft_tvalid === 1'b1 && ft_tready !== 1'b1;
+    held_beat = {ft_tlast, ft_tuser, ft_tdata};
+  end
+
+  always @(negedge hclk) begin
+    if (monitors_on && hresetn) begin
+      if ($isunknown({hreadyout, hresp, irq})) fail("hreadyout, hresp or irq unknown");
+      if (forbid_irq && irq === 1'b1) fail("irq raised");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drive points
+  // --------------------------------------------------------------------------
+  // Inputs change a quarter cycle after the rising edge and outputs are
+  // sampled on the falling edge, so no drive races a clock edge.
+  realtime ahb_aligned_at;
+
+  task automatic core_edge();
+    @(posedge clk_core);
+    #(core_period / 4.0);
+  endtask
+
+  task automatic ahb_edge();
+    @(posedge hclk);
+    #0.625;
+    ahb_aligned_at = $realtime;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite manager
+  // --------------------------------------------------------------------------
+  // One process carries out every single transfer; callers post a request
+  // and wait for it. This keeps the simulator from copying the transfer into
+  // each of several hundred call sites, which made the build take minutes.
+  bit          request_pending;
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [2:0]  request_size;
+  logic [31:0] request_wdata;
+  logic [31:0] request_rdata;
+  int          request_waits;
+  bit          request_error;
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [2:0] size,
+                            input logic [31:0] wdata, output logic [31:0] rdata,
+                            output int waits, output bit error);
+    request_write   = write;
+    request_address = address;
+    request_size    = size;
+    request_wdata   = wdata;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    rdata = request_rdata;
+    waits = request_waits;
+    error = request_error;
+  endtask
+
+  initial begin
+    request_pending = 1'b0;
+    forever begin
+      wait (request_pending);
+      ahb_transfer(request_write, request_address, request_size, request_wdata,
+                   request_rdata, request_waits, request_error);
+      request_pending = 1'b0;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata,
+                              output int waits, output bit error);
+    if ($realtime != ahb_aligned_at) ahb_edge();
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr  = address;
+    hsize  = size;
+    ahb_edge();
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write ? wdata : 32'h0;
+    ahb_data_phase(rdata, waits, error);
+  endtask
+
+  task automatic ahb_data_phase(output logic [31:0] rdata, output int waits, output bit error);
+    bit early_error;
+    early_error = 1'b0;
+    waits = 0;
+    forever begin
+      @(negedge hclk);
+      if (hreadyout === 1'b1) break;
+      if (hresp === 1'b1) early_error = 1'b1;
+      waits++;
+      if (waits > 64) begin
+        fail("AHB data phase never completed");
+        break;
+      end
+      ahb_edge();
+    end
+    rdata = hrdata;
+    error = (hresp === 1'b1);
+    if (error && !(early_error && waits == 1))
+      fail($sformatf("ERROR response not two cycles (%0d wait states)", waits));
+    if (!error && early_error) fail("hresp high in a wait state of an OKAY transfer");
+    ahb_edge();
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data,
+                           input int max_waits = 0);
+    logic [31:0] rdata;
+    int waits;
+    bit error;
+    ahb_access(1'b1, address, WORD, data, rdata, waits, error);
+    if (error) fail($sformatf("write of 0x%03h answered ERROR", address));
+    if (waits > max_waits) fail($sformatf("write of 0x%03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    int waits;
+    bit error;
+    ahb_access(1'b0, address, WORD, 32'h0, data, waits, error);
+    if (error) fail($sformatf("read of 0x%03h answered ERROR", address));
+    if (waits != 0) fail($sformatf("read of 0x%03h took %0d wait states", address, waits));
+    if ($isunknown(data)) fail($sformatf("read of 0x%03h returned unknown bits", address));
+  endtask
+
+  task automatic read_check(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== expected) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size,
+                              input logic [31:0] data);
+    logic [31:0] rdata;
+    int waits;
+    bit error;
+    ahb_access(write, address, size, data, rdata, waits, error);
+    if (!error) fail($sformatf("%s of 0x%03h size %0d not answered ERROR", write ? "write" : "read", address, size));
+  endtask
+
+  // Polls a register until (value & mask) == expected; returns the last value.
+  task automatic poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                      input int reads, input string what, output logic [31:0] data);
+    int count;
+    count = 0;
+    forever begin
+      ahb_read(address, data);
+      if ((data & mask) == expected) break;
+      count++;
+      if (count >= reads) begin
+        fail($sformatf("%s: 0x%03h still 0x%08h after %0d reads", what, address, data, reads));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] data;
+    poll(A_STATUS, 32'hF, 32'h0, 40, what, data);
+  endtask
+
+  task automatic write_config(input int set);
+    for (int word = 0; word < CONFIG_WORDS; word++)
+      ahb_write(config_address(word), configs[CONFIG_WORDS * set + word]);
+    loaded_config = set;
+  endtask
+
+  task automatic check_config(input int set, input string what);
+    for (int word = 0; word < CONFIG_WORDS; word++)
+      read_check(config_address(word), configs[CONFIG_WORDS * set + word] & config_mask(word), what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // The core reset lasts exactly length cycles, a quarter cycle off the edges.
+  task automatic core_reset(input int length = CORE_RESET_CYCLES, input bit next_edge = 1'b1);
+    if (next_edge) core_edge();
+    rst_core_n = 1'b0;
+    held_valid = 1'b0;
+    repeat (length) core_edge();
+    rst_core_n = 1'b1;
+  endtask
+
+  // The caller's next access lands in the first cycle after the release.
+  task automatic ahb_reset(input int length = AHB_RESET_CYCLES);
+    ahb_edge();
+    hresetn = 1'b0;
+    hsel    = 1'b0;
+    htrans  = 2'b00;
+    repeat (length) ahb_edge();
+    hresetn = 1'b1;
+  endtask
+
+  task automatic power_up();
+    logic [31:0] data;
+    monitors_on = 1'b0;
+    rst_core_n  = 1'b0;
+    hresetn     = 1'b0;
+    repeat (CORE_RESET_CYCLES + 4) core_edge();
+    rst_core_n = 1'b1;
+    ahb_edge();
+    hresetn = 1'b1;
+    monitors_on = 1'b1;
+
+    // first access right after the release
+    ahb_read(A_STATUS, data);
+    if (data & (LOAD_PENDING | TILE_RUNNING))
+      fail($sformatf("STATUS 0x%08h right after reset", data));
+    wait_idle("after power-up");
+    forbid_ready = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Streams
+  // --------------------------------------------------------------------------
+  task automatic clear_measurements();
+    first_p1 = -1;
+    last_p1 = -1;
+    first_p2 = -1;
+    last_p2 = -1;
+    previous_p2 = -1;
+    first_valid = -1;
+    last_beat = -1;
+    previous_beat = -1;
+    last_ready_p2 = -1;
+    in_pass2 = 1'b0;
+    sink_held = 1'b0;
+    accepted1 = 0;
+    accepted2 = 0;
+    beats_seen = 0;
+    source_cancel = 1'b0;
+    sink_cancel = 1'b0;
+  endtask
+
+  function automatic void record_point(input int pass_number, input int stall);
+    if (pass_number == 1) begin
+      if (first_p1 < 0) first_p1 = cycle;
+      else if (stall == 0 && cycle != last_p1 + 1)
+        fail($sformatf("pass 1 point %0d accepted %0d cycles after the last", accepted1, cycle - last_p1));
+      last_p1 = cycle;
+      accepted1++;
+    end else begin
+      if (first_p2 < 0) begin
+        first_p2 = cycle;
+        in_pass2 = 1'b1;
+      end else begin
+        if (cycle - previous_p2 < PASS2_INTERVAL)
+          fail($sformatf("pass 2 points accepted %0d cycles apart", cycle - previous_p2));
+        if (stall == 0 && cycle - previous_p2 != PASS2_INTERVAL)
+          fail($sformatf("pass 2 points accepted %0d cycles apart with the source always valid",
+                         cycle - previous_p2));
+      end
+      previous_p2 = cycle;
+      last_p2 = cycle;
+      accepted2++;
+    end
+  endfunction
+
+  // Sends points first..first+limit-1; the beat with pt_tlast is the last of
+  // the pass list.
+  task automatic send_pass(input int first, input int count, input int pass_number,
+                           input int stall, input int limit);
+    int  sent;
+    bit  fired;
+    sent = 0;
+    while (sent < limit && !source_cancel) begin
+      while (chance(stall) && !source_cancel) begin
+        pt_tvalid = 1'b0;
+        core_edge();
+      end
+      if (source_cancel) break;
+      pt_tvalid = 1'b1;
+      pt_tdata  = points[first + sent][63:0];
+      pt_tlast  = points[first + sent][64];
+      fired = 1'b0;
+      while (!fired && !source_cancel) begin
+        @(negedge clk_core);
+        fired = rst_core_n && pt_tready === 1'b1;
+        if (fired) record_point(pass_number, stall);
+        core_edge();
+      end
+      if (fired) sent++;
+      pt_tvalid = 1'b0;
+      pt_tlast  = 1'b0;
+    end
+    if (pass_number == 2 && sent == count) begin
+      in_pass2 = 1'b0;
+      forbid_ready = 1'b1;
+    end
+  endtask
+
+  task automatic receive_beats(input int first, input int count, input int stall);
+    logic [136:0] actual;
+    logic [136:0] expected;
+    sink_open = 1'b1;
+    while (beats_seen < count && !sink_cancel) begin
+      ft_tready = !chance(stall) && !sink_hold;
+      sink_held |= sink_hold;
+      @(negedge clk_core);
+      if (rst_core_n && ft_tvalid === 1'b1) begin
+        if (first_valid < 0) first_valid = cycle;
+        if (ft_tready === 1'b1) begin
+          actual = {ft_tlast, ft_tuser, ft_tdata};
+          expected = beats[first + beats_seen];
+          if (actual !== expected)
+            fail($sformatf("beat %0d: voxel %0d last %0d data %032h, expected voxel %0d last %0d data %032h",
+                           beats_seen, actual[135:128], actual[136], actual[127:0],
+                           expected[135:128], expected[136], expected[127:0]));
+          if (stall == 0 && !sink_held && previous_beat >= 0 && cycle - previous_beat > PASS3_INTERVAL)
+            fail($sformatf("beats %0d cycles apart with the sink always ready", cycle - previous_beat));
+          previous_beat = cycle;
+          last_beat = cycle;
+          beats_seen++;
+        end
+      end
+      core_edge();
+    end
+    ft_tready = 1'b0;
+    sink_open = 1'b0;
+  endtask
+
+  task automatic tile_stream(input int tile, input int pass2_limit);
+    int limit;
+    limit = (pass2_limit < 0) ? tile_word(tile, T_P2_COUNT) : pass2_limit;
+    core_edge();
+    fork
+      begin
+        send_pass(tile_word(tile, T_P1_FIRST), tile_word(tile, T_P1_COUNT), 1, source_stall,
+                  tile_word(tile, T_P1_COUNT));
+        send_pass(tile_word(tile, T_P2_FIRST), tile_word(tile, T_P2_COUNT), 2, source_stall, limit);
+      end
+      if (pass2_limit < 0)
+        receive_beats(tile_word(tile, T_BEAT_FIRST), tile_word(tile, T_BEAT_COUNT), sink_stall);
+    join
+  endtask
+
+  // Pass 2 latency and tile length, from the ports alone.
+  task automatic tile_timing(input int tile, input bit figure);
+    int latency;
+    int length;
+    if (first_valid < 0 || last_p2 < 0 || last_beat < 0) begin
+      fail($sformatf("tile %0d: no timing measured", tile));
+      return;
+    end
+    latency = int'(first_valid - last_p2) - 13;
+    length = int'(last_beat - first_p1) + 1;
+    if (COLUMNS == 4 && latency != tile_word(tile, T_LATENCY))
+      fail($sformatf("tile %0d: pass 2 latency %0d, expected %0d", tile, latency, tile_word(tile, T_LATENCY)));
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("tile %0d: pass 2 latency %0d over %0d", tile, latency, LATENCY_LIMIT));
+    if (latency_count > 0 && latency != latency_min)
+      fail($sformatf("tile %0d: pass 2 latency %0d differs from %0d", tile, latency, latency_min));
+    if (latency_count == 0 || latency > latency_max) latency_max = latency;
+    if (latency_count == 0 || latency < latency_min) latency_min = latency;
+    latency_count++;
+    if (COLUMNS == 4 && source_stall == 0 && sink_stall == 0 && !sink_held) begin
+      if (length > tile_word(tile, T_BOUND))
+        fail($sformatf("tile %0d: %0d cycles, bound %0d", tile, length, tile_word(tile, T_BOUND)));
+      if (first_p2 - last_p1 > PASS1_TO_PASS2)
+        fail($sformatf("tile %0d: %0d cycles from pass 1 to pass 2", tile, first_p2 - last_p1));
+    end
+    if (figure) $display("FIGURE tile_cycles %0d", length);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tiles
+  // --------------------------------------------------------------------------
+  task automatic tile_start(input int tile);
+    if (loaded_config != tile_word(tile, T_CONFIG)) write_config(tile_word(tile, T_CONFIG));
+    clear_measurements();
+    forbid_ready = 1'b0;
+    ahb_write(A_CTRL, 32'h1);
+  endtask
+
+  task automatic tile_finish(input int tile, input logic [31:0] extra_irq);
+    logic [31:0] data;
+    logic [31:0] expected_irq;
+    logic [31:0] enabled;
+    if (beats_seen != tile_word(tile, T_BEAT_COUNT))
+      fail($sformatf("tile %0d: %0d beats, expected %0d", tile, beats_seen, tile_word(tile, T_BEAT_COUNT)));
+    poll(A_IRQ_STATUS, DONE, DONE, 40, $sformatf("tile %0d done", tile), data);
+    read_check(A_ERRORS, tile_word(tile, T_ERRORS), $sformatf("tile %0d ERRORS", tile));
+    read_check(A_POINTS, tile_word(tile, T_POINTS), $sformatf("tile %0d POINTS", tile));
+    read_check(A_DROPPED, tile_word(tile, T_DROPPED), $sformatf("tile %0d DROPPED", tile));
+    read_check(A_VOXELS, tile_word(tile, T_VOXELS), $sformatf("tile %0d VOXELS", tile));
+    expected_irq = DONE | extra_irq | ((tile_word(tile, T_ERRORS) != 0) ? ERROR : 32'h0);
+    read_check(A_IRQ_STATUS, expected_irq, $sformatf("tile %0d IRQ_STATUS", tile));
+    ahb_read(A_IRQ_ENABLE, enabled);
+    if (irq !== |(enabled & expected_irq)) fail($sformatf("tile %0d: irq %b with IRQ_STATUS 0x%0h", tile, irq, expected_irq));
+    ahb_read(A_STATUS, data);
+    if (data & (TILE_RUNNING | LOAD_PENDING)) fail($sformatf("tile %0d: STATUS 0x%0h after DONE", tile, data));
+    wait_idle($sformatf("tile %0d end", tile));
+    ahb_write(A_IRQ_STATUS, expected_irq);
+    read_check(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+    if (irq !== 1'b0) fail("irq still high after clearing IRQ_STATUS");
+  endtask
+
+  // Tile steps run in one process, like the AHB transfers and for the same
+  // reason.
+  localparam int STEP_START  = 0;
+  localparam int STEP_STREAM = 1;
+  localparam int STEP_TIMING = 2;
+  localparam int STEP_FINISH = 3;
+  localparam int STEP_RUN    = 4;
+
+  bit          step_pending;
+  int          step_kind;
+  int          step_tile;
+  int          step_argument;
+  logic [31:0] step_irq;
+
+  task automatic tile_step(input int kind, input int tile, input int argument, input logic [31:0] irq_bits);
+    step_kind     = kind;
+    step_tile     = tile;
+    step_argument = argument;
+    step_irq      = irq_bits;
+    step_pending  = 1'b1;
+    wait (!step_pending);
+  endtask
+
+  initial begin
+    step_pending = 1'b0;
+    forever begin
+      wait (step_pending);
+      case (step_kind)
+        STEP_START:  tile_start(step_tile);
+        STEP_STREAM: tile_stream(step_tile, step_argument);
+        STEP_TIMING: tile_timing(step_tile, step_argument != 0);
+        STEP_FINISH: tile_finish(step_tile, step_irq);
+        default: begin
+          tile_start(step_tile);
+          tile_stream(step_tile, -1);
+          tile_timing(step_tile, step_argument != 0);
+          tile_finish(step_tile, step_irq);
+        end
+      endcase
+      step_pending = 1'b0;
+    end
+  end
+
+  task automatic start_tile(input int tile);
+    tile_step(STEP_START, tile, 0, 32'h0);
+  endtask
+
+  task automatic stream_tile(input int tile, input int pass2_limit = -1);
+    tile_step(STEP_STREAM, tile, pass2_limit, 32'h0);
+  endtask
+
+  task automatic check_timing(input int tile, input bit figure);
+    tile_step(STEP_TIMING, tile, figure, 32'h0);
+  endtask
+
+  task automatic finish_tile(input int tile, input logic [31:0] extra_irq = 32'h0);
+    tile_step(STEP_FINISH, tile, 0, extra_irq);
+  endtask
+
+  task automatic run_tile(input int tile, input logic [31:0] extra_irq = 32'h0, input bit figure = 1'b0);
+    tile_step(STEP_RUN, tile, figure, extra_irq);
+  endtask
+
+  // Offers a point while the core is idle and checks that it is not taken.
+  task automatic offer_point(input int cycles);
+    pt_tvalid = 1'b1;
+    pt_tdata  = points[0][63:0];
+    pt_tlast  = 1'b0;
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (pt_tready === 1'b1) fail("idle core accepted a point");
+      core_edge();
+    end
+    pt_tvalid = 1'b0;
+  endtask
+
+  // Core reset part-way through pass 2 of a tile; the tile is lost.
+  task automatic abort_in_pass2(input int tile, input int pass2_points);
+    start_tile(tile);
+    stream_tile(tile, pass2_points);
+    repeat (3) core_edge();
+    core_reset(CORE_RESET_CYCLES, 1'b0);
+    forbid_ready = 1'b1;
+    offer_point(24);
+    check_abort($sformatf("tile %0d aborted in pass 2", tile));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: workload
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    write_config(0);
+    ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+    run_tile(0, 32'h0, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: random tiles with stalls
+  // --------------------------------------------------------------------------
+  task automatic test_random();
+    logic [31:0] data;
+    write_config(tile_word(0, T_CONFIG));
+    ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+    for (int tile = 0; tile < tile_count; tile++) begin
+      start_tile(tile);
+      fork
+        begin
+          stream_tile(tile);
+          check_timing(tile, 1'b0);
+        end
+        // Even tiles write the next configuration right behind the start,
+        // odd ones once the load has completed.
+        if (tile + 1 < tile_count && tile_word(tile + 1, T_CONFIG) != loaded_config) begin
+          sink_hold = 1'b1;
+          if (tile % 2) poll(A_STATUS, LOAD_PENDING, 32'h0, 20, "load", data);
+          for (int word = 0; word < CONFIG_WORDS; word++)
+            ahb_write(config_address(word), configs[CONFIG_WORDS * tile_word(tile + 1, T_CONFIG) + word],
+                      (word == 0 && tile % 2 == 0) ? LOAD_STALL_LIMIT : 0);
+          loaded_config = tile_word(tile + 1, T_CONFIG);
+          sink_hold = 1'b0;
+        end
+      join
+      finish_tile(tile);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: register file
+  // --------------------------------------------------------------------------
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic [31:0] pattern [CONFIG_WORDS];
+    logic [31:0] status;
+    logic [11:0] address;
+    logic [2:0]  sizes [7];
+    logic [11:0] unmapped [12];
+    logic [11:0] read_only [5];
+    int          waits;
+    bit          error;
+    int          word;
+
+    // reset values
+    read_check(A_CTRL, 32'h0, "CTRL");
+    read_check(A_STATUS, 32'h0, "STATUS");
+    read_check(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    read_check(A_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    read_check(A_ERRORS, 32'h0, "ERRORS");
+    read_check(A_POINTS, 32'h0, "POINTS");
+    read_check(A_DROPPED, 32'h0, "DROPPED");
+    read_check(A_VOXELS, 32'h0, "VOXELS");
+
+    // configuration read back, two patterns
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < CONFIG_WORDS; index++) begin
+        pattern[index] = (round == 0) ? next_random() : ~pattern[index];
+        ahb_write(config_address(index), pattern[index]);
+      end
+      for (int index = 0; index < CONFIG_WORDS; index++)
+        read_check(config_address(index), pattern[index] & config_mask(index), "configuration read back");
+    end
+
+    // a read right behind a write of the same register
+    ahb_write(A_LBIAS, 32'hA5A5_0F0F);
+    read_check(A_LBIAS, 32'hA5A5_0F0F, "LBIAS right after its write");
+    pattern[50] = 32'hA5A5_0F0F;
+
+    ahb_write(A_IRQ_ENABLE, 32'hFFFF_FFFF);
+    read_check(A_IRQ_ENABLE, 32'hF, "IRQ_ENABLE upper bits");
+    ahb_write(A_IRQ_ENABLE, 32'h0);
+
+    // wrong sizes
+    sizes = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+    foreach (sizes[index]) begin
+      expect_error(1'b1, A_IRQ_ENABLE, sizes[index], 32'hF);
+      expect_error(1'b0, A_IRQ_ENABLE, sizes[index], 32'h0);
+      expect_error(1'b1, A_LBIAS, sizes[index], 32'h1234_5678);
+      expect_error(1'b1, A_CTRL, sizes[index], 32'h1);
+    end
+
+    // misaligned addresses
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_error(1'b1, A_IRQ_ENABLE + 12'(offset), WORD, 32'hF);
+      expect_error(1'b0, A_IRQ_ENABLE + 12'(offset), WORD, 32'h0);
+      expect_error(1'b1, A_LSHIFT + 12'(offset), WORD, 32'h1F);
+      expect_error(1'b1, A_CTRL + 12'(offset), WORD, 32'h1);
+    end
+
+    // unmapped addresses
+    unmapped = '{12'h020, 12'h024, 12'h0FC, 12'h188, 12'h1FC, 12'h244,
+                 12'h27C, 12'h284, 12'h2BC, 12'h304, 12'h400, 12'hFFC};
+    foreach (unmapped[index]) begin
+      expect_error(1'b1, unmapped[index], WORD, 32'hFFFF_FFFF);
+      expect_error(1'b0, unmapped[index], WORD, 32'h0);
+    end
+
+    // read-only registers and CTRL
+    read_only = '{A_STATUS, A_ERRORS, A_POINTS, A_DROPPED, A_VOXELS};
+    foreach (read_only[index]) begin
+      ahb_write(read_only[index], 32'hFFFF_FFFF);
+      read_check(read_only[index], 32'h0, "read-only register after a write");
+    end
+    ahb_write(A_CTRL, 32'h0);
+    ahb_write(A_CTRL, 32'hFFFF_FFFE);
+    read_check(A_CTRL, 32'h0, "CTRL");
+
+    // address phases that must be ignored
+    hready_hold = 1'b1;
+    ahb_access(1'b1, A_IRQ_ENABLE, WORD, 32'hF, data, waits, error);
+    hready_hold = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = A_IRQ_ENABLE;
+    hsize = WORD;
+    ahb_edge();
+    hwdata = 32'hF;
+    htrans = 2'b00;
+    hsel = 1'b1;
+    ahb_edge();
+    htrans = 2'b01;
+    ahb_edge();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    ahb_edge();
+    read_check(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after ignored address phases");
+    read_check(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after the error responses");
+    read_check(A_STATUS, 32'h0, "STATUS after the error responses");
+    for (int index = 0; index < CONFIG_WORDS; index++)
+      read_check(config_address(index), pattern[index] & config_mask(index), "configuration after ERROR writes");
+
+    // configuration write stalled behind a start
+    write_config(0);
+    ahb_write(A_IRQ_ENABLE, DONE | ERROR | START_ERROR | ABORT);
+    word = tile_word(0, T_PARAMETER);
+    clear_measurements();
+    forbid_ready = 1'b0;
+    ahb_write_pair(A_CTRL, 32'h1, config_address(word), configs[CONFIG_WORDS + word], waits);
+    if (waits < 1 || waits > LOAD_STALL_LIMIT)
+      fail($sformatf("configuration write behind the start held %0d cycles", waits));
+    stream_tile(0);
+    check_timing(0, 1'b0);
+    finish_tile(0);
+    read_check(config_address(word), configs[CONFIG_WORDS + word], "the stalled write");
+    loaded_config = 1;
+
+    // next tile uses the written value; a start and the next configuration
+    // are written while it runs
+    start_tile(1);
+    fork
+      begin
+        stream_tile(1);
+        check_timing(1, 1'b0);
+      end
+      begin
+        sink_hold = 1'b1;
+        poll(A_STATUS, LOAD_PENDING | TILE_RUNNING, TILE_RUNNING, 20, "tile 1 load", status);
+        write_config(2);
+        ahb_write(A_CTRL, 32'h1);
+        read_check(A_IRQ_STATUS, START_ERROR, "start during a tile");
+        ahb_read(A_STATUS, status);
+        if (!(status & TILE_RUNNING)) fail("refused start ended the running tile");
+        check_config(2, "configuration written during a tile");
+        sink_hold = 1'b0;
+      end
+    join
+    finish_tile(1, START_ERROR);
+
+    // a second start behind an accepted one is held, then refused
+    clear_measurements();
+    forbid_ready = 1'b0;
+    ahb_write_pair(A_CTRL, 32'h1, A_CTRL, 32'h1, waits);
+    if (waits < 1 || waits > LOAD_STALL_LIMIT) fail($sformatf("start behind a start held %0d cycles", waits));
+    stream_tile(2);
+    check_timing(2, 1'b0);
+    finish_tile(2, START_ERROR);
+
+    // every interrupt source at once, the start refused while the core is
+    // in reset; the reset is held long enough for STATUS to show it
+    ahb_write(A_IRQ_ENABLE, 32'h0);
+    start_tile(3);
+    stream_tile(3);
+    check_timing(3, 1'b0);
+    poll(A_IRQ_STATUS, DONE, DONE, 40, "tile 3 done", data);
+    read_check(A_ERRORS, tile_word(3, T_ERRORS), "tile 3 ERRORS");
+    wait_idle("tile 3 end");
+    start_tile(4);
+    stream_tile(4, tile_word(4, T_PARAMETER));
+    fork
+      core_reset(4 * CORE_RESET_CYCLES);
+      begin
+        poll(A_STATUS, CORE_IN_RESET, CORE_IN_RESET, 20, "core reset seen", status);
+        ahb_write(A_CTRL, 32'h1);
+      end
+    join
+    forbid_ready = 1'b1;
+    wait_idle("after the core reset");
+    read_check(A_IRQ_STATUS, DONE | ERROR | START_ERROR | ABORT, "all interrupt sources");
+    check_irq_logic();
+    run_tile(2);
+  endtask
+
+  task automatic check_irq_logic();
+    logic [31:0] remaining;
+    if (irq !== 1'b0) fail("irq high with IRQ_ENABLE zero");
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      ahb_write(A_IRQ_ENABLE, 32'h1 << bit_index);
+      @(posedge hclk);
+      @(negedge hclk);
+      if (irq !== 1'b1) fail($sformatf("irq low with IRQ_STATUS bit %0d enabled", bit_index));
+    end
+    ahb_write(A_IRQ_ENABLE, 32'h0);
+    @(posedge hclk);
+    @(negedge hclk);
+    if (irq !== 1'b0) fail("irq high after IRQ_ENABLE was cleared");
+    ahb_write(A_IRQ_STATUS, 32'h0);
+    read_check(A_IRQ_STATUS, 32'hF, "IRQ_STATUS after writing zero");
+    ahb_write(A_IRQ_ENABLE, 32'hF);
+    remaining = 32'hF;
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      ahb_write(A_IRQ_STATUS, 32'h1 << bit_index);
+      remaining &= ~(32'h1 << bit_index);
+      read_check(A_IRQ_STATUS, remaining, "IRQ_STATUS clearing one bit");
+      @(negedge hclk);
+      if (irq !== (remaining != 0)) fail($sformatf("irq %b with IRQ_STATUS 0x%0h", irq, remaining));
+    end
+  endtask
+
+  // Two back-to-back writes; the second address phase rides on the first
+  // data phase. Returns the wait states of the second.
+  task automatic ahb_write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
+                                input logic [11:0] second_address, input logic [31:0] second_data,
+                                output int second_waits);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    if ($realtime != ahb_aligned_at) ahb_edge();
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr  = first_address;
+    hsize  = WORD;
+    ahb_edge();
+    haddr  = second_address;
+    hwdata = first_data;
+    waits = 0;
+    forever begin
+      @(negedge hclk);
+      if (hreadyout === 1'b1) break;
+      waits++;
+      if (waits > 64) break;
+      ahb_edge();
+    end
+    if (hresp !== 1'b0 || waits != 0) fail($sformatf("first of two writes: %0d wait states", waits));
+    ahb_edge();
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = second_data;
+    ahb_data_phase(rdata, second_waits, error);
+    if (error) fail("second of two writes answered ERROR");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: error cases
+  // --------------------------------------------------------------------------
+  task automatic test_errors();
+    write_config(0);
+    ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+    for (int tile = 0; tile < 8; tile++) run_tile(tile);
+    abort_in_pass2(8, tile_word(8, T_PARAMETER));
+    run_tile(9);
+    abort_in_pass2(10, tile_word(10, T_PARAMETER));
+    run_tile(11);
+    run_tile(12);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: resets
+  // --------------------------------------------------------------------------
+  task automatic test_resets();
+    logic [31:0] data;
+    write_config(0);
+    ahb_write(A_IRQ_ENABLE, DONE);
+
+    // core reset alone in pass 1, a point waiting at the release
+    start_tile(0);
+    fork
+      stream_tile(0, 0);
+      begin
+        wait (accepted1 == 20);
+        core_edge();
+        reset_in_traffic();
+      end
+    join
+    forbid_ready = 1'b1;
+    offer_point(40);
+    check_abort("core reset in pass 1");
+    run_tile(0);
+
+    // core reset alone in pass 3 while the sink holds a beat
+    start_tile(1);
+    sink_stall = 100;
+    fork
+      stream_tile(1);
+      begin
+        wait (first_valid >= 0);
+        repeat (6) core_edge();
+        fork
+          core_reset(CORE_RESET_CYCLES, 1'b0);
+          begin
+            wait (rst_core_n == 1'b0);
+            sink_cancel = 1'b1;
+          end
+        join
+      end
+    join
+    sink_stall = 0;
+    sink_open = 1'b0;
+    forbid_ready = 1'b1;
+    offer_point(20);
+    check_abort("core reset in pass 3");
+    run_tile(1);
+
+    // hresetn alone in pass 2: the tile runs on, unreported
+    start_tile(0);
+    fork
+      stream_tile(0);
+      begin
+        wait (accepted2 == 10);
+        ahb_reset();
+        ahb_write(A_CTRL, 32'h1);
+        ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+        read_check(A_IRQ_STATUS, START_ERROR, "start right after hresetn");
+        ahb_read(A_STATUS, data);
+        if ((data & (BUSY | TILE_RUNNING | LOAD_PENDING)) != BUSY)
+          fail($sformatf("STATUS 0x%0h during a tile after hresetn", data));
+        ahb_write(A_CTRL, 32'h1);
+        ahb_write(A_IRQ_STATUS, START_ERROR);
+        forbid_irq = 1'b1;
+      end
+    join
+    check_timing(0, 1'b0);
+    check_dropped_return("hresetn in pass 2");
+    forbid_irq = 1'b0;
+    check_config(0, "configuration after hresetn");
+    run_tile(0);
+
+    // both resets together in pass 2
+    start_tile(0);
+    fork
+      stream_tile(0, tile_word(0, T_P2_COUNT));
+      begin
+        wait (accepted2 == 12);
+        core_edge();
+        fork
+          reset_in_traffic();
+          begin
+            ahb_reset();
+            ahb_read(A_STATUS, data);
+            if (data & (TILE_RUNNING | LOAD_PENDING))
+              fail($sformatf("STATUS 0x%0h right after both resets", data));
+          end
+        join
+      end
+    join
+    forbid_ready = 1'b1;
+    offer_point(20);
+    wait_idle("after both resets");
+    read_check(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after both resets");
+    ahb_write(A_IRQ_ENABLE, DONE);
+    run_tile(0);
+
+    // core reset right after the last beat: no DONE and no irq
+    start_tile(2);
+    forbid_irq = 1'b1;
+    stream_tile(2);
+    core_reset(CORE_RESET_CYCLES, 1'b0);
+    check_timing(2, 1'b0);
+    forbid_ready = 1'b1;
+    offer_point(20);
+    wait_idle("after a core reset at the tile end");
+    repeat (40) @(posedge hclk);
+    read_check(A_IRQ_STATUS, ABORT, "core reset right after the tile end");
+    forbid_irq = 1'b0;
+    ahb_write(A_IRQ_STATUS, ABORT);
+    run_tile(2);
+  endtask
+
+  // Core reset with the source sending; the source stops and offers its
+  // next tile's first point through the release.
+  task automatic reset_in_traffic();
+    rst_core_n = 1'b0;
+    held_valid = 1'b0;
+    source_cancel = 1'b1;
+    repeat (2) core_edge();
+    pt_tvalid = 1'b1;
+    pt_tdata  = points[0][63:0];
+    pt_tlast  = 1'b0;
+    repeat (CORE_RESET_CYCLES - 2) core_edge();
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic check_abort(input string what);
+    logic [31:0] data;
+    wait_idle(what);
+    ahb_read(A_IRQ_STATUS, data);
+    if (data !== ABORT) fail($sformatf("%s: IRQ_STATUS 0x%0h, expected ABORT alone", what, data));
+    if (irq !== 1'b0) fail($sformatf("%s: irq high", what));
+    ahb_write(A_IRQ_STATUS, data);
+  endtask
+
+  // After hresetn during a tile: no DONE, counters at reset, then idle.
+  task automatic check_dropped_return(input string what);
+    logic [31:0] data;
+    if (beats_seen != tile_word(0, T_BEAT_COUNT)) fail($sformatf("%s: %0d beats", what, beats_seen));
+    wait_idle(what);
+    repeat (20) @(posedge hclk);
+    read_check(A_IRQ_STATUS, 32'h0, $sformatf("%s: IRQ_STATUS", what));
+    read_check(A_POINTS, 32'h0, $sformatf("%s: POINTS", what));
+    read_check(A_ERRORS, 32'h0, $sformatf("%s: ERRORS", what));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: core reset swept over the load and return transfers
+  // --------------------------------------------------------------------------
+  localparam int SWEEP_TILE = 2;
+
+  task automatic test_sweep_core();
+    logic [31:0] data;
+    int          first_done;
+    write_config(0);
+    ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+
+    for (int offset = 0; offset < 28; offset++) begin
+      start_tile(SWEEP_TILE);
+      core_edge();
+      repeat (offset) core_edge();
+      core_reset(CORE_RESET_CYCLES, 1'b0);
+      forbid_ready = 1'b1;
+      offer_point(20);
+      check_abort($sformatf("core reset %0d cycles after the start", offset));
+      run_tile(SWEEP_TILE);
+    end
+
+    first_done = -1;
+    for (int offset = 0; offset < 28; offset++) begin
+      start_tile(SWEEP_TILE);
+      forbid_irq = (offset == 0);
+      stream_tile(SWEEP_TILE);
+      repeat (offset) core_edge();
+      core_reset(CORE_RESET_CYCLES, 1'b0);
+      check_timing(SWEEP_TILE, 1'b0);
+      forbid_ready = 1'b1;
+      offer_point(20);
+      wait_idle($sformatf("core reset %0d cycles after the last beat", offset));
+      repeat (12) @(posedge hclk);
+      ahb_read(A_IRQ_STATUS, data);
+      forbid_irq = 1'b0;
+      if (data == DONE) begin
+        if (first_done < 0) first_done = offset;
+        read_check(A_POINTS, tile_word(SWEEP_TILE, T_POINTS), "POINTS of a returned tile");
+        read_check(A_VOXELS, tile_word(SWEEP_TILE, T_VOXELS), "VOXELS of a returned tile");
+      end else if (data == ABORT) begin
+        if (first_done >= 0)
+          fail($sformatf("core reset %0d cycles after the last beat aborted; DONE from %0d", offset, first_done));
+      end else begin
+        fail($sformatf("core reset %0d cycles after the last beat: IRQ_STATUS 0x%0h", offset, data));
+      end
+      ahb_write(A_IRQ_STATUS, data);
+    end
+    if (first_done == 0) fail("core reset right after the last beat let DONE through");
+    $display("return sweep: DONE from %0d cycles after the last beat", first_done);
+    run_tile(SWEEP_TILE);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: hresetn swept over the load and return transfers
+  // --------------------------------------------------------------------------
+  task automatic test_sweep_ahb();
+    logic [31:0] data;
+    int          started;
+    write_config(0);
+
+    started = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+      start_tile(SWEEP_TILE);
+      fork
+        stream_tile(SWEEP_TILE);
+        begin
+          repeat (offset) @(posedge hclk);
+          ahb_reset();
+          ahb_read(A_STATUS, data);
+          if (data & (TILE_RUNNING | LOAD_PENDING))
+            fail($sformatf("STATUS 0x%0h right after hresetn", data));
+          ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+          forbid_irq = 1'b1;
+          repeat (8) @(posedge hclk);
+          ahb_read(A_STATUS, data);
+          if ((data & BUSY) || accepted1 > 0) begin
+            started++;
+          end else begin
+            repeat (40) @(posedge clk_core);
+            if (accepted1 != 0) fail("points accepted with the core idle after hresetn");
+            source_cancel = 1'b1;
+            sink_cancel = 1'b1;
+          end
+        end
+      join
+      sink_open = 1'b0;
+      forbid_ready = 1'b1;
+      if (!sink_cancel) check_timing(SWEEP_TILE, 1'b0);
+      wait_idle($sformatf("hresetn %0d cycles after the start", offset));
+      repeat (20) @(posedge hclk);
+      read_check(A_IRQ_STATUS, 32'h0, $sformatf("hresetn %0d cycles after the start", offset));
+      forbid_irq = 1'b0;
+      run_tile(SWEEP_TILE);
+    end
+    $display("load sweep: %0d of 10 tiles started", started);
+
+    for (int offset = 0; offset < 12; offset++) begin
+      ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+      start_tile(SWEEP_TILE);
+      stream_tile(SWEEP_TILE);
+      check_timing(SWEEP_TILE, 1'b0);
+      repeat (offset) @(posedge hclk);
+      ahb_reset();
+      ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+      forbid_irq = 1'b1;
+      wait_idle($sformatf("hresetn %0d cycles after the last beat", offset));
+      repeat (20) @(posedge hclk);
+      read_check(A_IRQ_STATUS, 32'h0, $sformatf("hresetn %0d cycles after the last beat", offset));
+      read_check(A_POINTS, 32'h0, "POINTS after hresetn");
+      forbid_irq = 1'b0;
+    end
+    ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+    run_tile(SWEEP_TILE);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+  initial begin
+    string suite;
+    int    seed;
+
+    failures = 0;
+    cycle = 0;
+    core_reset_age = 0;
+    loaded_config = -1;
+    latency_count = 0;
+    latency_max = 0;
+    latency_min = 0;
+    monitors_on = 1'b0;
+    forbid_ready = 1'b0;
+    forbid_irq = 1'b0;
+    sink_open = 1'b0;
+    held_valid = 1'b0;
+    hready_hold = 1'b0;
+    sink_hold = 1'b0;
+    clear_measurements();
+
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    pt_tvalid = 1'b0;
+    pt_tdata = 64'h0;
+    pt_tlast = 1'b0;
+    ft_tready = 1'b0;
+    hsel = 1'b0;
+    haddr = 12'h0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = WORD;
+    hwdata = 32'h0;
+    scan_en = 1'b0;
+    scan_in = 8'h0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ seed;
+    source_stall = (test_name == "random") ? 25 : 0;
+    sink_stall = (test_name == "random") ? 25 : 0;
+    void'($value$plusargs("source_stall=%d", source_stall));
+    void'($value$plusargs("sink_stall=%d", sink_stall));
+
+    case (test_name)
+      "workload", "random", "ahb", "errors": suite = test_name;
+      "resets", "sweep_core", "sweep_ahb":   suite = "resets";
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    $display("test %s, COLUMNS %0d, clk_core period %0.3f ns, seed %0d", test_name, COLUMNS, core_period, seed);
+    load_cases(suite);
+    power_up();
+
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "ahb":        test_ahb();
+      "errors":     test_errors();
+      "resets":     test_resets();
+      "sweep_core": test_sweep_core();
+      "sweep_ahb":  test_sweep_ahb();
+      default: ;
+    endcase
+    repeat (20) @(posedge hclk);
+    finish_run();
+  end
+
+endmodule
