@@ -1,0 +1,116 @@
+# ============================================================================
+# sim.mk: simulator and Verilator runs of the testbenches
+# ============================================================================
+# Used as 'make -f tools/sim.mk TARGET' or included by a Makefile.
+
+SIM_DIR     ?= build/verif
+SIM_THREADS ?= 3
+SIM_PERIOD  ?= 0.938
+SIM_SEEDS   ?= 1 2 3
+SIM_PYTHON  ?= python3
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+sim_design = $(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+sim_macros = $(shell $(SIM_PYTHON) -c 'import tomllib; print(" ".join(m for x in tomllib.load(open("signoff/indore_vfe.toml", "rb"))["macro"] for m in x["model"]))')
+
+SIM_RTL     ?= $(call sim_design,["files"])
+SIM_BENCH   := $(call sim_design,["bench"]["files"])
+SIM_MODELS  := tests/kit_cells.sv $(call sim_macros)
+SIM_SOURCES  = $(SIM_MODELS) $(SIM_RTL)
+
+# One bench run per line, as design.json lists them.
+SIM_RUNS = $(SIM_PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+SIM_C2_RUNS = printf '%s\n' '+test=workload' '+test=random +seed=1' '+test=random +seed=3 +source_stall=40 +sink_stall=40' '+test=errors'
+
+# A run passes when it prints BENCH PASS and no failure.
+define sim_check
+	grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(1)
+endef
+
+# Runs every line of $(2) through command $(1), with logs in folder $(3).
+define sim_runs
+	@mkdir -p $(3); $(2) | { failed=0; \
+	while read -r args; do \
+	    log=$(3)/$$(echo "$$args" | tr -d '+' | tr ' ' ',').log; \
+	    $(1) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
+	    if [ $$rc -eq 0 ] && $(call sim_check,$$log); then \
+	        echo "pass  $$args   $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	    else \
+	        echo "FAIL  $$args   (exit $$rc, $$log)"; grep -m5 '^FAIL' $$log; failed=1; \
+	    fi; \
+	done; exit $$failed; }
+endef
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  -j $(SIM_THREADS) --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
+
+$(SIM_DIR)/bench/sim: $(SIM_SOURCES) $(SIM_BENCH) $(wildcard tests/cases/*.hex)
+	verilator $(VERILATOR_FLAGS) --top-module indore_vfe_tb -Mdir $(SIM_DIR)/bench -o sim \
+	    $(SIM_SOURCES) $(SIM_BENCH) > $(SIM_DIR)/bench.build.log 2>&1 || { tail -20 $(SIM_DIR)/bench.build.log; exit 1; }
+
+# The COLUMNS = 2 build swaps the bench's instance for a wrapper.
+$(SIM_DIR)/c2/sim: $(SIM_SOURCES) $(SIM_BENCH) tests/indore_vfe_c2.sv
+	verilator $(VERILATOR_FLAGS) --top-module indore_vfe_tb -Mdir $(SIM_DIR)/c2 -o sim \
+	    +define+VFE_DUT=indore_vfe_c2 -GCOLUMNS=2 \
+	    $(SIM_SOURCES) tests/indore_vfe_c2.sv $(SIM_BENCH) > $(SIM_DIR)/c2.build.log 2>&1 || { tail -20 $(SIM_DIR)/c2.build.log; exit 1; }
+
+.PHONY: sim-bench sim-c2
+sim-bench: $(SIM_DIR)/bench/sim
+	$(call sim_runs,$<,$(SIM_RUNS),$(SIM_DIR)/bench/runs)
+
+sim-c2: $(SIM_DIR)/c2/sim
+	$(call sim_runs,$<,$(SIM_C2_RUNS),$(SIM_DIR)/c2/runs)
+
+# ----------------------------------------------------------------------------
+# Poppy
+# ----------------------------------------------------------------------------
+POPPY_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS)
+
+# Four-state runs of every bench entry.
+.PHONY: sim-poppy sim-random sim-reset-x
+sim-poppy:
+	$(call sim_runs,poppy sim $(POPPY_FLAGS) --top indore_vfe_tb --cache $(SIM_DIR)/poppy/cache $(SIM_SOURCES) $(SIM_BENCH),$(SIM_RUNS),$(SIM_DIR)/poppy)
+
+# The design starts from random two-state values, once per seed.
+SIM_RANDOM_RUNS = printf '%s\n' '+test=resets' '+test=sweep_core' '+test=sweep_ahb' '+test=workload'
+sim-random:
+	@set -e; for seed in $(SIM_SEEDS); do \
+	    echo "start state random:$$seed"; \
+	    $(MAKE) -f tools/sim.mk --no-print-directory sim-random-one SIM_SEED=$$seed; \
+	done
+
+.PHONY: sim-random-one
+sim-random-one:
+	$(call sim_runs,poppy sim $(POPPY_FLAGS) --top indore_vfe_tb --cache $(SIM_DIR)/random/cache \
+	    --two-state=random:$(SIM_SEED) --two-state-module indore_vfe $(SIM_SOURCES) $(SIM_BENCH),$(SIM_RANDOM_RUNS),$(SIM_DIR)/random/$(SIM_SEED))
+
+# From an all-X start, both resets must leave every control output known.
+SIM_RESET_X = tests/reset_x_check/indore_vfe_reset_x_tb.sv
+sim-reset-x:
+	@mkdir -p $(SIM_DIR)/reset_x
+	poppy sim $(POPPY_FLAGS) --top indore_vfe_reset_x_tb $(SIM_SOURCES) $(SIM_RESET_X) \
+	    > $(SIM_DIR)/reset_x/run.log 2>&1 || true
+	@grep -q '^RESET X CHECK PASS' $(SIM_DIR)/reset_x/run.log \
+	    || { grep -m12 'unknown\|RESET X\|rror' $(SIM_DIR)/reset_x/run.log; echo "reset X check failed"; exit 1; }
+	@echo "reset X check passed"
+
+# ----------------------------------------------------------------------------
+# Model and cases
+# ----------------------------------------------------------------------------
+# The model's exponent table must equal Appendix A, and the committed cases
+# must equal what their generator writes now.
+.PHONY: sim-model sim-cases
+sim-model:
+	$(SIM_PYTHON) model/vfe_model.py --table > $(SIM_DIR)/exponent_table.txt
+	sed -n '/^.. table:: Exponent table/,$$p' doc/specification.rst | diff - $(SIM_DIR)/exponent_table.txt
+	@echo "exponent table equals Appendix A"
+
+sim-cases:
+	$(SIM_PYTHON) tests/cases/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+	@echo "cases equal their generator's output"
