@@ -40,6 +40,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2 +source_stall=60 +sink_stall=70",
+      "+test=features",
       "+test=ahb",
       "+test=errors",
       "+test=resets",

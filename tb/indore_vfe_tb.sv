@@ -796,9 +796,9 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   endtask
 
   // --------------------------------------------------------------------------
-  // Test: random tiles with stalls
+  // Test: every tile of the suite in a row, with stalls
   // --------------------------------------------------------------------------
-  task automatic test_random();
+  task automatic test_tiles();
     logic [31:0] data;
     write_config(tile_word(0, T_CONFIG));
     ahb_write(A_IRQ_ENABLE, DONE | ERROR);
@@ -860,10 +860,17 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
         read_check(config_address(index), pattern[index] & config_mask(index), "configuration read back");
     end
 
-    // a read right behind a write of the same register
+    // a read right behind a write of the same register, then pipelined
     ahb_write(A_LBIAS, 32'hA5A5_0F0F);
     read_check(A_LBIAS, 32'hA5A5_0F0F, "LBIAS right after its write");
-    pattern[50] = 32'hA5A5_0F0F;
+    ahb_pair(A_LBIAS, 32'h0F0F_A5A5, 1'b0, A_LBIAS, 32'h0, data, waits);
+    if (data !== 32'h0F0F_A5A5 || waits != 0)
+      fail($sformatf("LBIAS read behind its write: 0x%08h, %0d wait states", data, waits));
+    ahb_pair(A_IRQ_ENABLE, 32'h5, 1'b0, A_IRQ_ENABLE, 32'h0, data, waits);
+    if (data !== 32'h5 || waits != 0)
+      fail($sformatf("IRQ_ENABLE read behind its write: 0x%08h, %0d wait states", data, waits));
+    ahb_write(A_IRQ_ENABLE, 32'h0);
+    pattern[50] = 32'h0F0F_A5A5;
 
     ahb_write(A_IRQ_ENABLE, 32'hFFFF_FFFF);
     read_check(A_IRQ_ENABLE, 32'hF, "IRQ_ENABLE upper bits");
@@ -936,7 +943,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     word = tile_word(0, T_PARAMETER);
     clear_measurements();
     forbid_ready = 1'b0;
-    ahb_write_pair(A_CTRL, 32'h1, config_address(word), configs[CONFIG_WORDS + word], waits);
+    ahb_pair(A_CTRL, 32'h1, 1'b1, config_address(word), configs[CONFIG_WORDS + word], data, waits);
     if (waits < 1 || waits > LOAD_STALL_LIMIT)
       fail($sformatf("configuration write behind the start held %0d cycles", waits));
     stream_tile(0);
@@ -970,7 +977,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     // a second start behind an accepted one is held, then refused
     clear_measurements();
     forbid_ready = 1'b0;
-    ahb_write_pair(A_CTRL, 32'h1, A_CTRL, 32'h1, waits);
+    ahb_pair(A_CTRL, 32'h1, 1'b1, A_CTRL, 32'h1, data, waits);
     if (waits < 1 || waits > LOAD_STALL_LIMIT) fail($sformatf("start behind a start held %0d cycles", waits));
     stream_tile(2);
     check_timing(2, 1'b0);
@@ -998,7 +1005,16 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     wait_idle("after the core reset");
     read_check(A_IRQ_STATUS, DONE | ERROR | START_ERROR | ABORT, "all interrupt sources");
     check_irq_logic();
-    run_tile(2);
+
+    // an accepted start shows in STATUS from the next data phase on
+    clear_measurements();
+    forbid_ready = 1'b0;
+    ahb_pair(A_CTRL, 32'h1, 1'b0, A_STATUS, 32'h0, data, waits);
+    if ((data & (LOAD_PENDING | TILE_RUNNING)) != (LOAD_PENDING | TILE_RUNNING) || waits != 0)
+      fail($sformatf("STATUS 0x%0h with %0d wait states right behind a start", data, waits));
+    stream_tile(2);
+    check_timing(2, 1'b0);
+    finish_tile(2);
   endtask
 
   task automatic check_irq_logic();
@@ -1027,12 +1043,12 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     end
   endtask
 
-  // Two back-to-back writes; the second address phase rides on the first
-  // data phase. Returns the wait states of the second.
-  task automatic ahb_write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
-                                input logic [11:0] second_address, input logic [31:0] second_data,
-                                output int second_waits);
-    logic [31:0] rdata;
+  // A write and a second transfer whose address phase rides on the write's
+  // data phase. Returns the second transfer's read data and wait states.
+  task automatic ahb_pair(input logic [11:0] first_address, input logic [31:0] first_data,
+                          input bit second_write, input logic [11:0] second_address,
+                          input logic [31:0] second_data, output logic [31:0] second_rdata,
+                          output int second_waits);
     bit error;
     int waits;
     if ($realtime != ahb_aligned_at) ahb_edge();
@@ -1042,6 +1058,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     haddr  = first_address;
     hsize  = WORD;
     ahb_edge();
+    hwrite = second_write;
     haddr  = second_address;
     hwdata = first_data;
     waits = 0;
@@ -1052,14 +1069,14 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
       if (waits > 64) break;
       ahb_edge();
     end
-    if (hresp !== 1'b0 || waits != 0) fail($sformatf("first of two writes: %0d wait states", waits));
+    if (hresp !== 1'b0 || waits != 0) fail($sformatf("first of two transfers: %0d wait states", waits));
     ahb_edge();
     hsel   = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
-    hwdata = second_data;
-    ahb_data_phase(rdata, second_waits, error);
-    if (error) fail("second of two writes answered ERROR");
+    hwdata = second_write ? second_data : 32'h0;
+    ahb_data_phase(second_rdata, second_waits, error);
+    if (error) fail("second of two transfers answered ERROR");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1381,13 +1398,13 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ seed;
-    source_stall = (test_name == "random") ? 25 : 0;
-    sink_stall = (test_name == "random") ? 25 : 0;
+    source_stall = (test_name == "random") ? 25 : (test_name == "features") ? 10 : 0;
+    sink_stall = (test_name == "random") ? 25 : (test_name == "features") ? 10 : 0;
     void'($value$plusargs("source_stall=%d", source_stall));
     void'($value$plusargs("sink_stall=%d", sink_stall));
 
     case (test_name)
-      "workload", "random", "ahb", "errors": suite = test_name;
+      "workload", "random", "features", "ahb", "errors": suite = test_name;
       "resets", "sweep_core", "sweep_ahb":   suite = "resets";
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -1400,7 +1417,8 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
 
     case (test_name)
       "workload":   test_workload();
-      "random":     test_random();
+      "random":     test_tiles();
+      "features":   test_tiles();
       "ahb":        test_ahb();
       "errors":     test_errors();
       "resets":     test_resets();

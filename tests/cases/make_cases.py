@@ -406,6 +406,98 @@ def errors_suite():
 
 
 # ----------------------------------------------------------------------------
+# Feature formation and requantization limits
+# ----------------------------------------------------------------------------
+FEATURE_TARGETS = [-131, -130, -129, -128, -127, -65, -64, -63, -1, 0, 1, 63, 64, 65, 126, 127, 128, 129]
+
+
+def clamp(value, low, high):
+    return min(high, max(low, value))
+
+
+def probe_point(rng, voxel, fshift):
+    """A point that puts one feature just inside or outside a saturation limit."""
+    point = voxel_point(rng, voxel)
+    feature = rng.randrange(model.INPUTS)
+    targets = [t for t in FEATURE_TARGETS if t >= 0] if feature >= 6 else FEATURE_TARGETS
+    shift = fshift[feature]
+    value = (rng.choice(targets) << shift) + rng.randrange(1 << shift)
+    if feature in (0, 3):
+        point.x = clamp(value, -32768, 32767)
+    elif feature in (1, 4):
+        point.y = clamp(value, -32768, 32767)
+    elif feature in (2, 5):
+        point.z = clamp(value, -32768, 32767)
+    elif feature == 6:
+        point.intensity = clamp(value, 0, 255)
+    else:
+        value = clamp(value, 0, 65535)
+        part = rng.randint(max(0, value - 32767), min(value, 32768))
+        point.x = -part if part == 32768 or rng.random() < 0.5 else part
+        point.y = (value - part) * rng.choice([1, -1])
+    return point
+
+
+def identity_config(fshift):
+    """Channel i passes feature i and channel 8 + i passes -1 - feature i."""
+    config = model.Config()
+    for index in range(model.INPUTS):
+        config.fweight[index][index] = 1
+        config.fweight[8 + index][index] = -1
+        config.fbias[8 + index] = -1
+    config.fshift = list(fshift)
+    return config
+
+
+def wrap32(value):
+    return model.wrap(value, 32)
+
+
+def rounding_config(rng, index, point):
+    """Each channel's shift differs, and the point lands on an exact half."""
+    config = model.Config()
+    config.fweight = [[rng.randint(-128, 127) for _ in range(model.INPUTS)] for _ in range(model.CHANNELS)]
+    config.lweight = [rng.randint(-128, 127) for _ in range(model.INPUTS)]
+    config.fshift = [6, 6, 5, 8, 8, 7, 1, 7]
+    features = model.input_features(point, config)
+    for channel in range(model.CHANNELS):
+        shift = (8 * (channel // 4) + index + channel % 4) % 32
+        dot = sum(w * f for w, f in zip(config.fweight[channel], features))
+        quotient = rng.randint(0, min(127, ((1 << 31) - (1 << 18)) >> shift))
+        half = (1 << (shift - 1)) if shift else 0
+        config.fbias[channel] = wrap32((quotient << shift) + half - dot)
+        config.mshift[channel] = shift
+    shift = [0, 31, 17, 9, 24, 3, 13, 28][index]
+    dot = sum(w * f for w, f in zip(config.lweight, features))
+    limit = min(3000, ((1 << 31) - (1 << 18)) >> shift)
+    quotient = 33000 if shift == 0 else rng.randint(-limit, limit)
+    half = (1 << (shift - 1)) if shift else 0
+    config.lbias = wrap32((quotient << shift) + half - dot)
+    config.lshift = shift
+    return config
+
+
+def features_suite():
+    rng = random.Random(8)
+    suite = Suite("features")
+    for fshift in ([0] * 8, [15] * 8, [1, 2, 3, 4, 5, 6, 7, 8], [9, 10, 11, 12, 13, 14, 2, 9]):
+        config = suite.add_config(identity_config(fshift))
+        points = [probe_point(rng, voxel, fshift) for voxel in rng.sample(range(256), 64)]
+        suite.add_tile(Tile(config, points, points, f"features around their limits, FSHIFT {fshift}"))
+
+    for index in range(8):
+        voxels = rng.sample(range(256), 12)
+        anchor = voxel_point(rng, voxels[0])
+        config = suite.add_config(rounding_config(rng, index, anchor))
+        twin = model.Point(anchor.x, anchor.y, anchor.z, anchor.intensity, voxels[1])
+        groups = [[anchor], [twin, voxel_point(rng, voxels[1])]]
+        groups += [[voxel_point(rng, voxel) for _ in range(rng.randint(1, 4))] for voxel in voxels[2:]]
+        points = bursty(rng, groups)
+        suite.add_tile(Tile(config, points, points, f"exact halves in every channel, shift set {index}"))
+    return suite
+
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 def resets_suite():
@@ -424,7 +516,7 @@ def resets_suite():
 
 
 def main():
-    for build in (workload_suite, random_suite, ahb_suite, errors_suite, resets_suite):
+    for build in (workload_suite, random_suite, features_suite, ahb_suite, errors_suite, resets_suite):
         build().write()
     return 0
 
