@@ -101,6 +101,10 @@ set m9_pitch   10.8
 # own arrays, so all stacks take the larger.
 set stack_cut_pitch {0.114 0.114}
 
+# A stack's pads on the vertical layers are as wide as its cut array, and
+# M7 may be at most 0.64 um wide, so a stack holds four columns of cuts.
+set stack_columns 4
+
 # The kit leaves M8 and M9 without resistance; these are the extraction
 # rules' values in ohm per um.
 set m8_resistance 8.4e-3

@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_space -pitch $m9_pitch \
     -offset [expr {$m9_pitch / 2}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
 # ----------------------------------------------------------------------------
 # Macro grids
@@ -35,7 +35,7 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY R180 
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
 add_pdn_stripe -grid memories -layer M8 -width $m8_width -spacing $m8_space -pitch $m8_pitch \
     -offset [expr {$m8_pitch / 2}]
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 pdngen

@@ -42,18 +42,33 @@ foreach inst [$block getInsts] {
     dict lappend flops $domain $inst
 }
 
-# A synchronizer's first stage takes its data from the other clock or from
-# the asynchronous reset. No chain may end on one, because its output would
-# then also reach a scan port.
+# A synchronizer's first stage takes its data, through a few gates at
+# most, from a flop of the other clock or from the asynchronous reset. No
+# chain may end on one, because its output would then also reach a scan
+# port. Held data loaded across the clocks is caught too, which only moves
+# such a flop off a chain's end.
 proc first_stage {inst domain} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach bterm [$net getBTerms] { if {[$bterm getName] eq "rst_core_n"} { return 1 } }
-    set driver [driver_of $net]
-    if {$driver eq ""} { return 0 }
-    set source [$driver getInst]
-    if {[$source findITerm SI] eq "NULL"} { return 0 }
-    expr {[clock_port_of [$source findITerm CLK]] ne $domain}
+    set frontier [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} continue
+            foreach bterm [$net getBTerms] { if {[$bterm getName] eq "rst_core_n"} { return 1 } }
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+            if {[$source findITerm SI] ne "NULL"} {
+                if {[clock_port_of [$source findITerm CLK]] ne $domain} { return 1 }
+                continue
+            }
+            if {[[$source getMaster] isBlock]} continue
+            foreach iterm [$source getITerms] {
+                if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} { lappend next [$iterm getNet] }
+            }
+        }
+        set frontier $next
+    }
+    return 0
 }
 
 # ----------------------------------------------------------------------------

@@ -280,6 +280,31 @@ def main():
             net = pins_on[source].get("CLK") or pins_on[source].get("A")
         return None
 
+    def synchronizer_stage(inst):
+        """Whether a flop's data comes, through a few gates, from the other
+        clock or from the asynchronous reset."""
+        domain = clock_of(inst)
+        frontier = [pins_on[inst].get("D")]
+        for _ in range(4):
+            following = []
+            for net in frontier:
+                if net is None:
+                    continue
+                if net == port_net.get("rst_core_n"):
+                    return True
+                if net not in drivers:
+                    continue
+                source = drivers[net][0]
+                if "SI" in pins_on[source]:
+                    if clock_of(source) not in (None, domain):
+                        return True
+                    continue
+                if source in macros:
+                    continue
+                following += [item for pin, item in pins_on[source].items() if drivers.get(item, (None,))[0] != source]
+            frontier = following
+        return False
+
     planned = dict(zip(settings["scan_chains"].split()[::2], map(int, settings["scan_chains"].split()[1::2])))
     repeaters = {name for name, (master, _) in design.components.items() if master.startswith(("BUF", "INV", "HB"))}
 
@@ -316,14 +341,11 @@ def main():
             net = pins_on[inst].get("QN")
         clocks = {clock_of(inst) for inst in chain}
         last = chain[-1] if chain else None
-        last_data = drivers.get(pins_on[last].get("D")) if last else None
-        first_stage = last is not None and (pins_on[last].get("D") == port_net.get("rst_core_n")
-                                           or (last_data is not None and "SI" in pins_on[last_data[0]]
-                                               and clock_of(last_data[0]) not in (None, clock_of(last))))
+        first_stage = last is not None and synchronizer_stage(last)
         report.check(f"chain_{index}", ends_at_port and clocks == {domain} and len(chain) == int(length) and not first_stage,
                      f"{len(chain)} flops on {sorted(c or '?' for c in clocks)}, listed {length} on {domain}, "
                      f"{'ends at' if ends_at_port else 'does not reach'} scan_out[{index}]"
-                     f"{', ends on a synchronizer first stage' if first_stage else ''}")
+                     f"{', ends on a flop loaded across the clocks' if first_stage else ''}")
         found[domain].append(len(chain))
     scan_flops = sum(1 for pins in pins_on.values() if "SI" in pins)
     stitched = sum(sum(lengths) for lengths in found.values())
