@@ -1242,27 +1242,51 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   // --------------------------------------------------------------------------
   // Test: core reset swept over the load and return transfers
   // --------------------------------------------------------------------------
-  localparam int SWEEP_TILE = 2;
+  localparam int SWEEP_TILE     = 2;
+  localparam int RETURN_DONE_BY = 12;
 
   task automatic test_sweep_core();
     logic [31:0] data;
+    int          waits;
+    int          offset;
     int          first_done;
     write_config(0);
     ahb_write(A_IRQ_ENABLE, DONE | ERROR);
 
-    for (int offset = 0; offset < 28; offset++) begin
-      start_tile(SWEEP_TILE);
-      core_edge();
-      repeat (offset) core_edge();
-      core_reset(CORE_RESET_CYCLES, 1'b0);
+    // Odd offsets also hold a configuration write behind the start, which
+    // must complete once the load does or the core reset is seen.
+    for (offset = 0; offset < 28; offset++) begin
+      if (offset % 2) begin
+        clear_measurements();
+        forbid_ready = 1'b0;
+        fork
+          ahb_pair(A_CTRL, 32'h1, 1'b1, A_LBIAS, configs[50], data, waits);
+          begin
+            core_edge();
+            repeat (offset) core_edge();
+            core_reset(CORE_RESET_CYCLES, 1'b0);
+          end
+        join
+      end else begin
+        start_tile(SWEEP_TILE);
+        core_edge();
+        repeat (offset) core_edge();
+        core_reset(CORE_RESET_CYCLES, 1'b0);
+      end
       forbid_ready = 1'b1;
       offer_point(20);
       check_abort($sformatf("core reset %0d cycles after the start", offset));
       run_tile(SWEEP_TILE);
     end
 
+    // The return sweep ends with eight more resets right after the last
+    // beat, each after one more hclk cycle of delay, so that they meet the
+    // request at different phases of hclk. A reset that late must leave
+    // the return complete.
     first_done = -1;
-    for (int offset = 0; offset < 28; offset++) begin
+    for (int round = 0; round < 36; round++) begin
+      offset = (round < 28) ? round : 0;
+      repeat ((round < 28) ? 0 : round - 27) @(posedge hclk);
       start_tile(SWEEP_TILE);
       forbid_irq = (offset == 0);
       stream_tile(SWEEP_TILE);
@@ -1279,15 +1303,15 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
         if (first_done < 0) first_done = offset;
         read_check(A_POINTS, tile_word(SWEEP_TILE, T_POINTS), "POINTS of a returned tile");
         read_check(A_VOXELS, tile_word(SWEEP_TILE, T_VOXELS), "VOXELS of a returned tile");
+        if (offset == 0) fail($sformatf("core reset right after the last beat let DONE through (round %0d)", round));
       end else if (data == ABORT) begin
-        if (first_done >= 0)
-          fail($sformatf("core reset %0d cycles after the last beat aborted; DONE from %0d", offset, first_done));
+        if (offset >= RETURN_DONE_BY)
+          fail($sformatf("core reset %0d cycles after the last beat aborted the finished tile", offset));
       end else begin
         fail($sformatf("core reset %0d cycles after the last beat: IRQ_STATUS 0x%0h", offset, data));
       end
       ahb_write(A_IRQ_STATUS, data);
     end
-    if (first_done == 0) fail("core reset right after the last beat let DONE through");
     $display("return sweep: DONE from %0d cycles after the last beat", first_done);
     run_tile(SWEEP_TILE);
   endtask
