@@ -22,7 +22,8 @@ SIM_SOURCES  = $(SIM_MODELS) $(SIM_RTL)
 
 # One bench run per line, as design.json lists them.
 SIM_RUNS = $(SIM_PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
-SIM_C2_RUNS = printf '%s\n' '+test=workload' '+test=random +seed=1' '+test=random +seed=3 +source_stall=40 +sink_stall=40' '+test=errors'
+SIM_C2_RUNS = printf '%s\n' '+test=workload' '+test=random +seed=1' '+test=random +seed=3 +source_stall=40 +sink_stall=40' \
+              '+test=features' '+test=errors'
 
 # A run passes when it prints BENCH PASS and no failure.
 define sim_check
