@@ -2,9 +2,9 @@
 .. integration.rst: Indore-VFE integration notes
 .. ===========================================================================
 
-==========================
+============================
 Indore-VFE integration notes
-==========================
+============================
 
 1 Hand-off views
 ================

@@ -87,31 +87,31 @@ registers have none. The registers are listed in the following table.
 
 .. table:: Register map
 
-   ===========  =================  ===  ======  =====================================
-   Offset       Name               Acc  Reset   Content
-   ===========  =================  ===  ======  =====================================
-   0x000        CTRL               W    0       bit 0 START: 1 requests a tile start;
-                                                reads 0
-   0x004        STATUS             R    0x9     bit 0 BUSY, bit 1 LOAD_PENDING,
-                                                bit 2 TILE_RUNNING, bit 3
-                                                CORE_IN_RESET
-   0x008        IRQ_ENABLE         RW   0       bits 3:0 enable of IRQ_STATUS bits
-   0x00C        IRQ_STATUS         RW1C 0       bit 0 DONE, bit 1 ERROR, bit 2
-                                                START_ERROR, bit 3 ABORT
-   0x010        ERRORS             R    0       last tile: bit 0 UNSEEN, bit 1
-                                                COUNT, bit 2 EMPTY, bit 3 LOGIT
-   0x014        POINTS             R    0       last tile: pass 1 points accepted
-   0x018        DROPPED            R    0       last tile: pass 1 points dropped
-   0x01C        VOXELS             R    0       last tile: voxels sent
-   0x100-0x17C  FWEIGHT[0..31]     RW   none    channel c: word 2c holds W[c][3:0],
-                                                word 2c+1 W[c][7:4], byte k = W[c][k]
-   0x180-0x184  LWEIGHT[0..1]      RW   none    logit weights WL, as above
-   0x200-0x23C  FBIAS[0..15]       RW   none    B[c], INT32
-   0x240        LBIAS              RW   none    BL, INT32
-   0x280        FSHIFT             RW   none    FSHIFT[i] in bits 4i+3:4i
-   0x2C0-0x2FC  MSHIFT[0..15]      RW   none    S[c] in bits 4:0; upper bits read 0
-   0x300        LSHIFT             RW   none    SL in bits 4:0; upper bits read 0
-   ===========  =================  ===  ======  =====================================
+   ===========  =================  ====  ======  =====================================
+   Offset       Name               Acc   Reset   Content
+   ===========  =================  ====  ======  =====================================
+   0x000        CTRL               W     0       bit 0 START: 1 requests a tile start;
+                                                 reads 0
+   0x004        STATUS             R     0x9     bit 0 BUSY, bit 1 LOAD_PENDING,
+                                                 bit 2 TILE_RUNNING, bit 3
+                                                 CORE_IN_RESET
+   0x008        IRQ_ENABLE         RW    0       bits 3:0 enable of IRQ_STATUS bits
+   0x00C        IRQ_STATUS         RW1C  0       bit 0 DONE, bit 1 ERROR, bit 2
+                                                 START_ERROR, bit 3 ABORT
+   0x010        ERRORS             R     0       last tile: bit 0 UNSEEN, bit 1
+                                                 COUNT, bit 2 EMPTY, bit 3 LOGIT
+   0x014        POINTS             R     0       last tile: pass 1 points accepted
+   0x018        DROPPED            R     0       last tile: pass 1 points dropped
+   0x01C        VOXELS             R     0       last tile: voxels sent
+   0x100-0x17C  FWEIGHT[0..31]     RW    none    channel c: word 2c holds W[c][3:0],
+                                                 word 2c+1 W[c][7:4], byte k = W[c][k]
+   0x180-0x184  LWEIGHT[0..1]      RW    none    logit weights WL, as above
+   0x200-0x23C  FBIAS[0..15]       RW    none    B[c], INT32
+   0x240        LBIAS              RW    none    BL, INT32
+   0x280        FSHIFT             RW    none    FSHIFT[i] in bits 4i+3:4i
+   0x2C0-0x2FC  MSHIFT[0..15]      RW    none    S[c] in bits 4:0; upper bits read 0
+   0x300        LSHIFT             RW    none    SL in bits 4:0; upper bits read 0
+   ===========  =================  ====  ======  =====================================
 
 Word n of a range lies at its base offset plus 4n. BUSY and CORE_IN_RESET
 come from synchronizers that reset to 1, and show the core's state two

@@ -2,9 +2,9 @@
 .. specification.rst: Indore-VFE block specification
 .. ===========================================================================
 
-=============================
+==============================
 Indore-VFE block specification
-=============================
+==============================
 
 1 Design
 ========
