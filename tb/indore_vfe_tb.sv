@@ -731,12 +731,13 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
         STEP_STREAM: tile_stream(step_tile, step_argument);
         STEP_TIMING: tile_timing(step_tile, step_argument != 0);
         STEP_FINISH: tile_finish(step_tile, step_irq);
-        default: begin
+        STEP_RUN: begin
           tile_start(step_tile);
           tile_stream(step_tile, -1);
           tile_timing(step_tile, step_argument != 0);
           tile_finish(step_tile, step_irq);
         end
+        default: fail("unknown tile step");
       endcase
       step_pending = 1'b0;
     end
