@@ -22,6 +22,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   localparam int PASS2_INTERVAL    = 16 / COLUMNS;
   localparam int PASS3_INTERVAL    = 4;
   localparam int PASS1_TO_PASS2    = 8;
+  localparam int PASS1_TO_PASS2_MIN = 5;
   localparam int LATENCY_LIMIT     = 18;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AHB_RESET_CYCLES  = 4;
@@ -342,6 +343,8 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   logic [31:0] request_rdata;
   int          request_waits;
   bit          request_error;
+  logic [3:0]  irq_enable;
+  logic        sampled_irq;
 
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [2:0] size,
                             input logic [31:0] wdata, output logic [31:0] rdata,
@@ -382,6 +385,11 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     hwrite = 1'b0;
     hwdata = write ? wdata : 32'h0;
     ahb_data_phase(rdata, waits, error);
+
+    // irq is high in exactly the cycles with an enabled IRQ_STATUS bit.
+    if (!error && write && address == A_IRQ_ENABLE && size == WORD && !hready_hold) irq_enable = wdata[3:0];
+    if (!error && !write && address == A_IRQ_STATUS && size == WORD && sampled_irq !== |(rdata[3:0] & irq_enable))
+      fail($sformatf("irq %b while IRQ_STATUS reads 0x%0h with IRQ_ENABLE 0x%0h", sampled_irq, rdata, irq_enable));
   endtask
 
   task automatic ahb_data_phase(output logic [31:0] rdata, output int waits, output bit error);
@@ -400,6 +408,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
       ahb_edge();
     end
     rdata = hrdata;
+    sampled_irq = irq;
     error = (hresp === 1'b1);
     if (error && !(early_error && waits == 1))
       fail($sformatf("ERROR response not two cycles (%0d wait states)", waits));
@@ -489,6 +498,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   task automatic ahb_reset(input int length = AHB_RESET_CYCLES);
     ahb_edge();
     hresetn = 1'b0;
+    irq_enable = 4'h0;
     hsel    = 1'b0;
     htrans  = 2'b00;
     repeat (length) ahb_edge();
@@ -502,15 +512,17 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     hresetn     = 1'b0;
     repeat (CORE_RESET_CYCLES + 4) core_edge();
     rst_core_n = 1'b1;
+    repeat (8) core_edge();
     ahb_edge();
     hresetn = 1'b1;
+    irq_enable = 4'h0;
     monitors_on = 1'b1;
 
-    // first access right after the release
+    // first access right after the release, then the core's own state
     ahb_read(A_STATUS, data);
     if (data & (LOAD_PENDING | TILE_RUNNING))
       fail($sformatf("STATUS 0x%08h right after reset", data));
-    wait_idle("after power-up");
+    read_check(A_STATUS, 32'h0, "STATUS two edges after hresetn");
     forbid_ready = 1'b1;
   endtask
 
@@ -657,6 +669,8 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     if (latency_count == 0 || latency > latency_max) latency_max = latency;
     if (latency_count == 0 || latency < latency_min) latency_min = latency;
     latency_count++;
+    if (COLUMNS == 4 && first_p2 - last_p1 < PASS1_TO_PASS2_MIN)
+      fail($sformatf("tile %0d: pass 2 began %0d cycles after pass 1", tile, first_p2 - last_p1));
     if (COLUMNS == 4 && source_stall == 0 && sink_stall == 0 && !sink_held) begin
       if (length > tile_word(tile, T_BOUND))
         fail($sformatf("tile %0d: %0d cycles, bound %0d", tile, length, tile_word(tile, T_BOUND)));
@@ -1023,12 +1037,10 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     if (irq !== 1'b0) fail("irq high with IRQ_ENABLE zero");
     for (int bit_index = 0; bit_index < 4; bit_index++) begin
       ahb_write(A_IRQ_ENABLE, 32'h1 << bit_index);
-      @(posedge hclk);
       @(negedge hclk);
       if (irq !== 1'b1) fail($sformatf("irq low with IRQ_STATUS bit %0d enabled", bit_index));
     end
     ahb_write(A_IRQ_ENABLE, 32'h0);
-    @(posedge hclk);
     @(negedge hclk);
     if (irq !== 1'b0) fail("irq high after IRQ_ENABLE was cleared");
     ahb_write(A_IRQ_STATUS, 32'h0);
@@ -1038,9 +1050,9 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     for (int bit_index = 3; bit_index >= 0; bit_index--) begin
       ahb_write(A_IRQ_STATUS, 32'h1 << bit_index);
       remaining &= ~(32'h1 << bit_index);
-      read_check(A_IRQ_STATUS, remaining, "IRQ_STATUS clearing one bit");
       @(negedge hclk);
       if (irq !== (remaining != 0)) fail($sformatf("irq %b with IRQ_STATUS 0x%0h", irq, remaining));
+      read_check(A_IRQ_STATUS, remaining, "IRQ_STATUS clearing one bit");
     end
   endtask
 
@@ -1151,9 +1163,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
         ahb_write(A_CTRL, 32'h1);
         ahb_write(A_IRQ_ENABLE, DONE | ERROR);
         read_check(A_IRQ_STATUS, START_ERROR, "start right after hresetn");
-        ahb_read(A_STATUS, data);
-        if ((data & (BUSY | TILE_RUNNING | LOAD_PENDING)) != BUSY)
-          fail($sformatf("STATUS 0x%0h during a tile after hresetn", data));
+        read_check(A_STATUS, BUSY, "STATUS during a tile after hresetn");
         ahb_write(A_CTRL, 32'h1);
         ahb_write(A_IRQ_STATUS, START_ERROR);
         forbid_irq = 1'b1;
@@ -1402,6 +1412,8 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     held_valid = 1'b0;
     hready_hold = 1'b0;
     sink_hold = 1'b0;
+    irq_enable = 4'h0;
+    sampled_irq = 1'b0;
     clear_measurements();
 
     rst_core_n = 1'b0;
