@@ -48,7 +48,8 @@ following table.
 
 Both streams follow AXI4-Stream. A beat is transferred in a cycle in which
 valid and ready are both high. ``pt_tready`` is low while the core is in reset,
-idle, draining, in pass 3, and in pass 2 outside slot 0. ``ft_tvalid`` is low
+idle, draining, in pass 3, in the return transfer, and in pass 2 outside slot
+0. ``ft_tvalid`` is low
 while the core is in reset. Once raised, ``ft_tvalid`` and the beat stay
 unchanged until the beat is transferred.
 
@@ -78,6 +79,8 @@ synchronizer, 3 ``clk_core`` cycles in the core, 2 for the acknowledge
 synchronizer, and one to clear the flag). Reads of configuration return the
 value last written. A write and a read of one register in successive transfers
 return the new value, because the write completes in its data phase.
+``POINTS`` counts every pass 1 point accepted, dropped points included. Unused
+bits of every register read 0.
 
 3 Register map
 ==============

@@ -354,7 +354,7 @@ The normalizer visits the occupied voxels in ascending order and sends one
 For a voxel with count2 > 0 and den > 0, let p be the position of the leading
 one of den (0..23) and n = den << (23 - p). The 16-bit reciprocal mantissa is
 
-   R = floor(2^38 / n)     (16385..32768, unsigned Q1.15)
+   R = floor(2^38 / n)     (16384..32768, unsigned Q1.15)
 
 so a power-of-two denominator is exact. Each output channel is then
 
