@@ -92,9 +92,9 @@ set rail_pitch 0.54
 set m8_width   1.6
 set m8_space   1.6
 set m8_pitch   10.8
-set m9_width   1.2
-set m9_space   1.2
-set m9_pitch   10.8
+set m9_width   0.9
+set m9_space   0.9
+set m9_pitch   5.4
 
 # Every stack here passes V6 and V8. The kit's rules want a via pitch of at
 # least 0.078 um on V6 and 0.114 um on V8, tighter than the grid builder's

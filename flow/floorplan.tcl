@@ -159,27 +159,37 @@ set banks [macros_of $bank_master]
 set bank_master_obj [$db findMaster $bank_master]
 set bank_width  [expr {[$bank_master_obj getWidth] / 1000.0}]
 set bank_height [expr {[$bank_master_obj getHeight] / 1000.0}]
-set pair_width [expr {2 * $bank_width + $bank_channel}]
 set bank_y [expr {$core_top - $bank_height}]
 
 # The east pair goes first, flush with the east edge or as close as the
-# grid allows, and the west pair then back to back with it.
-proc pair_at {left} {
-    global bank_width bank_channel
-    list [expr {$left + $bank_width}] -1 $bank_width [expr {$left + $bank_width + $bank_channel}] 1 $bank_width
+# grid allows, and the west pair then back to back with it. A pair's two
+# pin strips must both miss the straps, so its channel may grow by up to
+# a micron beyond bank_channel.
+proc pair_at {left channel} {
+    global bank_width
+    list [expr {$left + $bank_width}] -1 $bank_width [expr {$left + $bank_width + $channel}] 1 $bank_width
 }
-proc east_pair_at {shift} {
-    global core_right pair_width
-    pair_at [expr {$core_right - $pair_width + $shift}]
+
+proc fit_pair {right} {
+    global bank_width bank_channel site_width
+    for {set widening 0} {$widening * $site_width <= 1.0} {incr widening} {
+        set ::pair_channel [expr {$bank_channel + $widening * $site_width}]
+        set ::pair_right $right
+        proc pair_here {shift} {
+            global bank_width
+            pair_at [expr {$::pair_right - 2 * $bank_width - $::pair_channel + $shift}] $::pair_channel
+        }
+        if {![catch {fitting_shift pair_here -1} shift]} {
+            return [list [expr {$right - 2 * $bank_width - $::pair_channel + $shift}] $::pair_channel]
+        }
+    }
+    error "no channel width gives the sum banks M9 straps clear of their pins"
 }
-set east_left [expr {$core_right - $pair_width + [fitting_shift east_pair_at -1]}]
-proc west_pair_at {shift} {
-    global east_left pair_width macro_halo
-    pair_at [expr {$east_left - 2 * $macro_halo - $pair_width + $shift}]
-}
-set west_left [expr {$east_left - 2 * $macro_halo - $pair_width + [fitting_shift west_pair_at -1]}]
-set bank_lefts [list $west_left [expr {$west_left + $bank_width + $bank_channel}] \
-    $east_left [expr {$east_left + $bank_width + $bank_channel}]]
+
+lassign [fit_pair $core_right] east_left east_channel
+lassign [fit_pair [expr {$east_left - 2 * $macro_halo}]] west_left west_channel
+set bank_lefts [list $west_left [expr {$west_left + $bank_width + $west_channel}] \
+    $east_left [expr {$east_left + $bank_width + $east_channel}]]
 foreach inst $banks left $bank_lefts orient {MY R0 MY R0} {
     put_macro $inst $left $bank_y $orient
 }
