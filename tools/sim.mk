@@ -115,3 +115,42 @@ sim-cases:
 	$(SIM_PYTHON) tests/cases/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 	@echo "cases equal their generator's output"
+
+# ----------------------------------------------------------------------------
+# Scan shift on the routed netlist
+# ----------------------------------------------------------------------------
+SCAN_NETLIST ?= build/flow/final/indore_vfe.final.v
+SCAN_CHAINS  ?= build/flow/scan_stitch/indore_vfe.chains.tsv
+SCAN_KIT     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_DIR      = $(SIM_DIR)/scan_shift
+SCAN_SCRIPT   = tests/scan_shift/scan_shift.py
+SCAN_TB       = tests/scan_shift/scan_shift_tb.sv
+
+# Netlist $(1) with its inputs and log in folder $(2). The kit's models and
+# the memories' own models run with paths and timing checks off.
+scan_prepare = $(SIM_PYTHON) $(SCAN_SCRIPT) prepare --netlist $(1) --chains $(SCAN_CHAINS) --kit $(SCAN_KIT) --out $(2)
+scan_sim     = timeout 300 poppy sim $(POPPY_FLAGS) -nospecify --top indore_vfe_scan_tb +incdir+$(2) \
+               $(2)/cells/*.v $(call sim_macros) $(1) $(SCAN_TB) > $(2)/run.log 2>&1
+
+.PHONY: scan-shift scan-shift-broken
+scan-shift:
+	@mkdir -p $(SCAN_DIR)/run
+	$(call scan_prepare,$(SCAN_NETLIST),$(SCAN_DIR)/run)
+	$(call scan_sim,$(SCAN_NETLIST),$(SCAN_DIR)/run) || true
+	@grep -h '^chain\|^FAIL\|^SCAN SHIFT' $(SCAN_DIR)/run/run.log || tail -20 $(SCAN_DIR)/run/run.log
+	@grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/run/run.log || { echo "scan shift failed ($(SCAN_DIR)/run/run.log)"; exit 1; }
+	@echo "scan shift passed"
+
+# The check must fail on a copy with one link left open and on one with the
+# links of two chains swapped.
+scan-shift-broken:
+	@set -e; for damage in 'cut --cut 3' 'swap --swap 2 5'; do \
+	    set -- $$damage; name=$$1; shift; folder=$(SCAN_DIR)/$$name; netlist=$$folder/indore_vfe.$$name.v; \
+	    mkdir -p $$folder; \
+	    $(SIM_PYTHON) $(SCAN_SCRIPT) break --netlist $(SCAN_NETLIST) --out $$netlist "$$@"; \
+	    $(call scan_prepare,$$netlist,$$folder); \
+	    if $(call scan_sim,$$netlist,$$folder); then echo "scan shift passed the $$name netlist"; exit 1; fi; \
+	    grep -q '^SCAN SHIFT FAIL' $$folder/run.log || { tail -5 $$folder/run.log; echo "scan shift did not run on the $$name netlist"; exit 1; }; \
+	    grep -h '^chain .*: scan_out shows' $$folder/run.log; \
+	done
+	@echo "scan shift failed on both broken netlists"
