@@ -83,8 +83,7 @@ design whose ``hresp`` comes from a flop that no reset reaches, and
 ======================
 
 The mutant check of the sign-off command, run on commit c762cbd, catches 28 of
-30 mutants over all
-modules and 17 of 20 in control logic. The survivors were each run beside the
+30 mutants over all modules and 17 of 20 in control logic. The survivors were each run beside the
 unchanged design, comparing every output port in every cycle over all bench
 runs. None of them changes a value that the specification defines, for the
 reasons in the following table.
