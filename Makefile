@@ -3,6 +3,7 @@
 # ============================================================================
 
 SHELL := /bin/bash
+.DEFAULT_GOAL := ci-flow
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
