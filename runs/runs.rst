@@ -1,0 +1,44 @@
+.. ===========================================================================
+.. runs.rst: table of layout and sign-off runs
+.. ===========================================================================
+
+===============
+Indore-VFE runs
+===============
+
+1 Table of runs
+===============
+
+Runs S1 to S4 tried the floorplan, power grid and routing scripts before the
+RTL existed, on a throwaway netlist of the six memories, the real ports and
+filler logic. They decided grid and floorplan rules only, and none of their
+figures stands for the design. Runs T1 to T6 used the RTL before the file list
+was complete, and runs R1 to R5 the RTL as ``design.json`` lists it
+(rtl/ of commit 9d7816d, unchanged since). Setup is at SS with 5% OCV and the
+specified uncertainty, on extracted parasitics from T4 on. Hold is the worse
+of SS and FF. The runs are listed in the following table.
+
+.. table:: Runs
+
+   ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
+   Run   Stage         WNS ps    TNS ns   Hold ps  Overflow     DRC    Area um2  Decided
+   ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
+   S1    pdn           (failed)                                                  M8 straps only over the memories
+   S2    detail_place  -45.8     -46.7    -8.8                         13,446    flow to placement runs in 25 s
+   S3    cts           -206      -1,091   +1.6                                   ``scan_en`` timed on ``clk_core`` alone
+   S4    detail_route                                           553              no M9 strap over a memory pin strip
+   T1    detail_place  +15.7     0        -10.9                        12,341    first RTL placement meets 938 ps
+   T2    final         ideal                                    0                figures on ideal wires, see T4
+   T3    cts                                                                     memory clock pins stay on the tree
+   T4    final         +2.6      0        +21.2    0            0      12,760    extraction had not reached the timer
+   T5    final         -0.13     -0.13    +21.2    0            0      12,879    bank channel rows kept; 10 ps margin
+   T6    final         +11.8     0        +20.7    0            0      12,860    repairs aim at a 10 ps margin
+   R1    final         +17.5     0        +21.2    0            0      12,896    buffers at every switching port
+   R2    final         +11.6     0        +21.2    0            0      12,925    stacks of four cut columns; chain trace
+   R3    final         +23.1     0        +21.2    0            0      12,920    IR drop 2.93% too close to 3%
+   R4    final                                                                   five cut columns break M5.W.3
+   R5    final         +21.8     0        +21.2    0            0      12,880    M9 at 5.4 um pitch; IR drop 2.14%
+   ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
+
+Overflow is counted against the router's real capacity and DRC is the
+router's own count. Figures of R5 come from ``make final`` on commit 3ebf1c8.
