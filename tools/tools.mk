@@ -58,3 +58,15 @@ define equiv_commands
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 endef
+
+# ----------------------------------------------------------------------------
+# Tools present
+# ----------------------------------------------------------------------------
+FLOW_TOOLS := gatesyn laypnr eqcheck poppy
+
+.PHONY: tools-present
+tools-present:
+	@missing=""; \
+	for tool in $(FLOW_TOOLS); do command -v $$tool > /dev/null 2>&1 || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "tools-present: not found on PATH:$$missing (tools/README.rst lists the tools)"; exit 1; fi; \
+	echo "tools present: $(FLOW_TOOLS)"
