@@ -15,6 +15,7 @@ OPENROAD ?= openroad
 include tools/tools.mk
 
 export FLOW_BUILD_DIR := $(FLOW)
+export FLOW_THREADS   := $(THREADS)
 
 # Settings that make needs from the flow's configuration.
 config_value = $(shell echo 'source flow/config.tcl; puts [concat $(1)]' | tclsh)
