@@ -57,12 +57,17 @@ set synth_slvt_share 0.25
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The core is sized from the netlist with every flop counted as its scan
-# twin. Once the RTL is frozen, core_size holds the fixed {width height}.
+# The core was sized from the netlist of the frozen RTL (9d7816d), every
+# flop counted as its scan twin, and is fixed from then on:
+#   cells as scan twins      6,007.9 um2
+#   memories                 6,179.7 um2
+#   54% as a 3:2 rectangle   183.996 x 122.664 um (22,569.7 um2)
+#   core on the grid         184.032 x 123.120 um (22,658.0 um2, 53.79%)
+#   die                      188.352 x 127.440 um (24,003.6 um2)
 set core_utilization    0.54
 set utilization_ceiling 0.70
 set core_aspect         1.5
-set core_size           {}
+set core_size           {184.032 123.120}
 set core_margin         2.16
 set x_grid              0.432
 set site_width          0.054

@@ -44,18 +44,26 @@ foreach inst [$block getInsts] {
 
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 
+# A frozen core_size wins, and the size the netlist asks for is still
+# printed beside it.
+set derived_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+set derived_width  [expr {$derived_height * $core_aspect}]
 if {[llength $core_size]} {
     lassign $core_size core_width core_height
 } else {
-    set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
-    set core_width  [expr {$core_height * $core_aspect}]
+    set core_width  $derived_width
+    set core_height $derived_height
 }
 set core_width  [snap $core_width $x_grid]
 set core_height [snap $core_height $y_grid]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, %.0f%% asks for %.3f x %.3f um" \
+    $cell_area $macro_area [expr {100 * $core_utilization}] $derived_width $derived_height]
+puts [format "Outline: core %.3f x %.3f um (%.1f um2, %.2f%%), die %.3f x %.3f um (%.1f um2)" \
+    $core_width $core_height [expr {$core_width * $core_height}] \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
