@@ -144,5 +144,16 @@ $(FLOW)/final/$(TOP).gds: $(call stage_db,final) scripts/klayout_tech.py
 picture: $(call stage_db,final)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
 
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+.PHONY: check-fanout check-slvt
+
+check-fanout: $(call stage_db,final)
+	$(PYTHON) scripts/check_fanout.py --netlist $(FLOW)/final/$(TOP).final.v --config flow/config.tcl
+
+check-slvt: $(call stage_db,final)
+	$(PYTHON) scripts/count_cells.py $(FLOW)/final/$(TOP).final.v --slvt-limit $(call config_value,$$synth_slvt_share)
+
 clean-flow:
 	rm -rf $(FLOW)/*

@@ -149,3 +149,10 @@ set hold_margin       20
 # ----------------------------------------------------------------------------
 set route_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2}
 set fill_masters  [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag }]]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Flops that the fanout limit leaves out, each as {pattern reason}. None is
+# needed: every register of the routed netlist meets the limit.
+set fanout_control_flops {}
