@@ -147,13 +147,16 @@ picture: $(call stage_db,final)
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------------
-.PHONY: check-fanout check-slvt
+.PHONY: check-fanout check-slvt check-utilization
 
 check-fanout: $(call stage_db,final)
 	$(PYTHON) scripts/check_fanout.py --netlist $(FLOW)/final/$(TOP).final.v --config flow/config.tcl
 
 check-slvt: $(call stage_db,final)
 	$(PYTHON) scripts/count_cells.py $(FLOW)/final/$(TOP).final.v --slvt-limit $(call config_value,$$synth_slvt_share)
+
+check-utilization: $(call stage_db,global_place)
+	$(PYTHON) scripts/check_utilization.py --def $(FLOW)/global_place/$(TOP).def --config flow/config.tcl
 
 clean-flow:
 	rm -rf $(FLOW)/*

@@ -156,3 +156,5 @@ set fill_masters  [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag 
 # Flops that the fanout limit leaves out, each as {pattern reason}. None is
 # needed: every register of the routed netlist meets the limit.
 set fanout_control_flops {}
+
+set utilization_tolerance 0.01
