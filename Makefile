@@ -147,7 +147,12 @@ picture: $(call stage_db,final)
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------------
-.PHONY: check-fanout check-slvt check-utilization
+.PHONY: check-clock check-fanout check-slvt check-utilization
+
+check-clock: $(call stage_db,final)
+	$(LAYOUT_RUN) scripts/check_clock.tcl > $(FLOW)/final/check_clock.log 2>&1; status=$$?; \
+	grep '^check\|^clock check\|^check_clock' $(FLOW)/final/check_clock.log || tail -20 $(FLOW)/final/check_clock.log; \
+	exit $$status
 
 check-fanout: $(call stage_db,final)
 	$(PYTHON) scripts/check_fanout.py --netlist $(FLOW)/final/$(TOP).final.v --config flow/config.tcl

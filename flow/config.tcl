@@ -29,7 +29,7 @@ set memory_lefs [lmap master $memory_masters { string cat $lef_dir/ $master .lef
 set memory_libs [lmap master $memory_masters { string cat $lib_dir/ $master .lib }]
 
 # Liberty by corner; the memories have one typical view, read last.
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
     set libs {}
     foreach tag $vt_tags {
         set vt [dict get $vt_names $tag]
@@ -157,4 +157,8 @@ set fill_masters  [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag 
 # needed: every register of the routed netlist meets the limit.
 set fanout_control_flops {}
 
+set clock_insertion_limit 350
+set clock_skew_limit      80
+set port_window_share     0.05
+set port_window_limit     30
 set utilization_tolerance 0.01
