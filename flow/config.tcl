@@ -144,6 +144,11 @@ set memory_clock_pins {clk rclk wclk}
 set clock_wire_layer  M5
 set hold_margin       20
 
+set clock_trunk_master  BUFx24_ASAP7_75t_L
+set clock_trunk_layers  M6:M7
+set clock_trunk_width   0.16
+set clock_trunk_spacing 0.072
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
