@@ -163,5 +163,34 @@ check-slvt: $(call stage_db,final)
 check-utilization: $(call stage_db,global_place)
 	$(PYTHON) scripts/check_utilization.py --def $(FLOW)/global_place/$(TOP).def --config flow/config.tcl
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Every corner's Liberty and SPEF are written in a session of their own.
+# The slow corner's session also writes the abstract and the netlist.
+HANDOFF_DIR     := $(FLOW)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_INPUTS  := $(call stage_db,final) flow/handoff.tcl $(SDC_FILES)
+HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP).$(corner).spef) \
+                   $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds
+
+handoff_session = mkdir -p $(HANDOFF_DIR) && HANDOFF_CORNER=$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1 \
+                  || { tail -20 $(HANDOFF_DIR)/handoff_$(1).log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP).SS.spef $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_INPUTS)
+	$(call handoff_session,SS)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
+	$(call handoff_session,$*)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW)/final/$(TOP).gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	cp $(SDC_FILES) flow/$(TOP).pins $(HANDOFF_DIR)/
+	@ls -1 $(HANDOFF_DIR)
+
 clean-flow:
 	rm -rf $(FLOW)/*
