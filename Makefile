@@ -14,6 +14,11 @@ OPENROAD ?= openroad
 
 include tools/tools.mk
 
+# The simulator's runs, with the scan shift check on this flow's netlist.
+SCAN_NETLIST := $(FLOW)/final/$(TOP).final.v
+SCAN_CHAINS  := $(FLOW)/scan_stitch/$(TOP).chains.tsv
+include tools/sim.mk
+
 export FLOW_BUILD_DIR := $(FLOW)
 export FLOW_THREADS   := $(THREADS)
 
@@ -191,6 +196,33 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FLOW)/final/$(TOP).gds
 handoff: $(HANDOFF_VIEWS)
 	cp $(SDC_FILES) flow/$(TOP).pins $(HANDOFF_DIR)/
 	@ls -1 $(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every stage is rebuilt from the committed sources, the sign-off command
+# runs whole, and then the project's own checks run. The command exits 0 on
+# SIGNOFF OPEN, so its verdict line is read: only SIGNOFF PASS passes.
+SIGNOFF_SOURCES := Makefile design.json rtl tb tests models model constraints flow scripts tools signoff doc
+SIGNOFF_OUT     := build/signoff/full
+PROJECT_CHECKS  := check-clock check-fanout check-slvt check-utilization check-floorplan
+SIM_CHECKS      := scan-shift sim-c2 sim-reset-x
+
+.PHONY: signoff
+signoff: tools-present
+	@git diff --quiet HEAD -- $(SIGNOFF_SOURCES) && test -z "$$(git ls-files --others --exclude-standard -- $(SIGNOFF_SOURCES))" \
+	    || { echo "signoff: uncommitted changes under $(SIGNOFF_SOURCES)"; exit 1; }
+	rm -rf $(FLOW)/hash $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory gds picture handoff
+	@mkdir -p $(dir $(SIGNOFF_OUT)); failed=""; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || failed="sign-off"; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(SIM_CHECKS); do \
+	    $(MAKE) --no-print-directory -f tools/sim.mk $$check SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS, and every project check passed"
 
 clean-flow:
 	rm -rf $(FLOW)/*
