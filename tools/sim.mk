@@ -51,11 +51,13 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
                   -j $(SIM_THREADS) --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
 
 $(SIM_DIR)/bench/sim: $(SIM_SOURCES) $(SIM_BENCH) $(wildcard tests/cases/*.hex)
+	@mkdir -p $(SIM_DIR)
 	verilator $(VERILATOR_FLAGS) --top-module indore_vfe_tb -Mdir $(SIM_DIR)/bench -o sim \
 	    $(SIM_SOURCES) $(SIM_BENCH) > $(SIM_DIR)/bench.build.log 2>&1 || { tail -20 $(SIM_DIR)/bench.build.log; exit 1; }
 
 # The COLUMNS = 2 build swaps the bench's instance for a wrapper.
 $(SIM_DIR)/c2/sim: $(SIM_SOURCES) $(SIM_BENCH) tests/indore_vfe_c2.sv
+	@mkdir -p $(SIM_DIR)
 	verilator $(VERILATOR_FLAGS) --top-module indore_vfe_tb -Mdir $(SIM_DIR)/c2 -o sim \
 	    +define+VFE_DUT=indore_vfe_c2 -GCOLUMNS=2 \
 	    $(SIM_SOURCES) tests/indore_vfe_c2.sv $(SIM_BENCH) > $(SIM_DIR)/c2.build.log 2>&1 || { tail -20 $(SIM_DIR)/c2.build.log; exit 1; }
@@ -107,6 +109,7 @@ sim-reset-x:
 # must equal what their generator writes now.
 .PHONY: sim-model sim-cases
 sim-model:
+	@mkdir -p $(SIM_DIR)
 	$(SIM_PYTHON) model/vfe_model.py --table > $(SIM_DIR)/exponent_table.txt
 	sed -n '/^.. table:: Exponent table/,$$p' doc/specification.rst | diff - $(SIM_DIR)/exponent_table.txt
 	@echo "exponent table equals Appendix A"
