@@ -1,0 +1,314 @@
+.. ===========================================================================
+.. floorplan.rst: Indore-VFE floorplan, power grid and clock tree
+.. ===========================================================================
+
+=====================
+Indore-VFE floorplan
+=====================
+
+1 Outline
+=========
+
+Indore-VFE is one flat ASAP7 hard macro of 188.352 x 127.440 um. Its core of
+184.032 x 123.120 um lies 2.16 um inside the die on every side and holds 456
+rows of the kit's 0.27 um site. The data flow runs west to east: points enter
+on the west edge, the matrix array and the voxel tables sit in the west half,
+the sum banks along the north edge, and the normalizer in the south east
+beside the feature pins. Figures in this document come from run R7 (frozen
+outline, ``clk_core`` trunk) unless another run is named.
+
+The outline is a 3:2 rectangle sized for 54% starting utilization and was
+fixed at RTL freeze (``rtl/`` of commit 9d7816d). Every flop is counted at the
+size of its scan twin, because the scan swap follows the floorplan. The
+derivation is given in the following table.
+
+.. table:: Outline derivation
+
+   =====================================  =====================================
+   Quantity                               Value
+   =====================================  =====================================
+   standard cells, flops as scan twins    6,007.9 um2 (37,218 cells)
+   memories (4 banks, 2 voxel tables)     6,179.7 um2
+   area at 54%                            22,569.7 um2
+   3:2 rectangle                          183.996 x 122.664 um
+   core, snapped to 0.432 um (8 sites)    184.032 x 123.120 um, 22,658.0 um2
+   and 2.16 um (8 rows)
+   utilization of the core                53.79%
+   die, 2.16 um margin                    188.352 x 127.440 um, 24,003.6 um2
+   =====================================  =====================================
+
+The snapped core has an aspect of 1.4947. ``core_size`` in the flow's
+configuration holds it, and the floorplan stage prints the size that the
+current netlist would ask for beside it. ``make check-utilization`` fails
+when the outline is not the frozen 3:2 rectangle or when the cells at the
+start of placement (scan twins, the ``scan_en`` tree and the memories) fill
+the core to more or less than 54% by over one point. R7 starts at 54.43%
+and ends at 57.0% after the clock tree, repair and hold buffers.
+
+2 Macros
+========
+
+The six memories stand at the north edge, as the following table lists.
+The voxel tables form one column with their pins facing west to the
+scatter-max and exponent logic. The sum banks form two mirrored pairs
+whose pin edges face a shared channel, and the pairs stand back to back.
+
+.. table:: Memory placement
+
+   ========================================  ======  ========  ========  ==========
+   Instance                                  Orient  x um      y um      Pins face
+   ========================================  ======  ========  ========  ==========
+   ``u_voxel_table.g_macro[0].u_ram``        R0      61.452    90.720    west
+   ``u_voxel_table.g_macro[1].u_ram``        R0      61.452    54.000    west
+   ``u_sum_memory.g_bank[0].u_bank``         MY      84.564    41.040    east
+   ``u_sum_memory.g_bank[1].u_bank``         R0      115.452   41.040    west
+   ``u_sum_memory.g_bank[2].u_bank``         MY      138.564   41.040    east
+   ``u_sum_memory.g_bank[3].u_bank``         R0      169.398   41.040    west
+   ========================================  ======  ========  ========  ==========
+
+A bank is 16.72 x 84.00 um and a voxel table 8.36 x 33.60 um. The places
+are found by query: each memory starts from its planned x (the tables at
+58 um from the core's west edge, the east bank flush with the east edge)
+and moves to the nearest site where no M9 strap crosses its pin strip
+(1.2 um along the pin edge, plus 0.3 um) and a strap of each net crosses the
+rest of it. A stack to M9 inside the pin strip would block the pins, which
+sit at a 0.144 um pitch, so the power grid stage stops on any grid via there.
+
+3 Pins
+======
+
+The pins are spread evenly over fractions of their edge, in the order of the
+pin file ``flow/indore_vfe.pins``. The groups are listed in the following
+table, with fractions counted from the west end of the south edge and from
+the south end of the west and east edges.
+
+.. table:: Pin groups
+
+   ==================================================  ======  ============  =====  =====
+   Ports                                               Edge    Fraction      Layer  Count
+   ==================================================  ======  ============  =====  =====
+   ``clk_core``, ``hclk``, ``rst_core_n``              south   0.005-0.030   M5     3
+   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``    south   0.060-0.160   M5     17
+   AHB-Lite (``hresetn`` to ``hrdata[31:0]``)          south   0.200-0.700   M5     87
+   ``irq``                                             south   0.720-0.730   M5     1
+   point stream (``pt_*``)                             west    0.080-0.600   M4     67
+   feature stream (``ft_*``)                           east    0.040-0.290   M4     139
+   ==================================================  ======  ============  =====  =====
+
+``clk_core`` sits 0.92 um and ``hclk`` 3.28 um from the southwest corner,
+inside the 10 um that the clock generator needs. Every port that switches
+gets a buffer of its own beside its pin before repair.
+
+4 Channels and blockages
+========================
+
+Each memory has a halo of 2 um, held by a hard placement blockage over the
+memory and its halo. Rows under a memory's halo keep their taps, because
+the kit's tap cell is also the end cap. Taps stand every 25 um.
+
+The channel between the pins of a bank pair holds the adders, forwarding
+selects and bank registers of the accumulate, while the weighting
+multipliers go to the rows south of the banks. A soft blockage 10 um tall
+across the mouth of each channel (5 um on each side of the banks' south
+edge) keeps the placer from closing it, so that the channel's wires can
+leave.
+
+The channel width follows from the 65% limit on local density between the
+halos. The cells that R7 places in each channel, and the width that 65%
+would need, are given in the following table.
+
+.. table:: Bank channels
+
+   ============  ==========  =============  ============  ===========  ==============
+   Channel       Width um    Cells placed   Cells final   Density      Least width
+                             um2            um2           final        at 65% um
+   ============  ==========  =============  ============  ===========  ==============
+   banks 0, 1    14.168      420.9          452.0         52.9%        12.3
+   banks 2, 3    14.114      271.2          287.8         33.9%        9.3
+   ============  ==========  =============  ============  ===========  ==============
+
+The least width is the final cell area over 65% of the 84 um bank height,
+plus the two halos. The channel is set at 14.0 um and may widen by up to
+1 um so that both pin strips of a pair miss the M9 straps (14.168 and
+14.114 um in R7). The backs of the two pairs stand 6.39 um apart, which
+leaves 2.39 um of rows between the halos.
+
+5 Power grid
+============
+
+The grid runs from the cell rails on M1 and M2 to straps on M9, where the
+block is fed. Its layers are listed in the following table.
+
+.. table:: Grid layers
+
+   ========  ===========  ==========  ==========  ==========  ==========================
+   Layer     Direction    Width um    Spacing um  Pitch um    Extent
+   ========  ===========  ==========  ==========  ==========  ==========================
+   M1, M2    horizontal   0.018       rows        0.54        every row (follow pins)
+   M8        horizontal   1.6         1.6         10.8        over the memories only
+   M9        vertical     0.9         0.9         5.4         whole core, pins at the
+                                                              die edge
+   ========  ===========  ==========  ==========  ==========  ==========================
+
+The first VSS strap of M9 is centred 2.7 um from the core's west edge and
+each VDD strap 1.8 um east of its VSS strap, so that two straps of each net
+cross every voxel table. Stacks join the rails to M9 where the straps cross
+them, with cuts at a 0.114 um pitch on V6 and V8 (the deck's spacing on
+both) and at most four columns of cuts. A stack's pads on the vertical
+layers are as wide as its cut array. Four columns keep the M7 pads within
+the 0.64 um of rule M7.W.2 (R2), and five broke rule M5.W.3 (R4).
+
+M8 runs along the rails. A strap of one net over the rows would sit in the
+path of the other net's stacks and cut every rail beneath it off from M9
+(S1: 7.6 um of rails per strap pair stayed unconnected). The memories have
+no rails, so M8 covers them alone and carries their M4 supply stripes, by
+M4 to M9 and M8 to M9 stacks, to the M9 straps.
+
+The static IR drop is estimated with the specification's memory powers of
+4.0 mW for each bank and 2.0 mW for each voxel table, with the block fed
+over its M9 pin shapes. The results are given in the following table.
+
+.. table:: Static IR drop
+
+   =====  ===========  ===========  ===========  =================================
+   Run    Power mW     VDD drop     VSS drop     Worst place
+   =====  ===========  ===========  ===========  =================================
+   R3     55.2         2.09%        2.93%        voxel tables, M9 at 10.8 um pitch
+   R5     55.2         2.14%        1.54%        voxel tables, M9 at 5.4 um pitch
+   R7     55.3         2.14%        1.54%        voxel tables (15.0 mV on VDD)
+   =====  ===========  ===========  ===========  =================================
+
+The memories take 43.8 mW of the total. The limit is 3% of the 0.7 V supply
+on each rail. The memories have a typical view only, so the figures are
+estimates. Standard cells drop less than the voxel tables, whose M4 stripes
+reach M9 only where the two straps of each net cross them.
+
+6 Clock tree
+============
+
+``clk_core`` enters at the southwest corner, while its sinks spread over
+the whole core. A trunk of three BUFx24 buffers leads it east along M6 and
+north along M7 to the centre of its sinks, and the tree builder balances a
+tree below the trunk's last net. The trunk is found by query: its end is
+the mean place of every register and memory behind ``clk_core``, clock
+gates included. Its parts in R7 are listed in the following table.
+
+.. table:: clk_core trunk
+
+   ===========================  ==================  ==========  ===============
+   Part                         Place um            Layer       Length um
+   ===========================  ==================  ==========  ===============
+   net ``clk_core``             pin to buffer 0     M6, M7      5
+   buffer 0                     3.19, 3.24
+   net ``clk_core_trunk_0``     east                M6          68
+   buffer 1                     72.20, 3.24
+   net ``clk_core_trunk_1``     north               M7          47
+   buffer 2, at the centre      71.77, 49.68
+   net ``clk_core_tap``         root of the tree
+   ===========================  ==================  ==========  ===============
+
+The trunk nets carry a rule of 0.16 um width and 0.072 um spacing on M6 and
+M7. The kit's width table on these layers (0.032, 0.16, 0.288 um and up)
+has no double width. A rule of 0.064 um was routed at the least width and
+without its spacing in a first trial of R7, so the trunk takes the next
+width with the spacing that the kit asks of wide wires. The trunk is marked dont_touch, so
+the tree builder starts at the tap and no repair resizes it. Below the tap,
+the tree uses BUFx12, BUFx8 and BUFx4 cells with a 60 ps skew bound, and
+its root nets get the builder's rule of double spacing. The memory clock
+pins hang on the register tree, each with a leaf of its own. ``hclk`` gets
+a tree of its own from its pin, without a trunk.
+
+The trunk was judged against the stock tree of R6 (same outline and
+netlist) at each stage, as the following table shows.
+
+.. table:: Trunk against stock tree
+
+   =============================  ==================  ==================
+   Figure                         R6, stock tree      R7, trunk
+   =============================  ==================  ==================
+   tree latency at CTS            195.9 to 212.0 ps   241.5 to 249.0 ps
+   tree skew at CTS               16.1 ps             7.5 ps
+   WNS after CTS                  +24.7 ps            +27.9 ps
+   WNS at global route            +21.6 ps            +23.6 ps
+   final WNS, hold                +21.8, +21.2 ps     +24.5, +21.2 ps
+   hold buffers (CTS, GR, DR)     2,894, 229, 958     2,923, 156, 1,022
+   global route overflow          2 tracks            2 tracks
+   router violations              0                   0
+   final register spread, SS      18.0 ps             9.9 ps
+   final mean insertion, SS       197.1 ps            238.1 ps
+   =============================  ==================  ==================
+
+The trunk adds about 41 ps of insertion and 20 hold buffers and halves the
+spread of the registers. ``make check-clock`` measures the final layout
+with extracted parasitics at every corner. Insertion is read at the late
+arrival, and skew and the port spread at the midpoint of early and late.
+The R7 figures are given in the following table.
+
+.. table:: Clock figures of R7
+
+   ==========================================  ========  ========  ========  =========
+   Figure                                      SS        TT        FF        Limit
+   ==========================================  ========  ========  ========  =========
+   ``clk_core`` insertion, latest sink         261.7 ps  198.2 ps  163.9 ps  350 ps
+   ``clk_core`` mean register arrival          238.1 ps  179.5 ps  146.3 ps
+   ``clk_core`` skew, registers and memories   9.9 ps    11.0 ps   11.8 ps   80 ps
+   point registers from the mean               3.4 ps    3.4 ps    3.3 ps    30 ps
+   feature registers from the mean             4.3 ps    4.4 ps    3.9 ps    30 ps
+   ``hclk`` insertion, latest sink             173.0 ps  128.2 ps  103.4 ps  350 ps
+   AHB registers from the mean                 7.6 ps    5.8 ps    4.6 ps    30 ps
+   ==========================================  ========  ========  ========  =========
+
+The port window is the smaller of 5% of the period and 30 ps. Sign-off's
+``clocks`` group passed on R7, with a skew of 12.7 ps, a port skew of
+7.9 ps and a largest clock-pin slew of 38.3 ps at the typical corner.
+
+7 Scan chains
+=============
+
+Every flop is a scan flop, swapped in right after the floorplan. After a
+first placement the flops of each clock are ordered along a serpentine over
+24 horizontal bands of the core and cut into chains of equal length, as the
+following table lists.
+
+.. table:: Scan chains
+
+   =====  ==========  ======  ====================  ====================
+   Chain  Clock       Flops   Input                 Output
+   =====  ==========  ======  ====================  ====================
+   0      clk_core    986     ``scan_in[0]``        ``scan_out[0]``
+   1      clk_core    987     ``scan_in[1]``        ``scan_out[1]``
+   2      clk_core    987     ``scan_in[2]``        ``scan_out[2]``
+   3      clk_core    987     ``scan_in[3]``        ``scan_out[3]``
+   4      clk_core    987     ``scan_in[4]``        ``scan_out[4]``
+   5      clk_core    987     ``scan_in[5]``        ``scan_out[5]``
+   6      hclk        937     ``scan_in[6]``        ``scan_out[6]``
+   7      hclk        938     ``scan_in[7]``        ``scan_out[7]``
+   =====  ==========  ======  ====================  ====================
+
+No chain mixes clocks, the lengths in a domain differ by one flop, and no
+chain ends on a flop whose data comes, through up to four gates, from the
+other clock or from ``rst_core_n``. The scan flop has only QN, so the data
+inverts at every link. ``scan_en`` reaches every flop and clock gate through
+a tree of 343 BUFx4 buffers in two levels with at most 24 loads each, built
+by place from the chain order. ``make scan-shift`` shifts a pattern through
+every chain of the routed netlist and passed on R7.
+
+8 Margins
+=========
+
+The remaining sizes and margins of the floorplan are listed in the
+following table.
+
+.. table:: Margins
+
+   ===============================  =========  ===============================================
+   Margin                           Value      Reason
+   ===============================  =========  ===============================================
+   die to core                      2.16 um    pin access outside the rows
+   memory halo                      2.0 um     pin access and the memories' own keep-out
+   pin strip kept free of stacks    1.2 um     memory pins at 0.144 um pitch on M4
+   bank channel                     14.0 um    65% local density, section 4
+   channel mouth blockage           10 um      wires leaving the bank channels
+   tap distance                     25 um      the platform's own tap distance
+   placement density                62%        room for repair and the clock tree
+   ===============================  =========  ===============================================
