@@ -203,26 +203,30 @@ handoff: $(HANDOFF_VIEWS)
 # Every stage is rebuilt from the committed sources, the sign-off command
 # runs whole, and then the project's own checks run. The command exits 0 on
 # SIGNOFF OPEN, so its verdict line is read: only SIGNOFF PASS passes.
+# The command stands on a line of its own without $(MAKE), because make -n
+# runs every line that names $(MAKE).
 SIGNOFF_SOURCES := Makefile design.json rtl tb tests models model constraints flow scripts tools signoff doc
 SIGNOFF_OUT     := build/signoff/full
 PROJECT_CHECKS  := check-clock check-fanout check-slvt check-utilization check-floorplan
 SIM_CHECKS      := scan-shift sim-c2 sim-reset-x
+SIGNOFF_FAILED  := $(SIGNOFF_OUT).failed
 
 .PHONY: signoff
 signoff: tools-present
 	@git diff --quiet HEAD -- $(SIGNOFF_SOURCES) && test -z "$$(git ls-files --others --exclude-standard -- $(SIGNOFF_SOURCES))" \
 	    || { echo "signoff: uncommitted changes under $(SIGNOFF_SOURCES)"; exit 1; }
-	rm -rf $(FLOW)/hash $(HANDOFF_DIR)
+	rm -rf $(FLOW)/hash $(HANDOFF_DIR) $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory gds picture handoff
-	@mkdir -p $(dir $(SIGNOFF_OUT)); failed=""; \
+	mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || failed="sign-off"; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	for check in $(SIM_CHECKS); do \
-	    $(MAKE) --no-print-directory -f tools/sim.mk $$check SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS, and every project check passed"
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || echo sign-off >> $(SIGNOFF_FAILED)
+	@for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	@for check in $(SIM_CHECKS); do \
+	    $(MAKE) --no-print-directory -f tools/sim.mk $$check SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
+	        || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: SIGNOFF PASS, and every project check passed"
 
 clean-flow:
 	rm -rf $(FLOW)/*
