@@ -15,17 +15,22 @@ The block is delivered as one flat hard macro. The views are built by
 .. table:: Hand-off views
 
    ===================  ========================================================
-   View                 File
+   View                 File under ``build/flow/handoff/``
    ===================  ========================================================
-   GDS                  ``build/flow/final/indore_vfe.gds``
-   LEF abstract         ``build/flow/final/indore_vfe.lef``
-   Liberty              ``build/flow/final/indore_vfe_<corner>.lib``
-   routed netlist       ``build/flow/final/indore_vfe.final.v``
-   parasitics           ``build/flow/final/indore_vfe.spef``
-   constraints          ``constraints/indore_vfe_func.sdc``,
-                        ``constraints/indore_vfe_shift.sdc``
-   pin order            ``flow/pin_order.cfg``
+   GDS                  ``indore_vfe.gds``
+   LEF abstract         ``indore_vfe.lef``
+   Liberty              ``indore_vfe_SS.lib``, ``indore_vfe_TT.lib``,
+                        ``indore_vfe_FF.lib``
+   routed netlist       ``indore_vfe.v``
+   parasitics           ``indore_vfe.SS.spef``, ``indore_vfe.TT.spef``,
+                        ``indore_vfe.FF.spef``
+   constraints          ``indore_vfe_func.sdc``, ``indore_vfe_shift.sdc``
+   pin order            ``indore_vfe.pins`` (from ``flow/indore_vfe.pins``)
    ===================  ========================================================
+
+The Liberty views leave out the crossings' exceptions, so paths through the
+block's crossings are timed tighter than the block needs. The LEF abstract
+marks ``clk_core`` and ``hclk`` as signal pins.
 
 2 Clocks and resets
 ===================
@@ -75,4 +80,4 @@ counters in ``POINTS``, ``DROPPED``, ``VOXELS`` and ``ERRORS``.
 Scan uses eight chains, six on ``clk_core`` and two on ``hclk``. In scan
 shift both clocks run at 100 MHz with ``scan_en`` high. ``scan_in[k]`` feeds
 chain k and ``scan_out[k]`` ends it. The chain order is in
-``build/flow/place/scan_chains.txt`` after placement.
+``build/flow/scan_stitch/indore_vfe.chains.tsv`` after placement.
