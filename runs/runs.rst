@@ -13,8 +13,10 @@ Runs S1 to S4 tried the floorplan, power grid and routing scripts before the
 RTL existed, on a throwaway netlist of the six memories, the real ports and
 filler logic. They decided grid and floorplan rules only, and none of their
 figures stands for the design. Runs T1 to T6 used the RTL before the file list
-was complete, and runs R1 to R5 the RTL as ``design.json`` lists it
-(rtl/ of commit 9d7816d, unchanged since). Setup is at SS with 5% OCV and the
+was complete, and runs R1 to R7 the RTL as ``design.json`` lists it
+(rtl/ of commit 9d7816d, unchanged since and frozen from R6 on). Runs F1 and
+F2 are whole sign-off runs; their setup and hold come from the sign-off
+command's own extraction. Setup is at SS with 5% OCV and the
 specified uncertainty, on extracted parasitics from T4 on. Hold is the worse
 of SS and FF. The runs are listed in the following table.
 
@@ -38,7 +40,12 @@ of SS and FF. The runs are listed in the following table.
    R3    final         +23.1     0        +21.2    0            0      12,920    IR drop 2.93% too close to 3%
    R4    final                                                                   five cut columns break M5.W.3
    R5    final         +21.8     0        +21.2    0            0      12,880    M9 at 5.4 um pitch; IR drop 2.14%
+   R6    final         +21.8     0        +21.2    0            0      12,903    frozen outline gives R5 exactly
+   R7    final         +24.5     0        +21.2    0            0      12,915    clk_core trunk kept; spread 9.9 ps
+   F1    sign-off      +31.7     0        +20.7                 0      12,880    R5 layout: structure, crossings fail
+   F2    sign-off      +31.2     0        +20.6                 0      12,915    R7 layout: SIGNOFF PASS
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
-router's own count. Figures of R5 come from ``make final`` on commit 3ebf1c8.
+router's own count. Figures of R5 come from ``make final`` on commit 3ebf1c8,
+those of R7 and F2 from commit 7e8fdf0.
