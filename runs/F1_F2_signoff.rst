@@ -44,3 +44,7 @@ The DRC check ran on 50 of the die's 247 windows, which the command draws,
 and counted 53,408 markers in 15 rules that stock blocks break too. Power
 and IR drop rest on the specified macro powers and a typical view of the
 memories, so they are estimates.
+
+F3 repeated the whole run inside ``make signoff`` on a clean checkout of
+commit f8b5716, after rebuilding every stage, and gave the same verdict and
+figures as F2. Its report lines are in ``runs/F3_signoff_excerpt.txt``.

@@ -14,8 +14,8 @@ RTL existed, on a throwaway netlist of the six memories, the real ports and
 filler logic. They decided grid and floorplan rules only, and none of their
 figures stands for the design. Runs T1 to T6 used the RTL before the file list
 was complete, and runs R1 to R7 the RTL as ``design.json`` lists it
-(rtl/ of commit 9d7816d, unchanged since and frozen from R6 on). Runs F1 and
-F2 are whole sign-off runs; their setup and hold come from the sign-off
+(rtl/ of commit 9d7816d, unchanged since and frozen from R6 on). Runs F1 to
+F3 are whole sign-off runs; their setup and hold come from the sign-off
 command's own extraction. Setup is at SS with 5% OCV and the
 specified uncertainty, on extracted parasitics from T4 on. Hold is the worse
 of SS and FF. The runs are listed in the following table.
@@ -44,8 +44,20 @@ of SS and FF. The runs are listed in the following table.
    R7    final         +24.5     0        +21.2    0            0      12,915    clk_core trunk kept; spread 9.9 ps
    F1    sign-off      +31.7     0        +20.7                 0      12,880    R5 layout: structure, crossings fail
    F2    sign-off      +31.2     0        +20.6                 0      12,915    R7 layout: SIGNOFF PASS
+   F3    sign-off      +31.2     0        +20.6    0            0      12,915    make signoff, clean checkout: PASS
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
 router's own count. Figures of R5 come from ``make final`` on commit 3ebf1c8,
-those of R7 and F2 from commit 7e8fdf0.
+those of R7 and F2 from commit 7e8fdf0, and those of F3 from ``make signoff``
+on a clean checkout of commit f8b5716, which rebuilt every stage in 13.5
+minutes on 8 threads and gave the same figures as F2. ``runs/signoff.csv``
+holds F3's main figures, as the sign-off command's ``--record`` wrote them.
+
+2 RTL freeze
+============
+
+The RTL is frozen at commit 9d7816d. From R6 on, the outline is fixed at a
+core of 184.032 x 123.120 um (22,658.0 um2) and a die of 188.352 x 127.440 um
+(24,003.6 um2), derived from the frozen netlist at 54% starting utilization
+as a 3:2 rectangle.
