@@ -59,6 +59,15 @@ Notes that limit the figures:
   estimates.
 - The placed cell count is 44,184 against the planned 50,000, with four
   feature columns, the largest count that the specification accepts.
+- Five mutants survive that no value the specification defines can show,
+  and one sequencer branch is not reachable within it
+  ([doc/verification.rst](doc/verification.rst), section 3).
+- The rule that a set wins over a clear in IRQ_STATUS, and an `hresetn`
+  inside the data phase of a start write, are not tested.
+- The Liberty views leave out the crossings' exceptions, and the LEF marks
+  both clocks as signal pins ([doc/integration.rst](doc/integration.rst)).
+- The clock trunk uses 0.16 um wires, the next width that the kit allows
+  on M6 and M7, because it has no double-width rule there.
 
 ## RTL freeze
 
