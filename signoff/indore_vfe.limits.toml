@@ -1,7 +1,7 @@
 # indore_vfe: sign-off limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                      # twice the estimated 50,000 cells
+cells = 88000                       # twice the corrected size of about 44,000 placed cells at four columns
 
 [limits]
 ir_drop_pct = 3.0
@@ -109,3 +109,16 @@ max = 18
 figure = "pass2_latency_spread"
 value = "bench_max_pass2_latency_cycles - bench_min_pass2_latency_cycles"
 max = 0
+
+# Pass 2 latency of every kept point in a run: the bench prints the run's
+# largest as pass2_latency_cycles and its smallest as pass2_latency_min_cycles
+[[goal]]
+figure = "pass2_latency_point_spread"
+value = "bench_max_pass2_latency_cycles - bench_min_pass2_latency_min_cycles"
+max = 0
+
+# Outline fixed at RTL freeze: a 3:2 core at 54% starting utilization of the
+# frozen netlist (184.032 x 123.120 um), die 188.352 x 127.440 um
+[[goal]]
+figure = "die_area_um2"
+max = 24004
