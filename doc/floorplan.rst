@@ -37,6 +37,13 @@ derivation is given in the following table.
    die, 2.16 um margin                    188.352 x 127.440 um, 24,003.6 um2
    =====================================  =====================================
 
+The first estimate of about 50,000 placed cells is corrected to about 44,000.
+Four feature columns, the only accepted count that meets the specified tile
+length, synthesize to 37,218 cells, and the layout places 44,184 (run F3,
+taps and edge cells aside). Record C1 gives the synthesis at two columns
+beside it. The outline follows from the netlist, so nothing is added to reach
+the first estimate.
+
 The snapped core has an aspect of 1.4947. ``core_size`` in the flow's
 configuration holds it, and the floorplan stage prints the size that the
 current netlist would ask for beside it. ``make check-utilization`` fails
@@ -106,8 +113,10 @@ Each memory has a halo of 2 um, held by a hard placement blockage over the
 memory and its halo. Rows under a memory's halo keep their taps, because
 the kit's tap cell is also the end cap. Taps stand every 25 um.
 
-The channel between the pins of a bank pair holds the adders, forwarding
-selects and bank registers of the accumulate, while the weighting
+The channel between the pins of a bank pair holds the sum adders, their
+base selects (zero for a voxel's first point) and the bank registers of the
+accumulate. It needs no forwarding select, because each bank's write lands
+before the next point's read (specification, section 4.6). The weighting
 multipliers go to the rows south of the banks. A soft blockage 10 um tall
 across the mouth of each channel (5 um on each side of the banks' south
 edge) keeps the placer from closing it, so that the channel's wires can

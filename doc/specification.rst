@@ -135,9 +135,50 @@ and both stream neighbours must discard the partial tile (``integration.rst``).
               Every flop is in one of eight scan chains.
    =========  =============================================================
 
-Clock gates are integrated clock-gating cells whose test enable is
-``scan_en``. The synchronized core reset forces every clock gate open, so
-gated flops see the reset.
+2.5 Clock gates
+---------------
+
+Registers that load rarely are clocked through integrated clock-gating cells,
+whose test enable is ``scan_en``, so every gate is open in shift mode. The
+following table lists every gate in functional mode. A gate passes the clock
+edge at the end of each cycle in which it is open, and no other edge.
+
+.. table:: Clock gates, functional mode
+
+   ==============  =======  ============  ========================  ==============================================
+   Gate            Count    Clock         Flops it holds            Open in exactly these cycles
+   ==============  =======  ============  ========================  ==============================================
+   register word   69       ``hclk``      one configuration word    the cycle that completes an OKAY write to the
+                                          (32 ``FWEIGHT``, 2        word (``hreadyout`` high); never in
+                                          ``LWEIGHT``, 16           ``hresetn``, so configuration keeps its value
+                                          ``FBIAS``, 16             over that reset
+                                          ``MSHIFT``, ``LBIAS``,
+                                          ``FSHIFT``, ``LSHIFT``)
+   shadow channel  16       ``clk_core``  weights, bias and matrix  the cycle in which the core acknowledges a
+                                          shift of one output       tile start and copies the configuration, and
+                                          channel                   every cycle of the synchronized core reset
+   shadow logit    1        ``clk_core``  logit weights, bias and   as the shadow channel gates
+                                          shift, ingress shifts
+   matrix column   COLUMNS  ``clk_core``  the column's weight,      from the first cycle in which ``pt_tready`` is
+                                          bias, shift and           high in pass 2 to the cycle in which the last
+                                          multiplier registers,     pass 2 point's last sum is written (14 cycles
+                                          and the column feature    after it is accepted, 18 at ``COLUMNS`` = 2),
+                                          registers                 and every cycle of the synchronized core reset
+   normalizer      1        ``clk_core``  search, voxel context,    from 11 cycles after the last pass 2 point is
+                                          reciprocal and scaling    accepted (15 at ``COLUMNS`` = 2) to the cycle
+                                          registers of pass 3       in which the beat with ``ft_tlast`` is sent,
+                                                                    and every cycle of the synchronized core reset
+   return          1        ``clk_core``  return registers          the first cycle after the beat with
+                                          (points, dropped,         ``ft_tlast`` is sent in which the return pair
+                                          voxels, errors)           is idle, once a tile; never in the
+                                                                    synchronized core reset
+   ==============  =======  ============  ========================  ==============================================
+
+The normalizer's gate opens four cycles before pass 3 starts, because its
+search runs ahead of the first sums read. The synchronized core reset opens
+every ``clk_core`` gate but the return gate, so the gated flops that have a
+reset see it. The return registers have no reset and must not change while
+``hclk`` may sample them (section 2.2).
 
 3 Number formats
 ================
@@ -342,8 +383,9 @@ stages are added, because den and count2 share one row.
 
 With ``COLUMNS`` = 2 the frame is eight cycles and a point is accepted once in
 eight. Groups 2b and 2b+1 share bank b, which has no write mask, so each bank
-is read once when its first group is ready and written once, as a whole row,
-after its second group.
+is read once when its first group is ready (cycle 8 + 2b) and written once, as
+a whole row, after its second group (cycle 12 + 2b). The last sum is written
+in cycle 18, so the pass 2 latency is 18 cycles at ``COLUMNS`` = 2.
 
 4.7 Pass 3
 ----------

@@ -11,7 +11,7 @@ Indore-VFE verification
 
 The self-checking testbench (``tb/indore_vfe_tb.sv``) drives only the ports of
 ``indore_vfe``. It was written from the specification and the interface
-description by an engineer who did not write the RTL. Expected results come
+description, apart from the RTL. Expected results come
 from the bit-exact reference model (``model/vfe_model.py``) through the case
 files in ``tests/cases``, which ``tests/cases/make_cases.py`` generates. Every
 feature beat, counter, interrupt and wait state is compared exactly.
