@@ -168,6 +168,48 @@ check-slvt: $(call stage_db,final)
 check-utilization: $(call stage_db,global_place)
 	$(PYTHON) scripts/check_utilization.py --def $(FLOW)/global_place/$(TOP).def --config flow/config.tcl
 
+# Planted fault of check-clock, for sign-off's faults check. It rewrites the
+# final database in place, so it is run only in a copy of the build.
+.PHONY: fault-clock-sink
+fault-clock-sink:
+	$(LAYOUT_RUN) tests/faults/clock_sink.tcl > $(FLOW)/final/fault_clock_sink.log 2>&1 \
+	    || { tail -20 $(FLOW)/final/fault_clock_sink.log; exit 1; }
+	@grep '^clock_sink:' $(FLOW)/final/fault_clock_sink.log
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Excerpts of the final layout: worst paths by group and the hold buffers
+# (runs/L5_paths.rst), flops behind clock gates, and a picture by unit.
+REPORT_DIR    ?= $(FLOW)/reports
+PATH_SESSIONS := func_SS func_FF shift_SS shift_FF
+UNIT_RULE     := Registers, clock gates and clock buffers by name and net. Every other cell|takes the unit that most of its neighbours one net nearer the registers hold.
+
+report_session = $(1) $(LAYOUT_RUN) scripts/$(2).tcl > $(REPORT_DIR)/$(3).log 2>&1 || { tail -20 $(REPORT_DIR)/$(3).log; exit 1; }
+
+.PHONY: paths gated-flops picture-units
+
+paths: $(call stage_db,final)
+	mkdir -p $(REPORT_DIR)
+	@for session in $(PATH_SESSIONS); do \
+	    echo "report_paths $$session"; \
+	    $(call report_session,PATHS_MODE=$${session%_*} PATHS_CORNER=$${session#*_} PATHS_OUT=$(REPORT_DIR)/paths_$$session.tsv,report_paths,paths_$$session); \
+	done
+	$(call report_session,HOLD_BUFFERS_OUT=$(REPORT_DIR)/hold_buffers.tsv,count_hold_buffers,hold_buffers)
+	$(PYTHON) scripts/paths_record.py --reports $(REPORT_DIR) --signoff runs/signoff.csv \
+	    --commit $$(git rev-parse --short HEAD) --out runs/L5_paths.rst
+
+gated-flops: $(call stage_db,final)
+	mkdir -p $(REPORT_DIR)
+	$(call report_session,GATED_FLOPS_OUT=$(REPORT_DIR)/gated_flops.txt,count_gated_flops,gated_flops)
+	@cat $(REPORT_DIR)/gated_flops.txt
+
+picture-units: $(call stage_db,final)
+	mkdir -p $(REPORT_DIR)
+	$(call report_session,UNIT_CELLS_OUT=$(REPORT_DIR)/unit_cells.tsv,unit_cells,unit_cells)
+	@grep '^unit_cells:' $(REPORT_DIR)/unit_cells.log
+	$(PYTHON) scripts/unit_picture.py $(REPORT_DIR)/unit_cells.tsv doc/layout_units.png --rule "$(UNIT_RULE)"
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -204,8 +246,12 @@ handoff: $(HANDOFF_VIEWS)
 # runs whole, and then the project's own checks run. The command exits 0 on
 # SIGNOFF OPEN, so its verdict line is read: only SIGNOFF PASS passes.
 # The command stands on a line of its own without $(MAKE), because make -n
-# runs every line that names $(MAKE).
+# runs every line that names $(MAKE). Its figures are compared with the
+# committed record, which only make record rewrites.
 SIGNOFF_SOURCES := Makefile design.json rtl tb tests models model constraints flow scripts tools signoff doc
+SIGNOFF_RECORD  := runs/signoff.csv
+SIGNOFF_CLEAN   := $(SIGNOFF_SOURCES) $(SIGNOFF_RECORD)
+SIGNOFF_FLAGS   :=
 SIGNOFF_OUT     := build/signoff/full
 PROJECT_CHECKS  := check-clock check-fanout check-slvt check-utilization check-floorplan
 SIM_CHECKS      := scan-shift sim-c2 sim-reset-x
@@ -213,12 +259,12 @@ SIGNOFF_FAILED  := $(SIGNOFF_OUT).failed
 
 .PHONY: signoff
 signoff: tools-present
-	@git diff --quiet HEAD -- $(SIGNOFF_SOURCES) && test -z "$$(git ls-files --others --exclude-standard -- $(SIGNOFF_SOURCES))" \
-	    || { echo "signoff: uncommitted changes under $(SIGNOFF_SOURCES)"; exit 1; }
+	@git diff --quiet HEAD -- $(SIGNOFF_CLEAN) && test -z "$$(git ls-files --others --exclude-standard -- $(SIGNOFF_CLEAN))" \
+	    || { echo "signoff: uncommitted changes under $(SIGNOFF_CLEAN)"; exit 1; }
 	rm -rf $(FLOW)/hash $(HANDOFF_DIR) $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory gds picture handoff
 	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || echo sign-off >> $(SIGNOFF_FAILED)
 	@for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	@for check in $(SIM_CHECKS); do \
@@ -227,6 +273,15 @@ signoff: tools-present
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: SIGNOFF PASS, and every project check passed"
+
+# make record takes the same steps with --record, from a work tree whose
+# record may differ from the committed one. A failed run can leave the
+# record rewritten, and make signoff then refuses it until it is restored.
+.PHONY: record
+record: SIGNOFF_FLAGS := --record
+record: SIGNOFF_CLEAN := $(SIGNOFF_SOURCES)
+record: signoff
+	@echo "record: $(SIGNOFF_RECORD) rewritten from $(SIGNOFF_OUT); commit it"
 
 clean-flow:
 	rm -rf $(FLOW)/*

@@ -116,7 +116,9 @@ the kit's tap cell is also the end cap. Taps stand every 25 um.
 The channel between the pins of a bank pair holds the sum adders, their
 base selects (zero for a voxel's first point) and the bank registers of the
 accumulate. It needs no forwarding select, because each bank's write lands
-before the next point's read (specification, section 4.6). The weighting
+before the next point's read (specification, section 4.6). Normalizer cells,
+which take the banks' read data in pass 3, are placed in the channels too,
+as the picture by unit (``layout_units.png``) shows. The weighting
 multipliers go to the rows south of the banks. A soft blockage 10 um tall
 across the mouth of each channel (5 um on each side of the banks' south
 edge) keeps the placer from closing it, so that the channel's wires can

@@ -377,7 +377,17 @@ and g the group.
 The last sum is written in cycle 14, so the pass 2 latency is 14 cycles. The
 read-to-write distance of each bank is 3 cycles and that of count2 and den one
 cycle. The next point to the same voxel reads every field after the previous
-point's write has landed, so no forwarding is needed. The den read stays in
+point's write has landed, so no forwarding is needed.
+
+Forwarding is needed only where a point's read of a bank can come before the
+previous point's write to that row has landed, that is where the bank's
+read-to-write distance is as long as the frame or longer. At ``COLUMNS`` = 4
+the distance is 3 cycles in a 4-cycle frame, and at ``COLUMNS`` = 2 it is 4
+cycles in an 8-cycle frame. The sum add is therefore one cycle from the bank
+read data register, through the zero select of a voxel's first point and the
+32-bit add, into the sum register, with no forwarding select. Its worst path
+at SS on the signed-off layout has 15 cells and a slack of +171.1 ps at 938 ps
+(record L5). The den read stays in
 slot 3 and its write in slot 0, and count2 in slots 1 and 2, whatever register
 stages are added, because den and count2 share one row.
 

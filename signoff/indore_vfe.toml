@@ -81,3 +81,97 @@ reason = "configuration held while the load request is pending; the shadow regis
 scheme = "qualified"
 from   = ["u_sequencer.return_points", "u_sequencer.return_dropped", "u_sequencer.return_voxels", "u_sequencer.return_errors"]
 reason = "return registers change only while the return pair is idle; the register file captures them when the synchronized return request rises"
+
+# ----------------------------------------------------------------------------
+# Planted faults of the project's own checks
+# ----------------------------------------------------------------------------
+# Each check target hashes the databases of every stage before its own, so
+# needs names them beside the files the check reads. A missing one would
+# start a rebuild of the layout in the copy.
+[[fault]]
+name    = "fanout_25"
+build   = "python3 tests/faults/fanout_25.py"
+command = "make check-fanout"
+says    = "check_fanout.py: 1 datapath flops drive more than 24 sinks"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
+           "build/flow/cts/indore_vfe.odb", "build/flow/global_route/indore_vfe.odb",
+           "build/flow/detail_route/indore_vfe.odb", "build/flow/fill/indore_vfe.odb",
+           "build/flow/final/indore_vfe.odb", "build/flow/final/indore_vfe.final.v"]
+
+[[fault]]
+name    = "slvt_share"
+build   = "python3 tests/faults/slvt_share.py"
+command = "make check-slvt"
+says    = "count_cells.py: SLVT share 30.0% is over 25%"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
+           "build/flow/cts/indore_vfe.odb", "build/flow/global_route/indore_vfe.odb",
+           "build/flow/detail_route/indore_vfe.odb", "build/flow/fill/indore_vfe.odb",
+           "build/flow/final/indore_vfe.odb", "build/flow/final/indore_vfe.final.v"]
+
+[[fault]]
+name    = "utilization_low"
+build   = "python3 tests/faults/utilization_low.py"
+command = "make check-utilization"
+says    = "is not within 1% of 54%"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/global_place/indore_vfe.def"]
+
+[[fault]]
+name    = "outline_wide"
+build   = "python3 tests/faults/outline_wide.py"
+command = "make check-utilization"
+says    = "FAIL the layout's core is 202.608 x 123.120 um, not core_size"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/global_place/indore_vfe.def"]
+
+[[fault]]
+name    = "memory_turned"
+build   = "python3 tests/faults/memory_turned.py"
+command = "make check-floorplan"
+says    = "check: sum_banks                FAIL"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
+           "build/flow/detail_place/indore_vfe.def"]
+
+[[fault]]
+name    = "pins_wrong_edge"
+build   = "python3 tests/faults/pins_wrong_edge.py"
+command = "make check-floorplan"
+says    = "check: pin_edges                FAIL"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
+           "build/flow/detail_place/indore_vfe.def"]
+
+[[fault]]
+name    = "clock_sink"
+build   = "make fault-clock-sink"
+command = "make check-clock"
+says    = "check: skew_clk_core_SS             FAIL"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
+           "build/flow/cts/indore_vfe.odb", "build/flow/global_route/indore_vfe.odb",
+           "build/flow/detail_route/indore_vfe.odb", "build/flow/fill/indore_vfe.odb",
+           "build/flow/final/indore_vfe.odb", "build/flow/final/indore_vfe.spef"]

@@ -1,0 +1,19 @@
+#!/usr/bin/env python3
+# ============================================================================
+# memory_turned.py: plant sum bank 1 mirrored, pins facing east
+# ============================================================================
+
+import re
+import sys
+from pathlib import Path
+
+LAYOUT = Path("build/flow/detail_place/indore_vfe.def")
+BANK = r"u_sum_memory.g_bank\[1\].u_bank.u_macro"
+
+text = LAYOUT.read_text()
+place = re.compile(r"^(\s*- " + re.escape(BANK) + r" \S+ \+ FIXED \( -?\d+ -?\d+ \) )N ;", re.M)
+text, count = place.subn(r"\1FN ;", text)
+if count != 1:
+    sys.exit(f"memory_turned.py: {BANK} is not placed N in {LAYOUT}")
+LAYOUT.write_text(text)
+print(f"memory_turned.py: {BANK} turned from N to FN")
