@@ -214,30 +214,79 @@ picture-units: $(call stage_db,final)
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Every corner's Liberty and SPEF are written in a session of their own.
-# The slow corner's session also writes the abstract and the netlist.
-HANDOFF_DIR     := $(FLOW)/handoff
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_INPUTS  := $(call stage_db,final) flow/handoff.tcl $(SDC_FILES)
-HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP).$(corner).spef) \
-                   $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds
+# The slow corner's session also writes the abstract and the netlist. The
+# text views get a header of their own, and the abstract keeps the
+# obstructions of routing layers only. The text views are also committed
+# under handoff/, and sign-off proves them equal to the ones built here.
+HANDOFF_DIR      := $(FLOW)/handoff
+HANDOFF_RAW      := $(HANDOFF_DIR)/raw
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_INPUTS   := $(call stage_db,final) flow/handoff.tcl $(SDC_FILES)
+HANDOFF_TECH     := $(call config_value,$$tech_lef)
+HANDOFF_TEXT     := $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+                    $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES))) $(HANDOFF_DIR)/$(TOP).pins
+HANDOFF_LARGE    := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds \
+                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).spef)
+HANDOFF_VIEWS    := $(HANDOFF_TEXT) $(HANDOFF_LARGE)
+HANDOFF_FINISH   := $(PYTHON) scripts/handoff_views.py
+HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),$(PYTHON))
+HANDOFF_MANIFEST := handoff/MANIFEST
 
 handoff_session = mkdir -p $(HANDOFF_DIR) && HANDOFF_CORNER=$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1 \
                   || { tail -20 $(HANDOFF_DIR)/handoff_$(1).log; exit 1; }
 
-$(HANDOFF_DIR)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP).SS.spef $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_INPUTS)
+# Sessions
+$(HANDOFF_RAW)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP).SS.spef $(HANDOFF_RAW)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_INPUTS)
 	$(call handoff_session,SS)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
+$(HANDOFF_RAW)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
 	$(call handoff_session,$*)
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RAW)/$(TOP)_$(corner).lib) $(HANDOFF_RAW)/$(TOP).lef
+
+# Delivered views
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_RAW)/$(TOP).lef scripts/handoff_views.py
+	$(HANDOFF_FINISH) lef $< $@ --tech $(HANDOFF_TECH)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_RAW)/$(TOP)_%.lib scripts/handoff_views.py
+	$(HANDOFF_FINISH) lib $< $@
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc scripts/handoff_views.py
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_FINISH) copy $< $@
+
+$(HANDOFF_DIR)/$(TOP).pins: flow/$(TOP).pins scripts/handoff_views.py
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_FINISH) copy $< $@
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW)/final/$(TOP).gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-.PHONY: handoff
+# check-handoff reads the views as they stand and builds nothing, so that it
+# also runs in a copy of the build that holds the views but not the layout.
+check_handoff = $(HANDOFF_PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) \
+                --def $(FLOW)/final/$(TOP).final.def --config flow/config.tcl --floorplan doc/floorplan.rst \
+                --integration doc/integration.rst
+
+.PHONY: handoff check-handoff handoff-update handoff-manifest pin-table
 handoff: $(HANDOFF_VIEWS)
-	cp $(SDC_FILES) flow/$(TOP).pins $(HANDOFF_DIR)/
-	@ls -1 $(HANDOFF_DIR)
+	$(check_handoff)
+
+check-handoff:
+	$(check_handoff)
+
+# The committed text views are renewed only by hand, after a layout change.
+handoff-update: handoff
+	mkdir -p handoff
+	cp $(HANDOFF_TEXT) handoff/
+
+handoff-manifest:
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_MANIFEST) $(HANDOFF_LARGE)
+
+# The pin table of the integration notes, written from the final DEF.
+pin-table:
+	$(PYTHON) scripts/pin_table.py --def $(FLOW)/final/$(TOP).final.def --pins flow/$(TOP).pins --doc doc/integration.rst
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -282,6 +331,26 @@ record: SIGNOFF_FLAGS := --record
 record: SIGNOFF_CLEAN := $(SIGNOFF_SOURCES)
 record: signoff
 	@echo "record: $(SIGNOFF_RECORD) rewritten from $(SIGNOFF_OUT); commit it"
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+# The sign-off steps from a work tree equal to HEAD, with the release bars:
+# figures against the committed record and no open item. The hand-off views
+# are rebuilt and checked on the way, and the check runs again beside the
+# other project checks. The manifest is written only once all have passed,
+# and is the one file that a release changes.
+RELEASE_OUT := build/signoff/release
+
+.PHONY: release
+release: SIGNOFF_FLAGS  := --release
+release: SIGNOFF_CLEAN  := .
+release: SIGNOFF_OUT    := $(RELEASE_OUT)
+release: SIGNOFF_FAILED := $(RELEASE_OUT).failed
+release: PROJECT_CHECKS := $(PROJECT_CHECKS) check-handoff
+release: signoff
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_MANIFEST) $(HANDOFF_LARGE)
+	@echo "release: passed; commit $(HANDOFF_MANIFEST)"
 
 clean-flow:
 	rm -rf $(FLOW)/*

@@ -6,46 +6,336 @@
 Indore-VFE integration notes
 ============================
 
-1 Hand-off views
-================
+1 Block
+=======
 
-The block is delivered as one flat hard macro. The views are built by
-``make handoff`` and are listed in the following table.
+Indore-VFE is delivered as one flat ASAP7 hard macro of 188.352 x 127.440 um
+with two clocks, ``clk_core`` at 1.066 GHz and ``hclk`` at 400 MHz, and one
+supply pair, VDD and VSS, at 0.7 V. Figures in these notes come from the
+final layout of run F3 (``make signoff`` on a clean checkout), whose views
+``make handoff`` writes, unless another run is named.
+
+The views are listed in the following table. The text views are committed
+under ``handoff/``, and every whole sign-off run proves them equal to the ones
+it rebuilds (Liberty within 1%). The netlist, the GDS and the SPEF files are
+not committed. ``handoff/MANIFEST`` gives their SHA-256, size and the commit
+they were built from, and ``make release`` writes it anew.
 
 .. table:: Hand-off views
 
-   ===================  ========================================================
-   View                 File under ``build/flow/handoff/``
-   ===================  ========================================================
-   GDS                  ``indore_vfe.gds``
-   LEF abstract         ``indore_vfe.lef``
-   Liberty              ``indore_vfe_SS.lib``, ``indore_vfe_TT.lib``,
-                        ``indore_vfe_FF.lib``
-   routed netlist       ``indore_vfe.v``
-   parasitics           ``indore_vfe.SS.spef``, ``indore_vfe.TT.spef``,
-                        ``indore_vfe.FF.spef``
-   constraints          ``indore_vfe_func.sdc``, ``indore_vfe_shift.sdc``
-   pin order            ``indore_vfe.pins`` (from ``flow/indore_vfe.pins``)
-   ===================  ========================================================
+   ====================  ===========================  ========================
+   View                  File                         Where
+   ====================  ===========================  ========================
+   LEF abstract          ``indore_vfe.lef``           ``handoff/``
+   Liberty, functional   ``indore_vfe_SS.lib``,       ``handoff/``
+   mode                  ``indore_vfe_TT.lib``,
+                         ``indore_vfe_FF.lib``
+   constraints           ``indore_vfe_func.sdc``,     ``handoff/``
+                         ``indore_vfe_shift.sdc``
+   pin order             ``indore_vfe.pins``          ``handoff/``
+   routed netlist        ``indore_vfe.v``             ``build/flow/handoff/``
+   GDS                   ``indore_vfe.gds``           ``build/flow/handoff/``
+   parasitics            ``indore_vfe.SS.spef``,      ``build/flow/handoff/``
+                         ``indore_vfe.TT.spef``,
+                         ``indore_vfe.FF.spef``
+   ====================  ===========================  ========================
 
-The Liberty views leave out the crossings' exceptions, so paths through the
-block's crossings are timed tighter than the block needs. The LEF abstract
-marks ``clk_core`` and ``hclk`` as signal pins.
+Each Liberty view is written in a session that has read only its own corner,
+from the constraints without their ``set_driving_cell`` lines, so that the
+clock port's assumed driver is not counted into every arc. The netlist leaves
+out taps, fillers and decaps, which have no timing view. The three SPEF files
+come from the kit's one set of extraction rules, and differ from one another
+only in the last digits of a few hundred values.
 
-2 Clocks and resets
-===================
+``make check-handoff`` fails unless the views agree with each other and with
+the final layout. It compares the port names and directions of the LEF, the
+netlist, each Liberty view, the final DEF and the pin order file, the pin
+places against the pin order file and the floorplan document, the outline of
+the LEF, the DEF, the GDS and the frozen outline, the supply pins and the
+obstructions, and the netlist's cells against the DEF's less the
+physical-only ones. ``make handoff`` runs it after writing the views.
 
-``clk_core`` and ``hclk`` enter on the south edge within 10 um of the
-southwest corner, next to the clock generator and the LPDDR5X PHY.
-``clk_core`` runs at the LPDDR5X-8533 CK rate, so the point stream needs no
-crossing at the NoC bridge.
+2 Placement
+===========
 
-``rst_core_n`` may be asserted asynchronously. It must be held low for at
-least 16 ``clk_core`` cycles. ``hresetn`` follows the AHB rules (released
-synchronously to ``hclk``) and must be held low for at least 4 ``hclk``
-cycles. Either reset may be applied alone.
+2.1 Outline and orientation
+---------------------------
 
-3 Stream neighbours
+The outline is given in the following table. The LEF's origin is the die's
+lower left corner (``FOREIGN indore_vfe 0 0``).
+
+.. table:: Outline
+
+   ========================  ======================================
+   Quantity                  Value
+   ========================  ======================================
+   die                       188.352 x 127.440 um (24,003.6 um2)
+   core                      184.032 x 123.120 um, 2.16 um inside
+   block class               ``CLASS BLOCK``
+   orientation               R0 (N)
+   origin grid               x a multiple of 0.432 um, y of 2.16 um
+   ========================  ======================================
+
+The block is placed in R0, with the clock pins at its southwest corner facing
+the clock generator. No other orientation has been checked. The signal pins
+are centred on the M4 and M5 tracks at 0.012 um plus a multiple of 0.048 um
+from the block's origin. On the origin grid, which is eight sites and nine
+track pitches across and eight rows high, they meet the top's tracks of the
+same pitch and offset.
+
+2.2 Halo and neighbours
+-----------------------
+
+Standard cells and other blocks must be kept 2.16 um from every edge, the
+same margin that the block keeps between its die and its core for pin
+access. No block may abut it, because the M9 straps end at the north and
+south edges. The block has not been checked against any neighbour's layout.
+
+2.3 Routing layers
+------------------
+
+The block routes its signals on M2 to M7 and its supply grid from M1 to M9.
+The LEF obstructs each of M1 to M9 over the whole die, as the kit's memory
+abstracts do, so the top must not route through the block on any of them.
+The top may cross the block on Pad, the kit's layer above M9, which the
+block does not use. The pin shapes lie inside the obstructions at the
+die edge, as the memories' pins do inside the block, and are reached from
+outside the die.
+
+3 Power
+=======
+
+VDD and VSS are pins on the block's M9 straps, which run the whole height of
+the die. The straps are listed in the following table, with x measured from
+the die's west edge to the strap's centre.
+
+.. table:: M9 supply straps
+
+   =====  ======  ========  ===========================  ====================
+   Net    Straps  Width um  Centre x um                  Extent
+   =====  ======  ========  ===========================  ====================
+   VSS    34      0.9       4.86 + 5.4 k, k = 0 to 33    y 0 to 127.44 um
+   VDD    34      0.9       6.66 + 5.4 k, k = 0 to 33    y 0 to 127.44 um
+   =====  ======  ========  ===========================  ====================
+
+The top connects VDD and VSS on these straps, either by V9 from its own Pad
+layer straps or by continuing the M9 straps at the north and south edges.
+The block's static IR drop was computed with an ideal supply over every strap
+along its whole length, as the following table shows. A feed at the strap
+ends alone, or at fewer straps, is not covered by any run, and the drop of
+the top's own grid down to the straps comes on top of the block's.
+
+.. table:: Power and IR drop, F3
+
+   ===============================  ===================================
+   Figure                           Value
+   ===============================  ===================================
+   power                            55.3 mW (79 mA at 0.7 V)
+   of which memories                43.8 mW (4.0 mW a bank, 2.0 mW a
+                                    voxel table, from the specification)
+   VDD drop                         2.14% (15.0 mV), at voxel table 0
+   VSS drop                         1.54% (10.8 mV), at voxel table 0
+   limit                            3% of 0.7 V on each rail
+   ===============================  ===================================
+
+The memories have no layout or power view in the kit, so the power and both
+drops are estimates from the specified memory powers.
+
+4 Pins
+======
+
+Every signal pin is 0.024 um wide and 0.084 um deep at the die edge, on M5 on
+the south edge and on M4 on the west and east edges. The north edge has no
+signal pin. ``clk_core`` lies 0.92 um and ``hclk`` 3.28 um from the
+southwest corner, inside the 10 um that the clock generator needs. The pins
+are listed in the following table by edge and in their order along it, with
+the centre of the first and last pin of each group measured from the west end
+of the south edge and from the south end of the west and east edges. The
+table is written by ``make pin-table`` from the final DEF, and
+``make check-handoff`` fails when it no longer matches.
+
+.. begin pin table
+
+.. table:: Pins by edge
+
+   =====  ===================  =====  ========  =======  =====  ========
+   Edge   Ports                Layer  First um  Last um  Count  Pitch um
+   =====  ===================  =====  ========  =======  =====  ========
+   south  ``clk_core``         M5     0.924              1
+   south  ``hclk``             M5     3.276              1
+   south  ``rst_core_n``       M5     5.628              1
+   south  ``scan_en``          M5     11.292             1
+   south  ``scan_in[0:7]``     M5     12.492    20.700   8      1.173
+   south  ``scan_out[0:7]``    M5     21.900    30.156   8      1.179
+   south  ``hresetn``          M5     37.692             1
+   south  ``hsel``             M5     38.748             1
+   south  ``hready``           M5     39.852             1
+   south  ``htrans[0:1]``      M5     40.956    42.060   2      1.104
+   south  ``hwrite``           M5     43.164             1
+   south  ``hsize[0:2]``       M5     44.220    46.428   3      1.104
+   south  ``haddr[0:11]``      M5     47.532    59.580   12     1.095
+   south  ``hwdata[0:31]``     M5     60.684    94.620   32     1.095
+   south  ``hreadyout``        M5     95.724             1
+   south  ``hresp``            M5     96.828             1
+   south  ``hrdata[0:31]``     M5     97.884    131.868  32     1.096
+   south  ``irq``              M5     136.572            1
+   west   ``pt_tvalid``        M4     10.188             1
+   west   ``pt_tlast``         M4     11.196             1
+   west   ``pt_tdata[0:63]``   M4     12.204    75.468   64     1.004
+   west   ``pt_tready``        M4     76.476             1
+   east   ``ft_tvalid``        M4     5.100              1
+   east   ``ft_tlast``         M4     5.340              1
+   east   ``ft_tuser[0:7]``    M4     5.580     7.164    8      0.226
+   east   ``ft_tdata[0:127]``  M4     7.404     36.732   128    0.231
+   east   ``ft_tready``        M4     36.972             1
+   =====  ===================  =====  ========  =======  =====  ========
+
+.. end pin table
+
+The pitch is the mean over the group, because each pin is moved to its
+nearest track. The exact shape of every pin is in the LEF. The function of
+each port is given in the interface document (Indore-VFE interface, section
+1).
+
+5 Timing
+========
+
+5.1 Clocks and insertion delay
+------------------------------
+
+Both clocks are asynchronous to each other, and every crossing inside the
+block passes a synchronizer. The insertion delay from each clock pin to the
+block's registers, which the top must balance against its own sinks that
+exchange data with the block, is listed in the following table. The first
+four rows come from ``make check-clock`` on the extracted final layout of F3
+and the last two from the clock tree tables of the Liberty views (late, rise,
+at 0 ps input slew).
+
+.. table:: Clock insertion delay
+
+   ==========================================  ========  ========  ========
+   Figure                                      SS        TT        FF
+   ==========================================  ========  ========  ========
+   ``clk_core`` latest sink                    261.7 ps  198.2 ps  163.9 ps
+   ``clk_core`` mean register arrival          238.1 ps  179.5 ps  146.3 ps
+   ``hclk`` latest sink                        173.0 ps  128.2 ps  103.4 ps
+   ``hclk`` mean register arrival              153.1 ps  113.5 ps  91.1 ps
+   ``clk_core`` clock tree path, Liberty       238.9 ps  181.7 ps  151.1 ps
+   ``hclk`` clock tree path, Liberty           143.9 ps  108.9 ps  89.7 ps
+   ==========================================  ========  ========  ========
+
+The ``clk_core`` skew over its registers and memories is 9.9 ps at SS,
+11.0 ps at TT and 11.8 ps at FF, and the port registers of each interface lie
+within 7.6 ps of their clock's mean arrival at every corner. The Liberty
+views give ``clk_core`` a minimum period of 913.5 ps at SS against its 938 ps.
+
+5.2 Port budgets
+----------------
+
+Each port budget is measured from the clock edge at the block register
+nearest the clock's mean arrival, so the block's insertion delay is already
+counted. An input budget is the time that the top may spend from that edge to
+the pin, and an output budget the time that the top's path from the pin to
+its capturing register may take. Every minimum is 0 ps, so the top must hold
+each input past the edge and may capture each output no earlier than it. The
+budgets are listed in the following table.
+
+.. table:: Port budgets, functional mode
+
+   ============================================  ========  =========  =========
+   Ports                                         Clock     Input max  Output max
+   ============================================  ========  =========  =========
+   ``pt_tvalid``, ``pt_tlast``, ``pt_tdata``,    clk_core  420 ps     420 ps
+   ``pt_tready``
+   ``ft_tready``, ``ft_tvalid``, ``ft_tlast``,   clk_core  375 ps     375 ps
+   ``ft_tuser``, ``ft_tdata``
+   AHB-Lite (``hresetn`` to ``hrdata``)          hclk      1,250 ps   1,250 ps
+   ``irq``                                       hclk                 1,000 ps
+   ``scan_in[5:0]``, ``scan_out[5:0]``,          clk_core  234.5 ps   234.5 ps
+   ``scan_en``
+   ``scan_in[7:6]``, ``scan_out[7:6]``           hclk      625 ps     625 ps
+   ============================================  ========  =========  =========
+
+In shift mode both clocks run at 100 MHz and every port has 2.5 ns, a quarter
+of the period, on its chain's clock. The budgets assume the conditions in the
+following table.
+
+.. table:: Conditions of the budgets
+
+   ===================================  =========================================
+   Condition                            Value
+   ===================================  =========================================
+   setup uncertainty                    28 ps on ``clk_core``, 75 ps on ``hclk``
+   hold uncertainty                     8 ps on both clocks
+   derates, cells and wires             0.95 early, 1.05 late
+   derates, memories                    0.90 early, 1.10 late (typical view only)
+   driver of every input                BUFx4_ASAP7_75t_L
+   load of every output                 4 fF
+   ===================================  =========================================
+
+The constraint files are the block's own. They source the sign-off
+command's Tcl file that defines ``at_mean_arrival``, which names the register
+nearest the mean arrival as the reference pin of each port delay. They serve the top as the
+statement of the budgets. At the top the block is timed through its Liberty
+views, whose arcs already carry the reference.
+
+5.3 Exceptions the Liberty views leave out
+------------------------------------------
+
+The timing model keeps an exception that names only a start point and leaves
+out every exception with ``-to`` or ``-through``. Two kinds of port arcs are
+affected, as the following table lists. No other port has an arc to the
+other clock.
+
+.. table:: Arcs without the block's exceptions
+
+   ==============================  ====================================  ==========================================
+   Arc in the model                The block's constraint                Rule for the top
+   ==============================  ====================================  ==========================================
+   ``scan_en`` setup and hold to   a ``clk_core`` to ``hclk`` crossing,  hold ``scan_en`` at 0 by case analysis in
+   ``hclk``                        at most 938 ps, clock latency         functional mode, and change it only while
+                                   aside, and no hold check              ``hclk`` is stopped in test
+   ``rst_core_n`` setup to         at most 938 ps, clock latency         treat the reset as asynchronous, bound its
+   ``clk_core``, no hold arc       aside, into the first stage of its    wire to the pin, and leave its release to
+                                   synchronizer, no hold check           the block's synchronizer
+   ==============================  ====================================  ==========================================
+
+A top that declares the clocks asynchronous leaves the ``scan_en`` arcs to
+``hclk`` untimed, which matches the block. A top that times them as
+synchronous paths would time them against a clock relation that the block
+does not have. The ``rst_core_n`` setup arc lies between -230 and -141 ps at
+SS, so the synchronizer's first stage is met by any input delay up to a full
+period.
+
+Each output has two ``rising_edge`` groups for its clock. The group with an
+``sdf_cond`` holds the early times and the other the late times, as the
+comment in each file says. A timer that takes the larger for setup and the
+smaller for hold reads them as meant.
+
+6 Resets
+========
+
+``rst_core_n`` may be asserted asynchronously and passes a two-flop
+synchronizer. ``hresetn`` follows the AHB rules and is released
+synchronously to ``hclk``. Either reset may be applied alone. Each reset must
+be held low for at least the time in the following table, so that both
+domains see it.
+
+.. table:: Minimum reset lengths
+
+   ==============  ==============================
+   Reset           Minimum low time
+   ==============  ==============================
+   ``rst_core_n``  16 ``clk_core`` cycles (15 ns)
+   ``hresetn``     4 ``hclk`` cycles (10 ns)
+   ==============  ==============================
+
+``rst_core_n`` aborts a running tile and returns the core to idle, while the
+register file keeps its configuration and reports the abort. ``hresetn``
+returns the register file's control, status and interrupt registers to their
+reset values, and a running tile still finishes.
+
+7 Stream neighbours
 ===================
 
 The following rules bind the NoC bridge (point source) and the BEV scatter
@@ -55,29 +345,90 @@ unit (feature sink).
    ``pt_tlast`` on the last point of each pass. A 64-bit point has no spare
    bit to mark its pass, so the block counts passes by ``pt_tlast``.
 2. ``rst_core_n`` also resets the stream interfaces of the bridge and of the
-   BEV scatter unit. The bridge then discards the rest of the tile and restarts
-   at pass 1 of a new tile, and the BEV scatter unit discards the partial
-   tile. A beat that the bridge still held when the reset came must not be
-   offered again, because the block would take it as the first point of the
-   next tile.
+   BEV scatter unit. The bridge then discards the rest of the tile and
+   restarts at pass 1 of a new tile, and the BEV scatter unit discards the
+   partial tile. A beat that the bridge still held when the reset came must
+   not be offered again, because the block would take it as the first point
+   of the next tile.
 3. The BEV scatter unit must accept a tile whose last beat carries
    ``ft_tlast``. Every occupied voxel is sent, so ``ft_tlast`` is always
    present, even when a voxel is sent as zeros after an error.
 
-4 Software
-==========
-
-The configuration registers have no reset. They must be written after power-up
-before the first start. The next tile's configuration may be written while a
-tile runs. A start is accepted only while ``STATUS`` reads 0 in its BUSY,
-LOAD_PENDING, TILE_RUNNING and CORE_IN_RESET bits. The done, error, start
-error and abort events are reported in ``IRQ_STATUS``, and the last tile's
-counters in ``POINTS``, ``DROPPED``, ``VOXELS`` and ``ERRORS``.
-
-5 Test
+8 Test
 ======
 
-Scan uses eight chains, six on ``clk_core`` and two on ``hclk``. In scan
-shift both clocks run at 100 MHz with ``scan_en`` high. ``scan_in[k]`` feeds
-chain k and ``scan_out[k]`` ends it. The chain order is in
-``build/flow/scan_stitch/indore_vfe.chains.tsv`` after placement.
+Every flop is a scan flop in one of eight chains, and no chain mixes the
+clocks. The chains are listed in the following table. Their lengths come from
+the flow's chain list of F3, and the polarity of each chain from
+``make scan-shift``, which shifted patterns through every chain of F3's
+routed netlist. The kit's scan flop has only QN, so a chain of odd length
+inverts its data.
+
+.. table:: Scan chains
+
+   =====  ==========  =====  ===============  ================  ============
+   Chain  Clock       Flops  Input            Output            scan_out
+   =====  ==========  =====  ===============  ================  ============
+   0      clk_core    986    ``scan_in[0]``   ``scan_out[0]``   true
+   1      clk_core    987    ``scan_in[1]``   ``scan_out[1]``   inverted
+   2      clk_core    987    ``scan_in[2]``   ``scan_out[2]``   inverted
+   3      clk_core    987    ``scan_in[3]``   ``scan_out[3]``   inverted
+   4      clk_core    987    ``scan_in[4]``   ``scan_out[4]``   inverted
+   5      clk_core    987    ``scan_in[5]``   ``scan_out[5]``   inverted
+   6      hclk        937    ``scan_in[6]``   ``scan_out[6]``   inverted
+   7      hclk        938    ``scan_in[7]``   ``scan_out[7]``   true
+   =====  ==========  =====  ===============  ================  ============
+
+The test controller uses the chains in the following order.
+
+1. Hold ``scan_en`` high and run both clocks at up to 100 MHz. Every clock
+   gate is then open.
+2. Shift as many cycles as the longest chain of each clock has flops (987 on
+   ``clk_core``, 938 on ``hclk``). With one count for all chains, the first
+   bits shifted into a shorter chain leave it again at its ``scan_out``.
+3. Stop ``hclk``, set ``scan_en`` low, and give the capture pulses. Capture
+   is timed as functional mode, at up to 1.066 GHz and 400 MHz.
+4. Stop ``hclk`` again, set ``scan_en`` high, and shift the results out
+   while the next pattern is shifted in.
+
+The order of the flops along each chain follows the ``SI`` and ``QN`` links
+of the routed netlist. The memories are in no chain.
+
+9 Registers
+===========
+
+The register file is an AHB-Lite subordinate on ``hclk`` with 12-bit byte
+addresses. Its map is summarized in the following table. The full map and the
+access rules are in the interface document (Indore-VFE interface, sections 2
+to 5).
+
+.. table:: Register map summary
+
+   ===========  ============================================  ====================
+   Offsets      Registers                                     Reset
+   ===========  ============================================  ====================
+   0x000-0x01C  CTRL, STATUS, IRQ_ENABLE, IRQ_STATUS and the  on ``hresetn``
+                last tile's ERRORS, POINTS, DROPPED, VOXELS
+   0x100-0x300  weights, biases and shifts of the next tile   none
+   ===========  ============================================  ====================
+
+The configuration registers have no reset and must be written after power-up
+before the first start. The next tile's configuration may be written while a
+tile runs. A start is accepted only while ``STATUS`` reads 0 in its BUSY,
+LOAD_PENDING, TILE_RUNNING and CORE_IN_RESET bits. ``irq`` is a level, high
+while any enabled ``IRQ_STATUS`` bit is set.
+
+10 Not delivered
+================
+
+The following are not part of the hand-off.
+
+1. Memory timing beyond the typical view. The kit gives the four sum banks
+   (fakeram_256x128) and the two voxel tables (fakeregfile_128x64) a typical
+   Liberty view only, so every corner's model carries typical memory timing
+   with a 10% derate.
+2. Memory layouts. The memories are empty cells in the GDS, and their
+   layouts must be merged from the memory provider's views.
+3. Memory test. The memories are in no scan chain and have no built-in self
+   test.
+4. Test patterns, and a timing model of shift mode.

@@ -7,7 +7,8 @@ set_thread_count $threads
 
 set corner  $::env(HANDOFF_CORNER)
 set out_dir $build_dir/handoff
-file mkdir $out_dir
+set raw_dir $out_dir/raw
+file mkdir $raw_dir
 
 # ----------------------------------------------------------------------------
 # One corner
@@ -16,6 +17,7 @@ file mkdir $out_dir
 # view would get the slow corner's clock-to-output.
 foreach lib [concat $cell_libs($corner) $memory_libs] { read_liberty $lib }
 read_db $build_dir/final/$design_top.odb
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -32,7 +34,7 @@ read_spef $out_dir/$design_top.$corner.spef
 # The model is written from a copy of the constraints without
 # set_driving_cell, which would add the clock port's driver to every arc.
 set source [open $func_sdc]
-set model_sdc $out_dir/[file rootname [file tail $func_sdc]].model.sdc
+set model_sdc $raw_dir/[file rootname [file tail $func_sdc]].model.sdc
 set copy [open $model_sdc w]
 foreach line [split [read $source] "\n"] {
     if {![string match "set_driving_cell *" [string trim $line]]} { puts $copy $line }
@@ -43,19 +45,23 @@ close $copy
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $out_dir/${design_top}_$corner.lib
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $raw_dir/${design_top}_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Abstract and netlist
 # ----------------------------------------------------------------------------
-# The netlist leaves out taps, fillers and decaps, which have no timing
-# view.
+# Both clock ports are typed as clocks here only, for the abstract; the
+# layout keeps them as signals. Every layer in use is blocked over the
+# whole die, as in the kit's memory abstracts.
 if {$corner eq "SS"} {
-    write_abstract_lef $out_dir/$design_top.lef
+    foreach clock {clk_core hclk} { [$block findBTerm $clock] setSigType CLOCK }
+    write_abstract_lef -bloat_occupied_layers $raw_dir/$design_top.lef
+
+    # Taps, fillers and decaps have no timing view and stay out of the netlist.
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
-            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+            if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} { lappend physical [$master getName] }
         }
     }
     write_verilog -remove_cells $physical $out_dir/$design_top.v
