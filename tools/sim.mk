@@ -16,9 +16,13 @@ sim_design = $(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(ope
 sim_macros = $(shell $(SIM_PYTHON) -c 'import tomllib; print(" ".join(m for x in tomllib.load(open("signoff/indore_vfe.toml", "rb"))["macro"] for m in x["model"]))')
 
 SIM_RTL     ?= $(call sim_design,["files"])
-SIM_BENCH   := $(call sim_design,["bench"]["files"])
+SIM_BENCH   := $(call sim_design,["bench"]["files"]) tb/indore_vfe_probes.sv
 SIM_MODELS  := tests/kit_cells.sv $(call sim_macros)
 SIM_SOURCES  = $(SIM_MODELS) $(SIM_RTL)
+
+# These runs bind the bench's probes into the design and require them. The
+# sign-off bench leaves them out, because a bind reaches inside the design.
+SIM_DEFINES  = +define+VFE_PROBES
 
 # One bench run per line, as design.json lists them.
 SIM_RUNS = $(SIM_PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
@@ -52,14 +56,14 @@ VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 
 $(SIM_DIR)/bench/sim: $(SIM_SOURCES) $(SIM_BENCH) $(wildcard tests/cases/*.hex)
 	@mkdir -p $(SIM_DIR)
-	verilator $(VERILATOR_FLAGS) --top-module indore_vfe_tb -Mdir $(SIM_DIR)/bench -o sim \
+	verilator $(VERILATOR_FLAGS) --top-module indore_vfe_tb -Mdir $(SIM_DIR)/bench -o sim $(SIM_DEFINES) \
 	    $(SIM_SOURCES) $(SIM_BENCH) > $(SIM_DIR)/bench.build.log 2>&1 || { tail -20 $(SIM_DIR)/bench.build.log; exit 1; }
 
 # The COLUMNS = 2 build swaps the bench's instance for a wrapper.
 $(SIM_DIR)/c2/sim: $(SIM_SOURCES) $(SIM_BENCH) tests/indore_vfe_c2.sv
 	@mkdir -p $(SIM_DIR)
 	verilator $(VERILATOR_FLAGS) --top-module indore_vfe_tb -Mdir $(SIM_DIR)/c2 -o sim \
-	    +define+VFE_DUT=indore_vfe_c2 -GCOLUMNS=2 \
+	    +define+VFE_DUT=indore_vfe_c2 -GCOLUMNS=2 $(SIM_DEFINES) \
 	    $(SIM_SOURCES) tests/indore_vfe_c2.sv $(SIM_BENCH) > $(SIM_DIR)/c2.build.log 2>&1 || { tail -20 $(SIM_DIR)/c2.build.log; exit 1; }
 
 .PHONY: sim-bench sim-c2
@@ -77,7 +81,7 @@ POPPY_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS)
 # Four-state runs of every bench entry.
 .PHONY: sim-poppy sim-random sim-reset-x
 sim-poppy:
-	$(call sim_runs,poppy sim $(POPPY_FLAGS) --top indore_vfe_tb --cache $(SIM_DIR)/poppy/cache $(SIM_SOURCES) $(SIM_BENCH),$(SIM_RUNS),$(SIM_DIR)/poppy)
+	$(call sim_runs,poppy sim $(POPPY_FLAGS) --top indore_vfe_tb --cache $(SIM_DIR)/poppy/cache $(SIM_DEFINES) $(SIM_SOURCES) $(SIM_BENCH),$(SIM_RUNS),$(SIM_DIR)/poppy)
 
 # The design starts from random two-state values, once per seed.
 SIM_RANDOM_RUNS = printf '%s\n' '+test=resets' '+test=sweep_core' '+test=sweep_ahb' '+test=workload'
@@ -90,7 +94,7 @@ sim-random:
 .PHONY: sim-random-one
 sim-random-one:
 	$(call sim_runs,poppy sim $(POPPY_FLAGS) --top indore_vfe_tb --cache $(SIM_DIR)/random/cache \
-	    --two-state=random:$(SIM_SEED) --two-state-module indore_vfe $(SIM_SOURCES) $(SIM_BENCH),$(SIM_RANDOM_RUNS),$(SIM_DIR)/random/$(SIM_SEED))
+	    --two-state=random:$(SIM_SEED) --two-state-module indore_vfe $(SIM_DEFINES) $(SIM_SOURCES) $(SIM_BENCH),$(SIM_RANDOM_RUNS),$(SIM_DIR)/random/$(SIM_SEED))
 
 # From an all-X start, both resets must leave every control output known.
 SIM_RESET_X = tests/reset_x_check/indore_vfe_reset_x_tb.sv
