@@ -303,7 +303,7 @@ SIGNOFF_CLEAN   := $(SIGNOFF_SOURCES) $(SIGNOFF_RECORD)
 SIGNOFF_FLAGS   :=
 SIGNOFF_OUT     := build/signoff/full
 PROJECT_CHECKS  := check-clock check-fanout check-slvt check-utilization check-floorplan
-SIM_CHECKS      := scan-shift sim-c2 sim-reset-x
+SIM_CHECKS      := scan-shift sim-bench sim-c2 sim-reset-x
 SIGNOFF_FAILED  := $(SIGNOFF_OUT).failed
 
 .PHONY: signoff

@@ -32,7 +32,7 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "indore_vfe_tb",
-    "files": ["tb/indore_vfe_tb.sv"],
+    "files": ["tb/indore_vfe_probe_pkg.sv", "tb/indore_vfe_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -45,7 +45,9 @@
       "+test=errors",
       "+test=resets",
       "+test=sweep_core",
-      "+test=sweep_ahb"
+      "+test=sweep_ahb",
+      "+test=sweep_start",
+      "+test=irq_race"
     ]
   },
   "spec": "doc/specification.rst",

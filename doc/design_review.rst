@@ -112,3 +112,55 @@ run against the design as it stands.
    A6    A core reset changes the counters while      Return registers without reset, loaded    ``test=sweep_core``
          hclk captures them                           only while the return pair is idle
    ====  ===========================================  ========================================  ==================================
+
+5 Layout review
+===============
+
+The repository at the signed-off layout (run F3) was read once more, from the
+constraints, floorplan, flow, checks, testbench, documents and layout
+picture. Nothing was run for that reading. Its findings and their answers
+are listed in the following table. The RTL did not change for any of them.
+
+.. table:: Findings of the layout review
+
+   ====  ========  ===========================================  ==============================================  ====================================
+   No.   Severity  Failing case                                 Change                                          Covered by
+   ====  ========  ===========================================  ==============================================  ====================================
+   L1    serious   The pass 2 latency was inferred once a       The sum-bank model logs every write, and the    every bench run, also on both
+                   tile at the ports, so a stage added to the   testbench times each kept pass 2 point from     netlists (sign-off ``bench``,
+                   accumulate path with a matching pass 3       its acceptance to its last bank write against   ``gatesim``); ``make sim-bench``,
+                   delay would still read 14                    the model's 14 (18 at COLUMNS = 2), checks      ``make sim-c2``; goal
+                                                                the row, keeps the port measure and prints the  ``pass2_latency_point_spread``
+                                                                largest and smallest latency of the run
+   L2    serious   Clock gating was not specified gate by       Specification section 2.5 lists every gate,     probes in ``make sim-bench``,
+                   gate, its share of the flops was not         its flops and its open cycles. The testbench's  ``sim-c2``, ``sim-poppy``,
+                   reported, and three surviving mutants were   clock-gate probe checks every gate in every     ``sim-random``; ``make gated-flops``
+                   gate enables                                 cycle. 5,958 of 7,796 flops (76.4%) stand       and record L2; mutants rerun
+                                                                behind the 92 gates. The idle core takes 4.08   (``doc/verification.rst``,
+                                                                mW of standard-cell power against 11.50 mW in   section 3)
+                                                                the workload (record L2)
+   L3    serious   The own layout checks were never seen to     Seven planted faults, one or two a check        sign-off ``faults`` in every whole
+                   fail on a bad input                          (``signoff/indore_vfe.toml``): 25 sinks, 30%    run
+                                                                SLVT, low utilization, a wide outline, a
+                                                                turned bank, feature pins on the west edge, a
+                                                                register moved off the tree
+   L4    minor     ``hresetn`` in a start's data phase and the  Specification section 2.3 says what such a      ``test=sweep_start``,
+                   set-over-clear rule of ``IRQ_STATUS`` were   start does. A checker bound to the register     ``test=irq_race`` (checker in the
+                   untested                                     file asserts the rule; both pass                project's simulator runs)
+   L5    minor     No path of the signed-off layout was         ``make paths`` writes the worst setup and hold  ``runs/L5_paths.rst``
+                   committed, nor the hold buffers' causes      path of each group and counts the 4,101 hold
+                                                                buffers: 512 at memory inputs, 3,285 on scan
+                                                                links, 304 on functional paths
+   L6    minor     The M9 straps hide the placement in the      ``make picture-units`` draws the cells by unit  ``doc/layout_units.png``
+                   picture                                      with the grid hidden
+   L7    minor     The column choice and the planned size were  Record C1 gives both synthesis runs; the        ``runs/C1_column_count.rst``
+                   not recorded                                 planned size is corrected to about 44,000
+                                                                placed cells
+   L8    minor     The verification record said a person wrote  Wording fixed; the specification gives the      ``doc/specification.rst``, section
+                   the testbench, and the floorplan placed      read-to-write distance (3 in a frame of 4)      4.6; record L5
+                   forwarding selects that the specification    that makes forwarding unnecessary, and the sum
+                   does not need                                add's path at +171.1 ps
+   L9    minor     ``make signoff`` rewrote the record that it  ``make signoff`` compares with the committed    sign-off ``record``
+                   should compare with                          ``runs/signoff.csv``; ``make record`` rewrites
+                                                                it
+   ====  ========  ===========================================  ==============================================  ====================================

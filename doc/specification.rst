@@ -101,6 +101,12 @@ start.
                    been synchronized (three ``hclk`` cycles).
    ==============  ==========================================================
 
+An AHB transfer whose data phase ends on an ``hclk`` edge at which
+``hresetn`` is low has no effect, so a start written then begins no tile. A
+start whose load request is still pending when ``hresetn`` falls may or may
+not run its tile, because the core may already have seen the request. If it
+runs, it is not reported, like any tile that runs through ``hresetn``.
+
 A reset must be held low for at least the length given below, so that each
 synchronizer, each pipeline and the other domain's side of both pairs sees it.
 

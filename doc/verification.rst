@@ -9,12 +9,17 @@ Indore-VFE verification
 1 Testbench
 ===========
 
+1.1 Runs
+--------
+
 The self-checking testbench (``tb/indore_vfe_tb.sv``) drives only the ports of
 ``indore_vfe``. It was written from the specification and the interface
 description, apart from the RTL. Expected results come
 from the bit-exact reference model (``model/vfe_model.py``) through the case
 files in ``tests/cases``, which ``tests/cases/make_cases.py`` generates. Every
-feature beat, counter, interrupt and wait state is compared exactly.
+feature beat, counter, interrupt and wait state is compared exactly. The case
+files also mark each pass 2 point that the model keeps, and give the pass 2
+latency at both column counts (14 and 18 cycles).
 
 The runs are listed in the following table. All of them run in Verilator and
 in the four-state simulator.
@@ -50,11 +55,158 @@ in the four-state simulator.
    ``test=sweep_core``              core reset swept over the load and return
                                     transfers at several ``hclk`` phases
    ``test=sweep_ahb``               ``hresetn`` swept over the same transfers
+   ``test=sweep_start``             ``hresetn`` in the data phase of a start,
+                                    at eight ``hclk`` phases, and in every
+                                    cycle of a start held behind a pending load
+   ``test=irq_race``                writes of 1 to every ``IRQ_STATUS`` bit in
+                                    every ``hclk`` cycle around six return
+                                    transfers and three core resets
    ===============================  ===========================================
 
-Every run with pass 2 traffic measures the pass 2 latency at the ports, as
-section 4.10 of the specification defines it, and prints
-``pass2_latency_cycles``.
+1.2 Probes and the write log
+----------------------------
+
+Some rules of the specification cannot be seen at the ports. The sum-bank
+model (``models/fakeram_256x128.sv``) logs the time, bank and row of every
+write into a package that the testbench reads, in every build of the
+testbench: the sign-off runs, their gate-level repeats on both netlists, and
+the project's own simulator runs. The sign-off bench check counts every bind
+as reaching inside the design, so the log stands in the model itself and not
+in a bound probe.
+
+For the other rules the project's own simulator runs (``make sim-bench``,
+``sim-c2``, ``sim-poppy`` and ``sim-random``) bind the probes of
+``tb/indore_vfe_probes.sv``, and the testbench then requires every one of
+them. The probes pass what they see to the testbench through a package
+(``tb/indore_vfe_probe_pkg.sv``), so the testbench names nothing inside
+``dut``. The probes are listed in the following table.
+
+.. table:: Probes of the project's simulator runs
+
+   ===========================  ======================  =========================
+   Probe                        Bound to                Reports
+   ===========================  ======================  =========================
+   clock-gate probe             ``ICGx1_ASAP7_75t_L``   whether the gate passed
+                                                        each edge of its clock
+   ``IRQ_STATUS`` checker       ``vfe_register_file``   assertions on the set
+                                                        and clear of each bit
+   ===========================  ======================  =========================
+
+The sign-off runs compile the testbench without these probes and print that
+the clock gates and the ``IRQ_STATUS`` rule are unchecked there. The
+sign-off gate-level simulation turns the kit's clock-gate cells into latches
+of its own, so no clock-gate probe can be bound there in any case.
+
+1.3 Pass 2 latency
+------------------
+
+Every kept pass 2 point writes one row of each sum bank, and each bank takes
+the points in order. The testbench therefore gives each bank write to the
+oldest kept point that the bank still owes a write, and checks that the row is
+the point's voxel. A point's latency runs from the clock edge at which the
+point port accepts it to the edge of its last bank write. It must equal the
+model's value, and every kept point must have all four writes by the end of
+its tile. A bank write with no point waiting, or with an unknown enable or
+row, fails. Writes are not judged from a core reset to the next start.
+
+The port measure of section 4.10 of the specification stays, and must equal the
+largest point latency of the same tile. Each run prints the largest and the
+smallest point latency as ``pass2_latency_cycles`` and
+``pass2_latency_min_cycles``. Their values are given in the following table.
+
+.. table:: Pass 2 latency of every kept point
+
+   ================  =====================  ==============  =========
+   Build             Runs                   Kept points     Latency
+   ================  =====================  ==============  =========
+   COLUMNS = 4       ``sim-bench``, all 11  9,751           14 to 14
+   COLUMNS = 2       ``sim-c2``, all 5      8,441           18 to 18
+   ================  =====================  ==============  =========
+
+The sign-off bench runs print the same figures, from which the sign-off
+command forms the specification's goal on the spread of the point latency
+over all runs (largest minus smallest, at most 0).
+
+1.4 Clock gates
+---------------
+
+Section 2.5 of the specification lists every clock gate and the cycles in
+which it is open. The clock-gate probe reads the gated clock 10 ps after each
+clock edge, and the testbench sets for each cycle which gates must pass the
+edge that ends it and which must hold it. The rules are given in the
+following table. The synchronized core reset follows ``rst_core_n`` within
+three edges either way, so the first three cycles of a core reset and the
+first four after it are not judged.
+
+.. table:: Clock-gate rules of the testbench
+
+   ==============  ============================================================
+   Gate            Must pass the edge, and otherwise must hold it
+   ==============  ============================================================
+   register word   in the cycle that completes an OKAY write of its word, as
+                   the testbench's own bus monitor sees it
+   shadow          all 17 together in the cycle before the first ``pt_tready``
+                   of a tile, and in every judged cycle of a core reset
+   matrix column   from the first ``pt_tready`` of pass 2 to the cycle 14
+                   (18) cycles after the point with ``pt_tlast`` is accepted,
+                   and in every judged cycle of a core reset
+   normalizer      from 11 (15) cycles after the point with ``pt_tlast`` is
+                   accepted to the transfer of the beat with ``ft_tlast``, and
+                   in every judged cycle of a core reset
+   return          in the cycle after the beat with ``ft_tlast``; held in a
+                   core reset
+   ==============  ============================================================
+
+1.5 Resets in a start and IRQ_STATUS set over clear
+---------------------------------------------------
+
+``hresetn`` is a synchronous reset, so a start whose data phase ends on an
+edge with ``hresetn`` low must leave no trace. In ``test=sweep_start`` none of
+eight such starts began a tile. A second start held behind a pending load had
+a data phase of four cycles, and ``hresetn`` was placed in each of them and in
+each of the six cycles after it. Every first tile ran to its
+end unreported, ``IRQ_STATUS`` stayed 0 and the next tile ran normally.
+
+The ports cannot time a set of an ``IRQ_STATUS`` bit against a clear of it, so
+the checker rebuilds each clear from the bus and asserts that the register
+follows its set and clear, with the set winning. ``test=irq_race`` requires
+the checker to see the set of DONE, ERROR and ABORT in the cycle of a clear at
+least once. It saw DONE 6 times, ERROR 3 times and ABORT 3 times. START_ERROR
+is set by a write's data phase and cannot meet a clear, which needs a data
+phase of its own.
+
+1.6 Checks seen to fail
+-----------------------
+
+Each new check was seen to fail on a planted fault in a copy of the design or
+the testbench outside the repository, as listed in the following table.
+
+.. table:: Planted faults
+
+   =================================  =================================  ===========================================
+   Check                              Fault                              Result
+   =================================  =================================  ===========================================
+   point latency                      every bank write one cycle late    latency 15, expected 14, in
+                                                                         ``test=workload``; the port measure still
+                                                                         read 14 and the agreement check failed
+   written row                        probe row off by one               row 9 written for a point of voxel 8
+   every write made                   probe loses the writes of bank 2   points left owing writes
+                                      to row 8
+   probes required                    build without the probes           every probe count failed
+   write log in the model             every logged write 938 ps late     latency 15, expected 14, in every run
+   start in ``hresetn``               reset one cycle after the data     8 of 8 starts survived the reset
+                                      phase
+   held start                         the second start not held          the held start was never stalled
+   set over clear                     RTL with the clear winning         assertion failed in ``test=irq_race``;
+                                                                         the other 10 runs passed
+   ``IRQ_STATUS`` rule                RTL that drops START_ERROR's set   assertion failed in ``test=ahb``
+   races seen                         clears sent 60 cycles late         DONE, ERROR and ABORT never met a clear
+   register word gate                 bus monitor off by one word        gates of words 0 and 1 failed
+   shadow gates                       load expected one cycle earlier    0 of 17 gates at the load edge
+   matrix column gate                 RTL column enable always high      columns passed edges outside pass 2
+   normalizer gate                    window expected one cycle early    the gate held a required edge
+   return gate                        RTL return gate enable inverted    return gate passed edges while idle
+   =================================  =================================  ===========================================
 
 2 Other simulations
 ===================
@@ -82,41 +234,55 @@ design whose ``hresp`` comes from a flop that no reset reaches, and
 3 Mutants and coverage
 ======================
 
-The mutant check of the sign-off command, run on commit c762cbd, catches 28 of
-30 mutants over all modules and 17 of 20 in control logic. The survivors were each run beside the
-unchanged design, comparing every output port in every cycle over all bench
-runs. None of them changes a value that the specification defines, for the
-reasons in the following table.
+The mutant check of the sign-off command catches 28 of 30 mutants over all
+modules and 17 of 20 in control logic (run F4). Sign-off's testbench has the
+sum-bank write log but not the clock-gate probes. With the probes bound in
+the sign-off bench, a trial run caught 29 of 30 and 18 of 20, because the
+probes then catch the return gate and the column clock mutants, but the
+sign-off design check refuses the binds. The reasons for each survivor are given in the
+following table.
 
 .. table:: Surviving mutants
 
    ==============================  ============================================
-   Mutant                          Why no port shows it
+   Mutant                          Why no sign-off run catches it
    ==============================  ============================================
    ``vfe_sequencer.sv:274``,       The return registers hold a stale value only
    return gate enable inverted     in the first ``clk_core`` cycle after the
                                    request rises, and the request needs two
                                    ``hclk`` edges to reach the register file.
-                                   It shows only with ``clk_core`` slower than
-                                   half of ``hclk``, outside the specification.
+                                   The clock-gate probe catches it in every
+                                   project run, and the sign-off bench cannot
+                                   bind the probe.
    ``vfe_sum_memory.sv:29``,       At COLUMNS = 4 each extra load of a read
-   bank read enable during a       register lands right after its data was
-   write                           used and is overwritten before the next use.
+   bank read enable during a       register lands right after its data was used
+   write                           and is overwritten before the next use.
                                    ``sim-c2`` catches it at COLUMNS = 2, which
                                    the sign-off mutants do not run.
    ``vfe_normalizer.sv:180``,      The extra loads copy a search result that
    search register enable          the next slot 2 loads anyway. After a core
                                    reset in pass 3 the stale copy reaches
-                                   ``ft_tuser`` only while ``ft_tvalid`` is low.
+                                   ``ft_tuser`` only while ``ft_tvalid`` is
+                                   low. The register is clocked through the
+                                   normalizer's gate, whose enable is
+                                   unchanged, so no probe sees it.
    ``vfe_sequencer.sv:194``,       The feature columns are clocked outside
    column clock enable             pass 2 while no point is in them, and each
-                                   column register is reloaded before use.
+                                   column register is reloaded before use. The
+                                   clock-gate probe catches it in every project
+                                   run.
    ``vfe_normalizer.sv:140``,      The denominator is reloaded in frames that
    denominator read enable         carry no voxel, so only ``ft_tdata`` with
-                                   ``ft_tvalid`` low differs.
+                                   ``ft_tvalid`` low differs, which the
+                                   specification leaves open. Like the search
+                                   register it is inside the normalizer's gate.
    ==============================  ============================================
 
-Coverage over all runs (same commit) is 100% of lines and 99.7% of branches. The branch not
+A copy of the RTL with each of the last three mutants passed every run of
+the testbench with all probes bound.
+
+Coverage over all runs of the sign-off bench (run F4) is 100% of lines and
+99.7% of branches. The branch not
 reached is the wait of the sequencer's return copy for a busy return pair
 (``vfe_sequencer.sv:125``). A start is accepted only once BUSY reads 0, and a
 tile needs more than 30 cycles from its load to the return copy, so the pair
@@ -126,6 +292,9 @@ only while the pair is idle.
 4 Not checked
 =============
 
-The rule that a set wins over a clear in the same cycle of IRQ_STATUS is not
-tested, because the two cannot be timed together from the ports. An
-``hresetn`` inside the data phase of a start write is not swept.
+The clock gates and the ``IRQ_STATUS`` rule are checked only in the
+project's own simulator runs, and so only in the RTL.
+The sum-bank write data is not compared point by point, and the timing of the
+pass 3 bank reads is not measured. The specification does not say whether the
+tile of a start still runs when ``hresetn`` withdraws its load request before
+the core acknowledges it, so ``test=sweep_ahb`` accepts both outcomes.

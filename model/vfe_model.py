@@ -25,10 +25,17 @@ LOGIT = 1 << 3
 # Timing at COLUMNS = 4, in clk_core cycles
 PASS1_TO_PASS2 = 8
 PASS2_INTERVAL = 4
-PASS2_LATENCY = 14
 PASS2_TO_PASS3 = 15
 PASS3_TO_VALID = 12
 PASS3_INTERVAL = 4
+
+
+def pass2_latency(columns):
+    """Cycles from a pass 2 point's acceptance to its last sum write. Bank g
+    of the last group is written in cycle 11 + g, and with COLUMNS = 2 a bank
+    is written after its second group."""
+    return 11 + CHANNELS // columns - 1
+
 
 # Register offsets
 CTRL = 0x000
@@ -232,6 +239,7 @@ class TileResult:
     dropped: int
     voxels: int
     errors: int
+    kept: list
 
 
 def run_tile(config, pass1, pass2):
@@ -255,8 +263,10 @@ def run_tile(config, pass1, pass2):
 
     # Pass 2
     kept2 = 0
+    kept = []
     for point in pass2:
         entry = table.get(point.voxel)
+        kept.append(entry is not None and entry.count2 < entry.count1)
         if entry is None:
             errors |= UNSEEN
             continue
@@ -289,7 +299,7 @@ def run_tile(config, pass1, pass2):
             channels = [min(127, rhe(total * scale, 15 + lead)) for total in entry.sums]
         beats.append(Beat(voxel, channels, voxel == occupied[-1]))
 
-    return TileResult(beats, len(pass1), dropped, len(occupied), errors)
+    return TileResult(beats, len(pass1), dropped, len(occupied), errors, kept)
 
 
 def tile_cycle_bound(pass1_points, pass2_points, voxels):

@@ -27,17 +27,17 @@ the following table.
    cell area, um2                  11,494       10,831
    SLVT share                      10.9%        8.9%
    pass 2 cycles a point           4            8
-   tile of 4,096 points, cycles    21,536       about 37,900
+   tile of 4,096 points, cycles    21,528       37,912
    ==============================  ===========  ===========
 
-Two columns save 4,583 cells (12%), because only the column multipliers,
-their weight registers and one feature register copy shrink, while the
-memories, the exponent, the accumulate's 32-bit adders and the register
-file stay. A tile at two columns takes 4,096 x 8 cycles in pass 2 alone and
-misses the specified 21,600 cycles, so four columns are the only accepted
-count that meets the throughput. The tile figure at two columns follows from
-the specification's schedule (section 4.10 with an eight-cycle frame); the
-bench's COLUMNS = 2 runs use shorter tiles.
+Two columns save 4,583 cells (12%), because only the feature columns
+(their multipliers and weight, bias and shift registers) halve, while the
+memories, the exponent, the accumulate's 32-bit adders, the normalizer and
+the register file stay. A tile at two columns takes 4,096 x 8 cycles in pass 2 alone and misses
+the specified 21,600 cycles, so four columns are the only accepted count
+that meets the throughput. The tile lengths are those of the workload run
+of the testbench at each column count (``test=workload`` and
+``make sim-c2``) on the frozen RTL.
 
 At four columns the flow places 44,184 cells (F3, taps and edge cells
 aside). Synthesis gives 37,218, and the layout adds about 4,100 hold

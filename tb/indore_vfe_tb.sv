@@ -8,12 +8,19 @@
 `define VFE_DUT indore_vfe
 `endif
 
+// The project's own simulator runs bind the probes and require them.
+`ifdef VFE_PROBES
+`define VFE_PROBES_REQUIRED 1'b1
+`else
+`define VFE_PROBES_REQUIRED 1'b0
+`endif
+
 module indore_vfe_tb #(parameter int COLUMNS = 4);
 
   // --------------------------------------------------------------------------
   // Constants
   // --------------------------------------------------------------------------
-  localparam int TILE_WORDS        = 14;
+  localparam int TILE_WORDS        = 15;
   localparam int CONFIG_WORDS      = 69;
   localparam int MAX_POINTS        = 16384;
   localparam int MAX_BEATS         = 4096;
@@ -24,11 +31,13 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   localparam int PASS1_TO_PASS2    = 8;
   localparam int PASS1_TO_PASS2_MIN = 5;
   localparam int LATENCY_LIMIT     = 18;
+  localparam int BANKS             = 4;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AHB_RESET_CYCLES  = 4;
   localparam int LOAD_STALL_LIMIT  = 8;
   localparam int WATCHDOG_CYCLES   = 400000;
   localparam int MAX_REPORTS       = 40;
+  localparam bit PROBES_REQUIRED   = `VFE_PROBES_REQUIRED;
 
   // Tile descriptor fields
   localparam int T_CONFIG     = 0;
@@ -45,6 +54,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   localparam int T_BOUND      = 11;
   localparam int T_LATENCY    = 12;
   localparam int T_PARAMETER  = 13;
+  localparam int T_LATENCY_C2 = 14;
 
   // Register map
   localparam logic [11:0] A_CTRL       = 12'h000;
@@ -139,7 +149,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   // --------------------------------------------------------------------------
   // Cases
   // --------------------------------------------------------------------------
-  logic [64:0]  points  [MAX_POINTS];
+  logic [65:0]  points  [MAX_POINTS];
   logic [136:0] beats   [MAX_BEATS];
   logic [31:0]  tiles   [1 + TILE_WORDS * MAX_TILES];
   logic [31:0]  configs [CONFIG_WORDS * MAX_CONFIGS];
@@ -217,6 +227,16 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   int          latency_count;
   int          latency_max;
   int          latency_min;
+  int          expected_latency;
+  int          tile_point_latency;
+  int          point_latency_count;
+  int          point_latency_max;
+  int          point_latency_min;
+  bit          pass1_sent;
+  bit          tile_ready_seen;
+  longint      column_from;
+  longint      last_p2_at;
+  longint      last_beat_at;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -227,7 +247,18 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   endfunction
 
   task automatic finish_run();
-    if (latency_count > 0) $display("FIGURE pass2_latency_cycles %0d", latency_max);
+    gate_faults();
+    if (banks_bound() && latency_count > 0 && point_latency_count == 0)
+      fail("pass 2 traffic without a sum write measured");
+    if (point_latency_count > 0) begin
+      $display("pass 2 latency of %0d kept points: %0d to %0d cycles", point_latency_count,
+               point_latency_min, point_latency_max);
+      $display("FIGURE pass2_latency_cycles %0d", point_latency_max);
+      $display("FIGURE pass2_latency_min_cycles %0d", point_latency_min);
+    end else if (latency_count > 0) begin
+      $display("pass 2 latency at the ports alone: %0d to %0d cycles", latency_min, latency_max);
+      $display("FIGURE pass2_latency_cycles %0d", latency_max);
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -308,6 +339,214 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     if (monitors_on && hresetn) begin
       if ($isunknown({hreadyout, hresp, irq})) fail("hreadyout, hresp or irq unknown");
       if (forbid_irq && irq === 1'b1) fail("irq raised");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sum writes at the bank macros
+  // --------------------------------------------------------------------------
+  // Every kept pass 2 point writes one row of each bank, and each bank takes
+  // the points in order, so a write belongs to the oldest point that its bank
+  // still owes. A point's latency is that of its last write. Writes after a
+  // core reset are not judged until the next start, because the reset takes
+  // three edges to stop the pipeline.
+  typedef struct {
+    realtime    accepted_at;
+    logic [7:0] voxel;
+    int         writes;
+    int         latency;
+  } kept_point_t;
+
+  kept_point_t kept_points [int];
+  int          bank_owes [BANKS][$];
+  int          kept_serial;
+  bit          sums_abandoned;
+
+  function automatic void expect_sums(input logic [7:0] voxel);
+    kept_point_t point;
+    if (!banks_bound()) return;
+    point.accepted_at = $realtime + core_period / 2.0;
+    point.voxel       = voxel;
+    point.writes      = 0;
+    point.latency     = 0;
+    kept_points[kept_serial] = point;
+    for (int bank = 0; bank < BANKS; bank++) bank_owes[bank].push_back(kept_serial);
+    kept_serial++;
+  endfunction
+
+  function automatic int sums_owed();
+    int owed;
+    owed = 0;
+    for (int bank = 0; bank < BANKS; bank++) owed += bank_owes[bank].size();
+    return owed;
+  endfunction
+
+  function automatic void forget_sums();
+    for (int bank = 0; bank < BANKS; bank++) bank_owes[bank].delete();
+    kept_points.delete();
+  endfunction
+
+  function automatic void record_point_latency(input int latency, input logic [7:0] voxel);
+    if (latency != expected_latency)
+      fail($sformatf("pass 2 point of voxel %0d: last sum written %0d cycles after its acceptance, expected %0d",
+                     voxel, latency, expected_latency));
+    if (latency > tile_point_latency) tile_point_latency = latency;
+    if (point_latency_count == 0 || latency > point_latency_max) point_latency_max = latency;
+    if (point_latency_count == 0 || latency < point_latency_min) point_latency_min = latency;
+    point_latency_count++;
+  endfunction
+
+  function automatic void match_write(input sum_bank_log::write_t write);
+    int serial;
+    int latency;
+    if (write.unknown) begin
+      fail($sformatf("sum bank %0d: unknown write enable or row", write.bank));
+      return;
+    end
+    if (write.bank >= BANKS || bank_owes[write.bank].size() == 0) begin
+      fail($sformatf("sum bank %0d row %0d written with no kept pass 2 point waiting", write.bank, write.row));
+      return;
+    end
+    serial = bank_owes[write.bank].pop_front();
+    latency = int'((write.at - kept_points[serial].accepted_at) / core_period);
+    if (write.row !== kept_points[serial].voxel)
+      fail($sformatf("sum bank %0d row %0d written for a point of voxel %0d", write.bank, write.row,
+                     kept_points[serial].voxel));
+    kept_points[serial].writes++;
+    if (latency > kept_points[serial].latency) kept_points[serial].latency = latency;
+    if (kept_points[serial].writes == BANKS) begin
+      record_point_latency(kept_points[serial].latency, kept_points[serial].voxel);
+      kept_points.delete(serial);
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n) sums_abandoned = 1'b1;
+    while (sum_bank_log::writes.size() > 0) begin
+      sum_bank_log::write_t write;
+      write = sum_bank_log::writes.pop_front();
+      if (monitors_on && !sums_abandoned) match_write(write);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+  // Each clk_core cycle gets a rule per gate kind for the edge that ends it,
+  // from the bench's own view of the tile. The synchronized core reset takes
+  // up to three edges to follow rst_core_n either way, and those cycles are
+  // not judged.
+  localparam int NORMALIZER_LEAD = (COLUMNS == 2) ? 15 : 11;
+  localparam int RESET_SETTLE    = 4;
+
+  int          reset_low_cycles;
+  int          released_cycles;
+  longint      host_cycle;
+  bit          host_data_phase;
+  logic [11:0] host_address;
+  bit          host_write;
+  logic [2:0]  host_size;
+
+  function automatic int config_word(input logic [11:0] address);
+    for (int word = 0; word < CONFIG_WORDS; word++)
+      if (config_address(word) == address) return word;
+    return -1;
+  endfunction
+
+  function automatic void gate_rules(input longint now);
+    int shadow;
+    int column;
+    int normalizer;
+    int return_gate;
+    if (!rst_core_n && reset_low_cycles >= RESET_SETTLE) begin
+      shadow      = indore_vfe_probe_pkg::PASS;
+      column      = indore_vfe_probe_pkg::PASS;
+      normalizer  = indore_vfe_probe_pkg::PASS;
+      return_gate = indore_vfe_probe_pkg::SHUT;
+    end else if (!rst_core_n || released_cycles <= RESET_SETTLE) begin
+      shadow      = indore_vfe_probe_pkg::EITHER;
+      column      = indore_vfe_probe_pkg::EITHER;
+      normalizer  = indore_vfe_probe_pkg::EITHER;
+      return_gate = indore_vfe_probe_pkg::EITHER;
+    end else begin
+      shadow = indore_vfe_probe_pkg::REPORT;
+      column = (column_from >= 0 && now >= column_from && (last_p2_at < 0 || now <= last_p2_at + expected_latency))
+               ? indore_vfe_probe_pkg::PASS : indore_vfe_probe_pkg::SHUT;
+      normalizer = (last_p2_at >= 0 && now >= last_p2_at + NORMALIZER_LEAD && (last_beat_at < 0 || now <= last_beat_at))
+                   ? indore_vfe_probe_pkg::PASS : indore_vfe_probe_pkg::SHUT;
+      return_gate = (last_beat_at >= 0 && now == last_beat_at + 1)
+                    ? indore_vfe_probe_pkg::PASS : indore_vfe_probe_pkg::SHUT;
+    end
+    indore_vfe_probe_pkg::gate_rule[indore_vfe_probe_pkg::GATE_SHADOW]     = shadow;
+    indore_vfe_probe_pkg::gate_rule[indore_vfe_probe_pkg::GATE_COLUMN]     = column;
+    indore_vfe_probe_pkg::gate_rule[indore_vfe_probe_pkg::GATE_NORMALIZER] = normalizer;
+    indore_vfe_probe_pkg::gate_rule[indore_vfe_probe_pkg::GATE_RETURN]     = return_gate;
+  endfunction
+
+  // Shadow gates open together in the load cycle, which is the cycle before
+  // the tile's first pt_tready.
+  function automatic void shadow_loads(input longint now, input bit first_ready);
+    int loaded;
+    int stray;
+    loaded = 0;
+    stray = 0;
+    foreach (indore_vfe_probe_pkg::gate_events[index])
+      if (indore_vfe_probe_pkg::gate_events[index].cycle == now - 1) loaded++;
+      else stray++;
+    if (first_ready && loaded != indore_vfe_probe_pkg::gates_bound[indore_vfe_probe_pkg::GATE_SHADOW])
+      fail($sformatf("%0d shadow gates passed the load edge before the first pt_tready, expected %0d", loaded,
+                     indore_vfe_probe_pkg::gates_bound[indore_vfe_probe_pkg::GATE_SHADOW]));
+    if (stray > 0) fail($sformatf("%0d shadow gate edges outside a load", stray));
+    if (first_ready || stray > 0) indore_vfe_probe_pkg::gate_events.delete();
+    else
+      while (indore_vfe_probe_pkg::gate_events.size() > 0 && indore_vfe_probe_pkg::gate_events[0].cycle < now - 1)
+        void'(indore_vfe_probe_pkg::gate_events.pop_front());
+  endfunction
+
+  function automatic void gate_faults();
+    while (indore_vfe_probe_pkg::gate_faults.size() > 0) fail(indore_vfe_probe_pkg::gate_faults.pop_front());
+  endfunction
+
+  always @(negedge clk_core) begin
+    bit first_ready;
+    if (!rst_core_n) begin
+      reset_low_cycles++;
+      released_cycles = 0;
+      column_from = -1;
+      last_p2_at = -1;
+      last_beat_at = -1;
+      pass1_sent = 1'b0;
+      tile_ready_seen = 1'b0;
+      indore_vfe_probe_pkg::gate_events.delete();
+    end else begin
+      reset_low_cycles = 0;
+      if (released_cycles <= RESET_SETTLE) released_cycles++;
+    end
+    first_ready = rst_core_n && !tile_ready_seen && pt_tready === 1'b1;
+    if (first_ready) tile_ready_seen = 1'b1;
+    if (rst_core_n && pass1_sent && column_from < 0 && pt_tready === 1'b1) column_from = cycle;
+    if (monitors_on) shadow_loads(cycle, first_ready);
+    gate_rules(cycle);
+    indore_vfe_probe_pkg::core_cycle = int'(cycle);
+    indore_vfe_probe_pkg::gate_checks_on = monitors_on;
+    gate_faults();
+  end
+
+  // The configuration word whose OKAY write completes in this hclk cycle
+  always @(negedge hclk) begin
+    bit completes;
+    completes = host_data_phase && hresetn && hreadyout === 1'b1 && hresp === 1'b0;
+    indore_vfe_probe_pkg::host_write_word = (completes && host_write && host_size == WORD)
+                                            ? config_word(host_address) : -1;
+    indore_vfe_probe_pkg::host_cycle = int'(host_cycle);
+    host_cycle++;
+    if (!hresetn) begin
+      host_data_phase = 1'b0;
+    end else if (hready === 1'b1) begin
+      host_data_phase = hsel === 1'b1 && htrans[1] === 1'b1;
+      host_address    = haddr;
+      host_write      = hwrite;
+      host_size       = hsize;
     end
   end
 
@@ -546,6 +785,16 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     beats_seen = 0;
     source_cancel = 1'b0;
     sink_cancel = 1'b0;
+    if (!sums_abandoned && sums_owed() > 0)
+      fail($sformatf("%0d kept pass 2 points never got their sum writes", kept_points.size()));
+    forget_sums();
+    sums_abandoned = 1'b0;
+    tile_point_latency = -1;
+    pass1_sent = 1'b0;
+    tile_ready_seen = 1'b0;
+    column_from = -1;
+    last_p2_at = -1;
+    last_beat_at = -1;
   endtask
 
   function automatic void record_point(input int pass_number, input int stall);
@@ -593,12 +842,15 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
         @(negedge clk_core);
         fired = rst_core_n && pt_tready === 1'b1;
         if (fired) record_point(pass_number, stall);
+        if (fired && pass_number == 2 && points[first + sent][65]) expect_sums(points[first + sent][63:56]);
+        if (fired && pass_number == 2 && points[first + sent][64]) last_p2_at = cycle;
         core_edge();
       end
       if (fired) sent++;
       pt_tvalid = 1'b0;
       pt_tlast  = 1'b0;
     end
+    if (pass_number == 1 && sent == count) pass1_sent = 1'b1;
     if (pass_number == 2 && sent == count) begin
       in_pass2 = 1'b0;
       forbid_ready = 1'b1;
@@ -626,6 +878,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
             fail($sformatf("beats %0d cycles apart with the sink always ready", cycle - previous_beat));
           previous_beat = cycle;
           last_beat = cycle;
+          if (actual[136]) last_beat_at = cycle;
           beats_seen++;
         end
       end
@@ -638,6 +891,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   task automatic tile_stream(input int tile, input int pass2_limit);
     int limit;
     limit = (pass2_limit < 0) ? tile_word(tile, T_P2_COUNT) : pass2_limit;
+    expected_latency = tile_word(tile, (COLUMNS == 2) ? T_LATENCY_C2 : T_LATENCY);
     core_edge();
     fork
       begin
@@ -660,8 +914,13 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     end
     latency = int'(first_valid - last_p2) - 13;
     length = int'(last_beat - first_p1) + 1;
-    if (COLUMNS == 4 && latency != tile_word(tile, T_LATENCY))
-      fail($sformatf("tile %0d: pass 2 latency %0d, expected %0d", tile, latency, tile_word(tile, T_LATENCY)));
+    if (latency != expected_latency)
+      fail($sformatf("tile %0d: pass 2 latency %0d at the ports, expected %0d", tile, latency, expected_latency));
+    if (sums_owed() > 0)
+      fail($sformatf("tile %0d: %0d kept pass 2 points without all their sum writes", tile, kept_points.size()));
+    if (tile_point_latency >= 0 && latency != tile_point_latency)
+      fail($sformatf("tile %0d: pass 2 latency %0d at the ports, %0d at the sum banks", tile, latency,
+                     tile_point_latency));
     if (latency > LATENCY_LIMIT)
       fail($sformatf("tile %0d: pass 2 latency %0d over %0d", tile, latency, LATENCY_LIMIT));
     if (latency_count > 0 && latency != latency_min)
@@ -1392,6 +1651,256 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: hresetn in the data phase of a start
+  // --------------------------------------------------------------------------
+  // hresetn is a synchronous reset, so a start whose data phase ends on a
+  // reset edge must leave no trace. A start held behind a pending load has a
+  // data phase of several cycles, and the reset is placed in each of them;
+  // the first start's tile may then run, unreported.
+  localparam int START_PHASES = 8;
+  localparam int HELD_CYCLES  = 10;
+
+  // One start, or a start held behind an accepted one, with hresetn sampled
+  // low at the end of data-phase cycle index of the last. A data phase that
+  // completes earlier is followed by the reset in its next cycle.
+  task automatic start_under_reset(input bit held, input int index, output bit completed);
+    completed = 1'b0;
+    if ($realtime != ahb_aligned_at) ahb_edge();
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr  = A_CTRL;
+    hsize  = WORD;
+    ahb_edge();
+    hwdata = 32'h1;
+    if (held) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("first of two starts not completed at once");
+      ahb_edge();
+    end
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    for (int position = 0; position < index; position++) begin
+      @(negedge hclk);
+      completed = (hreadyout === 1'b1);
+      ahb_edge();
+      if (completed) break;
+    end
+    hresetn = 1'b0;
+    irq_enable = 4'h0;
+    repeat (AHB_RESET_CYCLES) ahb_edge();
+    hresetn = 1'b1;
+  endtask
+
+  task automatic after_start_reset(input string what, input bit may_start, inout int started);
+    logic [31:0] data;
+    ahb_read(A_STATUS, data);
+    if (data & (TILE_RUNNING | LOAD_PENDING)) fail($sformatf("%s: STATUS 0x%0h right after hresetn", what, data));
+    ahb_write(A_IRQ_ENABLE, DONE | ERROR | START_ERROR | ABORT);
+    forbid_irq = 1'b1;
+    if (may_start) begin
+      fork
+        stream_tile(SWEEP_TILE);
+        begin
+          repeat (8) @(posedge hclk);
+          ahb_read(A_STATUS, data);
+          if ((data & BUSY) || accepted1 > 0) begin
+            started++;
+          end else begin
+            repeat (40) @(posedge clk_core);
+            if (accepted1 != 0) fail($sformatf("%s: points accepted with the core idle", what));
+            source_cancel = 1'b1;
+            sink_cancel = 1'b1;
+          end
+        end
+      join
+      sink_open = 1'b0;
+      forbid_ready = 1'b1;
+      if (!sink_cancel) check_timing(SWEEP_TILE, 1'b0);
+    end else begin
+      offer_point(40);
+      ahb_read(A_STATUS, data);
+      if (data & BUSY) begin
+        fail($sformatf("%s: the start survived the reset", what));
+        started++;
+        core_reset();
+        offer_point(20);
+      end
+    end
+    wait_idle(what);
+    repeat (20) @(posedge hclk);
+    read_check(A_IRQ_STATUS, 32'h0, what);
+    read_check(A_POINTS, 32'h0, what);
+    forbid_irq = 1'b0;
+    ahb_write(A_IRQ_ENABLE, DONE | ERROR);
+    run_tile(SWEEP_TILE);
+  endtask
+
+  task automatic test_sweep_start();
+    bit completed;
+    int started;
+    int stalled;
+    write_config(0);
+
+    started = 0;
+    for (int phase = 0; phase < START_PHASES; phase++) begin
+      repeat (phase) @(posedge hclk);
+      clear_measurements();
+      forbid_ready = 1'b1;
+      start_under_reset(1'b0, 0, completed);
+      after_start_reset($sformatf("hresetn in the data phase of a start, delay %0d", phase), 1'b0, started);
+    end
+    $display("start sweep: %0d of %0d starts survived hresetn", started, START_PHASES);
+
+    started = 0;
+    stalled = 0;
+    for (int index = 0; index < HELD_CYCLES; index++) begin
+      clear_measurements();
+      forbid_ready = 1'b0;
+      start_under_reset(1'b1, index, completed);
+      if (!completed) stalled++;
+      after_start_reset($sformatf("hresetn in cycle %0d of a held start", index), 1'b1, started);
+    end
+    $display("held start sweep: %0d resets inside the data phase, %0d first tiles ran", stalled, started);
+    if (stalled < 2) fail("the held start was never stalled");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: IRQ_STATUS set and clear in one cycle
+  // --------------------------------------------------------------------------
+  // Writes of 1 to every IRQ_STATUS bit fill every hclk cycle around a return
+  // transfer or a core reset, so each set meets a clear. The ports can't time
+  // the two, and the bound checker judges the outcome.
+  localparam int CLEAR_BURST = 32;
+
+  task automatic clear_burst(input int count);
+    if ($realtime != ahb_aligned_at) ahb_edge();
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr  = A_IRQ_STATUS;
+    hsize  = WORD;
+    for (int beat = 0; beat < count; beat++) begin
+      ahb_edge();
+      hwdata = 32'hF;
+      if (beat == count - 1) begin
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+      end
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) fail("IRQ_STATUS write of a burst held or refused");
+    end
+    ahb_edge();
+  endtask
+
+  task automatic test_irq_race();
+    logic [31:0] data;
+    int          tile;
+    string       what;
+    write_config(tile_word(2, T_CONFIG));
+    ahb_write(A_IRQ_ENABLE, DONE | ERROR | START_ERROR | ABORT);
+
+    // DONE, with ERROR on tile 3
+    for (int round = 0; round < 6; round++) begin
+      tile = 2 + round % 2;
+      what = $sformatf("clears over the return of tile %0d", tile);
+      start_tile(tile);
+      fork
+        begin
+          stream_tile(tile);
+          check_timing(tile, 1'b0);
+        end
+        begin
+          wait (beats_seen + 1 >= tile_word(tile, T_BEAT_COUNT));
+          repeat (round / 2) @(posedge hclk);
+          clear_burst(CLEAR_BURST);
+        end
+      join
+      wait_idle(what);
+      read_check(A_POINTS, tile_word(tile, T_POINTS), what);
+      read_check(A_ERRORS, tile_word(tile, T_ERRORS), what);
+      ahb_read(A_IRQ_STATUS, data);
+      ahb_write(A_IRQ_STATUS, data);
+    end
+
+    // ABORT
+    for (int round = 0; round < 3; round++) begin
+      what = "clears over a core reset";
+      start_tile(4);
+      stream_tile(4, tile_word(4, T_PARAMETER));
+      repeat (round) core_edge();
+      fork
+        core_reset(CORE_RESET_CYCLES, 1'b0);
+        clear_burst(CLEAR_BURST);
+      join
+      forbid_ready = 1'b1;
+      offer_point(20);
+      wait_idle(what);
+      ahb_read(A_STATUS, data);
+      ahb_read(A_IRQ_STATUS, data);
+      ahb_write(A_IRQ_STATUS, data);
+    end
+    run_tile(2);
+
+    $display("IRQ_STATUS set and clear in one cycle: DONE %0d, ERROR %0d, ABORT %0d times",
+             indore_vfe_probe_pkg::irq_races[0], indore_vfe_probe_pkg::irq_races[1],
+             indore_vfe_probe_pkg::irq_races[3]);
+    if (indore_vfe_probe_pkg::irq_checkers > 0)
+      foreach (indore_vfe_probe_pkg::irq_races[index])
+        if (index != 2 && indore_vfe_probe_pkg::irq_races[index] == 0)
+          fail($sformatf("IRQ_STATUS bit %0d was never set in the cycle of a clear", index));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Probes
+  // --------------------------------------------------------------------------
+  function automatic int gates_bound_total();
+    int total;
+    total = 0;
+    foreach (indore_vfe_probe_pkg::gates_bound[kind]) total += indore_vfe_probe_pkg::gates_bound[kind];
+    return total;
+  endfunction
+
+  function automatic void check_gate_count(input int kind, input int expected, input string what);
+    if (indore_vfe_probe_pkg::gates_bound[kind] != expected)
+      fail($sformatf("%0d %s clock gates bound, expected %0d", indore_vfe_probe_pkg::gates_bound[kind], what, expected));
+  endfunction
+
+  function automatic bit banks_bound();
+    return sum_bank_log::names.size() > 0;
+  endfunction
+
+  // Without the probes (the sign-off runs and the netlists) the bench judges
+  // the ports alone and says so.
+  task automatic check_probes();
+    if (banks_bound() || PROBES_REQUIRED) begin
+      if (sum_bank_log::names.size() != BANKS)
+        fail($sformatf("%0d sum-bank probes bound, expected %0d", sum_bank_log::names.size(), BANKS));
+    end else begin
+      $display("sum-bank probes not bound: pass 2 latency at the ports alone");
+    end
+    if (gates_bound_total() > 0 || PROBES_REQUIRED) begin
+      check_gate_count(indore_vfe_probe_pkg::GATE_WORD, CONFIG_WORDS, "register word");
+      check_gate_count(indore_vfe_probe_pkg::GATE_SHADOW, 17, "shadow");
+      check_gate_count(indore_vfe_probe_pkg::GATE_COLUMN, COLUMNS, "matrix column");
+      check_gate_count(indore_vfe_probe_pkg::GATE_NORMALIZER, 1, "normalizer");
+      check_gate_count(indore_vfe_probe_pkg::GATE_RETURN, 1, "return");
+      check_gate_count(indore_vfe_probe_pkg::GATE_OTHER, 0, "unlisted");
+      foreach (indore_vfe_probe_pkg::word_gates[word])
+        if (!indore_vfe_probe_pkg::word_gates[word]) fail($sformatf("no clock gate for configuration word %0d", word));
+      $display("clock-gate probes: %0d gates", gates_bound_total());
+    end else begin
+      $display("clock-gate probes not bound: clock gates unchecked");
+    end
+    if (PROBES_REQUIRED && indore_vfe_probe_pkg::irq_checkers != 1)
+      fail($sformatf("%0d IRQ_STATUS checkers bound, expected 1", indore_vfe_probe_pkg::irq_checkers));
+    if (indore_vfe_probe_pkg::irq_checkers > 0) $display("IRQ_STATUS checker bound");
+    else $display("IRQ_STATUS checker not bound: set over clear unchecked");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin
@@ -1405,6 +1914,16 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     latency_count = 0;
     latency_max = 0;
     latency_min = 0;
+    expected_latency = 0;
+    point_latency_count = 0;
+    point_latency_max = 0;
+    point_latency_min = 0;
+    kept_serial = 0;
+    sums_abandoned = 1'b1;
+    reset_low_cycles = 0;
+    released_cycles = 0;
+    host_cycle = 0;
+    host_data_phase = 1'b0;
     monitors_on = 1'b0;
     forbid_ready = 1'b0;
     forbid_irq = 1'b0;
@@ -1442,7 +1961,8 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
 
     case (test_name)
       "workload", "random", "features", "ahb", "errors": suite = test_name;
-      "resets", "sweep_core", "sweep_ahb":   suite = "resets";
+      "resets", "sweep_core", "sweep_ahb", "sweep_start": suite = "resets";
+      "irq_race": suite = "ahb";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1451,6 +1971,7 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
     $display("test %s, COLUMNS %0d, clk_core period %0.3f ns, seed %0d", test_name, COLUMNS, core_period, seed);
     load_cases(suite);
     power_up();
+    check_probes();
 
     case (test_name)
       "workload":   test_workload();
@@ -1461,6 +1982,8 @@ module indore_vfe_tb #(parameter int COLUMNS = 4);
       "resets":     test_resets();
       "sweep_core": test_sweep_core();
       "sweep_ahb":  test_sweep_ahb();
+      "sweep_start": test_sweep_start();
+      "irq_race":   test_irq_race();
       default: ;
     endcase
     repeat (20) @(posedge hclk);
