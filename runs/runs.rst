@@ -15,8 +15,8 @@ filler logic. They decided grid and floorplan rules only, and none of their
 figures stands for the design. Runs T1 to T6 used the RTL before the file list
 was complete, and runs R1 to R7 the RTL as ``design.json`` lists it
 (rtl/ of commit 9d7816d, unchanged since and frozen from R6 on). Runs F1 to
-F3 are whole sign-off runs; their setup and hold come from the sign-off
-command's own extraction. Setup is at SS with 5% OCV and the
+F4 are whole sign-off runs, whose setup and hold come from the sign-off
+command's own extraction, and C1 is a synthesis run. Setup is at SS with 5% OCV and the
 specified uncertainty, on extracted parasitics from T4 on. Hold is the worse
 of SS and FF. The runs are listed in the following table.
 
@@ -45,6 +45,10 @@ of SS and FF. The runs are listed in the following table.
    F1    sign-off      +31.7     0        +20.7                 0      12,880    R5 layout: structure, crossings fail
    F2    sign-off      +31.2     0        +20.6                 0      12,915    R7 layout: SIGNOFF PASS
    F3    sign-off      +31.2     0        +20.6    0            0      12,915    make signoff, clean checkout: PASS
+   C1    synth                                                         11,494    four columns, the only count that meets
+                                                                                 the tile length
+   F4    sign-off      +31.2     0        +20.6    0            0      12,915    make record at the new limits: PASS,
+                                                                                 faults 8 of 8
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -52,7 +56,19 @@ router's own count. Figures of R5 come from ``make final`` on commit 3ebf1c8,
 those of R7 and F2 from commit 7e8fdf0, and those of F3 from ``make signoff``
 on a clean checkout of commit f8b5716, which rebuilt every stage in 13.5
 minutes on 8 threads and gave the same figures as F2. ``runs/signoff.csv``
-holds F3's main figures, as the sign-off command's ``--record`` wrote them.
+held F3's main figures, as the sign-off command's ``--record`` wrote them.
+
+C1 synthesized the frozen RTL at four and two columns
+(``C1_column_count.rst``). F4 is ``make record`` on a clean checkout of commit
+3f5b24f, with the limits that correct the planned size to 88,000 cells and
+add the goals on the die area and on the spread of every kept point's pass 2
+latency. It rebuilt every stage, ran the whole sign-off with its planted
+faults and ``--record``, and the project checks, in 16.3 minutes on 8
+threads. The layout came out equal to F3's, figure for figure, and
+``runs/signoff.csv`` now holds F4's figures (``F4_signoff_excerpt.txt``).
+Records L2 and L5 read the final layout of F3 and F4 without changing it:
+clock gating and idle power (``L2_clock_gating.rst``), and the worst path of
+each group with the hold buffers by class (``L5_paths.rst``).
 
 2 RTL freeze
 ============

@@ -1,5 +1,6 @@
 name,figure,value
 indore_vfe,bench_pass2_latency_cycles,14
+indore_vfe,bench_pass2_latency_min_cycles,14
 indore_vfe,bench_tile_cycles,21528
 indore_vfe,cell_area_um2,6624.8
 indore_vfe,core_area_um2,22658
@@ -8,6 +9,7 @@ indore_vfe,excepted_endpoints,11232
 indore_vfe,exceptions,13
 indore_vfe,hold_slack_ns,0.020555
 indore_vfe,max_delays_ns,0.938
+indore_vfe,pass2_latency_point_spread,0
 indore_vfe,pass2_latency_spread,0
 indore_vfe,period_ns,0.938
 indore_vfe,power_mw,55.3021

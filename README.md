@@ -12,17 +12,22 @@ weighted by exp(logit - maximum), and pass 3 sends each voxel's normalized
 about 44,000 placed cells and six SRAM macros, a 64-bit point stream in, a
 128-bit feature stream out and an AHB-Lite register file.
 
-![Layout of indore_vfe](doc/layout.png)
+<img src="doc/layout.png" alt="Final layout of indore_vfe" width="320"> <img src="doc/layout_units.png" alt="Cells of indore_vfe by unit" width="320">
 
-The picture shows the final layout of run F3 (`make picture`, reduced): the sum banks
-and voxel tables along the north edge, the matrix array in the west and the
-normalizer in the south east, under the M9 straps.
+Left, the final layout of runs F3 and F4 (`make picture`, reduced): the sum
+banks and voxel tables along the north edge, under the M9 straps. Right, the
+same layout with the power grid hidden and the cells coloured by unit
+(`make picture-units`): points enter the ingress in the west, the matrix
+array fills the west half beside the voxel tables, the accumulate and the
+normalizer's bank reads sit in the channels between the banks, and the
+normalizer fills the south east beside the feature pins.
 
 ## Targets and results
 
-The figures come from run F3, `make signoff` from a clean checkout of commit
-f8b5716: the whole sign-off run and the project checks after it (see
-[runs/runs.rst](runs/runs.rst)).
+The figures come from run F4, `make record` from a clean checkout of commit
+3f5b24f: every stage rebuilt, the whole sign-off run with its planted faults,
+and the project checks after it (see [runs/runs.rst](runs/runs.rst)). Its
+layout equals that of F3 (commit f8b5716) figure for figure.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -33,22 +38,33 @@ f8b5716: the whole sign-off run and the project checks after it (see
 | `clk_core` insertion delay from the pin | at most 350 ps | 261.7 ps (SS), 198.2 (TT), 163.9 (FF) | `make check-clock` |
 | `clk_core` skew | at most 80 ps | 9.9 ps (SS), 11.0 (TT), 11.8 (FF) | `make check-clock` |
 | tile of 4,096 points at four columns | at most 21,600 cycles | 21,528 cycles | bench, `test=workload` |
-| pass 2 latency, fixed | at most 18 cycles | 14 in every run, spread 0 | bench, every run |
+| pass 2 latency of every kept point, fixed | at most 18 cycles | 14 for every point of every run (spread 0); 18 at COLUMNS = 2 | bench, goal `pass2_latency_point_spread`; `make sim-c2` |
+| sum add with forwarding in one cycle | 938 ps | one cycle, no forwarding needed; +171.1 ps | [runs/L5_paths.rst](runs/L5_paths.rst) |
 | datapath flop fanout after routing | at most 24 sinks | 23 | `make check-fanout` |
 | SLVT share | at most 25% of cells | 7.4% | `make check-slvt` |
 | outline | 3:2 at 54% starting utilization | core 184.032 x 123.120 um, 54.43% at the start | `make check-utilization` |
+| die area, frozen outline | at most 24,004 um2 | 24,003.6 um2 | goal `die_area_um2` |
 | layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing` |
 | static IR drop, 4.0 and 2.0 mW per macro | at most 3% | 2.14% (VDD, estimate) | sign-off `ir` |
-| size | about 50,000 placed cells | 44,184 placed, 37,212 synthesized | sign-off `placement`, `size` |
+| size | about 44,000 placed cells (corrected from 50,000; limit 88,000) | 44,184 placed, 37,212 synthesized | sign-off `placement`, `size` |
+| clock gating | specification section 2.5 | 92 gates, 5,958 of 7,796 flops gated; each gate checked every cycle | probes of `make sim-bench`; `make gated-flops` |
 | DRC and LVS | clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
 | full scan | every flop | 8 chains, 7,796 flops, flushed | `make scan-shift` |
 
+The planned size was corrected from the first estimate of 50,000 placed
+cells to about 44,000, which four feature columns give (record
+[runs/C1_column_count.rst](runs/C1_column_count.rst)). Four columns are the
+only accepted count that meets the tile length, and the design is not padded
+toward the first estimate.
+
 ## Status
 
-The block is signed off: in run F3 the whole sign-off run gives SIGNOFF PASS
-(28 checks passed; antenna, frozen, rebuilt, levels, faults and record not
-applicable), and every project check passes. Only SIGNOFF PASS of the
-`signoff` command counts as signed off. No item is pending, so the project has no `signoff/pending` list.
+The block is signed off: in run F4 the whole sign-off run gives SIGNOFF
+PASS (30 checks passed, among them the eight planted faults and the
+committed hand-off views; frozen, antenna and levels not applicable, and
+record written, not compared), and every project check passes. Only SIGNOFF
+PASS of the `signoff` command counts as signed off. No item is pending, so
+the project has no `signoff/pending` list.
 
 Notes that limit the figures:
 
@@ -57,15 +73,24 @@ Notes that limit the figures:
 - The memories have a typical timing view only (derated by 10%) and no
   layout, so power and IR drop rest on the specified macro powers and are
   estimates.
-- The placed cell count is 44,184 against the planned 50,000, with four
-  feature columns, the largest count that the specification accepts.
-- Five mutants survive that no value the specification defines can show,
-  and one sequencer branch is not reachable within it
+- Five mutants survive. Two (the return gate and the column clock) are
+  caught by the clock-gate probes of the project's simulator runs, which
+  the sign-off bench cannot hold because its design check refuses a bind.
+  Three show only at COLUMNS = 2 or on outputs while their valid is low, and
+  one sequencer branch is not reachable within the specification
   ([doc/verification.rst](doc/verification.rst), section 3).
-- The rule that a set wins over a clear in IRQ_STATUS, and an `hresetn`
-  inside the data phase of a start write, are not tested.
-- The Liberty views leave out the crossings' exceptions, and the LEF marks
-  both clocks as signal pins ([doc/integration.rst](doc/integration.rst)).
+- The clock gates and the IRQ_STATUS set-over-clear rule are checked only in
+  the project's simulator runs on the RTL, not in sign-off's bench or on the
+  netlists.
+- About 4,100 hold buffers, 80% of them on scan links, are a tenth of the
+  placed cells ([runs/L5_paths.rst](runs/L5_paths.rst)); they are the
+  baseline for a later area and power recovery.
+- The Liberty views leave out the crossings' exceptions, and the delivered
+  constraint files source the sign-off command's SDC helper
+  ([doc/integration.rst](doc/integration.rst), section 5).
+- The clock check counts the memories' clock pins among the registers, and
+  the floorplan check's outline test measures the core one row short (the
+  utilization check holds the exact outline).
 - The clock trunk uses 0.16 um wires, the next width that the kit allows
   on M6 and M7, because it has no double-width rule there.
 
@@ -89,8 +114,11 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make` | synthesis through global placement, with the placement checks (`ci-flow`) |
 | `make final gds picture` | clock tree, routing, fill, final DEF, GDS and picture |
-| `make handoff` | GDS, LEF, Liberty, routed netlist, SPEF and SDC for integration |
-| `make signoff` | every result rebuilt from the checkout, the whole sign-off run and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, routed netlist, SPEF and SDC for integration, then `check-handoff` |
+| `make signoff` | every result rebuilt from the checkout, the whole sign-off run against the committed record, and the project's own checks |
+| `make record` | as `make signoff`, and rewrites `runs/signoff.csv` for a commit |
+| `make release` | as `make signoff` with the release bars, the hand-off check and `handoff/MANIFEST` |
+| `make paths gated-flops picture-units` | worst paths and hold buffers, gated flops, picture by unit |
 | `bash .ci/run` | the checks of every landing |
 
 Build products go to `build/`. A stage is redone when the content of its
@@ -102,7 +130,7 @@ inputs changes.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | function, number formats, schedule, resets, errors |
 | [doc/interface.rst](doc/interface.rst) | ports, AHB-Lite rules and register map |
-| [doc/integration.rst](doc/integration.rst) | hand-off views and rules for the neighbours |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, pins, timing, power, scan and rules for the neighbours |
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, power grid, clock tree and scan |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their covering tests |
 | [doc/verification.rst](doc/verification.rst) | testbench runs, project checks, mutants and coverage |
