@@ -187,7 +187,7 @@ UNIT_RULE     := Registers, clock gates and clock buffers by name and net. Every
 
 report_session = $(1) $(LAYOUT_RUN) scripts/$(2).tcl > $(REPORT_DIR)/$(3).log 2>&1 || { tail -20 $(REPORT_DIR)/$(3).log; exit 1; }
 
-.PHONY: paths gated-flops picture-units
+.PHONY: paths gated-flops picture-units power-idle
 
 paths: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)
@@ -203,6 +203,11 @@ gated-flops: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)
 	$(call report_session,GATED_FLOPS_OUT=$(REPORT_DIR)/gated_flops.txt,count_gated_flops,gated_flops)
 	@cat $(REPORT_DIR)/gated_flops.txt
+
+# Sign-off's power check on a window of the workload run before its tile,
+# with the core idle (record L2).
+power-idle: $(call stage_db,final)
+	signoff run signoff/$(TOP)_idle.toml -j $(THREADS) --only power --out build/signoff/idle
 
 picture-units: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)
@@ -236,13 +241,15 @@ handoff_session = mkdir -p $(HANDOFF_DIR) && HANDOFF_CORNER=$(1) $(LAYOUT_RUN) f
                   || { tail -20 $(HANDOFF_DIR)/handoff_$(1).log; exit 1; }
 
 # Sessions
-$(HANDOFF_RAW)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP).SS.spef $(HANDOFF_RAW)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_INPUTS)
+$(HANDOFF_RAW)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP).SS.spef $(HANDOFF_RAW)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+$(addprefix $(HANDOFF_RAW)/,$(notdir $(SDC_FILES))) &: $(HANDOFF_INPUTS)
 	$(call handoff_session,SS)
 
 $(HANDOFF_RAW)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
 	$(call handoff_session,$*)
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RAW)/$(TOP)_$(corner).lib) $(HANDOFF_RAW)/$(TOP).lef
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RAW)/$(TOP)_$(corner).lib) $(HANDOFF_RAW)/$(TOP).lef \
+            $(addprefix $(HANDOFF_RAW)/,$(notdir $(SDC_FILES)))
 
 # Delivered views
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_RAW)/$(TOP).lef scripts/handoff_views.py
@@ -251,9 +258,9 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_RAW)/$(TOP).lef scripts/handoff_views.py
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_RAW)/$(TOP)_%.lib scripts/handoff_views.py
 	$(HANDOFF_FINISH) lib $< $@
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc scripts/handoff_views.py
-	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_FINISH) copy $< $@
+# The constraints come with the reference pins of the final layout.
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_RAW)/$(TOP)_%.sdc scripts/handoff_views.py
+	$(HANDOFF_FINISH) copy $< $@ --origin constraints/$(TOP)_$*.sdc
 
 $(HANDOFF_DIR)/$(TOP).pins: flow/$(TOP).pins scripts/handoff_views.py
 	mkdir -p $(HANDOFF_DIR)

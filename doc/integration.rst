@@ -273,9 +273,10 @@ following table.
    load of every output                 4 fF
    ===================================  =========================================
 
-The constraint files are the block's own. They source the sign-off
-command's Tcl file that defines ``at_mean_arrival``, which names the register
-nearest the mean arrival as the reference pin of each port delay. They serve the top as the
+The constraint files under ``handoff/`` are the block's own, as ``make
+handoff`` writes them: the reference pin of each clock's port delays (the
+register clock pin nearest that clock's mean arrival at SS) is written out,
+so that they need nothing but SDC commands. They serve the top as the
 statement of the budgets. At the top the block is timed through its Liberty
 views, whose arcs already carry the reference.
 

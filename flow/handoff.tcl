@@ -57,6 +57,30 @@ if {$corner eq "SS"} {
     foreach clock {clk_core hclk} { [$block findBTerm $clock] setSigType CLOCK }
     write_abstract_lef -bloat_occupied_layers $raw_dir/$design_top.lef
 
+    # Constraints for the top, with the reference pin of each clock's port
+    # delays written out, so that they need no Tcl beyond the SDC commands.
+    foreach clock {clk_core hclk} {
+        set reference($clock) [get_full_name [lindex [at_mean_arrival $clock] end]]
+    }
+    foreach sdc [list $func_sdc $shift_sdc] {
+        set source [open $sdc]
+        set text [read $source]
+        close $source
+        set lines {}
+        foreach line [split $text "\n"] {
+            if {[string match "source *sdc.tcl" [string trim $line]]} {
+                set line "# Port delays refer to register clock pins of the final layout."
+            }
+            if {[regexp {^(.*)\[at_mean_arrival (\w+)\](.*)$} $line -> head clock tail]} {
+                set line "$head\[list -clock $clock -reference_pin \[get_pins {$reference($clock)}\]\]$tail"
+            }
+            lappend lines $line
+        }
+        set copy [open $raw_dir/[file tail $sdc] w]
+        puts -nonewline $copy [join $lines "\n"]
+        close $copy
+    }
+
     # Taps, fillers and decaps have no timing view and stay out of the netlist.
     set physical {}
     foreach lib [[ord::get_db] getLibs] {

@@ -75,7 +75,9 @@ network and the 1,838 flops without a gate, which keep their clock.
 
 The bench prints no FIGURE at the ends of an idle gap, so the windows are
 fixed times of the present workload and must be taken again if the bench
-changes. The window after the tile is 80 ns long (85 ``clk_core`` cycles),
+changes. ``make power-idle`` repeats the window before the tile with
+``signoff/indore_vfe_idle.toml``. On commit 57a8845, whose workload still
+leaves idle at 394.4 ns, it gave 47.785 mW again. The window after the tile is 80 ns long (85 ``clk_core`` cycles),
 and both windows hold AHB transfers, so they stand for a core idle between
 tiles under a polling host, not for a quiet block. Activity comes from a
 run without cell delays, so glitch power is left out, and the memory

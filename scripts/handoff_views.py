@@ -65,7 +65,7 @@ def finish_lib(raw, out):
                   "the final layout", "/*") + text
 
 
-def finish_copy(source, out):
+def finish_copy(source, out, origin=None):
     """A copy of a project file under a banner of its own; the source's own
     banner, if any, lends its description."""
     lines = source.read_text().splitlines(keepends=True)
@@ -73,7 +73,7 @@ def finish_copy(source, out):
     if len(lines) >= 3 and lines[0].startswith("# ===") and lines[2].startswith("# ===") and ":" in lines[1]:
         description = lines[1].split(":", 1)[1].strip()
         lines = lines[3:]
-    return banner(out.name, description, str(source), "#") + "".join(lines)
+    return banner(out.name, description, origin or str(source), "#") + "".join(lines)
 
 
 def main():
@@ -82,6 +82,7 @@ def main():
     parser.add_argument("source", type=Path)
     parser.add_argument("out", type=Path)
     parser.add_argument("--tech")
+    parser.add_argument("--origin")
     args = parser.parse_args()
 
     if not args.source.is_file():
@@ -93,7 +94,7 @@ def main():
     elif args.kind == "lib":
         text = finish_lib(args.source, args.out)
     else:
-        text = finish_copy(args.source, args.out)
+        text = finish_copy(args.source, args.out, args.origin)
     args.out.write_text(text)
 
 

@@ -85,9 +85,8 @@ Notes that limit the figures:
 - About 4,100 hold buffers, 80% of them on scan links, are a tenth of the
   placed cells ([runs/L5_paths.rst](runs/L5_paths.rst)); they are the
   baseline for a later area and power recovery.
-- The Liberty views leave out the crossings' exceptions, and the delivered
-  constraint files source the sign-off command's SDC helper
-  ([doc/integration.rst](doc/integration.rst), section 5).
+- The Liberty views leave out the crossings' exceptions
+  ([doc/integration.rst](doc/integration.rst), section 5.3).
 - The clock check counts the memories' clock pins among the registers, and
   the floorplan check's outline test measures the core one row short (the
   utilization check holds the exact outline).
