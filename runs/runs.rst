@@ -15,7 +15,7 @@ filler logic. They decided grid and floorplan rules only, and none of their
 figures stands for the design. Runs T1 to T6 used the RTL before the file list
 was complete, and runs R1 to R7 the RTL as ``design.json`` lists it
 (rtl/ of commit 9d7816d, unchanged since and frozen from R6 on). Runs F1 to
-F4 are whole sign-off runs, whose setup and hold come from the sign-off
+F5 and V1 are whole sign-off runs, whose setup and hold come from the sign-off
 command's own extraction, and C1 is a synthesis run. Setup is at SS with 5% OCV and the
 specified uncertainty, on extracted parasitics from T4 on. Hold is the worse
 of SS and FF. The runs are listed in the following table.
@@ -49,6 +49,8 @@ of SS and FF. The runs are listed in the following table.
                                                                                  the tile length
    F4    sign-off      +31.2     0        +20.6    0            0      12,915    make record at the new limits: PASS,
                                                                                  faults 8 of 8
+   F5    sign-off      +31.2     0        +20.6    0            0      12,915    make signoff against F4's record: PASS
+   V1    release       +31.2     0        +20.6    0            0      12,915    make release: release 1.0
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -66,6 +68,15 @@ latency. It rebuilt every stage, ran the whole sign-off with its planted
 faults and ``--record``, and the project checks, in 16.3 minutes on 8
 threads. The layout came out equal to F3's, figure for figure, and
 ``runs/signoff.csv`` now holds F4's figures (``F4_signoff_excerpt.txt``).
+F5 is ``make signoff`` on a clean checkout of commit 57a8845, which holds
+F4's record. Every figure equalled the record, and the run took 14.9
+minutes. V1 is ``make release`` on a clean checkout of commit 7fe3cfb, which
+also writes the hand-off constraints with their reference pins spelled out:
+the sign-off run with ``--release`` (SIGNOFF PASS, record 20 of 20, committed
+views 7 of 7, planted faults 8 of 8), the project checks, the hand-off check
+and the manifest, in 18.1 minutes (``V1_release_excerpt.txt``,
+``doc/release.rst``).
+
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of
 each group with the hold buffers by class (``L5_paths.rst``).

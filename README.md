@@ -27,7 +27,9 @@ normalizer fills the south east beside the feature pins.
 The figures come from run F4, `make record` from a clean checkout of commit
 3f5b24f: every stage rebuilt, the whole sign-off run with its planted faults,
 and the project checks after it (see [runs/runs.rst](runs/runs.rst)). Its
-layout equals that of F3 (commit f8b5716) figure for figure.
+layout equals that of F3 (commit f8b5716) figure for figure. F5, `make
+signoff` from a clean checkout of commit 57a8845, compared every figure
+with F4's record and passed.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -59,12 +61,18 @@ toward the first estimate.
 
 ## Status
 
-The block is signed off: in run F4 the whole sign-off run gives SIGNOFF
-PASS (30 checks passed, among them the eight planted faults and the
-committed hand-off views; frozen, antenna and levels not applicable, and
-record written, not compared), and every project check passes. Only SIGNOFF
-PASS of the `signoff` command counts as signed off. No item is pending, so
-the project has no `signoff/pending` list.
+The block is signed off. In run F4 the whole sign-off run gives SIGNOFF PASS
+with 30 checks passed, among them the eight planted faults and the committed
+hand-off views (frozen, antenna and levels not applicable, and the record
+written rather than compared). In runs F5 and V1 it gives SIGNOFF PASS with
+31 checks passed, the record compared too, and every project check passes
+in all three. Only SIGNOFF PASS of the `signoff` command counts as signed
+off. No item is pending, so the project has no `signoff/pending` list.
+
+Release 1.0 is commit 7fe3cfb, made by `make release` on a clean checkout
+(run V1: the sign-off run with the release bars, every project check and
+the hand-off check passed, with the same figures again). Its views and
+checksums are in [doc/release.rst](doc/release.rst).
 
 Notes that limit the figures:
 
@@ -130,6 +138,7 @@ inputs changes.
 | [doc/specification.rst](doc/specification.rst) | function, number formats, schedule, resets, errors |
 | [doc/interface.rst](doc/interface.rst) | ports, AHB-Lite rules and register map |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins, timing, power, scan and rules for the neighbours |
+| [doc/release.rst](doc/release.rst) | release 1.0: commit, run, views and checksums |
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, power grid, clock tree and scan |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their covering tests |
 | [doc/verification.rst](doc/verification.rst) | testbench runs, project checks, mutants and coverage |
