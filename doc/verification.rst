@@ -235,7 +235,7 @@ design whose ``hresp`` comes from a flop that no reset reaches, and
 ======================
 
 The mutant check of the sign-off command catches 28 of 30 mutants over all
-modules and 17 of 20 in control logic (run F4). Sign-off's testbench has the
+modules and 17 of 20 in control logic (run V1). Sign-off's testbench has the
 sum-bank write log but not the clock-gate probes. With the probes bound in
 the sign-off bench, a trial run caught 29 of 30 and 18 of 20, because the
 probes then catch the return gate and the column clock mutants, but the
@@ -281,7 +281,7 @@ following table.
 A copy of the RTL with each of the last three mutants passed every run of
 the testbench with all probes bound.
 
-Coverage over all runs of the sign-off bench (run F4) is 100% of lines and
+Coverage over all runs of the sign-off bench (run V1) is 100% of lines and
 99.7% of branches. The branch not
 reached is the wait of the sequencer's return copy for a busy return pair
 (``vfe_sequencer.sv:125``). A start is accepted only once BUSY reads 0, and a
