@@ -13,12 +13,14 @@ Indore-VFE is delivered as one flat ASAP7 hard macro of 188.352 x 127.440 um
 with two clocks, ``clk_core`` at 1.066 GHz and ``hclk`` at 400 MHz, and one
 supply pair, VDD and VSS, at 0.7 V. Figures in these notes come from the
 final layout of run F3 (``make signoff`` on a clean checkout), whose views
-``make handoff`` writes, unless another run is named.
+``make handoff`` writes, unless another run is named. Runs F4, F5 and V1
+(release 1.0) rebuilt the same layout.
 
 The views are listed in the following table. The text views are committed
 under ``handoff/``, and every whole sign-off run proves them equal to the ones
 it rebuilds (Liberty within 1%). The netlist, the GDS and the SPEF files are
-not committed. ``handoff/MANIFEST`` gives their SHA-256, size and the commit
+not committed, because the project keeps no netlist, layout or parasitics
+in its repository. ``handoff/MANIFEST`` gives their SHA-256, size and the commit
 they were built from, and ``make release`` writes it anew.
 
 .. table:: Hand-off views
