@@ -133,8 +133,8 @@ are listed in the following table. The RTL did not change for any of them.
                                                                 the row, keeps the port measure and prints the  ``pass2_latency_point_spread``
                                                                 largest and smallest latency of the run
    L2    serious   Clock gating was not specified gate by       Specification section 2.5 lists every gate,     probes in ``make sim-bench``,
-                   gate, its share of the flops was not         its flops and its open cycles. The testbench's  ``sim-c2``, ``sim-poppy``,
-                   reported, and three surviving mutants were   clock-gate probe checks every gate in every     ``sim-random``; ``make gated-flops``
+                   gate, its share of the flops was not         its flops and its open cycles. The testbench's  ``sim-c2`` and the four-state
+                   reported, and three surviving mutants were   clock-gate probe checks every gate in every     runs; ``make gated-flops``
                    gate enables                                 cycle. 5,958 of 7,796 flops (76.4%) stand       and record L2; mutants rerun
                                                                 behind the 92 gates. The idle core takes 4.08   (``doc/verification.rst``,
                                                                 mW of standard-cell power against 11.50 mW in   section 3)

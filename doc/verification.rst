@@ -75,7 +75,8 @@ as reaching inside the design, so the log stands in the model itself and not
 in a bound probe.
 
 For the other rules the project's own simulator runs (``make sim-bench``,
-``sim-c2``, ``sim-poppy`` and ``sim-random``) bind the probes of
+``sim-c2``, and the four-state and random-start runs that
+``tools/README.rst`` lists) bind the probes of
 ``tb/indore_vfe_probes.sv``, and the testbench then requires every one of
 them. The probes pass what they see to the testbench through a package
 (``tb/indore_vfe_probe_pkg.sv``), so the testbench names nothing inside
