@@ -16,7 +16,7 @@ include tools/tools.mk
 
 # The simulator's runs, with the scan shift check on this flow's netlist.
 SCAN_NETLIST := $(FLOW)/final/$(TOP).final.v
-SCAN_CHAINS  := $(FLOW)/scan_stitch/$(TOP).chains.tsv
+SCAN_CHAINS  := $(FLOW)/scan_order/$(TOP).chains.tsv
 include tools/sim.mk
 
 export FLOW_BUILD_DIR := $(FLOW)
@@ -33,7 +33,7 @@ EQUIV_LIBS := $(call config_value,$$cell_libs(SS) $$memory_libs)
 # Each stage reads the database of the one before and writes its own. It is
 # redone when the hash of its inputs changes (scripts/stamp.py).
 LAYOUT_STAGES := floorplan scan_swap taps pdn place_seed scan_stitch \
-                 global_place repair detail_place cts global_route detail_route fill final
+                 global_place repair detail_place cts scan_order global_route detail_route fill final
 
 previous_floorplan    := synth
 previous_scan_swap    := floorplan
@@ -45,7 +45,8 @@ previous_global_place := scan_stitch
 previous_repair       := global_place
 previous_detail_place := repair
 previous_cts          := detail_place
-previous_global_route := cts
+previous_scan_order   := cts
+previous_global_route := scan_order
 previous_detail_route := global_route
 previous_fill         := detail_route
 previous_final        := fill
@@ -60,6 +61,7 @@ sections_global_place := Placement and repair
 sections_repair       := Placement and repair
 sections_detail_place := Placement and repair
 sections_cts          := Clock tree
+sections_scan_order   := Clock tree,Scan
 sections_global_route := Routing and fill
 sections_detail_route := Routing and fill
 sections_fill         := Routing and fill
@@ -133,6 +135,12 @@ check-floorplan: $(call stage_db,detail_place)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/detail_place/$(TOP).def \
 	    --chains $(FLOW)/scan_stitch/$(TOP).chains.tsv --config flow/config.tcl
 
+# The chains as ordered once the tree is built, traced through the final DEF.
+.PHONY: check-chains
+check-chains: $(call stage_db,final)
+	$(PYTHON) scripts/check_floorplan.py --chains-only --def $(FLOW)/final/$(TOP).final.def \
+	    --chains $(SCAN_CHAINS) --config flow/config.tcl
+
 # The final DEF and the cells' layouts merged by KLayout. The memories have
 # no layout in the kit and stay empty cells.
 KIT_DIR  := $(FLOW_HOME)/platforms/asap7
@@ -145,6 +153,22 @@ $(FLOW)/final/$(TOP).gds: $(call stage_db,final) scripts/klayout_tech.py
 	    -rd in_def=$(FLOW)/final/$(TOP).final.def -rd in_files="$(GDS_CELLS)" \
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/final/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; exit 1; }
+	$(PYTHON) scripts/gds_clear_dates.py $@
+
+# A second merge of the same layout, which must give the same file.
+GDS_REPEAT := $(FLOW)/final/repeat/$(TOP).gds
+.PHONY: gds-repeat
+gds-repeat: $(FLOW)/final/$(TOP).gds
+	mkdir -p $(dir $(GDS_REPEAT))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) \
+	    -rd in_def=$(FLOW)/final/$(TOP).final.def -rd in_files="$(GDS_CELLS)" \
+	    -rd seal_file="" -rd out_file=$(GDS_REPEAT) -rd tech_file=$(FLOW)/final/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(dir $(GDS_REPEAT))gds.log 2>&1 || { tail -20 $(dir $(GDS_REPEAT))gds.log; exit 1; }
+	$(PYTHON) scripts/gds_clear_dates.py $(GDS_REPEAT)
+	@first=$$(sha256sum < $(FLOW)/final/$(TOP).gds | cut -c1-64); second=$$(sha256sum < $(GDS_REPEAT) | cut -c1-64); \
+	echo "gds-repeat: first merge $$first"; echo "gds-repeat: second merge $$second"; \
+	test "$$first" = "$$second" || { echo "gds-repeat: the two merges differ"; exit 1; }; \
+	echo "gds-repeat: two merges of one layout give one file"
 
 picture: $(call stage_db,final)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
@@ -187,7 +211,31 @@ UNIT_RULE     := Registers, clock gates and clock buffers by name and net. Every
 
 report_session = $(1) $(LAYOUT_RUN) scripts/$(2).tcl > $(REPORT_DIR)/$(3).log 2>&1 || { tail -20 $(REPORT_DIR)/$(3).log; exit 1; }
 
-.PHONY: paths gated-flops picture-units power-idle
+.PHONY: paths gated-flops picture-units power-idle hold-diagnosis hold-correlation
+
+# Hold before repair (record H1): the clock-tree stage, chains in their
+# placement order, wires estimated, the fast corner alone.
+HOLD_MARGIN := $(call config_value,$$hold_repair_margin)
+hold-diagnosis: $(call stage_db,cts)
+	mkdir -p $(REPORT_DIR)
+	$(call report_session,HOLD_DB=$(call stage_db,cts) HOLD_CORNER=FF HOLD_SLACK_MAX=60 HOLD_OUT=$(REPORT_DIR)/hold_cts.tsv,hold_endpoints,hold_cts)
+	$(PYTHON) scripts/hold_record.py diagnose --table $(REPORT_DIR)/hold_cts.tsv --margin $(HOLD_MARGIN) \
+	    --commit $$(git rev-parse --short HEAD) --out runs/H1_hold_diagnosis.rst
+
+# The flow's hold slack on the final layout against sign-off's (record H2),
+# at FF and SS, each corner in a session of its own. HOLD_SIGNOFF names the
+# sign-off run's folder and HOLD_RUN the run.
+HOLD_SIGNOFF ?= $(SIGNOFF_OUT)
+HOLD_RUN     ?= $(error name the sign-off run with HOLD_RUN=)
+hold-correlation: $(call stage_db,final)
+	mkdir -p $(REPORT_DIR)
+	@for corner in FF SS; do \
+	    echo "hold_endpoints $$corner"; \
+	    $(call report_session,HOLD_DB=$(call stage_db,final) HOLD_SPEF=$(FLOW)/final/$(TOP).spef HOLD_CORNER=$$corner HOLD_SLACK_MAX=100000 HOLD_OUT=$(REPORT_DIR)/hold_final_$$corner.tsv,hold_endpoints,hold_final_$$corner); \
+	done
+	$(PYTHON) scripts/hold_record.py correlate --flow FF=$(REPORT_DIR)/hold_final_FF.tsv SS=$(REPORT_DIR)/hold_final_SS.tsv \
+	    --signoff FF=$(HOLD_SIGNOFF)/timing/func/FF SS=$(HOLD_SIGNOFF)/timing/func/SS --worst 200 --bound 40 \
+	    --commit $$(git rev-parse --short HEAD) --run $(HOLD_RUN) --out runs/H2_hold_margin.rst
 
 paths: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)
@@ -309,7 +357,7 @@ SIGNOFF_RECORD  := runs/signoff.csv
 SIGNOFF_CLEAN   := $(SIGNOFF_SOURCES) $(SIGNOFF_RECORD)
 SIGNOFF_FLAGS   :=
 SIGNOFF_OUT     := build/signoff/full
-PROJECT_CHECKS  := check-clock check-fanout check-slvt check-utilization check-floorplan
+PROJECT_CHECKS  := check-clock check-fanout check-slvt check-utilization check-floorplan check-chains
 SIM_CHECKS      := scan-shift sim-bench sim-c2 sim-reset-x
 SIGNOFF_FAILED  := $(SIGNOFF_OUT).failed
 
@@ -354,7 +402,7 @@ release: SIGNOFF_FLAGS  := --release
 release: SIGNOFF_CLEAN  := .
 release: SIGNOFF_OUT    := $(RELEASE_OUT)
 release: SIGNOFF_FAILED := $(RELEASE_OUT).failed
-release: PROJECT_CHECKS := $(PROJECT_CHECKS) check-handoff
+release: PROJECT_CHECKS := $(PROJECT_CHECKS) check-handoff gds-repeat
 release: signoff
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_MANIFEST) $(HANDOFF_LARGE)
 	@echo "release: passed; commit $(HANDOFF_MANIFEST)"

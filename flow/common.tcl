@@ -69,7 +69,7 @@ proc load_stage {stage {sdc ""}} {
     read_libraries
     read_db [stage_file $stage odb]
     if {$sdc eq ""} { set sdc $func_sdc }
-    set ::clock_tree_built [expr {$stage in {cts global_route detail_route fill}}]
+    set ::clock_tree_built [expr {$stage in {cts scan_order global_route detail_route fill final}}]
     read_sdc $sdc
     if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
     set_dont_use $dont_use

@@ -142,7 +142,21 @@ set cts_root          BUFx24_ASAP7_75t_L
 set cts_max_skew      60
 set memory_clock_pins {clk rclk wclk}
 set clock_wire_layer  M5
-set hold_margin       20
+
+# Hold is repaired to twice the margin: one margin covers the most by which
+# the flow's slack exceeded sign-off's (doc/floorplan.rst section 8), and
+# sign-off keeps the other.
+set hold_margin        5
+set hold_repair_margin [expr {2 * $hold_margin}]
+
+# The memories' clock pins are scheduled this much earlier than the
+# registers' mean arrival at SS, within the tolerance (doc/floorplan.rst
+# section 6). Each takes a buffer of its own from one of the nearest nets of
+# the ungated tree, of the size that comes nearest.
+set memory_clock_offset     30
+set memory_clock_tolerance  10
+set memory_clock_candidates 6
+set memory_clock_masters    {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 set clock_trunk_master  BUFx24_ASAP7_75t_L
 set clock_trunk_layers  M6:M7

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-load_stage cts
+load_stage scan_order
 
 set_opt_config -copy_registers off -default_max_fanout $max_fanout
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,7 +15,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 connect_supplies
 global_route -start_incremental

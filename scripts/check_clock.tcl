@@ -1,5 +1,5 @@
 # ============================================================================
-# check_clock.tcl: insertion, skew and port-register spread
+# check_clock.tcl: insertion, skew, port-register spread and memory clocks
 # ============================================================================
 
 source flow/config.tcl
@@ -51,12 +51,14 @@ foreach inst [$block getInsts] {
 }
 
 # Registers are the edge-triggered cells whose outputs carry no clock, so
-# that clock gates stay out.
+# that clock gates stay out. The timer's is_macro is 0 for the memories, so
+# they are left out by master.
 proc register_pins {clock} {
+    global memory_masters
     set pins {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set cell [$pin instance]
-        if {[get_property $cell is_macro]} continue
+        if {[get_property $cell is_macro] || [get_property $cell ref_name] in $memory_masters} continue
         set drives_clock 0
         foreach out [get_pins -of_objects $cell -filter "direction == output"] {
             if {[sta::is_clock $out]} { set drives_clock 1 }
@@ -103,7 +105,6 @@ proc verdict {name ok detail} {
 foreach clock {clk_core hclk} {
     set registers [register_pins $clock]
     set sinks $registers
-    if {$clock eq "clk_core"} { set sinks [concat $registers $memory_pins] }
     if {![llength $registers]} { puts "check_clock: no registers on $clock"; exit 1 }
     set period [get_property [get_clocks $clock] period]
     set window [expr {min($port_window_share * $period, $port_window_limit)}]
@@ -138,14 +139,40 @@ foreach clock {clk_core hclk} {
             [format "latest %.1f ps at %s, at most %d" $latest $latest_pin $clock_insertion_limit]
         if {$clock eq "clk_core"} {
             verdict "skew_${clock}_$corner" [expr {$high - $low <= $clock_skew_limit}] \
-                [format "%.1f ps over %d registers and %d memory pins (%.1f to %.1f), at most %d" \
-                    [expr {$high - $low}] [llength $registers] [llength $memory_pins] $low $high $clock_skew_limit]
+                [format "%.1f ps over %d registers (%.1f to %.1f), at most %d" \
+                    [expr {$high - $low}] [llength $registers] $low $high $clock_skew_limit]
         }
 
         # Port registers against the mean arrival of all registers
         set total 0.0
         foreach pin $registers { set total [expr {$total + [dict get $middle [get_full_name $pin]]}] }
         set mean [expr {$total / [llength $registers]}]
+
+        # Memory clock pins against their schedule: at SS the offset from
+        # the register mean is within the tolerance of the scheduled one; at
+        # the faster corners they come earlier than the mean, and by no more
+        # than the bound at SS.
+        if {$clock eq "clk_core"} {
+            if {![llength $memory_pins]} { puts "check_clock: no memory clock pins"; exit 1 }
+            set offsets {}
+            foreach pin $memory_pins {
+                lassign [arrival $pin $clock $corner] early late
+                lappend offsets [expr {($early + $late) / 2 - $mean}]
+            }
+            set earliest [tcl::mathfunc::min {*}$offsets]
+            set latest_offset [tcl::mathfunc::max {*}$offsets]
+            if {$corner eq "SS"} {
+                set ok [expr {$earliest >= -$memory_clock_offset - $memory_clock_tolerance
+                              && $latest_offset <= -$memory_clock_offset + $memory_clock_tolerance}]
+                set bound [format "scheduled %+.1f within %.1f" [expr {-$memory_clock_offset}] $memory_clock_tolerance]
+            } else {
+                set ok [expr {$earliest >= -$memory_clock_offset - $memory_clock_tolerance && $latest_offset < 0}]
+                set bound [format "between %+.1f and 0" [expr {-$memory_clock_offset - $memory_clock_tolerance}]]
+            }
+            verdict "memory_clock_$corner" $ok \
+                [format "%d memory clock pins %+.1f to %+.1f ps from the register mean, %s" \
+                    [llength $memory_pins] $earliest $latest_offset $bound]
+        }
         dict for {group names} $members {
             set worst 0.0
             set worst_name ""

@@ -8,7 +8,10 @@ Checks the outline, utilization, keep-outs, pin edges and the clock-pin
 corner, memory places and orientations, routing layers, and the scan chains
 (count, clock domains, lengths and their ends), traced through the DEF.
 
-    check_floorplan.py --def PLACED.def --chains CHAINS.tsv --config config.tcl
+    check_floorplan.py --def PLACED.def --chains CHAINS.tsv --config config.tcl [--chains-only]
+
+With --chains-only only the chain checks are reported, for the final DEF
+and the chains as ordered once the clock tree is built.
 """
 
 import argparse
@@ -28,10 +31,15 @@ SETTINGS = ("design_top core_utilization utilization_ceiling channel_density cor
 class Report:
     """Collects one line per check and the count of failures."""
 
-    def __init__(self):
+    def __init__(self, only=""):
         self.failures = 0
+        self.only = only
+        self.count = 0
 
     def check(self, name, ok, detail):
+        if not name.startswith(self.only):
+            return
+        self.count += 1
         print(f"check: {name:<24} {'pass' if ok else 'FAIL'}  {detail}")
         if not ok:
             self.failures += 1
@@ -108,6 +116,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--chains-only", action="store_true",
+                        help="report the scan chain checks alone, for a DEF after the chains were ordered anew")
     args = parser.parse_args()
 
     for path in (args.def_file, args.chains, args.config):
@@ -116,7 +126,7 @@ def main():
     settings = read_settings(args.config)
     sizes = lef_sizes([settings["tech_lef"], *settings["cell_lefs"].split(), *settings["memory_lefs"].split()])
     design = Def(args.def_file)
-    report = Report()
+    report = Report("chain" if args.chains_only else "")
     halo = float(settings["macro_halo"])
 
     # Outline and utilization
@@ -356,6 +366,9 @@ def main():
         ratio = (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 1.0
         report.check(f"chain_lengths_{domain}", ratio <= spread, f"{min(lengths)} to {max(lengths)} flops, spread {ratio:.1%}")
 
+    if not report.count:
+        print("check: no check ran")
+        sys.exit(1)
     if report.failures:
         print(f"check: {report.failures} failures")
         sys.exit(1)

@@ -98,7 +98,8 @@ needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_v
            "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
-           "build/flow/cts/indore_vfe.odb", "build/flow/global_route/indore_vfe.odb",
+           "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
+           "build/flow/global_route/indore_vfe.odb",
            "build/flow/detail_route/indore_vfe.odb", "build/flow/fill/indore_vfe.odb",
            "build/flow/final/indore_vfe.odb", "build/flow/final/indore_vfe.final.v"]
 
@@ -112,7 +113,8 @@ needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_v
            "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
-           "build/flow/cts/indore_vfe.odb", "build/flow/global_route/indore_vfe.odb",
+           "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
+           "build/flow/global_route/indore_vfe.odb",
            "build/flow/detail_route/indore_vfe.odb", "build/flow/fill/indore_vfe.odb",
            "build/flow/final/indore_vfe.odb", "build/flow/final/indore_vfe.final.v"]
 
@@ -172,9 +174,43 @@ needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_v
            "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
-           "build/flow/cts/indore_vfe.odb", "build/flow/global_route/indore_vfe.odb",
+           "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
+           "build/flow/global_route/indore_vfe.odb",
            "build/flow/detail_route/indore_vfe.odb", "build/flow/fill/indore_vfe.odb",
            "build/flow/final/indore_vfe.odb", "build/flow/final/indore_vfe.spef"]
+
+[[fault]]
+name    = "chain_split"
+build   = "python3 tests/faults/chain_split.py"
+command = "make check-chains"
+says    = "check: chain_3                  FAIL"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
+           "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
+           "build/flow/global_route/indore_vfe.odb",
+           "build/flow/detail_route/indore_vfe.odb", "build/flow/fill/indore_vfe.odb",
+           "build/flow/final/indore_vfe.odb",
+           "build/flow/final/indore_vfe.final.def", "build/flow/scan_order/indore_vfe.chains.tsv"]
+
+[[fault]]
+name    = "gds_dated"
+build   = "python3 tests/faults/gds_dated.py"
+command = "make gds-repeat"
+says    = "gds-repeat: the two merges differ"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
+           "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
+           "build/flow/global_route/indore_vfe.odb",
+           "build/flow/detail_route/indore_vfe.odb", "build/flow/fill/indore_vfe.odb",
+           "build/flow/final/indore_vfe.odb",
+           "build/flow/final/indore_vfe.final.def", "build/flow/final/indore_vfe.gds",
+           "build/flow/final/klayout.lyt"]
 
 # ----------------------------------------------------------------------------
 # Committed hand-off views

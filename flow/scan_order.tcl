@@ -1,0 +1,384 @@
+# ============================================================================
+# scan_order.tcl: scan chains ordered by the clock tree, then hold repair
+# ============================================================================
+# Scan links between flops on different branches of the tree failed hold
+# before repair, those between flops on one leaf rarely did (record H1). Once
+# the tree is built, each clock's flops are therefore ordered leaf by leaf,
+# so that consecutive flops share their clock path wherever the chain
+# allows, and cut into chains of equal length. Ports, clocks and
+# the rule for the chain ends are those of scan_stitch.tcl.
+
+source flow/common.tcl
+load_stage cts
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set core  [$block getCoreArea]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { return $iterm } }
+    return ""
+}
+
+proc is_repeater {inst} {
+    expr {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]}
+}
+
+# ----------------------------------------------------------------------------
+# Order by leaf
+# ----------------------------------------------------------------------------
+# Places along a Hilbert curve over the core, so that items close on the
+# curve are close on the die.
+proc hilbert_key {x y} {
+    global core
+    set order 1024
+    set hx [expr {min($order - 1, max(0, int(double($x - [$core xMin]) / ([$core dx]) * $order)))}]
+    set hy [expr {min($order - 1, max(0, int(double($y - [$core yMin]) / ([$core dy]) * $order)))}]
+    set key 0
+    for {set s [expr {$order / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
+        set rx [expr {($hx & $s) > 0}]
+        set ry [expr {($hy & $s) > 0}]
+        incr key [expr {$s * $s * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} { set hx [expr {$order - 1 - $hx}]; set hy [expr {$order - 1 - $hy}] }
+            lassign [list $hy $hx] hx hy
+        }
+    }
+    return $key
+}
+
+# The flops below a clock net, by the leaf net that clocks them: every
+# register-driving net of the tree, through buffers and clock gates.
+proc leaves_below {net} {
+    set leaves {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm SI] ne "NULL"} {
+            lappend flops $inst
+            continue
+        }
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL"} { set output [$inst findITerm Y] }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set leaves [concat $leaves [leaves_below [$output getNet]]]
+    }
+    if {[llength $flops]} { lappend leaves $flops }
+    return $leaves
+}
+
+# Leaves follow the curve by their centre, and the flops of a leaf follow
+# it by their place. The tree builder clusters each leaf's flops, so that
+# consecutive flops share their leaf, and the links that change leaf join
+# neighbouring clusters.
+proc walk {net} {
+    set keyed {}
+    foreach flops [leaves_below $net] {
+        set sum_x 0.0
+        set sum_y 0.0
+        set members {}
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend members [list [hilbert_key $x $y] [$inst getName] $inst]
+        }
+        set centre [hilbert_key [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+        set ordered [lmap entry [lsort -integer -index 0 [lsort -index 1 $members]] { lindex $entry 2 }]
+        lappend keyed [list $centre [[lindex $ordered 0] getName] $ordered]
+    }
+    set walked {}
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] { set walked [concat $walked [lindex $entry 2]] }
+    list $walked
+}
+
+# ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+# A synchronizer's first stage takes its data, through a few gates at
+# most, from a flop of the other clock or from the asynchronous reset; no
+# chain may end on one (scan_stitch.tcl). Port buffers count as gates here.
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set gate [$driver getInst]
+        set next [$gate findITerm CLK]
+        if {$next eq "NULL"} { set next [$gate findITerm A] }
+        if {$next eq "NULL"} { return "" }
+        set net [$next getNet]
+    }
+    return ""
+}
+
+proc first_stage {inst domain} {
+    set frontier [list [[$inst findITerm D] getNet]]
+    for {set depth 0} {$depth < 6} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} continue
+            foreach bterm [$net getBTerms] { if {[$bterm getName] eq "rst_core_n"} { return 1 } }
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+            if {[$source findITerm SI] ne "NULL"} {
+                if {[clock_of $source] ne $domain} { return 1 }
+                continue
+            }
+            if {[[$source getMaster] isBlock]} continue
+            foreach iterm [$source getITerms] {
+                if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL"} { lappend next [$iterm getNet] }
+            }
+        }
+        set frontier $next
+    }
+    return 0
+}
+
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
+set scan_flops 0
+foreach inst [$block getInsts] { if {[$inst findITerm SI] ne "NULL"} { incr scan_flops } }
+
+set chains {}
+set chain_index 0
+set walked 0
+dict for {domain count} $scan_chains {
+    set ordered [lindex [walk [[$block findBTerm $domain] getNet]] 0]
+    set total [llength $ordered]
+    incr walked $total
+    foreach inst $ordered {
+        if {[clock_of $inst] ne $domain} { error "[$inst getName] is walked from $domain but clocked by [clock_of $inst]" }
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        set first [expr {$k * $total / $count}]
+        set last  [expr {($k + 1) * $total / $count - 1}]
+        set chain [lrange $ordered $first $last]
+        set end [expr {[llength $chain] - 1}]
+        while {$end > 0 && [first_stage [lindex $chain $end] $domain]} { incr end -1 }
+        if {$end < [llength $chain] - 1} {
+            set chain [concat [lrange $chain 0 $end-1] [lrange $chain $end+1 end] [list [lindex $chain $end]]]
+        }
+        lappend chains [list $chain_index $domain $chain]
+        incr chain_index
+    }
+}
+if {$walked != $scan_flops} { error "the walk of the trees reached $walked of $scan_flops scan flops" }
+
+# ----------------------------------------------------------------------------
+# Ends at the ports
+# ----------------------------------------------------------------------------
+# scan_in reaches its first SI through the port buffer; scan_out is reached
+# from the last flop's QN through the port buffer. Both stay, and only the
+# flop at either end changes.
+proc first_scan_net {net} {
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next {}
+        foreach current $frontier {
+            foreach iterm [$current getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                if {[[$iterm getMTerm] getName] eq "SI"} { return $current }
+                set inst [$iterm getInst]
+                if {[is_repeater $inst]} { lappend next [[$inst findITerm Y] getNet] }
+            }
+        }
+        set frontier $next
+    }
+    error "no scan input reached from [$net getName]"
+}
+
+# The load that starts the port's own path: walking back from the port
+# through repeaters whose input serves nothing else, the input of the last
+# one, or the port itself. The repeaters may invert; the shift test learns
+# each chain's polarity.
+proc last_scan_load {port} {
+    set net [$port getNet]
+    set load $port
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { error "[$port getName] has no driver" }
+        set inst [$driver getInst]
+        if {[$inst findITerm SI] ne "NULL"} { return $load }
+        if {![is_repeater $inst]} { error "[$port getName] is driven by [$inst getName]" }
+        set load [$inst findITerm A]
+        set net [$load getNet]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+        if {[llength $loads] > 1 || [llength [$net getBTerms]]} { return $load }
+    }
+    error "[$port getName] is not reached from a flop"
+}
+
+set port_ends {}
+foreach entry $chains {
+    set index [lindex $entry 0]
+    set in_net [first_scan_net [[$block findBTerm "scan_in\[$index\]"] getNet]]
+    set out_load [last_scan_load [$block findBTerm "scan_out\[$index\]"]]
+    dict set port_ends $index [list $in_net $out_load]
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+# Every scan input leaves its net. Repeaters that then drive nothing (hold
+# buffers of the old links) go with their nets.
+set old_nets {}
+foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si eq "NULL"} continue
+    if {[$si getNet] ne "NULL"} { dict set old_nets [[$si getNet] getName] 1 }
+    $si disconnect
+}
+
+proc qn_net {inst index position} {
+    global block
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_order_link_${index}_$position"]
+        $qn connect $net
+    }
+    return $net
+}
+
+file mkdir [file dirname [stage_file scan_order chains.tsv]]
+set report [open [stage_file scan_order chains.tsv] w]
+puts $report "chain\tclock\tlength\tfirst\tlast"
+foreach entry $chains {
+    lassign $entry index domain chain
+    lassign [dict get $port_ends $index] in_net out_load
+    [[lindex $chain 0] findITerm SI] connect $in_net
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+        [[lindex $chain $i] findITerm SI] connect [qn_net [lindex $chain $i-1] $index $i]
+    }
+    set out_net [qn_net [lindex $chain end] $index end]
+    $out_load disconnect
+    $out_load connect $out_net
+    puts $report "$index\t$domain\t[llength $chain]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
+    puts [format "Scan chain %d on %-8s %5d flops" $index $domain [llength $chain]]
+}
+close $report
+
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![is_repeater $inst] || [$inst isDoNotTouch]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1 || [$net getSigType] eq "CLOCK"} continue
+        $output disconnect
+        odb::dbNet_destroy $net
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        if {$input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} { odb::dbNet_destroy $input }
+        incr removed
+        set again 1
+    }
+}
+dict for {name _} $old_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+}
+puts "Repeaters left without loads and removed: $removed"
+
+# ----------------------------------------------------------------------------
+# Links by what their flops share
+# ----------------------------------------------------------------------------
+proc leaf_of {inst} { [driver_of [[$inst findITerm CLK] getNet]] getInst }
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return "" }
+        set gate [[driver_of $net] getInst]
+        if {[$gate findITerm GCLK] ne "NULL"} { return [$gate getName] }
+        set net [[$gate findITerm A] getNet]
+    }
+    return ""
+}
+set shares [dict create leaf 0 gate 0 other 0]
+set length 0.0
+foreach entry $chains {
+    set chain [lindex $entry 2]
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+        set a [lindex $chain $i-1]
+        set b [lindex $chain $i]
+        if {[leaf_of $a] eq [leaf_of $b]} {
+            dict incr shares leaf
+        } elseif {[gate_of $a] eq [gate_of $b]} {
+            dict incr shares gate
+        } else {
+            dict incr shares other
+        }
+        lassign [$a getLocation] xa ya
+        lassign [$b getLocation] xb yb
+        set length [expr {$length + (abs($xa - $xb) + abs($ya - $yb)) / 1000.0}]
+    }
+}
+set report_dir $build_dir/scan_order
+file mkdir $report_dir
+set out [open $report_dir/links.rpt w]
+puts $out [format "links on one leaf %d, on one clock gate %d, across branches %d, length %.0f um" \
+    [dict get $shares leaf] [dict get $shares gate] [dict get $shares other] $length]
+close $out
+puts [format "Scan links: on one leaf %d, on one clock gate %d, across branches %d, %.0f um" \
+    [dict get $shares leaf] [dict get $shares gate] [dict get $shares other] $length]
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+connect_supplies
+estimate_parasitics -placement
+
+# Endpoints short of the repair margin before repair, by kind.
+proc hold_short {margin} {
+    set kinds [dict create SI 0 D 0 memory 0 other 0]
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
+        if {[$end is_unconstrained]} continue
+        set pin [$end pin]
+        set cell [$pin instance]
+        if {$cell ne "NULL" && [string match fake* [get_property $cell ref_name]]} {
+            dict incr kinds memory
+        } elseif {$cell ne "NULL" && [get_property $pin lib_pin_name] in {SI D}} {
+            dict incr kinds [get_property $pin lib_pin_name]
+        } else {
+            dict incr kinds other
+        }
+    }
+    return $kinds
+}
+# The chains' first and last flops moved, so the paths from scan_in and to
+# scan_out are repaired for setup first.
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+
+set before [hold_short $hold_repair_margin]
+set out [open $report_dir/hold_before.rpt w]
+puts $out "Endpoints under $hold_repair_margin ps of hold slack before repair: $before"
+close $out
+puts "Endpoints under $hold_repair_margin ps of hold slack before repair: $before"
+
+repair_timing -hold -hold_margin $hold_repair_margin
+detailed_placement
+connect_supplies
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_clock_skew > $report_dir/skew.rpt
+report_clock_arrivals $report_dir/arrivals.rpt
+report_checks -path_delay max -group_path_count 10 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 10 > $report_dir/hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage scan_order def
