@@ -127,7 +127,7 @@ sim-cases:
 # Scan shift on the routed netlist
 # ----------------------------------------------------------------------------
 SCAN_NETLIST ?= build/flow/final/indore_vfe.final.v
-SCAN_CHAINS  ?= build/flow/scan_stitch/indore_vfe.chains.tsv
+SCAN_CHAINS  ?= build/flow/scan_order/indore_vfe.chains.tsv
 SCAN_KIT     ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_DIR      = $(SIM_DIR)/scan_shift
 SCAN_SCRIPT   = tests/scan_shift/scan_shift.py
