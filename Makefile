@@ -227,6 +227,7 @@ hold-diagnosis: $(call stage_db,cts)
 # sign-off run's folder and HOLD_RUN the run.
 HOLD_SIGNOFF ?= $(SIGNOFF_OUT)
 HOLD_RUN     ?= $(error name the sign-off run with HOLD_RUN=)
+HOLD_RECORD  ?= runs/H2_hold_margin.rst
 hold-correlation: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)
 	@for corner in FF SS; do \
@@ -235,7 +236,7 @@ hold-correlation: $(call stage_db,final)
 	done
 	$(PYTHON) scripts/hold_record.py correlate --flow FF=$(REPORT_DIR)/hold_final_FF.tsv SS=$(REPORT_DIR)/hold_final_SS.tsv \
 	    --signoff FF=$(HOLD_SIGNOFF)/timing/func/FF SS=$(HOLD_SIGNOFF)/timing/func/SS --worst 200 --bound 40 \
-	    --commit $$(git rev-parse --short HEAD) --run $(HOLD_RUN) --out runs/H2_hold_margin.rst
+	    --commit $$(git rev-parse --short HEAD) --run $(HOLD_RUN) --out $(HOLD_RECORD)
 
 paths: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)

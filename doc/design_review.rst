@@ -164,3 +164,67 @@ are listed in the following table. The RTL did not change for any of them.
                    should compare with                          ``runs/signoff.csv``; ``make record`` rewrites
                                                                 it
    ====  ========  ===========================================  ==============================================  ====================================
+
+6 Post-release review
+=====================
+
+Release 1.0 was read once more for area and power, from its paths record
+(L5), flow settings, checks and release views. Its findings and their
+answers are listed in the following table. Neither the RTL, the outline,
+the locked limits nor the testbench changed for any of them; the answers
+are release 1.1.
+
+.. table:: Findings of the post-release review
+
+   ====  ========  ===========================================  ==============================================  ====================================
+   No.   Severity  Failing case                                 Change                                          Covered by
+   ====  ========  ===========================================  ==============================================  ====================================
+   P1    serious   Hold was repaired to a 20 ps margin that no  Record H2 compares the flow's hold slack with    record H2; ``doc/floorplan.rst``
+                   document derived, on top of the 8 ps         sign-off's endpoint by endpoint on 1.0's        section 8; sign-off ``slack`` in
+                   uncertainty and the derates; sign-off's      final layout: at most 3.8 ps of optimism where  run F6 (+12.5 ps at FF, +31.4 ps at
+                   worst hold at FF was that margin             hold binds. The margin is 5 ps, every repair    SS)
+                                                                aims at 10 ps, and the margins table gives
+                                                                both with the reason
+   P2    serious   3,285 buffers sat on scan links, although    Record H1 found the links short of hold before  record H1; stage ``scan_order``
+                   the worst link without one had +21.2 ps      repair to be those between two clock gates'     (``scan_order/links.rpt``);
+                                                                branches (411 of 432 under 10 ps; none on one   ``make check-chains``, with a
+                                                                leaf). The chains are ordered again once the    planted fault; ``make scan-shift``
+                                                                tree is built, leaf by leaf: 7,355 of 7,788     on run F6; shift mode in sign-off
+                                                                links share their leaf. 101 scan-link buffers   ``slack``
+                                                                remain
+   P3    minor     The 512 memory-input buffers met the         The memory clocks are scheduled 30 ps before    ``make check-clock``
+                   macros' 50 ps hold with the memory clock     the register mean at SS, derived from the       (``memory_clock_*``, skew on the
+                   pins balanced to the registers; check-clock  write side's +69.3 ps and the block's +31.2 ps  registers alone); record H3; no
+                   counted those pins among the registers       (``doc/floorplan.rst`` section 6.1).            memory-input hold buffer in run F6
+                                                                ``make check-clock`` reports them apart,
+                                                                against the schedule, and reads skew on the
+                                                                registers alone
+   P4    minor     304 functional hold buffers                  Record H1: every data input short of the        records H1 and H3
+                                                                margin before repair starts at an input port,
+                                                                whose specified least input delay is 0 ps from
+                                                                the mean arrival. They are what the interface
+                                                                asks; the lower margin leaves 188
+   P5    minor     The GDS's SHA-256 changed with every merge   The merge's dates are cleared                   ``make gds-repeat`` in ``make
+                   (time stamps), so the manifest's hash        (``scripts/gds_clear_dates.py``), and ``make    release`` (run V2), with a planted
+                   proved nothing                               gds-repeat`` merges the layout a second time    fault
+                                                                and compares the two files
+   P6    minor     Record L5 showed one path under two group    Each group is named by the start and end that   ``runs/L5_paths.rst``;
+                   names; three cell counts stood unexplained   select it. The counts: 37,218 is every          ``README.md``
+                                                                instance of the synthesized netlist with the
+                                                                six memories (``make synth``), 37,212 sign-off's
+                                                                ``synth_cells`` without them, 37,203 its
+                                                                ``logic_cells``, which also leave out the eight
+                                                                buffers and the tie cell
+   ====  ========  ===========================================  ==============================================  ====================================
+
+Release 1.1 holds 289 hold buffers against 4,101 (record H3): 0 at memory
+inputs, 101 on scan links and 188 on functional paths. Its worst setup slack
+at SS is +28.2 ps against +31.2 ps, a loss of 3.0 ps, within the 5 ps that
+the job allows. The worst path of 1.1 runs from the products to the sums
+of feature column 3 and launches from a leaf of that column's gated tree
+whose buffer takes 49.1 ps at SS against 40.1 ps for the capturing leaf
+(sign-off's path report, run F6). The registers' arrivals spread over
+20.6 ps at SS, against 9.9 ps in 1.0 when read with the memory pins: the
+memory clock buffers join nets of the tree after it was balanced, and at
+the clock-tree stage the latest register arrival rose from 236.6 to
+256.8 ps (``cts/arrivals.rpt`` of both releases).

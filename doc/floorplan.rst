@@ -226,8 +226,9 @@ width with the spacing that the kit asks of wide wires. The trunk is marked dont
 the tree builder starts at the tap and no repair resizes it. Below the tap,
 the tree uses BUFx12, BUFx8 and BUFx4 cells with a 60 ps skew bound, and
 its root nets get the builder's rule of double spacing. The memory clock
-pins hang on the register tree, each with a leaf of its own. ``hclk`` gets
-a tree of its own from its pin, without a trunk.
+pins leave the tap before the tree is built, so that the tree balances the
+registers alone, and are scheduled earlier afterwards (section 6.1).
+``hclk`` gets a tree of its own from its pin, without a trunk.
 
 The trunk was judged against the stock tree of R6 (same outline and
 netlist) at each stage, as the following table shows.
@@ -271,14 +272,98 @@ The R7 figures are given in the following table.
 
 The port window is the smaller of 5% of the period and 30 ps. Sign-off's
 ``clocks`` group passed on R7, with a skew of 12.7 ps, a port skew of
-7.9 ps and a largest clock-pin slew of 38.3 ps at the typical corner.
+7.9 ps and a largest clock-pin slew of 38.3 ps at the typical corner. The
+figures of release 1.1, whose tree differs, follow in section 6.2.
+
+6.1 Memory clock schedule
+-------------------------
+
+In release 1.0 the memory clock pins were balanced with the registers,
+and their inputs, which need 50 ps of hold in the typical view with the
+10% derate, took 512 hold buffers (record L5). The write side has setup
+slack to give, and the read side gains what it gives, so the memory clocks
+are scheduled earlier than the registers' mean arrival. The amount comes
+from the setup slacks of release 1.0 at SS (records L5 and F4), as the
+following table shows.
+
+.. table:: Memory clock offset
+
+   =====================================  ========  ======================================
+   Figure                                 Value     Source
+   =====================================  ========  ======================================
+   register to memory, setup at SS        +69.3 ps  L5, worst memory write path
+   memory to memory, setup at SS          +45.6 ps  L5; every memory moves alike
+   memory to register, setup at SS        +169.2 ps L5; gains the offset
+   worst setup of the block at SS         +31.2 ps  F4, sign-off
+   largest offset                         38.1 ps   write slack less the block's worst
+   scheduled offset at SS                 30 ps     ``memory_clock_offset``
+   tolerance                              10 ps     ``memory_clock_tolerance``
+   =====================================  ========  ======================================
+
+An offset of 38.1 ps would bring the write side down to the block's worst
+path. The schedule takes 30 ps, so that the write side keeps about 8 ps
+above the block's worst before the tolerance, and the memory-to-memory
+paths are unchanged because every memory moves alike. The read side's
+hold falls by the offset, from +182.1 ps at FF (L5), which leaves it far
+from binding.
+
+Each memory clock pin takes a buffer of its own beside the pin, 3 um off the
+memory's edge. Its input joins one of the six nets of the ungated tree whose
+drivers stand nearest the pin among those that arrive 25 to 80 ps before the
+target, and of BUFx2, BUFx4, BUFx6f and BUFx12 the size is kept whose
+arrival at SS comes nearest the register mean less 30 ps. Two passes run
+over all pins, each with the others in place, and the buffers and their
+nets are then marked dont_touch. ``make check-clock`` reports the memory
+clock pins apart from the registers: at SS each pin must lie within 10 ps
+of the scheduled 30 ps before the mean, and at TT and FF, where every delay
+is shorter, each must come before the mean and no earlier than 40 ps.
+
+6.2 Clock figures of release 1.1
+--------------------------------
+
+The figures of ``make check-clock`` on the layout of release 1.1 (run F6)
+are given in the following table. Skew is now read on the registers alone.
+
+.. table:: Clock figures of release 1.1
+
+   ==========================================  ==============  ==============  ==============  =========
+   Figure                                      SS              TT              FF              Limit
+   ==========================================  ==============  ==============  ==============  =========
+   ``clk_core`` insertion, latest sink         273.0 ps        206.5 ps        168.8 ps        350 ps
+   ``clk_core`` mean register arrival          242.4 ps        183.1 ps        149.4 ps
+   ``clk_core`` skew, registers                20.6 ps         16.1 ps         14.6 ps         80 ps
+   memory clock pins from the mean             -38.6 to -22.5  -29.7 to -17.5  -25.7 to -14.4  section 6.1
+   point registers from the mean               8.2 ps          6.4 ps          6.0 ps          30 ps
+   feature registers from the mean             7.2 ps          4.7 ps          3.5 ps          30 ps
+   ``hclk`` insertion, latest sink             177.0 ps        129.7 ps        105.3 ps        350 ps
+   AHB registers from the mean                 7.3 ps          5.1 ps          5.1 ps          30 ps
+   ==========================================  ==============  ==============  ==============  =========
+
+The voxel tables come out earliest (-36.0 to -38.6 ps at SS) and the sum
+banks latest (-22.5 to -32.9 ps): the choice is made on estimated wires at
+the clock-tree stage, and the extracted wires move each pin by a few
+picoseconds. The register skew rose from 9.9 ps, when it was read with the
+memory pins, to 20.6 ps, because the memory buffers load some nets of the
+tree after it was balanced.
 
 7 Scan chains
 =============
 
 Every flop is a scan flop, swapped in right after the floorplan. After a
 first placement the flops of each clock are ordered along a serpentine over
-24 horizontal bands of the core and cut into chains of equal length, as the
+24 horizontal bands of the core and cut into chains of equal length. In
+release 1.0 these chains stayed, and 3,285 hold buffers sat on their links
+(record L5): a link that crosses from one clock gate's branch to another
+has the skew of two unshared paths and loses most of the common-path
+credit, while a link on one leaf rarely fell short (record H1).
+
+Since release 1.1 the chains are therefore ordered again once the tree is
+built (stage ``scan_order``). The flops of each clock are grouped by the
+leaf net that clocks them; the leaves follow a Hilbert curve over the core
+by their centre, and the flops of a leaf follow it by their place. The tree
+builder clusters each leaf's flops, so consecutive flops share their leaf
+wherever the chain allows, and a link that changes leaf joins neighbouring
+clusters. The order is cut into the same chains as before, as the
 following table lists.
 
 .. table:: Scan chains
@@ -297,12 +382,19 @@ following table lists.
    =====  ==========  ======  ====================  ====================
 
 No chain mixes clocks, the lengths in a domain differ by one flop, and no
-chain ends on a flop whose data comes, through up to four gates, from the
-other clock or from ``rst_core_n``. The scan flop has only QN, so the data
+chain ends on a flop whose data comes, through up to four gates (six after
+the port buffers), from the other clock or from ``rst_core_n``. The ports
+keep their buffers; only the flop at either end changes, so the stage
+repairs setup once for the moved ends before it repairs hold. In release
+1.1, 7,355 of the 7,788 links join flops of one leaf, 72 flops of one clock
+gate on two leaves and 361 flops of two branches, with 33.2 mm of link
+length by place (``scan_order/links.rpt``). ``make check-chains`` traces
+the chains through the final DEF. The scan flop has only QN, so the data
 inverts at every link. ``scan_en`` reaches every flop and clock gate through
 a tree of 343 BUFx4 buffers in two levels with at most 24 loads each, built
-by place from the chain order. ``make scan-shift`` shifts a pattern through
-every chain of the routed netlist and passed on R7.
+by place from the placement-time chain order, and stays. ``make scan-shift``
+shifts a pattern through every chain of the routed netlist; it passed on R7
+and, through the new chains, on F6.
 
 8 Margins
 =========
@@ -322,4 +414,22 @@ following table.
    channel mouth blockage           10 um      wires leaving the bank channels
    tap distance                     25 um      the platform's own tap distance
    placement density                62%        room for repair and the clock tree
+   hold margin                      5 ps       the flow's hold slack exceeded sign-off's by at most
+                                               3.8 ps where hold binds (record H2)
+   hold repair target               10 ps      twice the margin: one covers the flow's optimism,
+                                               sign-off keeps the other
+   memory clock offset              30 ps      section 6.1
    ===============================  =========  ===============================================
+
+The hold margin of release 1.0 was 20 ps, with no derivation; sign-off's
+worst hold slack at FF, +20.6 ps, was that margin. Record H2 times the final
+layout of release 1.0 on the flow's own extraction, one corner in a
+session, and compares every endpoint's hold slack with sign-off's (run F5)
+at FF and SS. Over the worst 200 endpoints of each kind whose sign-off
+slack is under 40 ps, the flow saw at most 3.8 ps more than sign-off (scan
+enables at FF; memory inputs +3.5 ps, data inputs +3.2 ps, scan inputs
++1.4 ps). At SS the worst hold slack is 44.8 ps, and no endpoint binds.
+The margin is rounded up to 5 ps. Every hold repair (the scan-order stage,
+global route and the extracted repair after detailed routing) aims at twice
+the margin, so that sign-off, up to one margin less optimistic, keeps at
+least the other. Release 1.1 signs off at +12.5 ps at FF (run F6).

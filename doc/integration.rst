@@ -12,9 +12,10 @@ Indore-VFE integration notes
 Indore-VFE is delivered as one flat ASAP7 hard macro of 188.352 x 127.440 um
 with two clocks, ``clk_core`` at 1.066 GHz and ``hclk`` at 400 MHz, and one
 supply pair, VDD and VSS, at 0.7 V. Figures in these notes come from the
-final layout of run F3 (``make signoff`` on a clean checkout), whose views
-``make handoff`` writes, unless another run is named. Runs F4, F5 and V1
-(release 1.0) rebuilt the same layout.
+final layout of release 1.1, run F6 (``make record`` on a clean checkout),
+whose views ``make handoff`` writes, unless another run is named. Release
+1.1 keeps release 1.0's outline, pins, grid and interface; its clock tree,
+scan chain order and hold buffers differ (``doc/release.rst``).
 
 The views are listed in the following table. The text views are committed
 under ``handoff/``, and every whole sign-off run proves them equal to the ones
@@ -209,27 +210,33 @@ Both clocks are asynchronous to each other, and every crossing inside the
 block passes a synchronizer. The insertion delay from each clock pin to the
 block's registers, which the top must balance against its own sinks that
 exchange data with the block, is listed in the following table. The first
-four rows come from ``make check-clock`` on the extracted final layout of F3
-and the last two from the clock tree tables of the Liberty views (late, rise,
-at 0 ps input slew).
+four rows come from ``make check-clock`` on the extracted final layout of
+release 1.1 (run F6) and the last two from the clock tree tables of its
+Liberty views (late, rise, at 0 ps input slew).
 
 .. table:: Clock insertion delay
 
    ==========================================  ========  ========  ========
    Figure                                      SS        TT        FF
    ==========================================  ========  ========  ========
-   ``clk_core`` latest sink                    261.7 ps  198.2 ps  163.9 ps
-   ``clk_core`` mean register arrival          238.1 ps  179.5 ps  146.3 ps
-   ``hclk`` latest sink                        173.0 ps  128.2 ps  103.4 ps
-   ``hclk`` mean register arrival              153.1 ps  113.5 ps  91.1 ps
-   ``clk_core`` clock tree path, Liberty       238.9 ps  181.7 ps  151.1 ps
-   ``hclk`` clock tree path, Liberty           143.9 ps  108.9 ps  89.7 ps
+   ``clk_core`` latest sink                    273.0 ps  206.5 ps  168.8 ps
+   ``clk_core`` mean register arrival          242.4 ps  183.1 ps  149.4 ps
+   ``hclk`` latest sink                        177.0 ps  129.7 ps  105.3 ps
+   ``hclk`` mean register arrival              155.6 ps  114.9 ps  91.8 ps
+   ``clk_core`` clock tree path, Liberty       249.7 ps  189.6 ps  155.8 ps
+   ``hclk`` clock tree path, Liberty           147.5 ps  110.3 ps  91.5 ps
    ==========================================  ========  ========  ========
 
-The ``clk_core`` skew over its registers and memories is 9.9 ps at SS,
-11.0 ps at TT and 11.8 ps at FF, and the port registers of each interface lie
-within 7.6 ps of their clock's mean arrival at every corner. The Liberty
-views give ``clk_core`` a minimum period of 913.5 ps at SS against its 938 ps.
+The ``clk_core`` skew over its registers is 20.6 ps at SS, 16.1 ps at TT
+and 14.6 ps at FF, and the port registers of each interface lie within
+8.2 ps of their clock's mean arrival at every corner. The memories' clock
+pins are scheduled about 30 ps before the registers' mean at SS (22.5 to
+38.6 ps before it; 14.4 to 25.7 ps at FF), so that their inputs meet the
+memories' hold without buffers; this is inside the block, and the top sees
+only the port budgets below. The Liberty views give ``clk_core`` a minimum
+period of 919.0 ps at SS against its 938 ps. In release 1.0 the figures
+were 261.7, 198.2 and 163.9 ps of insertion and 9.9 to 11.8 ps of skew,
+read then with the memory pins.
 
 5.2 Port budgets
 ----------------
@@ -361,23 +368,27 @@ unit (feature sink).
 ======
 
 Every flop is a scan flop in one of eight chains, and no chain mixes the
-clocks. The chains are listed in the following table. Their lengths come from
-the flow's chain list of F3, and the polarity of each chain from
-``make scan-shift``, which shifted patterns through every chain of F3's
-routed netlist. The kit's scan flop has only QN, so a chain of odd length
-inverts its data.
+clocks. Since release 1.1 the flops of each chain follow the clock tree's
+leaves, ordered once the tree is built, so the order differs from release
+1.0's while the chains' ports, clocks and lengths stay. The chains are
+listed in the following table. Their lengths come from the flow's chain
+list of F6 (``scan_order/indore_vfe.chains.tsv``), and the polarity of each
+chain from ``make scan-shift``, which shifted patterns through every chain
+of F6's routed netlist. The kit's scan flop has only QN, so the data
+inverts at every link, and the port buffers may add inverters: the
+polarity is as measured.
 
 .. table:: Scan chains
 
    =====  ==========  =====  ===============  ================  ============
    Chain  Clock       Flops  Input            Output            scan_out
    =====  ==========  =====  ===============  ================  ============
-   0      clk_core    986    ``scan_in[0]``   ``scan_out[0]``   true
-   1      clk_core    987    ``scan_in[1]``   ``scan_out[1]``   inverted
+   0      clk_core    986    ``scan_in[0]``   ``scan_out[0]``   inverted
+   1      clk_core    987    ``scan_in[1]``   ``scan_out[1]``   true
    2      clk_core    987    ``scan_in[2]``   ``scan_out[2]``   inverted
    3      clk_core    987    ``scan_in[3]``   ``scan_out[3]``   inverted
    4      clk_core    987    ``scan_in[4]``   ``scan_out[4]``   inverted
-   5      clk_core    987    ``scan_in[5]``   ``scan_out[5]``   inverted
+   5      clk_core    987    ``scan_in[5]``   ``scan_out[5]``   true
    6      hclk        937    ``scan_in[6]``   ``scan_out[6]``   inverted
    7      hclk        938    ``scan_in[7]``   ``scan_out[7]``   true
    =====  ==========  =====  ===============  ================  ============

@@ -77,7 +77,9 @@ def heading(text, mark):
 
 def head(name, title, lines):
     bar = "=" * len(title)
-    return [".. " + "=" * 75, f".. {name}: {title.lower()}", ".. " + "=" * 75, "", bar, title, bar, ""] + lines
+    about = title.split(" ", 1)[1]
+    return [".. " + "=" * 75, f".. {name}.rst: {about[0].lower() + about[1:]}", ".. " + "=" * 75, "",
+            bar, title, bar, ""] + lines
 
 
 def mean(values):
@@ -160,13 +162,15 @@ def diagnose(args):
     from_ports = [row for row in data if row["start"] == "port"]
     memory = [row for row in short if row["kind"] == "memory"]
     lines += [f"Of the {len(data):,} data inputs under the margin, {len(from_ports):,} start at an input",
-              "port, whose specified least input delay is 0 ps from the mean clock arrival.",
-              f"Of the {len(memory):,} memory inputs under the margin, the mean hold requirement is",
-              f"{statistics.mean(r['requirement_ps'] for r in memory):.1f} ps and the mean capture arrival"
-              if memory else "No memory input is under the margin.",
-              ]
+              "port, whose specified least input delay is 0 ps from the mean clock arrival."]
+    memory_read = [row for row in rows if row["kind"] == "memory"]
     if memory:
-        lines[-1] += f" {statistics.mean(r['capture_ps'] for r in memory):.1f} ps."
+        lines += [f"Of the {len(memory):,} memory inputs under the margin, the mean hold requirement is",
+                  f"{statistics.mean(r['requirement_ps'] for r in memory):.1f} ps."]
+    elif memory_read:
+        lines += [f"No memory input is under the margin; the worst of the {len(memory_read):,} read has",
+                  f"{min(r['slack_ps'] for r in memory_read):+.1f} ps against a hold requirement of",
+                  f"{max(r['requirement_ps'] for r in memory_read):.1f} ps."]
     lines.append("")
     Path(args.out).write_text("\n".join(head(Path(args.out).stem, "H1 Hold before repair", lines)).rstrip() + "\n")
     print(f"hold_record: wrote {args.out} ({len(short)} endpoints under {margin} ps)")
