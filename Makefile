@@ -173,6 +173,11 @@ gds-repeat: $(FLOW)/final/$(TOP).gds
 picture: $(call stage_db,final)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
 
+# The README's picture: the final picture reduced to 640 pixels and 256 colours.
+.PHONY: doc-picture
+doc-picture: picture
+	convert $(FLOW)/final/$(TOP).final.png -resize 640x -colors 256 PNG8:doc/layout.png
+
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------------

@@ -169,7 +169,8 @@ are listed in the following table. The RTL did not change for any of them.
 =====================
 
 Release 1.0 was read once more for area and power, from its paths record
-(L5), flow settings, checks and release views. Its findings and their
+(L5 as written at commit f0e7118; ``make paths`` has since rewritten it for
+release 1.1), flow settings, checks and release views. Its findings and their
 answers are listed in the following table. Neither the RTL, the outline,
 the locked limits nor the testbench changed for any of them; the answers
 are release 1.1.
@@ -179,7 +180,7 @@ are release 1.1.
    ====  ========  ===========================================  ==============================================  ====================================
    No.   Severity  Failing case                                 Change                                          Covered by
    ====  ========  ===========================================  ==============================================  ====================================
-   P1    serious   Hold was repaired to a 20 ps margin that no  Record H2 compares the flow's hold slack with    record H2; ``doc/floorplan.rst``
+   P1    serious   Hold was repaired to a 20 ps margin that no  Record H2 compares the flow's hold slack with   record H2; ``doc/floorplan.rst``
                    document derived, on top of the 8 ps         sign-off's endpoint by endpoint on 1.0's        section 8; sign-off ``slack`` in
                    uncertainty and the derates; sign-off's      final layout: at most 3.8 ps of optimism where  run F6 (+12.5 ps at FF, +31.4 ps at
                    worst hold at FF was that margin             hold binds. The margin is 5 ps, every repair    SS)
@@ -211,15 +212,15 @@ are release 1.1.
    P6    minor     Record L5 showed one path under two group    Each group is named by the start and end that   ``runs/L5_paths.rst``;
                    names; three cell counts stood unexplained   select it. The counts: 37,218 is every          ``README.md``
                                                                 instance of the synthesized netlist with the
-                                                                six memories (``make synth``), 37,212 sign-off's
-                                                                ``synth_cells`` without them, 37,203 its
-                                                                ``logic_cells``, which also leave out the eight
-                                                                buffers and the tie cell
+                                                                six memories (``make synth``), 37,212 is
+                                                                sign-off's ``synth_cells`` without them, and
+                                                                37,203 its ``logic_cells``, which also leave
+                                                                out the eight buffers and the tie cell
    ====  ========  ===========================================  ==============================================  ====================================
 
 Release 1.1 holds 289 hold buffers against 4,101 (record H3): 0 at memory
 inputs, 101 on scan links and 188 on functional paths. Its worst setup slack
-at SS is +28.2 ps against +31.2 ps, a loss of 3.0 ps, within the 5 ps that
+at SS is +28.2 ps against +31.2 ps, a loss of 2.9 ps, within the 5 ps that
 the job allows. The worst path of 1.1 runs from the products to the sums
 of feature column 3 and launches from a leaf of that column's gated tree
 whose buffer takes 49.1 ps at SS against 40.1 ps for the capturing leaf

@@ -283,29 +283,30 @@ and their inputs, which need 50 ps of hold in the typical view with the
 10% derate, took 512 hold buffers (record L5). The write side has setup
 slack to give, and the read side gains what it gives, so the memory clocks
 are scheduled earlier than the registers' mean arrival. The amount comes
-from the setup slacks of release 1.0 at SS (records L5 and F4), as the
-following table shows.
+from the setup slacks of release 1.0 at SS (record L5 as written at commit
+f0e7118, and run F4), as the following table shows.
 
 .. table:: Memory clock offset
 
-   =====================================  ========  ======================================
-   Figure                                 Value     Source
-   =====================================  ========  ======================================
-   register to memory, setup at SS        +69.3 ps  L5, worst memory write path
-   memory to memory, setup at SS          +45.6 ps  L5; every memory moves alike
-   memory to register, setup at SS        +169.2 ps L5; gains the offset
-   worst setup of the block at SS         +31.2 ps  F4, sign-off
-   largest offset                         38.1 ps   write slack less the block's worst
-   scheduled offset at SS                 30 ps     ``memory_clock_offset``
-   tolerance                              10 ps     ``memory_clock_tolerance``
-   =====================================  ========  ======================================
+   ===============================  =========  ===================================
+   Figure                           Value      Source
+   ===============================  =========  ===================================
+   register to memory, setup at SS  +69.3 ps   L5 of 1.0, worst memory write path
+   memory to memory, setup at SS    +45.6 ps   L5 of 1.0; every memory moves alike
+   memory to register, setup at SS  +169.2 ps  L5 of 1.0; gains the offset
+   worst setup of the block at SS   +31.2 ps   F4, sign-off
+   largest offset                   38.1 ps    write slack less the block's worst
+   scheduled offset at SS           30 ps      ``memory_clock_offset``
+   tolerance                        10 ps      ``memory_clock_tolerance``
+   ===============================  =========  ===================================
 
 An offset of 38.1 ps would bring the write side down to the block's worst
 path. The schedule takes 30 ps, so that the write side keeps about 8 ps
 above the block's worst before the tolerance, and the memory-to-memory
 paths are unchanged because every memory moves alike. The read side's
-hold falls by the offset, from +182.1 ps at FF (L5), which leaves it far
-from binding.
+hold falls by the offset, from +182.1 ps at FF (L5 of 1.0), which leaves
+it far from binding. Record L5 of release 1.1 gives the write side at
++86.2 ps and memory to memory at +42.4 ps on the flow's extraction.
 
 Each memory clock pin takes a buffer of its own beside the pin, 3 um off the
 memory's edge. Its input joins one of the six nets of the ungated tree whose
@@ -424,7 +425,7 @@ following table.
 The hold margin of release 1.0 was 20 ps, with no derivation; sign-off's
 worst hold slack at FF, +20.6 ps, was that margin. Record H2 times the final
 layout of release 1.0 on the flow's own extraction, one corner in a
-session, and compares every endpoint's hold slack with sign-off's (run F5)
+session, and compares every endpoint's hold slack with sign-off's (run F4)
 at FF and SS. Over the worst 200 endpoints of each kind whose sign-off
 slack is under 40 ps, the flow saw at most 3.8 ps more than sign-off (scan
 enables at FF; memory inputs +3.5 ps, data inputs +3.2 ps, scan inputs

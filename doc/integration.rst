@@ -128,12 +128,12 @@ along its whole length, as the following table shows. A feed at the strap
 ends alone, or at fewer straps, is not covered by any run, and the drop of
 the top's own grid down to the straps comes on top of the block's.
 
-.. table:: Power and IR drop, F3
+.. table:: Power and IR drop, F6
 
    ===============================  ===================================
    Figure                           Value
    ===============================  ===================================
-   power                            55.3 mW (79 mA at 0.7 V)
+   power                            55.2 mW (79 mA at 0.7 V)
    of which memories                43.8 mW (4.0 mW a bank, 2.0 mW a
                                     voxel table, from the specification)
    VDD drop                         2.14% (15.0 mV), at voxel table 0

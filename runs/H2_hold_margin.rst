@@ -7,9 +7,9 @@ H2 Hold slack, flow against sign-off
 ====================================
 
 This record is written by ``make hold-correlation`` (``scripts/hold_record.py``).
-It compares the flow's hold slack on the final layout of commit f0e7118,
+It compares the flow's hold slack on the final layout of commit f0e7118 (release 1.0's layout),
 timed on the flow's own extraction with one corner loaded, with sign-off's
-hold slack of run F5 on the same layout, endpoint by endpoint. For each
+hold slack of run F4 on the same layout, endpoint by endpoint. For each
 kind the worst 200 endpoints by sign-off's slack are compared. An edit
 by hand is lost at the next run.
 

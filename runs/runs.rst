@@ -51,6 +51,16 @@ of SS and FF. The runs are listed in the following table.
                                                                                  faults 8 of 8
    F5    sign-off      +31.2     0        +20.6    0            0      12,915    make signoff against F4's record: PASS
    V1    release       +31.2     0        +20.6    0            0      12,915    make release: release 1.0
+   B1    scan_order    -31.5              +10.2                                  a walk of the whole tree joins far flops:
+                                                                                 order leaf by leaf
+   B2    final         +18.3     0        +12.8                                  881 hold buffers; memory buffers from
+                                                                                 the tap miss the schedule
+   B3    final         +19.0     0        +12.8    0            0      12,618    289 hold buffers: the layout of 1.1
+   B4    cts                                                                     memory buffers beside the driver miss
+                                                                                 the schedule; kept beside the pin
+   B5    sign-off      +28.2     0        +12.5                 0      12,618    B3's layout passes but for the record
+   F6    sign-off      +28.2     0        +12.5    0            0      12,618    make record: release 1.1 figures
+   V2    release       +28.2     0        +12.5    0            0      12,618    make release: release 1.1
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -76,6 +86,35 @@ the sign-off run with ``--release`` (SIGNOFF PASS, record 20 of 20, committed
 views 7 of 7, planted faults 8 of 8), the project checks, the hand-off check
 and the manifest, in 18.1 minutes (``V1_release_excerpt.txt``,
 ``doc/release.rst``).
+
+Runs B1 to B5 were made in the work tree on the way from commit f0e7118 to
+commit 4bbb94d, each from the clock-tree stage on; B3's flow is the one that
+4bbb94d commits. B1 ordered the chains by a walk of the
+whole clock tree: subtrees of one clock gate span the die, so a link could
+join flops 108 um apart, the links came to 38.5 mm, and setup fell to
+-31.5 ps at the scan-order stage; it was stopped there. B2 ordered the
+chains leaf by leaf and hung the memory clock buffers on the nearest nets
+above their leaves, which walked up to the tap: the memory pins came out
++3.9 to -26.0 ps from the register mean at the clock-tree stage, and the
+moved chain ends left -134.9 ps at ``scan_out[5]`` until global route
+repaired it. Its final layout had 881 hold buffers. B3 took the memory
+buffers' source nets by their arrival (25 to 80 ps before the target) and
+repaired setup for the chain ends before hold; its final layout, with 289
+hold buffers, is release 1.1's. B4 stood the memory buffers beside their
+source net's driver instead, so that the tree nets take short stubs: a
+first trial of four passes was stopped as too slow at the clock-tree stage,
+and with two passes the sum banks came out only +0.7 to -18.8 ps from the
+mean, so the buffers stay beside the pin. B5 is the sign-off command run on
+B3's layout before the record and the committed views were renewed: every
+check passed but ``record`` and ``rebuilt``, which compare with 1.0's.
+
+F6 is ``make record`` on a clean checkout of commit 4f2de9a, and V2 ``make
+release`` on a clean checkout of the release commit (``doc/release.rst``).
+Records H1 (``H1_hold_diagnosis.rst``, ``make hold-diagnosis`` on the
+clock-tree stage of B3's flow), H2 (``H2_hold_margin.rst``, the steps of
+``make hold-correlation`` on 1.0's final layout against run F4's timing
+tables) and H3 (``H3_recovery.rst``, F6 against F4 with the idle-power runs
+and hold buffer tables of both layouts) cover the hold recovery.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

@@ -146,7 +146,7 @@ def main():
     lines += table("Shift mode", ["Corner", "Check", "Group", "Start", "End", "Cells", "Buffers", "Slack ps"], shift_rows)
 
     lines += heading("4 Against sign-off", "=")
-    lines += ["The worst functional figures are compared with those that sign-off", "recorded (F3) in the following table.", ""]
+    lines += ["The worst functional figures are compared with those that sign-off", "recorded in ``runs/signoff.csv`` in the following table.", ""]
     lines += table("Worst slack against sign-off", ["Figure", "This record ps", "Sign-off ps", "Difference ps"], [
         ["setup, SS", f"{setup:+.1f}", f"{signed_setup:+.1f}", f"{setup - signed_setup:+.1f}"],
         ["hold, FF", f"{hold:+.1f}", f"{signed_hold:+.1f}", f"{hold - signed_hold:+.1f}"],

@@ -10,7 +10,7 @@ count_hold_buffers.tcl and the log of check_clock.tcl. A figure that a
 report lacks stops the script.
 
     recovery_record.py --side NAME,RUN,COMMIT,REPORT,IDLE,BUFFERS,CLOCK \
-        --side ... --out R.rst
+        --side ... --out R.rst [--note TEXT ...]
 
 An edit by hand is lost at the next run.
 """
@@ -95,6 +95,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--side", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--note", action="append", default=[], help="a paragraph after the table")
     args = parser.parse_args()
     if len(args.side) != 2:
         fail("give two sides, before and after")
@@ -130,7 +131,7 @@ def main():
         add(f"clk_core insertion, {corner}", lambda side, corner=corner: side.clock[("insertion", corner)], " ps")
 
     title = "H3 Hold recovery, before and after"
-    lines = [".. " + "=" * 75, f".. {Path(args.out).name}: {title.lower()}", ".. " + "=" * 75, "",
+    lines = [".. " + "=" * 75, f".. {Path(args.out).name}: hold recovery, before and after", ".. " + "=" * 75, "",
              "=" * len(title), title, "=" * len(title), "",
              "This record is written by ``scripts/recovery_record.py`` from sign-off's",
              "reports of the whole run and of the idle-power run, the hold buffer",
@@ -146,6 +147,8 @@ def main():
               "and insertion are ``make check-clock``'s: the latest sink, and the spread",
               "of the midpoint arrivals.", ""]
     lines += table("Before and after", ["Figure", before.name, after.name, "Change"], rows)
+    for note in args.note:
+        lines += [note, ""]
     Path(args.out).write_text("\n".join(lines).rstrip() + "\n")
     print(f"recovery_record: wrote {args.out}")
 

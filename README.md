@@ -14,44 +14,45 @@ about 44,000 placed cells and six SRAM macros, a 64-bit point stream in, a
 
 <img src="doc/layout.png" alt="Final layout of indore_vfe" width="320"> <img src="doc/layout_units.png" alt="Cells of indore_vfe by unit" width="320">
 
-Left, the final layout of runs F3 and F4 (`make picture`, reduced): the sum
-banks and voxel tables along the north edge, under the M9 straps. Right, the
-same layout with the power grid hidden and the cells coloured by unit
-(`make picture-units`): points enter the ingress in the west, the matrix
-array fills the west half beside the voxel tables, the accumulate and the
-normalizer's bank reads sit in the channels between the banks, and the
-normalizer fills the south east beside the feature pins.
+Left, the final layout of release 1.1, run F6 (`make picture`, reduced by
+`make doc-picture`): the sum banks and voxel tables along the north edge,
+under the M9 straps. Right, the same layout with the power grid hidden and
+the cells coloured by unit (`make picture-units`): points enter the ingress
+in the west, the matrix array fills the west half beside the voxel tables,
+the accumulate and the normalizer's bank reads sit in the channels between
+the banks, and the normalizer fills the south east beside the feature pins.
 
 ## Targets and results
 
-The figures come from run F4, `make record` from a clean checkout of commit
-3f5b24f: every stage rebuilt, the whole sign-off run with its planted faults,
-and the project checks after it (see [runs/runs.rst](runs/runs.rst)). Its
-layout equals that of F3 (commit f8b5716) figure for figure. F5, `make
-signoff` from a clean checkout of commit 57a8845, compared every figure
-with F4's record and passed.
+The figures come from run F6, `make record` from a clean checkout of commit
+4f2de9a: every stage rebuilt, the whole sign-off run with its planted
+faults, and the project checks after it (see [runs/runs.rst](runs/runs.rst)).
+This is the layout of release 1.1 (section Status). Release 1.0's figures
+stand beside them in record [runs/H3_recovery.rst](runs/H3_recovery.rst).
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| `clk_core` setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 938 ps | +31.2 ps slack | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | +20.6 ps (FF), +44.8 ps (SS) | sign-off `slack` |
-| `hclk`, and scan shift at 100 MHz | 2.5 ns, 10 ns | met; shift setup +602 ps | sign-off `slack` |
-| port budgets (points 420 ps, features 375 ps, AHB 1.25 ns, irq 1.0 ns) | as written | met, port registers within 7.9 ps of the mean arrival | sign-off `sdc`, `clocks` |
-| `clk_core` insertion delay from the pin | at most 350 ps | 261.7 ps (SS), 198.2 (TT), 163.9 (FF) | `make check-clock` |
-| `clk_core` skew | at most 80 ps | 9.9 ps (SS), 11.0 (TT), 11.8 (FF) | `make check-clock` |
+| `clk_core` setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 938 ps | +28.2 ps slack (1.0: +31.2) | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | +12.5 ps (FF), +31.4 ps (SS); the flow keeps at least the 5 ps margin of [doc/floorplan.rst](doc/floorplan.rst) section 8 | sign-off `slack` |
+| `hclk`, and scan shift at 100 MHz | 2.5 ns, 10 ns | met; shift setup +594.5 ps, hold +12.5 ps | sign-off `slack` |
+| port budgets (points 420 ps, features 375 ps, AHB 1.25 ns, irq 1.0 ns) | as written | met, port registers within 8.2 ps of the mean arrival | sign-off `sdc`, `clocks` |
+| `clk_core` insertion delay from the pin | at most 350 ps | 273.0 ps (SS), 206.5 (TT), 168.8 (FF) | `make check-clock` |
+| `clk_core` skew, registers | at most 80 ps | 20.6 ps (SS), 16.1 (TT), 14.6 (FF) | `make check-clock` |
+| memory clock pins, scheduled 30 ps early at SS | within 10 ps | 22.5 to 38.6 ps before the register mean (SS) | `make check-clock` |
 | tile of 4,096 points at four columns | at most 21,600 cycles | 21,528 cycles | bench, `test=workload` |
 | pass 2 latency of every kept point, fixed | at most 18 cycles | 14 for every point of every run (spread 0); 18 at COLUMNS = 2 | bench, goal `pass2_latency_point_spread`; `make sim-c2` |
-| sum add with forwarding in one cycle | 938 ps | one cycle, no forwarding needed; +171.1 ps | [runs/L5_paths.rst](runs/L5_paths.rst) |
+| sum add with forwarding in one cycle | 938 ps | one cycle, no forwarding needed | [runs/L5_paths.rst](runs/L5_paths.rst) |
 | datapath flop fanout after routing | at most 24 sinks | 23 | `make check-fanout` |
-| SLVT share | at most 25% of cells | 7.4% | `make check-slvt` |
+| SLVT share | at most 25% of cells | 7.3% | `make check-slvt` |
 | outline | 3:2 at 54% starting utilization | core 184.032 x 123.120 um, 54.43% at the start | `make check-utilization` |
 | die area, frozen outline | at most 24,004 um2 | 24,003.6 um2 | goal `die_area_um2` |
 | layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing` |
 | static IR drop, 4.0 and 2.0 mW per macro | at most 3% | 2.14% (VDD, estimate) | sign-off `ir` |
-| size | about 44,000 placed cells (corrected from 50,000; limit 88,000) | 44,184 placed, 37,212 synthesized | sign-off `placement`, `size` |
+| size | about 44,000 placed cells (corrected from 50,000; limit 88,000) | 40,372 placed, 37,212 synthesized (sign-off's `synth_cells`; 37,218 with the six memories, 37,203 without buffers and ties) | sign-off `placement`, `size` |
+| hold buffers (release 1.1 job) | at most 2,000 | 289: 0 at memory inputs, 101 on scan links, 188 at input ports (1.0: 4,101) | record [runs/H3_recovery.rst](runs/H3_recovery.rst) |
 | clock gating | specification section 2.5 | 92 gates, 5,958 of 7,796 flops gated; each gate checked every cycle | probes of `make sim-bench`; `make gated-flops` |
 | DRC and LVS | clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
-| full scan | every flop | 8 chains, 7,796 flops, flushed | `make scan-shift` |
+| full scan | every flop | 8 chains, 7,796 flops, ordered by clock leaf, flushed | `make scan-shift`, `make check-chains` |
 
 The planned size was corrected from the first estimate of 50,000 placed
 cells to about 44,000, which four feature columns give (record
@@ -61,18 +62,32 @@ toward the first estimate.
 
 ## Status
 
-The block is signed off. In run F4 the whole sign-off run gives SIGNOFF PASS
-with 30 checks passed, among them the eight planted faults and the committed
-hand-off views (frozen, antenna and levels not applicable, and the record
-written rather than compared). In runs F5 and V1 it gives SIGNOFF PASS with
-31 checks passed, the record compared too, and every project check passes
-in all three. Only SIGNOFF PASS of the `signoff` command counts as signed
-off. No item is pending, so the project has no `signoff/pending` list.
+The block is signed off and released as 1.1. Run F6, `make record` on a
+clean checkout of 4f2de9a, gives SIGNOFF PASS with 30 checks passed,
+among them the ten planted faults and the committed hand-off views (frozen,
+antenna and levels not applicable, and the record written rather than
+compared), and every project check passes. Run V2, `make release` on a
+clean checkout of the release commit, gives SIGNOFF PASS with the release
+bars against F6's record, every project check, the hand-off check and the
+second GDS merge (`make gds-repeat`) passed. Only SIGNOFF PASS of the
+`signoff` command counts as signed off. No item is pending, so the project
+has no `signoff/pending` list.
 
-Release 1.0 is commit 7fe3cfb, made by `make release` on a clean checkout
-(run V1: the sign-off run with the release bars, every project check and
-the hand-off check passed, with the same figures again). Its views and
-checksums are in [doc/release.rst](doc/release.rst).
+Release 1.1 is made by run V2, and [doc/release.rst](doc/release.rst) names
+its commit. It recovers the hold buffers
+of release 1.0 at their causes ([doc/design_review.rst](doc/design_review.rst),
+section 6): the scan chains are ordered by clock leaf once the tree is
+built, the memory clocks are scheduled 30 ps early, and hold is repaired to
+a margin derived from the flow's and sign-off's slack. 4,101 hold buffers
+became 289, the placed cells 44,184 became 40,372, and the worst setup slack
+moved from +31.2 to +28.2 ps (record [runs/H3_recovery.rst](runs/H3_recovery.rst)).
+Its views, their checksums and the figures against 1.0's are in
+[doc/release.rst](doc/release.rst).
+
+Release 1.0 is commit 7fe3cfb, made by run V1, and is rebuilt by `make
+release` on a clean checkout of that commit. Its flow still wrote the merge
+dates into the GDS, so a rebuilt GDS has another SHA-256 than V1's
+manifest.
 
 Notes that limit the figures:
 
@@ -90,13 +105,21 @@ Notes that limit the figures:
 - The clock gates and the IRQ_STATUS set-over-clear rule are checked only in
   the project's simulator runs on the RTL, not in sign-off's bench or on the
   netlists.
-- About 4,100 hold buffers, 80% of them on scan links, are a tenth of the
-  placed cells ([runs/L5_paths.rst](runs/L5_paths.rst)); they are the
-  baseline for a later area and power recovery.
+- The memory clock pins are scheduled on estimated wires; on the extracted
+  layout they land 22.5 to 38.6 ps before the register mean at SS, within
+  the 10 ps tolerance of the 30 ps schedule but spread by 16 ps.
+- The memory clock buffers join nets of the tree after it was balanced, and
+  the register skew rose from 9.9 ps (then read with the memory pins) to
+  20.6 ps at SS; the worst setup path of 1.1 has 9 ps of leaf skew in
+  feature column 3 (doc/design_review.rst, section 6).
+- The 188 remaining functional hold buffers sit on input ports, whose
+  specified least input delay is 0 ps from the mean clock arrival; they
+  stay as long as the interface does.
+- The chains ordered by leaf are 2.6% longer in wire than the placement
+  order (sign-off's wire length 302,809 um against 295,083 um).
 - The Liberty views leave out the crossings' exceptions
   ([doc/integration.rst](doc/integration.rst), section 5.3).
-- The clock check counts the memories' clock pins among the registers, and
-  the floorplan check's outline test measures the core one row short (the
+- The floorplan check's outline test measures the core one row short (the
   utilization check holds the exact outline).
 - The clock trunk uses 0.16 um wires, the next width that the kit allows
   on M6 and M7, because it has no double-width rule there.
@@ -113,6 +136,7 @@ cite the report, review finding or failing test that requires it.
 ## Building
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
+ImageMagick (`make doc-picture` only),
 Verilator, Python 3.11 and GNU make, and the synthesis, layout, simulation and
 equivalence tools listed with their versions in [tools/README.rst](tools/README.rst).
 The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
@@ -126,6 +150,8 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make record` | as `make signoff`, and rewrites `runs/signoff.csv` for a commit |
 | `make release` | as `make signoff` with the release bars, the hand-off check and `handoff/MANIFEST` |
 | `make paths gated-flops picture-units` | worst paths and hold buffers, gated flops, picture by unit |
+| `make hold-diagnosis`, `make hold-correlation HOLD_RUN=...` | hold before repair (record H1), the flow's hold slack against sign-off's (record H2) |
+| `make check-chains gds-repeat` | the chains traced through the final DEF; a second GDS merge compared with the first |
 | `bash .ci/run` | the checks of every landing |
 
 Build products go to `build/`. A stage is redone when the content of its
@@ -138,7 +164,7 @@ inputs changes.
 | [doc/specification.rst](doc/specification.rst) | function, number formats, schedule, resets, errors |
 | [doc/interface.rst](doc/interface.rst) | ports, AHB-Lite rules and register map |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins, timing, power, scan and rules for the neighbours |
-| [doc/release.rst](doc/release.rst) | release 1.0: commit, run, views and checksums |
+| [doc/release.rst](doc/release.rst) | releases 1.1 and 1.0: commits, runs, views, checksums and changes |
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, power grid, clock tree and scan |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their covering tests |
 | [doc/verification.rst](doc/verification.rst) | testbench runs, project checks, mutants and coverage |
