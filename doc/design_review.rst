@@ -180,11 +180,11 @@ are release 1.1.
    ====  ========  ===========================================  ==============================================  ====================================
    No.   Severity  Failing case                                 Change                                          Covered by
    ====  ========  ===========================================  ==============================================  ====================================
-   P1    serious   Hold was repaired to a 20 ps margin that no  Record H2 compares the flow's hold slack with   record H2; ``doc/floorplan.rst``
-                   document derived, on top of the 8 ps         sign-off's endpoint by endpoint on 1.0's        section 8; sign-off ``slack`` in
-                   uncertainty and the derates; sign-off's      final layout: at most 3.8 ps of optimism where  run F6 (+12.5 ps at FF, +31.4 ps at
-                   worst hold at FF was that margin             hold binds. The margin is 5 ps, every repair    SS)
-                                                                aims at 10 ps, and the margins table gives
+   P1    serious   Hold was repaired to a 20 ps margin that no  Record H2 compares the flow's hold slack with   records H2 and H4 (1.1: at most
+                   document derived, on top of the 8 ps         sign-off's endpoint by endpoint on 1.0's        4.2 ps); ``doc/floorplan.rst``
+                   uncertainty and the derates; sign-off's      final layout: at most 3.8 ps of optimism where  section 8; sign-off ``slack`` in
+                   worst hold at FF was that margin             hold binds. The margin is 5 ps, every repair    run F6 (+12.5 ps at FF, +31.4 ps at
+                                                                aims at 10 ps, and the margins table gives      SS)
                                                                 both with the reason
    P2    serious   3,285 buffers sat on scan links, although    Record H1 found the links short of hold before  record H1; stage ``scan_order``
                    the worst link without one had +21.2 ps      repair to be those between two clock gates'     (``scan_order/links.rpt``);

@@ -433,4 +433,6 @@ enables at FF; memory inputs +3.5 ps, data inputs +3.2 ps, scan inputs
 The margin is rounded up to 5 ps. Every hold repair (the scan-order stage,
 global route and the extracted repair after detailed routing) aims at twice
 the margin, so that sign-off, up to one margin less optimistic, keeps at
-least the other. Release 1.1 signs off at +12.5 ps at FF (run F6).
+least the other. Release 1.1 signs off at +12.5 ps at FF (run F6), and the
+same comparison on its layout (record H4, against F6) finds at most 4.2 ps
+of optimism where hold binds, still within the margin.

@@ -1,13 +1,169 @@
 .. ===========================================================================
-.. release.rst: Indore-VFE release 1.0
+.. release.rst: Indore-VFE releases 1.1 and 1.0
 .. ===========================================================================
 
-=======================
-Indore-VFE release 1.0
-=======================
+===================
+Indore-VFE releases
+===================
 
-1 Release
-=========
+Release 1.1 is the current release; release 1.0 follows in section 7.
+
+1 Release 1.1
+=============
+
+Release 1.1 of Indore-VFE is commit 14f5693. It was made by ``make
+release`` on a clean checkout of that commit (run V2), which rebuilt every
+stage from synthesis to GDS and the hand-off views, ran the sign-off command
+with ``--release``, the project checks, the hand-off consistency check and
+a second GDS merge, and wrote ``handoff/MANIFEST``. The run took 19.2
+minutes on 8 threads. Its verdict is given in the following table, and
+``runs/V2_release_excerpt.txt`` holds the report lines.
+
+.. table:: Verdict of run V2
+
+   ====================================  ===========================================
+   Item                                  Result
+   ====================================  ===========================================
+   sign-off, release bars                SIGNOFF PASS, 31 checks passed; frozen,
+                                         antenna and levels not applicable
+   record                                20 of 20 figures within 2% of
+                                         ``runs/signoff.csv`` (run F6)
+   committed hand-off views              7 of 7 equal to the rebuilt ones
+   planted faults                        10 of 10 caught
+   project checks                        check-clock, check-fanout, check-slvt,
+                                         check-utilization, check-floorplan,
+                                         check-chains, check-handoff, gds-repeat,
+                                         scan-shift, sim-bench, sim-c2,
+                                         sim-reset-x: all passed
+   open items                            none (no ``signoff/pending``)
+   ====================================  ===========================================
+
+2 Changes since release 1.0
+===========================
+
+Release 1.1 recovers the hold buffers of release 1.0 at their causes, as the
+post-release review asked (``doc/design_review.rst``, section 6). The RTL,
+the outline, the pins, the power grid, the locked limits and the testbench
+are those of release 1.0. The changes and their reasons are listed in the
+following table.
+
+.. table:: Changes of release 1.1
+
+   ==================================  ==========================================  ==========================================
+   Change                              Why                                         Record
+   ==================================  ==========================================  ==========================================
+   scan chains ordered by clock leaf   3,285 buffers sat on links between two      H1; ``doc/floorplan.rst`` section 7
+   once the tree is built (stage       clock gates' branches; links on one leaf
+   ``scan_order``)                     rarely fell short
+   memory clocks scheduled 30 ps       512 buffers met the memories' 50 ps hold;   ``doc/floorplan.rst`` section 6.1
+   before the register mean at SS      the write side had setup to give
+   hold margin 5 ps, repairs aim at    the 20 ps margin had no derivation; the     H2, H4; ``doc/floorplan.rst`` section 8
+   10 ps                               flow's optimism is at most 3.8 ps
+   GDS without merge dates             the GDS hash changed with every merge       ``make gds-repeat`` in V2
+   ``check-clock`` reads skew on the   the memory pins counted among the           ``doc/floorplan.rst`` section 6.2
+   registers and the memory pins       registers
+   against their schedule
+   ``check-chains`` traces the new     the placement-time chain list no longer     planted fault ``chain_split``
+   chains through the final DEF        holds after the tree
+   paths record names groups by what   one path stood under two names              L5
+   selects them
+   ==================================  ==========================================  ==========================================
+
+For the top, the LEF and the pin order are unchanged (same SHA-256 as 1.0),
+and so are the port budgets. The Liberty views carry the new clock tree
+(clock tree path 249.7 ps at SS against 238.9 ps, minimum period 919.0 ps
+against 913.5 ps), and the hand-off constraints name other reference pins.
+The scan chains keep their count, ports, clocks and lengths, in another
+order and with other polarities at ``scan_out`` (integration notes,
+section 8).
+
+3 Delivered views
+=================
+
+The views are those that ``make handoff`` writes from the final layout. The
+text views are committed under ``handoff/``, and the others are named in
+``handoff/MANIFEST``, which run V2 wrote. Both are listed with their SHA-256
+in the following table.
+
+.. table:: Views of release 1.1
+
+   ======================  ========================  ================================================================
+   View                    File                      SHA-256
+   ======================  ========================  ================================================================
+   LEF abstract            ``indore_vfe.lef``        cd023b3625f97d9fd05d52ee7c37b19c99e0a17b2afdfb5e619fe274a175722e
+   Liberty, SS             ``indore_vfe_SS.lib``     6891de873f637b574615dad0c2348f2b630cde00bfa88d6d2240fce63eff399c
+   Liberty, TT             ``indore_vfe_TT.lib``     17dc3ff2e4cb557471b65f02348bd7ab03fcd56d5eada3bb5544569c2244fa76
+   Liberty, FF             ``indore_vfe_FF.lib``     2262994548c831d66f914c1099001ccb03ac5d605820ad7aad79faeb16b4e6c8
+   constraints, func       ``indore_vfe_func.sdc``   6a1c464364ab79886e8569cffd20a46a645b0fc8dbf4eff8cf92469a9debe99d
+   constraints, shift      ``indore_vfe_shift.sdc``  e5f6520a199f43da24873055f071873c48710e1af205f438c9e306326fe074aa
+   pin order               ``indore_vfe.pins``       0fc4012cee3b31e052a247a5a82fa9ecdb9e2da89005976ef298d4dbdb98270a
+   routed netlist          ``indore_vfe.v``          401aae5a3d14b16141673e8c9829262238d866035b934a6a812fa32b32dd5a62
+   GDS                     ``indore_vfe.gds``        20454d4d589e7cc9245caeb0725c1cb281ce409b53f07068ddb2a5fe7d32db71
+   parasitics, SS          ``indore_vfe.SS.spef``    c27d131c68581aedb096b631f12b3dfa2e3ae40f57e24f084fa81a4975a7afcc
+   parasitics, TT          ``indore_vfe.TT.spef``    1826bfd6e24e4f144b0d1800fc50cefab6ba75230b002c16013f687720bc3442
+   parasitics, FF          ``indore_vfe.FF.spef``    bed55d2c7e2c7b87e67d4e3eae4847a83fbfa870280e9458779408a8bf46c9d5
+   ======================  ========================  ================================================================
+
+The GDS is written without the dates of its merge. In run V2 ``make
+gds-repeat`` merged the layout a second time and got the same SHA-256, and
+the GDS of run F6, built from another checkout, has it too.
+
+4 Figures against release 1.0
+=============================
+
+The main figures of run V2 are given in the following table beside those of
+release 1.0 (run V1). Record H3 gives the whole comparison, with power,
+leakage, idle power and every corner and mode.
+
+.. table:: Figures of release 1.1 against 1.0
+
+   =============================================  ======================  ==========================  ==========================
+   Target                                         Specification           Release 1.0, run V1         Release 1.1, run V2
+   =============================================  ======================  ==========================  ==========================
+   ``clk_core`` setup at SS, 5% OCV               938 ps                  +31.2 ps                    +28.2 ps
+   hold at SS and FF                              0 ps                    +20.6 ps (FF)               +12.5 ps (FF)
+   scan shift setup, SS                           10 ns                   +602.1 ps                   +594.5 ps
+   ``clk_core`` insertion delay, SS               350 ps                  261.7 ps                    273.0 ps
+   ``clk_core`` skew, SS                          80 ps                   9.9 ps (with memories)      20.6 ps (registers)
+   hold buffers                                   (job: at most 2,000)    4,101                       289
+   placed cells                                   about 44,000            44,184                      40,372
+   cell area                                      (reported)              6,624.8 um2                 6,327.5 um2
+   power on the workload, TT                      (reported)              55.3 mW (estimate)          55.2 mW (estimate)
+   leakage, TT                                    (reported)              0.830 mW                    0.820 mW
+   tile of 4,096 points                           21,600 cycles           21,528 cycles               21,528 cycles
+   pass 2 latency of every kept point             fixed, 18 cycles        14, spread 0                14, spread 0
+   datapath flop fanout                           24 sinks                23                          23
+   SLVT share                                     25%                     7.4%                        7.3%
+   die area                                       24,004 um2              24,003.6 um2                24,003.6 um2
+   static IR drop                                 3%                      2.14% (estimate)            2.14% (estimate)
+   DRC, LVS                                       clean                   0, clean                    0, clean
+   =============================================  ======================  ==========================  ==========================
+
+The setup loss of 2.9 ps is within the 5 ps that the job allowed; its cause
+is given in ``doc/design_review.rst``, section 6.
+
+5 Open and not delivered
+========================
+
+Nothing is open against the sign-off command's checks. The limits of the
+figures and the known weaknesses are listed in the README. Not delivered,
+as for release 1.0: memory timing beyond the typical view, memory layouts,
+memory test, test patterns, and a timing model of shift mode.
+
+6 Rebuilding release 1.0
+========================
+
+Release 1.0 is commit 7fe3cfb. ``make release`` on a clean checkout of that
+commit rebuilds it. Its flow still writes the merge dates into the GDS, so
+a rebuilt GDS differs in SHA-256 from the manifest of run V1; the netlist
+and the SPEF files were equal, byte for byte, in every rebuild of 1.0 (runs
+F3 to V1).
+
+7 Release 1.0
+=============
+
+7.1 Release
+-----------
 
 Release 1.0 of Indore-VFE is commit 7fe3cfb. It was made by ``make release``
 on a clean checkout of that commit (run V1), which rebuilt every stage from
@@ -35,8 +191,8 @@ holds the report lines.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-2 Delivered views
-=================
+7.2 Delivered views
+-------------------
 
 The views are those that ``make handoff`` writes from the final layout. Their
 use is described in the integration notes. The text views are committed
@@ -66,8 +222,8 @@ The GDS carries the time of its merge, so its SHA-256 changes with every
 build although its layout does not. The netlist and the SPEF files were
 equal, byte for byte, in every rebuild.
 
-3 Figures against the targets
-=============================
+7.3 Figures against the targets
+-------------------------------
 
 The main figures of run V1 are given in the following table. They equal
 those of runs F3, F4 and F5, and the README lists every target.
@@ -90,8 +246,8 @@ those of runs F3, F4 and F5, and the README lists every target.
    DRC, LVS                                       clean                   0, clean
    =============================================  ======================  ==========================
 
-4 Open and not delivered
-========================
+7.4 Open and not delivered
+--------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the
 figures and the known weaknesses are listed in the README, and the verification

@@ -60,7 +60,7 @@ of SS and FF. The runs are listed in the following table.
                                                                                  the schedule; kept beside the pin
    B5    sign-off      +28.2     0        +12.5                 0      12,618    B3's layout passes but for the record
    F6    sign-off      +28.2     0        +12.5    0            0      12,618    make record: release 1.1 figures
-   V2    release       +28.2     0        +12.5    0            0      12,618    make release: release 1.1
+   V2    release       +28.2     0        +12.5    0            0      12,618    make release: release 1.1 (14f5693)
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -108,13 +108,21 @@ mean, so the buffers stay beside the pin. B5 is the sign-off command run on
 B3's layout before the record and the committed views were renewed: every
 check passed but ``record`` and ``rebuilt``, which compare with 1.0's.
 
-F6 is ``make record`` on a clean checkout of commit 4f2de9a, and V2 ``make
-release`` on a clean checkout of the release commit (``doc/release.rst``).
+F6 is ``make record`` on a clean checkout of commit 4f2de9a: SIGNOFF PASS
+with 30 checks passed (faults 10 of 10), every project check passed, in
+22.8 minutes on 8 threads; its final DEF and GDS have the same SHA-256 as
+B3's (``F6_signoff_excerpt.txt``). V2 is ``make release`` on a clean
+checkout of commit 14f5693: SIGNOFF PASS with 31 checks passed, record 20
+of 20 against F6, every project check, the hand-off check and the second
+GDS merge passed, in 19.2 minutes (``V2_release_excerpt.txt``,
+``doc/release.rst``).
 Records H1 (``H1_hold_diagnosis.rst``, ``make hold-diagnosis`` on the
 clock-tree stage of B3's flow), H2 (``H2_hold_margin.rst``, the steps of
 ``make hold-correlation`` on 1.0's final layout against run F4's timing
 tables) and H3 (``H3_recovery.rst``, F6 against F4 with the idle-power runs
-and hold buffer tables of both layouts) cover the hold recovery.
+and hold buffer tables of both layouts) cover the hold recovery, and H4
+(``H4_hold_margin_1.1.rst``, ``make hold-correlation`` on B3's final
+layout against F6) repeats H2 on the layout of 1.1.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

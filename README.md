@@ -67,14 +67,14 @@ clean checkout of 4f2de9a, gives SIGNOFF PASS with 30 checks passed,
 among them the ten planted faults and the committed hand-off views (frozen,
 antenna and levels not applicable, and the record written rather than
 compared), and every project check passes. Run V2, `make release` on a
-clean checkout of the release commit, gives SIGNOFF PASS with the release
-bars against F6's record, every project check, the hand-off check and the
-second GDS merge (`make gds-repeat`) passed. Only SIGNOFF PASS of the
+clean checkout of 14f5693, gives SIGNOFF PASS with 31 checks passed and the
+release bars against F6's record (20 of 20 figures), and every project
+check, the hand-off check and the second GDS merge (`make gds-repeat`, one
+SHA-256 for both merges) passed. Only SIGNOFF PASS of the
 `signoff` command counts as signed off. No item is pending, so the project
 has no `signoff/pending` list.
 
-Release 1.1 is made by run V2, and [doc/release.rst](doc/release.rst) names
-its commit. It recovers the hold buffers
+Release 1.1 is commit 14f5693, made by run V2. It recovers the hold buffers
 of release 1.0 at their causes ([doc/design_review.rst](doc/design_review.rst),
 section 6): the scan chains are ordered by clock leaf once the tree is
 built, the memory clocks are scheduled 30 ps early, and hold is repaired to
