@@ -225,7 +225,8 @@ The following checks run outside the sign-off command, from make.
                         output is unknown after both resets
    ``scan-shift``       a pattern through all eight chains of the routed
                         netlist with ``scan_en`` high, each chain checked
-                        against its listed length and clock
+                        against its listed length and clock (since release
+                        1.1 the list of the ``scan_order`` stage)
    ===================  =======================================================
 
 Each of these checks was seen to fail on a bad input: ``sim-reset-x`` on a
@@ -236,7 +237,7 @@ design whose ``hresp`` comes from a flop that no reset reaches, and
 ======================
 
 The mutant check of the sign-off command catches 28 of 30 mutants over all
-modules and 17 of 20 in control logic (run V1). Sign-off's testbench has the
+modules and 17 of 20 in control logic (runs V1 and V2). Sign-off's testbench has the
 sum-bank write log but not the clock-gate probes. With the probes bound in
 the sign-off bench, a trial run caught 29 of 30 and 18 of 20, because the
 probes then catch the return gate and the column clock mutants, but the
@@ -282,7 +283,7 @@ following table.
 A copy of the RTL with each of the last three mutants passed every run of
 the testbench with all probes bound.
 
-Coverage over all runs of the sign-off bench (run V1) is 100% of lines and
+Coverage over all runs of the sign-off bench (runs V1 and V2) is 100% of lines and
 99.7% of branches. The branch not
 reached is the wait of the sequencer's return copy for a busy return pair
 (``vfe_sequencer.sv:125``). A start is accepted only once BUSY reads 0, and a
