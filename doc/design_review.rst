@@ -226,6 +226,7 @@ of feature column 3 and launches from a leaf of that column's gated tree
 whose buffer takes 49.1 ps at SS against 40.1 ps for the capturing leaf
 (sign-off's path report, run F6). The registers' arrivals spread over
 20.6 ps at SS, against 9.9 ps in 1.0 when read with the memory pins: the
-memory clock buffers join nets of the tree after it was balanced, and at
-the clock-tree stage the latest register arrival rose from 236.6 to
-256.8 ps (``cts/arrivals.rpt`` of both releases).
+memory clock buffers join nets of the tree after it was balanced. Run B6
+repeated B3's clock-tree stage with an arrival report before the memory
+schedule: the registers then spread over 10.4 ps (231.0 to 241.4 ps at SS,
+estimated wires), and after it the latest register arrives at 256.8 ps.

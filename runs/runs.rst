@@ -59,6 +59,8 @@ of SS and FF. The runs are listed in the following table.
    B4    cts                                                                     memory buffers beside the driver miss
                                                                                  the schedule; kept beside the pin
    B5    sign-off      +28.2     0        +12.5                 0      12,618    B3's layout passes but for the record
+   B6    cts                                                                     latest register 241.4 ps before the
+                                                                                 memory schedule, 256.8 ps after it
    F6    sign-off      +28.2     0        +12.5    0            0      12,618    make record: release 1.1 figures
    V2    release       +28.2     0        +12.5    0            0      12,618    make release: release 1.1 (14f5693)
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
@@ -87,7 +89,7 @@ views 7 of 7, planted faults 8 of 8), the project checks, the hand-off check
 and the manifest, in 18.1 minutes (``V1_release_excerpt.txt``,
 ``doc/release.rst``).
 
-Runs B1 to B5 were made in the work tree on the way from commit f0e7118 to
+Runs B1 to B6 were made in the work tree on the way from commit f0e7118 to
 commit 4bbb94d, each from the clock-tree stage on; B3's flow is the one that
 4bbb94d commits. B1 ordered the chains by a walk of the
 whole clock tree: subtrees of one clock gate span the die, so a link could
@@ -106,7 +108,11 @@ first trial of four passes was stopped as too slow at the clock-tree stage,
 and with two passes the sum banks came out only +0.7 to -18.8 ps from the
 mean, so the buffers stay beside the pin. B5 is the sign-off command run on
 B3's layout before the record and the committed views were renewed: every
-check passed but ``record`` and ``rebuilt``, which compare with 1.0's.
+check passed but ``record`` and ``rebuilt``, which compare with 1.0's. B6
+repeated B3's clock-tree stage in a scratch folder with one added line, an
+arrival report right after the tree was built: the registers spread over
+10.4 ps at SS (231.0 to 241.4 ps, estimated wires), against a latest
+register at 256.8 ps once the memory buffers had joined the tree's nets.
 
 F6 is ``make record`` on a clean checkout of commit 4f2de9a: SIGNOFF PASS
 with 30 checks passed (faults 10 of 10), every project check passed, in
