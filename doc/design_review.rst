@@ -200,11 +200,13 @@ are release 1.1.
                                                                 ``make check-clock`` reports them apart,
                                                                 against the schedule, and reads skew on the
                                                                 registers alone
-   P4    minor     304 functional hold buffers                  Record H1: every data input short of the        records H1 and H3
+   P4    minor     304 functional hold buffers                  Record H1: every data input short of the        records H1, H3 and L5
                                                                 margin before repair starts at an input port,
                                                                 whose specified least input delay is 0 ps from
-                                                                the mean arrival. They are what the interface
-                                                                asks; the lower margin leaves 188
+                                                                the mean arrival. The lower margin leaves 188:
+                                                                177 on hold paths from input ports and 11 on
+                                                                paths between registers, added by the repairs
+                                                                on routed wires (record L5)
    P5    minor     The GDS's SHA-256 changed with every merge   The merge's dates are cleared                   ``make gds-repeat`` in ``make
                    (time stamps), so the manifest's hash        (``scripts/gds_clear_dates.py``), and ``make    release`` (run V2), with a planted
                    proved nothing                               gds-repeat`` merges the layout a second time    fault

@@ -8,7 +8,7 @@ L5 Worst paths and hold buffers of the final layout
 
 This record is written by ``make paths`` (``scripts/paths_record.py``),
 and an edit by hand is lost at the next run. It times the final database
-of commit 4f2de9a with the SPEF of its final stage, one corner in a
+of commit c506353 with the SPEF of its final stage, one corner in a
 session, with the mode's constraints (5% derates, the specified
 uncertainty) and propagated clocks. Setup is read at SS and hold at FF.
 
@@ -147,3 +147,7 @@ classes are given in the following table.
 
 0 buffers reach endpoints of more than one kind. Each is counted
 in the first of its classes in the order of the table.
+
+Of the functional buffers, 177 lie on a worst hold path that starts at an
+input port and 11 on one that starts at a register (the worst
+hold path through each buffer at FF).

@@ -13,6 +13,12 @@ set output $::env(HOLD_BUFFERS_OUT)
 define_corners FF
 foreach lib [concat $cell_libs(FF) $memory_libs] { read_liberty -corner FF $lib }
 read_db $layout
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set spef $build_dir/final/$design_top.spef
+if {![file exists $spef]} { puts "count_hold_buffers: $spef is missing"; exit 1 }
+read_spef -corner FF $spef
 read_sdc $func_sdc
 
 # ----------------------------------------------------------------------------
@@ -23,6 +29,7 @@ read_sdc $func_sdc
 set classes {memory_input 0 scan_link 0 functional 0}
 set mixed 0
 set buffers 0
+set starts {functional_from_port 0 functional_from_register 0}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match hold* [$inst getName]]} continue
     incr buffers
@@ -47,6 +54,16 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict incr classes scan_link
     } else {
         dict incr classes functional
+        # A functional buffer is put down to the start of the worst hold
+        # path through it: an input port or a register.
+        set worst [lindex [find_timing_paths -path_delay min -through [get_pins "[$inst getName]/A"] -group_path_count 1] 0]
+        if {$worst eq ""} { puts "count_hold_buffers: no hold path through [$inst getName]"; exit 1 }
+        set start_cell [[$worst startpoint] instance]
+        if {$start_cell eq "NULL" || [sta::sta_to_db_inst $start_cell] eq "NULL"} {
+            dict incr starts functional_from_port
+        } else {
+            dict incr starts functional_from_register
+        }
     }
     if {($memory > 0) + ($scan > 0) + ($other > 0) > 1} { incr mixed }
 }
@@ -56,6 +73,7 @@ if {!$buffers} { puts "count_hold_buffers: no instance named hold*"; exit 1 }
 set out [open $output w]
 puts $out "class\tbuffers"
 dict for {class count} $classes { puts $out "$class\t$count" }
+dict for {start count} $starts { puts $out "$start\t$count" }
 puts $out "mixed_cone\t$mixed"
 puts $out "total\t$buffers"
 close $out

@@ -79,7 +79,7 @@ def main():
     for key in ["setup_slack_ns", "hold_slack_ns"]:
         if key not in figures:
             sys.exit(f"paths_record: {args.signoff} has no {key}")
-    for key in list(CLASSES) + ["mixed_cone", "total"]:
+    for key in list(CLASSES) + ["functional_from_port", "functional_from_register", "mixed_cone", "total"]:
         if key not in buffers:
             sys.exit(f"paths_record: hold buffer table has no {key}")
     worst = {}
@@ -167,6 +167,9 @@ def main():
                    + [["total", f"{total:,}", "100.0%"]])
     lines += [f"{buffers['mixed_cone']} buffers reach endpoints of more than one kind. Each is counted",
               "in the first of its classes in the order of the table.", ""]
+    lines += [f"Of the functional buffers, {buffers['functional_from_port']:,} lie on a worst hold path that starts at an",
+              f"input port and {buffers['functional_from_register']:,} on one that starts at a register (the worst",
+              "hold path through each buffer at FF).", ""]
 
     args.out.write_text("\n".join(lines))
     print(f"paths_record: wrote {args.out}")

@@ -49,7 +49,7 @@ stand beside them in record [runs/H3_recovery.rst](runs/H3_recovery.rst).
 | layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing` |
 | static IR drop, 4.0 and 2.0 mW per macro | at most 3% | 2.14% (VDD, estimate) | sign-off `ir` |
 | size | about 44,000 placed cells (corrected from 50,000; limit 88,000) | 40,372 placed, 37,212 synthesized (sign-off's `synth_cells`; 37,218 with the six memories, 37,203 without buffers and ties) | sign-off `placement`, `size` |
-| hold buffers (release 1.1 job) | at most 2,000 | 289: 0 at memory inputs, 101 on scan links, 188 at input ports (1.0: 4,101) | record [runs/H3_recovery.rst](runs/H3_recovery.rst) |
+| hold buffers (release 1.1 job) | at most 2,000 | 289: 0 at memory inputs, 101 on scan links, 188 functional (177 of them from input ports) (1.0: 4,101) | record [runs/H3_recovery.rst](runs/H3_recovery.rst) |
 | clock gating | specification section 2.5 | 92 gates, 5,958 of 7,796 flops gated; each gate checked every cycle | probes of `make sim-bench`; `make gated-flops` |
 | DRC and LVS | clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
 | full scan | every flop | 8 chains, 7,796 flops, ordered by clock leaf, flushed | `make scan-shift`, `make check-chains` |
@@ -112,11 +112,14 @@ Notes that limit the figures:
   the register skew rose from 9.9 ps (then read with the memory pins) to
   20.6 ps at SS; the worst setup path of 1.1 has 9 ps of leaf skew in
   feature column 3 (doc/design_review.rst, section 6).
-- The 188 remaining functional hold buffers sit on input ports, whose
-  specified least input delay is 0 ps from the mean clock arrival; they
-  stay as long as the interface does.
-- The chains ordered by leaf are 2.6% longer in wire than the placement
-  order (sign-off's wire length 302,809 um against 295,083 um).
+- Of the 188 remaining functional hold buffers, 177 lie on hold paths that
+  start at input ports, whose specified least input delay is 0 ps from the
+  mean clock arrival, and 11 on paths between registers
+  ([runs/L5_paths.rst](runs/L5_paths.rst)); the first kind stays as long
+  as the interface does.
+- The total wire length rose by 2.6% (sign-off's 302,809 um against
+  295,083 um); the chains ordered by leaf take 33.2 mm of links by place,
+  and the rise was not broken down further.
 - The Liberty views leave out the crossings' exceptions
   ([doc/integration.rst](doc/integration.rst), section 5.3).
 - The floorplan check's outline test measures the core one row short (the
