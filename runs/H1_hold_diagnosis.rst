@@ -34,21 +34,21 @@ the following table.
 ============
 
 A scan link joins two flops. The links read are split by what the two
-clock paths share: the leaf driver, else the clock gate. Skew is the
-timer's clock skew of the check (launch less capture arrival, so that a
-negative figure takes from hold), CRPR the common-path credit, and the
-requirement the SI pin's hold time. The means are given in the following
-table.
+clock paths share: the leaf driver, else the clock gate. Capture is the
+capturing flop's clock arrival at FF, skew the timer's clock skew of the
+check between the launching and the capturing clock pin, CRPR the
+common-path credit, and the hold time the SI pin's requirement. The means
+are given in the following table.
 
 .. table:: Scan links by shared clock path
 
-   ==============================  =====  ===========  ========  =======  =======  ============  =======
-   Link                            Read   Under 10 ps  Slack ps  Skew ps  CRPR ps  Hold time ps  Wire um
-   ==============================  =====  ===========  ========  =======  =======  ============  =======
-   one leaf                        3,332  0            +30.5     -8.4     -21.8    +5.8          1.7    
-   one clock gate, two leaves      831    14           +29.2     -14.3    -16.6    +5.1          6.4    
-   two clock gates or none shared  3,549  411          +18.8     -19.4    -9.2     +5.7          2.4    
-   ==============================  =====  ===========  ========  =======  =======  ============  =======
+   ==============================  =====  ===========  ========  ==========  =======  =======  ============  =======
+   Link                            Read   Under 10 ps  Slack ps  Capture ps  Skew ps  CRPR ps  Hold time ps  Wire um
+   ==============================  =====  ===========  ========  ==========  =======  =======  ============  =======
+   one leaf                        3,332  0            +30.5     168.0       -8.4     -21.8    +5.8          1.7    
+   one clock gate, two leaves      831    14           +29.2     175.4       -14.3    -16.6    +5.1          6.4    
+   two clock gates or none shared  3,549  411          +18.8     149.1       -19.4    -9.2     +5.7          2.4    
+   ==============================  =====  ===========  ========  ==========  =======  =======  ============  =======
 
 Among the links under the margin, the capture clock's drivers below the
 last one that both paths share are counted in the following table (0: one

@@ -132,19 +132,20 @@ def diagnose(args):
         members = [row for row in links if link_class(row) == name]
         under = [row for row in members if row["slack_ps"] < margin]
         if not members:
-            body.append([name, "0", "0", "-", "-", "-", "-", "-"])
+            body.append([name, "0", "0", "-", "-", "-", "-", "-", "-"])
             continue
         body.append([name, f"{len(members):,}", f"{len(under):,}", mean([r["slack_ps"] for r in members]),
+                     f"{statistics.mean(r['capture_ps'] for r in members):.1f}",
                      mean([r["skew_ps"] for r in members]), mean([r["crpr_ps"] for r in members]),
                      mean([r["requirement_ps"] for r in members]), f"{statistics.mean(r['distance_um'] for r in members):.1f}"])
     lines += ["A scan link joins two flops. The links read are split by what the two",
-              "clock paths share: the leaf driver, else the clock gate. Skew is the",
-              "timer's clock skew of the check (launch less capture arrival, so that a",
-              "negative figure takes from hold), CRPR the common-path credit, and the",
-              "requirement the SI pin's hold time. The means are given in the following",
-              "table.", ""]
+              "clock paths share: the leaf driver, else the clock gate. Capture is the",
+              "capturing flop's clock arrival at FF, skew the timer's clock skew of the",
+              "check between the launching and the capturing clock pin, CRPR the",
+              "common-path credit, and the hold time the SI pin's requirement. The means",
+              "are given in the following table.", ""]
     lines += table("Scan links by shared clock path", ["Link", "Read", f"Under {margin:.0f} ps", "Slack ps",
-                                                       "Skew ps", "CRPR ps", "Hold time ps", "Wire um"], body)
+                                                       "Capture ps", "Skew ps", "CRPR ps", "Hold time ps", "Wire um"], body)
     by_common = {}
     for row in links:
         if row["slack_ps"] >= margin:
