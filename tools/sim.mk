@@ -8,15 +8,17 @@ SIM_THREADS ?= 3
 SIM_PERIOD  ?= 0.938
 SIM_SEEDS   ?= 1 2 3
 SIM_PYTHON  ?= python3
+SIM_DESIGN  ?= design.json
+SIM_PROBES  ?= tb/indore_vfe_probes.sv
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-sim_design = $(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+sim_design = $(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))$(1)))')
 sim_macros = $(shell $(SIM_PYTHON) -c 'import tomllib; print(" ".join(m for x in tomllib.load(open("signoff/indore_vfe.toml", "rb"))["macro"] for m in x["model"]))')
 
 SIM_RTL     ?= $(call sim_design,["files"])
-SIM_BENCH   := $(call sim_design,["bench"]["files"]) tb/indore_vfe_probes.sv
+SIM_BENCH   := $(call sim_design,["bench"]["files"]) $(SIM_PROBES)
 SIM_MODELS  := tests/kit_cells.sv $(call sim_macros)
 SIM_SOURCES  = $(SIM_MODELS) $(SIM_RTL)
 
@@ -25,7 +27,7 @@ SIM_SOURCES  = $(SIM_MODELS) $(SIM_RTL)
 SIM_DEFINES  = +define+VFE_PROBES
 
 # One bench run per line, as design.json lists them.
-SIM_RUNS = $(SIM_PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+SIM_RUNS = $(SIM_PYTHON) -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))'
 SIM_C2_RUNS = printf '%s\n' '+test=workload' '+test=random +seed=1' '+test=random +seed=3 +source_stall=40 +sink_stall=40' \
               '+test=features' '+test=errors'
 
@@ -105,6 +107,18 @@ sim-reset-x:
 	@grep -q '^RESET X CHECK PASS' $(SIM_DIR)/reset_x/run.log \
 	    || { grep -m12 'unknown\|RESET X\|rror' $(SIM_DIR)/reset_x/run.log; echo "reset X check failed"; exit 1; }
 	@echo "reset X check passed"
+
+# The same check on a routed netlist, with the kit's cell models as the scan
+# shift run prepares them.
+.PHONY: sim-reset-x-netlist
+sim-reset-x-netlist:
+	@mkdir -p $(SIM_DIR)/reset_x_netlist
+	$(call scan_prepare,$(SCAN_NETLIST),$(SIM_DIR)/reset_x_netlist)
+	poppy sim $(POPPY_FLAGS) -nospecify --top indore_vfe_reset_x_tb $(SIM_DIR)/reset_x_netlist/cells/*.v \
+	    $(call sim_macros) $(SCAN_NETLIST) $(SIM_RESET_X) > $(SIM_DIR)/reset_x_netlist/run.log 2>&1 || true
+	@grep -q '^RESET X CHECK PASS' $(SIM_DIR)/reset_x_netlist/run.log \
+	    || { grep -m12 'unknown\|RESET X\|rror' $(SIM_DIR)/reset_x_netlist/run.log; echo "reset X check failed on $(SCAN_NETLIST)"; exit 1; }
+	@echo "reset X check passed on $(SCAN_NETLIST)"
 
 # ----------------------------------------------------------------------------
 # Model and cases

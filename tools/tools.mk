@@ -70,3 +70,40 @@ tools-present:
 	for tool in $(FLOW_TOOLS); do command -v $$tool > /dev/null 2>&1 || missing="$$missing $$tool"; done; \
 	if [ -n "$$missing" ]; then echo "tools-present: not found on PATH:$$missing (tools/README.rst lists the tools)"; exit 1; fi; \
 	echo "tools present: $(FLOW_TOOLS)"
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# gatesyn runs tools/synth_eco.tcl with the netlist, the top and the RTL.
+SYNTH_ECO_RUN = gatesyn tools/synth_eco.tcl
+
+# The base synthesis against the patched one, register by register. Each
+# register that only the patched netlist has joins the base netlist at its
+# reset value, so that the registers pair; eqcheck then lists every output
+# and register input that differs. It exits 1 when something differs.
+define ECO_COMPARE_JOB
+input_paths: ['in/base.v', 'in/patched.v']
+verilog_design1_top: 'indore_vfe'
+verilog_design2_top: 'indore_vfe'
+liberty_files: [$(EQUIV_LIB_LIST)]
+registers: paired
+clock: ['clk_core', 'hclk']
+control_rule: off
+threads: $(THREADS)
+budget_wall_s: 900
+report_json: 'report.json'
+log_file: 'compare.log'
+endef
+export ECO_COMPARE_JOB
+
+# eco_compare_commands compares netlist $(1) with $(2) in folder $(3) and
+# writes the differing points to $(3)/points.txt.
+define eco_compare_commands
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(PYTHON) scripts/eco_placeholders.py --base $(1) --patched $(2) --out $(3)/in/base.v
+	cp $(2) $(3)/in/patched.v
+	printf '%s\n' "$$ECO_COMPARE_JOB" > $(3)/job.yaml
+	cd "$$(realpath $(3))" && { eqcheck --config job.yaml > compare.out 2>&1; test $$? -eq 1; } \
+	    || { tail -5 $(3)/compare.out; echo "eco: the comparison of the syntheses did not end in differences"; exit 1; }
+	$(PYTHON) tools/eco_points.py $(3)/report.json > $(3)/points.txt
+endef

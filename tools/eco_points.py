@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_points.py: differing points from an eqcheck report
+# ============================================================================
+"""Print each output port and register of an eqcheck report that differs.
+
+A register's data pin is named by its RTL register, as in
+u_register_file.irq_status_q[4]. The report must have compared every point
+and found its differences in full, or the script stops.
+
+    eco_points.py REPORT.json
+"""
+
+import json
+import re
+import sys
+
+
+def main():
+    report = json.load(open(sys.argv[1]))
+    comparison = report.get("comparison", {})
+    diagnosis = report.get("diagnosis", {})
+    if report.get("verdict") != "NOT-EQUIVALENT" or comparison.get("differences_truncated", True):
+        sys.exit(f"eco_points.py: verdict {report.get('verdict')}, not a full list of differences")
+    if diagnosis.get("undecided", 1) or diagnosis.get("unmatched"):
+        sys.exit("eco_points.py: some points were not decided or some registers did not pair")
+    points = set()
+    for difference in comparison.get("differences", []):
+        name = difference["candidate"]
+        points.add(re.sub(r"\$_\w+_(:data)?$", "", name))
+    if len(points) != comparison.get("differences_found"):
+        sys.exit("eco_points.py: the differences and their count disagree")
+    print("\n".join(sorted(points)))
+
+
+if __name__ == "__main__":
+    main()
