@@ -147,28 +147,34 @@ KIT_DIR  := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(call config_value,$$tech_lef $$cell_lefs $$memory_lefs)
 GDS_CELLS = $(foreach tag,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
+# gds_merge writes GDS $(2) from DEF $(1), with the technology file $(3).
+define gds_merge
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) \
+	    -rd in_def=$(1) -rd in_files="$(GDS_CELLS)" \
+	    -rd seal_file="" -rd out_file=$(2) -rd tech_file=$(3) -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(dir $(2))gds.log 2>&1 || { tail -20 $(dir $(2))gds.log; exit 1; }
+	$(PYTHON) scripts/gds_clear_dates.py $(2)
+endef
+
 $(FLOW)/final/$(TOP).gds: $(call stage_db,final) scripts/klayout_tech.py
 	$(PYTHON) scripts/klayout_tech.py $(KIT_DIR)/KLayout/asap7.lyt $(FLOW)/final/klayout.lyt $(GDS_LEFS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) \
-	    -rd in_def=$(FLOW)/final/$(TOP).final.def -rd in_files="$(GDS_CELLS)" \
-	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/final/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; exit 1; }
-	$(PYTHON) scripts/gds_clear_dates.py $@
+	$(call gds_merge,$(FLOW)/final/$(TOP).final.def,$@,$(FLOW)/final/klayout.lyt)
 
 # A second merge of the same layout, which must give the same file.
-GDS_REPEAT := $(FLOW)/final/repeat/$(TOP).gds
-.PHONY: gds-repeat
-gds-repeat: $(FLOW)/final/$(TOP).gds
-	mkdir -p $(dir $(GDS_REPEAT))
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) \
-	    -rd in_def=$(FLOW)/final/$(TOP).final.def -rd in_files="$(GDS_CELLS)" \
-	    -rd seal_file="" -rd out_file=$(GDS_REPEAT) -rd tech_file=$(FLOW)/final/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(dir $(GDS_REPEAT))gds.log 2>&1 || { tail -20 $(dir $(GDS_REPEAT))gds.log; exit 1; }
-	$(PYTHON) scripts/gds_clear_dates.py $(GDS_REPEAT)
-	@first=$$(sha256sum < $(FLOW)/final/$(TOP).gds | cut -c1-64); second=$$(sha256sum < $(GDS_REPEAT) | cut -c1-64); \
+# gds_repeat merges DEF $(1) again into $(2) and compares it with GDS $(3).
+define gds_repeat
+	mkdir -p $(dir $(2))
+	$(call gds_merge,$(1),$(2),$(dir $(3))klayout.lyt)
+	@first=$$(sha256sum < $(3) | cut -c1-64); second=$$(sha256sum < $(2) | cut -c1-64); \
 	echo "gds-repeat: first merge $$first"; echo "gds-repeat: second merge $$second"; \
 	test "$$first" = "$$second" || { echo "gds-repeat: the two merges differ"; exit 1; }; \
 	echo "gds-repeat: two merges of one layout give one file"
+endef
+
+GDS_REPEAT := $(FLOW)/final/repeat/$(TOP).gds
+.PHONY: gds-repeat
+gds-repeat: $(FLOW)/final/$(TOP).gds
+	$(call gds_repeat,$(FLOW)/final/$(TOP).final.def,$(GDS_REPEAT),$(FLOW)/final/$(TOP).gds)
 
 picture: $(call stage_db,final)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
@@ -270,6 +276,149 @@ picture-units: $(call stage_db,final)
 	$(PYTHON) scripts/unit_picture.py $(REPORT_DIR)/unit_cells.tsv doc/layout_units.png --rule "$(UNIT_RULE)"
 
 # ----------------------------------------------------------------------------
+# ECO of release 1.2
+# ----------------------------------------------------------------------------
+# Release 1.1's layout stays as its scripts build it. The DROP interrupt is
+# written into its final database as an ECO. The RTL, bench and model
+# changes are a patch on a copy of the sources, and the patch logic is its
+# own module, synthesized alone and joined to the layout by eco_patch.tcl.
+ECO          := build/eco
+ECO_SRC      := $(ECO)/src
+ECO_FLOW     := $(ECO)/flow
+ECO_PATCH    := eco/drop_irq.patch
+ECO_CHANGE   := eco/drop_irq.tcl
+ECO_LOGIC    := eco/drop_irq_logic.sv
+ECO_DESIGN   := eco/design.json
+ECO_NETLIST  := $(ECO)/logic/drop_irq_logic.v
+ECO_CHAINS   := $(ECO_FLOW)/eco_patch/$(TOP).chains.tsv
+ECO_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_SOURCES  := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py))
+ECO_POINTS   := $(shell echo 'source $(ECO_CHANGE); puts $$eco_points' | tclsh)
+ECO_STAGES   := eco_patch detail_route fill final
+ECO_ENV       = FLOW_BUILD_DIR=$(ECO_FLOW) ECO_BASE=$(FLOW) ECO_CHANGE=$(ECO_CHANGE) ECO_LOGIC=$(ECO_NETLIST) \
+                ECO_CHAINS=$(SCAN_CHAINS)
+
+# Patched copy of the sources. A patch that no longer applies exactly stops
+# here.
+$(ECO)/hash/src.sha: FORCE
+	@mkdir -p $(ECO)/hash
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_PATCH) $(ECO_SOURCES)
+
+$(ECO_SRC)/applied: $(ECO)/hash/src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) \
+	    || { echo "eco: $(ECO_PATCH) does not apply to the sources"; exit 1; }
+	touch $@
+
+# Synthesis of the patched RTL, with the base's script and settings
+$(ECO)/hash/synth.sha: FORCE $(ECO_SRC)/applied
+	@$(PYTHON) scripts/stamp.py $@ --config flow/config.tcl --sections "Design and kit,Synthesis" \
+	    tools/synth.tcl $(ECO_RTL) constraints/$(TOP)_func.sdc
+
+$(ECO)/synth/$(TOP).synth.v: $(ECO)/hash/synth.sha
+	mkdir -p $(ECO)/synth
+	$(SYNTH_RUN) $(ECO)/synth $(ECO_RTL) > $(ECO)/synth/synth.log 2>&1 || { tail -30 $(ECO)/synth/synth.log; exit 1; }
+
+# The registers and ports whose function changed, found by comparing the two
+# syntheses, must be the ones that the change names.
+$(ECO)/compare/points.txt: $(FLOW)/synth/$(TOP).synth.v $(ECO)/synth/$(TOP).synth.v $(ECO_CHANGE) scripts/eco_placeholders.py
+	$(call eco_compare_commands,$(FLOW)/synth/$(TOP).synth.v,$(ECO)/synth/$(TOP).synth.v,$(ECO)/compare)
+	@echo "eco: changed points: $$(tr '\n' ' ' < $@)"
+	@printf '%s\n' $(ECO_POINTS) | sort | diff - <(sort $@) > $(ECO)/compare/points.diff \
+	    || { echo "eco: the syntheses differ at other points than $(ECO_CHANGE) names:"; cat $(ECO)/compare/points.diff; rm $@; exit 1; }
+
+# Synthesis of the patch logic alone
+$(ECO)/hash/logic.sha: FORCE
+	@mkdir -p $(ECO)/hash
+	@$(PYTHON) scripts/stamp.py $@ --config flow/config.tcl --sections "Design and kit" tools/synth_eco.tcl $(ECO_LOGIC)
+
+$(ECO_NETLIST): $(ECO)/hash/logic.sha
+	mkdir -p $(dir $@)
+	$(SYNTH_ECO_RUN) $@ drop_irq_logic $(ECO_LOGIC) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
+
+# Stages: the patch on release 1.1's final database, routing of the changed
+# nets, then the base's fill and final scripts in the ECO's folder.
+eco_previous_eco_patch    := base
+eco_previous_detail_route := eco_patch
+eco_previous_fill         := detail_route
+eco_previous_final        := fill
+eco_script_eco_patch      := flow/eco_patch.tcl
+eco_script_detail_route   := flow/eco_route.tcl
+eco_script_fill           := flow/fill.tcl
+eco_script_final          := flow/final.tcl
+eco_inputs_eco_patch      := $(call stage_db,final) $(SCAN_CHAINS) $(ECO_CHANGE) $(ECO_NETLIST) $(ECO)/compare/points.txt
+eco_input_of = $(if $(filter base,$(1)),,$(ECO_FLOW)/$(1)/$(TOP).odb)
+
+define eco_stage
+$(ECO)/hash/$(1).sha: FORCE $(call eco_input_of,$(eco_previous_$(1))) $(eco_inputs_$(1))
+	@mkdir -p $(ECO)/hash
+	@$(PYTHON) scripts/stamp.py $$@ --config flow/config.tcl --sections "Design and kit,Placement and repair,Routing and fill" \
+	    $(eco_script_$(1)) flow/common.tcl $(SDC_FILES) $(call eco_input_of,$(eco_previous_$(1))) $(eco_inputs_$(1))
+
+$(ECO_FLOW)/$(1)/$(TOP).odb: $(ECO)/hash/$(1).sha
+	mkdir -p $(ECO_FLOW)/$(1)
+	$(ECO_ENV) $(LAYOUT_RUN) $(eco_script_$(1)) > $(ECO_FLOW)/$(1)/$(1).log 2>&1 || { tail -30 $(ECO_FLOW)/$(1)/$(1).log; exit 1; }
+endef
+
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
+
+$(ECO_FLOW)/final/$(TOP).gds: $(ECO_FLOW)/final/$(TOP).odb scripts/klayout_tech.py
+	$(PYTHON) scripts/klayout_tech.py $(KIT_DIR)/KLayout/asap7.lyt $(ECO_FLOW)/final/klayout.lyt $(GDS_LEFS)
+	$(call gds_merge,$(ECO_FLOW)/final/$(TOP).final.def,$@,$(ECO_FLOW)/final/klayout.lyt)
+
+.PHONY: eco-src eco-synth eco-compare eco eco-gds eco-picture
+eco-src:     $(ECO_SRC)/applied
+eco-synth:   $(ECO)/synth/$(TOP).synth.v
+eco-compare: $(ECO)/compare/points.txt
+eco:         $(ECO_FLOW)/final/$(TOP).odb
+eco-gds:     $(ECO_FLOW)/final/$(TOP).gds
+
+eco-picture: $(ECO_FLOW)/final/$(TOP).odb
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD_DIR=$(ECO_FLOW) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	    > $(ECO_FLOW)/final/picture.log 2>&1
+
+# Project checks on the ECO's layout
+ECO_CHECKS := eco-record eco-check-clock eco-check-fanout eco-check-slvt eco-check-chains eco-gds-repeat
+ECO_SIM_CHECKS := eco-sim-bench eco-scan-shift eco-sim-reset-x
+.PHONY: $(ECO_CHECKS) $(ECO_SIM_CHECKS)
+
+# Every cell that the layouts show changed is in the ECO's record.
+eco-record: $(ECO_FLOW)/final/$(TOP).odb
+	$(PYTHON) scripts/eco_record.py --start $(FLOW)/final/$(TOP).final.def --final $(ECO_FLOW)/final/$(TOP).final.def \
+	    --record $(ECO_FLOW)/eco_patch/$(TOP).eco.tsv --config flow/config.tcl
+
+eco-check-clock: $(ECO_FLOW)/final/$(TOP).odb
+	FLOW_BUILD_DIR=$(ECO_FLOW) $(LAYOUT_RUN) scripts/check_clock.tcl > $(ECO_FLOW)/final/check_clock.log 2>&1; status=$$?; \
+	grep '^check\|^clock check\|^check_clock' $(ECO_FLOW)/final/check_clock.log || tail -20 $(ECO_FLOW)/final/check_clock.log; \
+	exit $$status
+
+eco-check-fanout: $(ECO_FLOW)/final/$(TOP).odb
+	$(PYTHON) scripts/check_fanout.py --netlist $(ECO_FLOW)/final/$(TOP).final.v --config flow/config.tcl
+
+eco-check-slvt: $(ECO_FLOW)/final/$(TOP).odb
+	$(PYTHON) scripts/count_cells.py $(ECO_FLOW)/final/$(TOP).final.v --slvt-limit $(call config_value,$$synth_slvt_share)
+
+eco-check-chains: $(ECO_FLOW)/final/$(TOP).odb
+	$(PYTHON) scripts/check_floorplan.py --chains-only --def $(ECO_FLOW)/final/$(TOP).final.def \
+	    --chains $(ECO_CHAINS) --config flow/config.tcl
+
+eco-gds-repeat: $(ECO_FLOW)/final/$(TOP).gds
+	$(call gds_repeat,$(ECO_FLOW)/final/$(TOP).final.def,$(ECO_FLOW)/final/repeat/$(TOP).gds,$(ECO_FLOW)/final/$(TOP).gds)
+
+ECO_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(ECO_DESIGN) SIM_DIR=$(ECO)/verif \
+          SIM_PROBES=$(ECO_SRC)/tb/indore_vfe_probes.sv SCAN_NETLIST=$(ECO_FLOW)/final/$(TOP).final.v SCAN_CHAINS=$(ECO_CHAINS)
+
+eco-sim-bench: $(ECO_SRC)/applied
+	$(ECO_SIM) sim-bench
+
+eco-scan-shift: $(ECO_FLOW)/final/$(TOP).odb
+	$(ECO_SIM) scan-shift
+
+eco-sim-reset-x: $(ECO_FLOW)/final/$(TOP).odb
+	$(ECO_SIM) sim-reset-x-netlist
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Every corner's Liberty and SPEF are written in a session of their own.
@@ -277,10 +426,11 @@ picture-units: $(call stage_db,final)
 # text views get a header of their own, and the abstract keeps the
 # obstructions of routing layers only. The text views are also committed
 # under handoff/, and sign-off proves them equal to the ones built here.
-HANDOFF_DIR      := $(FLOW)/handoff
+HANDOFF_FLOW     := $(ECO_FLOW)
+HANDOFF_DIR      := $(HANDOFF_FLOW)/handoff
 HANDOFF_RAW      := $(HANDOFF_DIR)/raw
 HANDOFF_CORNERS  := SS TT FF
-HANDOFF_INPUTS   := $(call stage_db,final) flow/handoff.tcl $(SDC_FILES)
+HANDOFF_INPUTS   := $(HANDOFF_FLOW)/final/$(TOP).odb flow/handoff.tcl $(SDC_FILES)
 HANDOFF_TECH     := $(call config_value,$$tech_lef)
 HANDOFF_TEXT     := $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
                     $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES))) $(HANDOFF_DIR)/$(TOP).pins
@@ -291,7 +441,7 @@ HANDOFF_FINISH   := $(PYTHON) scripts/handoff_views.py
 HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),$(PYTHON))
 HANDOFF_MANIFEST := handoff/MANIFEST
 
-handoff_session = mkdir -p $(HANDOFF_DIR) && HANDOFF_CORNER=$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1 \
+handoff_session = mkdir -p $(HANDOFF_DIR) && FLOW_BUILD_DIR=$(HANDOFF_FLOW) HANDOFF_CORNER=$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1 \
                   || { tail -20 $(HANDOFF_DIR)/handoff_$(1).log; exit 1; }
 
 # Sessions
@@ -320,14 +470,14 @@ $(HANDOFF_DIR)/$(TOP).pins: flow/$(TOP).pins scripts/handoff_views.py
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_FINISH) copy $< $@
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW)/final/$(TOP).gds
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_FLOW)/final/$(TOP).gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # check-handoff reads the views as they stand and builds nothing, so that it
 # also runs in a copy of the build that holds the views but not the layout.
 check_handoff = $(HANDOFF_PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) \
-                --def $(FLOW)/final/$(TOP).final.def --config flow/config.tcl --floorplan doc/floorplan.rst \
+                --def $(HANDOFF_FLOW)/final/$(TOP).final.def --config flow/config.tcl --floorplan doc/floorplan.rst \
                 --integration doc/integration.rst
 
 .PHONY: handoff check-handoff handoff-update handoff-manifest pin-table
@@ -347,42 +497,52 @@ handoff-manifest:
 
 # The pin table of the integration notes, written from the final DEF.
 pin-table:
-	$(PYTHON) scripts/pin_table.py --def $(FLOW)/final/$(TOP).final.def --pins flow/$(TOP).pins --doc doc/integration.rst
+	$(PYTHON) scripts/pin_table.py --def $(HANDOFF_FLOW)/final/$(TOP).final.def --pins flow/$(TOP).pins --doc doc/integration.rst
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every stage is rebuilt from the committed sources, the sign-off command
-# runs whole, and then the project's own checks run. The command exits 0 on
-# SIGNOFF OPEN, so its verdict line is read: only SIGNOFF PASS passes.
-# The command stands on a line of its own without $(MAKE), because make -n
-# runs every line that names $(MAKE). Its figures are compared with the
-# committed record, which only make record rewrites.
-SIGNOFF_SOURCES := Makefile design.json rtl tb tests models model constraints flow scripts tools signoff doc
+# Release 1.1's layout is rebuilt from the committed sources and signed off
+# with its own configuration. The ECO is then applied to it, and release
+# 1.2's layout is signed off with the ECO's configuration, followed by the
+# project's own checks on it. The command exits 0 on SIGNOFF OPEN, so its
+# verdict line is read: only SIGNOFF PASS passes. The command stands on a
+# line of its own without $(MAKE), because make -n runs every line that
+# names $(MAKE). Its figures are compared with the committed record, which
+# only make record rewrites.
+SIGNOFF_SOURCES := Makefile design.json rtl tb tests models model constraints flow scripts tools signoff doc eco
 SIGNOFF_RECORD  := runs/signoff.csv
 SIGNOFF_CLEAN   := $(SIGNOFF_SOURCES) $(SIGNOFF_RECORD)
 SIGNOFF_FLAGS   :=
 SIGNOFF_OUT     := build/signoff/full
-PROJECT_CHECKS  := check-clock check-fanout check-slvt check-utilization check-floorplan check-chains
-SIM_CHECKS      := scan-shift sim-bench sim-c2 sim-reset-x
+ECO_SIGNOFF_OUT := build/signoff/eco
+PROJECT_CHECKS  := check-utilization check-floorplan $(ECO_CHECKS)
+SIM_CHECKS      := $(ECO_SIM_CHECKS) eco-sim-c2
 SIGNOFF_FAILED  := $(SIGNOFF_OUT).failed
 
-.PHONY: signoff
+# sign_off runs configuration $(1) into folder $(2), and notes a verdict
+# other than SIGNOFF PASS as $(3).
+define sign_off
+	mkdir -p $(dir $(2))
+	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(2) 2>&1 | tee $(2).log; \
+	grep -q '^SIGNOFF PASS' $(2).log || echo $(3) >> $(SIGNOFF_FAILED)
+endef
+
+.PHONY: signoff eco-sim-c2
 signoff: tools-present
 	@git diff --quiet HEAD -- $(SIGNOFF_CLEAN) && test -z "$$(git ls-files --others --exclude-standard -- $(SIGNOFF_CLEAN))" \
 	    || { echo "signoff: uncommitted changes under $(SIGNOFF_CLEAN)"; exit 1; }
-	rm -rf $(FLOW)/hash $(HANDOFF_DIR) $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory gds picture handoff
-	mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || echo sign-off >> $(SIGNOFF_FAILED)
-	@for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
-	@for check in $(SIM_CHECKS); do \
-	    $(MAKE) --no-print-directory -f tools/sim.mk $$check SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) \
-	        || echo $$check >> $(SIGNOFF_FAILED); \
-	done
+	rm -rf $(FLOW)/hash $(ECO)/hash $(HANDOFF_DIR) $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory gds picture
+	$(call sign_off,$(TOP),$(SIGNOFF_OUT),sign-off-1.1)
+	$(MAKE) --no-print-directory eco-gds eco-picture handoff
+	$(call sign_off,$(TOP)_eco,$(ECO_SIGNOFF_OUT),sign-off-1.2)
+	@for check in $(PROJECT_CHECKS) $(SIM_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS, and every project check passed"
+	@echo "signoff: SIGNOFF PASS of releases 1.1 and 1.2, and every project check passed"
+
+eco-sim-c2: $(ECO_SRC)/applied
+	$(ECO_SIM) sim-c2
 
 # make record takes the same steps with --record, from a work tree whose
 # record may differ from the committed one. A failed run can leave the
@@ -391,24 +551,26 @@ signoff: tools-present
 record: SIGNOFF_FLAGS := --record
 record: SIGNOFF_CLEAN := $(SIGNOFF_SOURCES)
 record: signoff
-	@echo "record: $(SIGNOFF_RECORD) rewritten from $(SIGNOFF_OUT); commit it"
+	@echo "record: $(SIGNOFF_RECORD) rewritten from $(SIGNOFF_OUT) and $(ECO_SIGNOFF_OUT); commit it"
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 # The sign-off steps from a work tree equal to HEAD, with the release bars:
 # figures against the committed record and no open item. The hand-off views
-# are rebuilt and checked on the way, and the check runs again beside the
-# other project checks. The manifest is written only once all have passed,
-# and is the one file that a release changes.
-RELEASE_OUT := build/signoff/release
+# of release 1.2 are rebuilt and checked on the way, and the check runs
+# again beside the other project checks. The manifest is written only once
+# all have passed, and is the one file that a release changes.
+RELEASE_OUT     := build/signoff/release
+ECO_RELEASE_OUT := build/signoff/release_eco
 
 .PHONY: release
-release: SIGNOFF_FLAGS  := --release
-release: SIGNOFF_CLEAN  := .
-release: SIGNOFF_OUT    := $(RELEASE_OUT)
-release: SIGNOFF_FAILED := $(RELEASE_OUT).failed
-release: PROJECT_CHECKS := $(PROJECT_CHECKS) check-handoff gds-repeat
+release: SIGNOFF_FLAGS   := --release
+release: SIGNOFF_CLEAN   := .
+release: SIGNOFF_OUT     := $(RELEASE_OUT)
+release: ECO_SIGNOFF_OUT := $(ECO_RELEASE_OUT)
+release: SIGNOFF_FAILED  := $(RELEASE_OUT).failed
+release: PROJECT_CHECKS  := $(PROJECT_CHECKS) check-handoff
 release: signoff
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_MANIFEST) $(HANDOFF_LARGE)
 	@echo "release: passed; commit $(HANDOFF_MANIFEST)"

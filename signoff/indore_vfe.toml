@@ -213,45 +213,8 @@ needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_v
            "build/flow/final/klayout.lyt"]
 
 # ----------------------------------------------------------------------------
-# Committed hand-off views
+# Hand-off views
 # ----------------------------------------------------------------------------
-[[rebuilt]]
-committed = "handoff/indore_vfe.lef"
-built     = "build/flow/handoff/indore_vfe.lef"
-
-[[rebuilt]]
-committed = "handoff/indore_vfe_SS.lib"
-built     = "build/flow/handoff/indore_vfe_SS.lib"
-
-[[rebuilt]]
-committed = "handoff/indore_vfe_TT.lib"
-built     = "build/flow/handoff/indore_vfe_TT.lib"
-
-[[rebuilt]]
-committed = "handoff/indore_vfe_FF.lib"
-built     = "build/flow/handoff/indore_vfe_FF.lib"
-
-[[rebuilt]]
-committed = "handoff/indore_vfe_func.sdc"
-built     = "build/flow/handoff/indore_vfe_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/indore_vfe_shift.sdc"
-built     = "build/flow/handoff/indore_vfe_shift.sdc"
-
-[[rebuilt]]
-committed = "handoff/indore_vfe.pins"
-built     = "build/flow/handoff/indore_vfe.pins"
-
-# ----------------------------------------------------------------------------
-# Planted fault of the hand-off check
-# ----------------------------------------------------------------------------
-# check-handoff builds nothing, so the copy needs only the views that it
-# reads and that exceed the copy's size bound.
-[[fault]]
-name    = "handoff_clock_far"
-build   = "python3 tests/faults/handoff_clock_far.py"
-command = "make check-handoff"
-says    = "check_handoff: FAIL corner_hclk"
-needs   = ["build/flow/handoff/indore_vfe.v", "build/flow/handoff/indore_vfe.gds",
-           "build/flow/final/indore_vfe.final.def"]
+# The committed views under handoff/ are release 1.2's, built from the ECO's
+# layout, so signoff/indore_vfe_eco.toml compares them and runs the fault of
+# the hand-off check.
