@@ -2,12 +2,14 @@
 # ============================================================================
 # clock_slack.py: worst slack per clock from a sign-off run's timing
 # ============================================================================
-"""Print the worst setup and hold slack of each capturing clock.
+"""Print the worst setup and hold slack of each capturing clock, and the
+spread of each clock's register arrivals.
 
 Reads the endpoint table of every mode and corner of a sign-off run
 (timing/MODE/CORNER/sta.tsv). A register endpoint takes the clock of its
 instance's clock pin, an output port the clock of its output delay; an
-endpoint with neither is counted under 'other'.
+endpoint with neither (the memories' pins) is counted under 'other'. The
+arrivals are those of func mode.
 
     clock_slack.py RUN_FOLDER [--compare OTHER_RUN_FOLDER]
 """
@@ -43,6 +45,15 @@ def worst_by_clock(table):
     return worst
 
 
+def arrivals(table):
+    found = {}
+    for line in table.open():
+        row = line.rstrip("\n").split("\t")
+        if row[0] == "sink" and len(row) >= 4:
+            found.setdefault(row[1], []).append(float(row[3]))
+    return found
+
+
 def run_figures(folder):
     tables = sorted(Path(folder).glob("timing/*/*/sta.tsv"))
     if not tables:
@@ -72,6 +83,19 @@ def main():
             else:
                 line += f" {'-':>10} {'-':>10}"
         print(line)
+
+    print()
+    print(f"{'corner':<6} {'clock':<9} {'sinks':>6} {'min ps':>8} {'max ps':>8} {'spread ps':>10}" + (f" {'max before':>11} {'spread before':>14}" if args.compare else ""))
+    for table in sorted(Path(args.run).glob("timing/func/*/sta.tsv")):
+        corner = table.parent.name
+        other = Path(args.compare) / "timing/func" / corner / "sta.tsv" if args.compare else None
+        before_arrivals = arrivals(other) if other and other.is_file() else {}
+        for clock, values in sorted(arrivals(table).items()):
+            line = f"{corner:<6} {clock:<9} {len(values):6d} {min(values) * 1000:8.1f} {max(values) * 1000:8.1f} {(max(values) - min(values)) * 1000:10.1f}"
+            if clock in before_arrivals:
+                old = before_arrivals[clock]
+                line += f" {max(old) * 1000:11.1f} {(max(old) - min(old)) * 1000:14.1f}"
+            print(line)
 
 
 if __name__ == "__main__":

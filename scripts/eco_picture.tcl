@@ -37,6 +37,8 @@ set area [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {
     $block dbuToMicrons $value
 }]
 puts "eco_picture: $count cells in [format {%.1f %.1f %.1f %.1f} {*}$area] um"
-gui::set_display_controls "Nets/*" visible true
+# Cells only, with the new ones highlighted
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 save_image -area $area -width 1200 $::env(ECO_PICTURE)
