@@ -41,7 +41,7 @@ set_load 4 [all_outputs]
 # ----------------------------------------------------------------------------
 # Point stream (clk_core, west)
 # ----------------------------------------------------------------------------
-set core_outside [list -clock clk_core -reference_pin [get_pins {u_shadow.g_channel[11].bias_q[2]$_DFF_P_/CLK}]]
+set core_outside [list -clock clk_core -reference_pin [get_pins {u_normalizer.count_q[1]$_DFFE_PP_/CLK}]]
 set point_in  [get_ports {pt_tvalid pt_tdata[*] pt_tlast}]
 set point_out [get_ports pt_tready]
 
@@ -64,7 +64,7 @@ set_output_delay {*}$core_outside -min 0   $feature_out
 # ----------------------------------------------------------------------------
 # AHB-Lite and interrupt (hclk, south)
 # ----------------------------------------------------------------------------
-set ahb_outside [list -clock hclk -reference_pin [get_pins {u_register_file.g_fweight[26].value_q[10]$_DFF_P_/CLK}]]
+set ahb_outside [list -clock hclk -reference_pin [get_pins {u_register_file.g_fweight[23].value_q[22]$_DFF_P_/CLK}]]
 set ahb_in  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_out [get_ports {hreadyout hresp hrdata[*]}]
 
