@@ -222,8 +222,8 @@ are release 1.1.
 
 Release 1.1 holds 289 hold buffers against 4,101 (record H3): 0 at memory
 inputs, 101 on scan links and 188 on functional paths. Its worst setup slack
-at SS is +28.2 ps against +31.2 ps, a loss of 2.9 ps, within the 5 ps that
-the job allows. The worst path of 1.1 runs from the products to the sums
+at SS is +28.2 ps against +31.2 ps, a loss of 2.9 ps, within release 1.1's
+own target of at most 5 ps of setup lost at SS. The worst path of 1.1 runs from the products to the sums
 of feature column 3 and launches from a leaf of that column's gated tree
 whose buffer takes 49.1 ps at SS against 40.1 ps for the capturing leaf
 (sign-off's path report, run F6). The registers' arrivals spread over
@@ -232,3 +232,59 @@ memory clock buffers join nets of the tree after it was balanced. Run B6
 repeated B3's clock-tree stage with an arrival report before the memory
 schedule: the registers then spread over 10.4 ps (231.0 to 241.4 ps at SS,
 estimated wires), and after it the latest register arrives at 256.8 ps.
+
+7 Review of the release 1.2 change
+==================================
+
+Release 1.2 adds IRQ_STATUS bit 4 (DROP) and its enable, as an ECO on
+release 1.1's routed database (``runs/E1_drop_irq_eco.rst``). The change and
+the reading of release 1.1 gave the findings in the following table. Runs F7
+and V3 are ``make record`` and ``make release`` of release 1.2.
+
+.. table:: Findings of the release 1.2 review
+
+   ====  ========  ===========================================  ==============================================  ====================================
+   No.   Severity  Failing case                                 Change                                          Covered by
+   ====  ========  ===========================================  ==============================================  ====================================
+   E1    serious   Copying only the registers' fan-in cones     The two syntheses are compared register by      sign-off ``equiv`` and ``rtl`` of
+                   leaves out ``hrdata[4]``: a tile drops 8     register (``make eco-compare``), which lists    ``indore_vfe_eco``, outputs
+                   points, and IRQ_STATUS reads 0x11 on the     ``hrdata[4]`` beside ``irq``,                   compared; the patched bench on the
+                   patched RTL but 0x01 on the netlist;         ``irq_status_q[4]`` and ``irq_enable_q[4]``,    ECO netlist (``gatesim``), whose
+                   IRQ_ENABLE written 0x10 reads back 0x00      and must find exactly these. The patch ORs a    ``+test=ahb`` reads both registers
+                                                                term into bit 4 of the read data ahead of its   at 0x1F; planted fault
+                                                                output buffer                                   ``eco_point_missing``
+   E2    serious   The ``[frozen]`` placement kind fails on a   The patch removes no start cell: it adds an OR  sign-off ``frozen`` of
+                   removed start cell and on changed start      after the old ``irq`` logic and a term in the   ``indore_vfe_eco``
+                   fill                                         read OR, so no gate is left dead. A trial that
+                                                                also excepted the 38 fill cells taken from
+                                                                under the new cells failed, because the
+                                                                placement kind does not count fill as start
+                                                                cells ("38 frozen.except names that match no
+                                                                change"). The exceptions are the two new clock
+                                                                sinks alone
+   E3    minor     One new flop in each ``hclk`` chain works    Both flops join chain 7 behind                  ``make eco-check-chains``, ``make
+                   only if the interrupt leaf sits at the cut   ``irq_status_q[3]`` on its leaf; every link of  eco-scan-shift``
+                   between chains 6 and 7; otherwise a link     the chain keeps its leaf and the chain ends
+                   changes leaf                                 stay. The chains hold 937 and 940 flops, and
+                                                                ``doc/floorplan.rst`` section 7 restates the
+                                                                length rule for ECOs
+   E4    minor     The ``scan_en`` tree has about 8 to 15 free  The new SE pins join the net of                 ``eco_patch`` log; the script stops
+                   loads among 343 buffers at 24 loads          ``rebuffer2130`` (BUFx3), which drives the SE   if a net would pass 24 loads
+                                                                pins of ``irq_status_q[3]`` and its
+                                                                neighbours: 19 loads before, 21 after. No
+                                                                buffer is added
+   E5    minor     The cell estimate depends on the patch       The patch is written by hand as a module over   sign-off goals ``cells_added`` = 28,
+                   method                                       the registers' outputs and the ports            ``cells_moved``, ``cells_removed``
+                                                                (``eco/drop_irq_logic.sv``) and synthesized     and ``cells_resized`` = 0; ``make
+                                                                alone: 26 cells and 2 flops, 85 nets            eco-record``, with planted fault
+                                                                rerouted by the script (sign-off counts 89)     ``eco_record_short``
+   Q1    minor     Register skew rose from 9.9 to 20.6 ps at    The base is frozen for release 1.2, so the      ``make eco-check-clock``; runs F6
+                   SS when the memory clock buffers joined      skew stays a listed weakness (20.6 ps at SS in  and F7
+                   tree nets after the tree was balanced (run   1.2 as in 1.1). A later base release would
+                   B6); the worst path of 1.1 has 9 ps of leaf  give the memory clock pins to the tree builder
+                   skew                                         as sinks with their 30 ps offset, or build
+                                                                their buffers before the tree is balanced, so
+                                                                that the tree balances around them
+   Q2    minor     Section 6, ``doc/release.rst`` and record    Each now names release 1.1's own target of at   this document, ``doc/release.rst``,
+                   H3 spoke of "the job" and what it allows     most 5 ps of setup lost at SS                   ``runs/H3_recovery.rst``
+   ====  ========  ===========================================  ==============================================  ====================================

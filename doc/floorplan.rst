@@ -397,6 +397,17 @@ by place from the placement-time chain order, and stays. ``make scan-shift``
 shifts a pattern through every chain of the routed netlist; it passed on R7
 and, through the new chains, on F6.
 
+Release 1.2 adds two flops, ``irq_status_q[4]`` and ``irq_enable_q[4]``, by
+an ECO on release 1.1's layout. Both join chain 7 behind
+``irq_status_q[3]``, on that flop's leaf (``clknet_leaf_31_hclk``), so the
+links ``irq_status_q[3]``, ``irq_status_q[4]``, ``irq_enable_q[4]``,
+``irq_enable_q[3]`` all stay on one leaf and no chain end moves. Chain 7
+then holds 940 flops against 937 in chain 6. For an ECO the rule of one flop
+between the chains of a domain is therefore relaxed: the lengths may differ
+by one flop plus the flops that the ECO adds, so that no existing link
+changes leaf. ``make eco-check-chains`` and ``make eco-scan-shift`` trace and
+shift the chains of the ECO's layout.
+
 8 Margins
 =========
 

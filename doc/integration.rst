@@ -432,6 +432,14 @@ tile runs. A start is accepted only while ``STATUS`` reads 0 in its BUSY,
 LOAD_PENDING, TILE_RUNNING and CORE_IN_RESET bits. ``irq`` is a level, high
 while any enabled ``IRQ_STATUS`` bit is set.
 
+Release 1.2 adds ``IRQ_STATUS`` bit 4 (DROP) and its enable in ``IRQ_ENABLE``
+bit 4. DROP is set with DONE when the tile's ``DROPPED`` count is not zero.
+Software that enables it learns of dropped points without reading
+``DROPPED`` after every tile. Software written for 1.1 leaves bit 4 of
+``IRQ_ENABLE`` at 0 and sees ``irq`` as before, but reads bit 4 of
+``IRQ_STATUS`` as 1 after a tile with drops. The ports, pins, outline, clocks
+and the ``clk_core`` timing of 1.2 are those of 1.1.
+
 10 Not delivered
 ================
 

@@ -98,9 +98,10 @@ registers have none. The registers are listed in the following table.
    0x004        STATUS             R     0x9     bit 0 BUSY, bit 1 LOAD_PENDING,
                                                  bit 2 TILE_RUNNING, bit 3
                                                  CORE_IN_RESET
-   0x008        IRQ_ENABLE         RW    0       bits 3:0 enable of IRQ_STATUS bits
+   0x008        IRQ_ENABLE         RW    0       bits 4:0 enable of IRQ_STATUS bits
    0x00C        IRQ_STATUS         RW1C  0       bit 0 DONE, bit 1 ERROR, bit 2
-                                                 START_ERROR, bit 3 ABORT
+                                                 START_ERROR, bit 3 ABORT, bit 4
+                                                 DROP
    0x010        ERRORS             R     0       last tile: bit 0 UNSEEN, bit 1
                                                  COUNT, bit 2 EMPTY, bit 3 LOGIT
    0x014        POINTS             R     0       last tile: pass 1 points accepted
@@ -139,8 +140,10 @@ data phase right after an accepted start is stalled, so the shadow copy never
 holds half of it.
 
 At the end of a tile the return transfer sets POINTS, DROPPED, VOXELS and
-ERRORS, clears TILE_RUNNING, sets IRQ_STATUS.DONE, and sets IRQ_STATUS.ERROR
-when ERRORS is not zero. A core reset seen while TILE_RUNNING is 1 clears
+ERRORS, clears TILE_RUNNING, sets IRQ_STATUS.DONE, sets IRQ_STATUS.ERROR
+when ERRORS is not zero, and sets IRQ_STATUS.DROP when DROPPED is not zero.
+All of these happen in the ``hclk`` cycle in which the register file captures
+the return transfer. A core reset seen while TILE_RUNNING is 1 clears
 TILE_RUNNING and LOAD_PENDING and sets IRQ_STATUS.ABORT. A return transfer
 that arrives while TILE_RUNNING is 0 (after ``hresetn`` alone in a tile) is
 acknowledged and dropped, so it sets nothing.
@@ -152,3 +155,9 @@ acknowledged and dropped, so it sets nothing.
 so it is high in exactly the cycles in which some IRQ_STATUS bit and its
 IRQ_ENABLE bit are both 1. A write of 1 to an IRQ_STATUS bit clears it. Where one cycle both sets
 and clears a bit, the set wins.
+
+IRQ_STATUS.DROP and IRQ_ENABLE bit 4 are present from release 1.2 on. DROP
+tells software that pass 1 dropped points above the 32-point cap in the last
+tile, so that some voxels' features rest on their first 32 points. Both bits
+reset to 0 on ``hresetn``, and bits 31:5 of both registers read 0. In
+releases 1.0 and 1.1 the registers have four bits and bits 31:4 read 0.

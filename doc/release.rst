@@ -139,8 +139,8 @@ leakage, idle power and every corner and mode.
    DRC, LVS                                       clean                   0, clean                    0, clean
    =============================================  ======================  ==========================  ==========================
 
-The setup loss of 2.9 ps is within the 5 ps that the job allowed; its cause
-is given in ``doc/design_review.rst``, section 6.
+The setup loss of 2.9 ps is within release 1.1's own target of at most 5 ps
+of setup lost at SS; its cause is given in ``doc/design_review.rst``, section 6.
 
 5 Open and not delivered
 ========================

@@ -63,7 +63,9 @@ registers, so the next tile's configuration may be written while a tile runs.
 At the end of a tile the core copies its status counters and error flags into
 return registers, and raises the request of a second four-phase pair (the
 return pair). The register file captures the return registers once the request
-is synchronized, and then sets its interrupt status. The return registers have
+is synchronized, and in the same ``hclk`` cycle sets its interrupt status: DONE
+always, ERROR for a tile with errors and, from release 1.2 on, DROP for a tile
+with dropped points. The return registers have
 no reset and change only while the return pair is idle, so neither reset can
 change them while ``hclk`` samples them.
 
@@ -310,6 +312,8 @@ starts. In pass 1 each accepted point is handled as follows.
 1. If its voxel is not occupied, the whole entry is written as max = logit,
    count1 = 1, count2 = 0, den = 0, and the voxel becomes occupied.
 2. Otherwise, if count1 is 32, the point is dropped and ``DROPPED`` counts it.
+   From release 1.2 on, a tile that drops any point also sets
+   ``IRQ_STATUS.DROP`` when its return transfer is captured.
 3. Otherwise max = max(max, logit) and count1 = count1 + 1.
 
 Pass 1 takes one point a cycle. An entry is read, updated and written one cycle

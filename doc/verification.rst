@@ -291,7 +291,119 @@ tile needs more than 30 cycles from its load to the return copy, so the pair
 is always idle by then. The wait guards the rule that return registers change
 only while the pair is idle.
 
-4 Not checked
+4 Release 1.2
+=============
+
+4.1 Bench of the DROP interrupt
+-------------------------------
+
+Release 1.2's testbench, model and RTL are the committed ones with
+``eco/drop_irq.patch`` applied (``make eco-src`` writes them to
+``build/eco/src``). The testbench was changed from the amended interface
+description, apart from the RTL change. IRQ_STATUS and IRQ_ENABLE are read as
+five bits everywhere, and every tile expects DROP exactly when its DROPPED
+count is not zero (model: ``TileResult.irq_status``). The tiles with drops
+come from the random suite, so the case files stay as they are. The
+following table lists what the runs add for DROP.
+
+.. table:: Testbench additions of release 1.2
+
+   ===============================  ===========================================
+   Run                              DROP cases
+   ===============================  ===========================================
+   ``test=ahb``                     IRQ_ENABLE and IRQ_STATUS read 0x1F after
+                                    writes of all ones; all five bits set by
+                                    one sequence; bits 31:5 read 0;
+                                    ``check_irq_logic`` over five bits
+   ``test=irq_race``                a clear in the cycle of a set raises
+                                    ``irq`` for exactly one cycle; bursts of
+                                    clears with DROP alone enabled over a tile
+                                    with drops and one without; tiles with and
+                                    without drops in both orders, with DROP
+                                    enabled and not, IRQ_STATUS read and
+                                    ``irq`` checked in every ``hclk`` cycle
+                                    around each return; DONE and DROP set in
+                                    one cycle
+   ``test=resets``                  both registers read in a core reset, in the
+                                    first access after each reset and later;
+                                    ``hresetn`` alone in pass 2 of a tile with
+                                    drops sets nothing
+   ``test=sweep_core``              the return sweep repeated over a tile with
+                                    drops: each round reads DONE with DROP, or
+                                    ABORT alone
+   ===============================  ===========================================
+
+The sweep over the tile with drops does not require ABORT right after the
+last beat, as the original sweep does: there the return request can cross to
+``hclk`` ahead of the core reset, and the tile then ends with DONE and DROP,
+which the specification allows because TILE_RUNNING is already 0. The sweep
+requires at least one ABORT instead (4 were seen).
+
+On the RTL of release 1.1, 8 of the 11 runs of the new bench fail (all but
+``features``, ``sweep_ahb`` and ``sweep_start``, which have no tile with drops
+and no bit 4 check). Nine mutants of the new logic were tried by hand in a
+copy of the patched RTL, and each failed runs of both the sign-off build and
+the probe build, as the following table lists.
+
+.. table:: Mutants of the DROP logic
+
+   ============================================  ==============================
+   Mutant                                        Failing runs
+   ============================================  ==============================
+   DROP set without TILE_RUNNING                 ``resets``
+   clear wins over set on bit 4                  ``irq_race``
+   enable bit 4 does not reach ``irq``           ``ahb``, ``irq_race``
+   bit 4 missing from the IRQ_ENABLE read        ``ahb``, ``resets``,
+                                                 ``irq_race``
+   DROP set on every return                      10 of 11 runs
+   DROP set from ERRORS                          7 runs
+   core reset clears DROP                        ``ahb``, ``resets``,
+                                                 ``sweep_core``
+   bit 4 cannot be cleared                       8 runs
+   ``irq`` one cycle late for bit 4              ``ahb``, ``irq_race``
+   ============================================  ==============================
+
+The sign-off configuration of release 1.2 (``signoff/indore_vfe_eco.toml``)
+runs the patched bench on the patched RTL (``bench``, ``coverage``,
+``mutants``) and on the synthesized and routed netlists (``gatesim``). In the
+trial runs before run F7 its mutants caught 28 of 30 and 17 of 20, with the
+same five survivors as release 1.1; none of the 50 drawn mutants lies in the
+new lines, which is why the hand-made ones above were run.
+
+4.2 Checks of the ECO layout
+----------------------------
+
+The project's checks run on release 1.2's layout as the following table
+lists. Each new check was seen to fail on a planted fault, which sign-off's
+``faults`` check plants in a copy of the project.
+
+.. table:: Checks of the ECO
+
+   =======================  =================================================  ==========================
+   Target                   Check                                              Planted fault
+   =======================  =================================================  ==========================
+   ``eco-src``              the patch applies to the sources exactly           ``eco_patch_stale``
+   ``eco-compare``          the two syntheses differ at the points that        ``eco_point_missing``
+                            ``eco/drop_irq.tcl`` names and no others
+   ``eco-record``           every cell that the layouts show added, removed,   ``eco_record_short``
+                            resized or moved is in the ECO's record, and fill
+                            changed only in the rows of new cells
+   ``eco-check-chains``     the chains of the ECO's layout, traced             ``chain_split`` (base)
+   ``eco-scan-shift``       a pattern through every chain of the ECO netlist   cut and swapped links
+   ``eco-sim-reset-x``      the four-state reset check on the ECO's routed     none of its own
+                            netlist with the kit's cell models, ``irq``
+                            included
+   ``eco-check-clock``,     as for release 1.1, on the ECO's layout            as for release 1.1
+   ``eco-check-fanout``,
+   ``eco-check-slvt``,
+   ``eco-gds-repeat``
+   ``check-handoff``        the hand-off views, now built from the ECO         ``handoff_clock_far``
+   =======================  =================================================  ==========================
+
+``eco-sim-reset-x`` runs the reset check of section 2 on a netlist. No fault
+was planted in a netlist for it; it rests on the fault seen with the RTL.
+
+5 Not checked
 =============
 
 The clock gates and the ``IRQ_STATUS`` rule are checked only in the

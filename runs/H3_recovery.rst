@@ -59,4 +59,4 @@ of the midpoint arrivals.
 
 Release 1.0's skew was read with the memory clock pins among the registers; release 1.1's is read on the registers alone, and its memory pins are scheduled 22.5 to 38.6 ps before the register mean at SS. The idle figures of 1.0 are those of record L2; those of 1.1 come from make power-idle on the build of run B3, whose final DEF and GDS have the same SHA-256 as F6's. The hold buffer tables come from count_hold_buffers.tcl on the final databases of release 1.0 (the build of commit f0e7118) and of run B3.
 
-Hold slack fell toward the 10 ps repair target by design. Setup at SS lost 2.9 ps, within the 5 ps that the job allows (doc/design_review.rst, section 6). In the idle window the standard-cell power rose by 0.02 mW; sign-off's clock power figure there rose from 1.61 to 1.63 mW, with the eight memory clock buffers now on the clock network.
+Hold slack fell toward the 10 ps repair target by design. Setup at SS lost 2.9 ps, within release 1.1's own target of at most 5 ps lost at SS (doc/design_review.rst, section 6). In the idle window the standard-cell power rose by 0.02 mW; sign-off's clock power figure there rose from 1.61 to 1.63 mW, with the eight memory clock buffers now on the clock network.
