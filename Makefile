@@ -179,10 +179,15 @@ gds-repeat: $(FLOW)/final/$(TOP).gds
 picture: $(call stage_db,final)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
 
-# The README's picture: the final picture reduced to 640 pixels and 256 colours.
+# The README's picture: release 1.2's final picture reduced to 640 pixels and
+# 256 colours, and the ECO's cells highlighted in the area that they changed.
 .PHONY: doc-picture
-doc-picture: picture
-	convert $(FLOW)/final/$(TOP).final.png -resize 640x -colors 256 PNG8:doc/layout.png
+doc-picture: eco-picture
+	convert $(ECO_FLOW)/final/$(TOP).final.png -resize 640x -colors 256 PNG8:doc/layout.png
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD_DIR=$(ECO_FLOW) ECO_CELLS='drop_irq_* u_register_file.irq_status_q?4?* u_register_file.irq_enable_q?4?*' \
+	    ECO_PICTURE=$(ECO_FLOW)/final/eco_area.png $(OPENROAD) -gui -no_init -no_splash scripts/eco_picture.tcl < /dev/null \
+	    > $(ECO_FLOW)/final/eco_picture.log 2>&1
+	convert $(ECO_FLOW)/final/eco_area.png -resize 480x -colors 64 PNG8:doc/layout_eco.png
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure

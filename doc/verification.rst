@@ -390,8 +390,8 @@ lists. Each new check was seen to fail on a planted fault, which sign-off's
                             changed only in the rows of new cells
    ``eco-check-chains``     the chains of the ECO's layout, traced             ``chain_split`` (base)
    ``eco-scan-shift``       a pattern through every chain of the ECO netlist   cut and swapped links
-   ``eco-sim-reset-x``      the four-state reset check on the ECO's routed     none of its own
-                            netlist with the kit's cell models, ``irq``
+   ``eco-sim-reset-x``      the four-state reset check on the ECO's routed     ``irq`` flop loading its
+                            netlist with the kit's cell models, ``irq``        own QN (by hand)
                             included
    ``eco-check-clock``,     as for release 1.1, on the ECO's layout            as for release 1.1
    ``eco-check-fanout``,
@@ -400,8 +400,11 @@ lists. Each new check was seen to fail on a planted fault, which sign-off's
    ``check-handoff``        the hand-off views, now built from the ECO         ``handoff_clock_far``
    =======================  =================================================  ==========================
 
-``eco-sim-reset-x`` runs the reset check of section 2 on a netlist. No fault
-was planted in a netlist for it; it rests on the fault seen with the RTL.
+``eco-sim-reset-x`` runs the reset check of section 2 on a netlist. On a copy
+of the ECO's netlist whose ``irq`` flop loads its own QN, so that no reset
+reaches it, the check failed ("control outputs unknown after both resets").
+That fault was planted by hand outside the repository, because it needs a
+netlist edit that the sign-off copy cannot rebuild cheaply.
 
 5 Not checked
 =============
