@@ -11,11 +11,15 @@ Indore-VFE integration notes
 
 Indore-VFE is delivered as one flat ASAP7 hard macro of 188.352 x 127.440 um
 with two clocks, ``clk_core`` at 1.066 GHz and ``hclk`` at 400 MHz, and one
-supply pair, VDD and VSS, at 0.7 V. Figures in these notes come from the
+supply pair, VDD and VSS, at 0.7 V. Release 1.2 is release 1.1's layout
+with the DROP interrupt added by an ECO (28 cells added, none moved or
+removed), and ``make handoff`` writes its views from the ECO's layout. Its
+outline, pins, grid, clock tree and ``clk_core`` timing are those of release
+1.1, and its LEF abstract equals 1.1's. Figures in these notes come from the
 final layout of release 1.1, run F6 (``make record`` on a clean checkout),
-whose views ``make handoff`` writes, unless another run is named. Release
-1.1 keeps release 1.0's outline, pins, grid and interface; its clock tree,
-scan chain order and hold buffers differ (``doc/release.rst``).
+and hold for release 1.2 as well (run F7), unless another run is named.
+Release 1.1 keeps release 1.0's outline, pins, grid and interface; its clock
+tree, scan chain order and hold buffers differ (``doc/release.rst``).
 
 The views are listed in the following table. The text views are committed
 under ``handoff/``, and every whole sign-off run proves them equal to the ones
@@ -26,9 +30,9 @@ they were built from, and ``make release`` writes it anew.
 
 .. table:: Hand-off views
 
-   ====================  ===========================  ========================
+   ====================  ===========================  ============================
    View                  File                         Where
-   ====================  ===========================  ========================
+   ====================  ===========================  ============================
    LEF abstract          ``indore_vfe.lef``           ``handoff/``
    Liberty, functional   ``indore_vfe_SS.lib``,       ``handoff/``
    mode                  ``indore_vfe_TT.lib``,
@@ -36,12 +40,12 @@ they were built from, and ``make release`` writes it anew.
    constraints           ``indore_vfe_func.sdc``,     ``handoff/``
                          ``indore_vfe_shift.sdc``
    pin order             ``indore_vfe.pins``          ``handoff/``
-   routed netlist        ``indore_vfe.v``             ``build/flow/handoff/``
-   GDS                   ``indore_vfe.gds``           ``build/flow/handoff/``
-   parasitics            ``indore_vfe.SS.spef``,      ``build/flow/handoff/``
+   routed netlist        ``indore_vfe.v``             ``build/eco/flow/handoff/``
+   GDS                   ``indore_vfe.gds``           ``build/eco/flow/handoff/``
+   parasitics            ``indore_vfe.SS.spef``,      ``build/eco/flow/handoff/``
                          ``indore_vfe.TT.spef``,
                          ``indore_vfe.FF.spef``
-   ====================  ===========================  ========================
+   ====================  ===========================  ============================
 
 Each Liberty view is written in a session that has read only its own corner,
 from the constraints without their ``set_driving_cell`` lines, so that the

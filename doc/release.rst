@@ -1,15 +1,19 @@
 .. ===========================================================================
-.. release.rst: Indore-VFE releases 1.1 and 1.0
+.. release.rst: Indore-VFE releases 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ===================
 Indore-VFE releases
 ===================
 
-Release 1.1 is the current release; release 1.0 follows in section 7.
+Release 1.2 is the current release; release 1.1 follows in section 2 and
+release 1.0 in section 3.
 
-1 Release 1.1
+2 Release 1.1
 =============
+
+2.1 Release
+-----------
 
 Release 1.1 of Indore-VFE is commit 14f5693. It was made by ``make
 release`` on a clean checkout of that commit (run V2), which rebuilt every
@@ -38,8 +42,8 @@ minutes on 8 threads. Its verdict is given in the following table, and
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-2 Changes since release 1.0
-===========================
+2.2 Changes since release 1.0
+-----------------------------
 
 Release 1.1 recovers the hold buffers of release 1.0 at their causes, as the
 post-release review asked (``doc/design_review.rst``, section 6). The RTL,
@@ -77,8 +81,8 @@ The scan chains keep their count, ports, clocks and lengths, in another
 order and with other polarities at ``scan_out`` (integration notes,
 section 8).
 
-3 Delivered views
-=================
+2.3 Delivered views
+-------------------
 
 The views are those that ``make handoff`` writes from the final layout. The
 text views are committed under ``handoff/``, and the others are named in
@@ -108,8 +112,8 @@ The GDS is written without the dates of its merge. In run V2 ``make
 gds-repeat`` merged the layout a second time and got the same SHA-256, and
 the GDS of run F6, built from another checkout, has it too.
 
-4 Figures against release 1.0
-=============================
+2.4 Figures against release 1.0
+-------------------------------
 
 The main figures of run V2 are given in the following table beside those of
 release 1.0 (run V1). Record H3 gives the whole comparison, with power,
@@ -125,7 +129,7 @@ leakage, idle power and every corner and mode.
    scan shift setup, SS                           10 ns                   +602.1 ps                   +594.5 ps
    ``clk_core`` insertion delay, SS               350 ps                  261.7 ps                    273.0 ps
    ``clk_core`` skew, SS                          80 ps                   9.9 ps (with memories)      20.6 ps (registers)
-   hold buffers                                   (job: at most 2,000)    4,101                       289
+   hold buffers                                   (1.1 target: 2,000)     4,101                       289
    placed cells                                   about 44,000            44,184                      40,372
    cell area                                      (reported)              6,624.8 um2                 6,327.5 um2
    power on the workload, TT                      (reported)              55.3 mW (estimate)          55.2 mW (estimate)
@@ -142,16 +146,16 @@ leakage, idle power and every corner and mode.
 The setup loss of 2.9 ps is within release 1.1's own target of at most 5 ps
 of setup lost at SS; its cause is given in ``doc/design_review.rst``, section 6.
 
-5 Open and not delivered
-========================
+2.5 Open and not delivered
+--------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the
 figures and the known weaknesses are listed in the README. Not delivered,
 as for release 1.0: memory timing beyond the typical view, memory layouts,
 memory test, test patterns, and a timing model of shift mode.
 
-6 Rebuilding release 1.0
-========================
+2.6 Rebuilding release 1.0
+--------------------------
 
 Release 1.0 is commit 7fe3cfb. ``make release`` on a clean checkout of that
 commit rebuilds it. Its flow still writes the merge dates into the GDS, so
@@ -159,10 +163,10 @@ a rebuilt GDS differs in SHA-256 from the manifest of run V1; the netlist
 and the SPEF files were equal, byte for byte, in every rebuild of 1.0 (runs
 F3 to V1).
 
-7 Release 1.0
+3 Release 1.0
 =============
 
-7.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Indore-VFE is commit 7fe3cfb. It was made by ``make release``
@@ -191,7 +195,7 @@ holds the report lines.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-7.2 Delivered views
+3.2 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. Their
@@ -222,7 +226,7 @@ The GDS carries the time of its merge, so its SHA-256 changes with every
 build although its layout does not. The netlist and the SPEF files were
 equal, byte for byte, in every rebuild.
 
-7.3 Figures against the targets
+3.3 Figures against the targets
 -------------------------------
 
 The main figures of run V1 are given in the following table. They equal
@@ -246,7 +250,7 @@ those of runs F3, F4 and F5, and the README lists every target.
    DRC, LVS                                       clean                   0, clean
    =============================================  ======================  ==========================
 
-7.4 Open and not delivered
+3.4 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the

@@ -63,6 +63,14 @@ of SS and FF. The runs are listed in the following table.
                                                                                  memory schedule, 256.8 ps after it
    F6    sign-off      +28.2     0        +12.5    0            0      12,618    make record: release 1.1 figures
    V2    release       +28.2     0        +12.5    0            0      12,618    make release: release 1.1 (14f5693)
+   E1a   sign-off      frozen                                                    fill is no start cell to ``frozen``
+   E1b   sign-off      +28.2     0        +12.5    0            0      12,621    ECO layout passes; shift setup is
+                                                                                 held by a new crossing
+   E1c   sign-off                                                                patched bench passes on RTL and
+                                                                                 netlists; 28 of 30 mutants
+   E1d   sign-off                                                                ECO faults 4 of 4
+   F7    sign-off      +28.2     0        +12.5    0            0      12,621    make record: release 1.2 figures
+   V3    release       +28.2     0        +12.5    0            0      12,621    make release: release 1.2
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -129,6 +137,25 @@ tables) and H3 (``H3_recovery.rst``, F6 against F4 with the idle-power runs
 and hold buffer tables of both layouts) cover the hold recovery, and H4
 (``H4_hold_margin_1.1.rst``, ``make hold-correlation`` on B3's final
 layout against F6) repeats H2 on the layout of 1.1.
+
+Runs E1a to E1d were made in the work tree on the way to commit d0e828f,
+on the ECO's layout of release 1.2 (``E1_drop_irq_eco.rst``), each with
+``--only``. E1a ran ``frozen`` with the 38 fill cells under the new cells
+excepted besides the two flops: it failed, as the placement kind does not
+count fill, and only the flops stayed excepted. E1b ran the logic, timing,
+layout and deck checks with the goals: frozen, equiv, rtl, slack, drc and
+lvs passed; power and IR drop failed on the bench of release 1.1, the
+committed views were still 1.1's, and the goals that held shift-mode setup
+to F6 failed on the new crossing path into ``irq_status_q[4]`` (+509.1 ps
+at SS). E1c ran the function checks, power and IR drop with the patched
+bench, and all passed (mutants 28 of 30 and 17 of 20). E1d ran the four
+planted faults of the ECO configuration, and all were caught.
+
+F7 is ``make record`` on a clean checkout of commit d0e828f, which signs off
+release 1.1's rebuilt layout and release 1.2's ECO layout, each with its own
+configuration, and runs the project's checks on the ECO layout. V3 is ``make
+release`` on a clean checkout of release 1.2's commit
+(``doc/release.rst``).
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of
