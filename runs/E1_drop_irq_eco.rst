@@ -78,9 +78,9 @@ counts the nets whose wires differ, which includes nets that the router
 touched beside the 85 that the script rerouted. ``make eco-record`` compares
 the record that ``eco_patch.tcl`` writes with the two final DEFs: each of
 the 28 added cells and the 38 fill cells under them is in both, and the 88
-fill cells that changed in all (those 38, the 50 gap fills and fill that
-kept its name under another master) lie in rows of new cells, within 4 um
-of one.
+fill names that differ between the two DEFs (those 38, and the gap fill,
+some of it under names that the removed fill had) lie in rows of new cells,
+within 4 um of one.
 
 3 Scan and clock
 ================
@@ -138,15 +138,24 @@ with 509.1 ps to spare. In func mode the same path has the same slack, and
 ``hclk``'s worst path there is elsewhere. The register spread of ``hclk``
 rose by 0.4 ps with two more sinks on leaf 31.
 
-The following lines are from sign-off's report of run F7.
+The following lines are from sign-off's report of run F7
+(``runs/F7_signoff_excerpt.txt``).
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed
+   PASS  frozen       7 of 7 items passed, 144 s
            note: clock_tree: frozen.except allows 2 changes
-   PASS  equiv        6 of 6 items passed
-   PASS  rtl          7 of 7 items passed
-   PASS  goals        (cells_added 28, cells_moved 0, cells_removed 0, cells_resized 0)
+   PASS  equiv        6 of 6 items passed, 161 s
+   PASS  slack        36 of 36 items passed, 155 s
+   PASS  rtl          7 of 7 items passed, 710 s
+   PASS  goals        28 of 28 items passed, 0 s
+   SIGNOFF PASS indore_vfe_eco: 31 passed; not applicable: antenna, levels, record
+
+Its figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` are 28, 0, 0 and 0, and ``nets_rerouted`` is 89. Release
+1.1's layout, rebuilt in the same run from its scripts, gave the GDS of run
+F6 byte for byte (SHA-256 20454d4d...), and the ECO's GDS has the SHA-256
+that the work tree's ECO gave (7f6af87a...).
 
 5 What failed or went unchecked
 ===============================

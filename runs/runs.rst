@@ -151,11 +151,15 @@ at SS). E1c ran the function checks, power and IR drop with the patched
 bench, and all passed (mutants 28 of 30 and 17 of 20). E1d ran the four
 planted faults of the ECO configuration, and all were caught.
 
-F7 is ``make record`` on a clean checkout of commit d0e828f, which signs off
-release 1.1's rebuilt layout and release 1.2's ECO layout, each with its own
-configuration, and runs the project's checks on the ECO layout. V3 is ``make
-release`` on a clean checkout of release 1.2's commit
-(``doc/release.rst``).
+F7 is ``make record`` on a clean checkout of commit d0e828f. It rebuilt
+release 1.1's layout from its scripts and gave SIGNOFF PASS with its
+configuration (29 checks passed, faults 9 of 9), applied the ECO and gave
+SIGNOFF PASS for release 1.2 (31 checks passed, faults 4 of 4, goals 28 of
+28), and every project check passed on the ECO layout, in 32.5 minutes on
+8 threads (``F7_signoff_excerpt.txt``). The rebuilt GDS of release 1.1 has
+F6's SHA-256. ``runs/signoff.csv`` now holds F7's figures of both
+configurations. V3 is ``make release`` on a clean checkout of release 1.2's
+commit (``doc/release.rst``).
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

@@ -10,49 +10,61 @@ voxel's largest attention logit, pass 2 accumulates the points' features
 weighted by exp(logit - maximum), and pass 3 sends each voxel's normalized
 16-channel INT8 vector. It is one flat ASAP7 hard macro at 1.066 GHz, with
 about 44,000 placed cells and six SRAM macros, a 64-bit point stream in, a
-128-bit feature stream out and an AHB-Lite register file.
+128-bit feature stream out and an AHB-Lite register file. Release 1.2 adds
+an interrupt for points dropped at the 32-point cap (IRQ_STATUS bit 4,
+DROP), written as an ECO into release 1.1's routed layout.
 
 <img src="doc/layout.png" alt="Final layout of indore_vfe" width="320"> <img src="doc/layout_units.png" alt="Cells of indore_vfe by unit" width="320">
 
-Left, the final layout of release 1.1, run F6 (`make picture`, reduced by
-`make doc-picture`): the sum banks and voxel tables along the north edge,
-under the M9 straps. Right, the same layout with the power grid hidden and
-the cells coloured by unit (`make picture-units`): points enter the ingress
-in the west, the matrix array fills the west half beside the voxel tables,
-the accumulate and the normalizer's bank reads sit in the channels between
-the banks, and the normalizer fills the south east beside the feature pins.
+Left, the final layout of release 1.2, run F7 (`make eco-picture`, reduced
+by `make doc-picture`): the sum banks and voxel tables along the north edge,
+under the M9 straps. Right, release 1.1's layout (run F6), which 1.2 keeps
+cell for cell, with the power grid hidden and the cells coloured by unit
+(`make picture-units`): points enter the ingress in the west, the matrix
+array fills the west half beside the voxel tables, the accumulate and the
+normalizer's bank reads sit in the channels between the banks, and the
+normalizer fills the south east beside the feature pins. The 28 cells of
+the ECO are highlighted in [doc/layout_eco.png](doc/layout_eco.png), in the
+west beside a voxel table.
 
 ## Targets and results
 
-The figures come from run F6, `make record` from a clean checkout of commit
-4f2de9a: every stage rebuilt, the whole sign-off run with its planted
-faults, and the project checks after it (see [runs/runs.rst](runs/runs.rst)).
-This is the layout of release 1.1 (section Status). Release 1.0's figures
-stand beside them in record [runs/H3_recovery.rst](runs/H3_recovery.rst).
+The figures come from run F7, `make record` from a clean checkout of commit
+d0e828f: release 1.1's layout rebuilt from its scripts and signed off, the
+ECO applied to it, release 1.2's layout signed off with its own
+configuration, and the project checks on it (see
+[runs/runs.rst](runs/runs.rst)). This is the layout of release 1.2 (section
+Status). Release 1.1's figures (run F6) stand beside them in record
+[runs/E1_drop_irq_eco.rst](runs/E1_drop_irq_eco.rst), and release 1.0's in
+record [runs/H3_recovery.rst](runs/H3_recovery.rst).
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | `clk_core` setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 938 ps | +28.2 ps slack (1.0: +31.2) | sign-off `slack` |
 | hold at SS and FF, 8 ps uncertainty | 0 ps | +12.5 ps (FF), +31.4 ps (SS); the flow keeps at least the 5 ps margin of [doc/floorplan.rst](doc/floorplan.rst) section 8 | sign-off `slack` |
-| `hclk`, and scan shift at 100 MHz | 2.5 ns, 10 ns | met; shift setup +594.5 ps, hold +12.5 ps | sign-off `slack` |
+| `hclk`, and scan shift at 100 MHz | 2.5 ns, 10 ns | met; shift setup +509.1 ps (1.1: +594.5; the DROP crossing), hold +12.5 ps | sign-off `slack` |
 | port budgets (points 420 ps, features 375 ps, AHB 1.25 ns, irq 1.0 ns) | as written | met, port registers within 8.2 ps of the mean arrival | sign-off `sdc`, `clocks` |
-| `clk_core` insertion delay from the pin | at most 350 ps | 273.0 ps (SS), 206.5 (TT), 168.8 (FF) | `make check-clock` |
-| `clk_core` skew, registers | at most 80 ps | 20.6 ps (SS), 16.1 (TT), 14.6 (FF) | `make check-clock` |
-| memory clock pins, scheduled 30 ps early at SS | within 10 ps | 22.5 to 38.6 ps before the register mean (SS) | `make check-clock` |
+| `clk_core` insertion delay from the pin | at most 350 ps | 273.0 ps (SS), 206.5 (TT), 168.8 (FF) | `make eco-check-clock` |
+| `clk_core` skew, registers | at most 80 ps | 20.6 ps (SS), 16.1 (TT), 14.6 (FF) | `make eco-check-clock` |
+| memory clock pins, scheduled 30 ps early at SS | within 10 ps | 22.5 to 38.6 ps before the register mean (SS) | `make eco-check-clock` |
 | tile of 4,096 points at four columns | at most 21,600 cycles | 21,528 cycles | bench, `test=workload` |
 | pass 2 latency of every kept point, fixed | at most 18 cycles | 14 for every point of every run (spread 0); 18 at COLUMNS = 2 | bench, goal `pass2_latency_point_spread`; `make sim-c2` |
 | sum add with forwarding in one cycle | 938 ps | one cycle, no forwarding needed | [runs/L5_paths.rst](runs/L5_paths.rst) |
-| datapath flop fanout after routing | at most 24 sinks | 23 | `make check-fanout` |
-| SLVT share | at most 25% of cells | 7.3% | `make check-slvt` |
+| datapath flop fanout after routing | at most 24 sinks | 23 | `make eco-check-fanout` |
+| SLVT share | at most 25% of cells | 7.3% | `make eco-check-slvt` |
 | outline | 3:2 at 54% starting utilization | core 184.032 x 123.120 um, 54.43% at the start | `make check-utilization` |
 | die area, frozen outline | at most 24,004 um2 | 24,003.6 um2 | goal `die_area_um2` |
 | layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing` |
 | static IR drop, 4.0 and 2.0 mW per macro | at most 3% | 2.14% (VDD, estimate) | sign-off `ir` |
-| size | about 44,000 placed cells (corrected from 50,000; limit 88,000) | 40,372 placed, 37,212 synthesized (sign-off's `synth_cells`; 37,218 with the six memories, 37,203 without buffers and ties) | sign-off `placement`, `size` |
-| hold buffers (release 1.1 job) | at most 2,000 | 289: 0 at memory inputs, 101 on scan links, 188 functional (177 of them from input ports) (1.0: 4,101) | record [runs/H3_recovery.rst](runs/H3_recovery.rst) |
-| clock gating | specification section 2.5 | 92 gates, 5,958 of 7,796 flops gated; each gate checked every cycle | probes of `make sim-bench`; `make gated-flops` |
+| size | about 44,000 placed cells (corrected from 50,000; limit 88,000) | 40,400 placed (1.1: 40,372); 36,907 in the resynthesized patched RTL (sign-off's `synth_cells`; 1.1's synthesis 37,212) | sign-off `placement`, `size` |
+| hold buffers (release 1.1's own target) | at most 2,000 | 289: 0 at memory inputs, 101 on scan links, 188 functional (177 of them from input ports) (1.0: 4,101); the ECO added none | record [runs/H3_recovery.rst](runs/H3_recovery.rst) |
+| DROP interrupt (release 1.2) | interface section 5 | IRQ_STATUS bit 4 and IRQ_ENABLE bit 4 as specified; equal to the patched RTL | patched bench on RTL and netlists; sign-off `equiv`, `rtl` |
+| ECO: start cells kept | no cell moved or removed; ports, pins, pin order, outline, placement, clock tree kept | 0 moved, 0 removed, 0 resized; only the two new flops join the clock tree; LEF equal to 1.1's | sign-off `frozen`, goals `cells_moved`, `cells_removed` |
+| ECO: cells added | the patch and its repairs | 28 (2 flops, 26 patch cells); 85 nets rerouted (sign-off: 89) | goal `cells_added`; `make eco-record` |
+| ECO: `clk_core` timing | within 18.8 ps of 1.1 (run F6) | within 1 ps at every corner and mode | goals on the slack figures; [runs/E1_drop_irq_eco.rst](runs/E1_drop_irq_eco.rst) |
+| clock gating | specification section 2.5 | 92 gates, 5,958 of 7,798 flops gated (release 1.1's count; the ECO's two flops are not gated); each gate checked every cycle | probes of `make sim-bench`; `make gated-flops` |
 | DRC and LVS | clean | 0 violations, LVS clean | sign-off `drc`, `lvs` |
-| full scan | every flop | 8 chains, 7,796 flops, ordered by clock leaf, flushed | `make scan-shift`, `make check-chains` |
+| full scan | every flop | 8 chains, 7,798 flops, ordered by clock leaf (the ECO's two flops on their neighbour's leaf in chain 7), flushed | `make eco-scan-shift`, `make eco-check-chains` |
 
 The planned size was corrected from the first estimate of 50,000 placed
 cells to about 44,000, which four feature columns give (record
