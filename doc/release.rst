@@ -9,6 +9,147 @@ Indore-VFE releases
 Release 1.2 is the current release; release 1.1 follows in section 2 and
 release 1.0 in section 3.
 
+1 Release 1.2
+=============
+
+1.1 Release
+-----------
+
+Release 1.2 of Indore-VFE is made by ``make release`` on a clean checkout
+of its commit (run V3), which rebuilds
+release 1.1's layout from its frozen scripts and signs it off with its own
+configuration, applies the ECO, signs off release 1.2's layout with
+``signoff/indore_vfe_eco.toml``, both with ``--release``, runs the project
+checks on the ECO layout and the hand-off check, and writes
+``handoff/MANIFEST``.
+
+1.2 Change
+----------
+
+Release 1.2 adds IRQ_STATUS bit 4 (DROP) and its enable in IRQ_ENABLE bit 4
+(``doc/interface.rst``, section 5). Pass 1 drops points above the 32-point
+cap and counts them in DROPPED, but only a read of DROPPED after every tile
+told software of a drop. DROP is set in the ``hclk`` cycle in which the
+register file captures a return whose dropped count is not zero, while
+TILE_RUNNING is 1, so a tile whose voxels rest on 32 of their points raises
+``irq`` when DROP is enabled. Every other register, every port and the
+whole ``clk_core`` domain are unchanged.
+
+1.3 ECO
+-------
+
+The change is made as an ECO on release 1.1's final database, whose RTL and
+scripts stay as they are. Its method is given in the following table, and
+record E1 (``runs/E1_drop_irq_eco.rst``) gives each cell and figure.
+
+.. table:: ECO of release 1.2
+
+   ======================================  ==========================================================
+   Step                                    Result
+   ======================================  ==========================================================
+   RTL, bench and model                    ``eco/drop_irq.patch``, applied by ``make eco-src`` to a
+                                           copy under ``build/eco/src``
+   changed points                          the base and the patched synthesis differ at ``irq``,
+                                           ``irq_status_q[4]``, ``irq_enable_q[4]`` and ``hrdata[4]``
+                                           alone (``make eco-compare``)
+   patch logic                             written by hand over the registers' outputs
+                                           (``eco/drop_irq_logic.sv``), 26 cells after synthesis
+   new flops                               2 scan flops on ``irq_status_q[3]``'s leaf and
+                                           ``scan_en`` buffer, in chain 7 behind it
+   placement                               every start cell locked; 38 fill cells under the new
+                                           cells removed, the gaps filled again
+   routing                                 85 nets rerouted by the script (89 by sign-off's count),
+                                           0 violations, no antenna fault
+   start cells moved, removed, resized     0, 0, 0
+   ======================================  ==========================================================
+
+1.4 Delivered views
+-------------------
+
+The views are those that ``make handoff`` writes from the ECO's final
+layout. The text views are committed under ``handoff/``, and the others are
+named in ``handoff/MANIFEST``, which run V3 wrote. The LEF abstract and the
+pin order equal release 1.1's, byte for byte. Both are listed with their
+SHA-256 in the following table.
+
+.. table:: Views of release 1.2
+
+   ======================  ========================  ================================================================
+   View                    File                      SHA-256
+   ======================  ========================  ================================================================
+   LEF abstract            ``indore_vfe.lef``        cd023b3625f97d9fd05d52ee7c37b19c99e0a17b2afdfb5e619fe274a175722e
+   Liberty, SS             ``indore_vfe_SS.lib``     b1ad0803214bb6f0ef01a26a316bd9b07213d89a67b63f2fa88286b8360778f3
+   Liberty, TT             ``indore_vfe_TT.lib``     1b0f621d97bf0f44bfd1d1331195a781d4342a141f77ae8382cdb812f1392a06
+   Liberty, FF             ``indore_vfe_FF.lib``     8cd739f2135349c8733ff8a48f2ed549352e6e52181806606b2ddcc0026f8230
+   constraints, func       ``indore_vfe_func.sdc``   3bebe62e3eaafaf11e143b9c330673246ccbba86a05115da8eb8c502dacaca5b
+   constraints, shift      ``indore_vfe_shift.sdc``  a07dcce3b80cf7bd19d090834496ba83a211919f461f1c13837da59155615fec
+   pin order               ``indore_vfe.pins``       0fc4012cee3b31e052a247a5a82fa9ecdb9e2da89005976ef298d4dbdb98270a
+   routed netlist          ``indore_vfe.v``          4db74d47b9a3fe55060b8dc8ec5d20e7b5b2c5b909b35963eebf54ceb7a7ffd4
+   GDS                     ``indore_vfe.gds``        7f6af87a42be3bab16de90810540ce07c1d84ddff5342bc1fd5123a6d45037b5
+   parasitics, SS          ``indore_vfe.SS.spef``    33b73efe084e751fe99bab3c01c11e0c848a5807bb34d8bb02b41bb9a43ec667
+   parasitics, TT          ``indore_vfe.TT.spef``    21818225a11d94a27432d62fadf2142b0cae9dd33ce12948f891489a7d77f0c1
+   parasitics, FF          ``indore_vfe.FF.spef``    6c18b3e2a3476c9f17942a10116cfeeb5b0d2b76974df57dfff369059bd3dada
+   ======================  ========================  ================================================================
+
+The Liberty views and the constraints differ from 1.1's: the constraints
+name other reference pins for the port budgets, and the Liberty tables of
+the ``hclk`` interface moved by up to 50 ps (the ``hclk`` pin's constraint
+arc 1,116.5 ps against 1,166.6 ps at SS), because the new paths into the
+interrupt flops enter the timing model.
+
+1.5 Figures against release 1.1
+-------------------------------
+
+The main figures of run F7 are given in the following table beside those of
+release 1.1 (run F6). Record E1 gives slack by clock, mode and corner.
+
+.. table:: Figures of release 1.2 against 1.1
+
+   =============================================  ======================  ==========================  ==========================
+   Target                                         Specification           Release 1.1, run F6         Release 1.2, run F7
+   =============================================  ======================  ==========================  ==========================
+   ``clk_core`` setup at SS, 5% OCV               938 ps                  +28.2 ps                    +28.2 ps
+   hold at SS and FF                              0 ps                    +12.5 ps (FF)               +12.5 ps (FF)
+   scan shift setup, SS                           10 ns                   +594.5 ps                   +509.1 ps
+   ``clk_core`` insertion delay, SS               350 ps                  273.0 ps                    273.0 ps
+   ``clk_core`` skew, SS                          80 ps                   20.6 ps                     20.6 ps
+   start cells moved or removed                   0 (1.2 target)          (start)                     0
+   cells added                                    patch and repairs       (start)                     28
+   placed cells                                   about 44,000            40,372                      40,400
+   cell area                                      (reported)              6,327.5 um2                 6,330.8 um2
+   wire length                                    (reported)              302,809 um                  303,335 um
+   power on the workload, TT                      (reported)              55.20 mW (estimate)         55.20 mW (estimate)
+   leakage, TT                                    (reported)              0.820 mW                    0.820 mW
+   tile of 4,096 points                           21,600 cycles           21,528 cycles               21,528 cycles
+   datapath flop fanout                           24 sinks                23                          23
+   SLVT share                                     25%                     7.3%                        7.3%
+   static IR drop                                 3%                      2.14% (estimate)            2.14% (estimate)
+   DRC, LVS                                       clean                   0, clean                    0, clean
+   =============================================  ======================  ==========================  ==========================
+
+The scan shift setup fell through a path that the change adds: the dropped
+count crosses from ``clk_core`` into ``irq_status_q[4]`` under the 0.938 ns
+bound of the crossings. Every ``clk_core`` slack is within 1 ps of 1.1's.
+
+1.6 Open and not delivered
+--------------------------
+
+Nothing is open against the sign-off command's checks. Release 1.1's
+weaknesses stand in 1.2, as its layout is frozen (README, and
+``doc/design_review.rst`` section 7, finding Q1). Not delivered, as before:
+memory timing beyond the typical view, memory layouts, memory test, test
+patterns, and a timing model of shift mode.
+
+1.7 Rebuilding release 1.1
+--------------------------
+
+Every ``make signoff``, ``make record`` and ``make release`` rebuilds
+release 1.1's layout from its frozen scripts and signs it off with
+``signoff/indore_vfe.toml`` before the ECO is applied; in run F7 its GDS
+had release 1.1's SHA-256. Release 1.1 alone, with its own hand-off views
+and manifest, is rebuilt by ``make release`` on a clean checkout of commit
+14f5693.
+
 2 Release 1.1
 =============
 

@@ -74,19 +74,34 @@ toward the first estimate.
 
 ## Status
 
-The block is signed off and released as 1.1. Run F6, `make record` on a
-clean checkout of 4f2de9a, gives SIGNOFF PASS with 30 checks passed,
-among them the ten planted faults and the committed hand-off views (frozen,
-antenna and levels not applicable, and the record written rather than
-compared), and every project check passes. Run V2, `make release` on a
-clean checkout of 14f5693, gives SIGNOFF PASS with 31 checks passed and the
-release bars against F6's record (20 of 20 figures), and every project
-check, the hand-off check and the second GDS merge (`make gds-repeat`, one
-SHA-256 for both merges) passed. Only SIGNOFF PASS of the
-`signoff` command counts as signed off. No item is pending, so the project
-has no `signoff/pending` list.
+Release 1.2 is signed off. Run F7, `make record` on a clean checkout of
+d0e828f, rebuilds release 1.1's layout from its frozen scripts and gives
+SIGNOFF PASS with release 1.1's configuration (29 checks passed, nine
+planted faults caught), applies the ECO and gives SIGNOFF PASS with release
+1.2's configuration `signoff/indore_vfe_eco.toml` (31 checks passed:
+`frozen` against 1.1's final DEF with only the two new clock sinks excepted,
+the ECO's goals, four planted faults and the committed hand-off views), and
+every project check passes on the ECO layout. Release 1.2 is made by `make
+release` on a clean checkout of its commit (run V3,
+[doc/release.rst](doc/release.rst)). Only SIGNOFF PASS of the `signoff`
+command counts as signed off. No item is pending, so the project has no
+`signoff/pending` list.
 
-Release 1.1 is commit 14f5693, made by run V2. It recovers the hold buffers
+Release 1.2 adds IRQ_STATUS bit 4 (DROP) and its enable in IRQ_ENABLE bit 4
+([doc/interface.rst](doc/interface.rst), section 5) as an ECO on release
+1.1's routed database: the RTL, bench and model change is
+`eco/drop_irq.patch`, which make applies to a copy, and the patch logic
+(`eco/drop_irq_logic.sv`, 26 cells) and two scan flops are written into the
+layout by `flow/eco_patch.tcl` with every start cell held in place. The
+ports, pins, outline, clock tree and `clk_core` timing are release 1.1's,
+and so is the LEF abstract. The change and its review are in
+[doc/design_review.rst](doc/design_review.rst), section 7, and record
+[runs/E1_drop_irq_eco.rst](runs/E1_drop_irq_eco.rst). Release 1.1 is
+rebuilt by every `make signoff`, and alone by `make release` on a clean
+checkout of its commit 14f5693.
+
+Release 1.1 is commit 14f5693, made by run V2 (SIGNOFF PASS with 31 checks
+and the release bars against run F6). It recovers the hold buffers
 of release 1.0 at their causes ([doc/design_review.rst](doc/design_review.rst),
 section 6): the scan chains are ordered by clock leaf once the tree is
 built, the memory clocks are scheduled 30 ps early, and hold is repaired to
@@ -102,6 +117,24 @@ dates into the GDS, so a rebuilt GDS has another SHA-256 than V1's
 manifest.
 
 Notes that limit the figures:
+
+- Release 1.2's base is frozen, so release 1.1's weaknesses below stand in
+  it unchanged; the ECO changed the hclk and crossing figures only where
+  [runs/E1_drop_irq_eco.rst](runs/E1_drop_irq_eco.rst) says. Shift-mode
+  setup fell from +594.5 to +509.1 ps at SS through the new crossing from
+  the dropped count into `irq_status_q[4]`, under the crossings' 0.938 ns
+  bound.
+- The ECO's patch is written by hand from the patched RTL; its correctness
+  rests on sign-off's `equiv` and `rtl` against the resynthesized patched
+  RTL and on the patched bench on the netlists. None of sign-off's 50 drawn
+  mutants lies in the new lines; nine hand-made mutants of them were each
+  caught ([doc/verification.rst](doc/verification.rst), section 4).
+- The bench of release 1.2 requires at least one ABORT, not one in every
+  round, when the core reset is swept over a tile with drops, because the
+  return can then cross before the reset.
+- The reset X check of the ECO netlist was seen to fail on a netlist edited
+  by hand outside the repository, not on a planted fault that sign-off
+  runs.
 
 - The DRC check runs on 50 of the die's 247 windows of 10 um, which the
   sign-off command draws.
@@ -146,7 +179,9 @@ outline was derived again from that netlist at 54% starting utilization as a
 3:2 rectangle and is fixed in `flow/config.tcl`: core 184.032 x 123.120 um
 (22,658.0 um2), die 188.352 x 127.440 um (24,003.6 um2). The derivation is in
 [doc/floorplan.rst](doc/floorplan.rst), section 1. Any later RTL change must
-cite the report, review finding or failing test that requires it.
+cite the report, review finding or failing test that requires it. Release
+1.2's change (the DROP interrupt) leaves `rtl/` as it is: it is the patch
+`eco/drop_irq.patch`, applied to a copy under `build/eco/src`.
 
 ## Building
 
@@ -161,9 +196,11 @@ The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make` | synthesis through global placement, with the placement checks (`ci-flow`) |
 | `make final gds picture` | clock tree, routing, fill, final DEF, GDS and picture |
 | `make handoff` | GDS, LEF, Liberty, routed netlist, SPEF and SDC for integration, then `check-handoff` |
-| `make signoff` | every result rebuilt from the checkout, the whole sign-off run against the committed record, and the project's own checks |
+| `make signoff` | every result rebuilt from the checkout, release 1.1 and the ECO's release 1.2 each signed off against the committed record, and the project's own checks on release 1.2 |
 | `make record` | as `make signoff`, and rewrites `runs/signoff.csv` for a commit |
 | `make release` | as `make signoff` with the release bars, the hand-off check and `handoff/MANIFEST` |
+| `make eco-src eco-compare eco eco-gds` | the patched sources, the comparison of the two syntheses, release 1.2's layout from release 1.1's, its GDS |
+| `make eco-record eco-check-chains eco-scan-shift eco-sim-bench` | the ECO's cell accounting, chains, scan shift and patched bench (the `eco-*` targets run the project checks on release 1.2) |
 | `make paths gated-flops picture-units` | worst paths and hold buffers, gated flops, picture by unit |
 | `make hold-diagnosis`, `make hold-correlation HOLD_RUN=...` | hold before repair (record H1), the flow's hold slack against sign-off's (record H2) |
 | `make check-chains gds-repeat` | the chains traced through the final DEF; a second GDS merge compared with the first |
@@ -179,7 +216,7 @@ inputs changes.
 | [doc/specification.rst](doc/specification.rst) | function, number formats, schedule, resets, errors |
 | [doc/interface.rst](doc/interface.rst) | ports, AHB-Lite rules and register map |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, pins, timing, power, scan and rules for the neighbours |
-| [doc/release.rst](doc/release.rst) | releases 1.1 and 1.0: commits, runs, views, checksums and changes |
+| [doc/release.rst](doc/release.rst) | releases 1.2, 1.1 and 1.0: commits, runs, views, checksums and changes |
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, power grid, clock tree and scan |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their covering tests |
 | [doc/verification.rst](doc/verification.rst) | testbench runs, project checks, mutants and coverage |
