@@ -42,3 +42,4 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 save_image -area $area -width 1200 $::env(ECO_PICTURE)
+exit
