@@ -5,8 +5,9 @@
 """Print each output port and register of an eqcheck report that differs.
 
 A register's data pin is named by its RTL register, as in
-u_register_file.irq_status_q[4]. The report must have compared every point
-and found its differences in full, or the script stops.
+u_register_file.irq_status_q[4]. The report must be a verdict of
+difference. It may leave other points undecided; the make recipe then
+proves the rest equal.
 
     eco_points.py REPORT.json
 """
@@ -20,10 +21,10 @@ def main():
     report = json.load(open(sys.argv[1]))
     comparison = report.get("comparison", {})
     diagnosis = report.get("diagnosis", {})
-    if report.get("verdict") != "NOT-EQUIVALENT" or comparison.get("differences_truncated", True):
-        sys.exit(f"eco_points.py: verdict {report.get('verdict')}, not a full list of differences")
-    if diagnosis.get("undecided", 1) or diagnosis.get("unmatched"):
-        sys.exit("eco_points.py: some points were not decided or some registers did not pair")
+    if report.get("verdict") != "NOT-EQUIVALENT":
+        sys.exit(f"eco_points.py: verdict {report.get('verdict')}, not a list of differences")
+    if diagnosis.get("unmatched"):
+        sys.exit("eco_points.py: some registers did not pair")
     points = set()
     for difference in comparison.get("differences", []):
         name = difference["candidate"]

@@ -79,8 +79,11 @@ SYNTH_ECO_RUN = gatesyn tools/synth_eco.tcl
 
 # The base synthesis against the patched one, register by register. Each
 # register that only the patched netlist has joins the base netlist at its
-# reset value, so that the registers pair; eqcheck then lists every output
-# and register input that differs. It exits 1 when something differs.
+# reset value, so that the registers pair; eqcheck then exits 1 and lists
+# the outputs and register inputs that differ. It may stop once it has found
+# differences and leave other points undecided, so both netlists are then
+# cut at the listed points and must compare equal (exit 0): no other point
+# differs.
 define ECO_COMPARE_JOB
 input_paths: ['in/base.v', 'in/patched.v']
 verilog_design1_top: 'indore_vfe'
@@ -97,13 +100,19 @@ endef
 export ECO_COMPARE_JOB
 
 # eco_compare_commands compares netlist $(1) with $(2) in folder $(3) and
-# writes the differing points to $(3)/points.txt.
+# writes every differing point to $(3)/points.txt.
 define eco_compare_commands
-	rm -rf $(3) && mkdir -p $(3)/in
+	rm -rf $(3) && mkdir -p $(3)/in $(3)/rest/in
 	$(PYTHON) scripts/eco_placeholders.py --base $(1) --patched $(2) --out $(3)/in/base.v
 	cp $(2) $(3)/in/patched.v
 	printf '%s\n' "$$ECO_COMPARE_JOB" > $(3)/job.yaml
 	cd "$$(realpath $(3))" && { eqcheck --config job.yaml > compare.out 2>&1; test $$? -eq 1; } \
 	    || { tail -5 $(3)/compare.out; echo "eco: the comparison of the syntheses did not end in differences"; exit 1; }
-	$(PYTHON) tools/eco_points.py $(3)/report.json > $(3)/points.txt
+	$(PYTHON) tools/eco_points.py $(3)/report.json > $(3)/found.txt
+	$(PYTHON) scripts/eco_cut_points.py --netlist $(3)/in/base.v --points $$(cat $(3)/found.txt) --out $(3)/rest/in/base.v
+	$(PYTHON) scripts/eco_cut_points.py --netlist $(3)/in/patched.v --points $$(cat $(3)/found.txt) --out $(3)/rest/in/patched.v
+	cp $(3)/job.yaml $(3)/rest/job.yaml
+	cd "$$(realpath $(3)/rest)" && eqcheck --config job.yaml > compare.out 2>&1 \
+	    || { tail -5 $(3)/rest/compare.out; echo "eco: the syntheses also differ at points that the comparison left undecided"; exit 1; }
+	mv $(3)/found.txt $(3)/points.txt
 endef
