@@ -327,7 +327,8 @@ $(ECO)/synth/$(TOP).synth.v: $(ECO)/hash/synth.sha
 
 # The registers and ports whose function changed, found by comparing the two
 # syntheses, must be the ones that the change names.
-$(ECO)/compare/points.txt: $(FLOW)/synth/$(TOP).synth.v $(ECO)/synth/$(TOP).synth.v $(ECO_CHANGE) scripts/eco_placeholders.py
+$(ECO)/compare/points.txt: $(FLOW)/synth/$(TOP).synth.v $(ECO)/synth/$(TOP).synth.v $(ECO_CHANGE) scripts/eco_placeholders.py \
+                           scripts/eco_cut_points.py
 	$(call eco_compare_commands,$(FLOW)/synth/$(TOP).synth.v,$(ECO)/synth/$(TOP).synth.v,$(ECO)/compare)
 	@echo "eco: changed points: $$(tr '\n' ' ' < $@)"
 	@printf '%s\n' $(ECO_POINTS) | sort | diff - <(sort $@) > $(ECO)/compare/points.diff \

@@ -365,10 +365,12 @@ the probe build, as the following table lists.
 
 The sign-off configuration of release 1.2 (``signoff/indore_vfe_eco.toml``)
 runs the patched bench on the patched RTL (``bench``, ``coverage``,
-``mutants``) and on the synthesized and routed netlists (``gatesim``). In the
-trial runs before run F7 its mutants caught 28 of 30 and 17 of 20, with the
-same five survivors as release 1.1; none of the 50 drawn mutants lies in the
-new lines, which is why the hand-made ones above were run.
+``mutants``) and on the synthesized and routed netlists (``gatesim``). In run
+F7 its mutants caught 28 of 30 and 17 of 20, with the same five survivors as
+release 1.1, and coverage was 100% of lines (594) and 291 of 292 branches,
+the branch not reached being the sequencer's return wait of section 3. None
+of the 50 drawn mutants lies in the new lines, which is why the hand-made
+ones above were run.
 
 4.2 Checks of the ECO layout
 ----------------------------
@@ -383,8 +385,9 @@ lists. Each new check was seen to fail on a planted fault, which sign-off's
    Target                   Check                                              Planted fault
    =======================  =================================================  ==========================
    ``eco-src``              the patch applies to the sources exactly           ``eco_patch_stale``
-   ``eco-compare``          the two syntheses differ at the points that        ``eco_point_missing``
-                            ``eco/drop_irq.tcl`` names and no others
+   ``eco-compare``          the two syntheses differ at the points that        ``eco_point_missing``;
+                            ``eco/drop_irq.tcl`` names, and cut at those       ``hrdata[4]`` left uncut
+                            points they compare equal                          (by hand)
    ``eco-record``           every cell that the layouts show added, removed,   ``eco_record_short``
                             resized or moved is in the ECO's record, and fill
                             changed only in the rows of new cells
