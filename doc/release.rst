@@ -16,7 +16,7 @@ release 1.0 in section 3.
 -----------
 
 Release 1.2 of Indore-VFE is made by ``make release`` on a clean checkout
-of its commit (run V3), which rebuilds
+of its commit (run V4), which rebuilds
 release 1.1's layout from its frozen scripts and signs it off with its own
 configuration, applies the ECO, signs off release 1.2's layout with
 ``signoff/indore_vfe_eco.toml``, both with ``--release``, runs the project
@@ -68,7 +68,7 @@ record E1 (``runs/E1_drop_irq_eco.rst``) gives each cell and figure.
 
 The views are those that ``make handoff`` writes from the ECO's final
 layout. The text views are committed under ``handoff/``, and the others are
-named in ``handoff/MANIFEST``, which run V3 wrote. The LEF abstract and the
+named in ``handoff/MANIFEST``, which run V4 wrote. The LEF abstract and the
 pin order equal release 1.1's, byte for byte. Both are listed with their
 SHA-256 in the following table.
 

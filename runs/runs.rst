@@ -70,7 +70,9 @@ of SS and FF. The runs are listed in the following table.
                                                                                  netlists; 28 of 30 mutants
    E1d   sign-off                                                                ECO faults 4 of 4
    F7    sign-off      +28.2     0        +12.5    0            0      12,621    make record: release 1.2 figures
-   V3    release       +28.2     0        +12.5    0            0      12,621    make release: release 1.2
+   V3    release                                                                 (failed) the comparison of the
+                                                                                 syntheses left points undecided
+   V4    release       +28.2     0        +12.5    0            0      12,621    make release: release 1.2
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -158,8 +160,19 @@ SIGNOFF PASS for release 1.2 (31 checks passed, faults 4 of 4, goals 28 of
 28), and every project check passed on the ECO layout, in 32.5 minutes on
 8 threads (``F7_signoff_excerpt.txt``). The rebuilt GDS of release 1.1 has
 F6's SHA-256. ``runs/signoff.csv`` now holds F7's figures of both
-configurations. V3 is ``make release`` on a clean checkout of release 1.2's
-commit (``doc/release.rst``).
+configurations.
+
+V3 is ``make release`` on a clean checkout of commit 2726ae1. Release 1.1's
+sign-off passed (30 checks), and the run stopped at ``make eco-compare``:
+the equivalence checker found the four changed points but ended with 166
+points undecided and its list marked as cut short, which the reader of its
+report refuses. Runs of the same comparison in the work tree ended with
+every point decided on 8 threads and with 1,049 undecided on one thread,
+so the checker can stop once it has found differences. The comparison now
+cuts both netlists at the points found and proves them equal there (exit 0),
+so that no undecided point can hide a difference; with ``hrdata[4]`` left
+uncut that second comparison failed, as it must. V4 is ``make release`` on a
+clean checkout of release 1.2's commit (``doc/release.rst``).
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

@@ -82,7 +82,7 @@ planted faults caught), applies the ECO and gives SIGNOFF PASS with release
 `frozen` against 1.1's final DEF with only the two new clock sinks excepted,
 the ECO's goals, four planted faults and the committed hand-off views), and
 every project check passes on the ECO layout. Release 1.2 is made by `make
-release` on a clean checkout of its commit (run V3,
+release` on a clean checkout of its commit (run V4,
 [doc/release.rst](doc/release.rst)). Only SIGNOFF PASS of the `signoff`
 command counts as signed off. No item is pending, so the project has no
 `signoff/pending` list.
