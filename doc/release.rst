@@ -15,13 +15,41 @@ release 1.0 in section 3.
 1.1 Release
 -----------
 
-Release 1.2 of Indore-VFE is made by ``make release`` on a clean checkout
-of its commit (run V4), which rebuilds
-release 1.1's layout from its frozen scripts and signs it off with its own
-configuration, applies the ECO, signs off release 1.2's layout with
-``signoff/indore_vfe_eco.toml``, both with ``--release``, runs the project
-checks on the ECO layout and the hand-off check, and writes
-``handoff/MANIFEST``.
+Release 1.2 of Indore-VFE is commit 6dc9a2c. It was made by ``make
+release`` on a clean checkout of that commit (run V4), which rebuilt
+release 1.1's layout from its frozen scripts and signed it off with its own
+configuration, applied the ECO, signed off release 1.2's layout with
+``signoff/indore_vfe_eco.toml``, both with ``--release``, ran the project
+checks on the ECO layout and the hand-off check, and wrote
+``handoff/MANIFEST``. The run took 32.8 minutes on 8 threads. Its verdict
+is given in the following table, and ``runs/V4_release_excerpt.txt`` holds
+the report lines.
+
+.. table:: Verdict of run V4
+
+   ====================================  ===========================================
+   Item                                  Result
+   ====================================  ===========================================
+   release 1.1, release bars             SIGNOFF PASS, 30 checks passed; frozen,
+                                         antenna, rebuilt and levels not applicable;
+                                         record 20 of 20, faults 9 of 9
+   release 1.2, release bars             SIGNOFF PASS, 32 checks passed; antenna and
+                                         levels not applicable; record 20 of 20
+                                         against run F7, frozen 7 of 7, goals 28 of
+                                         28, committed views 7 of 7, faults 4 of 4
+   project checks on release 1.2         check-utilization, check-floorplan,
+                                         eco-record, eco-check-clock,
+                                         eco-check-fanout, eco-check-slvt,
+                                         eco-check-chains, eco-gds-repeat,
+                                         eco-sim-bench, eco-scan-shift,
+                                         eco-sim-reset-x, eco-sim-c2,
+                                         check-handoff: all passed
+   open items                            none (no ``signoff/pending``)
+   ====================================  ===========================================
+
+Run V3, ``make release`` on commit 2726ae1, had stopped at the comparison of
+the two syntheses, which then left points undecided; ``runs/runs.rst`` gives
+the cause and the change.
 
 1.2 Change
 ----------

@@ -172,7 +172,11 @@ so the checker can stop once it has found differences. The comparison now
 cuts both netlists at the points found and proves them equal there (exit 0),
 so that no undecided point can hide a difference; with ``hrdata[4]`` left
 uncut that second comparison failed, as it must. V4 is ``make release`` on a
-clean checkout of release 1.2's commit (``doc/release.rst``).
+clean checkout of commit 6dc9a2c: SIGNOFF PASS for release 1.1 (30 checks,
+record 20 of 20) and for release 1.2 (32 checks, record 20 of 20 against
+F7, faults 4 of 4), every project check and the hand-off check passed, and
+the manifest was written, in 32.8 minutes (``V4_release_excerpt.txt``,
+``doc/release.rst``).
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of
