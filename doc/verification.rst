@@ -393,8 +393,8 @@ lists. Each new check was seen to fail on a planted fault, which sign-off's
                             changed only in the rows of new cells
    ``eco-check-chains``     the chains of the ECO's layout, traced             ``chain_split`` (base)
    ``eco-scan-shift``       a pattern through every chain of the ECO netlist   cut and swapped links
-   ``eco-sim-reset-x``      the four-state reset check on the ECO's routed     ``irq`` flop loading its
-                            netlist with the kit's cell models, ``irq``        own QN (by hand)
+   ``eco-sim-reset-x``      the four-state reset check on the ECO's routed     ``eco_irq_unreset``
+                            netlist with the kit's cell models, ``irq``
                             included
    ``eco-check-clock``,     as for release 1.1, on the ECO's layout            as for release 1.1
    ``eco-check-fanout``,
@@ -403,11 +403,13 @@ lists. Each new check was seen to fail on a planted fault, which sign-off's
    ``check-handoff``        the hand-off views, now built from the ECO         ``handoff_clock_far``
    =======================  =================================================  ==========================
 
-``eco-sim-reset-x`` runs the reset check of section 2 on a netlist. On a copy
-of the ECO's netlist whose ``irq`` flop loads its own QN, so that no reset
-reaches it, the check failed ("control outputs unknown after both resets").
-That fault was planted by hand outside the repository, because it needs a
-netlist edit that the sign-off copy cannot rebuild cheaply.
+``eco-sim-reset-x`` runs the reset check of section 2 on a netlist. Its
+planted fault edits the ECO's routed netlist so that the ``irq`` flop loads
+its own QN and no reset reaches it; the check then fails with ``irq``
+unknown ("control outputs unknown after both resets"). The second
+comparison of ``eco-compare`` was seen to fail by hand, on netlists cut at
+three of the four points, because a fault that the first comparison leaves
+undecided cannot be planted at will.
 
 5 Not checked
 =============

@@ -205,6 +205,25 @@ needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_v
            "build/eco/flow/detail_route/indore_vfe.odb", "build/eco/flow/fill/indore_vfe.odb",
            "build/eco/flow/final/indore_vfe.odb", "build/eco/flow/final/indore_vfe.final.def"]
 
+
+[[fault]]
+name    = "eco_irq_unreset"
+build   = "python3 tests/faults/eco_irq_unreset.py"
+command = "make eco-sim-reset-x"
+says    = "reset X check failed"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
+           "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
+           "build/flow/global_route/indore_vfe.odb",
+           "build/flow/detail_route/indore_vfe.odb", "build/flow/fill/indore_vfe.odb",
+           "build/flow/final/indore_vfe.odb", "build/flow/final/indore_vfe.final.def",
+           "build/eco/synth/indore_vfe.synth.v", "build/eco/flow/eco_patch/indore_vfe.odb",
+           "build/eco/flow/detail_route/indore_vfe.odb", "build/eco/flow/fill/indore_vfe.odb",
+           "build/eco/flow/final/indore_vfe.odb", "build/eco/flow/final/indore_vfe.final.def",
+           "build/eco/flow/final/indore_vfe.final.v"]
 # ----------------------------------------------------------------------------
 # Committed hand-off views
 # ----------------------------------------------------------------------------

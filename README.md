@@ -134,9 +134,9 @@ Notes that limit the figures:
 - The bench of release 1.2 requires at least one ABORT, not one in every
   round, when the core reset is swept over a tile with drops, because the
   return can then cross before the reset.
-- The reset X check of the ECO netlist was seen to fail on a netlist edited
-  by hand outside the repository, not on a planted fault that sign-off
-  runs.
+- The second comparison of `make eco-compare`, which proves the syntheses
+  equal outside the changed points, was seen to fail by hand only (with
+  `hrdata[4]` left uncut), not on a planted fault that sign-off runs.
 
 - The DRC check runs on 50 of the die's 247 windows of 10 um, which the
   sign-off command draws.
