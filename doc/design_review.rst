@@ -239,7 +239,7 @@ estimated wires), and after it the latest register arrives at 256.8 ps.
 Release 1.2 adds IRQ_STATUS bit 4 (DROP) and its enable, as an ECO on
 release 1.1's routed database (``runs/E1_drop_irq_eco.rst``). The change and
 the reading of release 1.1 gave the findings in the following table. Runs F7
-and V4 are ``make record`` and ``make release`` of release 1.2.
+and V5 are ``make record`` and ``make release`` of release 1.2.
 
 .. table:: Findings of the release 1.2 review
 

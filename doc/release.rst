@@ -15,17 +15,17 @@ release 1.0 in section 3.
 1.1 Release
 -----------
 
-Release 1.2 of Indore-VFE is commit 6dc9a2c. It was made by ``make
-release`` on a clean checkout of that commit (run V4), which rebuilt
+Release 1.2 of Indore-VFE is commit 2afdb58. It was made by ``make
+release`` on a clean checkout of that commit (run V5), which rebuilt
 release 1.1's layout from its frozen scripts and signed it off with its own
 configuration, applied the ECO, signed off release 1.2's layout with
 ``signoff/indore_vfe_eco.toml``, both with ``--release``, ran the project
 checks on the ECO layout and the hand-off check, and wrote
-``handoff/MANIFEST``. The run took 32.8 minutes on 8 threads. Its verdict
-is given in the following table, and ``runs/V4_release_excerpt.txt`` holds
+``handoff/MANIFEST``. The run took 35.3 minutes on 8 threads. Its verdict
+is given in the following table, and ``runs/V5_release_excerpt.txt`` holds
 the report lines.
 
-.. table:: Verdict of run V4
+.. table:: Verdict of run V5
 
    ====================================  ===========================================
    Item                                  Result
@@ -36,7 +36,7 @@ the report lines.
    release 1.2, release bars             SIGNOFF PASS, 32 checks passed; antenna and
                                          levels not applicable; record 20 of 20
                                          against run F7, frozen 7 of 7, goals 28 of
-                                         28, committed views 7 of 7, faults 4 of 4
+                                         28, committed views 7 of 7, faults 5 of 5
    project checks on release 1.2         check-utilization, check-floorplan,
                                          eco-record, eco-check-clock,
                                          eco-check-fanout, eco-check-slvt,
@@ -47,8 +47,10 @@ the report lines.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-Run V3, ``make release`` on commit 2726ae1, had stopped at the comparison of
-the two syntheses, which then left points undecided; ``runs/runs.rst`` gives
+Run V4, ``make release`` on commit 6dc9a2c, had passed as well, with the
+same views, before the planted fault of the reset check on the ECO netlist
+was added. Run V3, on commit 2726ae1, had stopped at the comparison of the
+two syntheses, which then left points undecided; ``runs/runs.rst`` gives
 the cause and the change.
 
 1.2 Change
@@ -96,7 +98,7 @@ record E1 (``runs/E1_drop_irq_eco.rst``) gives each cell and figure.
 
 The views are those that ``make handoff`` writes from the ECO's final
 layout. The text views are committed under ``handoff/``, and the others are
-named in ``handoff/MANIFEST``, which run V4 wrote. The LEF abstract and the
+named in ``handoff/MANIFEST``, which run V5 wrote. The LEF abstract and the
 pin order equal release 1.1's, byte for byte. Both are listed with their
 SHA-256 in the following table.
 

@@ -72,7 +72,8 @@ of SS and FF. The runs are listed in the following table.
    F7    sign-off      +28.2     0        +12.5    0            0      12,621    make record: release 1.2 figures
    V3    release                                                                 (failed) the comparison of the
                                                                                  syntheses left points undecided
-   V4    release       +28.2     0        +12.5    0            0      12,621    make release: release 1.2
+   V4    release       +28.2     0        +12.5    0            0      12,621    make release passed on 6dc9a2c
+   V5    release       +28.2     0        +12.5    0            0      12,621    make release: release 1.2
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -175,7 +176,12 @@ uncut that second comparison failed, as it must. V4 is ``make release`` on a
 clean checkout of commit 6dc9a2c: SIGNOFF PASS for release 1.1 (30 checks,
 record 20 of 20) and for release 1.2 (32 checks, record 20 of 20 against
 F7, faults 4 of 4), every project check and the hand-off check passed, and
-the manifest was written, in 32.8 minutes (``V4_release_excerpt.txt``,
+the manifest was written, in 32.8 minutes (``V4_release_excerpt.txt``).
+The planted fault of the reset check on the ECO netlist was added after it,
+so V5 repeats the release on commit 2afdb58: SIGNOFF PASS for release 1.1
+(30 checks) and release 1.2 (32 checks, record 20 of 20, faults 5 of 5),
+every project check and the hand-off check passed, and the views came out
+with V4's SHA-256, in 35.3 minutes (``V5_release_excerpt.txt``,
 ``doc/release.rst``).
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:

@@ -82,10 +82,10 @@ planted faults caught), applies the ECO and gives SIGNOFF PASS with release
 `frozen` against 1.1's final DEF with only the two new clock sinks excepted,
 the ECO's goals, four planted faults and the committed hand-off views), and
 every project check passes on the ECO layout. Release 1.2 is commit
-6dc9a2c, made by run V4, `make release` on a clean checkout of it: SIGNOFF
+2afdb58, made by run V5, `make release` on a clean checkout of it: SIGNOFF
 PASS for release 1.1 (30 checks) and for release 1.2 (32 checks, the record
-20 of 20 against F7), and every project check and the hand-off check passed
-([doc/release.rst](doc/release.rst)). Only SIGNOFF PASS of the `signoff`
+20 of 20 against F7, five planted faults caught), and every project check
+and the hand-off check passed ([doc/release.rst](doc/release.rst)). Only SIGNOFF PASS of the `signoff`
 command counts as signed off. No item is pending, so the project has no
 `signoff/pending` list.
 
