@@ -76,7 +76,7 @@ FORCE:
 # Synthesis
 $(FLOW)/hash/synth.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ --config flow/config.tcl --sections "Design and kit,Synthesis" \
-	    tools/synth.tcl $(RTL_FILES) constraints/$(TOP)_func.sdc
+	    tools/synth.tcl $(RTL_FILES) constraints/$(TOP)_func.sdc constraints/$(TOP)_grade.tcl
 
 $(FLOW)/synth/$(TOP).synth.v: $(FLOW)/hash/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
@@ -96,7 +96,7 @@ $(call stage_db,$(1)): $(FLOW)/hash/$(1).sha
 	$(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/$(1)/$(1).log 2>&1 || { tail -30 $(FLOW)/$(1)/$(1).log; exit 1; }
 endef
 
-SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
+SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_grade.tcl
 stage_inputs_floorplan := flow/$(TOP).pins
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
@@ -130,6 +130,11 @@ equiv: ci-flow
 # Constraints and taps of the legal placement, before routing.
 early: $(call stage_db,detail_place)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW)/detail_place/$(TOP).def --out build/signoff/early
+
+# The same with the faster grade's configuration.
+.PHONY: early-1200
+early-1200: $(call stage_db,detail_place)
+	signoff run signoff/$(TOP)_1200.toml -j $(THREADS) --early $(FLOW)/detail_place/$(TOP).def --out build/signoff/early_1200
 
 check-floorplan: $(call stage_db,detail_place)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/detail_place/$(TOP).def \
@@ -179,15 +184,11 @@ gds-repeat: $(FLOW)/final/$(TOP).gds
 picture: $(call stage_db,final)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/final/picture.log 2>&1
 
-# The README's picture: release 1.2's final picture reduced to 640 pixels and
-# 256 colours, and the ECO's cells highlighted in the area that they changed.
+# The README's picture: the final picture reduced to 640 pixels and 256
+# colours.
 .PHONY: doc-picture
-doc-picture: eco-picture
-	convert $(ECO_FLOW)/final/$(TOP).final.png -resize 640x -colors 256 PNG8:doc/layout.png
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD_DIR=$(ECO_FLOW) ECO_CELLS='drop_irq_* u_register_file.irq_status_q?4?* u_register_file.irq_enable_q?4?*' \
-	    ECO_PICTURE=$(ECO_FLOW)/final/eco_area.png $(OPENROAD) -gui -no_init -no_splash scripts/eco_picture.tcl < /dev/null \
-	    > $(ECO_FLOW)/final/eco_picture.log 2>&1
-	convert $(ECO_FLOW)/final/eco_area.png -resize 480x -colors 64 PNG8:doc/layout_eco.png
+doc-picture: picture
+	convert $(FLOW)/final/$(TOP).final.png -resize 640x -colors 256 PNG8:doc/layout.png
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
@@ -197,6 +198,13 @@ doc-picture: eco-picture
 check-clock: $(call stage_db,final)
 	$(LAYOUT_RUN) scripts/check_clock.tcl > $(FLOW)/final/check_clock.log 2>&1; status=$$?; \
 	grep '^check\|^clock check\|^check_clock' $(FLOW)/final/check_clock.log || tail -20 $(FLOW)/final/check_clock.log; \
+	exit $$status
+
+# The same check with the constraints of the slower grade.
+.PHONY: check-clock-1066
+check-clock-1066: $(call stage_db,final)
+	SPEED_GRADE=1066 $(LAYOUT_RUN) scripts/check_clock.tcl > $(FLOW)/final/check_clock_1066.log 2>&1; status=$$?; \
+	grep '^check\|^clock check\|^check_clock' $(FLOW)/final/check_clock_1066.log || tail -20 $(FLOW)/final/check_clock_1066.log; \
 	exit $$status
 
 check-fanout: $(call stage_db,final)
@@ -281,148 +289,11 @@ picture-units: $(call stage_db,final)
 	$(PYTHON) scripts/unit_picture.py $(REPORT_DIR)/unit_cells.tsv doc/layout_units.png --rule "$(UNIT_RULE)"
 
 # ----------------------------------------------------------------------------
-# ECO of release 1.2
+# ECO stages
 # ----------------------------------------------------------------------------
-# Release 1.1's layout stays as its scripts build it. The DROP interrupt is
-# written into its final database as an ECO. The RTL, bench and model
-# changes are a patch on a copy of the sources, and the patch logic is its
-# own module, synthesized alone and joined to the layout by eco_patch.tcl.
-ECO          := build/eco
-ECO_SRC      := $(ECO)/src
-ECO_FLOW     := $(ECO)/flow
-ECO_PATCH    := eco/drop_irq.patch
-ECO_CHANGE   := eco/drop_irq.tcl
-ECO_LOGIC    := eco/drop_irq_logic.sv
-ECO_DESIGN   := eco/design.json
-ECO_NETLIST  := $(ECO)/logic/drop_irq_logic.v
-ECO_CHAINS   := $(ECO_FLOW)/eco_patch/$(TOP).chains.tsv
-ECO_RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_SOURCES  := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py))
-ECO_POINTS   := $(shell echo 'source $(ECO_CHANGE); puts $$eco_points' | tclsh)
-ECO_STAGES   := eco_patch detail_route fill final
-ECO_ENV       = FLOW_BUILD_DIR=$(ECO_FLOW) ECO_BASE=$(FLOW) ECO_CHANGE=$(ECO_CHANGE) ECO_LOGIC=$(ECO_NETLIST) \
-                ECO_CHAINS=$(SCAN_CHAINS)
-
-# Patched copy of the sources. A patch that no longer applies exactly stops
-# here.
-$(ECO)/hash/src.sha: FORCE
-	@mkdir -p $(ECO)/hash
-	@$(PYTHON) scripts/stamp.py $@ $(ECO_PATCH) $(ECO_SOURCES)
-
-$(ECO_SRC)/applied: $(ECO)/hash/src.sha
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) \
-	    || { echo "eco: $(ECO_PATCH) does not apply to the sources"; exit 1; }
-	touch $@
-
-# Synthesis of the patched RTL, with the base's script and settings
-$(ECO)/hash/synth.sha: FORCE $(ECO_SRC)/applied
-	@$(PYTHON) scripts/stamp.py $@ --config flow/config.tcl --sections "Design and kit,Synthesis" \
-	    tools/synth.tcl $(ECO_RTL) constraints/$(TOP)_func.sdc
-
-$(ECO)/synth/$(TOP).synth.v: $(ECO)/hash/synth.sha
-	mkdir -p $(ECO)/synth
-	$(SYNTH_RUN) $(ECO)/synth $(ECO_RTL) > $(ECO)/synth/synth.log 2>&1 || { tail -30 $(ECO)/synth/synth.log; exit 1; }
-
-# The registers and ports whose function changed, found by comparing the two
-# syntheses, must be the ones that the change names.
-$(ECO)/compare/points.txt: $(FLOW)/synth/$(TOP).synth.v $(ECO)/synth/$(TOP).synth.v $(ECO_CHANGE) scripts/eco_placeholders.py \
-                           scripts/eco_cut_points.py
-	$(call eco_compare_commands,$(FLOW)/synth/$(TOP).synth.v,$(ECO)/synth/$(TOP).synth.v,$(ECO)/compare)
-	@echo "eco: changed points: $$(tr '\n' ' ' < $@)"
-	@printf '%s\n' $(ECO_POINTS) | sort | diff - <(sort $@) > $(ECO)/compare/points.diff \
-	    || { echo "eco: the syntheses differ at other points than $(ECO_CHANGE) names:"; cat $(ECO)/compare/points.diff; rm $@; exit 1; }
-
-# Synthesis of the patch logic alone
-$(ECO)/hash/logic.sha: FORCE
-	@mkdir -p $(ECO)/hash
-	@$(PYTHON) scripts/stamp.py $@ --config flow/config.tcl --sections "Design and kit" tools/synth_eco.tcl $(ECO_LOGIC)
-
-$(ECO_NETLIST): $(ECO)/hash/logic.sha
-	mkdir -p $(dir $@)
-	$(SYNTH_ECO_RUN) $@ drop_irq_logic $(ECO_LOGIC) > $(dir $@)synth.log 2>&1 || { tail -20 $(dir $@)synth.log; exit 1; }
-
-# Stages: the patch on release 1.1's final database, routing of the changed
-# nets, then the base's fill and final scripts in the ECO's folder.
-eco_previous_eco_patch    := base
-eco_previous_detail_route := eco_patch
-eco_previous_fill         := detail_route
-eco_previous_final        := fill
-eco_script_eco_patch      := flow/eco_patch.tcl
-eco_script_detail_route   := flow/eco_route.tcl
-eco_script_fill           := flow/fill.tcl
-eco_script_final          := flow/final.tcl
-eco_inputs_eco_patch      := $(call stage_db,final) $(SCAN_CHAINS) $(ECO_CHANGE) $(ECO_NETLIST) $(ECO)/compare/points.txt
-eco_input_of = $(if $(filter base,$(1)),,$(ECO_FLOW)/$(1)/$(TOP).odb)
-
-define eco_stage
-$(ECO)/hash/$(1).sha: FORCE $(call eco_input_of,$(eco_previous_$(1))) $(eco_inputs_$(1))
-	@mkdir -p $(ECO)/hash
-	@$(PYTHON) scripts/stamp.py $$@ --config flow/config.tcl --sections "Design and kit,Placement and repair,Routing and fill" \
-	    $(eco_script_$(1)) flow/common.tcl $(SDC_FILES) $(call eco_input_of,$(eco_previous_$(1))) $(eco_inputs_$(1))
-
-$(ECO_FLOW)/$(1)/$(TOP).odb: $(ECO)/hash/$(1).sha
-	mkdir -p $(ECO_FLOW)/$(1)
-	$(ECO_ENV) $(LAYOUT_RUN) $(eco_script_$(1)) > $(ECO_FLOW)/$(1)/$(1).log 2>&1 || { tail -30 $(ECO_FLOW)/$(1)/$(1).log; exit 1; }
-endef
-
-$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
-
-$(ECO_FLOW)/final/$(TOP).gds: $(ECO_FLOW)/final/$(TOP).odb scripts/klayout_tech.py
-	$(PYTHON) scripts/klayout_tech.py $(KIT_DIR)/KLayout/asap7.lyt $(ECO_FLOW)/final/klayout.lyt $(GDS_LEFS)
-	$(call gds_merge,$(ECO_FLOW)/final/$(TOP).final.def,$@,$(ECO_FLOW)/final/klayout.lyt)
-
-.PHONY: eco-src eco-synth eco-compare eco eco-gds eco-picture
-eco-src:     $(ECO_SRC)/applied
-eco-synth:   $(ECO)/synth/$(TOP).synth.v
-eco-compare: $(ECO)/compare/points.txt
-eco:         $(ECO_FLOW)/final/$(TOP).odb
-eco-gds:     $(ECO_FLOW)/final/$(TOP).gds
-
-eco-picture: $(ECO_FLOW)/final/$(TOP).odb
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD_DIR=$(ECO_FLOW) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
-	    > $(ECO_FLOW)/final/picture.log 2>&1
-
-# Project checks on the ECO's layout
-ECO_CHECKS := eco-record eco-check-clock eco-check-fanout eco-check-slvt eco-check-chains eco-gds-repeat
-ECO_SIM_CHECKS := eco-sim-bench eco-scan-shift eco-sim-reset-x
-.PHONY: $(ECO_CHECKS) $(ECO_SIM_CHECKS)
-
-# Every cell that the layouts show changed is in the ECO's record.
-eco-record: $(ECO_FLOW)/final/$(TOP).odb
-	$(PYTHON) scripts/eco_record.py --start $(FLOW)/final/$(TOP).final.def --final $(ECO_FLOW)/final/$(TOP).final.def \
-	    --record $(ECO_FLOW)/eco_patch/$(TOP).eco.tsv --config flow/config.tcl
-
-eco-check-clock: $(ECO_FLOW)/final/$(TOP).odb
-	FLOW_BUILD_DIR=$(ECO_FLOW) $(LAYOUT_RUN) scripts/check_clock.tcl > $(ECO_FLOW)/final/check_clock.log 2>&1; status=$$?; \
-	grep '^check\|^clock check\|^check_clock' $(ECO_FLOW)/final/check_clock.log || tail -20 $(ECO_FLOW)/final/check_clock.log; \
-	exit $$status
-
-eco-check-fanout: $(ECO_FLOW)/final/$(TOP).odb
-	$(PYTHON) scripts/check_fanout.py --netlist $(ECO_FLOW)/final/$(TOP).final.v --config flow/config.tcl
-
-eco-check-slvt: $(ECO_FLOW)/final/$(TOP).odb
-	$(PYTHON) scripts/count_cells.py $(ECO_FLOW)/final/$(TOP).final.v --slvt-limit $(call config_value,$$synth_slvt_share)
-
-eco-check-chains: $(ECO_FLOW)/final/$(TOP).odb
-	$(PYTHON) scripts/check_floorplan.py --chains-only --def $(ECO_FLOW)/final/$(TOP).final.def \
-	    --chains $(ECO_CHAINS) --config flow/config.tcl
-
-eco-gds-repeat: $(ECO_FLOW)/final/$(TOP).gds
-	$(call gds_repeat,$(ECO_FLOW)/final/$(TOP).final.def,$(ECO_FLOW)/final/repeat/$(TOP).gds,$(ECO_FLOW)/final/$(TOP).gds)
-
-ECO_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(ECO_DESIGN) SIM_DIR=$(ECO)/verif \
-          SIM_PROBES=$(ECO_SRC)/tb/indore_vfe_probes.sv SCAN_NETLIST=$(ECO_FLOW)/final/$(TOP).final.v SCAN_CHAINS=$(ECO_CHAINS)
-
-eco-sim-bench: $(ECO_SRC)/applied
-	$(ECO_SIM) sim-bench
-
-eco-scan-shift: $(ECO_FLOW)/final/$(TOP).odb
-	$(ECO_SIM) scan-shift
-
-eco-sim-reset-x: $(ECO_FLOW)/final/$(TOP).odb
-	$(ECO_SIM) sim-reset-x-netlist
+ifdef ECO_NAME
+include flow/eco.mk
+endif
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -432,14 +303,15 @@ eco-sim-reset-x: $(ECO_FLOW)/final/$(TOP).odb
 # text views get a header of their own, and the abstract keeps the
 # obstructions of routing layers only. The text views are also committed
 # under handoff/, and sign-off proves them equal to the ones built here.
-HANDOFF_FLOW     := $(ECO_FLOW)
+HANDOFF_FLOW     := $(FLOW)
 HANDOFF_DIR      := $(HANDOFF_FLOW)/handoff
 HANDOFF_RAW      := $(HANDOFF_DIR)/raw
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_INPUTS   := $(HANDOFF_FLOW)/final/$(TOP).odb flow/handoff.tcl $(SDC_FILES)
+HANDOFF_SDCS     := $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_1200_func.sdc $(TOP)_1200_shift.sdc
 HANDOFF_TECH     := $(call config_value,$$tech_lef)
 HANDOFF_TEXT     := $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-                    $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FILES))) $(HANDOFF_DIR)/$(TOP).pins
+                    $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/$(TOP).pins
 HANDOFF_LARGE    := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds \
                     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).spef)
 HANDOFF_VIEWS    := $(HANDOFF_TEXT) $(HANDOFF_LARGE)
@@ -452,14 +324,14 @@ handoff_session = mkdir -p $(HANDOFF_DIR) && FLOW_BUILD_DIR=$(HANDOFF_FLOW) HAND
 
 # Sessions
 $(HANDOFF_RAW)/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP).SS.spef $(HANDOFF_RAW)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
-$(addprefix $(HANDOFF_RAW)/,$(notdir $(SDC_FILES))) &: $(HANDOFF_INPUTS)
+$(addprefix $(HANDOFF_RAW)/,$(HANDOFF_SDCS)) &: $(HANDOFF_INPUTS)
 	$(call handoff_session,SS)
 
 $(HANDOFF_RAW)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
 	$(call handoff_session,$*)
 
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RAW)/$(TOP)_$(corner).lib) $(HANDOFF_RAW)/$(TOP).lef \
-            $(addprefix $(HANDOFF_RAW)/,$(notdir $(SDC_FILES)))
+            $(addprefix $(HANDOFF_RAW)/,$(HANDOFF_SDCS))
 
 # Delivered views
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_RAW)/$(TOP).lef scripts/handoff_views.py
@@ -468,9 +340,10 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_RAW)/$(TOP).lef scripts/handoff_views.py
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_RAW)/$(TOP)_%.lib scripts/handoff_views.py
 	$(HANDOFF_FINISH) lib $< $@
 
-# The constraints come with the reference pins of the final layout.
+# The constraints of each grade and mode come with the grade's values and
+# the reference pins of the final layout written out.
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_RAW)/$(TOP)_%.sdc scripts/handoff_views.py
-	$(HANDOFF_FINISH) copy $< $@ --origin constraints/$(TOP)_$*.sdc
+	$(HANDOFF_FINISH) copy $< $@ --origin "constraints/$(TOP)_$(lastword $(subst _, ,$*)).sdc, grade $(if $(findstring 1200,$*),1200,1066)"
 
 $(HANDOFF_DIR)/$(TOP).pins: flow/$(TOP).pins scripts/handoff_views.py
 	mkdir -p $(HANDOFF_DIR)
@@ -479,6 +352,13 @@ $(HANDOFF_DIR)/$(TOP).pins: flow/$(TOP).pins scripts/handoff_views.py
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_FLOW)/final/$(TOP).gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# The abstract must keep release 1.2's pins, pin order, layers and outline.
+# Like check-handoff it reads the view as it stands.
+CHECK_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
+.PHONY: check-lef
+check-lef:
+	$(PYTHON) scripts/check_lef.py --reference handoff/reference/$(TOP)_1.2.lef --lef $(CHECK_LEF)
 
 # check-handoff reads the views as they stand and builds nothing, so that it
 # also runs in a copy of the build that holds the views but not the layout.
@@ -508,22 +388,22 @@ pin-table:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Release 1.1's layout is rebuilt from the committed sources and signed off
-# with its own configuration. The ECO is then applied to it, and release
-# 1.2's layout is signed off with the ECO's configuration, followed by the
-# project's own checks on it. The command exits 0 on SIGNOFF OPEN, so its
-# verdict line is read: only SIGNOFF PASS passes. The command stands on a
-# line of its own without $(MAKE), because make -n runs every line that
-# names $(MAKE). Its figures are compared with the committed record, which
-# only make record rewrites.
-SIGNOFF_SOURCES := Makefile design.json rtl tb tests models model constraints flow scripts tools signoff doc eco
+# The one layout is rebuilt from the committed sources and signed off at both
+# speed grades, each with its own configuration, and then the project's own
+# checks run on it, at both grades where a check reads the period. The
+# command exits 0 on SIGNOFF OPEN, so its verdict line is read: only SIGNOFF
+# PASS passes. The command stands on a line of its own without $(MAKE),
+# because make -n runs every line that names $(MAKE). Its figures are
+# compared with the committed record, which only make record rewrites.
+SIGNOFF_SOURCES := Makefile design.json design_1200.json rtl tb tests models model constraints flow scripts tools signoff doc handoff/reference
 SIGNOFF_RECORD  := runs/signoff.csv
 SIGNOFF_CLEAN   := $(SIGNOFF_SOURCES) $(SIGNOFF_RECORD)
 SIGNOFF_FLAGS   :=
 SIGNOFF_OUT     := build/signoff/full
-ECO_SIGNOFF_OUT := build/signoff/eco
-PROJECT_CHECKS  := check-utilization check-floorplan $(ECO_CHECKS)
-SIM_CHECKS      := $(ECO_SIM_CHECKS) eco-sim-c2
+SIGNOFF_OUT_1200 := build/signoff/full_1200
+PROJECT_CHECKS  := check-clock check-clock-1066 check-fanout check-slvt check-utilization check-floorplan check-chains \
+                   gds-repeat check-lef
+SIM_CHECKS      := scan-shift sim-reset-x-netlist sim-bench sim-bench-833 sim-c2 sim-reset-x
 SIGNOFF_FAILED  := $(SIGNOFF_OUT).failed
 
 # sign_off runs configuration $(1) into folder $(2), and notes a verdict
@@ -534,21 +414,17 @@ define sign_off
 	grep -q '^SIGNOFF PASS' $(2).log || echo $(3) >> $(SIGNOFF_FAILED)
 endef
 
-.PHONY: signoff eco-sim-c2
+.PHONY: signoff
 signoff: tools-present
 	@git diff --quiet HEAD -- $(SIGNOFF_CLEAN) && test -z "$$(git ls-files --others --exclude-standard -- $(SIGNOFF_CLEAN))" \
 	    || { echo "signoff: uncommitted changes under $(SIGNOFF_CLEAN)"; exit 1; }
-	rm -rf $(FLOW)/hash $(ECO)/hash $(HANDOFF_DIR) $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory gds picture
-	$(call sign_off,$(TOP),$(SIGNOFF_OUT),sign-off-1.1)
-	$(MAKE) --no-print-directory eco-gds eco-picture handoff
-	$(call sign_off,$(TOP)_eco,$(ECO_SIGNOFF_OUT),sign-off-1.2)
+	rm -rf $(FLOW)/hash $(HANDOFF_DIR) $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory gds picture handoff
+	$(call sign_off,$(TOP),$(SIGNOFF_OUT),sign-off-1066)
+	$(call sign_off,$(TOP)_1200,$(SIGNOFF_OUT_1200),sign-off-1200)
 	@for check in $(PROJECT_CHECKS) $(SIM_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS of releases 1.1 and 1.2, and every project check passed"
-
-eco-sim-c2: $(ECO_SRC)/applied
-	$(ECO_SIM) sim-c2
+	@echo "signoff: SIGNOFF PASS at both speed grades, and every project check passed"
 
 # make record takes the same steps with --record, from a work tree whose
 # record may differ from the committed one. A failed run can leave the
@@ -557,26 +433,26 @@ eco-sim-c2: $(ECO_SRC)/applied
 record: SIGNOFF_FLAGS := --record
 record: SIGNOFF_CLEAN := $(SIGNOFF_SOURCES)
 record: signoff
-	@echo "record: $(SIGNOFF_RECORD) rewritten from $(SIGNOFF_OUT) and $(ECO_SIGNOFF_OUT); commit it"
+	@echo "record: $(SIGNOFF_RECORD) rewritten from $(SIGNOFF_OUT) and $(SIGNOFF_OUT_1200); commit it"
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 # The sign-off steps from a work tree equal to HEAD, with the release bars:
 # figures against the committed record and no open item. The hand-off views
-# of release 1.2 are rebuilt and checked on the way, and the check runs
-# again beside the other project checks. The manifest is written only once
-# all have passed, and is the one file that a release changes.
-RELEASE_OUT     := build/signoff/release
-ECO_RELEASE_OUT := build/signoff/release_eco
+# are rebuilt and checked on the way, and the check runs again beside the
+# other project checks. The manifest is written only once all have passed,
+# and is the one file that a release changes.
+RELEASE_OUT      := build/signoff/release
+RELEASE_OUT_1200 := build/signoff/release_1200
 
 .PHONY: release
-release: SIGNOFF_FLAGS   := --release
-release: SIGNOFF_CLEAN   := .
-release: SIGNOFF_OUT     := $(RELEASE_OUT)
-release: ECO_SIGNOFF_OUT := $(ECO_RELEASE_OUT)
-release: SIGNOFF_FAILED  := $(RELEASE_OUT).failed
-release: PROJECT_CHECKS  := $(PROJECT_CHECKS) check-handoff
+release: SIGNOFF_FLAGS    := --release
+release: SIGNOFF_CLEAN    := .
+release: SIGNOFF_OUT      := $(RELEASE_OUT)
+release: SIGNOFF_OUT_1200 := $(RELEASE_OUT_1200)
+release: SIGNOFF_FAILED   := $(RELEASE_OUT).failed
+release: PROJECT_CHECKS   := $(PROJECT_CHECKS) check-handoff
 release: signoff
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_MANIFEST) $(HANDOFF_LARGE)
 	@echo "release: passed; commit $(HANDOFF_MANIFEST)"

@@ -4,11 +4,13 @@
 # Times in ps, capacitances in fF.
 
 source /opt/signoff/sdc.tcl
+source constraints/indore_vfe_grade.tcl
 
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set core_period 938
+# core_period, crossing_bound, point_budget and feature_budget are the speed
+# grade's (indore_vfe_grade.tcl).
 set ahb_period  2500
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -44,9 +46,9 @@ set core_outside [at_mean_arrival clk_core]
 set point_in  [get_ports {pt_tvalid pt_tdata[*] pt_tlast}]
 set point_out [get_ports pt_tready]
 
-set_input_delay  {*}$core_outside -max 420 $point_in
+set_input_delay  {*}$core_outside -max $point_budget $point_in
 set_input_delay  {*}$core_outside -min 0   $point_in
-set_output_delay {*}$core_outside -max 420 $point_out
+set_output_delay {*}$core_outside -max $point_budget $point_out
 set_output_delay {*}$core_outside -min 0   $point_out
 
 # ----------------------------------------------------------------------------
@@ -55,9 +57,9 @@ set_output_delay {*}$core_outside -min 0   $point_out
 set feature_in  [get_ports ft_tready]
 set feature_out [get_ports {ft_tvalid ft_tdata[*] ft_tuser[*] ft_tlast}]
 
-set_input_delay  {*}$core_outside -max 375 $feature_in
+set_input_delay  {*}$core_outside -max $feature_budget $feature_in
 set_input_delay  {*}$core_outside -min 0   $feature_in
-set_output_delay {*}$core_outside -max 375 $feature_out
+set_output_delay {*}$core_outside -max $feature_budget $feature_out
 set_output_delay {*}$core_outside -min 0   $feature_out
 
 # ----------------------------------------------------------------------------
@@ -105,14 +107,15 @@ set_input_delay  {*}$core_outside -min 0                [get_ports scan_en]
 # Clock-domain crossings and the core reset
 # ----------------------------------------------------------------------------
 # The clocks are asynchronous. Every crossing passes a two-flop synchronizer
-# or is held data qualified by one, so each path is only bounded to one core
-# period, clock latency aside, and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+# or is held data qualified by one, so each path is only bounded to the
+# grade's crossing bound (one core period), clock latency aside, and has no
+# hold check.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # rst_core_n is asynchronous and enters through a two-flop synchronizer, so
 # it is bounded like a crossing and has no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

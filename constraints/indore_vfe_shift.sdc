@@ -4,6 +4,7 @@
 # Times in ps, capacitances in fF.
 
 source /opt/signoff/sdc.tcl
+source constraints/indore_vfe_grade.tcl
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -83,9 +84,9 @@ set_output_delay {*}$ahb_outside -min 0           $ahb_scan_out
 # Clock-domain crossings and the core reset
 # ----------------------------------------------------------------------------
 # No chain mixes the clocks, and the functional crossings pass synchronizers
-# as in functional mode, so each crossing path is only bounded to one core
-# period, clock latency aside, and has no hold check.
-set crossing_bound 938
+# as in functional mode, so each crossing path is only bounded to the
+# grade's crossing bound (one functional core period), clock latency aside,
+# and has no hold check.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]

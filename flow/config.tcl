@@ -42,6 +42,16 @@ foreach corner {SS TT FF} {
     set cell_libs($corner) $libs
 }
 
+# The flow closes at the faster grade, and a grade given as SPEED_GRADE in
+# the environment is timed instead (constraints/indore_vfe_grade.tcl).
+set flow_speed_grade 1200
+if {[info exists ::env(SPEED_GRADE)]} {
+    set ::SPEED_GRADE $::env(SPEED_GRADE)
+} else {
+    set ::SPEED_GRADE $flow_speed_grade
+}
+
+set grade_tcl constraints/indore_vfe_grade.tcl
 set func_sdc  constraints/indore_vfe_func.sdc
 set shift_sdc constraints/indore_vfe_shift.sdc
 

@@ -62,24 +62,35 @@ if {$corner eq "SS"} {
     foreach clock {clk_core hclk} {
         set reference($clock) [get_full_name [lindex [at_mean_arrival $clock] end]]
     }
-    foreach sdc [list $func_sdc $shift_sdc] {
-        set source [open $sdc]
-        set text [read $source]
-        close $source
-        set lines {}
-        foreach line [split $text "\n"] {
-            if {[string match "source *sdc.tcl" [string trim $line]]} {
-                set line "# Port delays refer to register clock pins of the final layout."
+    # Each speed grade gets its own copy, with the grade's values written in.
+    set flow_grade $::SPEED_GRADE
+    foreach {grade prefix} [list 1066 $design_top 1200 ${design_top}_1200] {
+        set ::SPEED_GRADE $grade
+        source $grade_tcl
+        set values [list "set core_period    $core_period" "set crossing_bound $crossing_bound" \
+                        "set point_budget   $point_budget" "set feature_budget $feature_budget"]
+        foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
+            set source [open $sdc]
+            set text [read $source]
+            close $source
+            set lines {}
+            foreach line [split $text "\n"] {
+                if {[string match "source *sdc.tcl" [string trim $line]]} {
+                    set line "# Port delays refer to register clock pins of the final layout."
+                } elseif {[string match "source *[file tail $grade_tcl]" [string trim $line]]} {
+                    set line [join [concat [list "# Speed grade $grade"] $values] "\n"]
+                }
+                if {[regexp {^(.*)\[at_mean_arrival (\w+)\](.*)$} $line -> head clock tail]} {
+                    set line "$head\[list -clock $clock -reference_pin \[get_pins {$reference($clock)}\]\]$tail"
+                }
+                lappend lines $line
             }
-            if {[regexp {^(.*)\[at_mean_arrival (\w+)\](.*)$} $line -> head clock tail]} {
-                set line "$head\[list -clock $clock -reference_pin \[get_pins {$reference($clock)}\]\]$tail"
-            }
-            lappend lines $line
+            set copy [open $raw_dir/${prefix}_$mode.sdc w]
+            puts -nonewline $copy [join $lines "\n"]
+            close $copy
         }
-        set copy [open $raw_dir/[file tail $sdc] w]
-        puts -nonewline $copy [join $lines "\n"]
-        close $copy
     }
+    set ::SPEED_GRADE $flow_grade
 
     # Taps, fillers and decaps have no timing view and stay out of the netlist.
     set physical {}

@@ -22,6 +22,14 @@ COUNT = 1 << 1
 EMPTY = 1 << 2
 LOGIT = 1 << 3
 
+# IRQ_STATUS and IRQ_ENABLE bits
+DONE = 1 << 0
+ERROR = 1 << 1
+START_ERROR = 1 << 2
+ABORT = 1 << 3
+DROP = 1 << 4
+IRQ_ALL = 0x1F
+
 # Timing at COLUMNS = 4, in clk_core cycles
 PASS1_TO_PASS2 = 8
 PASS2_INTERVAL = 4
@@ -240,6 +248,10 @@ class TileResult:
     voxels: int
     errors: int
     kept: list
+
+    def irq_status(self):
+        """IRQ_STATUS bits set by the tile's return transfer."""
+        return DONE | (ERROR if self.errors else 0) | (DROP if self.dropped else 0)
 
 
 def run_tile(config, pass1, pass2):

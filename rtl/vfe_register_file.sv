@@ -360,21 +360,24 @@ module vfe_register_file (
   // Interrupt
   // ---------------------------------------------------------------------------
 
-  logic [3:0] irq_enable_q;
-  logic [3:0] irq_enable_next;
-  logic [3:0] irq_status_q;
-  logic [3:0] irq_status_next;
-  logic [3:0] irq_set;
-  logic [3:0] irq_clear;
+  // Bit 4 (DROP, release 1.2) is set by a captured return whose dropped count
+  // is not zero; bits 3:0 are as before. A set wins over a clear in one cycle.
+  logic [4:0] irq_enable_q;
+  logic [4:0] irq_enable_next;
+  logic [4:0] irq_status_q;
+  logic [4:0] irq_status_next;
+  logic [4:0] irq_set;
+  logic [4:0] irq_clear;
 
   assign irq_set[0] = return_capture;
   assign irq_set[1] = return_capture & (return_errors != 4'd0);
   assign irq_set[2] = start_refused;
   assign irq_set[3] = abort;
+  assign irq_set[4] = return_capture & (return_dropped != 32'd0);
 
-  assign irq_clear = (write_done & (word_q == WORD_IRQ_STATUS)) ? hwdata[3:0] : 4'd0;
+  assign irq_clear = (write_done & (word_q == WORD_IRQ_STATUS)) ? hwdata[4:0] : 5'd0;
 
-  assign irq_enable_next = (write_done & (word_q == WORD_IRQ_ENABLE)) ? hwdata[3:0] : irq_enable_q;
+  assign irq_enable_next = (write_done & (word_q == WORD_IRQ_ENABLE)) ? hwdata[4:0] : irq_enable_q;
   assign irq_status_next = (irq_status_q & ~irq_clear) | irq_set;
 
   // The output flop takes the next values, so irq always equals the enabled status
@@ -397,8 +400,8 @@ module vfe_register_file (
   logic [READS-1:0][31:0] read_values;
 
   assign read_values[READ_STATUS]     = {28'd0, core_in_reset, tile_running_q, load_request, core_busy};
-  assign read_values[READ_IRQ_ENABLE] = {28'd0, irq_enable_q};
-  assign read_values[READ_IRQ_STATUS] = {28'd0, irq_status_q};
+  assign read_values[READ_IRQ_ENABLE] = {27'd0, irq_enable_q};
+  assign read_values[READ_IRQ_STATUS] = {27'd0, irq_status_q};
   assign read_values[READ_ERRORS]     = {28'd0, errors_q};
   assign read_values[READ_POINTS]     = points_q;
   assign read_values[READ_DROPPED]    = dropped_q;

@@ -1,8 +1,8 @@
 # ============================================================================
-# indore_vfe.toml: sign-off configuration of the flat block
+# indore_vfe.toml: sign-off of the flat block at 1.066 GHz
 # ============================================================================
 
-include = "signoff/indore_vfe.limits.toml"
+include = ["signoff/indore_vfe.limits.toml", "signoff/indore_vfe_common.toml"]
 design  = "design.json"
 patience = 3
 
@@ -24,63 +24,6 @@ sdc  = ["constraints/indore_vfe_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/indore_vfe_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Memories
-# ----------------------------------------------------------------------------
-[[macro]]
-name  = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched after placement"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["htrans[0]"]
-reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the register file treats the two of each pair alike"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_load_pair.acknowledge_q", "u_load_pair.request_q", "u_return_pair.acknowledge_q", "u_return_pair.request_q", "u_sequencer.busy"]
-reason = "four-phase request and acknowledge of the load and return pairs, and the core's busy level, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-to     = ["u_reset_sync.stage_first_q"]
-reason = "asynchronous core reset into its two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_register_file.host_in_reset", "u_reset_sync.stage_second_q"]
-reason = "each domain's reset state into a synchronizer of the other domain, which returns both pairs to idle"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_register_file.g_fweight[*].value_q", "u_register_file.g_lweight[*].value_q", "u_register_file.g_fbias[*].value_q", "u_register_file.lbias_q", "u_register_file.g_mshift[*].value_q", "u_register_file.lshift_q", "u_register_file.fshift_q"]
-reason = "configuration held while the load request is pending; the shadow registers load in the cycle the synchronized request is acknowledged"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_sequencer.return_points", "u_sequencer.return_dropped", "u_sequencer.return_voxels", "u_sequencer.return_errors"]
-reason = "return registers change only while the return pair is idle; the register file captures them when the synchronized return request rises"
 
 # ----------------------------------------------------------------------------
 # Planted faults of the project's own checks
@@ -213,8 +156,58 @@ needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_v
            "build/flow/final/klayout.lyt"]
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Planted fault of the abstract check
 # ----------------------------------------------------------------------------
-# The committed views under handoff/ are release 1.2's, built from the ECO's
-# layout, so signoff/indore_vfe_eco.toml compares them and runs the fault of
-# the hand-off check.
+# check-lef builds nothing, so the copy needs only the abstract.
+[[fault]]
+name    = "lef_pin_moved"
+build   = "python3 tests/faults/lef_pin_moved.py"
+command = "make check-lef"
+says    = "check: pin_shapes       FAIL"
+needs   = ["build/flow/handoff/indore_vfe.lef"]
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+# The views that both grades share, and the constraints of this grade. The
+# faster grade's configuration compares its own constraints.
+[[rebuilt]]
+committed = "handoff/indore_vfe.lef"
+built     = "build/flow/handoff/indore_vfe.lef"
+
+[[rebuilt]]
+committed = "handoff/indore_vfe_SS.lib"
+built     = "build/flow/handoff/indore_vfe_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/indore_vfe_TT.lib"
+built     = "build/flow/handoff/indore_vfe_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/indore_vfe_FF.lib"
+built     = "build/flow/handoff/indore_vfe_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/indore_vfe_func.sdc"
+built     = "build/flow/handoff/indore_vfe_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/indore_vfe_shift.sdc"
+built     = "build/flow/handoff/indore_vfe_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/indore_vfe.pins"
+built     = "build/flow/handoff/indore_vfe.pins"
+
+# ----------------------------------------------------------------------------
+# Planted fault of the hand-off check
+# ----------------------------------------------------------------------------
+# check-handoff builds nothing, so the copy needs only the views that it
+# reads and that exceed the copy's size bound.
+[[fault]]
+name    = "handoff_clock_far"
+build   = "python3 tests/faults/handoff_clock_far.py"
+command = "make check-handoff"
+says    = "check_handoff: FAIL corner_hclk"
+needs   = ["build/flow/handoff/indore_vfe.v", "build/flow/handoff/indore_vfe.gds",
+           "build/flow/final/indore_vfe.final.def"]

@@ -7,7 +7,7 @@ package indore_vfe_probe_pkg;
 
   // IRQ_STATUS checker
   int irq_checkers = 0;
-  int irq_races [4] = '{0, 0, 0, 0};
+  int irq_races [5] = '{0, 0, 0, 0, 0};
 
   // Clock gates and the rule for the edge that ends the current cycle
   localparam int GATE_WORD       = 0;

@@ -19,13 +19,13 @@ module indore_vfe_irq_checker (
   input logic [2:0]  hsize,
   input logic [11:0] haddr,
   input logic [31:0] hwdata,
-  input logic [3:0]  irq_set,
-  input logic [3:0]  irq_status_q
+  input logic [4:0]  irq_set,
+  input logic [4:0]  irq_status_q
 );
   import indore_vfe_probe_pkg::*;
 
   logic       clear_phase;
-  logic [3:0] clear;
+  logic [4:0] clear;
 
   initial irq_checkers++;
 
@@ -33,14 +33,14 @@ module indore_vfe_irq_checker (
     if (!hresetn) clear_phase <= 1'b0;
     else if (hready) clear_phase <= hsel && htrans[1] && hwrite && haddr == 12'h00C && hsize == 3'd2;
 
-  assign clear = (clear_phase && hreadyout) ? hwdata[3:0] : 4'd0;
+  assign clear = (clear_phase && hreadyout) ? hwdata[4:0] : 5'd0;
 
   always @(posedge hclk)
     if (hresetn)
-      for (int index = 0; index < 4; index++)
+      for (int index = 0; index < 5; index++)
         if (irq_set[index] && clear[index]) irq_races[index]++;
 
-  for (genvar index = 0; index < 4; index++) begin : g_bit
+  for (genvar index = 0; index < 5; index++) begin : g_bit
     assert property (@(posedge hclk) disable iff (!hresetn)
                      irq_set[index] && clear[index] |=> irq_status_q[index])
       else $error("IRQ_STATUS bit %0d lost to a clear in the cycle of its set", index);

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-ABSTRACT = Path("build/eco/flow/handoff/indore_vfe.lef")
+ABSTRACT = Path("build/flow/handoff/indore_vfe.lef")
 SHIFT = 20.0
 
 text = ABSTRACT.read_text()
