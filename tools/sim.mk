@@ -15,7 +15,7 @@ SIM_PROBES  ?= tb/indore_vfe_probes.sv
 # Sources
 # ----------------------------------------------------------------------------
 sim_design = $(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))$(1)))')
-sim_macros = $(shell $(SIM_PYTHON) -c 'import tomllib; print(" ".join(m for x in tomllib.load(open("signoff/indore_vfe.toml", "rb"))["macro"] for m in x["model"]))')
+sim_macros = $(shell $(SIM_PYTHON) -c 'import tomllib; print(" ".join(m for x in tomllib.load(open("signoff/indore_vfe_common.toml", "rb"))["macro"] for m in x["model"]))')
 
 SIM_RTL     ?= $(call sim_design,["files"])
 SIM_BENCH   := $(call sim_design,["bench"]["files"]) $(SIM_PROBES)
