@@ -28,6 +28,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 read_rtl -top $design_top {*}$rtl_files
+set ::SPEED_GRADE $synth_speed_grade
 read_sdc -read_dir /opt/signoff $func_sdc
 
 # ----------------------------------------------------------------------------
