@@ -64,6 +64,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF*}
 # ----------------------------------------------------------------------------
 set synth_slvt_share 0.25
 
+# Synthesis maps at the slower grade's constraints. Mapped at 833 ps the
+# netlist starts placement at the outline's 55% bound with no room left
+# for the RTL; mapped at 938 ps it starts at 54.6%, and placement repair
+# closes 833 ps by threshold voltage and size (record G1).
+set synth_speed_grade 1066
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -149,7 +155,7 @@ set max_fanout     24
 # ----------------------------------------------------------------------------
 set cts_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root          BUFx24_ASAP7_75t_L
-set cts_max_skew      60
+set cts_max_skew      20
 set memory_clock_pins {clk rclk wclk}
 set clock_wire_layer  M5
 
@@ -161,12 +167,9 @@ set hold_repair_margin [expr {2 * $hold_margin}]
 
 # The memories' clock pins are scheduled this much earlier than the
 # registers' mean arrival at SS, within the tolerance (doc/floorplan.rst
-# section 6). Each takes a buffer of its own from one of the nearest nets of
-# the ungated tree, of the size that comes nearest.
+# section 6). The tree builder builds the offset as skew.
 set memory_clock_offset     30
 set memory_clock_tolerance  10
-set memory_clock_candidates 6
-set memory_clock_masters    {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 set clock_trunk_master  BUFx24_ASAP7_75t_L
 set clock_trunk_layers  M6:M7
