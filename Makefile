@@ -235,7 +235,7 @@ UNIT_RULE     := Registers, clock gates and clock buffers by name and net. Every
 
 report_session = $(1) $(LAYOUT_RUN) scripts/$(2).tcl > $(REPORT_DIR)/$(3).log 2>&1 || { tail -20 $(REPORT_DIR)/$(3).log; exit 1; }
 
-.PHONY: paths gated-flops picture-units power-idle hold-diagnosis hold-correlation
+.PHONY: paths gated-flops picture-units power-idle hold-diagnosis hold-correlation endpoint-count
 
 # Hold before repair (record H1): the clock-tree stage, chains in their
 # placement order, wires estimated, the fast corner alone.
@@ -271,6 +271,18 @@ paths: $(call stage_db,final)
 	$(call report_session,HOLD_BUFFERS_OUT=$(REPORT_DIR)/hold_buffers.tsv,count_hold_buffers,hold_buffers)
 	$(PYTHON) scripts/paths_record.py --reports $(REPORT_DIR) --signoff runs/signoff.csv \
 	    --commit $$(git rev-parse --short HEAD) --out runs/L5_paths.rst
+
+# Failing endpoints of a final layout at the 1.2 GHz grade (record N1). It
+# was run on release 1.2's layout, built at its own commit.
+ENDPOINT_FLOW   ?= $(FLOW)
+ENDPOINT_LAYOUT ?= the final database of $(ENDPOINT_FLOW)
+endpoint-count:
+	mkdir -p $(REPORT_DIR)
+	SPEED_GRADE=1200 ENDPOINT_DB=$(ENDPOINT_FLOW)/final/$(TOP).odb ENDPOINT_SPEF=$(ENDPOINT_FLOW)/final/$(TOP).spef \
+	    ENDPOINT_OUT=$(REPORT_DIR)/endpoints_1200.tsv ENDPOINT_SLACK_MAX=20 \
+	    $(LAYOUT_RUN) scripts/endpoint_slacks.tcl > $(REPORT_DIR)/endpoints_1200.log 2>&1 || { tail -20 $(REPORT_DIR)/endpoints_1200.log; exit 1; }
+	$(PYTHON) scripts/endpoint_record.py $(REPORT_DIR)/endpoints_1200.tsv --layout "$(ENDPOINT_LAYOUT)" \
+	    --out runs/N1_endpoints_833.rst
 
 gated-flops: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)
