@@ -161,3 +161,51 @@ tells software that pass 1 dropped points above the 32-point cap in the last
 tile, so that some voxels' features rest on their first 32 points. Both bits
 reset to 0 on ``hresetn``, and bits 31:5 of both registers read 0. In
 releases 1.0 and 1.1 the registers have four bits and bits 31:4 read 0.
+
+6 Core reset and return transfer
+================================
+
+The return registers load on the first ``clk_core`` edge after the beat with
+``ft_tlast`` is transferred, provided the return pair is idle (the load edge),
+and the return request rises two edges later. A core reset takes two edges
+through its synchronizer, so a reset that is low at the load edge clears the
+request before it can rise. The outcome of a core reset around the end of a
+tile is listed in the following table, with edge 1 the load edge.
+
+.. table:: Core reset after the last beat
+
+   ==========================================  ===================================
+   ``rst_core_n`` first low at edge            Outcome
+   ==========================================  ===================================
+   1 or earlier                                tile aborted: ABORT set, no DONE,
+                                               at any clock ratio
+   2 to 11                                     ABORT, or DONE with the tile's
+                                               counters, by the phase of ``hclk``
+   12 or later                                 return complete: DONE, with ERROR
+                                               and DROP as the tile sets them, and
+                                               no ABORT
+   ==========================================  ===================================
+
+A reset first low at edge 12 or later finds the return captured, because the
+register file takes the request at the latest on the third ``hclk`` edge after
+it rises (7.5 ns, 9 cycles at 833 ps).
+
+Each reset must be held low for at least the time given in the following
+table. The core must stay in reset until the register file and the ``hclk``
+side of both pairs have seen its reset state and cleared, which takes up to
+four ``hclk`` edges after the synchronized core reset is asserted (two for the
+synchronizer, one to clear and one for a synchronizer that resolves late),
+that is 10 ns. The 16 cycles hold that with 5.0 ns to spare at 938 ps and
+3.3 ns at 833 ps.
+
+.. table:: Minimum reset lengths
+
+   ==============  =======================  ============  ============
+   Reset           Minimum low time         at 938 ps     at 833 ps
+   ==============  =======================  ============  ============
+   ``rst_core_n``  16 ``clk_core`` cycles   15.0 ns       13.3 ns
+   ``hresetn``     4 ``hclk`` cycles        10 ns         10 ns
+   ==============  =======================  ============  ============
+
+``hresetn`` needs three ``clk_core`` edges to reach the core, while the
+``hclk`` flops clear on its first edge.

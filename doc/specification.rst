@@ -61,8 +61,8 @@ and in that cycle it copies every configuration register into its own shadow
 registers, so the next tile's configuration may be written while a tile runs.
 
 At the end of a tile the core copies its status counters and error flags into
-return registers, and raises the request of a second four-phase pair (the
-return pair). The register file captures the return registers once the request
+return registers, and two cycles later raises the request of a second
+four-phase pair (the return pair). The register file captures the return registers once the request
 is synchronized, and in the same ``hclk`` cycle sets its interrupt status: DONE
 always, ERROR for a tile with errors and, from release 1.2 on, DROP for a tile
 with dropped points. The return registers have
@@ -109,23 +109,11 @@ start whose load request is still pending when ``hresetn`` falls may or may
 not run its tile, because the core may already have seen the request. If it
 runs, it is not reported, like any tile that runs through ``hresetn``.
 
-A reset must be held low for at least the length given below, so that each
-synchronizer, each pipeline and the other domain's side of both pairs sees it.
-
-.. table:: Minimum reset lengths
-
-   ==============  ==============================  ============================
-   Reset           Minimum low time                Reason
-   ==============  ==============================  ============================
-   ``rst_core_n``  16 ``clk_core`` cycles (15 ns)  2-flop synchronizer, one
-                                                   cycle to clear, then 3
-                                                   ``hclk`` edges to reach the
-                                                   register file
-   ``hresetn``     4 ``hclk`` cycles (10 ns)       3 ``clk_core`` edges to
-                                                   reach the core, while
-                                                   ``hclk`` flops clear on the
-                                                   first edge
-   ==============  ==============================  ============================
+A reset must be held low for at least the length given in the interface
+description (``interface.rst``, section 6), so that each synchronizer, each
+pipeline and the other domain's side of both pairs sees it. The same section
+gives the window after the last beat in which a core reset always aborts the
+tile.
 
 After ``rst_core_n`` the point source must restart at pass 1 of a new tile,
 and both stream neighbours must discard the partial tile (``integration.rst``).
@@ -285,8 +273,11 @@ Q8.8.
 The array has ``COLUMNS`` feature columns (4 by plan, 2 accepted) and one logit
 column. In pass 2 a weight-group select steps through 16/COLUMNS groups, one a
 cycle. Group g computes channels COLUMNS*g to COLUMNS*g + COLUMNS - 1. Each
-column is pipelined over three cycles (products, sum with bias,
-requantization).
+column is pipelined over three cycles. The first forms the 64 partial products
+of the eight products (Baugh-Wooley) and reduces them by six carry-save levels
+to seven rows. The second adds the rows and the bias, and the third
+requantizes. The products are never formed one by one, and the result is the
+same in every bit as the wrapping sum above.
 
 4.4 Voxel table and pass 1
 --------------------------
@@ -375,8 +366,9 @@ and g the group.
    4            0       column feature register loads, holds 4 cycles
    5 to 7               exponent; weight register loads at the end of
                         cycle 7 and holds 4 cycles
-   7            3       voxel-table read of den
-   8            0       den written
+   6            2       voxel-table read of den
+   7            3       den read data registered
+   8            0       den added from the two registers and written
    5+g to 7+g           feature column, group g
    8+g          g       weight x feature; bank g read
    9+g                  bank g read data registered
@@ -385,9 +377,11 @@ and g the group.
    ===========  ======  ==============================================
 
 The last sum is written in cycle 14, so the pass 2 latency is 14 cycles. The
-read-to-write distance of each bank is 3 cycles and that of count2 and den one
-cycle. The next point to the same voxel reads every field after the previous
-point's write has landed, so no forwarding is needed.
+read-to-write distance is 3 cycles for each bank, one cycle for count2 and 2
+cycles for den. The next point to the same voxel reads count2 and den one frame
+after this point does. Its den read therefore comes 2 cycles after this
+point's den write has landed (6 at ``COLUMNS`` = 2), and it reads every field
+as written.
 
 Forwarding is needed only where a point's read of a bank can come before the
 previous point's write to that row has landed, that is where the bank's
@@ -397,9 +391,49 @@ cycles in an 8-cycle frame. The sum add is therefore one cycle from the bank
 read data register, through the zero select of a voxel's first point and the
 32-bit add, into the sum register, with no forwarding select. Its worst path
 at SS on the signed-off layout has 15 cells and a slack of +171.1 ps at 938 ps
-(record L5). The den read stays in
-slot 3 and its write in slot 0, and count2 in slots 1 and 2, whatever register
-stages are added, because den and count2 share one row.
+(record L5).
+
+Den and count2 share one row. Count2 is read in slot 1 and written in slot 2,
+and den is read in slot 2 and written in slot 0, where the sum of the
+registered den and the registered weight goes to the macro. No other pass 2
+access uses the read port in slot 2. In that slot the next point writes count2,
+possibly to the same row. That write is masked to count2, and a read of the
+row being written returns the old row, so the den read gets the den that the
+previous point wrote. These slots must be kept whatever register stages are
+added.
+
+A voxel-table read needs forwarding only where a write to the fields that it
+uses can be in flight between the read and the use of its data. The following
+table gives the result for every read.
+
+.. table:: Voxel-table reads and writes in flight
+
+   =============  ============  ====  =====  ========================  ===================
+   Read           Fields        Read  Write  Writes in flight          Forwarding
+   =============  ============  ====  =====  ========================  ===================
+   pass 1         max, count1,  4     5      the point directly ahead  its written entry
+                  occupancy                  writes the row in the     and occupancy bit
+                                             cycle of the read         (4.4)
+   pass 2 counts  max, count1,  1     2      the den write of the      none, the write has
+                  count2                     point ahead (cycle 4),    no field that the
+                                             masked to den             read uses
+   pass 2 den     den           6     8      the count2 write of the   none, the write has
+                                             next point (cycle 6 at    no den bit
+                                             ``COLUMNS`` = 4), masked
+                                             to count2
+   pass 3         count2, den   any   none   none, pass 3 starts       none
+                                             after the last den write
+                                             and writes only the
+                                             occupancy register
+   =============  ============  ====  =====  ========================  ===================
+
+Cycles are counted from the point's acceptance in its pass. The occupancy
+register changes only in pass 1 and pass 3, so no pass 2 read can see an
+occupancy write in flight. The pass 1 read keeps its distance of one cycle,
+because its macro-to-macro path has a slack of +18.6 ps at 833 ps on the
+release 1.2 layout (record N1). Moved one cycle earlier, it would need the
+writes of the two points ahead, the younger one first, each with its
+occupancy bit and merged under its write mask.
 
 With ``COLUMNS`` = 2 the frame is eight cycles and a point is accepted once in
 eight. Groups 2b and 2b+1 share bank b, which has no write mask, so each bank

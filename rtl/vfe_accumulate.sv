@@ -125,18 +125,25 @@ module vfe_accumulate #(
   logic        count_write;
   logic        denominator_read;
   logic        denominator_write;
+  logic [23:0] denominator_q;
   logic [23:0] denominator;
 
   assign count_write       = stage[2] & keep;
-  assign denominator_read  = stage[7] & frame_keep_q[frame_of(7)];
+  assign denominator_read  = stage[6] & frame_keep_q[frame_of(6)];
   assign denominator_write = stage[8] & frame_keep_q[frame_of(8)];
 
-  // The denominator is added straight from the macro output, because its read
-  // in slot 3 and write in slot 0 leave one cycle between them.
-  assign denominator = entry[51:28] + 24'(weight_denominator);
+  // The den read in slot 2 is registered, so the add in cycle 8 starts from
+  // flops and not from the macro. No write can change den between the read
+  // and the write: the count2 write of the next point, which may meet the
+  // read in slot 2, is masked to count2.
+  always_ff @(posedge clock) begin
+    denominator_q <= entry[51:28];
+  end
+
+  assign denominator = denominator_q + 24'(weight_denominator);
 
   assign read_enable = stage[1] | denominator_read;
-  assign read_voxel  = stage[1] ? point_voxel : frame_voxel_q[frame_of(7)];
+  assign read_voxel  = stage[1] ? point_voxel : frame_voxel_q[frame_of(6)];
 
   // Only the enable waits for the drop rule, the rest follows the stage
   assign write_enable = count_write | denominator_write;

@@ -79,6 +79,7 @@ module vfe_sequencer #(
   logic                    last_accept;
   logic                    count_mismatch;
   logic                    return_load;
+  logic [2:1]              return_delay_q;
 
   assign accept      = pt_tvalid & pt_tready;
   assign last_accept = accept & pt_tlast;
@@ -127,7 +128,7 @@ module vfe_sequencer #(
         end
       end
       default: begin
-        if (!return_request) begin
+        if (!return_request && (return_delay_q == 2'd0)) begin
           state_next = IDLE;
         end
       end
@@ -266,8 +267,21 @@ module vfe_sequencer #(
   // register file never samples them changing. Their gate stays shut in reset.
   logic clock_return;
 
-  assign return_load  = (state_q == RETURN_COPY) & return_idle;
-  assign return_raise = return_load;
+  assign return_load = (state_q == RETURN_COPY) & return_idle;
+
+  // The request rises two cycles after the load, which is as long as a core
+  // reset takes through its synchronizer. A reset that is low at the load
+  // edge therefore clears the delay before the request can rise, and the
+  // tile is always aborted, whatever the clock ratio.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      return_delay_q <= '0;
+    end else begin
+      return_delay_q <= {return_delay_q[1], return_load};
+    end
+  end
+
+  assign return_raise = return_delay_q[2];
 
   vfe_clock_gate u_clock_gate_return (
     .clock       (clock),
