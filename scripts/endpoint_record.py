@@ -36,19 +36,25 @@ def main():
     if not rows:
         sys.exit(f"endpoint_record.py: {args.table} lists no endpoint")
     classes = collections.defaultdict(list)
-    near = 0
+    near_classes = collections.defaultdict(list)
     for row in rows:
         slack = float(row["slack_ps"])
-        if slack >= 0:
-            near += 1
-            continue
-        classes[(unit(row["start"], row["start_master"]), unit(row["end"], row["end_master"]))].append(slack)
+        key = (unit(row["start"], row["start_master"]), unit(row["end"], row["end_master"]))
+        (classes if slack < 0 else near_classes)[key].append(slack)
     failing = sum(len(slacks) for slacks in classes.values())
+    near = sum(len(slacks) for slacks in near_classes.values())
 
-    ordered = sorted(classes.items(), key=lambda item: min(item[1]))
-    width_start = max(len(f"``{start}``") for (start, _), _ in ordered)
-    width_end = max(len(f"``{end}``") for (_, end), _ in ordered)
-    rule = f"   {'=' * 3}  {'=' * width_start}  {'=' * width_end}  {'=' * 9}  {'=' * 8}"
+    def table(title, groups):
+        ordered = sorted(groups.items(), key=lambda item: min(item[1]))
+        width_start = max(len(f"``{start}``") for (start, _), _ in ordered)
+        width_end = max(len(f"``{end}``") for (_, end), _ in ordered)
+        rule = f"   {'=' * 3}  {'=' * width_start}  {'=' * width_end}  {'=' * 9}  {'=' * 8}"
+        text = [f".. table:: {title}", "", rule,
+                f"   {'#':<3}  {'Start':<{width_start}}  {'End':<{width_end}}  {'Endpoints':<9}  {'Worst ps':<8}", rule]
+        for number, ((start, end), slacks) in enumerate(ordered, 1):
+            text.append(f"   {number:<3}  {'``' + start + '``':<{width_start}}  {'``' + end + '``':<{width_end}}  "
+                        f"{len(slacks):<9}  {min(slacks):<+8.1f}".rstrip())
+        return text + [rule, ""]
     lines = [
         ".. " + "=" * 75,
         ".. N1_endpoints_833.rst: failing endpoints of release 1.2 at 833 ps",
@@ -70,16 +76,23 @@ def main():
             "grouped below by the register, memory or port that starts and ends their worst path, bit "
             "indices folded, worst class first.", 78),
         "",
-        ".. table:: Failing endpoints by class, setup at SS, 833 ps",
-        "",
-        rule,
-        f"   {'#':<3}  {'Start':<{width_start}}  {'End':<{width_end}}  {'Endpoints':<9}  {'Worst ps':<8}",
-        rule,
     ]
-    for number, ((start, end), slacks) in enumerate(ordered, 1):
-        lines.append(f"   {number:<3}  {'``' + start + '``':<{width_start}}  {'``' + end + '``':<{width_end}}  "
-                     f"{len(slacks):<9}  {min(slacks):<8.1f}")
-    lines += [rule, ""]
+    lines += table("Failing endpoints by class, setup at SS, 833 ps", classes)
+    lines += ["The endpoints that meet 833 ps with less than 20 ps to spare are grouped alike in the",
+              "following table.", ""]
+    lines += table("Endpoints with 0 to 20 ps of slack by class, setup at SS, 833 ps", near_classes)
+    memory_ends = [row for row in rows if row["end_master"].startswith("fake") and float(row["slack_ps"]) >= 0]
+    if memory_ends:
+        width = max(len(f"``{row['end']}``") for row in memory_ends)
+        width_start = max(len(f"``{row['start']}``") for row in memory_ends)
+        rule = f"   {'=' * width_start}  {'=' * width}  {'=' * 8}"
+        lines += ["The memory inputs among them are listed one by one in the following table.", "",
+                  ".. table:: Memory inputs with 0 to 20 ps of slack, setup at SS, 833 ps", "", rule,
+                  f"   {'Start':<{width_start}}  {'End':<{width}}  Slack ps", rule]
+        for row in sorted(memory_ends, key=lambda row: float(row["slack_ps"])):
+            lines.append(f"   {'``' + row['start'] + '``':<{width_start}}  {'``' + row['end'] + '``':<{width}}  "
+                         f"{float(row['slack_ps']):+.1f}")
+        lines += [rule, ""]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
     print(f"endpoint_record.py: {failing} failing endpoints in {len(classes)} classes, {args.out} written")
