@@ -3,13 +3,14 @@
 # ============================================================================
 # Used as 'make -f tools/sim.mk TARGET' or included by a Makefile.
 
-SIM_DIR     ?= build/verif
-SIM_THREADS ?= 3
-SIM_PERIOD  ?= 0.938
-SIM_SEEDS   ?= 1 2 3
-SIM_PYTHON  ?= python3
-SIM_DESIGN  ?= design.json
-SIM_PROBES  ?= tb/indore_vfe_probes.sv
+SIM_DIR         ?= build/verif
+SIM_THREADS     ?= 3
+SIM_PERIOD      ?= 0.938
+SIM_PERIOD_1200 ?= 0.833
+SIM_SEEDS       ?= 1 2 3
+SIM_PYTHON      ?= python3
+SIM_DESIGN      ?= design.json
+SIM_PROBES      ?= tb/indore_vfe_probes.sv
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -36,12 +37,13 @@ define sim_check
 	grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $(1)
 endef
 
-# Runs every line of $(2) through command $(1), with logs in folder $(3).
+# Runs every line of $(2) through command $(1), with logs in folder $(3), at
+# clk_core period $(4), or SIM_PERIOD without it.
 define sim_runs
 	@mkdir -p $(3); $(2) | { failed=0; \
 	while read -r args; do \
 	    log=$(3)/$$(echo "$$args" | tr -d '+' | tr ' ' ',').log; \
-	    $(1) $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1; rc=$$?; \
+	    $(1) $$args +period_ns=$(or $(4),$(SIM_PERIOD)) > $$log 2>&1; rc=$$?; \
 	    if [ $$rc -eq 0 ] && $(call sim_check,$$log); then \
 	        echo "pass  $$args   $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	    else \
@@ -68,9 +70,13 @@ $(SIM_DIR)/c2/sim: $(SIM_SOURCES) $(SIM_BENCH) tests/indore_vfe_c2.sv
 	    +define+VFE_DUT=indore_vfe_c2 -GCOLUMNS=2 $(SIM_DEFINES) \
 	    $(SIM_SOURCES) tests/indore_vfe_c2.sv $(SIM_BENCH) > $(SIM_DIR)/c2.build.log 2>&1 || { tail -20 $(SIM_DIR)/c2.build.log; exit 1; }
 
-.PHONY: sim-bench sim-c2
+.PHONY: sim-bench sim-bench-833 sim-c2
 sim-bench: $(SIM_DIR)/bench/sim
 	$(call sim_runs,$<,$(SIM_RUNS),$(SIM_DIR)/bench/runs)
+
+# The same runs at the clk_core period of the 1.2 GHz grade
+sim-bench-833: $(SIM_DIR)/bench/sim
+	$(call sim_runs,$<,$(SIM_RUNS),$(SIM_DIR)/bench/runs_833,$(SIM_PERIOD_1200))
 
 sim-c2: $(SIM_DIR)/c2/sim
 	$(call sim_runs,$<,$(SIM_C2_RUNS),$(SIM_DIR)/c2/runs)
