@@ -411,7 +411,200 @@ comparison of ``eco-compare`` was seen to fail by hand, on netlists cut at
 three of the four points, because a fault that the first comparison leaves
 undecided cannot be planted at will.
 
-5 Not checked
+5 Release 2.0
+=============
+
+5.1 Voxel-table patterns
+------------------------
+
+At 1.2 GHz a voxel-table read may be issued more than one cycle ahead of its
+write. A point can then read a row while the writes of both points ahead of
+it are still in flight, and it sees the row right only if both writes are
+forwarded, the younger first and the occupancy bit included. The case that
+fails without this forwarding is a voxel's first point followed two cycles
+later by a second point of the same voxel, with a point of another voxel
+between them (voxels 7, 9 and 7 accepted in cycles 0, 1 and 2 of pass 1). The
+second point of voxel 7 sees the row unoccupied and writes a first entry, so
+the first point is lost, the passes differ in kept points (``COUNT``) and the
+vector of voxel 7 is wrong.
+
+The case generator therefore interleaves the points of the tiles listed below
+as short patterns of one to three voxels (A B A, A A A, A A B A, A B A B and
+A B C A). Each voxel keeps the order of its own points, so the expected
+results are those of any other interleaving, and the beats and counters of
+the workload tile are unchanged. The tiles with patterns are listed in the
+following table.
+
+.. table:: Tiles with voxel-table patterns
+
+   ==========  ==================================================  ===================
+   Tile        Content                                             Runs
+   ==========  ==================================================  ===================
+   workload 0  4,096 points over 256 voxels, 24 over the cap,      ``test=workload``
+               beginning with voxels 7, 9, 7
+   random 10   30 voxels, beginning with voxels 7, 9, 7            ``test=random``,
+                                                                   both seeds, and
+                                                                   ``sim-c2``
+   random 11   four voxels over the cap and eight others, all      as above
+               used in tile 10, and four new voxels
+   random 12   pass 1 in bursts and pass 2 in patterns; the        as above
+               voxel over the cap shares its row with another
+               voxel, in the other macro
+   random 13   the points of tile 12, pass 1 in patterns and       as above
+               pass 2 in bursts
+   random 14   pass 2 adds points past ``count1`` and three        as above
+               points of a voxel unseen in pass 1 (``UNSEEN``,
+               ``COUNT``)
+   ==========  ==================================================  ===================
+
+The generator asserts that the workload tile, and random tiles 10 to 14
+together, hold each repeat of the following table in pass 1 and in pass 2,
+each with three roles of its earlier point: the voxel's first point of the
+pass, the point that brings the count to its limit so that the later point
+is dropped (``count1`` of 32 in pass 1, ``count2`` equal to ``count1`` in
+pass 2), and any other point. With the bursts of release 1.2 in place of the
+patterns the assertion fails, because pass 1 of the workload tile then holds
+no A B A on a first point or at the limit.
+
+.. table:: Same-voxel repeats of each pass
+
+   =======  ====================================================
+   Repeat   Points of voxel A
+   =======  ====================================================
+   A A      one apart
+   A B A    two apart, with a point of another voxel between
+   A A A    two apart, with a third point of A between, so the
+            younger write must win
+   =======  ====================================================
+
+The workload source is always valid, so its patterns are accepted back to
+back. The random runs stall the source before a point with a chance of 25%
+(60% with seed 2, 40% in ``sim-c2`` with seed 3), which also places
+neighbours in the list two or more cycles apart. In pass 2 the points of a
+pattern are at least 4 cycles apart (8 at ``COLUMNS`` = 2). The workload tile
+still takes 21,528 cycles, against the goal of 21,600. The random suite holds
+15 of the testbench's 64 tiles, 5,390 points and 615 beats. The 11 runs of
+``sim-bench`` now check the latency of 18,795 kept points (17,679 with the
+cases of release 1.2), and the 5 runs of ``sim-c2`` that of 9,557.
+
+5.2 Mutants of the voxel-table hazards
+--------------------------------------
+
+The pipeline change of release 2.0 moves the den read of pass 2 into slot 2,
+with a register on its data, and raises the return request two cycles after
+the return copy. The pass 1 read and write were not moved, so in pass 1 the
+read-to-write distance is still one cycle and only the point ahead is
+forwarded. The mutants were therefore made from both the RTL before the
+change and the changed RTL. Each is a copy of the RTL with one change, built
+with the probes and run over the 11 runs of ``design.json`` at 0.938 ns, once
+with the new case files and once with those of release 1.2. The new cases
+were run with the following command, and the cases of release 1.2 by starting
+the same binary in a folder whose ``tests/cases`` holds them.
+
+::
+
+   make -f tools/sim.mk SIM_DIR=<folder> SIM_RTL="<files of the copy>" sim-bench
+
+The mutants and their results are given in the following table. Each result
+was the same on both versions of the RTL, apart from the last mutant, which
+exists only in the changed RTL.
+
+.. table:: Mutants of the voxel-table hazards
+
+   ========================  =====================================  ==================  ==================
+   Mutant                    Change                                 New cases           Cases of 1.2
+   ========================  =====================================  ==================  ==================
+   occupancy late            the occupancy set of a first entry     4 runs fail:        3 runs fail:
+                             lands one cycle after its write, so    ``workload``,       both ``random``,
+                             a read two cycles behind sees the row  both ``random``,    ``features``;
+                             unoccupied (the 7, 9, 7 case)          ``features``        ``workload``
+                                                                                        passes
+   write late                the pass 1 write and occupancy set     8 runs fail         the same 8 runs
+                             land one cycle late, and only the
+                             point ahead is forwarded
+   occupancy not forwarded   the point ahead forwards its entry     11 runs fail        11 runs fail
+                             but not its occupancy bit
+   count2 late               the pass 2 ``count2`` write lands in   11 runs fail        11 runs fail
+                             the next point's count read
+   count2 unmasked           the pass 2 ``count2`` write, which     11 runs fail        11 runs fail
+                             can meet the den read in slot 2,
+                             clears the rest of the row
+   ========================  =====================================  ==================  ==================
+
+Every mutant fails with the new cases. Only the first is missed by a run of
+release 1.2, the workload run, whose bursts never put a voxel's second point
+two cycles after its first. The random and features runs of release 1.2
+still catch it, because a source stall can place two neighbouring points of
+one voxel two cycles apart. With the new cases the workload run fails with
+16,366 checks, beginning with sum-bank writes to the row of another voxel
+than the kept point expects (row 111 for a point of voxel 81). A workload
+tile of the six points of voxels 7, 9, 7, 12, 40 and 41 alone shows the case
+itself on this mutant, as the following lines from its log give, and passes
+on the changed RTL.
+
+::
+
+   FAIL 448000 ps cycle 478: beat 0: voxel 7 last 0 data 00490052144400425e000005491c0000,
+        expected voxel 7 last 0 data 004b0054175000476d0a000c4b250000
+   FAIL 480000 ps cycle 512: tile 0 ERRORS: 0x010 reads 0x00000002, expected 0x00000000
+
+5.3 Both periods
+----------------
+
+``sim-bench-833`` runs the 11 runs of ``design.json`` at 0.833 ns with the
+probes, with logs in ``bench/runs_833``, beside ``sim-bench`` at 0.938 ns.
+Both targets were run on the RTL before and after the change of the return
+request, with the new case files. The results are given in the following
+table.
+
+.. table:: Runs at both clk_core periods
+
+   =====================================  ==========  ==========  ==========  ==========
+   Runs                                   Before,     Before,     Changed,    Changed,
+                                          0.938 ns    0.833 ns    0.938 ns    0.833 ns
+   =====================================  ==========  ==========  ==========  ==========
+   ``workload``, ``random`` (2),          pass        pass        pass        pass
+   ``features``, ``ahb``, ``errors``,
+   ``sweep_ahb``, ``sweep_start``,
+   ``irq_race``
+   ``resets``                             pass        fail (56)   pass        pass
+   ``sweep_core``                         pass        fail (224)  pass        pass
+   =====================================  ==========  ==========  ==========  ==========
+
+Both failures came from a core reset in the cycle after the last beat, where
+the tile must end with ABORT alone. At 0.833 ns the return transfer
+completed ahead of the core reset, so DONE was set and ``irq`` rose, as the
+following lines from the two logs show.
+
+::
+
+   FAIL 2908000 ps cycle 3487: irq raised
+   FAIL 5463000 ps cycle 6550: core reset right after the last beat let DONE through (round 0)
+
+On the changed RTL the return sweep of ``sweep_core`` aborted the sweep tile
+in 11 of 36 rounds at 0.833 ns and in 12 at 0.938 ns, and saw DONE from 3 and
+4 cycles after the last beat.
+
+The changed RTL also passed the 5 runs of ``sim-c2`` and the sign-off command's
+``lock``, ``design`` and ``bench`` checks of both grades, the second of them
+at 0.833 ns.
+
+5.4 Not run
+-----------
+
+The changed RTL issues no pass 1 read ahead of two writes in flight, so the
+forwarding of two writes, younger first, could be tested only through the
+mutants above. The testbench does not report the cycle gaps within a pattern,
+so only the workload run is known to take its patterns back to back. The
+sign-off mutant and coverage checks, the four-state and random-start runs
+and ``sim-c2`` at 0.833 ns were not run with the new cases. The workload's
+points come in a new order, so its switching activity and the power figure
+taken from it change, and power was not measured again. ``sim-cases``
+compares the generator's output with the committed case files, and so
+passes only once they are committed. Before that the generator was seen to
+write the case files of the work tree again unchanged.
+
+6 Not checked
 =============
 
 The clock gates and the ``IRQ_STATUS`` rule are checked only in the

@@ -17,21 +17,3 @@ indore_vfe,setup_slack_ns,0.028241
 indore_vfe,synth_cells,37212
 indore_vfe,timed_endpoints,41288
 indore_vfe,wire_length_um,302809
-indore_vfe_eco,bench_pass2_latency_cycles,14
-indore_vfe_eco,bench_pass2_latency_min_cycles,14
-indore_vfe_eco,bench_tile_cycles,21528
-indore_vfe_eco,cell_area_um2,6330.8
-indore_vfe_eco,core_area_um2,22658
-indore_vfe_eco,die_area_um2,24003.6
-indore_vfe_eco,excepted_endpoints,11240
-indore_vfe_eco,exceptions,13
-indore_vfe_eco,hold_slack_ns,0.012467
-indore_vfe_eco,max_delays_ns,0.938
-indore_vfe_eco,pass2_latency_point_spread,0
-indore_vfe_eco,pass2_latency_spread,0
-indore_vfe_eco,period_ns,0.938
-indore_vfe_eco,power_mw,55.2047
-indore_vfe_eco,setup_slack_ns,0.028236
-indore_vfe_eco,synth_cells,36907
-indore_vfe_eco,timed_endpoints,41298
-indore_vfe_eco,wire_length_um,303335

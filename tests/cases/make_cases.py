@@ -3,6 +3,7 @@
 # make_cases.py: testbench stimulus and expected results
 # ============================================================================
 
+import collections
 import copy
 import pathlib
 import random
@@ -142,6 +143,69 @@ def logit_of(config, point):
 
 
 # ----------------------------------------------------------------------------
+# Voxel-table patterns
+# ----------------------------------------------------------------------------
+# Letters stand for voxels. A, B, A reads a row while the write of the point
+# two ahead may still be in flight, and A, A, A while both writes ahead are.
+HAZARD_PATTERNS = ("ABA", "AAA", "AABA", "ABAB", "ABCA")
+HAZARD_KINDS = {(shape, role) for shape in ("AA", "ABA", "AAA") for role in ("first", "later", "limit")}
+
+
+def hazard_order(rng, groups, lead=()):
+    """Interleave per-voxel point lists as patterns, starting with the voxels
+    of lead. Each voxel keeps the order of its points, so the tile's result is
+    that of any other such interleaving."""
+    queues = {group[0].voxel: list(group) for group in groups if group}
+    order = [queues[voxel].pop(0) for voxel in lead]
+    queues = {voxel: queue for voxel, queue in queues.items() if queue}
+    while queues:
+        pattern = rng.choice(HAZARD_PATTERNS)
+        letters = sorted(set(pattern))
+        voxels = rng.sample(sorted(queues), min(len(letters), len(queues)))
+        for letter in pattern:
+            queue = queues.get(voxels[letters.index(letter) % len(voxels)])
+            if queue:
+                order.append(queue.pop(0))
+        queues = {voxel: queue for voxel, queue in queues.items() if queue}
+    return order
+
+
+def hazard_kinds(points, limits):
+    """Same-voxel repeats one and two points apart, as (shape, role of the
+    earlier point). At the limit the later point is dropped."""
+    counts = collections.Counter()
+    roles = []
+    for point in points:
+        counts[point.voxel] += 1
+        count = counts[point.voxel]
+        roles.append("first" if count == 1 else "limit" if count == limits[point.voxel] else "later")
+    kinds = set()
+    for position, point in enumerate(points):
+        if position >= 1 and points[position - 1].voxel == point.voxel:
+            kinds.add(("AA", roles[position - 1]))
+        if position >= 2 and points[position - 2].voxel == point.voxel:
+            shape = "AAA" if points[position - 1].voxel == point.voxel else "ABA"
+            kinds.add((shape, roles[position - 2]))
+    return kinds
+
+
+def check_hazards(suite, tiles):
+    """Every shape and role must occur in pass 1 and in pass 2 of these tiles."""
+    for pass_number in (1, 2):
+        kinds = set()
+        for number in tiles:
+            tile = suite.tiles[number]
+            counts = collections.Counter(point.voxel for point in tile.pass1)
+            limits = {voxel: min(count, model.CAP) for voxel, count in counts.items()}
+            if pass_number == 1:
+                kinds |= hazard_kinds(tile.pass1, collections.defaultdict(lambda: model.CAP))
+            else:
+                kinds |= hazard_kinds(tile.pass2, collections.defaultdict(int, limits))
+        missing = sorted(HAZARD_KINDS - kinds)
+        assert not missing, f"{suite.name}: pass {pass_number} lacks {missing}"
+
+
+# ----------------------------------------------------------------------------
 # Configurations
 # ----------------------------------------------------------------------------
 def percentile(values, fraction):
@@ -232,8 +296,9 @@ def workload_suite():
     groups = [over_cap_group(rng, config, voxel, count) if count > model.CAP
               else [voxel_point(rng, voxel) for _ in range(count)]
               for voxel, count in enumerate(counts)]
-    points = bursty(rng, groups)
-    suite.add_tile(Tile(0, points, points, "4,096 points over 256 voxels, 24 over the cap"))
+    points = hazard_order(rng, groups, lead=(7, 9, 7))
+    suite.add_tile(Tile(0, points, points, "4,096 points over 256 voxels, 24 over the cap, in patterns"))
+    check_hazards(suite, [0])
     return suite
 
 
@@ -313,6 +378,39 @@ def random_suite():
     voxels = rng.sample(range(256), 60)
     points = random_tile_points(rng, voxels, [rng.randint(1, 40) for _ in voxels])
     suite.add_tile(Tile(second, *same(points), "60 voxels, several over the cap"))
+
+    # voxel-table patterns, voxels 7, 9, 7 first in the tile
+    voxels = [7, 9] + rng.sample([v for v in range(256) if v not in (7, 9)], 28)
+    groups = [[voxel_point(rng, voxel) for _ in range(rng.randint(2, 10))] for voxel in voxels]
+    points = hazard_order(rng, groups, lead=(7, 9, 7))
+    first = suite.add_tile(Tile(normal, *same(points), "voxels 7, 9, 7 first in the tile, then patterns"))
+
+    groups = [over_cap_group(rng, configs[second], voxel, rng.randint(34, 40)) for voxel in voxels[:4]]
+    groups += [[voxel_point(rng, voxel) for _ in range(rng.randint(1, 6))] for voxel in voxels[4:12]]
+    groups += [[voxel_point(rng, voxel) for _ in range(rng.randint(1, 6))]
+               for voxel in rng.sample([v for v in range(256) if v not in voxels], 4)]
+    points = hazard_order(rng, groups)
+    suite.add_tile(Tile(second, *same(points), "patterns over the cap, on the previous tile's voxels"))
+
+    # The voxel over the cap shares its row with voxels[0], in the other macro.
+    voxels = rng.sample(range(0, 256, 2), 16)
+    groups = [[voxel_point(rng, voxel) for _ in range(rng.randint(1, 8))] for voxel in voxels]
+    groups.append(over_cap_group(rng, configs[normal], voxels[0] + 1, 36))
+    suite.add_tile(Tile(normal, bursty(rng, groups), hazard_order(rng, groups),
+                        "pass 1 in bursts, pass 2 in patterns"))
+    suite.add_tile(Tile(normal, hazard_order(rng, groups), bursty(rng, groups),
+                        "pass 1 in patterns, pass 2 in bursts"))
+
+    # pass 2 past count1 and on an unseen voxel, in patterns
+    voxels = rng.sample(range(256), 12)
+    groups = [[voxel_point(rng, voxel) for _ in range(rng.randint(1, 6))] for voxel in voxels]
+    pass1 = hazard_order(rng, groups)
+    unseen = rng.choice([v for v in range(256) if v not in voxels])
+    groups = [group + [voxel_point(rng, group[0].voxel) for _ in range(rng.randint(0, 3))] for group in groups]
+    groups.append([voxel_point(rng, unseen) for _ in range(3)])
+    last = suite.add_tile(Tile(normal, pass1, hazard_order(rng, groups),
+                               "pass 2 patterns past count1 and on an unseen voxel"))
+    check_hazards(suite, range(first, last + 1))
     return suite
 
 
