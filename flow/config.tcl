@@ -191,6 +191,7 @@ set fanout_control_flops {}
 
 set clock_insertion_limit 350
 set clock_skew_limit      80
+set register_skew_target  12
 set port_window_share     0.05
 set port_window_limit     30
 set utilization_tolerance 0.01

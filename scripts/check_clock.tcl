@@ -102,6 +102,7 @@ proc verdict {name ok detail} {
     if {!$ok} { incr failures }
 }
 
+puts [format "check_clock: speed grade %s, clk_core period %s ps" $::SPEED_GRADE [get_property [get_clocks clk_core] period]]
 foreach clock {clk_core hclk} {
     set registers [register_pins $clock]
     set sinks $registers
@@ -141,6 +142,10 @@ foreach clock {clk_core hclk} {
             verdict "skew_${clock}_$corner" [expr {$high - $low <= $clock_skew_limit}] \
                 [format "%.1f ps over %d registers (%.1f to %.1f), at most %d" \
                     [expr {$high - $low}] [llength $registers] $low $high $clock_skew_limit]
+        }
+        if {$clock eq "clk_core" && $corner eq "SS"} {
+            verdict "skew_target_${clock}_$corner" [expr {$high - $low <= $register_skew_target}] \
+                [format "%.1f ps, at most %d (the tree's own target)" [expr {$high - $low}] $register_skew_target]
         }
 
         # Port registers against the mean arrival of all registers
