@@ -227,8 +227,9 @@ fault-clock-sink:
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-# Excerpts of the final layout: worst paths by group and the hold buffers
-# (runs/L5_paths.rst), flops behind clock gates, and a picture by unit.
+# Excerpts of the final layout: worst paths by group at the 1.2 GHz grade and
+# the hold buffers (runs/N5_paths_833.rst), flops behind clock gates, and a
+# picture by unit.
 REPORT_DIR    ?= $(FLOW)/reports
 PATH_SESSIONS := func_SS func_FF shift_SS shift_FF
 UNIT_RULE     := Registers, clock gates and clock buffers by name and net. Every other cell|takes the unit that most of its neighbours one net nearer the registers hold.
@@ -269,8 +270,8 @@ paths: $(call stage_db,final)
 	    $(call report_session,PATHS_MODE=$${session%_*} PATHS_CORNER=$${session#*_} PATHS_OUT=$(REPORT_DIR)/paths_$$session.tsv,report_paths,paths_$$session); \
 	done
 	$(call report_session,HOLD_BUFFERS_OUT=$(REPORT_DIR)/hold_buffers.tsv,count_hold_buffers,hold_buffers)
-	$(PYTHON) scripts/paths_record.py --reports $(REPORT_DIR) --signoff runs/signoff.csv \
-	    --commit $$(git rev-parse --short HEAD) --out runs/L5_paths.rst
+	$(PYTHON) scripts/paths_record.py --reports $(REPORT_DIR) --signoff runs/signoff.csv --config $(TOP)_1200 \
+	    --name N5 --grade " of the 1.2 GHz grade" --commit $$(git rev-parse --short HEAD) --out runs/N5_paths_833.rst
 
 # Failing endpoints of a final layout at the 1.2 GHz grade (record N1). It
 # was run on release 1.2's layout, built at its own commit.

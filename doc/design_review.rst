@@ -288,3 +288,65 @@ and V5 are ``make record`` and ``make release`` of release 1.2.
    Q2    minor     Section 6, ``doc/release.rst`` and record    Each now names release 1.1's own target of at   this document, ``doc/release.rst``,
                    H3 spoke of "the job" and what it allows     most 5 ps of setup lost at SS                   ``runs/H3_recovery.rst``
    ====  ========  ===========================================  ==============================================  ====================================
+
+8 Review of release 2.0
+=======================
+
+Release 2.0 is a new layout of release 1.2's function that signs off at
+1.066 GHz (``signoff/indore_vfe.toml``) and at 1.2 GHz
+(``signoff/indore_vfe_1200.toml``). Its plan was reviewed with the
+specification, the path record and the locked testbench of release 1.2,
+and the reading of release 1.2 gave findings G1 and G2. The findings are
+listed in the following table. Run F8 is ``make record`` and run V6 is
+``make release`` of release 2.0; records N1 to N5 are in ``runs/``.
+
+.. table:: Findings of the release 2.0 review
+
+   ====  ========  ===========================================  ==============================================  ====================================
+   No.   Severity  Failing case                                 Change                                          Covered by
+   ====  ========  ===========================================  ==============================================  ====================================
+   S1    serious   A voxel-table read moved one cycle earlier   The pass 1 read is not moved: its worst         generated cases with A B A and
+                   sees a row while the point two ahead still   macro path meets 833 ps by +18.6 ps on 1.2's    A A A (and A A B A, A B A B,
+                   writes it (P0 voxel 7, P1 voxel 9, P2 voxel  layout (record N1), and the new RTL keeps its   A B C A) in both passes of the
+                   7 in cycles 0, 1, 2): P2 writes a first      one-cycle distance and forwarding. The den      workload tile and random tiles 10
+                   entry, COUNT is set and the vector is wrong  read moves to slot 2; the only write in flight  to 14, bit-exact against the model;
+                                                                then is the next point's count2 write, masked   a mutant whose occupancy lands a
+                                                                to count2. The specification (section 4.6)      cycle late fails the new workload
+                                                                lists every read with the writes in flight      run and passed the old one
+                                                                and the forwarding it needs                     (``doc/verification.rst`` section 5)
+   S2    serious   The failing memory paths end at              The den is read in slot 2, registered, and      record N1 (582 failing endpoints
+                   ``wdata_in[51]``: the den add from the       added from two flops in cycle 8. The column     of 1.2 at 833 ps, by class); sign-off
+                   macro's read data (-62.6 ps at 833 ps);      products are reduced by carry-save levels in    ``slack`` of ``indore_vfe_1200`` in
+                   the column sum lacks -86.0 ps                the product stage and the sum stage adds        F8; the bench at both grades
+                                                                seven rows (section 4.3). The normalizer and
+                                                                the rest close by threshold voltage and size
+   S3    serious   A core reset in the cycle after the last     The return request rises two ``clk_core``       ``test=resets`` and
+                   beat races the return request into           cycles after the return registers load; a       ``test=sweep_core`` at 938 ps
+                   ``hclk``; at 833 ps the sweep lets DONE      reset low at the load edge clears the delay     (``make sim-bench``) and 833 ps
+                   through (``test=resets`` and                 first (interface section 6)                     (``make sim-bench-833``, the bench
+                   ``test=sweep_core`` failed on 1.2's RTL)                                                     of ``indore_vfe_1200``); both
+                                                                                                                failed on 1.2's RTL at 833 ps
+   S4    minor     The bench and the power activity run at the  ``signoff/indore_vfe_1200.toml`` has its own    the bench and ``power`` of
+                   design description's first clock, 938 ps     design description, ``design_1200.json``,       ``indore_vfe_1200`` in F8
+                                                                with ``clk_core`` at 833 ps
+   S5    minor     The locked bench pins the pass 2 latency,    Every stage that the ports or the probes see    the locked bench at ``COLUMNS`` = 4
+                   pass 3's start, the clock-gate windows and   is kept; the time is found inside the stages    and 2 (``make sim-bench``,
+                   18 cycles at ``COLUMNS`` = 2                                                                 ``make sim-c2``), at both periods
+   S6    minor     The outline cannot be derived again, and     The outline, pins and pin order are 1.2's.      ``make check-utilization`` (54.50%
+                   the start of placement is bounded at 55%     Synthesis maps at 938 ps, which starts          against the 54% of the outline's
+                                                                placement at 54.50% (at 833 ps it started at    sizing), goal ``die_area_um2``,
+                                                                55.00%), and placement repair closes 833 ps     ``make check-lef`` against 1.2's LEF
+                                                                (record N2)                                     with planted fault
+                                                                                                                ``lef_pin_moved``
+   S7    minor     The port paths lose 58 and 63 ps; the core   Wording in the specification; the reset         ``doc/interface.rst`` section 6
+                   reset's 16 cycles are 13.3 ns at 833 ps      lengths are given per grade
+   G1    minor     The ECO configuration's FF hold goal had a   Release 2.0 has no ECO. ``flow/eco.mk`` keeps   the next ECO's configuration
+                   band down to -6.3 ps; only the locked        the rule for the next one: the lower edge of
+                   limits kept hold at 0 or above               every slack band is at least 0
+   G2    minor     The second comparison of ``make              Release 2.0 has no ECO. ``flow/eco.mk`` keeps   the next ECO's configuration
+                   eco-compare`` was seen to fail by hand only  the rule for the next one: a planted fault
+                                                                that leaves a changed point uncut, run by
+                                                                sign-off
+   ====  ========  ===========================================  ==============================================  ====================================
+
+Findings G1 and G2 stay open until the next ECO, as the table says.

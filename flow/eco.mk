@@ -11,7 +11,11 @@
 # changes are eco/NAME.patch on a copy of the sources, eco/NAME.json is the
 # design file of that copy, and the patch logic is its own module
 # (eco/NAME_logic.sv), synthesized alone and joined to the layout by
-# flow/eco_patch.tcl as eco/NAME.tcl says.
+# flow/eco_patch.tcl as eco/NAME.tcl says. Release 1.2 was the last to run
+# these stages. The next ECO's configuration keeps two rules: the lower edge
+# of every slack band that its goals give is at least 0, and a planted fault
+# leaves one changed point uncut, so that sign-off sees the second
+# comparison of eco-compare fail.
 ECO          := build/eco
 ECO_SRC      := $(ECO)/src
 ECO_FLOW     := $(ECO)/flow

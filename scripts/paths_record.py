@@ -71,14 +71,17 @@ def main():
     parser.add_argument("--signoff", required=True, type=Path, help="figures recorded by sign-off")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--config", default="indore_vfe", help="configuration whose recorded figures are compared")
+    parser.add_argument("--name", default="L5", help="name of the record")
+    parser.add_argument("--grade", default="", help="speed grade of the constraints, in words")
     args = parser.parse_args()
 
     paths = {name: read_table(args.reports / name) for name in TABLES}
     buffers = {row["class"]: int(row["buffers"]) for row in read_table(args.reports / "hold_buffers.tsv")}
-    figures = {row["figure"]: float(row["value"]) for row in read_table(args.signoff, ",")}
+    figures = {row["figure"]: float(row["value"]) for row in read_table(args.signoff, ",") if row["name"] == args.config}
     for key in ["setup_slack_ns", "hold_slack_ns"]:
         if key not in figures:
-            sys.exit(f"paths_record: {args.signoff} has no {key}")
+            sys.exit(f"paths_record: {args.signoff} has no {key} of {args.config}")
     for key in list(CLASSES) + ["functional_from_port", "functional_from_register", "mixed_cone", "total"]:
         if key not in buffers:
             sys.exit(f"paths_record: hold buffer table has no {key}")
@@ -95,10 +98,10 @@ def main():
     signed_hold = figures["hold_slack_ns"] * 1000
     memory_hold = [row for row in paths["paths_func_FF.tsv"] if row["group"] == "memory_write"]
 
-    title = "L5 Worst paths and hold buffers of the final layout"
+    title = f"{args.name} Worst paths and hold buffers of the final layout"
     lines = [
         ".. " + "=" * 75,
-        ".. L5_paths.rst: worst paths by group and hold buffers",
+        f".. {args.out.name}: worst paths by group and hold buffers",
         ".. " + "=" * 75,
         "",
         "=" * len(title),
@@ -108,7 +111,7 @@ def main():
         "This record is written by ``make paths`` (``scripts/paths_record.py``),",
         "and an edit by hand is lost at the next run. It times the final database",
         f"of commit {args.commit} with the SPEF of its final stage, one corner in a",
-        "session, with the mode's constraints (5% derates, the specified",
+        f"session, with the mode's constraints{args.grade} (5% derates, the specified",
         "uncertainty) and propagated clocks. Setup is read at SS and hold at FF.",
         "",
         "For every group the worst path is given. A group is named by the start",
@@ -146,7 +149,8 @@ def main():
     lines += table("Shift mode", ["Corner", "Check", "Group", "Start", "End", "Cells", "Buffers", "Slack ps"], shift_rows)
 
     lines += heading("4 Against sign-off", "=")
-    lines += ["The worst functional figures are compared with those that sign-off", "recorded in ``runs/signoff.csv`` in the following table.", ""]
+    lines += ["The worst functional figures are compared with those that sign-off",
+              f"recorded in ``runs/signoff.csv`` for ``{args.config}`` in the following table.", ""]
     lines += table("Worst slack against sign-off", ["Figure", "This record ps", "Sign-off ps", "Difference ps"], [
         ["setup, SS", f"{setup:+.1f}", f"{signed_setup:+.1f}", f"{setup - signed_setup:+.1f}"],
         ["hold, FF", f"{hold:+.1f}", f"{signed_hold:+.1f}", f"{hold - signed_hold:+.1f}"],
