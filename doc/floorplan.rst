@@ -52,6 +52,16 @@ start of placement (scan twins, the ``scan_en`` tree and the memories) fill
 the core to more or less than 54% by over one point. R7 starts at 54.43%
 and ends at 57.0% after the clock tree, repair and hold buffers.
 
+Release 2.0 keeps this outline, its pins and their order, so its LEF
+abstract has release 1.2's pins and outline (``make check-lef``). A core one
+site column wider would exceed the locked die area, so the outline is not
+derived again, and the start of placement must stay within the check's 55%
+bound, about 129 um2 of cells above release 1.2's 54.43%. Synthesized at
+833 ps, release 1.2's function started placement at 55.00%; synthesized at
+938 ps, release 2.0 starts at 54.50%, 0.50 points above the 54% from which
+the outline was sized (records N2 and N4), and placement repair closes
+833 ps.
+
 2 Macros
 ========
 
@@ -224,10 +234,11 @@ has no double width. A rule of 0.064 um was routed at the least width and
 without its spacing in a first trial of R7, so the trunk takes the next
 width with the spacing that the kit asks of wide wires. The trunk is marked dont_touch, so
 the tree builder starts at the tap and no repair resizes it. Below the tap,
-the tree uses BUFx12, BUFx8 and BUFx4 cells with a 60 ps skew bound, and
-its root nets get the builder's rule of double spacing. The memory clock
-pins leave the tap before the tree is built, so that the tree balances the
-registers alone, and are scheduled earlier afterwards (section 6.1).
+the tree uses BUFx12, BUFx8 and BUFx4 cells with a 20 ps skew bound, and
+its root nets get the builder's rule of double spacing. Since release 2.0
+the memory clock pins stay on the tap and are built into the tree with
+their early schedule (section 6.1); until release 1.2 they left the tap
+and were scheduled after the tree was balanced.
 ``hclk`` gets a tree of its own from its pin, without a trunk.
 
 The trunk was judged against the stock tree of R6 (same outline and
@@ -273,7 +284,8 @@ The R7 figures are given in the following table.
 The port window is the smaller of 5% of the period and 30 ps. Sign-off's
 ``clocks`` group passed on R7, with a skew of 12.7 ps, a port skew of
 7.9 ps and a largest clock-pin slew of 38.3 ps at the typical corner. The
-figures of release 1.1, whose tree differs, follow in section 6.2.
+figures of releases 1.1 and 2.0, whose trees differ, follow in sections 6.2
+and 6.3.
 
 6.1 Memory clock schedule
 -------------------------
@@ -308,13 +320,13 @@ hold falls by the offset, from +182.1 ps at FF (L5 of 1.0), which leaves
 it far from binding. Record L5 of release 1.1 gives the write side at
 +86.2 ps and memory to memory at +42.4 ps on the flow's extraction.
 
-Each memory clock pin takes a buffer of its own beside the pin, 3 um off the
-memory's edge. Its input joins one of the six nets of the ungated tree whose
-drivers stand nearest the pin among those that arrive 25 to 80 ps before the
-target, and of BUFx2, BUFx4, BUFx6f and BUFx12 the size is kept whose
-arrival at SS comes nearest the register mean less 30 ps. Two passes run
-over all pins, each with the others in place, and the buffers and their
-nets are then marked dont_touch. ``make check-clock`` reports the memory
+In releases 1.1 and 1.2 each memory clock pin took a buffer of its own
+beside the pin, hung on a net of the balanced tree that arrived early
+enough. Those buffers loaded tree nets after the tree was balanced and
+raised the register skew (section 6.2). Since release 2.0 the memory clock
+pins stay on the tap, each with a clock latency of -30 ps, and the tree
+builder builds that latency as skew while it balances the registers
+around them. ``make check-clock`` reports the memory
 clock pins apart from the registers: at SS each pin must lie within 10 ps
 of the scheduled 30 ps before the mean, and at TT and FF, where every delay
 is shorter, each must come before the mean and no earlier than 40 ps.
@@ -347,6 +359,35 @@ picoseconds. The register skew rose from 9.9 ps, when it was read with the
 memory pins, to 20.6 ps, because the memory buffers load some nets of the
 tree after it was balanced.
 
+6.3 Clock figures of release 2.0
+--------------------------------
+
+The figures of ``make check-clock`` on the layout of release 2.0 (run F8)
+are given in the following table. The check reads the same tree with the
+constraints of either grade, and its figures do not depend on the period.
+
+.. table:: Clock figures of release 2.0
+
+   ==========================================  ==============  ==============  ==============  ==============
+   Figure                                      SS              TT              FF              Limit
+   ==========================================  ==============  ==============  ==============  ==============
+   ``clk_core`` insertion, latest sink         328.5 ps        245.4 ps        200.1 ps        350 ps
+   ``clk_core`` mean register arrival          302.1 ps        226.4 ps        183.0 ps
+   ``clk_core`` skew, registers                8.7 ps          8.8 ps          12.2 ps         80 ps; own
+                                                                                               12 ps at SS
+   memory clock pins from the mean             -32.1 to -25.1  -23.3 to -20.3  -19.0 to -16.6  section 6.1
+   point registers from the mean               0.9 ps          1.8 ps          2.7 ps          30 ps
+   feature registers from the mean             3.7 ps          1.5 ps          3.3 ps          30 ps
+   ``hclk`` insertion, latest sink             216.7 ps        160.6 ps        129.9 ps        350 ps
+   AHB registers from the mean                 4.2 ps          3.8 ps          4.3 ps          30 ps
+   ==========================================  ==============  ==============  ==============  ==============
+
+The register skew at SS falls from 20.6 to 8.7 ps, and the memory pins
+spread over 7.0 ps instead of 16 ps. The price is insertion: to bring the
+memories, which stand at the core's edges, 30 ps ahead, the builder delays
+the registers' branches, and the latest sink arrives 55 ps later than in
+release 1.1 (record N2, section 2).
+
 7 Scan chains
 =============
 
@@ -364,22 +405,22 @@ leaf net that clocks them; the leaves follow a Hilbert curve over the core
 by their centre, and the flops of a leaf follow it by their place. The tree
 builder clusters each leaf's flops, so consecutive flops share their leaf
 wherever the chain allows, and a link that changes leaf joins neighbouring
-clusters. The order is cut into the same chains as before, as the
-following table lists.
+clusters. The order is cut into the same chains as before. The chains of release 2.0, whose
+column products hold 234 fewer flops, are listed in the following table.
 
 .. table:: Scan chains
 
    =====  ==========  ======  ====================  ====================
    Chain  Clock       Flops   Input                 Output
    =====  ==========  ======  ====================  ====================
-   0      clk_core    986     ``scan_in[0]``        ``scan_out[0]``
-   1      clk_core    987     ``scan_in[1]``        ``scan_out[1]``
-   2      clk_core    987     ``scan_in[2]``        ``scan_out[2]``
-   3      clk_core    987     ``scan_in[3]``        ``scan_out[3]``
-   4      clk_core    987     ``scan_in[4]``        ``scan_out[4]``
-   5      clk_core    987     ``scan_in[5]``        ``scan_out[5]``
-   6      hclk        937     ``scan_in[6]``        ``scan_out[6]``
-   7      hclk        938     ``scan_in[7]``        ``scan_out[7]``
+   0      clk_core    947     ``scan_in[0]``        ``scan_out[0]``
+   1      clk_core    948     ``scan_in[1]``        ``scan_out[1]``
+   2      clk_core    948     ``scan_in[2]``        ``scan_out[2]``
+   3      clk_core    948     ``scan_in[3]``        ``scan_out[3]``
+   4      clk_core    948     ``scan_in[4]``        ``scan_out[4]``
+   5      clk_core    948     ``scan_in[5]``        ``scan_out[5]``
+   6      hclk        938     ``scan_in[6]``        ``scan_out[6]``
+   7      hclk        939     ``scan_in[7]``        ``scan_out[7]``
    =====  ==========  ======  ====================  ====================
 
 No chain mixes clocks, the lengths in a domain differ by one flop, and no
@@ -394,19 +435,22 @@ the chains through the final DEF. The scan flop has only QN, so the data
 inverts at every link. ``scan_en`` reaches every flop and clock gate through
 a tree of 343 BUFx4 buffers in two levels with at most 24 loads each, built
 by place from the placement-time chain order, and stays. ``make scan-shift``
-shifts a pattern through every chain of the routed netlist; it passed on R7
-and, through the new chains, on F6.
+shifts a pattern through every chain of the routed netlist; it passed on R7,
+through the new chains on F6, and on F8. In release 2.0, 6,553 of the 7,556
+links join flops of one leaf, 228 flops of one clock gate on two leaves and
+775 flops of two branches, with 27.6 mm of link length by place.
 
-Release 1.2 adds two flops, ``irq_status_q[4]`` and ``irq_enable_q[4]``, by
+Release 1.2 added two flops, ``irq_status_q[4]`` and ``irq_enable_q[4]``, by
 an ECO on release 1.1's layout. Both join chain 7 behind
 ``irq_status_q[3]``, on that flop's leaf (``clknet_leaf_31_hclk``), so the
 links ``irq_status_q[3]``, ``irq_status_q[4]``, ``irq_enable_q[4]``,
 ``irq_enable_q[3]`` all stay on one leaf and no chain end moves. Chain 7
-then holds 940 flops against 937 in chain 6. For an ECO the rule of one flop
+then held 940 flops against 937 in chain 6. For an ECO the rule of one flop
 between the chains of a domain is therefore relaxed: the lengths may differ
 by one flop plus the flops that the ECO adds, so that no existing link
-changes leaf. ``make eco-check-chains`` and ``make eco-scan-shift`` trace and
-shift the chains of the ECO's layout.
+changes leaf. ``make eco-check-chains`` and ``make eco-scan-shift`` (with
+``ECO_NAME`` given) trace and shift the chains of an ECO's layout. Release
+2.0 is built from the RTL again, and its chains follow the rule of one flop.
 
 8 Margins
 =========
