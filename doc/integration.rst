@@ -10,16 +10,15 @@ Indore-VFE integration notes
 =======
 
 Indore-VFE is delivered as one flat ASAP7 hard macro of 188.352 x 127.440 um
-with two clocks, ``clk_core`` at 1.066 GHz and ``hclk`` at 400 MHz, and one
-supply pair, VDD and VSS, at 0.7 V. Release 1.2 is release 1.1's layout
-with the DROP interrupt added by an ECO (28 cells added, none moved or
-removed), and ``make handoff`` writes its views from the ECO's layout. Its
-outline, pins, grid, clock tree and ``clk_core`` timing are those of release
-1.1, and its LEF abstract equals 1.1's. Figures in these notes come from the
-final layout of release 1.1, run F6 (``make record`` on a clean checkout),
-and hold for release 1.2 as well (run F7), unless another run is named.
-Release 1.1 keeps release 1.0's outline, pins, grid and interface; its clock
-tree, scan chain order and hold buffers differ (``doc/release.rst``).
+with two clocks, ``clk_core`` and ``hclk`` at 400 MHz, and one supply pair,
+VDD and VSS, at 0.7 V. One layout serves two speed grades of ``clk_core``:
+1.066 GHz (938 ps) and 1.2 GHz (833 ps), for SoCs whose LPDDR5X-9600 PHY
+runs its clock at 1.2 GHz. Release 2.0 is a new layout of release 1.2's
+function, signed off at both grades. Its outline, pins, pin order and LEF
+abstract are release 1.2's (``make check-lef``), so an SoC floorplan made
+for 1.2 does not change. Figures in these notes come from the final layout
+of release 2.0, run F8 (``make record`` on a clean checkout), unless
+another run is named.
 
 The views are listed in the following table. The text views are committed
 under ``handoff/``, and every whole sign-off run proves them equal to the ones
@@ -30,22 +29,30 @@ they were built from, and ``make release`` writes it anew.
 
 .. table:: Hand-off views
 
-   ====================  ===========================  ============================
-   View                  File                         Where
-   ====================  ===========================  ============================
-   LEF abstract          ``indore_vfe.lef``           ``handoff/``
-   Liberty, functional   ``indore_vfe_SS.lib``,       ``handoff/``
+   ====================  ===============================  ========================
+   View                  File                             Where
+   ====================  ===============================  ========================
+   LEF abstract          ``indore_vfe.lef``               ``handoff/``
+   Liberty, functional   ``indore_vfe_SS.lib``,           ``handoff/``
    mode                  ``indore_vfe_TT.lib``,
                          ``indore_vfe_FF.lib``
-   constraints           ``indore_vfe_func.sdc``,     ``handoff/``
-                         ``indore_vfe_shift.sdc``
-   pin order             ``indore_vfe.pins``          ``handoff/``
-   routed netlist        ``indore_vfe.v``             ``build/eco/flow/handoff/``
-   GDS                   ``indore_vfe.gds``           ``build/eco/flow/handoff/``
-   parasitics            ``indore_vfe.SS.spef``,      ``build/eco/flow/handoff/``
+   constraints,          ``indore_vfe_func.sdc``,         ``handoff/``
+   1.066 GHz             ``indore_vfe_shift.sdc``
+   constraints,          ``indore_vfe_1200_func.sdc``,    ``handoff/``
+   1.2 GHz               ``indore_vfe_1200_shift.sdc``
+   pin order             ``indore_vfe.pins``              ``handoff/``
+   routed netlist        ``indore_vfe.v``                 ``build/flow/handoff/``
+   GDS                   ``indore_vfe.gds``               ``build/flow/handoff/``
+   parasitics            ``indore_vfe.SS.spef``,          ``build/flow/handoff/``
                          ``indore_vfe.TT.spef``,
                          ``indore_vfe.FF.spef``
-   ====================  ===========================  ============================
+   ====================  ===============================  ========================
+
+An SoC takes the constraints of the grade at which it runs ``clk_core``.
+Those of the two grades differ only in the ``clk_core`` period, the bound
+on the crossings and the core reset, and the budgets of the two streams
+(section 5.2); ``hclk``, the AHB-Lite budgets and shift mode are the same.
+The Liberty views, the LEF and the netlist serve both grades.
 
 Each Liberty view is written in a session that has read only its own corner,
 from the constraints without their ``set_driving_cell`` lines, so that the
@@ -132,20 +139,21 @@ along its whole length, as the following table shows. A feed at the strap
 ends alone, or at fewer straps, is not covered by any run, and the drop of
 the top's own grid down to the straps comes on top of the block's.
 
-.. table:: Power and IR drop, F6
+.. table:: Power and IR drop, F8
 
-   ===============================  ===================================
-   Figure                           Value
-   ===============================  ===================================
-   power                            55.2 mW (79 mA at 0.7 V)
-   of which memories                43.8 mW (4.0 mW a bank, 2.0 mW a
-                                    voxel table, from the specification)
-   VDD drop                         2.14% (15.0 mV), at voxel table 0
-   VSS drop                         1.54% (10.8 mV), at voxel table 0
-   limit                            3% of 0.7 V on each rail
-   ===============================  ===================================
+   ===============================  ==========================  ==========================
+   Figure                           1.066 GHz                   1.2 GHz
+   ===============================  ==========================  ==========================
+   power at TT                      56.7 mW (81 mA at 0.7 V)    63.6 mW (91 mA at 0.7 V)
+   of which memories                43.8 mW (4.0 mW a bank,     49.2 mW (4.5 mW a bank,
+                                    2.0 mW a voxel table)       2.25 mW a voxel table)
+   VDD drop                         2.14% (15.0 mV)             2.40% (16.8 mV)
+   VSS drop                         1.54% (10.8 mV)             1.73% (12.1 mV)
+   limit                            3% of 0.7 V on each rail    3% of 0.7 V on each rail
+   ===============================  ==========================  ==========================
 
-The memories have no layout or power view in the kit, so the power and both
+The memory powers are the specified ones at 1.066 GHz, scaled with the
+clock at 1.2 GHz. The memories have no layout or power view in the kit, so the power and both
 drops are estimates from the specified memory powers.
 
 4 Pins
@@ -213,34 +221,35 @@ each port is given in the interface document (Indore-VFE interface, section
 Both clocks are asynchronous to each other, and every crossing inside the
 block passes a synchronizer. The insertion delay from each clock pin to the
 block's registers, which the top must balance against its own sinks that
-exchange data with the block, is listed in the following table. The first
-four rows come from ``make check-clock`` on the extracted final layout of
-release 1.1 (run F6) and the last two from the clock tree tables of its
-Liberty views (late, rise, at 0 ps input slew).
+exchange data with the block, is listed in the following table. It is the
+same at both grades. The first four rows come from ``make check-clock`` on
+the extracted final layout of release 2.0 (run F8) and the last two from the
+clock tree tables of its Liberty views (late, rise, at 0 ps input slew).
 
 .. table:: Clock insertion delay
 
    ==========================================  ========  ========  ========
    Figure                                      SS        TT        FF
    ==========================================  ========  ========  ========
-   ``clk_core`` latest sink                    273.0 ps  206.5 ps  168.8 ps
-   ``clk_core`` mean register arrival          242.4 ps  183.1 ps  149.4 ps
-   ``hclk`` latest sink                        177.0 ps  129.7 ps  105.3 ps
-   ``hclk`` mean register arrival              155.6 ps  114.9 ps  91.8 ps
-   ``clk_core`` clock tree path, Liberty       249.7 ps  189.6 ps  155.8 ps
-   ``hclk`` clock tree path, Liberty           147.5 ps  110.3 ps  91.5 ps
+   ``clk_core`` latest sink                    328.5 ps  245.4 ps  200.1 ps
+   ``clk_core`` mean register arrival          302.1 ps  226.4 ps  183.0 ps
+   ``hclk`` latest sink                        216.7 ps  160.6 ps  129.9 ps
+   ``hclk`` mean register arrival              197.4 ps  146.5 ps  117.4 ps
+   ``clk_core`` clock tree path, Liberty       302.6 ps  226.7 ps  185.6 ps
+   ``hclk`` clock tree path, Liberty           183.0 ps  138.6 ps  114.5 ps
    ==========================================  ========  ========  ========
 
-The ``clk_core`` skew over its registers is 20.6 ps at SS, 16.1 ps at TT
-and 14.6 ps at FF, and the port registers of each interface lie within
-8.2 ps of their clock's mean arrival at every corner. The memories' clock
-pins are scheduled about 30 ps before the registers' mean at SS (22.5 to
-38.6 ps before it; 14.4 to 25.7 ps at FF), so that their inputs meet the
-memories' hold without buffers; this is inside the block, and the top sees
+The ``clk_core`` skew over its registers is 8.7 ps at SS, 8.8 ps at TT
+and 12.2 ps at FF, and the port registers of each interface lie within
+4.3 ps of their clock's mean arrival at every corner. The memories' clock
+pins are scheduled about 30 ps before the registers' mean at SS (25.1 to
+32.1 ps before it; 16.6 to 19.0 ps at FF), so that their inputs meet the
+memories' hold with few buffers; this is inside the block, and the top sees
 only the port budgets below. The Liberty views give ``clk_core`` a minimum
-period of 919.0 ps at SS against its 938 ps. In release 1.0 the figures
-were 261.7, 198.2 and 163.9 ps of insertion and 9.9 to 11.8 ps of skew,
-read then with the memory pins.
+period of 817.6 ps at SS, against 833 ps at 1.2 GHz. The insertion is about
+55 ps longer than release 1.2's (273.0 ps at SS), because the tree now
+builds the memories' early schedule itself (``doc/floorplan.rst`` section
+6.3), and a top balanced for release 1.2 must take the new figures.
 
 5.2 Port budgets
 ----------------
@@ -255,19 +264,22 @@ budgets are listed in the following table.
 
 .. table:: Port budgets, functional mode
 
-   ============================================  ========  =========  =========
-   Ports                                         Clock     Input max  Output max
-   ============================================  ========  =========  =========
-   ``pt_tvalid``, ``pt_tlast``, ``pt_tdata``,    clk_core  420 ps     420 ps
+   ============================================  ========  ====================  ====================
+   Ports                                         Clock     Input and output max  Input and output max
+                                                           at 1.066 GHz          at 1.2 GHz
+   ============================================  ========  ====================  ====================
+   ``pt_tvalid``, ``pt_tlast``, ``pt_tdata``,    clk_core  420 ps                373 ps
    ``pt_tready``
-   ``ft_tready``, ``ft_tvalid``, ``ft_tlast``,   clk_core  375 ps     375 ps
+   ``ft_tready``, ``ft_tvalid``, ``ft_tlast``,   clk_core  375 ps                333 ps
    ``ft_tuser``, ``ft_tdata``
-   AHB-Lite (``hresetn`` to ``hrdata``)          hclk      1,250 ps   1,250 ps
-   ``irq``                                       hclk                 1,000 ps
-   ``scan_in[5:0]``, ``scan_out[5:0]``,          clk_core  234.5 ps   234.5 ps
+   AHB-Lite (``hresetn`` to ``hrdata``)          hclk      1,250 ps              1,250 ps
+   ``irq``, output only                          hclk      1,000 ps              1,000 ps
+   ``scan_in[5:0]``, ``scan_out[5:0]``,          clk_core  234.5 ps              208.25 ps
    ``scan_en``
-   ``scan_in[7:6]``, ``scan_out[7:6]``           hclk      625 ps     625 ps
-   ============================================  ========  =========  =========
+   ``scan_in[7:6]``, ``scan_out[7:6]``           hclk      625 ps                625 ps
+   ============================================  ========  ====================  ====================
+
+The stream budgets keep their share of the period at both grades.
 
 In shift mode both clocks run at 100 MHz and every port has 2.5 ns, a quarter
 of the period, on its chain's clock. The budgets assume the conditions in the
@@ -307,19 +319,21 @@ other clock.
    Arc in the model                The block's constraint                Rule for the top
    ==============================  ====================================  ==========================================
    ``scan_en`` setup and hold to   a ``clk_core`` to ``hclk`` crossing,  hold ``scan_en`` at 0 by case analysis in
-   ``hclk``                        at most 938 ps, clock latency         functional mode, and change it only while
-                                   aside, and no hold check              ``hclk`` is stopped in test
-   ``rst_core_n`` setup to         at most 938 ps, clock latency         treat the reset as asynchronous, bound its
-   ``clk_core``, no hold arc       aside, into the first stage of its    wire to the pin, and leave its release to
-                                   synchronizer, no hold check           the block's synchronizer
+   ``hclk``                        at most one ``clk_core`` period of    functional mode, and change it only while
+                                   the grade, clock latency aside, and   ``hclk`` is stopped in test
+                                   no hold check
+   ``rst_core_n`` setup to         at most one ``clk_core`` period of    treat the reset as asynchronous, bound its
+   ``clk_core``, no hold arc       the grade, clock latency aside, into  wire to the pin, and leave its release to
+                                   the first stage of its synchronizer,  the block's synchronizer
+                                   no hold check
    ==============================  ====================================  ==========================================
 
 A top that declares the clocks asynchronous leaves the ``scan_en`` arcs to
 ``hclk`` untimed, which matches the block. A top that times them as
 synchronous paths would time them against a clock relation that the block
-does not have. The ``rst_core_n`` setup arc lies between -230 and -141 ps at
+does not have. The ``rst_core_n`` setup arc lies between -266 and -152 ps at
 SS, so the synchronizer's first stage is met by any input delay up to a full
-period.
+period at either grade.
 
 Each output has two ``rising_edge`` groups for its clock. The group with an
 ``sdf_cond`` holds the early times and the other the late times, as the
@@ -337,12 +351,16 @@ domains see it.
 
 .. table:: Minimum reset lengths
 
-   ==============  ==============================
-   Reset           Minimum low time
-   ==============  ==============================
-   ``rst_core_n``  16 ``clk_core`` cycles (15 ns)
-   ``hresetn``     4 ``hclk`` cycles (10 ns)
-   ==============  ==============================
+   ==============  ==========================  ==========  ==========
+   Reset           Minimum low time            1.066 GHz   1.2 GHz
+   ==============  ==========================  ==========  ==========
+   ``rst_core_n``  16 ``clk_core`` cycles      15.0 ns     13.3 ns
+   ``hresetn``     4 ``hclk`` cycles           10 ns       10 ns
+   ==============  ==========================  ==========  ==========
+
+The interface document (Indore-VFE interface, section 6) gives the reasons,
+and the window after a tile's last beat in which a core reset always aborts
+the tile.
 
 ``rst_core_n`` aborts a running tile and returns the core to idle, while the
 register file keeps its configuration and reports the abort. ``hresetn``
@@ -372,13 +390,13 @@ unit (feature sink).
 ======
 
 Every flop is a scan flop in one of eight chains, and no chain mixes the
-clocks. Since release 1.1 the flops of each chain follow the clock tree's
-leaves, ordered once the tree is built, so the order differs from release
-1.0's while the chains' ports, clocks and lengths stay. The chains are
-listed in the following table. Their lengths come from the flow's chain
-list of F6 (``scan_order/indore_vfe.chains.tsv``), and the polarity of each
+clocks. The flops of each chain follow the clock tree's leaves, ordered
+once the tree is built. Release 2.0 has 234 fewer flops than release 1.2,
+so its chains are shorter, while their ports and clocks stay. The chains
+are listed in the following table. Their lengths come from the flow's chain
+list of F8 (``scan_order/indore_vfe.chains.tsv``), and the polarity of each
 chain from ``make scan-shift``, which shifted patterns through every chain
-of F6's routed netlist. The kit's scan flop has only QN, so the data
+of F8's routed netlist. The kit's scan flop has only QN, so the data
 inverts at every link, and the port buffers may add inverters: the
 polarity is as measured.
 
@@ -387,25 +405,26 @@ polarity is as measured.
    =====  ==========  =====  ===============  ================  ============
    Chain  Clock       Flops  Input            Output            scan_out
    =====  ==========  =====  ===============  ================  ============
-   0      clk_core    986    ``scan_in[0]``   ``scan_out[0]``   inverted
-   1      clk_core    987    ``scan_in[1]``   ``scan_out[1]``   true
-   2      clk_core    987    ``scan_in[2]``   ``scan_out[2]``   inverted
-   3      clk_core    987    ``scan_in[3]``   ``scan_out[3]``   inverted
-   4      clk_core    987    ``scan_in[4]``   ``scan_out[4]``   inverted
-   5      clk_core    987    ``scan_in[5]``   ``scan_out[5]``   true
-   6      hclk        937    ``scan_in[6]``   ``scan_out[6]``   inverted
-   7      hclk        938    ``scan_in[7]``   ``scan_out[7]``   true
+   0      clk_core    947    ``scan_in[0]``   ``scan_out[0]``   true
+   1      clk_core    948    ``scan_in[1]``   ``scan_out[1]``   inverted
+   2      clk_core    948    ``scan_in[2]``   ``scan_out[2]``   true
+   3      clk_core    948    ``scan_in[3]``   ``scan_out[3]``   true
+   4      clk_core    948    ``scan_in[4]``   ``scan_out[4]``   inverted
+   5      clk_core    948    ``scan_in[5]``   ``scan_out[5]``   inverted
+   6      hclk        938    ``scan_in[6]``   ``scan_out[6]``   true
+   7      hclk        939    ``scan_in[7]``   ``scan_out[7]``   inverted
    =====  ==========  =====  ===============  ================  ============
 
 The test controller uses the chains in the following order.
 
 1. Hold ``scan_en`` high and run both clocks at up to 100 MHz. Every clock
    gate is then open.
-2. Shift as many cycles as the longest chain of each clock has flops (987 on
-   ``clk_core``, 938 on ``hclk``). With one count for all chains, the first
+2. Shift as many cycles as the longest chain of each clock has flops (948 on
+   ``clk_core``, 939 on ``hclk``). With one count for all chains, the first
    bits shifted into a shorter chain leave it again at its ``scan_out``.
 3. Stop ``hclk``, set ``scan_en`` low, and give the capture pulses. Capture
-   is timed as functional mode, at up to 1.066 GHz and 400 MHz.
+   is timed as functional mode, at up to the grade's ``clk_core`` rate and
+   400 MHz.
 4. Stop ``hclk`` again, set ``scan_en`` high, and shift the results out
    while the next pattern is shifted in.
 
@@ -441,8 +460,8 @@ bit 4. DROP is set with DONE when the tile's ``DROPPED`` count is not zero.
 Software that enables it learns of dropped points without reading
 ``DROPPED`` after every tile. Software written for 1.1 leaves bit 4 of
 ``IRQ_ENABLE`` at 0 and sees ``irq`` as before, but reads bit 4 of
-``IRQ_STATUS`` as 1 after a tile with drops. The ports, pins, outline, clocks
-and the ``clk_core`` timing of 1.2 are those of 1.1.
+``IRQ_STATUS`` as 1 after a tile with drops. Release 2.0 keeps the register
+map and the interrupt of release 1.2.
 
 10 Not delivered
 ================

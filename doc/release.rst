@@ -1,18 +1,154 @@
 .. ===========================================================================
-.. release.rst: Indore-VFE releases 1.2, 1.1 and 1.0
+.. release.rst: Indore-VFE releases 2.0, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ===================
 Indore-VFE releases
 ===================
 
-Release 1.2 is the current release; release 1.1 follows in section 2 and
-release 1.0 in section 3.
+Release 2.0 is the current release; releases 1.2, 1.1 and 1.0 follow in
+sections 2, 3 and 4.
 
-1 Release 1.2
+1 Release 2.0
 =============
 
-1.1 Release
+1.1 Grade
+---------
+
+Release 2.0 adds a speed grade. SoCs with LPDDR5X-9600 run the PHY's clock
+at 1.2 GHz, and the point stream needs no crossing only if ``clk_core``
+runs at that rate. Release 2.0 is one new layout of release 1.2's function
+that signs off at 1.066 GHz (938 ps, ``signoff/indore_vfe.toml``) and at
+1.2 GHz (833 ps, ``signoff/indore_vfe_1200.toml``), so one hard macro
+serves both SoCs. The grades differ only in the ``clk_core`` period, the
+bound on the crossings and the core reset, and the budgets of the two
+streams, which keep their share of the period (373 and 333 ps at 833 ps,
+420 and 375 ps at 938 ps). Pins, pin order, layers and outline are release
+1.2's (``make check-lef``), and so are the register map, the interrupt and
+the cycle behaviour at the ports.
+
+1.2 Release
+-----------
+
+The figures of release 2.0 come from run F8, ``make record`` on a clean
+checkout of commit 1342837, which built the one layout from synthesis and
+gave SIGNOFF PASS with both configurations, and every project check passed
+(``runs/runs.rst``). The release run, ``make release`` on a clean checkout
+of the release commit, gives the verdict of both configurations with the
+release bars.
+
+1.3 RTL changes
+---------------
+
+The RTL changes and their reasons are given in the following table. Every
+pipeline depth that the ports or the locked bench see is kept, and the
+review findings are in ``doc/design_review.rst`` section 8.
+
+.. table:: RTL changes of release 2.0
+
+   ===================================  ===============================================  ==================================
+   Change                               Reason                                           Where
+   ===================================  ===============================================  ==================================
+   DROP interrupt in ``rtl/``,          release 1.2 added it as an ECO patch on a copy;  ``rtl/vfe_register_file.sv``,
+   ``model/`` and ``tb/``               the bench of 1.2 is now locked                   ``model/``, ``tb/``
+   den read in slot 2, registered and   the den add took the macro's read data           ``rtl/vfe_accumulate.sv``;
+   added from two flops in cycle 8      straight into the adder: -62.6 ps at 833 ps on   specification section 4.6
+                                        1.2's layout (record N1)
+   column products reduced by six       the feature column's sum lacked 86.0 ps and the  ``rtl/vfe_matrix_column.sv``;
+   carry-save levels in the product     logit column's 80.5 ps (record N1)               specification section 4.3
+   stage; the sum stage adds seven
+   rows and the bias
+   requantizer saturates from the       shortens the last stage of each column           ``rtl/vfe_requantize.sv``
+   quotient
+   return request two ``clk_core``      a core reset right after the last beat let       ``rtl/vfe_sequencer.sv``;
+   cycles after the return registers    DONE through at 833 ps (``test=resets``,         interface section 6
+   load                                 ``test=sweep_core``)
+   ===================================  ===============================================  ==================================
+
+The layout is built again from synthesis. Synthesis maps at 938 ps, which
+starts placement at 54.50% of the frozen core against the 55% bound, and
+every layout stage closes at 833 ps by threshold voltage and size. The
+memory clock pins are scheduled inside the tree build, which brought the
+register skew at SS from 20.6 to 8.7 ps (records N2 to N4).
+
+1.4 Delivered views
+-------------------
+
+The views are those that ``make handoff`` writes from the final layout.
+The text views are committed under ``handoff/``, among them the
+constraints of each grade and mode, and the others are named in
+``handoff/MANIFEST``. The LEF abstract and the pin order equal release
+1.2's, byte for byte. The views of run F8 are listed with their SHA-256 in
+the following table.
+
+.. table:: Views of release 2.0
+
+   ==========================  =============================  ================================================================
+   View                        File                           SHA-256
+   ==========================  =============================  ================================================================
+   LEF abstract                ``indore_vfe.lef``             cd023b3625f97d9fd05d52ee7c37b19c99e0a17b2afdfb5e619fe274a175722e
+   Liberty, SS                 ``indore_vfe_SS.lib``          59354b295092d98429a512a87e1256513b0adc83b339bf1f2996b257ce7aea1c
+   Liberty, TT                 ``indore_vfe_TT.lib``          408255b272308eae18510cd083f5b572dd9b3b5d02253f9297b57eaa90554e02
+   Liberty, FF                 ``indore_vfe_FF.lib``          e0df0557f277a25dfe962184b6a64315417b0844b59b8891a9033eb7a7f3859b
+   constraints, 1.066 GHz,     ``indore_vfe_func.sdc``        6c3b0100502d115e211877a198d61eef6e52d6452daec607ca3d7b1073f9b962
+   func
+   constraints, 1.066 GHz,     ``indore_vfe_shift.sdc``       3647b9f4f6597b43aecd55e0519a8a786cdfedddc0e0ac1b19b85a339d0d8ab7
+   shift
+   constraints, 1.2 GHz, func  ``indore_vfe_1200_func.sdc``   522d248c033c9b339515c3819c8d8361ff0366c94717e1b98526264b262316c0
+   constraints, 1.2 GHz,       ``indore_vfe_1200_shift.sdc``  dc39f8c817c34970babc8ce23597a08a90e929b1cac2cf555f28d0abf5d134c4
+   shift
+   pin order                   ``indore_vfe.pins``            0fc4012cee3b31e052a247a5a82fa9ecdb9e2da89005976ef298d4dbdb98270a
+   routed netlist              ``indore_vfe.v``               f7f9738aad0392e2d12b4b13aaad3ee977b7bec3afafed43403cda7494d419cd
+   GDS                         ``indore_vfe.gds``             ce277ca0f30f547de20a8a78e59528ec55691cf51bfdb38d47f2fdda791e25cc
+   parasitics, SS              ``indore_vfe.SS.spef``         99b28a29e306a9d1c9305da84d5ea2018236d809b85f0e30d088e935c452640b
+   parasitics, TT              ``indore_vfe.TT.spef``         a680cd865af65507c84d81c830cb30bcc17ffbcd544c5bb2a850322c5c30d34f
+   parasitics, FF              ``indore_vfe.FF.spef``         a75762e1551145f0261348ae1d9adcfbba1efab110faf6e412047623e9968881
+   ==========================  =============================  ================================================================
+
+1.5 Figures against release 1.2
+-------------------------------
+
+The main figures of run F8 at both grades against release 1.2's (run F7)
+are given in the following table; record N6 (``runs/N6_release_2.0.rst``)
+gives every corner and mode.
+
+.. table:: Release 2.0 against release 1.2
+
+   ==============================  ==============  ==============  ==============
+   Figure                          1.2, 938 ps     2.0, 938 ps     2.0, 833 ps
+   ==============================  ==============  ==============  ==============
+   setup, func, SS                 +28.2 ps        +112.2 ps       +22.0 ps
+   hold, FF                        +12.5 ps        +12.6 ps        +12.6 ps
+   placed cells                    40,400          42,781          42,781
+   cell area                       6,330.8 um2     6,605.4 um2     6,605.4 um2
+   SLVT share                      7.3%            9.3%            9.3%
+   ``clk_core`` insertion, SS      273.0 ps        328.5 ps        328.5 ps
+   ``clk_core`` register skew, SS  20.6 ps         8.7 ps          8.7 ps
+   power at TT                     55.2 mW         56.7 mW         63.6 mW
+   static IR drop, VDD             2.14%           2.14%           2.40%
+   hold buffers                    289             758             758
+   ==============================  ==============  ==============  ==============
+
+1.6 Open and not delivered
+--------------------------
+
+The hold buffers rose to 758 and the insertion by 55 ps, as the README
+says with their causes. The minimum core reset of 16 cycles rests on
+analysis, because the bench also passes with shorter resets. Findings G1
+and G2 apply to the next ECO. Not delivered, as before: memory timing
+beyond the typical view, memory layouts, memory test, test patterns and a
+timing model of shift mode (``doc/integration.rst`` section 10).
+
+1.7 Rebuilding release 1.2
+--------------------------
+
+Release 1.2 is rebuilt by ``make release`` on a clean checkout of commit
+2afdb58, which still holds its ECO configuration and patch.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 of Indore-VFE is commit 2afdb58. It was made by ``make
@@ -53,7 +189,7 @@ was added. Run V3, on commit 2726ae1, had stopped at the comparison of the
 two syntheses, which then left points undecided; ``runs/runs.rst`` gives
 the cause and the change.
 
-1.2 Change
+2.2 Change
 ----------
 
 Release 1.2 adds IRQ_STATUS bit 4 (DROP) and its enable in IRQ_ENABLE bit 4
@@ -65,7 +201,7 @@ TILE_RUNNING is 1, so a tile whose voxels rest on 32 of their points raises
 ``irq`` when DROP is enabled. Every other register, every port and the
 whole ``clk_core`` domain are unchanged.
 
-1.3 ECO
+2.3 ECO
 -------
 
 The change is made as an ECO on release 1.1's final database, whose RTL and
@@ -93,7 +229,7 @@ record E1 (``runs/E1_drop_irq_eco.rst``) gives each cell and figure.
    start cells moved, removed, resized     0, 0, 0
    ======================================  ==========================================================
 
-1.4 Delivered views
+2.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the ECO's final
@@ -127,7 +263,7 @@ the ``hclk`` interface moved by up to 50 ps (the ``hclk`` pin's constraint
 arc 1,116.5 ps against 1,166.6 ps at SS), because the new paths into the
 interrupt flops enter the timing model.
 
-1.5 Figures against release 1.1
+2.5 Figures against release 1.1
 -------------------------------
 
 The main figures of run F7 are given in the following table beside those of
@@ -161,7 +297,7 @@ The scan shift setup fell through a path that the change adds: the dropped
 count crosses from ``clk_core`` into ``irq_status_q[4]`` under the 0.938 ns
 bound of the crossings. Every ``clk_core`` slack is within 1 ps of 1.1's.
 
-1.6 Open and not delivered
+2.6 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. Release 1.1's
@@ -170,7 +306,7 @@ weaknesses stand in 1.2, as its layout is frozen (README, and
 memory timing beyond the typical view, memory layouts, memory test, test
 patterns, and a timing model of shift mode.
 
-1.7 Rebuilding release 1.1
+2.7 Rebuilding release 1.1
 --------------------------
 
 Every ``make signoff``, ``make record`` and ``make release`` rebuilds
@@ -180,10 +316,10 @@ had release 1.1's SHA-256. Release 1.1 alone, with its own hand-off views
 and manifest, is rebuilt by ``make release`` on a clean checkout of commit
 14f5693.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of Indore-VFE is commit 14f5693. It was made by ``make
@@ -213,7 +349,7 @@ minutes on 8 threads. Its verdict is given in the following table, and
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-2.2 Changes since release 1.0
+3.2 Changes since release 1.0
 -----------------------------
 
 Release 1.1 recovers the hold buffers of release 1.0 at their causes, as the
@@ -252,7 +388,7 @@ The scan chains keep their count, ports, clocks and lengths, in another
 order and with other polarities at ``scan_out`` (integration notes,
 section 8).
 
-2.3 Delivered views
+3.3 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. The
@@ -283,7 +419,7 @@ The GDS is written without the dates of its merge. In run V2 ``make
 gds-repeat`` merged the layout a second time and got the same SHA-256, and
 the GDS of run F6, built from another checkout, has it too.
 
-2.4 Figures against release 1.0
+3.4 Figures against release 1.0
 -------------------------------
 
 The main figures of run V2 are given in the following table beside those of
@@ -317,7 +453,7 @@ leakage, idle power and every corner and mode.
 The setup loss of 2.9 ps is within release 1.1's own target of at most 5 ps
 of setup lost at SS; its cause is given in ``doc/design_review.rst``, section 6.
 
-2.5 Open and not delivered
+3.5 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the
@@ -325,7 +461,7 @@ figures and the known weaknesses are listed in the README. Not delivered,
 as for release 1.0: memory timing beyond the typical view, memory layouts,
 memory test, test patterns, and a timing model of shift mode.
 
-2.6 Rebuilding release 1.0
+3.6 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is commit 7fe3cfb. ``make release`` on a clean checkout of that
@@ -334,10 +470,10 @@ a rebuilt GDS differs in SHA-256 from the manifest of run V1; the netlist
 and the SPEF files were equal, byte for byte, in every rebuild of 1.0 (runs
 F3 to V1).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Indore-VFE is commit 7fe3cfb. It was made by ``make release``
@@ -366,7 +502,7 @@ holds the report lines.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-3.2 Delivered views
+4.2 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. Their
@@ -397,7 +533,7 @@ The GDS carries the time of its merge, so its SHA-256 changes with every
 build although its layout does not. The netlist and the SPEF files were
 equal, byte for byte, in every rebuild.
 
-3.3 Figures against the targets
+4.3 Figures against the targets
 -------------------------------
 
 The main figures of run V1 are given in the following table. They equal
@@ -421,7 +557,7 @@ those of runs F3, F4 and F5, and the README lists every target.
    DRC, LVS                                       clean                   0, clean
    =============================================  ======================  ==========================
 
-3.4 Open and not delivered
+4.4 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the

@@ -596,13 +596,49 @@ The changed RTL issues no pass 1 read ahead of two writes in flight, so the
 forwarding of two writes, younger first, could be tested only through the
 mutants above. The testbench does not report the cycle gaps within a pattern,
 so only the workload run is known to take its patterns back to back. The
-sign-off mutant and coverage checks, the four-state and random-start runs
-and ``sim-c2`` at 0.833 ns were not run with the new cases. The workload's
-points come in a new order, so its switching activity and the power figure
-taken from it change, and power was not measured again. ``sim-cases``
-compares the generator's output with the committed case files, and so
-passes only once they are committed. Before that the generator was seen to
-write the case files of the work tree again unchanged.
+four-state and random-start runs and ``sim-c2`` at 0.833 ns were not run
+with the new cases. The sign-off command's mutants and coverage ran with
+them in run F8, in both configurations: 28 of 30 and 17 of 20 mutants
+caught, with the five survivors of section 3, and every line and 300 of 301
+branches covered. The workload's points come in a new order, so its
+switching activity changes; F8 measured power again with it (56.7 mW at
+938 ps, 63.6 mW at 833 ps).
+
+5.5 Checks of the 2.0 layout
+----------------------------
+
+``make signoff`` runs the project's checks on the one layout of release
+2.0 after both sign-off configurations, as the following table lists.
+Where a check reads the ``clk_core`` period, it runs at both grades.
+
+.. table:: Project checks of release 2.0
+
+   =========================  ===============================================  ==========================
+   Check                      What it holds                                    Seen to fail on
+   =========================  ===============================================  ==========================
+   ``check-clock``,           insertion, skew (80 ps, and the tree's own       ``clock_sink`` (planted,
+   ``check-clock-1066``       12 ps at SS), memory clock schedule and port     run by sign-off)
+                              registers, with the constraints of 1.2 GHz and
+                              of 1.066 GHz
+   ``check-lef``              the abstract's pins, pin order, layers and       ``lef_pin_moved`` (planted,
+                              outline against release 1.2's LEF                run by sign-off)
+   ``check-utilization``,     outline and start of placement; memories,        ``utilization_low``,
+   ``check-floorplan``        channels, pins and chains at placement           ``outline_wide``,
+                                                                               ``memory_turned``,
+                                                                               ``pins_wrong_edge``
+   ``check-fanout``,          flop fanout, SLVT share                          ``fanout_25``,
+   ``check-slvt``                                                              ``slvt_share``
+   ``check-chains``,          the chains traced through the final DEF, and     ``chain_split``;
+   ``scan-shift``             shifted through the routed netlist               cut and swapped links
+   ``gds-repeat``             a second GDS merge gives the same file           ``gds_dated``
+   ``sim-reset-x``,           both resets leave every control output known,    section 2
+   ``sim-reset-x-netlist``    on the RTL and on the routed netlist
+   ``sim-bench``,             the bench with probes at 0.938 and 0.833 ns,     section 1.6
+   ``sim-bench-833``,         and at ``COLUMNS`` = 2
+   ``sim-c2``
+   ``check-handoff``          the views against each other and the layout      ``handoff_clock_far``
+                              (``make release``)                               (planted, run by sign-off)
+   =========================  ===============================================  ==========================
 
 6 Not checked
 =============

@@ -74,6 +74,18 @@ of SS and FF. The runs are listed in the following table.
                                                                                  syntheses left points undecided
    V4    release       +28.2     0        +12.5    0            0      12,621    make release passed on 6dc9a2c
    V5    release       +28.2     0        +12.5    0            0      12,621    make release: release 1.2
+   N1    sign-off      -86.0                                                     1.2's layout at 833 ps: 582 endpoints
+                                                                                 fail, in 32 classes
+   N2a   final         +15.5     0        +12.5                                  synthesis at 833 ps starts placement
+                                                                                 at 55.00%: no room for the RTL
+   N2b   final         +19.5     0        +12.9                                  synthesis at 938 ps, 54.55%; memory
+                                                                                 pins miss their schedule
+   N3    final         +18.3     0        +12.7                                  memory pins scheduled in the tree:
+                                                                                 skew 8.0 ps
+   N4    final         +15.4     0        +12.8                                  2.0 RTL: no endpoint fails at 833 ps
+   N4s   sign-off      +22.0     0        +12.6                 0      12,896    N4's layout passes both grades but for
+                                                                                 the record and the views
+   F8    sign-off      +22.0     0        +12.6    0            0      12,896    make record: release 2.0 figures
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -183,6 +195,30 @@ so V5 repeats the release on commit 2afdb58: SIGNOFF PASS for release 1.1
 every project check and the hand-off check passed, and the views came out
 with V4's SHA-256, in 35.3 minutes (``V5_release_excerpt.txt``,
 ``doc/release.rst``).
+
+Runs N1 to N4 prepared release 2.0 at the 1.2 GHz grade; from N2 on,
+setup is at 833 ps. N1 (``N1_endpoints_833.rst``, ``make endpoint-count``) timed
+release 1.2's final database, built at its commit 2afdb58 (its GDS has V5's
+SHA-256), with the 833 ps constraints and counted the failing endpoints by
+class. N2a, N2b, N3 and N4 (``N2_flow_833.rst``) ran the whole flow in the
+work tree between commits 29194b9 and 40c2c73 and were judged on the flow's
+own final timing: N2a and N2b compared synthesis at 833 and 938 ps, N3
+scheduled the memory clock pins inside the tree build, and N4 put in the
+RTL of release 2.0. N4s is the sign-off command run in both configurations
+on N4's layout at commit 40c2c73, before the record and the committed views
+were renewed: every check passed in both, but ``record`` (no row for the
+1.2 GHz configuration yet, and the 1.066 GHz rows of release 1.2) and
+``rebuilt`` (the views of release 1.2). The table gives its 1.2 GHz setup;
+at 1.066 GHz its setup slack is +112.2 ps.
+
+F8 is ``make record`` on a clean checkout of commit 1342837. It rebuilt
+every stage from synthesis and gave SIGNOFF PASS in both configurations,
+and every project check passed (``F8_signoff_excerpt.txt``). Its figures
+equal N4s's, and ``runs/signoff.csv`` now holds F8's figures of both
+configurations. The table gives its 1.2 GHz setup; at 1.066 GHz its setup
+slack is +112.2 ps. Record N5 (``N5_paths_833.rst``, ``make paths``) reads
+F8's layout at 833 ps, and record N6 (``N6_release_2.0.rst``) sets release
+1.2 beside release 2.0 at both grades.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of
