@@ -17,7 +17,7 @@ following table.
    ==================  ===  =====  ==========  ====  ==================================
    Port                Dir  Width  Clock       Edge  Description
    ==================  ===  =====  ==========  ====  ==================================
-   ``clk_core``        in   1                  S     core clock, 1.066 GHz
+   ``clk_core``        in   1                  S     core clock, 1.066 or 1.2 GHz
    ``hclk``            in   1                  S     AHB clock, 400 MHz
    ``rst_core_n``      in   1      async       S     core reset, active low
    ``pt_tvalid``       in   1      clk_core    W     point stream valid

@@ -40,16 +40,19 @@ and the integration rules in the integration notes (``integration.rst``).
 2.1 Clocks
 ----------
 
-Two clocks are used, and they are asynchronous to each other.
+Two clocks are used, and they are asynchronous to each other. One layout
+serves two speed grades of ``clk_core``, 1.066 GHz and 1.2 GHz, with the
+same cycle behaviour at the ports.
 
 .. table:: Clocks
 
-   ============  ==========  ========================================
-   Clock         Frequency   Logic
-   ============  ==========  ========================================
-   ``clk_core``  1.066 GHz   streams, datapath, memories, sequencer
-   ``hclk``      400 MHz     AHB-Lite register file, interrupt
-   ============  ==========  ========================================
+   ============  ====================  ========================================
+   Clock         Frequency             Logic
+   ============  ====================  ========================================
+   ``clk_core``  1.066 GHz (938 ps)    streams, datapath, memories, sequencer
+                 or 1.2 GHz (833 ps)
+   ``hclk``      400 MHz               AHB-Lite register file, interrupt
+   ============  ====================  ========================================
 
 2.2 Crossings
 -------------
