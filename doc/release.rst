@@ -30,12 +30,40 @@ the cycle behaviour at the ports.
 1.2 Release
 -----------
 
-The figures of release 2.0 come from run F8, ``make record`` on a clean
-checkout of commit 1342837, which built the one layout from synthesis and
-gave SIGNOFF PASS with both configurations, and every project check passed
-(``runs/runs.rst``). The release run, ``make release`` on a clean checkout
-of the release commit, gives the verdict of both configurations with the
-release bars.
+Release 2.0 of Indore-VFE is commit 7435d6b. It was made by ``make
+release`` on a clean checkout of that commit (run V6), which built the one
+layout from synthesis, signed it off with ``signoff/indore_vfe.toml`` and
+``signoff/indore_vfe_1200.toml``, both with ``--release``, ran the project
+checks at both grades and the hand-off check, and wrote
+``handoff/MANIFEST``. The run took 28.6 minutes on 8 threads. Its verdict
+is given in the following table, and ``runs/V6_release_excerpt.txt`` holds
+the report lines. The figures come from run F8, ``make record`` on a clean
+checkout of commit 1342837, and V6 gave the same layout and views.
+
+.. table:: Verdict of run V6
+
+   ====================================  ===========================================
+   Item                                  Result
+   ====================================  ===========================================
+   1.066 GHz, release bars               SIGNOFF PASS, 31 checks passed; frozen,
+                                         antenna and levels not applicable; record
+                                         20 of 20 against run F8, committed views
+                                         7 of 7, faults 11 of 11
+   1.2 GHz, release bars                 SIGNOFF PASS, 30 checks passed; frozen,
+                                         antenna, levels and faults not applicable
+                                         (the faults run in the other
+                                         configuration); record 20 of 20 against
+                                         run F8, committed views 2 of 2
+   project checks                        check-clock, check-clock-1066,
+                                         check-fanout, check-slvt,
+                                         check-utilization, check-floorplan,
+                                         check-chains, gds-repeat, check-lef,
+                                         check-handoff, scan-shift,
+                                         sim-reset-x-netlist, sim-bench,
+                                         sim-bench-833, sim-c2, sim-reset-x: all
+                                         passed
+   open items                            none (no ``signoff/pending``)
+   ====================================  ===========================================
 
 1.3 RTL changes
 ---------------
@@ -78,8 +106,8 @@ The views are those that ``make handoff`` writes from the final layout.
 The text views are committed under ``handoff/``, among them the
 constraints of each grade and mode, and the others are named in
 ``handoff/MANIFEST``. The LEF abstract and the pin order equal release
-1.2's, byte for byte. The views of run F8 are listed with their SHA-256 in
-the following table.
+1.2's, byte for byte. The views are listed with their SHA-256 in the
+following table; runs F8 and V6 gave the same.
 
 .. table:: Views of release 2.0
 

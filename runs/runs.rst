@@ -86,6 +86,7 @@ of SS and FF. The runs are listed in the following table.
    N4s   sign-off      +22.0     0        +12.6                 0      12,896    N4's layout passes both grades but for
                                                                                  the record and the views
    F8    sign-off      +22.0     0        +12.6    0            0      12,896    make record: release 2.0 figures
+   V6    release       +22.0     0        +12.6    0            0      12,896    make release: release 2.0 (7435d6b)
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -219,6 +220,15 @@ configurations. The table gives its 1.2 GHz setup; at 1.066 GHz its setup
 slack is +112.2 ps. Record N5 (``N5_paths_833.rst``, ``make paths``) reads
 F8's layout at 833 ps, and record N6 (``N6_release_2.0.rst``) sets release
 1.2 beside release 2.0 at both grades.
+
+V6 is ``make release`` on a clean checkout of commit 7435d6b: SIGNOFF PASS
+at 1.066 GHz (31 checks, record 20 of 20 against F8, committed views 7 of
+7, faults 11 of 11) and at 1.2 GHz (30 checks, record 20 of 20, committed
+views 2 of 2), every project check and the hand-off check passed, and the
+views came out with F8's SHA-256, in 28.6 minutes
+(``V6_release_excerpt.txt``, ``doc/release.rst``). A first start of the
+same run on commit 568997d was stopped by hand during sign-off, to name both
+speed grades in the specification and the interface first.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

@@ -71,7 +71,11 @@ Release 2.0 is signed off at both grades. Run F8, `make record` on a clean
 checkout of 1342837, built the one layout from synthesis and gave SIGNOFF
 PASS with `signoff/indore_vfe.toml` (1.066 GHz) and with
 `signoff/indore_vfe_1200.toml` (1.2 GHz), and every project check passed.
-The release itself is described in [doc/release.rst](doc/release.rst).
+Release 2.0 is commit 7435d6b, made by run V6, `make release` on a clean
+checkout of it: SIGNOFF PASS at 1.066 GHz (31 checks, the record 20 of 20
+against F8, eleven planted faults caught) and at 1.2 GHz (30 checks, the
+record 20 of 20), and every project check and the hand-off check passed,
+with F8's layout and views ([doc/release.rst](doc/release.rst)).
 Only SIGNOFF PASS of the `signoff` command counts as signed off. No item is
 pending, so the project has no `signoff/pending` list.
 
