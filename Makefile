@@ -236,7 +236,7 @@ UNIT_RULE     := Registers, clock gates and clock buffers by name and net. Every
 
 report_session = $(1) $(LAYOUT_RUN) scripts/$(2).tcl > $(REPORT_DIR)/$(3).log 2>&1 || { tail -20 $(REPORT_DIR)/$(3).log; exit 1; }
 
-.PHONY: paths gated-flops picture-units power-idle hold-diagnosis hold-correlation endpoint-count
+.PHONY: paths gated-flops picture-units power-idle hold-diagnosis hold-correlation endpoint-count memory-hold
 
 # Hold before repair (record H1): the clock-tree stage, chains in their
 # placement order, wires estimated, the fast corner alone.
@@ -262,6 +262,20 @@ hold-correlation: $(call stage_db,final)
 	$(PYTHON) scripts/hold_record.py correlate --flow FF=$(REPORT_DIR)/hold_final_FF.tsv SS=$(REPORT_DIR)/hold_final_SS.tsv \
 	    --signoff FF=$(HOLD_SIGNOFF)/timing/func/FF SS=$(HOLD_SIGNOFF)/timing/func/SS --worst 200 --bound 40 \
 	    --commit $$(git rev-parse --short HEAD) --run $(HOLD_RUN) --out $(HOLD_RECORD)
+
+# Hold buffers at the memory inputs by endpoint and cause, each set against
+# the slack of its input without it (record N7), at FF and SS, each corner
+# in a session of its own. It reads the final layout of MEMORY_HOLD_FLOW as
+# it stands, and sign-off's slacks from HOLD_SIGNOFF.
+MEMORY_HOLD_FLOW ?= $(FLOW)
+memory-hold:
+	mkdir -p $(REPORT_DIR)
+	@for corner in FF SS; do \
+	    echo "memory_hold $$corner"; \
+	    $(call report_session,MEMORY_HOLD_DB=$(MEMORY_HOLD_FLOW)/final/$(TOP).odb MEMORY_HOLD_SPEF=$(MEMORY_HOLD_FLOW)/final/$(TOP).spef MEMORY_HOLD_CORNER=$$corner MEMORY_HOLD_PINS=$(REPORT_DIR)/memory_hold_$${corner}_pins.tsv MEMORY_HOLD_BUFFERS=$(REPORT_DIR)/memory_hold_$${corner}_buffers.tsv,memory_hold,memory_hold_$$corner); \
+	done
+	$(PYTHON) scripts/memory_hold.py --reports $(REPORT_DIR) --signoff $(HOLD_SIGNOFF) --target $(HOLD_MARGIN) \
+	    --layout "the final database of $(MEMORY_HOLD_FLOW)" --out $(REPORT_DIR)/memory_hold.rst
 
 paths: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)

@@ -3,17 +3,17 @@
 # ============================================================================
 # Scan links between flops on different branches of the tree failed hold
 # before repair, those between flops on one leaf rarely did (record H1). Once
-# the tree is built, each clock's flops are therefore ordered leaf by leaf,
-# so that consecutive flops share their clock path wherever the chain
-# allows, and cut into chains of equal length. Ports, clocks and
-# the rule for the chain ends are those of scan_stitch.tcl.
+# the tree is built, each clock's flops are therefore ordered by a
+# depth-first walk of its tree, so that consecutive flops share their leaf
+# and consecutive leaves their deepest common buffer (record N7), and cut
+# into chains of equal length. Ports, clocks and the rule for the chain ends
+# are those of scan_stitch.tcl.
 
 source flow/common.tcl
 load_stage cts
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set core  [$block getCoreArea]
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { return $iterm } }
@@ -25,72 +25,104 @@ proc is_repeater {inst} {
 }
 
 # ----------------------------------------------------------------------------
-# Order by leaf
+# Order by the tree
 # ----------------------------------------------------------------------------
-# Places along a Hilbert curve over the core, so that items close on the
-# curve are close on the die.
-proc hilbert_key {x y} {
-    global core
-    set order 1024
-    set hx [expr {min($order - 1, max(0, int(double($x - [$core xMin]) / ([$core dx]) * $order)))}]
-    set hy [expr {min($order - 1, max(0, int(double($y - [$core yMin]) / ([$core dy]) * $order)))}]
-    set key 0
-    for {set s [expr {$order / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
-        set rx [expr {($hx & $s) > 0}]
-        set ry [expr {($hy & $s) > 0}]
-        incr key [expr {$s * $s * ((3 * $rx) ^ $ry)}]
-        if {!$ry} {
-            if {$rx} { set hx [expr {$order - 1 - $hx}]; set hy [expr {$order - 1 - $hy}] }
-            lassign [list $hy $hx] hx hy
-        }
-    }
-    return $key
+# Spare flops have SI but sit on no clock net, their pins tied low. They
+# stay out of the chains and keep their ties.
+proc is_scan_flop {inst} {
+    expr {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]}
 }
 
-# The flops below a clock net, by the leaf net that clocks them: every
-# register-driving net of the tree, through buffers and clock gates.
-proc leaves_below {net} {
-    set leaves {}
+proc clock_output {inst} {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} { set output [$inst findITerm Y] }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return "" }
+    $output getNet
+}
+
+proc sinks_below {net} {
+    global sinks
+    set name [$net getName]
+    if {[info exists sinks($name)]} { return $sinks($name) }
+    set below {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[is_scan_flop $inst]} {
+            lappend below $inst
+        } elseif {[set output [clock_output $inst]] ne ""} {
+            lappend below {*}[sinks_below $output]
+        }
+    }
+    set sinks($name) $below
+    return $below
+}
+
+proc distance {inst x y} {
+    global place
+    lassign $place($inst) u v
+    expr {abs($u - $x) + abs($v - $y)}
+}
+
+# Depth-first from the clock port. At every clock net the children (each
+# buffer or clock gate with the flops below it, and the net's own flops as
+# one group) are taken nearest first: next comes the child that holds the
+# flop nearest to the last flop walked, ties to the first by name. The
+# flops of a leaf follow the same rule one by one.
+proc walk {net x y} {
+    global place
+    set children {}
     set flops {}
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
-        if {[$inst findITerm SI] ne "NULL"} {
-            lappend flops $inst
+        if {[is_scan_flop $inst]} {
+            set place($inst) [$inst getLocation]
+            lappend flops [list [$inst getName] $inst]
+        } elseif {[set output [clock_output $inst]] ne "" && [llength [sinks_below $output]]} {
+            lappend children [list [$inst getName] net $output]
+        }
+    }
+    if {[llength $flops]} {
+        set flops [lmap entry [lsort -index 0 $flops] { lindex $entry 1 }]
+        lappend children [list [[lindex $flops 0] getName] leaf $flops]
+    }
+    set children [lsort -index 0 $children]
+
+    set walked {}
+    while {[llength $children]} {
+        set best 0
+        set nearest Inf
+        set index 0
+        foreach child $children {
+            lassign $child name kind item
+            foreach inst [expr {$kind eq "leaf" ? $item : [sinks_below $item]}] {
+                if {![info exists place($inst)]} { set place($inst) [$inst getLocation] }
+                set gap [distance $inst $x $y]
+                if {$gap < $nearest} { set nearest $gap; set best $index }
+            }
+            incr index
+        }
+        lassign [lindex $children $best] name kind item
+        set children [lreplace $children $best $best]
+        if {$kind eq "net"} {
+            lappend walked {*}[walk $item $x $y]
+            lassign $place([lindex $walked end]) x y
             continue
         }
-        set output [$inst findITerm GCLK]
-        if {$output eq "NULL"} { set output [$inst findITerm Y] }
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set leaves [concat $leaves [leaves_below [$output getNet]]]
-    }
-    if {[llength $flops]} { lappend leaves $flops }
-    return $leaves
-}
-
-# Leaves follow the curve by their centre, and the flops of a leaf follow
-# it by their place. The tree builder clusters each leaf's flops, so that
-# consecutive flops share their leaf, and the links that change leaf join
-# neighbouring clusters.
-proc walk {net} {
-    set keyed {}
-    foreach flops [leaves_below $net] {
-        set sum_x 0.0
-        set sum_y 0.0
-        set members {}
-        foreach inst $flops {
-            lassign [$inst getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            lappend members [list [hilbert_key $x $y] [$inst getName] $inst]
+        while {[llength $item]} {
+            set next 0
+            set nearest Inf
+            for {set i 0} {$i < [llength $item]} {incr i} {
+                set gap [distance [lindex $item $i] $x $y]
+                if {$gap < $nearest} { set nearest $gap; set next $i }
+            }
+            lappend walked [lindex $item $next]
+            lassign $place([lindex $item $next]) x y
+            set item [lreplace $item $next $next]
         }
-        set centre [hilbert_key [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
-        set ordered [lmap entry [lsort -integer -index 0 [lsort -index 1 $members]] { lindex $entry 2 }]
-        lappend keyed [list $centre [[lindex $ordered 0] getName] $ordered]
     }
-    set walked {}
-    foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] { set walked [concat $walked [lindex $entry 2]] }
-    list $walked
+    return $walked
 }
 
 # ----------------------------------------------------------------------------
@@ -142,13 +174,23 @@ proc first_stage {inst domain} {
 # Order
 # ----------------------------------------------------------------------------
 set scan_flops 0
-foreach inst [$block getInsts] { if {[$inst findITerm SI] ne "NULL"} { incr scan_flops } }
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+        incr scan_flops
+    } elseif {[$inst findITerm SI] ne "NULL"} {
+        incr spare_flops
+    }
+}
+puts "Spare flops left out of the chains: $spare_flops"
 
 set chains {}
 set chain_index 0
 set walked 0
 dict for {domain count} $scan_chains {
-    set ordered [lindex [walk [[$block findBTerm $domain] getNet]] 0]
+    set port [$block findBTerm $domain]
+    set box [$port getBBox]
+    set ordered [walk [$port getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set total [llength $ordered]
     incr walked $total
     foreach inst $ordered {
@@ -228,8 +270,8 @@ foreach entry $chains {
 # buffers of the old links) go with their nets.
 set old_nets {}
 foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} continue
     set si [$inst findITerm SI]
-    if {$si eq "NULL"} continue
     if {[$si getNet] ne "NULL"} { dict set old_nets [[$si getNet] getName] 1 }
     $si disconnect
 }
@@ -302,7 +344,23 @@ proc gate_of {inst} {
     }
     return ""
 }
+
+# The clock drivers from a flop up to the port, leaf first.
+proc clock_drivers {inst} {
+    set drivers {}
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && ![llength [$net getBTerms]]} {incr depth} {
+        set gate [[driver_of $net] getInst]
+        lappend drivers [$gate getName]
+        set next [$gate findITerm CLK]
+        if {$next eq "NULL"} { set next [$gate findITerm A] }
+        set net [$next getNet]
+    }
+    return $drivers
+}
+
 set shares [dict create leaf 0 gate 0 other 0]
+set apart {}
 set length 0.0
 foreach entry $chains {
     set chain [lindex $entry 2]
@@ -316,19 +374,36 @@ foreach entry $chains {
         } else {
             dict incr shares other
         }
+        set launch [clock_drivers $a]
+        set capture [clock_drivers $b]
+        set below 0
+        while {$below < [llength $capture] && [lindex $capture $below] ni $launch} { incr below }
+        dict incr apart $below
         lassign [$a getLocation] xa ya
         lassign [$b getLocation] xb yb
         set length [expr {$length + (abs($xa - $xb) + abs($ya - $yb)) / 1000.0}]
     }
 }
+
+# Release 2.0 (run V6) ordered the leaves along the curve by their centre.
+set release_links {leaf 6553 gate 228 other 775 length 27575}
+
 set report_dir $build_dir/scan_order
 file mkdir $report_dir
+set lines {}
+lappend lines [format "%-28s %8s %8s" "Scan links" "order" "2.0"]
+foreach {key label} {leaf "on one leaf" gate "on one clock gate" other "across branches"} {
+    lappend lines [format "%-28s %8d %8d" $label [dict get $shares $key] [dict get $release_links $key]]
+}
+lappend lines [format "%-28s %8.0f %8.0f" "length um" $length [dict get $release_links length]]
+lappend lines "Links by capture drivers below the common one (0: one leaf)"
+foreach count [lsort -integer [dict keys $apart]] {
+    lappend lines [format "%-28s %8d" "  $count apart" [dict get $apart $count]]
+}
 set out [open $report_dir/links.rpt w]
-puts $out [format "links on one leaf %d, on one clock gate %d, across branches %d, length %.0f um" \
-    [dict get $shares leaf] [dict get $shares gate] [dict get $shares other] $length]
+puts $out [join $lines \n]
 close $out
-puts [format "Scan links: on one leaf %d, on one clock gate %d, across branches %d, %.0f um" \
-    [dict get $shares leaf] [dict get $shares gate] [dict get $shares other] $length]
+puts [join $lines \n]
 
 # ----------------------------------------------------------------------------
 # Hold repair
