@@ -32,14 +32,15 @@ EQUIV_LIBS := $(call config_value,$$cell_libs(SS) $$memory_libs)
 # ----------------------------------------------------------------------------
 # Each stage reads the database of the one before and writes its own. It is
 # redone when the hash of its inputs changes (scripts/stamp.py).
-LAYOUT_STAGES := floorplan scan_swap taps pdn place_seed scan_stitch \
+LAYOUT_STAGES := floorplan scan_swap taps pdn spares place_seed scan_stitch \
                  global_place repair detail_place cts scan_order global_route detail_route fill final
 
 previous_floorplan    := synth
 previous_scan_swap    := floorplan
 previous_taps         := scan_swap
 previous_pdn          := taps
-previous_place_seed   := pdn
+previous_spares       := pdn
+previous_place_seed   := spares
 previous_scan_stitch  := place_seed
 previous_global_place := scan_stitch
 previous_repair       := global_place
@@ -55,6 +56,7 @@ sections_floorplan    := Floorplan,Power grid
 sections_scan_swap    := Scan
 sections_taps         := Taps
 sections_pdn          := Floorplan,Power grid
+sections_spares       := Spare cells
 sections_place_seed   := Placement and repair
 sections_scan_stitch  := Scan
 sections_global_place := Placement and repair
@@ -124,7 +126,8 @@ ci-flow: $(call stage_db,global_place)
 # The equivalence checker proves the last netlist of ci-flow equal to the RTL.
 EQUIV_NETLIST = $(FLOW)/global_place/$(TOP).equiv.v
 equiv: ci-flow
-	$(LAYOUT_RUN) flow/equiv_netlist.tcl > $(FLOW)/global_place/equiv_netlist.log 2>&1
+	$(LAYOUT_RUN) flow/equiv_netlist.tcl > $(FLOW)/global_place/equiv_netlist.log 2>&1 \
+	    || { tail -20 $(FLOW)/global_place/equiv_netlist.log; exit 1; }
 	$(equiv_commands)
 
 # Constraints and taps of the legal placement, before routing.
@@ -145,6 +148,16 @@ check-floorplan: $(call stage_db,detail_place)
 check-chains: $(call stage_db,final)
 	$(PYTHON) scripts/check_floorplan.py --chains-only --def $(FLOW)/final/$(TOP).final.def \
 	    --chains $(SCAN_CHAINS) --config flow/config.tcl
+
+# Spare cell groups of the final layout: makeup, tie nets, open outputs and
+# the reach of every other cell.
+.PHONY: check-spares check-spares-placed
+check-spares: $(call stage_db,final)
+	$(PYTHON) scripts/check_spares.py --def $(FLOW)/final/$(TOP).final.def --config flow/config.tcl
+
+# The same on the legal placement, before the tree, repair buffers and fill.
+check-spares-placed: $(call stage_db,detail_place)
+	$(PYTHON) scripts/check_spares.py --def $(FLOW)/detail_place/$(TOP).def --config flow/config.tcl
 
 # The final DEF and the cells' layouts merged by KLayout. The memories have
 # no layout in the kit and stay empty cells.
@@ -232,7 +245,7 @@ fault-clock-sink:
 # picture by unit.
 REPORT_DIR    ?= $(FLOW)/reports
 PATH_SESSIONS := func_SS func_FF shift_SS shift_FF
-UNIT_RULE     := Registers, clock gates and clock buffers by name and net. Every other cell|takes the unit that most of its neighbours one net nearer the registers hold.
+UNIT_RULE     := Registers, clock gates, clock buffers and spare cells by name and net.|Every other cell takes the unit that most of its neighbours one net|nearer the registers hold.
 
 report_session = $(1) $(LAYOUT_RUN) scripts/$(2).tcl > $(REPORT_DIR)/$(3).log 2>&1 || { tail -20 $(REPORT_DIR)/$(3).log; exit 1; }
 
@@ -412,6 +425,12 @@ handoff-manifest:
 pin-table:
 	$(PYTHON) scripts/pin_table.py --def $(HANDOFF_FLOW)/final/$(TOP).final.def --pins flow/$(TOP).pins --doc doc/integration.rst
 
+# The spare cell tables of the integration notes, written from the final DEF.
+.PHONY: spare-table
+spare-table:
+	$(PYTHON) scripts/spare_table.py --def $(HANDOFF_FLOW)/final/$(TOP).final.def \
+	    --lef $(call config_value,$$cell_lefs $$memory_lefs) --doc doc/integration.rst
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -429,7 +448,7 @@ SIGNOFF_FLAGS   :=
 SIGNOFF_OUT     := build/signoff/full
 SIGNOFF_OUT_1200 := build/signoff/full_1200
 PROJECT_CHECKS  := check-clock check-clock-1066 check-fanout check-slvt check-utilization check-floorplan check-chains \
-                   gds-repeat check-lef
+                   check-spares gds-repeat check-lef
 SIM_CHECKS      := scan-shift sim-reset-x-netlist sim-bench sim-bench-833 sim-c2 sim-reset-x
 SIGNOFF_FAILED  := $(SIGNOFF_OUT).failed
 

@@ -28,13 +28,42 @@ foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
     verdict "sdc_matches_$mode" [expr {$unmatched == 0}] "$unmatched constraints that match nothing"
     if {$unmatched} { puts $sdc_text }
 
-    with_output_to_variable setup_text { check_setup -unconstrained_endpoints -no_clock }
-    set count 0
-    regexp {There are (\d+) unconstrained endpoints} $setup_text -> count
-    set unclocked [regexp -all -line {unclocked register} $setup_text]
-    verdict "constrained_$mode" [expr {$count == 0 && $unclocked == 0}] \
-        "$count unconstrained endpoints, $unclocked unclocked registers"
-    if {$count || $unclocked} { puts $setup_text }
+    # The pins under each warning of the timer. Spare flops are unclocked
+    # by design, their clock and data tied low, so their pins are left out.
+    with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock }
+    set listed 0
+    set warned 0
+    set spare_pins 0
+    set kind ""
+    set found(unclocked) {}
+    set found(unconstrained) {}
+    foreach line [split $setup_text "\n"] {
+        if {[regexp {^Warning: There (?:is|are) (\d+) (unclocked|unconstrained)} $line -> count kind]} {
+            incr warned $count
+            continue
+        }
+        if {![regexp {^\s+(\S+)$} $line -> pin]} { set kind ""; continue }
+        if {$kind eq ""} continue
+        incr listed
+        if {[string match spare_* $pin]} { incr spare_pins; continue }
+        lappend found($kind) $pin
+    }
+
+    # An endpoint timed only by a path delay from an unclocked input (the
+    # reset synchronizer's first stage) counts as unconstrained to the
+    # timer's check, yet it has a setup slack.
+    set bounded {}
+    set unconstrained {}
+    foreach pin $found(unconstrained) {
+        set slack [get_property [get_pins $pin] slack_max]
+        if {[string is double -strict $slack] && $slack < 1e29} { lappend bounded $pin } else { lappend unconstrained $pin }
+    }
+    set unclocked $found(unclocked)
+    verdict "constrained_$mode" [expr {$listed == $warned && ![llength $unconstrained] && ![llength $unclocked]}] \
+        "[llength $unconstrained] unconstrained endpoints, [llength $unclocked] unclocked registers,\
+        $spare_pins pins of spare cells left out, [llength $bounded] bounded by a path delay only"
+    foreach pin [lrange [concat $unconstrained $unclocked] 0 19] { puts "  $pin" }
+    if {$listed != $warned} { puts $setup_text }
 }
 
 # ----------------------------------------------------------------------------

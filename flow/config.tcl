@@ -107,6 +107,27 @@ set tap_master   TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Groups of LVT cells for metal-only changes, each as kind, master and
+# count. Every input is tied low, at most spare_tie_pins to a tie cell.
+set spare_kinds {
+    inv  INVx2_ASAP7_75t_L    2
+    nand NAND2xp5_ASAP7_75t_L 2
+    nor  NOR2xp33_ASAP7_75t_L 2
+    aoi  AOI22xp5_ASAP7_75t_L 1
+    oai  OAI22xp5_ASAP7_75t_L 1
+    xor  XOR2xp5_ASAP7_75t_L  1
+    buf  BUFx4_ASAP7_75t_L    1
+    flop SDFHx1_ASAP7_75t_L   1
+    tie  TIELOx1_ASAP7_75t_L  3
+}
+set spare_tie_pins   12
+set spare_pitch      16.0
+set spare_reach      20.0
+set spare_stack_rows 3
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width 0.018

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
-load_stage pdn
+load_stage spares
 
 # Wire length alone is enough to order the chains by place.
 global_placement -density $place_density -random_seed $place_seed -skip_io

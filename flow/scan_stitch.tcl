@@ -34,13 +34,18 @@ proc driver_of {net} {
     return ""
 }
 
+# Spare flops have SI but sit on no clock net, their pins tied low. They
+# stay out of the chains and keep their ties.
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops; continue }
     set domain [clock_port_of [$inst findITerm CLK]]
     if {![dict exists $scan_chains $domain]} { error "flop [$inst getName] has no known clock ($domain)" }
     dict lappend flops $domain $inst
 }
+puts "Spare flops left out of the chains: $spare_flops"
 
 # A synchronizer's first stage takes its data, through a few gates at
 # most, from a flop of the other clock or from the asynchronous reset. No

@@ -23,7 +23,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-SETTINGS = ("design_top core_utilization utilization_ceiling channel_density core_aspect core_margin macro_halo "
+SETTINGS = ("design_top core_size core_utilization utilization_ceiling channel_density core_aspect core_margin macro_halo "
             "table_master bank_master table_x pin_order_file clock_corner_span signal_layers "
             "scan_chains scan_length_spread tech_lef cell_lefs memory_lefs")
 
@@ -54,6 +54,15 @@ def read_settings(config):
     return dict(line.split("\t", 1) for line in result.stdout.splitlines() if "\t" in line)
 
 
+def site_heights(paths):
+    """Return {site: height} in um from LEF files."""
+    heights = {}
+    for path in paths:
+        for site, height in re.findall(r"^SITE (\S+)\s.*?SIZE [\d.]+ BY ([\d.]+)", Path(path).read_text(), re.M | re.S):
+            heights[site] = float(height)
+    return heights
+
+
 def lef_sizes(paths):
     """Return {master: (width, height)} in um from LEF files."""
     sizes = {}
@@ -74,8 +83,11 @@ class Def:
         self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die = [int(value) / self.units for value in die.groups()]
-        rows = [(int(x), int(y), int(count) * int(step))
-                for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
+        rows = [(int(x), int(y), int(count) * int(step), site)
+                for site, x, y, count, step in re.findall(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
+        self.rows = [(x / self.units, y / self.units, width / self.units, site) for x, y, width, site in rows]
+        # The box of the rows' origins, one row short at the top; the
+        # utilization check adds the row height itself.
         self.row_box = [min(r[0] for r in rows) / self.units, min(r[1] for r in rows) / self.units,
                         max(r[0] + r[2] for r in rows) / self.units, max(r[1] for r in rows) / self.units]
         self.components = {}
@@ -124,17 +136,28 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan.py: {path} is missing")
     settings = read_settings(args.config)
-    sizes = lef_sizes([settings["tech_lef"], *settings["cell_lefs"].split(), *settings["memory_lefs"].split()])
+    lefs = [settings["tech_lef"], *settings["cell_lefs"].split(), *settings["memory_lefs"].split()]
+    sizes = lef_sizes(lefs)
     design = Def(args.def_file)
     report = Report("chain" if args.chains_only else "")
     halo = float(settings["macro_halo"])
 
-    # Outline and utilization
-    left, bottom, right, top = design.row_box
+    # Outline and utilization. The core ends at the top of the last row,
+    # one row height above its origin.
+    heights = site_heights(lefs)
+    if not design.rows or any(site not in heights for *_, site in design.rows):
+        sys.exit(f"check_floorplan.py: no rows, or a row on a site without a LEF size, in {args.def_file}")
+    left = min(x for x, _, _, _ in design.rows)
+    bottom = min(y for _, y, _, _ in design.rows)
+    right = max(x + length for x, _, length, _ in design.rows)
+    top = max(y + heights[site] for _, y, _, site in design.rows)
     width, height = right - left, top - bottom
     aspect = width / height
-    report.check("outline", abs(aspect - float(settings["core_aspect"])) < 0.02 and width > height,
-                 f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    frozen_width, frozen_height = (float(value) for value in settings["core_size"].split())
+    report.check("outline", abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001
+                 and abs(aspect - float(settings["core_aspect"])) < 0.02 and width > height,
+                 f"core {width:.3f} x {height:.3f} um against core_size {frozen_width:.3f} x {frozen_height:.3f}, "
+                 f"aspect {aspect:.3f}")
     cell_area = macro_area = 0.0
     macros = {}
     for name, (master, location) in design.components.items():
@@ -342,7 +365,7 @@ def main():
         seen = set()
         ends_at_port = False
         while net is not None:
-            inst, _ = follow(net, lambda inst, pin: pin == "SI" and inst not in seen)
+            inst, _ = follow(net, lambda inst, pin: pin == "SI" and inst not in seen and not inst.startswith("spare_"))
             if inst is None:
                 ends_at_port = reaches(net, out_net)
                 break
@@ -357,10 +380,13 @@ def main():
                      f"{'ends at' if ends_at_port else 'does not reach'} scan_out[{index}]"
                      f"{', ends on a flop loaded across the clocks' if first_stage else ''}")
         found[domain].append(len(chain))
-    scan_flops = sum(1 for pins in pins_on.values() if "SI" in pins)
+    # Spare flops stay off the chains, with their scan pins tied low.
+    spare_flops = sum(1 for inst, pins in pins_on.items() if "SI" in pins and inst.startswith("spare_"))
+    scan_flops = sum(1 for pins in pins_on.values() if "SI" in pins) - spare_flops
     stitched = sum(sum(lengths) for lengths in found.values())
     report.check("chain_count", {d: len(v) for d, v in found.items()} == planned and stitched == scan_flops,
-                 f"{ {d: len(v) for d, v in found.items()} } against {planned}, {stitched} of {scan_flops} scan flops stitched")
+                 f"{ {d: len(v) for d, v in found.items()} } against {planned}, {stitched} scan flops stitched "
+                 f"of {scan_flops}, {spare_flops} spare flops apart")
     spread = float(settings["scan_length_spread"])
     for domain, lengths in found.items():
         ratio = (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 1.0

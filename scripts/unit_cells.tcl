@@ -40,6 +40,12 @@ proc is_physical {master} {
     expr {[string match FILLER* $master] || [string match DECAP* $master] || [string match TAPCELL* $master]}
 }
 
+# Spare cells are a unit of their own, by name, so that neither a spare flop
+# nor a used spare joins the unit of the logic around it.
+proc is_spare {name} {
+    string match spare_* $name
+}
+
 set unit_of {}
 set rule_of {}
 set memories {}
@@ -48,6 +54,11 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {$master in $memory_masters} { lappend memories $inst; continue }
     if {[is_physical $master]} continue
+    if {[is_spare $name]} {
+        dict set unit_of $name spare
+        dict set rule_of $name spare
+        continue
+    }
     if {![string match SDF* $master] && ![string match ICG* $master]} continue
     set unit [named_unit $name]
     if {$unit eq ""} { puts "unit_cells: register $name belongs to no unit"; exit 1 }
@@ -75,6 +86,7 @@ foreach inst [$block getInsts] {
             if {$driver eq ""} break
             set driver_master [[$driver getMaster] getName]
             if {![string match BUF* $driver_master] && ![string match INV* $driver_master]} break
+            if {[is_spare [$driver getName]]} break
             dict set unit_of [$driver getName] clock_tree
             dict set rule_of [$driver getName] clock
             set net [[$driver findITerm A] getNet]
@@ -91,7 +103,7 @@ foreach inst [$block getInsts] {
 set unit_order [dict keys $units]
 set frontier {}
 dict for {name unit} $unit_of {
-    if {$unit ne "clock_tree"} { lappend frontier $name }
+    if {$unit ni {clock_tree spare}} { lappend frontier $name }
 }
 set step 0
 while {[llength $frontier]} {

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -18,11 +19,18 @@ UNITS = [
     ("register_file", "register file, crossings", 0x42D4F4),
     ("sequencer", "sequencer", 0xF032E6),
     ("clock_tree", "clock tree", 0xFFFFFF),
+    ("spare", "spare cells", 0xBFEF45),
     ("none", "no unit", 0x808080),
 ]
 MEMORY_LAYER = 100
 DIE_LAYER = 101
 TEXT_LAYER = 102
+SPARE_LAYER = 103
+SPARE_EDGE_LAYER = 104
+SPARE = re.compile(r"(spare_\d+_\d+)_[a-z]+\d+$")
+# A group is a single row of about 4.6 um, one or two pixels high at 640 px,
+# so each is marked by a frame this far outside its box.
+SPARE_MARGIN = 1.5
 BACKGROUND = 0x000000
 
 
@@ -30,6 +38,7 @@ def read_table(path):
     die = None
     memories = []
     cells = {}
+    groups = {}
     with open(path) as table:
         for line in table:
             kind, name, unit, *box = line.rstrip("\n").split("\t")
@@ -40,6 +49,13 @@ def read_table(path):
                 memories.append(box)
             elif kind == "cell":
                 cells.setdefault(unit, []).append(box)
+                if unit == "spare":
+                    group = SPARE.match(name)
+                    if group is None:
+                        sys.exit(f"unit_picture: spare cell {name} is in no group")
+                    union = groups.get(group.group(1), box)
+                    groups[group.group(1)] = [min(union[0], box[0]), min(union[1], box[1]),
+                                              max(union[2], box[2]), max(union[3], box[3])]
             else:
                 sys.exit(f"unit_picture: unknown line kind {kind!r} in {path}")
     if die is None or not memories or not cells:
@@ -47,7 +63,7 @@ def read_table(path):
     unknown = set(cells) - {unit for unit, _, _ in UNITS}
     if unknown:
         sys.exit(f"unit_picture: units without a colour: {', '.join(sorted(unknown))}")
-    return die, memories, cells
+    return die, memories, cells, groups
 
 
 def main():
@@ -58,7 +74,7 @@ def main():
     parser.add_argument("--width", type=int, default=640)
     args = parser.parse_args()
 
-    die, memories, cells = read_table(args.table)
+    die, memories, cells, groups = read_table(args.table)
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -75,12 +91,16 @@ def main():
         top.shapes(memory_layer).insert(to_box(box))
     die_layer = layout.layer(DIE_LAYER, 0)
     top.shapes(die_layer).insert(to_box(die))
+    for layer in (SPARE_LAYER, SPARE_EDGE_LAYER):
+        for box in groups.values():
+            top.shapes(layout.layer(layer, 0)).insert(to_box(box).enlarged(SPARE_MARGIN, SPARE_MARGIN))
 
     # Legend below the die, two columns
     text_layer = layout.layer(TEXT_LAYER, 0)
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
-    entries = [(row + 1, words) for row, (unit, words, _) in enumerate(UNITS) if unit in cells]
+    entries = [(SPARE_LAYER if unit == "spare" else row + 1, words)
+               for row, (unit, words, _) in enumerate(UNITS) if unit in cells]
     entries.append((MEMORY_LAYER, "memory"))
     columns = 2
     column_width = die_width / columns
@@ -130,6 +150,10 @@ def main():
 
     for row, (_, _, colour) in enumerate(UNITS):
         add_layer(row + 1, colour, colour, 0)
+    # Spare frames, edged in black to stand apart from the cells beneath
+    spare_colour = next(colour for unit, _, colour in UNITS if unit == "spare")
+    add_layer(SPARE_EDGE_LAYER, BACKGROUND, BACKGROUND, 1, 5)
+    add_layer(SPARE_LAYER, BACKGROUND, spare_colour, 1, 3)
     add_layer(MEMORY_LAYER, BACKGROUND, 0xFFFFFF, 1, 2)
     add_layer(DIE_LAYER, BACKGROUND, 0xA0A0A0, 1, 1)
     add_layer(TEXT_LAYER, 0xFFFFFF, 0xFFFFFF, 0)

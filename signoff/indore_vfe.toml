@@ -38,7 +38,8 @@ command = "make check-fanout"
 says    = "check_fanout.py: 1 datapath flops drive more than 24 sinks"
 needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
            "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
-           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
            "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
@@ -53,7 +54,8 @@ command = "make check-slvt"
 says    = "count_cells.py: SLVT share 30.0% is over 25%"
 needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
            "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
-           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
            "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
@@ -68,7 +70,8 @@ command = "make check-utilization"
 says    = "is not within 1% of 54%"
 needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
            "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
-           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/global_place/indore_vfe.def"]
 
@@ -79,7 +82,8 @@ command = "make check-utilization"
 says    = "FAIL the layout's core is 202.608 x 123.120 um, not core_size"
 needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
            "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
-           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/global_place/indore_vfe.def"]
 
@@ -90,7 +94,8 @@ command = "make check-floorplan"
 says    = "check: sum_banks                FAIL"
 needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
            "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
-           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
            "build/flow/detail_place/indore_vfe.def"]
@@ -102,7 +107,21 @@ command = "make check-floorplan"
 says    = "check: pin_edges                FAIL"
 needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
            "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
-           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
+           "build/flow/detail_place/indore_vfe.def"]
+
+[[fault]]
+name    = "outline_row_short"
+build   = "python3 tests/faults/outline_row_short.py"
+command = "make check-floorplan"
+says    = "check: outline                  FAIL  core 184.032 x 122.850 um"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
            "build/flow/detail_place/indore_vfe.def"]
@@ -114,7 +133,8 @@ command = "make check-clock"
 says    = "check: skew_clk_core_SS             FAIL"
 needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
            "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
-           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
            "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
@@ -129,7 +149,8 @@ command = "make check-chains"
 says    = "check: chain_3                  FAIL"
 needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
            "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
-           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
            "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
@@ -139,13 +160,31 @@ needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_v
            "build/flow/final/indore_vfe.final.def", "build/flow/scan_order/indore_vfe.chains.tsv"]
 
 [[fault]]
+name    = "spare_channel_mouth"
+build   = "python3 tests/faults/spare_channel_mouth.py"
+command = "make check-spares"
+says    = "check: reach                    FAIL"
+needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
+           "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
+           "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
+           "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
+           "build/flow/global_route/indore_vfe.odb",
+           "build/flow/detail_route/indore_vfe.odb", "build/flow/fill/indore_vfe.odb",
+           "build/flow/final/indore_vfe.odb",
+           "build/flow/final/indore_vfe.final.def"]
+
+[[fault]]
 name    = "gds_dated"
 build   = "python3 tests/faults/gds_dated.py"
 command = "make gds-repeat"
 says    = "gds-repeat: the two merges differ"
 needs   = ["build/flow/synth/indore_vfe.synth.v", "build/flow/floorplan/indore_vfe.odb",
            "build/flow/scan_swap/indore_vfe.odb", "build/flow/taps/indore_vfe.odb",
-           "build/flow/pdn/indore_vfe.odb", "build/flow/place_seed/indore_vfe.odb",
+           "build/flow/pdn/indore_vfe.odb", "build/flow/spares/indore_vfe.odb",
+           "build/flow/place_seed/indore_vfe.odb",
            "build/flow/scan_stitch/indore_vfe.odb", "build/flow/global_place/indore_vfe.odb",
            "build/flow/repair/indore_vfe.odb", "build/flow/detail_place/indore_vfe.odb",
            "build/flow/cts/indore_vfe.odb", "build/flow/scan_order/indore_vfe.odb",
