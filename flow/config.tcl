@@ -188,9 +188,24 @@ set hold_repair_margin [expr {2 * $hold_margin}]
 
 # The memories' clock pins are scheduled this much earlier than the
 # registers' mean arrival at SS, within the tolerance (doc/floorplan.rst
-# section 6). The tree builder builds the offset as skew.
+# section 6), and at least the lead earlier at FF.
 set memory_clock_offset     30
 set memory_clock_tolerance  10
+set memory_clock_fast_lead  15
+
+# Branch of the memory clock pins, sized by trial against the register
+# tree: up to memory_clock_stages repeaters of one size ahead of an end
+# buffer, under the slew limit at SS. Pins within the reach (um) share an
+# end buffer. The aim at SS lies beyond the offset because a chain's lead
+# shrinks by up to 14 ps from SS to FF, and the guard keeps the lead at FF
+# clear of the difference between estimated and extracted wires.
+set memory_clock_masters     {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set memory_clock_end_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set memory_clock_stages      4
+set memory_clock_max_slew    60
+set memory_clock_aim         33
+set memory_clock_fast_guard  2
+set memory_clock_reach       20
 
 set clock_trunk_master  BUFx24_ASAP7_75t_L
 set clock_trunk_layers  M6:M7
@@ -210,9 +225,10 @@ set fill_masters  [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag 
 # needed: every register of the routed netlist meets the limit.
 set fanout_control_flops {}
 
-set clock_insertion_limit 350
-set clock_skew_limit      80
-set register_skew_target  12
-set port_window_share     0.05
-set port_window_limit     30
-set utilization_tolerance 0.01
+set clock_insertion_limit  350
+set clock_insertion_target 300
+set clock_skew_limit       80
+set register_skew_target   12
+set port_window_share      0.05
+set port_window_limit      30
+set utilization_tolerance  0.01

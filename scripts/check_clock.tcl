@@ -92,6 +92,20 @@ set port_groups [dict create \
     ahb     [list hclk [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}] \
                        [get_ports {hreadyout hresp hrdata[*] irq}]]]
 
+# Windows of the memory clock pins' offset from the register mean, in ps:
+# the schedule at SS, before the mean and within its bound at TT, and at
+# least the lead at FF. An empty side is open, and the mean itself is a
+# strict bound.
+set memory_windows [dict create \
+    SS [list [expr {-$memory_clock_offset - $memory_clock_tolerance}] [expr {-$memory_clock_offset + $memory_clock_tolerance}]] \
+    TT [list [expr {-$memory_clock_offset - $memory_clock_tolerance}] 0] \
+    FF [list "" [expr {-$memory_clock_fast_lead}]]]
+proc window_text {low high} {
+    if {$low eq ""} { return [format "at most %+.1f" $high] }
+    if {$high eq "0"} { return [format "from %+.1f to before the mean" $low] }
+    format "from %+.1f to %+.1f" $low $high
+}
+
 # ----------------------------------------------------------------------------
 # Measure
 # ----------------------------------------------------------------------------
@@ -144,6 +158,8 @@ foreach clock {clk_core hclk} {
                     [expr {$high - $low}] [llength $registers] $low $high $clock_skew_limit]
         }
         if {$clock eq "clk_core" && $corner eq "SS"} {
+            verdict "insertion_target_${clock}_$corner" [expr {$latest <= $clock_insertion_target}] \
+                [format "latest %.1f ps, at most %d (the tree's own target)" $latest $clock_insertion_target]
             verdict "skew_target_${clock}_$corner" [expr {$high - $low <= $register_skew_target}] \
                 [format "%.1f ps, at most %d (the tree's own target)" [expr {$high - $low}] $register_skew_target]
         }
@@ -153,30 +169,18 @@ foreach clock {clk_core hclk} {
         foreach pin $registers { set total [expr {$total + [dict get $middle [get_full_name $pin]]}] }
         set mean [expr {$total / [llength $registers]}]
 
-        # Memory clock pins against their schedule: at SS the offset from
-        # the register mean is within the tolerance of the scheduled one; at
-        # the faster corners they come earlier than the mean, and by no more
-        # than the bound at SS.
+        # Memory clock pins against their schedule, each pin on its own
         if {$clock eq "clk_core"} {
             if {![llength $memory_pins]} { puts "check_clock: no memory clock pins"; exit 1 }
-            set offsets {}
+            lassign [dict get $memory_windows $corner] low high
             foreach pin $memory_pins {
                 lassign [arrival $pin $clock $corner] early late
-                lappend offsets [expr {($early + $late) / 2 - $mean}]
+                set offset [expr {($early + $late) / 2 - $mean}]
+                set ok [expr {($low eq "" || $offset >= $low) && $offset <= $high}]
+                if {$high eq "0"} { set ok [expr {$ok && $offset < 0}] }
+                verdict "memory_clock_$corner" $ok [format "%s %+.1f ps from the register mean, %s" \
+                    [get_full_name $pin] $offset [window_text $low $high]]
             }
-            set earliest [tcl::mathfunc::min {*}$offsets]
-            set latest_offset [tcl::mathfunc::max {*}$offsets]
-            if {$corner eq "SS"} {
-                set ok [expr {$earliest >= -$memory_clock_offset - $memory_clock_tolerance
-                              && $latest_offset <= -$memory_clock_offset + $memory_clock_tolerance}]
-                set bound [format "scheduled %+.1f within %.1f" [expr {-$memory_clock_offset}] $memory_clock_tolerance]
-            } else {
-                set ok [expr {$earliest >= -$memory_clock_offset - $memory_clock_tolerance && $latest_offset < 0}]
-                set bound [format "between %+.1f and 0" [expr {-$memory_clock_offset - $memory_clock_tolerance}]]
-            }
-            verdict "memory_clock_$corner" $ok \
-                [format "%d memory clock pins %+.1f to %+.1f ps from the register mean, %s" \
-                    [llength $memory_pins] $earliest $latest_offset $bound]
         }
         dict for {group names} $members {
             set worst 0.0
