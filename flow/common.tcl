@@ -30,6 +30,19 @@ proc set_wire_values {} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# dont_use bars the kit's delay cells with every weak size (*xp*). Hold
+# repair alone may take them, since one delay cell stands in for two or
+# three buffers on a short path.
+proc repair_hold {} {
+    global hold_cells hold_repair_margin dont_use
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_repair_margin
+    set_dont_use $dont_use
+}
+
+# ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 # Extraction alone does not reach the timer: it goes through a SPEF, read for

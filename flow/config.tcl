@@ -185,6 +185,8 @@ set clock_wire_layer  M5
 # sign-off keeps the other.
 set hold_margin        5
 set hold_repair_margin [expr {2 * $hold_margin}]
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                        HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # The memories' clock pins are scheduled this much earlier than the
 # registers' mean arrival at SS, within the tolerance (doc/floorplan.rst

@@ -16,7 +16,7 @@ detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 # buffers are routed incrementally.
 annotate_extracted $report_dir/$design_top.spef
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_hold
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental

@@ -15,7 +15,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_hold
 detailed_placement
 connect_supplies
 global_route -start_incremental

@@ -196,15 +196,28 @@ dict for {domain count} $scan_chains {
     foreach inst $ordered {
         if {[clock_of $inst] ne $domain} { error "[$inst getName] is walked from $domain but clocked by [clock_of $inst]" }
     }
+
+    # A chain that would end on a synchronizer's first stage takes the
+    # nearest other flop as its last, from its own part of the walk or,
+    # where that holds only such flops (the shadow registers walk as one
+    # block), from the next part. The lengths stay equal.
     for {set k 0} {$k < $count} {incr k} {
         set first [expr {$k * $total / $count}]
         set last  [expr {($k + 1) * $total / $count - 1}]
-        set chain [lrange $ordered $first $last]
-        set end [expr {[llength $chain] - 1}]
-        while {$end > 0 && [first_stage [lindex $chain $end] $domain]} { incr end -1 }
-        if {$end < [llength $chain] - 1} {
-            set chain [concat [lrange $chain 0 $end-1] [lrange $chain $end+1 end] [list [lindex $chain $end]]]
+        if {![first_stage [lindex $ordered $last] $domain]} continue
+        set found -1
+        for {set j [expr {$last - 1}]} {$j >= $first && $found < 0} {incr j -1} {
+            if {![first_stage [lindex $ordered $j] $domain]} { set found $j }
         }
+        for {set j [expr {$last + 1}]} {$j < $total && $found < 0} {incr j} {
+            if {![first_stage [lindex $ordered $j] $domain]} { set found $j }
+        }
+        if {$found < 0} { error "no flop of $domain can end chain [expr {$chain_index + $k}]" }
+        set inst [lindex $ordered $found]
+        set ordered [linsert [lreplace $ordered $found $found] $last $inst]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        set chain [lrange $ordered [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
         lappend chains [list $chain_index $domain $chain]
         incr chain_index
     }
@@ -440,7 +453,7 @@ puts $out "Endpoints under $hold_repair_margin ps of hold slack before repair: $
 close $out
 puts "Endpoints under $hold_repair_margin ps of hold slack before repair: $before"
 
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_hold
 detailed_placement
 connect_supplies
 estimate_parasitics -placement
