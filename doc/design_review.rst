@@ -350,3 +350,61 @@ listed in the following table. Run F8 is ``make record`` and run V6 is
    ====  ========  ===========================================  ==============================================  ====================================
 
 Findings G1 and G2 stay open until the next ECO, as the table says.
+
+9 Review of release 2.1
+=======================
+
+Release 2.1 is a new layout of release 2.0's function, with the RTL
+unchanged, that carries spare cells for metal-only changes and takes back
+what the reading of release 2.0 found given away in its clock tree and hold
+repair (W1 to W3). Its plan was reviewed with release 2.0's layout and
+records, which gave findings T1 to T7. The findings are listed in the
+following table. Run F9 is ``make record`` and run V7 is ``make release``
+of release 2.1; records N7 to N10 are in ``runs/``.
+
+.. table:: Findings of the release 2.1 review
+
+   ====  ========  ============================================  ==============================================  ====================================
+   No.   Severity  Failing case                                  Change                                          Covered by
+   ====  ========  ============================================  ==============================================  ====================================
+   W1    serious   Release 2.0 has no spare cells, so a later    69 groups of 14 LVT cells, fixed and            ``make check-spares`` on the final
+                   fix needs new placement and a built chip      dont_touch before global placement, within      layout (record N8), planted fault
+                   every mask                                    20 um of every cell (``doc/floorplan.rst``      ``spare_channel_mouth``
+                                                                 section 9)
+   W2    serious   ``clk_core`` insertion rose from 273.0 to     Register tree without the memory pins and       ``make check-clock`` at both grades
+                   328.5 ps at SS, 21.5 ps under the limit,      without latency targets; the pins on chains     (insertion 277.1 ps, target 300;
+                   because the builder delayed the registers     of their own from the tap (section 6.1)         record N9)
+   W3    serious   758 hold buffers against 289 in 1.2: 462 on   Scan order by a depth-first walk of the         hold buffers by class on the final
+                   scan links, 96 at memory inputs               tree; the 96 broken down first; hold repair     layout (record N7): 40, 2 and 191;
+                                                                 may use delay cells                             sign-off hold at FF and SS
+   T1    serious   A plain 16 um grid leaves bank channel 2-3    A column of groups on the centre line of each   ``make check-spares``, reach item
+                   without a group (a cell 58 um from one), and  corridor, found from the keep-outs; in the      (worst cell 18.06 um from a group)
+                   no one-row group fits the strip between the   strip a group stacks over three rows
+                   bank pairs
+   T2    serious   The spare flop has SI, and the scan stages,   The stitch, the scan order, both chain checks   ``make check-chains``, CI's
+                   chain checks and equivalence copy take every  and the equivalence copy leave ``spare_*``      ``check-floorplan`` and ``equiv``,
+                   SI cell for a chain member                    out and count it apart; the copy fails if a     the spare check's open-output item
+                                                                 spare output drives a load
+   T3    serious   A spare flop on the clock stops the tree      CK tied low with D, SI and SE (25 pins, three   the spare check's tied-input item,
+                   builder (dont_touch) or, hung on a leaf,      ties of at most 12 pins); a used flop joins a   ``make check-clock`` (register skew
+                   takes the register skew over 12 ps            leaf and the ``[frozen]`` exception             11.3 ps)
+   T4    minor     An interior group's removal is not caught,    The planted fault removes the group of bank     planted fault ``spare_channel_mouth``
+                   since its neighbours still reach its square   channel 2-3 nearest its mouth                   (109 cells beyond 20 um)
+   T5    minor     There are eight memory clock pins, not six    The branch drives all eight; each table's two   ``make check-clock``, every pin at
+                                                                 pins share an end buffer                        SS, TT and FF
+   T6    minor     A pending 'tool:' row gives SIGNOFF OPEN      No contingency: a sign-off failure on a spare   the release run's verdict in both
+                   beside the sign-off's own note that spares    is diagnosed like any other, and the spares     configurations (run V7)
+                   need no entry                                 stay
+   T7    minor     A total of 400 hold buffers kept 3 of         Targets by class, and at FF every memory pin    hold buffers by class (record N7),
+                   margin, and the FF window allowed later       at least 15 ps before the mean                  ``make check-clock`` at FF (19.2 ps
+                   memory clocks than 2.0's                                                                      of lead or more)
+   ====  ========  ============================================  ==============================================  ====================================
+
+The spare check, the chain checks and the equivalence copy were each seen
+to fail on a bad input before the release runs (a group without a cell, an
+input on another group's tie, a spare output on a real net, an extra scan
+flop). Running sign-off's planted faults on an early layout of release 2.1
+also found a fault of the new scan order: one chain fell wholly among the
+shadow registers, whose data comes from the register file, and ended on
+one. A chain whose end would be such a flop now takes the nearest other
+flop of the walk as its last.

@@ -235,11 +235,13 @@ without its spacing in a first trial of R7, so the trunk takes the next
 width with the spacing that the kit asks of wide wires. The trunk is marked dont_touch, so
 the tree builder starts at the tap and no repair resizes it. Below the tap,
 the tree uses BUFx12, BUFx8 and BUFx4 cells with a 20 ps skew bound, and
-its root nets get the builder's rule of double spacing. Since release 2.0
-the memory clock pins stay on the tap and are built into the tree with
-their early schedule (section 6.1); until release 1.2 they left the tap
-and were scheduled after the tree was balanced.
-``hclk`` gets a tree of its own from its pin, without a trunk.
+its root nets get the builder's rule of double spacing. The memory clock
+pins leave the tap before the tree is built and get a branch of their own
+from the tap once it is balanced (section 6.1). Before the tree, each clock
+gate moves to the centre of the registers it clocks, because the placer
+left the large gates up to 29 um away and their subtrees' long wires came
+out late on extraction (record N9). ``hclk`` gets a tree of its own from
+its pin, without a trunk.
 
 The trunk was judged against the stock tree of R6 (same outline and
 netlist) at each stage, as the following table shows.
@@ -323,13 +325,29 @@ it far from binding. Record L5 of release 1.1 gives the write side at
 In releases 1.1 and 1.2 each memory clock pin took a buffer of its own
 beside the pin, hung on a net of the balanced tree that arrived early
 enough. Those buffers loaded tree nets after the tree was balanced and
-raised the register skew (section 6.2). Since release 2.0 the memory clock
-pins stay on the tap, each with a clock latency of -30 ps, and the tree
-builder builds that latency as skew while it balances the registers
-around them. ``make check-clock`` reports the memory
-clock pins apart from the registers: at SS each pin must lie within 10 ps
-of the scheduled 30 ps before the mean, and at TT and FF, where every delay
-is shorter, each must come before the mean and no earlier than 40 ps.
+raised the register skew (section 6.2). In release 2.0 the pins stayed on
+the tap, each with a clock latency of -30 ps, and the tree builder built
+that latency as skew by delaying the registers' branches, which raised the
+insertion to 328.5 ps at SS (section 6.3).
+
+Since release 2.1 the register tree is built without the memory pins and
+without latency targets, and the eight pins (``clk`` of each bank,
+``rclk`` and ``wclk`` of each voxel table) hang on four chains of buffers
+that start on the tap beside the trunk's last buffer, never on a net of the
+balanced tree. Pins within 20 um share a chain's end buffer: each table's
+two clocks, and each bank pair across its channel. Each chain's length and
+sizes are chosen by trial against the register mean, read again after every
+chain, so that its pins arrive 33 ps before the mean at SS and at least
+17 ps before it at FF, with a slew of at most 60 ps. The aim lies 3 ps
+beyond the schedule because a chain's lead shrinks from SS to FF, where its
+wires do not scale with its cells. The branch is fixed and dont_touch.
+
+``make check-clock`` reports the memory clock pins apart from the
+registers. At SS each pin must lie within 10 ps of the scheduled 30 ps
+before the mean. At TT each must come before the mean and no earlier than
+40 ps, and at FF at least 15 ps before it, so that the memory inputs' hold
+is no worse than in release 2.0. The check also holds the tree's own
+targets, 300 ps of insertion and 12 ps of register skew at SS.
 
 6.2 Clock figures of release 1.1
 --------------------------------
@@ -388,6 +406,34 @@ memories, which stand at the core's edges, 30 ps ahead, the builder delays
 the registers' branches, and the latest sink arrives 55 ps later than in
 release 1.1 (record N2, section 2).
 
+6.4 Clock figures of release 2.1
+--------------------------------
+
+The figures of ``make check-clock`` on the layout of release 2.1 are given
+in the following table (record N9 compares them with release 2.0's).
+
+.. table:: Clock figures of release 2.1
+
+   ==========================================  ==============  ==============  ==============  ==============
+   Figure                                      SS              TT              FF              Limit
+   ==========================================  ==============  ==============  ==============  ==============
+   ``clk_core`` insertion, latest sink         277.1 ps        211.0 ps        173.5 ps        350 ps; own
+                                                                                               300 ps at SS
+   ``clk_core`` mean register arrival          252.4 ps        190.3 ps        155.2 ps
+   ``clk_core`` skew, registers                11.3 ps         11.8 ps         12.3 ps         80 ps; own
+                                                                                               12 ps at SS
+   memory clock pins from the mean             -34.2 to -31.8  -28.3 to -23.7  -25.0 to -19.2  section 6.1
+   point registers from the mean               5.8 ps          4.8 ps          4.1 ps          30 ps
+   feature registers from the mean             2.6 ps          2.6 ps          3.4 ps          30 ps
+   ``hclk`` insertion, latest sink             177.7 ps        132.3 ps        107.4 ps        350 ps
+   AHB registers from the mean                 6.2 ps          5.1 ps          4.7 ps          30 ps
+   ==========================================  ==============  ==============  ==============  ==============
+
+The insertion falls by 51.4 ps against release 2.0 and lies 4.1 ps above
+release 1.1's, and every memory pin keeps at least 19.2 ps of lead at FF
+(2.0: 16.6 ps). The register skew rises from 8.7 to 11.3 ps, within its
+target by 0.7 ps.
+
 7 Scan chains
 =============
 
@@ -400,13 +446,18 @@ has the skew of two unshared paths and loses most of the common-path
 credit, while a link on one leaf rarely fell short (record H1).
 
 Since release 1.1 the chains are therefore ordered again once the tree is
-built (stage ``scan_order``). The flops of each clock are grouped by the
-leaf net that clocks them; the leaves follow a Hilbert curve over the core
-by their centre, and the flops of a leaf follow it by their place. The tree
-builder clusters each leaf's flops, so consecutive flops share their leaf
-wherever the chain allows, and a link that changes leaf joins neighbouring
-clusters. The order is cut into the same chains as before. The chains of release 2.0, whose
-column products hold 234 fewer flops, are listed in the following table.
+built (stage ``scan_order``). Since release 2.1 the order is a depth-first
+walk of each clock's tree from its port. At every clock net the children
+(each buffer or clock gate with the flops below it, and the net's own flops
+as one group) are taken nearest first: the next is the child that holds
+the flop nearest by place to the last flop walked, ties to the first by
+name, and the flops of a leaf follow the same rule one by one. Consecutive
+leaves then share their deepest common buffer. Until release 2.0 the
+leaves followed a Hilbert curve over the core by their centre, and
+neighbouring leaves on the curve often hung from different branches
+(record N7). The order is cut into the same chains as before, and spare
+flops stay out of it. The chains of release 2.1 are listed in the
+following table.
 
 .. table:: Scan chains
 
@@ -425,7 +476,10 @@ column products hold 234 fewer flops, are listed in the following table.
 
 No chain mixes clocks, the lengths in a domain differ by one flop, and no
 chain ends on a flop whose data comes, through up to four gates (six after
-the port buffers), from the other clock or from ``rst_core_n``. The ports
+the port buffers), from the other clock or from ``rst_core_n``. The walk
+keeps the shadow registers, whose data comes from the register file, in
+one block, so a chain whose end would be such a flop takes the nearest
+other flop of the walk as its last, and the lengths stay equal. The ports
 keep their buffers; only the flop at either end changes, so the stage
 repairs setup once for the moved ends before it repairs hold. In release
 1.1, 7,355 of the 7,788 links join flops of one leaf, 72 flops of one clock
@@ -438,7 +492,11 @@ by place from the placement-time chain order, and stays. ``make scan-shift``
 shifts a pattern through every chain of the routed netlist; it passed on R7,
 through the new chains on F6, and on F8. In release 2.0, 6,553 of the 7,556
 links join flops of one leaf, 228 flops of one clock gate on two leaves and
-775 flops of two branches, with 27.6 mm of link length by place.
+775 flops of two branches, with 27.6 mm of link length by place. In release
+2.1, 6,954 links join flops of one leaf, 499 flops of one clock gate on
+two leaves and 103 flops of two branches, with 23.6 mm of link length, and
+9 scan inputs lie under the 10 ps repair target before the stage's hold
+repair.
 
 Release 1.2 added two flops, ``irq_status_q[4]`` and ``irq_enable_q[4]``, by
 an ECO on release 1.1's layout. Both join chain 7 behind
@@ -491,3 +549,100 @@ the margin, so that sign-off, up to one margin less optimistic, keeps at
 least the other. Release 1.1 signs off at +12.5 ps at FF (run F6), and the
 same comparison on its layout (record H4, against F6) finds at most 4.2 ps
 of optimism where hold binds, still within the margin.
+
+The flow bars every weak size by the pattern ``*xp*``, which also bars the
+kit's delay cells (HB1xp67 to HB4xp67). Until release 2.0 hold repair
+therefore strung two or three BUFx2 cells on a short path. Since release
+2.1 each hold repair frees the LVT and RVT delay cells for its own run
+(``repair_hold`` in ``flow/common.tcl``), and one delay cell stands in for
+a string, so the layout of release 2.1 took 233 hold buffers against 274
+with buffers alone (record N7).
+
+9 Spare cells
+=============
+
+Release 2.1 carries spare cells, so that a later fix of a few gates and a
+register can be made in the metal layers alone. They stand in groups, which
+the ``spares`` stage places after the taps and the power grid and before
+the placement seed. Each group holds the 14 LVT cells listed in the
+following table (``spare_kinds``).
+
+.. table:: Spare group
+
+   ===========  ========================  =====  ===========================
+   Kind         Master                    Count  Cells
+   ===========  ========================  =====  ===========================
+   inverter     INVx2_ASAP7_75t_L         2      ``inv0``, ``inv1``
+   NAND2        NAND2xp5_ASAP7_75t_L      2      ``nand0``, ``nand1``
+   NOR2         NOR2xp33_ASAP7_75t_L      2      ``nor0``, ``nor1``
+   AOI22        AOI22xp5_ASAP7_75t_L      1      ``aoi0``
+   OAI22        OAI22xp5_ASAP7_75t_L      1      ``oai0``
+   XOR2         XOR2xp5_ASAP7_75t_L       1      ``xor0``
+   buffer       BUFx4_ASAP7_75t_L         1      ``buf0``
+   scan flop    SDFHx1_ASAP7_75t_L        1      ``flop0``
+   tie low      TIELOx1_ASAP7_75t_L       3      ``tie0``, ``tie1``, ``tie2``
+   ===========  ========================  =====  ===========================
+
+A group is named ``spare_<column>_<row>`` and its cells
+``spare_<column>_<row>_<kind><n>``. Every input is tied low by a tie cell
+of its own group, over the net ``spare_<column>_<row>_low<n>``, with at
+most 12 pins on a tie: ``tie0`` holds the inverters, NAND2 and NOR2 cells,
+``tie1`` the AOI22, OAI22 and XOR2, and ``tie2`` the buffer and every input
+of the flop, its clock included. The outputs are open. The cells stand in
+one row with each tie ahead of the cells it feeds, so that the tie nets
+stay within a few microns, and a group of one row is 4.644 um wide.
+
+The groups aim at a grid of 16 um from the core's corner over the open
+rows. A grid point inside a memory's keep-out or a corridor is dropped.
+Each corridor narrower than two grid steps between keep-outs that stand
+side by side gets a column of groups on its centre line instead, spread
+evenly over its length at about one grid step. The corridors of release 2.1
+are listed in the following table, measured between the keep-outs.
+
+.. table:: Spare corridors
+
+   ========================  ================  ==========  ================  ======
+   Corridor                  x um              Width um    y um              Groups
+   ========================  ================  ==========  ================  ======
+   beside the voxel tables   71.81 to 82.56    10.75       52.00 to 125.28   5
+   bank channel 0-1          103.28 to 113.45  10.17       39.04 to 125.28   5
+   strip between bank pairs  134.17 to 136.56  2.39        39.04 to 125.28   5
+   bank channel 2-3          157.28 to 167.40  10.11       39.04 to 125.28   5
+   ========================  ================  ==========  ================  ======
+
+Each group takes the free place nearest its target, measured from the
+group's centre. It stands in one row where it fits, and may stack over up to
+three rows that share one window of x, each extra row counted as 4 um
+farther, so that a group stacks only where one row has no room. In the
+strip between the bank pairs the power grid leaves rows only in pairs, so
+each group there stacks over three rows, 1.944 um wide and 1.89 um tall.
+
+Every standard cell must lie within 20 um of a complete group, measured
+from its centre to the group's box (Manhattan). Once the grid and the
+corridors are filled, the stage finds the free site farthest from a group
+and adds a group there until none lies beyond 18 um, 2 um inside the
+reach. In release 2.1 the farthest free site lies
+17.89 um from a group (146.51, 38.74 um, south of bank 2), so no group is
+added, and the stage places 69 groups: 49 on the open grid and 20 in the
+corridors. ``make check-spares`` checks the final DEF: every group holds
+the cells of ``spare_kinds``, all fixed, every input is on a tie of its own
+group with at most 12 pins, the outputs are open, and every other placed
+cell lies within the reach of a complete group. Its planted fault removes
+the group of bank channel 2-3 nearest the channel's mouth, because the
+neighbours of an interior group of the open grid cover every cell within
+its reach, and a fault there would pass.
+
+The groups are placed fixed and marked dont_touch, with their tie nets,
+before global placement, so that no later step moves, sizes or removes
+them. The spare flop has a scan input but joins no chain: the scan stages
+and the chain checks leave every ``spare_*`` cell out, so the flop keeps
+its ties. The constraint check of the placement leaves the spare flops'
+pins out, because they are unclocked by design, and the netlist compared
+for equivalence leaves the groups out, as the RTL has none. That step stops
+unless every tie drives only inputs of its own group and every other spare
+output is open.
+
+The groups add 86.5 um2 of cells, 0.38% of the core, so release 2.1 starts
+placement at 54.86% (release 2.0: 54.50%), within the 55% bound of ``make check-utilization``
+(section 1). The picture by unit (``layout_units.png``) marks each group
+with a frame of its own colour.

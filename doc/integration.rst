@@ -463,7 +463,156 @@ Software that enables it learns of dropped points without reading
 ``IRQ_STATUS`` as 1 after a tile with drops. Release 2.0 keeps the register
 map and the interrupt of release 1.2.
 
-10 Not delivered
+10 Spare cells
+==============
+
+Release 2.1 carries groups of spare cells, so that a later fix of a few
+gates and a register can be made in the metal layers alone. Each group
+holds the same LVT cells, whose inputs are tied low by the group's own tie
+cells and whose outputs are open. The groups are placed and fixed before
+global placement, and no later step moves, sizes or removes them. Their
+grid and reach are derived in the floorplan document (Indore-VFE
+floorplan, section 9). The spare cells are ordinary cells of the routed
+netlist, the DEF and the GDS. None of them has a path to a port, so the
+timing of the block does not depend on them.
+
+A group is named ``spare_<column>_<row>``, its cells
+``spare_<column>_<row>_<kind><n>`` and its tie nets
+``spare_<column>_<row>_low<n>``. The column counts the groups' target
+places from west to east, and the row counts steps of the grid from the
+core's south edge.
+
+.. begin spare table
+
+The tables of this section are written by ``scripts/spare_table.py`` (``make
+spare-table``) from ``final/indore_vfe.final.def``. Every group holds the
+cells in the following table.
+
+.. table:: Cells of a spare group
+
+   ============================  ====================  =====
+   Cells                         Master                Count
+   ============================  ====================  =====
+   ``tie0``, ``tie1``, ``tie2``  TIELOx1_ASAP7_75t_L   3
+   ``inv0``, ``inv1``            INVx2_ASAP7_75t_L     2
+   ``nand0``, ``nand1``          NAND2xp5_ASAP7_75t_L  2
+   ``nor0``, ``nor1``            NOR2xp33_ASAP7_75t_L  2
+   ``aoi0``                      AOI22xp5_ASAP7_75t_L  1
+   ``oai0``                      OAI22xp5_ASAP7_75t_L  1
+   ``xor0``                      XOR2xp5_ASAP7_75t_L   1
+   ``buf0``                      BUFx4_ASAP7_75t_L     1
+   ``flop0``                     SDFHx1_ASAP7_75t_L    1
+   ============================  ====================  =====
+
+The groups are listed in the following table, each with the lower left corner
+and size of its box, measured from the die's lower left corner, and the rows
+it takes.
+
+.. table:: Spare groups
+
+   ==============  ======  ===  =======  =======  =============  ====  ========================
+   Group           Column  Row  x um     y um     Size um        Rows  Place
+   ==============  ======  ===  =======  =======  =============  ====  ========================
+   ``spare_0_0``   0       0    7.830    9.990    4.644 x 0.270  1     open grid
+   ``spare_0_1``   0       1    7.830    25.920   4.644 x 0.270  1     open grid
+   ``spare_0_2``   0       2    7.830    42.120   4.644 x 0.270  1     open grid
+   ``spare_0_3``   0       3    7.830    58.050   4.644 x 0.270  1     open grid
+   ``spare_0_4``   0       4    7.830    73.980   4.644 x 0.270  1     open grid
+   ``spare_0_5``   0       5    7.830    89.910   4.644 x 0.270  1     open grid
+   ``spare_0_6``   0       6    7.830    106.110  4.644 x 0.270  1     open grid
+   ``spare_0_7``   0       7    7.830    122.040  4.644 x 0.270  1     open grid
+   ``spare_1_0``   1       0    23.814   9.990    4.644 x 0.270  1     open grid
+   ``spare_1_1``   1       1    23.814   26.190   4.644 x 0.270  1     open grid
+   ``spare_1_2``   1       2    23.814   41.850   4.644 x 0.270  1     open grid
+   ``spare_1_3``   1       3    23.814   58.050   4.644 x 0.270  1     open grid
+   ``spare_1_4``   1       4    23.814   74.250   4.644 x 0.270  1     open grid
+   ``spare_1_5``   1       5    23.814   89.910   4.644 x 0.270  1     open grid
+   ``spare_1_6``   1       6    23.814   106.110  4.644 x 0.270  1     open grid
+   ``spare_1_7``   1       7    23.814   121.770  4.644 x 0.270  1     open grid
+   ``spare_2_0``   2       0    39.852   9.990    4.644 x 0.270  1     open grid
+   ``spare_2_1``   2       1    39.852   25.920   4.644 x 0.270  1     open grid
+   ``spare_2_2``   2       2    39.852   42.120   4.644 x 0.270  1     open grid
+   ``spare_2_3``   2       3    39.852   58.050   4.644 x 0.270  1     open grid
+   ``spare_2_4``   2       4    39.852   73.980   4.644 x 0.270  1     open grid
+   ``spare_2_5``   2       5    39.852   89.910   4.644 x 0.270  1     open grid
+   ``spare_2_6``   2       6    39.852   106.110  4.644 x 0.270  1     open grid
+   ``spare_2_7``   2       7    39.852   122.040  4.644 x 0.270  1     open grid
+   ``spare_3_0``   3       0    55.836   9.990    4.644 x 0.270  1     open grid
+   ``spare_3_1``   3       1    55.836   25.920   4.644 x 0.270  1     open grid
+   ``spare_3_2``   3       2    55.836   42.120   4.644 x 0.270  1     open grid
+   ``spare_3_3``   3       3    54.648   58.050   4.644 x 0.270  1     open grid
+   ``spare_3_4``   3       4    54.648   73.980   4.644 x 0.270  1     open grid
+   ``spare_3_5``   3       5    54.648   89.910   4.644 x 0.270  1     open grid
+   ``spare_3_6``   3       6    54.648   106.110  4.644 x 0.270  1     open grid
+   ``spare_3_7``   3       7    54.648   122.040  4.644 x 0.270  1     open grid
+   ``spare_4_0``   4       0    71.820   9.990    4.644 x 0.270  1     open grid
+   ``spare_4_1``   4       1    71.820   25.920   4.644 x 0.270  1     open grid
+   ``spare_4_2``   4       2    71.820   42.120   4.644 x 0.270  1     open grid
+   ``spare_5_3``   5       3    74.844   59.130   4.644 x 0.270  1     beside the voxel tables
+   ``spare_5_4``   5       4    74.844   73.980   4.644 x 0.270  1     beside the voxel tables
+   ``spare_5_5``   5       5    74.844   88.560   4.644 x 0.270  1     beside the voxel tables
+   ``spare_5_6``   5       6    74.844   103.140  4.644 x 0.270  1     beside the voxel tables
+   ``spare_5_7``   5       7    74.844   117.720  4.644 x 0.270  1     beside the voxel tables
+   ``spare_6_0``   6       0    87.858   9.990    4.644 x 0.270  1     open grid
+   ``spare_6_1``   6       1    87.858   25.920   4.644 x 0.270  1     open grid
+   ``spare_7_0``   7       0    103.842  9.990    4.644 x 0.270  1     open grid
+   ``spare_7_1``   7       1    103.842  25.920   4.644 x 0.270  1     open grid
+   ``spare_8_2``   8       2    106.056  47.520   4.644 x 0.270  1     bank channel 0-1
+   ``spare_8_3``   8       3    106.056  64.800   4.644 x 0.270  1     bank channel 0-1
+   ``spare_8_5``   8       5    106.056  82.080   4.644 x 0.270  1     bank channel 0-1
+   ``spare_8_6``   8       6    106.056  99.360   4.644 x 0.270  1     bank channel 0-1
+   ``spare_8_7``   8       7    106.056  116.640  4.644 x 0.270  1     bank channel 0-1
+   ``spare_9_0``   9       0    119.826  9.990    4.644 x 0.270  1     open grid
+   ``spare_9_1``   9       1    119.826  25.920   4.644 x 0.270  1     open grid
+   ``spare_10_2``  10      2    134.406  46.980   1.944 x 1.890  3     strip between bank pairs
+   ``spare_10_3``  10      3    134.406  64.260   1.944 x 1.890  3     strip between bank pairs
+   ``spare_10_5``  10      5    134.406  81.540   1.944 x 1.890  3     strip between bank pairs
+   ``spare_10_6``  10      6    134.406  98.820   1.944 x 1.890  3     strip between bank pairs
+   ``spare_10_7``  10      7    134.406  116.100  1.944 x 1.890  3     strip between bank pairs
+   ``spare_11_0``  11      0    135.864  9.990    4.644 x 0.270  1     open grid
+   ``spare_11_1``  11      1    135.864  25.920   4.644 x 0.270  1     open grid
+   ``spare_12_0``  12      0    151.956  9.990    4.644 x 0.270  1     open grid
+   ``spare_12_1``  12      1    151.848  25.920   4.644 x 0.270  1     open grid
+   ``spare_13_2``  13      2    160.002  47.520   4.644 x 0.270  1     bank channel 2-3
+   ``spare_13_3``  13      3    160.002  64.800   4.644 x 0.270  1     bank channel 2-3
+   ``spare_13_5``  13      5    160.002  82.080   4.644 x 0.270  1     bank channel 2-3
+   ``spare_13_6``  13      6    160.002  99.360   4.644 x 0.270  1     bank channel 2-3
+   ``spare_13_7``  13      7    160.002  116.640  4.644 x 0.270  1     bank channel 2-3
+   ``spare_14_0``  14      0    167.832  9.990    4.644 x 0.270  1     open grid
+   ``spare_14_1``  14      1    167.832  25.920   4.644 x 0.270  1     open grid
+   ``spare_15_0``  15      0    181.440  9.990    4.644 x 0.270  1     open grid
+   ``spare_15_1``  15      1    181.440  25.920   4.644 x 0.270  1     open grid
+   ==============  ======  ===  =======  =======  =============  ====  ========================
+
+The totals are given in the following table.
+
+.. table:: Spare totals
+
+   ================================  ========
+   Quantity                          Value
+   ================================  ========
+   groups                            69
+   groups, open grid                 49
+   groups, beside the voxel tables   5
+   groups, bank channel 0-1          5
+   groups, strip between bank pairs  5
+   groups, bank channel 2-3          5
+   cells                             966
+   cell area                         86.5 um2
+   ================================  ========
+
+.. end spare table
+
+A metal-only change takes the cells it needs from the groups nearest the
+logic it changes. The tie net is cut from each input that the change uses,
+and new metal joins those inputs and the outputs to the design's nets.
+Inputs that the change does not use stay on their tie. The ``CLK`` pin of a
+used flop joins a leaf net of the clock tree, and the flop is listed under
+the clock-tree exception of the ``[frozen]`` table in the change's sign-off
+configuration, because it becomes a new clock sink. Fillers, taps and every
+other cell stay in place, so the base layers do not change.
+
+11 Not delivered
 ================
 
 The following are not part of the hand-off.
