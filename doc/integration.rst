@@ -13,11 +13,12 @@ Indore-VFE is delivered as one flat ASAP7 hard macro of 188.352 x 127.440 um
 with two clocks, ``clk_core`` and ``hclk`` at 400 MHz, and one supply pair,
 VDD and VSS, at 0.7 V. One layout serves two speed grades of ``clk_core``:
 1.066 GHz (938 ps) and 1.2 GHz (833 ps), for SoCs whose LPDDR5X-9600 PHY
-runs its clock at 1.2 GHz. Release 2.0 is a new layout of release 1.2's
-function, signed off at both grades. Its outline, pins, pin order and LEF
+runs its clock at 1.2 GHz. Release 2.1 is a new layout of release 2.0's
+function, signed off at both grades, which carries spare cells for
+metal-only changes (section 10). Its outline, pins, pin order and LEF
 abstract are release 1.2's (``make check-lef``), so an SoC floorplan made
 for 1.2 does not change. Figures in these notes come from the final layout
-of release 2.0, run F8 (``make record`` on a clean checkout), unless
+of release 2.1, run F9 (``make record`` on a clean checkout), unless
 another run is named.
 
 The views are listed in the following table. The text views are committed
@@ -139,12 +140,12 @@ along its whole length, as the following table shows. A feed at the strap
 ends alone, or at fewer straps, is not covered by any run, and the drop of
 the top's own grid down to the straps comes on top of the block's.
 
-.. table:: Power and IR drop, F8
+.. table:: Power and IR drop, F9
 
    ===============================  ==========================  ==========================
    Figure                           1.066 GHz                   1.2 GHz
    ===============================  ==========================  ==========================
-   power at TT                      56.7 mW (81 mA at 0.7 V)    63.6 mW (91 mA at 0.7 V)
+   power at TT                      55.3 mW (79 mA at 0.7 V)    62.0 mW (89 mA at 0.7 V)
    of which memories                43.8 mW (4.0 mW a bank,     49.2 mW (4.5 mW a bank,
                                     2.0 mW a voxel table)       2.25 mW a voxel table)
    VDD drop                         2.14% (15.0 mV)             2.40% (16.8 mV)
@@ -223,7 +224,7 @@ block passes a synchronizer. The insertion delay from each clock pin to the
 block's registers, which the top must balance against its own sinks that
 exchange data with the block, is listed in the following table. It is the
 same at both grades. The first four rows come from ``make check-clock`` on
-the extracted final layout of release 2.0 (run F8) and the last two from the
+the extracted final layout of release 2.1 (run F9) and the last two from the
 clock tree tables of its Liberty views (late, rise, at 0 ps input slew).
 
 .. table:: Clock insertion delay
@@ -231,25 +232,26 @@ clock tree tables of its Liberty views (late, rise, at 0 ps input slew).
    ==========================================  ========  ========  ========
    Figure                                      SS        TT        FF
    ==========================================  ========  ========  ========
-   ``clk_core`` latest sink                    328.5 ps  245.4 ps  200.1 ps
-   ``clk_core`` mean register arrival          302.1 ps  226.4 ps  183.0 ps
-   ``hclk`` latest sink                        216.7 ps  160.6 ps  129.9 ps
-   ``hclk`` mean register arrival              197.4 ps  146.5 ps  117.4 ps
-   ``clk_core`` clock tree path, Liberty       302.6 ps  226.7 ps  185.6 ps
-   ``hclk`` clock tree path, Liberty           183.0 ps  138.6 ps  114.5 ps
+   ``clk_core`` latest sink                    277.1 ps  211.0 ps  173.5 ps
+   ``clk_core`` mean register arrival          252.4 ps  190.3 ps  155.2 ps
+   ``hclk`` latest sink                        177.7 ps  132.3 ps  107.4 ps
+   ``hclk`` mean register arrival              158.1 ps  117.5 ps  94.4 ps
+   ``clk_core`` clock tree path, Liberty       253.6 ps  193.9 ps  160.2 ps
+   ``hclk`` clock tree path, Liberty           145.7 ps  111.4 ps  93.0 ps
    ==========================================  ========  ========  ========
 
-The ``clk_core`` skew over its registers is 8.7 ps at SS, 8.8 ps at TT
-and 12.2 ps at FF, and the port registers of each interface lie within
-4.3 ps of their clock's mean arrival at every corner. The memories' clock
-pins are scheduled about 30 ps before the registers' mean at SS (25.1 to
-32.1 ps before it; 16.6 to 19.0 ps at FF), so that their inputs meet the
-memories' hold with few buffers; this is inside the block, and the top sees
-only the port budgets below. The Liberty views give ``clk_core`` a minimum
-period of 817.6 ps at SS, against 833 ps at 1.2 GHz. The insertion is about
-55 ps longer than release 1.2's (273.0 ps at SS), because the tree now
-builds the memories' early schedule itself (``doc/floorplan.rst`` section
-6.3), and a top balanced for release 1.2 must take the new figures.
+The ``clk_core`` skew over its registers is 11.3 ps at SS, 11.8 ps at TT
+and 12.3 ps at FF, and the port registers of each interface lie within
+6.2 ps of their clock's mean arrival at every corner. The memories' clock
+pins are scheduled about 30 ps before the registers' mean at SS (31.8 to
+34.2 ps before it; 19.2 to 25.0 ps at FF), on a branch of their own from
+the clock tap, so that their inputs meet the memories' hold with few
+buffers; this is inside the block, and the top sees only the port budgets
+below. The Liberty views give ``clk_core`` a minimum period of 822.5 ps at
+SS, against 833 ps at 1.2 GHz. The insertion is 51.4 ps shorter than
+release 2.0's and 4.1 ps longer than release 1.2's (273.0 ps at SS)
+(``doc/floorplan.rst`` section 6.4). A top balanced for release 2.0 or 1.2
+must take the new figures.
 
 5.2 Port budgets
 ----------------
@@ -390,13 +392,14 @@ unit (feature sink).
 ======
 
 Every flop is a scan flop in one of eight chains, and no chain mixes the
-clocks. The flops of each chain follow the clock tree's leaves, ordered
-once the tree is built. Release 2.0 has 234 fewer flops than release 1.2,
-so its chains are shorter, while their ports and clocks stay. The chains
-are listed in the following table. Their lengths come from the flow's chain
-list of F8 (``scan_order/indore_vfe.chains.tsv``), and the polarity of each
+clocks. The flops of each chain follow a depth-first walk of the clock
+tree, ordered once the tree is built. Releases 2.0 and 2.1 have 234 fewer
+flops than release 1.2, so their chains are shorter, while their ports and
+clocks stay. The spare flops (section 10) are in no chain. The chains are
+listed in the following table. Their lengths come from the flow's chain
+list of F9 (``scan_order/indore_vfe.chains.tsv``), and the polarity of each
 chain from ``make scan-shift``, which shifted patterns through every chain
-of F8's routed netlist. The kit's scan flop has only QN, so the data
+of F9's routed netlist. The kit's scan flop has only QN, so the data
 inverts at every link, and the port buffers may add inverters: the
 polarity is as measured.
 
@@ -405,14 +408,14 @@ polarity is as measured.
    =====  ==========  =====  ===============  ================  ============
    Chain  Clock       Flops  Input            Output            scan_out
    =====  ==========  =====  ===============  ================  ============
-   0      clk_core    947    ``scan_in[0]``   ``scan_out[0]``   true
+   0      clk_core    947    ``scan_in[0]``   ``scan_out[0]``   inverted
    1      clk_core    948    ``scan_in[1]``   ``scan_out[1]``   inverted
    2      clk_core    948    ``scan_in[2]``   ``scan_out[2]``   true
-   3      clk_core    948    ``scan_in[3]``   ``scan_out[3]``   true
-   4      clk_core    948    ``scan_in[4]``   ``scan_out[4]``   inverted
-   5      clk_core    948    ``scan_in[5]``   ``scan_out[5]``   inverted
+   3      clk_core    948    ``scan_in[3]``   ``scan_out[3]``   inverted
+   4      clk_core    948    ``scan_in[4]``   ``scan_out[4]``   true
+   5      clk_core    948    ``scan_in[5]``   ``scan_out[5]``   true
    6      hclk        938    ``scan_in[6]``   ``scan_out[6]``   true
-   7      hclk        939    ``scan_in[7]``   ``scan_out[7]``   inverted
+   7      hclk        939    ``scan_in[7]``   ``scan_out[7]``   true
    =====  ==========  =====  ===============  ================  ============
 
 The test controller uses the chains in the following order.

@@ -1,25 +1,157 @@
 .. ===========================================================================
-.. release.rst: Indore-VFE releases 2.0, 1.2, 1.1 and 1.0
+.. release.rst: Indore-VFE releases 2.1, 2.0, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ===================
 Indore-VFE releases
 ===================
 
-Release 2.0 is the current release; releases 1.2, 1.1 and 1.0 follow in
-sections 2, 3 and 4.
+Release 2.1 is the current release; releases 2.0, 1.2, 1.1 and 1.0 follow
+in sections 2, 3, 4 and 5.
 
-1 Release 2.0
+1 Release 2.1
 =============
 
-1.1 Grade
+1.1 Base for metal-only changes
+-------------------------------
+
+Release 2.1 is a new layout of release 2.0's function, with the RTL, the
+bench, the cycles at the ports, the scan chain count and every locked limit
+unchanged. It carries 69 groups of spare cells within 20 um of every cell,
+so that a later fix of a few gates and a register can be made in the metal
+layers alone, and it takes back what release 2.0 gave away: its register
+tree is built without the memory clock pins, which hang on a branch of
+their own from the clock tap, and its scan chains follow a walk of the
+built tree. One layout signs off at 1.066 GHz (938 ps) and at 1.2 GHz
+(833 ps), and its pins, pin order, layers and outline are release 1.2's,
+so its LEF abstract is release 2.0's, byte for byte.
+
+1.2 Record
+----------
+
+Run F9 is ``make record`` on a clean checkout of commit 5643829. It built
+the one layout from synthesis in 30.0 minutes on 8 threads, gave SIGNOFF
+PASS with ``signoff/indore_vfe.toml`` (30 checks, planted faults 13 of 13,
+``spare_channel_mouth`` and ``outline_row_short`` among them) and with
+``signoff/indore_vfe_1200.toml`` (29 checks), and every project check
+passed, ``check-spares`` and ``check-lef`` among them
+(``runs/F9_signoff_excerpt.txt``). ``runs/signoff.csv`` holds its figures.
+
+1.3 Layout changes
+------------------
+
+The changes and their reasons are given in the following table. The review
+findings W1 to W3 and T1 to T7 are in ``doc/design_review.rst`` section 9.
+
+.. table:: Layout changes of release 2.1
+
+   ===================================  ===============================================  ==================================
+   Change                               Reason                                           Where
+   ===================================  ===============================================  ==================================
+   69 spare groups of 14 LVT cells,     a later fix needed new placement (W1); the grid  ``flow/spares.tcl``; floorplan
+   fixed before global placement, on a  alone misses the corridors (T1)                  section 9; record N8
+   16 um grid and down each corridor
+   spare flops tied and out of every    a spare flop with SI stopped the stitch and the  ``flow/scan_stitch.tcl``,
+   chain and the equivalence copy       chain checks (T2, T3)                            ``flow/scan_order.tcl``,
+                                                                                         ``flow/equiv_netlist.tcl``
+   register tree without the memory     insertion rose to 328.5 ps in release 2.0 (W2)   ``flow/cts.tcl``; floorplan
+   pins; the pins on four chains from                                                    section 6.1; record N9
+   the tap
+   clock gates moved to their           the gates' long subtrees took the register skew  ``flow/cts.tcl``; record N9
+   registers' centre before the tree    to 12.9 ps with the spares
+   scan order by a depth-first walk of  775 scan links joined two branches (W3)          ``flow/scan_order.tcl``; record N7
+   the built tree
+   delay cells free for hold repair     strings of buffers on short paths (W3, T7)       ``flow/common.tcl``; record N7
+   outline test to the top of the last  the test measured the core one row short         ``scripts/check_floorplan.py``
+   row, against the frozen size
+   ===================================  ===============================================  ==================================
+
+1.4 Delivered views
+-------------------
+
+The views are those that ``make handoff`` writes from the final layout. The
+text views are committed under ``handoff/``, and the others are named in
+``handoff/MANIFEST``. The views of run F9 are listed with their SHA-256 in
+the following table.
+
+.. table:: Views of release 2.1
+
+   ==========================  =============================  ================================================================
+   View                        File                           SHA-256
+   ==========================  =============================  ================================================================
+   LEF abstract                ``indore_vfe.lef``             cd023b3625f97d9fd05d52ee7c37b19c99e0a17b2afdfb5e619fe274a175722e
+   Liberty, SS                 ``indore_vfe_SS.lib``          5094ed6cce2c211843d731f47b45fc18b394416d5c01e8eacf34468d8110a78c
+   Liberty, TT                 ``indore_vfe_TT.lib``          2a33f676862e2a7c88a80781cdf485dbc22468259516786428c3087ec5fbcdc9
+   Liberty, FF                 ``indore_vfe_FF.lib``          caffb820dde3f5990bf0fa46f71040dac98fd16b1d38f7093b8065568c14179f
+   constraints, 1.066 GHz,     ``indore_vfe_func.sdc``        6422008bd633ce68e0b3ca0a5fa6b78c3fe1bfe410770372d3b28defe8a133b7
+   func
+   constraints, 1.066 GHz,     ``indore_vfe_shift.sdc``       2ebaf08da096c08194d2e430106f1088ef1fce43cf285c838ee3f2ec230c362d
+   shift
+   constraints, 1.2 GHz, func  ``indore_vfe_1200_func.sdc``   a65052e48db755ae6f3bcd2a221dec45a0f8a00262fc797f239e1a5bb134822e
+   constraints, 1.2 GHz,       ``indore_vfe_1200_shift.sdc``  4d4247f80e2cde74f39358722ebfdd3fc487271b6de086c1f051259b452f7490
+   shift
+   pin order                   ``indore_vfe.pins``            0fc4012cee3b31e052a247a5a82fa9ecdb9e2da89005976ef298d4dbdb98270a
+   routed netlist              ``indore_vfe.v``               192a04efa1af0d9f196d88daa1ff6d7f80f232dc51ae4d9c698c4ea9e6cd5e42
+   GDS                         ``indore_vfe.gds``             ef73ed879ff6799def6ebe21e3babfde9d9b4ccd9e4e4ea7115fb3bfc367dd1c
+   parasitics, SS              ``indore_vfe.SS.spef``         ad9e72221cc50de03c2ff2d14aaa5133498d8930630a1f3d54adf314ec1007de
+   parasitics, TT              ``indore_vfe.TT.spef``         f879c91cf309d1b7d137fe5228317e70ebde09bffc6453d8882fddc86c39fdc9
+   parasitics, FF              ``indore_vfe.FF.spef``         5627d0e9997f0a36c26507af5cddb6ab93a5f6c206433f1aa1b859d040ecd99e
+   ==========================  =============================  ================================================================
+
+1.5 Figures against release 2.0
+-------------------------------
+
+The main figures of run F9 at both grades against release 2.0's (run F8)
+are given in the following table; record N10 (``runs/N10_release_2.1.rst``)
+gives every corner and mode.
+
+.. table:: Release 2.1 against release 2.0
+
+   ==============================  ==============  ==============  ==============
+   Figure                          2.0, 833 ps     2.1, 938 ps     2.1, 833 ps
+   ==============================  ==============  ==============  ==============
+   setup, func, SS                 +22.0 ps        +124.3 ps       +19.3 ps
+   hold, FF                        +12.6 ps        +11.9 ps        +11.9 ps
+   placed cells                    42,781          42,414          42,414
+   cell area                       6,605.4 um2     6,479.6 um2     6,479.6 um2
+   SLVT share                      9.3%            13.5%           13.5%
+   ``clk_core`` insertion, SS      328.5 ps        277.1 ps        277.1 ps
+   ``clk_core`` register skew, SS  8.7 ps          11.3 ps         11.3 ps
+   power at TT                     63.6 mW         55.3 mW         62.0 mW
+   static IR drop, VDD             2.40%           2.14%           2.40%
+   hold buffers                    758             233             233
+   spare groups                    none            69              69
+   ==============================  ==============  ==============  ==============
+
+1.6 Open and not delivered
+--------------------------
+
+The SLVT share rose from 9.3 to 13.5%, and the register skew keeps 0.7 ps
+to its own target, as the README says with their causes. The minimum core
+reset of 16 cycles rests on analysis, because the bench also passes with
+shorter resets. Findings G1 and G2 apply to the next ECO. Not delivered, as
+before: memory timing beyond the typical view, memory layouts, memory
+test, test patterns and a timing model of shift mode
+(``doc/integration.rst`` section 11).
+
+1.7 Rebuilding release 2.0
+--------------------------
+
+Release 2.0 is rebuilt by ``make release`` on a clean checkout of commit
+7435d6b. Its flow has no ``spares`` stage, its tree holds the memory clock
+pins, and its manifest gives the SHA-256 of its own views.
+
+2 Release 2.0
+=============
+
+2.1 Grade
 ---------
 
 Release 2.0 adds a speed grade. SoCs with LPDDR5X-9600 run the PHY's clock
 at 1.2 GHz, and the point stream needs no crossing only if ``clk_core``
 runs at that rate. Release 2.0 is one new layout of release 1.2's function
 that signs off at 1.066 GHz (938 ps, ``signoff/indore_vfe.toml``) and at
-1.2 GHz (833 ps, ``signoff/indore_vfe_1200.toml``), so one hard macro
+2.2 GHz (833 ps, ``signoff/indore_vfe_1200.toml``), so one hard macro
 serves both SoCs. The grades differ only in the ``clk_core`` period, the
 bound on the crossings and the core reset, and the budgets of the two
 streams, which keep their share of the period (373 and 333 ps at 833 ps,
@@ -27,7 +159,7 @@ streams, which keep their share of the period (373 and 333 ps at 833 ps,
 1.2's (``make check-lef``), and so are the register map, the interrupt and
 the cycle behaviour at the ports.
 
-1.2 Release
+2.2 Release
 -----------
 
 Release 2.0 of Indore-VFE is commit 7435d6b. It was made by ``make
@@ -65,7 +197,7 @@ checkout of commit 1342837, and V6 gave the same layout and views.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-1.3 RTL changes
+2.3 RTL changes
 ---------------
 
 The RTL changes and their reasons are given in the following table. Every
@@ -99,7 +231,7 @@ every layout stage closes at 833 ps by threshold voltage and size. The
 memory clock pins are scheduled inside the tree build, which brought the
 register skew at SS from 20.6 to 8.7 ps (records N2 to N4).
 
-1.4 Delivered views
+2.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout.
@@ -133,7 +265,7 @@ following table; runs F8 and V6 gave the same.
    parasitics, FF              ``indore_vfe.FF.spef``         a75762e1551145f0261348ae1d9adcfbba1efab110faf6e412047623e9968881
    ==========================  =============================  ================================================================
 
-1.5 Figures against release 1.2
+2.5 Figures against release 1.2
 -------------------------------
 
 The main figures of run F8 at both grades against release 1.2's (run F7)
@@ -157,7 +289,7 @@ gives every corner and mode.
    hold buffers                    289             758             758
    ==============================  ==============  ==============  ==============
 
-1.6 Open and not delivered
+2.6 Open and not delivered
 --------------------------
 
 The hold buffers rose to 758 and the insertion by 55 ps, as the README
@@ -165,18 +297,18 @@ says with their causes. The minimum core reset of 16 cycles rests on
 analysis, because the bench also passes with shorter resets. Findings G1
 and G2 apply to the next ECO. Not delivered, as before: memory timing
 beyond the typical view, memory layouts, memory test, test patterns and a
-timing model of shift mode (``doc/integration.rst`` section 10).
+timing model of shift mode (``doc/integration.rst`` section 11).
 
-1.7 Rebuilding release 1.2
+2.7 Rebuilding release 1.2
 --------------------------
 
 Release 1.2 is rebuilt by ``make release`` on a clean checkout of commit
 2afdb58, which still holds its ECO configuration and patch.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 of Indore-VFE is commit 2afdb58. It was made by ``make
@@ -217,7 +349,7 @@ was added. Run V3, on commit 2726ae1, had stopped at the comparison of the
 two syntheses, which then left points undecided; ``runs/runs.rst`` gives
 the cause and the change.
 
-2.2 Change
+3.2 Change
 ----------
 
 Release 1.2 adds IRQ_STATUS bit 4 (DROP) and its enable in IRQ_ENABLE bit 4
@@ -229,7 +361,7 @@ TILE_RUNNING is 1, so a tile whose voxels rest on 32 of their points raises
 ``irq`` when DROP is enabled. Every other register, every port and the
 whole ``clk_core`` domain are unchanged.
 
-2.3 ECO
+3.3 ECO
 -------
 
 The change is made as an ECO on release 1.1's final database, whose RTL and
@@ -257,7 +389,7 @@ record E1 (``runs/E1_drop_irq_eco.rst``) gives each cell and figure.
    start cells moved, removed, resized     0, 0, 0
    ======================================  ==========================================================
 
-2.4 Delivered views
+3.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the ECO's final
@@ -291,7 +423,7 @@ the ``hclk`` interface moved by up to 50 ps (the ``hclk`` pin's constraint
 arc 1,116.5 ps against 1,166.6 ps at SS), because the new paths into the
 interrupt flops enter the timing model.
 
-2.5 Figures against release 1.1
+3.5 Figures against release 1.1
 -------------------------------
 
 The main figures of run F7 are given in the following table beside those of
@@ -325,7 +457,7 @@ The scan shift setup fell through a path that the change adds: the dropped
 count crosses from ``clk_core`` into ``irq_status_q[4]`` under the 0.938 ns
 bound of the crossings. Every ``clk_core`` slack is within 1 ps of 1.1's.
 
-2.6 Open and not delivered
+3.6 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. Release 1.1's
@@ -334,7 +466,7 @@ weaknesses stand in 1.2, as its layout is frozen (README, and
 memory timing beyond the typical view, memory layouts, memory test, test
 patterns, and a timing model of shift mode.
 
-2.7 Rebuilding release 1.1
+3.7 Rebuilding release 1.1
 --------------------------
 
 Every ``make signoff``, ``make record`` and ``make release`` rebuilds
@@ -344,10 +476,10 @@ had release 1.1's SHA-256. Release 1.1 alone, with its own hand-off views
 and manifest, is rebuilt by ``make release`` on a clean checkout of commit
 14f5693.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of Indore-VFE is commit 14f5693. It was made by ``make
@@ -377,7 +509,7 @@ minutes on 8 threads. Its verdict is given in the following table, and
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-3.2 Changes since release 1.0
+4.2 Changes since release 1.0
 -----------------------------
 
 Release 1.1 recovers the hold buffers of release 1.0 at their causes, as the
@@ -416,7 +548,7 @@ The scan chains keep their count, ports, clocks and lengths, in another
 order and with other polarities at ``scan_out`` (integration notes,
 section 8).
 
-3.3 Delivered views
+4.3 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. The
@@ -447,7 +579,7 @@ The GDS is written without the dates of its merge. In run V2 ``make
 gds-repeat`` merged the layout a second time and got the same SHA-256, and
 the GDS of run F6, built from another checkout, has it too.
 
-3.4 Figures against release 1.0
+4.4 Figures against release 1.0
 -------------------------------
 
 The main figures of run V2 are given in the following table beside those of
@@ -481,7 +613,7 @@ leakage, idle power and every corner and mode.
 The setup loss of 2.9 ps is within release 1.1's own target of at most 5 ps
 of setup lost at SS; its cause is given in ``doc/design_review.rst``, section 6.
 
-3.5 Open and not delivered
+4.5 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the
@@ -489,7 +621,7 @@ figures and the known weaknesses are listed in the README. Not delivered,
 as for release 1.0: memory timing beyond the typical view, memory layouts,
 memory test, test patterns, and a timing model of shift mode.
 
-3.6 Rebuilding release 1.0
+4.6 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is commit 7fe3cfb. ``make release`` on a clean checkout of that
@@ -498,10 +630,10 @@ a rebuilt GDS differs in SHA-256 from the manifest of run V1; the netlist
 and the SPEF files were equal, byte for byte, in every rebuild of 1.0 (runs
 F3 to V1).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of Indore-VFE is commit 7fe3cfb. It was made by ``make release``
@@ -530,7 +662,7 @@ holds the report lines.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-4.2 Delivered views
+5.2 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. Their
@@ -561,7 +693,7 @@ The GDS carries the time of its merge, so its SHA-256 changes with every
 build although its layout does not. The netlist and the SPEF files were
 equal, byte for byte, in every rebuild.
 
-4.3 Figures against the targets
+5.3 Figures against the targets
 -------------------------------
 
 The main figures of run V1 are given in the following table. They equal
@@ -585,12 +717,12 @@ those of runs F3, F4 and F5, and the README lists every target.
    DRC, LVS                                       clean                   0, clean
    =============================================  ======================  ==========================
 
-4.4 Open and not delivered
+5.4 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the
 figures and the known weaknesses are listed in the README, and the verification
 record gives the surviving mutants with their reasons. Not delivered, as the
-integration notes say in section 10: memory timing beyond the typical view,
+integration notes say in section 11: memory timing beyond the typical view,
 memory layouts (the memories are empty cells in the GDS), memory test, test
 patterns, and a timing model of shift mode.

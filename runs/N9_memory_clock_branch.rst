@@ -57,7 +57,8 @@ and of matrix columns 2 and 3 (11.7 and 16.6 um) stood as far off. Their
 subtrees carry long wires, which extraction reads later than the tree
 builder's estimate (the builder's own figure was 4.7 ps). Each clock gate
 now moves to the centre of the registers it clocks before the tree is
-built, and the skew fell to 10.3 ps on the next trial and to 11.3 ps on the
+built, and the skew fell to 10.3 ps on the next trial (10.9 ps once the
+scan chain ends changed) and to 11.3 ps on the
 final layout, whose hold repair uses delay cells.
 
 3 Figures

@@ -87,6 +87,19 @@ of SS and FF. The runs are listed in the following table.
                                                                                  the record and the views
    F8    sign-off      +22.0     0        +12.6    0            0      12,896    make record: release 2.0 figures
    V6    release       +22.0     0        +12.6    0            0      12,896    make release: release 2.0 (7435d6b)
+   N7    final         +10.5     0        +12.5                                  tree-walk scan order on 2.0's tree:
+                                                                                 462 scan-link hold buffers fall to 52
+   N8    spares                                                                  69 spare groups, 86.5 um2, farthest
+                                                                                 site 17.89 um from a group
+   N9a   final         +17.9     0        +12.7                                  memory branch on 2.0's placement:
+                                                                                 insertion 290.7 ps, skew 6.3 ps
+   N9b   final         +13.1     0        +12.4                                  with the spares: skew 12.9 ps over
+                                                                                 the 12 ps target
+   N9c   final         +14.1     0        +12.4                                  clock gates at their registers'
+                                                                                 centre: skew 10.9 ps; 274 hold buffers
+   N9d   final         +10.5     0        +12.5                                  delay cells for hold: 233 buffers,
+                                                                                 every class on target
+   F9    sign-off      +19.3     0        +11.9    0            0      12,770    make record: release 2.1 figures
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -229,6 +242,28 @@ views came out with F8's SHA-256, in 28.6 minutes
 (``V6_release_excerpt.txt``, ``doc/release.rst``). A first start of the
 same run on commit 568997d was stopped by hand during sign-off, to name both
 speed grades in the specification and the interface first.
+
+Runs N7 to N9 prepared release 2.1, each judged on the flow's own final
+timing at 833 ps. N7 (``N7_scan_hold.rst``) reran the scan-order stage and
+the stages after it with the tree-walk order on a copy of V6's build, and
+broke release 2.0's memory-input hold buffers down by endpoint and cause
+(``make memory-hold``). N8 (``N8_spare_cells.rst``) is the ``spares``
+stage, whose three earlier trials failed on the reading of the free rows.
+N9a to N9d (``N9_memory_clock_branch.rst``) built the memory clock branch,
+first on release 2.0's placement, then with the spare groups (register
+skew 12.9 ps), with the clock gates moved to their registers' centre, and
+with delay cells freed for hold repair, whose layout is release 2.1's. A
+trial of sign-off's planted faults on the layout of N9b also found a scan
+chain ending on a shadow register, which the scan order now avoids.
+
+F9 is ``make record`` on a clean checkout of commit 5643829. It rebuilt
+every stage from synthesis and gave SIGNOFF PASS in both configurations
+(30 checks at 1.066 GHz with faults 13 of 13, 29 at 1.2 GHz), and every
+project check passed, the spare check among them
+(``F9_signoff_excerpt.txt``). ``runs/signoff.csv`` now holds F9's figures
+of both configurations. The table gives its 1.2 GHz setup; at 1.066 GHz its
+setup slack is +124.3 ps. Record N10 (``N10_release_2.1.rst``) sets release
+2.0 beside release 2.1 at both grades.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

@@ -2,36 +2,36 @@ name,figure,value
 indore_vfe,bench_pass2_latency_cycles,14
 indore_vfe,bench_pass2_latency_min_cycles,14
 indore_vfe,bench_tile_cycles,21528
-indore_vfe,cell_area_um2,6605.38
+indore_vfe,cell_area_um2,6479.6
 indore_vfe,core_area_um2,22658
 indore_vfe,die_area_um2,24003.6
 indore_vfe,excepted_endpoints,11240
 indore_vfe,exceptions,13
-indore_vfe,hold_slack_ns,0.012634
+indore_vfe,hold_slack_ns,0.011904
 indore_vfe,max_delays_ns,0.938
 indore_vfe,pass2_latency_point_spread,0
 indore_vfe,pass2_latency_spread,0
 indore_vfe,period_ns,0.938
-indore_vfe,power_mw,56.6847
-indore_vfe,setup_slack_ns,0.11224
+indore_vfe,power_mw,55.2668
+indore_vfe,setup_slack_ns,0.124283
 indore_vfe,synth_cells,37311
 indore_vfe,timed_endpoints,40128
-indore_vfe,wire_length_um,305242
+indore_vfe,wire_length_um,300037
 indore_vfe_1200,bench_pass2_latency_cycles,14
 indore_vfe_1200,bench_pass2_latency_min_cycles,14
 indore_vfe_1200,bench_tile_cycles,21528
-indore_vfe_1200,cell_area_um2,6605.38
+indore_vfe_1200,cell_area_um2,6479.6
 indore_vfe_1200,core_area_um2,22658
 indore_vfe_1200,die_area_um2,24003.6
 indore_vfe_1200,excepted_endpoints,11240
 indore_vfe_1200,exceptions,13
-indore_vfe_1200,hold_slack_ns,0.012634
+indore_vfe_1200,hold_slack_ns,0.011904
 indore_vfe_1200,max_delays_ns,0.833
 indore_vfe_1200,pass2_latency_point_spread,0
 indore_vfe_1200,pass2_latency_spread,0
 indore_vfe_1200,period_ns,0.833
-indore_vfe_1200,power_mw,63.5834
-indore_vfe_1200,setup_slack_ns,0.022016
+indore_vfe_1200,power_mw,61.9959
+indore_vfe_1200,setup_slack_ns,0.019283
 indore_vfe_1200,synth_cells,37311
 indore_vfe_1200,timed_endpoints,40128
-indore_vfe_1200,wire_length_um,305242
+indore_vfe_1200,wire_length_um,300037
