@@ -26,16 +26,44 @@ built tree. One layout signs off at 1.066 GHz (938 ps) and at 1.2 GHz
 (833 ps), and its pins, pin order, layers and outline are release 1.2's,
 so its LEF abstract is release 2.0's, byte for byte.
 
-1.2 Record
-----------
+1.2 Release
+-----------
 
-Run F9 is ``make record`` on a clean checkout of commit 5643829. It built
-the one layout from synthesis in 30.0 minutes on 8 threads, gave SIGNOFF
-PASS with ``signoff/indore_vfe.toml`` (30 checks, planted faults 13 of 13,
-``spare_channel_mouth`` and ``outline_row_short`` among them) and with
-``signoff/indore_vfe_1200.toml`` (29 checks), and every project check
-passed, ``check-spares`` and ``check-lef`` among them
-(``runs/F9_signoff_excerpt.txt``). ``runs/signoff.csv`` holds its figures.
+Release 2.1 of Indore-VFE is commit 58d262a. It was made by ``make
+release`` on a clean checkout of that commit (run V7), which built the one
+layout from synthesis, signed it off with ``signoff/indore_vfe.toml`` and
+``signoff/indore_vfe_1200.toml``, both with ``--release``, ran the project
+checks at both grades and the hand-off check, and wrote
+``handoff/MANIFEST``. The run took 30.6 minutes on 8 threads. Its verdict
+is given in the following table, and ``runs/V7_release_excerpt.txt`` holds
+the report lines. The figures come from run F9, ``make record`` on a clean
+checkout of commit 5643829 (30.0 minutes, ``runs/F9_signoff_excerpt.txt``),
+and V7 gave the same layout and views, SHA-256 for SHA-256.
+
+.. table:: Verdict of run V7
+
+   ====================================  ===========================================
+   Item                                  Result
+   ====================================  ===========================================
+   1.066 GHz, release bars               SIGNOFF PASS, 31 checks passed; frozen,
+                                         antenna and levels not applicable; record
+                                         20 of 20 against run F9, committed views
+                                         7 of 7, faults 13 of 13
+   1.2 GHz, release bars                 SIGNOFF PASS, 30 checks passed; frozen,
+                                         antenna, levels and faults not applicable
+                                         (the faults run in the other
+                                         configuration); record 20 of 20 against
+                                         run F9, committed views 2 of 2
+   project checks                        check-clock, check-clock-1066,
+                                         check-fanout, check-slvt,
+                                         check-utilization, check-floorplan,
+                                         check-chains, check-spares, gds-repeat,
+                                         check-lef, check-handoff, scan-shift,
+                                         sim-reset-x-netlist, sim-bench,
+                                         sim-bench-833, sim-c2, sim-reset-x: all
+                                         passed
+   open items                            none (no ``signoff/pending``)
+   ====================================  ===========================================
 
 1.3 Layout changes
 ------------------
@@ -71,8 +99,8 @@ findings W1 to W3 and T1 to T7 are in ``doc/design_review.rst`` section 9.
 
 The views are those that ``make handoff`` writes from the final layout. The
 text views are committed under ``handoff/``, and the others are named in
-``handoff/MANIFEST``. The views of run F9 are listed with their SHA-256 in
-the following table.
+``handoff/MANIFEST``. The views are listed with their SHA-256 in the
+following table; runs F9 and V7 gave the same.
 
 .. table:: Views of release 2.1
 

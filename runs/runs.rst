@@ -100,6 +100,7 @@ of SS and FF. The runs are listed in the following table.
    N9d   final         +10.5     0        +12.5                                  delay cells for hold: 233 buffers,
                                                                                  every class on target
    F9    sign-off      +19.3     0        +11.9    0            0      12,770    make record: release 2.1 figures
+   V7    release       +19.3     0        +11.9    0            0      12,770    make release: release 2.1 (58d262a)
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -264,6 +265,13 @@ project check passed, the spare check among them
 of both configurations. The table gives its 1.2 GHz setup; at 1.066 GHz its
 setup slack is +124.3 ps. Record N10 (``N10_release_2.1.rst``) sets release
 2.0 beside release 2.1 at both grades.
+
+V7 is ``make release`` on a clean checkout of commit 58d262a: SIGNOFF PASS
+at 1.066 GHz (31 checks, record 20 of 20 against F9, committed views 7 of
+7, faults 13 of 13) and at 1.2 GHz (30 checks, record 20 of 20, committed
+views 2 of 2), every project check and the hand-off check passed, and the
+views came out with F9's SHA-256, in 30.6 minutes
+(``V7_release_excerpt.txt``, ``doc/release.rst``).
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

@@ -77,8 +77,12 @@ Release 2.1 is signed off at both grades. Run F9, `make record` on a clean
 checkout of 5643829, built the one layout from synthesis and gave SIGNOFF
 PASS with `signoff/indore_vfe.toml` (1.066 GHz, 30 checks, planted faults
 13 of 13) and with `signoff/indore_vfe_1200.toml` (1.2 GHz, 29 checks), and
-every project check passed, the spare check among them. The release commit
-and its `make release` run are given in [doc/release.rst](doc/release.rst).
+every project check passed, the spare check among them. Release 2.1 is
+commit 58d262a, made by run V7, `make release` on a clean checkout of it:
+SIGNOFF PASS at 1.066 GHz (31 checks, the record 20 of 20 against F9,
+thirteen planted faults caught) and at 1.2 GHz (30 checks, the record 20 of
+20), and every project check and the hand-off check passed, with F9's
+layout and views ([doc/release.rst](doc/release.rst)).
 Only SIGNOFF PASS of the `signoff` command counts as signed off. No item is
 pending, so the project has no `signoff/pending` list.
 
