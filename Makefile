@@ -263,7 +263,7 @@ hold-diagnosis: $(call stage_db,cts)
 # The flow's hold slack on the final layout against sign-off's (record H2),
 # at FF and SS, each corner in a session of its own. HOLD_SIGNOFF names the
 # sign-off run's folder and HOLD_RUN the run.
-HOLD_SIGNOFF ?= $(SIGNOFF_OUT)
+HOLD_SIGNOFF ?= $(BASE_OUT)
 HOLD_RUN     ?= $(error name the sign-off run with HOLD_RUN=)
 HOLD_RECORD  ?= runs/H2_hold_margin.rst
 hold-correlation: $(call stage_db,final)
@@ -331,9 +331,7 @@ picture-units: $(call stage_db,final)
 # ----------------------------------------------------------------------------
 # ECO stages
 # ----------------------------------------------------------------------------
-ifdef ECO_NAME
 include flow/eco.mk
-endif
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -357,7 +355,8 @@ HANDOFF_LARGE    := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds \
 HANDOFF_VIEWS    := $(HANDOFF_TEXT) $(HANDOFF_LARGE)
 HANDOFF_FINISH   := $(PYTHON) scripts/handoff_views.py
 HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),$(PYTHON))
-HANDOFF_MANIFEST := handoff/MANIFEST
+HANDOFF_RELEASE  := 2.1
+HANDOFF_MANIFEST := handoff/$(HANDOFF_RELEASE)/MANIFEST
 
 handoff_session = mkdir -p $(HANDOFF_DIR) && FLOW_BUILD_DIR=$(HANDOFF_FLOW) HANDOFF_CORNER=$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1 \
                   || { tail -20 $(HANDOFF_DIR)/handoff_$(1).log; exit 1; }
@@ -415,8 +414,8 @@ check-handoff:
 
 # The committed text views are renewed only by hand, after a layout change.
 handoff-update: handoff
-	mkdir -p handoff
-	cp $(HANDOFF_TEXT) handoff/
+	mkdir -p $(dir $(HANDOFF_MANIFEST))
+	cp $(HANDOFF_TEXT) $(dir $(HANDOFF_MANIFEST))
 
 handoff-manifest:
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_MANIFEST) $(HANDOFF_LARGE)
@@ -434,23 +433,26 @@ spare-table:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The one layout is rebuilt from the committed sources and signed off at both
-# speed grades, each with its own configuration, and then the project's own
-# checks run on it, at both grades where a check reads the period. The
-# command exits 0 on SIGNOFF OPEN, so its verdict line is read: only SIGNOFF
-# PASS passes. The command stands on a line of its own without $(MAKE),
-# because make -n runs every line that names $(MAKE). Its figures are
-# compared with the committed record, which only make record rewrites.
-SIGNOFF_SOURCES := Makefile design.json design_1200.json rtl tb tests models model constraints flow scripts tools signoff doc handoff/reference
+# Release 2.2 is release 2.1's layout, rebuilt from the committed sources
+# and proved equal to it by its GDS, with the RELEASE register written into
+# it as a metal-only ECO. The ECO's layout is signed off at both speed
+# grades, each with its own configuration, and then the project's own
+# checks run on it. The command exits 0 on SIGNOFF OPEN, so its verdict line
+# is read: only SIGNOFF PASS passes. The command stands on a line of its own
+# without $(MAKE), because make -n runs every line that names $(MAKE). Its
+# figures are compared with the committed record, which only make record
+# rewrites.
+SIGNOFF_SOURCES := Makefile design.json design_1200.json rtl tb tests models model constraints flow scripts tools signoff doc \
+                   eco handoff/reference handoff/$(BASE_RELEASE)
 SIGNOFF_RECORD  := runs/signoff.csv
 SIGNOFF_CLEAN   := $(SIGNOFF_SOURCES) $(SIGNOFF_RECORD)
 SIGNOFF_FLAGS   :=
-SIGNOFF_OUT     := build/signoff/full
-SIGNOFF_OUT_1200 := build/signoff/full_1200
-PROJECT_CHECKS  := check-clock check-clock-1066 check-fanout check-slvt check-utilization check-floorplan check-chains \
-                   check-spares gds-repeat check-lef
-SIM_CHECKS      := scan-shift sim-reset-x-netlist sim-bench sim-bench-833 sim-c2 sim-reset-x
-SIGNOFF_FAILED  := $(SIGNOFF_OUT).failed
+SIGNOFF_OUT_ECO      := build/signoff/full_eco
+SIGNOFF_OUT_ECO_1200 := build/signoff/full_1200_eco
+SIGNOFF_FAILED  := $(SIGNOFF_OUT_ECO).failed
+BASE_CHECKS     := check-handoff check-clock check-clock-1066
+PROJECT_CHECKS  := $(ECO_CHECKS) eco-check-handoff eco-drc-windows eco-clock-band eco-slack-band eco-read-path
+SIM_CHECKS      := $(ECO_SIM_CHECKS)
 
 # sign_off runs configuration $(1) into folder $(2), and notes a verdict
 # other than SIGNOFF PASS as $(3).
@@ -464,13 +466,16 @@ endef
 signoff: tools-present
 	@git diff --quiet HEAD -- $(SIGNOFF_CLEAN) && test -z "$$(git ls-files --others --exclude-standard -- $(SIGNOFF_CLEAN))" \
 	    || { echo "signoff: uncommitted changes under $(SIGNOFF_CLEAN)"; exit 1; }
-	rm -rf $(FLOW)/hash $(HANDOFF_DIR) $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory gds picture handoff
-	$(call sign_off,$(TOP),$(SIGNOFF_OUT),sign-off-1066)
-	$(call sign_off,$(TOP)_1200,$(SIGNOFF_OUT_1200),sign-off-1200)
-	@for check in $(PROJECT_CHECKS) $(SIM_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	rm -rf $(FLOW)/hash $(ECO) $(HANDOFF_DIR) $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory gds handoff
+	$(MAKE) --no-print-directory eco-base eco-compare eco-gds eco-picture eco-handoff
+	$(call sign_off,$(TOP)_eco,$(SIGNOFF_OUT_ECO),sign-off-1066)
+	$(call sign_off,$(TOP)_1200_eco,$(SIGNOFF_OUT_ECO_1200),sign-off-1200)
+	@for check in $(BASE_CHECKS) $(PROJECT_CHECKS) $(SIM_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check ECO_DRC_RUNS="$(SIGNOFF_OUT_ECO)/drc $(SIGNOFF_OUT_ECO_1200)/drc" \
+	    || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS at both speed grades, and every project check passed"
+	@echo "signoff: SIGNOFF PASS of release 2.2 at both speed grades, and every project check passed"
 
 # make record takes the same steps with --record, from a work tree whose
 # record may differ from the committed one. A failed run can leave the
@@ -479,29 +484,49 @@ signoff: tools-present
 record: SIGNOFF_FLAGS := --record
 record: SIGNOFF_CLEAN := $(SIGNOFF_SOURCES)
 record: signoff
-	@echo "record: $(SIGNOFF_RECORD) rewritten from $(SIGNOFF_OUT) and $(SIGNOFF_OUT_1200); commit it"
+	@echo "record: $(SIGNOFF_RECORD) rewritten from $(SIGNOFF_OUT_ECO) and $(SIGNOFF_OUT_ECO_1200); commit it"
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 # The sign-off steps from a work tree equal to HEAD, with the release bars:
-# figures against the committed record and no open item. The hand-off views
-# are rebuilt and checked on the way, and the check runs again beside the
-# other project checks. The manifest is written only once all have passed,
-# and is the one file that a release changes.
-RELEASE_OUT      := build/signoff/release
-RELEASE_OUT_1200 := build/signoff/release_1200
+# figures against the committed record and no open item. The ECO's manifest
+# is written only once all have passed, and is the one file that a release
+# changes. Release 2.1's manifest stays as it is.
+RELEASE_OUT      := build/signoff/release_eco
+RELEASE_OUT_1200 := build/signoff/release_1200_eco
 
 .PHONY: release
-release: SIGNOFF_FLAGS    := --release
-release: SIGNOFF_CLEAN    := .
-release: SIGNOFF_OUT      := $(RELEASE_OUT)
-release: SIGNOFF_OUT_1200 := $(RELEASE_OUT_1200)
-release: SIGNOFF_FAILED   := $(RELEASE_OUT).failed
-release: PROJECT_CHECKS   := $(PROJECT_CHECKS) check-handoff
+release: SIGNOFF_FLAGS        := --release
+release: SIGNOFF_CLEAN        := .
+release: SIGNOFF_OUT_ECO      := $(RELEASE_OUT)
+release: SIGNOFF_OUT_ECO_1200 := $(RELEASE_OUT_1200)
+release: SIGNOFF_FAILED       := $(RELEASE_OUT).failed
 release: signoff
-	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_MANIFEST) $(HANDOFF_LARGE)
-	@echo "release: passed; commit $(HANDOFF_MANIFEST)"
+	$(PYTHON) scripts/handoff_manifest.py --out $(ECO_MANIFEST) $(patsubst $(HANDOFF_DIR)/%,$(ECO_FLOW)/handoff/%,$(HANDOFF_LARGE))
+	@echo "release: passed; commit $(ECO_MANIFEST)"
+
+# ----------------------------------------------------------------------------
+# Sign-off of the base
+# ----------------------------------------------------------------------------
+# Release 2.1 alone, as its own release signed it off: both base
+# configurations and the project's checks on the base layout.
+BASE_OUT        := build/signoff/full
+BASE_OUT_1200   := build/signoff/full_1200
+BASE_PROJECT_CHECKS := check-clock check-clock-1066 check-fanout check-slvt check-utilization check-floorplan check-chains \
+                       check-spares gds-repeat check-lef check-handoff
+BASE_SIM_CHECKS := scan-shift sim-reset-x-netlist sim-bench sim-bench-833 sim-c2 sim-reset-x
+
+.PHONY: signoff-base
+signoff-base: SIGNOFF_FAILED := $(BASE_OUT).failed
+signoff-base: tools-present
+	rm -rf $(FLOW)/hash $(HANDOFF_DIR) $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory gds picture handoff
+	$(call sign_off,$(TOP),$(BASE_OUT),sign-off-1066)
+	$(call sign_off,$(TOP)_1200,$(BASE_OUT_1200),sign-off-1200)
+	@for check in $(BASE_PROJECT_CHECKS) $(BASE_SIM_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-base: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff-base: SIGNOFF PASS of release $(BASE_RELEASE) at both speed grades, and every project check passed"
 
 clean-flow:
 	rm -rf $(FLOW)/*

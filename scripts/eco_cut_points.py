@@ -6,7 +6,7 @@
 output port tied to 0.
 
 Two netlists cut so at the same points compare equal exactly when they
-differ nowhere else. A register is named as in the RTL (u_block.name[3]) and
+differ nowhere else. With no point named, the copy is the netlist. A register is named as in the RTL (u_block.name[3]) and
 matches the instance of that name with the synthesis suffix ($_...).
 
     eco_cut_points.py --netlist IN.v --points NAME.. --out OUT.v
@@ -20,7 +20,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--points", nargs="+", required=True)
+    parser.add_argument("--points", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

@@ -211,31 +211,31 @@ needs   = ["build/flow/handoff/indore_vfe.lef"]
 # The views that both grades share, and the constraints of this grade. The
 # faster grade's configuration compares its own constraints.
 [[rebuilt]]
-committed = "handoff/indore_vfe.lef"
+committed = "handoff/2.1/indore_vfe.lef"
 built     = "build/flow/handoff/indore_vfe.lef"
 
 [[rebuilt]]
-committed = "handoff/indore_vfe_SS.lib"
+committed = "handoff/2.1/indore_vfe_SS.lib"
 built     = "build/flow/handoff/indore_vfe_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/indore_vfe_TT.lib"
+committed = "handoff/2.1/indore_vfe_TT.lib"
 built     = "build/flow/handoff/indore_vfe_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/indore_vfe_FF.lib"
+committed = "handoff/2.1/indore_vfe_FF.lib"
 built     = "build/flow/handoff/indore_vfe_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/indore_vfe_func.sdc"
+committed = "handoff/2.1/indore_vfe_func.sdc"
 built     = "build/flow/handoff/indore_vfe_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/indore_vfe_shift.sdc"
+committed = "handoff/2.1/indore_vfe_shift.sdc"
 built     = "build/flow/handoff/indore_vfe_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/indore_vfe.pins"
+committed = "handoff/2.1/indore_vfe.pins"
 built     = "build/flow/handoff/indore_vfe.pins"
 
 # ----------------------------------------------------------------------------

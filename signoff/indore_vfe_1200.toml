@@ -35,9 +35,9 @@ vars = { SPEED_GRADE = "1200" }
 # The constraints of this grade. The other views are compared by
 # signoff/indore_vfe.toml, and the project's planted faults run there.
 [[rebuilt]]
-committed = "handoff/indore_vfe_1200_func.sdc"
+committed = "handoff/2.1/indore_vfe_1200_func.sdc"
 built     = "build/flow/handoff/indore_vfe_1200_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/indore_vfe_1200_shift.sdc"
+committed = "handoff/2.1/indore_vfe_1200_shift.sdc"
 built     = "build/flow/handoff/indore_vfe_1200_shift.sdc"

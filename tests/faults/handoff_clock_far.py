@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-ABSTRACT = Path("build/flow/handoff/indore_vfe.lef")
+ABSTRACT = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow/handoff/indore_vfe.lef")
 SHIFT = 20.0
 
 text = ABSTRACT.read_text()
