@@ -89,7 +89,7 @@ eco_script_eco_patch := flow/eco_spares.tcl
 eco_script_eco_route := flow/eco_route.tcl
 eco_script_final     := flow/final.tcl
 eco_inputs_eco_patch := $(ECO)/base.sha256 $(call stage_db,final) $(ECO_TABLE)
-eco_inputs_eco_route := $(eco_db_eco_patch) $(FLOW)/final/$(TOP).final.def scripts/eco_route_def.py
+eco_inputs_eco_route := $(eco_db_eco_patch) $(FLOW)/final/$(TOP).final.def scripts/eco_route_def.py tools/route_checks.tcl
 eco_inputs_final     := $(eco_db_eco_route)
 
 define eco_stage
@@ -145,7 +145,7 @@ eco-check-spares:
 	    --eco-table $(ECO_TABLE) --base-def $(FLOW)/final/$(TOP).final.def
 
 eco-check-masks:
-	$(HANDOFF_PYTHON) scripts/check_masks.py --base $(FLOW)/final/$(TOP).gds --eco $(ECO_FLOW)/final/$(TOP).gds \
+	$(HANDOFF_PYTHON) scripts/check_masks.py $(FLOW)/final/$(TOP).gds $(ECO_FLOW)/final/$(TOP).gds \
 	    --list $(ECO_FLOW)/final/masks.tsv
 
 eco-check-clock:
@@ -190,11 +190,10 @@ eco-equiv:
 	$(equiv_commands)
 
 # Windows of sign-off's DRC that hold a changed shape, against the windows
-# that the sign-off runs drew
-ECO_DRC_RUNS ?= $(SIGNOFF_OUT_ECO)/drc
+# that the sign-off runs drew. Each run is SEED=FOLDER.
+ECO_DRC_RUNS ?= 0=$(SIGNOFF_OUT_ECO) 0=$(SIGNOFF_OUT_ECO_1200)
 eco-drc-windows:
-	$(HANDOFF_PYTHON) scripts/drc_windows.py --base $(FLOW)/final/$(TOP).gds --eco $(ECO_FLOW)/final/$(TOP).gds \
-	    --runs $(ECO_DRC_RUNS)
+	$(HANDOFF_PYTHON) scripts/drc_windows.py $(FLOW)/final/$(TOP).gds $(ECO_FLOW)/final/$(TOP).gds $(ECO_DRC_RUNS)
 
 ECO_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(ECO_DESIGN) SIM_DIR=$(ECO)/verif \
           SIM_PROBES=$(ECO_SRC)/tb/indore_vfe_probes.sv SCAN_NETLIST=$(ECO_FLOW)/final/$(TOP).final.v SCAN_CHAINS=$(ECO_CHAINS)
