@@ -472,7 +472,7 @@ signoff: tools-present
 	$(call sign_off,$(TOP)_eco,$(SIGNOFF_OUT_ECO),sign-off-1066)
 	$(call sign_off,$(TOP)_1200_eco,$(SIGNOFF_OUT_ECO_1200),sign-off-1200)
 	@for check in $(BASE_CHECKS) $(PROJECT_CHECKS) $(SIM_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check ECO_DRC_RUNS="$(SIGNOFF_OUT_ECO)/drc $(SIGNOFF_OUT_ECO_1200)/drc" \
+	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
 	    || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: SIGNOFF PASS of release 2.2 at both speed grades, and every project check passed"

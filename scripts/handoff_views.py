@@ -52,6 +52,16 @@ def finish_lef(raw, out, tech_lef):
     groups = re.split(r"^(?=    LAYER )", obs.group(1), flags=re.M)
     kept = [group for group in groups if group.strip() and re.match(r"    LAYER (\S+) ;", group).group(1) in keep]
     text = text[:obs.start(1)] + "".join(kept) + text[obs.end(1):]
+    # Supply pins follow the signal pins. A database read back from DEF lists
+    # them first, and the abstract must not change with that.
+    pins = list(re.finditer(r"^  PIN (\S+)\n.*?^  END \1\n", text, re.M | re.S))
+    if not pins:
+        sys.exit(f"handoff_views.py: {raw} has no pin")
+    supply = [pin.group(0) for pin in pins if re.search(r"^    USE (POWER|GROUND) ;", pin.group(0), re.M)]
+    signal = [pin.group(0) for pin in pins if pin.group(0) not in supply]
+    if text[pins[0].start():pins[-1].end()] != "".join(pin.group(0) for pin in pins):
+        sys.exit(f"handoff_views.py: the pins of {raw} are not one block")
+    text = text[:pins[0].start()] + "".join(signal + supply) + text[pins[-1].end():]
     macro = re.search(r"^MACRO (\S+)", text, re.M).group(1)
     return banner(out.name, f"abstract of the {macro} hard macro", "the final layout", "#") + text
 

@@ -84,7 +84,7 @@ needs   = ["build/flow/synth/indore_vfe.synth.v", "build/eco/synth/indore_vfe.sy
 name    = "mask_device_layer"
 build   = "python3 tests/faults/mask_device_layer.py"
 command = "make eco-check-masks"
-says    = "check: masks FAIL"
+says    = "check_masks.py: FAIL Active drawing (11/0) changed"
 needs   = ["build/flow/final/indore_vfe.gds", "build/eco/flow/final/indore_vfe.gds"]
 
 [[fault]]
