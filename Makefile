@@ -471,6 +471,10 @@ signoff: tools-present
 	$(MAKE) --no-print-directory eco-base eco-compare eco-gds eco-picture eco-handoff
 	$(call sign_off,$(TOP)_eco,$(SIGNOFF_OUT_ECO),sign-off-1066)
 	$(call sign_off,$(TOP)_1200_eco,$(SIGNOFF_OUT_ECO_1200),sign-off-1200)
+	for seed in $(ECO_DRC_SEEDS); do \
+	    signoff run signoff/$(TOP)_eco.toml -j 4 --only drc --seed $$seed --out $(SIGNOFF_OUT_ECO)_drc$$seed > $(SIGNOFF_OUT_ECO)_drc$$seed.log 2>&1 & \
+	done; wait
+	@for seed in $(ECO_DRC_SEEDS); do grep '^PASS  drc' $(SIGNOFF_OUT_ECO)_drc$$seed.log || echo drc-seed-$$seed >> $(SIGNOFF_FAILED); done
 	@for check in $(BASE_CHECKS) $(PROJECT_CHECKS) $(SIM_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
 	    || echo $$check >> $(SIGNOFF_FAILED); done

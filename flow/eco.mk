@@ -184,14 +184,18 @@ eco-check-handoff:
 eco-equiv: EQUIV_DIR     = $(realpath build)/eco/equiv
 eco-equiv: EQUIV_NETLIST = $(ECO_FLOW)/final/$(TOP).equiv.v
 eco-equiv: EQUIV_RTL     = $(ECO_RTL)
+eco-equiv: EQUIV_STAGES  = $(ECO)/synth/stages
 eco-equiv:
 	FLOW_BUILD_DIR=$(ECO_FLOW) EQUIV_STAGE=final ECO_TABLE=$(ECO_TABLE) $(LAYOUT_RUN) flow/equiv_netlist.tcl \
 	    > $(ECO_FLOW)/final/equiv_netlist.log 2>&1 || { tail -20 $(ECO_FLOW)/final/equiv_netlist.log; exit 1; }
 	$(equiv_commands)
 
 # Windows of sign-off's DRC that hold a changed shape, against the windows
-# that the sign-off runs drew. Each run is SEED=FOLDER.
-ECO_DRC_RUNS ?= 0=$(SIGNOFF_OUT_ECO) 0=$(SIGNOFF_OUT_ECO_1200)
+# that the sign-off runs drew. Each run is SEED=FOLDER. The draw favours
+# windows with many wires, and the sign-off runs (seed 0) miss three of the
+# eight changed windows of release 2.2, which seeds 2 and 3 draw.
+ECO_DRC_SEEDS := 2 3
+ECO_DRC_RUNS ?= 0=$(SIGNOFF_OUT_ECO) 0=$(SIGNOFF_OUT_ECO_1200) $(foreach seed,$(ECO_DRC_SEEDS),$(seed)=$(SIGNOFF_OUT_ECO)_drc$(seed))
 eco-drc-windows:
 	$(HANDOFF_PYTHON) scripts/drc_windows.py $(FLOW)/final/$(TOP).gds $(ECO_FLOW)/final/$(TOP).gds $(ECO_DRC_RUNS)
 

@@ -3,8 +3,30 @@
 # ============================================================================
 
 source flow/common.tcl
-read_db [stage_file global_place odb]
+set stage global_place
+if {[info exists ::env(EQUIV_STAGE)]} { set stage $::env(EQUIV_STAGE) }
+read_db [stage_file $stage odb]
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Spares of a gate patch
+# ----------------------------------------------------------------------------
+# With ECO_TABLE set, the spares that its spare rows name carry logic and
+# stay, as does a tie that still feeds one of them.
+set used {}
+if {[info exists ::env(ECO_TABLE)] && $::env(ECO_TABLE) ne ""} {
+    set channel [open $::env(ECO_TABLE)]
+    foreach line [split [read $channel] \n] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] ne "spare"} continue
+        if {[$block findInst [lindex $fields 1]] eq "NULL"} {
+            error "[lindex $fields 1] of $::env(ECO_TABLE) is not in the layout"
+        }
+        dict set used [lindex $fields 1] 1
+    }
+    close $channel
+    if {![dict size $used]} { error "$::env(ECO_TABLE) has no spare row" }
+}
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -15,9 +37,11 @@ set block [ord::get_db_block]
 set spare_insts {}
 set spare_nets {}
 set misused {}
+set kept_ties 0
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_\d+_\d+)_([a-z]+)\d+$} [$inst getName] -> group kind]} continue
-    lappend spare_insts $inst
+    if {[dict exists $used [$inst getName]]} continue
+    set feeds_used 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
@@ -30,8 +54,14 @@ foreach inst [$block getInsts] {
             if {$kind ne "tie" || [$load getIoType] ne "INPUT" || ![string match ${group}_* $name]} {
                 lappend misused "$driver drives $name/[[$load getMTerm] getName]"
             }
+            if {[dict exists $used $name]} { set feeds_used 1 }
         }
         foreach port [$net getBTerms] { lappend misused "$driver drives port [$port getName]" }
+    }
+    if {$feeds_used} {
+        incr kept_ties
+    } else {
+        lappend spare_insts $inst
     }
 }
 foreach line [lrange $misused 0 9] { puts "equiv_netlist: $line" }
@@ -53,6 +83,9 @@ foreach net [dict values $spare_nets] {
     incr dropped
 }
 puts "equiv_netlist: [llength $spare_insts] spare cells and $dropped of their nets left out"
+if {[dict size $used]} {
+    puts "equiv_netlist: [dict size $used] spares of the gate patch and $kept_ties of their ties kept"
+}
 
 # ----------------------------------------------------------------------------
 # Scan outputs
@@ -63,4 +96,4 @@ foreach bterm [$block getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
 }
 
-write_verilog [stage_file global_place equiv.v]
+write_verilog [stage_file $stage equiv.v]

@@ -91,7 +91,7 @@ needs   = ["build/flow/final/indore_vfe.gds", "build/eco/flow/final/indore_vfe.g
 name    = "spare_unlisted"
 build   = "python3 tests/faults/spare_unlisted.py"
 command = "make eco-check-spares"
-says    = "FAIL"
+says    = "check: eco_unlisted             FAIL"
 needs   = ["build/flow/final/indore_vfe.final.def", "build/eco/flow/final/indore_vfe.final.def"]
 
 [[fault]]
