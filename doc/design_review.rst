@@ -408,3 +408,58 @@ also found a fault of the new scan order: one chain fell wholly among the
 shadow registers, whose data comes from the register file, and ended on
 one. A chain whose end would be such a flop now takes the nearest other
 flop of the walk as its last.
+
+10 Review of release 2.2
+========================
+
+Release 2.2 adds the read-only RELEASE register to release 2.1's routed
+layout as a metal-only change on spare cells. Its plan was reviewed with
+release 2.1's register file, documents, spare stage and the ECO stages of
+release 1.2, which gave findings U1 to U7, and the reading of release 2.1
+gave K1 to K3. The findings are listed in the following table. Run F10 is
+``make record`` and run V8 is ``make release`` of release 2.2; record E2 is
+``runs/E2_release_register_eco.rst``.
+
+.. table:: Findings of the release 2.2 review
+
+   ====  ========  ============================================  ==============================================  ====================================
+   No.   Severity  Failing case                                  Change                                          Covered by
+   ====  ========  ============================================  ==============================================  ====================================
+   U1    serious   The 1.2 ECO route destroys each changed net   The new branches are routed in a scratch        ``[frozen]`` layers M5 to M9 and V4
+                   and routes the whole block, and the router    design read from DEF, in which every other      to V8, the mask list (M1 to M4 and
+                   moves neighbours and the ``clk_core`` trunk   net and the kept wiring of changed nets are     V1 to V3 only), ``nets_rerouted``
+                   on M6 and M7 over the decode's spare groups   special wiring, on M2 to M4; cut nets are       equal to the patch's 42 changed
+                                                                 trimmed and the branches spliced into the       nets, and the routing stage's own
+                                                                 patched DEF (``flow/eco_route.tcl``)            checks (record E2)
+   U2    serious   Sign-off's DRC draws 50 of 247 windows by a   The windows that hold a changed shape are       ``make eco-drc-windows`` on the
+                   hash of the name and seed, so a changed       listed against the windows each run drew, and   release run's DRC folders and the
+                   window near ``spare_7_0`` or the ``hrdata``   the DRC runs again with further seeds until     extra seeds (record E2)
+                   drivers may never be checked                  each was drawn
+   U3    serious   Sign-off's slack figures are the block's      Sign-off's slack held at 0 only; ``clk_core``   ``make eco-slack-band`` (3 ps,
+                   worst, so a 3 ps band on them measures the    slack per mode and corner within 3 ps of 2.1's  every mode, corner and grade),
+                   ``hclk`` read path that the patch lengthens   (``runs/clock_slack_2.1.tsv``), the tree's      ``make eco-clock-band`` (1 ps),
+                                                                 figures within 1 ps, and the patched            ``make eco-read-path`` (+50 ps)
+                                                                 ``hrdata`` paths at least +50 ps at SS
+   U4    serious   One hand-off folder cannot serve two          ``handoff/2.1/`` keeps release 2.1's views      ``make signoff`` checks the rebuilt
+                   layouts: a 2.2 manifest stops the next base   and manifest, ``handoff/2.2/`` holds the        base GDS against 2.1's manifest,
+                   check, and 2.1's Liberty has the wrong        ECO's, each with its own ``[[rebuilt]]``        ``make check-handoff`` on both
+                   ``hrdata`` arcs for 2.2                       entries                                         folders, the release run
+   U5    minor     Freeing a spare input changes its tie's       A tie's loads may only fall and stay at 12 or   ``make eco-check-spares``, planted
+                   loads, so a check that ties stay as they      fewer; every changed spare must be in the       fault ``spare_unlisted``
+                   were fails a correct ECO                      ECO's table and used as it says
+   U6    minor     CI stops at global placement of the base      The equivalence copy of the ECO netlist runs    ``make eco-equiv`` in the release
+                   and cannot check the routed ECO netlist       in ``make signoff``; it drops only the unused   run, planted fault
+                                                                 spares and fails if one drives a load           ``eco_spare_loaded``
+   U7    minor     The kit has no antenna rules and the flow's   Antenna repair and fill are not part of the     ``[frozen]`` base layers (every
+                   fill is filler cells, which must not change   ECO                                             cell, filler and tap in place)
+   K1    serious   The setup repair of the scan-order stage and  Not changeable by a metal-only release. The     open; SLVT share 13.5% in 2.2, as
+                   of global routing sizes the whole block once  next base limits repair to the failing          in 2.1 (``make eco-check-slvt``)
+                   any endpoint fails (27,858 cells resized for  endpoints' cones
+                   165 endpoints; SLVT 9.3% to 13.5%)
+   K2    minor     Register skew 11.3 ps leaves 0.7 ps to its    The ECO holds the clock tree                    ``make eco-clock-band``: every
+                   12 ps target at SS and is 12.3 ps at FF                                                       insertion, skew and memory pin
+                                                                                                                 figure unchanged
+   K3    minor     The spare flop's hook-up (CK to a leaf, the   Untried: release 2.2 uses no flop               open, listed in the README
+                   ``[frozen]`` clock-tree exception) has not
+                   been exercised
+   ====  ========  ============================================  ==============================================  ====================================

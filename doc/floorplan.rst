@@ -646,3 +646,31 @@ The groups add 86.5 um2 of cells, 0.38% of the core, so release 2.1 starts
 placement at 54.86% (release 2.0: 54.50%), within the 55% bound of ``make check-utilization``
 (section 1). The picture by unit (``layout_units.png``) marks each group
 with a frame of its own colour.
+
+9.1 Spares used by release 2.2
+------------------------------
+
+Release 2.2 writes the RELEASE register into release 2.1's routed layout on
+17 spare gates of the four groups nearest the register file's address
+decode and read logic, as the following table lists. No cell moves and no
+flop is used, so the clock tree, the scan chains and the ``scan_en`` tree
+are release 2.1's.
+
+.. table:: Spare groups of release 2.2
+
+   =============  ==========  =====================================  =====
+   Group          Place       Logic                                  Gates
+   =============  ==========  =====================================  =====
+   ``spare_3_0``  57, 10 um   address decode of word 8, mapped word  7
+   ``spare_3_1``  57, 26 um   word 8 with the mapped words; read     5
+                              decode from ``word_q``, ``active_q``
+                              and ``write_q``
+   ``spare_4_1``  73, 26 um   read of word 8; ``hrdata[1]`` and its  4
+                              buffer
+   ``spare_4_0``  73, 10 um   ``hrdata[9]``                          1
+   =============  ==========  =====================================  =====
+
+The new wiring lies on M1 to M4 only (353 um in 42 nets), routed beside
+the ``clk_core`` trunk, which runs on M6 over the ``haddr`` pins and on M7
+over ``spare_4_0`` and ``spare_4_1`` and does not move. The 65 untouched
+groups and the used groups' other cells stay tied for later changes.

@@ -13,41 +13,51 @@ Indore-VFE is delivered as one flat ASAP7 hard macro of 188.352 x 127.440 um
 with two clocks, ``clk_core`` and ``hclk`` at 400 MHz, and one supply pair,
 VDD and VSS, at 0.7 V. One layout serves two speed grades of ``clk_core``:
 1.066 GHz (938 ps) and 1.2 GHz (833 ps), for SoCs whose LPDDR5X-9600 PHY
-runs its clock at 1.2 GHz. Release 2.1 is a new layout of release 2.0's
-function, signed off at both grades, which carries spare cells for
-metal-only changes (section 10). Its outline, pins, pin order and LEF
-abstract are release 1.2's (``make check-lef``), so an SoC floorplan made
-for 1.2 does not change. Figures in these notes come from the final layout
-of release 2.1, run F9 (``make record`` on a clean checkout), unless
-another run is named.
+runs its clock at 1.2 GHz. Release 2.2 is release 2.1's layout with the
+read-only RELEASE register (section 9) added as a metal-only change on its
+spare cells (section 10): every cell, filler and tap stands where release 2.1
+has it, and only the masks of M1 to M4 and V1 to V3 differ. Release 2.1 is a
+new layout of release 2.0's function, signed off at both grades. The outline,
+pins, pin order and LEF abstract of both are release 1.2's (``make
+check-lef``), so an SoC floorplan made for 1.2 does not change. Figures in
+these notes come from release 2.1's final layout, run F9 (``make record`` on
+a clean checkout), unless another run or release 2.2 is named.
 
-The views are listed in the following table. The text views are committed
-under ``handoff/``, and every whole sign-off run proves them equal to the ones
-it rebuilds (Liberty within 1%). The netlist, the GDS and the SPEF files are
-not committed, because the project keeps no netlist, layout or parasitics
-in its repository. ``handoff/MANIFEST`` gives their SHA-256, size and the commit
-they were built from, and ``make release`` writes it anew.
+Each release has a hand-off folder of its own, and the views are listed in
+the following table. The text views are committed, and every whole sign-off
+run proves them equal to the ones it rebuilds (Liberty within 1%). The
+netlist, the GDS and the SPEF files are not committed, because the project
+keeps no netlist, layout or parasitics in its repository. Each folder's
+``MANIFEST`` gives their SHA-256, size and the commit they were built from.
+Release 2.1's manifest also holds the GDS against which ``make signoff``
+checks the rebuilt base before the ECO starts.
 
 .. table:: Hand-off views
 
-   ====================  ===============================  ========================
-   View                  File                             Where
-   ====================  ===============================  ========================
-   LEF abstract          ``indore_vfe.lef``               ``handoff/``
-   Liberty, functional   ``indore_vfe_SS.lib``,           ``handoff/``
+   ====================  ===============================  ===============================
+   View                  File                             Where (2.2 / 2.1)
+   ====================  ===============================  ===============================
+   LEF abstract          ``indore_vfe.lef``               ``handoff/2.2/``, ``handoff/2.1/``
+   Liberty, functional   ``indore_vfe_SS.lib``,           ``handoff/2.2/``, ``handoff/2.1/``
    mode                  ``indore_vfe_TT.lib``,
                          ``indore_vfe_FF.lib``
-   constraints,          ``indore_vfe_func.sdc``,         ``handoff/``
+   constraints,          ``indore_vfe_func.sdc``,         ``handoff/2.2/``, ``handoff/2.1/``
    1.066 GHz             ``indore_vfe_shift.sdc``
-   constraints,          ``indore_vfe_1200_func.sdc``,    ``handoff/``
+   constraints,          ``indore_vfe_1200_func.sdc``,    ``handoff/2.2/``, ``handoff/2.1/``
    1.2 GHz               ``indore_vfe_1200_shift.sdc``
-   pin order             ``indore_vfe.pins``              ``handoff/``
-   routed netlist        ``indore_vfe.v``                 ``build/flow/handoff/``
-   GDS                   ``indore_vfe.gds``               ``build/flow/handoff/``
-   parasitics            ``indore_vfe.SS.spef``,          ``build/flow/handoff/``
-                         ``indore_vfe.TT.spef``,
+   pin order             ``indore_vfe.pins``              ``handoff/2.2/``, ``handoff/2.1/``
+   routed netlist        ``indore_vfe.v``                 ``build/eco/flow/handoff/``,
+                                                          ``build/flow/handoff/``
+   GDS                   ``indore_vfe.gds``               ``build/eco/flow/handoff/``,
+                                                          ``build/flow/handoff/``
+   parasitics            ``indore_vfe.SS.spef``,          ``build/eco/flow/handoff/``,
+                         ``indore_vfe.TT.spef``,          ``build/flow/handoff/``
                          ``indore_vfe.FF.spef``
-   ====================  ===============================  ========================
+   ====================  ===============================  ===============================
+
+The LEF abstract and pin order of release 2.2 are byte for byte release
+2.1's. Its Liberty views differ from release 2.1's in the ``hclk`` arcs to
+``hrdata[1]`` and ``hrdata[9]``, which now pass through the spare gates.
 
 An SoC takes the constraints of the grade at which it runs ``clk_core``.
 Those of the two grades differ only in the ``clk_core`` period, the bound
@@ -449,6 +459,7 @@ to 5).
    ===========  ============================================  ====================
    0x000-0x01C  CTRL, STATUS, IRQ_ENABLE, IRQ_STATUS and the  on ``hresetn``
                 last tile's ERRORS, POINTS, DROPPED, VOXELS
+   0x020        RELEASE, read-only (release 2.2 on)           constant 0x202
    0x100-0x300  weights, biases and shifts of the next tile   none
    ===========  ============================================  ====================
 
@@ -465,6 +476,15 @@ Software that enables it learns of dropped points without reading
 ``IRQ_ENABLE`` at 0 and sees ``irq`` as before, but reads bit 4 of
 ``IRQ_STATUS`` as 1 after a tile with drops. Release 2.0 keeps the register
 map and the interrupt of release 1.2.
+
+Release 2.2 adds ``RELEASE`` at 0x020, which reads 0x0000_0202 (MAJOR 2,
+MINOR 2). A driver shared by SoCs with different releases reads it first:
+OKAY with 0x202 means release 2.2, while ERROR (two cycles, as for any
+unmapped word) means release 2.1 or older, whose features the driver then
+takes from the SoC's own description. ``IRQ_STATUS.DROP`` exists from
+release 1.2 and the 1.2 GHz grade from release 2.0. A write to ``RELEASE``
+is OKAY and ignored and never waits, also while LOAD_PENDING is set. Every
+other offset answers as in release 2.1, and 0x024 to 0x0FC stay unmapped.
 
 10 Spare cells
 ==============
@@ -614,6 +634,16 @@ used flop joins a leaf net of the clock tree, and the flop is listed under
 the clock-tree exception of the ``[frozen]`` table in the change's sign-off
 configuration, because it becomes a new clock sink. Fillers, taps and every
 other cell stay in place, so the base layers do not change.
+
+Release 2.2 is the first such change. It uses 17 gates of four groups
+(``spare_3_0`` and ``spare_3_1`` beside the address decode, ``spare_4_0``
+and ``spare_4_1`` beside the ``hrdata[1]`` and ``hrdata[9]`` drivers) and no
+flop, so the clock tree is release 2.1's. Two base inverters, the last
+stages of those two ``hrdata`` bits, are left in place with open outputs.
+The changed masks are M1 to M4 and V1 to V3. The other 65 groups are
+untouched and remain for later changes, with the used groups' remaining
+cells, which keep their ties. Record E2 (``runs/E2_release_register_eco.rst``)
+lists every used cell with its function and nets.
 
 11 Not delivered
 ================

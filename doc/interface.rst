@@ -107,6 +107,8 @@ registers have none. The registers are listed in the following table.
    0x014        POINTS             R     0       last tile: pass 1 points accepted
    0x018        DROPPED            R     0       last tile: pass 1 points dropped
    0x01C        VOXELS             R     0       last tile: voxels sent
+   0x020        RELEASE            R     0x202   bits 15:8 MAJOR, bits 7:0 MINOR
+                                                 (release 2.2 on)
    0x100-0x17C  FWEIGHT[0..31]     RW    none    channel c: word 2c holds W[c][3:0],
                                                  word 2c+1 W[c][7:4], byte k = W[c][k]
    0x180-0x184  LWEIGHT[0..1]      RW    none    logit weights WL, as above
@@ -123,6 +125,14 @@ come from synchronizers that reset to 1, and show the core's state two
 TILE_RUNNING is a register-file flag. BUSY is 1 whenever the core's sequencer
 is not idle, the return transfer included, so software should wait for BUSY to
 read 0 after DONE before it writes the next start.
+
+RELEASE reads 0x0000_0202 (MAJOR 2, MINOR 2) in release 2.2 and follows the
+rules of any read-only register: a write is OKAY, ignored and never stalled,
+with LOAD_PENDING set or not. Releases up to 2.1 answer ERROR at 0x020, so a
+driver that reads RELEASE first and gets ERROR has release 2.1 or older. The
+offsets from 0x024 to 0x0FC stay unmapped. Features that software may use by
+release are ``IRQ_STATUS.DROP`` and ``IRQ_ENABLE`` bit 4 from release 1.2 and
+the 1.2 GHz grade from release 2.0.
 
 4 Tile start
 ============

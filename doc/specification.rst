@@ -542,6 +542,17 @@ ingress shifts and 17 matrix shifts), a control register, status, interrupt
 enable and status, and the counters of the last tile. The register map and the
 access rules are in ``interface.rst``.
 
+Release 2.2 adds the read-only ``RELEASE`` register at offset 0x020, which
+reads 0x0000_0202 (bits 15:8 MAJOR = 2, bits 7:0 MINOR = 2, bits 31:16 zero).
+It adds no flop. Word 8 is accepted in the address phase as a mapped word, and
+the data phase decodes a read of it from the registered word, active and write
+flags into bits 1 and 9 of ``hrdata``. Releases up to 2.1 answer ERROR at
+0x020. Every other offset, port and cycle is unchanged. The change is made as
+a metal-only ECO on release 2.1's layout (``runs/E2_release_register_eco.rst``);
+``rtl/`` keeps release 2.1's form and ``eco/release_reg.patch`` holds the RTL,
+model and testbench changes until the next release that lays the block out
+again.
+
 6 Floorplan and clocking
 ========================
 

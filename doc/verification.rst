@@ -640,7 +640,94 @@ Where a check reads the ``clk_core`` period, it runs at both grades.
                               (``make release``)                               (planted, run by sign-off)
    =========================  ===============================================  ==========================
 
-6 Not checked
+6 Release 2.2
+=============
+
+6.1 Bench of the RELEASE register
+---------------------------------
+
+Release 2.2 keeps ``rtl/``, ``tb/`` and ``model/`` in release 2.1's form.
+``eco/release_reg.patch`` changes copies of them under ``build/eco/src``, and
+the design files ``eco/release_reg.json`` and ``eco/release_reg_1200.json``
+point both ECO sign-off configurations at that copy. The testbench part of
+the patch was written from the specification as amended, apart from the RTL
+part. It adds ``test=release`` and moves one address of the unmapped sweep
+of ``test=ahb`` from 0x020 to 0x420, an alias in the upper address bits that
+must still answer ERROR. The model gains ``RELEASE`` in its register map.
+
+``test=release`` reads ``RELEASE`` at power-up, as the first access after
+``hresetn``, between tiles and in each pass of a tile. Between tiles it reads
+all 77 mapped words into an image, writes five values to ``RELEASE`` (each
+OKAY with no wait state) and compares the image again, ``irq`` included.
+While a load is pending it writes ``RELEASE`` without a wait state and reads
+STATUS with LOAD_PENDING set. Every size other than word at 0x020, reads at
+0x021 to 0x023 and a halfword read at 0x022 must answer ERROR in two cycles,
+and every word from 0x024 to 0x0FC (and 0x420, 0x820, 0xC20) ERROR on read
+and write, while 0x01C still reads VOXELS. Chains of back-to-back transfers
+cover a CTRL write followed by a ``RELEASE`` read and a ``RELEASE`` read
+followed by a VOXELS read. A monitor holds ``hrdata`` at 0 in every cycle
+other than the data phase of an OKAY read, as release 2.1 behaves.
+
+With the patch, ``make eco-sim-bench`` and ``make eco-sim-bench-833`` pass
+every run (12 of 12 at 0.938 and at 0.833 ns, the tile in 21,528 cycles).
+The same bench on release 2.1's RTL fails ``test=release`` (the first failure
+is a read of 0x020 answered ERROR). Sign-off's ``bench`` and ``gatesim``
+run the patched bench on the patched RTL, its synthesis and the ECO's routed
+netlist in both ECO configurations.
+
+6.2 Mutants of the new logic
+----------------------------
+
+Sign-off's draw of 30 mutants in the ECO configuration changed none of the
+new lines of the register file. 40 one-bit mutants of those lines were
+therefore also made by hand (the address compare stuck, inverted and with
+each bit of the word changed, the data-phase decode the same, the value's
+bits and the two ``hrdata`` selects) and run through every bench run, in a
+one-off script outside the project's targets. All 40 were caught, as were
+two wider faults (a ``RELEASE`` write stalled behind the load, and one that
+landed in IRQ_ENABLE). The ``hrdata`` monitor alone caught the mutants that
+hold ``active_q`` or ``~write_q`` at 1, so no mutant of the new decode
+survived and no further test was needed.
+
+6.3 Checks of the ECO layout
+----------------------------
+
+``make signoff`` runs the following checks on the ECO's layout after both
+sign-off configurations, besides the checks of release 2.0 (section 5.5),
+which run on it under ``eco-`` names.
+
+.. table:: Project checks of release 2.2
+
+   =========================  ===============================================  ==========================
+   Check                      What it holds                                    Seen to fail on
+   =========================  ===============================================  ==========================
+   ``eco-base``               the rebuilt base's GDS equals release 2.1's      a manifest entry one
+                              manifest before the ECO starts                   digit off (by hand)
+   ``eco-compare``            the syntheses differ only at the points of       ``eco_point_uncut``
+                              ``eco/release_reg.points``; the second           (planted, run by sign-off)
+                              comparison with those points cut is equal
+   ``eco-src``                the patch applies exactly                        ``eco_patch_stale``
+   ``eco-check-masks``        only M1 to M4 and V1 to V3 differ from 2.1's     ``mask_device_layer``
+                              GDS                                              (planted, run by sign-off)
+   ``eco-check-spares``       every changed spare in the ECO's table and       ``spare_unlisted``
+                              wired as it says; other spares tied with open    (planted, run by sign-off)
+                              outputs; ties only lose loads
+   ``eco-equiv``              the routed ECO netlist against the patched       ``eco_spare_loaded``
+                              RTL, with only the used spares kept              (planted, run by sign-off)
+   ``eco-drc-windows``        every 10 um window with a changed shape drawn    a run set that misses a
+                              by a DRC run (seeds 0, 2 and 3)                  window (by hand)
+   ``eco-clock-band``         ``clk_core`` insertion, skew and memory pins     a skew 1.2 ps higher
+                              within 1 ps of 2.1's, at both grades             (by hand)
+   ``eco-slack-band``         ``clk_core`` slack at every mode and corner      a reference 3.7 ps off
+                              within 3 ps of 2.1's (``runs/clock_slack_2.1     (by hand)
+                              .tsv``)
+   ``eco-read-path``          ``hrdata[1]`` and ``hrdata[9]`` setup at SS at   a floor of +500 ps
+                              least +50 ps at both grades                      (by hand)
+   ``eco-check-handoff``,     the ECO's views against each other and its       ``handoff_clock_far``
+   ``eco-check-lef``          layout; its LEF byte for byte 2.1's              (planted, run by sign-off)
+   =========================  ===============================================  ==========================
+
+7 Not checked
 =============
 
 The clock gates and the ``IRQ_STATUS`` rule are checked only in the
