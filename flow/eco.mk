@@ -117,14 +117,16 @@ eco-base:    $(ECO)/base.sha256
 eco:         $(eco_db_final)
 eco-gds:     $(ECO_FLOW)/final/$(TOP).gds
 
-# The whole block beside the changed area, its spare cells highlighted
-ECO_PICTURE_CELLS = $(shell awk -F'\t' '$$1 == "spare" || $$1 == "dead" { print $$2 }' $(ECO_TABLE))
-eco-picture: $(eco_db_final)
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD_DIR=$(ECO_FLOW) $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
-	    > $(ECO_FLOW)/final/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD_DIR=$(ECO_FLOW) ECO_CELLS="$(ECO_PICTURE_CELLS)" \
-	    ECO_PICTURE=$(ECO_FLOW)/final/$(TOP).eco.png $(OPENROAD) -no_init -no_splash -exit scripts/eco_picture.tcl \
-	    > $(ECO_FLOW)/final/eco_picture.log 2>&1 || { tail -20 $(ECO_FLOW)/final/eco_picture.log; exit 1; }
+# The whole block beside the changed area: the shapes that the ECO adds or
+# removes, its spare cells and the base gates left dead. The README's copy
+# is reduced to 256 colours.
+eco-picture: $(ECO_FLOW)/final/$(TOP).gds
+	$(HANDOFF_PYTHON) scripts/eco_picture.py --base $(FLOW)/final/$(TOP).gds --eco $(ECO_FLOW)/final/$(TOP).gds \
+	    --def $(ECO_FLOW)/final/$(TOP).final.def --table $(ECO_TABLE) --out $(ECO_FLOW)/final/$(TOP).eco.png
+
+.PHONY: eco-doc-picture
+eco-doc-picture: eco-picture
+	convert $(ECO_FLOW)/final/$(TOP).eco.png -colors 256 PNG8:doc/layout_eco.png
 
 # The ECO's hand-off views, in a folder of their own
 eco-handoff: $(eco_db_final) $(ECO_FLOW)/final/$(TOP).gds
