@@ -1,18 +1,64 @@
 .. ===========================================================================
-.. release.rst: Indore-VFE releases 2.1, 2.0, 1.2, 1.1 and 1.0
+.. release.rst: Indore-VFE releases 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ===================
 Indore-VFE releases
 ===================
 
-Release 2.1 is the current release; releases 2.0, 1.2, 1.1 and 1.0 follow
-in sections 2, 3, 4 and 5.
+Release 2.2 is the current release; releases 2.1, 2.0, 1.2, 1.1 and 1.0
+follow in sections 2 to 6.
 
-1 Release 2.1
+1 Release 2.2
 =============
 
-1.1 Base for metal-only changes
+1.1 RELEASE register by metal-only change
+-----------------------------------------
+
+Release 2.2 adds the read-only ``RELEASE`` register at offset 0x020, which
+reads 0x0000_0202 (MAJOR 2, MINOR 2), so that a driver shared by SoCs with
+different releases can ask the block which one it is; releases up to 2.1
+answer ERROR there. The change is made on release 2.1's routed layout as a
+metal-only ECO: 17 spare gates of four groups take the new logic, two base
+inverters are left dead, no cell is added, removed, moved or resized, and
+only the masks of M1 to M4 and V1 to V3 change. The pins, pin order,
+outline and LEF abstract are release 2.1's, byte for byte, and every other
+register, port and cycle is unchanged. ``rtl/`` and ``tb/`` keep release
+2.1's form, and ``eco/release_reg.patch`` holds the RTL, bench and model
+changes, which the next release that lays the block out again folds in.
+
+1.2 Method and counts
+---------------------
+
+The method and its counts are given in the following table. Record E2
+(``runs/E2_release_register_eco.rst``) lists every spare, net, mask and
+window, and the review findings U1 to U7 and K1 to K3 are in
+``doc/design_review.rst`` section 10.
+
+.. table:: Method of release 2.2
+
+   ==================================  ================================================================
+   Step                                Result
+   ==================================  ================================================================
+   base                                release 2.1's layout rebuilt from synthesis, GDS equal to
+                                       ``handoff/2.1/MANIFEST`` (ef73ed87...)
+   comparison of the syntheses         changed points ``hrdata[1]``, ``hrdata[9]``, ``active_q``,
+                                       ``error_first_q``; second comparison with them cut: equal
+   gate patch                          17 spare gates in ``spare_3_0``, ``spare_3_1``, ``spare_4_0``,
+                                       ``spare_4_1`` (``eco/release_reg.tsv``); 2 base gates dead; 3
+                                       base pins moved; no flop
+   routing                             42 nets, 353.0 um added and 11.6 um trimmed, new wiring on M1
+                                       to M4 only, in a scratch design with every other wire held
+   cells added, removed, moved,        0, 0, 0, 0 (sign-off ``frozen`` and ``goals``)
+   resized
+   changed masks                       M1, M2, M3, M4, V1, V2, V3 (``make eco-check-masks``)
+   DRC windows with a changed shape    8, drawn by seeds 0, 2 and 3, each run with 0 violations
+   ==================================  ================================================================
+
+2 Release 2.1
+=============
+
+2.1 Base for metal-only changes
 -------------------------------
 
 Release 2.1 is a new layout of release 2.0's function, with the RTL, the
@@ -26,7 +72,7 @@ built tree. One layout signs off at 1.066 GHz (938 ps) and at 1.2 GHz
 (833 ps), and its pins, pin order, layers and outline are release 1.2's,
 so its LEF abstract is release 2.0's, byte for byte.
 
-1.2 Release
+2.2 Release
 -----------
 
 Release 2.1 of Indore-VFE is commit 58d262a. It was made by ``make
@@ -34,7 +80,7 @@ release`` on a clean checkout of that commit (run V7), which built the one
 layout from synthesis, signed it off with ``signoff/indore_vfe.toml`` and
 ``signoff/indore_vfe_1200.toml``, both with ``--release``, ran the project
 checks at both grades and the hand-off check, and wrote
-``handoff/MANIFEST``. The run took 30.6 minutes on 8 threads. Its verdict
+``handoff/2.1/MANIFEST``. The run took 30.6 minutes on 8 threads. Its verdict
 is given in the following table, and ``runs/V7_release_excerpt.txt`` holds
 the report lines. The figures come from run F9, ``make record`` on a clean
 checkout of commit 5643829 (30.0 minutes, ``runs/F9_signoff_excerpt.txt``),
@@ -65,7 +111,7 @@ and V7 gave the same layout and views, SHA-256 for SHA-256.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-1.3 Layout changes
+2.3 Layout changes
 ------------------
 
 The changes and their reasons are given in the following table. The review
@@ -94,12 +140,12 @@ findings W1 to W3 and T1 to T7 are in ``doc/design_review.rst`` section 9.
    row, against the frozen size
    ===================================  ===============================================  ==================================
 
-1.4 Delivered views
+2.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. The
-text views are committed under ``handoff/``, and the others are named in
-``handoff/MANIFEST``. The views are listed with their SHA-256 in the
+text views are committed under ``handoff/2.1/`` (``handoff/`` at the release commit), and the others are named in
+``handoff/2.1/MANIFEST``. The views are listed with their SHA-256 in the
 following table; runs F9 and V7 gave the same.
 
 .. table:: Views of release 2.1
@@ -126,7 +172,7 @@ following table; runs F9 and V7 gave the same.
    parasitics, FF              ``indore_vfe.FF.spef``         5627d0e9997f0a36c26507af5cddb6ab93a5f6c206433f1aa1b859d040ecd99e
    ==========================  =============================  ================================================================
 
-1.5 Figures against release 2.0
+2.5 Figures against release 2.0
 -------------------------------
 
 The main figures of run F9 at both grades against release 2.0's (run F8)
@@ -151,7 +197,7 @@ gives every corner and mode.
    spare groups                    none            69              69
    ==============================  ==============  ==============  ==============
 
-1.6 Open and not delivered
+2.6 Open and not delivered
 --------------------------
 
 The SLVT share rose from 9.3 to 13.5%, and the register skew keeps 0.7 ps
@@ -162,24 +208,24 @@ before: memory timing beyond the typical view, memory layouts, memory
 test, test patterns and a timing model of shift mode
 (``doc/integration.rst`` section 11).
 
-1.7 Rebuilding release 2.0
+2.7 Rebuilding release 2.0
 --------------------------
 
 Release 2.0 is rebuilt by ``make release`` on a clean checkout of commit
 7435d6b. Its flow has no ``spares`` stage, its tree holds the memory clock
 pins, and its manifest gives the SHA-256 of its own views.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Grade
+3.1 Grade
 ---------
 
 Release 2.0 adds a speed grade. SoCs with LPDDR5X-9600 run the PHY's clock
 at 1.2 GHz, and the point stream needs no crossing only if ``clk_core``
 runs at that rate. Release 2.0 is one new layout of release 1.2's function
 that signs off at 1.066 GHz (938 ps, ``signoff/indore_vfe.toml``) and at
-2.2 GHz (833 ps, ``signoff/indore_vfe_1200.toml``), so one hard macro
+1.2 GHz (833 ps, ``signoff/indore_vfe_1200.toml``), so one hard macro
 serves both SoCs. The grades differ only in the ``clk_core`` period, the
 bound on the crossings and the core reset, and the budgets of the two
 streams, which keep their share of the period (373 and 333 ps at 833 ps,
@@ -187,7 +233,7 @@ streams, which keep their share of the period (373 and 333 ps at 833 ps,
 1.2's (``make check-lef``), and so are the register map, the interrupt and
 the cycle behaviour at the ports.
 
-2.2 Release
+3.2 Release
 -----------
 
 Release 2.0 of Indore-VFE is commit 7435d6b. It was made by ``make
@@ -225,7 +271,7 @@ checkout of commit 1342837, and V6 gave the same layout and views.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-2.3 RTL changes
+3.3 RTL changes
 ---------------
 
 The RTL changes and their reasons are given in the following table. Every
@@ -259,7 +305,7 @@ every layout stage closes at 833 ps by threshold voltage and size. The
 memory clock pins are scheduled inside the tree build, which brought the
 register skew at SS from 20.6 to 8.7 ps (records N2 to N4).
 
-2.4 Delivered views
+3.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout.
@@ -293,7 +339,7 @@ following table; runs F8 and V6 gave the same.
    parasitics, FF              ``indore_vfe.FF.spef``         a75762e1551145f0261348ae1d9adcfbba1efab110faf6e412047623e9968881
    ==========================  =============================  ================================================================
 
-2.5 Figures against release 1.2
+3.5 Figures against release 1.2
 -------------------------------
 
 The main figures of run F8 at both grades against release 1.2's (run F7)
@@ -317,7 +363,7 @@ gives every corner and mode.
    hold buffers                    289             758             758
    ==============================  ==============  ==============  ==============
 
-2.6 Open and not delivered
+3.6 Open and not delivered
 --------------------------
 
 The hold buffers rose to 758 and the insertion by 55 ps, as the README
@@ -327,16 +373,16 @@ and G2 apply to the next ECO. Not delivered, as before: memory timing
 beyond the typical view, memory layouts, memory test, test patterns and a
 timing model of shift mode (``doc/integration.rst`` section 11).
 
-2.7 Rebuilding release 1.2
+3.7 Rebuilding release 1.2
 --------------------------
 
 Release 1.2 is rebuilt by ``make release`` on a clean checkout of commit
 2afdb58, which still holds its ECO configuration and patch.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 of Indore-VFE is commit 2afdb58. It was made by ``make
@@ -377,7 +423,7 @@ was added. Run V3, on commit 2726ae1, had stopped at the comparison of the
 two syntheses, which then left points undecided; ``runs/runs.rst`` gives
 the cause and the change.
 
-3.2 Change
+4.2 Change
 ----------
 
 Release 1.2 adds IRQ_STATUS bit 4 (DROP) and its enable in IRQ_ENABLE bit 4
@@ -389,7 +435,7 @@ TILE_RUNNING is 1, so a tile whose voxels rest on 32 of their points raises
 ``irq`` when DROP is enabled. Every other register, every port and the
 whole ``clk_core`` domain are unchanged.
 
-3.3 ECO
+4.3 ECO
 -------
 
 The change is made as an ECO on release 1.1's final database, whose RTL and
@@ -417,7 +463,7 @@ record E1 (``runs/E1_drop_irq_eco.rst``) gives each cell and figure.
    start cells moved, removed, resized     0, 0, 0
    ======================================  ==========================================================
 
-3.4 Delivered views
+4.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the ECO's final
@@ -451,7 +497,7 @@ the ``hclk`` interface moved by up to 50 ps (the ``hclk`` pin's constraint
 arc 1,116.5 ps against 1,166.6 ps at SS), because the new paths into the
 interrupt flops enter the timing model.
 
-3.5 Figures against release 1.1
+4.5 Figures against release 1.1
 -------------------------------
 
 The main figures of run F7 are given in the following table beside those of
@@ -485,7 +531,7 @@ The scan shift setup fell through a path that the change adds: the dropped
 count crosses from ``clk_core`` into ``irq_status_q[4]`` under the 0.938 ns
 bound of the crossings. Every ``clk_core`` slack is within 1 ps of 1.1's.
 
-3.6 Open and not delivered
+4.6 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. Release 1.1's
@@ -494,7 +540,7 @@ weaknesses stand in 1.2, as its layout is frozen (README, and
 memory timing beyond the typical view, memory layouts, memory test, test
 patterns, and a timing model of shift mode.
 
-3.7 Rebuilding release 1.1
+4.7 Rebuilding release 1.1
 --------------------------
 
 Every ``make signoff``, ``make record`` and ``make release`` rebuilds
@@ -504,10 +550,10 @@ had release 1.1's SHA-256. Release 1.1 alone, with its own hand-off views
 and manifest, is rebuilt by ``make release`` on a clean checkout of commit
 14f5693.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 of Indore-VFE is commit 14f5693. It was made by ``make
@@ -537,7 +583,7 @@ minutes on 8 threads. Its verdict is given in the following table, and
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-4.2 Changes since release 1.0
+5.2 Changes since release 1.0
 -----------------------------
 
 Release 1.1 recovers the hold buffers of release 1.0 at their causes, as the
@@ -576,7 +622,7 @@ The scan chains keep their count, ports, clocks and lengths, in another
 order and with other polarities at ``scan_out`` (integration notes,
 section 8).
 
-4.3 Delivered views
+5.3 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. The
@@ -607,7 +653,7 @@ The GDS is written without the dates of its merge. In run V2 ``make
 gds-repeat`` merged the layout a second time and got the same SHA-256, and
 the GDS of run F6, built from another checkout, has it too.
 
-4.4 Figures against release 1.0
+5.4 Figures against release 1.0
 -------------------------------
 
 The main figures of run V2 are given in the following table beside those of
@@ -641,7 +687,7 @@ leakage, idle power and every corner and mode.
 The setup loss of 2.9 ps is within release 1.1's own target of at most 5 ps
 of setup lost at SS; its cause is given in ``doc/design_review.rst``, section 6.
 
-4.5 Open and not delivered
+5.5 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the
@@ -649,7 +695,7 @@ figures and the known weaknesses are listed in the README. Not delivered,
 as for release 1.0: memory timing beyond the typical view, memory layouts,
 memory test, test patterns, and a timing model of shift mode.
 
-4.6 Rebuilding release 1.0
+5.6 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is commit 7fe3cfb. ``make release`` on a clean checkout of that
@@ -658,10 +704,10 @@ a rebuilt GDS differs in SHA-256 from the manifest of run V1; the netlist
 and the SPEF files were equal, byte for byte, in every rebuild of 1.0 (runs
 F3 to V1).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of Indore-VFE is commit 7fe3cfb. It was made by ``make release``
@@ -690,7 +736,7 @@ holds the report lines.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-5.2 Delivered views
+6.2 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. Their
@@ -721,7 +767,7 @@ The GDS carries the time of its merge, so its SHA-256 changes with every
 build although its layout does not. The netlist and the SPEF files were
 equal, byte for byte, in every rebuild.
 
-5.3 Figures against the targets
+6.3 Figures against the targets
 -------------------------------
 
 The main figures of run V1 are given in the following table. They equal
@@ -745,7 +791,7 @@ those of runs F3, F4 and F5, and the README lists every target.
    DRC, LVS                                       clean                   0, clean
    =============================================  ======================  ==========================
 
-5.4 Open and not delivered
+6.4 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the

@@ -101,6 +101,13 @@ of SS and FF. The runs are listed in the following table.
                                                                                  every class on target
    F9    sign-off      +19.3     0        +11.9    0            0      12,770    make record: release 2.1 figures
    V7    release       +19.3     0        +11.9    0            0      12,770    make release: release 2.1 (58d262a)
+   E2a   sign-off      +19.3     0        +11.9                                  slack of 2.1 per clock at both grades:
+                                                                                 the ECO's ``clk_core`` reference
+   E2b   sign-off      +124.3    0        +11.9    0            0      12,770    ECO layout passes frozen, goals and
+                                                                                 DRC; the bench still unpatched
+   E2c   drc                                                   0                 seeds 2 to 5: 2 and 3 draw the changed
+                                                                                 windows that seed 0 misses
+   F10   sign-off      +19.3     0        +11.9    0            0      12,770    make record: release 2.2 figures
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -272,6 +279,23 @@ at 1.066 GHz (31 checks, record 20 of 20 against F9, committed views 7 of
 views 2 of 2), every project check and the hand-off check passed, and the
 views came out with F9's SHA-256, in 30.6 minutes
 (``V7_release_excerpt.txt``, ``doc/release.rst``).
+
+Runs E2a to E2c and F10 belong to release 2.2, the RELEASE register as a
+metal-only ECO on release 2.1's layout (record E2,
+``E2_release_register_eco.rst``). E2a is sign-off's slack check at both
+grades on release 2.1's layout, whose per-clock figures are the reference
+of the ECO's 3 ps band (``clock_slack_2.1.tsv``). E2b is a whole sign-off
+of the first ECO layout at 1.066 GHz in the work tree, before the bench
+was patched: every layout check passed, ``[frozen]`` and the goals among
+them, the bench, coverage, mutants and gate runs failed on the unpatched
+bench, and 5 of 6 planted faults were caught. E2c ran sign-off's DRC with
+seeds 2 to 5 on that layout to find the seeds that draw the changed
+windows. F10 is ``make record`` on a clean checkout of commit 43c2675. It
+rebuilt release 2.1's layout, equal to its manifest, wrote the ECO and gave
+SIGNOFF PASS in both ECO configurations (31 checks at 1.066 GHz with faults
+6 of 6, 30 at 1.2 GHz), and the project checks passed
+(``F10_signoff_excerpt.txt``). ``runs/signoff.csv`` now also holds F10's
+figures of both ECO configurations; the table gives its 1.2 GHz setup.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

@@ -35,3 +35,39 @@ indore_vfe_1200,setup_slack_ns,0.019283
 indore_vfe_1200,synth_cells,37311
 indore_vfe_1200,timed_endpoints,40128
 indore_vfe_1200,wire_length_um,300037
+indore_vfe_1200_eco,bench_pass2_latency_cycles,14
+indore_vfe_1200_eco,bench_pass2_latency_min_cycles,14
+indore_vfe_1200_eco,bench_tile_cycles,21528
+indore_vfe_1200_eco,cell_area_um2,6479.6
+indore_vfe_1200_eco,core_area_um2,22658
+indore_vfe_1200_eco,die_area_um2,24003.6
+indore_vfe_1200_eco,excepted_endpoints,11240
+indore_vfe_1200_eco,exceptions,13
+indore_vfe_1200_eco,hold_slack_ns,0.011904
+indore_vfe_1200_eco,max_delays_ns,0.833
+indore_vfe_1200_eco,pass2_latency_point_spread,0
+indore_vfe_1200_eco,pass2_latency_spread,0
+indore_vfe_1200_eco,period_ns,0.833
+indore_vfe_1200_eco,power_mw,61.9966
+indore_vfe_1200_eco,setup_slack_ns,0.019282
+indore_vfe_1200_eco,synth_cells,37375
+indore_vfe_1200_eco,timed_endpoints,40128
+indore_vfe_1200_eco,wire_length_um,300378
+indore_vfe_eco,bench_pass2_latency_cycles,14
+indore_vfe_eco,bench_pass2_latency_min_cycles,14
+indore_vfe_eco,bench_tile_cycles,21528
+indore_vfe_eco,cell_area_um2,6479.6
+indore_vfe_eco,core_area_um2,22658
+indore_vfe_eco,die_area_um2,24003.6
+indore_vfe_eco,excepted_endpoints,11240
+indore_vfe_eco,exceptions,13
+indore_vfe_eco,hold_slack_ns,0.011904
+indore_vfe_eco,max_delays_ns,0.938
+indore_vfe_eco,pass2_latency_point_spread,0
+indore_vfe_eco,pass2_latency_spread,0
+indore_vfe_eco,period_ns,0.938
+indore_vfe_eco,power_mw,55.2675
+indore_vfe_eco,setup_slack_ns,0.124282
+indore_vfe_eco,synth_cells,37375
+indore_vfe_eco,timed_endpoints,40128
+indore_vfe_eco,wire_length_um,300378
