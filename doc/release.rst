@@ -55,6 +55,132 @@ window, and the review findings U1 to U7 and K1 to K3 are in
    DRC windows with a changed shape    8, drawn by seeds 0, 2 and 3, each run with 0 violations
    ==================================  ================================================================
 
+1.3 Release
+-----------
+
+Release 2.2 of Indore-VFE is commit d26637a. It was made by ``make
+release`` on a clean checkout of that commit (run V8), which rebuilt
+release 2.1's layout from synthesis, checked its GDS against
+``handoff/2.1/MANIFEST``, wrote the ECO, signed it off with
+``signoff/indore_vfe_eco.toml`` and ``signoff/indore_vfe_1200_eco.toml``,
+both with ``--release``, ran the DRC with seeds 2 and 3 and the project
+checks on the ECO's layout, and wrote ``handoff/2.2/MANIFEST``. The run took
+44.1 minutes on 8 threads. Its verdict is given in the following table, and
+``runs/V8_release_excerpt.txt`` holds the report lines. The figures come
+from run F10, ``make record`` on a clean checkout of commit 43c2675 (40.8
+minutes, ``runs/F10_signoff_excerpt.txt``), and V8 gave the same layout and
+views, SHA-256 for SHA-256.
+
+.. table:: Verdict of run V8
+
+   ====================================  ===========================================
+   Item                                  Result
+   ====================================  ===========================================
+   1.066 GHz, release bars               SIGNOFF PASS, 32 checks passed; antenna
+                                         and levels not applicable; ``[frozen]``
+                                         17 of 17, goals 11 of 11, record 20 of 20
+                                         against run F10, committed views 7 of 7,
+                                         faults 6 of 6
+   1.2 GHz, release bars                 SIGNOFF PASS, 31 checks passed; antenna,
+                                         levels and faults not applicable (the
+                                         faults run in the other configuration);
+                                         record 20 of 20, committed views 2 of 2
+   DRC, seeds 2 and 3                    0 violations each; every changed window
+                                         drawn by seed 0, 2 or 3
+   project checks                        check-handoff, check-clock and
+                                         check-clock-1066 on the base; on the ECO
+                                         eco-check-spares, eco-check-masks,
+                                         eco-check-clock, eco-check-clock-1066,
+                                         eco-check-fanout, eco-check-slvt,
+                                         eco-check-chains, eco-check-lef,
+                                         eco-gds-repeat, eco-equiv,
+                                         eco-check-handoff, eco-drc-windows,
+                                         eco-clock-band, eco-slack-band,
+                                         eco-read-path, eco-sim-bench,
+                                         eco-sim-bench-833, eco-scan-shift,
+                                         eco-sim-reset-x: all passed
+   open items                            none (no ``signoff/pending``)
+   ====================================  ===========================================
+
+1.4 Delivered views
+-------------------
+
+The views are those that ``make eco-handoff`` writes from the ECO's layout
+into ``build/eco/flow/handoff/``. The text views are committed under
+``handoff/2.2/``, and the others are named in ``handoff/2.2/MANIFEST``.
+The LEF abstract and the pin order are release 2.1's, byte for byte. The
+views are listed with their SHA-256 in the following table; runs F10 and V8
+gave the same.
+
+.. table:: Views of release 2.2
+
+   =============================  =============================  ================================================================
+   View                           File                           SHA-256
+   =============================  =============================  ================================================================
+   LEF abstract                   ``indore_vfe.lef``             cd023b3625f97d9fd05d52ee7c37b19c99e0a17b2afdfb5e619fe274a175722e
+   Liberty, SS                    ``indore_vfe_SS.lib``          bc2330a74875dc38ea59a3eab226f8112830e450173e6d83a9d423f6b61bb58e
+   Liberty, TT                    ``indore_vfe_TT.lib``          205758feefe01f4f2c2fb2f2b5ee24bd7c142cfaf141e5906e3d6764e78ddbc9
+   Liberty, FF                    ``indore_vfe_FF.lib``          0039e18139d23fd87fec9c69da839795705f127aeba2a18bb4c9fc6bbfbaed36
+   constraints, 1.066 GHz, func   ``indore_vfe_func.sdc``        eba9563629e1cb24276be6498788721d71f9f2cdc628094a4553eb66b2c4b1f2
+   constraints, 1.066 GHz, shift  ``indore_vfe_shift.sdc``       59f6d0427dd7f5a59411a645e410a3b3396e1d25e7e756b506e4b13da4d382c8
+   constraints, 1.2 GHz, func     ``indore_vfe_1200_func.sdc``   d12dda7ad25a2c92906527d395292cf0b0c2d3926b907846d69ff375c04407c0
+   constraints, 1.2 GHz, shift    ``indore_vfe_1200_shift.sdc``  bac27f597890506e4590ec96159e6d6c1b3afe67565eba56edba9d3333e5e125
+   pin order                      ``indore_vfe.pins``            0fc4012cee3b31e052a247a5a82fa9ecdb9e2da89005976ef298d4dbdb98270a
+   routed netlist                 ``indore_vfe.v``               cf0ef945b91fcd949c49ff28c43699bcc22a009d1fc10f062f1a0f4f7c7bff1d
+   GDS                            ``indore_vfe.gds``             d78d8dbc0008dc40fcc3f84d8de174ae782faed9462ac39b2d2472080658fa43
+   parasitics, SS                 ``indore_vfe.SS.spef``         04ec912553d06dd15e7823b973c3328f1a2fbb5c55d0bc4621537006d4ae3fca
+   parasitics, TT                 ``indore_vfe.TT.spef``         7769c7d52a3f653e9f428e7b1542320b92ecffbdc14427e5ec3e11f4a4d2a50f
+   parasitics, FF                 ``indore_vfe.FF.spef``         03fe070f0a8a4e127567ef8604b9e68a484453cb2509467342ca7ad4878f15d8
+   =============================  =============================  ================================================================
+
+1.5 Figures against release 2.1
+-------------------------------
+
+The main figures of run F10 against release 2.1's (run F9) are given in the
+following table; record E2 gives every mode and corner. The two grades have
+the same figures except where the table says so.
+
+.. table:: Release 2.2 against release 2.1
+
+   ==================================  ========================  ========================
+   Figure                              2.1                       2.2
+   ==================================  ========================  ========================
+   placed cells, cell area             42,414, 6,479.6 um2       42,414, 6,479.6 um2
+   ``clk_core`` setup, func SS         +124.3 ps (938),          +124.3 ps (938),
+                                       +19.3 ps (833)            +19.3 ps (833)
+   hold, FF and SS                     +11.9 ps, +30.9 ps        +11.9 ps, +30.9 ps
+   ``hrdata[1]``, ``hrdata[9]`` setup  +318.5 ps, +262.8 ps      +287.7 ps, +259.5 ps
+   at func SS
+   ``clk_core`` insertion and skew,    277.1 ps, 11.3 ps         277.1 ps, 11.3 ps
+   SS
+   power at TT                         55.27 mW (938),           55.27 mW (938),
+                                       62.00 mW (833)            62.00 mW (833)
+   static IR drop, VDD                 2.14% (938), 2.40% (833)  2.14% (938), 2.40% (833)
+   wire length                         300,037 um                300,378 um
+   SLVT share                          13.5%                     13.5%
+   ==================================  ========================  ========================
+
+1.6 Open and not delivered
+--------------------------
+
+The SLVT share (K1) and the register skew's margin (K2) are those of
+release 2.1, since a metal-only change cannot alter them. The spare flop's
+hook-up is untried (K3). Once spares are used, the reach of untouched groups
+is reported only (29.35 um at the farthest cell). The mutants of the new
+lines were run by hand, outside the project's targets. Not delivered, as
+before: memory timing beyond the typical view, memory layouts, memory test,
+test patterns and a timing model of shift mode (``doc/integration.rst``
+section 11).
+
+1.7 Rebuilding release 2.1
+--------------------------
+
+Every ``make signoff`` of release 2.2 rebuilds release 2.1's layout first
+and compares its GDS with ``handoff/2.1/MANIFEST``, and ``make
+signoff-base`` signs that layout off alone with release 2.1's two
+configurations and the committed views in ``handoff/2.1/``. Release 2.1
+itself is rebuilt by ``make release`` on a clean checkout of commit 58d262a.
+
 2 Release 2.1
 =============
 

@@ -108,6 +108,7 @@ of SS and FF. The runs are listed in the following table.
    E2c   drc                                                   0                 seeds 2 to 5: 2 and 3 draw the changed
                                                                                  windows that seed 0 misses
    F10   sign-off      +19.3     0        +11.9    0            0      12,770    make record: release 2.2 figures
+   V8    release       +19.3     0        +11.9    0            0      12,770    make release: release 2.2 (d26637a)
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -296,6 +297,13 @@ SIGNOFF PASS in both ECO configurations (31 checks at 1.066 GHz with faults
 6 of 6, 30 at 1.2 GHz), and the project checks passed
 (``F10_signoff_excerpt.txt``). ``runs/signoff.csv`` now also holds F10's
 figures of both ECO configurations; the table gives its 1.2 GHz setup.
+
+V8 is ``make release`` on a clean checkout of commit d26637a: SIGNOFF PASS
+at 1.066 GHz (32 checks, record 20 of 20 against F10, committed views 7 of
+7, faults 6 of 6) and at 1.2 GHz (31 checks, record 20 of 20, committed
+views 2 of 2), the DRC with seeds 2 and 3 clean, every project check
+passed, and the views came out with F10's SHA-256, in 44.1 minutes
+(``V8_release_excerpt.txt``, ``doc/release.rst``).
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

@@ -99,8 +99,13 @@ GDS equal to `handoff/2.1/MANIFEST`, wrote the ECO and gave SIGNOFF PASS
 with `signoff/indore_vfe_eco.toml` (1.066 GHz, 31 checks, `[frozen]` 17 of
 17, goals 11 of 11, planted faults 6 of 6) and with
 `signoff/indore_vfe_1200_eco.toml` (1.2 GHz, 30 checks), and every project
-check passed on the ECO's layout. The release run is described in
-[doc/release.rst](doc/release.rst). Only SIGNOFF PASS of the `signoff`
+check passed on the ECO's layout. Release 2.2 is commit d26637a, made by
+run V8, `make release` on a clean checkout of it: SIGNOFF PASS at 1.066 GHz
+(32 checks, the record 20 of 20 against F10, committed views 7 of 7, six
+planted faults caught) and at 1.2 GHz (31 checks, the record 20 of 20),
+the extra DRC seeds clean, and every project check passed, with F10's
+layout and views, SHA-256 for SHA-256 ([doc/release.rst](doc/release.rst)).
+Only SIGNOFF PASS of the `signoff`
 command counts as signed off. No item is pending, so the project has no
 `signoff/pending` list.
 
