@@ -56,8 +56,17 @@ checks the rebuilt base before the ECO starts.
    ====================  ===============================  ===============================
 
 The LEF abstract and pin order of release 2.2 are byte for byte release
-2.1's. Its Liberty views differ from release 2.1's in the ``hclk`` arcs to
-``hrdata[1]`` and ``hrdata[9]``, which now pass through the spare gates.
+2.1's. Its Liberty views differ from release 2.1's in the AHB arcs, which
+an SoC must time again. At SS the setup requirement of ``haddr[11:2]``
+rises by up to 163 ps (to 775.4 ps at the worst AHB input; 111 ps more at
+TT, 81 ps at FF), because word 8 is decoded through the spare gates ahead of
+``active_q`` and ``error_first_q``. The clock-to-output tables of ``hrdata``
+change by up to 22.7 ps at SS on bits 1 and 9, which now pass through the
+spare gates, and by up to 16.2 ps on the other bits, through the decode's
+extra loads on the ``word_q`` nets, and those of ``hreadyout`` by up to
+11.5 ps. The ``hclk`` pin's figures move by up to 9.6 ps and every other
+arc by at most 1.1 ps. Every AHB path stays within the block's 1,250 ps
+budgets, as sign-off's slack at both grades shows.
 
 An SoC takes the constraints of the grade at which it runs ``clk_core``.
 Those of the two grades differ only in the ``clk_core`` period, the bound

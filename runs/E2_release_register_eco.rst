@@ -277,6 +277,16 @@ and +259.5 ps against the +50 ps floor (``make eco-read-path``). The
 read logic whose loads grew. Sign-off's own slack figures are the block's
 worst (``clk_core``) and are held only at 0.
 
+The hand-off Liberty views show the change at the ports. At SS the setup
+requirement of ``haddr[11:2]`` rises by up to 163.1 ps (the worst AHB
+input from 701.9 to 775.4 ps; 111.3 ps more at TT, 80.8 ps at FF), through
+the word-8 decode of spare gates ahead of ``active_q`` and
+``error_first_q``. The clock-to-output tables of ``hrdata`` change by up to
+22.7 ps on bits 1 and 9 and up to 16.2 ps on the other bits, and those of
+``hreadyout`` by up to 11.5 ps. These figures compare the tables of
+``handoff/2.1`` and ``handoff/2.2`` value by value, whose load indices may
+differ, so they bound the change rather than measure one path.
+
 6 Sign-off
 ==========
 

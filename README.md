@@ -159,6 +159,12 @@ Open items and notes that limit the figures:
 - The register skew of 11.3 ps at SS leaves 0.7 ps to its own target, and
   is 12.3 ps at FF (K2). Release 2.2 keeps the tree, so the figures are
   unchanged.
+- The word-8 decode on spare gates raises the setup requirement of
+  `haddr[11:2]` in the 2.2 Liberty views by up to 163 ps at SS (the worst
+  AHB input to 775.4 ps, within the 1,250 ps budget), and the `hrdata` and
+  `hreadyout` clock-to-output tables change by up to 22.7 ps, so an SoC
+  must time release 2.2's views, not 2.1's
+  ([doc/integration.rst](doc/integration.rst), section 1).
 - The spare flop's hook-up (its clock joined to a leaf, with the
   `[frozen]` clock-tree exception) is untried, since 2.2 uses no flop (K3).
 - Once spares are used, the reach of complete groups is reported only:
