@@ -178,8 +178,11 @@ section 11).
 Every ``make signoff`` of release 2.2 rebuilds release 2.1's layout first
 and compares its GDS with ``handoff/2.1/MANIFEST``, and ``make
 signoff-base`` signs that layout off alone with release 2.1's two
-configurations and the committed views in ``handoff/2.1/``. Release 2.1
-itself is rebuilt by ``make release`` on a clean checkout of commit 58d262a.
+configurations and the committed views in ``handoff/2.1/``. Run E2d, ``make
+signoff-base`` on the checkout of V8, gave SIGNOFF PASS at both grades
+(record 20 of 20 against F9, views 7 of 7, faults 13 of 13) and passed
+every check of the base. Release 2.1 itself is rebuilt by ``make release``
+on a clean checkout of commit 58d262a.
 
 2 Release 2.1
 =============

@@ -109,6 +109,8 @@ of SS and FF. The runs are listed in the following table.
                                                                                  windows that seed 0 misses
    F10   sign-off      +19.3     0        +11.9    0            0      12,770    make record: release 2.2 figures
    V8    release       +19.3     0        +11.9    0            0      12,770    make release: release 2.2 (d26637a)
+   E2d   sign-off      +19.3     0        +11.9    0            0      12,770    make signoff-base: release 2.1 alone
+                                                                                 after the hand-off move
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -303,7 +305,12 @@ at 1.066 GHz (32 checks, record 20 of 20 against F10, committed views 7 of
 7, faults 6 of 6) and at 1.2 GHz (31 checks, record 20 of 20, committed
 views 2 of 2), the DRC with seeds 2 and 3 clean, every project check
 passed, and the views came out with F10's SHA-256, in 44.1 minutes
-(``V8_release_excerpt.txt``, ``doc/release.rst``).
+(``V8_release_excerpt.txt``, ``doc/release.rst``). E2d is ``make
+signoff-base`` in the same checkout after V8: release 2.1's layout signed
+off alone with its own configurations and the committed views of
+``handoff/2.1/`` gave SIGNOFF PASS at 1.066 GHz (31 checks, record 20 of 20
+against F9, views 7 of 7, faults 13 of 13) and at 1.2 GHz (30 checks), and
+every check of the base passed, in 33.1 minutes.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

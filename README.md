@@ -140,7 +140,9 @@ What changed for 2.2, with the review findings U1 to U7 and K1 to K3 in
 
 `make signoff` and `make release` now sign off release 2.2. Release 2.1's
 layout is rebuilt as the first step, and `make signoff-base` signs it off
-alone with `signoff/indore_vfe.toml` and `signoff/indore_vfe_1200.toml`.
+alone with `signoff/indore_vfe.toml` and `signoff/indore_vfe_1200.toml`
+(run E2d on the checkout of V8: SIGNOFF PASS at both grades, faults 13 of
+13, every check of the base passed).
 Release 2.1 itself is commit 58d262a, made by `make release` on a clean
 checkout of it (run V7). Earlier releases are rebuilt by `make release` on
 a clean checkout of their commits: release 2.0 is 7435d6b, release 1.2 is
