@@ -105,7 +105,7 @@ of SS and FF. The runs are listed in the following table.
                                                                                  the ECO's ``clk_core`` reference
    E2b   sign-off      +124.3    0        +11.9    0            0      12,770    ECO layout passes frozen, goals and
                                                                                  DRC; the bench still unpatched
-   E2c   drc                                                   0                 seeds 2 to 5: 2 and 3 draw the changed
+   E2c   drc                                                    0                seeds 2 to 5: 2 and 3 draw the changed
                                                                                  windows that seed 0 misses
    F10   sign-off      +19.3     0        +11.9    0            0      12,770    make record: release 2.2 figures
    V8    release       +19.3     0        +11.9    0            0      12,770    make release: release 2.2 (d26637a)
