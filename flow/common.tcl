@@ -43,6 +43,102 @@ proc repair_hold {} {
 }
 
 # ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# With repair_scope all, the repair may change any cell once an endpoint
+# fails. With repair_scope failing, cells with no pin under the margin are
+# held by dont_touch for the repair, so that only cells on failing paths are
+# resized, swapped or buffered. Each scoped repair writes a line of figures
+# to the stage's repair_setup.tsv.
+proc repair_setup {stage} {
+    global setup_margin repair_scope build_dir
+    if {$repair_scope eq "all"} {
+        repair_timing -setup -setup_margin $setup_margin
+        return
+    }
+
+    # Sizes and buffers first, then threshold voltage on what still fails,
+    # so that SLVT goes only where sizing fell short.
+    file mkdir $build_dir/$stage
+    set out [open $build_dir/$stage/repair_setup.tsv w]
+    puts $out [join {stage pass endpoints scope held resized swapped added removed
+                     slvt_before slvt_after worst_before worst_after} \t]
+    foreach {pass options} {size -skip_vt_swap vt {}} {
+        puts $out [join [scoped_repair $stage $pass $options] \t]
+    }
+    close $out
+}
+
+proc scoped_repair {stage pass options} {
+    global setup_margin
+    set before [cell_masters]
+    set endpoints [llength [find_timing_paths -path_delay max -group_path_count 1000000 \
+                                -endpoint_path_count 1 -slack_max $setup_margin]]
+    set worst_before [worst_slack -max]
+    set held {}
+    set scope 0
+    foreach inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        if {[string match fake* $master] || [string match TAPCELL* $master]} continue
+        set failing 0
+        foreach pin [get_pins -of_objects $inst] {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < $setup_margin} { set failing 1; break }
+        }
+        if {$failing} { incr scope } else { lappend held $inst }
+    }
+    puts [format "Setup repair at %s (%s): %d endpoints under %g ps, %d cells on failing paths, %d held" \
+        $stage $pass $endpoints $setup_margin $scope [llength $held]]
+
+    if {$endpoints > 0} {
+        set_dont_touch $held
+        repair_timing -setup -setup_margin $setup_margin {*}$options
+        unset_dont_touch $held
+    }
+
+    set after [cell_masters]
+    set resized 0
+    set swapped 0
+    set removed 0
+    dict for {name master} $before {
+        if {![dict exists $after $name]} { incr removed; continue }
+        set now [dict get $after $name]
+        if {$now eq $master} continue
+        if {[regsub {_ASAP7_75t_[A-Z]+$} $now ""] eq [regsub {_ASAP7_75t_[A-Z]+$} $master ""]} {
+            incr swapped
+        } else {
+            incr resized
+        }
+    }
+    set added [expr {[dict size $after] - [dict size $before] + $removed}]
+    set line [list $stage $pass $endpoints $scope [llength $held] $resized $swapped $added $removed \
+        [format %.2f [slvt_share $before]] [format %.2f [slvt_share $after]] \
+        [format %.1f $worst_before] [format %.1f [worst_slack -max]]]
+    puts "Setup repair at $stage ($pass): resized $resized, swapped $swapped, added $added, removed $removed,\
+        SLVT [lindex $line 9]% to [lindex $line 10]%"
+    return $line
+}
+
+# Master of every cell but taps, fill and decaps, by instance name
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        dict set masters [$inst getName] $master
+    }
+    return $masters
+}
+
+proc slvt_share {masters} {
+    set slvt 0
+    foreach master [dict values $masters] {
+        if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+    }
+    expr {100.0 * $slvt / max(1, [dict size $masters])}
+}
+
+# ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 # Extraction alone does not reach the timer: it goes through a SPEF, read for

@@ -89,8 +89,13 @@ set x_grid              0.432
 set site_width          0.054
 set y_grid              2.16
 
+# A macro's y is a multiple of both the row and the M4 track pitch, so that
+# its pins lie on tracks.
+set macro_y_grid        2.16
+
 set macro_halo         2.0
 set pin_edge_clearance 1.2
+set macro_arrangement  row
 set table_x            58.0
 set bank_channel       14.0
 set channel_density    0.65
@@ -138,6 +143,7 @@ set m8_pitch   10.8
 set m9_width   0.9
 set m9_space   0.9
 set m9_pitch   5.4
+set m9_offset  [expr {$m9_pitch / 2}]
 
 # Every stack here passes V6 and V8. The kit's rules want a via pitch of at
 # least 0.078 um on V6 and 0.114 um on V8, tighter than the grid builder's
@@ -160,6 +166,10 @@ set scan_twins         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1
 set scan_chains        {clk_core 6 hclk 2}
 set scan_length_spread 0.10
 
+# With 1, the electrical repair runs once the chains are ordered, so that a
+# link never takes a flop's output net over the fanout limit.
+set scan_link_repair   0
+
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
@@ -170,6 +180,7 @@ set place_seed     1
 set scan_en_fanout 24
 set setup_margin   10
 set max_fanout     24
+set repair_scope   all
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -227,6 +238,9 @@ set fill_masters  [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag 
 # needed: every register of the routed netlist meets the limit.
 set fanout_control_flops {}
 
+# The routed netlist's SLVT share may not exceed this.
+set slvt_limit $synth_slvt_share
+
 set clock_insertion_limit  350
 set clock_insertion_target 300
 set clock_skew_limit       80
@@ -234,3 +248,14 @@ set register_skew_target   12
 set port_window_share      0.05
 set port_window_limit      30
 set utilization_tolerance  0.01
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The wide macro is the default. Another layout, named by FLOW_LAYOUT, sets
+# its own values over these from flow/layout_NAME.tcl.
+set layout_name wide
+if {[info exists ::env(FLOW_LAYOUT)] && $::env(FLOW_LAYOUT) ne "wide"} {
+    set layout_name $::env(FLOW_LAYOUT)
+    source flow/layout_$layout_name.tcl
+}

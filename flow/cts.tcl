@@ -367,7 +367,7 @@ foreach iterm $memory_sinks {
 }
 puts [join $memory_report \n]
 
-repair_timing -setup -setup_margin $setup_margin
+repair_setup cts
 detailed_placement
 connect_supplies
 estimate_parasitics -placement

@@ -17,7 +17,7 @@ detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 annotate_extracted $report_dir/$design_top.spef
 global_route -start_incremental
 repair_hold
-repair_timing -setup -setup_margin $setup_margin
+repair_setup detail_route
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1

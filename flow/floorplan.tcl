@@ -87,9 +87,9 @@ proc macros_of {master_name} {
 }
 
 proc put_macro {inst x y orient} {
-    global site_width y_grid
+    global site_width macro_y_grid
     set x [expr {round($x / $site_width) * $site_width}]
-    set y [expr {floor($y / $y_grid) * $y_grid}]
+    set y [expr {floor($y / $macro_y_grid) * $macro_y_grid}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "Macro %-40s %-4s at %8.3f %8.3f" [$inst getName] $orient $x $y]
@@ -101,9 +101,9 @@ proc put_macro {inst x y orient} {
 # rest of it. Each memory is moved from its planned place to the nearest
 # place that gives both.
 proc m9_straps {} {
-    global core_left core_right m9_pitch m9_width m9_space
+    global core_left core_right m9_pitch m9_width m9_space m9_offset
     set straps {}
-    for {set x [expr {$core_left + $m9_pitch / 2}]} {$x < $core_right} {set x [expr {$x + $m9_pitch}]} {
+    for {set x [expr {$core_left + $m9_offset}]} {$x < $core_right} {set x [expr {$x + $m9_pitch}]} {
         set second [expr {$x + $m9_width + $m9_space}]
         lappend straps [list VSS [expr {$x - $m9_width / 2}] [expr {$x + $m9_width / 2}]] \
             [list VDD [expr {$second - $m9_width / 2}] [expr {$second + $m9_width / 2}]]
@@ -142,33 +142,39 @@ proc fitting_shift {memories_at directions} {
     error "no place gives the memories M9 straps clear of their pins"
 }
 
-# Voxel-table macros: one column at the north edge, table 0 on top, pins
-# facing west to the scatter-max and exponent logic.
 set tables [macros_of $table_master]
 set table_master_obj [$db findMaster $table_master]
 set table_height [expr {[$table_master_obj getHeight] / 1000.0}]
 set table_width [expr {[$table_master_obj getWidth] / 1000.0}]
-proc table_at {shift} {
-    global core_left table_x table_width
-    list [expr {$core_left + $table_x + $shift}] 1 $table_width
-}
-set table_left [expr {$core_left + $table_x + [fitting_shift table_at {1 -1}]}]
-set y $core_top
-foreach inst $tables {
-    set y [expr {$y - $table_height}]
-    put_macro $inst $table_left $y R0
-    set y [expr {$y - 2 * $macro_halo}]
-}
-
-# Sum banks: two mirrored pairs at the north edge, as far east as the grid
-# allows. The pins of each pair face their shared channel, and the pairs
-# stand back to back.
 set banks [macros_of $bank_master]
 set bank_master_obj [$db findMaster $bank_master]
 set bank_width  [expr {[$bank_master_obj getWidth] / 1000.0}]
 set bank_height [expr {[$bank_master_obj getHeight] / 1000.0}]
 set bank_y [expr {$core_top - $bank_height}]
 
+# A column of voxel tables, table 0 on top, pins facing west, from the
+# first place at or beside x (in the directions given) where the straps
+# clear their pins.
+proc table_at {shift} {
+    global table_width
+    list [expr {$::table_base + $shift}] 1 $table_width
+}
+
+proc put_tables {x top directions} {
+    global tables table_height macro_halo
+    set ::table_base $x
+    set left [expr {$x + [fitting_shift table_at $directions]}]
+    set y $top
+    foreach inst $tables {
+        set y [expr {$y - $table_height}]
+        put_macro $inst $left $y R0
+        set y [expr {$y - 2 * $macro_halo}]
+    }
+    return $left
+}
+
+# Sum banks: two mirrored pairs, as far east as the grid allows. The pins
+# of each pair face their shared channel, and the pairs stand back to back.
 # The east pair goes first, flush with the east edge or as close as the
 # grid allows, and the west pair then back to back with it. A pair's two
 # pin strips must both miss the straps, so its channel may grow by up to
@@ -194,12 +200,37 @@ proc fit_pair {right} {
     error "no channel width gives the sum banks M9 straps clear of their pins"
 }
 
-lassign [fit_pair $core_right] east_left east_channel
-lassign [fit_pair [expr {$east_left - 2 * $macro_halo}]] west_left west_channel
-set bank_lefts [list $west_left [expr {$west_left + $bank_width + $west_channel}] \
-    $east_left [expr {$east_left + $bank_width + $east_channel}]]
-foreach inst $banks left $bank_lefts orient {MY R0 MY R0} {
-    put_macro $inst $left $bank_y $orient
+proc put_banks {} {
+    global banks bank_width bank_y core_right macro_halo
+    lassign [fit_pair $core_right] east_left east_channel
+    lassign [fit_pair [expr {$east_left - 2 * $macro_halo}]] west_left west_channel
+    set lefts [list $west_left [expr {$west_left + $bank_width + $west_channel}] \
+        $east_left [expr {$east_left + $bank_width + $east_channel}]]
+    foreach inst $banks left $lefts orient {MY R0 MY R0} {
+        put_macro $inst $left $bank_y $orient
+    }
+    return $west_left
+}
+
+# Arrangements. row: the tables' column at table_x, the banks east of it,
+# all at the north edge (the wide macro). north: the banks at the north
+# edge, the tables' column back to back with bank 0. stack: the banks at
+# the north edge, the tables' column below the back half of bank 0, clear
+# of the channel mouths.
+switch $macro_arrangement {
+    row {
+        put_tables [expr {$core_left + $table_x}] $core_top {1 -1}
+        put_banks
+    }
+    north {
+        set bank_left [put_banks]
+        put_tables [expr {$bank_left - 2 * $macro_halo - $table_width}] $core_top -1
+    }
+    stack {
+        set bank_left [put_banks]
+        put_tables $bank_left [expr {$bank_y - 2 * $macro_halo}] 1
+    }
+    default { error "unknown macro arrangement $macro_arrangement" }
 }
 
 # ----------------------------------------------------------------------------

@@ -14,7 +14,7 @@ file mkdir $report_dir
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_setup global_route
 repair_hold
 detailed_placement
 connect_supplies

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 # Every port that switches gets a buffer of its own beside its pin.
 buffer_ports -inputs -outputs
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup repair
 
 connect_supplies
 save_stage repair

@@ -343,6 +343,14 @@ dict for {name _} $old_nets {
 }
 puts "Repeaters left without loads and removed: $removed"
 
+# A link adds a sink to its flop's output net, which can take a net at the
+# fanout limit over it.
+if {$scan_link_repair} {
+    set_opt_config -copy_registers off -default_max_fanout $max_fanout
+    estimate_parasitics -placement
+    repair_design
+}
+
 # ----------------------------------------------------------------------------
 # Links by what their flops share
 # ----------------------------------------------------------------------------
@@ -443,7 +451,7 @@ proc hold_short {margin} {
 }
 # The chains' first and last flops moved, so the paths from scan_in and to
 # scan_out are repaired for setup first.
-repair_timing -setup -setup_margin $setup_margin
+repair_setup scan_order
 detailed_placement
 estimate_parasitics -placement
 

@@ -337,10 +337,13 @@ proc farthest_site {} {
 
 set reach [dbu $spare_reach]
 set margin [dbu 2.0]
+set last_site {}
 while 1 {
     lassign [farthest_site] distance x y
     puts [format "Spare reach: farthest free site %.2f um from a group, at %.2f %.2f um" [um $distance] [um $x] [um $y]]
     if {$distance <= $reach - $margin} break
+    if {[list $x $y] eq $last_site} { error [format "a new group did not reach %.2f %.2f um" [um $x] [um $y]] }
+    set last_site [list $x $y]
     if {![place_group $x $y]} { error [format "no room for a spare group near %.2f %.2f um" [um $x] [um $y]] }
 }
 

@@ -5,6 +5,7 @@
 source flow/config.tcl
 
 set layout $build_dir/final/$design_top.odb
+if {[info exists ::env(UNIT_CELLS_DB)]} { set layout $::env(UNIT_CELLS_DB) }
 if {![file exists $layout]} { puts "unit_cells: $layout is missing"; exit 1 }
 if {![info exists ::env(UNIT_CELLS_OUT)]} { puts "unit_cells: UNIT_CELLS_OUT is not set"; exit 1 }
 read_db $layout
