@@ -24,8 +24,9 @@ from collections import defaultdict
 from pathlib import Path
 
 SETTINGS = ("design_top core_size core_utilization utilization_ceiling channel_density core_aspect core_margin macro_halo "
-            "table_master bank_master table_x pin_order_file clock_corner_span signal_layers "
-            "scan_chains scan_length_spread tech_lef cell_lefs memory_lefs")
+            "table_master bank_master table_x macro_arrangement m9_pitch site_width pin_order_file clock_corner_span "
+            "signal_layers scan_chains scan_length_spread tech_lef cell_lefs memory_lefs")
+ARRANGEMENTS = ("row", "north", "stack")
 
 
 class Report:
@@ -123,6 +124,47 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def check_tables(report, settings, tables, banks, core_left, core_top, names):
+    """The voxel tables' column where the layout's macro arrangement puts it.
+    Boxes are (x0, y0, x1, y1, orient), the tables from north to south and
+    the banks from west to east."""
+    arrangement = settings["macro_arrangement"]
+    halo = float(settings["macro_halo"])
+    site = float(settings["site_width"])
+    column = (min(box[0] for box in tables), min(box[1] for box in tables),
+              max(box[2] for box in tables), max(box[3] for box in tables))
+    column_ok = all(box[4] == "N" for box in tables) and len({round(box[0], 3) for box in tables}) == 1
+    at_north = column[3] >= core_top - 1.0
+
+    # A table in front of a pin channel, halos included, would close its mouth.
+    spans = [(banks[west][2] + halo, banks[west + 1][0] - halo) for west in (0, 2)]
+    closed = [f"{low:.2f}-{high:.2f}" for low, high in spans if column[0] - halo < high and column[2] + halo > low]
+    mouths = f", clear of the channel mouths{'' if not closed else f' except {closed}'}"
+
+    if arrangement == "row":
+        planned = core_left + float(settings["table_x"])
+        shift = column[0] - planned
+        reach = 2 * float(settings["m9_pitch"])
+        ok = column_ok and at_north and abs(shift) <= reach + site
+        detail = (f"one column at the north edge at table_x {float(settings['table_x']):g} um ({shift:+.2f} um of "
+                  f"at most {reach:g}), R0 (pins west)")
+    elif arrangement == "north":
+        gap = banks[0][0] - column[2]
+        ok = column_ok and at_north and gap >= 2 * halo - site
+        detail = f"one column at the north edge, {gap:.2f} um west of bank 0, R0 (pins west)"
+    else:
+        # Bank 0 is mirrored, so its pins face east and its back is its west half.
+        bank = banks[0]
+        middle = (bank[0] + bank[2]) / 2
+        centre = (column[0] + column[2]) / 2
+        back = centre <= middle if bank[4] in ("FN", "S") else centre >= middle
+        below = bank[1] - column[3]
+        ok = column_ok and bank[0] - 0.001 <= column[0] and column[2] <= bank[2] + 0.001 and back and below >= 0
+        detail = (f"one column below the back half of bank 0, R0 (pins west), x {column[0]:.2f} to {column[2]:.2f} um "
+                  f"against bank 0's {bank[0]:.2f} to {bank[2]:.2f} um, {below:.2f} um below it")
+    report.check("voxel_tables", ok and not closed, f"{detail}{mouths}: {names}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -136,6 +178,8 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan.py: {path} is missing")
     settings = read_settings(args.config)
+    if settings.get("macro_arrangement") not in ARRANGEMENTS:
+        sys.exit(f"check_floorplan.py: no checks for the macro arrangement {settings.get('macro_arrangement')}")
     lefs = [settings["tech_lef"], *settings["cell_lefs"].split(), *settings["memory_lefs"].split()]
     sizes = lef_sizes(lefs)
     design = Def(args.def_file)
@@ -154,8 +198,9 @@ def main():
     width, height = right - left, top - bottom
     aspect = width / height
     frozen_width, frozen_height = (float(value) for value in settings["core_size"].split())
+    planned_aspect = float(settings["core_aspect"])
     report.check("outline", abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001
-                 and abs(aspect - float(settings["core_aspect"])) < 0.02 and width > height,
+                 and abs(aspect - planned_aspect) < 0.02 and (width > height if planned_aspect > 1 else height > width),
                  f"core {width:.3f} x {height:.3f} um against core_size {frozen_width:.3f} x {frozen_height:.3f}, "
                  f"aspect {aspect:.3f}")
     cell_area = macro_area = 0.0
@@ -186,11 +231,13 @@ def main():
         x, y, orient = location
         w, h = sizes[master] if orient in ("N", "S", "FN", "FS") else sizes[master][::-1]
         boxes[name] = (x, y, x + w, y + h, orient)
-    tables_ok = (all(boxes[name][4] == "N" for name in tables)
-                 and len({round(boxes[name][0], 3) for name in tables}) == 1
-                 and boxes[tables[0]][3] >= top - 1.0)
-    report.check("voxel_tables", tables_ok, "one column at the north edge, R0 (pins west): "
-                 + ", ".join(f"{unescape(n)} {boxes[n][4]} x {boxes[n][0]:.2f} y {boxes[n][1]:.2f}" for n in tables))
+    if len(boxes) == len(macros) and len(tables) == 2 and len(banks) == 4:
+        check_tables(report, settings, [boxes[name] for name in tables], [boxes[name] for name in banks], left, top,
+                     ", ".join(f"{unescape(n)} {boxes[n][4]} x {boxes[n][0]:.2f} y {boxes[n][1]:.2f}" for n in tables))
+    outside = [unescape(name) for name, box in boxes.items()
+               if box[0] < left - 0.001 or box[1] < bottom - 0.001 or box[2] > right + 0.001 or box[3] > top + 0.001]
+    report.check("memories_in_core", not outside and len(boxes) == len(macros),
+                 f"{len(boxes) - len(outside)} of {len(macros)} memories inside the core {outside[:3]}")
     bank_orients = [boxes[name][4] for name in banks]
     north = all(boxes[name][3] >= top - 1.0 for name in banks)
     channels = [boxes[banks[i + 1]][0] - boxes[banks[i]][2] for i in range(len(banks) - 1)]

@@ -13,7 +13,7 @@ from pathlib import Path
 
 import pin_table
 
-SETTINGS = "design_top core_size core_margin pin_order_file pin_layer_sides clock_corner_span tech_lef cell_lefs"
+SETTINGS = "design_top layout_name core_size core_margin pin_order_file pin_layer_sides clock_corner_span tech_lef cell_lefs"
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk_core", "hclk")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -217,14 +217,20 @@ def read_pin_order(path):
     return groups
 
 
-def read_pin_table(path):
-    """{(side, from, to): (layer, count)} from the floorplan document's pin groups."""
-    text = Path(path).read_text()
-    start = text.find(".. table:: Pin groups")
-    if start < 0:
-        raise ValueError("no table 'Pin groups'")
+def pin_groups_caption(layout):
+    return "Pin groups" if layout == "wide" else f"Pin groups, {layout} layout"
+
+
+def read_pin_table(path, layout):
+    """{(side, from, to): (layer, count)} from the floorplan document's pin
+    groups of one layout."""
+    caption = pin_groups_caption(layout)
+    lines = Path(path).read_text().splitlines()
+    starts = [index for index, line in enumerate(lines) if line.strip() == f".. table:: {caption}"]
+    if len(starts) != 1:
+        raise ValueError(f"{len(starts)} tables '{caption}' in {path}, not one")
     rows = {}
-    for line in text[start:].splitlines()[1:]:
+    for line in lines[starts[0] + 1:]:
         row = re.search(r"\s(north|south|east|west)\s+([\d.]+)-([\d.]+)\s+(M\d+)\s+(\d+)\s*$", line)
         if row:
             rows[(row.group(1), float(row.group(2)), float(row.group(3)))] = (row.group(4), int(row.group(5)))
@@ -277,9 +283,11 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--integration", required=True)
+    parser.add_argument("--table", help="layout whose pin tables the documents are read for (the configured layout)")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
+    layout = args.table or settings["layout_name"]
     top = settings["design_top"]
     views = {"lef": args.views / f"{top}.lef", "netlist": args.views / f"{top}.v", "gds": args.views / f"{top}.gds",
              "pins": args.views / f"{top}.pins"}
@@ -296,7 +304,8 @@ def main():
         netlist_ports, instances = read_netlist(views["netlist"], top)
         libraries = {corner: read_liberty(views[f"lib_{corner}"]) for corner in CORNERS}
         order = read_pin_order(views["pins"])
-        table = read_pin_table(args.floorplan)
+        table = read_pin_table(args.floorplan, layout)
+        flow_order = read_pin_order(settings["pin_order_file"])
         classes = lef_classes(settings["cell_lefs"].split())
         gds_tops, gds_box = read_gds(views["gds"])
     except (ValueError, AttributeError, ImportError, OSError) as error:
@@ -314,6 +323,9 @@ def main():
     doubled = sorted({port for port in order_ports if order_ports.count(port) > 1})
     compare_ports(report, "pin_order", reference, {port: None for port in order_ports}, directions=False)
     report.check("pin_order_once", not doubled, f"ports listed twice: {doubled[:4] or 'none'}")
+    report.check("pin_order_file", order == flow_order,
+                 f"{len(order)} groups of the view against {len(flow_order)} of {settings['pin_order_file']}, "
+                 + ("equal" if order == flow_order else "not equal"))
 
     # Names, clocks and supplies
     names = {library["cell"] for library in libraries.values()} | {lef["name"]}
@@ -364,8 +376,8 @@ def main():
             doc_wrong.append(f"{side} {start}-{end}: document {row}, flow {(layer_of_side.get(side), len(ports))}")
     stale = sorted(set(table) - {(side, start, end) for side, start, end, _ in order})
     report.check("pin_groups_document", not doc_wrong and not stale,
-                 f"{len(order)} groups of the pin order file against {len(table)} rows of the floorplan's pin "
-                 f"groups; differing {doc_wrong[:2] or 'none'}, rows without a group {stale or 'none'}")
+                 f"{len(order)} groups of the pin order file against {len(table)} rows of the floorplan's "
+                 f"'{pin_groups_caption(layout)}'; differing {doc_wrong[:2] or 'none'}, rows without a group {stale or 'none'}")
 
     length = {"south": width, "north": width, "west": height, "east": height}
     off = []
@@ -402,12 +414,14 @@ def main():
     # The integration notes' pin table, written by pin_table.py
     centres = {name: (shapes[0][0], (shapes[0][1][0] + shapes[0][1][2]) / 2000, (shapes[0][1][1] + shapes[0][1][3]) / 2000)
                for name, pin in design["pins"].items() if name not in SUPPLIES for shapes in [pin["shapes"]] if shapes}
-    written = Path(args.integration).read_text()
-    block = written.split(pin_table.BEGIN + "\n", 1)[-1].split(pin_table.END + "\n", 1)[0]
-    fresh = f"\n.. table:: Pins by edge\n\n{pin_table.table(views['pins'], centres)}\n\n"
-    report.check("pin_table_document", block == fresh and written.count(pin_table.BEGIN) == 1,
-                 "the integration notes' pin table " + ("equals" if block == fresh else "differs from")
-                 + " the final DEF's pins (make pin-table writes it)")
+    fresh = pin_table.block(pin_table.table(views["pins"], centres), layout)
+    try:
+        block, problem = pin_table.split_doc(Path(args.integration).read_text(), layout)[1], ""
+    except ValueError as error:
+        block, problem = None, f"; {error}"
+    report.check("pin_table_document", block == fresh,
+                 f"the integration notes' '{pin_table.labels(layout)[2]}' " + ("equals" if block == fresh else "differs from")
+                 + f" the final DEF's pins (make pin-table writes it){problem}")
 
     # Netlist cells
     physical = {master for master, kind in classes.items() if kind.startswith(PHYSICAL_CLASSES)}

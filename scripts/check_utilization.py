@@ -7,6 +7,7 @@ import argparse
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 from check_floorplan import Def, lef_sizes
@@ -24,13 +25,28 @@ def read_settings(config):
     return dict(line.split("\t", 1) for line in result.stdout.splitlines() if "\t" in line)
 
 
+def die_area_limit(path):
+    """The locked die-area goal of a sign-off limits file, in um2."""
+    try:
+        limits = tomllib.loads(Path(path).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"check_utilization.py: cannot read {path}: {error}")
+    found = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2" and "max" in goal]
+    if len(found) != 1:
+        sys.exit(f"check_utilization.py: {path} holds {len(found)} die_area_um2 goals with a max, not one")
+    return float(found[0])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--limits", default="signoff/indore_vfe.limits.toml",
+                        help="locked limits that hold the die-area goal")
+    parser.add_argument("--die-width-max", type=float, help="width of the slot that the die must fit, in um")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.config):
+    for path in (args.def_file, args.config, args.limits):
         if not Path(path).is_file():
             sys.exit(f"check_utilization.py: {path} is missing")
     settings = read_settings(args.config)
@@ -42,8 +58,9 @@ def main():
     if len(frozen) != 2:
         sys.exit("check_utilization.py: core_size is not frozen in the configuration")
     width, height = frozen
-    if abs(width / height - aspect) > 0.01 * aspect or width <= height:
-        failures.append(f"core_size {width} x {height} um is no {aspect}:1 rectangle, long side east-west")
+    long_side = "east-west" if aspect > 1 else "north-south"
+    if abs(width / height - aspect) > 0.01 * aspect or (width <= height if aspect > 1 else height <= width):
+        failures.append(f"core_size {width} x {height} um is no {aspect}:1 rectangle, long side {long_side}")
 
     design = Def(args.def_file)
     lefs = [settings["tech_lef"], *settings["cell_lefs"].split(), *settings["memory_lefs"].split()]
@@ -59,6 +76,11 @@ def main():
     die_height = design.die[3] - design.die[1]
     if abs(die_width - width - 2 * margin) > 0.01 or abs(die_height - height - 2 * margin) > 0.01:
         failures.append(f"the die is {die_width:.3f} x {die_height:.3f} um, not the core with {margin} um margins")
+    area_limit = die_area_limit(args.limits)
+    if die_width * die_height > area_limit:
+        failures.append(f"the die's {die_width * die_height:.1f} um2 exceed the locked {area_limit:g} um2")
+    if args.die_width_max is not None and die_width > args.die_width_max:
+        failures.append(f"the die is {die_width:.3f} um wide, over the slot's {args.die_width_max:g} um")
 
     # Starting utilization
     sizes = lef_sizes(lefs)
@@ -84,6 +106,8 @@ def main():
     print(f"core {width:.3f} x {height:.3f} um ({core_area:.0f} um2), aspect {width / height:.4f}, "
           f"die {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.0f} um2)")
     print(f"cells {cell_area:.1f} um2, memories {macro_area:.1f} um2, starting utilization {utilization:.2%}")
+    width_bound = f", width at most {args.die_width_max:g} um" if args.die_width_max is not None else ""
+    print(f"die area at most {area_limit:g} um2{width_bound}, long side {long_side}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

@@ -10,7 +10,34 @@ from pathlib import Path
 
 BEGIN = ".. begin pin table"
 END = ".. end pin table"
+CAPTION = "Pins by edge"
 EDGES = ("south", "west", "east", "north")
+
+
+def labels(name):
+    """Begin and end lines and caption of a layout's table; the wide
+    macro's table carries no layout name."""
+    if name == "wide":
+        return BEGIN, END, CAPTION
+    return f"{BEGIN} {name}", f"{END} {name}", f"{CAPTION}, {name} layout"
+
+
+def split_doc(text, name):
+    """The document before, inside and after a layout's table. Its begin and
+    end lines must each stand once, alone on a line, in that order."""
+    begin, end, _ = labels(name)
+    lines = text.splitlines(keepends=True)
+    starts = [index for index, line in enumerate(lines) if line.rstrip("\n") == begin]
+    ends = [index for index, line in enumerate(lines) if line.rstrip("\n") == end]
+    if len(starts) != 1 or len(ends) != 1 or ends[0] < starts[0]:
+        raise ValueError(f"one '{begin}' line and one '{end}' line after it are needed")
+    return ("".join(lines[:starts[0] + 1]), "".join(lines[starts[0] + 1:ends[0]]), "".join(lines[ends[0]:]))
+
+
+def block(text, name):
+    """The text that stands between the begin and end lines."""
+    caption = labels(name)[2]
+    return f"\n.. table:: {caption}\n\n{text}\n\n"
 
 
 def expand(word):
@@ -71,6 +98,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--doc", type=Path)
+    parser.add_argument("--table", default="wide", help="layout whose table in the document is written")
     args = parser.parse_args()
 
     for path in (args.def_file, args.pins):
@@ -80,12 +108,11 @@ def main():
     if args.doc is None:
         print(text)
         return
-    doc = args.doc.read_text()
-    if doc.count(BEGIN) != 1 or doc.count(END) != 1:
-        sys.exit(f"pin_table.py: {args.doc} needs one '{BEGIN}' and one '{END}' line")
-    head, rest = doc.split(BEGIN + "\n", 1)
-    _, tail = rest.split(END + "\n", 1)
-    args.doc.write_text(f"{head}{BEGIN}\n\n.. table:: Pins by edge\n\n{text}\n\n{END}\n{tail}")
+    try:
+        head, _, tail = split_doc(args.doc.read_text(), args.table)
+    except (OSError, ValueError) as error:
+        sys.exit(f"pin_table.py: {args.doc}: {error}")
+    args.doc.write_text(head + block(text, args.table) + tail)
 
 
 if __name__ == "__main__":

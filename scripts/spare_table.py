@@ -22,6 +22,14 @@ def fail(message):
     sys.exit(f"spare_table.py: {message}")
 
 
+def labels(name):
+    """Begin and end lines and caption suffix of a layout's tables; the wide
+    macro's carry no layout name."""
+    if name == "wide":
+        return BEGIN, END, ""
+    return f"{BEGIN} {name}", f"{END} {name}", f", {name} layout"
+
+
 def read_lefs(paths):
     """{master: (width, height, side)} in um, where side is the edge of a
     block's signal pins in orientation N (west or east), else None."""
@@ -210,7 +218,7 @@ def rst_table(title, head, rows):
     return "\n".join(lines)
 
 
-def tables(def_path, lef_paths):
+def tables(def_path, lef_paths, layout="wide"):
     masters = read_lefs(lef_paths)
     origin, components = read_def(def_path)
     columns = memory_columns(components, masters)
@@ -248,18 +256,21 @@ def tables(def_path, lef_paths):
     total_rows += [(f"groups, {place}", str(count)) for place, count in places.items()]
     total_rows += [("cells", f"{cell_count:,}"), ("cell area", f"{area:.1f} um2")]
 
-    source = "/".join(Path(def_path).parts[-2:])
+    suffix = labels(layout)[2]
+    if layout == "wide":
+        source, command = "/".join(Path(def_path).parts[-2:]), "make spare-table"
+    else:
+        source, command = def_path, f"make LAYOUT={layout} spare-table"
     return "\n\n".join([
-        paragraph(f"The tables of this section are written by ``scripts/spare_table.py`` (``make "
-                  f"spare-table``) from ``{source}``. Every group holds the cells in the following "
-                  "table."),
-        rst_table("Cells of a spare group", ("Cells", "Master", "Count"), kind_rows),
+        paragraph(f"The tables of this section are written by ``scripts/spare_table.py`` (``{command}``) "
+                  f"from ``{source}``. Every group holds the cells in the following table."),
+        rst_table(f"Cells of a spare group{suffix}", ("Cells", "Master", "Count"), kind_rows),
         paragraph("The groups are listed in the following table, each with the lower left corner "
                   "and size of its box, measured from the die's lower left corner, and the rows "
                   "it takes."),
-        rst_table("Spare groups", ("Group", "Column", "Row", "x um", "y um", "Size um", "Rows", "Place"), group_rows),
+        rst_table(f"Spare groups{suffix}", ("Group", "Column", "Row", "x um", "y um", "Size um", "Rows", "Place"), group_rows),
         "The totals are given in the following table.",
-        rst_table("Spare totals", ("Quantity", "Value"), total_rows),
+        rst_table(f"Spare totals{suffix}", ("Quantity", "Value"), total_rows),
     ])
 
 
@@ -268,21 +279,26 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--doc", type=Path)
+    parser.add_argument("--table", default="wide", help="layout whose tables in the document are written")
     args = parser.parse_args()
 
     for path in (args.def_file, *args.lef):
         if not Path(path).is_file():
             fail(f"{path} is missing")
-    text = tables(args.def_file, args.lef)
+    begin, end, _ = labels(args.table)
+    text = tables(args.def_file, args.lef, args.table)
     if args.doc is None:
         print(text)
         return
-    doc = args.doc.read_text()
-    if doc.count(BEGIN) != 1 or doc.count(END) != 1:
-        fail(f"{args.doc} needs one '{BEGIN}' and one '{END}' line")
-    head, rest = doc.split(BEGIN + "\n", 1)
-    _, tail = rest.split(END + "\n", 1)
-    args.doc.write_text(f"{head}{BEGIN}\n\n{text}\n\n{END}\n{tail}")
+
+    # The begin and end lines must each stand once, alone on a line.
+    lines = args.doc.read_text().splitlines(keepends=True)
+    starts = [index for index, line in enumerate(lines) if line.rstrip("\n") == begin]
+    ends = [index for index, line in enumerate(lines) if line.rstrip("\n") == end]
+    if len(starts) != 1 or len(ends) != 1 or ends[0] < starts[0]:
+        fail(f"{args.doc} needs one '{begin}' line and one '{end}' line after it")
+    head, tail = "".join(lines[:starts[0] + 1]), "".join(lines[ends[0]:])
+    args.doc.write_text(f"{head}\n{text}\n\n{tail}")
 
 
 if __name__ == "__main__":

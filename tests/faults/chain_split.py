@@ -7,8 +7,9 @@ import re
 import sys
 from pathlib import Path
 
-LAYOUT = Path("build/flow/final/indore_vfe.final.def")
-CHAINS = Path("build/flow/scan_order/indore_vfe.chains.tsv")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+LAYOUT = FLOW / "final/indore_vfe.final.def"
+CHAINS = FLOW / "scan_order/indore_vfe.chains.tsv"
 
 rows = [line.split("\t") for line in CHAINS.read_text().splitlines()[1:] if line]
 first = {row[0]: row[3] for row in rows}.get("3")

@@ -7,7 +7,8 @@ import re
 import sys
 from pathlib import Path
 
-NETLIST = Path("build/flow/final/indore_vfe.final.v")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+NETLIST = FLOW / "final/indore_vfe.final.v"
 SINKS = 25
 FLOP = "u_matrix.g_column[2].column_shift_q[1]$_DFF_P_"
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")

@@ -7,7 +7,8 @@ import struct
 import sys
 from pathlib import Path
 
-LAYOUT = Path("build/flow/final/indore_vfe.gds")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+LAYOUT = FLOW / "final/indore_vfe.gds"
 
 data = bytearray(LAYOUT.read_bytes())
 # The stream opens with HEADER, then BGNLIB with two dates of six words.

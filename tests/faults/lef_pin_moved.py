@@ -7,7 +7,8 @@ import re
 import sys
 from pathlib import Path
 
-ABSTRACT = Path("build/flow/handoff/indore_vfe.lef")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+ABSTRACT = FLOW / "handoff/indore_vfe.lef"
 SHIFT = 0.144
 
 text = ABSTRACT.read_text()

@@ -7,7 +7,8 @@ import re
 import sys
 from pathlib import Path
 
-LAYOUT = Path("build/flow/detail_place/indore_vfe.def")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+LAYOUT = FLOW / "detail_place/indore_vfe.def"
 BANK = r"u_sum_memory.g_bank\[1\].u_bank.u_macro"
 
 text = LAYOUT.read_text()

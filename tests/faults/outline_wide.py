@@ -4,9 +4,11 @@
 # ============================================================================
 
 import re
+import sys
 from pathlib import Path
 
-LAYOUT = Path("build/flow/global_place/indore_vfe.def")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+LAYOUT = FLOW / "global_place/indore_vfe.def"
 SITES = 344
 
 text = LAYOUT.read_text()

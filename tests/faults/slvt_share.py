@@ -5,9 +5,11 @@
 
 import math
 import re
+import sys
 from pathlib import Path
 
-NETLIST = Path("build/flow/final/indore_vfe.final.v")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+NETLIST = FLOW / "final/indore_vfe.final.v"
 SHARE = 0.30
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 CELL = re.compile(r"^(\s*([A-Za-z]\w*)_ASAP7_75t_)(SL|L|R)(\s)", re.M)

@@ -8,7 +8,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-LAYOUT = Path("build/flow/final/indore_vfe.final.def")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+LAYOUT = FLOW / "final/indore_vfe.final.def"
 BANK = r"u_sum_memory\.g_bank\\\[{}\\\]\S*"
 
 text = LAYOUT.read_text()

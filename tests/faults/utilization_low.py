@@ -4,9 +4,11 @@
 # ============================================================================
 
 import re
+import sys
 from pathlib import Path
 
-LAYOUT = Path("build/flow/global_place/indore_vfe.def")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+LAYOUT = FLOW / "global_place/indore_vfe.def"
 
 # Every scan flop goes back to its plain twin, as if the swap had not run,
 # which takes about five points off the starting utilization.
