@@ -82,6 +82,43 @@ sim-c2: $(SIM_DIR)/c2/sim
 	$(call sim_runs,$<,$(SIM_C2_RUNS),$(SIM_DIR)/c2/runs)
 
 # ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+# Each row of SIM_MUTANTS changes one text in a copy of SIM_MUTANT_SOURCES.
+# The copy is built once, with the bench rule above, and runs the bench
+# entries of SIM_DESIGN until one fails. A mutant that passes them all, or
+# cannot be applied, built or run, fails the target.
+SIM_MUTANTS        ?= tests/mutants/release_reg.tsv
+SIM_MUTANTS_BROKEN ?= tests/mutants/release_reg_broken.tsv
+SIM_MUTANT_SOURCES ?= build/eco/src
+SIM_MUTANT_JOBS    ?= 4
+
+# List $(1) with scratch folder $(2)
+sim_mutants = $(SIM_PYTHON) tests/mutants/run_mutants.py --list $(1) --out $(2) --design $(SIM_DESIGN) \
+              --sources $(SIM_MUTANT_SOURCES) --probes $(SIM_PROBES) --jobs $(SIM_MUTANT_JOBS) \
+              --build '$(MAKE) --no-print-directory -f tools/sim.mk SIM_PYTHON=$(SIM_PYTHON) SIM_THREADS={threads} \
+                       SIM_DIR={dir} SIM_DESIGN={design} SIM_PROBES={probes} {dir}/bench/sim' \
+              --run '{dir}/bench/sim {args} +period_ns=$(SIM_PERIOD)'
+
+.PHONY: sim-mutants sim-mutants-broken
+sim-mutants:
+	$(call sim_mutants,$(SIM_MUTANTS),$(SIM_DIR)/mutants/$(basename $(notdir $(SIM_MUTANTS))))
+
+# The runner must report a survivor for a mutant that changes nothing, and
+# refuse texts that match no line or more than one.
+SIM_BROKEN_CASES = 'operands_swapped SURVIVED' 'value_not_found ERROR' 'compare_twice ERROR'
+sim-mutants-broken:
+	@mkdir -p $(SIM_DIR)/mutants
+	@set -e; for case in $(SIM_BROKEN_CASES); do \
+	    set -- $$case; log=$(SIM_DIR)/mutants/broken_$$1.log; \
+	    if $(call sim_mutants,$(SIM_MUTANTS_BROKEN),$(SIM_DIR)/mutants/broken) --only $$1 > $$log 2>&1; then \
+	        cat $$log; echo "mutants: the broken mutant $$1 passed"; exit 1; \
+	    fi; \
+	    grep "^$$2 *$$1 " $$log || { tail -20 $$log; echo "mutants: $$1 not reported as $$2"; exit 1; }; \
+	done
+	@echo "mutants: the runner failed on each broken mutant"
+
+# ----------------------------------------------------------------------------
 # Poppy
 # ----------------------------------------------------------------------------
 POPPY_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS)
