@@ -8,7 +8,19 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP      := indore_vfe
+
+# A layout other than the wide macro reads flow/layout_NAME.tcl over the
+# settings of flow/config.tcl and builds in build/NAME. Every such layout
+# starts from the tall derivative's settings.
+LAYOUT   ?= wide
+ifeq ($(LAYOUT),wide)
 FLOW     ?= build/flow
+LAYOUT_SETTINGS :=
+else
+FLOW     ?= build/$(LAYOUT)
+LAYOUT_SETTINGS := $(sort flow/layout_tall.tcl flow/layout_$(LAYOUT).tcl)
+endif
+export FLOW_LAYOUT := $(LAYOUT)
 PYTHON   ?= python3
 OPENROAD ?= openroad
 
@@ -26,6 +38,13 @@ export FLOW_THREADS   := $(THREADS)
 config_value = $(shell echo 'source flow/config.tcl; puts [concat $(1)]' | tclsh)
 RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 EQUIV_LIBS := $(call config_value,$$cell_libs(SS) $$memory_libs)
+
+# The derivative layouts take release 2.2's function: the sources with the
+# release's patch applied to a copy (flow/eco.mk).
+ifneq ($(LAYOUT),wide)
+RTL_FILES     = $(ECO_RTL)
+SYNTH_SOURCES := build/eco/src/applied
+endif
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -76,7 +95,7 @@ input_of = $(if $(filter synth,$(1)),$(FLOW)/synth/$(TOP).synth.v,$(call stage_d
 FORCE:
 
 # Synthesis
-$(FLOW)/hash/synth.sha: FORCE
+$(FLOW)/hash/synth.sha: FORCE $(SYNTH_SOURCES)
 	@$(PYTHON) scripts/stamp.py $@ --config flow/config.tcl --sections "Design and kit,Synthesis" \
 	    tools/synth.tcl $(RTL_FILES) constraints/$(TOP)_func.sdc constraints/$(TOP)_grade.tcl
 
@@ -91,7 +110,7 @@ $(FLOW)/synth/$(TOP).synth.v: $(FLOW)/hash/synth.sha
 define layout_stage
 $(FLOW)/hash/$(1).sha: FORCE $(call input_of,$(previous_$(1)))
 	@$(PYTHON) scripts/stamp.py $$@ --config flow/config.tcl --sections "Design and kit,$(sections_$(1))" \
-	    flow/$(1).tcl flow/common.tcl $(SDC_FILES) $(call input_of,$(previous_$(1))) $(stage_inputs_$(1))
+	    flow/$(1).tcl flow/common.tcl $(SDC_FILES) $(call input_of,$(previous_$(1))) $(stage_inputs_$(1)) $(LAYOUT_SETTINGS)
 
 $(call stage_db,$(1)): $(FLOW)/hash/$(1).sha
 	mkdir -p $(FLOW)/$(1)
@@ -99,7 +118,8 @@ $(call stage_db,$(1)): $(FLOW)/hash/$(1).sha
 endef
 
 SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_grade.tcl
-stage_inputs_floorplan := flow/$(TOP).pins
+PIN_ORDER_FILE := $(call config_value,$$pin_order_file)
+stage_inputs_floorplan := $(PIN_ORDER_FILE)
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
@@ -130,14 +150,18 @@ equiv: ci-flow
 	    || { tail -20 $(FLOW)/global_place/equiv_netlist.log; exit 1; }
 	$(equiv_commands)
 
-# Constraints and taps of the legal placement, before routing.
+# Constraints and taps of the legal placement, before routing, with the
+# layout's own sign-off configuration.
+LAYOUT_SUFFIX := $(if $(filter wide,$(LAYOUT)),,_$(LAYOUT))
 early: $(call stage_db,detail_place)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW)/detail_place/$(TOP).def --out build/signoff/early
+	signoff run signoff/$(TOP)$(LAYOUT_SUFFIX).toml -j $(THREADS) --early $(FLOW)/detail_place/$(TOP).def \
+	    --out build/signoff/early$(LAYOUT_SUFFIX)
 
 # The same with the faster grade's configuration.
 .PHONY: early-1200
 early-1200: $(call stage_db,detail_place)
-	signoff run signoff/$(TOP)_1200.toml -j $(THREADS) --early $(FLOW)/detail_place/$(TOP).def --out build/signoff/early_1200
+	signoff run signoff/$(TOP)_1200$(LAYOUT_SUFFIX).toml -j $(THREADS) --early $(FLOW)/detail_place/$(TOP).def \
+	    --out build/signoff/early_1200$(LAYOUT_SUFFIX)
 
 check-floorplan: $(call stage_db,detail_place)
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/detail_place/$(TOP).def \
@@ -201,7 +225,16 @@ picture: $(call stage_db,final)
 # colours.
 .PHONY: doc-picture
 doc-picture: picture
-	convert $(FLOW)/final/$(TOP).final.png -resize 640x -colors 256 PNG8:doc/layout.png
+	convert $(FLOW)/final/$(TOP).final.png -resize 640x -colors 256 PNG8:doc/layout$(LAYOUT_SUFFIX).png
+
+# The legal placement, before the tree and routing
+.PHONY: picture-place doc-picture-place
+picture-place: $(call stage_db,detail_place)
+	PICTURE_DEF=$(FLOW)/detail_place/$(TOP).def QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	    > $(FLOW)/detail_place/picture.log 2>&1
+
+doc-picture-place: picture-place
+	convert $(FLOW)/detail_place/$(TOP).png -resize 640x -colors 256 PNG8:doc/layout$(LAYOUT_SUFFIX)_place.png
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
@@ -224,10 +257,11 @@ check-fanout: $(call stage_db,final)
 	$(PYTHON) scripts/check_fanout.py --netlist $(FLOW)/final/$(TOP).final.v --config flow/config.tcl
 
 check-slvt: $(call stage_db,final)
-	$(PYTHON) scripts/count_cells.py $(FLOW)/final/$(TOP).final.v --slvt-limit $(call config_value,$$synth_slvt_share)
+	$(PYTHON) scripts/count_cells.py $(FLOW)/final/$(TOP).final.v --slvt-limit $(call config_value,$$slvt_limit)
 
 check-utilization: $(call stage_db,global_place)
-	$(PYTHON) scripts/check_utilization.py --def $(FLOW)/global_place/$(TOP).def --config flow/config.tcl
+	$(PYTHON) scripts/check_utilization.py --def $(FLOW)/global_place/$(TOP).def --config flow/config.tcl \
+	    $(if $(filter-out wide,$(LAYOUT)),--die-width-max 128)
 
 # Planted fault of check-clock, for sign-off's faults check. It rewrites the
 # final database in place, so it is run only in a copy of the build.
@@ -326,12 +360,25 @@ picture-units: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)
 	$(call report_session,UNIT_CELLS_OUT=$(REPORT_DIR)/unit_cells.tsv,unit_cells,unit_cells)
 	@grep '^unit_cells:' $(REPORT_DIR)/unit_cells.log
-	$(PYTHON) scripts/unit_picture.py $(REPORT_DIR)/unit_cells.tsv doc/layout_units.png --rule "$(UNIT_RULE)"
+	$(PYTHON) scripts/unit_picture.py $(REPORT_DIR)/unit_cells.tsv doc/layout_units$(LAYOUT_SUFFIX).png --rule "$(UNIT_RULE)"
+
+# The same on the legal placement
+.PHONY: picture-units-place
+picture-units-place: $(call stage_db,detail_place)
+	mkdir -p $(REPORT_DIR)
+	$(call report_session,UNIT_CELLS_DB=$(call stage_db,detail_place) UNIT_CELLS_OUT=$(REPORT_DIR)/unit_cells_place.tsv,unit_cells,unit_cells_place)
+	@grep '^unit_cells:' $(REPORT_DIR)/unit_cells_place.log
+	$(PYTHON) scripts/unit_picture.py $(REPORT_DIR)/unit_cells_place.tsv doc/layout_units$(LAYOUT_SUFFIX)_place.png --rule "$(UNIT_RULE)"
 
 # ----------------------------------------------------------------------------
 # ECO stages
 # ----------------------------------------------------------------------------
 include flow/eco.mk
+
+# ----------------------------------------------------------------------------
+# Tall derivative
+# ----------------------------------------------------------------------------
+include flow/tall.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -355,7 +402,7 @@ HANDOFF_LARGE    := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds \
 HANDOFF_VIEWS    := $(HANDOFF_TEXT) $(HANDOFF_LARGE)
 HANDOFF_FINISH   := $(PYTHON) scripts/handoff_views.py
 HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),$(PYTHON))
-HANDOFF_RELEASE  := 2.1
+HANDOFF_RELEASE  := $(if $(filter wide,$(LAYOUT)),2.1,$(TALL_RELEASE))
 HANDOFF_MANIFEST := handoff/$(HANDOFF_RELEASE)/MANIFEST
 
 handoff_session = mkdir -p $(HANDOFF_DIR) && FLOW_BUILD_DIR=$(HANDOFF_FLOW) HANDOFF_CORNER=$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1 \
@@ -384,7 +431,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_RAW)/$(TOP)_%.lib scripts/handoff_views.p
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_RAW)/$(TOP)_%.sdc scripts/handoff_views.py
 	$(HANDOFF_FINISH) copy $< $@ --origin "constraints/$(TOP)_$(lastword $(subst _, ,$*)).sdc, grade $(if $(findstring 1200,$*),1200,1066)"
 
-$(HANDOFF_DIR)/$(TOP).pins: flow/$(TOP).pins scripts/handoff_views.py
+$(HANDOFF_DIR)/$(TOP).pins: $(PIN_ORDER_FILE) scripts/handoff_views.py
 	mkdir -p $(HANDOFF_DIR)
 	$(HANDOFF_FINISH) copy $< $@
 
@@ -392,12 +439,15 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_FLOW)/final/$(TOP).gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# The abstract must keep release 1.2's pins, pin order, layers and outline.
-# Like check-handoff it reads the view as it stands.
+# The abstract must keep release 1.2's pins, pin order and layers, and the
+# wide macro its outline too. A derivative's abstract is checked against its
+# own outline and pin places. Like check-handoff it reads the view as it
+# stands.
 CHECK_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
 .PHONY: check-lef
 check-lef:
-	$(PYTHON) scripts/check_lef.py --reference handoff/reference/$(TOP)_1.2.lef --lef $(CHECK_LEF)
+	$(PYTHON) scripts/check_lef.py --reference handoff/reference/$(TOP)_1.2.lef --lef $(CHECK_LEF) \
+	    $(if $(filter-out wide,$(LAYOUT)),--config flow/config.tcl)
 
 # check-handoff reads the views as they stand and builds nothing, so that it
 # also runs in a copy of the build that holds the views but not the layout.
@@ -422,37 +472,42 @@ handoff-manifest:
 
 # The pin table of the integration notes, written from the final DEF.
 pin-table:
-	$(PYTHON) scripts/pin_table.py --def $(HANDOFF_FLOW)/final/$(TOP).final.def --pins flow/$(TOP).pins --doc doc/integration.rst
+	$(PYTHON) scripts/pin_table.py --def $(HANDOFF_FLOW)/final/$(TOP).final.def --pins $(PIN_ORDER_FILE) --doc doc/integration.rst \
+	    --table $(LAYOUT)
 
 # The spare cell tables of the integration notes, written from the final DEF.
 .PHONY: spare-table
 spare-table:
 	$(PYTHON) scripts/spare_table.py --def $(HANDOFF_FLOW)/final/$(TOP).final.def \
-	    --lef $(call config_value,$$cell_lefs $$memory_lefs) --doc doc/integration.rst
+	    --lef $(call config_value,$$cell_lefs $$memory_lefs) --doc doc/integration.rst --table $(LAYOUT)
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Release 2.2 is release 2.1's layout, rebuilt from the committed sources
 # and proved equal to it by its GDS, with the RELEASE register written into
-# it as a metal-only ECO. The ECO's layout is signed off at both speed
-# grades, each with its own configuration, and then the project's own
-# checks run on it. The command exits 0 on SIGNOFF OPEN, so its verdict line
-# is read: only SIGNOFF PASS passes. The command stands on a line of its own
-# without $(MAKE), because make -n runs every line that names $(MAKE). Its
-# figures are compared with the committed record, which only make record
-# rewrites.
+# it as a metal-only ECO. The tall derivative is release 2.2's function in
+# a layout of its own. Both layouts are built side by side, every rebuilt
+# view of 2.1 and 2.2 is compared with its release's manifest, and each
+# layout is signed off at both speed grades, each grade with its own
+# configuration, before the project's own checks run on it. The command
+# exits 0 on SIGNOFF OPEN, so its verdict line is read: only SIGNOFF PASS
+# passes. The command stands on a line of its own without $(MAKE), because
+# make -n runs every line that names $(MAKE). Its figures are compared with
+# the committed record, which only make record rewrites.
 SIGNOFF_SOURCES := Makefile design.json design_1200.json rtl tb tests models model constraints flow scripts tools signoff doc \
-                   eco handoff/reference handoff/$(BASE_RELEASE)
+                   eco handoff/reference handoff/$(BASE_RELEASE) handoff/2.2 handoff/$(TALL_RELEASE)
 SIGNOFF_RECORD  := runs/signoff.csv
 SIGNOFF_CLEAN   := $(SIGNOFF_SOURCES) $(SIGNOFF_RECORD)
 SIGNOFF_FLAGS   :=
-SIGNOFF_OUT_ECO      := build/signoff/full_eco
-SIGNOFF_OUT_ECO_1200 := build/signoff/full_1200_eco
+SIGNOFF_OUT_ECO       := build/signoff/full_eco
+SIGNOFF_OUT_ECO_1200  := build/signoff/full_1200_eco
+SIGNOFF_OUT_TALL      := build/signoff/full_tall
+SIGNOFF_OUT_TALL_1200 := build/signoff/full_1200_tall
 SIGNOFF_FAILED  := $(SIGNOFF_OUT_ECO).failed
-BASE_CHECKS     := check-handoff check-clock check-clock-1066
+BASE_CHECKS     := check-manifests check-handoff check-clock check-clock-1066
 PROJECT_CHECKS  := $(ECO_CHECKS) eco-check-handoff eco-drc-windows eco-clock-band eco-slack-band eco-read-path
-SIM_CHECKS      := $(ECO_SIM_CHECKS)
+SIM_CHECKS      := $(ECO_SIM_CHECKS) eco-mutants $(TALL_SIM_CHECKS)
 
 # sign_off runs configuration $(1) into folder $(2), and notes a verdict
 # other than SIGNOFF PASS as $(3).
@@ -462,24 +517,51 @@ define sign_off
 	grep -q '^SIGNOFF PASS' $(2).log || echo $(3) >> $(SIGNOFF_FAILED)
 endef
 
-.PHONY: signoff
-signoff: tools-present
+.PHONY: signoff signoff-wide signoff-tall signoff-clean
+signoff-clean:
 	@git diff --quiet HEAD -- $(SIGNOFF_CLEAN) && test -z "$$(git ls-files --others --exclude-standard -- $(SIGNOFF_CLEAN))" \
 	    || { echo "signoff: uncommitted changes under $(SIGNOFF_CLEAN)"; exit 1; }
-	rm -rf $(FLOW)/hash $(ECO) $(HANDOFF_DIR) $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory gds handoff
-	$(MAKE) --no-print-directory eco-base eco-compare eco-gds eco-picture eco-handoff
+
+signoff: tools-present signoff-clean
+	rm -rf build/flow/hash $(ECO) build/flow/handoff $(TALL)/hash $(TALL)/handoff $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory -j2 wide-views tall-views
+	$(MAKE) --no-print-directory -j2 signoff-runs signoff-sims SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_FAILED=$(SIGNOFF_FAILED) \
+	    SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
+	    SIGNOFF_OUT_TALL=$(SIGNOFF_OUT_TALL) SIGNOFF_OUT_TALL_1200=$(SIGNOFF_OUT_TALL_1200)
+	@for check in $(BASE_CHECKS) $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory LAYOUT=wide $$check SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
+	    || echo $$check >> $(SIGNOFF_FAILED); done
+	@for check in $(TALL_CHECKS); do $(TALL_MAKE) $$check || echo tall-$$check >> $(SIGNOFF_FAILED); done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: SIGNOFF PASS of release 2.2 and of the tall derivative at both speed grades, and every project check passed"
+
+# The four sign-off runs, one at a time, then the extra DRC seeds of the
+# ECO. The simulator's checks run beside them.
+.PHONY: signoff-runs signoff-sims
+signoff-runs:
 	$(call sign_off,$(TOP)_eco,$(SIGNOFF_OUT_ECO),sign-off-1066)
 	$(call sign_off,$(TOP)_1200_eco,$(SIGNOFF_OUT_ECO_1200),sign-off-1200)
+	$(call sign_off,$(TOP)_tall,$(SIGNOFF_OUT_TALL),sign-off-tall-1066)
+	$(call sign_off,$(TOP)_1200_tall,$(SIGNOFF_OUT_TALL_1200),sign-off-tall-1200)
 	for seed in $(ECO_DRC_SEEDS); do \
 	    signoff run signoff/$(TOP)_eco.toml -j 4 --only drc --seed $$seed --out $(SIGNOFF_OUT_ECO)_drc$$seed > $(SIGNOFF_OUT_ECO)_drc$$seed.log 2>&1 & \
 	done; wait
 	@for seed in $(ECO_DRC_SEEDS); do grep '^PASS  drc' $(SIGNOFF_OUT_ECO)_drc$$seed.log || echo drc-seed-$$seed >> $(SIGNOFF_FAILED); done
-	@for check in $(BASE_CHECKS) $(PROJECT_CHECKS) $(SIM_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
-	    || echo $$check >> $(SIGNOFF_FAILED); done
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS of release 2.2 at both speed grades, and every project check passed"
+
+signoff-sims:
+	@for check in $(SIM_CHECKS); do $(MAKE) --no-print-directory LAYOUT=wide $$check || echo $$check >> $(SIGNOFF_FAILED); done
+
+# The derivative alone: its layout, both configurations and its checks.
+signoff-tall: SIGNOFF_FAILED := $(SIGNOFF_OUT_TALL).failed
+signoff-tall: tools-present
+	rm -rf $(TALL)/hash $(TALL)/handoff $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-src tall-views
+	$(call sign_off,$(TOP)_tall,$(SIGNOFF_OUT_TALL),sign-off-tall-1066)
+	$(call sign_off,$(TOP)_1200_tall,$(SIGNOFF_OUT_TALL_1200),sign-off-tall-1200)
+	$(MAKE) --no-print-directory tall-checks || echo tall-checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-tall: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff-tall: SIGNOFF PASS of the tall derivative at both speed grades, and every check on its layout passed"
 
 # make record takes the same steps with --record, from a work tree whose
 # record may differ from the committed one. A failed run can leave the
@@ -488,27 +570,29 @@ signoff: tools-present
 record: SIGNOFF_FLAGS := --record
 record: SIGNOFF_CLEAN := $(SIGNOFF_SOURCES)
 record: signoff
-	@echo "record: $(SIGNOFF_RECORD) rewritten from $(SIGNOFF_OUT_ECO) and $(SIGNOFF_OUT_ECO_1200); commit it"
+	@echo "record: $(SIGNOFF_RECORD) rewritten from the four sign-off runs; commit it"
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 # The sign-off steps from a work tree equal to HEAD, with the release bars:
-# figures against the committed record and no open item. The ECO's manifest
-# is written only once all have passed, and is the one file that a release
-# changes. Release 2.1's manifest stays as it is.
+# figures against the committed record and no open item. The derivative's
+# manifest is written only once all have passed, and is the one file that
+# a release changes. The manifests of releases 2.1 and 2.2 stay as they are.
 RELEASE_OUT      := build/signoff/release_eco
 RELEASE_OUT_1200 := build/signoff/release_1200_eco
 
 .PHONY: release
-release: SIGNOFF_FLAGS        := --release
-release: SIGNOFF_CLEAN        := .
-release: SIGNOFF_OUT_ECO      := $(RELEASE_OUT)
-release: SIGNOFF_OUT_ECO_1200 := $(RELEASE_OUT_1200)
-release: SIGNOFF_FAILED       := $(RELEASE_OUT).failed
+release: SIGNOFF_FLAGS         := --release
+release: SIGNOFF_CLEAN         := .
+release: SIGNOFF_OUT_ECO       := $(RELEASE_OUT)
+release: SIGNOFF_OUT_ECO_1200  := $(RELEASE_OUT_1200)
+release: SIGNOFF_OUT_TALL      := build/signoff/release_tall
+release: SIGNOFF_OUT_TALL_1200 := build/signoff/release_1200_tall
+release: SIGNOFF_FAILED        := $(RELEASE_OUT).failed
 release: signoff
-	$(PYTHON) scripts/handoff_manifest.py --out $(ECO_MANIFEST) $(patsubst $(HANDOFF_DIR)/%,$(ECO_FLOW)/handoff/%,$(HANDOFF_LARGE))
-	@echo "release: passed; commit $(ECO_MANIFEST)"
+	$(PYTHON) scripts/handoff_manifest.py --out $(TALL_MANIFEST) $(addprefix $(TALL)/handoff/,$(notdir $(HANDOFF_LARGE)))
+	@echo "release: passed; commit $(TALL_MANIFEST)"
 
 # ----------------------------------------------------------------------------
 # Sign-off of the base

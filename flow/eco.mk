@@ -216,6 +216,15 @@ eco-scan-shift:
 eco-sim-reset-x:
 	$(ECO_SIM) sim-reset-x-netlist
 
+# Hand-made mutants of the patch's new lines, each through every bench run.
+# Any survivor fails the target, and the broken list must fail the runner.
+.PHONY: eco-mutants eco-mutants-broken
+eco-mutants: $(ECO_SRC)/applied
+	$(ECO_SIM) SIM_MUTANT_SOURCES=$(ECO_SRC) sim-mutants
+
+eco-mutants-broken: $(ECO_SRC)/applied
+	$(ECO_SIM) SIM_MUTANT_SOURCES=$(ECO_SRC) sim-mutants-broken
+
 # ----------------------------------------------------------------------------
 # clk_core against the base
 # ----------------------------------------------------------------------------

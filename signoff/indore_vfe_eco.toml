@@ -142,3 +142,17 @@ command = "make eco-check-handoff"
 says    = "check_handoff: FAIL corner_hclk"
 needs   = ["build/eco/flow/handoff/indore_vfe.v", "build/eco/flow/handoff/indore_vfe.gds",
            "build/eco/flow/final/indore_vfe.final.def"]
+
+# ----------------------------------------------------------------------------
+# Planted fault of the manifest comparison
+# ----------------------------------------------------------------------------
+# make signoff compares every rebuilt view of releases 2.1 and 2.2 with the
+# committed manifests; one blank in a SPEF must fail it.
+[[fault]]
+name    = "manifest_view_changed"
+build   = "python3 tests/faults/manifest_view_changed.py"
+command = "make check-manifest-2.2"
+says    = "check_manifest.py: FAIL 1 of 5 views differ from handoff/2.2/MANIFEST"
+needs   = ["build/eco/flow/handoff/indore_vfe.v", "build/eco/flow/handoff/indore_vfe.gds",
+           "build/eco/flow/handoff/indore_vfe.SS.spef", "build/eco/flow/handoff/indore_vfe.TT.spef",
+           "build/eco/flow/handoff/indore_vfe.FF.spef"]

@@ -1,0 +1,229 @@
+# ============================================================================
+# indore_vfe_tall.toml: sign-off of the tall derivative at 1.066 GHz
+# ============================================================================
+
+include = ["signoff/indore_vfe.limits.toml", "signoff/indore_vfe_common.toml"]
+design  = "eco/release_reg.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Built views
+# ----------------------------------------------------------------------------
+# Release 2.2's function: the patched RTL and its synthesis, laid out in
+# the tall outline (flow/layout_tall.tcl).
+[files]
+synth = "build/tall/synth/indore_vfe.synth.v"
+def   = "build/tall/final/indore_vfe.final.def"
+gds   = "build/tall/final/indore_vfe.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/indore_vfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/indore_vfe_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Planted faults of the project's own checks
+# ----------------------------------------------------------------------------
+# Each check target hashes the databases of every stage before its own, so
+# needs names them beside the files the check reads. A missing one would
+# start a rebuild of the layout in the copy.
+[[fault]]
+name    = "fanout_25"
+build   = "python3 tests/faults/fanout_25.py build/tall"
+command = "make LAYOUT=tall check-fanout"
+says    = "check_fanout.py: 1 datapath flops drive more than 24 sinks"
+needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_vfe.odb",
+           "build/tall/scan_swap/indore_vfe.odb", "build/tall/taps/indore_vfe.odb",
+           "build/tall/pdn/indore_vfe.odb", "build/tall/spares/indore_vfe.odb",
+           "build/tall/place_seed/indore_vfe.odb",
+           "build/tall/scan_stitch/indore_vfe.odb", "build/tall/global_place/indore_vfe.odb",
+           "build/tall/repair/indore_vfe.odb", "build/tall/detail_place/indore_vfe.odb",
+           "build/tall/cts/indore_vfe.odb", "build/tall/scan_order/indore_vfe.odb",
+           "build/tall/global_route/indore_vfe.odb",
+           "build/tall/detail_route/indore_vfe.odb", "build/tall/fill/indore_vfe.odb",
+           "build/tall/final/indore_vfe.odb", "build/tall/final/indore_vfe.final.v"]
+
+[[fault]]
+name    = "slvt_share"
+build   = "python3 tests/faults/slvt_share.py build/tall"
+command = "make LAYOUT=tall check-slvt"
+says    = "count_cells.py: SLVT share 30.0% is over 10%"
+needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_vfe.odb",
+           "build/tall/scan_swap/indore_vfe.odb", "build/tall/taps/indore_vfe.odb",
+           "build/tall/pdn/indore_vfe.odb", "build/tall/spares/indore_vfe.odb",
+           "build/tall/place_seed/indore_vfe.odb",
+           "build/tall/scan_stitch/indore_vfe.odb", "build/tall/global_place/indore_vfe.odb",
+           "build/tall/repair/indore_vfe.odb", "build/tall/detail_place/indore_vfe.odb",
+           "build/tall/cts/indore_vfe.odb", "build/tall/scan_order/indore_vfe.odb",
+           "build/tall/global_route/indore_vfe.odb",
+           "build/tall/detail_route/indore_vfe.odb", "build/tall/fill/indore_vfe.odb",
+           "build/tall/final/indore_vfe.odb", "build/tall/final/indore_vfe.final.v"]
+
+[[fault]]
+name    = "utilization_low"
+build   = "python3 tests/faults/utilization_low.py build/tall"
+command = "make LAYOUT=tall check-utilization"
+says    = "is not within 1% of 54%"
+needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_vfe.odb",
+           "build/tall/scan_swap/indore_vfe.odb", "build/tall/taps/indore_vfe.odb",
+           "build/tall/pdn/indore_vfe.odb", "build/tall/spares/indore_vfe.odb",
+           "build/tall/place_seed/indore_vfe.odb",
+           "build/tall/scan_stitch/indore_vfe.odb", "build/tall/global_place/indore_vfe.odb",
+           "build/tall/global_place/indore_vfe.def"]
+
+[[fault]]
+name    = "memory_turned"
+build   = "python3 tests/faults/memory_turned.py build/tall"
+command = "make LAYOUT=tall check-floorplan"
+says    = "check: sum_banks                FAIL"
+needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_vfe.odb",
+           "build/tall/scan_swap/indore_vfe.odb", "build/tall/taps/indore_vfe.odb",
+           "build/tall/pdn/indore_vfe.odb", "build/tall/spares/indore_vfe.odb",
+           "build/tall/place_seed/indore_vfe.odb",
+           "build/tall/scan_stitch/indore_vfe.odb", "build/tall/global_place/indore_vfe.odb",
+           "build/tall/repair/indore_vfe.odb", "build/tall/detail_place/indore_vfe.odb",
+           "build/tall/detail_place/indore_vfe.def"]
+
+[[fault]]
+name    = "pins_wrong_edge"
+build   = "python3 tests/faults/pins_wrong_edge.py build/tall"
+command = "make LAYOUT=tall check-floorplan"
+says    = "check: pin_edges                FAIL"
+needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_vfe.odb",
+           "build/tall/scan_swap/indore_vfe.odb", "build/tall/taps/indore_vfe.odb",
+           "build/tall/pdn/indore_vfe.odb", "build/tall/spares/indore_vfe.odb",
+           "build/tall/place_seed/indore_vfe.odb",
+           "build/tall/scan_stitch/indore_vfe.odb", "build/tall/global_place/indore_vfe.odb",
+           "build/tall/repair/indore_vfe.odb", "build/tall/detail_place/indore_vfe.odb",
+           "build/tall/detail_place/indore_vfe.def"]
+
+[[fault]]
+name    = "clock_sink"
+build   = "make LAYOUT=tall fault-clock-sink"
+command = "make LAYOUT=tall check-clock"
+says    = "check: skew_clk_core_SS             FAIL"
+needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_vfe.odb",
+           "build/tall/scan_swap/indore_vfe.odb", "build/tall/taps/indore_vfe.odb",
+           "build/tall/pdn/indore_vfe.odb", "build/tall/spares/indore_vfe.odb",
+           "build/tall/place_seed/indore_vfe.odb",
+           "build/tall/scan_stitch/indore_vfe.odb", "build/tall/global_place/indore_vfe.odb",
+           "build/tall/repair/indore_vfe.odb", "build/tall/detail_place/indore_vfe.odb",
+           "build/tall/cts/indore_vfe.odb", "build/tall/scan_order/indore_vfe.odb",
+           "build/tall/global_route/indore_vfe.odb",
+           "build/tall/detail_route/indore_vfe.odb", "build/tall/fill/indore_vfe.odb",
+           "build/tall/final/indore_vfe.odb", "build/tall/final/indore_vfe.spef"]
+
+[[fault]]
+name    = "chain_split"
+build   = "python3 tests/faults/chain_split.py build/tall"
+command = "make LAYOUT=tall check-chains"
+says    = "check: chain_3                  FAIL"
+needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_vfe.odb",
+           "build/tall/scan_swap/indore_vfe.odb", "build/tall/taps/indore_vfe.odb",
+           "build/tall/pdn/indore_vfe.odb", "build/tall/spares/indore_vfe.odb",
+           "build/tall/place_seed/indore_vfe.odb",
+           "build/tall/scan_stitch/indore_vfe.odb", "build/tall/global_place/indore_vfe.odb",
+           "build/tall/repair/indore_vfe.odb", "build/tall/detail_place/indore_vfe.odb",
+           "build/tall/cts/indore_vfe.odb", "build/tall/scan_order/indore_vfe.odb",
+           "build/tall/global_route/indore_vfe.odb",
+           "build/tall/detail_route/indore_vfe.odb", "build/tall/fill/indore_vfe.odb",
+           "build/tall/final/indore_vfe.odb",
+           "build/tall/final/indore_vfe.final.def", "build/tall/scan_order/indore_vfe.chains.tsv"]
+
+[[fault]]
+name    = "spare_channel_mouth"
+build   = "python3 tests/faults/spare_channel_mouth.py build/tall"
+command = "make LAYOUT=tall check-spares"
+says    = "check: reach                    FAIL"
+needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_vfe.odb",
+           "build/tall/scan_swap/indore_vfe.odb", "build/tall/taps/indore_vfe.odb",
+           "build/tall/pdn/indore_vfe.odb", "build/tall/spares/indore_vfe.odb",
+           "build/tall/place_seed/indore_vfe.odb",
+           "build/tall/scan_stitch/indore_vfe.odb", "build/tall/global_place/indore_vfe.odb",
+           "build/tall/repair/indore_vfe.odb", "build/tall/detail_place/indore_vfe.odb",
+           "build/tall/cts/indore_vfe.odb", "build/tall/scan_order/indore_vfe.odb",
+           "build/tall/global_route/indore_vfe.odb",
+           "build/tall/detail_route/indore_vfe.odb", "build/tall/fill/indore_vfe.odb",
+           "build/tall/final/indore_vfe.odb",
+           "build/tall/final/indore_vfe.final.def"]
+
+[[fault]]
+name    = "gds_dated"
+build   = "python3 tests/faults/gds_dated.py build/tall"
+command = "make LAYOUT=tall gds-repeat"
+says    = "gds-repeat: the two merges differ"
+needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_vfe.odb",
+           "build/tall/scan_swap/indore_vfe.odb", "build/tall/taps/indore_vfe.odb",
+           "build/tall/pdn/indore_vfe.odb", "build/tall/spares/indore_vfe.odb",
+           "build/tall/place_seed/indore_vfe.odb",
+           "build/tall/scan_stitch/indore_vfe.odb", "build/tall/global_place/indore_vfe.odb",
+           "build/tall/repair/indore_vfe.odb", "build/tall/detail_place/indore_vfe.odb",
+           "build/tall/cts/indore_vfe.odb", "build/tall/scan_order/indore_vfe.odb",
+           "build/tall/global_route/indore_vfe.odb",
+           "build/tall/detail_route/indore_vfe.odb", "build/tall/fill/indore_vfe.odb",
+           "build/tall/final/indore_vfe.odb",
+           "build/tall/final/indore_vfe.final.def", "build/tall/final/indore_vfe.gds",
+           "build/tall/final/klayout.lyt"]
+
+# ----------------------------------------------------------------------------
+# Planted fault of the abstract check
+# ----------------------------------------------------------------------------
+# check-lef builds nothing, so the copy needs only the abstract.
+[[fault]]
+name    = "lef_pin_moved"
+build   = "python3 tests/faults/lef_pin_moved.py build/tall"
+command = "make LAYOUT=tall check-lef"
+says    = "check: pin_shapes       FAIL"
+needs   = ["build/tall/handoff/indore_vfe.lef"]
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+# The views that both grades share, and the constraints of this grade. The
+# faster grade's configuration compares its own constraints.
+[[rebuilt]]
+committed = "handoff/tall-1.0/indore_vfe.lef"
+built     = "build/tall/handoff/indore_vfe.lef"
+
+[[rebuilt]]
+committed = "handoff/tall-1.0/indore_vfe_SS.lib"
+built     = "build/tall/handoff/indore_vfe_SS.lib"
+
+[[rebuilt]]
+committed = "handoff/tall-1.0/indore_vfe_TT.lib"
+built     = "build/tall/handoff/indore_vfe_TT.lib"
+
+[[rebuilt]]
+committed = "handoff/tall-1.0/indore_vfe_FF.lib"
+built     = "build/tall/handoff/indore_vfe_FF.lib"
+
+[[rebuilt]]
+committed = "handoff/tall-1.0/indore_vfe_func.sdc"
+built     = "build/tall/handoff/indore_vfe_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/tall-1.0/indore_vfe_shift.sdc"
+built     = "build/tall/handoff/indore_vfe_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/tall-1.0/indore_vfe.pins"
+built     = "build/tall/handoff/indore_vfe.pins"
+
+# ----------------------------------------------------------------------------
+# Planted fault of the hand-off check
+# ----------------------------------------------------------------------------
+# check-handoff builds nothing, so the copy needs only the views that it
+# reads and that exceed the copy's size bound.
+[[fault]]
+name    = "handoff_clock_far"
+build   = "python3 tests/faults/handoff_clock_far.py build/tall/handoff/indore_vfe.lef"
+command = "make LAYOUT=tall check-handoff"
+says    = "check_handoff: FAIL corner_hclk"
+needs   = ["build/tall/handoff/indore_vfe.v", "build/tall/handoff/indore_vfe.gds",
+           "build/tall/final/indore_vfe.final.def"]
