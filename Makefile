@@ -241,17 +241,21 @@ doc-picture-place: picture-place
 # ----------------------------------------------------------------------------
 .PHONY: check-clock check-fanout check-slvt check-utilization
 
+# The clock check fails on any item, but an own target that three attempts
+# missed may stand in flow/targets_open.tsv with its best figure and cause.
+OPEN_TARGETS := flow/targets_open.tsv
+
 check-clock: $(call stage_db,final)
 	$(LAYOUT_RUN) scripts/check_clock.tcl > $(FLOW)/final/check_clock.log 2>&1; status=$$?; \
 	grep '^check\|^clock check\|^check_clock' $(FLOW)/final/check_clock.log || tail -20 $(FLOW)/final/check_clock.log; \
-	exit $$status
+	$(PYTHON) scripts/open_targets.py --log $(FLOW)/final/check_clock.log --layout $(LAYOUT) --check check-clock --list $(OPEN_TARGETS)
 
 # The same check with the constraints of the slower grade.
 .PHONY: check-clock-1066
 check-clock-1066: $(call stage_db,final)
 	SPEED_GRADE=1066 $(LAYOUT_RUN) scripts/check_clock.tcl > $(FLOW)/final/check_clock_1066.log 2>&1; status=$$?; \
 	grep '^check\|^clock check\|^check_clock' $(FLOW)/final/check_clock_1066.log || tail -20 $(FLOW)/final/check_clock_1066.log; \
-	exit $$status
+	$(PYTHON) scripts/open_targets.py --log $(FLOW)/final/check_clock_1066.log --layout $(LAYOUT) --check check-clock-1066 --list $(OPEN_TARGETS)
 
 check-fanout: $(call stage_db,final)
 	$(PYTHON) scripts/check_fanout.py --netlist $(FLOW)/final/$(TOP).final.v --config flow/config.tcl

@@ -188,6 +188,11 @@ set repair_scope   all
 set cts_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts_root          BUFx24_ASAP7_75t_L
 set cts_max_skew      20
+
+# Leaf clusters: sinks per leaf and span in um; empty leaves the tree
+# builder's own choice.
+set cts_cluster_size     {}
+set cts_cluster_diameter {}
 set memory_clock_pins {clk rclk wclk}
 set clock_wire_layer  M5
 

@@ -132,11 +132,15 @@ foreach iterm [$tap_net getITerms] {
 foreach iterm $memory_sinks { $iterm disconnect }
 puts "Memory clock pins off the tree: [llength $memory_sinks]"
 
+set cluster_options {}
+if {$cts_cluster_size ne ""}     { lappend cluster_options -sink_clustering_size $cts_cluster_size }
+if {$cts_cluster_diameter ne ""} { lappend cluster_options -sink_clustering_max_diameter $cts_cluster_diameter }
 clock_tree_synthesis \
     -root_buf   $cts_root \
     -buf_list   $cts_buffers \
     -max_skew   $cts_max_skew \
-    -apply_ndr  root_only
+    -apply_ndr  root_only \
+    {*}$cluster_options
 
 # ----------------------------------------------------------------------------
 # Timing behind the tree

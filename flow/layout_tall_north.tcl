@@ -2,7 +2,7 @@
 # layout_tall_north.tcl: tall outline, all six macros at the north edge
 # ============================================================================
 # The arrangement that the tall derivative was compared against
-# (runs/T2_tall_arrangements.rst). The channels are narrowed towards the
+# (runs/A1_tall_arrangements.rst). The channels are narrowed towards the
 # width that the 65% density rule asks for, so that the tables' column fits
 # west of the banks.
 
