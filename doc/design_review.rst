@@ -463,3 +463,93 @@ gave K1 to K3. The findings are listed in the following table. Run F10 is
                    ``[frozen]`` clock-tree exception) has not
                    been exercised
    ====  ========  ============================================  ==============================================  ====================================
+
+11 Review of the tall derivative
+================================
+
+The tall derivative, tall 1.0, lays release 2.2's function out again in a
+column outline for a second SoC (Indore-VFE floorplan, section 10). Its plan
+was read with the requirements, the earlier findings, the floorplan
+document, the flow's settings and stages, make's ECO rules, the sign-off
+configurations, the latest records and the memory abstracts. The reading
+worked the memory places again with the floorplan stage's strap rule and
+gave findings B1 to B7. Findings D1 and D2 concern what the derivative
+takes over from release 2.2, and K1 to K3 are carried from section 10. The
+findings are listed in the following table. Run A1 compares the macro
+arrangements and run A2 is the derivative's first flow to the final
+layout. Trials A4a to A4h changed its clock tree and hold cells, and the
+final layout is trial A4e's (record A2, section 10).
+
+.. table:: Findings of the tall derivative review
+
+   ====  ========  ============================================  ==============================================  ====================================
+   No.   Severity  Failing case                                  Change                                          Covered by
+   ====  ========  ============================================  ==============================================  ====================================
+   B1    serious   On the 123.120 um core the strap rule leaves  The first M9 strap moves to 0.8 um from the     run A1; ``make LAYOUT=tall
+                   the east bank 3.96 um short of the core's     core's west edge, so the east bank stands at    check-floorplan`` (memories in the
+                   edge, so the wide row of tables and banks     the edge; two arrangements are compared         core, tables' column), ``make
+                   does not fit, and tables west of the banks    through global routing with the spare reach     LAYOUT=tall check-spares``
+                   clear the straps only outside the core or     as a condition; the tables stand below bank 0
+                   with 1.73 um between the halos, where no      (floorplan section 10.2)
+                   spare group fits
+   B2    serious   The checks and documents were tied to the     Specification section 6 states the tall         every project check on both
+                   wide outline: the utilization check failed a  outline as the one departure. Every check       layouts in ``make signoff``
+                   core taller than wide, the floorplan check    reads the layout's settings through             (``make tall-checks``), with the
+                   wanted aspect 1.5 and tables at the north     ``flow/config.tcl``; the LEF check takes the    planted faults of
+                   edge, the LEF check compared with 1.2's       tall outline and pin places from them; each     ``signoff/indore_vfe_tall.toml``
+                   outline, and the hand-off check read one pin  layout has its own pin groups, pin table and
+                   table, so one layout always failed            spare tables
+   B3    serious   The floorplan stage snapped the core height   The tall core snaps to the 0.27 um row (681     ``make LAYOUT=tall
+                   to 2.16 um: 183.60 um starts placement over   rows); memories stay on a 2.16 um grid,         check-utilization`` (54.95% in run
+                   55%, and 185.76 um exceeds the locked die     because on the row all 1,488 memory pins fell   A2); detailed routing of run A2
+                   area                                          off the M4 tracks in a first attempt of A2
+   B4    serious   A voxel table with its halos (12.36 um) at    The tables stand in one column within bank 0's  the ``voxel_tables`` item of ``make
+                   the head of a bank channel closes its mouth   x range, 5.28 um below it, and their halos end  LAYOUT=tall check-floorplan``
+                   (10.17 um free), and the channel's logic      west of the mouth of channel 0-1                (fails on a column that overlaps a
+                   reaches the block only over the memories                                                      mouth); mouth widths of run A1
+   B5    serious   Settings alone cannot express the tall        The derivative's code paths are chosen by       ``make check-manifests`` in ``make
+                   flow, and ``make signoff`` compared only the  settings whose wide values keep the old flow.   signoff``, planted fault
+                   base GDS with its manifest, so a shared       ``make signoff`` compares every rebuilt view    ``manifest_view_changed``
+                   stage changed for the derivative could alter  of 2.1 and 2.2 with its release's manifest,
+                   2.2's SPEF unseen, and ``make release``       and ``make release`` writes only the tall
+                   would write 2.2's manifest again              manifest
+   B6    minor     CI's early and floorplan checks read the      CI runs the tall flow through detailed          the tall steps of CI; their run
+                   detailed placement, so CI must place and      placement, with its early checks at both        time is not yet recorded
+                   repair the derivative too                     grades and its floorplan and spare checks
+   B7    minor     The plan gave 9.3% as the SLVT share after    The plan states both repairs; the derivative's  ``make LAYOUT=tall check-slvt`` at
+                   placement and one repair stage; record N10    repairs are scoped (K1) and its own target is   10%; ``repair_setup.tsv`` of each
+                   gives 8.7%, and two repairs resized 27,858    10%                                             stage (8.2% in the final layout)
+                   and 4,568 cells
+   D1    minor     The 40 mutants of the RELEASE logic ran once  ``make eco-mutants`` runs the list through      ``make eco-mutants`` in ``make
+                   in a script outside the project's targets,    every bench run of the patched RTL and fails    signoff``
+                   so a later change of that logic would not     on any survivor (``doc/verification.rst``
+                   meet them again                               section 7.2)
+   D2    minor     The tall views come from a layout of their    The AHB arcs of the tall Liberty views are      the arc comparison of the final
+                   own, so the AHB arcs that an SoC knows from   compared with 2.2's and recorded in the         layout's views
+                   2.2 do not hold for the tall block            integration notes                               (``doc/integration.rst`` appendix
+                                                                                                                 A.4)
+   K1    serious   The setup repair of the scan-order stage and  Tall: every setup repair is limited to the      tall: ``make LAYOUT=tall
+                   of global routing sizes the whole block once  cells on failing paths (``repair_scope``        check-slvt``, 8.2% in the final
+                   any endpoint fails                            ``failing``). Wide: unchanged, because its      layout; wide: open, 13.5% in 2.1
+                                                                 rebuilt base must equal 2.1's GDS               and 2.2
+   K2    minor     Register skew 11.3 ps leaves 0.7 ps to its    Wide: the ECO holds the clock tree. Tall: a     wide: open, ``make
+                   12 ps target at SS and is 12.3 ps at FF       new tree with the same own targets, and leaf    eco-clock-band``; tall: ``make
+                                                                 clusters at most 20 um across                   LAYOUT=tall check-clock``, 10.3 ps
+                                                                 (``cts_cluster_diameter``), because the         at SS in trial A4e (12.8 ps in
+                                                                 builder's own clusters gave 12.8 ps in A2       A2)
+   K3    minor     The spare flop's hook-up (CK to a leaf, the   Untried: neither release 2.2 nor the tall       open, listed in the README
+                   ``[frozen]`` clock-tree exception) has not    derivative uses a spare flop
+                   been exercised
+   K4    minor     With 20 um clusters the tall layout takes     Only the two larger delay cells are freed for   open: 134 memory-input buffers in
+                   134 hold buffers at memory inputs against     hold repair (``hold_cells``), which brings the  A4e, best figure 26 in trial A4c;
+                   the target of 96, and with all four delay     functional buffers to 151. No trial met the     hold buffers by class (record A2,
+                   cells 228 functional buffers against 200      skew and memory-input targets together, so      section 10)
+                                                                 the memory-input target stays open
+   ====  ========  ============================================  ==============================================  ====================================
+
+Finding K4 stays open. With the 20 um clusters the clocks of the
+registers that write sum banks 0 and 1 arrive before the register mean at
+FF, where they arrived after it with the tree builder's own clusters, and
+the hold repair buffers their paths into the banks' ``wd_in`` pins. The
+trials that met the memory-input target (A4c, A4g and A4h) missed the
+skew target, which a later tall layout must hold as well.

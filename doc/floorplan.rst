@@ -674,3 +674,356 @@ The new wiring lies on M1 to M4 only (353 um in 42 nets), routed beside
 the ``clk_core`` trunk, which runs on M6 over the ``haddr`` pins and on M7
 over ``spare_4_0`` and ``spare_4_1`` and does not move. The 65 untouched
 groups and the used groups' other cells stay tied for later changes.
+
+10 Tall derivative
+==================
+
+The tall derivative, tall 1.0, is release 2.2's function (the RTL with
+``eco/release_reg.patch`` applied to a copy) laid out again in a column
+outline, for an SoC that places the block in a slot beside its NoC at most
+128 um wide. It is built by ``make LAYOUT=tall`` in ``build/tall``. The flow
+reads ``flow/layout_tall.tcl`` over ``flow/config.tcl`` when ``FLOW_LAYOUT``
+is ``tall``, and every project check reads the same settings. The stages,
+rules and margins of sections 1 to 9 apply unless this section gives other
+values. The settings that differ are listed in the following table.
+
+.. table:: Settings of the tall derivative
+
+   ========================  ========================  =============================
+   Setting                   Wide macro                Tall derivative
+   ========================  ========================  =============================
+   ``core_size``             184.032 x 123.120 um      123.120 x 183.870 um
+   ``core_aspect``           1.5                       0.67
+   ``y_grid``                2.16 um                   0.27 um
+   ``macro_y_grid``          2.16 um                   2.16 um
+   ``macro_arrangement``     ``row``                   ``stack``
+   ``pin_order_file``        ``flow/indore_vfe.pins``  ``flow/indore_vfe_tall.pins``
+   ``m9_offset``             2.7 um                    0.8 um
+   ``repair_scope``          ``all``                   ``failing``
+   ``scan_link_repair``      0                         1
+   ``slvt_limit``            25%                       10%
+   ``cts_cluster_diameter``  the tree builder's own    20 um
+   ``hold_cells``            HB1xp67 to HB4xp67        HB3xp67, HB4xp67
+   ========================  ========================  =============================
+
+Run A1 compares the macro arrangements through global routing, and run A2
+is the derivative's first flow to the final layout. Trials A4a to A4h
+changed its clock tree and hold cells, and the final layout is that of
+trial A4e, which ``make LAYOUT=tall`` builds (record A2, section 10).
+Every stage up to the repair before the clock tree is the same in A2 and
+A4e, so the outline, memory places, pins, power grid, channels and spare
+groups hold for both. The other figures come from A4e unless another run
+is named.
+
+10.1 Outline
+------------
+
+The outline is the derivative's one departure from the requirements,
+whose 3:2 rectangle with the long side east-west stays the rule of the wide
+macro (specification, section 6). The tall die stays within the locked
+area of 24,004 um2 and within 128 um of width, with the long side
+north-south. Its derivation is given in the following table.
+
+.. table:: Outline derivation, tall layout
+
+   ========================================  =====================================
+   Quantity                                  Value
+   ========================================  =====================================
+   standard cells, flops as scan twins       5,973.4 um2
+   memories (4 banks, 2 voxel tables)        6,179.7 um2
+   area at 54%                               22,505.7 um2
+   0.67 rectangle                            122.796 x 183.278 um
+   core width, snapped to 0.432 um           123.120 um (2,280 sites)
+   cells at the start of placement           6,260.2 um2
+   (spares and ``scan_en`` tree included)
+   core height for a start of at most 55%    183.71 um or more
+   core height within the locked die area    184.035 um or less
+   core, snapped to the 0.27 um row          123.120 x 183.870 um (681 rows),
+                                             22,638.1 um2
+   utilization of the core at the floorplan  53.68%
+   start of placement                        54.95%
+   die, 2.16 um margin                       127.440 x 188.190 um, 23,982.9 um2
+   ========================================  =====================================
+
+The width follows from the 54% rectangle, as in section 1. The height does
+not, because the spare groups and the ``scan_en`` tree add 286.8 um2 at the
+start of placement, and a core of 183.278 um would start over the 55% bound
+of ``make check-utilization``. Exactly one row count lies between that bound
+and the locked die area, 681 rows of 0.27 um. The wide macro's grid of
+2.16 um offers only 183.60 um, which starts at 55.03%, or 185.76 um, whose
+die of 24,223.8 um2 exceeds the locked area. The tall core's height
+therefore snaps to the row (``y_grid``).
+
+The memories keep their y on the 2.16 um grid (``macro_y_grid``), the least
+common multiple of the row and the 0.048 um pitch of the M4 tracks. In a
+first attempt of run A2 the memories stood on the 0.27 um row, which put
+all 1,488 memory pins off the M4 tracks, and detailed routing stopped on
+pins without an access point.
+
+``make LAYOUT=tall check-utilization`` holds the outline, the die area, the
+die width of at most 128 um and the start of placement (54.95%). The
+floorplan stage prints the 53.68% of the floorplan beside the size that
+54% would ask for.
+
+10.2 Macros
+-----------
+
+The sum banks keep the wide macro's pairs, orientations and channels at
+the north edge. The voxel tables stand in one column below the back half of
+bank 0 (arrangement ``stack``), as the following table lists.
+
+.. table:: Memory placement, tall layout
+
+   ========================================  ======  ========  ========  ==========
+   Instance                                  Orient  x um      y um      Pins face
+   ========================================  ======  ========  ========  ==========
+   ``u_voxel_table.g_macro[0].u_ram``        R0      27.162    62.640    west
+   ``u_voxel_table.g_macro[1].u_ram``        R0      27.162    25.920    west
+   ``u_sum_memory.g_bank[0].u_bank``         MY      23.274    101.520   east
+   ``u_sum_memory.g_bank[1].u_bank``         R0      54.162    101.520   west
+   ``u_sum_memory.g_bank[2].u_bank``         MY      77.220    101.520   east
+   ``u_sum_memory.g_bank[3].u_bank``         R0      108.108   101.520   west
+   ========================================  ======  ========  ========  ==========
+
+The banks are placed by the strap rule of section 2, the east pair first.
+Bank 3 ends at 124.828 um, 0.452 um inside the core's east edge, and its
+halo covers the rest. The search for a table place clear of the straps
+starts at bank 0's west edge and moves east only, so the column stays
+within bank 0's x range (27.162 to 35.522 um against 23.274 to 39.994 um).
+Table 0 ends 5.28 um below bank 0. With its halo the column reaches
+37.522 um, west of the mouth of channel 0-1, whose halo edge lies at
+41.994 um. A table at the head of a channel would close its mouth, because
+a table with its halos is 12.36 um wide and a mouth has 10.17 um free
+between the banks' halos.
+
+Two arrangements were compared in run A1, each built through global
+routing by ``make LAYOUT=tall`` and ``make LAYOUT=tall_north``
+(``flow/layout_tall_north.tcl``), with the figures written by
+``scripts/arrangement_figures.tcl``. In the north arrangement all six
+memories stand at the north edge, the bank channels are narrowed to
+10.0 um, and the tables' column stands back to back with bank 0 at
+x 17.172 um. The figures are given in the following table.
+
+.. table:: Macro arrangements, run A1
+
+   ===========================================  ====================  ====================
+   Figure                                       ``stack``             ``north``
+   ===========================================  ====================  ====================
+   bank channels 0-1 and 2-3                    14.17, 14.17 um       10.01, 9.96 um
+   free width at the channel mouths             10.17, 10.17 um       6.01, 5.96 um
+   channel density at global routing            45.6%, 40.2%          47.3%, 39.5%
+   setup WNS after detailed placement,          +110.6, +7.6 ps       +110.7, +5.7 ps
+   1.066 and 1.2 GHz
+   setup WNS at global routing,                 +90.7, +13.5 ps       +107.1, +14.7 ps
+   1.066 and 1.2 GHz
+   failing endpoints                            0                     0
+   global routing overflow                      9 (M2 4, M3 3, M6 2)  19 (M6 12)
+   routing resource used                        21.13%                20.42%
+   wire length                                  396,084 um            384,810 um
+   vias                                         361,572               356,327
+   spare groups                                 67                    75
+   start of placement                           54.95%                54.98%
+   ===========================================  ====================  ====================
+
+The stack arrangement is chosen. Its channel mouths keep 10.17 um free
+against about 6 um, its global routing overflows on 9 edges against 19, and
+its start of placement keeps 0.05 points to the 55% bound, where the north
+arrangement keeps 0.02. The north arrangement's wire is 2.9% shorter and its
+setup slack at 1.066 GHz after global routing is 16.4 ps larger, but both
+meet setup at both grades. The placement of the north arrangement is drawn
+in ``layout_tall_north_place.png`` and by unit in
+``layout_units_tall_north_place.png``. The chosen arrangement is drawn at
+placement in ``layout_tall_place.png`` and ``layout_units_tall_place.png``,
+and as the final layout in ``layout_tall.png`` and ``layout_units_tall.png``.
+
+10.3 Pins
+---------
+
+The pins keep release 1.2's names, order along each edge, directions and
+layers, and the edges of section 3. The south edge shrinks to 127.44 um
+and its groups are respaced in ``flow/indore_vfe_tall.pins``. The west and
+east edges grow to 188.19 um and keep their fractions. The groups are
+listed in the following table, with fractions counted as in section 3.
+
+.. table:: Pin groups, tall layout
+
+   ==================================================  ======  ============  =====  =====
+   Ports                                               Edge    Fraction      Layer  Count
+   ==================================================  ======  ============  =====  =====
+   ``clk_core``, ``hclk``, ``rst_core_n``              south   0.005-0.030   M5     3
+   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``    south   0.060-0.150   M5     17
+   AHB-Lite (``hresetn`` to ``hrdata[31:0]``)          south   0.180-0.900   M5     87
+   ``irq``                                             south   0.940-0.950   M5     1
+   point stream (``pt_*``)                             west    0.080-0.600   M4     67
+   feature stream (``ft_*``)                           east    0.040-0.290   M4     139
+   ==================================================  ======  ============  =====  =====
+
+``clk_core`` sits 0.64 um and ``hclk`` 2.22 um from the southwest corner,
+inside the 10 um that the clock generator needs.
+
+10.4 Channels, blockages and power grid
+---------------------------------------
+
+Halos, the hard blockages over the memories, the soft blockages across the
+channel mouths and the taps are those of section 4. Both bank channels are
+14.168 um wide, and the backs of the two pairs stand 6.338 um apart, which
+leaves 2.34 um of rows between the halos. ``make LAYOUT=tall
+check-floorplan`` reads a density of 47.3% in channel 0-1 and 42.3% in
+channel 2-3 at detailed placement, against the limit of 65%.
+
+The grid has the layers, widths and pitches of section 5. Its first VSS
+strap on M9 is centred 0.8 um from the core's west edge (``m9_offset``),
+against 2.7 um, half the pitch, in the wide macro. With the wide offset the
+strap rule of section 2 left the east bank 3.96 um short of the core's east
+edge, and the banks and the tables did not fit the core's width together.
+With 0.8 um the east bank stands flush with the core's edge, as given in
+section 10.2. The grid has 23 straps of each net. The static IR drop of
+the tall layout is given in the integration notes (Indore-VFE integration
+notes, appendix A.2).
+
+10.5 Setup repair and scan links
+--------------------------------
+
+In the wide macro each setup repair may change any cell once an endpoint
+fails. In release 2.1 the scan-order stage resized 27,858 cells for 165
+failing endpoints and global routing 4,568, so the SLVT share rose from
+8.7% after placement to 13.5% (record N10, review finding K1). The tall
+derivative limits every setup repair to the paths that fail at its stage
+(``repair_scope`` ``failing``, procedure ``repair_setup`` in
+``flow/common.tcl``). Each cell with no pin under the 10 ps setup margin is
+held by dont_touch for the repair. A first pass sizes and buffers without
+threshold-voltage swaps, and a second pass may swap on what still fails.
+Each stage writes its figures to ``repair_setup.tsv`` in its folder. Those
+of the final layout are given in the following table, with the endpoints
+and the scope of the first pass and the changes of both passes.
+
+.. table:: Scoped setup repair, final tall layout
+
+   ================  =========  ========  =======  =======  =====  =======  ==========
+   Stage             Endpoints  Cells in  Resized  Swapped  Added  Removed  SLVT after
+                     under      scope
+                     10 ps
+   ================  =========  ========  =======  =======  =====  =======  ==========
+   ``repair``        245        11,335    864      0        1,706  460      8.37%
+   ``cts``           309        2,509     247      0        358    99       8.29%
+   ``scan_order``    167        2,084     151      5        375    133      8.38%
+   ``global_route``  0          0         0        0        0      0        8.21%
+   ``detail_route``  0          0         0        0        0      0        8.16%
+   ================  =========  ========  =======  =======  =====  =======  ==========
+
+The final netlist holds 3,634 SLVT cells of 44,532 (8.2%), against 13.5%
+in releases 2.1 and 2.2. ``make LAYOUT=tall check-slvt`` holds the
+derivative's own target of 10%. The wide macro keeps one unscoped repair,
+because its rebuilt base must equal release 2.1's GDS.
+
+A scan link adds a load to the ``QN`` net of the flop ahead of it. In the
+second attempt of run A2, ``u_matrix.g_column[1].column_shift_q[4]`` drove
+25 sinks once the chains were ordered, one over the fanout limit, and
+``check-fanout`` failed. The tall settings therefore run the electrical
+repair once the chains are ordered (``scan_link_repair``), and the busiest
+flop output of the final netlist drives 22 sinks. The wide macro keeps 0,
+and its rebuilt base still equals release 2.1's GDS.
+
+10.6 Clock tree
+---------------
+
+The clock tree is built as in section 6: the ``clk_core`` trunk runs from
+the southwest corner to the centre of its sinks, found by query, the
+memory clock pins hang on their own chains from the tap with the schedule
+of section 6.1, and ``hclk`` gets a tree of its own. The own targets are
+those of release 2.1: 300 ps of insertion and 12 ps of register skew at
+SS. The trunk's parts are listed in the following table.
+
+.. table:: clk_core trunk, tall layout
+
+   ===========================  ==================  ==========  ===============
+   Part                         Place um            Layer       Length um
+   ===========================  ==================  ==========  ===============
+   net ``clk_core``             pin to buffer 0     M6, M7      6
+   buffer 0                     3.19, 3.24
+   net ``clk_core_trunk_0``     east                M6          59
+   buffer 1                     60.75, 3.24
+   net ``clk_core_trunk_1``     north               M7          64
+   buffer 2, at the centre      62.53, 66.15
+   net ``clk_core_tap``         root of the tree
+   ===========================  ==================  ==========  ===============
+
+The tree builder forms the leaf clusters of the tall layout at most 20 um
+across (``cts_cluster_diameter``, passed as its sink clustering diameter).
+With the builder's own clusters the register skew at SS came out at
+12.8 ps in run A2, over the target, although the builder's own figure
+after the tree was 6.2 ps. Routing and repair add the rest. A tighter skew
+limit of the builder changed nothing, because its 20 ps did not bind, and
+clusters of at most 24 sinks or of 15 and 25 um gave 13.2 to 15.8 ps
+(record A2, section 10). With 20 um the builder's skew is 7.0 ps and the
+final skew 10.3 ps. The tree takes 16,020 um of ``clk_core`` wire at the
+clock-tree stage against 13,930 um in A2, and its latest sink arrives
+11.7 ps later, within the insertion target. The wide macro leaves the
+setting empty, so its tree is unchanged.
+
+The figures of ``make LAYOUT=tall check-clock`` on the final layout are
+given in the following table. The check gives the same figures with the
+constraints of 1.066 GHz.
+
+.. table:: Clock figures of the tall layout
+
+   ==========================================  ==============  ==============  ==============  ==============
+   Figure                                      SS              TT              FF              Limit
+   ==========================================  ==============  ==============  ==============  ==============
+   ``clk_core`` insertion, latest sink         290.8 ps        219.8 ps        179.7 ps        350 ps; own
+                                                                                               300 ps at SS
+   ``clk_core`` mean register arrival          266.7 ps        200.1 ps        162.1 ps
+   ``clk_core`` skew, registers                10.3 ps         10.6 ps         11.7 ps         80 ps; own
+                                                                                               12 ps at SS
+   memory clock pins from the mean             -35.8 to -31.1  -29.9 to -22.7  -26.7 to -17.8  section 6.1
+   point registers from the mean               2.9 ps          2.8 ps          2.8 ps          30 ps
+   feature registers from the mean             3.2 ps          2.1 ps          2.6 ps          30 ps
+   ``hclk`` insertion, latest sink             217.3 ps        162.7 ps        132.7 ps        350 ps
+   AHB registers from the mean                 6.3 ps          5.2 ps          4.9 ps          30 ps
+   ==========================================  ==============  ==============  ==============  ==============
+
+The register skew meets its own target by 1.7 ps at SS, and every memory
+pin keeps at least 17.8 ps of lead at FF. The insertion lies 13.7 ps above
+release 2.1's and 9.2 ps inside the own target.
+
+Hold repair in the tall layout frees only the two larger delay cells,
+HB3xp67 and HB4xp67 in LVT and RVT (``hold_cells``), where the wide macro
+frees all four (section 8). With all four, run A2 took 228 functional hold
+buffers, over the target of 200 (record N7). With the two larger cells the
+final layout takes 151, and 43 on scan links against 101.
+
+The memory inputs take 134 hold buffers, over their target of 96. With
+the 20 um clusters the clocks of the registers that write banks 0 and 1
+arrive on average 1.6 ps before the register mean at FF, against 4.9 ps
+after it with the builder's own clusters (trial A4c), while the memory
+clock pins keep their place. Their paths into the banks' ``wd_in`` pins then fall under the hold
+repair target. No trial met the skew and memory-input targets together,
+and the memory-input target stays open, with 26 buffers in trial A4c as
+the best figure.
+
+10.7 Spare cells
+----------------
+
+The spare groups, their grid, corridors and reach are those of section 9.
+The corridors of the stack arrangement are listed in the following table,
+measured between the keep-outs. No keep-out stands beside the voxel
+tables, so no corridor runs there.
+
+.. table:: Spare corridors, tall layout
+
+   ========================  ================  ==========  ================  ======
+   Corridor                  x um              Width um    y um              Groups
+   ========================  ================  ==========  ================  ======
+   bank channel 0-1          41.99 to 52.16    10.17       99.52 to 186.03   5
+   strip between bank pairs  72.88 to 75.22    2.34        99.52 to 186.03   5
+   bank channel 2-3          95.94 to 106.11   10.17       99.52 to 186.03   5
+   ========================  ================  ==========  ================  ======
+
+The stage places 67 groups (938 cells, 84.0 um2, 0.37% of the core): 48
+on the open grid, 15 in the corridors and 4 at free sites that lay beyond
+18 um of a group (two west of the voxel tables, one between table 0 and
+bank 0, and one at the north edge west of bank 0). The farthest free site
+then lies 17.58 um from a group. ``make LAYOUT=tall check-spares`` finds
+every group complete in the final layout, and every one of its 103,711
+cells within reach. The farthest, an end cell of row 667 at the west edge
+(2.21, 182.38 um), lies 17.63 um from ``spare_0_10``.

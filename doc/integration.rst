@@ -23,37 +23,63 @@ check-lef``), so an SoC floorplan made for 1.2 does not change. Figures in
 these notes come from release 2.1's final layout, run F9 (``make record`` on
 a clean checkout), unless another run or release 2.2 is named.
 
-Each release has a hand-off folder of its own, and the views are listed in
-the following table. The text views are committed, and every whole sign-off
-run proves them equal to the ones it rebuilds (Liberty within 1%). The
-netlist, the GDS and the SPEF files are not committed, because the project
-keeps no netlist, layout or parasitics in its repository. Each folder's
+The tall derivative, tall 1.0, is release 2.2's function laid out again in a
+column outline of 127.440 x 188.190 um, for an SoC that places the block in
+a slot at most 128 um wide. Appendix A gives its outline, power grid, pins,
+timing, chains and spare cells, and the other sections apply to it as
+written.
+
+Each release has a hand-off folder of its own, as the following table
+lists.
+
+.. table:: Hand-off folders
+
+   =====================  ===========================================  ============================
+   Folder                 Content                                      Large views built in
+   =====================  ===========================================  ============================
+   ``handoff/2.1/``       release 2.1, the wide layout                 ``build/flow/handoff/``
+   ``handoff/2.2/``       release 2.2, the metal-only change of 2.1    ``build/eco/flow/handoff/``
+   ``handoff/tall-1.0/``  tall 1.0, release 2.2's function in the      ``build/tall/handoff/``
+                          tall layout (appendix A)
+   =====================  ===========================================  ============================
+
+The views are listed in the following table, under the same file names in
+every folder. The text views are committed, and every whole sign-off run
+proves them equal to the ones it rebuilds (Liberty within 1%). The netlist,
+the GDS and the SPEF files are not committed, because the project keeps no
+netlist, layout or parasitics in its repository. Each folder's
 ``MANIFEST`` gives their SHA-256, size and the commit they were built from.
 Release 2.1's manifest also holds the GDS against which ``make signoff``
-checks the rebuilt base before the ECO starts.
+checks the rebuilt base before the ECO starts. ``make signoff`` also
+compares every rebuilt large view of releases 2.1 and 2.2 with the
+manifest of its release (``make check-manifests``), and ``make release``
+writes only the manifest of tall 1.0.
 
 .. table:: Hand-off views
 
-   ====================  ===============================  ===============================
-   View                  File                             Where (2.2 / 2.1)
-   ====================  ===============================  ===============================
-   LEF abstract          ``indore_vfe.lef``               ``handoff/2.2/``, ``handoff/2.1/``
-   Liberty, functional   ``indore_vfe_SS.lib``,           ``handoff/2.2/``, ``handoff/2.1/``
+   ====================  ===============================  ====================
+   View                  File                             Where
+   ====================  ===============================  ====================
+   LEF abstract          ``indore_vfe.lef``               hand-off folder
+   Liberty, functional   ``indore_vfe_SS.lib``,           hand-off folder
    mode                  ``indore_vfe_TT.lib``,
                          ``indore_vfe_FF.lib``
-   constraints,          ``indore_vfe_func.sdc``,         ``handoff/2.2/``, ``handoff/2.1/``
+   constraints,          ``indore_vfe_func.sdc``,         hand-off folder
    1.066 GHz             ``indore_vfe_shift.sdc``
-   constraints,          ``indore_vfe_1200_func.sdc``,    ``handoff/2.2/``, ``handoff/2.1/``
+   constraints,          ``indore_vfe_1200_func.sdc``,    hand-off folder
    1.2 GHz               ``indore_vfe_1200_shift.sdc``
-   pin order             ``indore_vfe.pins``              ``handoff/2.2/``, ``handoff/2.1/``
-   routed netlist        ``indore_vfe.v``                 ``build/eco/flow/handoff/``,
-                                                          ``build/flow/handoff/``
-   GDS                   ``indore_vfe.gds``               ``build/eco/flow/handoff/``,
-                                                          ``build/flow/handoff/``
-   parasitics            ``indore_vfe.SS.spef``,          ``build/eco/flow/handoff/``,
-                         ``indore_vfe.TT.spef``,          ``build/flow/handoff/``
+   pin order             ``indore_vfe.pins``              hand-off folder
+   routed netlist        ``indore_vfe.v``                 build folder
+   GDS                   ``indore_vfe.gds``               build folder
+   parasitics            ``indore_vfe.SS.spef``,          build folder
+                         ``indore_vfe.TT.spef``,
                          ``indore_vfe.FF.spef``
-   ====================  ===============================  ===============================
+   ====================  ===============================  ====================
+
+The cell is named ``indore_vfe`` in every folder, because the RTL top, the
+netlist, the testbench and sign-off all use that name. The wide and the
+tall abstracts serve different SoCs and must never be read into one
+library, where one cell would take the place of the other.
 
 The LEF abstract and pin order of release 2.2 are byte for byte release
 2.1's. Its Liberty views differ from release 2.1's in the AHB arcs, which
@@ -87,7 +113,10 @@ netlist, each Liberty view, the final DEF and the pin order file, the pin
 places against the pin order file and the floorplan document, the outline of
 the LEF, the DEF, the GDS and the frozen outline, the supply pins and the
 obstructions, and the netlist's cells against the DEF's less the
-physical-only ones. ``make handoff`` runs it after writing the views.
+physical-only ones. ``make handoff`` runs it after writing the views. With
+``LAYOUT=tall`` both targets work on the tall layout, and the check reads
+the tall pin groups of the floorplan document and the tall pin table of
+appendix A.3.
 
 2 Placement
 ===========
@@ -494,6 +523,8 @@ takes from the SoC's own description. ``IRQ_STATUS.DROP`` exists from
 release 1.2 and the 1.2 GHz grade from release 2.0. A write to ``RELEASE``
 is OKAY and ignored and never waits, also while LOAD_PENDING is set. Every
 other offset answers as in release 2.1, and 0x024 to 0x0FC stay unmapped.
+The tall derivative carries release 2.2's RTL, so its ``RELEASE`` also reads
+0x0000_0202, and a driver cannot tell the two layouts apart by it.
 
 10 Spare cells
 ==============
@@ -668,3 +699,340 @@ The following are not part of the hand-off.
 3. Memory test. The memories are in no scan chain and have no built-in self
    test.
 4. Test patterns, and a timing model of shift mode.
+
+Appendix A Tall derivative
+==========================
+
+Tall 1.0 is release 2.2's function laid out again in a column outline, for
+an SoC that places the block in a slot beside its NoC at most 128 um wide.
+Its ports, pin order along each edge, pin layers and edges, clocks, supply,
+port budgets, register map and port cycles are those of release 2.2, and
+``RELEASE`` reads 0x0000_0202 on both layouts. Its views are in
+``handoff/tall-1.0/`` and are built by ``make LAYOUT=tall handoff``.
+Figures in this appendix come from the final tall layout, that of trial
+A4e in record A2 (section 10), unless run F11 is named. The floorplan
+document derives the outline and the memory places (Indore-VFE floorplan,
+section 10).
+
+A.1 Outline and orientation
+---------------------------
+
+The outline is given in the following table. The LEF's origin is the die's
+lower left corner (``FOREIGN indore_vfe 0 0``).
+
+.. table:: Outline, tall layout
+
+   ========================  ======================================
+   Quantity                  Value
+   ========================  ======================================
+   die                       127.440 x 188.190 um (23,982.9 um2)
+   core                      123.120 x 183.870 um, 2.16 um inside
+   block class               ``CLASS BLOCK``
+   orientation               R0 (N), long side north-south
+   origin grid               x a multiple of 0.432 um, y of 2.16 um
+   ========================  ======================================
+
+The block is placed in R0, with the clock pins at its southwest corner. The
+signal pins lie on the tracks of section 2.1, so the same origin grid
+applies. The halo, the neighbours and the routing layers are those of
+sections 2.2 and 2.3.
+
+A.2 Power
+---------
+
+The M9 straps of the tall layout are listed in the following table, with x
+measured from the die's west edge to the strap's centre. The first VSS strap
+stands 1.9 um further west, relative to the core, than in the wide macro, so
+that the east bank's pins clear the straps with the bank at the core's
+edge.
+
+.. table:: M9 supply straps, tall layout
+
+   =====  ======  ========  ===========================  ====================
+   Net    Straps  Width um  Centre x um                  Extent
+   =====  ======  ========  ===========================  ====================
+   VSS    23      0.9       2.96 + 5.4 k, k = 0 to 22    y 0 to 188.19 um
+   VDD    23      0.9       4.76 + 5.4 k, k = 0 to 22    y 0 to 188.19 um
+   =====  ======  ========  ===========================  ====================
+
+The top connects VDD and VSS as in section 3. The power and the static IR
+drop of the tall layout at both grades are given in the following table,
+with the memory powers of section 3.
+
+.. figures: F11 power at TT and VDD and VSS drop of the tall layout at 1.066 and 1.2 GHz, as the table "Power and IR drop, F9"
+
+A.3 Pins
+--------
+
+Every signal pin has the shape and layers of section 4. The south edge is
+127.44 um long and its groups are respaced, while the west and east edges
+grow to 188.19 um and keep the fractions of release 1.2 (Indore-VFE
+floorplan, section 10.3). ``clk_core`` lies 0.64 um and ``hclk`` 2.22 um
+from the southwest corner, inside the 10 um that the clock generator needs.
+The pins are listed in the following table by edge and in their order
+along it, measured as in section 4. The table is written by ``make
+LAYOUT=tall pin-table`` from the tall final DEF, and ``make LAYOUT=tall
+check-handoff`` fails when it no longer matches.
+
+.. begin pin table tall
+
+.. table:: Pins by edge, tall layout
+
+   =====  ===================  =====  ========  =======  =====  ========
+   Edge   Ports                Layer  First um  Last um  Count  Pitch um
+   =====  ===================  =====  ========  =======  =====  ========
+   south  ``clk_core``         M5     0.636              1
+   south  ``hclk``             M5     2.220              1
+   south  ``rst_core_n``       M5     3.804              1
+   south  ``scan_en``          M5     7.644              1
+   south  ``scan_in[0:7]``     M5     8.364     13.404   8      0.720
+   south  ``scan_out[0:7]``    M5     14.076    19.116   8      0.720
+   south  ``hresetn``          M5     22.956             1
+   south  ``hsel``             M5     24.012             1
+   south  ``hready``           M5     25.068             1
+   south  ``htrans[0:1]``      M5     26.124    27.228   2      1.104
+   south  ``hwrite``           M5     28.284             1
+   south  ``hsize[0:2]``       M5     29.340    31.452   3      1.056
+   south  ``haddr[0:11]``      M5     32.556    44.268   12     1.065
+   south  ``hwdata[0:31]``     M5     45.324    78.444   32     1.068
+   south  ``hreadyout``        M5     79.500             1
+   south  ``hresp``            M5     80.556             1
+   south  ``hrdata[0:31]``     M5     81.612    114.684  32     1.067
+   south  ``irq``              M5     120.444            1
+   west   ``pt_tvalid``        M4     15.036             1
+   west   ``pt_tlast``         M4     16.524             1
+   west   ``pt_tdata[0:63]``   M4     18.012    111.420  64     1.483
+   west   ``pt_tready``        M4     112.908            1
+   east   ``ft_tvalid``        M4     7.548              1
+   east   ``ft_tlast``         M4     7.884              1
+   east   ``ft_tuser[0:7]``    M4     8.220     10.620   8      0.343
+   east   ``ft_tdata[0:127]``  M4     10.956    54.252   128    0.341
+   east   ``ft_tready``        M4     54.588             1
+   =====  ===================  =====  ========  =======  =====  ========
+
+.. end pin table tall
+
+A.4 Timing
+----------
+
+The constraints, port budgets and conditions of section 5 apply at both
+grades. The hand-off constraint files carry the reference pins of the tall
+layout's own clock tree. The tall Liberty views come from a layout of their
+own, so their arcs differ from release 2.2's, and a top that holds the tall
+block must be timed with the views of ``handoff/tall-1.0/``. The insertion
+delay of the tall layout is given in the following table, measured as in
+section 5.1.
+
+.. table:: Clock insertion delay, tall layout
+
+   ==========================================  ========  ========  ========
+   Figure                                      SS        TT        FF
+   ==========================================  ========  ========  ========
+   ``clk_core`` latest sink                    290.8 ps  219.8 ps  179.7 ps
+   ``clk_core`` mean register arrival          266.7 ps  200.1 ps  162.1 ps
+   ``hclk`` latest sink                        217.3 ps  162.7 ps  132.7 ps
+   ``hclk`` mean register arrival              196.9 ps  147.0 ps  119.1 ps
+   ``clk_core`` clock tree path, Liberty       266.4 ps  202.2 ps  166.0 ps
+   ``hclk`` clock tree path, Liberty           177.1 ps  138.1 ps  115.7 ps
+   ==========================================  ========  ========  ========
+
+The ``clk_core`` skew over its registers is 10.3 ps at SS, 10.6 ps at TT
+and 11.7 ps at FF, and the port registers of each interface lie within
+6.3 ps of their clock's mean arrival at every corner. The memory clock
+pins lie 31.1 to 35.8 ps before the registers' mean at SS and 17.8 to
+26.7 ps before it at FF. The Liberty views give ``clk_core`` a minimum
+period of 815.8 ps at SS. The ``clk_core`` insertion is 13.7 ps and the
+``hclk`` insertion 39.6 ps longer than release 2.2's at SS, so a top
+balanced for release 2.2 must take the tall figures.
+
+The AHB arcs of the tall SS view are compared with release 2.2's in the
+following table. Each value is the worst entry of the arc's tables, over
+every pin of the port and every slew and load index, so a difference
+bounds the change and does not measure one path.
+
+.. Written by scripts/liberty_arcs.py from handoff/2.2/indore_vfe_SS.lib and the final tall layout's build/tall/handoff/indore_vfe_SS.lib.
+
+.. table:: AHB port arcs at SS, release 2.2 against tall 1.0
+
+   =========  ===============  ========  =========  ===============
+   Port       Arc              2.2 (ps)  tall (ps)  Difference (ps)
+   =========  ===============  ========  =========  ===============
+   hsel       setup            338.0     229.1      -108.9
+   hsel       hold             104.6     131.3      +26.8
+   htrans     setup            339.1     231.8      -107.3
+   htrans     hold             101.7     127.5      +25.7
+   hwrite     setup            298.0     216.9      -81.1
+   hwrite     hold             101.4     105.1      +3.7
+   hsize      setup            461.9     433.1      -28.9
+   hsize      hold             36.9      25.7       -11.2
+   haddr      setup            876.8     540.6      -336.2
+   haddr      hold             100.8     139.1      +38.2
+   hwdata     setup            761.8     456.9      -305.0
+   hwdata     hold             108.7     145.0      +36.3
+   hready     setup            483.0     290.5      -192.4
+   hready     hold             82.9      130.0      +47.1
+   hrdata     clock to output  1363.5    1252.1     -111.4
+   hreadyout  clock to output  1154.8    1124.2     -30.5
+   hresp      clock to output  712.4     578.7      -133.7
+   irq        clock to output  727.0     602.6      -124.4
+   =========  ===============  ========  =========  ===============
+
+Every worst setup requirement and clock-to-output delay falls, by up to
+336.2 ps on ``haddr``, and every worst hold requirement but that of
+``hsize`` rises, by up to 47.1 ps on ``hready``. A top that replaces
+release 2.2 with the tall block must time the AHB ports again, hold in
+particular.
+
+A.5 Test
+--------
+
+The tall layout has the eight chains of section 8, ordered by the same walk
+of its own clock tree. Its chains have the lengths of release 2.1 (947 and
+948 flops on ``clk_core``, 938 and 939 on ``hclk``), and its 67 spare flops
+are in no chain. The chains are listed in the following table, with the
+polarity of each ``scan_out`` as the scan shift of ``make tall-scan-shift``
+measured it on the final routed netlist.
+
+.. table:: Scan chains, tall layout
+
+   =====  ==========  =====  ===============  ================  ============
+   Chain  Clock       Flops  Input            Output            scan_out
+   =====  ==========  =====  ===============  ================  ============
+   0      clk_core    947    ``scan_in[0]``   ``scan_out[0]``   inverted
+   1      clk_core    948    ``scan_in[1]``   ``scan_out[1]``   true
+   2      clk_core    948    ``scan_in[2]``   ``scan_out[2]``   true
+   3      clk_core    948    ``scan_in[3]``   ``scan_out[3]``   inverted
+   4      clk_core    948    ``scan_in[4]``   ``scan_out[4]``   inverted
+   5      clk_core    948    ``scan_in[5]``   ``scan_out[5]``   inverted
+   6      hclk        938    ``scan_in[6]``   ``scan_out[6]``   true
+   7      hclk        939    ``scan_in[7]``   ``scan_out[7]``   inverted
+   =====  ==========  =====  ===============  ================  ============
+
+The polarities differ from the wide macro's, so a test program must take
+the table of its layout. The controller's order of section 8 applies
+unchanged.
+
+A.6 Spare cells
+---------------
+
+The tall layout carries the spare groups of section 10, placed on the grid
+and in the corridors of its own floorplan (Indore-VFE floorplan, section
+10.7). No group is used.
+
+.. begin spare table tall
+
+The tables of this section are written by ``scripts/spare_table.py`` (``make
+LAYOUT=tall spare-table``) from ``build/tall/final/indore_vfe.final.def``.
+Every group holds the cells in the following table.
+
+.. table:: Cells of a spare group, tall layout
+
+   ============================  ====================  =====
+   Cells                         Master                Count
+   ============================  ====================  =====
+   ``tie0``, ``tie1``, ``tie2``  TIELOx1_ASAP7_75t_L   3
+   ``inv0``, ``inv1``            INVx2_ASAP7_75t_L     2
+   ``nand0``, ``nand1``          NAND2xp5_ASAP7_75t_L  2
+   ``nor0``, ``nor1``            NOR2xp33_ASAP7_75t_L  2
+   ``aoi0``                      AOI22xp5_ASAP7_75t_L  1
+   ``oai0``                      OAI22xp5_ASAP7_75t_L  1
+   ``xor0``                      XOR2xp5_ASAP7_75t_L   1
+   ``buf0``                      BUFx4_ASAP7_75t_L     1
+   ``flop0``                     SDFHx1_ASAP7_75t_L    1
+   ============================  ====================  =====
+
+The groups are listed in the following table, each with the lower left corner
+and size of its box, measured from the die's lower left corner, and the rows
+it takes.
+
+.. table:: Spare groups, tall layout
+
+   ===============  ======  ===  =======  =======  =============  ====  ========================
+   Group            Column  Row  x um     y um     Size um        Rows  Place
+   ===============  ======  ===  =======  =======  =============  ====  ========================
+   ``spare_0_0``    0       0    7.830    9.990    4.644 x 0.270  1     open grid
+   ``spare_0_1``    0       1    7.830    25.920   4.644 x 0.270  1     open grid
+   ``spare_0_2``    0       2    7.830    42.120   4.644 x 0.270  1     open grid
+   ``spare_0_3``    0       3    7.830    58.050   4.644 x 0.270  1     open grid
+   ``spare_0_4``    0       4    7.830    73.980   4.644 x 0.270  1     open grid
+   ``spare_0_5``    0       5    7.830    89.910   4.644 x 0.270  1     open grid
+   ``spare_0_6``    0       6    7.830    106.110  4.644 x 0.270  1     open grid
+   ``spare_0_7``    0       7    7.830    122.040  4.644 x 0.270  1     open grid
+   ``spare_0_8``    0       8    7.830    137.970  4.644 x 0.270  1     open grid
+   ``spare_0_9``    0       9    7.830    153.900  4.644 x 0.270  1     open grid
+   ``spare_0_10``   0       10   7.830    170.100  4.644 x 0.270  1     open grid
+   ``spare_1_11``   1       11   16.470   185.760  4.644 x 0.270  1     open grid
+   ``spare_2_1``    2       1    20.358   34.020   4.644 x 0.270  1     open grid
+   ``spare_2_3``    2       3    20.358   65.880   4.644 x 0.270  1     open grid
+   ``spare_3_0``    3       0    23.814   9.990    4.644 x 0.270  1     open grid
+   ``spare_4_6``    4       6    24.894   98.550   4.644 x 0.270  1     open grid
+   ``spare_5_0``    5       0    39.852   9.990    4.644 x 0.270  1     open grid
+   ``spare_5_1``    5       1    39.852   25.920   4.644 x 0.270  1     open grid
+   ``spare_5_2``    5       2    39.852   42.120   4.644 x 0.270  1     open grid
+   ``spare_5_3``    5       3    39.852   58.050   4.644 x 0.270  1     open grid
+   ``spare_5_4``    5       4    39.852   73.980   4.644 x 0.270  1     open grid
+   ``spare_5_5``    5       5    39.852   89.910   4.644 x 0.270  1     open grid
+   ``spare_6_6``    6       6    44.766   108.000  4.644 x 0.270  1     bank channel 0-1
+   ``spare_6_7``    6       7    44.766   125.280  4.644 x 0.270  1     bank channel 0-1
+   ``spare_6_8``    6       8    44.766   142.560  4.644 x 0.270  1     bank channel 0-1
+   ``spare_6_9``    6       9    44.766   159.840  4.644 x 0.270  1     bank channel 0-1
+   ``spare_6_10``   6       10   44.766   177.120  4.644 x 0.270  1     bank channel 0-1
+   ``spare_7_0``    7       0    55.836   9.990    4.644 x 0.270  1     open grid
+   ``spare_7_1``    7       1    55.836   25.920   4.644 x 0.270  1     open grid
+   ``spare_7_2``    7       2    55.836   42.120   4.644 x 0.270  1     open grid
+   ``spare_7_3``    7       3    55.836   58.050   4.644 x 0.270  1     open grid
+   ``spare_7_4``    7       4    55.836   73.980   4.644 x 0.270  1     open grid
+   ``spare_7_5``    7       5    55.836   89.910   4.644 x 0.270  1     open grid
+   ``spare_8_6``    8       6    73.062   107.460  1.944 x 1.890  3     strip between bank pairs
+   ``spare_8_7``    8       7    73.062   124.740  1.944 x 1.890  3     strip between bank pairs
+   ``spare_8_8``    8       8    73.062   142.020  1.944 x 1.890  3     strip between bank pairs
+   ``spare_8_9``    8       9    73.062   159.300  1.944 x 1.890  3     strip between bank pairs
+   ``spare_8_10``   8       10   73.062   176.580  1.944 x 1.890  3     strip between bank pairs
+   ``spare_9_0``    9       0    71.820   9.990    4.644 x 0.270  1     open grid
+   ``spare_9_1``    9       1    71.820   25.920   4.644 x 0.270  1     open grid
+   ``spare_9_2``    9       2    71.820   42.120   4.644 x 0.270  1     open grid
+   ``spare_9_3``    9       3    71.820   58.050   4.644 x 0.270  1     open grid
+   ``spare_9_4``    9       4    71.820   73.980   4.644 x 0.270  1     open grid
+   ``spare_9_5``    9       5    71.820   89.910   4.644 x 0.270  1     open grid
+   ``spare_10_0``   10      0    87.858   9.990    4.644 x 0.270  1     open grid
+   ``spare_10_1``   10      1    87.858   25.920   4.644 x 0.270  1     open grid
+   ``spare_10_2``   10      2    87.858   42.120   4.644 x 0.270  1     open grid
+   ``spare_10_3``   10      3    87.858   58.050   4.644 x 0.270  1     open grid
+   ``spare_10_4``   10      4    87.858   73.980   4.644 x 0.270  1     open grid
+   ``spare_10_5``   10      5    87.858   89.910   4.644 x 0.270  1     open grid
+   ``spare_11_6``   11      6    98.712   108.000  4.644 x 0.270  1     bank channel 2-3
+   ``spare_11_7``   11      7    98.712   125.280  4.644 x 0.270  1     bank channel 2-3
+   ``spare_11_8``   11      8    98.712   142.560  4.644 x 0.270  1     bank channel 2-3
+   ``spare_11_9``   11      9    98.712   159.840  4.644 x 0.270  1     bank channel 2-3
+   ``spare_11_10``  11      10   98.712   177.120  4.644 x 0.270  1     bank channel 2-3
+   ``spare_12_0``   12      0    103.842  9.990    4.644 x 0.270  1     open grid
+   ``spare_12_1``   12      1    103.842  25.920   4.644 x 0.270  1     open grid
+   ``spare_12_2``   12      2    103.842  42.120   4.644 x 0.270  1     open grid
+   ``spare_12_3``   12      3    103.842  58.050   4.644 x 0.270  1     open grid
+   ``spare_12_4``   12      4    103.842  73.980   4.644 x 0.270  1     open grid
+   ``spare_12_5``   12      5    103.842  89.910   4.644 x 0.270  1     open grid
+   ``spare_13_0``   13      0    119.826  9.990    4.644 x 0.270  1     open grid
+   ``spare_13_1``   13      1    119.826  25.920   4.644 x 0.270  1     open grid
+   ``spare_13_2``   13      2    119.826  42.120   4.644 x 0.270  1     open grid
+   ``spare_13_3``   13      3    119.826  58.050   4.644 x 0.270  1     open grid
+   ``spare_13_4``   13      4    119.826  73.980   4.644 x 0.270  1     open grid
+   ``spare_13_5``   13      5    119.826  89.910   4.644 x 0.270  1     open grid
+   ===============  ======  ===  =======  =======  =============  ====  ========================
+
+The totals are given in the following table.
+
+.. table:: Spare totals, tall layout
+
+   ================================  ========
+   Quantity                          Value
+   ================================  ========
+   groups                            67
+   groups, open grid                 52
+   groups, bank channel 0-1          5
+   groups, strip between bank pairs  5
+   groups, bank channel 2-3          5
+   cells                             938
+   cell area                         84.0 um2
+   ================================  ========
+
+.. end spare table tall

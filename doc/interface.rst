@@ -46,6 +46,10 @@ following table.
    ``scan_out``        out  8      both        S     scan chain outputs
    ==================  ===  =====  ==========  ====  ==================================
 
+The edge column holds for the wide macro and for the tall derivative alike.
+The pin places of each layout are given in the integration notes
+(Indore-VFE integration notes, section 4 and appendix A.3).
+
 Both streams follow AXI4-Stream. A beat is transferred in a cycle in which
 valid and ready are both high. ``pt_tready`` is low while the core is in reset,
 idle, draining, in pass 3, in the return transfer, and in pass 2 outside slot
@@ -126,13 +130,15 @@ TILE_RUNNING is a register-file flag. BUSY is 1 whenever the core's sequencer
 is not idle, the return transfer included, so software should wait for BUSY to
 read 0 after DONE before it writes the next start.
 
-RELEASE reads 0x0000_0202 (MAJOR 2, MINOR 2) in release 2.2 and follows the
-rules of any read-only register: a write is OKAY, ignored and never stalled,
-with LOAD_PENDING set or not. Releases up to 2.1 answer ERROR at 0x020, so a
-driver that reads RELEASE first and gets ERROR has release 2.1 or older. The
-offsets from 0x024 to 0x0FC stay unmapped. Features that software may use by
-release are ``IRQ_STATUS.DROP`` and ``IRQ_ENABLE`` bit 4 from release 1.2 and
-the 1.2 GHz grade from release 2.0.
+RELEASE reads 0x0000_0202 (MAJOR 2, MINOR 2) in release 2.2 and in the tall
+derivative, tall 1.0, which carries release 2.2's RTL. It gives the RTL
+release, not the layout, so software cannot tell the two layouts apart by it.
+RELEASE follows the rules of any read-only register: a write is OKAY, ignored
+and never stalled, with LOAD_PENDING set or not. Releases up to 2.1 answer
+ERROR at 0x020, so a driver that reads RELEASE first and gets ERROR has
+release 2.1 or older. The offsets from 0x024 to 0x0FC stay unmapped. Features
+that software may use by release are ``IRQ_STATUS.DROP`` and ``IRQ_ENABLE``
+bit 4 from release 1.2 and the 1.2 GHz grade from release 2.0.
 
 4 Tile start
 ============

@@ -550,13 +550,28 @@ flags into bits 1 and 9 of ``hrdata``. Releases up to 2.1 answer ERROR at
 0x020. Every other offset, port and cycle is unchanged. The change is made as
 a metal-only ECO on release 2.1's layout (``runs/E2_release_register_eco.rst``);
 ``rtl/`` keeps release 2.1's form and ``eco/release_reg.patch`` holds the RTL,
-model and testbench changes until the next release that lays the block out
-again.
+model and testbench changes until the next release of the wide macro that
+lays the block out again. The tall derivative (section 6) is built from the
+same patched copy, so its ``RELEASE`` also reads 0x0000_0202.
 
 6 Floorplan and clocking
 ========================
 
 The floorplan, power grid and clock tree are described in ``floorplan.rst``.
+The requirements set the outline as a 3:2 rectangle with the long side
+east-west, sized from 54% starting utilization and fixed at RTL freeze. The
+wide macro of releases 2.1 and 2.2 keeps that outline (188.352 x
+127.440 um).
+
+The tall derivative, tall 1.0, lays release 2.2's function out again in a
+column outline of 127.440 x 188.190 um with the long side north-south,
+because a second SoC places the block in a slot beside its NoC that is at
+most 128 um wide. This outline is the derivative's one departure from the
+requirements. The derivative stays within the locked die area of
+24,004 um2 and keeps the locked limits of both speed grades, the pin
+edges, the clock corner and the function, registers and port cycles of
+release 2.2. Its outline is derived in the floorplan document (section
+10).
 
 Appendix A Exponent table
 =========================

@@ -727,7 +727,115 @@ which run on it under ``eco-`` names.
    ``eco-check-lef``          layout; its LEF byte for byte 2.1's              (planted, run by sign-off)
    =========================  ===============================================  ==========================
 
-7 Not checked
+7 Tall derivative
+=================
+
+7.1 Bench and netlists
+----------------------
+
+The tall derivative, tall 1.0, is release 2.2's function in a layout of its
+own (Indore-VFE floorplan, section 10), so it is verified with the patched
+sources of section 6.1. Synthesis of the tall layout reads the RTL of that
+copy. Both sign-off configurations of the derivative,
+``signoff/indore_vfe_tall.toml`` at 938 ps and
+``signoff/indore_vfe_1200_tall.toml`` at 833 ps, use the design files
+``eco/release_reg.json`` and ``eco/release_reg_1200.json``. Sign-off's
+``bench`` therefore runs the patched testbench, ``test=release`` included,
+on the patched RTL, and its ``gatesim`` repeats the runs on the tall
+layout's synthesized and routed netlists. Both configurations also run
+sign-off's coverage and mutant checks on the patched RTL. CI runs the
+``lock``, ``design`` and ``bench`` checks of the 938 ps configuration, and
+the tall flow through detailed placement with its early checks at both
+grades. The results of run F11 are given in the following table.
+
+.. figures: F11 bench, gatesim, coverage and mutants of both tall configurations (runs passed, tile cycles, lines and branches covered, mutants caught and survivors)
+
+7.2 Mutants of the RELEASE logic
+--------------------------------
+
+Sign-off draws its mutants over the whole design, and its draw in the
+configurations of release 2.2 changed none of the RELEASE lines (section
+6.2). The 40 one-bit mutants of section 6.2 are therefore listed in
+``tests/mutants/release_reg.tsv`` and run by ``make eco-mutants``. Each
+mutant is applied to a copy of the patched sources, built with the probes,
+and run through the bench entries of the patched design until one fails. A
+mutant that passes every run, or that cannot be applied, built or run,
+fails the target. ``make signoff`` runs it among the project checks of
+release 2.2, and the tall derivative has the same RTL. The runner is held
+to a bad list of its own, ``tests/mutants/release_reg_broken.tsv``: a
+mutant that changes nothing must be reported as a survivor, and a text that
+matches no line or more than one must be refused.
+
+7.3 Checks of the tall layout
+-----------------------------
+
+``make signoff`` and ``make signoff-tall`` run the following checks on the
+tall layout (``make tall-checks``) after its two sign-off configurations.
+Where a check reads the ``clk_core`` period, it runs at both grades.
+
+.. table:: Project checks of the tall layout
+
+   =========================  ===============================================  ==========================
+   Check                      What it holds                                    Planted fault
+   =========================  ===============================================  ==========================
+   ``check-clock``,           insertion (350 ps, and 300 ps at SS), skew       ``clock_sink``
+   ``check-clock-1066``       (80 ps, and 12 ps at SS), memory clock
+                              schedule and port registers, with the
+                              constraints of 1.2 GHz and of 1.066 GHz
+   ``check-fanout``           every flop drives at most 24 sinks after         ``fanout_25``
+                              routing
+   ``check-slvt``             SLVT share at most 10%, the derivative's own     ``slvt_share``
+                              target (25% on the wide macro)
+   ``check-utilization``      core of aspect 0.67 with the long side           ``utilization_low``
+                              north-south, die within the locked 24,004 um2
+                              and 128 um wide, start of placement within one
+                              point of 54%
+   ``check-floorplan``        memories inside the core, banks and channels,    ``memory_turned``,
+                              the tables' column below the back half of bank   ``pins_wrong_edge``
+                              0 and clear of the channel mouths, pins and
+                              chains at placement
+   ``check-chains``           the chains traced through the final DEF          ``chain_split``
+   ``check-spares``           every group complete, tied and open, and every   ``spare_channel_mouth``
+                              cell within 20 um of a group
+   ``gds-repeat``             a second GDS merge gives the same file           ``gds_dated``
+   ``check-lef``              names, order along each edge, directions and     ``lef_pin_moved``
+                              layers against release 1.2's LEF; outline and
+                              pin places against the tall settings
+   ``check-handoff``          the tall views against each other and the tall   ``handoff_clock_far``
+                              layout, the floorplan's tall pin groups and the
+                              integration notes' tall pin table
+   ``tall-scan-shift``        a pattern through every chain of the tall        none on the tall netlist
+                              routed netlist, against the tall chain list
+   ``tall-sim-reset-x``       both resets leave every control output known     none on the tall netlist
+                              on the tall routed netlist
+   =========================  ===============================================  ==========================
+
+Each planted fault of the table is planted by the ``faults`` check of
+``signoff/indore_vfe_tall.toml`` in a copy of the tall build, in every
+whole sign-off run, and the check must then fail with the message that the
+configuration names. ``check-fanout`` also failed for real on the second
+attempt of run A2, where one flop drove 25 sinks (Indore-VFE floorplan,
+section 10.5), and ``check-clock`` on A2's final layout, whose register
+skew at SS was 12.8 ps. ``tall-scan-shift`` and ``tall-sim-reset-x`` were
+not seen to fail on a bad tall netlist. They call the simulator targets of
+sections 2 and 4.2 with the tall netlist and chain list, and those targets
+were seen to fail on cut and swapped links and on ``eco_irq_unreset``, on
+the wide macro's netlists.
+
+``check-clock`` and ``check-clock-1066`` fail on any failed item, except
+an own target of the tree that ``flow/targets_open.tsv`` lists as open for
+the layout, with its best figure and reason. A listed item that passes
+also fails the check, so that the list is kept current. The list holds no
+item for either layout.
+
+``make signoff`` also runs ``make check-manifests`` on the wide builds,
+which compares every rebuilt netlist, GDS and SPEF file of releases 2.1 and
+2.2 with the manifest of its release, so that a change made for the
+derivative in a shared stage cannot alter a released view unseen. It was
+seen to fail on ``manifest_view_changed``, which adds one blank to the
+``*T_UNIT`` line of a copy of release 2.2's FF SPEF file.
+
+8 Not checked
 =============
 
 The clock gates and the ``IRQ_STATUS`` rule are checked only in the
