@@ -21,7 +21,7 @@ LAYOUT_RUN = laypnr -threads $(THREADS) -no_splash -exit
 # ----------------------------------------------------------------------------
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # it runs in the real build folder with its inputs one folder below.
-EQUIV_DIR     = $(realpath build)/flow/equiv
+EQUIV_DIR     = $(realpath build)/$(notdir $(FLOW))/equiv
 EQUIV_RTL     = $(RTL_FILES)
 EQUIV_STAGES  = $(FLOW)/synth/stages
 comma := ,
