@@ -537,6 +537,7 @@ signoff: tools-present signoff-clean
 	    $(MAKE) --no-print-directory LAYOUT=wide $$check SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
 	    || echo $$check >> $(SIGNOFF_FAILED); done
 	@for check in $(TALL_CHECKS); do $(TALL_MAKE) $$check || echo tall-$$check >> $(SIGNOFF_FAILED); done
+	$(MAKE) --no-print-directory tall-equiv || echo tall-equiv >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: SIGNOFF PASS of release 2.2 and of the tall derivative at both speed grades, and every project check passed"
 

@@ -35,6 +35,17 @@ TALL_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(ECO_DESIGN)
            SIM_PROBES=$(ECO_SRC)/tb/indore_vfe_probes.sv SCAN_NETLIST=$(TALL)/final/$(TOP).final.v \
            SCAN_CHAINS=$(TALL)/scan_order/$(TOP).chains.tsv
 
+# The routed netlist, spares dropped, against release 2.2's RTL
+.PHONY: tall-equiv
+tall-equiv: EQUIV_DIR     = $(realpath build)/tall/equiv_final
+tall-equiv: EQUIV_NETLIST = $(TALL)/final/$(TOP).equiv.v
+tall-equiv: EQUIV_RTL     = $(ECO_RTL)
+tall-equiv: EQUIV_STAGES  = $(TALL)/synth/stages
+tall-equiv: $(ECO_SRC)/applied
+	FLOW_LAYOUT=tall FLOW_BUILD_DIR=$(TALL) EQUIV_STAGE=final $(LAYOUT_RUN) flow/equiv_netlist.tcl \
+	    > $(TALL)/final/equiv_netlist.log 2>&1 || { tail -20 $(TALL)/final/equiv_netlist.log; exit 1; }
+	$(equiv_commands)
+
 .PHONY: $(TALL_SIM_CHECKS) tall-checks
 tall-scan-shift:
 	$(TALL_SIM) scan-shift
@@ -44,7 +55,7 @@ tall-sim-reset-x: $(ECO_SRC)/applied
 
 tall-checks:
 	@failed=""; for check in $(TALL_CHECKS); do $(TALL_MAKE) $$check || failed="$$failed $$check"; done; \
-	for check in $(TALL_SIM_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in tall-equiv $(TALL_SIM_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "tall-checks: failed:$$failed"; exit 1; fi; echo "tall-checks: every check passed"
 
 # ----------------------------------------------------------------------------
