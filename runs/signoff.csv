@@ -53,6 +53,24 @@ indore_vfe_1200_eco,setup_slack_ns,0.019282
 indore_vfe_1200_eco,synth_cells,37375
 indore_vfe_1200_eco,timed_endpoints,40128
 indore_vfe_1200_eco,wire_length_um,300378
+indore_vfe_1200_tall,bench_pass2_latency_cycles,14
+indore_vfe_1200_tall,bench_pass2_latency_min_cycles,14
+indore_vfe_1200_tall,bench_tile_cycles,21528
+indore_vfe_1200_tall,cell_area_um2,6728.42
+indore_vfe_1200_tall,core_area_um2,22638.1
+indore_vfe_1200_tall,die_area_um2,23982.9
+indore_vfe_1200_tall,excepted_endpoints,11240
+indore_vfe_1200_tall,exceptions,13
+indore_vfe_1200_tall,hold_slack_ns,0.012098
+indore_vfe_1200_tall,max_delays_ns,0.833
+indore_vfe_1200_tall,pass2_latency_point_spread,0
+indore_vfe_1200_tall,pass2_latency_spread,0
+indore_vfe_1200_tall,period_ns,0.833
+indore_vfe_1200_tall,power_mw,62.8209
+indore_vfe_1200_tall,setup_slack_ns,0.02075
+indore_vfe_1200_tall,synth_cells,37375
+indore_vfe_1200_tall,timed_endpoints,40128
+indore_vfe_1200_tall,wire_length_um,308378
 indore_vfe_eco,bench_pass2_latency_cycles,14
 indore_vfe_eco,bench_pass2_latency_min_cycles,14
 indore_vfe_eco,bench_tile_cycles,21528
@@ -71,3 +89,21 @@ indore_vfe_eco,setup_slack_ns,0.124282
 indore_vfe_eco,synth_cells,37375
 indore_vfe_eco,timed_endpoints,40128
 indore_vfe_eco,wire_length_um,300378
+indore_vfe_tall,bench_pass2_latency_cycles,14
+indore_vfe_tall,bench_pass2_latency_min_cycles,14
+indore_vfe_tall,bench_tile_cycles,21528
+indore_vfe_tall,cell_area_um2,6728.42
+indore_vfe_tall,core_area_um2,22638.1
+indore_vfe_tall,die_area_um2,23982.9
+indore_vfe_tall,excepted_endpoints,11240
+indore_vfe_tall,exceptions,13
+indore_vfe_tall,hold_slack_ns,0.012098
+indore_vfe_tall,max_delays_ns,0.938
+indore_vfe_tall,pass2_latency_point_spread,0
+indore_vfe_tall,pass2_latency_spread,0
+indore_vfe_tall,period_ns,0.938
+indore_vfe_tall,power_mw,56.0036
+indore_vfe_tall,setup_slack_ns,0.086641
+indore_vfe_tall,synth_cells,37375
+indore_vfe_tall,timed_endpoints,40128
+indore_vfe_tall,wire_length_um,308378
