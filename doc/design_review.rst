@@ -478,7 +478,8 @@ takes over from release 2.2, and K1 to K3 are carried from section 10. The
 findings are listed in the following table. Run A1 compares the macro
 arrangements and run A2 is the derivative's first flow to the final
 layout. Trials A4a to A4h changed its clock tree and hold cells, and the
-final layout is trial A4e's (record A2, section 10).
+final layout is trial A4e's (record A2, section 10), which run F11
+rebuilt and signed off.
 
 .. table:: Findings of the tall derivative review
 
@@ -535,8 +536,8 @@ final layout is trial A4e's (record A2, section 10).
    K2    minor     Register skew 11.3 ps leaves 0.7 ps to its    Wide: the ECO holds the clock tree. Tall: a     wide: open, ``make
                    12 ps target at SS and is 12.3 ps at FF       new tree with the same own targets, and leaf    eco-clock-band``; tall: ``make
                                                                  clusters at most 20 um across                   LAYOUT=tall check-clock``, 10.3 ps
-                                                                 (``cts_cluster_diameter``), because the         at SS in trial A4e (12.8 ps in
-                                                                 builder's own clusters gave 12.8 ps in A2       A2)
+                                                                 (``cts_cluster_diameter``), because the         at SS in run F11 (12.8 ps in A2)
+                                                                 builder's own clusters gave 12.8 ps in A2
    K3    minor     The spare flop's hook-up (CK to a leaf, the   Untried: neither release 2.2 nor the tall       open, listed in the README
                    ``[frozen]`` clock-tree exception) has not    derivative uses a spare flop
                    been exercised

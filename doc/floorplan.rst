@@ -712,8 +712,9 @@ changed its clock tree and hold cells, and the final layout is that of
 trial A4e, which ``make LAYOUT=tall`` builds (record A2, section 10).
 Every stage up to the repair before the clock tree is the same in A2 and
 A4e, so the outline, memory places, pins, power grid, channels and spare
-groups hold for both. The other figures come from A4e unless another run
-is named.
+groups hold for both. The other figures come from run F11, which rebuilt
+A4e's layout byte for byte from a clean checkout and signed it off at both
+grades, unless another run is named.
 
 10.1 Outline
 ------------

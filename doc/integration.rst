@@ -709,10 +709,10 @@ Its ports, pin order along each edge, pin layers and edges, clocks, supply,
 port budgets, register map and port cycles are those of release 2.2, and
 ``RELEASE`` reads 0x0000_0202 on both layouts. Its views are in
 ``handoff/tall-1.0/`` and are built by ``make LAYOUT=tall handoff``.
-Figures in this appendix come from the final tall layout, that of trial
-A4e in record A2 (section 10), unless run F11 is named. The floorplan
-document derives the outline and the memory places (Indore-VFE floorplan,
-section 10).
+Figures in this appendix come from run F11, which rebuilt the final tall
+layout, that of trial A4e in record A2 (section 10), byte for byte and
+signed it off at both grades. The floorplan document derives the outline
+and the memory places (Indore-VFE floorplan, section 10).
 
 A.1 Outline and orientation
 ---------------------------
@@ -759,7 +759,21 @@ The top connects VDD and VSS as in section 3. The power and the static IR
 drop of the tall layout at both grades are given in the following table,
 with the memory powers of section 3.
 
-.. figures: F11 power at TT and VDD and VSS drop of the tall layout at 1.066 and 1.2 GHz, as the table "Power and IR drop, F9"
+.. table:: Power and IR drop, tall layout, F11
+
+   ===============================  ==========================  ==========================
+   Figure                           1.066 GHz                   1.2 GHz
+   ===============================  ==========================  ==========================
+   power at TT                      56.0 mW (80 mA at 0.7 V)    62.8 mW (90 mA at 0.7 V)
+   of which memories                43.8 mW                     49.2 mW
+   VDD drop                         2.13% (14.9 mV)             2.39% (16.8 mV)
+   VSS drop                         1.54% (10.8 mV)             1.73% (12.1 mV)
+   limit                            3% of 0.7 V on each rail    3% of 0.7 V on each rail
+   ===============================  ==========================  ==========================
+
+The worst drop of both rails lies at voxel table 1
+(``u_voxel_table.g_macro[1]``), and the figures are estimates for the
+reason given in section 3.
 
 A.3 Pins
 --------
@@ -850,7 +864,7 @@ following table. Each value is the worst entry of the arc's tables, over
 every pin of the port and every slew and load index, so a difference
 bounds the change and does not measure one path.
 
-.. Written by scripts/liberty_arcs.py from handoff/2.2/indore_vfe_SS.lib and the final tall layout's build/tall/handoff/indore_vfe_SS.lib.
+.. Written by scripts/liberty_arcs.py from handoff/2.2/indore_vfe_SS.lib and handoff/tall-1.0/indore_vfe_SS.lib.
 
 .. table:: AHB port arcs at SS, release 2.2 against tall 1.0
 

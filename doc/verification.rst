@@ -746,9 +746,25 @@ layout's synthesized and routed netlists. Both configurations also run
 sign-off's coverage and mutant checks on the patched RTL. CI runs the
 ``lock``, ``design`` and ``bench`` checks of the 938 ps configuration, and
 the tall flow through detailed placement with its early checks at both
-grades. The results of run F11 are given in the following table.
+grades. The results of run F11 on the final tall layout are given in the
+following table, the same in both configurations.
 
-.. figures: F11 bench, gatesim, coverage and mutants of both tall configurations (runs passed, tile cycles, lines and branches covered, mutants caught and survivors)
+.. table:: Bench and netlist runs of the tall derivative, F11
+
+   ==========================  ==========================================  ==========================================
+   Check                       938 ps                                      833 ps
+   ==========================  ==========================================  ==========================================
+   ``bench``                   12 of 12 runs passed, the tile in 21,528    12 of 12 runs passed, the tile in 21,528
+                               cycles, pass 2 latency 14                   cycles, pass 2 latency 14
+   ``gatesim``                 the 12 runs on the synthesized and the      the 12 runs on the synthesized and the
+                               routed netlist, from four starts each       routed netlist, from four starts each
+   ``coverage``                638 of 638 lines, 300 of 301 branches       638 of 638 lines, 300 of 301 branches
+   ``mutants``                 28 of 30 and 17 of 20 caught                28 of 30 and 17 of 20 caught
+   ==========================  ==========================================  ==========================================
+
+The uncovered branch (``vfe_sequencer.sv`` line 126) and the five
+surviving mutants are those of release 2.2's sign-off (run V8), because
+the RTL and the bench are the same.
 
 7.2 Mutants of the RELEASE logic
 --------------------------------
@@ -808,6 +824,9 @@ Where a check reads the ``clk_core`` period, it runs at both grades.
                               routed netlist, against the tall chain list
    ``tall-sim-reset-x``       both resets leave every control output known     none on the tall netlist
                               on the tall routed netlist
+   ``tall-equiv``             the tall routed netlist, spare groups left out,  none on the tall netlist
+                              equal to the patched RTL by the equivalence
+                              checker
    =========================  ===============================================  ==========================
 
 Each planted fault of the table is planted by the ``faults`` check of
@@ -816,11 +835,14 @@ whole sign-off run, and the check must then fail with the message that the
 configuration names. ``check-fanout`` also failed for real on the second
 attempt of run A2, where one flop drove 25 sinks (Indore-VFE floorplan,
 section 10.5), and ``check-clock`` on A2's final layout, whose register
-skew at SS was 12.8 ps. ``tall-scan-shift`` and ``tall-sim-reset-x`` were
-not seen to fail on a bad tall netlist. They call the simulator targets of
-sections 2 and 4.2 with the tall netlist and chain list, and those targets
-were seen to fail on cut and swapped links and on ``eco_irq_unreset``, on
-the wide macro's netlists.
+skew at SS was 12.8 ps. ``tall-scan-shift``, ``tall-sim-reset-x`` and
+``tall-equiv`` were not seen to fail on a bad tall netlist. The first two
+call the simulator targets of sections 2 and 4.2 with the tall netlist and
+chain list, and those targets were seen to fail on cut and swapped links
+and on ``eco_irq_unreset``, on the wide macro's netlists. Sign-off's own
+``rtl`` check left 593 of its 23,714 compare points to 20,000 random
+cycles in run F11, and ``tall-equiv`` proves the routed netlist equal to
+the RTL without them.
 
 ``check-clock`` and ``check-clock-1066`` fail on any failed item, except
 an own target of the tree that ``flow/targets_open.tsv`` lists as open for

@@ -111,6 +111,26 @@ of SS and FF. The runs are listed in the following table.
    V8    release       +19.3     0        +11.9    0            0      12,770    make release: release 2.2 (d26637a)
    E2d   sign-off      +19.3     0        +11.9    0            0      12,770    make signoff-base: release 2.1 alone
                                                                                  after the hand-off move
+   A1    global_route  +13.5     0                 0                             tall outline: memories stacked below
+                                                                                 bank 0, mouths 10.17 um free
+   A2    final         +12.0     0        +12.6    0            0      12,937    first tall layout: scoped repair
+                                                                                 resized 1,300 cells, SLVT 8.2%
+   A3    sign-off      +102.2    0        +12.3    0            0      12,937    A2's layout: SIGNOFF FAIL on the clock
+                                                                                 fault and the record; at 833 ps on the
+                                                                                 record alone
+   A4a   final                                                                   skew limit 10 ps: A2's tree, skew 12.8 ps
+   A4b   final                                                                   skew limit 5 ps: A2's tree
+   A4c   final         +10.6     0        +12.6    0            0      12,939    HB3 and HB4 only: 172 functional hold
+                                                                                 buffers; skew 14.0 ps
+   A4d   final         +13.9     0        +12.5    0            0      12,981    24 sinks a cluster: skew 15.8 ps
+   A4e   final         +17.2     0        +12.2    0            0      13,025    20 um clusters: skew 10.3 ps; 134
+                                                                                 memory-input buffers; tall 1.0 layout
+   A4f   final         +17.2     0        +12.2    0            0      13,023    20 um with four hold cells: 224
+                                                                                 functional buffers
+   A4g   final         +10.9     0        +12.5    0            0      12,975    25 um clusters: skew 13.2 ps
+   A4h   final         +11.7     0        +12.3    0            0      12,995    15 um clusters: skew 15.2 ps
+   F11   sign-off      +20.8     0        +12.1    0            0      13,025    make record: tall 1.0 and release 2.2
+                                                                                 figures, both layouts at both grades
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -311,6 +331,36 @@ off alone with its own configurations and the committed views of
 ``handoff/2.1/`` gave SIGNOFF PASS at 1.066 GHz (31 checks, record 20 of 20
 against F9, views 7 of 7, faults 13 of 13) and at 1.2 GHz (30 checks), and
 every check of the base passed, in 33.1 minutes.
+
+Runs A1 to A4 belong to the tall derivative, tall 1.0, which lays release
+2.2's function out again in a column outline of 127.440 x 188.190 um
+(``make LAYOUT=tall``, ``doc/floorplan.rst`` section 10). A1
+(``A1_tall_arrangements.rst``) built two arrangements of the memories
+through global routing and chose the stack arrangement. The table gives
+its 1.2 GHz setup at global routing, and its overflow is counted against
+the real capacity, with 9 edges over the router's adjusted capacity. A2
+(``A2_tall_layout.rst``) is the flow of commit 59ed9f6 to the final layout
+in ``build/tall``, judged on the flow's own final timing at 833 ps. A
+first attempt stopped in detailed routing on memory pins off the M4
+tracks, and a second failed the fanout check on a scan link. A3 is the
+sign-off command on A2's layout. With ``signoff/indore_vfe_tall.toml``
+every layout, timing and function check passed, but the planted
+clock-sink fault could not run because ``check-clock`` fails on the tree's
+own skew target (12.8 against 12 ps), and ``runs/signoff.csv`` has no row
+for the tall configuration, so it ended with SIGNOFF FAIL (29 checks
+passed). With ``signoff/indore_vfe_1200_tall.toml`` it failed on the
+record alone (29 checks passed, setup +16.3 ps at SS). The table gives
+its 1.066 GHz setup.
+
+Trials A4a to A4h (``A2_tall_layout.rst`` section 10) rebuilt the tall
+layout from the clock-tree stage on with trial settings, to meet the
+tree's skew target and the functional hold buffer target that A2 missed.
+Each is judged on the flow's own final timing at 833 ps, on
+``check_clock.tcl`` and on the hold buffers by class. A4e meets both
+targets and misses the memory-input target (134 buffers against 96), which
+stays open. Its settings are those of commit 38f4f10, from which
+``make LAYOUT=tall`` builds its layout byte for byte as the final layout
+of tall 1.0.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

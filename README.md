@@ -23,6 +23,18 @@ and only the masks of M1 to M4 and V1 to V3 differ. Software can now ask
 the block which release it is. The pins, pin order, outline and LEF
 abstract are release 1.2's, so the SoC floorplan does not change.
 
+The tall derivative, tall 1.0, is release 2.2's function laid out again
+for a second SoC that places the block in a column slot beside its NoC, at
+most 128 um wide: a die of 127.440 x 188.190 um (23,982.9 um2) with the long
+side north-south, the one departure from the requirements' 3:2 outline,
+which the wide macro keeps. Pins keep their edges, names, order and layers,
+and both clocks stay within 10 um of the southwest corner. It is signed off
+at both grades from the same head as release 2.2, with its own hand-off
+folder `handoff/tall-1.0/`. Both abstracts carry the cell name
+`indore_vfe`, so they serve different SoCs and must never share a library.
+`make LAYOUT=tall` builds it in `build/tall` from the settings of
+`flow/layout_tall.tcl`.
+
 Release 2.1 is the base: a new layout of release 2.0's function with 69
 groups of spare cells within 20 um of every cell, which also took back the
 clock insertion and the hold buffers that release 2.0 gave away. Its RTL,
@@ -44,6 +56,19 @@ and in a column down each corridor between the memories.
 
 <img src="doc/layout_eco.png" alt="Release 2.2 ECO beside the whole block" width="660">
 
+<img src="doc/layout_tall.png" alt="Final layout of the tall derivative" width="214"> <img src="doc/layout_units_tall.png" alt="Cells of the tall derivative by unit" width="214"> <img src="doc/layout_units_tall_place.png" alt="Cells of the tall derivative by unit at placement" width="214">
+
+The tall derivative, run F11's layout (`make LAYOUT=tall doc-picture
+picture-units picture-units-place`): left the final layout, middle the
+cells by unit at the end, right at placement. The four sum banks stand at
+the north edge, and the two voxel tables in one column below the back half
+of bank 0, clear of both channel mouths. Points enter the ingress in the
+west, the scatter-max sits beside the tables, the accumulate in the bank
+channels, the matrix array and register file fill the south, and the
+normalizer runs under the banks to the feature pins in the east
+([runs/A1_tall_arrangements.rst](runs/A1_tall_arrangements.rst) compares
+this arrangement with all six memories at the north edge).
+
 Release 2.2's change, run F10 (`make eco-doc-picture`): the whole block on
 the left with the four spare groups it uses, and the changed area on the
 right, with release 2.1's M2 to M4 wiring dim, the new wiring by layer, the
@@ -52,13 +77,16 @@ inverters left dead in orange ([runs/E2_release_register_eco.rst](runs/E2_releas
 
 ## Targets and results
 
-The figures come from run F10, `make record` from a clean checkout of commit
-43c2675: release 2.1's layout rebuilt from synthesis and checked against its
-manifest, the ECO written into it, both ECO configurations signed off, and
-the project checks (see [runs/runs.rst](runs/runs.rst)). Every figure that
-release 2.1 also has equals run F9's, except where the table says so;
-record [runs/E2_release_register_eco.rst](runs/E2_release_register_eco.rst)
-sets the two releases side by side.
+The figures of release 2.2 come from run F10, `make record` from a clean
+checkout of commit 43c2675: release 2.1's layout rebuilt from synthesis and
+checked against its manifest, the ECO written into it, both ECO
+configurations signed off, and the project checks (see
+[runs/runs.rst](runs/runs.rst)). Run F11, `make record` from a clean
+checkout of 7b74322, rebuilt the same 2.1 and 2.2 views, SHA-256 for
+SHA-256, and its 2.2 record rows equal F10's. Every figure that release 2.1
+also has equals run F9's, except where the table says so; record
+[runs/E2_release_register_eco.rst](runs/E2_release_register_eco.rst) sets
+the two releases side by side.
 
 | Target | Specification | 1.066 GHz | 1.2 GHz | Check |
 |---|---|---|---|---|
@@ -91,7 +119,74 @@ sets the two releases side by side.
 | DRC and LVS | clean | 0 violations, LVS clean; every changed window drawn by seeds 0, 2 and 3 | the same | sign-off `drc`, `lvs`; `make eco-drc-windows` |
 | full scan | every flop | 8 chains, 7,564 flops, ordered by a walk of the clock tree, flushed; 69 spare flops apart | the same | `make scan-shift`, `make check-chains` |
 
+### Tall derivative, tall 1.0
+
+The tall derivative's figures come from the same run F11. The targets are
+release 2.2's, with the outline as the one stated departure, and the
+derivative's own targets of the plan. Record
+[runs/A2_tall_layout.rst](runs/A2_tall_layout.rst) sets every figure beside
+release 2.2's.
+
+| Target | Specification | 1.066 GHz | 1.2 GHz | Check |
+|---|---|---|---|---|
+| outline | width at most 128 um, long side north-south, die at most 24,004 um2, start of placement at most 55% | 127.440 x 188.190 um, 23,982.9 um2, start 54.95% | the same | `make LAYOUT=tall check-utilization`, goal `die_area_um2` |
+| pins and pin order | release 1.2's names, order, directions and layers; clocks within 10 um of the southwest corner | met; `clk_core` 0.64 um, `hclk` 2.22 um from the corner | the same | `make LAYOUT=tall check-lef`, `check-floorplan` |
+| `clk_core` setup at SS, 5% OCV | 938 ps, 833 ps | +86.6 ps slack (2.2: +124.3) | +20.8 ps slack (2.2: +19.3) | sign-off `slack` |
+| hold at SS and FF | 0 ps | +12.1 ps (FF), +29.0 ps (SS) | the same | sign-off `slack` |
+| scan shift at 100 MHz | 10 ns | setup +436.8 ps, hold +12.1 ps | setup +331.8 ps, hold +12.1 ps | sign-off `slack` |
+| port registers from the mean clock arrival | 5% of the period or 30 ps | within 6.3 ps | the same | `make LAYOUT=tall check-clock`, `check-clock-1066` |
+| `clk_core` insertion (own target 300 ps at SS) | at most 350 ps | 290.8 ps (SS), 219.8 (TT), 179.7 (FF) | the same | `make LAYOUT=tall check-clock` |
+| `clk_core` register skew (own target 12 ps at SS) | at most 80 ps | 10.3 ps (SS), 10.6 (TT), 11.7 (FF) | the same | `make LAYOUT=tall check-clock` |
+| memory clock pins before the register mean (own) | 30 +-10 ps at SS; 0 to 40 ps at TT; at least 15 ps at FF | 31.1 to 35.8 ps (SS), 22.7 to 29.9 (TT), 17.8 to 26.7 (FF) | the same | `make LAYOUT=tall check-clock` |
+| SLVT share (own target 10%) | at most 25% | 8.2% (2.2: 13.5%) | the same | `make LAYOUT=tall check-slvt` |
+| hold buffers by class (own targets) | scan links at most 101, memory inputs 96, functional 200 | 43, **134**, 151 (memory inputs missed, see Status) | the same | `scripts/count_hold_buffers.tcl`, record A2 |
+| spare cells | a complete group within 20 um of every cell | 67 groups, farthest cell 17.63 um | the same | `make LAYOUT=tall check-spares` |
+| datapath flop fanout after routing | at most 24 sinks | 22 | the same | `make LAYOUT=tall check-fanout` |
+| `RELEASE` register | reads 0x0000_0202 | `test=release` passes on the patched RTL, its synthesis and the routed netlist | the same | bench and `gatesim` of both tall configurations |
+| tile of 4,096 points | at most 21,600 cycles | 21,528 cycles | 21,528 cycles | bench, `test=workload` |
+| static IR drop | at most 3% | 2.13% (VDD, estimate) | 2.39% (VDD, estimate) | sign-off `ir` |
+| power at TT (estimate) | none | 56.0 mW (2.2: 55.3) | 62.8 mW (2.2: 62.0) | sign-off `power` |
+| size | about 44,000 placed cells | 44,526 placed, 938 of them spare; 37,375 synthesized | the same | sign-off `placement`, `size` |
+| DRC and LVS | clean | 0 violations, LVS clean | the same | sign-off `drc`, `lvs` |
+| full scan | every flop | 8 chains, 7,564 flops, ordered by a walk of the tree; 67 spare flops apart | the same | `make tall-scan-shift`, `make LAYOUT=tall check-chains` |
+
 ## Status
+
+The tall derivative is signed off at both grades beside release 2.2. Run
+F11, `make record` on a clean checkout of 7b74322 (76 minutes on 8
+threads), rebuilt release 2.1's base (GDS equal to `handoff/2.1/MANIFEST`)
+and release 2.2 (every rebuilt netlist, GDS and SPEF equal to
+`handoff/2.1/MANIFEST` and `handoff/2.2/MANIFEST`), built the tall
+derivative beside them, and gave SIGNOFF PASS with
+`signoff/indore_vfe_eco.toml` (31 checks, faults 7 of 7),
+`signoff/indore_vfe_1200_eco.toml` (30 checks), `signoff/indore_vfe_tall.toml`
+(30 checks, faults 11 of 11) and `signoff/indore_vfe_1200_tall.toml` (29
+checks). The 40 mutants of the `RELEASE` logic were all killed, and every
+project check passed on both layouts ([runs/F11_signoff_excerpt.txt](runs/F11_signoff_excerpt.txt)).
+
+What the tall derivative changed, with the review findings B1 to B7, D1 and
+D2 in [doc/design_review.rst](doc/design_review.rst), section 11:
+
+- The outline, its derivation (core 2,280 sites by 681 rows of the 0.27 um
+  row, memories on the 2.16 um grid that puts their pins on the M4 tracks)
+  and the memory arrangement: the banks at the north edge and the voxel
+  tables below the back half of bank 0, chosen over all six memories at the
+  north edge by run A1 ([doc/floorplan.rst](doc/floorplan.rst), section 10).
+- Setup repair limited to the cells on failing paths (`repair_scope
+  failing`): every other cell is held by `dont_touch`, sizes and buffers
+  go first and threshold-voltage swaps only where they fall short. The
+  SLVT share stays at 8.2% (release 2.1's repair took it to 13.5%).
+- The tree builder's leaf clusters at most 20 um across and the two larger
+  hold cells, chosen from trials A4 for the 12 ps skew target
+  ([runs/A2_tall_layout.rst](runs/A2_tall_layout.rst)).
+- Every project check reads the layout's settings, the tall abstract is
+  checked against its own outline and pin places, and each layout has its
+  own pin and spare tables in [doc/integration.rst](doc/integration.rst).
+- `make signoff` now also compares every rebuilt view of 2.1 and 2.2 with
+  their manifests (planted fault `manifest_view_changed`), runs the
+  `RELEASE` mutants as `make eco-mutants`, proves the tall routed netlist
+  equal to release 2.2's RTL (`make tall-equiv`), and signs off both
+  layouts. `make release` writes only `handoff/tall-1.0/MANIFEST`.
 
 Release 2.2 is signed off at both grades. Run F10, `make record` on a clean
 checkout of 43c2675, rebuilt release 2.1's layout from synthesis, found its
@@ -153,11 +248,27 @@ than its manifest.
 
 Open items and notes that limit the figures:
 
-- The SLVT share rose from 9.3% in 2.0 to 13.5% in 2.1 (limit 25%) and
-  stays so in 2.2 (K1): the setup repairs of the scan-order stage and of
-  global routing size the whole block once any endpoint fails. A
-  metal-only release cannot change it; the next base should limit the
-  repair to the failing endpoints' cones.
+- Tall 1.0: the memory inputs take 134 hold buffers against the own target
+  of 96, all but one at the sum banks' write data. Trials A4c, A4g and A4h
+  met it (26 to 62) only with the register skew over 12 ps, and A4f
+  missed both, so the skew target was kept and this one stays open.
+- Tall 1.0: the AHB ports' worst hold requirements in the Liberty views
+  rise by up to 47.1 ps at SS against 2.2's (`hready`), while every worst
+  setup requirement and clock-to-output delay falls (D2, record A2). An SoC
+  must time the tall views, never 2.2's.
+- Sign-off's own equivalence check leaves 588 of 23,714 compare points of
+  the tall layout (589 of the 2.2 ECO's) to 20,000 random cycles; the
+  project's equivalence checker proves the tall routed netlist
+  (`make tall-equiv`) and the 2.2 ECO's (`make eco-equiv`) in full.
+- The arrangements were compared through global routing only, and the
+  north arrangement was not routed in detail.
+- The SLVT share of the wide macro rose from 9.3% in 2.0 to 13.5% in 2.1
+  (limit 25%) and stays so in 2.2 (K1): the setup repairs of the
+  scan-order stage and of global routing size the whole block once any
+  endpoint fails. A metal-only release cannot change it. The tall
+  derivative's scoped repair (8.2%) is the code path for the next wide
+  base; the wide settings keep `repair_scope all` so that release 2.1's
+  layout is rebuilt byte for byte.
 - The register skew of 11.3 ps at SS leaves 0.7 ps to its own target, and
   is 12.3 ps at FF (K2). Release 2.2 keeps the tree, so the figures are
   unchanged.
@@ -172,9 +283,11 @@ Open items and notes that limit the figures:
 - Once spares are used, the reach of complete groups is reported only:
   1,829 placed cells, fill included, lie beyond 20 um of an untouched
   group, the farthest 29.35 um.
-- Sign-off's mutant draw in the ECO configuration changed none of the new
-  lines. 40 hand-made mutants of them were all caught, but in a one-off
-  script outside the project's targets.
+- Sign-off's mutant draw in the ECO and tall configurations changed none
+  of the `RELEASE` lines. The 40 hand-made mutants of them
+  (`tests/mutants/release_reg.tsv`) now run in `make signoff` as `make
+  eco-mutants` and were all killed in F11; the list was written again from
+  the patched RTL, since the first one-off script was not kept.
 - The DRC seeds 2 and 3 that draw the three changed windows the sign-off
   runs miss were found by trial; the DRC still checks 50 of the 247
   windows in each run.
@@ -201,7 +314,7 @@ Open items and notes that limit the figures:
 
 ## RTL freeze
 
-The RTL of releases 2.0, 2.1 and 2.2 is frozen at commit ad04298; release 2.2's change stands in `eco/release_reg.patch`. The outline was derived
+The RTL of releases 2.0, 2.1 and 2.2 is frozen at commit ad04298; release 2.2's change stands in `eco/release_reg.patch`, and the tall derivative is synthesized from the same patched copy with release 2.1's script at 938 ps. The outline was derived
 from release 1.0's frozen netlist (commit 9d7816d) at 54% starting
 utilization as a 3:2 rectangle and is fixed in `flow/config.tcl`: core
 184.032 x 123.120 um (22,658.0 um2), die 188.352 x 127.440 um (24,003.6
@@ -222,13 +335,17 @@ is read from `$FLOW_HOME/platforms/asap7`.
 | `make` | synthesis through global placement, with the placement checks (`ci-flow`) |
 | `make final gds picture` | clock tree, routing, fill, final DEF, GDS and picture |
 | `make handoff` | GDS, LEF, Liberty, routed netlist, SPEF and the SDC of both grades, then `check-handoff` |
-| `make signoff` | release 2.1's layout rebuilt from the checkout and checked against `handoff/2.1/MANIFEST`, the 2.2 ECO written into it, signed off in both ECO configurations against the committed record, the extra DRC seeds, and the project's own checks |
+| `make signoff` | release 2.1's layout rebuilt from the checkout with the 2.2 ECO written into it, and the tall derivative built beside it; every rebuilt view of 2.1 and 2.2 compared with `handoff/2.1/MANIFEST` and `handoff/2.2/MANIFEST`; both layouts signed off at both grades against the committed record, the extra DRC seeds, and the project's own checks on each layout |
 | `make record` | as `make signoff`, and rewrites `runs/signoff.csv` for a commit |
-| `make release` | as `make signoff` with the release bars, then writes `handoff/2.2/MANIFEST` |
+| `make release` | as `make signoff` with the release bars, then writes `handoff/tall-1.0/MANIFEST` (the manifests of 2.1 and 2.2 stay as they are) |
+| `make signoff-tall` | the tall derivative alone: its layout, both tall configurations and its checks |
 | `make signoff-base` | release 2.1 alone, signed off with its own two configurations and checks |
+| `make LAYOUT=tall ...` | any target of the flow or its checks on the tall derivative, in `build/tall` with `flow/layout_tall.tcl` |
+| `make check-manifests` | the rebuilt views of releases 2.1 and 2.2 against their manifests |
+| `make eco-mutants`, `make tall-equiv` | the 40 mutants of the `RELEASE` logic through every bench run; the tall routed netlist against release 2.2's RTL |
 | `make eco-src eco-compare eco eco-gds eco-handoff eco-picture` | the ECO's steps: patched sources, comparison of the syntheses, the patched and routed layout, its GDS, views and picture |
 | `make eco-check-spares eco-check-masks eco-equiv eco-drc-windows` | the ECO's own checks (the others are `eco-check-*`, `eco-*-band`, `eco-read-path`) |
-| `make early`, `make early-1200` | sign-off's early checks of the placed layout in each configuration |
+| `make early`, `make early-1200` | sign-off's early checks of the placed layout in each configuration (with `LAYOUT=tall`, the tall configurations) |
 | `make check-clock`, `make check-clock-1066` | clock figures with the constraints of each grade |
 | `make check-lef` | the abstract against release 1.2's (`handoff/reference/indore_vfe_1.2.lef`) |
 | `make endpoint-count ENDPOINT_FLOW=...` | failing endpoints of a final layout at 833 ps, by class (record N1) |
