@@ -1,18 +1,193 @@
 .. ===========================================================================
-.. release.rst: Indore-VFE releases 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0
+.. release.rst: Indore-VFE tall 1.0 and releases 2.2 to 1.0
 .. ===========================================================================
 
 ===================
 Indore-VFE releases
 ===================
 
-Release 2.2 is the current release; releases 2.1, 2.0, 1.2, 1.1 and 1.0
-follow in sections 2 to 6.
+Tall 1.0, release 2.2's function in a column outline for a second SoC, is
+described in section 1. Release 2.2 is the current release of the wide
+macro; it and releases 2.1, 2.0, 1.2, 1.1 and 1.0 follow in sections 2 to 7.
 
-1 Release 2.2
+1 Tall 1.0
+==========
+
+1.1 Derivative for a column slot
+--------------------------------
+
+Tall 1.0 is release 2.2's function laid out again for a second SoC, which
+places the block in a column slot beside its NoC at most 128 um wide. Its
+die is 127.440 x 188.190 um (23,982.9 um2) with the long side north-south,
+the one departure from the requirements' 3:2 outline, which the wide macro
+keeps. The pins keep their edges, names, order, directions and layers, and
+both clocks stay within 10 um of the southwest corner; only the south edge
+is respaced. ``RELEASE`` reads 0x0000_0202, the RTL release, on both
+layouts. Release 2.2 stays the wide macro and is signed off from the same
+head. Both abstracts carry the cell name ``indore_vfe``, so they serve
+different SoCs and must never share a library (``doc/integration.rst``,
+appendix A).
+
+1.2 Layout
+----------
+
+The layout is made by ``make LAYOUT=tall`` from the settings of
+``flow/layout_tall.tcl`` over the shared stages. The choices and their
+reasons are given in the following table; ``doc/floorplan.rst`` section 10
+derives them, and records A1 and A2 give the runs.
+
+.. table:: Layout of tall 1.0
+
+   ====================================  ================================================================
+   Choice                                Reason
+   ====================================  ================================================================
+   core 123.120 x 183.870 um, 681 rows   the one row count between the 55% start bound and the locked
+   of 0.27 um; memories on a 2.16 um     die area; on the row the memories' M4 pins fell off the tracks
+   grid
+   banks at the north edge, voxel        both channel mouths keep 10.17 um free; global routing
+   tables below the back half of bank 0  overflow 9 against 19 and a start of 54.95% against 54.98% for
+                                         all six memories at the north edge (run A1)
+   M9 straps 0.8 um from the core's      the east bank stands at the core's east edge with its pin
+   west edge                             strip clear of the straps
+   setup repair on failing paths only    SLVT 8.2% at the end against 13.5% in release 2.1
+   leaf clusters at most 20 um, hold     register skew 10.3 ps at SS against 12.8 ps (trials A4)
+   cells HB3 and HB4                     and 151 functional hold buffers against 228
+   electrical repair after the chains    a scan link took one flop to 25 sinks
+   are ordered
+   ====================================  ================================================================
+
+1.3 Release
+-----------
+
+Tall 1.0 is commit ea619fd. It was made by ``make release`` on a clean
+checkout of that commit (run V9), which rebuilt release 2.1's base and
+release 2.2, compared every rebuilt netlist, GDS and SPEF of both with
+``handoff/2.1/MANIFEST`` and ``handoff/2.2/MANIFEST``, built the tall
+layout beside them, signed off all four configurations with
+``--release``, ran the extra DRC seeds of the ECO and every project check
+on both layouts, and wrote ``handoff/tall-1.0/MANIFEST``. The run took
+82.5 minutes on 8 threads. Its verdict is given in the following table,
+and ``runs/V9_release_excerpt.txt`` holds the report lines. The figures
+come from run F11, ``make record`` on a clean checkout of commit 7b74322
+(76.0 minutes, ``runs/F11_signoff_excerpt.txt``), and V9 gave the same
+layouts and views, SHA-256 for SHA-256.
+
+.. table:: Verdict of run V9
+
+   ====================================  ===========================================
+   Item                                  Result
+   ====================================  ===========================================
+   1.066 GHz, tall, release bars         SIGNOFF PASS, 31 checks passed; frozen,
+                                         antenna and levels not applicable; record
+                                         20 of 20 against run F11, committed views
+                                         7 of 7, faults 11 of 11
+   1.2 GHz, tall, release bars           SIGNOFF PASS, 30 checks passed; record 20
+                                         of 20, committed views 2 of 2 (the faults
+                                         run in the other configuration)
+   release 2.2 at both grades            SIGNOFF PASS, 32 and 31 checks; record 20
+                                         of 20 each, faults 7 of 7
+   wide releases held                    base GDS equal to ``handoff/2.1/MANIFEST``;
+                                         5 of 5 views equal to each of
+                                         ``handoff/2.1/MANIFEST`` and
+                                         ``handoff/2.2/MANIFEST``
+   DRC of the ECO, seeds 2 and 3         0 violations each; every changed window
+                                         drawn by seed 0, 2 or 3
+   project checks, release 2.2           as in section 2.3, and
+                                         ``check-manifests`` and ``eco-mutants``
+                                         (40 of 40 killed): all passed
+   project checks, tall 1.0              check-clock, check-clock-1066,
+                                         check-fanout, check-slvt,
+                                         check-utilization, check-floorplan,
+                                         check-chains, check-spares, gds-repeat,
+                                         check-lef, check-handoff, tall-equiv,
+                                         tall-scan-shift, tall-sim-reset-x: all
+                                         passed
+   open items                            none (no ``signoff/pending``)
+   ====================================  ===========================================
+
+1.4 Delivered views
+-------------------
+
+The views are those that ``make LAYOUT=tall handoff`` writes into
+``build/tall/handoff/``. The text views are committed under
+``handoff/tall-1.0/``, and the others are named in
+``handoff/tall-1.0/MANIFEST``. The views are listed with their SHA-256 in
+the following table; runs F11 and V9 gave the same.
+
+.. table:: Views of tall 1.0
+
+   =============================  =============================  ================================================================
+   View                           File                           SHA-256
+   =============================  =============================  ================================================================
+   LEF abstract                   ``indore_vfe.lef``             7aa0705d43ec0fefb6d6f9d79f46753d2ea425ddf60717abad98c72f42ecf346
+   Liberty, SS                    ``indore_vfe_SS.lib``          a282c0d015e1bbd78a9fadb587fc2f243ea92bda11aa1378bccd18286acabe2e
+   Liberty, TT                    ``indore_vfe_TT.lib``          edbdbb67f474c74807f45496ac8833d2c8dbc5468e11b410553e0eee4a90fbbe
+   Liberty, FF                    ``indore_vfe_FF.lib``          eaae3a40ab4bbbfc7a4ba42e21d31ee54a674dfbf0d08b8068bc7316f7cb68cc
+   constraints, 1.066 GHz, func   ``indore_vfe_func.sdc``        7006b8900c2e7f1aed5d996984783a637a4baeca0e1723de939c773d4b9212e9
+   constraints, 1.066 GHz, shift  ``indore_vfe_shift.sdc``       b4f8b315bc6e5ae1a5b740da8041ea9f446268a6099e8b21f9270fdab44b5072
+   constraints, 1.2 GHz, func     ``indore_vfe_1200_func.sdc``   f537e436cccac8a5876fc3182ee84b9e7010724878161a61559816cbeaf7dcd8
+   constraints, 1.2 GHz, shift    ``indore_vfe_1200_shift.sdc``  2a35dc56c6090794d0dd37ec56d5fe7cfa01f45de3c35215a565e23759363d5d
+   pin order                      ``indore_vfe.pins``            283b5fd7a5c2d1bccd43f22b824947800f32972b0e862d358678dfc57a9570f7
+   routed netlist                 ``indore_vfe.v``               d9b1fc37622d726b289c14ba6fc64d6d6e2b443ff813f65dd2961cc477bc6b55
+   GDS                            ``indore_vfe.gds``             7305bf868dda01affd926e25a5110e90367520f8d939ae660679428e3ace2412
+   parasitics, SS                 ``indore_vfe.SS.spef``         f59322be6536ad0a20747c7ec8c7a7e50857377934598acb4811628ec70ad34a
+   parasitics, TT                 ``indore_vfe.TT.spef``         f2de3d56d7a111fa4f55f9c12318fe0fcee2e3f2ace5debbb25e9416b71adab7
+   parasitics, FF                 ``indore_vfe.FF.spef``         edd33725b3bb16fd073352e6068ae06fbe3092dfae35b46c1f35915d692d676f
+   =============================  =============================  ================================================================
+
+1.5 Figures against release 2.2
+-------------------------------
+
+The main figures of run F11 for both layouts are given in the following
+table; record A2 gives every mode and corner. The two grades have the same
+figures except where the table says so.
+
+.. table:: Tall 1.0 against release 2.2, run F11
+
+   ==================================  ========================  ========================
+   Figure                              2.2                       tall 1.0
+   ==================================  ========================  ========================
+   die                                 188.352 x 127.440 um      127.440 x 188.190 um
+   placed cells, cell area             42,414, 6,479.6 um2       44,526, 6,728.4 um2
+   SLVT share                          13.5%                     8.2%
+   ``clk_core`` setup, func SS         +124.3 ps (938),          +86.6 ps (938),
+                                       +19.3 ps (833)            +20.8 ps (833)
+   hold, FF and SS                     +11.9 ps, +30.9 ps        +12.1 ps, +29.0 ps
+   ``clk_core`` insertion and skew,    277.1 ps, 11.3 ps         290.8 ps, 10.3 ps
+   SS
+   hold buffers: scan links, memory    40, 2, 191                43, 134, 151
+   inputs, functional
+   power at TT                         55.27 mW (938),           56.00 mW (938),
+                                       62.00 mW (833)            62.82 mW (833)
+   static IR drop, VDD                 2.14% (938), 2.40% (833)  2.13% (938), 2.39% (833)
+   wire length, vias                   300,378 um, 429,785       308,378 um, 448,491
+   ==================================  ========================  ========================
+
+1.6 Open and not delivered
+--------------------------
+
+The memory inputs take 134 hold buffers against the own target of 96 (K4):
+the trials that met it left the register skew over 12 ps. The AHB ports'
+worst hold requirements in the tall Liberty views are up to 47.1 ps higher
+than 2.2's at SS, so an SoC must time the tall views (D2). The arrangements
+were compared through global routing only. The spare flop's hook-up is
+untried (K3). Not delivered, as in release 2.2: memory timing beyond the
+typical view, memory layouts, memory test, test patterns and a timing model
+of shift mode (``doc/integration.rst`` section 11).
+
+1.7 Rebuilding the wide releases
+--------------------------------
+
+Every ``make signoff`` rebuilds release 2.1's base and release 2.2 and
+fails on any difference from their manifests, and ``make signoff-base``
+still signs release 2.1 off alone. ``make signoff-tall`` signs the tall
+derivative off alone. Release 2.2 itself is rebuilt by ``make release`` on
+a clean checkout of commit d26637a.
+
+2 Release 2.2
 =============
 
-1.1 RELEASE register by metal-only change
+2.1 RELEASE register by metal-only change
 -----------------------------------------
 
 Release 2.2 adds the read-only ``RELEASE`` register at offset 0x020, which
@@ -27,7 +202,7 @@ register, port and cycle is unchanged. ``rtl/`` and ``tb/`` keep release
 2.1's form, and ``eco/release_reg.patch`` holds the RTL, bench and model
 changes, which the next release that lays the block out again folds in.
 
-1.2 Method and counts
+2.2 Method and counts
 ---------------------
 
 The method and its counts are given in the following table. Record E2
@@ -55,7 +230,7 @@ window, and the review findings U1 to U7 and K1 to K3 are in
    DRC windows with a changed shape    8, drawn by seeds 0, 2 and 3, each run with 0 violations
    ==================================  ================================================================
 
-1.3 Release
+2.3 Release
 -----------
 
 Release 2.2 of Indore-VFE is commit d26637a. It was made by ``make
@@ -102,7 +277,7 @@ views, SHA-256 for SHA-256.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-1.4 Delivered views
+2.4 Delivered views
 -------------------
 
 The views are those that ``make eco-handoff`` writes from the ECO's layout
@@ -133,7 +308,7 @@ gave the same.
    parasitics, FF                 ``indore_vfe.FF.spef``         03fe070f0a8a4e127567ef8604b9e68a484453cb2509467342ca7ad4878f15d8
    =============================  =============================  ================================================================
 
-1.5 Figures against release 2.1
+2.5 Figures against release 2.1
 -------------------------------
 
 The main figures of run F10 against release 2.1's (run F9) are given in the
@@ -160,7 +335,7 @@ the same figures except where the table says so.
    SLVT share                          13.5%                     13.5%
    ==================================  ========================  ========================
 
-1.6 Open and not delivered
+2.6 Open and not delivered
 --------------------------
 
 The SLVT share (K1) and the register skew's margin (K2) are those of
@@ -172,7 +347,7 @@ before: memory timing beyond the typical view, memory layouts, memory test,
 test patterns and a timing model of shift mode (``doc/integration.rst``
 section 11).
 
-1.7 Rebuilding release 2.1
+2.7 Rebuilding release 2.1
 --------------------------
 
 Every ``make signoff`` of release 2.2 rebuilds release 2.1's layout first
@@ -184,10 +359,10 @@ signoff-base`` on the checkout of V8, gave SIGNOFF PASS at both grades
 every check of the base. Release 2.1 itself is rebuilt by ``make release``
 on a clean checkout of commit 58d262a.
 
-2 Release 2.1
+3 Release 2.1
 =============
 
-2.1 Base for metal-only changes
+3.1 Base for metal-only changes
 -------------------------------
 
 Release 2.1 is a new layout of release 2.0's function, with the RTL, the
@@ -201,7 +376,7 @@ built tree. One layout signs off at 1.066 GHz (938 ps) and at 1.2 GHz
 (833 ps), and its pins, pin order, layers and outline are release 1.2's,
 so its LEF abstract is release 2.0's, byte for byte.
 
-2.2 Release
+3.2 Release
 -----------
 
 Release 2.1 of Indore-VFE is commit 58d262a. It was made by ``make
@@ -240,7 +415,7 @@ and V7 gave the same layout and views, SHA-256 for SHA-256.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-2.3 Layout changes
+3.3 Layout changes
 ------------------
 
 The changes and their reasons are given in the following table. The review
@@ -269,7 +444,7 @@ findings W1 to W3 and T1 to T7 are in ``doc/design_review.rst`` section 9.
    row, against the frozen size
    ===================================  ===============================================  ==================================
 
-2.4 Delivered views
+3.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. The
@@ -301,7 +476,7 @@ following table; runs F9 and V7 gave the same.
    parasitics, FF              ``indore_vfe.FF.spef``         5627d0e9997f0a36c26507af5cddb6ab93a5f6c206433f1aa1b859d040ecd99e
    ==========================  =============================  ================================================================
 
-2.5 Figures against release 2.0
+3.5 Figures against release 2.0
 -------------------------------
 
 The main figures of run F9 at both grades against release 2.0's (run F8)
@@ -326,7 +501,7 @@ gives every corner and mode.
    spare groups                    none            69              69
    ==============================  ==============  ==============  ==============
 
-2.6 Open and not delivered
+3.6 Open and not delivered
 --------------------------
 
 The SLVT share rose from 9.3 to 13.5%, and the register skew keeps 0.7 ps
@@ -337,17 +512,17 @@ before: memory timing beyond the typical view, memory layouts, memory
 test, test patterns and a timing model of shift mode
 (``doc/integration.rst`` section 11).
 
-2.7 Rebuilding release 2.0
+3.7 Rebuilding release 2.0
 --------------------------
 
 Release 2.0 is rebuilt by ``make release`` on a clean checkout of commit
 7435d6b. Its flow has no ``spares`` stage, its tree holds the memory clock
 pins, and its manifest gives the SHA-256 of its own views.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Grade
+4.1 Grade
 ---------
 
 Release 2.0 adds a speed grade. SoCs with LPDDR5X-9600 run the PHY's clock
@@ -362,7 +537,7 @@ streams, which keep their share of the period (373 and 333 ps at 833 ps,
 1.2's (``make check-lef``), and so are the register map, the interrupt and
 the cycle behaviour at the ports.
 
-3.2 Release
+4.2 Release
 -----------
 
 Release 2.0 of Indore-VFE is commit 7435d6b. It was made by ``make
@@ -400,7 +575,7 @@ checkout of commit 1342837, and V6 gave the same layout and views.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-3.3 RTL changes
+4.3 RTL changes
 ---------------
 
 The RTL changes and their reasons are given in the following table. Every
@@ -434,7 +609,7 @@ every layout stage closes at 833 ps by threshold voltage and size. The
 memory clock pins are scheduled inside the tree build, which brought the
 register skew at SS from 20.6 to 8.7 ps (records N2 to N4).
 
-3.4 Delivered views
+4.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout.
@@ -468,7 +643,7 @@ following table; runs F8 and V6 gave the same.
    parasitics, FF              ``indore_vfe.FF.spef``         a75762e1551145f0261348ae1d9adcfbba1efab110faf6e412047623e9968881
    ==========================  =============================  ================================================================
 
-3.5 Figures against release 1.2
+4.5 Figures against release 1.2
 -------------------------------
 
 The main figures of run F8 at both grades against release 1.2's (run F7)
@@ -492,7 +667,7 @@ gives every corner and mode.
    hold buffers                    289             758             758
    ==============================  ==============  ==============  ==============
 
-3.6 Open and not delivered
+4.6 Open and not delivered
 --------------------------
 
 The hold buffers rose to 758 and the insertion by 55 ps, as the README
@@ -502,16 +677,16 @@ and G2 apply to the next ECO. Not delivered, as before: memory timing
 beyond the typical view, memory layouts, memory test, test patterns and a
 timing model of shift mode (``doc/integration.rst`` section 11).
 
-3.7 Rebuilding release 1.2
+4.7 Rebuilding release 1.2
 --------------------------
 
 Release 1.2 is rebuilt by ``make release`` on a clean checkout of commit
 2afdb58, which still holds its ECO configuration and patch.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 of Indore-VFE is commit 2afdb58. It was made by ``make
@@ -552,7 +727,7 @@ was added. Run V3, on commit 2726ae1, had stopped at the comparison of the
 two syntheses, which then left points undecided; ``runs/runs.rst`` gives
 the cause and the change.
 
-4.2 Change
+5.2 Change
 ----------
 
 Release 1.2 adds IRQ_STATUS bit 4 (DROP) and its enable in IRQ_ENABLE bit 4
@@ -564,7 +739,7 @@ TILE_RUNNING is 1, so a tile whose voxels rest on 32 of their points raises
 ``irq`` when DROP is enabled. Every other register, every port and the
 whole ``clk_core`` domain are unchanged.
 
-4.3 ECO
+5.3 ECO
 -------
 
 The change is made as an ECO on release 1.1's final database, whose RTL and
@@ -592,7 +767,7 @@ record E1 (``runs/E1_drop_irq_eco.rst``) gives each cell and figure.
    start cells moved, removed, resized     0, 0, 0
    ======================================  ==========================================================
 
-4.4 Delivered views
+5.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the ECO's final
@@ -626,7 +801,7 @@ the ``hclk`` interface moved by up to 50 ps (the ``hclk`` pin's constraint
 arc 1,116.5 ps against 1,166.6 ps at SS), because the new paths into the
 interrupt flops enter the timing model.
 
-4.5 Figures against release 1.1
+5.5 Figures against release 1.1
 -------------------------------
 
 The main figures of run F7 are given in the following table beside those of
@@ -660,7 +835,7 @@ The scan shift setup fell through a path that the change adds: the dropped
 count crosses from ``clk_core`` into ``irq_status_q[4]`` under the 0.938 ns
 bound of the crossings. Every ``clk_core`` slack is within 1 ps of 1.1's.
 
-4.6 Open and not delivered
+5.6 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. Release 1.1's
@@ -669,7 +844,7 @@ weaknesses stand in 1.2, as its layout is frozen (README, and
 memory timing beyond the typical view, memory layouts, memory test, test
 patterns, and a timing model of shift mode.
 
-4.7 Rebuilding release 1.1
+5.7 Rebuilding release 1.1
 --------------------------
 
 Every ``make signoff``, ``make record`` and ``make release`` rebuilds
@@ -679,10 +854,10 @@ had release 1.1's SHA-256. Release 1.1 alone, with its own hand-off views
 and manifest, is rebuilt by ``make release`` on a clean checkout of commit
 14f5693.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 of Indore-VFE is commit 14f5693. It was made by ``make
@@ -712,7 +887,7 @@ minutes on 8 threads. Its verdict is given in the following table, and
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-5.2 Changes since release 1.0
+6.2 Changes since release 1.0
 -----------------------------
 
 Release 1.1 recovers the hold buffers of release 1.0 at their causes, as the
@@ -751,7 +926,7 @@ The scan chains keep their count, ports, clocks and lengths, in another
 order and with other polarities at ``scan_out`` (integration notes,
 section 8).
 
-5.3 Delivered views
+6.3 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. The
@@ -782,7 +957,7 @@ The GDS is written without the dates of its merge. In run V2 ``make
 gds-repeat`` merged the layout a second time and got the same SHA-256, and
 the GDS of run F6, built from another checkout, has it too.
 
-5.4 Figures against release 1.0
+6.4 Figures against release 1.0
 -------------------------------
 
 The main figures of run V2 are given in the following table beside those of
@@ -816,7 +991,7 @@ leakage, idle power and every corner and mode.
 The setup loss of 2.9 ps is within release 1.1's own target of at most 5 ps
 of setup lost at SS; its cause is given in ``doc/design_review.rst``, section 6.
 
-5.5 Open and not delivered
+6.5 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the
@@ -824,7 +999,7 @@ figures and the known weaknesses are listed in the README. Not delivered,
 as for release 1.0: memory timing beyond the typical view, memory layouts,
 memory test, test patterns, and a timing model of shift mode.
 
-5.6 Rebuilding release 1.0
+6.6 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is commit 7fe3cfb. ``make release`` on a clean checkout of that
@@ -833,10 +1008,10 @@ a rebuilt GDS differs in SHA-256 from the manifest of run V1; the netlist
 and the SPEF files were equal, byte for byte, in every rebuild of 1.0 (runs
 F3 to V1).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of Indore-VFE is commit 7fe3cfb. It was made by ``make release``
@@ -865,7 +1040,7 @@ holds the report lines.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-6.2 Delivered views
+7.2 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. Their
@@ -896,7 +1071,7 @@ The GDS carries the time of its merge, so its SHA-256 changes with every
 build although its layout does not. The netlist and the SPEF files were
 equal, byte for byte, in every rebuild.
 
-6.3 Figures against the targets
+7.3 Figures against the targets
 -------------------------------
 
 The main figures of run V1 are given in the following table. They equal
@@ -920,7 +1095,7 @@ those of runs F3, F4 and F5, and the README lists every target.
    DRC, LVS                                       clean                   0, clean
    =============================================  ======================  ==========================
 
-6.4 Open and not delivered
+7.4 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the

@@ -131,6 +131,8 @@ of SS and FF. The runs are listed in the following table.
    A4h   final         +11.7     0        +12.3    0            0      12,995    15 um clusters: skew 15.2 ps
    F11   sign-off      +20.8     0        +12.1    0            0      13,025    make record: tall 1.0 and release 2.2
                                                                                  figures, both layouts at both grades
+   V9    release       +20.8     0        +12.1    0            0      13,025    make release: tall 1.0 (ea619fd), with
+                                                                                 release 2.2 rebuilt equal to its manifest
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the

@@ -163,6 +163,17 @@ derivative beside them, and gave SIGNOFF PASS with
 (30 checks, faults 11 of 11) and `signoff/indore_vfe_1200_tall.toml` (29
 checks). The 40 mutants of the `RELEASE` logic were all killed, and every
 project check passed on both layouts ([runs/F11_signoff_excerpt.txt](runs/F11_signoff_excerpt.txt)).
+Tall 1.0 is commit ea619fd, made by run V9, `make release` on a clean
+checkout of it (82.5 minutes): SIGNOFF PASS in all four configurations with
+the release bars (tall: 31 and 30 checks, record 20 of 20 against F11
+each, committed views 7 of 7 and 2 of 2, faults 11 of 11; release 2.2: 32
+and 31 checks, faults 7 of 7), the wide views equal to their manifests,
+every project check passed on both layouts, and
+`handoff/tall-1.0/MANIFEST` written, with F11's layouts and views, SHA-256
+for SHA-256 ([doc/release.rst](doc/release.rst), section 1,
+[runs/V9_release_excerpt.txt](runs/V9_release_excerpt.txt)). Release 2.2
+stays commit d26637a; `make release` of the current head rebuilds it and
+fails on any difference from its manifest.
 
 What the tall derivative changed, with the review findings B1 to B7, D1 and
 D2 in [doc/design_review.rst](doc/design_review.rst), section 11:
@@ -256,8 +267,8 @@ Open items and notes that limit the figures:
   rise by up to 47.1 ps at SS against 2.2's (`hready`), while every worst
   setup requirement and clock-to-output delay falls (D2, record A2). An SoC
   must time the tall views, never 2.2's.
-- Sign-off's own equivalence check leaves 588 of 23,714 compare points of
-  the tall layout (589 of the 2.2 ECO's) to 20,000 random cycles; the
+- Sign-off's own `rtl` check leaves 593 of 23,714 compare points of the
+  tall layout (589 of the 2.2 ECO's) to 20,000 random cycles; the
   project's equivalence checker proves the tall routed netlist
   (`make tall-equiv`) and the 2.2 ECO's (`make eco-equiv`) in full.
 - The arrangements were compared through global routing only, and the
@@ -368,7 +379,7 @@ other grade.
 | [doc/specification.rst](doc/specification.rst) | function, number formats, schedule, resets, errors |
 | [doc/interface.rst](doc/interface.rst) | ports, AHB-Lite rules, register map, reset window |
 | [doc/integration.rst](doc/integration.rst) | hand-off views, which grade takes which SDC, pins, timing, power, scan and rules for the neighbours |
-| [doc/release.rst](doc/release.rst) | releases 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0: commits, runs, views, checksums and changes |
+| [doc/release.rst](doc/release.rst) | tall 1.0 and releases 2.2, 2.1, 2.0, 1.2, 1.1 and 1.0: commits, runs, views, checksums and changes |
 | [doc/floorplan.rst](doc/floorplan.rst) | floorplan, power grid, clock tree and scan |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and their covering tests |
 | [doc/verification.rst](doc/verification.rst) | testbench runs, project checks, mutants and coverage |
