@@ -11,12 +11,13 @@ SIM_SEEDS       ?= 1 2 3
 SIM_PYTHON      ?= python3
 SIM_DESIGN      ?= design.json
 SIM_PROBES      ?= tb/indore_vfe_probes.sv
+SIM_MACRO_TOML  ?= signoff/indore_vfe_common.toml
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 sim_design = $(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))$(1)))')
-sim_macros = $(shell $(SIM_PYTHON) -c 'import tomllib; print(" ".join(m for x in tomllib.load(open("signoff/indore_vfe_common.toml", "rb"))["macro"] for m in x["model"]))')
+sim_macros = $(shell $(SIM_PYTHON) -c 'import tomllib; print(" ".join(m for x in tomllib.load(open("$(SIM_MACRO_TOML)", "rb"))["macro"] for m in x["model"]))')
 
 SIM_RTL     ?= $(call sim_design,["files"])
 SIM_BENCH   := $(call sim_design,["bench"]["files"]) $(SIM_PROBES)
@@ -218,3 +219,55 @@ scan-shift-broken:
 	    grep -h '^chain .*: scan_out shows' $$folder/run.log; \
 	done
 	@echo "scan shift failed on both broken netlists"
+
+# ============================================================================
+# Half-width sum bank model
+# ============================================================================
+# The model's own test runs in Verilator and in the simulator. A run passes
+# when it prints its pass line and exactly the expected model messages.
+MEM64_MODEL          = models/fakeram_256x64.sv
+MEM64_MODEL_TB       = tests/mem64_model/mem64_model_tb.sv
+MEM64_MODEL_MESSAGES = tests/mem64_model/expected_messages.txt
+MEM64_MODEL_DIR      = $(SIM_DIR)/mem64_model
+
+# Model $(1) with its builds and logs in folder $(2). Writes one verdict per
+# run to $(2)/verdicts: pass, FAIL (the test ran and failed) or NONE (it did
+# not run to its end).
+define mem64_model_runs
+	mkdir -p $(2); rm -f $(2)/verdicts; \
+	verilator $(VERILATOR_FLAGS) --top-module mem64_model_tb -Mdir $(2)/verilator -o sim $(1) $(MEM64_MODEL_TB) \
+	    > $(2)/verilator.build.log 2>&1 || { tail -20 $(2)/verilator.build.log; exit 1; }; \
+	$(2)/verilator/sim > $(2)/verilator.log 2>&1 || true; \
+	timeout 300 poppy sim $(POPPY_FLAGS) --top mem64_model_tb --cache $(2)/poppy_cache $(1) $(MEM64_MODEL_TB) \
+	    > $(2)/poppy.log 2>&1 || true; \
+	for log in $(2)/verilator.log $(2)/poppy.log; do \
+	    grep '^fakeram_256x64:' $$log > $$log.messages || true; \
+	    if grep -q '^MEM64 MODEL PASS' $$log && diff -q $(MEM64_MODEL_MESSAGES) $$log.messages > /dev/null; then \
+	        echo "pass  $$log" | tee -a $(2)/verdicts; \
+	    elif grep -q '^MEM64 MODEL \(PASS\|FAIL\)' $$log; then \
+	        echo "FAIL  $$log" | tee -a $(2)/verdicts; grep -m5 '^FAIL' $$log || true; \
+	        diff $(MEM64_MODEL_MESSAGES) $$log.messages || true; \
+	    else \
+	        echo "NONE  $$log" | tee -a $(2)/verdicts; tail -5 $$log; \
+	    fi; \
+	done
+endef
+
+.PHONY: sim-mem64-model sim-mem64-model-broken
+sim-mem64-model:
+	@set -e; $(call mem64_model_runs,$(MEM64_MODEL),$(MEM64_MODEL_DIR)/good)
+	@test "$$(grep -c '^pass ' $(MEM64_MODEL_DIR)/good/verdicts)" = 2 || { echo "half-width model test failed"; exit 1; }
+	@echo "half-width model test passed"
+
+# The test must fail on a copy of the model that logs halves at two rows as
+# an ordinary write.
+MEM64_MODEL_BROKEN = $(MEM64_MODEL_DIR)/broken/fakeram_256x64.sv
+sim-mem64-model-broken:
+	@mkdir -p $(dir $(MEM64_MODEL_BROKEN))
+	sed 's/mine\.row != other\.row/1'"'"'b0/' $(MEM64_MODEL) > $(MEM64_MODEL_BROKEN)
+	@test "$$(diff $(MEM64_MODEL) $(MEM64_MODEL_BROKEN) | grep -c '^>')" = 1 \
+	    || { echo "half-width model: the row check is not found exactly once"; exit 1; }
+	@set -e; $(call mem64_model_runs,$(MEM64_MODEL_BROKEN),$(MEM64_MODEL_DIR)/broken)
+	@test "$$(grep -c '^FAIL ' $(MEM64_MODEL_DIR)/broken/verdicts)" = 2 \
+	    || { echo "half-width model test did not fail in both runs of the broken model"; exit 1; }
+	@echo "half-width model test failed on the broken model"
