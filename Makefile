@@ -9,16 +9,16 @@ SHELL := /bin/bash
 
 TOP      := indore_vfe
 
-# A layout other than the wide macro reads flow/layout_NAME.tcl over the
-# settings of flow/config.tcl and builds in build/NAME. Every such layout
-# starts from the tall derivative's settings.
+# A layout other than the wide macro reads flow/layout_NAME.tcl, and the
+# settings files that it sources, over the settings of flow/config.tcl and
+# builds in build/NAME.
 LAYOUT   ?= wide
 ifeq ($(LAYOUT),wide)
 FLOW     ?= build/flow
 LAYOUT_SETTINGS :=
 else
 FLOW     ?= build/$(LAYOUT)
-LAYOUT_SETTINGS := $(sort flow/layout_tall.tcl flow/layout_$(LAYOUT).tcl)
+LAYOUT_SETTINGS := $(sort flow/layout_$(LAYOUT).tcl $(shell grep -ho 'flow/layout_[a-z0-9_]*\.tcl' flow/layout_$(LAYOUT).tcl))
 endif
 export FLOW_LAYOUT := $(LAYOUT)
 PYTHON   ?= python3
@@ -40,8 +40,12 @@ RTL_FILES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("
 EQUIV_LIBS := $(call config_value,$$cell_libs(SS) $$memory_libs)
 
 # The derivative layouts take release 2.2's function: the sources with the
-# release's patch applied to a copy (flow/eco.mk).
-ifneq ($(LAYOUT),wide)
+# release's patch applied to a copy (flow/eco.mk). The memory derivative
+# has a copy of its own with its bank file (flow/mem64.mk).
+ifneq ($(filter mem64%,$(LAYOUT)),)
+RTL_FILES     = $(MEM64_RTL)
+SYNTH_SOURCES := build/mem64/src/applied
+else ifneq ($(LAYOUT),wide)
 RTL_FILES     = $(ECO_RTL)
 SYNTH_SOURCES := build/eco/src/applied
 endif
@@ -97,7 +101,7 @@ FORCE:
 # Synthesis
 $(FLOW)/hash/synth.sha: FORCE $(SYNTH_SOURCES)
 	@$(PYTHON) scripts/stamp.py $@ --config flow/config.tcl --sections "Design and kit,Synthesis" \
-	    tools/synth.tcl $(RTL_FILES) constraints/$(TOP)_func.sdc constraints/$(TOP)_grade.tcl
+	    tools/synth.tcl $(RTL_FILES) $(FUNC_SDC) constraints/$(TOP)_grade.tcl
 
 $(FLOW)/synth/$(TOP).synth.v: $(FLOW)/hash/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
@@ -117,7 +121,8 @@ $(call stage_db,$(1)): $(FLOW)/hash/$(1).sha
 	$(LAYOUT_RUN) flow/$(1).tcl > $(FLOW)/$(1)/$(1).log 2>&1 || { tail -30 $(FLOW)/$(1)/$(1).log; exit 1; }
 endef
 
-SDC_FILES := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc constraints/$(TOP)_grade.tcl
+FUNC_SDC  := $(call config_value,$$func_sdc)
+SDC_FILES := $(FUNC_SDC) $(call config_value,$$shift_sdc) constraints/$(TOP)_grade.tcl
 PIN_ORDER_FILE := $(call config_value,$$pin_order_file)
 stage_inputs_floorplan := $(PIN_ORDER_FILE)
 
@@ -239,10 +244,11 @@ doc-picture-place: picture-place
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------------
-.PHONY: check-clock check-fanout check-slvt check-utilization
+.PHONY: check-clock check-fanout check-slvt check-utilization check-hold-buffers
 
-# The clock check fails on any item, but an own target that three attempts
-# missed may stand in flow/targets_open.tsv with its best figure and cause.
+# The clock and hold buffer checks fail on any item, but an own target that
+# three attempts missed may stand in flow/targets_open.tsv with its best
+# figure and cause.
 OPEN_TARGETS := flow/targets_open.tsv
 
 check-clock: $(call stage_db,final)
@@ -265,7 +271,7 @@ check-slvt: $(call stage_db,final)
 
 check-utilization: $(call stage_db,global_place)
 	$(PYTHON) scripts/check_utilization.py --def $(FLOW)/global_place/$(TOP).def --config flow/config.tcl \
-	    $(if $(filter-out wide,$(LAYOUT)),--die-width-max 128)
+	    $(if $(filter tall%,$(LAYOUT)),--die-width-max 128)
 
 # Planted fault of check-clock, for sign-off's faults check. It rewrites the
 # final database in place, so it is run only in a copy of the build.
@@ -274,6 +280,31 @@ fault-clock-sink:
 	$(LAYOUT_RUN) tests/faults/clock_sink.tcl > $(FLOW)/final/fault_clock_sink.log 2>&1 \
 	    || { tail -20 $(FLOW)/final/fault_clock_sink.log; exit 1; }
 	@grep '^clock_sink:' $(FLOW)/final/fault_clock_sink.log
+
+# Hold buffers of the final layout by class, each against its own target
+# (record N7). The counts and the check's log go to REPORT_DIR.
+HOLD_BUFFER_TARGETS := memory_input=96 scan_link=101 functional=200
+
+check-hold-buffers: $(call stage_db,final)
+	mkdir -p $(REPORT_DIR)
+	$(call report_session,HOLD_BUFFERS_OUT=$(REPORT_DIR)/check_hold_buffers.tsv,count_hold_buffers,check_hold_buffers_count)
+	$(PYTHON) scripts/check_hold_buffers.py --counts $(REPORT_DIR)/check_hold_buffers.tsv $(HOLD_BUFFER_TARGETS) \
+	    > $(REPORT_DIR)/check_hold_buffers.log 2>&1; cat $(REPORT_DIR)/check_hold_buffers.log; \
+	$(PYTHON) scripts/open_targets.py --log $(REPORT_DIR)/check_hold_buffers.log --layout $(LAYOUT) \
+	    --check check-hold-buffers --list $(OPEN_TARGETS)
+
+# Planted faults of check-hold-buffers and of the routed netlist's
+# equivalence. Each rewrites the final database in place.
+.PHONY: fault-hold-buffers fault-port-swap
+fault-hold-buffers:
+	$(LAYOUT_RUN) tests/faults/hold_buffers_added.tcl > $(FLOW)/final/fault_hold_buffers.log 2>&1 \
+	    || { tail -20 $(FLOW)/final/fault_hold_buffers.log; exit 1; }
+	@grep '^hold_buffers_added:' $(FLOW)/final/fault_hold_buffers.log
+
+fault-port-swap:
+	$(LAYOUT_RUN) tests/faults/port_swap.tcl > $(FLOW)/final/fault_port_swap.log 2>&1 \
+	    || { tail -20 $(FLOW)/final/fault_port_swap.log; exit 1; }
+	@grep '^port_swap:' $(FLOW)/final/fault_port_swap.log
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -287,7 +318,8 @@ UNIT_RULE     := Registers, clock gates, clock buffers and spare cells by name a
 
 report_session = $(1) $(LAYOUT_RUN) scripts/$(2).tcl > $(REPORT_DIR)/$(3).log 2>&1 || { tail -20 $(REPORT_DIR)/$(3).log; exit 1; }
 
-.PHONY: paths gated-flops picture-units power-idle hold-diagnosis hold-correlation endpoint-count memory-hold
+.PHONY: paths gated-flops picture-units power-idle hold-diagnosis hold-correlation endpoint-count memory-hold \
+        memory-hold-cones
 
 # Hold before repair (record H1): the clock-tree stage, chains in their
 # placement order, wires estimated, the fast corner alone.
@@ -327,6 +359,22 @@ memory-hold:
 	done
 	$(PYTHON) scripts/memory_hold.py --reports $(REPORT_DIR) --signoff $(HOLD_SIGNOFF) --target $(HOLD_MARGIN) \
 	    --layout "the final database of $(MEMORY_HOLD_FLOW)" --out $(REPORT_DIR)/memory_hold.rst
+
+# The memory pins in the cone of each memory-input hold buffer, and the
+# clock of the registers that write each bank against the bank's clock, at
+# FF (record A2, section 10.6). It reads the final layout of FLOW as it
+# stands, and names the column by the layout.
+MEMORY_CONES_CORNER ?= FF
+MEMORY_CONES_NAME   ?= $(LAYOUT)
+memory-hold-cones:
+	mkdir -p $(REPORT_DIR)
+	$(call report_session,MEMORY_CONES_DB=$(FLOW)/final/$(TOP).odb MEMORY_CONES_SPEF=$(FLOW)/final/$(TOP).spef \
+	    MEMORY_CONES_CORNER=$(MEMORY_CONES_CORNER) MEMORY_CONES_BUFFERS=$(REPORT_DIR)/memory_hold_cones_buffers.tsv \
+	    MEMORY_CONES_LAUNCH=$(REPORT_DIR)/memory_hold_cones_launch.tsv,memory_hold_cones,memory_hold_cones)
+	@grep '^memory_hold_cones:' $(REPORT_DIR)/memory_hold_cones.log
+	$(PYTHON) scripts/memory_hold_cones.py --buffers $(REPORT_DIR)/memory_hold_cones_buffers.tsv \
+	    --launch $(REPORT_DIR)/memory_hold_cones_launch.tsv --name $(MEMORY_CONES_NAME) --corner $(MEMORY_CONES_CORNER) \
+	    --out $(REPORT_DIR)/memory_hold_cones.rst
 
 paths: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)
@@ -385,6 +433,11 @@ include flow/eco.mk
 include flow/tall.mk
 
 # ----------------------------------------------------------------------------
+# Memory derivative
+# ----------------------------------------------------------------------------
+include flow/mem64.mk
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Every corner's Liberty and SPEF are written in a session of their own.
@@ -406,7 +459,7 @@ HANDOFF_LARGE    := $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).gds \
 HANDOFF_VIEWS    := $(HANDOFF_TEXT) $(HANDOFF_LARGE)
 HANDOFF_FINISH   := $(PYTHON) scripts/handoff_views.py
 HANDOFF_PYTHON   ?= $(or $(PYTHON_EXE),$(PYTHON))
-HANDOFF_RELEASE  := $(if $(filter wide,$(LAYOUT)),2.1,$(TALL_RELEASE))
+HANDOFF_RELEASE  := $(if $(filter wide,$(LAYOUT)),2.1,$(if $(filter mem64%,$(LAYOUT)),$(MEM64_RELEASE),$(TALL_RELEASE)))
 HANDOFF_MANIFEST := handoff/$(HANDOFF_RELEASE)/MANIFEST
 
 handoff_session = mkdir -p $(HANDOFF_DIR) && FLOW_BUILD_DIR=$(HANDOFF_FLOW) HANDOFF_CORNER=$(1) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(1).log 2>&1 \
@@ -451,7 +504,7 @@ CHECK_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
 .PHONY: check-lef
 check-lef:
 	$(PYTHON) scripts/check_lef.py --reference handoff/reference/$(TOP)_1.2.lef --lef $(CHECK_LEF) \
-	    $(if $(filter-out wide,$(LAYOUT)),--config flow/config.tcl)
+	    $(if $(filter tall%,$(LAYOUT)),--config flow/config.tcl)
 
 # check-handoff reads the views as they stand and builds nothing, so that it
 # also runs in a copy of the build that holds the views but not the layout.
@@ -490,28 +543,34 @@ spare-table:
 # ----------------------------------------------------------------------------
 # Release 2.2 is release 2.1's layout, rebuilt from the committed sources
 # and proved equal to it by its GDS, with the RELEASE register written into
-# it as a metal-only ECO. The tall derivative is release 2.2's function in
-# a layout of its own. Both layouts are built side by side, every rebuilt
-# view of 2.1 and 2.2 is compared with its release's manifest, and each
-# layout is signed off at both speed grades, each grade with its own
-# configuration, before the project's own checks run on it. The command
-# exits 0 on SIGNOFF OPEN, so its verdict line is read: only SIGNOFF PASS
-# passes. The command stands on a line of its own without $(MAKE), because
-# make -n runs every line that names $(MAKE). Its figures are compared with
-# the committed record, which only make record rewrites.
+# it as a metal-only ECO. The tall and memory derivatives are release 2.2's
+# function in layouts of their own. The three layouts are built side by
+# side, every rebuilt view of 2.1, 2.2 and tall 1.0 is compared with its
+# release's manifest, and each layout is signed off at both speed grades,
+# each grade with its own configuration, before the project's own checks
+# run on it. The command exits 0 on SIGNOFF OPEN, so its verdict line is
+# read: only SIGNOFF PASS passes. The command stands on a line of its own
+# without $(MAKE), because make -n runs every line that names $(MAKE). Its
+# figures are compared with the committed record, which only make record
+# rewrites.
 SIGNOFF_SOURCES := Makefile design.json design_1200.json rtl tb tests models model constraints flow scripts tools signoff doc \
-                   eco handoff/reference handoff/$(BASE_RELEASE) handoff/2.2 handoff/$(TALL_RELEASE)
+                   eco mem64 handoff/reference handoff/$(BASE_RELEASE) handoff/2.2 handoff/$(TALL_RELEASE) handoff/$(MEM64_RELEASE)
 SIGNOFF_RECORD  := runs/signoff.csv
 SIGNOFF_CLEAN   := $(SIGNOFF_SOURCES) $(SIGNOFF_RECORD)
 SIGNOFF_FLAGS   :=
-SIGNOFF_OUT_ECO       := build/signoff/full_eco
-SIGNOFF_OUT_ECO_1200  := build/signoff/full_1200_eco
-SIGNOFF_OUT_TALL      := build/signoff/full_tall
-SIGNOFF_OUT_TALL_1200 := build/signoff/full_1200_tall
+SIGNOFF_OUT_ECO        := build/signoff/full_eco
+SIGNOFF_OUT_ECO_1200   := build/signoff/full_1200_eco
+SIGNOFF_OUT_TALL       := build/signoff/full_tall
+SIGNOFF_OUT_TALL_1200  := build/signoff/full_1200_tall
+SIGNOFF_OUT_MEM64      := build/signoff/full_mem64
+SIGNOFF_OUT_MEM64_1200 := build/signoff/full_1200_mem64
 SIGNOFF_FAILED  := $(SIGNOFF_OUT_ECO).failed
-BASE_CHECKS     := check-manifests check-handoff check-clock check-clock-1066
-PROJECT_CHECKS  := $(ECO_CHECKS) eco-check-handoff eco-drc-windows eco-clock-band eco-slack-band eco-read-path
-SIM_CHECKS      := $(ECO_SIM_CHECKS) eco-mutants $(TALL_SIM_CHECKS)
+BASE_CHECKS     := check-manifests check-handoff check-clock check-clock-1066 check-hold-buffers
+PROJECT_CHECKS  := $(ECO_CHECKS) eco-check-handoff eco-drc-windows eco-clock-band eco-slack-band eco-read-path check-bank-copy
+SIM_CHECKS      := $(ECO_SIM_CHECKS) eco-mutants $(TALL_SIM_CHECKS) $(MEM64_SIM_CHECKS)
+SIGNOFF_OUTS     = SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
+                   SIGNOFF_OUT_TALL=$(SIGNOFF_OUT_TALL) SIGNOFF_OUT_TALL_1200=$(SIGNOFF_OUT_TALL_1200) \
+                   SIGNOFF_OUT_MEM64=$(SIGNOFF_OUT_MEM64) SIGNOFF_OUT_MEM64_1200=$(SIGNOFF_OUT_MEM64_1200)
 
 # sign_off runs configuration $(1) into folder $(2), and notes a verdict
 # other than SIGNOFF PASS as $(3).
@@ -521,27 +580,25 @@ define sign_off
 	grep -q '^SIGNOFF PASS' $(2).log || echo $(3) >> $(SIGNOFF_FAILED)
 endef
 
-.PHONY: signoff signoff-wide signoff-tall signoff-clean
+.PHONY: signoff signoff-wide signoff-tall signoff-mem64 signoff-clean
 signoff-clean:
 	@git diff --quiet HEAD -- $(SIGNOFF_CLEAN) && test -z "$$(git ls-files --others --exclude-standard -- $(SIGNOFF_CLEAN))" \
 	    || { echo "signoff: uncommitted changes under $(SIGNOFF_CLEAN)"; exit 1; }
 
 signoff: tools-present signoff-clean
-	rm -rf build/flow/hash $(ECO) build/flow/handoff $(TALL)/hash $(TALL)/handoff $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory -j2 wide-views tall-views
-	$(MAKE) --no-print-directory -j2 signoff-runs signoff-sims SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_FAILED=$(SIGNOFF_FAILED) \
-	    SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
-	    SIGNOFF_OUT_TALL=$(SIGNOFF_OUT_TALL) SIGNOFF_OUT_TALL_1200=$(SIGNOFF_OUT_TALL_1200)
+	rm -rf build/flow/hash $(ECO) build/flow/handoff $(TALL)/hash $(TALL)/handoff $(MEM64)/hash $(MEM64)/handoff $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-src mem64-src
+	$(MAKE) --no-print-directory -j3 wide-views tall-views mem64-views
+	$(MAKE) --no-print-directory -j2 signoff-runs signoff-sims SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_FAILED=$(SIGNOFF_FAILED) $(SIGNOFF_OUTS)
 	@for check in $(BASE_CHECKS) $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory LAYOUT=wide $$check SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
-	    || echo $$check >> $(SIGNOFF_FAILED); done
+	    $(MAKE) --no-print-directory LAYOUT=wide $$check $(SIGNOFF_OUTS) || echo $$check >> $(SIGNOFF_FAILED); done
 	@for check in $(TALL_CHECKS); do $(TALL_MAKE) $$check || echo tall-$$check >> $(SIGNOFF_FAILED); done
-	$(MAKE) --no-print-directory tall-equiv || echo tall-equiv >> $(SIGNOFF_FAILED)
+	@for check in $(MEM64_CHECKS); do $(MEM64_MAKE) $$check || echo mem64-$$check >> $(SIGNOFF_FAILED); done
+	@for check in tall-equiv mem64-equiv check-manifest-tall; do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS of release 2.2 and of the tall derivative at both speed grades, and every project check passed"
+	@echo "signoff: SIGNOFF PASS of release 2.2, tall 1.0 and the memory derivative at both speed grades, and every project check passed"
 
-# The four sign-off runs, one at a time, then the extra DRC seeds of the
+# The six sign-off runs, one at a time, then the extra DRC seeds of the
 # ECO. The simulator's checks run beside them.
 .PHONY: signoff-runs signoff-sims
 signoff-runs:
@@ -549,6 +606,8 @@ signoff-runs:
 	$(call sign_off,$(TOP)_1200_eco,$(SIGNOFF_OUT_ECO_1200),sign-off-1200)
 	$(call sign_off,$(TOP)_tall,$(SIGNOFF_OUT_TALL),sign-off-tall-1066)
 	$(call sign_off,$(TOP)_1200_tall,$(SIGNOFF_OUT_TALL_1200),sign-off-tall-1200)
+	$(call sign_off,$(TOP)_mem64,$(SIGNOFF_OUT_MEM64),sign-off-mem64-1066)
+	$(call sign_off,$(TOP)_1200_mem64,$(SIGNOFF_OUT_MEM64_1200),sign-off-mem64-1200)
 	for seed in $(ECO_DRC_SEEDS); do \
 	    signoff run signoff/$(TOP)_eco.toml -j 4 --only drc --seed $$seed --out $(SIGNOFF_OUT_ECO)_drc$$seed > $(SIGNOFF_OUT_ECO)_drc$$seed.log 2>&1 & \
 	done; wait
@@ -557,16 +616,26 @@ signoff-runs:
 signoff-sims:
 	@for check in $(SIM_CHECKS); do $(MAKE) --no-print-directory LAYOUT=wide $$check || echo $$check >> $(SIGNOFF_FAILED); done
 
-# The derivative alone: its layout, both configurations and its checks.
+# A derivative alone: its layout, both configurations and its checks.
 signoff-tall: SIGNOFF_FAILED := $(SIGNOFF_OUT_TALL).failed
 signoff-tall: tools-present
 	rm -rf $(TALL)/hash $(TALL)/handoff $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco-src tall-views
 	$(call sign_off,$(TOP)_tall,$(SIGNOFF_OUT_TALL),sign-off-tall-1066)
 	$(call sign_off,$(TOP)_1200_tall,$(SIGNOFF_OUT_TALL_1200),sign-off-tall-1200)
-	$(MAKE) --no-print-directory tall-checks || echo tall-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory tall-checks check-manifest-tall || echo tall-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-tall: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff-tall: SIGNOFF PASS of the tall derivative at both speed grades, and every check on its layout passed"
+
+signoff-mem64: SIGNOFF_FAILED := $(SIGNOFF_OUT_MEM64).failed
+signoff-mem64: tools-present
+	rm -rf $(MEM64)/hash $(MEM64)/handoff $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-src mem64-views
+	$(call sign_off,$(TOP)_mem64,$(SIGNOFF_OUT_MEM64),sign-off-mem64-1066)
+	$(call sign_off,$(TOP)_1200_mem64,$(SIGNOFF_OUT_MEM64_1200),sign-off-mem64-1200)
+	$(MAKE) --no-print-directory mem64-checks || echo mem64-checks >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-mem64: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff-mem64: SIGNOFF PASS of the memory derivative at both speed grades, and every check on its layout passed"
 
 # make record takes the same steps with --record, from a work tree whose
 # record may differ from the committed one. A failed run can leave the
@@ -575,7 +644,7 @@ signoff-tall: tools-present
 record: SIGNOFF_FLAGS := --record
 record: SIGNOFF_CLEAN := $(SIGNOFF_SOURCES)
 record: signoff
-	@echo "record: $(SIGNOFF_RECORD) rewritten from the four sign-off runs; commit it"
+	@echo "record: $(SIGNOFF_RECORD) rewritten from the six sign-off runs; commit it"
 
 # ----------------------------------------------------------------------------
 # Release
@@ -583,7 +652,7 @@ record: signoff
 # The sign-off steps from a work tree equal to HEAD, with the release bars:
 # figures against the committed record and no open item. The derivative's
 # manifest is written only once all have passed, and is the one file that
-# a release changes. The manifests of releases 2.1 and 2.2 stay as they are.
+# a release changes. The manifests of releases 2.1, 2.2 and tall 1.0 stay.
 RELEASE_OUT      := build/signoff/release_eco
 RELEASE_OUT_1200 := build/signoff/release_1200_eco
 
@@ -594,10 +663,12 @@ release: SIGNOFF_OUT_ECO       := $(RELEASE_OUT)
 release: SIGNOFF_OUT_ECO_1200  := $(RELEASE_OUT_1200)
 release: SIGNOFF_OUT_TALL      := build/signoff/release_tall
 release: SIGNOFF_OUT_TALL_1200 := build/signoff/release_1200_tall
+release: SIGNOFF_OUT_MEM64      := build/signoff/release_mem64
+release: SIGNOFF_OUT_MEM64_1200 := build/signoff/release_1200_mem64
 release: SIGNOFF_FAILED        := $(RELEASE_OUT).failed
 release: signoff
-	$(PYTHON) scripts/handoff_manifest.py --out $(TALL_MANIFEST) $(addprefix $(TALL)/handoff/,$(notdir $(HANDOFF_LARGE)))
-	@echo "release: passed; commit $(TALL_MANIFEST)"
+	$(PYTHON) scripts/handoff_manifest.py --out $(MEM64_MANIFEST) $(addprefix $(MEM64)/handoff/,$(notdir $(HANDOFF_LARGE)))
+	@echo "release: passed; commit $(MEM64_MANIFEST)"
 
 # ----------------------------------------------------------------------------
 # Sign-off of the base

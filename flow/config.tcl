@@ -101,6 +101,13 @@ set bank_channel       14.0
 set channel_density    0.65
 set mouth_depth        5.0
 
+# A sum bank built of several macros lists their instance names from south
+# to north; they stand half_gap apart, and with half_mirror each one above
+# the first is mirrored north to south.
+set bank_halves        {}
+set half_gap           0.0
+set half_mirror        0
+
 set pin_order_file    flow/indore_vfe.pins
 set pin_layer_sides   {west M4 east M4 south M5 north M5}
 set clock_corner_span 10.0

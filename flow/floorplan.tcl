@@ -86,10 +86,10 @@ proc macros_of {master_name} {
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
 
-proc put_macro {inst x y orient} {
+proc put_macro {inst x y orient {on_grid 1}} {
     global site_width macro_y_grid
     set x [expr {round($x / $site_width) * $site_width}]
-    set y [expr {floor($y / $macro_y_grid) * $macro_y_grid}]
+    if {$on_grid} { set y [expr {floor($y / $macro_y_grid) * $macro_y_grid}] }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "Macro %-40s %-4s at %8.3f %8.3f" [$inst getName] $orient $x $y]
@@ -146,10 +146,30 @@ set tables [macros_of $table_master]
 set table_master_obj [$db findMaster $table_master]
 set table_height [expr {[$table_master_obj getHeight] / 1000.0}]
 set table_width [expr {[$table_master_obj getWidth] / 1000.0}]
-set banks [macros_of $bank_master]
 set bank_master_obj [$db findMaster $bank_master]
 set bank_width  [expr {[$bank_master_obj getWidth] / 1000.0}]
-set bank_height [expr {[$bank_master_obj getHeight] / 1000.0}]
+set part_height [expr {[$bank_master_obj getHeight] / 1000.0}]
+
+# Each bank is a list of its macros from south to north.
+if {[llength $bank_halves]} {
+    set parts {}
+    foreach inst [macros_of $bank_master] {
+        set name [$inst getName]
+        set dot [string last . $name]
+        dict lappend parts [string range $name 0 [expr {$dot - 1}]] [string range $name [expr {$dot + 1}] end] $inst
+    }
+    set banks {}
+    dict for {bank halves} $parts {
+        lappend banks [lmap half $bank_halves {
+            if {![dict exists $halves $half]} { error "bank $bank has no macro $half" }
+            dict get $halves $half
+        }]
+    }
+} else {
+    set banks [lmap inst [macros_of $bank_master] { list $inst }]
+}
+set bank_parts  [llength [lindex $banks 0]]
+set bank_height [expr {$bank_parts * $part_height + ($bank_parts - 1) * $half_gap}]
 set bank_y [expr {$core_top - $bank_height}]
 
 # A column of voxel tables, table 0 on top, pins facing west, from the
@@ -200,14 +220,20 @@ proc fit_pair {right} {
     error "no channel width gives the sum banks M9 straps clear of their pins"
 }
 
+# The south macro of a bank goes on the grid, and each further one exactly
+# half_gap above the one below, which must keep its pins on the M4 tracks.
 proc put_banks {} {
-    global banks bank_width bank_y core_right macro_halo
+    global banks bank_width bank_y core_right macro_halo half_gap half_mirror
     lassign [fit_pair $core_right] east_left east_channel
     lassign [fit_pair [expr {$east_left - 2 * $macro_halo}]] west_left west_channel
     set lefts [list $west_left [expr {$west_left + $bank_width + $west_channel}] \
         $east_left [expr {$east_left + $bank_width + $east_channel}]]
-    foreach inst $banks left $lefts orient {MY R0 MY R0} {
-        put_macro $inst $left $bank_y $orient
+    foreach parts $banks left $lefts orient {MY R0 MY R0} {
+        put_macro [lindex $parts 0] $left $bank_y $orient
+        set upper_orient [expr {$half_mirror ? [dict get {R0 MX MY R180} $orient] : $orient}]
+        foreach below [lrange $parts 0 end-1] inst [lrange $parts 1 end] {
+            put_macro $inst $left [expr {[[$below getBBox] yMax] / 1000.0 + $half_gap}] $upper_orient 0
+        }
     }
     return $west_left
 }
@@ -236,7 +262,7 @@ switch $macro_arrangement {
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-foreach inst [concat $tables $banks] {
+foreach inst [concat $tables {*}$banks] {
     set box [$inst getBBox]
     set_macro_halo -macro_name [$inst getName] -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
     create_blockage -region [list \
@@ -248,7 +274,7 @@ foreach inst [concat $tables $banks] {
 
 # Soft blockages at the south mouths of the two bank channels keep the
 # placer from filling them, so that the channels' wires can leave.
-foreach {west east} [list [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] [lindex $banks 3]] {
+foreach {west east} [lmap parts $banks { lindex $parts 0 }] {
     set x_low  [expr {[[$west getBBox] xMax] / 1000.0 + $macro_halo}]
     set x_high [expr {[[$east getBBox] xMin] / 1000.0 - $macro_halo}]
     set mouth  [expr {[[$west getBBox] yMin] / 1000.0}]

@@ -48,7 +48,7 @@ set strip [expr {int($pin_edge_clearance * 1000)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $memory_masters} continue
     set box [$inst getBBox]
-    if {[$inst getOrient] eq "MY"} {
+    if {[$inst getOrient] in {MY R180}} {
         set x_low [expr {[$box xMax] - $strip}]
         set x_high [$box xMax]
     } else {

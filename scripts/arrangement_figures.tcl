@@ -30,14 +30,20 @@ set figures [list layout $layout_name stage $stage grade $::SPEED_GRADE \
 # bank 0 where they share rows) is a channel from the banks' bottom to the
 # core's top. Its density counts every placed cell inside it, and its free
 # width is the gap between the macros' halos.
+# A bank built of halves is taken as the southmost macro of its column.
 set banks {}
 set tables {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {$name eq $bank_master} { lappend banks [list [um [[$inst getBBox] xMin]] $inst] }
+    if {$name eq $bank_master} { lappend banks [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] yMin]] $inst] }
     if {$name eq $table_master} { lappend tables [list [um [[$inst getBBox] xMin]] $inst] }
 }
-set banks [lmap pair [lsort -real -index 0 $banks] { lindex $pair 1 }]
+set columns {}
+foreach entry [lsort -real -index 1 [lsort -real -index 0 $banks]] {
+    lassign $entry x y inst
+    if {![dict exists $columns $x]} { dict set columns $x $inst }
+}
+set banks [lmap x [lsort -real [dict keys $columns]] { dict get $columns $x }]
 set core [$block getCoreArea]
 set top [um [$core yMax]]
 foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] tag {0-1 1-2 2-3} {
@@ -58,6 +64,25 @@ foreach west [lrange $banks 0 end-1] east [lrange $banks 1 end] tag {0-1 1-2 2-3
     lappend figures channel_$tag [format %.2f $width] free_$tag [format %.2f [expr {$width - 2 * $macro_halo}]] \
         density_$tag [format %.1f [expr {100 * $area / max(0.01, ($width - 2 * $macro_halo) * ($top - $y0))}]]
 }
+
+# Address and control of the sum banks: the worst setup slack at those
+# pins and the longest net's half perimeter.
+set control_slack {}
+set control_length 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bank_master} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^(addr_in|ce_in|we_in)} $pin]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set box [$net getTermBBox]
+        set control_length [expr {max($control_length, [um [expr {[$box dx] + [$box dy]}]])}]
+        set slack [get_property [get_pins "[$inst getName]/$pin"] slack_max]
+        if {$slack ne "" && ($control_slack eq "" || $slack < $control_slack)} { set control_slack $slack }
+    }
+}
+lappend figures control_slack [format %.1f $control_slack] control_hpwl [format %.1f $control_length]
 
 set out [open $::env(FIGURES_OUT) a]
 puts $out [join $figures \t]

@@ -25,7 +25,7 @@ from pathlib import Path
 
 SETTINGS = ("design_top core_size core_utilization utilization_ceiling channel_density core_aspect core_margin macro_halo "
             "table_master bank_master table_x macro_arrangement m9_pitch site_width pin_order_file clock_corner_span "
-            "signal_layers scan_chains scan_length_spread tech_lef cell_lefs memory_lefs")
+            "signal_layers scan_chains scan_length_spread tech_lef cell_lefs memory_lefs bank_halves half_gap half_mirror macro_y_grid")
 ARRANGEMENTS = ("row", "north", "stack")
 
 
@@ -104,6 +104,8 @@ class Def:
             place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", match.group(3))
             self.pins[match.group(1)] = (match.group(2), layer.group(1) if layer else None,
                                          (int(place.group(2)) / self.units, int(place.group(3)) / self.units) if place else None)
+        self.tracks = {layer: (int(start) / self.units, int(step) / self.units)
+                       for start, step, layer in re.findall(r"^TRACKS Y (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M)}
         self.blockages = re.findall(r"- PLACEMENT( \+ SOFT)? RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", self.section(text, "BLOCKAGES"))
         self.nets = {}
         self.net_layers = set()
@@ -165,6 +167,34 @@ def check_tables(report, settings, tables, banks, core_left, core_top, names):
     report.check("voxel_tables", ok and not closed, f"{detail}{mouths}: {names}")
 
 
+def lef_pin_centres(paths, master):
+    """Return the y centres in um of a macro's signal pin shapes on M4."""
+    for path in paths:
+        text = Path(path).read_text()
+        macro = re.search(rf"^MACRO {master}\b(.*?)^END {master}", text, re.M | re.S)
+        if not macro:
+            continue
+        centres = []
+        for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1", macro.group(1), re.M | re.S):
+            if re.search(r"USE (POWER|GROUND)", pin.group(2)):
+                continue
+            for layer, body in re.findall(r"LAYER (\S+) ;(.*?)(?=LAYER|END)", pin.group(2), re.S):
+                if layer == "M4":
+                    centres += [(float(y0) + float(y1)) / 2 for y0, y1 in re.findall(r"RECT \S+ (\S+) \S+ (\S+) ;", body)]
+        return centres
+    return []
+
+
+def cell_density(design, sizes, macros, window):
+    """Share of a window that the centres of standard cells inside it cover."""
+    low, bottom, high, top = window
+    area = sum(sizes[master][0] * sizes[master][1] for name, (master, location) in design.components.items()
+               if name not in macros and location is not None
+               and low <= location[0] + sizes[master][0] / 2 <= high
+               and bottom <= location[1] + sizes[master][1] / 2 <= top)
+    return area / max((high - low) * (top - bottom), 1e-9)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -221,8 +251,6 @@ def main():
 
     # Memories
     tables = sorted((name for name, item in macros.items() if item[0] == settings["table_master"]), key=lambda n: -macros[n][1][1])
-    banks = sorted((name for name, item in macros.items() if item[0] == settings["bank_master"]), key=lambda n: macros[n][1][0])
-    report.check("memory_count", len(tables) == 2 and len(banks) == 4, f"{len(tables)} voxel tables, {len(banks)} sum banks")
     boxes = {}
     for name, (master, location) in macros.items():
         if location is None:
@@ -231,16 +259,66 @@ def main():
         x, y, orient = location
         w, h = sizes[master] if orient in ("N", "S", "FN", "FS") else sizes[master][::-1]
         boxes[name] = (x, y, x + w, y + h, orient)
+
+    # A bank is one macro, or the macros that bank_halves names under one
+    # instance, stacked from south to north half_gap apart.
+    halves = settings["bank_halves"].split()
+    gap = float(settings["half_gap"])
+    mirror = settings["half_mirror"] not in ("0", "")
+    parts = defaultdict(dict)
+    for name, item in macros.items():
+        if item[0] == settings["bank_master"]:
+            parent, _, half = unescape(name).rpartition(".")
+            parts[parent if halves else unescape(name)][half if halves else ""] = name
+    wanted = halves or [""]
+    bank_boxes = {}
+    stacking = []
+    for bank, members in parts.items():
+        names = [members.get(half) for half in wanted]
+        if set(members) != set(wanted) or any(name not in boxes for name in names):
+            stacking.append(f"{bank}: macros {sorted(members)}")
+            continue
+        stack = [boxes[name] for name in names]
+        first = stack[0][4]
+        upper_orient = {"N": "FS", "FN": "S"}.get(first) if mirror else first
+        for lower, upper in zip(stack, stack[1:]):
+            if abs(upper[0] - lower[0]) > 0.001 or upper[4] != upper_orient or abs(upper[1] - lower[3] - gap) > 0.0005:
+                stacking.append(f"{bank}: {lower[0]:.3f} {lower[3]:.3f} {lower[4]} then {upper[0]:.3f} {upper[1]:.3f} {upper[4]}")
+        bank_boxes[bank] = (stack[0][0], stack[0][1], stack[-1][2], stack[-1][3], stack[0][4])
+    if halves:
+        report.check("bank_halves", not stacking and len(parts) == 4,
+                     f"{len(parts)} banks of {' '.join(halves)} from south to north, each {gap:.3f} um above the one "
+                     f"below at the same x, {'mirrored north to south' if mirror else 'in the same orientation'} "
+                     f"{stacking[:2]}")
+
+        # Every signal pin of a half must lie on an M4 track.
+        pins = lef_pin_centres(lefs, settings["bank_master"])
+        start, step = design.tracks["M4"]
+        height = sizes[settings["bank_master"]][1]
+        off = []
+        for name in (name for members in parts.values() for name in members.values()):
+            y, orient = boxes[name][1], boxes[name][4]
+            for centre in pins:
+                absolute = y + (height - centre if orient in ("S", "FS") else centre)
+                if abs((absolute - start) / step - round((absolute - start) / step)) > 0.01:
+                    off.append(f"{unescape(name)} {absolute:.3f}")
+        report.check("bank_pin_tracks", pins and not off,
+                     f"{len(pins)} signal pins of each of {sum(len(m) for m in parts.values())} macros, "
+                     f"{len(off)} off the M4 tracks {off[:2]}")
+    banks = sorted(bank_boxes, key=lambda bank: bank_boxes[bank][0])
+    report.check("memory_count", len(tables) == 2 and len(banks) == 4,
+                 f"{len(tables)} voxel tables, {len(banks)} sum banks of {len(wanted)} macros")
     if len(boxes) == len(macros) and len(tables) == 2 and len(banks) == 4:
-        check_tables(report, settings, [boxes[name] for name in tables], [boxes[name] for name in banks], left, top,
+        check_tables(report, settings, [boxes[name] for name in tables], [bank_boxes[name] for name in banks], left, top,
                      ", ".join(f"{unescape(n)} {boxes[n][4]} x {boxes[n][0]:.2f} y {boxes[n][1]:.2f}" for n in tables))
     outside = [unescape(name) for name, box in boxes.items()
                if box[0] < left - 0.001 or box[1] < bottom - 0.001 or box[2] > right + 0.001 or box[3] > top + 0.001]
     report.check("memories_in_core", not outside and len(boxes) == len(macros),
                  f"{len(boxes) - len(outside)} of {len(macros)} memories inside the core {outside[:3]}")
-    bank_orients = [boxes[name][4] for name in banks]
-    north = all(boxes[name][3] >= top - 1.0 for name in banks)
-    channels = [boxes[banks[i + 1]][0] - boxes[banks[i]][2] for i in range(len(banks) - 1)]
+    bank_orients = [bank_boxes[name][4] for name in banks]
+    # Banks on the macro grid may stand up to one step short of the edge.
+    north = all(bank_boxes[name][3] >= top - float(settings["macro_y_grid"]) for name in banks)
+    channels = [bank_boxes[banks[i + 1]][0] - bank_boxes[banks[i]][2] for i in range(len(banks) - 1)]
     report.check("sum_banks", bank_orients == ["FN", "N", "FN", "N"] and north and len(channels) == 3
                  and channels[1] >= 2 * halo - 0.01 and min(channels[0], channels[2]) > 2 * halo,
                  f"west to east {' '.join(bank_orients)} (MY R0 MY R0), pin channels {channels[0]:.2f} and "
@@ -266,15 +344,21 @@ def main():
     for west, east in ((0, 1), (2, 3)):
         if len(banks) != 4:
             break
-        low, high = boxes[banks[west]][2] + halo, boxes[banks[east]][0] - halo
-        bottom_y, top_y = boxes[banks[west]][1], boxes[banks[west]][3]
-        area = sum(sizes[master][0] * sizes[master][1] for name, (master, location) in design.components.items()
-                   if name not in macros and location is not None
-                   and low <= location[0] + sizes[master][0] / 2 <= high
-                   and bottom_y <= location[1] + sizes[master][1] / 2 <= top_y)
-        density = area / max((high - low) * (top_y - bottom_y), 1e-9)
+        low, high = bank_boxes[banks[west]][2] + halo, bank_boxes[banks[east]][0] - halo
+        bottom_y, top_y = bank_boxes[banks[west]][1], bank_boxes[banks[west]][3]
+        density = cell_density(design, sizes, macros, (low, bottom_y, high, top_y))
         report.check(f"channel_density_{west}{east}", density <= limit,
                      f"{density:.1%} of the channel between banks {west} and {east}, at most {limit:.0%}")
+
+    # Rows between the halves of each bank, between their halos
+    if halves and len(wanted) > 1 and gap > 2 * halo:
+        for index, bank in enumerate(banks):
+            box = bank_boxes[bank]
+            members = [boxes[parts[bank][half]] for half in wanted]
+            densities = [cell_density(design, sizes, macros, (box[0], lower[3] + halo, box[2], upper[1] - halo))
+                         for lower, upper in zip(members, members[1:])]
+            report.check(f"gap_density_{index}", max(densities) <= limit,
+                         f"{max(densities):.1%} of the rows between the halves of bank {index}, at most {limit:.0%}")
 
     # Pins
     sides = {}

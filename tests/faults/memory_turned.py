@@ -9,7 +9,8 @@ from pathlib import Path
 
 FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
 LAYOUT = FLOW / "detail_place/indore_vfe.def"
-BANK = r"u_sum_memory.g_bank\[1\].u_bank.u_macro"
+MACRO = sys.argv[2] if len(sys.argv) > 2 else "u_macro"
+BANK = r"u_sum_memory.g_bank\[1\].u_bank." + MACRO
 
 text = LAYOUT.read_text()
 place = re.compile(r"^(\s*- " + re.escape(BANK) + r" \S+ \+ FIXED \( -?\d+ -?\d+ \) )N ;", re.M)
