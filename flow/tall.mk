@@ -28,20 +28,29 @@ wide-views:
 # Each runs with the derivative's settings. The bench and the reset run
 # are release 2.2's, from the patched copy of the sources.
 TALL_CHECKS     := check-clock check-clock-1066 check-fanout check-slvt check-utilization check-floorplan \
-                   check-chains check-spares gds-repeat check-lef check-handoff
+                   check-chains check-spares gds-repeat check-lef check-handoff check-hold-buffers
 TALL_SIM_CHECKS := tall-scan-shift tall-sim-reset-x
 
 TALL_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(ECO_DESIGN) SIM_DIR=$(TALL)/verif \
            SIM_PROBES=$(ECO_SRC)/tb/indore_vfe_probes.sv SCAN_NETLIST=$(TALL)/final/$(TOP).final.v \
            SCAN_CHAINS=$(TALL)/scan_order/$(TOP).chains.tsv
 
-# The routed netlist, spares dropped, against release 2.2's RTL
-.PHONY: tall-equiv
-tall-equiv: EQUIV_DIR     = $(realpath build)/tall/equiv_final
-tall-equiv: EQUIV_NETLIST = $(TALL)/final/$(TOP).equiv.v
-tall-equiv: EQUIV_RTL     = $(ECO_RTL)
-tall-equiv: EQUIV_STAGES  = $(TALL)/synth/stages
-tall-equiv: $(ECO_SRC)/applied
+# The routed netlist, spares dropped, against release 2.2's RTL. When the
+# proof fails, the points that differ are listed. The job's folder follows
+# TALL, so that a copy of the build keeps its own.
+TALL_EQUIV_DIR = $(or $(realpath $(TALL)),$(error tall-equiv: $(TALL) is missing))/equiv_final
+
+.PHONY: tall-equiv tall-equiv-proof
+tall-equiv:
+	$(MAKE) --no-print-directory tall-equiv-proof || { \
+	    echo "tall-equiv: the routed netlist of $(TALL) is not proved equal to release 2.2's RTL"; \
+	    $(PYTHON) tools/eco_points.py $(TALL_EQUIV_DIR)/report.json | sed 's/^/tall-equiv: differs at /'; exit 1; }
+
+tall-equiv-proof: EQUIV_DIR     = $(TALL_EQUIV_DIR)
+tall-equiv-proof: EQUIV_NETLIST = $(TALL)/final/$(TOP).equiv.v
+tall-equiv-proof: EQUIV_RTL     = $(ECO_RTL)
+tall-equiv-proof: EQUIV_STAGES  = $(TALL)/synth/stages
+tall-equiv-proof: $(ECO_SRC)/applied
 	FLOW_LAYOUT=tall FLOW_BUILD_DIR=$(TALL) EQUIV_STAGE=final $(LAYOUT_RUN) flow/equiv_netlist.tcl \
 	    > $(TALL)/final/equiv_netlist.log 2>&1 || { tail -20 $(TALL)/final/equiv_netlist.log; exit 1; }
 	$(equiv_commands)

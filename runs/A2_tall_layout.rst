@@ -320,6 +320,24 @@ passed (``make tall-scan-shift`` and ``make tall-sim-reset-x``). The eight
 chains hold 947 to 948 flops on ``clk_core`` and 938 and 939 on ``hclk``,
 and every compared bit was right.
 
+These two checks and the equivalence proof of the routed netlist
+(``make tall-equiv``) each have a planted fault in
+``signoff/indore_vfe_tall.toml``, whose builder takes the build folder.
+Sign-off's faults check, run alone on the final layout of section 10.7,
+caught all 15 faults of that configuration, and each check passed on the
+clean copy. The three faults are listed in the following table.
+
+.. table:: Planted faults of the function checks
+
+   ==================  ==========================  ============================================  ==========================================
+   Fault               Check                       Change to the final layout                    Printed
+   ==================  ==========================  ============================================  ==========================================
+   ``scan_link_open``  ``make tall-scan-shift``    scan input of chain 3's first flop left open  ``chain 3: scan_out shows no scan input``
+   ``irq_reset_lost``  ``make tall-sim-reset-x``   the ``irq`` register takes its own QN as D    ``RESET X CHECK FAIL``
+   ``port_swap``       ``make tall-equiv``         ``hrdata[0]`` and ``hrdata[1]`` swapped at    ``tall-equiv: differs at hrdata[0]``
+                                                   their port buffers
+   ==================  ==========================  ============================================  ==========================================
+
 10 Clock skew and hold buffer trials
 ====================================
 
@@ -343,8 +361,28 @@ settings file ``flow/layout_tall_<name>.tcl`` that sources
 ``flow/layout_tall.tcl`` and changes the items of the table below. Every
 stage up to the repair before the clock tree is A2's, byte for byte.
 ``scripts/check_clock.tcl`` with the 1.2 GHz constraints and
-``scripts/count_hold_buffers.tcl`` read each final layout. The trial
-settings files were not committed.
+``scripts/count_hold_buffers.tcl`` read each final layout.
+
+The settings files of A4c to A4h are committed under the names listed in
+the following table. From commit 38f4f10 on, ``flow/layout_tall.tcl``
+holds A4e's settings, so each file sets the leaf clusters and the hold
+cells in full, and those of A4c and A4d clear the cluster span again.
+Built anew from these files into a scratch folder, every trial gave the
+final DEF, netlist, database and SPEF of its build folder byte for byte.
+The files of A4a and A4b were not kept.
+
+.. table:: Trial settings files
+
+   =====  ==============================
+   Trial  Settings file
+   =====  ==============================
+   A4c    ``flow/layout_tall_hb.tcl``
+   A4d    ``flow/layout_tall_c24.tcl``
+   A4e    ``flow/layout_tall_d20.tcl``
+   A4f    ``flow/layout_tall_d20h.tcl``
+   A4g    ``flow/layout_tall_d25.tcl``
+   A4h    ``flow/layout_tall_d15.tcl``
+   =====  ==============================
 
 10.2 Trials
 -----------
@@ -415,8 +453,14 @@ target, and A4e misses one: 134 memory-input buffers against 96.
 ------------------------------
 
 The memory-input target stays open, with 26 buffers in A4c as its best
-figure. A scratch script read the memory pins in the cone of each
-memory-input buffer of A4e and A4c at FF, as the following table lists.
+figure, and ``flow/targets_open.tsv`` lists it for ``check-hold-buffers``
+(section 10.7). ``make memory-hold-cones`` reads a final layout at FF and
+writes both tables of this section, one column each, to
+``memory_hold_cones.rst`` in the report folder. The A4e column is
+``make LAYOUT=tall memory-hold-cones`` on ``build/tall``, and the A4c
+column ``make LAYOUT=tall_hb memory-hold-cones`` on A4c built anew from
+its settings file. The memory pins in the cone of each memory-input buffer
+are listed in the following table.
 
 .. table:: Memory-input hold buffers by the pins they reach
 
@@ -427,18 +471,20 @@ memory-input buffer of A4e and A4c at FF, as the following table lists.
    ``wd_in`` of bank 1 only          1    26
    ``wd_in`` of bank 2 only          2    17
    ``wd_in`` of bank 3 only          3    8
-   ``wd_in`` of two or four banks    2    41
-   ``we_in`` of bank 1               1    1
-   ``wdata_in`` of both voxel        0    1
-   tables
+   ``wd_in`` of two banks            0    1
+   ``wd_in`` of four banks           2    40
+   ``wdata_in`` of two voxel tables  0    1
+   ``we_in`` of bank 1 only          1    1
    total                             26   134
    ================================  ===  ===
 
 The memory clock pins keep their place against the register mean (bank 0
 at -17.8 ps at FF in A4e and -17.0 ps in A4c). The registers that write
-the banks launch earlier instead. The same script read, at FF, the clock
+the banks launch earlier instead. The same target reads, at FF, the clock
 arrival of the 128 registers in the fan-in of each bank's ``wd_in`` pins
-less the arrival at the bank's clock pin, as the following table lists.
+less the arrival at the bank's clock pin, each arrival the midpoint of
+early and late as ``check_clock.tcl`` takes it. The differences are listed
+in the following table.
 
 .. table:: Launch of the bank write registers after the bank clock at FF
 
@@ -529,7 +575,19 @@ timing at 833 ps is +17.2 ps of setup and +12.2 ps of hold slack.
 The hold buffers of the final layout are 134 at memory inputs, 43 on scan
 links and 151 on functional paths, 328 in all. Of the functional buffers,
 134 sit on paths from a port and 17 on paths from a register, and 26
-buffers reach endpoints of more than one class.
+buffers reach endpoints of more than one class. ``make LAYOUT=tall
+check-hold-buffers`` counts them against the targets of section 10.1. It
+fails on any item but the memory-input target, which stands open in
+``flow/targets_open.tsv``, and fails too if that item passes::
+
+   check: hold_target_memory_input     FAIL  134 buffers at memory inputs, at most 96 (own target)
+   check: hold_target_scan_link        pass  43 buffers on scan links, at most 101 (own target)
+   check: hold_target_functional       pass  151 buffers on functional paths, at most 200 (own target), 134 from ports and 17 from registers
+   open_targets: check-hold-buffers on tall: 3 items, 1 listed open targets missed, no other failure
+
+Its planted fault ``hold_buffers_added`` puts 102 hold buffers ahead of
+scan inputs, and the check then fails on the scan links (145 against 101)
+as an item that is not listed.
 
 The spare stage is A2's (section 6). ``scripts/check_spares.py`` on the
 final DEF passed every check::
@@ -602,14 +660,12 @@ longer and power at TT 0.7 to 0.8 mW higher.
   at SS (12.8 against 12 ps), and run A3 could not plant the clock-sink
   fault. The final layout of section 10.7 passes the check.
 - The memory-input hold buffers of the final layout (134) miss their
-  target of 96, and the target stays open. The cause of section 10.6 is
-  measured down to the write registers' launch, but not to the cluster
-  span.
+  target of 96, and the target stays open in ``flow/targets_open.tsv``.
+  The cause of section 10.6 is measured down to the write registers'
+  launch, but not to the cluster span.
 - The build folders of A4a and A4b no longer exist. Their figures come
-  from the trial log, which read the same tree as A2's. The trial settings
-  files were not committed.
-- The memory pins that the hold buffers reach and the launch of the bank
-  write registers come from a scratch script, not from a make target.
+  from the trial log, which read the same tree as A2's, and their settings
+  files were not kept.
 - ``build/tall/final/check_clock_1066.log`` of A2 was not written, because
   the run of ``check-clock`` before it failed. The 1.066 GHz figures of A2
   and A4e come from ``scripts/check_clock.tcl`` run into a scratch folder
@@ -619,9 +675,9 @@ longer and power at TT 0.7 to 0.8 mW higher.
   M4 in the LEFs.
 - The second attempt's figures come from a rebuild, not from the build
   folder of that attempt.
-- The hold buffers were counted by direct runs of the script, not by a
-  make target of the tall layout, so run F11 did not count them. Its
-  layout is A4e's byte for byte.
+- Run F11 did not count the hold buffers, because ``check-hold-buffers``
+  came later. Its layout is A4e's byte for byte, and the check was run on
+  ``build/tall`` alone.
 - Run A3 ended with SIGNOFF FAIL at 1.066 GHz on ``faults`` (the
   clock-sink fault, which needs a clean ``check-clock``) and ``record``,
   and at 1.2 GHz on ``record`` (no row for either tall configuration in

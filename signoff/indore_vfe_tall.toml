@@ -119,6 +119,24 @@ needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_v
            "build/tall/detail_route/indore_vfe.odb", "build/tall/fill/indore_vfe.odb",
            "build/tall/final/indore_vfe.odb", "build/tall/final/indore_vfe.spef"]
 
+# The memory-input target is listed open in flow/targets_open.tsv, so the
+# fault takes the scan links over theirs, which must fail as unlisted.
+[[fault]]
+name    = "hold_buffers_added"
+build   = "make LAYOUT=tall fault-hold-buffers"
+command = "make LAYOUT=tall check-hold-buffers"
+says    = "open_targets: FAIL hold_target_scan_link failed and is not listed"
+needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_vfe.odb",
+           "build/tall/scan_swap/indore_vfe.odb", "build/tall/taps/indore_vfe.odb",
+           "build/tall/pdn/indore_vfe.odb", "build/tall/spares/indore_vfe.odb",
+           "build/tall/place_seed/indore_vfe.odb",
+           "build/tall/scan_stitch/indore_vfe.odb", "build/tall/global_place/indore_vfe.odb",
+           "build/tall/repair/indore_vfe.odb", "build/tall/detail_place/indore_vfe.odb",
+           "build/tall/cts/indore_vfe.odb", "build/tall/scan_order/indore_vfe.odb",
+           "build/tall/global_route/indore_vfe.odb",
+           "build/tall/detail_route/indore_vfe.odb", "build/tall/fill/indore_vfe.odb",
+           "build/tall/final/indore_vfe.odb", "build/tall/final/indore_vfe.spef"]
+
 [[fault]]
 name    = "chain_split"
 build   = "python3 tests/faults/chain_split.py build/tall"
@@ -170,6 +188,32 @@ needs   = ["build/tall/synth/indore_vfe.synth.v", "build/tall/floorplan/indore_v
            "build/tall/final/indore_vfe.odb",
            "build/tall/final/indore_vfe.final.def", "build/tall/final/indore_vfe.gds",
            "build/tall/final/klayout.lyt"]
+
+# ----------------------------------------------------------------------------
+# Planted faults of the routed netlist's function checks
+# ----------------------------------------------------------------------------
+# The scan shift, the reset run and the equivalence proof read the routed
+# netlist or the final database, and build no stage.
+[[fault]]
+name    = "scan_link_open"
+build   = "python3 tests/faults/scan_link_open.py build/tall"
+command = "make tall-scan-shift"
+says    = "chain 3: scan_out shows no scan input"
+needs   = ["build/tall/final/indore_vfe.final.v", "build/tall/scan_order/indore_vfe.chains.tsv"]
+
+[[fault]]
+name    = "irq_reset_lost"
+build   = "python3 tests/faults/irq_reset_lost.py build/tall"
+command = "make tall-sim-reset-x"
+says    = "RESET X CHECK FAIL"
+needs   = ["build/tall/final/indore_vfe.final.v", "build/tall/scan_order/indore_vfe.chains.tsv"]
+
+[[fault]]
+name    = "port_swap"
+build   = "make LAYOUT=tall fault-port-swap"
+command = "make tall-equiv"
+says    = "tall-equiv: differs at hrdata[0]"
+needs   = ["build/tall/final/indore_vfe.odb", "build/tall/synth/stages/*"]
 
 # ----------------------------------------------------------------------------
 # Planted fault of the abstract check

@@ -1,0 +1,13 @@
+# ============================================================================
+# layout_tall_d25.tcl: trial A4g, leaf clusters 25 um across
+# ============================================================================
+# Trial A4g of runs/A2_tall_layout.rst section 10.
+
+source flow/layout_tall.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set cts_cluster_size     {}
+set cts_cluster_diameter 25
+set hold_cells           {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
