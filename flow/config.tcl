@@ -152,6 +152,10 @@ set m9_space   0.9
 set m9_pitch   5.4
 set m9_offset  [expr {$m9_pitch / 2}]
 
+# M8 straps over the memories only, which a layout may set denser where its
+# memories draw more current.
+set memory_m8_pitch $m8_pitch
+
 # Every stack here passes V6 and V8. The kit's rules want a via pitch of at
 # least 0.078 um on V6 and 0.114 um on V8, tighter than the grid builder's
 # own arrays, so all stacks take the larger.
@@ -200,6 +204,10 @@ set cts_max_skew      20
 # builder's own choice.
 set cts_cluster_size     {}
 set cts_cluster_diameter {}
+
+# With cts_balance_levels 1 the tree builder keeps the same number of
+# buffer levels below every clock gate as beside it.
+set cts_balance_levels   0
 set memory_clock_pins {clk rclk wclk}
 set clock_wire_layer  M5
 

@@ -135,6 +135,7 @@ puts "Memory clock pins off the tree: [llength $memory_sinks]"
 set cluster_options {}
 if {$cts_cluster_size ne ""}     { lappend cluster_options -sink_clustering_size $cts_cluster_size }
 if {$cts_cluster_diameter ne ""} { lappend cluster_options -sink_clustering_max_diameter $cts_cluster_diameter }
+if {$cts_balance_levels}         { lappend cluster_options -balance_levels }
 clock_tree_synthesis \
     -root_buf   $cts_root \
     -buf_list   $cts_buffers \

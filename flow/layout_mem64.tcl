@@ -21,12 +21,13 @@ set shift_sdc constraints/indore_vfe_mem64_shift.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The high half of a bank stands on the low one mirrored north to south,
-# so that the address, control and clock pins of both meet where they
-# abut. Mirrored on the low half's M4 tracks, its pins would fall halfway
-# between them, so it stands 0.024 um (half a pitch) apart.
+# The high half of a bank stands above the low one mirrored north to
+# south, so that the address, control and clock pins of both lie together
+# in the middle of the bank. The halves' M4 obstructions need the wide
+# metal spacing of 0.072 um, and 0.072 um (a pitch and a half) also puts
+# the mirrored pins on the M4 tracks.
 set bank_halves {u_macro_low u_macro_high}
-set half_gap    0.024
+set half_gap    0.072
 set half_mirror 1
 
 # ----------------------------------------------------------------------------

@@ -1,10 +1,12 @@
 # ============================================================================
-# layout_mem64_abut.tcl: memory derivative, halves abutting
+# layout_mem64_stack.tcl: memory derivative, halves in one orientation
 # ============================================================================
-# The high half of each bank exactly 42.000 um (875 M4 pitches) above the
-# low one, in the same orientation.
+# The high half of each bank above the low one in the same orientation.
+# Abutting (42.000 um above) leaves the high half's lowest pin 0.048 um from
+# the low half's M4 obstruction, under the wide metal spacing of 0.072 um.
+# Two M4 pitches clear both that and the spacing between the obstructions.
 
 source flow/layout_mem64.tcl
 
-set half_gap    0.0
+set half_gap    0.096
 set half_mirror 0

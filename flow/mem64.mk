@@ -75,13 +75,20 @@ MEM64_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(MEM64_DESI
             SCAN_NETLIST=$(MEM64)/final/$(TOP).final.v SCAN_CHAINS=$(MEM64)/scan_order/$(TOP).chains.tsv
 
 # The routed netlist, spares dropped, against the derivative's RTL
-.PHONY: mem64-equiv
-mem64-equiv: EQUIV_DIR     = $(realpath build)/mem64/equiv_final
-mem64-equiv: EQUIV_NETLIST = $(MEM64)/final/$(TOP).equiv.v
-mem64-equiv: EQUIV_RTL     = $(MEM64_RTL)
-mem64-equiv: EQUIV_STAGES  = $(MEM64)/synth/stages
-mem64-equiv: EQUIV_LIBS    = $(shell echo 'source flow/config.tcl; puts [concat $$cell_libs(SS) $$memory_libs]' | FLOW_LAYOUT=mem64 tclsh)
-mem64-equiv: $(MEM64_SRC)/applied
+MEM64_EQUIV_DIR = $(or $(realpath $(MEM64)),$(error mem64-equiv: $(MEM64) is missing))/equiv_final
+
+.PHONY: mem64-equiv mem64-equiv-proof
+mem64-equiv:
+	$(MAKE) --no-print-directory mem64-equiv-proof || { \
+	    echo "mem64-equiv: the routed netlist of $(MEM64) is not proved equal to the derivative's RTL"; \
+	    $(PYTHON) tools/eco_points.py $(MEM64_EQUIV_DIR)/report.json | sed 's/^/mem64-equiv: differs at /'; exit 1; }
+
+mem64-equiv-proof: EQUIV_DIR     = $(MEM64_EQUIV_DIR)
+mem64-equiv-proof: EQUIV_NETLIST = $(MEM64)/final/$(TOP).equiv.v
+mem64-equiv-proof: EQUIV_RTL     = $(MEM64_RTL)
+mem64-equiv-proof: EQUIV_STAGES  = $(MEM64)/synth/stages
+mem64-equiv-proof: EQUIV_LIBS    = $(shell echo 'source flow/config.tcl; puts [concat $$cell_libs(SS) $$memory_libs]' | FLOW_LAYOUT=mem64 tclsh)
+mem64-equiv-proof: $(MEM64_SRC)/applied
 	FLOW_LAYOUT=mem64 FLOW_BUILD_DIR=$(MEM64) EQUIV_STAGE=final $(LAYOUT_RUN) flow/equiv_netlist.tcl \
 	    > $(MEM64)/final/equiv_netlist.log 2>&1 || { tail -20 $(MEM64)/final/equiv_netlist.log; exit 1; }
 	$(equiv_commands)
@@ -101,7 +108,7 @@ mem64-sim-bench-833: $(MEM64_SRC)/applied
 
 mem64-checks:
 	@failed=""; for check in $(MEM64_CHECKS); do $(MEM64_MAKE) $$check || failed="$$failed $$check"; done; \
-	for check in mem64-equiv $(MEM64_SIM_CHECKS) check-bank-copy; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in mem64-equiv $(MEM64_SIM_CHECKS) check-bank-copy check-constraints-mem64; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "mem64-checks: failed:$$failed"; exit 1; fi; echo "mem64-checks: every check passed"
 
 # ----------------------------------------------------------------------------

@@ -33,8 +33,8 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_colu
 # these cross them.
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY R180 MX} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
-add_pdn_stripe -grid memories -layer M8 -width $m8_width -spacing $m8_space -pitch $m8_pitch \
-    -offset [expr {$m8_pitch / 2}]
+add_pdn_stripe -grid memories -layer M8 -width $m8_width -spacing $m8_space -pitch $memory_m8_pitch \
+    -offset [expr {$memory_m8_pitch / 2}]
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch $stack_cut_pitch
 

@@ -118,11 +118,12 @@ def memory_columns(components, masters):
 
 
 def column_kind(column):
-    """('voxel', None) for the voxel tables, ('bank', index) for a sum bank."""
+    """('voxel', None) for the voxel tables, ('bank', index) for a sum bank,
+    whole or as its halves."""
     if all(name.startswith("u_voxel_table.") for name in column["names"]):
         return "voxel", None
     banks = [re.search(r"g_bank\[(\d+)\]", name) for name in column["names"]]
-    if len(banks) == 1 and banks[0]:
+    if all(banks) and len({bank.group(1) for bank in banks}) == 1:
         return "bank", int(banks[0].group(1))
     fail(f"memory column of {', '.join(column['names'])} is neither the voxel tables nor one bank")
 

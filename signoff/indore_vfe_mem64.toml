@@ -269,3 +269,50 @@ name    = "constraints_drift"
 build   = "python3 tests/faults/constraints_drift.py"
 command = "make check-constraints-mem64"
 says    = "check-constraints-mem64: constraints/indore_vfe_mem64_func.sdc differs from constraints/indore_vfe_func.sdc"
+
+# ----------------------------------------------------------------------------
+# Planted faults of the hold buffer check and the routed netlist's checks
+# ----------------------------------------------------------------------------
+# Extra buffers take the scan links over their target, which must fail as
+# unlisted.
+[[fault]]
+name    = "hold_buffers_added"
+build   = "make LAYOUT=mem64 fault-hold-buffers"
+command = "make LAYOUT=mem64 check-hold-buffers"
+says    = "open_targets: FAIL hold_target_scan_link failed and is not listed"
+needs   = ["build/mem64/synth/indore_vfe.synth.v", "build/mem64/floorplan/indore_vfe.odb",
+           "build/mem64/scan_swap/indore_vfe.odb", "build/mem64/taps/indore_vfe.odb",
+           "build/mem64/pdn/indore_vfe.odb", "build/mem64/spares/indore_vfe.odb",
+           "build/mem64/place_seed/indore_vfe.odb",
+           "build/mem64/scan_stitch/indore_vfe.odb", "build/mem64/global_place/indore_vfe.odb",
+           "build/mem64/repair/indore_vfe.odb", "build/mem64/detail_place/indore_vfe.odb",
+           "build/mem64/cts/indore_vfe.odb", "build/mem64/scan_order/indore_vfe.odb",
+           "build/mem64/global_route/indore_vfe.odb",
+           "build/mem64/detail_route/indore_vfe.odb", "build/mem64/fill/indore_vfe.odb",
+           "build/mem64/final/indore_vfe.odb", "build/mem64/final/indore_vfe.spef"]
+
+# ----------------------------------------------------------------------------
+# Planted faults of the routed netlist's function checks
+# ----------------------------------------------------------------------------
+# The scan shift, the reset run and the equivalence proof read the routed
+# netlist or the final database, and build no stage.
+[[fault]]
+name    = "scan_link_open"
+build   = "python3 tests/faults/scan_link_open.py build/mem64"
+command = "make mem64-scan-shift"
+says    = "chain 3: scan_out shows no scan input"
+needs   = ["build/mem64/final/indore_vfe.final.v", "build/mem64/scan_order/indore_vfe.chains.tsv"]
+
+[[fault]]
+name    = "irq_reset_lost"
+build   = "python3 tests/faults/irq_reset_lost.py build/mem64"
+command = "make mem64-sim-reset-x"
+says    = "RESET X CHECK FAIL"
+needs   = ["build/mem64/final/indore_vfe.final.v", "build/mem64/scan_order/indore_vfe.chains.tsv"]
+
+[[fault]]
+name    = "port_swap"
+build   = "make LAYOUT=mem64 fault-port-swap"
+command = "make mem64-equiv"
+says    = "mem64-equiv: differs at hrdata[0]"
+needs   = ["build/mem64/final/indore_vfe.odb", "build/mem64/synth/stages/*"]
