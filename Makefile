@@ -122,7 +122,8 @@ $(call stage_db,$(1)): $(FLOW)/hash/$(1).sha
 endef
 
 FUNC_SDC  := $(call config_value,$$func_sdc)
-SDC_FILES := $(FUNC_SDC) $(call config_value,$$shift_sdc) constraints/$(TOP)_grade.tcl
+SHIFT_SDC := $(call config_value,$$shift_sdc)
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/$(TOP)_grade.tcl
 PIN_ORDER_FILE := $(call config_value,$$pin_order_file)
 stage_inputs_floorplan := $(PIN_ORDER_FILE)
 
@@ -486,7 +487,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_RAW)/$(TOP)_%.lib scripts/handoff_views.p
 # The constraints of each grade and mode come with the grade's values and
 # the reference pins of the final layout written out.
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_RAW)/$(TOP)_%.sdc scripts/handoff_views.py
-	$(HANDOFF_FINISH) copy $< $@ --origin "constraints/$(TOP)_$(lastword $(subst _, ,$*)).sdc, grade $(if $(findstring 1200,$*),1200,1066)"
+	$(HANDOFF_FINISH) copy $< $@ --origin "$(if $(findstring shift,$*),$(SHIFT_SDC),$(FUNC_SDC)), grade $(if $(findstring 1200,$*),1200,1066)"
 
 $(HANDOFF_DIR)/$(TOP).pins: $(PIN_ORDER_FILE) scripts/handoff_views.py
 	mkdir -p $(HANDOFF_DIR)
@@ -566,7 +567,7 @@ SIGNOFF_OUT_MEM64      := build/signoff/full_mem64
 SIGNOFF_OUT_MEM64_1200 := build/signoff/full_1200_mem64
 SIGNOFF_FAILED  := $(SIGNOFF_OUT_ECO).failed
 BASE_CHECKS     := check-manifests check-handoff check-clock check-clock-1066 check-hold-buffers
-PROJECT_CHECKS  := $(ECO_CHECKS) eco-check-handoff eco-drc-windows eco-clock-band eco-slack-band eco-read-path check-bank-copy
+PROJECT_CHECKS  := $(ECO_CHECKS) eco-check-handoff eco-drc-windows eco-clock-band eco-slack-band eco-read-path check-bank-copy check-constraints-mem64
 SIM_CHECKS      := $(ECO_SIM_CHECKS) eco-mutants $(TALL_SIM_CHECKS) $(MEM64_SIM_CHECKS)
 SIGNOFF_OUTS     = SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
                    SIGNOFF_OUT_TALL=$(SIGNOFF_OUT_TALL) SIGNOFF_OUT_TALL_1200=$(SIGNOFF_OUT_TALL_1200) \

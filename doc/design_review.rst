@@ -554,3 +554,115 @@ FF, where they arrived after it with the tree builder's own clusters, and
 the hold repair buffers their paths into the banks' ``wd_in`` pins. The
 trials that met the memory-input target (A4c, A4g and A4h) missed the
 skew target, which a later tall layout must hold as well.
+
+12 Review of the memory derivative
+==================================
+
+The memory derivative, mem64 1.0, builds each sum bank of release 2.2's
+function from two 256 x 64 halves in the wide outline (Indore-VFE
+specification, section 7). Its plan was read with the requirements, the
+floorplan document, make's rules, the design files, the bank wrapper, the
+memory model, the testbench, the sign-off configurations and the kit's
+memory abstracts and timing views. The reading worked the macro grid, the
+clock pins and the macro power again and gave findings J1 to J7. A reading
+of the repository at tall 1.0's release gave findings Y1 to Y4. The
+findings are listed in the following table. Record A3
+(``runs/A3_mem64_arrangements.rst``) compares the arrangements of the
+halves, and record A4 (``runs/A4_mem64_layout.rst``) gives the
+derivative's layout.
+
+.. table:: Findings of the memory derivative review
+
+   ====  ========  ============================================  ==============================================  ====================================
+   No.   Severity  Failing case                                  Change                                          Covered by
+   ====  ========  ============================================  ==============================================  ====================================
+   J1    serious   The derivative's bank file copied over        The derivative builds a copy of its own         ``make check-bank-copy`` (2.2's
+                   release 2.2's patched sources changes the     (``build/mem64/src``: ``rtl/``, release 2.2's   bank file equal to ``rtl/``'s),
+                   synthesis that 2.2's comparison of the        patch, then ``mem64/vfe_sum_bank.sv``;          planted fault
+                   syntheses, its equivalence check and tall     ``flow/mem64.mk``) with design files of its     ``bank_copy_replaced``; ``make
+                   1.0 read: both checks fail, tall misses its   own at both grades, and make chooses the RTL    eco-compare``; the manifest
+                   manifest, and a change to ``rtl/`` rebuilds   files by layout. Release 2.2's copy is never    comparisons of ``make signoff``
+                   the copy without the new file                 written by these rules                          (``check-manifests``,
+                                                                                                                 ``check-manifest-tall``)
+   J2    serious   A half is 42.00 um, 19.44 steps of the 2.16   Both halves stand on the grid in the same       ``make LAYOUT=mem64
+                   um macro grid, so abutting halves cannot      orientation, the high one 7.68 um above the     check-floorplan``, items
+                   both stand on it: at 2.2's bank y of 41.04    low one (``half_gap`` 7.68 in                   ``bank_halves``, ``bank_pin_tracks``
+                   um the upper half rounds to 82.08 um and      ``flow/layout_mem64.tcl``), so that 3.68 um of  and ``gap_density_*``, planted
+                   overlaps the lower one by 0.96 um. The        rows run between their halos. The banks start   faults ``half_shifted`` and
+                   plan's answer, the upper half exactly 42.000  at y 32.40 um, 8.64 um south of release 2.2's,  ``memory_turned``, in CI and ``make
+                   um above in the same orientation, is illegal  and end 1.20 um below the core's north edge.    signoff``; the router's violations,
+                   too: its lowest pin (``rd_out[0]``, 0.048 um  Of four arrangements routed, this one alone     0 for the chosen arrangement and 4
+                   above its edge) stands 0.048 um from the      met the clock and hold-buffer targets (record   for the abutting one (record A3)
+                   lower half's M4 obstruction, under the        A3). The legal stackings without rows leave
+                   wide-metal spacing of 0.072 um, and the       0.096 um (same orientation) or 0.072 um (high
+                   router left 4 violations, one a bank          half mirrored)
+   J3    serious   A hold-buffer check on every layout would     ``make check-hold-buffers`` counts the hold     ``make check-hold-buffers`` on each
+                   fail on tall 1.0, whose 134 memory-input      buffers of a layout by class against 101 on     layout in ``make signoff``; planted
+                   buffers (K4) cannot fall while its views are  scan links, 96 at memory inputs and 200 on      fault ``hold_buffers_added`` in the
+                   held to their manifest                        functional paths. A missed own target may       tall and derivative configurations
+                                                                 stand in ``flow/targets_open.tsv`` with its
+                                                                 figure and cause, as tall's memory-input item
+                                                                 does, and the check also fails when a listed
+                                                                 item passes
+   J4    serious   The plan split each bank's power between its  The plan states the estimates. Sign-off's IR    record A3: 2.40% worst drop in
+                   halves, but sign-off adds the locked macro    check ran on the first routed layout of each    each arrangement at 1.2 GHz (VDD
+                   power to each macro's own Liberty power, and  arrangement at 1.2 GHz before the choice. The   16.8 mV at a voxel table, at most
+                   the 256x64 view charges the 256x128's clock   grid takes a denser M8 pitch over the           0.98% at a bank), against 3%;
+                   energy (1.345 pJ an edge, about 2.87 mW a     memories as a setting (``memory_m8_pitch`` in   sign-off ``power`` and ``ir`` at
+                   clock pin at 1.066 GHz). Twelve memory clock  section Power grid of ``flow/config.tcl``,      both grades
+                   pins against eight give about 66.8 and 74.9   equal to ``m8_pitch`` unless a layout sets
+                   mW at TT (2.2: 55.3 and 62.0 mW), about 9.7   it). M9 keeps the whole grid's ``m9_pitch``,
+                   mW a bank against 6.9 mW, and an IR drop      because an M9 strap over a memory must stay
+                   near the 3% limit if the drop follows power   clear of its pin strip
+   J5    serious   With one half's write enable held low the     The half-width model keeps the bank's write     ``make -f tools/sim.mk
+                   bench fails on data whatever the model logs,  log: both halves of a bank are one bank,        sim-mem64-model`` in both
+                   so the planted fault is caught even with a    paired by their parent scope, with one entry    simulators and
+                   model that never pairs the halves             for each write cycle of both halves to one      ``sim-mem64-model-broken``;
+                                                                 row. A write by one half alone or by the        planted fault ``half_write_enable``,
+                                                                 halves at two rows prints the model's own       which must fail ``make
+                                                                 message and logs an unknown write               mem64-sim-workload`` with ``written
+                                                                                                                 by u_macro_low alone``
+                                                                                                                 (``doc/verification.rst`` section
+                                                                                                                 8)
+   J6    minor     The plan counted ten memory clock pins and    Corrected: the memory branch reaches twelve     ``make LAYOUT=mem64 check-clock``
+                   141 pins a half                               clock pins (eight halves, ``rclk`` and          and ``check-clock-1066``, items
+                                                                 ``wclk`` of each table), and a half has 139     ``memory_clock_*`` (twelve pins at
+                                                                 signal pins on its west edge, with VDD and      SS, TT and FF)
+                                                                 VSS on M4 across its width
+   J7    minor     The floorplan check expected four banks of    ``scripts/check_floorplan.py`` learns the       ``make LAYOUT=mem64
+                   one macro in two mirrored pairs, so eight     halves from the layout's settings               check-floorplan`` in CI and ``make
+                   halves would fail its memory count and bank   (``bank_halves``, ``half_gap``,                 signoff``
+                   items and skip its channel densities          ``half_mirror``), checks each bank's stacking,
+                                                                 offset and orientation and every half's pins
+                                                                 on the M4 tracks, and keeps its channel items
+   Y1    minor     The README had grown to 386 lines of status,  The README is short again (about 150 lines):    ``README.md``
+                   release history and notes                     what the design is, one small picture, one
+                                                                 table of targets against results by layout
+                                                                 and grade, what is closed and open, and how to
+                                                                 build. Release history and notes moved to
+                                                                 ``doc/release.rst``, ``doc/floorplan.rst`` and
+                                                                 ``runs/``
+   Y2    minor     Hold buffers by class were counted by direct  ``make check-hold-buffers`` on each layout      ``make signoff``
+                   runs of the counting script outside make, so  (J3)
+                   no sign-off run counted them (run F11 did
+                   not)
+   Y3    minor     ``tall-scan-shift``, ``tall-sim-reset-x``     Planted faults ``scan_link_open``,              sign-off ``faults`` of
+                   and ``tall-equiv`` were never seen to fail    ``irq_reset_lost`` and ``port_swap`` in         ``signoff/indore_vfe_tall.toml``
+                   on a bad tall netlist                         ``signoff/indore_vfe_tall.toml``, and the same  and ``signoff/indore_vfe_mem64.toml``
+                                                                 three for ``mem64-scan-shift``,                 in every whole run; all 15 of the
+                                                                 ``mem64-sim-reset-x`` and ``mem64-equiv`` in    tall configuration caught on the
+                                                                 ``signoff/indore_vfe_mem64.toml``               final tall layout (record A2,
+                                                                                                                 section 9)
+   Y4    minor     Record A2's trials came from settings files   The trial settings are committed as             record A2, section 10: each trial
+                   that were not committed, and its tables of    ``flow/layout_tall_<name>.tcl`` (``hb``,        rebuilt byte for byte from its file,
+                   memory-input hold buffers from a scratch      ``c24``, ``d20``, ``d20h``, ``d25``, ``d15``),  both tables written by the target
+                   script                                        and ``make memory-hold-cones`` writes the
+                                                                 tables from a final layout
+   ====  ========  ============================================  ==============================================  ====================================
+
+Findings K1 to K3 stay as section 11 lists them for the wide macro, and K4
+stays open for tall 1.0, whose memory-input item stands in
+``flow/targets_open.tsv``. The derivative takes tall 1.0's answers to K1
+and K2, setup repair on failing paths and leaf clusters at most 20 um
+across (``flow/layout_mem64.tcl``), and record A4 gives its figures
+against them and against the hold-buffer targets.

@@ -62,6 +62,31 @@ bound, about 129 um2 of cells above release 1.2's 54.43%. Synthesized at
 the outline was sized (records N2 and N4), and placement repair closes
 833 ps.
 
+The final layout of release 2.1 from run F9 is shown in the following two
+figures, and release 2.2 keeps it except for its new metal (section 9.1).
+The first is drawn by ``make picture`` and reduced by ``make doc-picture``:
+the sum banks and voxel tables stand along the north edge, under the M9
+straps. The second hides the power grid and colours the cells by unit
+(``make picture-units``), with each spare group framed in lime. Points
+enter the ingress in the west, the matrix array fills the west half beside
+the voxel tables with the register file below it, the accumulate and the
+normalizer's bank reads sit in the channels between the banks, and the
+normalizer fills the south east beside the feature pins. The spare groups
+stand on a 16 um grid and in a column down each corridor between the
+memories (section 9).
+
+.. figure:: layout.png
+   :width: 320px
+   :alt: Final layout of indore_vfe
+
+   Final layout of release 2.1, run F9
+
+.. figure:: layout_units.png
+   :width: 320px
+   :alt: Cells of indore_vfe by unit
+
+   Cells of release 2.1 by unit, run F9
+
 2 Macros
 ========
 
@@ -675,6 +700,19 @@ the ``clk_core`` trunk, which runs on M6 over the ``haddr`` pins and on M7
 over ``spare_4_0`` and ``spare_4_1`` and does not move. The 65 untouched
 groups and the used groups' other cells stay tied for later changes.
 
+The change is shown in the following figure from run F10 (``make
+eco-doc-picture``). The whole block is on the left with the four spare
+groups that the change uses, and the changed area on the right, with
+release 2.1's M2 to M4 wiring dim, the new wiring by layer, the removed
+wiring in red, the 17 used spare cells in green and the two base inverters
+left dead in orange (record E2, ``runs/E2_release_register_eco.rst``).
+
+.. figure:: layout_eco.png
+   :width: 660px
+   :alt: Release 2.2 ECO beside the whole block
+
+   Release 2.2's change, run F10
+
 10 Tall derivative
 ==================
 
@@ -836,6 +874,34 @@ in ``layout_tall_north_place.png`` and by unit in
 ``layout_units_tall_north_place.png``. The chosen arrangement is drawn at
 placement in ``layout_tall_place.png`` and ``layout_units_tall_place.png``,
 and as the final layout in ``layout_tall.png`` and ``layout_units_tall.png``.
+
+The layout of run F11 is shown in the following three figures (``make
+LAYOUT=tall doc-picture picture-units picture-units-place``): the final
+layout, the cells by unit at the end, and the cells by unit at placement.
+The four sum banks stand at the north edge, and the two voxel tables in
+one column below the back half of bank 0, clear of both channel mouths.
+Points enter the ingress in the west, the scatter-max sits beside the
+tables, the accumulate in the bank channels, the matrix array and register
+file fill the south, and the normalizer runs under the banks to the
+feature pins in the east.
+
+.. figure:: layout_tall.png
+   :width: 214px
+   :alt: Final layout of the tall derivative
+
+   Final layout of tall 1.0, run F11
+
+.. figure:: layout_units_tall.png
+   :width: 214px
+   :alt: Cells of the tall derivative by unit
+
+   Cells of tall 1.0 by unit, run F11
+
+.. figure:: layout_units_tall_place.png
+   :width: 214px
+   :alt: Cells of the tall derivative by unit at placement
+
+   Cells of tall 1.0 by unit at placement, run F11
 
 10.3 Pins
 ---------
@@ -1028,3 +1094,131 @@ then lies 17.58 um from a group. ``make LAYOUT=tall check-spares`` finds
 every group complete in the final layout, and every one of its 103,711
 cells within reach. The farthest, an end cell of row 667 at the west edge
 (2.21, 182.38 um), lies 17.63 um from ``spare_0_10``.
+
+11 Memory derivative
+====================
+
+The memory derivative, mem64 1.0, is release 2.2's function with each sum
+bank built from two ``fakeram_256x64`` halves, for SoCs whose memory
+library offers single-port macros at most 64 bits wide (Indore-VFE
+specification, section 7). It keeps the wide macro's outline, pins and
+grid, and is built by ``make LAYOUT=mem64`` in ``build/mem64`` from its
+own copy of the sources (``build/mem64/src``). The flow reads
+``flow/layout_mem64.tcl`` over ``flow/config.tcl``. The stages, rules and
+margins of sections 1 to 9 apply unless this section gives other values.
+The settings that differ are listed in the following table.
+
+.. table:: Settings of the memory derivative
+
+   ========================  ========================  =================================
+   Setting                   Wide macro                Memory derivative
+   ========================  ========================  =================================
+   ``memory_masters``        ``fakeram_256x128``,      ``fakeram_256x64``,
+                             ``fakeregfile_128x64``    ``fakeregfile_128x64``
+   ``func_sdc``,             ``indore_vfe_func.sdc``,  ``indore_vfe_mem64_func.sdc``,
+   ``shift_sdc``             ``indore_vfe_shift.sdc``  ``indore_vfe_mem64_shift.sdc``
+   ``bank_halves``           none                      ``u_macro_low u_macro_high``
+   ``half_gap``              none                      7.68 um
+   ``repair_scope``          ``all``                   ``failing``
+   ``scan_link_repair``      0                         1
+   ``slvt_limit``            25%                       10%
+   ``cts_cluster_diameter``  the tree builder's own    20 um
+   ``hold_cells``            HB1xp67 to HB4xp67        HB3xp67, HB4xp67
+   ========================  ========================  =================================
+
+The constraints of the derivative differ from the wide macro's only in the
+memory cells that take the doubled derate, which ``make
+check-constraints-mem64`` holds.
+
+11.1 Banks of two halves
+------------------------
+
+Each bank keeps its column of release 2.2 (section 4), with the low half
+(``write_data[63:0]``) to the south and the high half above it in the same
+orientation, 7.68 um apart. Both halves then stand on the 2.16 um macro
+grid (42.00 + 7.68 um is 23 steps), which keeps every pin on an M4 track,
+and 3.68 um of rows run east to west between their halos. A bank is
+91.68 um tall, from y 32.40 um to 124.08 um, 1.20 um below the core's
+north edge, where no taller bank on the grid fits. The places are listed in
+the following table.
+
+.. table:: Sum bank halves, memory derivative
+
+   =========================================  ======  ========  ========  ========
+   Instance                                   Orient  x um      y um      Pins
+   =========================================  ======  ========  ========  ========
+   ``u_sum_memory.g_bank[0].u_bank.u_macro*``  MY      84.564    32.400,   east
+                                                                 82.080
+   ``u_sum_memory.g_bank[1].u_bank.u_macro*``  R0      115.452   32.400,   west
+                                                                 82.080
+   ``u_sum_memory.g_bank[2].u_bank.u_macro*``  MY      138.564   32.400,   east
+                                                                 82.080
+   ``u_sum_memory.g_bank[3].u_bank.u_macro*``  R0      169.398   32.400,   west
+                                                                 82.080
+   =========================================  ======  ========  ========  ========
+
+The halves cannot abut. Exactly 42.000 um above the low half, the high
+half's lowest pin lies 0.048 um from the low half's M4 obstruction, under
+the kit's spacing of 0.072 um to a wide shape, and the router leaves one
+violation a bank. Record A3 compares this arrangement with two legal
+stackings without rows (0.096 um apart, and 0.072 um with the high half
+mirrored) through detailed routing. Of the three, only the halves 7.68 um
+apart met the register skew and the memory-input hold buffer targets. The
+floorplan check holds each bank's halves (``bank_halves``), every pin of
+every half on an M4 track (``bank_pin_tracks``) and the density of the
+rows between the halves (``gap_density_*``, at most 65%).
+
+The halves start 8.64 um further south than release 2.2's banks, so the
+rows south of the banks lose that much height over 102 um. The start of
+placement is 54.90%, under the 55% bound.
+
+11.2 Pins
+---------
+
+The pins keep release 1.2's names, order, directions, layers and places,
+from the wide macro's pin file ``flow/indore_vfe.pins``. The groups are
+listed in the following table, with fractions counted as in section 3.
+
+.. table:: Pin groups, mem64 layout
+
+   ==================================================  ======  ============  =====  =====
+   Ports                                               Edge    Fraction      Layer  Count
+   ==================================================  ======  ============  =====  =====
+   ``clk_core``, ``hclk``, ``rst_core_n``              south   0.005-0.030   M5     3
+   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``    south   0.060-0.160   M5     17
+   AHB-Lite (``hresetn`` to ``hrdata[31:0]``)          south   0.200-0.700   M5     87
+   ``irq``                                             south   0.720-0.730   M5     1
+   point stream (``pt_*``)                             west    0.080-0.600   M4     67
+   feature stream (``ft_*``)                           east    0.040-0.290   M4     139
+   ==================================================  ======  ============  =====  =====
+
+``clk_core`` sits 0.92 um and ``hclk`` 3.28 um from the southwest corner.
+
+11.3 Clock tree and power grid
+------------------------------
+
+The memory branch reaches twelve clock pins, the eight halves and
+``rclk`` and ``wclk`` of each table, in six ends: one for each table and
+one for each pair of halves that face each other across a bank channel.
+The grid is the wide macro's, with the halves' M4 supply stripes reached by
+stacks under the M9 straps and M8 straps over the memories. Sign-off's IR
+check gave the same worst drop in every arrangement of record A3, at a
+voxel table's node, so the denser M8 pitch over the memories that the grid
+stage offers (``memory_m8_pitch``) is not used.
+
+11.4 Pictures
+-------------
+
+The chosen arrangement is shown at detailed placement in
+``layout_mem64_place.png`` and ``layout_units_mem64_place.png``, and as the
+final layout in ``layout_mem64.png`` and ``layout_units_mem64.png``. The
+mirrored arrangement of record A3 is shown at detailed placement in
+``layout_mem64_mirrored_place.png`` and ``layout_units_mem64_mirrored_place.png``.
+
+.. figure:: layout_mem64.png
+
+   Final layout of the memory derivative
+
+.. figure:: layout_units_mem64.png
+
+   Final layout of the memory derivative by unit

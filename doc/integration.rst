@@ -29,19 +29,28 @@ a slot at most 128 um wide. Appendix A gives its outline, power grid, pins,
 timing, chains and spare cells, and the other sections apply to it as
 written.
 
+The memory derivative, mem64 1.0, is release 2.2's function in the wide
+outline with each sum bank built from two 256 x 64 single-port macros, for
+SoCs whose memory library holds single-port macros at most 64 bits wide.
+Appendix B gives its memories, power, pins and spare cells, and the other
+sections apply to it as written.
+
 Each release has a hand-off folder of its own, as the following table
 lists.
 
 .. table:: Hand-off folders
 
-   =====================  ===========================================  ============================
-   Folder                 Content                                      Large views built in
-   =====================  ===========================================  ============================
-   ``handoff/2.1/``       release 2.1, the wide layout                 ``build/flow/handoff/``
-   ``handoff/2.2/``       release 2.2, the metal-only change of 2.1    ``build/eco/flow/handoff/``
-   ``handoff/tall-1.0/``  tall 1.0, release 2.2's function in the      ``build/tall/handoff/``
-                          tall layout (appendix A)
-   =====================  ===========================================  ============================
+   ======================  ===========================================  ============================
+   Folder                  Content                                      Large views built in
+   ======================  ===========================================  ============================
+   ``handoff/2.1/``        release 2.1, the wide layout                 ``build/flow/handoff/``
+   ``handoff/2.2/``        release 2.2, the metal-only change of 2.1    ``build/eco/flow/handoff/``
+   ``handoff/tall-1.0/``   tall 1.0, release 2.2's function in the      ``build/tall/handoff/``
+                           tall layout (appendix A)
+   ``handoff/mem64-1.0/``  mem64 1.0, release 2.2's function in the     ``build/mem64/handoff/``
+                           wide outline with halved sum banks
+                           (appendix B)
+   ======================  ===========================================  ============================
 
 The views are listed in the following table, under the same file names in
 every folder. The text views are committed, and every whole sign-off run
@@ -51,9 +60,10 @@ netlist, layout or parasitics in its repository. Each folder's
 ``MANIFEST`` gives their SHA-256, size and the commit they were built from.
 Release 2.1's manifest also holds the GDS against which ``make signoff``
 checks the rebuilt base before the ECO starts. ``make signoff`` also
-compares every rebuilt large view of releases 2.1 and 2.2 with the
-manifest of its release (``make check-manifests``), and ``make release``
-writes only the manifest of tall 1.0.
+compares every rebuilt large view of releases 2.1 and 2.2 (``make
+check-manifests``) and of tall 1.0 (``make check-manifest-tall``) with the
+manifest of its release, and ``make release`` writes only the manifest of
+mem64 1.0.
 
 .. table:: Hand-off views
 
@@ -77,9 +87,9 @@ writes only the manifest of tall 1.0.
    ====================  ===============================  ====================
 
 The cell is named ``indore_vfe`` in every folder, because the RTL top, the
-netlist, the testbench and sign-off all use that name. The wide and the
-tall abstracts serve different SoCs and must never be read into one
-library, where one cell would take the place of the other.
+netlist, the testbench and sign-off all use that name. The abstracts of
+release 2.2, tall 1.0 and mem64 1.0 serve different SoCs and must never be
+read into one library, where one cell would take the place of another.
 
 The LEF abstract and pin order of release 2.2 are byte for byte release
 2.1's. Its Liberty views differ from release 2.1's in the AHB arcs, which
@@ -116,7 +126,9 @@ obstructions, and the netlist's cells against the DEF's less the
 physical-only ones. ``make handoff`` runs it after writing the views. With
 ``LAYOUT=tall`` both targets work on the tall layout, and the check reads
 the tall pin groups of the floorplan document and the tall pin table of
-appendix A.3.
+appendix A.3. With ``LAYOUT=mem64`` they work on the memory derivative's
+layout, and the check reads its pin groups and the pin table of appendix
+B.3.
 
 2 Placement
 ===========
@@ -1050,3 +1062,272 @@ The totals are given in the following table.
    ================================  ========
 
 .. end spare table tall
+
+Appendix B Memory derivative
+============================
+
+Mem64 1.0 is release 2.2's function with each sum bank built from two
+256 x 64 single-port macros, for SoCs whose memory library holds
+single-port macros at most 64 bits wide (Indore-VFE specification, section
+7). Its outline, ports, pin order, pin places and layers, supply straps,
+clocks, port budgets, register map and port cycles are release 2.2's, and
+``RELEASE`` reads 0x0000_0202, so a driver cannot tell it from release 2.2
+by that register. Its views are in ``handoff/mem64-1.0/`` and are built by
+``make LAYOUT=mem64 handoff``. Record A3 (``runs/A3_mem64_arrangements.rst``)
+compares the arrangements of the halves, and record A4
+(``runs/A4_mem64_layout.rst``) gives the final layout.
+
+B.1 Hand-off folder and cell name
+---------------------------------
+
+Three layouts of release 2.2's function are handed off, each in its own
+folder, as the following table lists.
+
+.. table:: Layouts of release 2.2's function
+
+   ======================  ===========  ====================  =========================
+   Folder                  Layout       Die um                Sum banks
+   ======================  ===========  ====================  =========================
+   ``handoff/2.2/``        release 2.2  188.352 x 127.440     four ``fakeram_256x128``
+   ``handoff/tall-1.0/``   tall 1.0     127.440 x 188.190     four ``fakeram_256x128``
+   ``handoff/mem64-1.0/``  mem64 1.0    188.352 x 127.440     eight ``fakeram_256x64``
+   ======================  ===========  ====================  =========================
+
+The folder holds the views of section 1 under the same file names, and its
+``MANIFEST`` gives the SHA-256 of the netlist, GDS and SPEF files built in
+``build/mem64/handoff/``. The cell is ``indore_vfe`` in all three folders.
+The abstracts of release 2.2 and mem64 1.0 have the same outline and pins,
+so a top cannot tell them apart by their footprint, while their timing
+views, netlists and GDS differ. An SoC must take every view from the
+folder of the layout that it places, and no two of the three abstracts may
+be read into one library.
+
+B.2 Memories and power
+----------------------
+
+The memories of the derivative are listed in the following table with the
+macro power that sign-off takes for each at both grades.
+
+.. table:: Memories, memory derivative
+
+   =================================================  ======================  =====  =========  =======
+   Instances                                          Macro                   Count  1.066 GHz  1.2 GHz
+   =================================================  ======================  =====  =========  =======
+   ``u_sum_memory.g_bank[0:3].u_bank.u_macro_low``    ``fakeram_256x64``      4      2.0 mW     2.25 mW
+   ``u_sum_memory.g_bank[0:3].u_bank.u_macro_high``   ``fakeram_256x64``      4      2.0 mW     2.25 mW
+   ``u_voxel_table.g_macro[0:1].u_ram.u_macro``       ``fakeregfile_128x64``  2      2.0 mW     2.25 mW
+   =================================================  ======================  =====  =========  =======
+
+The low half of a bank holds the sums of the bank's first two channels
+(bits 63:0 of a row) and the high half those of the other two. Sign-off
+adds each macro's power of the table to the power of its own Liberty view.
+The 256 x 64 view charges the clock energy of the 256 x 128 macro (1.345 pJ
+an edge, about 2.87 mW a clock pin at 1.066 GHz), and the memories have
+twelve clock pins against release 2.2's eight (eight halves, and ``rclk``
+and ``wclk`` of each voxel table). A bank is therefore charged about
+9.7 mW against 6.9 mW in release 2.2, and the block's power at TT is
+estimated at about 66.8 mW at 1.066 GHz and 74.9 mW at 1.2 GHz, against
+55.3 and 62.0 mW (section 3). These figures are estimates on the memories'
+typical views.
+
+Sign-off's static IR check on the first routed layout of each arrangement
+at 1.2 GHz gave a worst drop of 2.40% (16.8 mV on VDD, at a voxel table)
+and at most 0.98% at a bank, against the limit of 3% (record A3). The top
+connects VDD and VSS on the M9 straps of section 3.
+
+B.3 Pins
+--------
+
+``make LAYOUT=mem64 check-lef`` holds every pin shape of the derivative's
+abstract, the supply straps included, to release 1.2's LEF, so the pins of
+section 4 apply unchanged. The pins are listed in the following table,
+measured as in section 4. The table is written by ``make LAYOUT=mem64
+pin-table`` from the derivative's final DEF, and ``make LAYOUT=mem64
+check-handoff`` fails when it no longer matches.
+
+.. begin pin table mem64
+
+.. table:: Pins by edge, mem64 layout
+
+   =====  ===================  =====  ========  =======  =====  ========
+   Edge   Ports                Layer  First um  Last um  Count  Pitch um
+   =====  ===================  =====  ========  =======  =====  ========
+   south  ``clk_core``         M5     0.924              1
+   south  ``hclk``             M5     3.276              1
+   south  ``rst_core_n``       M5     5.628              1
+   south  ``scan_en``          M5     11.292             1
+   south  ``scan_in[0:7]``     M5     12.492    20.700   8      1.173
+   south  ``scan_out[0:7]``    M5     21.900    30.156   8      1.179
+   south  ``hresetn``          M5     37.692             1
+   south  ``hsel``             M5     38.748             1
+   south  ``hready``           M5     39.852             1
+   south  ``htrans[0:1]``      M5     40.956    42.060   2      1.104
+   south  ``hwrite``           M5     43.164             1
+   south  ``hsize[0:2]``       M5     44.220    46.428   3      1.104
+   south  ``haddr[0:11]``      M5     47.532    59.580   12     1.095
+   south  ``hwdata[0:31]``     M5     60.684    94.620   32     1.095
+   south  ``hreadyout``        M5     95.724             1
+   south  ``hresp``            M5     96.828             1
+   south  ``hrdata[0:31]``     M5     97.884    131.868  32     1.096
+   south  ``irq``              M5     136.572            1
+   west   ``pt_tvalid``        M4     10.188             1
+   west   ``pt_tlast``         M4     11.196             1
+   west   ``pt_tdata[0:63]``   M4     12.204    75.468   64     1.004
+   west   ``pt_tready``        M4     76.476             1
+   east   ``ft_tvalid``        M4     5.100              1
+   east   ``ft_tlast``         M4     5.340              1
+   east   ``ft_tuser[0:7]``    M4     5.580     7.164    8      0.226
+   east   ``ft_tdata[0:127]``  M4     7.404     36.732   128    0.231
+   east   ``ft_tready``        M4     36.972             1
+   =====  ===================  =====  ========  =======  =====  ========
+
+.. end pin table mem64
+
+B.4 Timing and test
+-------------------
+
+The constraints, port budgets and conditions of section 5 apply at both
+grades. The derivative's constraints differ from the wide macro's only in
+naming ``fakeram_256x64`` among the memory cells that take the memories'
+derates, and its hand-off constraint files carry the reference pins of its
+own clock tree. The Liberty views come from a layout of their own, so
+their arcs differ from release 2.2's, and a top that holds the derivative
+must be timed with the views of ``handoff/mem64-1.0/``. Record A4 compares
+the AHB arcs with release 2.2's.
+
+The derivative has the eight chains of section 8, ordered by a walk of its
+own clock tree, and the controller's order of section 8 applies unchanged.
+Its memories are in no chain, and section 11 applies to the eight halves
+as to the four banks of the wide macro.
+
+B.5 Spare cells
+---------------
+
+The derivative carries the spare groups of section 10, placed on the grid
+and in the corridors of its own floorplan. No group is used.
+
+.. begin spare table mem64
+
+The tables of this section are written by ``scripts/spare_table.py`` (``make
+LAYOUT=mem64 spare-table``) from ``build/mem64/final/indore_vfe.final.def``.
+Every group holds the cells in the following table.
+
+.. table:: Cells of a spare group, mem64 layout
+
+   ============================  ====================  =====
+   Cells                         Master                Count
+   ============================  ====================  =====
+   ``tie0``, ``tie1``, ``tie2``  TIELOx1_ASAP7_75t_L   3
+   ``inv0``, ``inv1``            INVx2_ASAP7_75t_L     2
+   ``nand0``, ``nand1``          NAND2xp5_ASAP7_75t_L  2
+   ``nor0``, ``nor1``            NOR2xp33_ASAP7_75t_L  2
+   ``aoi0``                      AOI22xp5_ASAP7_75t_L  1
+   ``oai0``                      OAI22xp5_ASAP7_75t_L  1
+   ``xor0``                      XOR2xp5_ASAP7_75t_L   1
+   ``buf0``                      BUFx4_ASAP7_75t_L     1
+   ``flop0``                     SDFHx1_ASAP7_75t_L    1
+   ============================  ====================  =====
+
+The groups are listed in the following table, each with the lower left corner
+and size of its box, measured from the die's lower left corner, and the rows
+it takes.
+
+.. table:: Spare groups, mem64 layout
+
+   ==============  ======  ===  =======  =======  =============  ====  ========================
+   Group           Column  Row  x um     y um     Size um        Rows  Place
+   ==============  ======  ===  =======  =======  =============  ====  ========================
+   ``spare_0_0``   0       0    7.830    9.990    4.644 x 0.270  1     open grid
+   ``spare_0_1``   0       1    7.830    25.920   4.644 x 0.270  1     open grid
+   ``spare_0_2``   0       2    7.830    42.120   4.644 x 0.270  1     open grid
+   ``spare_0_3``   0       3    7.830    58.050   4.644 x 0.270  1     open grid
+   ``spare_0_4``   0       4    7.830    73.980   4.644 x 0.270  1     open grid
+   ``spare_0_5``   0       5    7.830    89.910   4.644 x 0.270  1     open grid
+   ``spare_0_6``   0       6    7.830    106.110  4.644 x 0.270  1     open grid
+   ``spare_0_7``   0       7    7.830    122.040  4.644 x 0.270  1     open grid
+   ``spare_1_0``   1       0    23.814   9.990    4.644 x 0.270  1     open grid
+   ``spare_1_1``   1       1    23.814   26.190   4.644 x 0.270  1     open grid
+   ``spare_1_2``   1       2    23.814   41.850   4.644 x 0.270  1     open grid
+   ``spare_1_3``   1       3    23.814   58.050   4.644 x 0.270  1     open grid
+   ``spare_1_4``   1       4    23.814   74.250   4.644 x 0.270  1     open grid
+   ``spare_1_5``   1       5    23.814   89.910   4.644 x 0.270  1     open grid
+   ``spare_1_6``   1       6    23.814   106.110  4.644 x 0.270  1     open grid
+   ``spare_1_7``   1       7    23.814   121.770  4.644 x 0.270  1     open grid
+   ``spare_2_0``   2       0    39.852   9.990    4.644 x 0.270  1     open grid
+   ``spare_2_1``   2       1    39.852   25.920   4.644 x 0.270  1     open grid
+   ``spare_2_2``   2       2    39.852   42.120   4.644 x 0.270  1     open grid
+   ``spare_2_3``   2       3    39.852   58.050   4.644 x 0.270  1     open grid
+   ``spare_2_4``   2       4    39.852   73.980   4.644 x 0.270  1     open grid
+   ``spare_2_5``   2       5    39.852   89.910   4.644 x 0.270  1     open grid
+   ``spare_2_6``   2       6    39.852   106.110  4.644 x 0.270  1     open grid
+   ``spare_2_7``   2       7    39.852   122.040  4.644 x 0.270  1     open grid
+   ``spare_3_0``   3       0    55.836   9.990    4.644 x 0.270  1     open grid
+   ``spare_3_1``   3       1    55.836   25.920   4.644 x 0.270  1     open grid
+   ``spare_3_2``   3       2    55.836   42.120   4.644 x 0.270  1     open grid
+   ``spare_3_3``   3       3    54.648   58.050   4.644 x 0.270  1     open grid
+   ``spare_3_4``   3       4    54.648   73.980   4.644 x 0.270  1     open grid
+   ``spare_3_5``   3       5    54.648   89.910   4.644 x 0.270  1     open grid
+   ``spare_3_6``   3       6    54.648   106.110  4.644 x 0.270  1     open grid
+   ``spare_3_7``   3       7    54.648   122.040  4.644 x 0.270  1     open grid
+   ``spare_4_0``   4       0    71.820   9.990    4.644 x 0.270  1     open grid
+   ``spare_4_1``   4       1    71.820   25.920   4.644 x 0.270  1     open grid
+   ``spare_4_2``   4       2    71.820   42.120   4.644 x 0.270  1     open grid
+   ``spare_4_5``   4       5    71.928   89.910   4.644 x 0.270  1     beside the voxel tables
+   ``spare_4_6``   4       6    71.928   106.110  4.644 x 0.270  1     beside the voxel tables
+   ``spare_4_7``   4       7    71.928   122.040  4.644 x 0.270  1     beside the voxel tables
+   ``spare_5_3``   5       3    74.844   58.050   4.644 x 0.270  1     beside the voxel tables
+   ``spare_5_4``   5       4    74.844   70.200   4.644 x 0.270  1     beside the voxel tables
+   ``spare_6_0``   6       0    87.858   9.990    4.644 x 0.270  1     open grid
+   ``spare_6_1``   6       1    87.858   25.920   4.644 x 0.270  1     open grid
+   ``spare_7_4``   7       4    89.586   79.650   4.644 x 0.270  1     beside the voxel tables
+   ``spare_8_0``   8       0    103.842  9.990    4.644 x 0.270  1     open grid
+   ``spare_8_1``   8       1    103.842  25.920   4.644 x 0.270  1     open grid
+   ``spare_9_2``   9       2    106.056  37.800   4.644 x 0.270  1     bank channel 0-1
+   ``spare_9_3``   9       3    106.056  53.190   4.644 x 0.270  1     bank channel 0-1
+   ``spare_9_4``   9       4    106.056  68.580   4.644 x 0.270  1     bank channel 0-1
+   ``spare_9_5``   9       5    106.056  87.480   4.644 x 0.270  1     bank channel 0-1
+   ``spare_9_6``   9       6    106.056  102.600  4.644 x 0.270  1     bank channel 0-1
+   ``spare_9_7``   9       7    106.056  117.720  4.644 x 0.270  1     bank channel 0-1
+   ``spare_10_0``  10      0    119.826  9.990    4.644 x 0.270  1     open grid
+   ``spare_10_1``  10      1    119.826  25.920   4.644 x 0.270  1     open grid
+   ``spare_11_2``  11      2    133.056  29.970   4.644 x 0.270  1     open grid
+   ``spare_11_3``  11      3    134.406  51.840   1.944 x 2.970  3     strip between bank pairs
+   ``spare_11_4``  11      4    133.056  76.410   4.644 x 0.270  1     strip between bank pairs
+   ``spare_11_5``  11      5    133.056  79.650   4.644 x 0.270  1     strip between bank pairs
+   ``spare_11_6``  11      6    134.406  101.520  1.944 x 2.970  3     strip between bank pairs
+   ``spare_11_7``  11      7    134.406  118.530  1.944 x 2.970  3     strip between bank pairs
+   ``spare_12_0``  12      0    135.864  9.990    4.644 x 0.270  1     open grid
+   ``spare_12_1``  12      1    135.864  25.920   4.644 x 0.270  1     open grid
+   ``spare_13_0``  13      0    151.956  9.990    4.644 x 0.270  1     open grid
+   ``spare_13_1``  13      1    151.848  25.920   4.644 x 0.270  1     open grid
+   ``spare_14_2``  14      2    160.002  37.800   4.644 x 0.270  1     bank channel 2-3
+   ``spare_14_3``  14      3    160.002  53.190   4.644 x 0.270  1     bank channel 2-3
+   ``spare_14_4``  14      4    160.002  68.580   4.644 x 0.270  1     bank channel 2-3
+   ``spare_14_5``  14      5    160.002  87.480   4.644 x 0.270  1     bank channel 2-3
+   ``spare_14_6``  14      6    160.002  102.600  4.644 x 0.270  1     bank channel 2-3
+   ``spare_14_7``  14      7    160.002  117.720  4.644 x 0.270  1     bank channel 2-3
+   ``spare_15_0``  15      0    167.832  9.990    4.644 x 0.270  1     open grid
+   ``spare_15_1``  15      1    167.832  25.920   4.644 x 0.270  1     open grid
+   ``spare_16_4``  16      4    181.440  78.030   4.644 x 0.270  1     open grid
+   ``spare_17_0``  17      0    181.440  9.990    4.644 x 0.270  1     open grid
+   ``spare_17_1``  17      1    181.440  25.920   4.644 x 0.270  1     open grid
+   ==============  ======  ===  =======  =======  =============  ====  ========================
+
+The totals are given in the following table.
+
+.. table:: Spare totals, mem64 layout
+
+   ================================  ========
+   Quantity                          Value
+   ================================  ========
+   groups                            74
+   groups, open grid                 51
+   groups, beside the voxel tables   6
+   groups, bank channel 0-1          6
+   groups, strip between bank pairs  5
+   groups, bank channel 2-3          6
+   cells                             1,036
+   cell area                         92.8 um2
+   ================================  ========
+
+.. end spare table mem64

@@ -10,6 +10,35 @@ Tall 1.0, release 2.2's function in a column outline for a second SoC, is
 described in section 1. Release 2.2 is the current release of the wide
 macro; it and releases 2.1, 2.0, 1.2, 1.1 and 1.0 follow in sections 2 to 7.
 
+The RTL of releases 2.0, 2.1 and 2.2 is frozen at commit ad04298. Release
+2.2's change stands in ``eco/release_reg.patch``, and tall 1.0 is
+synthesized from the same patched copy with release 2.1's script at
+938 ps. The outline was derived from release 1.0's frozen netlist (commit
+9d7816d) and is fixed in ``flow/config.tcl`` (Indore-VFE floorplan,
+section 1). Any later RTL change must cite the report, review finding or
+failing test that requires it.
+
+Each release is rebuilt by ``make release`` on a clean checkout of its
+commit, which the following table lists with its release run. Only SIGNOFF
+PASS of the ``signoff`` command counts as signed off.
+
+.. table:: Release commits
+
+   ==========  =======  ===========  ==============================================
+   Release     Commit   Release run  Note
+   ==========  =======  ===========  ==============================================
+   tall 1.0    ea619fd  V9           figures of run F11
+   2.2         d26637a  V8           figures of run F10
+   2.1         58d262a  V7           figures of run F9; base of 2.2 and tall 1.0
+   2.0         7435d6b  V6
+   1.2         2afdb58  V5           the DROP interrupt as an ECO on 1.1's layout,
+                                     with cells added
+   1.1         14f5693  V2
+   1.0         7fe3cfb  V1           its flow wrote the merge dates into the GDS,
+                                     so a rebuilt GDS has another SHA-256 than its
+                                     manifest
+   ==========  =======  ===========  ==============================================
+
 1 Tall 1.0
 ==========
 
@@ -70,7 +99,16 @@ on both layouts, and wrote ``handoff/tall-1.0/MANIFEST``. The run took
 and ``runs/V9_release_excerpt.txt`` holds the report lines. The figures
 come from run F11, ``make record`` on a clean checkout of commit 7b74322
 (76.0 minutes, ``runs/F11_signoff_excerpt.txt``), and V9 gave the same
-layouts and views, SHA-256 for SHA-256.
+layouts and views, SHA-256 for SHA-256. F11 rebuilt release 2.1's base (GDS
+equal to ``handoff/2.1/MANIFEST``) and release 2.2 (every rebuilt netlist,
+GDS and SPEF equal to ``handoff/2.1/MANIFEST`` and
+``handoff/2.2/MANIFEST``), built the tall layout beside them and gave
+SIGNOFF PASS with ``signoff/indore_vfe_eco.toml`` (31 checks, faults 7 of
+7), ``signoff/indore_vfe_1200_eco.toml`` (30 checks),
+``signoff/indore_vfe_tall.toml`` (30 checks, faults 11 of 11) and
+``signoff/indore_vfe_1200_tall.toml`` (29 checks). The 40 mutants of the
+``RELEASE`` logic were all killed, and every project check passed on both
+layouts.
 
 .. table:: Verdict of run V9
 
@@ -184,6 +222,36 @@ still signs release 2.1 off alone. ``make signoff-tall`` signs the tall
 derivative off alone. Release 2.2 itself is rebuilt by ``make release`` on
 a clean checkout of commit d26637a.
 
+1.8 Flow and checks
+-------------------
+
+Tall 1.0 changed the shared flow and the project's checks as listed in the
+following table. The review findings B1 to B7, D1 and D2 are in
+``doc/design_review.rst`` section 11.
+
+.. table:: Flow and check changes of tall 1.0
+
+   ====================================  ================================================================
+   Change                                Effect
+   ====================================  ================================================================
+   layouts chosen by settings            ``make LAYOUT=tall`` builds in ``build/tall`` from
+                                         ``flow/layout_tall.tcl`` over ``flow/config.tcl``, and the
+                                         wide settings leave release 2.1's layout byte for byte
+   setup repair on failing paths         ``repair_scope failing``: every other cell is held by
+                                         dont_touch, sizes and buffers go first and threshold-voltage
+                                         swaps only where they fall short (Indore-VFE floorplan,
+                                         section 10.5)
+   checks read the layout's settings     every project check reads them, the tall abstract is checked
+                                         against its own outline and pin places, and each layout has
+                                         its own pin and spare tables in ``doc/integration.rst``
+   ``make signoff``                      compares every rebuilt view of 2.1 and 2.2 with its manifest
+                                         (planted fault ``manifest_view_changed``), runs the
+                                         ``RELEASE`` mutants as ``make eco-mutants``, proves the tall
+                                         routed netlist equal to release 2.2's RTL (``make
+                                         tall-equiv``) and signs off both layouts
+   ``make release``                      writes only ``handoff/tall-1.0/MANIFEST``
+   ====================================  ================================================================
+
 2 Release 2.2
 =============
 
@@ -230,6 +298,22 @@ window, and the review findings U1 to U7 and K1 to K3 are in
    DRC windows with a changed shape    8, drawn by seeds 0, 2 and 3, each run with 0 violations
    ==================================  ================================================================
 
+The register and the ERROR answer of earlier releases are described in the
+interface notes (Indore-VFE interface, section 3). ``make eco-src`` applies
+the patch to copies under ``build/eco/src``. The second comparison of the
+syntheses, with the four changed points cut, proves every other point
+unchanged (``make eco-compare``). The gate patch is applied by
+``flow/eco_spares.tcl``, and the two base inverters are left dead with
+open outputs. The new branches are routed on M2 to M4 in a scratch design
+read from DEF, in which every other wire is held as special wiring, and
+are spliced into the patched layout (``flow/eco_route.tcl``), because the
+router moves neighbours and the ``clk_core`` trunk on an incremental
+route. Each own check of the ECO has a planted fault that sign-off runs or
+a failure seen by hand: the mask list, the spare check of the ECO layout,
+the equivalence copy of the routed ECO netlist, the second comparison of
+the syntheses, the DRC windows against the drawn windows, and the bands on
+``clk_core`` and the read path (``doc/verification.rst`` section 6).
+
 2.3 Release
 -----------
 
@@ -244,7 +328,12 @@ checks on the ECO's layout, and wrote ``handoff/2.2/MANIFEST``. The run took
 ``runs/V8_release_excerpt.txt`` holds the report lines. The figures come
 from run F10, ``make record`` on a clean checkout of commit 43c2675 (40.8
 minutes, ``runs/F10_signoff_excerpt.txt``), and V8 gave the same layout and
-views, SHA-256 for SHA-256.
+views, SHA-256 for SHA-256. F10 rebuilt release 2.1's layout from synthesis,
+found its GDS equal to ``handoff/2.1/MANIFEST``, wrote the ECO and gave
+SIGNOFF PASS with ``signoff/indore_vfe_eco.toml`` (1.066 GHz, 31 checks,
+``[frozen]`` 17 of 17, goals 11 of 11, planted faults 6 of 6) and with
+``signoff/indore_vfe_1200_eco.toml`` (1.2 GHz, 30 checks), and every
+project check passed on the ECO's layout.
 
 .. table:: Verdict of run V8
 
@@ -374,7 +463,8 @@ tree is built without the memory clock pins, which hang on a branch of
 their own from the clock tap, and its scan chains follow a walk of the
 built tree. One layout signs off at 1.066 GHz (938 ps) and at 1.2 GHz
 (833 ps), and its pins, pin order, layers and outline are release 1.2's,
-so its LEF abstract is release 2.0's, byte for byte.
+so its LEF abstract is release 2.0's, byte for byte. Its RTL, bench and
+model stay in ``rtl/``, ``tb/`` and ``model/``.
 
 3.2 Release
 -----------

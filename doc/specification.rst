@@ -348,7 +348,8 @@ The products are at most 32768 x 127, so with 32 points a sum fits 32 bits and
 never wraps.
 
 The sums are held in four 256 x 128 single-port banks. Bank g holds channels
-4g to 4g+3 of voxel v in row v, channel 4g+k in bits 32k+31:32k.
+4g to 4g+3 of voxel v in row v, channel 4g+k in bits 32k+31:32k. The memory
+derivative builds each bank from two 256 x 64 halves (section 7).
 
 Pass 2 runs on a four-cycle slot frame, and a point is accepted only in slot 0.
 Every memory access of a point has a fixed slot, so no two accesses meet on one
@@ -552,7 +553,8 @@ a metal-only ECO on release 2.1's layout (``runs/E2_release_register_eco.rst``);
 ``rtl/`` keeps release 2.1's form and ``eco/release_reg.patch`` holds the RTL,
 model and testbench changes until the next release of the wide macro that
 lays the block out again. The tall derivative (section 6) is built from the
-same patched copy, so its ``RELEASE`` also reads 0x0000_0202.
+same patched copy, and the memory derivative (section 7) from a copy of its
+own with the same patch, so the ``RELEASE`` of both also reads 0x0000_0202.
 
 6 Floorplan and clocking
 ========================
@@ -572,6 +574,45 @@ requirements. The derivative stays within the locked die area of
 edges, the clock corner and the function, registers and port cycles of
 release 2.2. Its outline is derived in the floorplan document (section
 10).
+
+7 Memory derivative
+===================
+
+Some SoCs take their memories from a library whose single-port macros are
+at most 64 bits wide, so the 256 x 128 sum bank of section 4.6 is not
+available to them. The memory derivative, mem64 1.0, gives these SoCs
+release 2.2's function in the wide macro's outline, with each sum bank
+built from two 256 x 64 single-port macros. The voxel tables are
+unchanged. The memories of each layout are listed in the following table.
+
+.. table:: Memories by layout
+
+   ==========  ==============================  ======================  =====  ================
+   Layout      Use                             Macro                   Count  Size um
+   ==========  ==============================  ======================  =====  ================
+   wide, tall  sum bank                        ``fakeram_256x128``     4      16.72 x 84.00
+   mem64       sum bank, low and high half     ``fakeram_256x64``      8      16.72 x 42.00
+   all         voxel table                     ``fakeregfile_128x64``  2      8.36 x 33.60
+   ==========  ==============================  ======================  =====  ================
+
+The low half of bank g (``u_macro_low``) holds bits 63:0 of each row, which
+are the sums of channels 4g and 4g+1. The high half (``u_macro_high``)
+holds bits 127:64, the sums of channels 4g+2 and 4g+3. Both halves take
+the bank's one clock, enable, write and address, so they are read and
+written together at one row, and every write covers the bank's whole
+128-bit row. The slots, read-to-write distances and whole-row writes of section
+4.6 therefore hold unchanged at both column counts.
+
+The halves are the derivative's one departure from the requirements'
+memories, which call for four 256 x 128 single-port banks. The wide macro
+and the tall derivative keep those banks. The derivative's function,
+ports, registers and port cycles are release 2.2's, including the pass 2
+latency of 14 cycles (18 at ``COLUMNS`` = 2) and the cycle count of a
+tile, and ``RELEASE`` reads 0x0000_0202. Its outline is the wide macro's
+(188.352 x 127.440 um), and its pins, pin order, layers and LEF outline
+are release 1.2's. The derivative's sources are release 2.2's patched copy
+with the bank file ``mem64/vfe_sum_bank.sv`` in place of the one in
+``rtl/``.
 
 Appendix A Exponent table
 =========================

@@ -820,11 +820,14 @@ Where a check reads the ``clk_core`` period, it runs at both grades.
    ``check-handoff``          the tall views against each other and the tall   ``handoff_clock_far``
                               layout, the floorplan's tall pin groups and the
                               integration notes' tall pin table
-   ``tall-scan-shift``        a pattern through every chain of the tall        none on the tall netlist
+   ``check-hold-buffers``     hold buffers by class: at most 101 on scan       ``hold_buffers_added``
+                              links, 96 at memory inputs and 200 on
+                              functional paths
+   ``tall-scan-shift``        a pattern through every chain of the tall        ``scan_link_open``
                               routed netlist, against the tall chain list
-   ``tall-sim-reset-x``       both resets leave every control output known     none on the tall netlist
+   ``tall-sim-reset-x``       both resets leave every control output known     ``irq_reset_lost``
                               on the tall routed netlist
-   ``tall-equiv``             the tall routed netlist, spare groups left out,  none on the tall netlist
+   ``tall-equiv``             the tall routed netlist, spare groups left out,  ``port_swap``
                               equal to the patched RTL by the equivalence
                               checker
    =========================  ===============================================  ==========================
@@ -835,20 +838,28 @@ whole sign-off run, and the check must then fail with the message that the
 configuration names. ``check-fanout`` also failed for real on the second
 attempt of run A2, where one flop drove 25 sinks (Indore-VFE floorplan,
 section 10.5), and ``check-clock`` on A2's final layout, whose register
-skew at SS was 12.8 ps. ``tall-scan-shift``, ``tall-sim-reset-x`` and
-``tall-equiv`` were not seen to fail on a bad tall netlist. The first two
-call the simulator targets of sections 2 and 4.2 with the tall netlist and
-chain list, and those targets were seen to fail on cut and swapped links
-and on ``eco_irq_unreset``, on the wide macro's netlists. Sign-off's own
-``rtl`` check left 593 of its 23,714 compare points to 20,000 random
-cycles in run F11, and ``tall-equiv`` proves the routed netlist equal to
-the RTL without them.
+skew at SS was 12.8 ps.
 
-``check-clock`` and ``check-clock-1066`` fail on any failed item, except
-an own target of the tree that ``flow/targets_open.tsv`` lists as open for
-the layout, with its best figure and reason. A listed item that passes
-also fails the check, so that the list is kept current. The list holds no
-item for either layout.
+The faults of ``check-hold-buffers``, ``tall-scan-shift``,
+``tall-sim-reset-x`` and ``tall-equiv`` were added after run F11 (findings
+J3 and Y3, Indore-VFE design review, section 12). ``scan_link_open``
+leaves the scan input of chain 3's first flop open, ``irq_reset_lost``
+feeds the ``irq`` register its own QN, and ``port_swap`` swaps
+``hrdata[0]`` and ``hrdata[1]`` at their port buffers.
+``hold_buffers_added`` puts 102 hold buffers ahead of scan inputs, so the
+scan-link item fails as an item that is not listed open. Sign-off's
+``faults`` check, run alone on the final tall layout, caught all 15 faults
+of the configuration, and each check passed on the clean copy (record A2,
+section 9). Sign-off's own ``rtl`` check left 593 of its 23,714 compare
+points to 20,000 random cycles in run F11, and ``tall-equiv`` proves the
+routed netlist equal to the RTL without them.
+
+``check-clock``, ``check-clock-1066`` and ``check-hold-buffers`` fail on
+any failed item, except an own target that ``flow/targets_open.tsv`` lists
+as open for the layout and check, with its best figure and reason. A
+listed item that passes also fails the check, so that the list is kept
+current. The list holds one item, the memory-input hold buffers of the
+tall layout (134 against 96, finding K4).
 
 ``make signoff`` also runs ``make check-manifests`` on the wide builds,
 which compares every rebuilt netlist, GDS and SPEF file of releases 2.1 and
@@ -857,7 +868,184 @@ derivative in a shared stage cannot alter a released view unseen. It was
 seen to fail on ``manifest_view_changed``, which adds one blank to the
 ``*T_UNIT`` line of a copy of release 2.2's FF SPEF file.
 
-8 Not checked
+8 Memory derivative
+===================
+
+8.1 Sources, bench and netlists
+-------------------------------
+
+The memory derivative, mem64 1.0, is release 2.2's function with each sum
+bank built from two 256 x 64 halves (Indore-VFE specification, section 7).
+Its sources are a copy of their own under ``build/mem64/src``, which
+``make mem64-src`` writes from ``rtl/``, ``tb/`` and ``model/``, then
+applies ``eco/release_reg.patch`` and puts ``mem64/vfe_sum_bank.sv`` in
+place of the bank file. The testbench and the model are therefore release
+2.2's patched ones, unchanged, and only the bank file differs from the RTL
+of section 6.1. Release 2.2's copy under ``build/eco/src`` is never
+written by these rules.
+
+The design files ``mem64/indore_vfe_mem64.json`` and
+``mem64/indore_vfe_mem64_1200.json`` list the copy's files and the macros
+``fakeram_256x64`` and ``fakeregfile_128x64``. The derivative's sign-off
+configurations, ``signoff/indore_vfe_mem64.toml`` at 938 ps and
+``signoff/indore_vfe_1200_mem64.toml`` at 833 ps, name them and take the
+half-width model from ``signoff/indore_vfe_mem64_common.toml``. Sign-off's
+``bench`` therefore runs the 12 runs of the patched testbench, ``test=release``
+included, on the derivative's RTL, and its ``gatesim`` repeats them on the
+derivative's synthesized and routed netlists. Both configurations also run
+sign-off's coverage and mutant checks on the derivative's RTL.
+``make mem64-sim-bench`` and ``make mem64-sim-bench-833`` run the same
+testbench with the probes of section 1.2 at both periods.
+
+8.2 Write log of the half-width model
+-------------------------------------
+
+The testbench times each pass 2 point to its last bank write through the
+write log of the sum-bank model (section 1.3), which expects one write per
+bank and kept point. The half-width model (``models/fakeram_256x64.sv``)
+keeps that log, in the same package (``sum_bank_log``), with the same
+meaning. The two halves of a bank share their parent scope, which is the
+bank's one name in the log. The first half of a write cycle waits, and the
+second logs one entry for the pair at its own edge, so that a small skew
+between the halves' clocks is allowed. The model reports the two cases in
+which the halves do not write one row together, as the following table
+lists. In each it also logs an unknown write, on which the testbench
+fails.
+
+.. table:: Messages of the half-width model
+
+   =====================  =================================================================
+   Case                   Message
+   =====================  =================================================================
+   one half alone         ``fakeram_256x64: ERROR sum bank N row R written by HALF alone
+                          (SCOPE)``
+   halves at two rows     ``fakeram_256x64: ERROR sum bank N rows R1 (HALF) and R2 (HALF)
+                          written in one cycle (SCOPE)``
+   =====================  =================================================================
+
+A half is taken as written alone when it still waits for its partner at
+its own falling edge. Only the first 20 messages of a run are printed.
+
+The model's own test (``tests/mem64_model/mem64_model_tb.sv``) drives
+three banks. Bank 0 is an ordinary pair, bank 1 takes its high half's clock
+0.12 ns late, and bank 2 carries the instance names of the flat netlist
+(``g_bank[2].u_bank.u_macro_low``). Each bank is written with both halves
+at one row and read back, a read during a write must return the old row,
+and the output must hold while idle. The test then writes bank 0's high
+half alone and bank 1's halves at rows 3 and 4. After every cycle it
+checks that the log holds exactly the expected entry, with its bank, row,
+time and unknown flag.
+
+``make -f tools/sim.mk sim-mem64-model`` runs the test in Verilator and in
+the four-state simulator. A run passes only with its pass line and exactly
+the two messages of ``tests/mem64_model/expected_messages.txt``, and both
+runs must pass. ``sim-mem64-model-broken`` runs the same test on a copy of
+the model whose row check is removed, so that halves at two rows are
+logged as an ordinary write, and both runs must fail.
+
+8.3 Planted fault of a half's write enable
+------------------------------------------
+
+A half whose write enable is held low also fails the testbench on its data,
+whatever the model logs, so a fault on data alone cannot show that the log
+pairs the halves. The planted fault ``half_write_enable``
+(``tests/faults/mem64_half_write.py``) holds ``u_macro_high``'s write
+enable low in a copy of the derivative's sources, and ``make
+mem64-sim-workload``, the workload run alone, must then fail with the
+model's message (``written by u_macro_low alone``). On the faulted copy the
+workload run printed
+``fakeram_256x64: ERROR sum bank 0 row 7 written by u_macro_low alone``
+and failed.
+On the good copy the workload run and the random run of seed 1 passed at
+both periods, with the tile in 21,528 cycles and a pass 2 latency of 14.
+
+8.4 Checks of the derivative's layout
+-------------------------------------
+
+``make signoff-mem64`` runs the following checks on the derivative's
+layout (``make mem64-checks``) after its two sign-off configurations.
+``make signoff`` runs them beside the checks of the other layouts.
+Where a check reads the ``clk_core`` period, it runs at both grades. Each
+planted fault is planted by the ``faults`` check of
+``signoff/indore_vfe_mem64.toml`` in a copy of the build, in every whole
+sign-off run, and the check must then fail with the message that the
+configuration names. The faults of the hold-buffer check, the scan shift,
+the reset run and the equivalence proof are those of the tall layout
+(section 7.3), planted in the derivative's build.
+
+.. table:: Project checks of the memory derivative
+
+   ============================  ===============================================  ==========================
+   Check                         What it holds                                    Planted fault
+   ============================  ===============================================  ==========================
+   ``check-clock``,              insertion (350 ps, and 300 ps at SS), skew       ``clock_sink``
+   ``check-clock-1066``          (80 ps, and 12 ps at SS), the schedule of all
+                                 twelve memory clock pins and the port
+                                 registers, at both grades
+   ``check-fanout``              every flop drives at most 24 sinks after         ``fanout_25``
+                                 routing
+   ``check-slvt``                SLVT share at most 10%                           ``slvt_share``
+   ``check-utilization``         core of aspect 1.5 with the long side            ``utilization_low``
+                                 east-west, die within the locked 24,004 um2,
+                                 start of placement within one point of 54%
+   ``check-floorplan``           memories inside the core, each bank's halves     ``memory_turned``,
+                                 stacked, apart and turned as the settings say    ``half_shifted``,
+                                 (``bank_halves``), every signal pin of every     ``pins_wrong_edge``
+                                 half on an M4 track (``bank_pin_tracks``),
+                                 banks and channels, pins and chains at
+                                 placement
+   ``check-chains``              the chains traced through the final DEF          ``chain_split``
+   ``check-spares``              every group complete, tied and open, and every   ``spare_channel_mouth``
+                                 cell within 20 um of a group
+   ``gds-repeat``                a second GDS merge gives the same file           ``gds_dated``
+   ``check-lef``                 names, order, directions, layers and outline     ``lef_pin_moved``
+                                 against release 1.2's LEF
+   ``check-handoff``             the derivative's views against each other and    ``handoff_clock_far``
+                                 its layout, the floorplan's pin groups and the
+                                 integration notes' pin table of the derivative
+   ``check-hold-buffers``        hold buffers by class: at most 101 on scan       ``hold_buffers_added``
+                                 links, 96 at memory inputs and 200 on
+                                 functional paths
+   ``mem64-scan-shift``          a pattern through every chain of the routed      ``scan_link_open``
+                                 netlist, against its chain list
+   ``mem64-sim-reset-x``         both resets leave every control output known     ``irq_reset_lost``
+                                 on the routed netlist
+   ``mem64-equiv``               the routed netlist, spare groups left out,       ``port_swap``
+                                 equal to the derivative's RTL by the
+                                 equivalence checker
+   ``sim-mem64-model``,          the model's test of section 8.2, and its         the broken model
+   ``sim-mem64-model-broken``    failure on the broken model
+   ``check-bank-copy``           release 2.2's copy of ``vfe_sum_bank.sv``        ``bank_copy_replaced``
+                                 equals the one in ``rtl/``
+   ``check-constraints-mem64``   the derivative's constraints equal the wide      ``constraints_drift``
+                                 macro's but for their title and the memory
+                                 cells that take the 10% derate
+   ============================  ===============================================  ==========================
+
+``make signoff`` also compares every rebuilt view of releases 2.1 and 2.2
+(``make check-manifests``) and of tall 1.0 (``make check-manifest-tall``)
+with the manifest of its release, so that neither the derivative's sources
+nor a change to a shared stage can alter a released view unseen. ``make
+release`` writes only ``handoff/mem64-1.0/MANIFEST``.
+
+CI runs the ``lock``, ``design`` and ``bench`` checks of the 938 ps
+configuration, ``make check-bank-copy``, the model's test with its broken
+copy, and the derivative's flow through detailed placement with its early
+checks at both grades and its utilization, floorplan, spare and
+equivalence checks.
+
+8.5 Not checked on the derivative
+---------------------------------
+
+The model's messages are not caught by the pass rule of the project's
+simulator runs (``tools/sim.mk``), which looks for the testbench's pass and
+failure lines and for lines that begin with ``ERROR``, while the model's
+lines begin with its name. A write of one half alone therefore fails a run
+only through the unknown write that the model logs. The testbench judges no
+bank write from a core reset to the next start (section 1.3), so a write
+of one half alone in that window shows only as the model's message.
+
+9 Not checked
 =============
 
 The clock gates and the ``IRQ_STATUS`` rule are checked only in the

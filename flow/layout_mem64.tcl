@@ -21,14 +21,13 @@ set shift_sdc constraints/indore_vfe_mem64_shift.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The high half of a bank stands above the low one mirrored north to
-# south, so that the address, control and clock pins of both lie together
-# in the middle of the bank. The halves' M4 obstructions need the wide
-# metal spacing of 0.072 um, and 0.072 um (a pitch and a half) also puts
-# the mirrored pins on the M4 tracks.
+# The halves of a bank stand 7.68 um apart in one orientation, so that both
+# keep the 2.16 um grid (42.00 + 7.68 = 23 steps) and 3.68 um of rows run
+# east to west between their halos, through the bank wall. The high half
+# then ends 1.20 um below the core's north edge.
 set bank_halves {u_macro_low u_macro_high}
-set half_gap    0.072
-set half_mirror 1
+set half_gap    7.68
+set half_mirror 0
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -58,6 +58,18 @@ arrangement-figures: $(call stage_db,global_route)
 	    grep '^figures:' $(REPORT_DIR)/arrangement_$${stage}_$$grade.log; \
 	done; done
 
+# Sign-off's IR check on a layout's first routed database at 1.2 GHz, and
+# the drop map with the memories outlined.
+ARRANGEMENT_IR ?= build/signoff/ir_$(LAYOUT)
+.PHONY: arrangement-ir
+arrangement-ir: $(call stage_db,final)
+	signoff run signoff/$(TOP)_1200_mem64.toml -j $(THREADS) --only ir -D def=$(FLOW)/final/$(TOP).final.def \
+	    --out $(ARRANGEMENT_IR) > $(ARRANGEMENT_IR).log 2>&1; grep -q '^PASS  ir' $(ARRANGEMENT_IR).log \
+	    || { tail -5 $(ARRANGEMENT_IR).log; exit 1; }
+	mkdir -p $(REPORT_DIR)
+	$(PYTHON) scripts/ir_map.py --ir $(ARRANGEMENT_IR)/ir --def $(FLOW)/final/$(TOP).final.def --config flow/config.tcl \
+	    --png $(REPORT_DIR)/ir_map.png --title "$(LAYOUT), 1.2 GHz" | tee $(REPORT_DIR)/ir_map.txt
+
 # ----------------------------------------------------------------------------
 # Views and checks
 # ----------------------------------------------------------------------------
@@ -143,3 +155,15 @@ mem64-sim-workload:
 	$(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(MEM64_DESIGN) SIM_DIR=$(MEM64)/verif_workload \
 	    SIM_PROBES=$(MEM64_SRC)/tb/indore_vfe_probes.sv SIM_MACRO_TOML=signoff/indore_vfe_mem64_common.toml \
 	    SIM_RUNS="echo +test=workload" sim-bench
+
+# ----------------------------------------------------------------------------
+# AHB arcs against release 2.2
+# ----------------------------------------------------------------------------
+# The worst AHB arcs of a layout's SS view against release 2.2's, as the
+# table of its record.
+AHB_PORTS := hsel htrans hwrite hsize haddr hwdata hready hrdata hreadyout hresp irq
+.PHONY: ahb-arcs
+ahb-arcs:
+	@test -f $(HANDOFF_DIR)/$(TOP)_SS.lib || { echo "ahb-arcs: $(HANDOFF_DIR)/$(TOP)_SS.lib is missing"; exit 1; }
+	$(PYTHON) scripts/liberty_arcs.py handoff/2.2/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP)_SS.lib --ports $(AHB_PORTS) \
+	    --names 2.2 $(LAYOUT)
