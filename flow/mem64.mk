@@ -167,3 +167,16 @@ ahb-arcs:
 	@test -f $(HANDOFF_DIR)/$(TOP)_SS.lib || { echo "ahb-arcs: $(HANDOFF_DIR)/$(TOP)_SS.lib is missing"; exit 1; }
 	$(PYTHON) scripts/liberty_arcs.py handoff/2.2/$(TOP)_SS.lib $(HANDOFF_DIR)/$(TOP)_SS.lib --ports $(AHB_PORTS) \
 	    --names 2.2 $(LAYOUT)
+
+# ----------------------------------------------------------------------------
+# Figures against release 2.2
+# ----------------------------------------------------------------------------
+# The derivative's sign-off figures beside release 2.2's, from the sign-off
+# runs in the folders that SIGNOFF_OUT_* name, as the table of its record.
+.PHONY: layout-table
+layout-table:
+	$(PYTHON) scripts/layout_table.py \
+	    --run "2.2, 938 ps=$(SIGNOFF_OUT_ECO)/report.json" --run "2.2, 833 ps=$(SIGNOFF_OUT_ECO_1200)/report.json" \
+	    --run "mem64, 938 ps=$(SIGNOFF_OUT_MEM64)/report.json" --run "mem64, 833 ps=$(SIGNOFF_OUT_MEM64_1200)/report.json" \
+	    --netlist "2.2, 938 ps=$(ECO_FLOW)/final/$(TOP).final.v" --netlist "2.2, 833 ps=$(ECO_FLOW)/final/$(TOP).final.v" \
+	    --netlist "mem64, 938 ps=$(MEM64)/final/$(TOP).final.v" --netlist "mem64, 833 ps=$(MEM64)/final/$(TOP).final.v"
