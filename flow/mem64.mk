@@ -152,9 +152,10 @@ check-constraints-mem64:
 .PHONY: mem64-sim-workload
 mem64-sim-workload:
 	@test -f $(MEM64_SRC)/applied || { echo "mem64-sim-workload: $(MEM64_SRC) is not built"; exit 1; }
-	$(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(MEM64_DESIGN) SIM_DIR=$(MEM64)/verif_workload \
+	@status=0; $(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(MEM64_DESIGN) SIM_DIR=$(MEM64)/verif_workload \
 	    SIM_PROBES=$(MEM64_SRC)/tb/indore_vfe_probes.sv SIM_MACRO_TOML=signoff/indore_vfe_mem64_common.toml \
-	    SIM_RUNS="echo +test=workload" sim-bench
+	    SIM_RUNS="echo +test=workload" sim-bench || status=$$?; \
+	grep -h -m5 '^fakeram_256x64:' $(MEM64)/verif_workload/bench/runs/*.log; exit $$status
 
 # ----------------------------------------------------------------------------
 # AHB arcs against release 2.2

@@ -154,8 +154,8 @@ needs   = ["build/mem64/synth/indore_vfe.synth.v", "build/mem64/floorplan/indore
            "build/mem64/final/indore_vfe.final.def", "build/mem64/scan_order/indore_vfe.chains.tsv"]
 
 [[fault]]
-name    = "spare_channel_mouth"
-build   = "python3 tests/faults/spare_channel_mouth.py build/mem64"
+name    = "spare_channel_group"
+build   = "python3 tests/faults/spare_channel_mouth.py build/mem64 spare_14_7"
 command = "make LAYOUT=mem64 check-spares"
 says    = "check: reach                    FAIL"
 needs   = ["build/mem64/synth/indore_vfe.synth.v", "build/mem64/floorplan/indore_vfe.odb",

@@ -9,6 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+NAMED = sys.argv[2] if len(sys.argv) > 2 else None
 LAYOUT = FLOW / "final/indore_vfe.final.def"
 BANK = r"u_sum_memory\.g_bank\\\[{}\\\]\S*"
 
@@ -55,6 +56,14 @@ for group, members in cells.items():
 if not channel:
     sys.exit(f"spare_channel_mouth.py: no complete spare group in bank channel 2-3 of {LAYOUT}")
 low, group = min(channel)
+
+# A layout whose channel groups are not the only ones within reach names
+# the group to drop.
+if NAMED:
+    if NAMED not in cells or len(cells[NAMED]) != 14:
+        sys.exit(f"spare_channel_mouth.py: {NAMED} is not a complete group in {LAYOUT}")
+    group = NAMED
+    low = min(y for _, _, y in cells[NAMED])
 
 # The group's cells, then the nets of its ties
 pattern = re.compile(r"^ *- " + re.escape(group) + r"_[a-z]+\d+ [^;]*;\n", re.M)
