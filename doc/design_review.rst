@@ -566,9 +566,9 @@ memory model, the testbench, the sign-off configurations and the kit's
 memory abstracts and timing views. The reading worked the macro grid, the
 clock pins and the macro power again and gave findings J1 to J7. A reading
 of the repository at tall 1.0's release gave findings Y1 to Y4. The
-findings are listed in the following table. Record A3
-(``runs/A3_mem64_arrangements.rst``) compares the arrangements of the
-halves, and record A4 (``runs/A4_mem64_layout.rst``) gives the
+findings are listed in the following table. Record M1
+(``runs/M1_mem64_arrangements.rst``) compares the arrangements of the
+halves, and record M2 (``runs/M2_mem64_layout.rst``) gives the
 derivative's layout.
 
 .. table:: Findings of the memory derivative review
@@ -592,8 +592,8 @@ derivative's layout.
                    plan's answer, the upper half exactly 42.000  at y 32.40 um, 8.64 um south of release 2.2's,  ``memory_turned``, in CI and ``make
                    um above in the same orientation, is illegal  and end 1.20 um below the core's north edge.    signoff``; the router's violations,
                    too: its lowest pin (``rd_out[0]``, 0.048 um  Of four arrangements routed, this one alone     0 for the chosen arrangement and 4
-                   above its edge) stands 0.048 um from the      met the clock and hold-buffer targets (record   for the abutting one (record A3)
-                   lower half's M4 obstruction, under the        A3). The legal stackings without rows leave
+                   above its edge) stands 0.048 um from the      met the clock and hold-buffer targets (record   for the abutting one (record M1)
+                   lower half's M4 obstruction, under the        M1). The legal stackings without rows leave
                    wide-metal spacing of 0.072 um, and the       0.096 um (same orientation) or 0.072 um (high
                    router left 4 violations, one a bank          half mirrored)
    J3    serious   A hold-buffer check on every layout would     ``make check-hold-buffers`` counts the hold     ``make check-hold-buffers`` on each
@@ -604,7 +604,7 @@ derivative's layout.
                                                                  figure and cause, as tall's memory-input item
                                                                  does, and the check also fails when a listed
                                                                  item passes
-   J4    serious   The plan split each bank's power between its  The plan states the estimates. Sign-off's IR    record A3: 2.40% worst drop in
+   J4    serious   The plan split each bank's power between its  The plan states the estimates. Sign-off's IR    record M1: 2.40% worst drop in
                    halves, but sign-off adds the locked macro    check ran on the first routed layout of each    each arrangement at 1.2 GHz (VDD
                    power to each macro's own Liberty power, and  arrangement at 1.2 GHz before the choice. The   16.8 mV at a voxel table, at most
                    the 256x64 view charges the 256x128's clock   grid takes a denser M8 pitch over the           0.98% at a bank), against 3%;
@@ -664,5 +664,5 @@ Findings K1 to K3 stay as section 11 lists them for the wide macro, and K4
 stays open for tall 1.0, whose memory-input item stands in
 ``flow/targets_open.tsv``. The derivative takes tall 1.0's answers to K1
 and K2, setup repair on failing paths and leaf clusters at most 20 um
-across (``flow/layout_mem64.tcl``), and record A4 gives its figures
+across (``flow/layout_mem64.tcl``), and record M2 gives its figures
 against them and against the hold-buffer targets.

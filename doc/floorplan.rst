@@ -1144,23 +1144,19 @@ the following table.
 
 .. table:: Sum bank halves, memory derivative
 
-   =========================================  ======  ========  ========  ========
-   Instance                                   Orient  x um      y um      Pins
-   =========================================  ======  ========  ========  ========
-   ``u_sum_memory.g_bank[0].u_bank.u_macro*``  MY      84.564    32.400,   east
-                                                                 82.080
-   ``u_sum_memory.g_bank[1].u_bank.u_macro*``  R0      115.452   32.400,   west
-                                                                 82.080
-   ``u_sum_memory.g_bank[2].u_bank.u_macro*``  MY      138.564   32.400,   east
-                                                                 82.080
-   ``u_sum_memory.g_bank[3].u_bank.u_macro*``  R0      169.398   32.400,   west
-                                                                 82.080
-   =========================================  ======  ========  ========  ========
+   ====================================  ======  ========  ================  ====
+   Bank                                  Orient  x um      y um, low, high   Pins
+   ====================================  ======  ========  ================  ====
+   ``u_sum_memory.g_bank[0].u_bank``     MY      84.564    32.400, 82.080    east
+   ``u_sum_memory.g_bank[1].u_bank``     R0      115.452   32.400, 82.080    west
+   ``u_sum_memory.g_bank[2].u_bank``     MY      138.564   32.400, 82.080    east
+   ``u_sum_memory.g_bank[3].u_bank``     R0      169.398   32.400, 82.080    west
+   ====================================  ======  ========  ================  ====
 
 The halves cannot abut. Exactly 42.000 um above the low half, the high
 half's lowest pin lies 0.048 um from the low half's M4 obstruction, under
 the kit's spacing of 0.072 um to a wide shape, and the router leaves one
-violation a bank. Record A3 compares this arrangement with two legal
+violation a bank. Record M1 compares this arrangement with two legal
 stackings without rows (0.096 um apart, and 0.072 um with the high half
 mirrored) through detailed routing. Of the three, only the halves 7.68 um
 apart met the register skew and the memory-input hold buffer targets. The
@@ -1202,7 +1198,7 @@ The memory branch reaches twelve clock pins, the eight halves and
 one for each pair of halves that face each other across a bank channel.
 The grid is the wide macro's, with the halves' M4 supply stripes reached by
 stacks under the M9 straps and M8 straps over the memories. Sign-off's IR
-check gave the same worst drop in every arrangement of record A3, at a
+check gave the same worst drop in every arrangement of record M1, at a
 voxel table's node, so the denser M8 pitch over the memories that the grid
 stage offers (``memory_m8_pitch``) is not used.
 
@@ -1212,7 +1208,7 @@ stage offers (``memory_m8_pitch``) is not used.
 The chosen arrangement is shown at detailed placement in
 ``layout_mem64_place.png`` and ``layout_units_mem64_place.png``, and as the
 final layout in ``layout_mem64.png`` and ``layout_units_mem64.png``. The
-mirrored arrangement of record A3 is shown at detailed placement in
+mirrored arrangement of record M1 is shown at detailed placement in
 ``layout_mem64_mirrored_place.png`` and ``layout_units_mem64_mirrored_place.png``.
 
 .. figure:: layout_mem64.png

@@ -1073,9 +1073,9 @@ single-port macros at most 64 bits wide (Indore-VFE specification, section
 clocks, port budgets, register map and port cycles are release 2.2's, and
 ``RELEASE`` reads 0x0000_0202, so a driver cannot tell it from release 2.2
 by that register. Its views are in ``handoff/mem64-1.0/`` and are built by
-``make LAYOUT=mem64 handoff``. Record A3 (``runs/A3_mem64_arrangements.rst``)
-compares the arrangements of the halves, and record A4
-(``runs/A4_mem64_layout.rst``) gives the final layout.
+``make LAYOUT=mem64 handoff``. Record M1 (``runs/M1_mem64_arrangements.rst``)
+compares the arrangements of the halves, and record M2
+(``runs/M2_mem64_layout.rst``) gives the final layout.
 
 B.1 Hand-off folder and cell name
 ---------------------------------
@@ -1132,7 +1132,7 @@ typical views.
 
 Sign-off's static IR check on the first routed layout of each arrangement
 at 1.2 GHz gave a worst drop of 2.40% (16.8 mV on VDD, at a voxel table)
-and at most 0.98% at a bank, against the limit of 3% (record A3). The top
+and at most 0.98% at a bank, against the limit of 3% (record M1). The top
 connects VDD and VSS on the M9 straps of section 3.
 
 B.3 Pins
@@ -1192,7 +1192,7 @@ naming ``fakeram_256x64`` among the memory cells that take the memories'
 derates, and its hand-off constraint files carry the reference pins of its
 own clock tree. The Liberty views come from a layout of their own, so
 their arcs differ from release 2.2's, and a top that holds the derivative
-must be timed with the views of ``handoff/mem64-1.0/``. Record A4 compares
+must be timed with the views of ``handoff/mem64-1.0/``. Record M2 compares
 the AHB arcs with release 2.2's.
 
 The derivative has the eight chains of section 8, ordered by a walk of its

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. A3_mem64_arrangements.rst: bank arrangements of the memory derivative
+.. M1_mem64_arrangements.rst: bank arrangements of the memory derivative
 .. ===========================================================================
 
 =================================================
-A3 Bank arrangements of the memory derivative
+M1 Bank arrangements of the memory derivative
 =================================================
 
 1 Runs
@@ -11,7 +11,7 @@ A3 Bank arrangements of the memory derivative
 
 The memory derivative (mem64 1.0) is release 2.2's function in the wide
 macro's outline, with each sum bank built from two ``fakeram_256x64``
-halves (16.72 x 42.00 um, pins on the west edge). Run A3 built four
+halves (16.72 x 42.00 um, pins on the west edge). Run M1 built four
 arrangements of the halves through detailed routing at commit 2d4b74f and
 its parent, each with ``make LAYOUT=<name> THREADS=4 final`` into
 ``build/<name>``, and compared them at detailed placement and global
@@ -19,7 +19,7 @@ routing at both grades. Every arrangement keeps release 2.2's bank places
 (low half at y 41.04 um on the 2.16 um macro grid, pin channels of 14.17
 and 14.11 um) and differs only in how the high half stands on the low one.
 
-.. table:: Arrangements, run A3
+.. table:: Arrangements, run M1
 
    =========  ==============================  ==========================================
    Name       Settings file                   High half
@@ -84,7 +84,7 @@ the worst slack of ``clk_core`` at SS from the flow's estimate, at
 ``addr_in``, ``ce_in`` and ``we_in`` of the halves, each of which now
 drives two macros.
 
-.. table:: Arrangements compared, run A3
+.. table:: Arrangements compared, run M1
 
    =============================================  ============  ============  ============  ============
    Figure                                         abut          stack         gap           mirrored
@@ -98,7 +98,7 @@ drives two macros.
    channel density 0-1 and 2-3 at placement       39.1%, 43.4%  37.6%, 43.7%  46.9%, 47.9%  42.8%, 43.8%
    channel mouths between halos, um               10.17, 10.11  10.17, 10.11  10.17, 10.11  10.17, 10.11
    rows between the halves                        none          none          3.68 um,      none
-                                                                              26.6 to 38.6%
+                                                                              27% to 39%
    start of placement                             54.86%        54.86%        54.90%        54.83%
    spare reach at placement, um                   17.42         17.41         16.44         17.09
    address and control: longest half perimeter    100.7         98.6          108.6         61.6
@@ -123,17 +123,17 @@ therefore not needed and stays at the core's 10.8 um. The maps below show
 the drop by 1 um bin, blue at none and red at the worst, with the memories
 outlined; each memory's current enters at one node.
 
-.. figure:: A3_ir_mirrored.png
+.. figure:: M1_ir_mirrored.png
 
-   VDD drop of the mirrored arrangement at 1.2 GHz, run A3
+   VDD drop of the mirrored arrangement at 1.2 GHz, run M1
 
-.. figure:: A3_ir_gap.png
+.. figure:: M1_ir_gap.png
 
-   VDD drop of the gap arrangement at 1.2 GHz, run A3
+   VDD drop of the gap arrangement at 1.2 GHz, run M1
 
-.. figure:: A3_ir_stack.png
+.. figure:: M1_ir_stack.png
 
-   VDD drop of the stack arrangement at 1.2 GHz, run A3
+   VDD drop of the stack arrangement at 1.2 GHz, run M1
 
 5 Choice
 ========
@@ -149,11 +149,11 @@ The routed layouts decided otherwise. Routed with the same clock tree and
 repair settings, the gap arrangement met every own target of the tree and
 the hold repair, and the two others missed two each, as the following
 table lists (``make check-clock`` and ``make check-hold-buffers`` on each
-final layout). The mirrored arrangement's figures are those of trial R10 of
-record A4, whose memory clock ends are made by bank; with the plan's
+final layout). The mirrored arrangement's figures are those of trial M2a of
+record M2, whose memory clock ends are made by bank; with the plan's
 reach, four of its ends also missed the memory clock window.
 
-.. table:: Own targets of the routed arrangements, run A3
+.. table:: Own targets of the routed arrangements, run M1
 
    ==================================  =========  ==========  ==========  ==========
    Figure                              Target     stack       gap         mirrored
@@ -180,11 +180,11 @@ arrangement is not legal.
   clean.
 - With the plan's reach of 20 um for the memory clock branch, the mirrored
   arrangement joined the four halves across each bank channel on one end,
-  and the branch missed its aim at SS by up to 46 ps (record A4 section 2).
+  and the branch missed its aim at SS by up to 46 ps (record M2 section 2).
   The stack and gap arrangements, whose halves' clock pins lie 42 um apart,
   met it with six ends. The comparison above does not depend on it.
 - Why the gap arrangement's skew and memory clock lead came out better was
-  not traced beyond the groups named in record A4. The skew target holds
+  not traced beyond the groups named in record M2. The skew target holds
   with 0.3 ps to spare, and another arrangement of the same settings missed
   it by up to 9 ps, so the margin is small.
 - The own targets were read on routed layouts of three arrangements only;

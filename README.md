@@ -123,10 +123,12 @@ the following table.
 |---|---|
 | `make` | synthesis through global placement, with the placement checks (`ci-flow`) |
 | `make final gds picture`, `make handoff` | clock tree, routing, fill, final DEF, GDS and picture; GDS, LEF, Liberty, routed netlist, SPEF and the SDC of both grades, then `check-handoff` |
-| `make signoff` | release 2.1's layout rebuilt with the 2.2 ECO written into it and the tall derivative built beside it; every rebuilt view of 2.1 and 2.2 compared with its manifest; both layouts signed off at both grades against the committed record, the extra DRC seeds and the project's own checks on each layout |
-| `make record`, `make release` | as `make signoff`, then rewrites `runs/signoff.csv`; with the release bars, then writes `handoff/tall-1.0/MANIFEST` (the manifests of 2.1 and 2.2 stay as they are) |
-| `make signoff-tall`, `make signoff-base`, `make LAYOUT=tall ...` | the tall derivative alone; release 2.1 alone with its own two configurations and checks; any target of the flow or its checks on the tall derivative, in `build/tall` with `flow/layout_tall.tcl` |
-| `make check-manifests`, `make eco-mutants`, `make tall-equiv` | rebuilt views of 2.1 and 2.2 against their manifests; the 40 `RELEASE` mutants through every bench run; the tall routed netlist against release 2.2's RTL |
+| `make signoff` | release 2.1's layout rebuilt with the 2.2 ECO written into it, and the tall and memory derivatives built beside it; every rebuilt view of 2.1, 2.2 and tall 1.0 compared with its manifest; the three layouts signed off at both grades against the committed record, the extra DRC seeds and the project's own checks on each layout |
+| `make record`, `make release` | as `make signoff`, then rewrites `runs/signoff.csv`; with the release bars, then writes `handoff/mem64-1.0/MANIFEST` (the manifests of 2.1, 2.2 and tall 1.0 stay as they are) |
+| `make signoff-tall`, `make signoff-mem64`, `make signoff-base`, `make LAYOUT=tall ...`, `make LAYOUT=mem64 ...` | a derivative alone; release 2.1 alone with its own two configurations and checks; any target of the flow or its checks on a derivative, in `build/tall` or `build/mem64` with `flow/layout_tall.tcl` or `flow/layout_mem64.tcl` |
+| `make check-manifests`, `make check-manifest-tall`, `make eco-mutants`, `make tall-equiv`, `make mem64-equiv` | rebuilt views of 2.1, 2.2 and tall 1.0 against their manifests; the 40 `RELEASE` mutants through every bench run; each derivative's routed netlist against its RTL |
+| `make check-hold-buffers`, `make check-bank-copy`, `make check-constraints-mem64`, `make -f tools/sim.mk sim-mem64-model` | hold buffers by class against the own targets (open targets in `flow/targets_open.tsv`); release 2.2's bank file against `rtl/`'s; the derivative's constraints against the wide macro's; the half-width memory model's own test |
+| `make LAYOUT=<name> arrangement-figures arrangement-ir`, `make LAYOUT=mem64 ahb-arcs layout-table`, `make memory-hold-cones` | setup, channel and address-net figures and the IR map of an arrangement (record M1); the derivative's AHB arcs and sign-off figures against release 2.2's (record M2); record A2's memory-hold tables |
 | `make eco-src eco-compare eco eco-gds eco-handoff eco-picture`, `make eco-check-spares eco-check-masks eco-equiv eco-drc-windows` | the ECO's steps: patched sources, comparison of the syntheses, the patched and routed layout, its GDS, views and picture; its own checks (the others are `eco-check-*`, `eco-*-band`, `eco-read-path`) |
 | `make early`, `make early-1200`, `make check-clock`, `make check-clock-1066`, `make check-lef` | sign-off's early checks of the placed layout in each configuration (with `LAYOUT=tall`, the tall configurations); clock figures with the constraints of each grade; the abstract against release 1.2's (`handoff/reference/indore_vfe_1.2.lef`) |
 | `make check-chains gds-repeat`, `make check-spares`, `make spare-table` | chains traced through the final DEF, a second GDS merge compared with the first; spare groups checked and their table written into the integration notes |
