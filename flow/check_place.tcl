@@ -86,7 +86,9 @@ foreach inst [$block getInsts] {
     }
     lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-verdict "macro_count" [expr {[llength $boxes] == 12}] "[expr {[llength $boxes] / 2}] memories placed"
+# Two voxel tables and four banks, each bank of one macro or of its halves
+set expected [expr {2 + 4 * max(1, [llength $bank_halves])}]
+verdict "macro_count" [expr {[llength $boxes] == 2 * $expected}] "[expr {[llength $boxes] / 2}] memories placed, $expected expected"
 
 # ----------------------------------------------------------------------------
 # Supplies
