@@ -811,7 +811,7 @@ Where a check reads the ``clk_core`` period, it runs at both grades.
                               0 and clear of the channel mouths, pins and
                               chains at placement
    ``check-chains``           the chains traced through the final DEF          ``chain_split``
-   ``check-spares``           every group complete, tied and open, and every   ``spare_channel_mouth``
+   ``check-spares``           every group complete, tied and open, and every   ``spare_channel_group``
                               cell within 20 um of a group
    ``gds-repeat``             a second GDS merge gives the same file           ``gds_dated``
    ``check-lef``              names, order along each edge, directions and     ``lef_pin_moved``
@@ -995,7 +995,7 @@ the reset run and the equivalence proof are those of the tall layout
                                  banks and channels, pins and chains at
                                  placement
    ``check-chains``              the chains traced through the final DEF          ``chain_split``
-   ``check-spares``              every group complete, tied and open, and every   ``spare_channel_mouth``
+   ``check-spares``              every group complete, tied and open, and every   ``spare_channel_group``
                                  cell within 20 um of a group
    ``gds-repeat``                a second GDS merge gives the same file           ``gds_dated``
    ``check-lef``                 names, order, directions, layers and outline     ``lef_pin_moved``
@@ -1029,8 +1029,8 @@ nor a change to a shared stage can alter a released view unseen. ``make
 release`` writes only ``handoff/mem64-1.0/MANIFEST``.
 
 CI runs the ``lock``, ``design`` and ``bench`` checks of the 938 ps
-configuration, ``make check-bank-copy``, the model's test with its broken
-copy, and the derivative's flow through detailed placement with its early
+configuration, ``make check-bank-copy``, ``make check-constraints-mem64``,
+the model's test with its broken copy, and the derivative's flow through detailed placement with its early
 checks at both grades and its utilization, floorplan, spare and
 equivalence checks.
 

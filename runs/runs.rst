@@ -133,6 +133,16 @@ of SS and FF. The runs are listed in the following table.
                                                                                  figures, both layouts at both grades
    V9    release       +20.8     0        +12.1    0            0      13,025    make release: tall 1.0 (ea619fd), with
                                                                                  release 2.2 rebuilt equal to its manifest
+   M1    final         +13.5     0                 38           0                four arrangements of the 256x64 halves
+                                                                                 routed; halves 7.68 um apart chosen
+   M2    final         +13.3     0        +12.7    0            0      12,828    memory derivative: every own target met,
+                                                                                 skew 11.7 ps, 86 memory-input buffers
+   M2a   final         +13.2     0        +12.5    0            0                mirrored halves, clock ends by bank:
+                                                                                 skew 17.9 ps, 146 memory-input buffers
+   M2b   final         +11.9     0        +12.6    0            0                M2a with the builder's own clusters:
+                                                                                 skew 17.1 ps, 207 memory-input buffers
+   M2c   final         +13.2     0        +12.5    0            0                M2a with levels balanced: M2a's tree
+   M2d   final         +11.9     0        +12.6    0            0                M2b with levels balanced: M2b's tree
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -363,6 +373,16 @@ targets and misses the memory-input target (134 buffers against 96), which
 stays open. Its settings are those of commit 38f4f10, from which
 ``make LAYOUT=tall`` builds its layout byte for byte as the final layout
 of tall 1.0.
+
+Runs M1 and M2 belong to the memory derivative, mem64 1.0, which builds
+each sum bank of release 2.2's function from two 256x64 halves in the wide
+outline (``make LAYOUT=mem64``, ``doc/floorplan.rst`` section 11). M1
+(``M1_mem64_arrangements.rst``) built four arrangements of the halves
+through detailed routing; the table gives the chosen one's 1.2 GHz setup
+and overflow at global routing. M2 (``M2_mem64_layout.rst``) is the final
+layout of ``make LAYOUT=mem64`` at commit 50cd55c, judged on the flow's
+own final timing at 833 ps, and M2a to M2d are clock trials on the
+mirrored arrangement of M1.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

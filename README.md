@@ -35,41 +35,42 @@ column names its run (`make record` on a clean checkout) and commit, and a
 figure from another run names its own. Run F11 rebuilt release 2.2's views
 SHA-256 for SHA-256, with record rows equal to F10's, and every figure that
 release 2.1 also has equals run F9's unless noted. Tall 1.0 keeps release
-2.2's targets but for the outline. With `LAYOUT=tall` each `make` check runs
-on it. Records [E2](runs/E2_release_register_eco.rst) and
-[A2](runs/A2_tall_layout.rst) give every figure. The mem64 1.0 columns are
-held for its sign-off run.
+2.2's targets but for the outline, and mem64 1.0 all of them in the wide
+outline. With `LAYOUT=tall` or `LAYOUT=mem64` each `make` check runs on the
+derivative. Records [E2](runs/E2_release_register_eco.rst),
+[A2](runs/A2_tall_layout.rst) and [M2](runs/M2_mem64_layout.rst) give every
+figure, and run F12 rebuilt both other layouts equal to their manifests.
 
-| Target | Specification | 2.2, 1.066 GHz (F10, 43c2675) | 2.2, 1.2 GHz (F10, 43c2675) | tall 1.0, 1.066 GHz (F11, 7b74322) | tall 1.0, 1.2 GHz (F11, 7b74322) | **mem64 1.0, 1.066 GHz** | **mem64 1.0, 1.2 GHz** | Check |
+| Target | Specification | 2.2, 1.066 GHz (F10, 43c2675) | 2.2, 1.2 GHz (F10, 43c2675) | tall 1.0, 1.066 GHz (F11, 7b74322) | tall 1.0, 1.2 GHz (F11, 7b74322) | mem64 1.0, 1.066 GHz (F12, 04256a1) | mem64 1.0, 1.2 GHz (F12, 04256a1) | Check |
 |---|---|---|---|---|---|---|---|---|
-| outline and die area | at most 24,004 um2, start of placement at most 55%; 3:2, or for tall at most 128 um wide with the long side north-south | 24,003.6 um2; outline equal to 2.0's and 1.2's; 54.86% at the start (2.0, F8: 54.50%) | the same | 127.440 x 188.190 um, 23,982.9 um2, start 54.95% | the same | pending | pending | goal `die_area_um2`, `make check-utilization`, `make check-lef` |
-| pins and pin order | release 1.2's names, order, directions and layers; for tall, clocks within 10 um of the southwest corner | LEF equal to 2.0's and to 1.2's pins, order and layers | the same | met; `clk_core` 0.64 um, `hclk` 2.22 um from the corner | the same | pending | pending | `make check-lef`, `check-floorplan` |
-| `clk_core` setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 938 ps, 833 ps | +124.3 ps slack | +19.3 ps slack | +86.6 ps slack | +20.8 ps slack | pending | pending | sign-off `slack` |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | +11.9 ps (FF), +30.9 ps (SS) | the same | +12.1 ps (FF), +29.0 ps (SS) | the same | pending | pending | sign-off `slack` |
-| `hclk`, and scan shift at 100 MHz | 2.5 ns, 10 ns | met; shift setup +413.2 ps, hold +11.9 ps | met; shift setup +308.2 ps (the crossings' 833 ps bound), hold +11.9 ps | met; shift setup +436.8 ps, hold +12.1 ps | met; shift setup +331.8 ps, hold +12.1 ps | pending | pending | sign-off `slack` |
-| port budgets: points, features (AHB 1.25 ns, irq 1.0 ns at both) | 420 and 375 ps; 373 and 333 ps | met | met | met | met | pending | pending | sign-off `sdc`, `clocks` |
-| port registers from the mean clock arrival | 5% of the period or 30 ps | within 6.2 ps | the same | within 6.3 ps | the same | pending | pending | `make check-clock`, `make check-clock-1066` |
-| `clk_core` insertion delay from the pin | at most 350 ps; own target 300 ps at SS | 277.1 ps (SS), 211.0 (TT), 173.5 (FF) | the same | 290.8 ps (SS), 219.8 (TT), 179.7 (FF) | the same | pending | pending | `make check-clock` |
-| `clk_core` skew, registers | at most 80 ps; own target 12 ps at SS | 11.3 ps (SS), 11.8 (TT), 12.3 (FF) | the same | 10.3 ps (SS), 10.6 (TT), 11.7 (FF) | the same | pending | pending | `make check-clock` |
-| memory clock pins before the register mean | 30 +-10 ps at SS; 0 to 40 ps at TT; at least 15 ps at FF | 31.8 to 34.2 ps (SS), 23.7 to 28.3 (TT), 19.2 to 25.0 (FF) | the same | 31.1 to 35.8 ps (SS), 22.7 to 29.9 (TT), 17.8 to 26.7 (FF) | the same | pending | pending | `make check-clock` |
-| spare cells | a complete group within 20 um of every cell (release 2.1) | 69 groups of 14 cells, farthest cell 18.06 um in 2.1 (F9); 2.2 uses 17 gates of 4 groups, and 1,829 placed cells (fill included) lie beyond 20 um of the 65 untouched groups (reported only) | the same | 67 groups, farthest cell 17.63 um | the same | pending | pending | `make check-spares`, `make eco-check-spares` |
-| `RELEASE` register | reads 0x0000_0202; writes ignored without a stall; ERROR for other sizes and misaligned | `test=release` passes on the patched RTL, its synthesis and the routed netlist; fails on 2.1's RTL | the same | `test=release` passes on the patched RTL, its synthesis and the routed netlist | the same | pending | pending | bench and `gatesim` of every configuration, `make eco-sim-bench` |
-| metal-only change | no cell added, removed, moved or resized; only M1 to M4 and V1 to V3 change | 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 42 nets rerouted, all the patch's | the same | not applicable | not applicable | pending | pending | sign-off `frozen`, `goals`; `make eco-check-masks` |
-| `clk_core` against release 2.1 (own targets) | slack within 3 ps at every mode and corner; insertion, skew and memory pins within 1 ps | within 0.2 ps; clock figures equal | the same | not applicable | not applicable | pending | pending | `make eco-slack-band`, `make eco-clock-band` |
-| patched read path (own target) | `hrdata[1]`, `hrdata[9]` setup at SS at least +50 ps | +287.7 ps, +259.5 ps (2.1, F9: +318.5, +262.8) | the same | not applicable | not applicable | pending | pending | `make eco-read-path` |
-| tile of 4,096 points at four columns | at most 21,600 cycles | 21,528 cycles | 21,528 cycles | 21,528 cycles | 21,528 cycles | pending | pending | bench, `test=workload` |
-| pass 2 latency of every kept point, fixed | at most 18 cycles | 14 for every point (spread 0); 18 at COLUMNS = 2 | the same | 14 for every point (spread 0) | the same | pending | pending | bench, goal `pass2_latency_point_spread`; `make sim-c2` |
-| core reset in the cycle after the last beat | ABORT at any clock ratio | `test=resets`, `test=sweep_core` pass | pass | pass | pass | pending | pending | `make sim-bench`, `make sim-bench-833`, bench of every configuration |
-| datapath flop fanout after routing | at most 24 sinks | 22 | the same | 22 | the same | pending | pending | `make check-fanout` |
-| SLVT share | at most 25% of cells; tall's own target 10% | 13.5% (2.0, F8: 9.3%) | the same | 8.2% | the same | pending | pending | `make check-slvt` |
-| layers | signals M1 to M7, power M8 and M9 | met | met | met | met | pending | pending | sign-off `routing` |
-| static IR drop, macro powers 4.0 and 2.0 mW (4.5 and 2.25 mW at 1.2 GHz) | at most 3% | 2.14% (VDD, estimate) | 2.40% (VDD, estimate) | 2.13% (VDD, estimate) | 2.39% (VDD, estimate) | pending | pending | sign-off `ir` |
-| power at TT (estimate) | none | 55.3 mW | 62.0 mW | 56.0 mW | 62.8 mW | pending | pending | sign-off `power` |
-| size | about 44,000 placed cells (limit 88,000) | 42,414 placed, 966 of them spare; 37,375 synthesized from the patched RTL (sign-off's `synth_cells`; 2.1, F9: 37,311) | the same | 44,526 placed, 938 of them spare; 37,375 synthesized | the same | pending | pending | sign-off `placement`, `size` |
-| hold buffers by class (own targets) | scan links at most 101, memory inputs 96, functional 200 | 40, 2 and 191; 233 in all (2.0, F8: 462, 96, 200) | the same | 43, **134**, 151 (memory inputs missed, K4) | the same | pending | pending | `scripts/count_hold_buffers.tcl`, records [N7](runs/N7_scan_hold.rst) and A2 |
-| clock gating | specification section 2.5 | 92 gates; each gate checked every cycle | the same | 92 gates, from the same RTL | the same | pending | pending | probes of `make sim-bench`, `make sim-bench-833` |
-| DRC and LVS | clean | 0 violations, LVS clean; every changed window drawn by seeds 0, 2 and 3 | the same | 0 violations, LVS clean | the same | pending | pending | sign-off `drc`, `lvs`; `make eco-drc-windows` |
-| full scan | every flop | 8 chains, 7,564 flops, ordered by a walk of the clock tree, flushed; 69 spare flops apart | the same | 8 chains, 7,564 flops, ordered by a walk of the tree; 67 spare flops apart | the same | pending | pending | `make scan-shift`, `make tall-scan-shift`, `make check-chains` |
+| outline and die area | at most 24,004 um2, start of placement at most 55%; 3:2, or for tall at most 128 um wide with the long side north-south | 24,003.6 um2; outline equal to 2.0's and 1.2's; 54.86% at the start (2.0, F8: 54.50%) | the same | 127.440 x 188.190 um, 23,982.9 um2, start 54.95% | the same | 24,003.6 um2, the wide outline; 54.90% at the start | the same | goal `die_area_um2`, `make check-utilization`, `make check-lef` |
+| pins and pin order | release 1.2's names, order, directions and layers; for tall, clocks within 10 um of the southwest corner | LEF equal to 2.0's and to 1.2's pins, order and layers | the same | met; `clk_core` 0.64 um, `hclk` 2.22 um from the corner | the same | LEF equal to release 1.2's pins, order and layers | the same | `make check-lef`, `check-floorplan` |
+| `clk_core` setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 938 ps, 833 ps | +124.3 ps slack | +19.3 ps slack | +86.6 ps slack | +20.8 ps slack | +114.7 ps slack | +21.7 ps slack | sign-off `slack` |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | +11.9 ps (FF), +30.9 ps (SS) | the same | +12.1 ps (FF), +29.0 ps (SS) | the same | +12.2 ps (FF), +31.3 ps (SS) | the same | sign-off `slack` |
+| `hclk`, and scan shift at 100 MHz | 2.5 ns, 10 ns | met; shift setup +413.2 ps, hold +11.9 ps | met; shift setup +308.2 ps (the crossings' 833 ps bound), hold +11.9 ps | met; shift setup +436.8 ps, hold +12.1 ps | met; shift setup +331.8 ps, hold +12.1 ps | met; shift setup +519.5 ps, hold +12.2 ps | met; shift setup +414.5 ps, hold +12.2 ps | sign-off `slack` |
+| port budgets: points, features (AHB 1.25 ns, irq 1.0 ns at both) | 420 and 375 ps; 373 and 333 ps | met | met | met | met | met | met | sign-off `sdc`, `clocks` |
+| port registers from the mean clock arrival | 5% of the period or 30 ps | within 6.2 ps | the same | within 6.3 ps | the same | within 6.6 ps | the same | `make check-clock`, `make check-clock-1066` |
+| `clk_core` insertion delay from the pin | at most 350 ps; own target 300 ps at SS | 277.1 ps (SS), 211.0 (TT), 173.5 (FF) | the same | 290.8 ps (SS), 219.8 (TT), 179.7 (FF) | the same | 275.9 ps (SS), 209.6 (TT), 172.7 (FF) | the same | `make check-clock` |
+| `clk_core` skew, registers | at most 80 ps; own target 12 ps at SS | 11.3 ps (SS), 11.8 (TT), 12.3 (FF) | the same | 10.3 ps (SS), 10.6 (TT), 11.7 (FF) | the same | 11.7 ps (SS), 9.9 (TT), 13.5 (FF) | the same | `make check-clock` |
+| memory clock pins before the register mean | 30 +-10 ps at SS; 0 to 40 ps at TT; at least 15 ps at FF | 31.8 to 34.2 ps (SS), 23.7 to 28.3 (TT), 19.2 to 25.0 (FF) | the same | 31.1 to 35.8 ps (SS), 22.7 to 29.9 (TT), 17.8 to 26.7 (FF) | the same | 30.5 to 35.7 ps (SS), 21.7 to 30.5 (TT), 16.9 to 27.7 (FF), at twelve pins | the same | `make check-clock` |
+| spare cells | a complete group within 20 um of every cell (release 2.1) | 69 groups of 14 cells, farthest cell 18.06 um in 2.1 (F9); 2.2 uses 17 gates of 4 groups, and 1,829 placed cells (fill included) lie beyond 20 um of the 65 untouched groups (reported only) | the same | 67 groups, farthest cell 17.63 um | the same | 74 groups of 14 cells, farthest cell 16.50 um | the same | `make check-spares`, `make eco-check-spares` |
+| `RELEASE` register | reads 0x0000_0202; writes ignored without a stall; ERROR for other sizes and misaligned | `test=release` passes on the patched RTL, its synthesis and the routed netlist; fails on 2.1's RTL | the same | `test=release` passes on the patched RTL, its synthesis and the routed netlist | the same | `test=release` passes on the derivative's RTL, its synthesis and the routed netlist | the same | bench and `gatesim` of every configuration, `make eco-sim-bench` |
+| metal-only change | no cell added, removed, moved or resized; only M1 to M4 and V1 to V3 change | 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 42 nets rerouted, all the patch's | the same | not applicable | not applicable | not applicable | not applicable | sign-off `frozen`, `goals`; `make eco-check-masks` |
+| `clk_core` against release 2.1 (own targets) | slack within 3 ps at every mode and corner; insertion, skew and memory pins within 1 ps | within 0.2 ps; clock figures equal | the same | not applicable | not applicable | not applicable | not applicable | `make eco-slack-band`, `make eco-clock-band` |
+| patched read path (own target) | `hrdata[1]`, `hrdata[9]` setup at SS at least +50 ps | +287.7 ps, +259.5 ps (2.1, F9: +318.5, +262.8) | the same | not applicable | not applicable | not applicable | not applicable | `make eco-read-path` |
+| tile of 4,096 points at four columns | at most 21,600 cycles | 21,528 cycles | 21,528 cycles | 21,528 cycles | 21,528 cycles | 21,528 cycles | 21,528 cycles | bench, `test=workload` |
+| pass 2 latency of every kept point, fixed | at most 18 cycles | 14 for every point (spread 0); 18 at COLUMNS = 2 | the same | 14 for every point (spread 0) | the same | 14 for every point (spread 0) | the same | bench, goal `pass2_latency_point_spread`; `make sim-c2` |
+| core reset in the cycle after the last beat | ABORT at any clock ratio | `test=resets`, `test=sweep_core` pass | pass | pass | pass | pass | pass | `make sim-bench`, `make sim-bench-833`, bench of every configuration |
+| datapath flop fanout after routing | at most 24 sinks | 22 | the same | 22 | the same | 22 | the same | `make check-fanout` |
+| SLVT share | at most 25% of cells; the derivatives' own target 10% | 13.5% (2.0, F8: 9.3%) | the same | 8.2% | the same | 9.0% | the same | `make check-slvt` |
+| layers | signals M1 to M7, power M8 and M9 | met | met | met | met | met | met | sign-off `routing` |
+| static IR drop, macro powers 4.0 and 2.0 mW (4.5 and 2.25 mW at 1.2 GHz) | at most 3% | 2.14% (VDD, estimate) | 2.40% (VDD, estimate) | 2.13% (VDD, estimate) | 2.39% (VDD, estimate) | 2.14% (VDD, estimate) | 2.40% (VDD, estimate) | sign-off `ir` |
+| power at TT (estimate) | none | 55.3 mW | 62.0 mW | 56.0 mW | 62.8 mW | 67.6 mW | 75.8 mW | sign-off `power` |
+| size | about 44,000 placed cells (limit 88,000) | 42,414 placed, 966 of them spare; 37,375 synthesized from the patched RTL (sign-off's `synth_cells`; 2.1, F9: 37,311) | the same | 44,526 placed, 938 of them spare; 37,375 synthesized | the same | 43,803 placed, 1,036 of them spare; 37,166 synthesized from the derivative's RTL | the same | sign-off `placement`, `size` |
+| hold buffers by class (own targets) | scan links at most 101, memory inputs 96, functional 200 | 40, 2 and 191; 233 in all (2.0, F8: 462, 96, 200) | the same | 43, **134**, 151 (memory inputs missed, K4) | the same | 54, 86 and 132 (all on target) | the same | `make check-hold-buffers`, records [N7](runs/N7_scan_hold.rst), A2 and M2 |
+| clock gating | specification section 2.5 | 92 gates; each gate checked every cycle | the same | 92 gates, from the same RTL | the same | 92 gates, from the same RTL | the same | probes of `make sim-bench`, `make sim-bench-833` |
+| DRC and LVS | clean | 0 violations, LVS clean; every changed window drawn by seeds 0, 2 and 3 | the same | 0 violations, LVS clean | the same | 0 violations, LVS clean | the same | sign-off `drc`, `lvs`; `make eco-drc-windows` |
+| full scan | every flop | 8 chains, 7,564 flops, ordered by a walk of the clock tree, flushed; 69 spare flops apart | the same | 8 chains, 7,564 flops, ordered by a walk of the tree; 67 spare flops apart | the same | 8 chains, 7,564 flops, ordered by a walk of the tree; 74 spare flops apart | the same | `make scan-shift`, `make tall-scan-shift`, `make check-chains` |
 
 ## Status
 
@@ -84,8 +85,10 @@ item is pending (no `signoff/pending` list).
   it against `handoff/2.1/MANIFEST`, and run E2d signed it off alone.
 - The RTL of releases 2.0 to 2.2 is frozen at commit ad04298, and any later
   change must cite the report, finding or test that requires it.
-- Open: mem64 1.0 is being built and has no sign-off run yet, so its
-  columns of the targets table stay pending.
+- Mem64 1.0 is signed off at both grades by run F12 (`make record` on a
+  clean checkout of 04256a1), with every own target of its layout met.
+  Its release run is listed in [doc/release.rst](doc/release.rst)
+  section 1.
 
 The open items and limits are listed in the following table, with review
 findings as in [doc/design_review.rst](doc/design_review.rst).
@@ -93,8 +96,12 @@ findings as in [doc/design_review.rst](doc/design_review.rst).
 | Item | Layout | Figure | Cause |
 |---|---|---|---|
 | memory-input hold buffers (K4) | tall | 134 against the own target of 96, all but one at the sum banks' write data (F11) | trials A4c, A4g and A4h met it (26 to 62) only with the register skew over 12 ps, and A4f missed both, so the skew target was kept (record A2) |
-| timing views differ from the previous layout's | tall, 2.2 | tall: AHB worst hold requirements up to +47.1 ps at SS against 2.2's (`hready`), every worst setup requirement and clock-to-output delay lower (D2); 2.2: `haddr[11:2]` setup requirement up to +163 ps at SS (worst AHB input 775.4 ps of the 1,250 ps budget), `hrdata` and `hreadyout` clock-to-output up to 22.7 ps | the new layout, and the word-8 decode on spare gates, so an SoC must time the views of the layout it uses ([integration](doc/integration.rst) section 1, appendix A) |
-| sign-off's own `rtl` check | tall, 2.2 | 593 of 23,714 compare points of the tall layout (F11) and 589 of the 2.2 ECO's left to 20,000 random cycles | the equivalence checker proves both routed netlists in full (`make tall-equiv`, `make eco-equiv`) |
+| timing views differ from the previous layout's | tall, mem64, 2.2 | tall: AHB worst hold requirements up to +47.1 ps at SS against 2.2's (`hready`), every worst setup requirement and clock-to-output delay lower (D2); mem64: worst hold requirements up to +23.7 ps (`hwdata`) and `irq` clock-to-output +30.4 ps at SS (record M2); 2.2: `haddr[11:2]` setup requirement up to +163 ps at SS (worst AHB input 775.4 ps of the 1,250 ps budget), `hrdata` and `hreadyout` clock-to-output up to 22.7 ps | the new layout, and the word-8 decode on spare gates, so an SoC must time the views of the layout it uses ([integration](doc/integration.rst) section 1, appendix A) |
+| sign-off's own `rtl` check | tall, mem64, 2.2 | 593 of 23,714 compare points of the tall layout (F11), 587 of the derivative's (F12) and 589 of the 2.2 ECO's left to 20,000 random cycles | the equivalence checker proves the routed netlists in full (`make tall-equiv`, `make mem64-equiv`, `make eco-equiv`) |
+| register skew margin | mem64 | 11.7 ps at SS, 0.3 ps under the own target (F12) | the other arrangements routed with the same settings missed it by 5 to 9 ps, and why this one met it was not traced (record M1) |
+| memory-input hold buffers | mem64 | 86 against 2 in release 2.2, under the own target of 96 | not traced to a cause (record M2) |
+| arrangements | mem64 | the abutting arrangement had no IR check, since it does not route clean; the mirrored arrangement's own targets come from its clock trial M2a | record M1 |
+| half-width model's message | mem64 | a bad write while the bench's monitors are off (reset) shows only as the model's message, which the pass rule of the simulator runs does not read | [verification](doc/verification.rst) section 8.5 |
 | macro arrangements | tall | compared through global routing only; the north arrangement not routed in detail (run A1) | |
 | SLVT share (K1) | wide | 13.5% in 2.1 (F9) and 2.2 (F10), 9.3% in 2.0 (F8); limit 25% | the setup repairs of the scan-order stage and of global routing size the whole block once any endpoint fails, and a metal-only release cannot change it; tall's scoped repair (8.2%) is the path for the next wide base, and the wide settings keep `repair_scope all` so that release 2.1's layout is rebuilt byte for byte |
 | register skew (K2) | wide | 11.3 ps at SS, 0.7 ps under its own target; 12.3 ps at FF (F10) | release 2.2 keeps release 2.1's tree |
