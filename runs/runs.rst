@@ -143,6 +143,9 @@ of SS and FF. The runs are listed in the following table.
                                                                                  skew 17.1 ps, 207 memory-input buffers
    M2c   final         +13.2     0        +12.5    0            0                M2a with levels balanced: M2a's tree
    M2d   final         +11.9     0        +12.6    0            0                M2b with levels balanced: M2b's tree
+   F12   sign-off      +21.7     0        +12.2    0            0      12,828    make record: mem64 1.0, tall 1.0 and
+                                                                                 release 2.2 figures, three layouts at
+                                                                                 both grades
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the

@@ -53,6 +53,24 @@ indore_vfe_1200_eco,setup_slack_ns,0.019282
 indore_vfe_1200_eco,synth_cells,37375
 indore_vfe_1200_eco,timed_endpoints,40128
 indore_vfe_1200_eco,wire_length_um,300378
+indore_vfe_1200_mem64,bench_pass2_latency_cycles,14
+indore_vfe_1200_mem64,bench_pass2_latency_min_cycles,14
+indore_vfe_1200_mem64,bench_tile_cycles,21528
+indore_vfe_1200_mem64,cell_area_um2,6647.75
+indore_vfe_1200_mem64,core_area_um2,22658
+indore_vfe_1200_mem64,die_area_um2,24003.6
+indore_vfe_1200_mem64,excepted_endpoints,11240
+indore_vfe_1200_mem64,exceptions,13
+indore_vfe_1200_mem64,hold_slack_ns,0.012204
+indore_vfe_1200_mem64,max_delays_ns,0.833
+indore_vfe_1200_mem64,pass2_latency_point_spread,0
+indore_vfe_1200_mem64,pass2_latency_spread,0
+indore_vfe_1200_mem64,period_ns,0.833
+indore_vfe_1200_mem64,power_mw,75.8419
+indore_vfe_1200_mem64,setup_slack_ns,0.021714
+indore_vfe_1200_mem64,synth_cells,37166
+indore_vfe_1200_mem64,timed_endpoints,40208
+indore_vfe_1200_mem64,wire_length_um,304862
 indore_vfe_1200_tall,bench_pass2_latency_cycles,14
 indore_vfe_1200_tall,bench_pass2_latency_min_cycles,14
 indore_vfe_1200_tall,bench_tile_cycles,21528
@@ -89,6 +107,24 @@ indore_vfe_eco,setup_slack_ns,0.124282
 indore_vfe_eco,synth_cells,37375
 indore_vfe_eco,timed_endpoints,40128
 indore_vfe_eco,wire_length_um,300378
+indore_vfe_mem64,bench_pass2_latency_cycles,14
+indore_vfe_mem64,bench_pass2_latency_min_cycles,14
+indore_vfe_mem64,bench_tile_cycles,21528
+indore_vfe_mem64,cell_area_um2,6647.75
+indore_vfe_mem64,core_area_um2,22658
+indore_vfe_mem64,die_area_um2,24003.6
+indore_vfe_mem64,excepted_endpoints,11240
+indore_vfe_mem64,exceptions,13
+indore_vfe_mem64,hold_slack_ns,0.012204
+indore_vfe_mem64,max_delays_ns,0.938
+indore_vfe_mem64,pass2_latency_point_spread,0
+indore_vfe_mem64,pass2_latency_spread,0
+indore_vfe_mem64,period_ns,0.938
+indore_vfe_mem64,power_mw,67.6344
+indore_vfe_mem64,setup_slack_ns,0.11465
+indore_vfe_mem64,synth_cells,37166
+indore_vfe_mem64,timed_endpoints,40208
+indore_vfe_mem64,wire_length_um,304862
 indore_vfe_tall,bench_pass2_latency_cycles,14
 indore_vfe_tall,bench_pass2_latency_min_cycles,14
 indore_vfe_tall,bench_tile_cycles,21528
