@@ -87,8 +87,6 @@ item is pending (no `signoff/pending` list).
   change must cite the report, finding or test that requires it.
 - Mem64 1.0 is signed off at both grades by run F12 (`make record` on a
   clean checkout of 04256a1), with every own target of its layout met.
-  Its release run is listed in [doc/release.rst](doc/release.rst)
-  section 1.
 
 The open items and limits are listed in the following table, with review
 findings as in [doc/design_review.rst](doc/design_review.rst).
