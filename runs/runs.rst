@@ -146,6 +146,9 @@ of SS and FF. The runs are listed in the following table.
    F12   sign-off      +21.7     0        +12.2    0            0      12,828    make record: mem64 1.0, tall 1.0 and
                                                                                  release 2.2 figures, three layouts at
                                                                                  both grades
+   V10   release       +21.7     0        +12.2    0            0      12,828    make release of d5ab86d: SIGNOFF FAIL
+                                                                                 at 1.066 GHz on mem64 alone, its faults
+                                                                                 check out of disk; release not made
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -385,7 +388,13 @@ through detailed routing; the table gives the chosen one's 1.2 GHz setup
 and overflow at global routing. M2 (``M2_mem64_layout.rst``) is the final
 layout of ``make LAYOUT=mem64`` at commit 50cd55c, judged on the flow's
 own final timing at 833 ps, and M2a to M2d are clock trials on the
-mirrored arrangement of M1.
+mirrored arrangement of M1. V10, ``make release`` on a clean checkout of
+d5ab86d (103.5 minutes, ``V10_release_excerpt.txt``), gave SIGNOFF PASS in
+five configurations with the release bars and every project check on the
+three layouts passed, but the derivative's 1.066 GHz run failed its faults
+check: 15 of its 19 planted faults could not copy the project, because the
+machine's disk was full ("No space left on device"), so no manifest was
+written and mem64 1.0 is not released.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

@@ -17,16 +17,17 @@ feature stream out and an AHB-Lite register file with its interrupt.
 The picture is release 2.1's final layout (run F9), which release 2.2 keeps
 except for its new metal, with the memories along the north edge.
 
-Release 2.2 and tall 1.0 are each signed off at 1.066 GHz (938 ps) and
-1.2 GHz (833 ps) of `clk_core`, so one macro also serves SoCs whose LPDDR5X-9600 PHY runs at
-1.2 GHz. Release 2.2 is the wide macro of 188.352 x 127.440 um: release
+Release 2.2, tall 1.0 and mem64 1.0 are each signed off at 1.066 GHz
+(938 ps) and 1.2 GHz (833 ps) of `clk_core`, so one macro also serves SoCs
+whose LPDDR5X-9600 PHY runs at 1.2 GHz. Release 2.2 is the wide macro of 188.352 x 127.440 um: release
 2.1's layout with a read-only `RELEASE` register (offset 0x020, reads
 0x0000_0202) on 17 spare gates, changing only the masks of M1 to M4 and V1
 to V3, and with release 1.2's pins and abstract. Tall 1.0 is the same
 function in a column of 127.440 x 188.190 um for a slot at most 128 um wide.
-Both abstracts carry the cell name `indore_vfe` and must never share a
-library. The memory derivative mem64 1.0 keeps the wide outline and builds
-each sum bank from two `fakeram_256x64` halves.
+The memory derivative mem64 1.0 keeps the wide outline and pins and builds
+each sum bank from two `fakeram_256x64` halves, for SoCs whose memory
+library stops at 64-bit single-port macros. The three abstracts carry the
+cell name `indore_vfe` and must never share a library.
 
 ## Targets and results
 
@@ -87,6 +88,12 @@ item is pending (no `signoff/pending` list).
   change must cite the report, finding or test that requires it.
 - Mem64 1.0 is signed off at both grades by run F12 (`make record` on a
   clean checkout of 04256a1), with every own target of its layout met.
+- Open: mem64 1.0 is not released. Run V10 (`make release` on a clean
+  checkout of d5ab86d) passed five configurations and every project check,
+  but the derivative's 1.066 GHz run failed its faults check because the
+  build machine's disk filled while the faults copied the project
+  ([V10 excerpt](runs/V10_release_excerpt.txt)); `handoff/mem64-1.0/MANIFEST`
+  is therefore not written, and the release run must be repeated.
 
 The open items and limits are listed in the following table, with review
 findings as in [doc/design_review.rst](doc/design_review.rst).
