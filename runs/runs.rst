@@ -149,6 +149,9 @@ of SS and FF. The runs are listed in the following table.
    V10   release       +21.7     0        +12.2    0            0      12,828    make release of d5ab86d: SIGNOFF FAIL
                                                                                  at 1.066 GHz on mem64 alone, its faults
                                                                                  check out of disk; release not made
+   V10b  sign-off      +114.7    0        +12.2    0            0      12,828    V10's mem64 1.066 GHz configuration
+                                                                                 alone in its tree: SIGNOFF PASS, faults
+                                                                                 19 of 19
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -394,7 +397,10 @@ five configurations with the release bars and every project check on the
 three layouts passed, but the derivative's 1.066 GHz run failed its faults
 check: 15 of its 19 planted faults could not copy the project, because the
 machine's disk was full ("No space left on device"), so no manifest was
-written and mem64 1.0 is not released.
+written and mem64 1.0 is not released. V10b ran that configuration again
+alone in V10's work tree with the release bars once the disk was freed:
+SIGNOFF PASS, 31 checks, faults 19 of 19 and record 20 of 20. A release
+still needs one whole ``make release`` that passes.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

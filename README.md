@@ -93,7 +93,9 @@ item is pending (no `signoff/pending` list).
   but the derivative's 1.066 GHz run failed its faults check because the
   build machine's disk filled while the faults copied the project
   ([V10 excerpt](runs/V10_release_excerpt.txt)); `handoff/mem64-1.0/MANIFEST`
-  is therefore not written, and the release run must be repeated.
+  is therefore not written. Run again alone in V10's tree (V10b), that
+  configuration gave SIGNOFF PASS with faults 19 of 19, but the release
+  needs one whole `make release` that passes, so it must be repeated.
 
 The open items and limits are listed in the following table, with review
 findings as in [doc/design_review.rst](doc/design_review.rst).
