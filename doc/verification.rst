@@ -895,7 +895,8 @@ included, on the derivative's RTL, and its ``gatesim`` repeats them on the
 derivative's synthesized and routed netlists. Both configurations also run
 sign-off's coverage and mutant checks on the derivative's RTL.
 ``make mem64-sim-bench`` and ``make mem64-sim-bench-833`` run the same
-testbench with the probes of section 1.2 at both periods.
+testbench with the probes of section 1.2 at both periods, and fail when
+any of their logs holds a message of the half-width model (section 8.5).
 
 8.2 Write log of the half-width model
 -------------------------------------
@@ -1009,7 +1010,11 @@ the reset run and the equivalence proof are those of the tall layout
    ``mem64-scan-shift``          a pattern through every chain of the routed      ``scan_link_open``
                                  netlist, against its chain list
    ``mem64-sim-reset-x``         both resets leave every control output known     ``irq_reset_lost``
-                                 on the routed netlist
+                                 on the routed netlist, and the half-width
+                                 model prints no message
+   ``mem64-sim-bench``,          the patched testbench with its probes on the     ``mem64-model-quiet-broken``
+   ``mem64-sim-bench-833``       derivative's RTL at both periods, and the        for the message rule
+                                 half-width model prints no message
    ``mem64-equiv``               the routed netlist, spare groups left out,       ``port_swap``
                                  equal to the derivative's RTL by the
                                  equivalence checker
@@ -1030,20 +1035,29 @@ release`` writes only ``handoff/mem64-1.0/MANIFEST``.
 
 CI runs the ``lock``, ``design`` and ``bench`` checks of the 938 ps
 configuration, ``make check-bank-copy``, ``make check-constraints-mem64``,
-the model's test with its broken copy, and the derivative's flow through detailed placement with its early
+the model's test with its broken copy, the message rule on a log that
+holds the model's messages (``make mem64-model-quiet-broken``), ``make
+mem64-sim-bench``, and the derivative's flow through detailed placement with its early
 checks at both grades and its utilization, floorplan, spare and
 equivalence checks.
 
 8.5 Not checked on the derivative
 ---------------------------------
 
-The model's messages are not caught by the pass rule of the project's
-simulator runs (``tools/sim.mk``), which looks for the testbench's pass and
-failure lines and for lines that begin with ``ERROR``, while the model's
-lines begin with its name. A write of one half alone therefore fails a run
-only through the unknown write that the model logs. The testbench judges no
-bank write from a core reset to the next start (section 1.3), so a write
-of one half alone in that window shows only as the model's message.
+The pass rule of the project's simulator runs (``tools/sim.mk``) looks
+for the testbench's pass and failure lines and for lines that begin with
+``ERROR``, while the half-width model's lines begin with its name. The
+derivative's own runs therefore add a rule of their own
+(``mem64_model_quiet`` in ``flow/mem64.mk``): ``mem64-sim-bench``,
+``mem64-sim-bench-833``, ``mem64-sim-reset-x`` and ``mem64-sim-workload``
+fail when a log holds a line that begins with ``fakeram_256x64: ERROR``.
+``make mem64-model-quiet-broken`` applies the rule to the model test's
+expected messages and must see it fail, and the planted fault
+``half_write_enable`` fails ``mem64-sim-workload`` through it. The
+testbench judges no bank write from a core reset to the next start
+(section 1.3), so a write of one half alone in that window fails the
+project's runs only through this rule. Sign-off's own ``bench`` and
+``gatesim`` checks judge by their own rules, which were not changed.
 
 9 Not checked
 =============

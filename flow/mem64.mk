@@ -80,7 +80,8 @@ mem64-views: mem64-src
 # Each check runs with the derivative's settings. The bench and the reset
 # run take the derivative's copy of the sources.
 MEM64_CHECKS     := $(TALL_CHECKS)
-MEM64_SIM_CHECKS := mem64-scan-shift mem64-sim-reset-x sim-mem64-model sim-mem64-model-broken
+MEM64_SIM_CHECKS := mem64-scan-shift mem64-sim-reset-x mem64-sim-bench mem64-sim-bench-833 sim-mem64-model \
+                    sim-mem64-model-broken mem64-model-quiet-broken
 
 MEM64_SIM = $(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(MEM64_DESIGN) SIM_DIR=$(MEM64)/verif \
             SIM_PROBES=$(MEM64_SRC)/tb/indore_vfe_probes.sv SIM_MACRO_TOML=signoff/indore_vfe_mem64_common.toml \
@@ -105,18 +106,37 @@ mem64-equiv-proof: $(MEM64_SRC)/applied
 	    > $(MEM64)/final/equiv_netlist.log 2>&1 || { tail -20 $(MEM64)/final/equiv_netlist.log; exit 1; }
 	$(equiv_commands)
 
-.PHONY: mem64-scan-shift mem64-sim-reset-x mem64-sim-bench mem64-sim-bench-833 mem64-checks
+# The half-width model prints its own message for a write by one half alone
+# or at two rows, and the run goes on. A run that passes its own rule still
+# fails here when one of its logs, $(1), holds such a message; $(2) names
+# the run.
+mem64_model_quiet = if grep -H -m5 '^fakeram_256x64: ERROR' $(1); then \
+	    echo "$(2): the half-width model reported a bad write"; exit 1; fi; \
+	    echo "$(2): no message of the half-width model"
+
+.PHONY: mem64-scan-shift mem64-sim-reset-x mem64-sim-bench mem64-sim-bench-833 mem64-checks mem64-model-quiet-broken
 mem64-scan-shift:
 	$(MEM64_SIM) scan-shift
 
 mem64-sim-reset-x: $(MEM64_SRC)/applied
 	$(MEM64_SIM) sim-reset-x-netlist
+	@$(call mem64_model_quiet,$(MEM64)/verif/reset_x_netlist/run.log,mem64-sim-reset-x)
 
 mem64-sim-bench: $(MEM64_SRC)/applied
+	rm -rf $(MEM64)/verif/bench/runs
 	$(MEM64_SIM) sim-bench
+	@$(call mem64_model_quiet,$(MEM64)/verif/bench/runs/*.log,mem64-sim-bench)
 
 mem64-sim-bench-833: $(MEM64_SRC)/applied
+	rm -rf $(MEM64)/verif/bench/runs_833
 	$(MEM64_SIM) sim-bench-833
+	@$(call mem64_model_quiet,$(MEM64)/verif/bench/runs_833/*.log,mem64-sim-bench-833)
+
+# The message rule on the model test's expected messages, which must fail it
+mem64-model-quiet-broken:
+	@if ( $(call mem64_model_quiet,tests/mem64_model/expected_messages.txt,mem64-model-quiet-broken) ) > /dev/null; then \
+	    echo "mem64-model-quiet-broken: the message rule passed a log with the model's messages"; exit 1; fi
+	@echo "mem64-model-quiet-broken: the message rule failed on a log with the model's messages"
 
 mem64-checks:
 	@failed=""; for check in $(MEM64_CHECKS); do $(MEM64_MAKE) $$check || failed="$$failed $$check"; done; \
@@ -155,7 +175,7 @@ mem64-sim-workload:
 	@status=0; $(MAKE) --no-print-directory -f tools/sim.mk SIM_DESIGN=$(MEM64_DESIGN) SIM_DIR=$(MEM64)/verif_workload \
 	    SIM_PROBES=$(MEM64_SRC)/tb/indore_vfe_probes.sv SIM_MACRO_TOML=signoff/indore_vfe_mem64_common.toml \
 	    SIM_RUNS="echo +test=workload" sim-bench || status=$$?; \
-	grep -h -m5 '^fakeram_256x64:' $(MEM64)/verif_workload/bench/runs/*.log; exit $$status
+	( $(call mem64_model_quiet,$(MEM64)/verif_workload/bench/runs/*.log,mem64-sim-workload) ) || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # AHB arcs against release 2.2
