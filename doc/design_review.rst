@@ -606,14 +606,15 @@ derivative's layout.
                                                                  item passes
    J4    serious   The plan split each bank's power between its  The plan states the estimates. Sign-off's IR    record M1: 2.40% worst drop in
                    halves, but sign-off adds the locked macro    check ran on the first routed layout of each    each arrangement at 1.2 GHz (VDD
-                   power to each macro's own Liberty power, and  arrangement at 1.2 GHz before the choice. The   16.8 mV at a voxel table, at most
-                   the 256x64 view charges the 256x128's clock   grid takes a denser M8 pitch over the           0.98% at a bank), against 3%;
-                   energy (1.345 pJ an edge, about 2.87 mW a     memories as a setting (``memory_m8_pitch`` in   sign-off ``power`` and ``ir`` at
-                   clock pin at 1.066 GHz). Twelve memory clock  section Power grid of ``flow/config.tcl``,      both grades
-                   pins against eight give about 66.8 and 74.9   equal to ``m8_pitch`` unless a layout sets
-                   mW at TT (2.2: 55.3 and 62.0 mW), about 9.7   it). M9 keeps the whole grid's ``m9_pitch``,
-                   mW a bank against 6.9 mW, and an IR drop      because an M9 strap over a memory must stay
-                   near the 3% limit if the drop follows power   clear of its pin strip
+                   power to each macro's own Liberty power, and  arrangement at 1.2 GHz, that of three of them   16.8 mV at a voxel table, at most
+                   the 256x64 view charges the 256x128's clock   before the choice and that of the abutting one  0.98% at a bank), against 3%;
+                   energy (1.345 pJ an edge, about 2.87 mW a     after it. The grid takes a denser M8 pitch      sign-off ``power`` and ``ir`` at
+                   clock pin at 1.066 GHz). Twelve memory clock  over the memories as a setting                  both grades
+                   pins against eight give about 66.8 and 74.9   (``memory_m8_pitch`` in section Power grid of
+                   mW at TT (2.2: 55.3 and 62.0 mW), about 9.7   ``flow/config.tcl``, equal to ``m8_pitch``
+                   mW a bank against 6.9 mW, and an IR drop      unless a layout sets it). M9 keeps the whole
+                   near the 3% limit if the drop follows power   grid's ``m9_pitch``, because an M9 strap over
+                                                                 a memory must stay clear of its pin strip
    J5    serious   With one half's write enable held low the     The half-width model keeps the bank's write     ``make -f tools/sim.mk
                    bench fails on data whatever the model logs,  log: both halves of a bank are one bank,        sim-mem64-model`` in both
                    so the planted fault is caught even with a    paired by their parent scope, with one entry    simulators and

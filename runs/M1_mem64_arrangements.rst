@@ -45,7 +45,10 @@ sign-off's IR check at 1.2 GHz on each routed layout and drew the drop map
 (``scripts/ir_map.py``). Sign-off's IR check needs routed nets, so it read
 the first routed layout of each arrangement, not the placement. The abut
 figures come from a build with the same settings made before its settings
-file was renamed, and its IR check was not run.
+file was renamed. Its IR check was run later on ``make LAYOUT=mem64_abut
+arrangement-ir`` at commit 3644ae6, which rebuilt the abutting layout from
+its settings file with the same detailed-route wire (300,288 um) and the
+same four violations.
 
 2 Abutting halves
 =================
@@ -106,15 +109,16 @@ drives two macros.
    1.2 GHz, ps
    detailed-route violations                      4             0             0             0
    detailed-route wire, um                        300,288       297,989       304,861       300,069
-   IR drop at 1.2 GHz, worst (bank nodes)         not run       2.40%         2.40%         2.40%
-                                                                (0.97%)       (0.83%)       (0.98%)
+   IR drop at 1.2 GHz, worst (bank nodes)         2.40%         2.40%         2.40%         2.40%
+                                                  (0.98%)       (0.97%)       (0.83%)       (0.98%)
    =============================================  ============  ============  ============  ============
 
 4 IR drop
 =========
 
 Sign-off's static IR check gave the same worst drop in every routed
-arrangement, 16.8 mV (2.40%) on VDD at the node of voxel table 1, whose
+arrangement, the abutting one included (its four spacing violations do not
+change the grid), 16.8 mV (2.40%) on VDD at the node of voxel table 1, whose
 power the derivative does not change. The banks' nodes drop 0.83% to 0.98%.
 The plan's estimate of about 2.9% assumed that the drop follows the total
 power, but the worst node is a table's, and each half's node carries half
@@ -134,6 +138,11 @@ outlined; each memory's current enters at one node.
 .. figure:: M1_ir_stack.png
 
    VDD drop of the stack arrangement at 1.2 GHz, run M1
+
+.. figure:: M1_ir_abut.png
+
+   VDD drop of the abutting arrangement at 1.2 GHz, run M1 (IR check at
+   commit 3644ae6)
 
 5 Choice
 ========
@@ -176,8 +185,6 @@ arrangement is not legal.
 6 Failed or unchecked
 =====================
 
-- The abutting arrangement's IR drop was not run, since it does not route
-  clean.
 - With the plan's reach of 20 um for the memory clock branch, the mirrored
   arrangement joined the four halves across each bank channel on one end,
   and the branch missed its aim at SS by up to 46 ps (record M2 section 2).

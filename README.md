@@ -107,7 +107,7 @@ findings as in [doc/design_review.rst](doc/design_review.rst).
 | sign-off's own `rtl` check | tall, mem64, 2.2 | 593 of 23,714 compare points of the tall layout (F11), 587 of the derivative's (F12) and 589 of the 2.2 ECO's left to 20,000 random cycles | the equivalence checker proves the routed netlists in full (`make tall-equiv`, `make mem64-equiv`, `make eco-equiv`) |
 | register skew margin | mem64 | 11.7 ps at SS, 0.3 ps under the own target (F12) | the other arrangements routed with the same settings missed it by 5 to 9 ps, and why this one met it was not traced (record M1) |
 | memory-input hold buffers | mem64 | 86 against 2 in release 2.2, under the own target of 96 | not traced to a cause (record M2) |
-| arrangements | mem64 | the abutting arrangement had no IR check, since it does not route clean; the mirrored arrangement's own targets come from its clock trial M2a | record M1 |
+| arrangements | mem64 | the mirrored arrangement's own targets come from its clock trial M2a | record M1 |
 | macro arrangements | tall | compared through global routing only; the north arrangement not routed in detail (run A1) | |
 | SLVT share (K1) | wide | 13.5% in 2.1 (F9) and 2.2 (F10), 9.3% in 2.0 (F8); limit 25% | the setup repairs of the scan-order stage and of global routing size the whole block once any endpoint fails, and a metal-only release cannot change it; tall's scoped repair (8.2%) is the path for the next wide base, and the wide settings keep `repair_scope all` so that release 2.1's layout is rebuilt byte for byte |
 | register skew (K2) | wide | 11.3 ps at SS, 0.7 ps under its own target; 12.3 ps at FF (F10) | release 2.2 keeps release 2.1's tree |
