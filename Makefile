@@ -320,7 +320,7 @@ UNIT_RULE     := Registers, clock gates, clock buffers and spare cells by name a
 report_session = $(1) $(LAYOUT_RUN) scripts/$(2).tcl > $(REPORT_DIR)/$(3).log 2>&1 || { tail -20 $(REPORT_DIR)/$(3).log; exit 1; }
 
 .PHONY: paths gated-flops picture-units power-idle hold-diagnosis hold-correlation endpoint-count memory-hold \
-        memory-hold-cones
+        memory-hold-cones hold-paths hold-buffer-stages
 
 # Hold before repair (record H1): the clock-tree stage, chains in their
 # placement order, wires estimated, the fast corner alone.
@@ -376,6 +376,29 @@ memory-hold-cones:
 	$(PYTHON) scripts/memory_hold_cones.py --buffers $(REPORT_DIR)/memory_hold_cones_buffers.tsv \
 	    --launch $(REPORT_DIR)/memory_hold_cones_launch.tsv --name $(MEMORY_CONES_NAME) --corner $(MEMORY_CONES_CORNER) \
 	    --out $(REPORT_DIR)/memory_hold_cones.rst
+
+# The stage that added each memory-input hold buffer of the final layout of
+# FLOW (record M2 section 4). It reads the buffers that memory-hold-cones
+# wrote to REPORT_DIR.
+HOLD_STAGES := cts scan_order global_route detail_route
+hold-buffer-stages:
+	@test -f $(REPORT_DIR)/memory_hold_cones_buffers.tsv || { echo "hold-buffer-stages: run memory-hold-cones first"; exit 1; }
+	@for stage in $(HOLD_STAGES); do \
+	    $(call report_session,STAGE_DB=$(FLOW)/$$stage/$(TOP).odb STAGE_PATTERN='hold*' STAGE_OUT=$(REPORT_DIR)/hold_stage_$$stage.txt,stage_instances,hold_stage_$$stage); \
+	done
+	$(PYTHON) scripts/hold_buffer_stages.py --buffers $(REPORT_DIR)/memory_hold_cones_buffers.tsv \
+	    $(foreach stage,$(HOLD_STAGES),--stage $(stage)=$(REPORT_DIR)/hold_stage_$(stage).txt)
+
+# The worst hold path into each pin of HOLD_PATHS_PINS on the final layout
+# of FLOW, at one corner, with a summary line each (record M2 section 4).
+HOLD_PATHS_CORNER ?= FF
+HOLD_PATHS_PINS   ?= $(error name the pins with HOLD_PATHS_PINS=)
+hold-paths:
+	mkdir -p $(REPORT_DIR)
+	$(call report_session,HOLD_PATHS_DB=$(FLOW)/final/$(TOP).odb HOLD_PATHS_SPEF=$(FLOW)/final/$(TOP).spef \
+	    HOLD_PATHS_CORNER=$(HOLD_PATHS_CORNER) HOLD_PATHS_PINS='$(HOLD_PATHS_PINS)' \
+	    HOLD_PATHS_OUT=$(REPORT_DIR)/hold_paths.rpt,hold_paths,hold_paths)
+	@grep '^hold_paths:' $(REPORT_DIR)/hold_paths.log
 
 paths: $(call stage_db,final)
 	mkdir -p $(REPORT_DIR)

@@ -143,7 +143,90 @@ Of the functional buffers, 131 sit on paths from a port and 1 on a path
 from a register, and 33 buffers reach endpoints of more than one class.
 The memory-input buffers rise from 2 to 86 against release 2.2, where the
 memory clock pins led the registers at FF by 19.2 to 25.0 ps, against 16.9
-to 27.7 ps here. They were not traced further.
+to 27.7 ps here.
+
+4.1 Memory-input buffers traced
+-------------------------------
+
+The memory-input buffers were traced on the final layout of ``make
+LAYOUT=mem64`` (the layout of runs F12 and V11, routed netlist SHA-256
+a91d985c…) and on release 2.2's ECO layout (``build/eco/flow``), at FF,
+with four make targets:
+
+- ``make LAYOUT=mem64 memory-hold HOLD_SIGNOFF=<V11's mem64 sign-off
+  folder>`` (``scripts/memory_hold.tcl``, record N7's tables) found every
+  one of the 86 buffers on the sum write, ``u_accumulate.sum_q`` through
+  one inverter to the halves' ``wd_in`` pins: 84 chains, 35 of them under
+  the 10 ps repair target without their buffers at FF and 4 under 0 ps
+  (worst -1.9 ps at ``g_bank[0]``'s low half, ``wd_in[58]``); at SS every
+  chain holds +54.1 ps or more without them. Release 2.2's two buffers are
+  on the same path.
+- ``make memory-hold-cones`` (record A2 section 10.6) gave the pins each
+  buffer reaches and the launch of each bank's write registers after the
+  bank's clock, in the following tables.
+- ``make hold-buffer-stages`` (``scripts/stage_instances.tcl`` on the
+  databases of the clock-tree, scan-order, global-route and detailed-route
+  stages) found the stage that added each: 0, 60, 23 and 3.
+- ``make hold-paths`` (``scripts/hold_paths.tcl``) reported the worst hold
+  path into single pins of both layouts.
+
+.. table:: Memory-input hold buffers by the pins they reach, at FF
+
+   =============================  ===  =====
+   Pins reached                   2.2  mem64
+   =============================  ===  =====
+   ``wd_in`` of bank 0 low only   -    17
+   ``wd_in`` of bank 1 low only   -    16
+   ``wd_in`` of bank 2 high only  -    2
+   ``wd_in`` of bank 2 low only   -    2
+   ``wd_in`` of bank 3 high only  -    1
+   ``wd_in`` of bank 3 low only   -    2
+   ``wd_in`` of two bank halves   -    18
+   ``wd_in`` of four bank halves  -    28
+   ``wd_in`` of four banks        2    -
+   total                          2    86
+   =============================  ===  =====
+
+.. table:: Launch of the bank write registers after the bank clock at FF
+
+   ==========  ==========================  ==========================
+   Bank        2.2, least and mean         mem64, low and high half,
+                                           least and mean
+   ==========  ==========================  ==========================
+   0           21.3, 24.2 ps               16.9, 19.3; 24.8, 27.3 ps
+   1           22.0, 25.0 ps               17.9, 20.2; 25.6, 28.1 ps
+   2           16.2, 19.2 ps               17.7, 20.1; 14.9, 17.4 ps
+   3           16.9, 19.9 ps               18.5, 20.8; 16.1, 18.6 ps
+   ==========  ==========================  ==========================
+
+In release 2.2 the write registers of every bank launch on average at the
+register mean. In the derivative, the 128 registers that write the low
+halves (``sum_q[63:0]``) launch 5.2 ps before it on average and those of
+the high halves 0.4 ps after it. The paths of one bit show the rest, at
+FF:
+
+.. table:: Worst hold path into one ``wd_in`` pin at FF, ps
+
+   ========================================  ======  ========  =====  ========  =====
+   Pin                                       Launch  Clock to  Data   Required  Slack
+                                                     output
+   ========================================  ======  ========  =====  ========  =====
+   2.2, bank 0 ``wd_in[109]``                145.7   45.8      40.8   189.3     +43.0
+   mem64, bank 0 high ``wd_in[45]`` (the     145.4   44.8      26.9   186.9     +30.2
+   same bit)
+   2.2, bank 0 ``wd_in[45]``                 142.7   46.6      34.4   189.3     +34.3
+   mem64, bank 0 low ``wd_in[45]``, through  138.2   38.5      65.5   189.6     +52.6
+   ``hold9160`` and ``hold9050``
+   ========================================  ======  ========  =====  ========  =====
+
+On the same bit the path to the high half is 13.9 ps shorter than to 2.2's
+bank: the inverter that drives the bit's four pins sees 26.6 fF against
+29.8 fF, and the wire from it to the pin takes 2.2 ps against 15.9 ps.
+The low halves add the earlier launch. Their paths came under the 10 ps repair target at the
+scan-order stage, with wires estimated from the placement, which added 60
+of the 86 buffers; with extracted wires, 49 of the 84 chains would hold
+10 ps or more without their buffers. Why the tree puts the low halves'
+write registers on earlier leaves was not traced.
 
 5 Spare cells
 =============
@@ -275,7 +358,9 @@ of ``signoff/indore_vfe_mem64.toml`` each failed their check.
 - The skew target holds by 0.3 ps, and the cause of the difference between
   the arrangements was not traced (record M1 section 6).
 - The memory-input hold buffers rise from 2 in release 2.2 to 86, under
-  the target, and were not traced to a cause.
+  the target. Section 4.1 traces them to shorter write nets at the halves'
+  pins and an earlier launch of the low halves' write registers; why the
+  tree puts those registers on earlier leaves was not traced.
 - The AHB hold requirements of the derivative's views rise by up to
   23.7 ps against release 2.2's (section 6).
 - Sign-off's ``rtl`` check proved 167 of 174 outputs and 6,984 of 7,564

@@ -106,7 +106,7 @@ findings as in [doc/design_review.rst](doc/design_review.rst).
 | timing views differ from the previous layout's | tall, mem64, 2.2 | tall: AHB worst hold requirements up to +47.1 ps at SS against 2.2's (`hready`), every worst setup requirement and clock-to-output delay lower (D2); mem64: worst hold requirements up to +23.7 ps (`hwdata`) and `irq` clock-to-output +30.4 ps at SS (record M2); 2.2: `haddr[11:2]` setup requirement up to +163 ps at SS (worst AHB input 775.4 ps of the 1,250 ps budget), `hrdata` and `hreadyout` clock-to-output up to 22.7 ps | the new layout, and the word-8 decode on spare gates, so an SoC must time the views of the layout it uses ([integration](doc/integration.rst) section 1, appendix A) |
 | sign-off's own `rtl` check | tall, mem64, 2.2 | 593 of 23,714 compare points of the tall layout (F11), 587 of the derivative's (F12) and 589 of the 2.2 ECO's left to 20,000 random cycles | the equivalence checker proves the routed netlists in full (`make tall-equiv`, `make mem64-equiv`, `make eco-equiv`) |
 | register skew margin | mem64 | 11.7 ps at SS, 0.3 ps under the own target (F12) | the other arrangements routed with the same settings missed it by 5 to 9 ps, and why this one met it was not traced (record M1) |
-| memory-input hold buffers | mem64 | 86 against 2 in release 2.2, under the own target of 96 | not traced to a cause (record M2) |
+| memory-input hold buffers | mem64 | 86 against 2 in release 2.2, under the own target of 96 | all on the sum write: the halves' write nets are shorter (2.2 ps of wire at the pin against 15.9) and the low halves' write registers launch 5.2 ps before the register mean; 60 added at the scan-order stage on estimated wires; why the tree puts those registers on earlier leaves was not traced (record M2 section 4.1) |
 | arrangements | mem64 | the mirrored arrangement's own targets come from its clock trial M2a | record M1 |
 | macro arrangements | tall | compared through global routing only; the north arrangement not routed in detail (run A1) | |
 | SLVT share (K1) | wide | 13.5% in 2.1 (F9) and 2.2 (F10), 9.3% in 2.0 (F8); limit 25% | the setup repairs of the scan-order stage and of global routing size the whole block once any endpoint fails, and a metal-only release cannot change it; tall's scoped repair (8.2%) is the path for the next wide base, and the wide settings keep `repair_scope all` so that release 2.1's layout is rebuilt byte for byte |
