@@ -1,14 +1,16 @@
 .. ===========================================================================
-.. release.rst: Indore-VFE tall 1.0 and releases 2.2 to 1.0
+.. release.rst: Indore-VFE mem64 1.0, tall 1.0 and releases 2.2 to 1.0
 .. ===========================================================================
 
 ===================
 Indore-VFE releases
 ===================
 
-Tall 1.0, release 2.2's function in a column outline for a second SoC, is
-described in section 1. Release 2.2 is the current release of the wide
-macro; it and releases 2.1, 2.0, 1.2, 1.1 and 1.0 follow in sections 2 to 7.
+Mem64 1.0, release 2.2's function with each sum bank as two 256x64
+halves, is described in section 1, and tall 1.0, the same function in a
+column outline for a second SoC, in section 2. Release 2.2 is the current
+release of the wide macro; it and releases 2.1, 2.0, 1.2, 1.1 and 1.0 follow
+in sections 3 to 8.
 
 The RTL of releases 2.0, 2.1 and 2.2 is frozen at commit ad04298. Release
 2.2's change stands in ``eco/release_reg.patch``, and tall 1.0 is
@@ -27,6 +29,7 @@ PASS of the ``signoff`` command counts as signed off.
    ==========  =======  ===========  ==============================================
    Release     Commit   Release run  Note
    ==========  =======  ===========  ==============================================
+   mem64 1.0   580d83a  V11          figures of run F12
    tall 1.0    ea619fd  V9           figures of run F11
    2.2         d26637a  V8           figures of run F10
    2.1         58d262a  V7           figures of run F9; base of 2.2 and tall 1.0
@@ -39,10 +42,199 @@ PASS of the ``signoff`` command counts as signed off.
                                      manifest
    ==========  =======  ===========  ==============================================
 
-1 Tall 1.0
+1 Mem64 1.0
+===========
+
+1.1 Derivative for 64-bit memory libraries
+------------------------------------------
+
+Mem64 1.0 is release 2.2's function for SoCs whose memory library offers
+single-port macros at most 64 bits wide, so that the 256x128 sum bank is
+not available to them. Each sum bank is built from two ``fakeram_256x64``
+halves, the low one holding the sums of the bank's first two channels and
+the high one the other two, both driven from the bank's one address,
+enable and write. The voxel tables stay ``fakeregfile_128x64``. The four
+banks of two halves are the one departure from the requirements' memories,
+which the wide macro and tall 1.0 keep. No port, register, schedule or
+latency changes, and ``RELEASE`` reads 0x0000_0202, the RTL release. The
+derivative keeps release 2.2's die (188.352 x 127.440 um), pins, pin order,
+layers and LEF outline, so its abstract differs from 2.2's only in its
+obstructions. Its cell name is ``indore_vfe``, so the abstracts of release
+2.2, tall 1.0 and mem64 1.0 serve different SoCs and must never share a
+library (``doc/integration.rst``, appendix B).
+
+1.2 Layout
+----------
+
+The layout is made by ``make LAYOUT=mem64`` from its own copy of the
+sources (``build/mem64/src``: ``rtl/``, release 2.2's patch, then
+``mem64/vfe_sum_bank.sv``) and the settings of ``flow/layout_mem64.tcl``
+over the shared stages. The choices and their reasons are given in the
+following table; ``doc/floorplan.rst`` section 11 derives them, and records
+M1 and M2 give the runs.
+
+.. table:: Layout of mem64 1.0
+
+   ====================================  ================================================================
+   Choice                                Reason
+   ====================================  ================================================================
+   the halves of each bank 7.68 um       both halves keep the 2.16 um grid and their pins the M4
+   apart, same orientation, in release   tracks; of four arrangements routed, the only one that met the
+   2.2's bank columns                    register skew and memory-input hold buffer targets (run M1);
+                                         abutting halves break the wide-metal spacing at the high
+                                         half's lowest pin
+   constraints of its own                the memory cells that take the doubled derate are the 256x64
+   (``indore_vfe_mem64_*.sdc`` in        halves; ``make check-constraints-mem64`` holds the rest equal
+   ``constraints/``)                     to the wide macro's
+   setup repair on failing paths only    SLVT 9.0% at the end against 13.5% in release 2.1
+   leaf clusters at most 20 um, hold     tall 1.0's settings; register skew 11.7 ps at SS and 272 hold
+   cells HB3 and HB4                     buffers, every class on its own target
+   electrical repair after the chains    as in tall 1.0
+   are ordered
+   ====================================  ================================================================
+
+1.3 Release
+-----------
+
+Mem64 1.0 is commit 580d83a. It was made by ``make release`` on a clean
+checkout of that commit (run V11), which rebuilt release 2.1's base,
+release 2.2 and tall 1.0, compared every rebuilt netlist, GDS and SPEF of
+them with ``handoff/2.1/MANIFEST``, ``handoff/2.2/MANIFEST`` and
+``handoff/tall-1.0/MANIFEST``, built the derivative beside them, signed off
+all six configurations with ``--release``, ran the extra DRC seeds of the
+ECO and every project check on the three layouts, and wrote
+``handoff/mem64-1.0/MANIFEST``. The run took 103.5 minutes on 8
+threads. Its verdict is given in the following table, and
+``runs/V11_release_excerpt.txt`` holds the report lines. The figures come
+from run F12, ``make record`` on a clean checkout of commit 04256a1
+(111.8 minutes, ``runs/F12_signoff_excerpt.txt``), and V11 gave the same
+layouts and views, SHA-256 for SHA-256. An earlier release run, V10 on
+commit d5ab86d, ended SIGNOFF FAIL in the 1.066 GHz configuration of the
+derivative only, because the disk filled during its faults check; it is
+kept in the runs table, and V11 is the release run.
+
+.. table:: Verdict of run V11
+
+   ====================================  ===========================================
+   Item                                  Result
+   ====================================  ===========================================
+   1.066 GHz, mem64, release bars        SIGNOFF PASS, 31 checks passed; frozen,
+                                         antenna and levels not applicable; record
+                                         20 of 20 against run F12, committed views
+                                         7 of 7, faults 19 of 19
+   1.2 GHz, mem64, release bars          SIGNOFF PASS, 30 checks passed; record
+                                         20 of 20, committed views 2 of 2
+                                         (the faults run in the other configuration)
+   tall 1.0 at both grades               SIGNOFF PASS, 31 and 30 checks; record
+                                         20 of 20 and 20 of 20, faults 15 of 15
+   release 2.2 at both grades            SIGNOFF PASS, 32 and 31 checks; record
+                                         20 of 20 and 20 of 20, faults 7 of 7
+   releases held                         5 of 5 views equal to each of
+                                         ``handoff/2.1/MANIFEST``,
+                                         ``handoff/2.2/MANIFEST`` and
+                                         ``handoff/tall-1.0/MANIFEST``
+   project checks, three layouts         every check of ``make signoff`` passed
+                                         (doc/verification.rst sections 6.3, 7.3
+                                         and 8.4)
+   ====================================  ===========================================
+
+1.4 Delivered views
+-------------------
+
+The views are those that ``make LAYOUT=mem64 handoff`` writes into
+``build/mem64/handoff/``. The text views are committed under
+``handoff/mem64-1.0/``, and the others are named in
+``handoff/mem64-1.0/MANIFEST``. The views are listed with their SHA-256 in
+the following table; runs F12 and V11 gave the same.
+
+.. table:: Views of mem64 1.0
+
+   =============================  =============================  ================================================================
+   View                           File                           SHA-256
+   =============================  =============================  ================================================================
+   LEF abstract                   ``indore_vfe.lef``             cd023b3625f97d9fd05d52ee7c37b19c99e0a17b2afdfb5e619fe274a175722e
+   Liberty, SS                    ``indore_vfe_SS.lib``          c5811b2698e82f27838d2d3829bae79836c16128f90f960b97812f13e00be9b6
+   Liberty, TT                    ``indore_vfe_TT.lib``          591702863021b9b75869c1c059089096ec8be989a9f0903d90f76b3765e40136
+   Liberty, FF                    ``indore_vfe_FF.lib``          b37220c9f7013158a45096467e181ea3952d89bf63ea1e35a682c63d5bb7b02c
+   constraints, 1.066 GHz, func   ``indore_vfe_func.sdc``        616a884f99a5f2c91f8253f455df48e21782d295ef89dcf416a4c6b35d811e63
+   constraints, 1.066 GHz, shift  ``indore_vfe_shift.sdc``       e59b71ef58be62816bdd515477ac011772cd5ed7842de3d6d5c1e97993825c42
+   constraints, 1.2 GHz, func     ``indore_vfe_1200_func.sdc``   cc5bebee8bfcc2dd70d1d56ae5c66d56f7e9247b7182c3b51b02c76d4363c087
+   constraints, 1.2 GHz, shift    ``indore_vfe_1200_shift.sdc``  a763992929900723ef75010b05c607e84a5318bd93a13ac36667e48815c915b1
+   pin order                      ``indore_vfe.pins``            0fc4012cee3b31e052a247a5a82fa9ecdb9e2da89005976ef298d4dbdb98270a
+   routed netlist                 ``indore_vfe.v``               702e5fe7303e0f4386aca91d5053483fac8cf2b10e269ec7ef99188a4778b84b
+   GDS                            ``indore_vfe.gds``             405d31e92952762b792f21e31480ad957c93c44db69c333ae06d4750d66b189e
+   parasitics, SS                 ``indore_vfe.SS.spef``         ddb8b2bf74de9c79e73e9e4323f56dad219c81cd418fe73019228e6301f01a25
+   parasitics, TT                 ``indore_vfe.TT.spef``         991d09be40df645b602b6f101302f3e82268aa32d29da8631ee5635d9a23a226
+   parasitics, FF                 ``indore_vfe.FF.spef``         a1573003698d73cd7758f6e1d53017848543d4f8b6b81769225c851372122e02
+   =============================  =============================  ================================================================
+
+1.5 Figures against release 2.2
+-------------------------------
+
+The main figures of run F12 for both layouts are given in the following
+table; record M2 gives every mode and corner. The two grades have the same
+figures except where the table says so.
+
+.. table:: Mem64 1.0 against release 2.2, run F12
+
+   ==================================  ========================  ========================
+   Figure                              2.2                       mem64 1.0
+   ==================================  ========================  ========================
+   die                                 188.352 x 127.440 um      188.352 x 127.440 um
+   memories                            four 256x128 banks, two   eight 256x64 halves, two
+                                       voxel tables              voxel tables
+   placed cells, cell area             42,414, 6,479.6 um2       43,803, 6,647.8 um2
+   SLVT share                          13.5%                     9.0%
+   ``clk_core`` setup, func SS         +124.3 ps (938),          +114.7 ps (938),
+                                       +19.3 ps (833)            +21.7 ps (833)
+   hold, FF and SS                     +11.9 ps, +30.9 ps        +12.2 ps, +31.3 ps
+   ``clk_core`` insertion and skew,    277.1 ps, 11.3 ps         275.9 ps, 11.7 ps
+   SS
+   memory clock pins                   8                         12
+   hold buffers: scan links, memory    40, 2, 191                54, 86, 132
+   inputs, functional
+   power at TT                         55.27 mW (938),           67.63 mW (938),
+                                       62.00 mW (833)            75.84 mW (833)
+   static IR drop, VDD                 2.14% (938), 2.40% (833)  2.14% (938), 2.40% (833)
+   wire length, vias                   300,378 um, 429,785       304,862 um, 439,393
+   ==================================  ========================  ========================
+
+Power and IR drop are estimates on the memories' typical views and the
+locked macro powers. The four extra memory clock pins and the halves' own
+clock energy add 12.4 and 13.8 mW at TT; the worst IR drop stays at a
+voxel table's node.
+
+1.6 Open and not delivered
+--------------------------
+
+The register skew meets its own target with 0.3 ps to spare, and why the
+other arrangements missed it was not traced (record M1). The memory inputs
+take 86 hold buffers against release 2.2's 2, all on the sum write: the
+halves' write nets are shorter and the low halves' write registers launch
+earlier (record M2 section 4.1). The AHB ports' worst hold requirements in the
+derivative's Liberty views are up to 23.7 ps higher than 2.2's at SS and
+``irq``'s clock-to-output 30.4 ps longer, so an SoC must time the
+derivative's views. Not delivered, as in release 2.2: memory timing beyond
+the typical view, memory layouts, memory test, test patterns and a timing
+model of shift mode (``doc/integration.rst`` section 11).
+
+1.7 Rebuilding the other releases
+---------------------------------
+
+Every ``make signoff`` rebuilds release 2.1's base, release 2.2 and tall 1.0
+and fails on any difference from their manifests. From the commit that
+adds ``handoff/mem64-1.0/MANIFEST`` on, it also compares every rebuilt
+view of the derivative with that manifest (``make check-manifest-mem64``),
+as ``make signoff-mem64`` does. ``make signoff-mem64`` signs the derivative
+off alone, ``make signoff-tall`` tall 1.0 and ``make signoff-base`` release
+2.1. Mem64 1.0 itself is rebuilt by ``make release`` on a clean checkout of
+commit 580d83a, tall 1.0 on one of ea619fd, and release 2.2 on one of
+d26637a.
+
+2 Tall 1.0
 ==========
 
-1.1 Derivative for a column slot
+2.1 Derivative for a column slot
 --------------------------------
 
 Tall 1.0 is release 2.2's function laid out again for a second SoC, which
@@ -57,7 +249,7 @@ head. Both abstracts carry the cell name ``indore_vfe``, so they serve
 different SoCs and must never share a library (``doc/integration.rst``,
 appendix A).
 
-1.2 Layout
+2.2 Layout
 ----------
 
 The layout is made by ``make LAYOUT=tall`` from the settings of
@@ -85,7 +277,7 @@ derives them, and records A1 and A2 give the runs.
    are ordered
    ====================================  ================================================================
 
-1.3 Release
+2.3 Release
 -----------
 
 Tall 1.0 is commit ea619fd. It was made by ``make release`` on a clean
@@ -130,7 +322,7 @@ layouts.
                                          ``handoff/2.2/MANIFEST``
    DRC of the ECO, seeds 2 and 3         0 violations each; every changed window
                                          drawn by seed 0, 2 or 3
-   project checks, release 2.2           as in section 2.3, and
+   project checks, release 2.2           as in section 3.3, and
                                          ``check-manifests`` and ``eco-mutants``
                                          (40 of 40 killed): all passed
    project checks, tall 1.0              check-clock, check-clock-1066,
@@ -143,7 +335,7 @@ layouts.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-1.4 Delivered views
+2.4 Delivered views
 -------------------
 
 The views are those that ``make LAYOUT=tall handoff`` writes into
@@ -173,7 +365,7 @@ the following table; runs F11 and V9 gave the same.
    parasitics, FF                 ``indore_vfe.FF.spef``         edd33725b3bb16fd073352e6068ae06fbe3092dfae35b46c1f35915d692d676f
    =============================  =============================  ================================================================
 
-1.5 Figures against release 2.2
+2.5 Figures against release 2.2
 -------------------------------
 
 The main figures of run F11 for both layouts are given in the following
@@ -201,7 +393,7 @@ figures except where the table says so.
    wire length, vias                   300,378 um, 429,785       308,378 um, 448,491
    ==================================  ========================  ========================
 
-1.6 Open and not delivered
+2.6 Open and not delivered
 --------------------------
 
 The memory inputs take 134 hold buffers against the own target of 96 (K4):
@@ -213,7 +405,7 @@ untried (K3). Not delivered, as in release 2.2: memory timing beyond the
 typical view, memory layouts, memory test, test patterns and a timing model
 of shift mode (``doc/integration.rst`` section 11).
 
-1.7 Rebuilding the wide releases
+2.7 Rebuilding the wide releases
 --------------------------------
 
 Every ``make signoff`` rebuilds release 2.1's base and release 2.2 and
@@ -222,7 +414,7 @@ still signs release 2.1 off alone. ``make signoff-tall`` signs the tall
 derivative off alone. Release 2.2 itself is rebuilt by ``make release`` on
 a clean checkout of commit d26637a.
 
-1.8 Flow and checks
+2.8 Flow and checks
 -------------------
 
 Tall 1.0 changed the shared flow and the project's checks as listed in the
@@ -252,10 +444,10 @@ following table. The review findings B1 to B7, D1 and D2 are in
    ``make release``                      writes only ``handoff/tall-1.0/MANIFEST``
    ====================================  ================================================================
 
-2 Release 2.2
+3 Release 2.2
 =============
 
-2.1 RELEASE register by metal-only change
+3.1 RELEASE register by metal-only change
 -----------------------------------------
 
 Release 2.2 adds the read-only ``RELEASE`` register at offset 0x020, which
@@ -270,7 +462,7 @@ register, port and cycle is unchanged. ``rtl/`` and ``tb/`` keep release
 2.1's form, and ``eco/release_reg.patch`` holds the RTL, bench and model
 changes, which the next release that lays the block out again folds in.
 
-2.2 Method and counts
+3.2 Method and counts
 ---------------------
 
 The method and its counts are given in the following table. Record E2
@@ -314,7 +506,7 @@ the equivalence copy of the routed ECO netlist, the second comparison of
 the syntheses, the DRC windows against the drawn windows, and the bands on
 ``clk_core`` and the read path (``doc/verification.rst`` section 6).
 
-2.3 Release
+3.3 Release
 -----------
 
 Release 2.2 of Indore-VFE is commit d26637a. It was made by ``make
@@ -366,7 +558,7 @@ project check passed on the ECO's layout.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-2.4 Delivered views
+3.4 Delivered views
 -------------------
 
 The views are those that ``make eco-handoff`` writes from the ECO's layout
@@ -397,7 +589,7 @@ gave the same.
    parasitics, FF                 ``indore_vfe.FF.spef``         03fe070f0a8a4e127567ef8604b9e68a484453cb2509467342ca7ad4878f15d8
    =============================  =============================  ================================================================
 
-2.5 Figures against release 2.1
+3.5 Figures against release 2.1
 -------------------------------
 
 The main figures of run F10 against release 2.1's (run F9) are given in the
@@ -424,7 +616,7 @@ the same figures except where the table says so.
    SLVT share                          13.5%                     13.5%
    ==================================  ========================  ========================
 
-2.6 Open and not delivered
+3.6 Open and not delivered
 --------------------------
 
 The SLVT share (K1) and the register skew's margin (K2) are those of
@@ -436,7 +628,7 @@ before: memory timing beyond the typical view, memory layouts, memory test,
 test patterns and a timing model of shift mode (``doc/integration.rst``
 section 11).
 
-2.7 Rebuilding release 2.1
+3.7 Rebuilding release 2.1
 --------------------------
 
 Every ``make signoff`` of release 2.2 rebuilds release 2.1's layout first
@@ -448,10 +640,10 @@ signoff-base`` on the checkout of V8, gave SIGNOFF PASS at both grades
 every check of the base. Release 2.1 itself is rebuilt by ``make release``
 on a clean checkout of commit 58d262a.
 
-3 Release 2.1
+4 Release 2.1
 =============
 
-3.1 Base for metal-only changes
+4.1 Base for metal-only changes
 -------------------------------
 
 Release 2.1 is a new layout of release 2.0's function, with the RTL, the
@@ -466,7 +658,7 @@ built tree. One layout signs off at 1.066 GHz (938 ps) and at 1.2 GHz
 so its LEF abstract is release 2.0's, byte for byte. Its RTL, bench and
 model stay in ``rtl/``, ``tb/`` and ``model/``.
 
-3.2 Release
+4.2 Release
 -----------
 
 Release 2.1 of Indore-VFE is commit 58d262a. It was made by ``make
@@ -505,7 +697,7 @@ and V7 gave the same layout and views, SHA-256 for SHA-256.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-3.3 Layout changes
+4.3 Layout changes
 ------------------
 
 The changes and their reasons are given in the following table. The review
@@ -534,7 +726,7 @@ findings W1 to W3 and T1 to T7 are in ``doc/design_review.rst`` section 9.
    row, against the frozen size
    ===================================  ===============================================  ==================================
 
-3.4 Delivered views
+4.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. The
@@ -566,7 +758,7 @@ following table; runs F9 and V7 gave the same.
    parasitics, FF              ``indore_vfe.FF.spef``         5627d0e9997f0a36c26507af5cddb6ab93a5f6c206433f1aa1b859d040ecd99e
    ==========================  =============================  ================================================================
 
-3.5 Figures against release 2.0
+4.5 Figures against release 2.0
 -------------------------------
 
 The main figures of run F9 at both grades against release 2.0's (run F8)
@@ -591,7 +783,7 @@ gives every corner and mode.
    spare groups                    none            69              69
    ==============================  ==============  ==============  ==============
 
-3.6 Open and not delivered
+4.6 Open and not delivered
 --------------------------
 
 The SLVT share rose from 9.3 to 13.5%, and the register skew keeps 0.7 ps
@@ -602,17 +794,17 @@ before: memory timing beyond the typical view, memory layouts, memory
 test, test patterns and a timing model of shift mode
 (``doc/integration.rst`` section 11).
 
-3.7 Rebuilding release 2.0
+4.7 Rebuilding release 2.0
 --------------------------
 
 Release 2.0 is rebuilt by ``make release`` on a clean checkout of commit
 7435d6b. Its flow has no ``spares`` stage, its tree holds the memory clock
 pins, and its manifest gives the SHA-256 of its own views.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
-4.1 Grade
+5.1 Grade
 ---------
 
 Release 2.0 adds a speed grade. SoCs with LPDDR5X-9600 run the PHY's clock
@@ -627,7 +819,7 @@ streams, which keep their share of the period (373 and 333 ps at 833 ps,
 1.2's (``make check-lef``), and so are the register map, the interrupt and
 the cycle behaviour at the ports.
 
-4.2 Release
+5.2 Release
 -----------
 
 Release 2.0 of Indore-VFE is commit 7435d6b. It was made by ``make
@@ -665,7 +857,7 @@ checkout of commit 1342837, and V6 gave the same layout and views.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-4.3 RTL changes
+5.3 RTL changes
 ---------------
 
 The RTL changes and their reasons are given in the following table. Every
@@ -699,7 +891,7 @@ every layout stage closes at 833 ps by threshold voltage and size. The
 memory clock pins are scheduled inside the tree build, which brought the
 register skew at SS from 20.6 to 8.7 ps (records N2 to N4).
 
-4.4 Delivered views
+5.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout.
@@ -733,7 +925,7 @@ following table; runs F8 and V6 gave the same.
    parasitics, FF              ``indore_vfe.FF.spef``         a75762e1551145f0261348ae1d9adcfbba1efab110faf6e412047623e9968881
    ==========================  =============================  ================================================================
 
-4.5 Figures against release 1.2
+5.5 Figures against release 1.2
 -------------------------------
 
 The main figures of run F8 at both grades against release 1.2's (run F7)
@@ -757,7 +949,7 @@ gives every corner and mode.
    hold buffers                    289             758             758
    ==============================  ==============  ==============  ==============
 
-4.6 Open and not delivered
+5.6 Open and not delivered
 --------------------------
 
 The hold buffers rose to 758 and the insertion by 55 ps, as the README
@@ -767,16 +959,16 @@ and G2 apply to the next ECO. Not delivered, as before: memory timing
 beyond the typical view, memory layouts, memory test, test patterns and a
 timing model of shift mode (``doc/integration.rst`` section 11).
 
-4.7 Rebuilding release 1.2
+5.7 Rebuilding release 1.2
 --------------------------
 
 Release 1.2 is rebuilt by ``make release`` on a clean checkout of commit
 2afdb58, which still holds its ECO configuration and patch.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 of Indore-VFE is commit 2afdb58. It was made by ``make
@@ -817,7 +1009,7 @@ was added. Run V3, on commit 2726ae1, had stopped at the comparison of the
 two syntheses, which then left points undecided; ``runs/runs.rst`` gives
 the cause and the change.
 
-5.2 Change
+6.2 Change
 ----------
 
 Release 1.2 adds IRQ_STATUS bit 4 (DROP) and its enable in IRQ_ENABLE bit 4
@@ -829,7 +1021,7 @@ TILE_RUNNING is 1, so a tile whose voxels rest on 32 of their points raises
 ``irq`` when DROP is enabled. Every other register, every port and the
 whole ``clk_core`` domain are unchanged.
 
-5.3 ECO
+6.3 ECO
 -------
 
 The change is made as an ECO on release 1.1's final database, whose RTL and
@@ -857,7 +1049,7 @@ record E1 (``runs/E1_drop_irq_eco.rst``) gives each cell and figure.
    start cells moved, removed, resized     0, 0, 0
    ======================================  ==========================================================
 
-5.4 Delivered views
+6.4 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the ECO's final
@@ -891,7 +1083,7 @@ the ``hclk`` interface moved by up to 50 ps (the ``hclk`` pin's constraint
 arc 1,116.5 ps against 1,166.6 ps at SS), because the new paths into the
 interrupt flops enter the timing model.
 
-5.5 Figures against release 1.1
+6.5 Figures against release 1.1
 -------------------------------
 
 The main figures of run F7 are given in the following table beside those of
@@ -925,7 +1117,7 @@ The scan shift setup fell through a path that the change adds: the dropped
 count crosses from ``clk_core`` into ``irq_status_q[4]`` under the 0.938 ns
 bound of the crossings. Every ``clk_core`` slack is within 1 ps of 1.1's.
 
-5.6 Open and not delivered
+6.6 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. Release 1.1's
@@ -934,7 +1126,7 @@ weaknesses stand in 1.2, as its layout is frozen (README, and
 memory timing beyond the typical view, memory layouts, memory test, test
 patterns, and a timing model of shift mode.
 
-5.7 Rebuilding release 1.1
+6.7 Rebuilding release 1.1
 --------------------------
 
 Every ``make signoff``, ``make record`` and ``make release`` rebuilds
@@ -944,10 +1136,10 @@ had release 1.1's SHA-256. Release 1.1 alone, with its own hand-off views
 and manifest, is rebuilt by ``make release`` on a clean checkout of commit
 14f5693.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.1 of Indore-VFE is commit 14f5693. It was made by ``make
@@ -977,7 +1169,7 @@ minutes on 8 threads. Its verdict is given in the following table, and
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-6.2 Changes since release 1.0
+7.2 Changes since release 1.0
 -----------------------------
 
 Release 1.1 recovers the hold buffers of release 1.0 at their causes, as the
@@ -1016,7 +1208,7 @@ The scan chains keep their count, ports, clocks and lengths, in another
 order and with other polarities at ``scan_out`` (integration notes,
 section 8).
 
-6.3 Delivered views
+7.3 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. The
@@ -1047,7 +1239,7 @@ The GDS is written without the dates of its merge. In run V2 ``make
 gds-repeat`` merged the layout a second time and got the same SHA-256, and
 the GDS of run F6, built from another checkout, has it too.
 
-6.4 Figures against release 1.0
+7.4 Figures against release 1.0
 -------------------------------
 
 The main figures of run V2 are given in the following table beside those of
@@ -1081,7 +1273,7 @@ leakage, idle power and every corner and mode.
 The setup loss of 2.9 ps is within release 1.1's own target of at most 5 ps
 of setup lost at SS; its cause is given in ``doc/design_review.rst``, section 6.
 
-6.5 Open and not delivered
+7.5 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the
@@ -1089,7 +1281,7 @@ figures and the known weaknesses are listed in the README. Not delivered,
 as for release 1.0: memory timing beyond the typical view, memory layouts,
 memory test, test patterns, and a timing model of shift mode.
 
-6.6 Rebuilding release 1.0
+7.6 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is commit 7fe3cfb. ``make release`` on a clean checkout of that
@@ -1098,10 +1290,10 @@ a rebuilt GDS differs in SHA-256 from the manifest of run V1; the netlist
 and the SPEF files were equal, byte for byte, in every rebuild of 1.0 (runs
 F3 to V1).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of Indore-VFE is commit 7fe3cfb. It was made by ``make release``
@@ -1130,7 +1322,7 @@ holds the report lines.
    open items                            none (no ``signoff/pending``)
    ====================================  ===========================================
 
-7.2 Delivered views
+8.2 Delivered views
 -------------------
 
 The views are those that ``make handoff`` writes from the final layout. Their
@@ -1161,7 +1353,7 @@ The GDS carries the time of its merge, so its SHA-256 changes with every
 build although its layout does not. The netlist and the SPEF files were
 equal, byte for byte, in every rebuild.
 
-7.3 Figures against the targets
+8.3 Figures against the targets
 -------------------------------
 
 The main figures of run V1 are given in the following table. They equal
@@ -1185,7 +1377,7 @@ those of runs F3, F4 and F5, and the README lists every target.
    DRC, LVS                                       clean                   0, clean
    =============================================  ======================  ==========================
 
-7.4 Open and not delivered
+8.4 Open and not delivered
 --------------------------
 
 Nothing is open against the sign-off command's checks. The limits of the

@@ -152,6 +152,8 @@ of SS and FF. The runs are listed in the following table.
    V10b  sign-off      +114.7    0        +12.2    0            0      12,828    V10's mem64 1.066 GHz configuration
                                                                                  alone in its tree: SIGNOFF PASS, faults
                                                                                  19 of 19
+   V11   release       +21.7     0        +12.2    0            0      12,828    make release of 580d83a: mem64 1.0,
+                                                                                 SIGNOFF PASS in all six configurations
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -399,8 +401,14 @@ check: 15 of its 19 planted faults could not copy the project, because the
 machine's disk was full ("No space left on device"), so no manifest was
 written and mem64 1.0 is not released. V10b ran that configuration again
 alone in V10's work tree with the release bars once the disk was freed:
-SIGNOFF PASS, 31 checks, faults 19 of 19 and record 20 of 20. A release
-still needs one whole ``make release`` that passes.
+SIGNOFF PASS, 31 checks, faults 19 of 19 and record 20 of 20. V11,
+``make release`` on a clean checkout of 580d83a (103.5 minutes,
+``V11_release_excerpt.txt``), gave SIGNOFF PASS in all six configurations
+with the release bars (mem64 at 1.066 GHz: 31 checks, record 20 of 20,
+faults 19 of 19), every rebuilt view of 2.1, 2.2 and tall 1.0 equal to its
+manifest and every project check on the three layouts passed, and wrote
+``handoff/mem64-1.0/MANIFEST``, whose views equal F12's. It is the release
+run of mem64 1.0 (``doc/release.rst`` section 1.3).
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

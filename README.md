@@ -86,16 +86,16 @@ item is pending (no `signoff/pending` list).
   it against `handoff/2.1/MANIFEST`, and run E2d signed it off alone.
 - The RTL of releases 2.0 to 2.2 is frozen at commit ad04298, and any later
   change must cite the report, finding or test that requires it.
-- Mem64 1.0 is signed off at both grades by run F12 (`make record` on a
-  clean checkout of 04256a1), with every own target of its layout met.
-- Open: mem64 1.0 is not released. Run V10 (`make release` on a clean
-  checkout of d5ab86d) passed five configurations and every project check,
-  but the derivative's 1.066 GHz run failed its faults check because the
-  build machine's disk filled while the faults copied the project
-  ([V10 excerpt](runs/V10_release_excerpt.txt)); `handoff/mem64-1.0/MANIFEST`
-  is therefore not written. Run again alone in V10's tree (V10b), that
-  configuration gave SIGNOFF PASS with faults 19 of 19, but the release
-  needs one whole `make release` that passes, so it must be repeated.
+- Mem64 1.0 is commit 580d83a, made by run V11 (`make release` on a clean
+  checkout, 103.5 min): SIGNOFF PASS in both mem64, both tall and both 2.2
+  configurations with the release bars, every rebuilt view of 2.1, 2.2 and
+  tall 1.0 equal to its manifest, and every project check on the three
+  layouts passed ([V11 excerpt](runs/V11_release_excerpt.txt)). Its figures
+  are run F12's (`make record` on a clean checkout of 04256a1), with every
+  own target of its layout met, and its views are listed in
+  `handoff/mem64-1.0/MANIFEST` and [releases](doc/release.rst) section 1.
+  An earlier release run, V10, failed one configuration when the build
+  machine's disk filled ([V10 excerpt](runs/V10_release_excerpt.txt)).
 
 The open items and limits are listed in the following table, with review
 findings as in [doc/design_review.rst](doc/design_review.rst).
