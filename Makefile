@@ -618,7 +618,7 @@ signoff: tools-present signoff-clean
 	    $(MAKE) --no-print-directory LAYOUT=wide $$check $(SIGNOFF_OUTS) || echo $$check >> $(SIGNOFF_FAILED); done
 	@for check in $(TALL_CHECKS); do $(TALL_MAKE) $$check || echo tall-$$check >> $(SIGNOFF_FAILED); done
 	@for check in $(MEM64_CHECKS); do $(MEM64_MAKE) $$check || echo mem64-$$check >> $(SIGNOFF_FAILED); done
-	@for check in tall-equiv mem64-equiv check-manifest-tall; do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	@for check in tall-equiv mem64-equiv check-manifest-tall check-manifest-mem64; do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: SIGNOFF PASS of release 2.2, tall 1.0 and the memory derivative at both speed grades, and every project check passed"
 
@@ -657,7 +657,7 @@ signoff-mem64: tools-present
 	$(MAKE) --no-print-directory eco-src mem64-views
 	$(call sign_off,$(TOP)_mem64,$(SIGNOFF_OUT_MEM64),sign-off-mem64-1066)
 	$(call sign_off,$(TOP)_1200_mem64,$(SIGNOFF_OUT_MEM64_1200),sign-off-mem64-1200)
-	$(MAKE) --no-print-directory mem64-checks || echo mem64-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory mem64-checks check-manifest-mem64 || echo mem64-checks >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-mem64: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff-mem64: SIGNOFF PASS of the memory derivative at both speed grades, and every check on its layout passed"
 

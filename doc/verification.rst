@@ -1031,7 +1031,11 @@ the reset run and the equivalence proof are those of the tall layout
 (``make check-manifests``) and of tall 1.0 (``make check-manifest-tall``)
 with the manifest of its release, so that neither the derivative's sources
 nor a change to a shared stage can alter a released view unseen. ``make
-release`` writes only ``handoff/mem64-1.0/MANIFEST``.
+release`` writes only ``handoff/mem64-1.0/MANIFEST``. Since that manifest
+was committed (release run V11), ``make signoff`` and ``make
+signoff-mem64`` also compare the derivative's rebuilt views with it
+(``make check-manifest-mem64``, the same ``scripts/check_manifest.py``,
+which fails on a manifest with one changed SHA-256).
 
 CI runs the ``lock``, ``design`` and ``bench`` checks of the 938 ps
 configuration, ``make check-bank-copy``, ``make check-constraints-mem64``,

@@ -151,6 +151,11 @@ mem64-checks:
 check-manifest-tall:
 	$(PYTHON) scripts/check_manifest.py --manifest $(TALL_MANIFEST) --views $(TALL)/handoff
 
+# Every rebuilt view of mem64 1.0 must equal its release's manifest.
+.PHONY: check-manifest-mem64
+check-manifest-mem64:
+	$(PYTHON) scripts/check_manifest.py --manifest $(MEM64_MANIFEST) --views $(MEM64)/handoff
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
