@@ -9,16 +9,22 @@ SHELL := /bin/bash
 
 TOP      := indore_vfe
 
-# A layout other than the wide macro reads flow/layout_NAME.tcl, and the
-# settings files that it sources, over the settings of flow/config.tcl and
-# builds in build/NAME.
+# A layout other than the wide macro reads flow/layout_NAME.tcl, or a
+# trial's flow/trials/layout_NAME.tcl, and the settings files that it
+# sources, over the settings of flow/config.tcl and builds in build/NAME.
 LAYOUT   ?= wide
 ifeq ($(LAYOUT),wide)
 FLOW     ?= build/flow
 LAYOUT_SETTINGS :=
 else
 FLOW     ?= build/$(LAYOUT)
-LAYOUT_SETTINGS := $(sort flow/layout_$(LAYOUT).tcl $(shell grep -ho 'flow/layout_[a-z0-9_]*\.tcl' flow/layout_$(LAYOUT).tcl))
+LAYOUT_FILE := $(firstword $(wildcard flow/layout_$(LAYOUT).tcl flow/trials/layout_$(LAYOUT).tcl))
+$(if $(LAYOUT_FILE),,$(error LAYOUT=$(LAYOUT): neither flow/layout_$(LAYOUT).tcl nor flow/trials/layout_$(LAYOUT).tcl exists))
+
+# Sourced files are followed down, each read once.
+layout_sources = $(foreach settings,$(filter-out $(2),$(1)),$(settings) \
+                 $(call layout_sources,$(shell grep -ho 'flow/\(trials/\)\?layout_[a-z0-9_]*\.tcl' $(settings)),$(2) $(1)))
+LAYOUT_SETTINGS := $(sort $(call layout_sources,$(LAYOUT_FILE)))
 endif
 export FLOW_LAYOUT := $(LAYOUT)
 PYTHON   ?= python3

@@ -654,11 +654,11 @@ derivative's layout.
                                                                  ``mem64-sim-reset-x`` and ``mem64-equiv`` in    tall configuration caught on the
                                                                  ``signoff/indore_vfe_mem64.toml``               final tall layout (record A2,
                                                                                                                  section 9)
-   Y4    minor     Record A2's trials came from settings files   The trial settings are committed as             record A2, section 10: each trial
-                   that were not committed, and its tables of    ``flow/layout_tall_<name>.tcl`` (``hb``,        rebuilt byte for byte from its file,
-                   memory-input hold buffers from a scratch      ``c24``, ``d20``, ``d20h``, ``d25``, ``d15``),  both tables written by the target
-                   script                                        and ``make memory-hold-cones`` writes the
-                                                                 tables from a final layout
+   Y4    minor     Record A2's trials came from settings files   The trial settings are committed in             record A2, section 10: each trial
+                   that were not committed, and its tables of    ``flow/trials/`` (record A2 section 10.1        rebuilt byte for byte from its file,
+                   memory-input hold buffers from a scratch      names each file), and ``make                    both tables written by the target
+                   script                                        memory-hold-cones`` writes the tables from a
+                                                                 final layout
    ====  ========  ============================================  ==============================================  ====================================
 
 Findings K1 to K3 stay as section 11 lists them for the wide macro, and K4

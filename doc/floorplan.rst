@@ -836,9 +836,9 @@ a table with its halos is 12.36 um wide and a mouth has 10.17 um free
 between the banks' halos.
 
 Two arrangements were compared in run A1, each built through global
-routing by ``make LAYOUT=tall`` and ``make LAYOUT=tall_north``
-(``flow/layout_tall_north.tcl``), with the figures written by
-``scripts/arrangement_figures.tcl``. In the north arrangement all six
+routing by ``make LAYOUT=tall`` and ``make LAYOUT=tall_macros_north``
+(``flow/trials/layout_tall_macros_north.tcl``), with the figures written
+by ``scripts/arrangement_figures.tcl``. In the north arrangement all six
 memories stand at the north edge, the bank channels are narrowed to
 10.0 um, and the tables' column stands back to back with bank 0 at
 x 17.172 um. The figures are given in the following table.

@@ -273,9 +273,12 @@ set utilization_tolerance  0.01
 # Layout
 # ----------------------------------------------------------------------------
 # The wide macro is the default. Another layout, named by FLOW_LAYOUT, sets
-# its own values over these from flow/layout_NAME.tcl.
+# its own values over these from flow/layout_NAME.tcl, or a trial from
+# flow/trials/layout_NAME.tcl.
 set layout_name wide
 if {[info exists ::env(FLOW_LAYOUT)] && $::env(FLOW_LAYOUT) ne "wide"} {
     set layout_name $::env(FLOW_LAYOUT)
-    source flow/layout_$layout_name.tcl
+    set layout_file flow/layout_$layout_name.tcl
+    if {![file exists $layout_file]} { set layout_file flow/trials/layout_$layout_name.tcl }
+    source $layout_file
 }

@@ -10,14 +10,15 @@ A1 Macro arrangements of the tall derivative
 ======
 
 The tall derivative (tall 1.0) is release 2.2's function laid out again in
-a column outline no wider than 128 um. Run A1 built two arrangements of the
-six memories in that outline through global routing and compared them at
-both grades. The stack arrangement was built by ``make LAYOUT=tall`` and the
-north arrangement by ``make LAYOUT=tall_north``
-(``flow/layout_tall_north.tcl``), on 8 and 6 threads, in the work tree
-of the flow that commit 59ed9f6 holds, before the tall settings turned on
-the electrical repair after scan ordering (``scan_link_repair``). The
-stages before the scan order are the same as in run A2.
+a column outline no wider than 128 um. Run A1 built two arrangements of
+the six memories in that outline through global routing and compared them
+at both grades. The stack arrangement was built by ``make LAYOUT=tall``
+and the north arrangement by ``make LAYOUT=tall_macros_north``
+(``flow/trials/layout_tall_macros_north.tcl``), on 8 and 6 threads, in the
+work tree of the flow that commit 59ed9f6 holds, before the tall settings
+turned on the electrical repair after scan ordering
+(``scan_link_repair``). The stages before the scan order are the same as
+in run A2.
 
 ``scripts/arrangement_figures.tcl`` read the detailed placement and the
 global routing of each layout at 1.066 and 1.2 GHz. Congestion, wire and
@@ -26,13 +27,15 @@ vias come from the stage's own ``global_route.log``, the spare groups from
 detailed placement and the start of placement from
 ``scripts/check_utilization.py`` on the global placement, each run with
 ``FLOW_LAYOUT`` set to the layout. The north arrangement's figures come
-from ``build/tall_north``. The stack build of that time was later replaced
-by run A2's, so its global routing was rebuilt in a scratch copy of the
-same flow with ``scan_link_repair`` 0. The copy's detailed placement has
-the same SHA-256 as run A2's, ``arrangement_figures.tcl`` gives the same
-slack and channel figures on it as on the original build at both stages
-and grades, and its global routing log gives the congestion, wire and vias
-of section 4.
+from its build folder, then ``build/tall_north``. Its settings file has
+since moved with the other trials from ``flow/layout_tall_north.tcl`` to
+``flow/trials/``, and it now builds in ``build/tall_macros_north``. The
+stack build of that time was later replaced by run A2's, so its global
+routing was rebuilt in a scratch copy of the same flow with
+``scan_link_repair`` 0. The copy's detailed placement has the same SHA-256
+as run A2's, ``arrangement_figures.tcl`` gives the same slack and channel
+figures on it as on the original build at both stages and grades, and its
+global routing log gives the congestion, wire and vias of section 4.
 
 2 Outline
 =========

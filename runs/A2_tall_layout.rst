@@ -356,8 +356,8 @@ under its limit of 20 ps (``cts_max_skew``), which did not bind. Routing
 and repair raise the skew from 6.2 to 12.8 ps. Hold repair freed all four
 delay cells, HB1xp67 to HB4xp67 in LVT and RVT (``hold_cells``).
 
-Each trial is ``make LAYOUT=tall_<name>`` into ``build/tall_<name>``, from a
-settings file ``flow/layout_tall_<name>.tcl`` that sources
+Each trial is ``make LAYOUT=tall_<name>`` into ``build/tall_<name>``, from
+a settings file ``flow/trials/layout_tall_<name>.tcl`` that sources
 ``flow/layout_tall.tcl`` and changes the items of the table below. Every
 stage up to the repair before the clock tree is A2's, byte for byte.
 ``scripts/check_clock.tcl`` with the 1.2 GHz constraints and
@@ -369,20 +369,22 @@ holds A4e's settings, so each file sets the leaf clusters and the hold
 cells in full, and those of A4c and A4d clear the cluster span again.
 Built anew from these files into a scratch folder, every trial gave the
 final DEF, netlist, database and SPEF of its build folder byte for byte.
-The files of A4a and A4b were not kept.
+The files of A4a and A4b were not kept. The trials were built from
+``flow/`` under their former names, and the files later moved to
+``flow/trials/`` with their settings unchanged.
 
 .. table:: Trial settings files
 
-   =====  ==============================
-   Trial  Settings file
-   =====  ==============================
-   A4c    ``flow/layout_tall_hb.tcl``
-   A4d    ``flow/layout_tall_c24.tcl``
-   A4e    ``flow/layout_tall_d20.tcl``
-   A4f    ``flow/layout_tall_d20h.tcl``
-   A4g    ``flow/layout_tall_d25.tcl``
-   A4h    ``flow/layout_tall_d15.tcl``
-   =====  ==============================
+   =====  =============================================================  ===============================
+   Trial  Settings file                                                  Former file
+   =====  =============================================================  ===============================
+   A4c    ``flow/trials/layout_tall_builder_clusters.tcl``               ``flow/layout_tall_hb.tcl``
+   A4d    ``flow/trials/layout_tall_leaf_24_sinks.tcl``                  ``flow/layout_tall_c24.tcl``
+   A4e    ``flow/trials/layout_tall_leaf_span_20um.tcl``                 ``flow/layout_tall_d20.tcl``
+   A4f    ``flow/trials/layout_tall_leaf_span_20um_all_hold_cells.tcl``  ``flow/layout_tall_d20h.tcl``
+   A4g    ``flow/trials/layout_tall_leaf_span_25um.tcl``                 ``flow/layout_tall_d25.tcl``
+   A4h    ``flow/trials/layout_tall_leaf_span_15um.tcl``                 ``flow/layout_tall_d15.tcl``
+   =====  =============================================================  ===============================
 
 10.2 Trials
 -----------
@@ -458,9 +460,9 @@ figure, and ``flow/targets_open.tsv`` lists it for ``check-hold-buffers``
 writes both tables of this section, one column each, to
 ``memory_hold_cones.rst`` in the report folder. The A4e column is
 ``make LAYOUT=tall memory-hold-cones`` on ``build/tall``, and the A4c
-column ``make LAYOUT=tall_hb memory-hold-cones`` on A4c built anew from
-its settings file. The memory pins in the cone of each memory-input buffer
-are listed in the following table.
+column ``make LAYOUT=tall_builder_clusters memory-hold-cones`` on A4c
+built anew from its settings file. The memory pins in the cone of each
+memory-input buffer are listed in the following table.
 
 .. table:: Memory-input hold buffers by the pins they reach
 
@@ -509,12 +511,12 @@ traced.
 
 ``make LAYOUT=tall`` at commit 38f4f10 rebuilt ``build/tall`` with A4e's
 settings. Its final DEF, netlist, database and SPEF are byte for byte
-those of ``build/tall_d20``, and a GDS merged from A4e's DEF in a scratch
-folder equals the GDS of ``build/tall`` (SHA-256 7305bf86…). The figures
-of this section are A4e's and hold for the final layout. Run F11 rebuilt
-the same layout, and its ``check-clock``, ``check-clock-1066``,
-``check-fanout``, ``check-slvt`` and ``check-spares`` gave the same
-figures, as did its scan shift.
+those of A4e's build (then ``build/tall_d20``), and a GDS merged from
+A4e's DEF in a scratch folder equals the GDS of ``build/tall`` (SHA-256
+7305bf86…). The figures of this section are A4e's and hold for the final
+layout. Run F11 rebuilt the same layout, and its ``check-clock``,
+``check-clock-1066``, ``check-fanout``, ``check-slvt`` and
+``check-spares`` gave the same figures, as did its scan shift.
 
 ``check_clock.tcl`` read the layout at 1.2 GHz and, with ``SPEED_GRADE``
 1066, at 1.066 GHz. Every check passed at both grades with equal figures,

@@ -13,40 +13,46 @@ The memory derivative (mem64 1.0) is release 2.2's function in the wide
 macro's outline, with each sum bank built from two ``fakeram_256x64``
 halves (16.72 x 42.00 um, pins on the west edge). Run M1 built four
 arrangements of the halves through detailed routing at commit 2d4b74f and
-its parent, each with ``make LAYOUT=<name> THREADS=4 final`` into
-``build/<name>``, and compared them at detailed placement and global
-routing at both grades. Every arrangement keeps release 2.2's bank places
-(low half at y 41.04 um on the 2.16 um macro grid, pin channels of 14.17
-and 14.11 um) and differs only in how the high half stands on the low one.
+its parent, each with ``make LAYOUT=<layout> THREADS=4 final`` into
+``build/<layout>``, the layout being named by its settings file
+``layout_<layout>.tcl`` in the following table, and compared them at
+detailed placement and global routing at both grades. Every arrangement
+keeps release 2.2's bank places (low half at y 41.04 um on the 2.16 um
+macro grid, pin channels of 14.17 and 14.11 um) and differs only in how
+the high half stands on the low one.
 
 .. table:: Arrangements, run M1
 
-   =========  ==============================  ==========================================
-   Name       Settings file                   High half
-   =========  ==============================  ==========================================
-   abut       ``layout_mem64_abut.tcl``       42.000 um above the low half, same
-                                              orientation
-   stack      ``layout_mem64_stack.tcl``      0.096 um above it, same orientation
-   gap        ``layout_mem64.tcl``            7.68 um above it, same orientation, both
-                                              halves on the 2.16 um grid
-   mirrored   ``layout_mem64_mirrored.tcl``   0.072 um above it, mirrored north to south
-   =========  ==============================  ==========================================
+   =========  =========================================================  ==========================================
+   Name       Settings file                                              High half
+   =========  =========================================================  ==========================================
+   abut       ``flow/trials/layout_mem64_halves_abutting.tcl``           42.000 um above the low half, same
+                                                                         orientation
+   stack      ``flow/trials/layout_mem64_halves_two_pitches_apart.tcl``  0.096 um above it, same orientation
+   gap        ``flow/layout_mem64.tcl``                                  7.68 um above it, same orientation, both
+                                                                         halves on the 2.16 um grid
+   mirrored   ``flow/trials/layout_mem64_halves_mirrored.tcl``           0.072 um above it, mirrored north to south
+   =========  =========================================================  ==========================================
 
 At the time of the runs the gap arrangement's settings stood in a file of
 their own and the mirrored arrangement's in ``layout_mem64.tcl``. Once the
 gap arrangement was chosen, its values moved into ``layout_mem64.tcl``
-unchanged, and the mirrored one's into ``layout_mem64_mirrored.tcl``.
+unchanged, and the mirrored one's into ``layout_mem64_mirrored.tcl``. The
+trial files later moved from ``flow/layout_mem64_abut.tcl``, ``_stack``
+and ``_mirrored`` to ``flow/trials/`` under the names of the table, with
+their settings unchanged.
 
-``make LAYOUT=<name> arrangement-figures`` gave the setup, channel and
+``make LAYOUT=<layout> arrangement-figures`` gave the setup, channel and
 address-net figures (``scripts/arrangement_figures.tcl``), the stage logs
 gave overflow, wire and vias, ``scripts/check_spares.py`` the spare reach
-on the detailed placement, and ``make LAYOUT=<name> arrangement-ir`` ran
+on the detailed placement, and ``make LAYOUT=<layout> arrangement-ir`` ran
 sign-off's IR check at 1.2 GHz on each routed layout and drew the drop map
 (``scripts/ir_map.py``). Sign-off's IR check needs routed nets, so it read
 the first routed layout of each arrangement, not the placement. The abut
 figures come from a build with the same settings made before its settings
-file was renamed. Its IR check was run later on ``make LAYOUT=mem64_abut
-arrangement-ir`` at commit 3644ae6, which rebuilt the abutting layout from
+file was renamed. Its IR check was run later on
+``make LAYOUT=mem64_abut arrangement-ir`` at commit 3644ae6 (now
+``LAYOUT=mem64_halves_abutting``), which rebuilt the abutting layout from
 its settings file with the same detailed-route wire (300,288 um) and the
 same four violations.
 

@@ -14,13 +14,25 @@ derivative in the arrangement that record M1 chose, the halves of each
 bank 7.68 um apart. Its final DEF, netlist and SPEF are byte for byte those
 of the gap arrangement's build of run M1 on 4 threads. The clock trials of
 section 2 (M2a to M2d) were built with ``make LAYOUT=mem64_<name>
-THREADS=4 final`` on the mirrored arrangement, from the committed settings
-files ``flow/layout_mem64_r10.tcl``, ``_r10d``, ``_r10b`` and ``_r10db``. ``make LAYOUT=mem64`` then ran
-``check-clock``, ``check-clock-1066``, ``check-hold-buffers``,
-``check-slvt``, ``check-spares`` and the other checks of section 8 on the
-final layout. Run F12 (``make record`` on a clean checkout) rebuilt the
-same layout, view for view, and signed it off at both grades; its figures
-are those of section 7.
+THREADS=4 final`` on the mirrored arrangement, from the settings files of
+the following table. They were committed in ``flow/`` under their former
+names and later moved to ``flow/trials/`` with their settings unchanged.
+``make LAYOUT=mem64`` then ran ``check-clock``, ``check-clock-1066``,
+``check-hold-buffers``, ``check-slvt``, ``check-spares`` and the other
+checks of section 8 on the final layout. Run F12 (``make record`` on a
+clean checkout) rebuilt the same layout, view for view, and signed it off
+at both grades; its figures are those of section 7.
+
+.. table:: Settings files of the clock trials
+
+   =====  =================================================================================  ===============================
+   Trial  Settings file                                                                      Former file
+   =====  =================================================================================  ===============================
+   M2a    ``flow/trials/layout_mem64_mirrored_clock_by_bank.tcl``                            ``flow/layout_mem64_r10.tcl``
+   M2b    ``flow/trials/layout_mem64_mirrored_clock_by_bank_builder_clusters.tcl``           ``flow/layout_mem64_r10d.tcl``
+   M2c    ``flow/trials/layout_mem64_mirrored_clock_by_bank_balanced.tcl``                   ``flow/layout_mem64_r10b.tcl``
+   M2d    ``flow/trials/layout_mem64_mirrored_clock_by_bank_builder_clusters_balanced.tcl``  ``flow/layout_mem64_r10db.tcl``
+   =====  =================================================================================  ===============================
 
 2 Clock tree
 ============

@@ -383,7 +383,8 @@ Each is judged on the flow's own final timing at 833 ps, on
 targets and misses the memory-input target (134 buffers against 96), which
 stays open. Its settings are those of commit 38f4f10, from which
 ``make LAYOUT=tall`` builds its layout byte for byte as the final layout
-of tall 1.0.
+of tall 1.0. The settings files of these trials, and of the trial layouts
+of A1, M1 and M2, stand in ``flow/trials/``.
 
 Runs M1 and M2 belong to the memory derivative, mem64 1.0, which builds
 each sum bank of release 2.2's function from two 256x64 halves in the wide

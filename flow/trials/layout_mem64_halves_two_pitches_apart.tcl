@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_mem64_stack.tcl: memory derivative, halves in one orientation
+# layout_mem64_halves_two_pitches_apart.tcl: arrangement stack of run M1
 # ============================================================================
 # The high half of each bank above the low one in the same orientation.
 # Abutting (42.000 um above) leaves the high half's lowest pin 0.048 um from

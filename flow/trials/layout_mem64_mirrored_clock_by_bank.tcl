@@ -1,8 +1,7 @@
 # ============================================================================
-# layout_mem64_r10b.tcl: trial, ends by bank, levels balanced
+# layout_mem64_mirrored_clock_by_bank.tcl: trial M2a, memory clock by bank
 # ============================================================================
 
-source flow/layout_mem64_mirrored.tcl
+source flow/trials/layout_mem64_halves_mirrored.tcl
 
 set memory_clock_reach 10
-set cts_balance_levels 1

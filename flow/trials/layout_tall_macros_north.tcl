@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_tall_north.tcl: tall outline, all six macros at the north edge
+# layout_tall_macros_north.tcl: tall outline, all six macros at the north edge
 # ============================================================================
 # The arrangement that the tall derivative was compared against
 # (runs/A1_tall_arrangements.rst). The channels are narrowed towards the

@@ -1,7 +1,8 @@
 # ============================================================================
-# layout_mem64_r10.tcl: trial, memory clock ends by bank
+# layout_mem64_mirrored_clock_by_bank_balanced.tcl: trial M2c, levels balanced
 # ============================================================================
 
-source flow/layout_mem64_mirrored.tcl
+source flow/trials/layout_mem64_halves_mirrored.tcl
 
 set memory_clock_reach 10
+set cts_balance_levels 1

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_mem64_abut.tcl: memory derivative, halves abutting
+# layout_mem64_halves_abutting.tcl: memory derivative, halves abutting
 # ============================================================================
 # The high half of each bank exactly 42.000 um (875 M4 pitches) above the
 # low one, in the same orientation. The router leaves the high half's

@@ -1,8 +1,8 @@
 # ============================================================================
-# layout_mem64_r10db.tcl: trial, builder's own clusters, levels balanced
+# layout_mem64_mirrored_clock_by_bank_builder_clusters_balanced.tcl: trial M2d
 # ============================================================================
 
-source flow/layout_mem64_mirrored.tcl
+source flow/trials/layout_mem64_halves_mirrored.tcl
 
 set memory_clock_reach   10
 set cts_cluster_diameter {}

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_tall_hb.tcl: trial A4c, the two larger hold cells
+# layout_tall_builder_clusters.tcl: trial A4c, the two larger hold cells
 # ============================================================================
 # Trial A4c of runs/A2_tall_layout.rst section 10. flow/layout_tall.tcl now
 # holds trial A4e's settings, so the leaf cluster span is cleared here to

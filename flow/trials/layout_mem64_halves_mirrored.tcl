@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_mem64_mirrored.tcl: memory derivative, high halves mirrored
+# layout_mem64_halves_mirrored.tcl: memory derivative, high halves mirrored
 # ============================================================================
 # The high half of a bank stands above the low one mirrored north to
 # south, so that the address, control and clock pins of both lie together

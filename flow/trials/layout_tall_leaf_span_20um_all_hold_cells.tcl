@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_tall_d20h.tcl: trial A4f, 20 um clusters and four hold cells
+# layout_tall_leaf_span_20um_all_hold_cells.tcl: trial A4f, four hold cells
 # ============================================================================
 # Trial A4f of runs/A2_tall_layout.rst section 10. Hold repair takes all
 # four delay cells again, as in run A2.
