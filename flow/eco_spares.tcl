@@ -29,7 +29,7 @@ proc find_iterm {inst pin} {
     return $iterm
 }
 
-# Nets named eco_release_* are made on first use, every other net must exist.
+# New nets (eco_*) are made on first use, every other net must exist.
 proc find_net {name} {
     set block [ord::get_db_block]
     set net [$block findNet $name]
@@ -46,6 +46,24 @@ proc driver_name {net} {
     return "-"
 }
 
+# Spares, their ties and the clock nets are dont_touch, which also bars a
+# change of connection, so the mark is lifted for the edit alone.
+proc join_net {iterm net} {
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $touch
+}
+
+proc leave_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} return
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $touch
+}
+
 proc net_name {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "-" }
@@ -55,7 +73,7 @@ proc net_name {iterm} {
 # ----------------------------------------------------------------------------
 # Patch rows
 # ----------------------------------------------------------------------------
-set kinds {INV INVx2 NAND2 NAND2xp5 NOR2 NOR2xp33 AOI22 AOI22xp5 OAI22 OAI22xp5 XOR2 XOR2xp5 BUF BUFx4}
+set kinds {INV INVx2 NAND2 NAND2xp5 NOR2 NOR2xp33 AOI22 AOI22xp5 OAI22 OAI22xp5 XOR2 XOR2xp5 BUF BUFx4 SDFH SDFHx1}
 set log [open $report_dir/$design_top.eco.tsv w]
 puts $log "row\tinstance\tpin\tbefore\tafter"
 set rows 0
@@ -71,35 +89,32 @@ foreach line [split [read $channel] \n] {
             set master [[$inst getMaster] getName]
             if {![string match spare_* $name]} { error "eco: $name is not a spare cell" }
             if {![string match "[dict get $kinds $kind]_*" $master]} { error "eco: $name is $master, not $kind" }
-            # Spares are dont_touch against repair, which also bars a change of
-            # connection: lift it for the edit alone.
             $inst setDoNotTouch 0
             foreach connection $pins {
                 lassign [split $connection =] pin target
                 set iterm [find_iterm $inst $pin]
                 set before [net_name $iterm]
-                if {[$iterm isInputSignal] && ![string match spare_*_tie* [driver_name [$iterm getNet]]]} {
+                if {[$iterm getIoType] eq "INPUT" && ![string match spare_*_tie* [driver_name [$iterm getNet]]]} {
                     error "eco: $name/$pin is on $before, not on a tie"
                 }
                 if {[$iterm isOutputSignal] && $before ne "-"} { error "eco: $name/$pin already drives $before" }
-                set tie [$iterm getNet]
-                if {$tie ne "NULL"} {
-                    $tie setDoNotTouch 0
-                    $iterm disconnect
-                    $tie setDoNotTouch 1
-                }
-                $iterm connect [find_net $target]
+                leave_net $iterm
+                join_net $iterm [find_net $target]
                 puts $log "spare\t$name\t$pin\t$before\t$target"
             }
             $inst setDoNotTouch 1
         }
         move {
             lassign [split $name /] inst_name pin
-            set iterm [find_iterm [find_inst $inst_name] $pin]
+            set inst [find_inst $inst_name]
+            set iterm [find_iterm $inst $pin]
             lassign $pins before arrow after
             if {[net_name $iterm] ne $before} { error "eco: $name is on [net_name $iterm], not $before" }
-            $iterm disconnect
-            if {$after ne "-"} { $iterm connect [find_net $after] }
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            leave_net $iterm
+            if {$after ne "-"} { join_net $iterm [find_net $after] }
+            $inst setDoNotTouch $touch
             puts $log "move\t$inst_name\t$pin\t$before\t$after"
         }
         dead {

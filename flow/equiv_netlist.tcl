@@ -11,21 +11,42 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Spares of a gate patch
 # ----------------------------------------------------------------------------
-# With ECO_TABLE set, the spares that its spare rows name carry logic and
-# stay, as does a tie that still feeds one of them.
+# With ECO_TABLE set to one or more tables, the spares that their spare
+# rows name carry logic and stay, as does a tie that still feeds one of them.
 set used {}
-if {[info exists ::env(ECO_TABLE)] && $::env(ECO_TABLE) ne ""} {
-    set channel [open $::env(ECO_TABLE)]
-    foreach line [split [read $channel] \n] {
-        set fields [split $line \t]
-        if {[lindex $fields 0] ne "spare"} continue
-        if {[$block findInst [lindex $fields 1]] eq "NULL"} {
-            error "[lindex $fields 1] of $::env(ECO_TABLE) is not in the layout"
+if {[info exists ::env(ECO_TABLE)]} {
+    foreach table $::env(ECO_TABLE) {
+        set rows 0
+        set channel [open $table]
+        foreach line [split [read $channel] \n] {
+            set fields [split $line \t]
+            if {[lindex $fields 0] ne "spare"} continue
+            if {[$block findInst [lindex $fields 1]] eq "NULL"} {
+                error "[lindex $fields 1] of $table is not in the layout"
+            }
+            dict set used [lindex $fields 1] 1
+            incr rows
         }
-        dict set used [lindex $fields 1] 1
+        close $channel
+        if {!$rows} { error "$table has no spare row" }
     }
-    close $channel
-    if {![dict size $used]} { error "$::env(ECO_TABLE) has no spare row" }
+}
+
+# A used spare flop takes the name that synthesis gave its register, which
+# ECO_REGISTERS pairs with it (SPARE=REGISTER), so that the equivalence
+# checker pairs the two registers by name.
+if {[info exists ::env(ECO_REGISTERS)]} {
+    foreach entry $::env(ECO_REGISTERS) {
+        lassign [split $entry =] spare register
+        if {![dict exists $used $spare]} { error "$spare is no spare of the gate patch" }
+        set inst [$block findInst $spare]
+        $inst setDoNotTouch 0
+        if {![$inst rename $register]} { error "$spare cannot take the name $register" }
+        $inst setDoNotTouch 1
+        dict unset used $spare
+        dict set used $register 1
+        puts "equiv_netlist: $spare named $register"
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -9,9 +9,12 @@ corner, memory places and orientations, routing layers, and the scan chains
 (count, clock domains, lengths and their ends), traced through the DEF.
 
     check_floorplan.py --def PLACED.def --chains CHAINS.tsv --config config.tcl [--chains-only]
+                       [--eco-table TABLE ...]
 
 With --chains-only only the chain checks are reported, for the final DEF
-and the chains as ordered once the clock tree is built.
+and the chains as ordered once the clock tree is built. The spare cells
+that a gate patch takes (spare rows of each --eco-table) count as ordinary
+cells on the chains.
 """
 
 import argparse
@@ -202,11 +205,20 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains-only", action="store_true",
                         help="report the scan chain checks alone, for a DEF after the chains were ordered anew")
+    parser.add_argument("--eco-table", action="append", default=[],
+                        help="gate patch on spare cells, whose spares count as ordinary cells on the chains")
     args = parser.parse_args()
 
-    for path in (args.def_file, args.chains, args.config):
+    if args.eco_table and not args.chains_only:
+        sys.exit("check_floorplan.py: --eco-table goes with --chains-only")
+    for path in (args.def_file, args.chains, args.config, *args.eco_table):
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan.py: {path} is missing")
+    taken = set()
+    if args.eco_table:
+        from check_spares import escaped, read_table
+        taken = {escaped(row["instance"]) for path in args.eco_table
+                 for row in read_table(path, "check_floorplan.py") if row["row"] == "spare"}
     settings = read_settings(args.config)
     if settings.get("macro_arrangement") not in ARRANGEMENTS:
         sys.exit(f"check_floorplan.py: no checks for the macro arrangement {settings.get('macro_arrangement')}")
@@ -486,9 +498,12 @@ def main():
             frontier = [item for item in following if item]
         return None, None
 
+    # A chain list may carry the polarity of scan_out as a sixth column.
     rows = [line.split("\t") for line in Path(args.chains).read_text().splitlines()[1:] if line]
+    if any(len(row) not in (5, 6) for row in rows):
+        sys.exit(f"check_floorplan.py: {args.chains} holds a row of neither five nor six fields")
     found = defaultdict(list)
-    for index, domain, length, _, _ in rows:
+    for index, domain, length, *_ in rows:
         index = int(index)
         net = port_net.get(f"scan_in[{index}]")
         out_net = port_net.get(f"scan_out[{index}]")
@@ -496,7 +511,8 @@ def main():
         seen = set()
         ends_at_port = False
         while net is not None:
-            inst, _ = follow(net, lambda inst, pin: pin == "SI" and inst not in seen and not inst.startswith("spare_"))
+            inst, _ = follow(net, lambda inst, pin: pin == "SI" and inst not in seen
+                             and (inst in taken or not inst.startswith("spare_")))
             if inst is None:
                 ends_at_port = reaches(net, out_net)
                 break
@@ -511,8 +527,10 @@ def main():
                      f"{'ends at' if ends_at_port else 'does not reach'} scan_out[{index}]"
                      f"{', ends on a flop loaded across the clocks' if first_stage else ''}")
         found[domain].append(len(chain))
-    # Spare flops stay off the chains, with their scan pins tied low.
-    spare_flops = sum(1 for inst, pins in pins_on.items() if "SI" in pins and inst.startswith("spare_"))
+    # Spare flops stay off the chains, with their scan pins tied low, until
+    # a gate patch takes one.
+    spare_flops = sum(1 for inst, pins in pins_on.items()
+                      if "SI" in pins and inst.startswith("spare_") and inst not in taken)
     scan_flops = sum(1 for pins in pins_on.values() if "SI" in pins) - spare_flops
     stitched = sum(sum(lengths) for lengths in found.values())
     report.check("chain_count", {d: len(v) for d, v in found.items()} == planned and stitched == scan_flops,

@@ -44,46 +44,46 @@ def lef_pins(paths, masters):
     return pins
 
 
-def section(text, name, path):
+def section(text, name, path, program="check_spares.py"):
     match = re.search(rf"^{name} (\d+) ;$(.*?)^END {name}$", text, re.M | re.S)
     if match is None:
-        sys.exit(f"check_spares.py: no {name} section in {path}")
+        sys.exit(f"{program}: no {name} section in {path}")
     statements = [item.strip() for item in match.group(2).split(";") if item.strip()]
     if len(statements) != int(match.group(1)):
-        sys.exit(f"check_spares.py: {name} of {path} lists {match.group(1)} items, {len(statements)} read")
+        sys.exit(f"{program}: {name} of {path} lists {match.group(1)} items, {len(statements)} read")
     return statements
 
 
-def read_def(path):
+def read_def(path, program="check_spares.py"):
     """Components as {name: (master, status, x, y, orient)} and nets as
     {name: [(instance or PIN, pin)]}, lengths in um."""
     text = Path(path).read_text()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if units is None:
-        sys.exit(f"check_spares.py: no units in {path}")
+        sys.exit(f"{program}: no units in {path}")
     units = int(units.group(1))
 
     components = {}
-    for statement in section(text, "COMPONENTS", path):
+    for statement in section(text, "COMPONENTS", path, program):
         match = re.match(r"- (\S+) ([^\s+]\S*)(.*)$", statement, re.S)
         if match is None:
-            sys.exit(f"check_spares.py: cannot parse component '{statement[:80]}'")
+            sys.exit(f"{program}: cannot parse component '{statement[:80]}'")
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
         if place is None and re.search(r"\+ (PLACED|FIXED|FIRM|COVER)", match.group(3)):
-            sys.exit(f"check_spares.py: cannot parse the place of '{statement[:80]}'")
+            sys.exit(f"{program}: cannot parse the place of '{statement[:80]}'")
         components[match.group(1)] = (match.group(2), *(
             (place.group(1), int(place.group(2)) / units, int(place.group(3)) / units, place.group(4))
             if place else ("UNPLACED", None, None, None)))
 
     nets = {}
-    for statement in section(text, "NETS", path):
+    for statement in section(text, "NETS", path, program):
         match = re.match(r"- (\S+)(.*)$", statement, re.S)
         if match is None:
-            sys.exit(f"check_spares.py: cannot parse net '{statement[:80]}'")
+            sys.exit(f"{program}: cannot parse net '{statement[:80]}'")
         head = match.group(2).split(" + ")[0]
         connections = re.findall(r"\( (\S+) (\S+) \)", head)
         if re.sub(r"\( \S+ \S+ \)", "", head).strip():
-            sys.exit(f"check_spares.py: cannot parse the pins of net {match.group(1)}")
+            sys.exit(f"{program}: cannot parse the pins of net {match.group(1)}")
         nets[match.group(1)] = connections
     return components, nets
 
@@ -178,8 +178,33 @@ class Netlist:
     def others(self, inst, pin):
         return [item for item in self.nets.get(self.net_of.get((inst, pin)), []) if item != (inst, pin)]
 
+    def patched(self, targets):
+        """The netlist with every pin of targets moved to its net, or off
+        its net where the target is None."""
+        nets = dict(self.nets)
+        for key, target in targets.items():
+            old = self.net_of.get(key)
+            if old is not None:
+                nets[old] = [item for item in nets[old] if item != key]
+            if target is not None:
+                nets[target] = [item for item in nets.get(target, []) if item != key] + [key]
+        return Netlist(self.components, nets)
 
-def read_table(path):
+
+def row_targets(rows):
+    """{(instance, pin): net} of the pins that spare and move rows place,
+    None for a pin taken off its net."""
+    targets = {}
+    for row in rows:
+        inst = escaped(row["instance"])
+        if row["row"] == "spare":
+            targets.update({(inst, pin): escaped(net) for pin, net in row["pins"].items()})
+        elif row["row"] == "move":
+            targets[(inst, row["pin"])] = None if row["after"] == "-" else escaped(row["after"])
+    return targets
+
+
+def read_table(path, program="check_spares.py"):
     """Rows of a gate patch as dicts of row, instance, kind, function and line,
     with pins as {pin: net} (spare and dead rows) or pin, before and after
     (move rows)."""
@@ -189,29 +214,31 @@ def read_table(path):
             continue
         fields = line.split("\t")
         if len(fields) != 5 or fields[0] not in ROWS:
-            sys.exit(f"check_spares.py: line {number} of {path} is not a spare, move or dead row of five fields")
+            sys.exit(f"{program}: line {number} of {path} is not a spare, move or dead row of five fields")
         row, instance, kind, function, pins = fields
         item = {"row": row, "instance": instance, "kind": kind, "function": function, "line": number}
         if row == "move":
             place = re.fullmatch(r"(\S+)/(\S+)", instance)
             arrow = re.fullmatch(r"(\S+) -> (\S+)", pins)
             if place is None or arrow is None or kind != "-":
-                sys.exit(f"check_spares.py: line {number} of {path} is not a move of INSTANCE/PIN as NET -> NET")
+                sys.exit(f"{program}: line {number} of {path} is not a move of INSTANCE/PIN as NET -> NET")
             item.update(instance=place.group(1), pin=place.group(2), before=arrow.group(1), after=arrow.group(2))
         else:
             pairs = [pair.split("=") for pair in pins.split()]
             if not pairs or any(len(pair) != 2 or not all(pair) for pair in pairs) \
                     or len({pin for pin, _ in pairs}) != len(pairs):
-                sys.exit(f"check_spares.py: line {number} of {path} does not give each pin once as PIN=NET")
+                sys.exit(f"{program}: line {number} of {path} does not give each pin once as PIN=NET")
             item["pins"] = dict(pairs)
         rows.append(item)
     if not any(item["row"] == "spare" for item in rows):
-        sys.exit(f"check_spares.py: {path} holds no spare row")
+        sys.exit(f"{program}: {path} holds no spare row")
     return rows
 
 
-def check_patch(report, rows, layout, base, pins, ties):
-    """The checks of the gate patch against the base layout."""
+def check_patch(report, tables, layout, base, pins, ties, kinds):
+    """The checks of the gate patch against the base layout. Each table
+    applies on top of the ones before it. Returns the spares that the
+    tables name and those that the base already uses."""
 
     def is_tie(inst):
         match = SPARE.match(inst)
@@ -221,59 +248,99 @@ def check_patch(report, rows, layout, base, pins, ties):
         return any(is_tie(other) and group_of(other) == group_of(inst)
                    for other, _ in netlist.others(inst, pin))
 
+    def drivers(netlist, net):
+        return [item for item in netlist.nets.get(net, [])
+                if item[0] != "PIN" and item[1] in pins[netlist.components[item[0]][0]][1]]
+
+    rows = [row for table in tables for row in table]
     spare_rows = [row for row in rows if row["row"] == "spare"]
     used = {escaped(row["instance"]) for row in spare_rows}
 
-    # Table against the base
+    # Spares that an earlier patch took, found in the base itself
+    in_use = set()
+    for name, (master, *_) in base.components.items():
+        if group_of(name) is None or is_tie(name) or name not in layout.components:
+            continue
+        inputs, outputs = pins[master]
+        if any(not on_tie(base, name, pin) for pin in inputs) or any(base.net(name, pin) for pin in outputs):
+            in_use.add(name)
+
+    # Table against the base, or against the base and the tables before it
     problems = []
     listed = set()
-    new_nets = defaultdict(list)
-    for row in rows:
-        inst = escaped(row["instance"])
-        if inst not in base.components or inst not in layout.components:
-            problems.append(f"{row['instance']} not in both layouts")
-            continue
-        master = base.components[inst][0]
-        inputs, outputs = pins[master]
-        if row["row"] == "move":
-            key = (inst, row["pin"])
-            if row["pin"] not in inputs + outputs:
-                problems.append(f"{master} has no pin {row['pin']}")
-            elif base.net_of.get(key) != escaped(row["before"]):
-                problems.append(f"{row['instance']}/{row['pin']} on {base.net_of.get(key, 'no net')} in the base")
-            if key in listed:
-                problems.append(f"{row['instance']}/{row['pin']} in two rows")
-            listed.add(key)
-            targets = {} if row["after"] == "-" else {row["pin"]: row["after"]}
-        else:
-            if not master.startswith(row["kind"] + "x"):
-                problems.append(f"{row['instance']} is {master}, not {row['kind']}")
-            problems += [f"{master} has no pin {pin}" for pin in row["pins"] if pin not in inputs + outputs]
-            targets = {}
-            if row["row"] == "spare":
-                match = SPARE.match(inst)
-                if match is None or match.group(3) != re.sub(r"\d+$", "", row["kind"].lower()):
-                    problems.append(f"{row['instance']} is not a spare {row['kind']}")
-                if inst in listed:
-                    problems.append(f"{row['instance']} in two rows")
-                listed.add(inst)
-                problems += [f"{row['instance']}/{pin} not tied in the base" for pin in inputs
-                             if not on_tie(base, inst, pin)]
-                problems += [f"{row['instance']}/{pin} drives {base.net(inst, pin)} in the base" for pin in outputs
-                             if base.net(inst, pin)]
-                targets = row["pins"]
+    stage = base
+    touched = set()
+    for table in tables:
+        moved = set()
+        new_nets = defaultdict(list)
+        for row in table:
+            inst = escaped(row["instance"])
+            if inst not in stage.components or inst not in layout.components:
+                problems.append(f"{row['instance']} not in both layouts")
+                continue
+            master = stage.components[inst][0]
+            inputs, outputs = pins[master]
+            if row["row"] == "move":
+                key = (inst, row["pin"])
+                if row["pin"] not in inputs + outputs:
+                    problems.append(f"{master} has no pin {row['pin']}")
+                elif stage.net_of.get(key) != escaped(row["before"]):
+                    problems.append(f"{row['instance']}/{row['pin']} on {stage.net_of.get(key, 'no net')} in the base")
+                if key in moved:
+                    problems.append(f"{row['instance']}/{row['pin']} in two rows")
+                moved.add(key)
+                targets = {} if row["after"] == "-" else {row["pin"]: row["after"]}
             else:
-                problems += [f"{row['instance']}/{pin} on {base.net_of.get((inst, pin), 'no net')} in the base"
-                             for pin, net in row["pins"].items() if base.net_of.get((inst, pin)) != escaped(net)]
-        for pin, net in targets.items():
-            fresh = escaped(net) not in base.nets
-            if fresh != net.startswith("eco_"):
-                problems.append(f"{net} is {'new' if fresh else 'in the base'}")
-            if fresh:
-                new_nets[net].append(pin in outputs)
-    for net, outputs in sorted(new_nets.items()):
-        if outputs.count(True) != 1 or outputs.count(False) < 1:
-            problems.append(f"new net {net} with {outputs.count(True)} drivers and {outputs.count(False)} loads")
+                if not master.startswith(row["kind"] + "x"):
+                    problems.append(f"{row['instance']} is {master}, not {row['kind']}")
+                problems += [f"{master} has no pin {pin}" for pin in row["pins"] if pin not in inputs + outputs]
+                targets = {}
+                if row["row"] == "spare":
+                    # The row's kind names the function of the master that
+                    # spare_kinds gives the spare's own cell kind.
+                    match = SPARE.match(inst)
+                    cell = kinds.get(match.group(3), ("",)) if match else ("",)
+                    if cell[0] != master or not master.startswith(row["kind"] + "x"):
+                        problems.append(f"{row['instance']} is not a spare {row['kind']}")
+                    if inst in listed:
+                        problems.append(f"{row['instance']} in two rows")
+                    listed.add(inst)
+                    problems += [f"{row['instance']}/{pin} not tied in the base" for pin in inputs
+                                 if not on_tie(stage, inst, pin)]
+                    problems += [f"{row['instance']}/{pin} drives {stage.net(inst, pin)} in the base" for pin in outputs
+                                 if stage.net(inst, pin)]
+                    # A flop's row gives every pin, clock and scan pins included.
+                    if "CLK" in inputs:
+                        missing = [pin for pin in inputs + outputs if pin not in row["pins"]]
+                        if missing:
+                            problems.append(f"{row['instance']} without {' '.join(missing)}")
+                    targets = row["pins"]
+                else:
+                    problems += [f"{row['instance']}/{pin} on {stage.net_of.get((inst, pin), 'no net')} in the base"
+                                 for pin, net in row["pins"].items() if stage.net_of.get((inst, pin)) != escaped(net)]
+            for pin, net in targets.items():
+                fresh = escaped(net) not in stage.nets
+                if fresh and not net.startswith("eco_"):
+                    problems.append(f"{net} is new")
+                if fresh:
+                    new_nets[net].append(pin in outputs)
+        for net, outputs in sorted(new_nets.items()):
+            if outputs.count(True) != 1 or outputs.count(False) < 1:
+                problems.append(f"new net {net} with {outputs.count(True)} drivers and {outputs.count(False)} loads")
+
+        # A net of the base that the table touches keeps one driver. A new
+        # net named like one of the base shows here as a second driver.
+        targets = row_targets(table)
+        nets = ({stage.net_of.get(key) for key in targets} | set(targets.values())) - {None}
+        following = stage.patched(targets)
+        for net in sorted(nets & set(stage.nets)):
+            count = len(drivers(following, net))
+            port = any(inst == "PIN" for inst, _ in following.nets[net])
+            if count > 1 or (not count and not port and following.nets[net]):
+                problems.append(f"{net} with {count} drivers")
+        touched |= nets
+        stage = following
+    final = stage
     counts = ", ".join(f"{sum(row['row'] == kind for row in rows)} {kind}" for kind in ROWS)
     report.check("eco_table", not problems, f"{len(rows)} rows ({counts}), {len(problems)} not as the base "
                  f"allows{named(problems)}")
@@ -286,24 +353,28 @@ def check_patch(report, rows, layout, base, pins, ties):
                  f"{len(moved)} of {len(watched)} spare and patched cells added, removed, moved or resized"
                  f"{named(moved)}")
 
-    # Spares that the table does not name. A tie keeps its net when its loads
-    # fall, so its net is compared by name even where it has no load left.
+    # Spares that the table does not name in a spare or dead row, save the
+    # pins of its move rows. A tie keeps its net when its loads fall, so its
+    # net is compared by name even where it has no load left.
     def view(netlist, inst, pin):
         return netlist.net_of.get((inst, pin)) if is_tie(inst) else netlist.net(inst, pin)
 
+    targets = row_targets(rows)
+    dead = {escaped(row["instance"]) for row in rows if row["row"] == "dead"}
     changed = []
     for name in sorted(layout.components):
-        if group_of(name) is None or name in used:
+        if group_of(name) is None or name in used | dead:
             continue
         inputs, outputs = pins[layout.components[name][0]]
         moves = [f"{pin} from {view(base, name, pin) or 'open'} to {view(layout, name, pin) or 'open'}"
-                 for pin in inputs + outputs if view(layout, name, pin) != view(base, name, pin)]
+                 for pin in inputs + outputs
+                 if (name, pin) not in targets and view(layout, name, pin) != view(base, name, pin)]
         if moves:
             changed.append(f"{name} {' and '.join(moves)}")
     report.check("eco_unlisted", not changed,
                  f"{len(changed)} spare cells that the table does not name changed since the base{named(changed)}")
 
-    # Spares that it names
+    # Spares that it names, as the last table leaves them
     wrong = []
     for row in spare_rows:
         inst = escaped(row["instance"])
@@ -311,22 +382,31 @@ def check_patch(report, rows, layout, base, pins, ties):
             continue
         inputs, outputs = pins[layout.components[inst][0]]
         for pin in inputs + outputs:
-            if pin in row["pins"]:
-                want, have = escaped(row["pins"][pin]), layout.net_of.get((inst, pin))
-            elif pin in inputs:
-                want, have = base.net_of.get((inst, pin)), layout.net_of.get((inst, pin))
+            if pin in row["pins"] or pin in inputs:
+                want, have = final.net_of.get((inst, pin)), layout.net_of.get((inst, pin))
             else:
-                want, have = None, layout.net(inst, pin)
+                want, have = final.net(inst, pin), layout.net(inst, pin)
             if want != have:
                 wrong.append(f"{row['instance']}/{pin} on {have or 'no net'}, not {want or 'open'}")
     report.check("eco_spares", not wrong,
                  f"{len(spare_rows)} spare rows, {len(wrong)} pins not as their row says{named(wrong)}")
 
-    # Base pins moved, and dead gates
+    # A spare flop's clock stays on its tie unless a row places it. Before
+    # any table takes a flop, tied_inputs covers the clocks.
+    flops = sorted(name for name in layout.components
+                   if group_of(name) and "CLK" in pins[layout.components[name][0]][0])
+    if any(inst in used for inst in flops):
+        placed = [inst for inst in flops if (inst, "CLK") in targets]
+        loose = [f"{inst}/CLK on {layout.net_of.get((inst, 'CLK'), 'no net')}" for inst in flops
+                 if inst not in placed and not on_tie(layout, inst, "CLK")]
+        report.check("spare_clocks", not loose,
+                     f"{len(flops)} spare flops, {len(placed)} clocked as a table row gives, {len(loose)} others "
+                     f"off their group's tie{named(loose)}")
+
+    # Base pins moved, and dead gates. A pin moved twice is held to its last row.
+    last = {(escaped(row["instance"]), row["pin"]): row for row in rows if row["row"] == "move"}
     misplaced = []
-    for row in rows:
-        if row["row"] != "move":
-            continue
+    for row in last.values():
         inst = escaped(row["instance"])
         have = layout.net(inst, row["pin"]) if row["after"] == "-" else layout.net_of.get((inst, row["pin"]))
         if have != (None if row["after"] == "-" else escaped(row["after"])):
@@ -343,24 +423,17 @@ def check_patch(report, rows, layout, base, pins, ties):
         alive += [f"{row['instance']}/{pin} drives {layout.net_of[(inst, pin)]}" for pin in outputs
                   if layout.others(inst, pin)]
         alive += [f"{row['instance']}/{pin} on {layout.net_of.get((inst, pin), 'no net')}"
-                  for pin, net in row["pins"].items() if layout.net_of.get((inst, pin)) != escaped(net)]
+                  for pin, net in row["pins"].items()
+                  if layout.net_of.get((inst, pin)) != (final.net_of.get((inst, pin)) if (inst, pin) in targets
+                                                        else escaped(net))]
     report.check("eco_dead", not alive, f"{sum(row['row'] == 'dead' for row in rows)} dead rows, "
                  f"{len(alive)} loads or pins not as their row says{named(alive)}")
 
-    # Every net that the table touches holds the base's pins, less those that
-    # it takes off, and the pins that it puts on.
-    targets = {}
-    for row in rows:
-        inst = escaped(row["instance"])
-        if row["row"] == "spare":
-            targets.update({(inst, pin): escaped(net) for pin, net in row["pins"].items()})
-        elif row["row"] == "move":
-            targets[(inst, row["pin"])] = None if row["after"] == "-" else escaped(row["after"])
-    touched = ({base.net_of.get(key) for key in targets} | set(targets.values())) - {None}
+    # Every net that the tables touch holds the base's pins, less those that
+    # they take off, and the pins that they put on.
     differ = []
     for net in sorted(touched):
-        want = {item for item in base.nets.get(net, []) if item not in targets}
-        want |= {key for key, target in targets.items() if target == net}
+        want = set(final.nets.get(net, []))
         have = set(layout.nets.get(net, []))
         if want != have:
             extra = " ".join(f"{inst}/{pin}" for inst, pin in sorted(have - want)) or "none"
@@ -368,7 +441,7 @@ def check_patch(report, rows, layout, base, pins, ties):
             differ.append(f"{net} extra {extra} missing {missing}")
     report.check("eco_nets", bool(touched) and not differ,
                  f"{len(touched)} nets touched by the table, {len(differ)} not as base and table give{named(differ)}")
-    return used
+    return used, in_use - used
 
 
 def literal(text):
@@ -390,8 +463,9 @@ def rst_table(caption, header, lines):
     return [f".. table:: {caption}", "", rule, row(header), rule, *map(row, lines), rule, ""]
 
 
-def write_report(path, rows, def_file, groups, used, ties, reach_line):
-    """The patch's spare cells and the groups they come from, for a record."""
+def write_report(path, rows, def_file, groups, used, in_use, ties, reach_line):
+    """The patch's spare cells and the groups they come from, for a record.
+    Spares that the base already uses are neither the patch's nor left."""
     spare_rows = [row for row in rows if row["row"] == "spare"]
     text = [f".. Written by scripts/check_spares.py from {def_file}.", ""]
     text += ["The gate patch takes the spare cells in the following table, each with the function it",
@@ -401,17 +475,27 @@ def write_report(path, rows, def_file, groups, used, ties, reach_line):
                         prose(row["function"]), literal(" ".join(f"{pin}={net}" for pin, net in row["pins"].items()))]
                        for row in spare_rows])
 
+    flops = [row for row in spare_rows if "CLK" in row["pins"]]
+    if flops:
+        text += ["The spare flops that the patch takes have the clock, data and scan nets in the",
+                 "following table.", ""]
+        text += rst_table("Spare flops of the ECO", ["Spare", "Clock", "Data", "Scan in", "Scan enable", "Output"],
+                          [[literal(row["instance"])] + [literal(row["pins"].get(pin, "-"))
+                                                         for pin in ("CLK", "D", "SI", "SE", "QN")]
+                           for row in flops])
+
     touched = {group: cells for group, cells in groups.items() if used & set(cells.values())}
     lines = []
     for group, cells in sorted(touched.items()):
         taken = sorted(cell for cell, name in cells.items() if name in used)
         left = sorted(cell for cell, name in cells.items()
-                      if name not in used and re.sub(r"\d+$", "", cell) not in ties)
+                      if name not in used | in_use and re.sub(r"\d+$", "", cell) not in ties)
         lines.append([literal(group), str(len(taken)), " ".join(taken), " ".join(left) or "none"])
     text += ["The groups that the patch uses keep the cells in the following table as spares, tie",
              "cells aside.", ""]
     text += rst_table("Spare groups used by the ECO", ["Group", "Used", "Cells used", "Cells left"], lines)
-    text += [f"{len(groups) - len(touched)} of the {len(groups)} groups are untouched. {reach_line}", ""]
+    untouched = sum(1 for cells in groups.values() if not (used | in_use) & set(cells.values()))
+    text += [f"{untouched} of the {len(groups)} groups are untouched. {reach_line}", ""]
     Path(path).write_text("\n".join(text))
 
 
@@ -419,14 +503,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--eco-table", help="gate patch on spare cells, checked against --base-def")
+    parser.add_argument("--eco-table", action="append",
+                        help="gate patch on spare cells, checked against --base-def; a second table applies on "
+                             "top of the first")
     parser.add_argument("--base-def", help="final DEF of the layout that the patch starts from")
     parser.add_argument("--eco-report", help="reStructuredText tables of the patch's spare cells and groups")
     args = parser.parse_args()
 
     if bool(args.eco_table) != bool(args.base_def) or (args.eco_report and not args.eco_table):
         sys.exit("check_spares.py: --eco-table and --base-def go together, and --eco-report needs both")
-    for path in (args.def_file, args.config, *filter(None, (args.eco_table, args.base_def))):
+    for path in (args.def_file, args.config, *(args.eco_table or []), *filter(None, (args.base_def,))):
         if not Path(path).is_file():
             sys.exit(f"check_spares.py: {path} is missing")
     settings = read_settings(args.config)
@@ -439,9 +525,10 @@ def main():
     memories = set(settings["memory_masters"].split())
 
     components, nets = read_def(args.def_file)
-    rows = base = None
+    tables = rows = base = None
     if args.eco_table:
-        rows = read_table(args.eco_table)
+        tables = [read_table(path) for path in args.eco_table]
+        rows = [row for table in tables for row in table]
         base = Netlist(*read_def(args.base_def))
     lefs = [settings["tech_lef"], *settings["cell_lefs"].split(), *settings["memory_lefs"].split()]
     sizes = lef_sizes(lefs)
@@ -450,10 +537,9 @@ def main():
             sys.exit(f"check_spares.py: no LEF size for {master}")
     masters = {master for master, _ in kinds.values()}
     masters |= {master for name, (master, *_) in components.items() if name.startswith("spare_")}
+    # The drivers of the nets that a table touches need every master's pins.
     if base:
-        masters |= {master for name, (master, *_) in base.components.items() if name.startswith("spare_")}
-        masters |= {base.components[escaped(row["instance"])][0] for row in rows
-                    if escaped(row["instance"]) in base.components}
+        masters |= {master for master, *_ in (*components.values(), *base.components.values())}
     pins = lef_pins(lefs, masters)
     if masters - set(pins):
         sys.exit(f"check_spares.py: no LEF pins for {' '.join(sorted(masters - set(pins)))}")
@@ -490,9 +576,10 @@ def main():
 
     # Gate patch. Its spares leave the checks of tied inputs and open
     # outputs below, which hold for the rest.
-    used = set()
+    used = in_use = set()
     if rows:
-        used = check_patch(report, rows, Netlist(components, nets), base, pins, ties)
+        named_spares, in_use = check_patch(report, tables, Netlist(components, nets), base, pins, ties, kinds)
+        used = named_spares | in_use
     unused = "unused " if rows else ""
 
     # Net of every pin
@@ -587,7 +674,7 @@ def main():
         else:
             reach_line = (f"Every cell lies within {reach:g} um of an untouched group, the farthest "
                           f"{distance:.2f} um from ``{group}``.")
-        write_report(args.eco_report, rows, args.def_file, groups, used, ties, reach_line)
+        write_report(args.eco_report, rows, args.def_file, groups, named_spares, in_use, ties, reach_line)
         print(f"eco report: {args.eco_report}")
 
     if not report.count:

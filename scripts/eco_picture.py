@@ -247,7 +247,10 @@ class Picture:
         for words, target in targets:
             width = self.text_width(words)
             best = None
-            for step in range(12):
+            # Farther slots only where the near ones are all taken
+            for step in range(32):
+                if step == 12 and best is not None:
+                    break
                 above = step % 2 == 0
                 offset = (step // 2) * pitch + 0.6 * self.text_size
                 y = target.top + offset if above else target.bottom - offset - self.text_size
@@ -397,7 +400,10 @@ def draw(args):
             box = magnify * boxes[name].enlarged(CELL_MARGIN, CELL_MARGIN)
             picture.box("spare", box)
             union += box
-        targets.append((f"{group}: {' '.join(kind for _, kind, _ in used)}", union))
+        words = f"{group}: {' '.join(kind for _, kind, _ in used)}"
+        if picture.text_width(words) > 0.9 * panel.width():
+            words = f"{group}: {len(used)} cells"
+        targets.append((words, union))
     for name in dead:
         box = magnify * boxes[name].enlarged(CELL_MARGIN, CELL_MARGIN)
         picture.box("dead", box)

@@ -10,6 +10,8 @@ import sys
 
 CHAINS = 8
 CLOCKS = ("clk_core", "hclk")
+HEADER = ["chain", "clock", "length", "first", "last"]
+POLARITIES = ("true", "inverted")
 KIT_FILES = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v")
@@ -81,22 +83,28 @@ def escaped(name):
 # Chain list
 # ----------------------------------------------------------------------------
 def read_chains(path):
+    """Chains as {chain: (clock, length, first, last, polarity)}, the
+    polarity None where the list has no sixth column."""
     try:
         lines = path.read_text().splitlines()
     except OSError as error:
         fail(f"cannot read the chain list: {error}")
-    if not lines or lines[0].split("\t") != ["chain", "clock", "length", "first", "last"]:
-        fail(f"{path}: the header is not chain, clock, length, first, last")
+    if not lines or lines[0].split("\t") not in (HEADER, HEADER + ["polarity"]):
+        fail(f"{path}: the header is not chain, clock, length, first, last and an optional polarity")
+    width = len(lines[0].split("\t"))
     chains = {}
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
-        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+        if len(fields) != width or not fields[0].isdigit() or not fields[2].isdigit():
             fail(f"{path}:{number}: malformed line")
         chain, clock, length = int(fields[0]), fields[1], int(fields[2])
         if clock not in CLOCKS or length < 1 or chain in chains:
             fail(f"{path}:{number}: bad clock, length or repeated chain")
+        polarity = fields[5] if width == 6 else None
+        if width == 6 and polarity not in POLARITIES:
+            fail(f"{path}:{number}: polarity {polarity} is neither true nor inverted")
         first, last = (re.sub(r"\\(.)", r"\1", name) for name in fields[3:5])
-        chains[chain] = (clock, length, first, last)
+        chains[chain] = (clock, length, first, last, polarity)
     if sorted(chains) != list(range(CHAINS)):
         fail(f"{path}: chains {sorted(chains)} listed, expected 0 to {CHAINS - 1}")
     return chains
@@ -111,7 +119,7 @@ def prepare(arguments):
     netlist = Netlist(pathlib.Path(arguments.netlist))
     if not (netlist.has_port("input", "scan_in") and netlist.has_port("output", "scan_out")):
         fail(f"the netlist has no {CHAINS}-bit scan_in and scan_out ports")
-    for chain, (_, _, first, last) in chains.items():
+    for chain, (_, _, first, last, _) in chains.items():
         for name in (first, last):
             if not netlist.cells.get(name, "").startswith("SDFH"):
                 fail(f"chain {chain}: {name} is no scan flop of the netlist")
@@ -137,8 +145,12 @@ def prepare(arguments):
     lines.append(f"localparam int CHAIN_LENGTH [{CHAINS}] = '{{{lengths}}};\n")
     lines.append(f"localparam bit CHAIN_ON_HCLK [{CHAINS}] = '{{{clocks}}};\n")
     lines.append(f"localparam int LONGEST_CHAIN = {max(chain[1] for chain in chains.values())};\n")
+    if chains[0][4] is not None:
+        inverted = ", ".join("1'b1" if chains[k][4] == "inverted" else "1'b0" for k in range(CHAINS))
+        lines.append("`define SCAN_POLARITY_LISTED\n")
+        lines.append(f"localparam bit CHAIN_INVERTED [{CHAINS}] = '{{{inverted}}};\n")
     for chain in range(CHAINS):
-        _, _, first, last = chains[chain]
+        _, _, first, last, _ = chains[chain]
         lines.append(f"assign first_qn[{chain}] = dut.{escaped(first)}.QN;\n")
         lines.append(f"assign last_qn[{chain}] = dut.{escaped(last)}.QN;\n")
     (out / "scan_chains.svh").write_text("".join(lines))

@@ -193,10 +193,15 @@ module indore_vfe_scan_tb;
     repeat (SINGLE_CYCLES) shift(1'b1, 1'b0, -1);
     repeat (SINGLE_CYCLES) shift(1'b0, 1'b1, -1);
 
-    // Results
+    // Results. A list with a polarity column must also match the measured
+    // polarity of each scan_out.
     for (int k = 0; k < CHAINS; k++) begin
       if (compared[k][PROBE_OUT] < WINDOW) fail($sformatf("chain %0d: only %0d bits compared", k, compared[k][PROBE_OUT]));
       if (mismatches[k][PROBE_OUT] != 0) locate(k);
+`ifdef SCAN_POLARITY_LISTED
+      if (polarity[k][PROBE_OUT] !== CHAIN_INVERTED[k])
+        fail($sformatf("chain %0d: scan_out %s, listed %s", k, sense(polarity[k][PROBE_OUT]), sense(CHAIN_INVERTED[k])));
+`endif
       $display("chain %0d: %s, length %0d, %0d bits compared, %0d wrong, scan_out %s, first flop %s, last flop %s",
                k, CHAIN_ON_HCLK[k] ? "hclk" : "clk_core", CHAIN_LENGTH[k], compared[k][PROBE_OUT],
                mismatches[k][PROBE_OUT], sense(polarity[k][PROBE_OUT]),
