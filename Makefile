@@ -468,6 +468,11 @@ include flow/tall.mk
 include flow/mem64.mk
 
 # ----------------------------------------------------------------------------
+# Release 2.3
+# ----------------------------------------------------------------------------
+include flow/irq_test.mk
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Every corner's Liberty and SPEF are written in a session of their own.
@@ -573,18 +578,21 @@ spare-table:
 # ----------------------------------------------------------------------------
 # Release 2.2 is release 2.1's layout, rebuilt from the committed sources
 # and proved equal to it by its GDS, with the RELEASE register written into
-# it as a metal-only ECO. The tall and memory derivatives are release 2.2's
-# function in layouts of their own. The three layouts are built side by
-# side, every rebuilt view of 2.1, 2.2 and tall 1.0 is compared with its
-# release's manifest, and each layout is signed off at both speed grades,
-# each grade with its own configuration, before the project's own checks
-# run on it. The command exits 0 on SIGNOFF OPEN, so its verdict line is
+# it as a metal-only ECO. Release 2.3 writes the IRQ_TEST register into
+# release 2.2's layout, once its views equal release 2.2's manifest. The
+# tall and memory derivatives are release 2.2's function in layouts of
+# their own. The wide releases and the two derivatives are built side by
+# side, every rebuilt view of 2.1, 2.2, tall 1.0 and mem64 1.0 is compared
+# with its release's manifest, and 2.2, 2.3 and each derivative are signed
+# off at both speed grades, each grade with its own configuration, before
+# the project's own checks run on each layout. The command exits 0 on SIGNOFF OPEN, so its verdict line is
 # read: only SIGNOFF PASS passes. The command stands on a line of its own
 # without $(MAKE), because make -n runs every line that names $(MAKE). Its
 # figures are compared with the committed record, which only make record
 # rewrites.
 SIGNOFF_SOURCES := Makefile design.json design_1200.json rtl tb tests models model constraints flow scripts tools signoff doc \
-                   eco mem64 handoff/reference handoff/$(BASE_RELEASE) handoff/2.2 handoff/$(TALL_RELEASE) handoff/$(MEM64_RELEASE)
+                   eco mem64 handoff/reference handoff/$(BASE_RELEASE) handoff/2.2 handoff/$(TALL_RELEASE) handoff/$(MEM64_RELEASE) \
+                   handoff/$(IRQ_TEST_RELEASE)
 SIGNOFF_RECORD  := runs/signoff.csv
 SIGNOFF_CLEAN   := $(SIGNOFF_SOURCES) $(SIGNOFF_RECORD)
 SIGNOFF_FLAGS   :=
@@ -594,13 +602,18 @@ SIGNOFF_OUT_TALL       := build/signoff/full_tall
 SIGNOFF_OUT_TALL_1200  := build/signoff/full_1200_tall
 SIGNOFF_OUT_MEM64      := build/signoff/full_mem64
 SIGNOFF_OUT_MEM64_1200 := build/signoff/full_1200_mem64
+SIGNOFF_OUT_IRQ_TEST      := build/signoff/full_irq_test
+SIGNOFF_OUT_IRQ_TEST_1200 := build/signoff/full_1200_irq_test
 SIGNOFF_FAILED  := $(SIGNOFF_OUT_ECO).failed
 BASE_CHECKS     := check-manifests check-handoff check-clock check-clock-1066 check-hold-buffers
-PROJECT_CHECKS  := $(ECO_CHECKS) eco-check-handoff eco-drc-windows eco-clock-band eco-slack-band eco-read-path check-bank-copy check-constraints-mem64
-SIM_CHECKS      := $(ECO_SIM_CHECKS) eco-mutants $(TALL_SIM_CHECKS) $(MEM64_SIM_CHECKS)
+PROJECT_CHECKS  := $(ECO_CHECKS) eco-check-handoff eco-drc-windows eco-clock-band eco-slack-band eco-read-path check-bank-copy \
+                   check-constraints-mem64 $(IRQ_TEST_CHECKS) irq-test-drc-windows irq-test-clock-band irq-test-hclk-band \
+                   irq-test-slack-band irq-test-paths irq-test-arcs
+SIM_CHECKS      := $(ECO_SIM_CHECKS) eco-mutants $(TALL_SIM_CHECKS) $(MEM64_SIM_CHECKS) $(IRQ_TEST_SIM_CHECKS)
 SIGNOFF_OUTS     = SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
                    SIGNOFF_OUT_TALL=$(SIGNOFF_OUT_TALL) SIGNOFF_OUT_TALL_1200=$(SIGNOFF_OUT_TALL_1200) \
-                   SIGNOFF_OUT_MEM64=$(SIGNOFF_OUT_MEM64) SIGNOFF_OUT_MEM64_1200=$(SIGNOFF_OUT_MEM64_1200)
+                   SIGNOFF_OUT_MEM64=$(SIGNOFF_OUT_MEM64) SIGNOFF_OUT_MEM64_1200=$(SIGNOFF_OUT_MEM64_1200) \
+                   SIGNOFF_OUT_IRQ_TEST=$(SIGNOFF_OUT_IRQ_TEST) SIGNOFF_OUT_IRQ_TEST_1200=$(SIGNOFF_OUT_IRQ_TEST_1200)
 
 # sign_off runs configuration $(1) into folder $(2), and notes a verdict
 # other than SIGNOFF PASS as $(3).
@@ -616,9 +629,10 @@ signoff-clean:
 	    || { echo "signoff: uncommitted changes under $(SIGNOFF_CLEAN)"; exit 1; }
 
 signoff: tools-present signoff-clean
-	rm -rf build/flow/hash $(ECO) build/flow/handoff $(TALL)/hash $(TALL)/handoff $(MEM64)/hash $(MEM64)/handoff $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-src mem64-src
-	$(MAKE) --no-print-directory -j3 wide-views tall-views mem64-views
+	rm -rf build/flow/hash $(ECO) build/flow/handoff $(TALL)/hash $(TALL)/handoff $(MEM64)/hash $(MEM64)/handoff \
+	    $(IRQ_TEST) $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-src irq-test-src mem64-src
+	$(MAKE) --no-print-directory -j3 wide-releases-views tall-views mem64-views
 	$(MAKE) --no-print-directory -j2 signoff-runs signoff-sims SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_FAILED=$(SIGNOFF_FAILED) $(SIGNOFF_OUTS)
 	@for check in $(BASE_CHECKS) $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory LAYOUT=wide $$check $(SIGNOFF_OUTS) || echo $$check >> $(SIGNOFF_FAILED); done
@@ -626,10 +640,10 @@ signoff: tools-present signoff-clean
 	@for check in $(MEM64_CHECKS); do $(MEM64_MAKE) $$check || echo mem64-$$check >> $(SIGNOFF_FAILED); done
 	@for check in tall-equiv mem64-equiv check-manifest-tall check-manifest-mem64; do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS of release 2.2, tall 1.0 and the memory derivative at both speed grades, and every project check passed"
+	@echo "signoff: SIGNOFF PASS of releases 2.2 and 2.3, tall 1.0 and mem64 1.0 at both speed grades, and every project check passed"
 
-# The six sign-off runs, one at a time, then the extra DRC seeds of the
-# ECO. The simulator's checks run beside them.
+# The eight sign-off runs, one at a time, then the extra DRC seeds of the
+# two ECOs. The simulator's checks run beside them.
 .PHONY: signoff-runs signoff-sims
 signoff-runs:
 	$(call sign_off,$(TOP)_eco,$(SIGNOFF_OUT_ECO),sign-off-1066)
@@ -638,10 +652,16 @@ signoff-runs:
 	$(call sign_off,$(TOP)_1200_tall,$(SIGNOFF_OUT_TALL_1200),sign-off-tall-1200)
 	$(call sign_off,$(TOP)_mem64,$(SIGNOFF_OUT_MEM64),sign-off-mem64-1066)
 	$(call sign_off,$(TOP)_1200_mem64,$(SIGNOFF_OUT_MEM64_1200),sign-off-mem64-1200)
+	$(call sign_off,$(TOP)_irq_test,$(SIGNOFF_OUT_IRQ_TEST),sign-off-irq-test-1066)
+	$(call sign_off,$(TOP)_1200_irq_test,$(SIGNOFF_OUT_IRQ_TEST_1200),sign-off-irq-test-1200)
 	for seed in $(ECO_DRC_SEEDS); do \
 	    signoff run signoff/$(TOP)_eco.toml -j 4 --only drc --seed $$seed --out $(SIGNOFF_OUT_ECO)_drc$$seed > $(SIGNOFF_OUT_ECO)_drc$$seed.log 2>&1 & \
+	done; \
+	for seed in $(IRQ_TEST_DRC_SEEDS); do \
+	    signoff run signoff/$(TOP)_irq_test.toml -j 4 --only drc --seed $$seed --out $(SIGNOFF_OUT_IRQ_TEST)_drc$$seed > $(SIGNOFF_OUT_IRQ_TEST)_drc$$seed.log 2>&1 & \
 	done; wait
 	@for seed in $(ECO_DRC_SEEDS); do grep '^PASS  drc' $(SIGNOFF_OUT_ECO)_drc$$seed.log || echo drc-seed-$$seed >> $(SIGNOFF_FAILED); done
+	@for seed in $(IRQ_TEST_DRC_SEEDS); do grep '^PASS  drc' $(SIGNOFF_OUT_IRQ_TEST)_drc$$seed.log || echo irq-test-drc-seed-$$seed >> $(SIGNOFF_FAILED); done
 
 signoff-sims:
 	@for check in $(SIM_CHECKS); do $(MAKE) --no-print-directory LAYOUT=wide $$check || echo $$check >> $(SIGNOFF_FAILED); done
@@ -674,15 +694,16 @@ signoff-mem64: tools-present
 record: SIGNOFF_FLAGS := --record
 record: SIGNOFF_CLEAN := $(SIGNOFF_SOURCES)
 record: signoff
-	@echo "record: $(SIGNOFF_RECORD) rewritten from the six sign-off runs; commit it"
+	@echo "record: $(SIGNOFF_RECORD) rewritten from the eight sign-off runs; commit it"
 
 # ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 # The sign-off steps from a work tree equal to HEAD, with the release bars:
-# figures against the committed record and no open item. The derivative's
+# figures against the committed record and no open item. Release 2.3's
 # manifest is written only once all have passed, and is the one file that
-# a release changes. The manifests of releases 2.1, 2.2 and tall 1.0 stay.
+# a release changes. The manifests of releases 2.1, 2.2, tall 1.0 and
+# mem64 1.0 stay.
 RELEASE_OUT      := build/signoff/release_eco
 RELEASE_OUT_1200 := build/signoff/release_1200_eco
 
@@ -695,10 +716,12 @@ release: SIGNOFF_OUT_TALL      := build/signoff/release_tall
 release: SIGNOFF_OUT_TALL_1200 := build/signoff/release_1200_tall
 release: SIGNOFF_OUT_MEM64      := build/signoff/release_mem64
 release: SIGNOFF_OUT_MEM64_1200 := build/signoff/release_1200_mem64
+release: SIGNOFF_OUT_IRQ_TEST      := build/signoff/release_irq_test
+release: SIGNOFF_OUT_IRQ_TEST_1200 := build/signoff/release_1200_irq_test
 release: SIGNOFF_FAILED        := $(RELEASE_OUT).failed
 release: signoff
-	$(PYTHON) scripts/handoff_manifest.py --out $(MEM64_MANIFEST) $(addprefix $(MEM64)/handoff/,$(notdir $(HANDOFF_LARGE)))
-	@echo "release: passed; commit $(MEM64_MANIFEST)"
+	$(PYTHON) scripts/handoff_manifest.py --out $(IRQ_TEST_MANIFEST) $(addprefix $(IRQ_TEST_FLOW)/handoff/,$(notdir $(HANDOFF_LARGE)))
+	@echo "release: passed; commit $(IRQ_TEST_MANIFEST)"
 
 # ----------------------------------------------------------------------------
 # Sign-off of the base

@@ -9,6 +9,7 @@ sign-off runs (clock_slack.py's figures) against a reference table, within
 --band ps. --write makes the reference table from the base's runs.
 
     clock_band.py slack --run GRADE=FOLDER.. --reference FILE --band 3
+    clock_band.py slack --run GRADE=FOLDER.. --base-run GRADE=FOLDER.. --band 3
     clock_band.py slack --run GRADE=FOLDER.. --write FILE
 
 floor: the setup slack of named endpoints at one mode and corner of
@@ -19,7 +20,13 @@ sign-off runs, at least --floor ps.
 clock: insertion, register skew and memory clock pins of check_clock.tcl
 logs of the ECO against the base's, within --band ps.
 
-    clock_band.py clock --base LOG --eco LOG --band 1
+    clock_band.py clock --base LOG --eco LOG --band 1 [--own]
+
+hclk: hclk insertion and register skew of leaf_clock.tcl tables of the ECO
+against the base's, within --band ps at every corner, and the clock
+arrival of each --sink within the spread of the other sinks of its leaf.
+
+    clock_band.py hclk --base TABLE --eco TABLE --band 2 --sink NAME..
 """
 
 import argparse
@@ -86,7 +93,10 @@ def slack(args):
         Path(args.write).write_text("\n".join(lines) + "\n")
         print(f"clock_band.py: {len(rows)} figures written to {args.write}")
         return 0
-    reference = read_reference(args.reference)
+    if args.base_run:
+        reference = slack_rows(args.base_run)
+    else:
+        reference = read_reference(args.reference)
     runs = {key[0] for key in rows}
     reference = {key: value for key, value in reference.items() if key[0] in runs}
     return compare(reference, rows, args.band, f"{CLOCK}_slack_band")
@@ -120,7 +130,60 @@ def clock_figures(path):
 
 
 def clock(args):
-    return compare(clock_figures(args.base), clock_figures(args.eco), args.band, f"{CLOCK}_tree_band")
+    before, after = clock_figures(args.base), clock_figures(args.eco)
+    if args.own:
+        # Each figure is an own target of the ECO, and named so.
+        before = {(name.replace("_", "_target_", 1),): value for (name,), value in before.items()}
+        after = {(name.replace("_", "_target_", 1),): value for (name,), value in after.items()}
+    return compare(before, after, args.band, f"{CLOCK}_tree_{'target_' if args.own else ''}band")
+
+
+def leaf_table(path):
+    """Rows of a leaf_clock.tcl table by kind."""
+    rows = []
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("kind\tname\t"):
+        sys.exit(f"clock_band.py: {path} is not a leaf_clock.tcl table")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 11:
+            sys.exit(f"clock_band.py: unparsed line in {path}: {line}")
+        kind, name, driver, _, _, _, _, sinks, corner, low, high = fields
+        rows.append({"kind": kind, "name": name, "driver": driver, "sinks": int(sinks), "corner": corner,
+                     "low": float(low), "high": float(high)})
+    return rows
+
+
+def hclk(args):
+    base, eco = leaf_table(args.base), leaf_table(args.eco)
+
+    def figures(rows):
+        values = {}
+        for row in rows:
+            if row["kind"] == "insertion":
+                values[(f"insertion_hclk_{row['corner']}",)] = row["high"]
+            elif row["kind"] == "clock":
+                values[(f"skew_hclk_{row['corner']}",)] = row["high"] - row["low"]
+        return values
+
+    failed = compare(figures(base), figures(eco), args.band, "hclk_band")
+    for sink in args.sink:
+        rows = [row for row in eco if row["kind"] == "sink" and row["name"] == sink]
+        if not rows:
+            print(f"check: sink_target_{sink:<22} FAIL  no arrival in {args.eco}")
+            failed += 1
+            continue
+        for row in rows:
+            leaf = [item for item in eco if item["kind"] == "leaf" and item["name"] == row["driver"]
+                    and item["corner"] == row["corner"]]
+            if len(leaf) != 1:
+                sys.exit(f"clock_band.py: no leaf {row['driver']} at {row['corner']} in {args.eco}")
+            leaf = leaf[0]
+            inside = leaf["low"] <= row["high"] <= leaf["high"]
+            failed += not inside
+            print(f"check: sink_target_{row['corner']:<22} {'pass' if inside else 'FAIL'}  {row['high']:.1f} ps at {sink} on "
+                  f"{row['driver']}, whose {leaf['sinks']} sinks arrive {leaf['low']:.1f} to {leaf['high']:.1f}")
+    return failed
 
 
 def floor(args):
@@ -154,6 +217,7 @@ def main():
     slack_parser = commands.add_parser("slack")
     slack_parser.add_argument("--run", nargs="+", required=True)
     slack_parser.add_argument("--reference")
+    slack_parser.add_argument("--base-run", nargs="+")
     slack_parser.add_argument("--write")
     slack_parser.add_argument("--origin", default="sign-off runs")
     slack_parser.add_argument("--band", type=float, default=3.0)
@@ -167,10 +231,18 @@ def main():
     clock_parser.add_argument("--base", required=True)
     clock_parser.add_argument("--eco", required=True)
     clock_parser.add_argument("--band", type=float, default=1.0)
+    clock_parser.add_argument("--own", action="store_true", help="name each figure as an own target")
+    hclk_parser = commands.add_parser("hclk")
+    hclk_parser.add_argument("--base", required=True)
+    hclk_parser.add_argument("--eco", required=True)
+    hclk_parser.add_argument("--band", type=float, default=2.0)
+    hclk_parser.add_argument("--sink", nargs="*", default=[])
     args = parser.parse_args()
-    if args.command == "slack" and not (args.reference or args.write):
-        parser.error("slack needs --reference or --write")
-    failed = {"slack": slack, "floor": floor, "clock": clock}[args.command](args)
+    if args.command == "slack" and not (args.reference or args.write or args.base_run):
+        parser.error("slack needs --reference, --base-run or --write")
+    failed = {"slack": slack, "floor": floor, "clock": clock, "hclk": hclk}[args.command](args)
+    if args.command in ("clock", "hclk"):
+        print(f"check: {failed} failures")
     sys.exit(1 if failed else 0)
 
 

@@ -9,8 +9,8 @@
 import sys
 from pathlib import Path
 
-TABLE = Path("eco/release_reg.tsv")
-SPARE = "spare_4_0_nand0"
+TABLE = Path(sys.argv[1] if len(sys.argv) > 1 else "eco/release_reg.tsv")
+SPARE = sys.argv[2] if len(sys.argv) > 2 else "spare_4_0_nand0"
 
 lines = TABLE.read_text().splitlines(keepends=True)
 rows = [line for line in lines if line.split("\t")[:2] == ["spare", SPARE]]

@@ -9,7 +9,7 @@ import struct
 import sys
 from pathlib import Path
 
-LAYOUT = Path("build/eco/flow/final/indore_vfe.gds")
+LAYOUT = Path(sys.argv[1] if len(sys.argv) > 1 else "build/eco/flow/final/indore_vfe.gds")
 TOP = b"indore_vfe"
 LAYER_NAME = "Active drawing"
 BOX_UM = (57.0, 26.0, 57.2, 26.2)

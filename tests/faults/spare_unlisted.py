@@ -10,10 +10,10 @@ import re
 import sys
 from pathlib import Path
 
-LAYOUT = Path("build/eco/flow/final/indore_vfe.final.def")
-SPARE = "spare_3_0_inv1"
+LAYOUT = Path(sys.argv[1] if len(sys.argv) > 1 else "build/eco/flow/final/indore_vfe.final.def")
+SPARE = sys.argv[2] if len(sys.argv) > 2 else "spare_3_0_inv1"
 PIN = "A"
-TARGET = "eco_release_unmapped"
+TARGET = sys.argv[3] if len(sys.argv) > 3 else "eco_release_unmapped"
 
 text = LAYOUT.read_text()
 start = text.index("\nNETS ") + 1
