@@ -12,15 +12,14 @@
 spare	spare_3_1_flop0	SDFH	FORCE, scan link from word_q[9] to word_q[8]	CLK=clknet_leaf_44_hclk D=eco_irq_force_next SE=net5577 SI=_00229_ QN=eco_irq_force_n
 spare	spare_3_1_inv0	INV	FORCE	A=eco_irq_force_n Y=eco_irq_force
 spare	spare_3_2_buf0	BUF	not word_q[0], for the new gates	A=net4603 Y=eco_irq_word_0_n
-spare	spare_3_2_nor0	NOR2	word_q == 8 or 9	A=eco_release_word_9_3_miss B=_08821_ Y=eco_irq_word_8_9
+spare	spare_4_2_nor0	NOR2	word_q == 8 or 9	A=eco_release_word_9_3_miss B=_08821_ Y=eco_irq_word_8_9
 spare	spare_3_2_nand0	NAND2	no write of word 8 or 9	A=_10458_ B=eco_irq_word_8_9 Y=eco_irq_write_8_9_n
 spare	spare_3_2_nor1	NOR2	write of word 9	A=eco_irq_write_8_9_n B=eco_irq_word_0_n Y=eco_irq_write
 spare	spare_3_1_inv1	INV	no write of word 9	A=eco_irq_write Y=eco_irq_write_n
 spare	spare_3_2_aoi0	AOI22	not (hwdata[0] if written, else FORCE)	A1=eco_irq_write A2=net4046 B1=eco_irq_write_n B2=eco_irq_force Y=eco_irq_mux_n
-spare	spare_4_1_nor1	NOR2	FORCE next value, reset low	A=_11407_ B=eco_irq_mux_n Y=eco_irq_force_next
-spare	spare_4_1_inv0	INV	not FORCE next value	A=eco_irq_force_next Y=eco_irq_force_next_n
-spare	spare_4_1_inv1	INV	not irq next value	A=_41561_ Y=eco_irq_next_old_n
-spare	spare_4_2_nand1	NAND2	irq next value or FORCE next value	A=eco_irq_next_old_n B=eco_irq_force_next_n Y=eco_irq_next
+spare	spare_3_2_nor0	NOR2	FORCE next value, reset low	A=_11407_ B=eco_irq_mux_n Y=eco_irq_force_next
+spare	spare_4_1_nor1	NOR2	not (irq next value or FORCE next value)	A=_41561_ B=eco_irq_force_next Y=eco_irq_next_n
+spare	spare_4_1_inv0	INV	irq next value or FORCE next value	A=eco_irq_next_n Y=eco_irq_next
 spare	spare_4_2_nand0	NAND2	no read of word 8 or 9	A=eco_release_active_read B=eco_irq_word_8_9 Y=eco_irq_read_8_9_n
 spare	spare_4_1_aoi0	AOI22	word_q[0] and not FORCE	A1=eco_irq_word_0_n A2=eco_irq_word_0_n B1=eco_irq_force B2=eco_irq_force Y=eco_irq_odd_unforced
 spare	spare_4_1_oai0	OAI22	hrdata[0] before its port buffer	A1=_08910_ A2=_08910_ B1=eco_irq_read_8_9_n B2=eco_irq_odd_unforced Y=net3666

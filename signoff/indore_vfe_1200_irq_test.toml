@@ -67,8 +67,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 37
-max = 37
+min = 36
+max = 36
 
 # ----------------------------------------------------------------------------
 # Committed hand-off views of release 2.3

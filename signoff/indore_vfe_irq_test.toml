@@ -65,8 +65,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 37
-max = 37
+min = 36
+max = 36
 
 # ----------------------------------------------------------------------------
 # Planted faults of the ECO's own checks

@@ -47,7 +47,7 @@ set_load 4 [all_outputs]
 # ----------------------------------------------------------------------------
 # Point stream (clk_core, west)
 # ----------------------------------------------------------------------------
-set core_outside [list -clock clk_core -reference_pin [get_pins {u_sequencer.second_kept_q[3]$_DFFE_PP_/CLK}]]
+set core_outside [list -clock clk_core -reference_pin [get_pins {u_normalizer.lanes_q[3]$_DFFE_PP_/CLK}]]
 set point_in  [get_ports {pt_tvalid pt_tdata[*] pt_tlast}]
 set point_out [get_ports pt_tready]
 

@@ -52,7 +52,7 @@ set_load 4 [all_outputs]
 # Ports on clk_core
 # ----------------------------------------------------------------------------
 set port_delay [expr {0.25 * $shift_period}]
-set core_outside [list -clock clk_core -reference_pin [get_pins {u_sequencer.second_kept_q[3]$_DFFE_PP_/CLK}]]
+set core_outside [list -clock clk_core -reference_pin [get_pins {u_normalizer.lanes_q[3]$_DFFE_PP_/CLK}]]
 set core_in  [get_ports {pt_tvalid pt_tdata[*] pt_tlast ft_tready}]
 set core_out [get_ports {pt_tready ft_tvalid ft_tdata[*] ft_tuser[*] ft_tlast}]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
