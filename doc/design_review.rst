@@ -667,3 +667,64 @@ stays open for tall 1.0, whose memory-input item stands in
 and K2, setup repair on failing paths and leaf clusters at most 20 um
 across (``flow/layout_mem64.tcl``), and record M2 gives its figures
 against them and against the hold-buffer targets.
+
+13 Review of release 2.3
+========================
+
+Release 2.3 adds the IRQ_TEST register to release 2.2's routed layout as a
+metal-only change on spare cells, the first that uses a spare flop. The
+review of its plan gave findings X1 to X5, and findings Z1 to Z3 concern
+the repository and the memory derivative. The findings are listed in the
+following table. Record E3 is ``runs/E3_irq_test_eco.rst``, and the planted
+faults are those of ``signoff/indore_vfe_irq_test.toml``.
+
+.. table:: Findings of the release 2.3 review
+
+   ====  ========  ============================================  ==============================================  ====================================
+   No.   Severity  Failing case                                  Change                                          Covered by
+   ====  ========  ============================================  ==============================================  ====================================
+   X1    serious   The project's scan and spare checks refused   A spare that the ECO tables use counts as an    ``make irq-test-check-chains``,
+                   a used spare flop: the chain trace skipped    ordinary cell in the trace and the count; the   ``irq-test-chains``,
+                   the SI pins of ``spare_*`` cells, the count   ECO writes its own chain list from its DEF      ``irq-test-scan-shift`` and
+                   of scan flops subtracted every spare flop,    (``scripts/chain_list.py``), with the polarity  ``irq-test-check-spares``; planted
+                   the chain list was release 2.1's, the table   of each ``scan_out``; the stage and the table   faults ``scan_spare_bypassed``,
+                   rule could not match a flop row, and the ECO  rule learn the SDFH kind. Release 2.1's and     ``scan_spare_unstitched``,
+                   stage knew no flop kind                       2.2's check results stay byte for byte          ``scan_spare_open``,
+                                                                                                                 ``scan_polarity_flipped``,
+                                                                                                                 ``spare_clock_untied`` and
+                                                                                                                 ``spare_flop_row_short``
+   X2    serious   Adding ``test=irq_test`` alone leaves the     The bench's copy changes exactly where the      ``make irq-test-sim-bench`` and
+                   patched bench failing on the 2.3 RTL:         function changes: a bench copy of FORCE joins   ``irq-test-sim-bench-833``; release
+                   ``test=ahb`` writes all ones to 0x024, the    every place that computes or holds ``irq``,     2.2's bench fails ``test=ahb`` and
+                   transfer task's ``irq`` rule knows no FORCE,  0x028 takes 0x024's place among ``test=ahb``'s  ``test=release`` on the 2.3 RTL
+                   ``test=release`` expects ERROR at words 9 to  unmapped addresses, and ``test=release``        (``doc/verification.rst`` section
+                   63 and ``RELEASE`` 0x0202, and the bench      sweeps the unmapped words from word 10 and      9.1)
+                   computes ``irq`` without FORCE                expects ``RELEASE`` 0x0203. The interface's
+                                                                 ``irq`` rule names FORCE
+   X3    minor     One ECO table cannot drive both the 2.3       The stage applies the 2.3 table alone; the      ``make irq-test-check-spares``,
+                   stage and the checks that see both patches    equivalence copy reads both tables; the spare   ``irq-test-check-spares-2.1`` and
+                                                                 check compares with 2.2's DEF using the 2.3     ``irq-test-equiv``; planted faults
+                                                                 table, and with 2.1's using both                ``irq_test_spare_unlisted`` and
+                                                                                                                 ``irq_test_spare_loaded``
+   X4    minor     The 2 ps ``hclk`` band can fail on a leaf     The leaf is chosen by its driver and by the     ``make irq-test-hclk-band`` (+1.2 ps
+                   chosen by distance                            flop's place in its spread; the shift is        at SS); trial E3c broke the band;
+                                                                 computed before the route and measured after    the flop's own target stands open in
+                                                                 it (record E3, section 3)                       ``flow/targets_open.tsv``
+   X5    minor     The hand-off's chain figures change: chain 6  The integration notes give release 2.3's chain  ``make irq-test-scan-shift``;
+                   has 939 flops and an inverted ``scan_out``    table as its scan shift measured it             planted fault
+                                                                 (``doc/integration.rst`` section 8)             ``scan_polarity_flipped``
+   Z1    minor     ``flow/`` held the trial settings files       All 14 moved to ``flow/trials/`` under names    ``flow/trials/``; records A1, A2, M1
+                   among the stage scripts, several with names   that say what each changes (commit d256be8),    and M2 cite the new paths
+                   that said nothing of their change             and the records and make rules follow
+   Z2    minor     The README's table of targets had nine        One column per layout, with both grades in one  ``README.md``
+                   columns                                       cell where they differ
+   Z3    minor     The memory derivative's arrangement was       Stays listed open; mem64 1.0 does not change    open, listed in the README (record
+                   chosen on routed figures with a register                                                      M1)
+                   skew margin of 0.3 ps
+   ====  ========  ============================================  ==============================================  ====================================
+
+Findings K1, K2 and K4 stay listed as sections 11 and 12 give them. K3, the
+untried hook-up of a spare flop, is answered by release 2.3, whose
+``spare_3_1_flop0`` takes its clock from ``clknet_leaf_44_hclk`` under the
+``[frozen]`` clock-tree exception and joins chain 6 (record E3, sections 3
+and 4). K3 closes when release 2.3 signs off.

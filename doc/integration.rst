@@ -16,12 +16,17 @@ VDD and VSS, at 0.7 V. One layout serves two speed grades of ``clk_core``:
 runs its clock at 1.2 GHz. Release 2.2 is release 2.1's layout with the
 read-only RELEASE register (section 9) added as a metal-only change on its
 spare cells (section 10): every cell, filler and tap stands where release 2.1
-has it, and only the masks of M1 to M4 and V1 to V3 differ. Release 2.1 is a
-new layout of release 2.0's function, signed off at both grades. The outline,
-pins, pin order and LEF abstract of both are release 1.2's (``make
-check-lef``), so an SoC floorplan made for 1.2 does not change. Figures in
-these notes come from release 2.1's final layout, run F9 (``make record`` on
-a clean checkout), unless another run or release 2.2 is named.
+has it, and only the masks of M1 to M4 and V1 to V3 differ. Release 2.3 is
+release 2.2's layout with the interrupt test register IRQ_TEST (section 9)
+added as a second metal-only change, the first that uses a spare flop
+(section 10), and it changes the same masks. Release 2.1 is a new layout of
+release 2.0's function, signed off at both grades. The outline, pins, pin
+order and LEF abstract of all three are release 1.2's (``make check-lef``),
+so an SoC floorplan made for 1.2 does not change. Figures in these notes
+come from release 2.1's final layout, run F9 (``make record`` on a clean
+checkout), unless another run or release 2.2 or 2.3 is named. Figures of
+release 2.3 come from its final layout, which record E3
+(``runs/E3_irq_test_eco.rst``) describes.
 
 The tall derivative, tall 1.0, is release 2.2's function laid out again in a
 column outline of 127.440 x 188.190 um, for an SoC that places the block in
@@ -40,17 +45,18 @@ lists.
 
 .. table:: Hand-off folders
 
-   ======================  ===========================================  ============================
+   ======================  ===========================================  ================================
    Folder                  Content                                      Large views built in
-   ======================  ===========================================  ============================
+   ======================  ===========================================  ================================
    ``handoff/2.1/``        release 2.1, the wide layout                 ``build/flow/handoff/``
    ``handoff/2.2/``        release 2.2, the metal-only change of 2.1    ``build/eco/flow/handoff/``
+   ``handoff/2.3/``        release 2.3, the metal-only change of 2.2    ``build/irq_test/flow/handoff/``
    ``handoff/tall-1.0/``   tall 1.0, release 2.2's function in the      ``build/tall/handoff/``
                            tall layout (appendix A)
    ``handoff/mem64-1.0/``  mem64 1.0, release 2.2's function in the     ``build/mem64/handoff/``
                            wide outline with halved sum banks
                            (appendix B)
-   ======================  ===========================================  ============================
+   ======================  ===========================================  ================================
 
 The views are listed in the following table, under the same file names in
 every folder. The text views are committed, and every whole sign-off run
@@ -59,11 +65,13 @@ the GDS and the SPEF files are not committed, because the project keeps no
 netlist, layout or parasitics in its repository. Each folder's
 ``MANIFEST`` gives their SHA-256, size and the commit they were built from.
 Release 2.1's manifest also holds the GDS against which ``make signoff``
-checks the rebuilt base before the ECO starts. ``make signoff`` also
+checks the rebuilt base before the first ECO starts, and the 2.3 stage
+reads release 2.2's layout only once its rebuilt views equal
+``handoff/2.2/MANIFEST`` (``make irq-test-base``). ``make signoff`` also
 compares every rebuilt large view of releases 2.1 and 2.2 (``make
-check-manifests``) and of tall 1.0 (``make check-manifest-tall``) with the
-manifest of its release, and ``make release`` writes only the manifest of
-mem64 1.0.
+check-manifests``), of tall 1.0 (``make check-manifest-tall``) and of mem64
+1.0 (``make check-manifest-mem64``) with the manifest of its release.
+``make release`` writes only ``handoff/2.3/MANIFEST``.
 
 .. table:: Hand-off views
 
@@ -90,6 +98,9 @@ The cell is named ``indore_vfe`` in every folder, because the RTL top, the
 netlist, the testbench and sign-off all use that name. The abstracts of
 release 2.2, tall 1.0 and mem64 1.0 serve different SoCs and must never be
 read into one library, where one cell would take the place of another.
+Releases 2.2 and 2.3 have byte-equal abstracts but different netlists, GDS
+and timing views, so an SoC takes every view from the folder of the release
+that it places.
 
 The LEF abstract and pin order of release 2.2 are byte for byte release
 2.1's. Its Liberty views differ from release 2.1's in the AHB arcs, which
@@ -103,6 +114,55 @@ extra loads on the ``word_q`` nets, and those of ``hreadyout`` by up to
 11.5 ps. The ``hclk`` pin's figures move by up to 9.6 ps and every other
 arc by at most 1.1 ps. Every AHB path stays within the block's 1,250 ps
 budgets, as sign-off's slack at both grades shows.
+
+The LEF abstract and pin order of release 2.3 are byte for byte release
+2.2's (``make irq-test-check-lef``), and so release 2.1's. Its Liberty
+views differ from release 2.2's in the AHB and ``irq`` arcs, which an SoC
+that replaces release 2.2 with 2.3 must time again. The arcs of the SS view
+are compared with release 2.2's in the following table. Each value is the
+worst entry of the arc's tables over every pin of the port and every slew
+and load index, as in appendix A.4.
+
+.. Written by make irq-test-arcs from handoff/2.2/indore_vfe_SS.lib and the SS view of release 2.3.
+
+.. table:: AHB and irq arcs at SS, release 2.2 against 2.3
+
+   =========  ===============  ========  ========  ===============
+   Port       Arc              2.2 (ps)  2.3 (ps)  Difference (ps)
+   =========  ===============  ========  ========  ===============
+   hsel       setup            338.0     338.0     +0.0
+   hsel       hold             104.6     104.6     +0.0
+   htrans     setup            339.1     339.1     +0.0
+   htrans     hold             101.7     101.8     +0.0
+   hwrite     setup            298.0     298.1     +0.0
+   hwrite     hold             101.4     103.3     +1.9
+   hsize      setup            461.9     462.0     +0.0
+   hsize      hold             36.9      38.8      +1.9
+   haddr      setup            876.8     885.5     +8.7
+   haddr      hold             100.8     99.8      -1.1
+   hwdata     setup            761.8     827.6     +65.8
+   hwdata     hold             108.7     108.7     +0.0
+   hready     setup            483.0     483.5     +0.5
+   hready     hold             82.9      84.8      +1.9
+   hrdata     clock to output  1363.5    1366.0    +2.5
+   hreadyout  clock to output  1154.8    1155.7    +0.9
+   hresp      clock to output  712.4     712.4     +0.0
+   irq        clock to output  727.0     728.0     +1.0
+   =========  ===============  ========  ========  ===============
+
+The largest rise is the setup requirement of ``hwdata``, +65.8 ps, on the
+paths from ``hwdata[4:0]`` that clear ``IRQ_STATUS`` and so lower ``irq``: the OR that adds
+FORCE's next value to ``irq``'s next value is a NOR2 and an inverter of
+the spare kinds at the register's D pin. The worst ``haddr`` setup
+requirement rises 8.7 ps, on ``haddr[3]``, which now also drives the two
+moved inputs of the decode of words 8 and 9, and the worst ``hrdata`` delay
+2.5 ps. At TT the same arcs rise by at most 45.6 ps (``hwdata`` setup),
+6.9 ps (``haddr`` setup) and 1.6 ps (``hrdata``), and at FF by 33.3, 4.3
+and 0.5 ps. No hold requirement rises by more than 2.0 ps at any corner,
+and ``irq`` moves by at most 1.0 ps. The ``hclk`` latest sink of release
+2.3 is the FORCE flop, at 178.9 ps at SS against the 177.7 ps of section
+5.1, the TT and FF insertion rises by at most 0.2 ps and the ``hclk``
+register skew by at most 0.3 ps (``make irq-test-hclk-band``).
 
 An SoC takes the constraints of the grade at which it runs ``clk_core``.
 Those of the two grades differ only in the ``clk_core`` period, the bound
@@ -455,11 +515,12 @@ Every flop is a scan flop in one of eight chains, and no chain mixes the
 clocks. The flops of each chain follow a depth-first walk of the clock
 tree, ordered once the tree is built. Releases 2.0 and 2.1 have 234 fewer
 flops than release 1.2, so their chains are shorter, while their ports and
-clocks stay. The spare flops (section 10) are in no chain. The chains are
-listed in the following table. Their lengths come from the flow's chain
-list of F9 (``scan_order/indore_vfe.chains.tsv``), and the polarity of each
-chain from ``make scan-shift``, which shifted patterns through every chain
-of F9's routed netlist. The kit's scan flop has only QN, so the data
+clocks stay. Up to release 2.2 the spare flops (section 10) are in no
+chain. The chains of releases 2.1 and 2.2 are listed in the following
+table. Their lengths come from the flow's chain list of F9
+(``scan_order/indore_vfe.chains.tsv``), and the polarity of each chain from
+``make scan-shift``, which shifted patterns through every chain of F9's
+routed netlist. The kit's scan flop has only QN, so the data
 inverts at every link, and the port buffers may add inverters: the
 polarity is as measured.
 
@@ -477,6 +538,32 @@ polarity is as measured.
    6      hclk        938    ``scan_in[6]``   ``scan_out[6]``   true
    7      hclk        939    ``scan_in[7]``   ``scan_out[7]``   true
    =====  ==========  =====  ===============  ================  ============
+
+Release 2.3 stitches the spare flop that holds FORCE into chain 6, between
+``word_q[9]`` and ``word_q[8]`` (section 10). Its chains are listed in the
+following table, as the scan shift of release 2.3 (``make
+irq-test-scan-shift``) measured them on its routed netlist. Chain 6 has 939
+flops and an inverted ``scan_out``, and every other chain is as in release
+2.2.
+
+.. table:: Scan chains, release 2.3
+
+   =====  ==========  =====  ===============  ================  ============
+   Chain  Clock       Flops  Input            Output            scan_out
+   =====  ==========  =====  ===============  ================  ============
+   0      clk_core    947    ``scan_in[0]``   ``scan_out[0]``   inverted
+   1      clk_core    948    ``scan_in[1]``   ``scan_out[1]``   inverted
+   2      clk_core    948    ``scan_in[2]``   ``scan_out[2]``   true
+   3      clk_core    948    ``scan_in[3]``   ``scan_out[3]``   inverted
+   4      clk_core    948    ``scan_in[4]``   ``scan_out[4]``   true
+   5      clk_core    948    ``scan_in[5]``   ``scan_out[5]``   true
+   6      hclk        939    ``scan_in[6]``   ``scan_out[6]``   inverted
+   7      hclk        939    ``scan_in[7]``   ``scan_out[7]``   true
+   =====  ==========  =====  ===============  ================  ============
+
+A test program written from release 2.2's table drops a bit and compares an
+inverted pattern on chain 6, so a program for release 2.3 must take this
+table. The longest chains, and so the shift counts below, stay 948 and 939.
 
 The test controller uses the chains in the following order.
 
@@ -509,7 +596,9 @@ to 5).
    ===========  ============================================  ====================
    0x000-0x01C  CTRL, STATUS, IRQ_ENABLE, IRQ_STATUS and the  on ``hresetn``
                 last tile's ERRORS, POINTS, DROPPED, VOXELS
-   0x020        RELEASE, read-only (release 2.2 on)           constant 0x202
+   0x020        RELEASE, read-only (release 2.2 on)           constant, 0x202 in
+                                                              2.2, 0x203 in 2.3
+   0x024        IRQ_TEST, bit 0 FORCE (release 2.3 on)        on ``hresetn``
    0x100-0x300  weights, biases and shifts of the next tile   none
    ===========  ============================================  ====================
 
@@ -517,7 +606,8 @@ The configuration registers have no reset and must be written after power-up
 before the first start. The next tile's configuration may be written while a
 tile runs. A start is accepted only while ``STATUS`` reads 0 in its BUSY,
 LOAD_PENDING, TILE_RUNNING and CORE_IN_RESET bits. ``irq`` is a level, high
-while any enabled ``IRQ_STATUS`` bit is set.
+while any enabled ``IRQ_STATUS`` bit is set or, from release 2.3, while
+``IRQ_TEST.FORCE`` is 1.
 
 Release 1.2 adds ``IRQ_STATUS`` bit 4 (DROP) and its enable in ``IRQ_ENABLE``
 bit 4. DROP is set with DONE when the tile's ``DROPPED`` count is not zero.
@@ -535,8 +625,24 @@ takes from the SoC's own description. ``IRQ_STATUS.DROP`` exists from
 release 1.2 and the 1.2 GHz grade from release 2.0. A write to ``RELEASE``
 is OKAY and ignored and never waits, also while LOAD_PENDING is set. Every
 other offset answers as in release 2.1, and 0x024 to 0x0FC stay unmapped.
-The tall derivative carries release 2.2's RTL, so its ``RELEASE`` also reads
-0x0000_0202, and a driver cannot tell the two layouts apart by it.
+The tall and memory derivatives carry release 2.2's RTL, so their
+``RELEASE`` also reads 0x0000_0202, and a driver cannot tell the three
+layouts apart by it.
+
+Release 2.3 adds ``IRQ_TEST`` at 0x024, and its ``RELEASE`` reads
+0x0000_0203 (MAJOR 2, MINOR 3). While ``IRQ_TEST`` bit 0 (FORCE) is 1,
+``irq`` is asserted whatever ``IRQ_STATUS`` and ``IRQ_ENABLE`` hold, so
+software can check the path from ``irq`` to its interrupt controller
+without running a tile. FORCE changes neither register, so clearing it
+returns ``irq`` to the enabled ``IRQ_STATUS`` bits, and a DONE that arrives
+under FORCE is still pending afterwards. Bits 31:1 read 0. A write of
+``IRQ_TEST`` follows the rules of ``IRQ_ENABLE``: it is OKAY with no wait
+state, with LOAD_PENDING set or not, and ``irq`` follows it from the next
+``hclk`` cycle. FORCE resets to 0 on ``hresetn``, which also clears
+``irq``. A driver reads ``RELEASE`` first and accesses ``IRQ_TEST`` only
+where ``RELEASE`` reads 0x0000_0203 or later, because release 2.2, tall 1.0
+and mem64 1.0 answer ERROR at 0x024, as every older release does. The
+offsets from 0x028 to 0x0FC stay unmapped.
 
 10 Spare cells
 ==============
@@ -696,6 +802,23 @@ The changed masks are M1 to M4 and V1 to V3. The other 65 groups are
 untouched and remain for later changes, with the used groups' remaining
 cells, which keep their ties. Record E2 (``runs/E2_release_register_eco.rst``)
 lists every used cell with its function and nets.
+
+Release 2.3 is the second change and the first that uses a spare flop. It
+takes 13 gates and one flop from four groups (``spare_3_1``, ``spare_3_2``,
+``spare_4_1`` and ``spare_4_2``), moves the two inputs of release 2.2's
+``spare_3_0_aoi0``, and leaves release 2.2's ``spare_3_0_nand1`` and one
+base inverter (``_42208_``) with open outputs. The flop ``spare_3_1_flop0``
+holds FORCE. Its ``CLK`` leaves its tie for ``clknet_leaf_44_hclk``, an
+``hclk`` leaf behind no clock gate that also clocks ``word_q``, because
+FORCE must see every write and reset edge. Both sign-off configurations of
+release 2.3 list the flop under the exception of their ``[frozen]`` table.
+Its ``SI`` takes the QN of ``word_q[9]`` (``_00229_``), its ``QN`` drives
+the ``SI`` of ``word_q[8]``, and its ``SE`` takes the scan enable of both
+neighbours (``net5577``), so it joins chain 6 (section 8). After both
+changes 63 groups are untouched. The six used groups keep 35 cells on their
+ties, and 68 spare flops remain, one in every group but ``spare_3_1``.
+Record E3 (``runs/E3_irq_test_eco.rst``) lists every used cell with its
+function and nets.
 
 11 Not delivered
 ================

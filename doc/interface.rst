@@ -80,9 +80,10 @@ The register file samples an address phase when ``hsel``, ``hready`` and
 Every OKAY write completes in its data phase with no wait state except as
 above. A stalled write is held at most 8 ``hclk`` cycles (2 for the request
 synchronizer, 3 ``clk_core`` cycles in the core, 2 for the acknowledge
-synchronizer, and one to clear the flag). Reads of configuration return the
-value last written. A write and a read of one register in successive transfers
-return the new value, because the write completes in its data phase.
+synchronizer, and one to clear the flag). Reads of configuration, IRQ_ENABLE
+and IRQ_TEST return the value last written in their implemented bits. A write
+and a read of one register in successive transfers return the new value,
+because the write completes in its data phase.
 ``POINTS`` counts every pass 1 point accepted, dropped points included. Unused
 bits of every register read 0.
 
@@ -111,8 +112,11 @@ registers have none. The registers are listed in the following table.
    0x014        POINTS             R     0       last tile: pass 1 points accepted
    0x018        DROPPED            R     0       last tile: pass 1 points dropped
    0x01C        VOXELS             R     0       last tile: voxels sent
-   0x020        RELEASE            R     0x202   bits 15:8 MAJOR, bits 7:0 MINOR
-                                                 (release 2.2 on)
+   0x020        RELEASE            R     0x203   bits 15:8 MAJOR, bits 7:0 MINOR
+                                                 (release 2.2 on, value by release
+                                                 below)
+   0x024        IRQ_TEST           RW    0       bit 0 FORCE: 1 asserts ``irq``;
+                                                 bits 31:1 read 0 (release 2.3 on)
    0x100-0x17C  FWEIGHT[0..31]     RW    none    channel c: word 2c holds W[c][3:0],
                                                  word 2c+1 W[c][7:4], byte k = W[c][k]
    0x180-0x184  LWEIGHT[0..1]      RW    none    logit weights WL, as above
@@ -130,15 +134,30 @@ TILE_RUNNING is a register-file flag. BUSY is 1 whenever the core's sequencer
 is not idle, the return transfer included, so software should wait for BUSY to
 read 0 after DONE before it writes the next start.
 
-RELEASE reads 0x0000_0202 (MAJOR 2, MINOR 2) in release 2.2 and in the tall
-derivative, tall 1.0, which carries release 2.2's RTL. It gives the RTL
-release, not the layout, so software cannot tell the two layouts apart by it.
+The value of RELEASE by release is given in the following table. RELEASE
+gives the RTL release, not the layout, so software cannot tell the layouts
+that carry one RTL release apart by it.
+
+.. table:: RELEASE by release
+
+   ==========================  ============  =========================
+   Release                     RELEASE       0x024
+   ==========================  ============  =========================
+   2.3                         0x0000_0203   IRQ_TEST
+   2.2, tall 1.0, mem64 1.0    0x0000_0202   unmapped (ERROR)
+   2.1 and older               ERROR         unmapped (ERROR)
+   ==========================  ============  =========================
+
+The derivatives tall 1.0 and mem64 1.0 carry release 2.2's RTL and function.
 RELEASE follows the rules of any read-only register: a write is OKAY, ignored
-and never stalled, with LOAD_PENDING set or not. Releases up to 2.1 answer
-ERROR at 0x020, so a driver that reads RELEASE first and gets ERROR has
-release 2.1 or older. The offsets from 0x024 to 0x0FC stay unmapped. Features
-that software may use by release are ``IRQ_STATUS.DROP`` and ``IRQ_ENABLE``
-bit 4 from release 1.2 and the 1.2 GHz grade from release 2.0.
+and never stalled, with LOAD_PENDING set or not. A driver reads RELEASE first.
+ERROR there means release 2.1 or older, and IRQ_TEST must be accessed only
+where RELEASE reads 0x0000_0203 or later, because earlier releases answer
+ERROR at 0x024. The offsets from 0x028 to 0x0FC stay unmapped in release 2.3,
+as do those from 0x024 in release 2.2. Features that software may use by
+release are ``IRQ_STATUS.DROP`` and ``IRQ_ENABLE`` bit 4 from release 1.2, the
+1.2 GHz grade from release 2.0, RELEASE from release 2.2 and IRQ_TEST from
+release 2.3.
 
 4 Tile start
 ============
@@ -167,10 +186,23 @@ acknowledged and dropped, so it sets nothing.
 5 Interrupt
 ===========
 
-``irq`` is a flop loaded from the next values of IRQ_STATUS and IRQ_ENABLE,
-so it is high in exactly the cycles in which some IRQ_STATUS bit and its
-IRQ_ENABLE bit are both 1. A write of 1 to an IRQ_STATUS bit clears it. Where one cycle both sets
-and clears a bit, the set wins.
+``irq`` is a flop loaded from the next values of IRQ_STATUS, IRQ_ENABLE and
+IRQ_TEST.FORCE, so it is high in exactly the cycles in which FORCE is 1 or some
+IRQ_STATUS bit and its IRQ_ENABLE bit are both 1. Up to release 2.2, and in
+tall 1.0 and mem64 1.0, there is no FORCE and the enabled IRQ_STATUS bits
+alone raise ``irq``. A write of 1 to an IRQ_STATUS bit clears it. Where one
+cycle both sets and clears a bit, the set wins. A write of IRQ_STATUS,
+IRQ_ENABLE or IRQ_TEST takes effect at the end of its data phase, and ``irq``
+follows it from the next ``hclk`` cycle.
+
+IRQ_TEST (release 2.3 on) lets software check the path from ``irq`` to its
+interrupt controller without running a tile. While FORCE is 1, ``irq`` is
+asserted whatever IRQ_STATUS and IRQ_ENABLE hold. FORCE changes neither
+register, so clearing it returns ``irq`` to the enabled IRQ_STATUS bits, and a
+DONE that arrives under FORCE is still pending afterwards. IRQ_TEST follows
+the access rules of IRQ_ENABLE: a write is OKAY with no wait state, with
+LOAD_PENDING set or not. FORCE resets to 0 on ``hresetn``, which also clears
+``irq``.
 
 IRQ_STATUS.DROP and IRQ_ENABLE bit 4 are present from release 1.2 on. DROP
 tells software that pass 1 dropped points above the 32-point cap in the last

@@ -543,18 +543,37 @@ ingress shifts and 17 matrix shifts), a control register, status, interrupt
 enable and status, and the counters of the last tile. The register map and the
 access rules are in ``interface.rst``.
 
-Release 2.2 adds the read-only ``RELEASE`` register at offset 0x020, which
-reads 0x0000_0202 (bits 15:8 MAJOR = 2, bits 7:0 MINOR = 2, bits 31:16 zero).
-It adds no flop. Word 8 is accepted in the address phase as a mapped word, and
-the data phase decodes a read of it from the registered word, active and write
-flags into bits 1 and 9 of ``hrdata``. Releases up to 2.1 answer ERROR at
-0x020. Every other offset, port and cycle is unchanged. The change is made as
-a metal-only ECO on release 2.1's layout (``runs/E2_release_register_eco.rst``);
-``rtl/`` keeps release 2.1's form and ``eco/release_reg.patch`` holds the RTL,
-model and testbench changes until the next release of the wide macro that
-lays the block out again. The tall derivative (section 6) is built from the
-same patched copy, and the memory derivative (section 7) from a copy of its
-own with the same patch, so the ``RELEASE`` of both also reads 0x0000_0202.
+Release 2.2 adds the read-only ``RELEASE`` register at offset 0x020, which in
+release 2.2 reads 0x0000_0202 (bits 15:8 MAJOR = 2, bits 7:0 MINOR = 2, bits
+31:16 zero). It adds no flop. Word 8 is accepted in the address phase as a
+mapped word, and the data phase decodes a read of it from the registered word,
+active and write flags into bits 1 and 9 of ``hrdata``. Releases up to 2.1
+answer ERROR at 0x020. Every other offset, port and cycle is unchanged. The
+change is made as a metal-only ECO on release 2.1's layout
+(``runs/E2_release_register_eco.rst``); ``rtl/`` keeps release 2.1's form and
+``eco/release_reg.patch`` holds the RTL, model and testbench changes until the
+next release of the wide macro that lays the block out again. The tall
+derivative (section 6) is built from the same patched copy, and the memory
+derivative (section 7) from a copy of its own with the same patch, so the
+``RELEASE`` of both also reads 0x0000_0202.
+
+Release 2.3 adds the interrupt test register ``IRQ_TEST`` at offset 0x024.
+Its bit 0 (``FORCE``) is one flop, ``irq_force_q``, with the register
+file's synchronous reset, and bits 31:1 read 0. Words 8 and 9 share one
+decode in the address phase, so both are accepted as mapped words. The data
+phase writes ``FORCE`` from ``write_done`` and the registered word, and
+reads it into bit 0 of ``hrdata``. The ``irq`` flop takes the OR of its
+enabled status term and the next value of ``FORCE``, so ``irq`` is high
+while ``FORCE`` is 1, whatever ``IRQ_STATUS`` and ``IRQ_ENABLE`` hold.
+``RELEASE`` reads 0x0000_0203 (MINOR = 3). Releases up to 2.2 and both
+derivatives answer ERROR at 0x024, and every other offset, port and cycle
+is unchanged. The change is made as a metal-only ECO on release 2.2's
+routed layout (record E3, ``runs/E3_irq_test_eco.rst``), and
+``eco/irq_test.patch``, applied after ``eco/release_reg.patch``, holds its
+RTL, model and testbench changes. Both patches fold into ``rtl/`` at the
+next release of the wide macro that lays the block out again. The
+derivatives keep release 2.2's function, so their ``RELEASE`` stays
+0x0000_0202.
 
 6 Floorplan and clocking
 ========================
@@ -562,7 +581,7 @@ own with the same patch, so the ``RELEASE`` of both also reads 0x0000_0202.
 The floorplan, power grid and clock tree are described in ``floorplan.rst``.
 The requirements set the outline as a 3:2 rectangle with the long side
 east-west, sized from 54% starting utilization and fixed at RTL freeze. The
-wide macro of releases 2.1 and 2.2 keeps that outline (188.352 x
+wide macro of releases 2.1 to 2.3 keeps that outline (188.352 x
 127.440 um).
 
 The tall derivative, tall 1.0, lays release 2.2's function out again in a

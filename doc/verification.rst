@@ -1063,8 +1063,269 @@ testbench judges no bank write from a core reset to the next start
 project's runs only through this rule. Sign-off's own ``bench`` and
 ``gatesim`` checks judge by their own rules, which were not changed.
 
-9 Not checked
+9 Release 2.3
 =============
+
+9.1 Bench of the IRQ_TEST register
+----------------------------------
+
+Release 2.3 also keeps ``rtl/``, ``tb/`` and ``model/`` in release 2.1's
+form. ``make irq-test-src`` copies them to ``build/irq_test/src`` and
+applies ``eco/release_reg.patch`` and then ``eco/irq_test.patch``, and the
+design files ``eco/irq_test.json`` and ``eco/irq_test_1200.json`` point both
+sign-off configurations of release 2.3 at that copy. The model gains
+``IRQ_TEST`` and a MINOR of 3.
+
+The bench holds its own copy of the rules that FORCE changes, so a new run
+alone would leave the patched bench failing on the 2.3 RTL. The patch
+therefore changes the bench's copy exactly where the function changes, as
+follows.
+
+- A bench copy of FORCE (``irq_force``) is set by the transfer task on an
+  OKAY word write of ``IRQ_TEST`` and cleared at every reset. It joins every
+  place that computes or holds ``irq``: the transfer task's rule at each
+  read of ``IRQ_STATUS``, the checks at the end of a tile, after a clear
+  and after an abort, ``check_irq_logic``, ``check_irq_registers``, the
+  clear and read bursts of ``IRQ_STATUS``, and the monitor that held
+  ``irq`` low, which now holds it equal to FORCE.
+- 0x028 takes the place of 0x024 in the list of unmapped addresses of
+  ``test=ahb``.
+- The unmapped loop of ``test=release`` starts at word 10, and ``RELEASE``
+  is expected as 0x0000_0203.
+
+``test=irq_test`` runs in the ``ahb`` suite and takes the place of
+``test=release`` in the list of runs: it runs its own cases and then those
+of ``test=release``, because sign-off allows at most twelve bench runs. Its
+own cases are listed in the following table.
+
+.. table:: Cases of test=irq_test
+
+   ========================  ======================================================
+   Case                      What is checked
+   ========================  ======================================================
+   power-up                  ``RELEASE`` read first, as a driver reads it, then
+                             ``IRQ_TEST``, both interrupt registers and ``irq``
+                             at 0; from here the monitor holds ``irq`` equal to
+                             FORCE in every cycle while ``IRQ_ENABLE`` is 0
+   FORCE alone               set, written again and cleared: ``irq`` keeps its
+                             level in the data phase of the write, takes the new
+                             one from the next cycle, and ``IRQ_TEST`` reads back
+   bits 31:1                 writes of all ones, 0xFFFF_FFFE, 0x2 and
+                             0x8000_0001: bit 0 alone counts, bits 31:1 read 0
+   no other register         an image of all mapped words equal with FORCE clear
+                             and set; writes of 0 and of all ones to ``RELEASE``,
+                             ``VOXELS`` and ``IRQ_STATUS`` leave FORCE
+   back to back              one chain of a write of FORCE, reads of
+                             ``IRQ_TEST`` and ``IRQ_ENABLE``, a write of 0 and
+                             reads of ``IRQ_TEST`` and ``RELEASE``
+   ERROR and ignored phases  every other size at 0x024, word and byte accesses at
+                             offsets 1 to 3 and a halfword write at 0x026 answer
+                             ERROR, and address phases that the register file
+                             must not sample change nothing, with writes of 0
+                             while FORCE is set and of all ones while it is clear
+   unmapped                  words 10 to 63 and the aliases 0x424, 0x824 and
+                             0xC24 answer ERROR on read and write
+   FORCE and DONE            a tile ends under FORCE with DONE disabled, and DONE
+                             is still pending once FORCE is cleared; with DONE
+                             enabled, clearing FORCE first or DONE first leaves
+                             ``irq`` high
+   in a load                 a write of FORCE right behind a start, with
+                             LOAD_PENDING set, is OKAY and reads back, and the
+                             tile then runs to its end under FORCE
+   ``hresetn``               with FORCE set; at the edge after the data phase of
+                             a write of FORCE, where ``irq`` is high for one
+                             cycle; at the edge that ends the data phase, where
+                             the write is lost
+   ========================  ======================================================
+
+With both patches, ``make irq-test-sim-bench`` and ``make
+irq-test-sim-bench-833`` pass all twelve runs at 0.938 and at 0.833 ns, the
+tile in 21,528 cycles with a pass 2 latency of 14, and the same runs pass in
+the four-state simulator (``sim-poppy`` with the 2.3 design file). Release 2.2's bench fails on the 2.3 RTL in
+``test=ahb`` and ``test=release``, because its write of all ones to 0x024
+sets FORCE and ``RELEASE`` reads 0x0000_0203, as the following lines from
+its logs show.
+
+::
+
+   FAIL 1833000 ps cycle 1954: write of 0x024 size 2 not answered ERROR
+   FAIL 2078000 ps cycle 2215: irq 1 while IRQ_STATUS reads 0x0 with IRQ_ENABLE 0x0
+   FAIL 43000 ps cycle 46: RELEASE after power-up: 0x020 reads 0x00000203, expected 0x00000202
+
+The 2.3 bench fails on release 2.2's RTL in ``test=release`` and
+``test=irq_test``, whose first failures are ``RELEASE`` read as 0x0000_0202
+and a read of 0x024 answered ERROR.
+
+Sign-off's ``bench`` and ``gatesim`` run the patched bench on the 2.3 RTL,
+its synthesis and the routed netlist of release 2.3 in both
+configurations. CI runs ``make irq-test-src`` and the ``lock``, ``design``
+and ``bench`` checks of the 938 ps configuration.
+
+9.2 Mutants of the new logic
+----------------------------
+
+The 40 hand-made mutants of ``tests/mutants/irq_test.tsv`` change the new
+and changed lines of the register file one at a time. They hold the shared
+decode of words 8 and 9 stuck or inverted, narrow it to one word, widen it
+to four or change a bit of it, move ``IRQ_TEST`` to word 8 or 11, break the
+write enable, data, hold, reset and flop of FORCE, drop, delay or replace
+the OR into ``irq`` (AND, XOR, or FORCE gating the enables), break the read
+of FORCE into ``hrdata``, and change single bits of the ``RELEASE`` value.
+``make irq-test-mutants`` runs them with the runner of section 7.2 through
+the bench entries of the patched design until one fails. The unchanged copy
+passed every run, and all 40 mutants were killed. A design file that holds
+``test=irq_test`` alone also killed all 40.
+
+9.3 Checks of the ECO layout
+----------------------------
+
+``make signoff`` runs the following checks on the 2.3 layout after both of
+its sign-off configurations, besides the checks of release 2.0 (section
+5.5), which run on it under ``irq-test-`` names (``check-clock``,
+``check-clock-1066``, ``check-fanout``, ``check-slvt``, ``gds-repeat``,
+``check-lef``, which also holds the LEF byte for byte to 2.2's, and
+``check-handoff``). Each planted fault is planted by the
+``faults`` check of ``signoff/indore_vfe_irq_test.toml`` in a copy of the
+2.3 build, in every whole sign-off run, and the check must then fail with
+the message that the configuration names.
+
+.. table:: Project checks of release 2.3
+
+   ===============================  ===============================================  ==============================
+   Check                            What it holds                                    Planted fault
+   ===============================  ===============================================  ==============================
+   ``irq-test-src``                 the 2.3 patch applies exactly after release      ``irq_test_patch_stale``
+                                    2.2's
+   ``irq-test-compare``             the 2.3 synthesis differs from 2.2's only at     ``irq_test_point_uncut``
+                                    the five points of ``eco/irq_test.points``;
+                                    the second comparison with those points cut is
+                                    equal
+   ``irq-test-base``                the rebuilt views of release 2.2 equal           a changed SHA-256
+                                    ``handoff/2.2/MANIFEST`` before the 2.3 stage    (section 8.4)
+                                    reads them
+   ``irq-test-check-masks``         only M1 to M4 and V1 to V3 differ from 2.2's     ``irq_test_mask_device_layer``
+                                    GDS
+   ``irq-test-check-spares``        against 2.2's DEF with the 2.3 table: every      ``irq_test_spare_unlisted``,
+                                    changed spare in the table and wired as it       ``spare_clock_untied``,
+                                    says, the flop clocked as its row gives and      ``spare_flop_row_short``
+                                    every other spare flop's clock on its tie,
+                                    other spares tied with open outputs
+   ``irq-test-check-spares-2.1``    the same against 2.1's DEF with both tables      as above
+   ``irq-test-chains``              the chain list written from the final DEF,       ``scan_spare_open``
+                                    every chain traced from ``scan_out`` back to     (``irq-test-chain-list``)
+                                    ``scan_in``, with its polarity
+   ``irq-test-check-chains``        the chains traced through the final DEF          ``scan_spare_bypassed``,
+                                    against that list, the used spare flop counted   ``scan_spare_unstitched``
+                                    as an ordinary flop
+   ``irq-test-scan-shift``          a pattern through every chain of the routed      ``scan_polarity_flipped``
+                                    netlist against the list's length, ends and
+                                    polarity
+   ``irq-test-sim-reset-x``         both resets leave every control output known     ``irq_force_reset_lost``
+                                    on the routed netlist
+   ``irq-test-equiv``               the routed netlist, with the spares of both      ``irq_test_spare_loaded``
+                                    tables kept and the flop named as its
+                                    register, equal to the twice-patched RTL
+   ``irq-test-hclk-band``           ``hclk`` insertion and register skew within      trial E3c (record E3,
+                                    2 ps of 2.2's at every corner, and the flop      section 3)
+                                    within its leaf's spread (own target, listed
+                                    open)
+   ``irq-test-clock-band``          every ``clk_core`` figure of ``check-clock``     an open list holding two
+                                    equal to 2.2's at both grades, the listed open   items that passed
+                                    items aside
+   ``irq-test-slack-band``          ``clk_core`` slack at every mode and corner
+                                    within 3 ps of 2.2's sign-off runs
+   ``irq-test-paths``               setup of ``hrdata[0]`` and of the D pins of
+                                    the ``irq`` register and the flop at least
+                                    +50 ps at SS at both grades
+   ``irq-test-drc-windows``         every 10 um window with a changed shape drawn
+                                    by a DRC run (seeds 0, 8 and 9)
+   ``irq-test-mutants``             section 9.2                                      the runner's bad list
+                                                                                     (section 7.2)
+   ===============================  ===============================================  ==============================
+
+The planted faults of the table are described in the following table.
+
+.. table:: Planted faults of release 2.3
+
+   ===============================  ==================================================================
+   Fault                            What it plants
+   ===============================  ==================================================================
+   ``irq_test_patch_stale``         a line of ``rtl/`` inside the 2.3 patch's context changed, so
+                                    release 2.2's patch applies and the 2.3 patch does not
+   ``irq_test_point_uncut``         ``hrdata[0]`` taken out of ``eco/irq_test.points``
+   ``irq_test_mask_device_layer``   an Active shape in the top cell of the 2.3 GDS
+   ``irq_test_spare_unlisted``      the input of ``spare_3_1_buf0``, which no row names, on
+                                    ``eco_irq_force``
+   ``irq_test_spare_loaded``        the row of ``spare_4_1_oai0``, which drives ``hrdata[0]``'s port
+                                    buffer, taken out of the table, so the equivalence copy sees an
+                                    unused spare with a load
+   ``irq_force_reset_lost``         the flop takes its own QN as D, so no reset reaches FORCE
+   ``scan_spare_bypassed``          the flop after the spare takes its scan input from the old link
+                                    again, so the chain runs past the spare
+   ``scan_spare_unstitched``        a second SDFH row in the table for a spare flop that the layout
+                                    leaves on its tie
+   ``scan_spare_open``              the spare's SI taken off its net, so chain 6 no longer joins its
+                                    ports
+   ``scan_polarity_flipped``        the polarity of chain 6 flipped in the chain list, as a list
+                                    copied from release 2.2 would give it
+   ``spare_clock_untied``           the clock of a spare flop that no row names moved from its tie to
+                                    the flop's clock net
+   ``spare_flop_row_short``         the SI and SE nets dropped from the table's SDFH row
+   ===============================  ==================================================================
+
+Release 2.3 is the first change that uses a spare flop, and the project's
+scan and spare checks had been written for spares that stay off the chains.
+They were changed as follows. The chain trace of
+``scripts/check_floorplan.py`` follows the SI pin of a spare that a spare
+row of a table names, and its count of scan flops subtracts only the spare
+flops that no table uses. The ECO writes its own chain list from its final
+DEF (``scripts/chain_list.py``), where release 2.2 read release 2.1's. It
+traces each chain back from ``scan_out`` to ``scan_in``, counts a used spare
+as an ordinary flop, and refuses a chain that passes a spare that no table
+uses, that does not reach its ports, or whose length differs from release
+2.1's list by more than the flops that the tables add. Its sixth column
+gives the polarity of each ``scan_out`` from the QN links and inverters
+along the chain, and the scan shift (``tests/scan_shift/scan_shift.py``)
+compares the polarity that it measures with that column. The table rule of
+``scripts/check_spares.py`` takes a row of the SDFH kind, which must give
+every pin of the flop, clock and scan pins included, and its new item
+``spare_clocks`` requires the clock of every spare flop on its group's tie
+unless a row places it. The ECO stage (``flow/eco_spares.tcl``) knows the
+SDFH kind as well.
+
+The chain list of the 2.3 layout is given in the following table, with
+release 2.2's lengths and the polarities that its scan shift measured. The
+first and last flop of every chain are release 2.2's.
+
+.. table:: Chain list of release 2.3
+
+   =====  ========  ======  ========  ====================
+   Chain  Clock     Length  Polarity  Release 2.2
+   =====  ========  ======  ========  ====================
+   0      clk_core  947     inverted  the same
+   1      clk_core  948     inverted  the same
+   2      clk_core  948     true      the same
+   3      clk_core  948     inverted  the same
+   4      clk_core  948     true      the same
+   5      clk_core  948     true      the same
+   6      hclk      939     inverted  938 flops, true
+   7      hclk      939     true      the same
+   =====  ========  ======  ========  ====================
+
+Release 2.1's and 2.2's spare and chain checks give byte-identical results
+with the changed scripts (``check-spares`` and ``check-chains`` on release
+2.1's layout, ``eco-check-spares`` and ``eco-check-chains`` on release
+2.2's). On the final 2.3 layout the chain check stitched all 7,565 scan
+flops with 68 spare flops apart, and the spare checks found the 36 nets
+that the 2.3 table touches against release 2.2's layout and the 73 that
+both tables touch against release 2.1's. ``irq-test-hclk-band`` and
+``irq-test-clock-band`` pass with only the items missed that
+``flow/targets_open.tsv`` lists open for the 2.3 layout: the flop's arrival
+beyond its leaf's spread at every corner, and one ``clk_core`` figure
+0.1 ps off release 2.2's.
+
+10 Not checked
+==============
 
 The clock gates and the ``IRQ_STATUS`` rule are checked only in the
 project's own simulator runs, and so only in the RTL.
