@@ -10,7 +10,12 @@ Mem64 1.0, release 2.2's function with each sum bank as two 256x64
 halves, is described in section 1, and tall 1.0, the same function in a
 column outline for a second SoC, in section 2. Release 2.2 is the current
 release of the wide macro; it and releases 2.1, 2.0, 1.2, 1.1 and 1.0 follow
-in sections 3 to 8.
+in sections 3 to 8. Release 2.3, the wide macro's next release, writes the
+interrupt test register ``IRQ_TEST`` into release 2.2's layout on spare
+cells, the first spare flop among them (record E3,
+``runs/E3_irq_test_eco.rst``). It is signed off by run F13 and not yet
+released, so it has no section here and no manifest yet; ``make release``
+writes ``handoff/2.3/MANIFEST`` when it passes.
 
 The RTL of releases 2.0, 2.1 and 2.2 is frozen at commit ad04298. Release
 2.2's change stands in ``eco/release_reg.patch``, and tall 1.0 is
@@ -29,6 +34,7 @@ PASS of the ``signoff`` command counts as signed off.
    ==========  =======  ===========  ==============================================
    Release     Commit   Release run  Note
    ==========  =======  ===========  ==============================================
+   2.3         -        -            not yet released; figures of run F13
    mem64 1.0   580d83a  V11          figures of run F12
    tall 1.0    ea619fd  V9           figures of run F11
    2.2         d26637a  V8           figures of run F10

@@ -1141,10 +1141,10 @@ own cases are listed in the following table.
 With both patches, ``make irq-test-sim-bench`` and ``make
 irq-test-sim-bench-833`` pass all twelve runs at 0.938 and at 0.833 ns, the
 tile in 21,528 cycles with a pass 2 latency of 14, and the same runs pass in
-the four-state simulator (``sim-poppy`` with the 2.3 design file). Release 2.2's bench fails on the 2.3 RTL in
-``test=ahb`` and ``test=release``, because its write of all ones to 0x024
-sets FORCE and ``RELEASE`` reads 0x0000_0203, as the following lines from
-its logs show.
+the four-state simulator, run with the 2.3 design file. Release 2.2's bench
+fails on the 2.3 RTL in ``test=ahb`` and ``test=release``, because its write
+of all ones to 0x024 sets FORCE and ``RELEASE`` reads 0x0000_0203, as the
+following lines from its logs show.
 
 ::
 
@@ -1158,8 +1158,8 @@ and a read of 0x024 answered ERROR.
 
 Sign-off's ``bench`` and ``gatesim`` run the patched bench on the 2.3 RTL,
 its synthesis and the routed netlist of release 2.3 in both
-configurations. CI runs ``make irq-test-src`` and the ``lock``, ``design``
-and ``bench`` checks of the 938 ps configuration.
+configurations. CI runs ``make irq-test-src``, the ``lock``, ``design`` and
+``bench`` checks of the 938 ps configuration and ``make irq-test-compare``.
 
 9.2 Mutants of the new logic
 ----------------------------

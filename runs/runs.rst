@@ -154,6 +154,17 @@ of SS and FF. The runs are listed in the following table.
                                                                                  19 of 19
    V11   release       +21.7     0        +12.2    0            0      12,828    make release of 580d83a: mem64 1.0,
                                                                                  SIGNOFF PASS in all six configurations
+   E3    sign-off      +124.3    0        +11.9    0            0      12,770    release 2.3's ECO, final form, at
+                                                                                 1.066 GHz: 31 checks passed, faults 12
+                                                                                 of 12, record rows not yet written
+   E3b   final         +10.5     0        +12.5    0            0                first form, flop on clknet_leaf_45:
+                                                                                 0.3 ps beyond its leaf, 1.8 ps after
+                                                                                 its scan neighbours
+   E3c   final         +10.5     0        +12.5    0            0                first form, flop on clknet_leaf_46:
+                                                                                 hclk insertion +2.9 ps, band broken
+   F13   sign-off      +19.3     0        +11.9    0            0      12,770    make record: release 2.3 with 2.2,
+                                                                                 tall 1.0 and mem64 1.0, eight
+                                                                                 configurations, SIGNOFF PASS in all
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -410,6 +421,19 @@ faults 19 of 19), every rebuilt view of 2.1, 2.2 and tall 1.0 equal to its
 manifest and every project check on the three layouts passed, and wrote
 ``handoff/mem64-1.0/MANIFEST``, whose views equal F12's. It is the release
 run of mem64 1.0 (``doc/release.rst`` section 1.3).
+
+Runs E3 to E3c are release 2.3's ECO on release 2.2's layout (record
+``E3_irq_test_eco.rst``), built in the work tree at commit 360566b. E3 is
+the 1.066 GHz configuration of the final form run alone; its one failed
+check was the record, whose rows ``make record`` writes. E3b and E3c are
+the first form of the gate patch with the flop on two other ``hclk``
+leaves, judged by ``make irq-test-hclk-band``; their figures are the flow's
+own final timing at 833 ps. F13, ``make record`` on a clean checkout of
+97a5e12 (165 minutes, ``F13_signoff_excerpt.txt``), gave SIGNOFF PASS in
+all eight configurations, release 2.3's two among them, every rebuilt view
+of 2.1, 2.2, tall 1.0 and mem64 1.0 equal to its manifest and every project
+check on the four layouts passed, and wrote the record rows of release
+2.3; its 2.3 layout equals E3's byte for byte.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

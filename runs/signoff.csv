@@ -53,6 +53,24 @@ indore_vfe_1200_eco,setup_slack_ns,0.019282
 indore_vfe_1200_eco,synth_cells,37375
 indore_vfe_1200_eco,timed_endpoints,40128
 indore_vfe_1200_eco,wire_length_um,300378
+indore_vfe_1200_irq_test,bench_pass2_latency_cycles,14
+indore_vfe_1200_irq_test,bench_pass2_latency_min_cycles,14
+indore_vfe_1200_irq_test,bench_tile_cycles,21528
+indore_vfe_1200_irq_test,cell_area_um2,6479.6
+indore_vfe_1200_irq_test,core_area_um2,22658
+indore_vfe_1200_irq_test,die_area_um2,24003.6
+indore_vfe_1200_irq_test,excepted_endpoints,11242
+indore_vfe_1200_irq_test,exceptions,13
+indore_vfe_1200_irq_test,hold_slack_ns,0.011904
+indore_vfe_1200_irq_test,max_delays_ns,0.833
+indore_vfe_1200_irq_test,pass2_latency_point_spread,0
+indore_vfe_1200_irq_test,pass2_latency_spread,0
+indore_vfe_1200_irq_test,period_ns,0.833
+indore_vfe_1200_irq_test,power_mw,61.9979
+indore_vfe_1200_irq_test,setup_slack_ns,0.019282
+indore_vfe_1200_irq_test,synth_cells,37062
+indore_vfe_1200_irq_test,timed_endpoints,40133
+indore_vfe_1200_irq_test,wire_length_um,300700
 indore_vfe_1200_mem64,bench_pass2_latency_cycles,14
 indore_vfe_1200_mem64,bench_pass2_latency_min_cycles,14
 indore_vfe_1200_mem64,bench_tile_cycles,21528
@@ -107,6 +125,24 @@ indore_vfe_eco,setup_slack_ns,0.124282
 indore_vfe_eco,synth_cells,37375
 indore_vfe_eco,timed_endpoints,40128
 indore_vfe_eco,wire_length_um,300378
+indore_vfe_irq_test,bench_pass2_latency_cycles,14
+indore_vfe_irq_test,bench_pass2_latency_min_cycles,14
+indore_vfe_irq_test,bench_tile_cycles,21528
+indore_vfe_irq_test,cell_area_um2,6479.6
+indore_vfe_irq_test,core_area_um2,22658
+indore_vfe_irq_test,die_area_um2,24003.6
+indore_vfe_irq_test,excepted_endpoints,11242
+indore_vfe_irq_test,exceptions,13
+indore_vfe_irq_test,hold_slack_ns,0.011904
+indore_vfe_irq_test,max_delays_ns,0.938
+indore_vfe_irq_test,pass2_latency_point_spread,0
+indore_vfe_irq_test,pass2_latency_spread,0
+indore_vfe_irq_test,period_ns,0.938
+indore_vfe_irq_test,power_mw,55.2688
+indore_vfe_irq_test,setup_slack_ns,0.124282
+indore_vfe_irq_test,synth_cells,37062
+indore_vfe_irq_test,timed_endpoints,40133
+indore_vfe_irq_test,wire_length_um,300700
 indore_vfe_mem64,bench_pass2_latency_cycles,14
 indore_vfe_mem64,bench_pass2_latency_min_cycles,14
 indore_vfe_mem64,bench_tile_cycles,21528

@@ -22,7 +22,11 @@ Three layouts are signed off at 1.066 GHz (938 ps) and 1.2 GHz (833 ps) of
 1.2 GHz. Release 2.2 is the wide macro of 188.352 x 127.440 um, release
 2.1's layout with a read-only `RELEASE` register (offset 0x020, reads
 0x0000_0202) on 17 spare gates. It changes only the masks of M1 to M4 and
-V1 to V3 and keeps release 1.2's pins and abstract. Tall 1.0 is the same
+V1 to V3 and keeps release 1.2's pins and abstract. Release 2.3, the wide
+macro's next release, writes the interrupt test register `IRQ_TEST`
+(offset 0x024, whose bit 0 asserts `irq`) into release 2.2's layout on 13
+spare gates and the first spare flop, in the same masks; `RELEASE` reads
+0x0000_0203. It is not yet released. Tall 1.0 is the same
 function in a column of 127.440 x 188.190 um for a slot at most 128 um
 wide. Mem64 1.0 keeps the wide outline and pins and builds each sum bank
 from two `fakeram_256x64` halves, for SoCs whose memory library stops at
@@ -31,47 +35,50 @@ from two `fakeram_256x64` halves, for SoCs whose memory library stops at
 
 ## Targets and results
 
-The following table gives each layout's targets against its figures. A
-column names its run (`make record` on a clean checkout) and commit, and a
-figure from another run names its own. Where the grades differ, a cell
-gives both. Tall 1.0 keeps release 2.2's targets but for the outline, and
-mem64 1.0 all of them in the wide outline. Run F11 rebuilt release 2.2's
+The following table gives each layout's targets against its figures. A column
+names its run (`make record` on a clean checkout) and commit, and a figure
+from another run names its own. Where the grades differ, a cell gives both.
+Tall 1.0 keeps release 2.2's targets but for the outline, and mem64 1.0 all of
+them in the wide outline, and 2.3 release 2.2's. Run F11 rebuilt release 2.2's
 views SHA-256 for SHA-256, with record rows equal to F10's, run F12 rebuilt
-both other layouts equal to their manifests, and every figure that release
-2.1 also has equals run F9's unless noted. Records
-[E2](runs/E2_release_register_eco.rst), [A2](runs/A2_tall_layout.rst) and
-[M2](runs/M2_mem64_layout.rst) give every figure.
+both other layouts equal to their manifests, run F13 did the same for all four
+beside release 2.3, and every figure that release 2.1 also has equals run F9's
+unless noted. Records [E2](runs/E2_release_register_eco.rst),
+[A2](runs/A2_tall_layout.rst), [M2](runs/M2_mem64_layout.rst) and
+[E3](runs/E3_irq_test_eco.rst) give every figure.
 
-| Target | Specification | Check | 2.2 (F10, 43c2675) | tall 1.0 (F11, 7b74322) | mem64 1.0 (F12, 04256a1) |
-|---|---|---|---|---|---|
-| outline and die area | at most 24,004 um2, start of placement at most 55%; 3:2, or for tall at most 128 um wide with the long side north-south | goal `die_area_um2`, `make check-utilization`, `make check-lef` | 24,003.6 um2; outline equal to 2.0's and 1.2's; 54.86% at the start (2.0, F8: 54.50%) | 127.440 x 188.190 um, 23,982.9 um2, start 54.95% | 24,003.6 um2, the wide outline; 54.90% at the start |
-| pins and pin order | release 1.2's names, order, directions and layers; for tall, clocks within 10 um of the southwest corner | `make check-lef`, `check-floorplan` | LEF equal to 2.0's and to 1.2's pins, order and layers | met; `clk_core` 0.64 um, `hclk` 2.22 um from the corner | LEF equal to release 1.2's pins, order and layers |
-| `clk_core` setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 938 ps, 833 ps | sign-off `slack` | +124.3 ps (1.066 GHz), +19.3 ps (1.2 GHz) | +86.6 ps (1.066 GHz), +20.8 ps (1.2 GHz) | +114.7 ps (1.066 GHz), +21.7 ps (1.2 GHz) |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | sign-off `slack` | +11.9 ps (FF), +30.9 ps (SS) | +12.1 ps (FF), +29.0 ps (SS) | +12.2 ps (FF), +31.3 ps (SS) |
-| `hclk`, and scan shift at 100 MHz | 2.5 ns, 10 ns | sign-off `slack` | met; shift setup +413.2 ps (1.066 GHz), +308.2 ps (1.2 GHz, the crossings' 833 ps bound), hold +11.9 ps | met; shift setup +436.8 ps (1.066 GHz), +331.8 ps (1.2 GHz), hold +12.1 ps | met; shift setup +519.5 ps (1.066 GHz), +414.5 ps (1.2 GHz), hold +12.2 ps |
-| port budgets: points, features (AHB 1.25 ns, irq 1.0 ns at both) | 420 and 375 ps; 373 and 333 ps | sign-off `sdc`, `clocks` | met | met | met |
-| port registers from the mean clock arrival | 5% of the period or 30 ps | `make check-clock`, `make check-clock-1066` | within 6.2 ps | within 6.3 ps | within 6.6 ps |
-| `clk_core` insertion delay from the pin | at most 350 ps; own target 300 ps at SS | `make check-clock` | 277.1 ps (SS), 211.0 (TT), 173.5 (FF) | 290.8 ps (SS), 219.8 (TT), 179.7 (FF) | 275.9 ps (SS), 209.6 (TT), 172.7 (FF) |
-| `clk_core` skew, registers | at most 80 ps; own target 12 ps at SS | `make check-clock` | 11.3 ps (SS), 11.8 (TT), 12.3 (FF) | 10.3 ps (SS), 10.6 (TT), 11.7 (FF) | 11.7 ps (SS), 9.9 (TT), 13.5 (FF) |
-| memory clock pins before the register mean | 30 +-10 ps at SS; 0 to 40 ps at TT; at least 15 ps at FF | `make check-clock` | 31.8 to 34.2 ps (SS), 23.7 to 28.3 (TT), 19.2 to 25.0 (FF) | 31.1 to 35.8 ps (SS), 22.7 to 29.9 (TT), 17.8 to 26.7 (FF) | 30.5 to 35.7 ps (SS), 21.7 to 30.5 (TT), 16.9 to 27.7 (FF), at twelve pins |
-| spare cells | a complete group within 20 um of every cell (release 2.1) | `make check-spares`, `make eco-check-spares` | 69 groups of 14 cells, farthest cell 18.06 um in 2.1 (F9); 2.2 uses 17 gates of 4 groups, and 1,829 placed cells (fill included) lie beyond 20 um of the 65 untouched groups (reported only) | 67 groups, farthest cell 17.63 um | 74 groups of 14 cells, farthest cell 16.50 um |
-| `RELEASE` register | reads 0x0000_0202; writes ignored without a stall; ERROR for other sizes and misaligned | bench and `gatesim` of every configuration, `make eco-sim-bench` | `test=release` passes on the patched RTL, its synthesis and the routed netlist; fails on 2.1's RTL | `test=release` passes on the patched RTL, its synthesis and the routed netlist | `test=release` passes on the derivative's RTL, its synthesis and the routed netlist |
-| metal-only change | no cell added, removed, moved or resized; only M1 to M4 and V1 to V3 change | sign-off `frozen`, `goals`; `make eco-check-masks` | 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 42 nets rerouted, all the patch's | not applicable | not applicable |
-| `clk_core` against release 2.1 (own targets) | slack within 3 ps at every mode and corner; insertion, skew and memory pins within 1 ps | `make eco-slack-band`, `make eco-clock-band` | within 0.2 ps; clock figures equal | not applicable | not applicable |
-| patched read path (own target) | `hrdata[1]`, `hrdata[9]` setup at SS at least +50 ps | `make eco-read-path` | +287.7 ps, +259.5 ps (2.1, F9: +318.5, +262.8) | not applicable | not applicable |
-| tile of 4,096 points at four columns | at most 21,600 cycles | bench, `test=workload` | 21,528 cycles | 21,528 cycles | 21,528 cycles |
-| pass 2 latency of every kept point, fixed | at most 18 cycles | bench, goal `pass2_latency_point_spread`; `make sim-c2` | 14 for every point (spread 0); 18 at COLUMNS = 2 | 14 for every point (spread 0) | 14 for every point (spread 0) |
-| core reset in the cycle after the last beat | ABORT at any clock ratio | `make sim-bench`, `make sim-bench-833`, bench of every configuration | `test=resets`, `test=sweep_core` pass | pass | pass |
-| datapath flop fanout after routing | at most 24 sinks | `make check-fanout` | 22 | 22 | 22 |
-| SLVT share | at most 25% of cells; the derivatives' own target 10% | `make check-slvt` | 13.5% (2.0, F8: 9.3%) | 8.2% | 9.0% |
-| layers | signals M1 to M7, power M8 and M9 | sign-off `routing` | met | met | met |
-| static IR drop on VDD (estimate), macro powers 4.0 and 2.0 mW (4.5 and 2.25 mW at 1.2 GHz) | at most 3% | sign-off `ir` | 2.14% (1.066 GHz), 2.40% (1.2 GHz) | 2.13% (1.066 GHz), 2.39% (1.2 GHz) | 2.14% (1.066 GHz), 2.40% (1.2 GHz) |
-| power at TT (estimate) | none | sign-off `power` | 55.3 mW (1.066 GHz), 62.0 mW (1.2 GHz) | 56.0 mW (1.066 GHz), 62.8 mW (1.2 GHz) | 67.6 mW (1.066 GHz), 75.8 mW (1.2 GHz) |
-| size | about 44,000 placed cells (limit 88,000) | sign-off `placement`, `size` | 42,414 placed, 966 of them spare; 37,375 synthesized from the patched RTL (sign-off's `synth_cells`; 2.1, F9: 37,311) | 44,526 placed, 938 of them spare; 37,375 synthesized | 43,803 placed, 1,036 of them spare; 37,166 synthesized from the derivative's RTL |
-| hold buffers by class (own targets) | scan links at most 101, memory inputs 96, functional 200 | `make check-hold-buffers`, records [N7](runs/N7_scan_hold.rst), A2 and M2 | 40, 2 and 191; 233 in all (2.0, F8: 462, 96, 200) | 43, **134**, 151 (memory inputs missed, K4) | 54, 86 and 132 (all on target) |
-| clock gating | specification section 2.5 | probes of `make sim-bench`, `make sim-bench-833` | 92 gates; each gate checked every cycle | 92 gates, from the same RTL | 92 gates, from the same RTL |
-| DRC and LVS | clean | sign-off `drc`, `lvs`; `make eco-drc-windows` | 0 violations, LVS clean; every changed window drawn by seeds 0, 2 and 3 | 0 violations, LVS clean | 0 violations, LVS clean |
-| full scan | every flop | `make scan-shift`, `make tall-scan-shift`, `make check-chains` | 8 chains, 7,564 flops, ordered by a walk of the clock tree, flushed; 69 spare flops apart | 8 chains, 7,564 flops, ordered by a walk of the tree; 67 spare flops apart | 8 chains, 7,564 flops, ordered by a walk of the tree; 74 spare flops apart |
+| Target | Specification | Check | 2.2 (F10, 43c2675) | tall 1.0 (F11, 7b74322) | mem64 1.0 (F12, 04256a1) | 2.3 (F13, 97a5e12) |
+|---|---|---|---|---|---|---|
+| outline and die area | at most 24,004 um2, start of placement at most 55%; 3:2, or for tall at most 128 um wide with the long side north-south | goal `die_area_um2`, `make check-utilization`, `make check-lef` | 24,003.6 um2; outline equal to 2.0's and 1.2's; 54.86% at the start (2.0, F8: 54.50%) | 127.440 x 188.190 um, 23,982.9 um2, start 54.95% | 24,003.6 um2, the wide outline; 54.90% at the start | 24,003.6 um2, release 2.2's outline; LEF byte-equal to 2.2's |
+| pins and pin order | release 1.2's names, order, directions and layers; for tall, clocks within 10 um of the southwest corner | `make check-lef`, `check-floorplan` | LEF equal to 2.0's and to 1.2's pins, order and layers | met; `clk_core` 0.64 um, `hclk` 2.22 um from the corner | LEF equal to release 1.2's pins, order and layers | LEF byte-equal to 2.2's |
+| `clk_core` setup at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | 938 ps, 833 ps | sign-off `slack` | +124.3 ps (1.066 GHz), +19.3 ps (1.2 GHz) | +86.6 ps (1.066 GHz), +20.8 ps (1.2 GHz) | +114.7 ps (1.066 GHz), +21.7 ps (1.2 GHz) | +124.3 ps (1.066 GHz), +19.3 ps (1.2 GHz) |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | sign-off `slack` | +11.9 ps (FF), +30.9 ps (SS) | +12.1 ps (FF), +29.0 ps (SS) | +12.2 ps (FF), +31.3 ps (SS) | +11.9 ps (FF), +30.9 ps (SS) |
+| `hclk`, and scan shift at 100 MHz | 2.5 ns, 10 ns | sign-off `slack` | met; shift setup +413.2 ps (1.066 GHz), +308.2 ps (1.2 GHz, the crossings' 833 ps bound), hold +11.9 ps | met; shift setup +436.8 ps (1.066 GHz), +331.8 ps (1.2 GHz), hold +12.1 ps | met; shift setup +519.5 ps (1.066 GHz), +414.5 ps (1.2 GHz), hold +12.2 ps | met; shift setup +359.7 ps (1.066 GHz), +254.7 ps (1.2 GHz), hold +11.9 ps |
+| port budgets: points, features (AHB 1.25 ns, irq 1.0 ns at both) | 420 and 375 ps; 373 and 333 ps | sign-off `sdc`, `clocks` | met | met | met | met |
+| port registers from the mean clock arrival | 5% of the period or 30 ps | `make check-clock`, `make check-clock-1066` | within 6.2 ps | within 6.3 ps | within 6.6 ps | within 6.4 ps |
+| `clk_core` insertion delay from the pin | at most 350 ps; own target 300 ps at SS | `make check-clock` | 277.1 ps (SS), 211.0 (TT), 173.5 (FF) | 290.8 ps (SS), 219.8 (TT), 179.7 (FF) | 275.9 ps (SS), 209.6 (TT), 172.7 (FF) | 277.1 ps (SS), 211.0 (TT), 173.5 (FF) |
+| `clk_core` skew, registers | at most 80 ps; own target 12 ps at SS | `make check-clock` | 11.3 ps (SS), 11.8 (TT), 12.3 (FF) | 10.3 ps (SS), 10.6 (TT), 11.7 (FF) | 11.7 ps (SS), 9.9 (TT), 13.5 (FF) | 11.3 ps (SS), 11.8 (TT), 12.2 (FF) |
+| memory clock pins before the register mean | 30 +-10 ps at SS; 0 to 40 ps at TT; at least 15 ps at FF | `make check-clock` | 31.8 to 34.2 ps (SS), 23.7 to 28.3 (TT), 19.2 to 25.0 (FF) | 31.1 to 35.8 ps (SS), 22.7 to 29.9 (TT), 17.8 to 26.7 (FF) | 30.5 to 35.7 ps (SS), 21.7 to 30.5 (TT), 16.9 to 27.7 (FF), at twelve pins | 31.8 to 34.2 ps (SS), 23.7 to 28.3 (TT), 19.2 to 25.0 (FF) |
+| spare cells | a complete group within 20 um of every cell (release 2.1) | `make check-spares`, `make eco-check-spares` | 69 groups of 14 cells, farthest cell 18.06 um in 2.1 (F9); 2.2 uses 17 gates of 4 groups, and 1,829 placed cells (fill included) lie beyond 20 um of the 65 untouched groups (reported only) | 67 groups, farthest cell 17.63 um | 74 groups of 14 cells, farthest cell 16.50 um | uses 13 gates and one flop of 4 groups beside 2.2's; 3,472 placed cells lie beyond 20 um of the 63 untouched groups (reported only) |
+| `RELEASE` register | reads 0x0000_0202; writes ignored without a stall; ERROR for other sizes and misaligned | bench and `gatesim` of every configuration, `make eco-sim-bench` | `test=release` passes on the patched RTL, its synthesis and the routed netlist; fails on 2.1's RTL | `test=release` passes on the patched RTL, its synthesis and the routed netlist | `test=release` passes on the derivative's RTL, its synthesis and the routed netlist | reads 0x0000_0203; the checks of `test=release` run in `test=irq_test` and pass on the patched RTL, its synthesis and the routed netlist |
+| `IRQ_TEST` register | bit 0 (FORCE) asserts `irq` whatever `IRQ_STATUS` and `IRQ_ENABLE` hold; the access rules of `IRQ_ENABLE`; reset 0 | bench and `gatesim` of both 2.3 configurations, `make irq-test-sim-bench`, `make irq-test-mutants` | not present (ERROR at 0x024) | not present | not present | `test=irq_test` passes on the patched RTL, its synthesis and the routed netlist at both periods; 40 hand-made mutants killed |
+| metal-only change | no cell added, removed, moved or resized; only M1 to M4 and V1 to V3 change | sign-off `frozen`, `goals`; `make eco-check-masks` | 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 42 nets rerouted, all the patch's | not applicable | not applicable | 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 36 nets rerouted, all the patch's |
+| `clk_core` against release 2.1 (own targets) | slack within 3 ps at every mode and corner; insertion, skew and memory pins within 1 ps | `make eco-slack-band`, `make eco-clock-band` | within 0.2 ps; clock figures equal | not applicable | not applicable | against 2.2: slack within 1.2 ps; 29 of 30 clock figures equal, one 0.1 ps off (missed, listed open) |
+| `hclk` against release 2.2 (own targets) | insertion and register skew within 2 ps at every corner; the new flop within its leaf's spread | `make irq-test-hclk-band` | not applicable | not applicable | not applicable | insertion +1.2 ps (SS), +0.2 (TT), +0.0 (FF); skew within +0.3 ps; the flop 0.4 to 0.5 ps after its leaf's latest sink (missed, listed open) |
+| patched read path (own target) | `hrdata[1]`, `hrdata[9]` (2.2), `hrdata[0]` and `irq`'s data path (2.3) setup at SS at least +50 ps | `make eco-read-path` | +287.7 ps, +259.5 ps (2.1, F9: +318.5, +262.8) | not applicable | not applicable | `hrdata[0]` +211.7 ps, `irq` +280.5 ps, FORCE +547.7 ps (1.066 GHz); +211.7, +254.7, +547.7 ps (1.2 GHz) |
+| tile of 4,096 points at four columns | at most 21,600 cycles | bench, `test=workload` | 21,528 cycles | 21,528 cycles | 21,528 cycles | 21,528 cycles |
+| pass 2 latency of every kept point, fixed | at most 18 cycles | bench, goal `pass2_latency_point_spread`; `make sim-c2` | 14 for every point (spread 0); 18 at COLUMNS = 2 | 14 for every point (spread 0) | 14 for every point (spread 0) | 14 for every point (spread 0) |
+| core reset in the cycle after the last beat | ABORT at any clock ratio | `make sim-bench`, `make sim-bench-833`, bench of every configuration | `test=resets`, `test=sweep_core` pass | pass | pass | pass |
+| datapath flop fanout after routing | at most 24 sinks | `make check-fanout` | 22 | 22 | 22 | 22 |
+| SLVT share | at most 25% of cells; the derivatives' own target 10% | `make check-slvt` | 13.5% (2.0, F8: 9.3%) | 8.2% | 9.0% | 13.5% |
+| layers | signals M1 to M7, power M8 and M9 | sign-off `routing` | met | met | met | met |
+| static IR drop on VDD (estimate), macro powers 4.0 and 2.0 mW (4.5 and 2.25 mW at 1.2 GHz) | at most 3% | sign-off `ir` | 2.14% (1.066 GHz), 2.40% (1.2 GHz) | 2.13% (1.066 GHz), 2.39% (1.2 GHz) | 2.14% (1.066 GHz), 2.40% (1.2 GHz) | 2.14% (1.066 GHz), 2.40% (1.2 GHz) |
+| power at TT (estimate) | none | sign-off `power` | 55.3 mW (1.066 GHz), 62.0 mW (1.2 GHz) | 56.0 mW (1.066 GHz), 62.8 mW (1.2 GHz) | 67.6 mW (1.066 GHz), 75.8 mW (1.2 GHz) | 55.3 mW (1.066 GHz), 62.0 mW (1.2 GHz) |
+| size | about 44,000 placed cells (limit 88,000) | sign-off `placement`, `size` | 42,414 placed, 966 of them spare; 37,375 synthesized from the patched RTL (sign-off's `synth_cells`; 2.1, F9: 37,311) | 44,526 placed, 938 of them spare; 37,375 synthesized | 43,803 placed, 1,036 of them spare; 37,166 synthesized from the derivative's RTL | 42,414 placed, 966 of them spare; 37,062 synthesized from the twice-patched RTL |
+| hold buffers by class (own targets) | scan links at most 101, memory inputs 96, functional 200 | `make check-hold-buffers`, records [N7](runs/N7_scan_hold.rst), A2 and M2 | 40, 2 and 191; 233 in all (2.0, F8: 462, 96, 200) | 43, **134**, 151 (memory inputs missed, K4) | 54, 86 and 132 (all on target) | release 2.2's (no cell added) |
+| clock gating | specification section 2.5 | probes of `make sim-bench`, `make sim-bench-833` | 92 gates; each gate checked every cycle | 92 gates, from the same RTL | 92 gates, from the same RTL | 92 gates, from the same RTL |
+| DRC and LVS | clean | sign-off `drc`, `lvs`; `make eco-drc-windows` | 0 violations, LVS clean; every changed window drawn by seeds 0, 2 and 3 | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean; every changed window drawn by seeds 8 and 9 (`make irq-test-drc-windows`) |
+| full scan | every flop | `make scan-shift`, `make tall-scan-shift`, `make check-chains` | 8 chains, 7,564 flops, ordered by a walk of the clock tree, flushed; 69 spare flops apart | 8 chains, 7,564 flops, ordered by a walk of the tree; 67 spare flops apart | 8 chains, 7,564 flops, ordered by a walk of the tree; 74 spare flops apart | 8 chains, 7,565 flops; chain 6 has 939 and an inverted `scan_out`; 68 spare flops apart |
 
 ## Status
 
@@ -90,6 +97,13 @@ their runs in [doc/release.rst](doc/release.rst).
   ([V11 excerpt](runs/V11_release_excerpt.txt)). Its figures are run F12's,
   with every own target of its layout met. An earlier release run, V10,
   failed one configuration when the build machine's disk filled.
+- Release 2.3 is signed off but not yet released: run F13 (`make record` on a
+  clean checkout of 97a5e12, 165 minutes) gave SIGNOFF PASS in all eight
+  configurations, every rebuilt view of 2.1, 2.2, tall 1.0 and mem64 1.0 equal
+  to its manifest, and every project check passed, with the own targets that
+  the table marks missed listed open ([F13
+  excerpt](runs/F13_signoff_excerpt.txt)). Its `make release` from a clean
+  checkout, which writes `handoff/2.3/MANIFEST`, is still to run.
 - Release 2.1 (58d262a, run V7) is the base. Every `make signoff` rebuilds
   it against `handoff/2.1/MANIFEST`, and run E2d signed it off alone.
 - The RTL of releases 2.0 to 2.2 is frozen at commit ad04298, and any later
@@ -101,7 +115,7 @@ findings as in [doc/design_review.rst](doc/design_review.rst).
 | Item | Layout | Figure | Cause |
 |---|---|---|---|
 | memory-input hold buffers (K4) | tall | 134 against the own target of 96, all but one at the sum banks' write data (F11) | the trials that met it left the register skew over 12 ps, so the skew target was kept (record A2 section 10) |
-| timing views differ from the previous layout's | tall, mem64, 2.2 | tall: AHB worst hold requirements up to +47.1 ps at SS against 2.2's (`hready`), every worst setup requirement and clock-to-output delay lower (D2); mem64: worst hold requirements up to +23.7 ps (`hwdata`) and `irq` clock-to-output +30.4 ps at SS (record M2); 2.2: `haddr[11:2]` setup requirement up to +163 ps at SS (worst AHB input 775.4 ps of the 1,250 ps budget), `hrdata` and `hreadyout` clock-to-output up to 22.7 ps | the new layout, and the word-8 decode on spare gates, so an SoC must time the views of the layout it uses ([integration](doc/integration.rst) section 1, appendix A) |
+| timing views differ from the previous layout's | tall, mem64, 2.2, 2.3 | tall: AHB worst hold requirements up to +47.1 ps at SS against 2.2's (`hready`), every worst setup requirement and clock-to-output delay lower (D2); mem64: worst hold requirements up to +23.7 ps (`hwdata`) and `irq` clock-to-output +30.4 ps at SS (record M2); 2.2: `haddr[11:2]` setup requirement up to +163 ps at SS (worst AHB input 775.4 ps of the 1,250 ps budget), `hrdata` and `hreadyout` clock-to-output up to 22.7 ps | the new layout, and the word-8 decode on spare gates, so an SoC must time the views of the layout it uses; 2.3: `hwdata` setup requirement +65.8 ps and `haddr` +8.7 ps at SS against 2.2's, from the `irq` OR and the word-9 decode on spare gates ([integration](doc/integration.rst) section 1, appendix A) |
 | sign-off's own `rtl` check | tall, mem64, 2.2 | 593 of 23,714 compare points of the tall layout (F11), 587 of the derivative's (F12) and 589 of the 2.2 ECO's left to 20,000 random cycles | the equivalence checker proves the routed netlists in full (`make tall-equiv`, `make mem64-equiv`, `make eco-equiv`) |
 | register skew margin | mem64 | 11.7 ps at SS, 0.3 ps under the own target (F12) | why this arrangement met it and the others missed was not traced (record M1) |
 | memory-input hold buffers | mem64 | 86 against 2 in release 2.2, under the own target of 96 | all on the sum write, whose nets are shorter at the halves (record M2 section 4.1) |
@@ -109,7 +123,9 @@ findings as in [doc/design_review.rst](doc/design_review.rst).
 | macro arrangements | tall | compared through global routing only; the north arrangement not routed in detail (run A1) | |
 | SLVT share (K1) | wide | 13.5% in 2.1 (F9) and 2.2 (F10), 9.3% in 2.0 (F8); limit 25% | whole-block setup repair, which a metal-only release cannot change; tall's scoped repair (8.2%) is the path for the next wide base, and the wide settings keep `repair_scope all` so that release 2.1's layout is rebuilt byte for byte |
 | register skew (K2) | wide | 11.3 ps at SS, 0.7 ps under its own target; 12.3 ps at FF (F10) | release 2.2 keeps release 2.1's tree |
-| spare flop hook-up (K3) | 2.2 | untried | 2.2 uses no flop; the hook-up joins its clock to a leaf under the `[frozen]` clock-tree exception |
+| spare flop hook-up (K3) | 2.3 | tried by 2.3 (record E3); closes when 2.3 is released | the flop joins `clknet_leaf_44_hclk` under the `[frozen]` exception and chain 6 |
+| new flop's clock against its leaf | 2.3 | 178.9 ps at SS against the other sinks' 178.0 to 178.5 ps, 0.4 to 0.5 ps late at every corner | the flop sits 5 to 7 um from the sinks of every leaf within reach; of three leaves tried, one broke the 2 ps `hclk` band (record E3 section 3) |
+| `clk_core` figures against 2.2 | 2.3 | one of 30 (a memory clock pin at FF) 0.1 ps off | no `clk_core` cell or wire changed; the extraction moves the capacitance of 1,138 nets (record E3) |
 | reach of spare groups once spares are used | 2.2 | 1,829 placed cells (fill included) beyond 20 um of an untouched group, the farthest 29.35 um (F10, record E2) | reported only |
 | mutants of the `RELEASE` lines | 2.2, tall | sign-off's mutant draw changed none of them; 40 hand-made mutants (`tests/mutants/release_reg.tsv`) all killed in F11 by `make eco-mutants` | the list was written again from the patched RTL, since the first one-off script was not kept |
 | DRC windows | 2.2 | 50 of the 247 windows checked in each DRC run | seeds 2 and 3, which draw the three changed windows that the sign-off runs miss, were found by trial |
@@ -135,13 +151,14 @@ figures.
 |---|---|
 | `make` | synthesis through global placement, with the placement checks (`ci-flow`) |
 | `make final gds picture`, `make handoff` | clock tree, routing, fill, final DEF, GDS and picture; the hand-off views of both grades, then `check-handoff` |
-| `make signoff` | release 2.1's layout rebuilt with the 2.2 ECO written into it and both derivatives built beside it, every rebuilt view compared with its manifest, and the three layouts signed off at both grades with the project's own checks |
-| `make record`, `make release` | as `make signoff`, then rewrites `runs/signoff.csv`; with the release bars, then writes `handoff/mem64-1.0/MANIFEST` |
+| `make signoff` | release 2.1's layout rebuilt with the 2.2 and 2.3 ECOs written into it in turn and both derivatives built beside it, every rebuilt view of 2.1, 2.2, tall 1.0 and mem64 1.0 compared with its manifest, and 2.2, 2.3 and the derivatives signed off at both grades with the project's own checks |
+| `make record`, `make release` | as `make signoff`, then rewrites `runs/signoff.csv`; with the release bars, then writes `handoff/2.3/MANIFEST` |
 | `make signoff-tall`, `make signoff-mem64`, `make signoff-base` | a derivative alone, or release 2.1 alone |
 | `make LAYOUT=tall ...`, `make LAYOUT=mem64 ...` | any target of the flow or its checks on a derivative, in `build/tall` or `build/mem64` with `flow/layout_tall.tcl` or `flow/layout_mem64.tcl` |
 | `make LAYOUT=<name> ...` | a trial layout of records A1, A2, M1 and M2, in `build/<name>` with `flow/trials/layout_<name>.tcl` |
 | `make early`, `make early-1200` | sign-off's early checks of the placed layout in each configuration (with `LAYOUT=tall`, the tall configurations) |
-| `make eco-src eco-compare eco eco-gds eco-handoff eco-picture` | the ECO's steps, with its own checks `eco-check-*`, `eco-*-band`, `eco-read-path` and `eco-equiv` |
+| `make eco-src eco-compare eco eco-gds eco-handoff eco-picture` | release 2.2's ECO steps, with its own checks `eco-check-*`, `eco-*-band`, `eco-read-path` and `eco-equiv` |
+| `make irq-test-src irq-test-compare irq-test-base irq-test irq-test-gds irq-test-handoff` | release 2.3's ECO steps on release 2.2's layout, with its own checks `irq-test-check-*`, `irq-test-*-band`, `irq-test-paths`, `irq-test-equiv` and `irq-test-mutants` |
 | `bash .ci/run` | the checks of every landing |
 
 Build products go to `build/`, and a stage is redone when the content of
