@@ -51,11 +51,18 @@ The pin places of each layout are given in the integration notes
 (Indore-VFE integration notes, section 4 and appendix A.3).
 
 Both streams follow AXI4-Stream. A beat is transferred in a cycle in which
-valid and ready are both high. ``pt_tready`` is low while the core is in reset,
-idle, draining, in pass 3, in the return transfer, and in pass 2 outside slot
-0. ``ft_tvalid`` is low
-while the core is in reset. Once raised, ``ft_tvalid`` and the beat stay
-unchanged until the beat is transferred.
+valid and ready are both high. ``pt_tready`` is high in every cycle of pass 1
+and in slot 0 of every pass 2 frame, whether a point is offered or not. It is
+low while the core is in reset, idle, draining, in pass 3, in the return
+transfer, and in pass 2 outside slot 0. The pass 2 frame runs from the first
+cycle of pass 2, so a point offered outside slot 0 waits for the next slot 0.
+``ft_tvalid`` is low while the core is in reset. Once raised, ``ft_tvalid``
+and the beat stay unchanged until the beat is transferred.
+
+``pt_tready`` and ``ft_tvalid`` are low from the third ``clk_core`` edge after
+``rst_core_n`` falls (two edges through the synchronizer and one for the
+synchronous reset). A beat transferred before then belongs to the aborted
+tile.
 
 2 AHB-Lite access rules
 =======================
@@ -77,15 +84,16 @@ The register file samples an address phase when ``hsel``, ``hready`` and
    read                                      OKAY, no wait state
    ========================================  ====================================
 
-Every OKAY write completes in its data phase with no wait state except as
-above. A stalled write is held at most 8 ``hclk`` cycles (2 for the request
-synchronizer, 3 ``clk_core`` cycles in the core, 2 for the acknowledge
-synchronizer, and one to clear the flag). Reads of configuration, IRQ_ENABLE
-and IRQ_TEST return the value last written in their implemented bits. A write
-and a read of one register in successive transfers return the new value,
-because the write completes in its data phase.
-``POINTS`` counts every pass 1 point accepted, dropped points included. Unused
-bits of every register read 0.
+An access that breaks the size, alignment or map rule answers ERROR at once,
+with LOAD_PENDING set or not. Every OKAY write completes in its data phase with
+no wait state except as above. A stalled write is held at most 8 ``hclk``
+cycles (2 for the request synchronizer, 3 ``clk_core`` cycles in the core, 2
+for the acknowledge synchronizer, and one to clear the flag). Reads of
+configuration, IRQ_ENABLE and IRQ_TEST return the value last written in their
+implemented bits. A write and a read of one register in successive transfers
+return the new value, because the write completes in its data phase. ``POINTS``
+counts every pass 1 point accepted, dropped points included. Unused bits of
+every register read 0.
 
 3 Register map
 ==============
@@ -117,8 +125,8 @@ registers have none. The registers are listed in the following table.
                                                  below)
    0x024        IRQ_TEST           RW    0       bit 0 FORCE: 1 asserts ``irq``;
                                                  bits 31:1 read 0 (release 2.3 on)
-   0x100-0x17C  FWEIGHT[0..31]     RW    none    channel c: word 2c holds W[c][3:0],
-                                                 word 2c+1 W[c][7:4], byte k = W[c][k]
+   0x100-0x17C  FWEIGHT[0..31]     RW    none    channel c: byte k of word 2c+j
+                                                 holds W[c][4j+k]
    0x180-0x184  LWEIGHT[0..1]      RW    none    logit weights WL, as above
    0x200-0x23C  FBIAS[0..15]       RW    none    B[c], INT32
    0x240        LBIAS              RW    none    BL, INT32
@@ -132,7 +140,8 @@ come from synchronizers that reset to 1, and show the core's state two
 ``hclk`` edges after ``hresetn`` is released (STATUS reset value 0x9).
 TILE_RUNNING is a register-file flag. BUSY is 1 whenever the core's sequencer
 is not idle, the return transfer included, so software should wait for BUSY to
-read 0 after DONE before it writes the next start.
+read 0 after DONE before it writes the next start. BUSY reads 0 at the latest
+four ``hclk`` edges after the edge at which the return transfer is captured.
 
 The value of RELEASE by release is given in the following table. RELEASE
 gives the RTL release, not the layout, so software cannot tell the layouts
@@ -169,17 +178,20 @@ other write of 1 to START is refused and sets IRQ_STATUS.START_ERROR. A write
 of 0 to CTRL does nothing.
 
 The core acknowledges the request while idle and copies the configuration into
-its shadow registers in that cycle. LOAD_PENDING clears when the acknowledge is
-synchronized, or when the core is seen in reset. A configuration write in the
-data phase right after an accepted start is stalled, so the shadow copy never
-holds half of it.
+its shadow registers in that cycle. Pass 1 begins (``pt_tready`` rises) at the
+third ``clk_core`` edge after the ``hclk`` edge that ends the accepted start's
+data phase, or at the fourth where a synchronizer resolves late. LOAD_PENDING
+clears when the acknowledge is synchronized, or when the core is seen in reset.
+A configuration write in the data phase right after an accepted start is
+stalled, so the shadow copy never holds half of it.
 
 At the end of a tile the return transfer sets POINTS, DROPPED, VOXELS and
 ERRORS, clears TILE_RUNNING, sets IRQ_STATUS.DONE, sets IRQ_STATUS.ERROR
 when ERRORS is not zero, and sets IRQ_STATUS.DROP when DROPPED is not zero.
 All of these happen in the ``hclk`` cycle in which the register file captures
 the return transfer. A core reset seen while TILE_RUNNING is 1 clears
-TILE_RUNNING and LOAD_PENDING and sets IRQ_STATUS.ABORT. A return transfer
+TILE_RUNNING and LOAD_PENDING and sets IRQ_STATUS.ABORT at the end of the
+first ``hclk`` cycle in which CORE_IN_RESET reads 1. A return transfer
 that arrives while TILE_RUNNING is 0 (after ``hresetn`` alone in a tile) is
 acknowledged and dropped, so it sets nothing.
 
@@ -227,16 +239,19 @@ tile is listed in the following table, with edge 1 the load edge.
    ==========================================  ===================================
    1 or earlier                                tile aborted: ABORT set, no DONE,
                                                at any clock ratio
-   2 to 11                                     ABORT, or DONE with the tile's
-                                               counters, by the phase of ``hclk``
+   2 to 11                                     exactly one of ABORT and DONE
+                                               (with the tile's counters), by the
+                                               phase of ``hclk``
    12 or later                                 return complete: DONE, with ERROR
                                                and DROP as the tile sets them, and
                                                no ABORT
    ==========================================  ===================================
 
-A reset first low at edge 12 or later finds the return captured, because the
-register file takes the request at the latest on the third ``hclk`` edge after
-it rises (7.5 ns, 9 cycles at 833 ps).
+A reset first low at edge 12 or later finds the return captured. The register
+file takes the request at the latest on the third ``hclk`` edge after it rises,
+within 7.5 ns (just over 9 cycles at 833 ps). A reset first low at edge 12
+needs two more ``clk_core`` edges through its synchronizer, and then the
+``hclk`` synchronizer, before the register file sees it.
 
 Each reset must be held low for at least the time given in the following
 table. The core must stay in reset until the register file and the ``hclk``

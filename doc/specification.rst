@@ -95,15 +95,16 @@ start.
                    idle. ``pt_tready`` and ``ft_tvalid`` are low while the
                    core is in reset. The register file sees the core's reset
                    state, clears its tile-running and load-pending flags, and
-                   sets ``ABORT`` in ``IRQ_STATUS`` if a tile was running.
+                   sets ``ABORT`` in ``IRQ_STATUS`` if ``TILE_RUNNING`` is 1,
+                   as the interface description says (section 4).
    ``hresetn``     The register file's control, status and interrupt
                    registers return to their reset values, and both pairs'
                    ``hclk`` side returns to idle. A running tile continues to
                    its end. Its result is still sent on ``ft_*``, but its
                    return transfer is dropped, so no done event is reported.
                    Starts are refused while ``STATUS.BUSY`` reads 1, and
-                   ``STATUS.BUSY`` resets to 1 until the core's busy state has
-                   been synchronized (three ``hclk`` cycles).
+                   ``STATUS.BUSY`` resets to 1 until two ``hclk`` edges after
+                   ``hresetn`` is released.
    ==============  ==========================================================
 
 An AHB transfer whose data phase ends on an ``hclk`` edge at which
@@ -111,6 +112,10 @@ An AHB transfer whose data phase ends on an ``hclk`` edge at which
 start whose load request is still pending when ``hresetn`` falls may or may
 not run its tile, because the core may already have seen the request. If it
 runs, it is not reported, like any tile that runs through ``hresetn``.
+``STATUS`` reading ``BUSY`` 1 with ``TILE_RUNNING`` 0 after ``hresetn`` shows
+such an unreported tile. It waits in pass 1 until the point source sends both
+its passes, or ends at once with ``rst_core_n``, and starts are refused until
+then.
 
 A reset must be held low for at least the length given in the interface
 description (``interface.rst``, section 6), so that each synchronizer, each
@@ -321,7 +326,8 @@ In pass 2 each point's weight is computed from its logit L and its voxel's
 pass 1 maximum M. The difference d = L - M is formed in 17 bits. A positive d
 (possible only when pass 2 differs from pass 1) is clamped to 0. It sets the
 ``LOGIT`` error when the point is kept (4.6), because a point dropped at the
-cap may rightly exceed the maximum and an unseen voxel has none. With t = -d (Q8.8, 0 to 4096 after clamping):
+cap may rightly exceed the maximum and an unseen voxel has none. The weight is
+found from t = -d (Q8.8, 0 to 65,535) as follows.
 
 - t > 4096 gives weight 0.
 - Otherwise i = t[12:6] and u = t[5:0], and
@@ -467,8 +473,9 @@ weights were 0) is sent with every channel 0 and no error.
 
 ``ft_tdata`` carries channel c in bits 8c+7:8c, ``ft_tuser`` the voxel index
 and ``ft_tlast`` marks the highest occupied voxel. One voxel is sent every four
-cycles while ``ft_tready`` is high. A beat held by ``ft_tready`` low delays
-the frame, so the next beat may follow one cycle later than four after it.
+cycles while ``ft_tready`` is high. After a beat held by ``ft_tready`` low,
+the next beat is offered at the later of four cycles after the held beat was
+offered and one cycle after it was transferred.
 Voxels with count2 = 0 or den = 0 read no sums.
 
 4.8 Sequencer
@@ -507,29 +514,35 @@ compared. A difference sets the ``COUNT`` error.
    =========  ================================================  =============
 
 A start while a tile runs, while the core is in reset or while the core
-reports busy is refused and sets ``START_ERROR``. A core reset in a tile sets
-``ABORT``.
+reports busy is refused and sets ``START_ERROR``. A core reset while
+``TILE_RUNNING`` is 1 sets ``ABORT``.
 
 4.10 Throughput and latency
 ---------------------------
 
-.. table:: Timing at COLUMNS = 4, cycles of ``clk_core``
+The timing at both accepted column counts is listed in the following table,
+in cycles of ``clk_core``.
 
-   =============================================================  =======
-   Item                                                            Cycles
-   =============================================================  =======
-   pass 1, one point a cycle                                       1 each
-   last pass 1 point accepted to first pass 2 point accepted       5 to 8
-   pass 2, one point every four cycles                             4 each
-   pass 2 latency, point accepted to its last sum written          14
-   last pass 2 point accepted to start of pass 3                   15
-   start of pass 3 to first ``ft_tvalid``                          12
-   pass 3, one voxel every four cycles                             4 each
-   =============================================================  =======
+.. table:: Timing by COLUMNS
+
+   ==========================================================  =============  =============
+   Item                                                        COLUMNS = 4    COLUMNS = 2
+   ==========================================================  =============  =============
+   pass 1, one point a cycle                                   1 each         1 each
+   last pass 1 point accepted to first pass 2 point accepted   5 to 8         5 to 12
+   pass 2, one point a frame                                   4 each         8 each
+   pass 2 latency, point accepted to its last sum written      14             18
+   last pass 2 point accepted to start of pass 3               15             19
+   start of pass 3 to first ``ft_tvalid``                      12             12
+   pass 3, one voxel every four cycles                         4 each         4 each
+   ==========================================================  =============  =============
 
 A tile of 4,096 points over 256 occupied voxels, with the source always valid
 and the sink always ready, takes 4,096 + 8 + 16,384 + 15 + 12 + 1,021 = 21,536
-cycles or fewer from its first accepted point to its last sent beat.
+cycles or fewer at ``COLUMNS`` = 4, and 4,096 + 12 + 32,768 + 19 + 12 + 1,021 =
+37,928 cycles or fewer at ``COLUMNS`` = 2. The count runs from the tile's first
+accepted point to its last sent beat, both cycles included, as the testbench's
+``tile_cycles`` counts them.
 
 With the ports alone, the pass 2 latency is the first ``ft_tvalid`` cycle minus
 the cycle in which the last pass 2 point was accepted, minus 13.
