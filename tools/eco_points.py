@@ -2,7 +2,8 @@
 # ============================================================================
 # eco_points.py: differing points from an eqcheck report
 # ============================================================================
-"""Print each output port and register of an eqcheck report that differs.
+"""Print each output port, register and clock gate of an eqcheck report
+that differs.
 
 A register's data pin is named by its RTL register, as in
 u_register_file.irq_status_q[4]. The report must be a verdict of
@@ -25,12 +26,16 @@ def main():
         sys.exit(f"eco_points.py: verdict {report.get('verdict')}, not a list of differences")
     if diagnosis.get("unmatched"):
         sys.exit("eco_points.py: some registers did not pair")
-    points = set()
-    for difference in comparison.get("differences", []):
-        name = difference["candidate"]
-        points.add(re.sub(r"\$_\w+_(:data)?$", "", name))
-    if len(points) != comparison.get("differences_found"):
+    names = {difference["candidate"] for difference in comparison.get("differences", [])}
+    if len(names) != comparison.get("differences_found"):
         sys.exit("eco_points.py: the differences and their count disagree")
+
+    # A clock gate cell is reported by its enable (:input) or by its latch
+    # (:data); both name the cell's enable.
+    points = set()
+    for name in names:
+        name = re.sub(r"\$_\w+_(:data)?$", "", name)
+        points.add(re.sub(r"(\.u_cell):data$", r"\1:input", name))
     print("\n".join(sorted(points)))
 
 

@@ -93,6 +93,7 @@ clock: ['clk_core', 'hclk']
 control_rule: off
 threads: $(THREADS)
 budget_wall_s: 900
+max_reported_differences: 256
 report_json: 'report.json'
 log_file: 'compare.log'
 endef
