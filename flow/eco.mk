@@ -25,6 +25,10 @@ BASE_RELEASE  := 2.1
 BASE_MANIFEST := handoff/$(BASE_RELEASE)/MANIFEST
 ECO_MANIFEST  := handoff/2.2/MANIFEST
 
+# The mend of a configuration write whose data phase ends in hresetn, which
+# every layout after release 2.2 carries.
+WRITE_RESET_PATCH := eco/write_reset.patch
+
 # ----------------------------------------------------------------------------
 # Patched sources and their synthesis
 # ----------------------------------------------------------------------------

@@ -7,7 +7,8 @@
 # ----------------------------------------------------------------------------
 # Release 2.3 is a second metal-only change, made on release 2.2's routed
 # database with its own gate patch. Its sources are the base's with
-# release 2.2's patch and then eco/irq_test.patch applied.
+# release 2.2's patch, eco/irq_test.patch and the write-in-reset mend
+# applied.
 IRQ_TEST          := build/irq_test
 IRQ_TEST_SRC      := $(IRQ_TEST)/src
 IRQ_TEST_FLOW     := $(IRQ_TEST)/flow
@@ -27,7 +28,7 @@ IRQ_TEST_FLOP     := spare_3_1_flop0
 # ----------------------------------------------------------------------------
 $(IRQ_TEST)/hash/src.sha: FORCE
 	@mkdir -p $(IRQ_TEST)/hash
-	@$(PYTHON) scripts/stamp.py $@ $(ECO_PATCH) $(IRQ_TEST_PATCH) $(ECO_SOURCES)
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_PATCH) $(IRQ_TEST_PATCH) $(WRITE_RESET_PATCH) $(ECO_SOURCES)
 
 $(IRQ_TEST_SRC)/applied: $(IRQ_TEST)/hash/src.sha
 	rm -rf $(IRQ_TEST_SRC) && mkdir -p $(IRQ_TEST_SRC)
@@ -36,6 +37,8 @@ $(IRQ_TEST_SRC)/applied: $(IRQ_TEST)/hash/src.sha
 	    || { echo "irq-test: $(ECO_PATCH) does not apply to the sources"; exit 1; }
 	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(IRQ_TEST_SRC) < $(IRQ_TEST_PATCH) \
 	    || { echo "irq-test: $(IRQ_TEST_PATCH) does not apply after $(ECO_PATCH)"; exit 1; }
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(IRQ_TEST_SRC) < $(WRITE_RESET_PATCH) \
+	    || { echo "irq-test: $(WRITE_RESET_PATCH) does not apply after $(IRQ_TEST_PATCH)"; exit 1; }
 	touch $@
 
 $(IRQ_TEST)/hash/synth.sha: FORCE $(IRQ_TEST_SRC)/applied

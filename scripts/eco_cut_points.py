@@ -2,12 +2,14 @@
 # ============================================================================
 # eco_cut_points.py: changed points of a netlist tied to 0
 # ============================================================================
-"""Copy a netlist with the data input of each named register and each named
-output port tied to 0.
+"""Copy a netlist with the data input of each named register, the enable of
+each named clock gate and each named output port tied to 0.
 
 Two netlists cut so at the same points compare equal exactly when they
 differ nowhere else. With no point named, the copy is the netlist. A register is named as in the RTL (u_block.name[3]) and
-matches the instance of that name with the synthesis suffix ($_...).
+matches the instance of that name with the synthesis suffix ($_...). A
+clock gate is named by its cell instance and ":input", as the comparison
+reports it, and its ENA pin is tied.
 
     eco_cut_points.py --netlist IN.v --points NAME.. --out OUT.v
 """
@@ -30,6 +32,12 @@ def main():
     ties = []
     wires = []
     for point in args.points:
+        if point.endswith(":input"):
+            gate = re.compile(r"(\\" + re.escape(point[:-len(":input")]) + r"\s*\((?:(?!\);).)*?\.ENA\()([^()]*)(\))", re.S)
+            body, count = gate.subn(r"\g<1>1'b0\3", body)
+            if count != 1:
+                sys.exit(f"eco_cut_points.py: {point} matches {count} clock gates")
+            continue
         flop = re.compile(r"(\\" + re.escape(point) + r"\$_\w+\s*\((?:(?!\);).)*?\.D\()([^()]*)(\))", re.S)
         body, count = flop.subn(r"\g<1>1'b0\3", body)
         if count == 1:

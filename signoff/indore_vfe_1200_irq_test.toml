@@ -9,7 +9,7 @@ patience = 3
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
-# equiv compares with the twice-patched RTL synthesized by the base's
+# equiv compares with release 2.3's patched RTL synthesized by the base's
 # script; the layout is release 2.2's with the 2.3 gate patch on spare cells.
 [files]
 synth = "build/irq_test/synth/indore_vfe.synth.v"
@@ -42,7 +42,7 @@ start  = "build/eco/flow/final/indore_vfe.final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
 except = ["spare_3_1_flop0"]
-reason = "release 2.3 adds the IRQ_TEST register to release 2.2's routed layout on spare cells, in M1 to M4 and V1 to V3; the spare flop spare_3_1_flop0 that holds FORCE is the one new sink of hclk, on clknet_leaf_44_hclk"
+reason = "release 2.3 adds the IRQ_TEST register and the write-in-reset mend to release 2.2's routed layout on spare cells, in M1 to M4 and V1 to V3; the spare flop spare_3_1_flop0 that holds FORCE is the one new sink of hclk, on clknet_leaf_44_hclk"
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO
@@ -67,8 +67,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 36
-max = 36
+min = 40
+max = 40
 
 # ----------------------------------------------------------------------------
 # Committed hand-off views of release 2.3

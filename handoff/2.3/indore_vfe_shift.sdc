@@ -52,7 +52,7 @@ set_load 4 [all_outputs]
 # Ports on clk_core
 # ----------------------------------------------------------------------------
 set port_delay [expr {0.25 * $shift_period}]
-set core_outside [list -clock clk_core -reference_pin [get_pins {u_normalizer.lanes_q[3]$_DFFE_PP_/CLK}]]
+set core_outside [list -clock clk_core -reference_pin [get_pins {u_normalizer.ft_tdata[17]$_DFFE_PP_/CLK}]]
 set core_in  [get_ports {pt_tvalid pt_tdata[*] pt_tlast ft_tready}]
 set core_out [get_ports {pt_tready ft_tvalid ft_tdata[*] ft_tuser[*] ft_tlast}]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
@@ -70,7 +70,7 @@ set_output_delay {*}$core_outside -min 0           $core_scan_out
 # ----------------------------------------------------------------------------
 # Ports on hclk
 # ----------------------------------------------------------------------------
-set ahb_outside [list -clock hclk -reference_pin [get_pins {u_register_file.g_fweight[15].value_q[17]$_DFF_P_/CLK}]]
+set ahb_outside [list -clock hclk -reference_pin [get_pins {u_register_file.g_fbias[2].value_q[15]$_DFF_P_/CLK}]]
 set ahb_in  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_out [get_ports {hreadyout hresp hrdata[*] irq}]
 set ahb_scan_in  [get_ports {scan_in[6] scan_in[7]}]
