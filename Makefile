@@ -574,16 +574,22 @@ spare-table:
 	    --lef $(call config_value,$$cell_lefs $$memory_lefs) --doc doc/integration.rst --table $(LAYOUT)
 
 # ----------------------------------------------------------------------------
+# Write-in-reset mend of the derivatives
+# ----------------------------------------------------------------------------
+include flow/mend.mk
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Release 2.2 is release 2.1's layout, rebuilt from the committed sources
 # and proved equal to it by its GDS, with the RELEASE register written into
-# it as a metal-only ECO. Release 2.3 writes the IRQ_TEST register into
-# release 2.2's layout, once its views equal release 2.2's manifest. The
-# tall and memory derivatives are release 2.2's function in layouts of
-# their own. The wide releases and the two derivatives are built side by
-# side, every rebuilt view of 2.1, 2.2, tall 1.0 and mem64 1.0 is compared
-# with its release's manifest, and 2.2, 2.3 and each derivative are signed
+# it as a metal-only ECO. Release 2.3 writes the IRQ_TEST register and the
+# write-in-reset mend into release 2.2's layout, once its views equal
+# release 2.2's manifest. The tall and memory derivatives are release 2.2's
+# function with the mend, in layouts of their own. The wide releases and
+# the two derivatives are built side by side, every rebuilt view of a
+# layout whose release has a manifest is compared with it, and 2.2, 2.3
+# and each derivative are signed
 # off at both speed grades, each grade with its own configuration, before
 # the project's own checks run on each layout. The command exits 0 on SIGNOFF OPEN, so its verdict line is
 # read: only SIGNOFF PASS passes. The command stands on a line of its own
@@ -592,7 +598,7 @@ spare-table:
 # rewrites.
 SIGNOFF_SOURCES := Makefile design.json design_1200.json rtl tb tests models model constraints flow scripts tools signoff doc \
                    eco mem64 handoff/reference handoff/$(BASE_RELEASE) handoff/2.2 handoff/$(TALL_RELEASE) handoff/$(MEM64_RELEASE) \
-                   handoff/$(IRQ_TEST_RELEASE)
+                   handoff/$(IRQ_TEST_RELEASE) handoff/tall-1.1 handoff/mem64-1.1
 SIGNOFF_RECORD  := runs/signoff.csv
 SIGNOFF_CLEAN   := $(SIGNOFF_SOURCES) $(SIGNOFF_RECORD)
 SIGNOFF_FLAGS   :=
@@ -609,11 +615,26 @@ BASE_CHECKS     := check-manifests check-handoff check-clock check-clock-1066 ch
 PROJECT_CHECKS  := $(ECO_CHECKS) eco-check-handoff eco-drc-windows eco-clock-band eco-slack-band eco-read-path check-bank-copy \
                    check-constraints-mem64 $(IRQ_TEST_CHECKS) irq-test-drc-windows irq-test-clock-band irq-test-hclk-band \
                    irq-test-slack-band irq-test-paths irq-test-arcs
-SIM_CHECKS      := $(ECO_SIM_CHECKS) eco-mutants $(TALL_SIM_CHECKS) $(MEM64_SIM_CHECKS) $(IRQ_TEST_SIM_CHECKS)
+SIM_CHECKS      := $(ECO_SIM_CHECKS) eco-mutants $(TALL_SIM_CHECKS) $(MEM64_SIM_CHECKS) $(IRQ_TEST_SIM_CHECKS) tall-mend-mutants
 SIGNOFF_OUTS     = SIGNOFF_OUT_ECO=$(SIGNOFF_OUT_ECO) SIGNOFF_OUT_ECO_1200=$(SIGNOFF_OUT_ECO_1200) \
                    SIGNOFF_OUT_TALL=$(SIGNOFF_OUT_TALL) SIGNOFF_OUT_TALL_1200=$(SIGNOFF_OUT_TALL_1200) \
                    SIGNOFF_OUT_MEM64=$(SIGNOFF_OUT_MEM64) SIGNOFF_OUT_MEM64_1200=$(SIGNOFF_OUT_MEM64_1200) \
                    SIGNOFF_OUT_IRQ_TEST=$(SIGNOFF_OUT_IRQ_TEST) SIGNOFF_OUT_IRQ_TEST_1200=$(SIGNOFF_OUT_IRQ_TEST_1200)
+
+# held_manifests holds each rebuilt layout to its release's manifest, for
+# every MANIFEST:CHECK of $(1). A release that make release has not yet made
+# has none, which is said.
+define held_manifests
+	for pair in $(1); do \
+	    manifest=$${pair%%:*}; check=$${pair#*:}; \
+	    if [ -f "$$manifest" ]; then \
+	        $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); \
+	    else echo "signoff: $$manifest is not written yet (make release writes it); its layout is held by its [[rebuilt]] views alone"; fi; \
+	done
+endef
+
+NEW_MANIFESTS := $(IRQ_TEST_MANIFEST):check-manifest-2.3 handoff/tall-1.1/MANIFEST:tall-mend-check-manifest \
+                 handoff/mem64-1.1/MANIFEST:mem64-mend-check-manifest
 
 # sign_off runs configuration $(1) into folder $(2), and notes a verdict
 # other than SIGNOFF PASS as $(3).
@@ -630,17 +651,20 @@ signoff-clean:
 
 signoff: tools-present signoff-clean
 	rm -rf build/flow/hash $(ECO) build/flow/handoff $(TALL)/hash $(TALL)/handoff $(MEM64)/hash $(MEM64)/handoff \
-	    $(IRQ_TEST) $(SIGNOFF_FAILED)
+	    $(IRQ_TEST) build/tall_mend build/mem64_mend $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco-src irq-test-src mem64-src
-	$(MAKE) --no-print-directory -j3 wide-releases-views tall-views mem64-views
+	$(MAKE) --no-print-directory -j3 wide-releases-views tall-releases-views mem64-releases-views
 	$(MAKE) --no-print-directory -j2 signoff-runs signoff-sims SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_FAILED=$(SIGNOFF_FAILED) $(SIGNOFF_OUTS)
 	@for check in $(BASE_CHECKS) $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory LAYOUT=wide $$check $(SIGNOFF_OUTS) || echo $$check >> $(SIGNOFF_FAILED); done
 	@for check in $(TALL_CHECKS); do $(TALL_MAKE) $$check || echo tall-$$check >> $(SIGNOFF_FAILED); done
 	@for check in $(MEM64_CHECKS); do $(MEM64_MAKE) $$check || echo mem64-$$check >> $(SIGNOFF_FAILED); done
-	@for check in tall-equiv mem64-equiv check-manifest-tall check-manifest-mem64; do $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILED); done
+	@for check in tall-equiv mem64-equiv check-manifest-tall check-manifest-mem64 tall-mend-checks mem64-mend-checks \
+	    tall-mend-drc-windows mem64-mend-drc-windows; do \
+	    $(MAKE) --no-print-directory $$check $(SIGNOFF_OUTS) || echo $$check >> $(SIGNOFF_FAILED); done
+	@$(call held_manifests,$(NEW_MANIFESTS))
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: SIGNOFF PASS of releases 2.2 and 2.3, tall 1.0 and mem64 1.0 at both speed grades, and every project check passed"
+	@echo "signoff: SIGNOFF PASS of releases 2.2 and 2.3, tall 1.1 and mem64 1.1 at both speed grades, and every project check passed"
 
 # The eight sign-off runs, one at a time, then the extra DRC seeds of the
 # two ECOs. The simulator's checks run beside them.
@@ -669,23 +693,27 @@ signoff-sims:
 # A derivative alone: its layout, both configurations and its checks.
 signoff-tall: SIGNOFF_FAILED := $(SIGNOFF_OUT_TALL).failed
 signoff-tall: tools-present
-	rm -rf $(TALL)/hash $(TALL)/handoff $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-src tall-views
+	rm -rf $(TALL)/hash $(TALL)/handoff build/tall_mend $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-src tall-releases-views
 	$(call sign_off,$(TOP)_tall,$(SIGNOFF_OUT_TALL),sign-off-tall-1066)
 	$(call sign_off,$(TOP)_1200_tall,$(SIGNOFF_OUT_TALL_1200),sign-off-tall-1200)
-	$(MAKE) --no-print-directory tall-checks check-manifest-tall || echo tall-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory tall-checks check-manifest-tall tall-mend-checks tall-mend-drc-windows $(SIGNOFF_OUTS) \
+	    || echo tall-checks >> $(SIGNOFF_FAILED)
+	@$(call held_manifests,handoff/tall-1.1/MANIFEST:tall-mend-check-manifest)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-tall: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff-tall: SIGNOFF PASS of the tall derivative at both speed grades, and every check on its layout passed"
+	@echo "signoff-tall: SIGNOFF PASS of tall 1.1 at both speed grades, and every check on its layout and its base passed"
 
 signoff-mem64: SIGNOFF_FAILED := $(SIGNOFF_OUT_MEM64).failed
 signoff-mem64: tools-present
-	rm -rf $(MEM64)/hash $(MEM64)/handoff $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-src mem64-views
+	rm -rf $(MEM64)/hash $(MEM64)/handoff build/mem64_mend $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory mem64-src mem64-releases-views
 	$(call sign_off,$(TOP)_mem64,$(SIGNOFF_OUT_MEM64),sign-off-mem64-1066)
 	$(call sign_off,$(TOP)_1200_mem64,$(SIGNOFF_OUT_MEM64_1200),sign-off-mem64-1200)
-	$(MAKE) --no-print-directory mem64-checks check-manifest-mem64 || echo mem64-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory mem64-checks check-manifest-mem64 mem64-mend-checks mem64-mend-drc-windows $(SIGNOFF_OUTS) \
+	    || echo mem64-checks >> $(SIGNOFF_FAILED)
+	@$(call held_manifests,handoff/mem64-1.1/MANIFEST:mem64-mend-check-manifest)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-mem64: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff-mem64: SIGNOFF PASS of the memory derivative at both speed grades, and every check on its layout passed"
+	@echo "signoff-mem64: SIGNOFF PASS of mem64 1.1 at both speed grades, and every check on its layout and its base passed"
 
 # make record takes the same steps with --record, from a work tree whose
 # record may differ from the committed one. A failed run can leave the
@@ -700,10 +728,10 @@ record: signoff
 # Release
 # ----------------------------------------------------------------------------
 # The sign-off steps from a work tree equal to HEAD, with the release bars:
-# figures against the committed record and no open item. Release 2.3's
-# manifest is written only once all have passed, and is the one file that
-# a release changes. The manifests of releases 2.1, 2.2, tall 1.0 and
-# mem64 1.0 stay.
+# figures against the committed record and no open item. The manifests of
+# release 2.3, tall 1.1 and mem64 1.1 are written only once all have
+# passed, and are the files that a release changes. The manifests of
+# releases 2.1, 2.2, tall 1.0 and mem64 1.0 stay.
 RELEASE_OUT      := build/signoff/release_eco
 RELEASE_OUT_1200 := build/signoff/release_1200_eco
 
@@ -721,7 +749,9 @@ release: SIGNOFF_OUT_IRQ_TEST_1200 := build/signoff/release_1200_irq_test
 release: SIGNOFF_FAILED        := $(RELEASE_OUT).failed
 release: signoff
 	$(PYTHON) scripts/handoff_manifest.py --out $(IRQ_TEST_MANIFEST) $(addprefix $(IRQ_TEST_FLOW)/handoff/,$(notdir $(HANDOFF_LARGE)))
-	@echo "release: passed; commit $(IRQ_TEST_MANIFEST)"
+	$(PYTHON) scripts/handoff_manifest.py --out handoff/tall-1.1/MANIFEST $(addprefix build/tall_mend/flow/handoff/,$(notdir $(HANDOFF_LARGE)))
+	$(PYTHON) scripts/handoff_manifest.py --out handoff/mem64-1.1/MANIFEST $(addprefix build/mem64_mend/flow/handoff/,$(notdir $(HANDOFF_LARGE)))
+	@echo "release: passed; commit $(IRQ_TEST_MANIFEST), handoff/tall-1.1/MANIFEST and handoff/mem64-1.1/MANIFEST"
 
 # ----------------------------------------------------------------------------
 # Sign-off of the base

@@ -3,16 +3,16 @@
 # ============================================================================
 
 include = ["signoff/indore_vfe_1200.limits.toml", "signoff/indore_vfe_common.toml"]
-design  = "eco/release_reg_1200.json"
+design  = "eco/write_reset_tall_1200.json"
 patience = 3
 
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
 [files]
-synth = "build/tall/synth/indore_vfe.synth.v"
-def   = "build/tall/final/indore_vfe.final.def"
-gds   = "build/tall/final/indore_vfe.gds"
+synth = "build/tall_mend/synth/indore_vfe.synth.v"
+def   = "build/tall_mend/flow/final/indore_vfe.final.def"
+gds   = "build/tall_mend/flow/final/indore_vfe.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -30,14 +30,51 @@ sdc  = ["constraints/indore_vfe_shift.sdc"]
 vars = { SPEED_GRADE = "1200" }
 
 # ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# A metal-only change on tall 1.0: every cell, filler and tap in its
+# place, and no shape above M4 changed.
+[frozen]
+start  = "build/tall/final/indore_vfe.final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "tall 1.1 adds the write-in-reset mend to tall 1.0's routed layout on spare cells, in M1 to M4 and V1 to V3"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+# No cell added, removed, moved or resized, and the rerouted nets are the
+# patch's changed nets.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 5
+max = 5
+
+# ----------------------------------------------------------------------------
 # Committed hand-off views
 # ----------------------------------------------------------------------------
 # The constraints of this grade. The other views are compared by
 # signoff/indore_vfe_tall.toml, and the project's planted faults run there.
 [[rebuilt]]
-committed = "handoff/tall-1.0/indore_vfe_1200_func.sdc"
-built     = "build/tall/handoff/indore_vfe_1200_func.sdc"
+committed = "handoff/tall-1.1/indore_vfe_1200_func.sdc"
+built     = "build/tall_mend/flow/handoff/indore_vfe_1200_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/tall-1.0/indore_vfe_1200_shift.sdc"
-built     = "build/tall/handoff/indore_vfe_1200_shift.sdc"
+committed = "handoff/tall-1.1/indore_vfe_1200_shift.sdc"
+built     = "build/tall_mend/flow/handoff/indore_vfe_1200_shift.sdc"

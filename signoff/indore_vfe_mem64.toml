@@ -3,22 +3,24 @@
 # ============================================================================
 
 include = ["signoff/indore_vfe_mem64.limits.toml", "signoff/indore_vfe_mem64_common.toml"]
-design  = "mem64/indore_vfe_mem64.json"
+design  = "eco/write_reset_mem64.json"
 patience = 3
 
 [vars]
-def = "build/mem64/final/indore_vfe.final.def"
+def = "build/mem64_mend/flow/final/indore_vfe.final.def"
 
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
-# Release 2.2's function with each sum bank as two 256x64 halves, in the
-# wide outline (flow/layout_mem64.tcl). The DEF may be named with -D def,
-# for the IR check of a placed layout.
+# Mem64 1.1: mem64 1.0's routed layout (release 2.2's function with each
+# sum bank as two 256x64 halves, flow/layout_mem64.tcl) with the
+# write-in-reset mend on spare cells. equiv compares with the mended RTL
+# synthesized by the base's script. The DEF may be named with -D def, for
+# the IR check of a placed layout.
 [files]
-synth = "build/mem64/synth/indore_vfe.synth.v"
+synth = "build/mem64_mend/synth/indore_vfe.synth.v"
 def   = "$def"
-gds   = "build/mem64/final/indore_vfe.gds"
+gds   = "build/mem64_mend/flow/final/indore_vfe.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -30,6 +32,43 @@ sdc  = ["constraints/indore_vfe_mem64_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/indore_vfe_mem64_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# A metal-only change on mem64 1.0: every cell, filler and tap in its
+# place, and no shape above M4 changed.
+[frozen]
+start  = "build/mem64/final/indore_vfe.final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "mem64 1.1 adds the write-in-reset mend to mem64 1.0's routed layout on spare cells, in M1 to M4 and V1 to V3"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+# No cell added, removed, moved or resized, and the rerouted nets are the
+# patch's changed nets.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 5
+max = 5
 
 # ----------------------------------------------------------------------------
 # Planted faults of the project's own checks
@@ -205,32 +244,32 @@ needs   = ["build/mem64/handoff/indore_vfe.lef"]
 # The views that both grades share, and the constraints of this grade. The
 # faster grade's configuration compares its own constraints.
 [[rebuilt]]
-committed = "handoff/mem64-1.0/indore_vfe.lef"
-built     = "build/mem64/handoff/indore_vfe.lef"
+committed = "handoff/mem64-1.1/indore_vfe.lef"
+built     = "build/mem64_mend/flow/handoff/indore_vfe.lef"
 
 [[rebuilt]]
-committed = "handoff/mem64-1.0/indore_vfe_SS.lib"
-built     = "build/mem64/handoff/indore_vfe_SS.lib"
+committed = "handoff/mem64-1.1/indore_vfe_SS.lib"
+built     = "build/mem64_mend/flow/handoff/indore_vfe_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/mem64-1.0/indore_vfe_TT.lib"
-built     = "build/mem64/handoff/indore_vfe_TT.lib"
+committed = "handoff/mem64-1.1/indore_vfe_TT.lib"
+built     = "build/mem64_mend/flow/handoff/indore_vfe_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/mem64-1.0/indore_vfe_FF.lib"
-built     = "build/mem64/handoff/indore_vfe_FF.lib"
+committed = "handoff/mem64-1.1/indore_vfe_FF.lib"
+built     = "build/mem64_mend/flow/handoff/indore_vfe_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/mem64-1.0/indore_vfe_func.sdc"
-built     = "build/mem64/handoff/indore_vfe_func.sdc"
+committed = "handoff/mem64-1.1/indore_vfe_func.sdc"
+built     = "build/mem64_mend/flow/handoff/indore_vfe_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/mem64-1.0/indore_vfe_shift.sdc"
-built     = "build/mem64/handoff/indore_vfe_shift.sdc"
+committed = "handoff/mem64-1.1/indore_vfe_shift.sdc"
+built     = "build/mem64_mend/flow/handoff/indore_vfe_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/mem64-1.0/indore_vfe.pins"
-built     = "build/mem64/handoff/indore_vfe.pins"
+committed = "handoff/mem64-1.1/indore_vfe.pins"
+built     = "build/mem64_mend/flow/handoff/indore_vfe.pins"
 
 # ----------------------------------------------------------------------------
 # Planted fault of the hand-off check

@@ -3,18 +3,20 @@
 # ============================================================================
 
 include = ["signoff/indore_vfe.limits.toml", "signoff/indore_vfe_common.toml"]
-design  = "eco/release_reg.json"
+design  = "eco/write_reset_tall.json"
 patience = 3
 
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
-# Release 2.2's function: the patched RTL and its synthesis, laid out in
-# the tall outline (flow/layout_tall.tcl).
+# Tall 1.1: tall 1.0's routed layout (release 2.2's function in the tall
+# outline, flow/layout_tall.tcl) with the write-in-reset mend on spare
+# cells. equiv compares with the mended RTL synthesized by the base's
+# script.
 [files]
-synth = "build/tall/synth/indore_vfe.synth.v"
-def   = "build/tall/final/indore_vfe.final.def"
-gds   = "build/tall/final/indore_vfe.gds"
+synth = "build/tall_mend/synth/indore_vfe.synth.v"
+def   = "build/tall_mend/flow/final/indore_vfe.final.def"
+gds   = "build/tall_mend/flow/final/indore_vfe.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -26,6 +28,43 @@ sdc  = ["constraints/indore_vfe_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/indore_vfe_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+# A metal-only change on tall 1.0: every cell, filler and tap in its
+# place, and no shape above M4 changed.
+[frozen]
+start  = "build/tall/final/indore_vfe.final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "tall 1.1 adds the write-in-reset mend to tall 1.0's routed layout on spare cells, in M1 to M4 and V1 to V3"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+# No cell added, removed, moved or resized, and the rerouted nets are the
+# patch's changed nets.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 5
+max = 5
 
 # ----------------------------------------------------------------------------
 # Planted faults of the project's own checks
@@ -232,32 +271,32 @@ needs   = ["build/tall/handoff/indore_vfe.lef"]
 # The views that both grades share, and the constraints of this grade. The
 # faster grade's configuration compares its own constraints.
 [[rebuilt]]
-committed = "handoff/tall-1.0/indore_vfe.lef"
-built     = "build/tall/handoff/indore_vfe.lef"
+committed = "handoff/tall-1.1/indore_vfe.lef"
+built     = "build/tall_mend/flow/handoff/indore_vfe.lef"
 
 [[rebuilt]]
-committed = "handoff/tall-1.0/indore_vfe_SS.lib"
-built     = "build/tall/handoff/indore_vfe_SS.lib"
+committed = "handoff/tall-1.1/indore_vfe_SS.lib"
+built     = "build/tall_mend/flow/handoff/indore_vfe_SS.lib"
 
 [[rebuilt]]
-committed = "handoff/tall-1.0/indore_vfe_TT.lib"
-built     = "build/tall/handoff/indore_vfe_TT.lib"
+committed = "handoff/tall-1.1/indore_vfe_TT.lib"
+built     = "build/tall_mend/flow/handoff/indore_vfe_TT.lib"
 
 [[rebuilt]]
-committed = "handoff/tall-1.0/indore_vfe_FF.lib"
-built     = "build/tall/handoff/indore_vfe_FF.lib"
+committed = "handoff/tall-1.1/indore_vfe_FF.lib"
+built     = "build/tall_mend/flow/handoff/indore_vfe_FF.lib"
 
 [[rebuilt]]
-committed = "handoff/tall-1.0/indore_vfe_func.sdc"
-built     = "build/tall/handoff/indore_vfe_func.sdc"
+committed = "handoff/tall-1.1/indore_vfe_func.sdc"
+built     = "build/tall_mend/flow/handoff/indore_vfe_func.sdc"
 
 [[rebuilt]]
-committed = "handoff/tall-1.0/indore_vfe_shift.sdc"
-built     = "build/tall/handoff/indore_vfe_shift.sdc"
+committed = "handoff/tall-1.1/indore_vfe_shift.sdc"
+built     = "build/tall_mend/flow/handoff/indore_vfe_shift.sdc"
 
 [[rebuilt]]
-committed = "handoff/tall-1.0/indore_vfe.pins"
-built     = "build/tall/handoff/indore_vfe.pins"
+committed = "handoff/tall-1.1/indore_vfe.pins"
+built     = "build/tall_mend/flow/handoff/indore_vfe.pins"
 
 # ----------------------------------------------------------------------------
 # Planted fault of the hand-off check
