@@ -728,3 +728,50 @@ untried hook-up of a spare flop, is answered by release 2.3, whose
 ``spare_3_1_flop0`` takes its clock from ``clknet_leaf_44_hclk`` under the
 ``[frozen]`` clock-tree exception and joins chain 6 (record E3, sections 3
 and 4). K3 closes when release 2.3 signs off.
+
+14 Write-in-reset mend
+======================
+
+A configuration write whose data phase ends on an ``hclk`` edge at which
+``hresetn`` is low loaded its word in every layout up to release 2.2, tall
+1.0 and mem64 1.0, against the specification's reset rule. The mend is one
+term of the register file's write strobe, made as a metal-only change in
+release 2.3 and in tall 1.1 and mem64 1.1 (record E4,
+``runs/E4_write_reset_mend.rst``). The defect and what its mend showed are
+listed in the following table.
+
+.. table:: Findings of the write-in-reset mend
+
+   ====  ========  ============================================  ==============================================  ====================================
+   No.   Severity  Failing case                                  Change                                          Covered by
+   ====  ========  ============================================  ==============================================  ====================================
+   W1    serious   A write of FBIAS[k] sampled at edge n, with   ``write_done`` gains ``~reset``, so every       ``write_under_reset`` in
+                   ``hresetn`` falling before edge n+1 and held  configuration word's clock gate stays shut      ``test=resets``, which fails on the
+                   four edges, leaves the written value, and     while ``hresetn`` is low                        unmended RTL; mutants
+                   the next tile uses it; the same for                                                           ``tests/mutants/write_reset.tsv``;
+                   FWEIGHT, at both grades and ``COLUMNS`` = 4                                                   ``make irq-test-compare``,
+                   and 2                                                                                         ``tall-mend-compare`` and
+                                                                                                                 ``mem64-mend-compare`` (69 clock
+                                                                                                                 gates); ``irq-test-equiv``,
+                                                                                                                 ``tall-mend-equiv``,
+                                                                                                                 ``mem64-mend-equiv``
+   W2    serious   Laying the derivatives out again from the     Tall 1.1 and mem64 1.1 are metal-only changes   record E4 section 3;
+                   mended RTL raised the register skew at SS to  of tall 1.0's and mem64 1.0's routed layouts,   ``make tall-mend-clock-band`` and
+                   16.9 ps (tall) and 21.4 ps (mem64) against    one spare NOR2 each, which keep every clock     ``mem64-mend-clock-band``
+                   the own target of 12 ps, moved two mem64      figure
+                   memory clock pins out of their band and left
+                   128 memory-input hold buffers; the tall walk
+                   found no flop to end chain 5
+   W3    minor     ``RELEASE`` reads 0x0000_0202 in tall 1.0     The integration notes give the rule for         open; ``doc/integration.rst``
+                   and 1.1 and in mem64 1.0 and 1.1, so a        software on every layout that reads             section 9
+                   driver cannot tell whether the mend is        0x0000_0202
+                   present
+   W4    minor     The comparison of syntheses reported at most  256 differences a round, and a clock gate       ``make irq-test-compare`` (74
+                   16 differences a round and named one clock    named by its cell's enable under both names     points), ``tall-mend-compare``,
+                   gate under two names, so a change of 69                                                       ``mem64-mend-compare``
+                   gates did not converge
+   W5    minor     In release 2.3 the ``hresetn`` term opens a   None needed: the path keeps more than the       ``make irq-test-paths``; record E4
+                   path from ``hresetn`` through ``write_done``  own target of +50 ps                            section 4
+                   to the ``irq`` register, whose setup at SS
+                   falls to +106.5 ps
+   ====  ========  ============================================  ==============================================  ====================================

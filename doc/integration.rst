@@ -18,15 +18,16 @@ read-only RELEASE register (section 9) added as a metal-only change on its
 spare cells (section 10): every cell, filler and tap stands where release 2.1
 has it, and only the masks of M1 to M4 and V1 to V3 differ. Release 2.3 is
 release 2.2's layout with the interrupt test register IRQ_TEST (section 9)
-added as a second metal-only change, the first that uses a spare flop
-(section 10), and it changes the same masks. Release 2.1 is a new layout of
+and the write-in-reset mend added as a second metal-only change, the first
+that uses a spare flop (section 10), and it changes the same masks. Release 2.1 is a new layout of
 release 2.0's function, signed off at both grades. The outline, pins, pin
 order and LEF abstract of all three are release 1.2's (``make check-lef``),
 so an SoC floorplan made for 1.2 does not change. Figures in these notes
 come from release 2.1's final layout, run F9 (``make record`` on a clean
 checkout), unless another run or release 2.2 or 2.3 is named. Figures of
-release 2.3 come from its final layout, which record E3
-(``runs/E3_irq_test_eco.rst``) describes.
+release 2.3 come from its final layout, which records E3
+(``runs/E3_irq_test_eco.rst``) and E4 (``runs/E4_write_reset_mend.rst``)
+describe.
 
 The tall derivative, tall 1.0, is release 2.2's function laid out again in a
 column outline of 127.440 x 188.190 um, for an SoC that places the block in
@@ -39,6 +40,11 @@ outline with each sum bank built from two 256 x 64 single-port macros, for
 SoCs whose memory library holds single-port macros at most 64 bits wide.
 Appendix B gives its memories, power, pins and spare cells, and the other
 sections apply to it as written.
+
+Tall 1.1 and mem64 1.1 are tall 1.0 and mem64 1.0 with the write-in-reset
+mend (section 9) as a metal-only change of one spare gate each (section 10).
+Their abstracts and pin orders are byte for byte those of tall 1.0 and
+mem64 1.0, and the appendices apply to them as written.
 
 Each release has a hand-off folder of its own, as the following table
 lists.
@@ -53,9 +59,12 @@ lists.
    ``handoff/2.3/``        release 2.3, the metal-only change of 2.2    ``build/irq_test/flow/handoff/``
    ``handoff/tall-1.0/``   tall 1.0, release 2.2's function in the      ``build/tall/handoff/``
                            tall layout (appendix A)
+   ``handoff/tall-1.1/``   tall 1.1, the metal-only change of tall 1.0  ``build/tall_mend/flow/handoff/``
    ``handoff/mem64-1.0/``  mem64 1.0, release 2.2's function in the     ``build/mem64/handoff/``
                            wide outline with halved sum banks
                            (appendix B)
+   ``handoff/mem64-1.1/``  mem64 1.1, the metal-only change of mem64    ``build/mem64_mend/flow/handoff/``
+                           1.0
    ======================  ===========================================  ================================
 
 The views are listed in the following table, under the same file names in
@@ -67,11 +76,13 @@ netlist, layout or parasitics in its repository. Each folder's
 Release 2.1's manifest also holds the GDS against which ``make signoff``
 checks the rebuilt base before the first ECO starts, and the 2.3 stage
 reads release 2.2's layout only once its rebuilt views equal
-``handoff/2.2/MANIFEST`` (``make irq-test-base``). ``make signoff`` also
-compares every rebuilt large view of releases 2.1 and 2.2 (``make
-check-manifests``), of tall 1.0 (``make check-manifest-tall``) and of mem64
-1.0 (``make check-manifest-mem64``) with the manifest of its release.
-``make release`` writes only ``handoff/2.3/MANIFEST``.
+``handoff/2.2/MANIFEST`` (``make irq-test-base``), as the stages of tall 1.1
+and mem64 1.1 read tall 1.0's and mem64 1.0's (``make tall-mend-base`` and
+``make mem64-mend-base``). ``make signoff`` also compares every rebuilt
+large view of releases 2.1 and 2.2 (``make check-manifests``), of tall 1.0
+(``make check-manifest-tall``) and of mem64 1.0 (``make
+check-manifest-mem64``) with the manifest of its release. ``make release``
+writes the manifests of release 2.3, tall 1.1 and mem64 1.1.
 
 .. table:: Hand-off views
 
@@ -95,12 +106,12 @@ check-manifests``), of tall 1.0 (``make check-manifest-tall``) and of mem64
    ====================  ===============================  ====================
 
 The cell is named ``indore_vfe`` in every folder, because the RTL top, the
-netlist, the testbench and sign-off all use that name. The abstracts of
-release 2.2, tall 1.0 and mem64 1.0 serve different SoCs and must never be
-read into one library, where one cell would take the place of another.
-Releases 2.2 and 2.3 have byte-equal abstracts but different netlists, GDS
-and timing views, so an SoC takes every view from the folder of the release
-that it places.
+netlist, the testbench and sign-off all use that name. The abstracts of the
+wide releases, the tall layouts and the mem64 layouts serve different SoCs
+and must never be read into one library, where one cell would take the
+place of another. Releases 2.2 and 2.3, tall 1.0 and 1.1, and mem64 1.0 and
+1.1 have byte-equal abstracts but different netlists, GDS and timing views,
+so an SoC takes every view from the folder of the release that it places.
 
 The LEF abstract and pin order of release 2.2 are byte for byte release
 2.1's. Its Liberty views differ from release 2.1's in the AHB arcs, which
@@ -640,9 +651,21 @@ under FORCE is still pending afterwards. Bits 31:1 read 0. A write of
 state, with LOAD_PENDING set or not, and ``irq`` follows it from the next
 ``hclk`` cycle. FORCE resets to 0 on ``hresetn``, which also clears
 ``irq``. A driver reads ``RELEASE`` first and accesses ``IRQ_TEST`` only
-where ``RELEASE`` reads 0x0000_0203 or later, because release 2.2, tall 1.0
-and mem64 1.0 answer ERROR at 0x024, as every older release does. The
-offsets from 0x028 to 0x0FC stay unmapped.
+where ``RELEASE`` reads 0x0000_0203 or later, because release 2.2 and the
+tall and mem64 layouts answer ERROR at 0x024, as every older release does.
+The offsets from 0x028 to 0x0FC stay unmapped.
+
+A configuration write whose data phase ends on an ``hclk`` edge at which
+``hresetn`` is low leaves the word unchanged in release 2.3, tall 1.1 and
+mem64 1.1, as the specification requires (Indore-VFE specification,
+section 2.3). Release 2.2 and older, tall 1.0 and mem64 1.0 load the
+written value, because the register file's write strobe has no ``hresetn``
+term and the configuration words have no reset. In those layouts software
+that asserts ``hresetn`` while a configuration write may be in its data
+phase must write the configuration again before the next start. Tall 1.1
+and mem64 1.1 keep ``RELEASE`` at 0x0000_0202, so a driver cannot tell
+them from tall 1.0 and mem64 1.0 and should follow that rule on every
+layout that reads 0x0000_0202.
 
 10 Spare cells
 ==============
@@ -804,8 +827,9 @@ cells, which keep their ties. Record E2 (``runs/E2_release_register_eco.rst``)
 lists every used cell with its function and nets.
 
 Release 2.3 is the second change and the first that uses a spare flop. It
-takes 13 gates and one flop from four groups (``spare_3_1``, ``spare_3_2``,
-``spare_4_1`` and ``spare_4_2``), moves the two inputs of release 2.2's
+takes 14 gates and one flop from four groups (``spare_3_1``, ``spare_3_2``,
+``spare_4_1`` and ``spare_4_2``), one of them the write-in-reset mend's
+OAI22 (``spare_3_1_oai0``), moves the two inputs of release 2.2's
 ``spare_3_0_aoi0``, and leaves release 2.2's ``spare_3_0_nand1`` and one
 base inverter (``_42208_``) with open outputs. The flop ``spare_3_1_flop0``
 holds FORCE. Its ``CLK`` leaves its tie for ``clknet_leaf_44_hclk``, an
@@ -815,10 +839,16 @@ release 2.3 list the flop under the exception of their ``[frozen]`` table.
 Its ``SI`` takes the QN of ``word_q[9]`` (``_00229_``), its ``QN`` drives
 the ``SI`` of ``word_q[8]``, and its ``SE`` takes the scan enable of both
 neighbours (``net5577``), so it joins chain 6 (section 8). After both
-changes 63 groups are untouched. The six used groups keep 35 cells on their
+changes 63 groups are untouched. The six used groups keep 34 cells on their
 ties, and 68 spare flops remain, one in every group but ``spare_3_1``.
-Record E3 (``runs/E3_irq_test_eco.rst``) lists every used cell with its
-function and nets.
+Records E3 (``runs/E3_irq_test_eco.rst``) and E4
+(``runs/E4_write_reset_mend.rst``) list every used cell with its function
+and nets.
+
+Tall 1.1 and mem64 1.1 each use one spare NOR2 for the write-in-reset mend
+(``spare_5_3_nor0`` in tall 1.1, ``spare_3_2_nor0`` in mem64 1.1) and no
+flop, so their clock trees and chains are those of tall 1.0 and mem64 1.0
+(record E4).
 
 11 Not delivered
 ================

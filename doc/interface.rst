@@ -82,6 +82,8 @@ The register file samples an address phase when ``hsel``, ``hready`` and
    write to CTRL or configuration while      wait states (``hreadyout`` low)
    LOAD_PENDING is 1                         until the load completes, then OKAY
    read                                      OKAY, no wait state
+   data phase ending on an ``hclk`` edge     no effect (configuration words:
+   with ``hresetn`` low                      see RELEASE by release, section 3)
    ========================================  ====================================
 
 An access that breaks the size, alignment or map rule answers ERROR at once,
@@ -149,15 +151,23 @@ that carry one RTL release apart by it.
 
 .. table:: RELEASE by release
 
-   ==========================  ============  =========================
-   Release                     RELEASE       0x024
-   ==========================  ============  =========================
-   2.3                         0x0000_0203   IRQ_TEST
-   2.2, tall 1.0, mem64 1.0    0x0000_0202   unmapped (ERROR)
-   2.1 and older               ERROR         unmapped (ERROR)
-   ==========================  ============  =========================
+   ==========================  ============  ================  ==========================
+   Release                     RELEASE       0x024             Configuration write whose
+                                                               data phase ends in
+                                                               ``hresetn``
+   ==========================  ============  ================  ==========================
+   2.3                         0x0000_0203   IRQ_TEST          no effect
+   tall 1.1, mem64 1.1         0x0000_0202   unmapped (ERROR)  no effect
+   2.2, tall 1.0, mem64 1.0    0x0000_0202   unmapped (ERROR)  loads the word
+   2.1 and older               ERROR         unmapped (ERROR)  loads the word
+   ==========================  ============  ================  ==========================
 
 The derivatives tall 1.0 and mem64 1.0 carry release 2.2's RTL and function.
+Tall 1.1 and mem64 1.1 are the same layouts with the write-in-reset mend, so
+RELEASE does not tell them from tall 1.0 and mem64 1.0. Where a layout loads
+the word, software that asserts ``hresetn`` while a configuration write may
+be in its data phase must write the configuration again before the next
+start.
 RELEASE follows the rules of any read-only register: a write is OKAY, ignored
 and never stalled, with LOAD_PENDING set or not. A driver reads RELEASE first.
 ERROR there means release 2.1 or older, and IRQ_TEST must be accessed only

@@ -11,16 +11,21 @@ halves, is described in section 1, and tall 1.0, the same function in a
 column outline for a second SoC, in section 2. Release 2.2 is the current
 release of the wide macro; it and releases 2.1, 2.0, 1.2, 1.1 and 1.0 follow
 in sections 3 to 8. Release 2.3, the wide macro's next release, writes the
-interrupt test register ``IRQ_TEST`` into release 2.2's layout on spare
-cells, the first spare flop among them (record E3,
-``runs/E3_irq_test_eco.rst``). It is signed off by run F13 and not yet
-released, so it has no section here and no manifest yet; ``make release``
-writes ``handoff/2.3/MANIFEST`` when it passes.
+interrupt test register ``IRQ_TEST`` and the write-in-reset mend into
+release 2.2's layout on spare cells, the first spare flop among them
+(records E3, ``runs/E3_irq_test_eco.rst``, and E4,
+``runs/E4_write_reset_mend.rst``). Tall 1.1 and mem64 1.1 take the same
+mend as metal-only changes of tall 1.0 and mem64 1.0 (record E4), so that
+a configuration write whose data phase ends in ``hresetn`` no longer loads
+its word. The three are signed off by run F14 and not yet released, so they
+have no section here and no manifest yet; ``make release`` writes
+``handoff/2.3/MANIFEST``, ``handoff/tall-1.1/MANIFEST`` and
+``handoff/mem64-1.1/MANIFEST`` when it passes.
 
 The RTL of releases 2.0, 2.1 and 2.2 is frozen at commit ad04298. Release
 2.2's change stands in ``eco/release_reg.patch``, and tall 1.0 is
 synthesized from the same patched copy with release 2.1's script at
-938 ps. The outline was derived from release 1.0's frozen netlist (commit
+938 ps. The mend stands in ``eco/write_reset.patch``. The outline was derived from release 1.0's frozen netlist (commit
 9d7816d) and is fixed in ``flow/config.tcl`` (Indore-VFE floorplan,
 section 1). Any later RTL change must cite the report, review finding or
 failing test that requires it.
@@ -34,7 +39,9 @@ PASS of the ``signoff`` command counts as signed off.
    ==========  =======  ===========  ==============================================
    Release     Commit   Release run  Note
    ==========  =======  ===========  ==============================================
-   2.3         -        -            not yet released; figures of run F13
+   2.3         -        -            not yet released; figures of run F14
+   mem64 1.1   -        -            not yet released; figures of run F14
+   tall 1.1    -        -            not yet released; figures of run F14
    mem64 1.0   580d83a  V11          figures of run F12
    tall 1.0    ea619fd  V9           figures of run F11
    2.2         d26637a  V8           figures of run F10
@@ -224,6 +231,10 @@ derivative's views. Not delivered, as in release 2.2: memory timing beyond
 the typical view, memory layouts, memory test, test patterns and a timing
 model of shift mode (``doc/integration.rst`` section 11).
 
+A configuration write whose data phase ends on an ``hclk`` edge with
+``hresetn`` low loads its word in mem64 1.0 (finding W1); mem64 1.1 mends
+it, and ``doc/integration.rst`` section 9 gives the rule for software.
+
 1.7 Rebuilding the other releases
 ---------------------------------
 
@@ -409,7 +420,9 @@ than 2.2's at SS, so an SoC must time the tall views (D2). The arrangements
 were compared through global routing only. The spare flop's hook-up is
 untried (K3). Not delivered, as in release 2.2: memory timing beyond the
 typical view, memory layouts, memory test, test patterns and a timing model
-of shift mode (``doc/integration.rst`` section 11).
+of shift mode (``doc/integration.rst`` section 11). A configuration write
+whose data phase ends on an ``hclk`` edge with ``hresetn`` low loads its
+word in tall 1.0 (finding W1); tall 1.1 mends it.
 
 2.7 Rebuilding the wide releases
 --------------------------------
@@ -632,7 +645,9 @@ is reported only (29.35 um at the farthest cell). The mutants of the new
 lines were run by hand, outside the project's targets. Not delivered, as
 before: memory timing beyond the typical view, memory layouts, memory test,
 test patterns and a timing model of shift mode (``doc/integration.rst``
-section 11).
+section 11). A configuration write whose data phase ends on an ``hclk`` edge
+with ``hresetn`` low loads its word, as in every earlier release (finding
+W1); release 2.3 mends it.
 
 3.7 Rebuilding release 2.1
 --------------------------

@@ -1197,7 +1197,8 @@ the message that the configuration names.
    ``irq-test-src``                 the 2.3 patch applies exactly after release      ``irq_test_patch_stale``
                                     2.2's
    ``irq-test-compare``             the 2.3 synthesis differs from 2.2's only at     ``irq_test_point_uncut``
-                                    the five points of ``eco/irq_test.points``;
+                                    the 74 points of ``eco/irq_test.points`` (five
+                                    of ``IRQ_TEST``, 69 clock gates of the mend);
                                     the second comparison with those points cut is
                                     equal
    ``irq-test-base``                the rebuilt views of release 2.2 equal           a changed SHA-256
@@ -1316,15 +1317,124 @@ Release 2.1's and 2.2's spare and chain checks give byte-identical results
 with the changed scripts (``check-spares`` and ``check-chains`` on release
 2.1's layout, ``eco-check-spares`` and ``eco-check-chains`` on release
 2.2's). On the final 2.3 layout the chain check stitched all 7,565 scan
-flops with 68 spare flops apart, and the spare checks found the 36 nets
-that the 2.3 table touches against release 2.2's layout and the 73 that
-both tables touch against release 2.1's. ``irq-test-hclk-band`` and
+flops with 68 spare flops apart, and the spare checks found the 40 nets
+that the 2.3 table touches against release 2.2's layout and the 75 that
+both tables touch against release 2.1's (36 and 73 before the mend joined
+the table). ``irq-test-hclk-band`` and
 ``irq-test-clock-band`` pass with only the items missed that
 ``flow/targets_open.tsv`` lists open for the 2.3 layout: the flop's arrival
 beyond its leaf's spread at every corner, and one ``clk_core`` figure
 0.1 ps off release 2.2's.
 
-10 Not checked
+10 Write-in-reset mend
+======================
+
+10.1 Bench check
+----------------
+
+A configuration write whose data phase ends on an ``hclk`` edge at which
+``hresetn`` is low must leave its word unchanged (Indore-VFE specification,
+section 2.3). The RTL of every release up to 2.2 loaded the word, because
+its write strobe ``write_done`` has no ``hresetn`` term and the words have
+no reset, and the bench never cut a configuration write. The mend and its
+check stand in ``eco/write_reset.patch``: ``write_done`` gains ``~reset``,
+and the bench gains the task ``write_under_reset``, which ``test=resets``
+calls at its end for FBIAS[2] (0x208) and FWEIGHT[6] (0x118). The task
+writes the tile's configuration set, reads the word, samples a write
+address phase of the word, drives the inverted value in the data phase and
+drops ``hresetn`` in it (``ahb_reset``, four edges), requires the data phase
+to complete OKAY, then reads the word back, expects the old value and runs
+the tile, whose beats the bench compares with the model's for that set. The
+bench's copy of the configuration never takes the cut value.
+
+The patch applies after ``eco/release_reg.patch`` (the copies
+``build/tall_mend/src`` and ``build/mem64_mend/src`` of the derivatives,
+made by ``make tall-mend-src`` and ``make mem64-mend-src``, with the design
+files ``eco/write_reset_tall.json`` and ``eco/write_reset_mem64.json``) and
+after ``eco/irq_test.patch`` (release 2.3's copy). Without the RTL line the
+check fails in ``test=resets`` with 24 failures, at both periods and at
+``COLUMNS`` = 4 and 2, on release 2.2's and release 2.3's function. The
+first lines are these.
+
+::
+
+   FAIL 7413000 ps cycle 7903: indore_vfe_tb.dut.u_register_file.g_fbias[2].u_clock_gate.u_cell.u_gate_probe passed the edge after cycle 2963, which it must hold
+   FAIL 7425000 ps cycle 7916: 0x208 after a write cut by hresetn: 0x208 reads 0xfffff392, expected 0x00000c6d
+   FAIL 7697000 ps cycle 8206: beat 0: voxel 10 last 0 data 2e3e781c0c002a290048000000003e46, expected voxel 10 last 0 data 2e3e781c0c002a290048000000603e46
+
+The read-back and beat failures come from the check itself, and the probe
+line from the clock-gate probes that only the project's simulator runs
+bind. With the line, every run of both design files passes. Those runs were
+made in a scratch copy of the two source trees while the check was
+written. The runs that make repeats are the mutants of section 10.2, whose
+``reset_term_dropped`` is the RTL line taken out, and sign-off's ``bench``
+and ``gatesim`` of the 2.3, tall and mem64 configurations, whose
+``test=resets`` run holds the check.
+
+10.2 Mutants of the mend
+------------------------
+
+``tests/mutants/write_reset.tsv`` holds three mutants of the mended line:
+the ``~reset`` term dropped, replaced by the registered reset
+``host_in_reset`` (one cycle late), and moved under the stall term. ``make
+tall-mend-mutants`` runs them through the bench entries of the tall design
+file until one fails, and the same three rows close
+``tests/mutants/irq_test.tsv`` for release 2.3 (``make irq-test-mutants``).
+The unchanged copy passed all twelve runs, and the bench killed all three
+mutants in ``test=resets``, the run that holds the check (``make
+tall-mend-mutants`` in the work tree of commit 817961d).
+
+10.3 Checks of the mended layouts
+---------------------------------
+
+Release 2.3 carries the mend in its own gate patch (record E4), so the
+checks of section 9.3 cover it, with ``eco/irq_test.points`` now naming the
+69 configuration clock gates beside the five points of ``IRQ_TEST``. Tall
+1.1 and mem64 1.1 are metal-only changes of tall 1.0 and mem64 1.0, made by
+``flow/mend.mk`` with release 2.2's stages, and ``make signoff`` runs the
+following checks on each (``make tall-mend-checks``, ``make
+mem64-mend-checks``) beside the checks of its base layout, which section
+7.3 and section 8 list and whose planted faults still run.
+
+.. table:: Checks of tall 1.1 and mem64 1.1
+
+   ========================  ==========================================================
+   Check                     What it holds
+   ========================  ==========================================================
+   ``mend-src``              the mend applies exactly to the base layout's copy of the
+                             sources
+   ``mend-compare``          the mended synthesis differs from the base layout's
+                             exactly at the 69 points of ``eco/write_reset.points``,
+                             and the second comparison with them cut is equal
+   ``mend-base``             the rebuilt base layout's views equal its release's
+                             manifest before the stage reads them
+   ``mend-check-masks``      only M1 to M4 and V1 to V3 differ from the base GDS
+   ``mend-check-spares``     against the base DEF with the layout's table: the used
+                             spare wired as its row says, every other spare tied with
+                             open outputs
+   ``mend-check-clock``,     check-clock at both grades, and every ``clk_core`` figure
+   ``mend-clock-band``       within 1 ps of the base layout's
+   ``mend-check-fanout``,    fanout, SLVT share and chains of the mended layout
+   ``mend-check-slvt``,
+   ``mend-check-chains``
+   ``mend-check-lef``        the abstract passes ``check-lef`` and equals the base
+                             release's byte for byte
+   ``mend-gds-repeat``,      a second GDS merge gives the same file; the views agree
+   ``mend-check-handoff``    with the layout
+   ``mend-equiv``            the routed netlist, the used spare kept, equal to the
+                             mended RTL
+   ``mend-scan-shift``,      every chain shifts; both resets leave every control output
+   ``mend-sim-reset-x``      known on the routed netlist
+   ``mend-drc-windows``      every window with a changed shape drawn by the layout's
+                             sign-off DRC runs
+   ========================  ==========================================================
+
+No fault is planted for these checks in the derivatives' configurations:
+they are the scripts of release 2.2's and 2.3's ECO checks, whose planted
+faults run in ``signoff/indore_vfe_eco.toml`` and
+``signoff/indore_vfe_irq_test.toml``.
+
+11 Not checked
 ==============
 
 The clock gates and the ``IRQ_STATUS`` rule are checked only in the

@@ -26,12 +26,20 @@ V1 to V3 and keeps release 1.2's pins and abstract. Release 2.3, the wide
 macro's next release, writes the interrupt test register `IRQ_TEST`
 (offset 0x024, whose bit 0 asserts `irq`) into release 2.2's layout on 13
 spare gates and the first spare flop, in the same masks; `RELEASE` reads
-0x0000_0203. It is not yet released. Tall 1.0 is the same
+0x0000_0203. Tall 1.0 is the same
 function in a column of 127.440 x 188.190 um for a slot at most 128 um
 wide. Mem64 1.0 keeps the wide outline and pins and builds each sum bank
 from two `fakeram_256x64` halves, for SoCs whose memory library stops at
 64-bit single-port macros. The three abstracts carry the cell name
 `indore_vfe` and must never share a library.
+
+Every layout up to release 2.2, tall 1.0 and mem64 1.0 loads a
+configuration word from a write whose data phase ends with `hresetn` low,
+against the specification. Release 2.3 mends it with one more spare gate,
+and tall 1.1 and mem64 1.1 are tall 1.0 and mem64 1.0 with the same mend as
+a metal-only change of one spare NOR2 each (record
+[E4](runs/E4_write_reset_mend.rst)). Release 2.3, tall 1.1 and mem64 1.1
+are not yet released.
 
 ## Targets and results
 
