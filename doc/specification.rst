@@ -588,6 +588,13 @@ next release of the wide macro that lays the block out again. The
 derivatives keep release 2.2's function, so their ``RELEASE`` stays
 0x0000_0202.
 
+The register file's write strobe ``write_done`` is low while ``hresetn`` is
+low, so that a configuration write whose data phase ends in reset loads no
+word (section 2.3). The RTL up to release 2.2 lacked that term; release 2.3
+and the derivatives' layouts tall 1.1 and mem64 1.1 carry it, from
+``eco/write_reset.patch``, as metal-only changes (record E4,
+``runs/E4_write_reset_mend.rst``).
+
 6 Floorplan and clocking
 ========================
 

@@ -165,6 +165,19 @@ of SS and FF. The runs are listed in the following table.
    F13   sign-off      +19.3     0        +11.9    0            0      12,770    make record: release 2.3 with 2.2,
                                                                                  tall 1.0 and mem64 1.0, eight
                                                                                  configurations, SIGNOFF PASS in all
+   E4    sign-off      +124.3    0        +11.9    0            0      12,770    release 2.3 with the write-in-reset
+                                                                                 mend at 1.066 GHz: SIGNOFF PASS, 32
+                                                                                 checks, faults 12 of 12
+   E4a   sign-off      +86.6     0        +12.1    0            0      13,025    tall 1.1, the mend on tall 1.0's
+                                                                                 layout, at 1.066 GHz: SIGNOFF PASS
+   E4b   sign-off      +114.7    0        +12.2    0            0      12,828    mem64 1.1, the mend on mem64 1.0's
+                                                                                 layout, at 1.066 GHz: SIGNOFF PASS
+   E4c   final         +10.4     0        +12.5    0            0                tall laid out again from the mended
+                                                                                 RTL: register skew 16.9 ps at SS,
+                                                                                 own target missed; not kept
+   E4d   final         +17.9     0        +12.2    0            0                mem64 laid out again from the mended
+                                                                                 RTL: register skew 21.4 ps, two
+                                                                                 memory pins out of band; not kept
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -434,6 +447,12 @@ all eight configurations, release 2.3's two among them, every rebuilt view
 of 2.1, 2.2, tall 1.0 and mem64 1.0 equal to its manifest and every project
 check on the four layouts passed, and wrote the record rows of release
 2.3; its 2.3 layout equals E3's byte for byte.
+Runs E4 to E4d are the write-in-reset mend (record
+``E4_write_reset_mend.rst``). E4, E4a and E4b are the 1.066 GHz
+configurations of release 2.3, tall 1.1 and mem64 1.1 run alone in the work
+tree at commit 817961d. E4c and E4d are the first attempt, new layouts of
+the derivatives from the mended RTL, whose figures are the flow's own final
+timing at 833 ps.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of
