@@ -684,8 +684,16 @@ signoff-runs:
 	for seed in $(IRQ_TEST_DRC_SEEDS); do \
 	    signoff run signoff/$(TOP)_irq_test.toml -j 4 --only drc --seed $$seed --out $(SIGNOFF_OUT_IRQ_TEST)_drc$$seed > $(SIGNOFF_OUT_IRQ_TEST)_drc$$seed.log 2>&1 & \
 	done; wait
+	for seed in $(TALL_DRC_SEEDS); do \
+	    signoff run signoff/$(TOP)_tall.toml -j 2 --only drc --seed $$seed --out $(SIGNOFF_OUT_TALL)_drc$$seed > $(SIGNOFF_OUT_TALL)_drc$$seed.log 2>&1 & \
+	done; \
+	for seed in $(MEM64_DRC_SEEDS); do \
+	    signoff run signoff/$(TOP)_mem64.toml -j 2 --only drc --seed $$seed --out $(SIGNOFF_OUT_MEM64)_drc$$seed > $(SIGNOFF_OUT_MEM64)_drc$$seed.log 2>&1 & \
+	done; wait
 	@for seed in $(ECO_DRC_SEEDS); do grep '^PASS  drc' $(SIGNOFF_OUT_ECO)_drc$$seed.log || echo drc-seed-$$seed >> $(SIGNOFF_FAILED); done
 	@for seed in $(IRQ_TEST_DRC_SEEDS); do grep '^PASS  drc' $(SIGNOFF_OUT_IRQ_TEST)_drc$$seed.log || echo irq-test-drc-seed-$$seed >> $(SIGNOFF_FAILED); done
+	@for seed in $(TALL_DRC_SEEDS); do grep '^PASS  drc' $(SIGNOFF_OUT_TALL)_drc$$seed.log || echo tall-drc-seed-$$seed >> $(SIGNOFF_FAILED); done
+	@for seed in $(MEM64_DRC_SEEDS); do grep '^PASS  drc' $(SIGNOFF_OUT_MEM64)_drc$$seed.log || echo mem64-drc-seed-$$seed >> $(SIGNOFF_FAILED); done
 
 signoff-sims:
 	@for check in $(SIM_CHECKS); do $(MAKE) --no-print-directory LAYOUT=wide $$check || echo $$check >> $(SIGNOFF_FAILED); done

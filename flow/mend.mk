@@ -188,8 +188,14 @@ mend-equiv:
 	$(equiv_commands)
 
 # Windows of sign-off's DRC that hold a changed shape, against the windows
-# that the layout's two sign-off runs drew (seed 0).
-MEND_DRC_RUNS ?= $(if $(filter tall,$(LAYOUT)),0=$(SIGNOFF_OUT_TALL) 0=$(SIGNOFF_OUT_TALL_1200),0=$(SIGNOFF_OUT_MEM64) 0=$(SIGNOFF_OUT_MEM64_1200))
+# that the layout's two sign-off runs (seed 0) and its extra seeds drew. The
+# seeds, which make signoff runs after the sign-off runs, were found by
+# trial (record E4).
+TALL_DRC_SEEDS  ?= 1
+MEM64_DRC_SEEDS ?= 3 5
+MEND_DRC_RUNS ?= $(if $(filter tall,$(LAYOUT)),0=$(SIGNOFF_OUT_TALL) 0=$(SIGNOFF_OUT_TALL_1200) \
+                     $(foreach seed,$(TALL_DRC_SEEDS),$(seed)=$(SIGNOFF_OUT_TALL)_drc$(seed)),0=$(SIGNOFF_OUT_MEM64) \
+                     0=$(SIGNOFF_OUT_MEM64_1200) $(foreach seed,$(MEM64_DRC_SEEDS),$(seed)=$(SIGNOFF_OUT_MEM64)_drc$(seed)))
 mend-drc-windows:
 	$(HANDOFF_PYTHON) scripts/drc_windows.py $(FLOW)/final/$(TOP).gds $(MEND_FLOW)/final/$(TOP).gds $(MEND_DRC_RUNS)
 

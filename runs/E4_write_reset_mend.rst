@@ -48,8 +48,9 @@ free NOR2 stood 17.8 um away, since 2.2's and 2.3's tables use those of
 groups 3_1 to 4_2, so the OAI22 of ``spare_3_1_oai0`` takes the NOR2's
 function. The five nets of a derivative are ``write_q``'s QN, the reset
 net, the new net ``eco_write_live``, the net that the AND3 input leaves and
-the tie net that the spare's inputs leave. In release 2.3 that tie net is
-already among the 36 nets of the ``IRQ_TEST`` patch, so the mend adds four.
+the tie net that the spare's inputs leave. In release 2.3 the reset net
+``_11407_`` already takes FORCE's reset in the ``IRQ_TEST`` patch, so the
+mend adds four.
 
 2 Release 2.3
 =============
@@ -77,9 +78,9 @@ byte-equal to release 2.2's.
 ------------------------------
 
 The derivatives were first laid out again from the mended RTL with their
-own settings, as tall 1.0 and mem64 1.0 had been. The netlists differ from
-1.0's only in the register file, but placement and the clock tree of the
-whole block followed, and the clock's own targets of record N9 were missed,
+own settings, as tall 1.0 and mem64 1.0 had been. The mended RTL differs
+from 1.0's only in the write strobe, but synthesis, placement and the clock
+tree of the whole block followed, and the clock's own targets were missed,
 as the following table shows (``make LAYOUT=tall check-clock``,
 ``check-hold-buffers``, at SS).
 
@@ -125,6 +126,18 @@ mem64-mend-views``): the base is rebuilt and its five large views held to
    tall:  eco_route: 5 nets rewired, 14.5 um added, 0.4 um removed
    mem64: eco_route: check only changed nets rewired: pass, 5 nets differ from the base, 0 outside the patch
    mem64: eco_route: 5 nets rewired, 69.8 um added, 0.1 um removed
+
+Sign-off's DRC draws 50 of the die's 247 windows by the configuration's
+name and the seed. Tall 1.1 changes windows 3,5 and 4,5, and mem64 1.1,
+whose new wire runs north to a load of its reset net, windows 4,7 and 5,3
+to 5,7. Seed 0 of the 1.066 GHz configurations drew 4,5 (tall) and 4,7 and
+5,4 (mem64) only. Runs of further seeds were started in the work tree and
+the windows that each drew were read from its window files: seed 1 draws
+tall's 3,5, and seeds 3 and 5 together draw the rest of mem64's, so
+``make signoff`` runs the DRC with those seeds beside the sign-off runs
+(``TALL_DRC_SEEDS``, ``MEM64_DRC_SEEDS``) and ``make tall-mend-drc-windows``
+and ``mem64-mend-drc-windows`` check the changed windows against them. The
+work-tree runs of seeds 1 (tall) and 3 (mem64) passed with no violation.
 
 The abstracts and pin orders of tall 1.1 and mem64 1.1 are
 byte-equal to those of tall 1.0 and mem64 1.0. The checks of

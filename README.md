@@ -49,11 +49,14 @@ from another run names its own. Where the grades differ, a cell gives both.
 Tall 1.0 keeps release 2.2's targets but for the outline, and mem64 1.0 all of
 them in the wide outline, and 2.3 release 2.2's. Run F11 rebuilt release 2.2's
 views SHA-256 for SHA-256, with record rows equal to F10's, run F12 rebuilt
-both other layouts equal to their manifests, run F13 did the same for all four
-beside release 2.3, and every figure that release 2.1 also has equals run F9's
-unless noted. Records [E2](runs/E2_release_register_eco.rst),
-[A2](runs/A2_tall_layout.rst), [M2](runs/M2_mem64_layout.rst) and
-[E3](runs/E3_irq_test_eco.rst) give every figure.
+both other layouts equal to their manifests, runs F13 and F14 did the same for
+all four beside release 2.3, and every figure that release 2.1 also has equals
+run F9's unless noted. Tall 1.1 and mem64 1.1 are tall 1.0 and mem64 1.0 with
+metal-only changes, and a tall or mem64 figure holds for both unless the cell
+names 1.1. Records [E2](runs/E2_release_register_eco.rst),
+[A2](runs/A2_tall_layout.rst), [M2](runs/M2_mem64_layout.rst),
+[E3](runs/E3_irq_test_eco.rst) and [E4](runs/E4_write_reset_mend.rst) give
+every figure.
 
 | Target | Specification | Check | 2.2 (F10, 43c2675) | tall 1.0 (F11, 7b74322) | mem64 1.0 (F12, 04256a1) | 2.3 (F13, 97a5e12) |
 |---|---|---|---|---|---|---|
@@ -132,8 +135,12 @@ findings as in [doc/design_review.rst](doc/design_review.rst).
 | SLVT share (K1) | wide | 13.5% in 2.1 (F9) and 2.2 (F10), 9.3% in 2.0 (F8); limit 25% | whole-block setup repair, which a metal-only release cannot change; tall's scoped repair (8.2%) is the path for the next wide base, and the wide settings keep `repair_scope all` so that release 2.1's layout is rebuilt byte for byte |
 | register skew (K2) | wide | 11.3 ps at SS, 0.7 ps under its own target; 12.3 ps at FF (F10) | release 2.2 keeps release 2.1's tree |
 | spare flop hook-up (K3) | 2.3 | tried by 2.3 (record E3); closes when 2.3 is released | the flop joins `clknet_leaf_44_hclk` under the `[frozen]` exception and chain 6 |
+| configuration write whose data phase ends with `hresetn` low (W1) | 2.2, tall 1.0, mem64 1.0 and older | loads the word, against the specification | no `hresetn` term in the write strobe; mended in 2.3, tall 1.1 and mem64 1.1, which are not yet released ([integration](doc/integration.rst) section 9 gives the rule for software) |
+| `RELEASE` of the mended derivatives (W3) | tall 1.1, mem64 1.1 | reads 0x0000_0202, as tall 1.0 and mem64 1.0 | the mend changes no constant, so software cannot tell whether it is present |
+| `irq` setup through the mend | 2.3 | about +106.5 ps at SS against +280.5 ps before the mend (own target +50 ps) | the `hresetn` term reaches the `irq` register's next value through the word decodes (record E4 section 4) |
+| derivative layouts from the mended RTL | tall, mem64 | register skew 16.9 and 21.4 ps at SS against the own target of 12 ps (runs E4c, E4d) | not kept; the mend is a metal-only change instead (record E4 section 3) |
 | new flop's clock against its leaf | 2.3 | 178.9 ps at SS against the other sinks' 178.0 to 178.5 ps, 0.4 to 0.5 ps late at every corner | the flop sits 5 to 7 um from the sinks of every leaf within reach; of three leaves tried, one broke the 2 ps `hclk` band (record E3 section 3) |
-| `clk_core` figures against 2.2 | 2.3 | one of 30 (a memory clock pin at FF) 0.1 ps off | no `clk_core` cell or wire changed; the extraction moves the capacitance of 1,138 nets (record E3) |
+| `clk_core` figures against 2.2 | 2.3 | two of 30 (a memory clock pin and the register skew at FF) 0.1 ps off | no `clk_core` cell or wire changed; the extraction moves the capacitance of the changed layout's nets (records E3 and E4) |
 | reach of spare groups once spares are used | 2.2 | 1,829 placed cells (fill included) beyond 20 um of an untouched group, the farthest 29.35 um (F10, record E2) | reported only |
 | mutants of the `RELEASE` lines | 2.2, tall | sign-off's mutant draw changed none of them; 40 hand-made mutants (`tests/mutants/release_reg.tsv`) all killed in F11 by `make eco-mutants` | the list was written again from the patched RTL, since the first one-off script was not kept |
 | DRC windows | 2.2 | 50 of the 247 windows checked in each DRC run | seeds 2 and 3, which draw the three changed windows that the sign-off runs miss, were found by trial |
@@ -159,14 +166,15 @@ figures.
 |---|---|
 | `make` | synthesis through global placement, with the placement checks (`ci-flow`) |
 | `make final gds picture`, `make handoff` | clock tree, routing, fill, final DEF, GDS and picture; the hand-off views of both grades, then `check-handoff` |
-| `make signoff` | release 2.1's layout rebuilt with the 2.2 and 2.3 ECOs written into it in turn and both derivatives built beside it, every rebuilt view of 2.1, 2.2, tall 1.0 and mem64 1.0 compared with its manifest, and 2.2, 2.3 and the derivatives signed off at both grades with the project's own checks |
-| `make record`, `make release` | as `make signoff`, then rewrites `runs/signoff.csv`; with the release bars, then writes `handoff/2.3/MANIFEST` |
+| `make signoff` | release 2.1's layout rebuilt with the 2.2 and 2.3 ECOs written into it in turn, and tall 1.0 and mem64 1.0 built beside it with their mends, every rebuilt view of 2.1, 2.2, tall 1.0 and mem64 1.0 compared with its manifest, and 2.2, 2.3, tall 1.1 and mem64 1.1 signed off at both grades with the project's own checks |
+| `make record`, `make release` | as `make signoff`, then rewrites `runs/signoff.csv`; with the release bars, then writes the manifests of 2.3, tall 1.1 and mem64 1.1 |
 | `make signoff-tall`, `make signoff-mem64`, `make signoff-base` | a derivative alone, or release 2.1 alone |
 | `make LAYOUT=tall ...`, `make LAYOUT=mem64 ...` | any target of the flow or its checks on a derivative, in `build/tall` or `build/mem64` with `flow/layout_tall.tcl` or `flow/layout_mem64.tcl` |
 | `make LAYOUT=<name> ...` | a trial layout of records A1, A2, M1 and M2, in `build/<name>` with `flow/trials/layout_<name>.tcl` |
 | `make early`, `make early-1200` | sign-off's early checks of the placed layout in each configuration (with `LAYOUT=tall`, the tall configurations) |
 | `make eco-src eco-compare eco eco-gds eco-handoff eco-picture` | release 2.2's ECO steps, with its own checks `eco-check-*`, `eco-*-band`, `eco-read-path` and `eco-equiv` |
 | `make irq-test-src irq-test-compare irq-test-base irq-test irq-test-gds irq-test-handoff` | release 2.3's ECO steps on release 2.2's layout, with its own checks `irq-test-check-*`, `irq-test-*-band`, `irq-test-paths`, `irq-test-equiv` and `irq-test-mutants` |
+| `make tall-mend-views`, `make mem64-mend-views` | the write-in-reset mend on tall 1.0's or mem64 1.0's layout (`flow/mend.mk`), with its checks `tall-mend-checks`, `tall-mend-drc-windows` and `tall-mend-mutants` (and the same for mem64) |
 | `bash .ci/run` | the checks of every landing |
 
 Build products go to `build/`, and a stage is redone when the content of
