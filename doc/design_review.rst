@@ -773,5 +773,5 @@ listed in the following table.
    W5    minor     In release 2.3 the ``hresetn`` term opens a   None needed: the path keeps more than the       ``make irq-test-paths``; record E4
                    path from ``hresetn`` through ``write_done``  own target of +50 ps                            section 4
                    to the ``irq`` register, whose setup at SS
-                   falls to +106.5 ps
+                   falls from +280.5 to +137.6 ps (F14)
    ====  ========  ============================================  ==============================================  ====================================

@@ -40,6 +40,7 @@ PASS of the ``signoff`` command counts as signed off.
    Release     Commit   Release run  Note
    ==========  =======  ===========  ==============================================
    2.3         -        -            not yet released; figures of run F14
+                                     (e93850e)
    mem64 1.1   -        -            not yet released; figures of run F14
    tall 1.1    -        -            not yet released; figures of run F14
    mem64 1.0   580d83a  V11          figures of run F12

@@ -166,18 +166,46 @@ on the final database with its SPEF, in the work tree).
    mem64 1.1   ``hresetn`` to ``u_register_file.irq`` D              +376.6
    ==========  ====================================================  ========
 
-In release 2.3 the path runs on through the spare gates of the ``irq`` OR,
-so the ``irq`` register's setup at SS falls from +280.5 ps (F13) to about
-+106.5 ps, above the own target of +50 ps that ``make irq-test-paths``
-holds. When ``hresetn`` is low the register's next value is 0 whatever
+In release 2.3 the path runs on through the spare gates of the ``irq`` OR.
+In sign-off's own timing at SS (``make irq-test-paths`` on run F14, 1.066 GHz
+configuration) the ``irq`` register's setup falls from +280.5 ps (F13) to
++137.6 ps and FORCE's from +547.7 to +397.2 ps, while ``hrdata[0]`` keeps
++210.3 ps (F13: +211.7), all above the own target of +50 ps. The ad hoc
+sessions of the table read the flow's own final SPEF rather than sign-off's
+extraction, and gave +106.5 ps for that path; the cause of the difference
+was not traced. When ``hresetn`` is low the register's next value is 0 whatever
 ``write_done`` gives, so the path only carries a value that the reset
 overrides, but it is timed as it stands, without an exception.
 
 5 Sign-off
 ==========
 
-The three layouts are signed off at both grades by the whole sign-off run
-F14 (``make record`` on a clean checkout), listed in ``runs/runs.rst``.
+Run F14 (``make record`` on a clean checkout of e93850e) gave SIGNOFF PASS
+in all eight configurations, release 2.2 and the three mended layouts at
+both grades, and rebuilt every view of 2.1, 2.2, tall 1.0 and mem64 1.0
+equal to its manifest. The mended layouts' record rows equal those of
+F11, F12 and F13 but for the synthesized cell count (2.3: 37,762, tall 1.1:
+37,281, mem64 1.1: 37,305, from the mended RTL), the wire length (up to
+70 um more) and the last digit of power and setup slack. The lines of the 1.066 GHz runs were these.
+
+::
+
+   SIGNOFF PASS indore_vfe_irq_test: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS indore_vfe_tall: 31 passed; not applicable: antenna, levels, record
+   SIGNOFF PASS indore_vfe_mem64: 31 passed; not applicable: antenna, levels, record
+
+Three project checks failed in F14. ``irq-test-clock-band`` found release
+2.3's register skew at FF at 12.3 ps against 2.2's 12.2 ps, a second
+``clk_core`` figure 0.1 ps off beside the memory pin already listed open;
+no ``clk_core`` cell or wire changes, so it is listed open with the same
+cause. ``tall-mend-drc-windows`` and ``mem64-mend-drc-windows`` found
+changed windows that seed 0 did not draw (section 3.2). With the listing
+and the seeds (commit 4b6f16c), the DRC of seed 1 (tall) and seeds 3 and 5
+(mem64) passed on F14's build and the three checks then passed on it::
+
+   open_targets: irq-test-clock-band on irq_test: 31 items, 3 listed open targets missed, no other failure
+   drc_windows.py: runs covering the changed windows: seed 0, seed 1
+   drc_windows.py: runs covering the changed windows: seed 3, seed 5
 
 6 Failed or unchecked
 =====================

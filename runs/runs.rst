@@ -178,6 +178,11 @@ of SS and FF. The runs are listed in the following table.
    E4d   final         +17.9     0        +12.2    0            0                mem64 laid out again from the mended
                                                                                  RTL: register skew 21.4 ps, two
                                                                                  memory pins out of band; not kept
+   F14   sign-off      +19.3     0        +11.9    0            0      12,770    make record: 2.3, tall 1.1 and mem64
+                                                                                 1.1 with the mend, and 2.2, eight
+                                                                                 configurations, SIGNOFF PASS in all;
+                                                                                 three project checks failed, passed
+                                                                                 after their fix on the same build
    ====  ============  ========  =======  =======  ===========  =====  ========  =========================================
 
 Overflow is counted against the router's real capacity and DRC is the
@@ -452,7 +457,18 @@ Runs E4 to E4d are the write-in-reset mend (record
 configurations of release 2.3, tall 1.1 and mem64 1.1 run alone in the work
 tree at commit 817961d. E4c and E4d are the first attempt, new layouts of
 the derivatives from the mended RTL, whose figures are the flow's own final
-timing at 833 ps.
+timing at 833 ps. F14, ``make record`` on a clean checkout of e93850e
+(213 minutes with CI and DRC seed runs beside it,
+``F14_signoff_excerpt.txt``), gave SIGNOFF PASS in all eight
+configurations, every rebuilt view of 2.1, 2.2, tall 1.0 and mem64 1.0
+equal to its manifest, and wrote the record rows of the three mended
+layouts. Three project checks failed: ``irq-test-clock-band`` on release
+2.3's register skew at FF, 0.1 ps over 2.2's and not yet listed open, and
+``tall-mend-drc-windows`` and ``mem64-mend-drc-windows``, whose changed
+windows seed 0 did not draw. Commit 4b6f16c lists the skew open and adds
+the DRC seeds; those seeds were run on F14's build, and the three checks
+then passed on it. Its layouts equal the work tree's of E4 to E4b byte for
+byte.
 
 Records L2 and L5 read the final layout of F3 and F4 without changing it:
 clock gating and idle power (``L2_clock_gating.rst``), and the worst path of

@@ -66,11 +66,11 @@ indore_vfe_1200_irq_test,max_delays_ns,0.833
 indore_vfe_1200_irq_test,pass2_latency_point_spread,0
 indore_vfe_1200_irq_test,pass2_latency_spread,0
 indore_vfe_1200_irq_test,period_ns,0.833
-indore_vfe_1200_irq_test,power_mw,61.9979
-indore_vfe_1200_irq_test,setup_slack_ns,0.019282
-indore_vfe_1200_irq_test,synth_cells,37062
+indore_vfe_1200_irq_test,power_mw,61.998
+indore_vfe_1200_irq_test,setup_slack_ns,0.019283
+indore_vfe_1200_irq_test,synth_cells,37762
 indore_vfe_1200_irq_test,timed_endpoints,40133
-indore_vfe_1200_irq_test,wire_length_um,300700
+indore_vfe_1200_irq_test,wire_length_um,300727
 indore_vfe_1200_mem64,bench_pass2_latency_cycles,14
 indore_vfe_1200_mem64,bench_pass2_latency_min_cycles,14
 indore_vfe_1200_mem64,bench_tile_cycles,21528
@@ -84,11 +84,11 @@ indore_vfe_1200_mem64,max_delays_ns,0.833
 indore_vfe_1200_mem64,pass2_latency_point_spread,0
 indore_vfe_1200_mem64,pass2_latency_spread,0
 indore_vfe_1200_mem64,period_ns,0.833
-indore_vfe_1200_mem64,power_mw,75.8419
+indore_vfe_1200_mem64,power_mw,75.8422
 indore_vfe_1200_mem64,setup_slack_ns,0.021714
-indore_vfe_1200_mem64,synth_cells,37166
+indore_vfe_1200_mem64,synth_cells,37305
 indore_vfe_1200_mem64,timed_endpoints,40208
-indore_vfe_1200_mem64,wire_length_um,304862
+indore_vfe_1200_mem64,wire_length_um,304932
 indore_vfe_1200_tall,bench_pass2_latency_cycles,14
 indore_vfe_1200_tall,bench_pass2_latency_min_cycles,14
 indore_vfe_1200_tall,bench_tile_cycles,21528
@@ -104,9 +104,9 @@ indore_vfe_1200_tall,pass2_latency_spread,0
 indore_vfe_1200_tall,period_ns,0.833
 indore_vfe_1200_tall,power_mw,62.8209
 indore_vfe_1200_tall,setup_slack_ns,0.02075
-indore_vfe_1200_tall,synth_cells,37375
+indore_vfe_1200_tall,synth_cells,37281
 indore_vfe_1200_tall,timed_endpoints,40128
-indore_vfe_1200_tall,wire_length_um,308378
+indore_vfe_1200_tall,wire_length_um,308392
 indore_vfe_eco,bench_pass2_latency_cycles,14
 indore_vfe_eco,bench_pass2_latency_min_cycles,14
 indore_vfe_eco,bench_tile_cycles,21528
@@ -139,10 +139,10 @@ indore_vfe_irq_test,pass2_latency_point_spread,0
 indore_vfe_irq_test,pass2_latency_spread,0
 indore_vfe_irq_test,period_ns,0.938
 indore_vfe_irq_test,power_mw,55.2688
-indore_vfe_irq_test,setup_slack_ns,0.124282
-indore_vfe_irq_test,synth_cells,37062
+indore_vfe_irq_test,setup_slack_ns,0.124283
+indore_vfe_irq_test,synth_cells,37762
 indore_vfe_irq_test,timed_endpoints,40133
-indore_vfe_irq_test,wire_length_um,300700
+indore_vfe_irq_test,wire_length_um,300727
 indore_vfe_mem64,bench_pass2_latency_cycles,14
 indore_vfe_mem64,bench_pass2_latency_min_cycles,14
 indore_vfe_mem64,bench_tile_cycles,21528
@@ -156,11 +156,11 @@ indore_vfe_mem64,max_delays_ns,0.938
 indore_vfe_mem64,pass2_latency_point_spread,0
 indore_vfe_mem64,pass2_latency_spread,0
 indore_vfe_mem64,period_ns,0.938
-indore_vfe_mem64,power_mw,67.6344
-indore_vfe_mem64,setup_slack_ns,0.11465
-indore_vfe_mem64,synth_cells,37166
+indore_vfe_mem64,power_mw,67.6346
+indore_vfe_mem64,setup_slack_ns,0.114651
+indore_vfe_mem64,synth_cells,37305
 indore_vfe_mem64,timed_endpoints,40208
-indore_vfe_mem64,wire_length_um,304862
+indore_vfe_mem64,wire_length_um,304932
 indore_vfe_tall,bench_pass2_latency_cycles,14
 indore_vfe_tall,bench_pass2_latency_min_cycles,14
 indore_vfe_tall,bench_tile_cycles,21528
@@ -176,6 +176,6 @@ indore_vfe_tall,pass2_latency_spread,0
 indore_vfe_tall,period_ns,0.938
 indore_vfe_tall,power_mw,56.0036
 indore_vfe_tall,setup_slack_ns,0.086641
-indore_vfe_tall,synth_cells,37375
+indore_vfe_tall,synth_cells,37281
 indore_vfe_tall,timed_endpoints,40128
-indore_vfe_tall,wire_length_um,308378
+indore_vfe_tall,wire_length_um,308392

@@ -58,7 +58,7 @@ names 1.1. Records [E2](runs/E2_release_register_eco.rst),
 [E3](runs/E3_irq_test_eco.rst) and [E4](runs/E4_write_reset_mend.rst) give
 every figure.
 
-| Target | Specification | Check | 2.2 (F10, 43c2675) | tall 1.0 (F11, 7b74322) | mem64 1.0 (F12, 04256a1) | 2.3 (F13, 97a5e12) |
+| Target | Specification | Check | 2.2 (F10, 43c2675) | tall 1.0 (F11, 7b74322); 1.1 (F14, e93850e) | mem64 1.0 (F12, 04256a1); 1.1 (F14, e93850e) | 2.3 (F14, e93850e) |
 |---|---|---|---|---|---|---|
 | outline and die area | at most 24,004 um2, start of placement at most 55%; 3:2, or for tall at most 128 um wide with the long side north-south | goal `die_area_um2`, `make check-utilization`, `make check-lef` | 24,003.6 um2; outline equal to 2.0's and 1.2's; 54.86% at the start (2.0, F8: 54.50%) | 127.440 x 188.190 um, 23,982.9 um2, start 54.95% | 24,003.6 um2, the wide outline; 54.90% at the start | 24,003.6 um2, release 2.2's outline; LEF byte-equal to 2.2's |
 | pins and pin order | release 1.2's names, order, directions and layers; for tall, clocks within 10 um of the southwest corner | `make check-lef`, `check-floorplan` | LEF equal to 2.0's and to 1.2's pins, order and layers | met; `clk_core` 0.64 um, `hclk` 2.22 um from the corner | LEF equal to release 1.2's pins, order and layers | LEF byte-equal to 2.2's |
@@ -70,13 +70,14 @@ every figure.
 | `clk_core` insertion delay from the pin | at most 350 ps; own target 300 ps at SS | `make check-clock` | 277.1 ps (SS), 211.0 (TT), 173.5 (FF) | 290.8 ps (SS), 219.8 (TT), 179.7 (FF) | 275.9 ps (SS), 209.6 (TT), 172.7 (FF) | 277.1 ps (SS), 211.0 (TT), 173.5 (FF) |
 | `clk_core` skew, registers | at most 80 ps; own target 12 ps at SS | `make check-clock` | 11.3 ps (SS), 11.8 (TT), 12.3 (FF) | 10.3 ps (SS), 10.6 (TT), 11.7 (FF) | 11.7 ps (SS), 9.9 (TT), 13.5 (FF) | 11.3 ps (SS), 11.8 (TT), 12.2 (FF) |
 | memory clock pins before the register mean | 30 +-10 ps at SS; 0 to 40 ps at TT; at least 15 ps at FF | `make check-clock` | 31.8 to 34.2 ps (SS), 23.7 to 28.3 (TT), 19.2 to 25.0 (FF) | 31.1 to 35.8 ps (SS), 22.7 to 29.9 (TT), 17.8 to 26.7 (FF) | 30.5 to 35.7 ps (SS), 21.7 to 30.5 (TT), 16.9 to 27.7 (FF), at twelve pins | 31.8 to 34.2 ps (SS), 23.7 to 28.3 (TT), 19.2 to 25.0 (FF) |
-| spare cells | a complete group within 20 um of every cell (release 2.1) | `make check-spares`, `make eco-check-spares` | 69 groups of 14 cells, farthest cell 18.06 um in 2.1 (F9); 2.2 uses 17 gates of 4 groups, and 1,829 placed cells (fill included) lie beyond 20 um of the 65 untouched groups (reported only) | 67 groups, farthest cell 17.63 um | 74 groups of 14 cells, farthest cell 16.50 um | uses 13 gates and one flop of 4 groups beside 2.2's; 3,472 placed cells lie beyond 20 um of the 63 untouched groups (reported only) |
+| spare cells | a complete group within 20 um of every cell (release 2.1) | `make check-spares`, `make eco-check-spares` | 69 groups of 14 cells, farthest cell 18.06 um in 2.1 (F9); 2.2 uses 17 gates of 4 groups, and 1,829 placed cells (fill included) lie beyond 20 um of the 65 untouched groups (reported only) | 67 groups, farthest cell 17.63 um; 1.1 uses one NOR2 | 74 groups of 14 cells, farthest cell 16.50 um; 1.1 uses one NOR2 | uses 14 gates and one flop of 4 groups beside 2.2's (F13: 3,472 placed cells beyond 20 um of the 63 untouched groups, reported only) |
 | `RELEASE` register | reads 0x0000_0202; writes ignored without a stall; ERROR for other sizes and misaligned | bench and `gatesim` of every configuration, `make eco-sim-bench` | `test=release` passes on the patched RTL, its synthesis and the routed netlist; fails on 2.1's RTL | `test=release` passes on the patched RTL, its synthesis and the routed netlist | `test=release` passes on the derivative's RTL, its synthesis and the routed netlist | reads 0x0000_0203; the checks of `test=release` run in `test=irq_test` and pass on the patched RTL, its synthesis and the routed netlist |
-| `IRQ_TEST` register | bit 0 (FORCE) asserts `irq` whatever `IRQ_STATUS` and `IRQ_ENABLE` hold; the access rules of `IRQ_ENABLE`; reset 0 | bench and `gatesim` of both 2.3 configurations, `make irq-test-sim-bench`, `make irq-test-mutants` | not present (ERROR at 0x024) | not present | not present | `test=irq_test` passes on the patched RTL, its synthesis and the routed netlist at both periods; 40 hand-made mutants killed |
-| metal-only change | no cell added, removed, moved or resized; only M1 to M4 and V1 to V3 change | sign-off `frozen`, `goals`; `make eco-check-masks` | 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 42 nets rerouted, all the patch's | not applicable | not applicable | 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 36 nets rerouted, all the patch's |
-| `clk_core` against release 2.1 (own targets) | slack within 3 ps at every mode and corner; insertion, skew and memory pins within 1 ps | `make eco-slack-band`, `make eco-clock-band` | within 0.2 ps; clock figures equal | not applicable | not applicable | against 2.2: slack within 1.2 ps; 29 of 30 clock figures equal, one 0.1 ps off (missed, listed open) |
+| `IRQ_TEST` register | bit 0 (FORCE) asserts `irq` whatever `IRQ_STATUS` and `IRQ_ENABLE` hold; the access rules of `IRQ_ENABLE`; reset 0 | bench and `gatesim` of both 2.3 configurations, `make irq-test-sim-bench`, `make irq-test-mutants` | not present (ERROR at 0x024) | not present | not present | `test=irq_test` passes on the patched RTL, its synthesis and the routed netlist at both periods; 43 hand-made mutants killed |
+| configuration write whose data phase ends with `hresetn` low | no effect (specification section 2.3) | bench `test=resets` (`write_under_reset`) of every configuration, `make tall-mend-mutants`, `make irq-test-mutants` | loads the word (W1) | 1.0 loads the word (W1); 1.1: no effect, the check passes on the mended RTL, its synthesis and the routed netlist, and kills 3 mutants | 1.0 loads the word (W1); 1.1: no effect, the check passes on the mended RTL, its synthesis and the routed netlist | no effect; the check passes on the patched RTL, its synthesis and the routed netlist |
+| metal-only change | no cell added, removed, moved or resized; only M1 to M4 and V1 to V3 change | sign-off `frozen`, `goals`; `make eco-check-masks` | 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 42 nets rerouted, all the patch's | 1.1: 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 5 nets rerouted, all the patch's | 1.1: 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 5 nets rerouted, all the patch's | 0, 0, 0, 0; masks M1 to M4 and V1 to V3; 40 nets rerouted, all the patch's |
+| `clk_core` against release 2.1 (own targets) | slack within 3 ps at every mode and corner; insertion, skew and memory pins within 1 ps | `make eco-slack-band`, `make eco-clock-band`, `make tall-mend-clock-band` | within 0.2 ps; clock figures equal | 1.1 against 1.0: clock figures within 1 ps | 1.1 against 1.0: clock figures within 1 ps | against 2.2: slack within 3 ps; 28 of 30 clock figures equal, two 0.1 ps off (missed, listed open) |
 | `hclk` against release 2.2 (own targets) | insertion and register skew within 2 ps at every corner; the new flop within its leaf's spread | `make irq-test-hclk-band` | not applicable | not applicable | not applicable | insertion +1.2 ps (SS), +0.2 (TT), +0.0 (FF); skew within +0.3 ps; the flop 0.4 to 0.5 ps after its leaf's latest sink (missed, listed open) |
-| patched read path (own target) | `hrdata[1]`, `hrdata[9]` (2.2), `hrdata[0]` and `irq`'s data path (2.3) setup at SS at least +50 ps | `make eco-read-path` | +287.7 ps, +259.5 ps (2.1, F9: +318.5, +262.8) | not applicable | not applicable | `hrdata[0]` +211.7 ps, `irq` +280.5 ps, FORCE +547.7 ps (1.066 GHz); +211.7, +254.7, +547.7 ps (1.2 GHz) |
+| patched read path (own target) | `hrdata[1]`, `hrdata[9]` (2.2), `hrdata[0]` and `irq`'s data path (2.3) setup at SS at least +50 ps | `make eco-read-path` | +287.7 ps, +259.5 ps (2.1, F9: +318.5, +262.8) | not applicable | not applicable | `hrdata[0]` +210.3 ps, `irq` +137.6 ps, FORCE +397.2 ps at both grades (F13, before the mend: +211.7, +280.5 and +547.7 ps at 1.066 GHz) |
 | tile of 4,096 points at four columns | at most 21,600 cycles | bench, `test=workload` | 21,528 cycles | 21,528 cycles | 21,528 cycles | 21,528 cycles |
 | pass 2 latency of every kept point, fixed | at most 18 cycles | bench, goal `pass2_latency_point_spread`; `make sim-c2` | 14 for every point (spread 0); 18 at COLUMNS = 2 | 14 for every point (spread 0) | 14 for every point (spread 0) | 14 for every point (spread 0) |
 | core reset in the cycle after the last beat | ABORT at any clock ratio | `make sim-bench`, `make sim-bench-833`, bench of every configuration | `test=resets`, `test=sweep_core` pass | pass | pass | pass |
@@ -85,10 +86,10 @@ every figure.
 | layers | signals M1 to M7, power M8 and M9 | sign-off `routing` | met | met | met | met |
 | static IR drop on VDD (estimate), macro powers 4.0 and 2.0 mW (4.5 and 2.25 mW at 1.2 GHz) | at most 3% | sign-off `ir` | 2.14% (1.066 GHz), 2.40% (1.2 GHz) | 2.13% (1.066 GHz), 2.39% (1.2 GHz) | 2.14% (1.066 GHz), 2.40% (1.2 GHz) | 2.14% (1.066 GHz), 2.40% (1.2 GHz) |
 | power at TT (estimate) | none | sign-off `power` | 55.3 mW (1.066 GHz), 62.0 mW (1.2 GHz) | 56.0 mW (1.066 GHz), 62.8 mW (1.2 GHz) | 67.6 mW (1.066 GHz), 75.8 mW (1.2 GHz) | 55.3 mW (1.066 GHz), 62.0 mW (1.2 GHz) |
-| size | about 44,000 placed cells (limit 88,000) | sign-off `placement`, `size` | 42,414 placed, 966 of them spare; 37,375 synthesized from the patched RTL (sign-off's `synth_cells`; 2.1, F9: 37,311) | 44,526 placed, 938 of them spare; 37,375 synthesized | 43,803 placed, 1,036 of them spare; 37,166 synthesized from the derivative's RTL | 42,414 placed, 966 of them spare; 37,062 synthesized from the twice-patched RTL |
+| size | about 44,000 placed cells (limit 88,000) | sign-off `placement`, `size` | 42,414 placed, 966 of them spare; 37,375 synthesized from the patched RTL (sign-off's `synth_cells`; 2.1, F9: 37,311) | 44,526 placed, 938 of them spare; 37,375 synthesized (1.1: 37,281 from the mended RTL) | 43,803 placed, 1,036 of them spare; 37,166 synthesized from the derivative's RTL (1.1: 37,305 from the mended RTL) | 42,414 placed, 966 of them spare; 37,762 synthesized from the patched RTL |
 | hold buffers by class (own targets) | scan links at most 101, memory inputs 96, functional 200 | `make check-hold-buffers`, records [N7](runs/N7_scan_hold.rst), A2 and M2 | 40, 2 and 191; 233 in all (2.0, F8: 462, 96, 200) | 43, **134**, 151 (memory inputs missed, K4) | 54, 86 and 132 (all on target) | release 2.2's (no cell added) |
 | clock gating | specification section 2.5 | probes of `make sim-bench`, `make sim-bench-833` | 92 gates; each gate checked every cycle | 92 gates, from the same RTL | 92 gates, from the same RTL | 92 gates, from the same RTL |
-| DRC and LVS | clean | sign-off `drc`, `lvs`; `make eco-drc-windows` | 0 violations, LVS clean; every changed window drawn by seeds 0, 2 and 3 | 0 violations, LVS clean | 0 violations, LVS clean | 0 violations, LVS clean; every changed window drawn by seeds 8 and 9 (`make irq-test-drc-windows`) |
+| DRC and LVS | clean | sign-off `drc`, `lvs`; `make eco-drc-windows` | 0 violations, LVS clean; every changed window drawn by seeds 0, 2 and 3 | 0 violations, LVS clean; 1.1: every changed window drawn by seeds 0 and 1 (`make tall-mend-drc-windows`) | 0 violations, LVS clean; 1.1: every changed window drawn by seeds 3 and 5 | 0 violations, LVS clean; every changed window drawn by seeds 8 and 9 (`make irq-test-drc-windows`) |
 | full scan | every flop | `make scan-shift`, `make tall-scan-shift`, `make check-chains` | 8 chains, 7,564 flops, ordered by a walk of the clock tree, flushed; 69 spare flops apart | 8 chains, 7,564 flops, ordered by a walk of the tree; 67 spare flops apart | 8 chains, 7,564 flops, ordered by a walk of the tree; 74 spare flops apart | 8 chains, 7,565 flops; chain 6 has 939 and an inverted `scan_out`; 68 spare flops apart |
 
 ## Status
@@ -108,13 +109,18 @@ their runs in [doc/release.rst](doc/release.rst).
   ([V11 excerpt](runs/V11_release_excerpt.txt)). Its figures are run F12's,
   with every own target of its layout met. An earlier release run, V10,
   failed one configuration when the build machine's disk filled.
-- Release 2.3 is signed off but not yet released: run F13 (`make record` on a
-  clean checkout of 97a5e12, 165 minutes) gave SIGNOFF PASS in all eight
-  configurations, every rebuilt view of 2.1, 2.2, tall 1.0 and mem64 1.0 equal
-  to its manifest, and every project check passed, with the own targets that
-  the table marks missed listed open ([F13
-  excerpt](runs/F13_signoff_excerpt.txt)). Its `make release` from a clean
-  checkout, which writes `handoff/2.3/MANIFEST`, is still to run.
+- Release 2.3 (`IRQ_TEST` and the write-in-reset mend), tall 1.1 and mem64
+  1.1 are signed off but not yet released: run F14 (`make record` on a clean
+  checkout of e93850e) gave SIGNOFF PASS in all eight configurations and
+  every rebuilt view of 2.1, 2.2, tall 1.0 and mem64 1.0 equal to its
+  manifest ([F14 excerpt](runs/F14_signoff_excerpt.txt)). Three of its
+  project checks failed (release 2.3's register skew at FF 0.1 ps off 2.2's,
+  not yet listed open, and the DRC windows of the two mends, which seed 0
+  did not draw); commit 4b6f16c lists the skew open and adds DRC seeds, and
+  the three checks then passed on F14's build. A whole `make record` of
+  4b6f16c or later, and `make release`, which writes the manifests of the
+  three, are still to run. Release 2.3's earlier run F13 (97a5e12) was
+  made before the mend.
 - Release 2.1 (58d262a, run V7) is the base. Every `make signoff` rebuilds
   it against `handoff/2.1/MANIFEST`, and run E2d signed it off alone.
 - The RTL of releases 2.0 to 2.2 is frozen at commit ad04298, and any later
@@ -137,7 +143,7 @@ findings as in [doc/design_review.rst](doc/design_review.rst).
 | spare flop hook-up (K3) | 2.3 | tried by 2.3 (record E3); closes when 2.3 is released | the flop joins `clknet_leaf_44_hclk` under the `[frozen]` exception and chain 6 |
 | configuration write whose data phase ends with `hresetn` low (W1) | 2.2, tall 1.0, mem64 1.0 and older | loads the word, against the specification | no `hresetn` term in the write strobe; mended in 2.3, tall 1.1 and mem64 1.1, which are not yet released ([integration](doc/integration.rst) section 9 gives the rule for software) |
 | `RELEASE` of the mended derivatives (W3) | tall 1.1, mem64 1.1 | reads 0x0000_0202, as tall 1.0 and mem64 1.0 | the mend changes no constant, so software cannot tell whether it is present |
-| `irq` setup through the mend | 2.3 | about +106.5 ps at SS against +280.5 ps before the mend (own target +50 ps) | the `hresetn` term reaches the `irq` register's next value through the word decodes (record E4 section 4) |
+| `irq` setup through the mend | 2.3 | +137.6 ps at SS (F14) against +280.5 ps before the mend (own target +50 ps) | the `hresetn` term reaches the `irq` register's next value through the word decodes (record E4 section 4) |
 | derivative layouts from the mended RTL | tall, mem64 | register skew 16.9 and 21.4 ps at SS against the own target of 12 ps (runs E4c, E4d) | not kept; the mend is a metal-only change instead (record E4 section 3) |
 | new flop's clock against its leaf | 2.3 | 178.9 ps at SS against the other sinks' 178.0 to 178.5 ps, 0.4 to 0.5 ps late at every corner | the flop sits 5 to 7 um from the sinks of every leaf within reach; of three leaves tried, one broke the 2 ps `hclk` band (record E3 section 3) |
 | `clk_core` figures against 2.2 | 2.3 | two of 30 (a memory clock pin and the register skew at FF) 0.1 ps off | no `clk_core` cell or wire changed; the extraction moves the capacitance of the changed layout's nets (records E3 and E4) |
