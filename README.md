@@ -68,7 +68,7 @@ every figure.
 | port budgets: points, features (AHB 1.25 ns, irq 1.0 ns at both) | 420 and 375 ps; 373 and 333 ps | sign-off `sdc`, `clocks` | met | met | met | met |
 | port registers from the mean clock arrival | 5% of the period or 30 ps | `make check-clock`, `make check-clock-1066` | within 6.2 ps | within 6.3 ps | within 6.6 ps | within 6.4 ps |
 | `clk_core` insertion delay from the pin | at most 350 ps; own target 300 ps at SS | `make check-clock` | 277.1 ps (SS), 211.0 (TT), 173.5 (FF) | 290.8 ps (SS), 219.8 (TT), 179.7 (FF) | 275.9 ps (SS), 209.6 (TT), 172.7 (FF) | 277.1 ps (SS), 211.0 (TT), 173.5 (FF) |
-| `clk_core` skew, registers | at most 80 ps; own target 12 ps at SS | `make check-clock` | 11.3 ps (SS), 11.8 (TT), 12.3 (FF) | 10.3 ps (SS), 10.6 (TT), 11.7 (FF) | 11.7 ps (SS), 9.9 (TT), 13.5 (FF) | 11.3 ps (SS), 11.8 (TT), 12.2 (FF) |
+| `clk_core` skew, registers | at most 80 ps; own target 12 ps at SS | `make check-clock` | 11.3 ps (SS), 11.8 (TT), 12.3 (FF) | 10.3 ps (SS), 10.6 (TT), 11.7 (FF) | 11.7 ps (SS), 9.9 (TT), 13.5 (FF) | 11.3 ps (SS), 11.8 (TT), 12.3 (FF; 2.2 rebuilt: 12.2) |
 | memory clock pins before the register mean | 30 +-10 ps at SS; 0 to 40 ps at TT; at least 15 ps at FF | `make check-clock` | 31.8 to 34.2 ps (SS), 23.7 to 28.3 (TT), 19.2 to 25.0 (FF) | 31.1 to 35.8 ps (SS), 22.7 to 29.9 (TT), 17.8 to 26.7 (FF) | 30.5 to 35.7 ps (SS), 21.7 to 30.5 (TT), 16.9 to 27.7 (FF), at twelve pins | 31.8 to 34.2 ps (SS), 23.7 to 28.3 (TT), 19.2 to 25.0 (FF) |
 | spare cells | a complete group within 20 um of every cell (release 2.1) | `make check-spares`, `make eco-check-spares` | 69 groups of 14 cells, farthest cell 18.06 um in 2.1 (F9); 2.2 uses 17 gates of 4 groups, and 1,829 placed cells (fill included) lie beyond 20 um of the 65 untouched groups (reported only) | 67 groups, farthest cell 17.63 um; 1.1 uses one NOR2 | 74 groups of 14 cells, farthest cell 16.50 um; 1.1 uses one NOR2 | uses 14 gates and one flop of 4 groups beside 2.2's (F13: 3,472 placed cells beyond 20 um of the 63 untouched groups, reported only) |
 | `RELEASE` register | reads 0x0000_0202; writes ignored without a stall; ERROR for other sizes and misaligned | bench and `gatesim` of every configuration, `make eco-sim-bench` | `test=release` passes on the patched RTL, its synthesis and the routed netlist; fails on 2.1's RTL | `test=release` passes on the patched RTL, its synthesis and the routed netlist | `test=release` passes on the derivative's RTL, its synthesis and the routed netlist | reads 0x0000_0203; the checks of `test=release` run in `test=irq_test` and pass on the patched RTL, its synthesis and the routed netlist |
