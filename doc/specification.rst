@@ -474,8 +474,9 @@ weights were 0) is sent with every channel 0 and no error.
 ``ft_tdata`` carries channel c in bits 8c+7:8c, ``ft_tuser`` the voxel index
 and ``ft_tlast`` marks the highest occupied voxel. One voxel is sent every four
 cycles while ``ft_tready`` is high. After a beat held by ``ft_tready`` low,
-the next beat is offered at the later of four cycles after the held beat was
-offered and one cycle after it was transferred.
+the next beat is first valid in the later of the fourth cycle after the held
+beat was first valid and the second cycle after the one in which it was
+transferred.
 Voxels with count2 = 0 or den = 0 read no sums.
 
 4.8 Sequencer
